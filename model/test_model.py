@@ -206,6 +206,42 @@ def test_stream_framing_follows_geometry():
     assert model.frame_starts(len(beats), [tables]) == [0, 2048]
 
 
+# committed case files
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def test_case_files_match_model():
+    cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    names = sorted(name for name in os.listdir(cases) if os.path.isdir(os.path.join(cases, name)))
+    assert len(names) == 8, names
+    for name in names:
+        directory = os.path.join(cases, name)
+        counts = read_hex(os.path.join(directory, "count.hex"))
+        beats = read_hex(os.path.join(directory, "input.hex"))
+        expected = read_hex(os.path.join(directory, "output.hex"))
+        ring = read_hex(os.path.join(directory, "ring.hex"))[:counts[2]]
+        frames = counts[3]
+        assert counts[0] == len(beats) and counts[1] == len(expected), name
+        assert all(beat >> 34 == 0 and (beat >> 30) & 3 == 0 for beat in beats + expected), name
+
+        shadow = model.default_tables()
+        table_sets = []
+        for frame in range(frames):
+            for word in ring:
+                if word >> 32 == frame:
+                    request = word & 0xFFFFFFFF
+                    assert request >> 26 == 0b010000, f"{name}: {request:08x} is not a write request"
+                    shadow = model.apply_write(shadow, (request >> 16) & 0x3FF, request & 0xFFFF)
+            table_sets.append(shadow)
+        output, mismatches = model.process_stream(beats, table_sets)
+        assert output.tolist() == expected, f"{name}: output differs"
+        assert mismatches % 256 == counts[4], name
+        assert model.frame_starts(len(beats), table_sets) == counts[5:], name
+
+
 # independent scalar reading of the specification
 
 def naive_process_frame(y, u, v, tables):
