@@ -1,0 +1,158 @@
+Sydney-CNR design review
+========================
+
+The architecture was reviewed against the requirements before any design
+work. The reviewers had no part in the plan and worked concrete cases through
+it, in ordinary operation, at limits and mode changes, and against the area,
+timing and hold budgets. They found the eleven faults below. Each was fixed in
+the plan, and the specification now carries the fix. No requirement was
+eased.
+
+The last column says whether the covering test or run has been done. The
+testbench runs are named by their ``+test=`` argument. The cycle model is
+``model/cycle_model.py``, and the placement and clock-tree runs are recorded
+in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 8 27 20 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Upsampler top edge. Level-1 fine row 0 is even, so it takes the coarse
+       row above it at weight 1/4. The mirror rule made that row 1, and F2(1)
+       needs level-2 row 3, which is complete in luma row 30. R0(0) to R0(2)
+       were then ready in luma row 30, while their output was due in luma
+       rows 24 to 28.
+     - serious
+     - The upsampler repeats the edge coarse sample, so the row above coarse
+       row 0 is row 0. No support row lies below the fine row, so the
+       alignment delay stays at 24 rows.
+     - Top-edge case of the cycle model. The workload run, compared bit-exact
+       from the first row of every frame.
+     - not yet run
+   * - 2
+     - Table copies. With H = 512 and a commit between frames N and N+1, the
+       last three rows of F1 and F2 of frame N are ready in luma row H-2 and
+       take 3.4 rows of filter time. About 700 cycles of frame N then ran
+       after the input frame start of N+1, with the tables of N+1. R0(0) of a
+       frame was also made before the single back copy switched at the
+       output frame start.
+     - serious
+     - Every job carries the parity of its frame, which selects one of two
+       pixel-side copies. The copy of a frame's parity is loaded at that
+       frame's input frame start. It is free then, because its previous user
+       left the output 24 rows after its own end and a frame is at least
+       32 rows.
+     - The commits run, which commits different tables and geometries
+       between back-to-back frames and compares bit-exact. The min_geometry
+       run, with 32-row frames.
+     - not yet run
+   * - 3
+     - Level-1 anchors. Every anchor was read from the luma delay, which keeps
+       a pixel 25 rows. For R0(4k) the anchors of R1(2k-1) lie in luma row
+       8k-2 and are overwritten during luma row 8k+23, before level 0 gets a
+       slot after the coarse work of luma row 8k+22.
+     - serious
+     - Anchors for upsampling into level 0 come from the 5x5 window of the
+       same level-0 sample. A level-1 anchor is read when R1 is made, at most
+       21 rows after it arrived. A level-2 anchor is stored with F2.
+     - The cycle model, which asserts that every anchor read finds its pixel
+       still stored. The workload run.
+     - not yet run
+   * - 4
+     - Frame-end burst. The last three rows of F1 and F2 are ready together in
+       luma row H-2, 576 samples or 1,728 cycles at W = 512. With levels 1
+       and 2 always first, R0(H/2-12), due at the output in luma row H, waits
+       at least 704 cycles while the luma delay has 512 pixels spare. The
+       input stalled on every frame.
+     - serious
+     - The scheduler orders jobs by deadline. A coarse job is due before the
+       next frame's rows overwrite its window rows, and a level-0 job before
+       its sample leaves the output. The fallback is 13 lanes.
+     - The cycle model with back-to-back frames of 512 x 32, 512 x 512 and
+       64 x 32. The workload run, which must print pixels_per_kcycle 1000.
+       The min_geometry run.
+     - not yet run
+   * - 5
+     - Pixel reset alone. After a commit of W = 256 and H = 64, a pixel reset
+       returned both pixel-side copies to their reset values while the shadow
+       still read back the committed set. Every later frame ran on reset
+       values, and nothing on the ring showed it.
+     - serious
+     - Status bit 1 is set by a pixel reset and cleared when a commit is
+       taken. Recovery is a pixel reset followed by a commit.
+     - The pixel_reset run, which resets the pixel domain alone in
+       mid-traffic and reads the status.
+     - not yet run
+   * - 6
+     - Coarse arrivals in luma row 8k+6. Level-1 row 2k+1 and level-2 row k
+       arrive together and ask for 1.125 filter slots a cycle. The window had
+       no room for the excess of about 21 samples at W = 512.
+     - moderate
+     - Level-2 row k waits in the pair-sum words that level-1 row 2k+1 has
+       just freed and is filtered in luma row 8k+7, which has no coarse
+       arrival.
+     - Occupancy of u_coarse_window in the cycle model. The workload run.
+     - not yet run
+   * - 7
+     - Handshake during reset. rst_n falls just after an edge with tvalid and
+       tready high. tready, a register with a synchronous reset, stays high to
+       the next edge, so the source retires a beat that the block drops.
+     - moderate
+     - s_axis_tready and m_axis_tvalid are gated by the reset synchronizer
+       output, which asserts together with rst_n.
+     - The pixel_reset and ring_reset runs. They check that no handshake
+       completes while a reset is asserted and that a beat offered in the
+       first cycle after release is taken.
+     - not yet run
+   * - 8
+     - Upsampler zero weight sum. With an exp table that reaches 0 at index
+       36, a fine sample on a thin bright line (Y 800, anchors near 100) gets
+       four zero weights, and the upsampler divides 0 by 0.
+     - moderate
+     - A zero weight sum gives Up_L = F_L.
+     - The zero_weight run, with such a table and image. The model's own
+       check ``test_upsample_zero_weight_sum_gives_filtered``.
+     - Model check passes (17 of 17 checks of ``model/test_model.py``). The
+       zero_weight run is not yet run.
+   * - 9
+     - Ring response. Pipe 0 takes a beat with hop count 0 and returns it
+       with the count still 0, so pipe 1 takes it as well and both pipes are
+       written alike.
+     - moderate
+     - The node that takes a beat sets its response bit, and no node takes a
+       beat whose response bit is set.
+     - The ring run, which sends a beat with the response bit set and checks
+       that it passes unchanged.
+     - not yet run
+   * - 10
+     - Pair sums. Level-1 pair sums (128) and level-2 pair sums (64), three
+       33-bit sums a word, need 43 + 22 = 65 words against the 64 left in
+       u_coarse_window.
+     - moderate
+     - Level-2 pairs take the previous level-1 row from the column update, so
+       only level-1 sums are stored, two a word in 64 words.
+     - Occupancy of u_coarse_window in the cycle model.
+     - not yet run
+   * - 11
+     - Estimate and outline. The itemized estimate was 57.5k cells at the
+       smallest lane count, before about 3,400 hold cells on the 1,148 SRAM
+       inputs (55 ps plus 8 ps needed, about 28 ps from a staging flop at
+       FF). The core was sized from 5,500 um2 of cells.
+     - moderate
+     - The estimate is about 60k cells with three table copies. The outline
+       is sized from the first synthesis plus scan and the hold allowance.
+       The first clock-tree run decides between an early SRAM clock and
+       delay cells at the SRAM pins.
+     - The cell count of the first synthesis. The placement and clock-tree
+       run records in ``runs/``.
+     - not yet run
+
+Any later change to the architecture is reviewed in the same way, and its
+findings are added to this table.
