@@ -17,7 +17,7 @@ in ``runs/``.
    :header-rows: 1
    :widths: 3 30 8 27 20 12
 
-   * - #
+   * - No.
      - Failing case
      - Severity
      - Fix
