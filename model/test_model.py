@@ -111,6 +111,19 @@ def test_filter_noise_scale_by_centre_luma():
     assert filtered_u[2, 2] == (2 * u_sum + weight_sum) // (2 * weight_sum)
 
 
+def test_quotient_form_and_widths():
+    # (q + 1) >> 1 with q = 2 * usum // wsum equals the rounded mean
+    rng = np.random.default_rng(4)
+    weight_sum = rng.integers(1, 25 * 255 * 255 + 1, 20000)
+    u_sum = weight_sum * rng.integers(0, 1023, 20000) + rng.integers(0, weight_sum)
+    quotient = (2 * u_sum) // weight_sum
+    assert np.all(quotient < 2 ** 11)
+    assert np.array_equal((quotient + 1) >> 1, (2 * u_sum + weight_sum) // (2 * weight_sum))
+    # largest filter sums against the stated widths
+    assert 25 * 255 * 255 < 2 ** 21 and 25 * 255 * 255 * 1023 < 2 ** 31
+    assert 12 * 255 < 2 ** 12 and 16 * 255 < 2 ** 12 and 16 * 255 * 1023 < 2 ** 22
+
+
 # upsampler
 
 def test_upsample_support_weights():
