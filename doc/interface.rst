@@ -94,7 +94,7 @@ read of a mapped address                        done    data = value
 write of a table entry, no commit pending        done    written, data = new value
 write of any RW register while a commit pends   busy    nothing written, data = value
 width or height that is out of range or not a   error   nothing written, data = value
-multiple of 8
+multiple of 8, or blend_beta above 256
 write to a read-only register                   error   nothing written, data = value
 access to an unmapped address                   error   data = 0
 =============================================== ======= ===============================

@@ -111,11 +111,12 @@ integer with ties rounded up::
 
     wsum   = sum of weight over the 25 taps               (21 bits)
     usum   = sum of weight * Ut over the 25 taps          (31 bits)
-    F_L(U) = min(1023, (2 * usum + wsum) / (2 * wsum))    integer division
+    F_L(U) = (2 * usum + wsum) / (2 * wsum)               integer division
 
 The hardware gets the same value as ``(q + 1) >> 1`` with the 11-bit quotient
-``q = (2 * usum) / wsum``. If ``wsum`` is zero the result is the centre
-sample, ``F_L(U) = Uc``.
+``q = (2 * usum) / wsum``. A weighted mean of 10-bit values never exceeds
+1023, so the clip to 1023 of the plan never acts. If ``wsum`` is zero the
+result is the centre sample, ``F_L(U) = Uc``.
 
 Upsampling
 ~~~~~~~~~~
@@ -141,12 +142,13 @@ weights (0 to 12, in sixteenths). Each sample is represented by one
 full-resolution luma value:
 
 * A level-0 sample at ``(r, c)`` by ``Yg0(r, c)``, the luma at pixel
-  ``(2r, 2c)``.
+  ``(2r, 2c)``. This is ``Yf`` when level 0 is the fine level.
 * A level-1 or level-2 sample by its anchor, the full-resolution luma at the
   bottom-left level-0 site of its block. For level 1 at ``(m, j)`` that is
   level-0 site ``(2m+1, 2j)``, the luma at pixel ``(4m+2, 4j)``. For level 2
   at ``(k, j)`` it is level-0 site ``(4k+3, 4j)``, the luma at pixel
-  ``(8k+6, 8j)``.
+  ``(8k+6, 8j)``. A level-1 sample's anchor is also its ``Yf`` when
+  level 1 is the fine level.
 
 With ``Yf`` the fine sample's luma and ``Ya`` a support sample's::
 
