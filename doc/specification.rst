@@ -187,17 +187,17 @@ Tables
 The tables are loaded over the register ring (see `Register ring`_). A table
 set holds every value below. The reset value is given for each.
 
-=============== ========= ===================================================
-Table           Entries   Reset value
-=============== ========= ===================================================
-exp_weight      64 x 8    ``floor(255 * 2^(-i/8) + 0.5)`` for entry ``i``
-noise_scale     3 x 16 x 8  64 in every entry (unit scale)
-spatial_weight  6 x 8     255, 204, 164, 105, 84, 43
-up_scale        2 x 8     64, 64
-blend_beta      2 x 9     128, 128
-width           1 x 16    512
-height          1 x 16    32
-=============== ========= ===================================================
+=============== ========== ==================================================
+Table           Entries    Reset value
+=============== ========== ==================================================
+exp_weight      64 x 8     ``floor(255 * 2^(-i/8) + 0.5)`` for entry ``i``
+noise_scale     3 x 16 x 8 64 in every entry (unit scale)
+spatial_weight  6 x 8      255, 204, 164, 105, 84, 43
+up_scale        2 x 8      64, 64
+blend_beta      2 x 9      128, 128
+width           1 x 16     512
+height          1 x 16     32
+=============== ========== ==================================================
 
 The reset values of exp_weight are, from entry 0::
 
@@ -416,3 +416,336 @@ acknowledge, and the table set clears the acknowledge when it sees the
 request fall. Each level crosses through ``cnr_sync``. The mismatch count
 crosses as an 8-bit Gray code, and the flag that the pixel side runs on
 reset values as a level.
+
+Schedule and alignment
+----------------------
+
+Times in this section are counted in luma rows of ``W`` cycles, because one
+pixel arrives each cycle. Luma row ``y`` of a frame arrives during row time
+``y``. A result is ready during a luma row when the last input it needs
+arrives during that row.
+
+Arrival of the levels
+~~~~~~~~~~~~~~~~~~~~~
+
+Level-0 sites lie on even luma rows, so level-0 row ``r`` arrives during luma
+row ``2r``. Level-1 row ``m`` averages level-0 rows ``2m`` and ``2m+1`` and
+is complete as the second of them arrives, during luma row ``4m+2``. Level-2
+row ``k`` averages level-1 rows ``2k`` and ``2k+1`` and is complete during
+luma row ``8k+6``. The 5x5 filter reaches two rows below its centre, so
+``F_L(n)`` can be made once level-``L`` row ``n+2`` is complete. In the table
+``i`` is ``m >> 1`` for R1 and ``r >> 1`` for R0.
+
+========= ============================== =====================================
+Row       Needs                          Ready during luma row
+========= ============================== =====================================
+F0(r)     level-0 row r+2                ``2r+4``
+F1(m)     level-1 row m+2                ``4m+10``
+F2(k)     level-2 row k+2                ``8k+22`` for its data, filtered
+                                         during ``8k+23``
+R1(m)     F1(m), F2(i-1), F2(i)          ``4m+23`` at most
+R0(r)     F0(r), R1(i-1), R1(i)          ``2r+23`` at most
+========= ============================== =====================================
+
+The upsampler's support is the coarse row that contains the fine row and the
+row above it, so an R row needs nothing below its own coarse row. F2(i) is
+filtered during luma row ``8i+23``. For R1(m) we have ``2i <= m``, so F2(i)
+is ready by ``4m+23``, exactly then for an even ``m`` and four rows earlier
+for an odd one. F1(m) comes much earlier, so R1(m) is ready by ``4m+23``. In
+the same way R1(i) for R0(r) is ready by ``4i+23 <= 2r+23``, and F0(r) long
+before, so R0(r) is ready by ``2r+23``. A support that also took the coarse
+row below would need R1(i+1), ready by ``2r+27``, and a delay of 28 rows
+(14,336 pixels at ``W = 512``), which the luma delay cannot hold.
+
+Alignment delay
+~~~~~~~~~~~~~~~
+
+Output luma row ``2r`` carries R0(r), which is ready during luma row
+``2r+23`` at the latest. The output therefore runs D = 24 rows behind the
+input, at every width. At ``W = 512`` that is 24 x 512 = 12,288 pixels, plus
+an output pipeline of a few tens of cycles. The luma delay holds 2 x 256
+words of 25 pixels, 12,800 pixels, which leaves 512 pixels (one row) for the
+pipeline and the scheduler's slack. R0 is made one to two rows ahead of the
+output.
+
+Filter load
+~~~~~~~~~~~
+
+Levels 1 and 2 are filtered in the front end as their rows arrive. Level 0
+is filtered late, in the back end, from the original chroma after it has
+passed through the chroma buffer, so the delay memories also even out the
+level-0 rate. Every 8 luma rows bring 4 level-0 rows of ``W/2`` samples,
+2 level-1 rows of ``W/4`` and one level-2 row of ``W/8``::
+
+    4 x W/2 + 2 x W/4 + W/8 = 2.625W samples      (21/64 of a sample a cycle)
+
+With LANES = 9 a sample takes 3 cycles, so the filter is busy for 7.875W of
+the 8W cycles, 98.4%. At ``W = 512`` that is 1,344 samples in 4,032 of 4,096
+cycles, which leaves 64 cycles, about 21 slots, in every 8 rows. The
+scheduler must therefore issue a job in every slot, across changes of row,
+level and frame.
+
+Luma row 8k+6
+~~~~~~~~~~~~~
+
+F1 rows are filtered during luma rows ``8k+2`` and ``8k+6``, as level-1 rows
+``2k`` and ``2k+1`` arrive. Level-2 row ``k`` also arrives during luma row
+``8k+6``. Filtering F1(2k-1), ``W/4`` samples, and F2(k-2), ``W/8`` samples,
+in that one row would take 3 x (W/4 + W/8) = 1.125W cycles in W, before any
+level-0 job, and the window has no room for the excess (64 cycles or about
+21 samples at ``W = 512``). Level-2 row ``k`` is therefore written into the
+pair-sum words of u_coarse_window that level-1 row ``2k+1`` has just freed,
+and F2(k-2) is filtered during luma row ``8k+7``, which has no coarse
+arrival. This is why F2(k) is filtered during ``8k+23``. The coarse jobs then
+take 0.75W cycles in luma rows ``8k+2`` and ``8k+6`` and 0.375W in ``8k+7``,
+and level-0 jobs fill every other slot.
+
+Frame end and deadline order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the bottom of a frame the mirrored rows need nothing newer than the last
+row of their level. The last three rows of F1 and of F2 therefore become
+ready together in luma row ``H-2``, when level-1 row ``H/4-1`` and level-2
+row ``H/8-1`` are complete. That is 3 x W/4 + 3 x W/8 = 1.125W samples, 576
+at ``W = 512``, or 1,728 cycles (3.4 rows of filter time), while level-0 rows
+of the same frame are due at the output. If levels 1 and 2 always went first,
+R0(H/2-12), due at the output in luma row ``H``, would wait at least 704
+cycles with only 512 pixels spare in the luma delay, and the input would
+stall on every frame.
+
+The scheduler therefore orders every job by its deadline:
+
+* A coarse job is due before the next frame's rows overwrite its window rows.
+* A level-0 job is due before its sample leaves the output.
+
+R0 goes into a FIFO in the chroma buffer and leaves at the output rate.
+Frames follow back to back at one pixel a cycle, so the back end finishes
+frame N while the front end starts frame N+1. About 700 cycles of the
+frame-end coarse jobs of frame N run after frame N+1 has started, which is
+why every job carries the parity of its frame (see `Tables`_).
+
+The cycle model must show no input stall and no late sample for back-to-back
+frames of 512 x 32, 512 x 512 and 64 x 32. If 9 lanes cannot meet this,
+LANES = 13, a sample every 2 cycles, is the fallback.
+
+Memories
+--------
+
+Six single-port SRAM instances hold the delayed and buffered data. None of
+the three macro types has a write mask, so every write stores a whole word,
+and a word that holds several items is written back whole after a read.
+
+================= ================ ===================================== ================
+Instance          Macro            Word                                  Capacity
+================= ================ ===================================== ================
+u_luma_delay_a    fakeram7_256x256 25 Y of 10 bits (250 bits)            6,400 pixels
+u_luma_delay_b    fakeram7_256x256 25 Y of 10 bits (250 bits)            6,400 pixels
+u_chroma_buffer   fakeram7_256x256 12 pairs of U, V (240 bits)           3,072 pairs
+u_level0_window   fakeram_256x128  4 x (Yg, U, V) of 30 bits (120 bits)  256 columns
+u_coarse_window   fakeram_256x128  words 0 to 191 as u_level0_window,    128 + 64
+                                   words 192 to 255 two level-1 pair     columns and
+                                   sums of 33 bits, or one waiting       64 words
+                                   level-2 sample of 30 bits
+u_coarse_rows     fakeram_256x64   3 x (U, V) of 20 bits (60 bits)       768 entries,
+                                                                         15,360 bits
+================= ================ ===================================== ================
+
+The needs at ``W = 512`` follow from the schedule above.
+
+Luma delay. The two macros form one luma FIFO in which the banks alternate.
+It holds D = 24 rows plus the output pipeline, 12,288 pixels and a few tens,
+against 12,800. A second read pointer, 4 rows ahead of the output, gives Yg0
+to the back end, so the chroma buffer holds U and V only.
+
+Chroma buffer. Level-0 row ``r+2``, the last that F0(r) needs, arrives in
+luma row ``2r+4`` and is read into the level-0 window when F0(r) is made, one
+to two rows before its output in luma row ``2r+24``. It waits 18 to 19 luma
+rows, that is 9 to 9.5 level-0 rows of ``W/2 = 256`` pairs, up to 2,432
+pairs. The R0 FIFO holds up to 1.5 level-0 rows, 384 pairs. The need is
+about 2,800 pairs against 3,072.
+
+Level-0 window. The window keeps four level-0 rows, one word a column, so
+``W/2 = 256`` words, all of the macro. The fifth row of the 5x5 window comes
+from the chroma buffer and the luma delay as each column is updated.
+
+Coarse window. Level 1 has ``W/4 = 128`` columns in words 0 to 127, and
+level 2 has ``W/8 = 64`` columns in words 128 to 191. A level-1 pair sum is
+the sum of two horizontally adjacent level-0 samples of an even level-0 row,
+11 bits for each of Yg, U and V, kept until the odd row below arrives. The
+128 sums of a row, two a word, fill words 192 to 255. Level-2 pairs need no
+stored sums, because the column update reads the previous level-1 row anyway.
+When level-1 row ``2k+1`` is made during luma row ``8k+6``, each pair-sum
+word is freed just before level-2 sample ``j`` of row ``k`` is made from the
+same columns, and that sample waits in word ``192+j`` until it is filtered
+during luma row ``8k+7``. The next pair sums are written from luma row
+``8k+8``. All 256 words are used at ``W = 512``. The peak load is about 0.7
+accesses a cycle, during luma row ``8k+6``.
+
+Coarse rows. u_coarse_rows keeps F1, R1 (U, V) and F2 (U, V and its anchor)
+until their last use. F1(m) waits for R1(m). R1(m) waits for R0(2m+3), the
+last level-0 row that uses it, and F2(k) waits for R1(2k+3). Just before
+R1(2i) is made during luma row ``8i+23``, F1(2i) to F1(2i+3) wait, R1(2i-1)
+waits and F2(i-1) waits, and later moments hold the same mix. That is five
+level-1 rows of 128 x 20 bits, 12,800 bits, and one level-2 row of 64 x
+30 bits, 1,920 bits, 14,720 bits in all. The word layout uses 60 of the 64
+bits, so the capacity is 15,360 bits and the margin 640 bits, a quarter of a
+level-1 row. The count is rough, because rows are freed while others are
+written, and this memory is the tightest. If the cycle model shows it
+overflowing, the only change allowed is a fakeram_256x128 in its place, with
+the model's figures as the reason.
+
+Anchors. Anchors for upsampling into level 0 lie inside the 5x5 window of the
+same level-0 sample (level-0 rows ``r-2`` to ``r+1``, columns ``c-2`` to
+``c+1``), so R0 is formed in the same pass as F0. A level-1 anchor, at luma
+row ``4m+2``, is read from the luma delay when R1(m) is made, by luma row
+``4m+23``, 21 rows after it arrived and well within the 25 rows that the
+delay keeps. A level-2 anchor is read when F2 is made and is stored with it.
+
+The cycle model measures the occupancy of every memory. Its figures are
+given in the section `Cycle model`_.
+
+Cycle model
+-----------
+
+The cycle model runs the scheduler and the six memories cycle by cycle, with
+the row timing, the deadline order and the word layouts given above. It is
+run from the repository root with::
+
+    python3 model/cycle_model.py
+
+It streams back-to-back frames of 512 x 32, 512 x 512 and 64 x 32 at one
+pixel a cycle with the sink always ready, with tables committed at frame
+starts, and reports for each:
+
+* the input stalls, in cycles in which a beat could not be accepted
+* the late samples, R0 samples that are not ready when their output beat is
+  due
+* the peak occupancy of each memory, the luma delay in pixels, the chroma
+  buffer in pairs (raw level-0 rows and the R0 FIFO apart), the pair-sum and
+  waiting level-2 words of u_coarse_window, and u_coarse_rows in bits and
+  words
+* the peak accesses a cycle of each memory
+* the filter slots used and left idle
+
+It also asserts that every anchor read finds its pixel still stored, and it
+runs the top edge of the upsampler. The model has not been run yet, so this
+section gives no figures.
+
+Floorplan and clocking
+----------------------
+
+Outline
+~~~~~~~
+
+The core area is the cell area plus 11,890 um2 of macros, divided by the
+starting utilization of 0.52. The macros are three fakeram7_256x256 of
+33.25 x 84 um (8,379 um2), two fakeram_256x128 of 16.72 x 84 um (2,809 um2)
+and one fakeram_256x64 of 16.72 x 42 um (702 um2). The cell area is the first
+synthesis's, plus scan and an allowance for SRAM hold cells, about three on
+each SRAM input. There are 1,148 SRAM inputs (3 x 266 + 2 x 138 + 74, clocks
+aside), so the allowance is about 3,400 cells. With an estimate of
+6,300 um2 of cells the core is (6,300 + 11,890) / 0.52 = 34,980 um2, which
+at 2:1 is 264.5 x 132.3 um, near 266 x 133 um. The outline is fixed at RTL
+freeze.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The macros stand on the south edge in two groups, so that the level filter
+has the full height of the core between them. The west group holds
+u_luma_delay_a, u_luma_delay_b, u_chroma_buffer and, nearest the centre,
+u_coarse_window. The east group holds u_level0_window, nearest the centre,
+and u_coarse_rows. Each macro has all its pins on one side, on M4, and that
+side faces a channel of its own, at least 10 um wide, where its staging
+registers sit. The west group is 116.5 um of macro width and the east group
+33.4 um. With six channels of 10 um, about 56 um of the 266 um width remain
+for the filter at full height, and 49 um of height remain above the 84 um
+macros.
+
+The input, the decimator and the write staging sit north of the west group,
+and the back end and the output north of the east group. The ring node and
+the tables sit north of the centre, under their pins and above the tap lanes.
+
+Pins
+~~~~
+
+======= ===== ================================================================
+Edge    Pins  Ports
+======= ===== ================================================================
+west    36    s_axis_tvalid, s_axis_tready, s_axis_tdata, s_axis_tuser,
+              s_axis_tlast
+east    36    m_axis_tvalid, m_axis_tready, m_axis_tdata, m_axis_tuser,
+              m_axis_tlast
+north   90    clk, rst_n, ring_clk, ring_rst_n, the ring ports (66) and the
+              scan ports (20)
+south   0
+======= ===== ================================================================
+
+The west group covers the lower 84 um of the west edge, so the stream input
+pins lie in the upper 49 um, next to the input unit.
+
+Power grid
+~~~~~~~~~~
+
+Signals are routed on M1 to M7. The grid has M1 and M2 rails under the cells,
+straps on M5 and M6, which also reach the M4 power pins of the macros, and
+straps on M7, M8 and M9. The power pins are on M9, which the top level feeds.
+The static IR drop is held to 3% per rail. For the drop analysis the SRAMs
+are taken at 3.0 mW for each 256x256, 1.8 mW for each 256x128 and 1.0 mW for
+the 256x64, 13.6 mW in all. These are estimates, not characterized values.
+
+Clock tree
+~~~~~~~~~~
+
+One clock tree on clk reaches the six macro clock pins and every flop, with
+an insertion delay of at most 350 ps at SS and a skew of at most 80 ps. The
+SRAM clock pins join the register tree rather than a separate macro tree, so
+the skew cap covers them too. The top level balances the block against its
+neighbours on the same stream with these two figures.
+
+An SRAM input needs 55 ps of hold (50 ps derated by 10%) plus 8 ps of hold
+uncertainty, 63 ps in all, while a staging flop at FF gives about 28 ps. The
+missing 35 ps come either from clocking each SRAM early, within the 80 ps
+skew cap, or from delay cells at its input pins. The first clock-tree run
+decides between the two, and each channel keeps room for the delay cells.
+
+Cells and scan
+~~~~~~~~~~~~~~
+
+Flops and clock buffers use LVT cells. SLVT cells may be used where timing
+needs them, up to 32% of all cells. There are nine scan chains, eight on clk
+and one on ring_clk, each stitched by location. The reset synchronizers are
+not scanned, because in scan mode the resets come from the pins.
+
+Latency of the level filter
+---------------------------
+
+The filter latency counts from the cycle in which the window SRAM read is
+issued to the cycle in which the normalized sample is valid. Its bound is
+28 cycles, because the alignment memories are sized to it. The planned
+stages are:
+
+====================================== ======
+Stage                                  Cycles
+====================================== ======
+SRAM read                              1
+read register                          1
+tap select                             1
+distance                               1
+scale multiply                         1
+index and exp table                    1
+weight multiply                        1
+chroma products                        1
+adder tree                             2
+accumulation of three lane groups      3
+divide, 11 quotient bits, two a cycle  6
+round and clip                         1
+total                                  20
+====================================== ======
+
+The budget is 20 cycles against the bound of 28, so 8 stages remain for
+timing. The read and its register lie in cnr_level_window, before the
+filter's job input, so the filter's own ``LATENCY`` plus those two cycles
+must stay within 28. The measured figure comes from the unit testbench of
+the level filter, which counts the cycles from window read to result and
+checks them against the bound.
