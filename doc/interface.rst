@@ -100,3 +100,120 @@ access to an unmapped address                   error   data = 0
 =============================================== ======= ===============================
 
 Unused data bits of a write are ignored.
+
+Where requests meet
+-------------------
+
+This section gives the outcome wherever two requests can meet on one
+register, one table copy or one port, or says that the order is free.
+
+Ring writes and a pending commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write changes the shadow only. Frames use it from the commit on. A commit
+is pending from the beat that writes 1 to the commit register until the pixel
+side has taken it. A write of any RW register in that time, the commit
+register included, returns with busy status and writes nothing. Beats are
+handled in the order in which they arrive on ``ring_in``, so a table write on
+the ring_clk cycle after a commit write already gets busy. The first write
+after the pending bit has cleared is done normally.
+
+Reads during a commit
+~~~~~~~~~~~~~~~~~~~~~
+
+A read while a commit is pending returns done and the shadow copy, which the
+node holds still until the pixel side has taken it. The read therefore shows
+the set that the next frame will use. A read that follows a write of the same
+address, even on the next ring_clk cycle, returns the written value.
+
+Commit against a frame start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commit request crosses to ``clk`` through a two-flop synchronizer, so the
+pixel side sees it two to three clk cycles after the ring node raises it. A
+frame start is the beat that the count makes the first of a frame, whatever
+its TUSER. The rule is that a commit is taken at the next frame start after
+the pixel side sees the request. A request that reaches the pixel side in the
+cycle in which a frame's first beat is accepted is not taken by that frame.
+It waits for the following frame start, and that frame still runs on the
+previous set. Taking a commit loads only the copy of the new frame's parity,
+so frames that are still in flight keep their own set. The pending bit clears
+on the ring once the acknowledge has crossed back.
+
+Because ``ring_clk`` and ``clk`` are asynchronous, the ports do not show in
+which cycle the request reaches the pixel side. A testbench that writes the
+commit within a few clk cycles of a frame's first beat must accept either of
+the two frames as the first one on the new set.
+
+Pixel reset during a transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the cycle in which ``rst_n`` falls until the second rising edge of
+``clk`` after it rises, ``s_axis_tready`` and ``m_axis_tvalid`` are low, so
+no handshake completes on either stream. A beat that the source offers in
+that time stays with the source. Beats that were accepted before the reset
+and have not left are dropped, and the remaining beats of a partly sent
+output frame never come. In the first cycle after release ``s_axis_tready``
+is high, so a beat offered then is taken, and it is the first pixel of a
+frame. The output restarts with that frame, with TUSER on its first beat.
+
+The pixel reset also returns both pixel-side copies to their reset values,
+clears the framing mismatch count and sets status bit 1, which ring reads
+show once the flag has crossed. A pending commit stays pending and is taken
+at the first frame start after the pixel side sees it again, which clears
+status bit 1. If the reset meets a commit that is just being acknowledged,
+the pixel side may take the same shadow once more after release or not. The
+order is free here, and status bit 1 shows in both cases which set the pixel
+side runs on. Ring beats are not affected.
+
+Ring reset during a transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the cycle in which ``ring_rst_n`` falls until the second rising edge of
+``ring_clk`` after it rises, ``ring_out_valid`` is low and beats on
+``ring_in`` are neither taken nor forwarded. A beat inside the node is
+dropped, and its requester gets no response. The shadow returns to its reset
+values and a pending commit is cleared without being taken. The pixel side
+keeps both copies, and the frames in flight are not disturbed. A beat
+presented in the first ring_clk cycle after release is handled normally.
+
+If the ring reset asserts while the pixel side still sees a pending request,
+up to three clk cycles before a frame start, that frame start can load the
+shadow while it is being reset. The specification does not define the copy
+loaded in that case.
+
+Framing flags against the geometry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The count against the programmed geometry decides where rows and frames
+begin and end. A beat whose TUSER or TLAST disagrees with the count adds one
+to the framing mismatch count, once for the beat even if both flags
+disagree, and is otherwise processed as if its flags were right. An early
+TUSER does not restart the frame, and a missing TLAST does not lengthen the
+row. The output keeps the programmed geometry, with TUSER and TLAST made from
+the count, so it stays well formed. A pixel reset brings a source that has
+lost its frame position back into step.
+
+Long output back-pressure
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``m_axis_tready`` is low the output holds its beat, and input beats
+keep filling the luma delay and the chroma buffer. When these are full,
+``s_axis_tready`` falls and stays low until the output moves again. No beat
+is lost or reordered, however long the back-pressure lasts, and the output
+is the same as with the sink always ready. How many beats are accepted after
+the output stops depends on the width and on the state of the schedule, and
+is not specified.
+
+Hop count and response bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two copies of the block on the ring are identical and have no strap.
+Their place on the ring tells them apart. A request with hop count 0 is
+taken by the first node that it reaches and one with hop count 1 by the
+second, and each node that passes a request decrements its count. A node
+forwards a beat whose response bit is set unchanged, so a response is never
+taken again and returns to the start of the ring. A request whose hop count
+is larger than the number of nodes after it returns to the start of the ring
+with its response bit still clear, and no register is accessed. Every node
+delays a beat by two ring_clk edges.
