@@ -1,0 +1,218 @@
+Sydney-CNR integration notes
+============================
+
+``cnr`` is one flat ASAP7 macro that removes chroma noise from the 4:2:0
+pixel stream between the color stage (west) and tone mapping (east), which
+share its pixel clock. The ISP has two pipes and places the block once in
+each, from the same views. The two copies are identical and are told apart
+only by their place on the register ring.
+
+Ports and registers are specified in the interface specification, and the
+floorplan is derived in the specification's section Floorplan and clocking.
+
+Outline and pins
+----------------
+
+The outline is a rectangle, twice as wide as it is tall. It is sized from
+the first synthesis at 52% utilization and fixed at RTL freeze. The
+estimate before synthesis is a core of about 266 x 133 um. The six SRAMs
+stand along the south edge, so the south edge has no pins.
+
+======= ===== ===================================================================
+Edge    Pins  Ports
+======= ===== ===================================================================
+west    36    s_axis_tvalid, s_axis_tready, s_axis_tdata (32), s_axis_tuser,
+              s_axis_tlast, in the upper part of the edge
+east    36    m_axis_tvalid, m_axis_tready, m_axis_tdata (32), m_axis_tuser,
+              m_axis_tlast
+north   90    clk (near the centre), rst_n, ring_clk, ring_rst_n,
+              ring_in_valid, ring_in_data (32), ring_out_valid,
+              ring_out_data (32), scan_en, scan_mode, scan_in (9),
+              scan_out (9)
+south   0
+======= ===== ===================================================================
+
+Pin positions and layers are those of the LEF. Every port is registered
+inside the block, next to its pins. ``s_axis_tready`` and ``m_axis_tvalid``
+are the AND of a register and the pixel reset synchronizer output.
+
+Clocks and budgets
+------------------
+
+================ ============= ============= =====================================
+Clock            func          shift         Notes
+================ ============= ============= =====================================
+clk              941 ps        10 ns         shared with both stream neighbours
+ring_clk         10 ns         10 ns         asynchronous to clk
+================ ============= ============= =====================================
+
+Uncertainty is 28 ps for setup and 8 ps for hold on both clocks in both
+modes, with 5% on-chip variation. Setup is closed at SS (0.63 V, 100 C), and
+hold at SS and FF.
+
+The port budgets below are the time that the outside path may use. They
+count from the mean clock arrival at the block's port registers, so they
+hold only when the top level balances the clock of the block against that of
+its neighbours (see `Clock insertion delay and skew`_). Each ready signal
+takes the budget of its own stream. The minimum delay is 0 on every port.
+
+=================== ========== ========= =========================================
+Ports               Direction  Budget    Left inside the block at 941 ps
+=================== ========== ========= =========================================
+s_axis_* inputs     in         380 ps    533 ps, less the setup time
+s_axis_tready       out        380 ps    533 ps
+m_axis_* outputs    out        420 ps    493 ps
+m_axis_tready       in         420 ps    493 ps, less the setup time
+ring_in_*           in         5 ns      5 ns of the 10 ns ring_clk period
+ring_out_*          out        5 ns      5 ns
+=================== ========== ========= =========================================
+
+The inside figures are the period less the budget and the 28 ps of setup
+uncertainty (941 - 380 - 28 = 533 ps). Because every port is registered,
+the block needs much less than that, and the extracted timing summary gives
+the actual figures.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted low, and each may be used
+alone. A reset is asserted asynchronously and released through a two-flop
+synchronizer of its own domain, on the second rising edge of its clock after
+the pin rises. The clock must run during the reset, because every other flop
+is reset synchronously.
+
+* ``rst_n`` empties the pixel pipeline, the delay pointers and the schedule,
+  returns both pixel-side table copies to their reset values and sets status
+  bit 1 on the ring. No stream handshake completes while it is asserted. Recovery is a
+  pixel reset followed by a commit.
+* ``ring_rst_n`` returns the shadow tables to their reset values, clears a
+  pending commit and drops ring beats while it is asserted. The pixel side
+  keeps its tables and its frames.
+
+In scan mode the synchronizers are bypassed and the resets come straight
+from the pins. The interface specification gives the outcome of each reset
+in mid-traffic.
+
+Modes and case analysis
+-----------------------
+
+======= ==================================== =================================
+Mode    Case analysis                        Use
+======= ==================================== =================================
+func    scan_en = 0, scan_mode = 0           normal operation
+shift   scan_en = 1, scan_mode = 1           scan shift at 100 MHz
+======= ==================================== =================================
+
+In functional use both scan inputs are tied to 0 or driven low by the chip's
+test controller. There are nine scan chains. Chains 0 to 7 are clocked by
+clk and chain 8 by ring_clk. Each chain runs from ``scan_in[i]`` to
+``scan_out[i]``, and the chain lengths are given with the scan-inserted
+netlist. The reset synchronizers are not on any chain.
+
+Register ring between the two copies
+------------------------------------
+
+The ring is a daisy chain on ``ring_clk``. The ring master's output goes to
+``ring_in_*`` of the first copy, the first copy's ``ring_out_*`` goes to
+``ring_in_*`` of the second, and the second copy's ``ring_out_*`` returns
+to the master. There is no back-pressure and no strap. A request is taken by
+the copy at which its hop count reaches zero, as the specification's section
+Register ring defines.
+
+======================= ============= =====================================
+Request hop count       Taken by      Round trip through the block copies
+======================= ============= =====================================
+0                       first copy    4 ring_clk cycles
+1                       second copy   4 ring_clk cycles
+2 or 3                  no copy       4 ring_clk cycles, response bit clear
+======================= ============= =====================================
+
+Each copy delays every beat by two ring_clk edges, so the round trip through
+both is four cycles plus the top level's own wiring and registers. With pipe
+0's copy placed first, hop count 0 addresses pipe 0 and hop count 1 pipe 1.
+A response has its response bit set and passes the other copy unchanged.
+The link from one copy's ``ring_out_*`` to the other's ``ring_in_*`` is a
+register-to-register path on ring_clk. The two 5 ns budgets together make
+up the period, so the top level times that link with its wire delay and the
+ring_clk skew between the two copies.
+
+Clock insertion delay and skew
+------------------------------
+
+One clock tree on clk reaches every flop and the clock pins of the six
+SRAMs. Its insertion delay from the clk pin is at most 350 ps at SS and its
+skew at most 80 ps. The top level balances this delay against both
+neighbours on the same stream, so that the port budgets above hold at both
+ends. The measured figures come from the clock-tree run and go into the
+table under `Figures`_. The Liberty view carries the insertion delay in its
+clock-to-output and setup arcs.
+
+Power
+-----
+
+The power pins, VDD and VSS, are on M9, which the top level feeds. M8 and M9
+carry power, and signals are routed on M1 to M7 only. Top-level signals
+should therefore not be routed across the block. Inside, the grid has M1 and
+M2 rails, straps on M5 and M6 that also reach the M4 power pins of the SRAMs,
+and straps on M7, M8 and M9.
+
+The static IR drop inside the block is held to 3% per rail, measured from
+the M9 pins. The drops of the levels add, so the top level's own drop to
+these pins must come out of the chip's budget, and the block's 3% is its
+share of it. For the IR analysis the SRAMs are taken at the following
+figures, which are estimates, not characterized values.
+
+=================== ====== ============ ==========
+Macro               Count  Each         Total
+=================== ====== ============ ==========
+fakeram7_256x256    3      3.0 mW       9.0 mW
+fakeram_256x128     2      1.8 mW       3.6 mW
+fakeram_256x64      1      1.0 mW       1.0 mW
+all SRAMs           6                   13.6 mW
+=================== ====== ============ ==========
+
+The power of the standard cells comes from the activity of the testbench's
+workload run on the final netlist.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout and the installed
+tools. None of them is kept in the repository.
+
+=============================== ================================================
+View                            Contents
+=============================== ================================================
+GDS                             the routed layout, with the SRAMs' own layouts
+LEF                             outline, pins and obstructions for placement
+Liberty                         timing model of the block at SS and at FF
+scan-inserted netlist           the final netlist with the nine chains
+SDC                             constraints of the func and shift modes
+SPEF                            parasitics extracted from the final layout
+extracted timing summary        setup and hold slack, insertion delay and skew
+                                at SS and at FF
+=============================== ================================================
+
+Figures
+-------
+
+The table gives each figure that the integrator needs and the run that
+measures it. The measured values are filled in from the run records as the
+runs land. None of these runs has been done yet, so no value is given here.
+
+================================ ===================== ============================
+Figure                           Target                Measured by
+================================ ===================== ============================
+core outline                     2:1, about 266 x      floorplan at RTL freeze
+                                 133 um (estimate)
+placed cells                     about 50,000          first synthesis and
+                                                       placement
+clk insertion delay at SS        350 ps at most        clock-tree run
+clk skew at SS                   80 ps at most         clock-tree run
+setup slack at SS                0 or more             sign-off timing
+hold slack at SS and FF          0 or more             sign-off timing
+static IR drop                   3% per rail at most   sign-off power grid
+SLVT share of cells              32% at most           sign-off
+sustained input rate             1000 pixels per       workload run
+                                 1000 cycles
+================================ ===================== ============================
