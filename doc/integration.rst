@@ -42,7 +42,7 @@ Clocks and budgets
 ================ ============= ============= =====================================
 Clock            func          shift         Notes
 ================ ============= ============= =====================================
-clk              941 ps        10 ns         shared with both stream neighbours
+clk              941 ps        10 ns         also clocks both stream neighbours
 ring_clk         10 ns         10 ns         asynchronous to clk
 ================ ============= ============= =====================================
 
