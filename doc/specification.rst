@@ -482,7 +482,7 @@ level-0 rate. Every 8 luma rows bring 4 level-0 rows of ``W/2`` samples,
 With LANES = 9 a sample takes 3 cycles, so the filter is busy for 7.875W of
 the 8W cycles, 98.4%. At ``W = 512`` that is 1,344 samples in 4,032 of 4,096
 cycles, which leaves 64 cycles, about 21 slots, in every 8 rows. The
-scheduler must therefore issue a job in every slot, across changes of row,
+scheduler must therefore start a job in every slot, across changes of row,
 level and frame.
 
 Luma row 8k+6
@@ -721,7 +721,7 @@ Latency of the level filter
 ---------------------------
 
 The filter latency counts from the cycle in which the window SRAM read is
-issued to the cycle in which the normalized sample is valid. Its bound is
+started to the cycle in which the normalized sample is valid. Its bound is
 28 cycles, because the alignment memories are sized to it. The planned
 stages are:
 
