@@ -56,7 +56,7 @@ module cnr_ring_node (
   assign beat_hop = beat[29:28];
   assign beat_address = beat[25:16];
   assign beat_data = beat[15:0];
-  assign take = beat_valid && rst_n && !beat_response && (beat_hop == 2'd0);
+  assign take = beat_valid && !beat_response && (beat_hop == 2'd0);
 
   // Crossings from the pixel domain
   logic       ack_seen;
