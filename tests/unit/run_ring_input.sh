@@ -48,6 +48,6 @@ run_bench() {
 }
 
 run_bench ring_tb rtl/cnr_ring_node.sv rtl/cnr_table_set.sv tests/unit/ring_tb.sv
-[ -f tests/unit/input_tb.sv ] && run_bench input_tb rtl/cnr_input.sv tests/unit/input_tb.sv
+run_bench input_tb rtl/cnr_input.sv rtl/cnr_table_set.sv tests/unit/input_tb.sv
 
 exit $status
