@@ -254,10 +254,11 @@ module cnr_ring_node (
     .gated_clk (shadow_clk)
   );
 
+  // The clock gate alone holds the shadow between writes
   always_ff @(posedge shadow_clk) begin
     if (shadow_reset) begin
       shadow_tables <= RESET_TABLES;
-    end else if (table_write) begin
+    end else begin
       if (is_exp) begin
         shadow_tables.exp_weight[beat_address[5:0]] <= beat_data[7:0];
       end

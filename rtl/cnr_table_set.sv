@@ -91,10 +91,11 @@ module cnr_table_set (
     .gated_clk (clk_odd)
   );
 
+  // The clock gates alone hold each copy between loads
   always_ff @(posedge clk_even) begin
     if (!rst_n) begin
       tables_even <= RESET_TABLES;
-    end else if (load_even) begin
+    end else begin
       tables_even <= source_even;
     end
   end
@@ -102,7 +103,7 @@ module cnr_table_set (
   always_ff @(posedge clk_odd) begin
     if (!rst_n) begin
       tables_odd <= RESET_TABLES;
-    end else if (load_odd) begin
+    end else begin
       tables_odd <= source_odd;
     end
   end
