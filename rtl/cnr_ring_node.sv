@@ -126,31 +126,40 @@ module cnr_ring_node (
   assign is_read_only = is_status || is_count;
   assign is_mapped = is_table || is_commit || is_read_only;
 
+  // Shadow tables
+  logic [EXP_ENTRIES-1:0][7:0]             exp_weight;
+  logic [LEVELS*NOISE_BINS-1:0][7:0]       noise_scale;
+  logic [SPATIAL_TAPS-1:0][7:0]            spatial_weight;
+  logic [1:0][7:0]                         up_scale;
+  logic [1:0][8:0]                         blend_beta;
+  logic [6:0]                              width_div8;
+  logic [9:0]                              height_div8;
+
   // Present value of the addressed register
   logic [15:0] read_value;
 
   always_comb begin
     read_value = 16'd0;
     if (is_exp) begin
-      read_value = {8'd0, shadow_tables.exp_weight[beat_address[5:0]]};
+      read_value = {8'd0, exp_weight[beat_address[5:0]]};
     end
     if (is_noise) begin
-      read_value = {8'd0, shadow_tables.noise_scale[beat_address[5:4]][beat_address[3:0]]};
+      read_value = {8'd0, noise_scale[beat_address[5:0]]};
     end
     if (is_spatial) begin
-      read_value = {8'd0, shadow_tables.spatial_weight[beat_address[2:0]]};
+      read_value = {8'd0, spatial_weight[beat_address[2:0]]};
     end
     if (is_up_scale) begin
-      read_value = {8'd0, shadow_tables.up_scale[beat_address[0]]};
+      read_value = {8'd0, up_scale[beat_address[0]]};
     end
     if (is_blend_beta) begin
-      read_value = {7'd0, shadow_tables.blend_beta[beat_address[0]]};
+      read_value = {7'd0, blend_beta[beat_address[0]]};
     end
     if (is_width) begin
-      read_value = {6'd0, shadow_tables.width_div8, 3'd0};
+      read_value = {6'd0, width_div8, 3'd0};
     end
     if (is_height) begin
-      read_value = {3'd0, shadow_tables.height_div8, 3'd0};
+      read_value = {3'd0, height_div8, 3'd0};
     end
     if (is_commit) begin
       read_value = {15'd0, pending};
@@ -236,7 +245,7 @@ module cnr_ring_node (
     end
   end
 
-  // Shadow tables
+  // Shadow write
   // A ring reset returns the shadow to its reset values one edge after it has
   // cleared the request, so the pixel side, whose synchronizer still shows the
   // request for two or three clk cycles, never loads a shadow that changes.
@@ -257,30 +266,46 @@ module cnr_ring_node (
   // The clock gate alone holds the shadow between writes
   always_ff @(posedge shadow_clk) begin
     if (shadow_reset) begin
-      shadow_tables <= RESET_TABLES;
+      exp_weight <= EXP_WEIGHT_RESET;
+      noise_scale <= NOISE_SCALE_RESET;
+      spatial_weight <= SPATIAL_WEIGHT_RESET;
+      up_scale <= UP_SCALE_RESET;
+      blend_beta <= BLEND_BETA_RESET;
+      width_div8 <= WIDTH_DIV8_RESET;
+      height_div8 <= HEIGHT_DIV8_RESET;
     end else begin
       if (is_exp) begin
-        shadow_tables.exp_weight[beat_address[5:0]] <= beat_data[7:0];
+        exp_weight[beat_address[5:0]] <= beat_data[7:0];
       end
       if (is_noise) begin
-        shadow_tables.noise_scale[beat_address[5:4]][beat_address[3:0]] <= beat_data[7:0];
+        noise_scale[beat_address[5:0]] <= beat_data[7:0];
       end
       if (is_spatial) begin
-        shadow_tables.spatial_weight[beat_address[2:0]] <= beat_data[7:0];
+        spatial_weight[beat_address[2:0]] <= beat_data[7:0];
       end
       if (is_up_scale) begin
-        shadow_tables.up_scale[beat_address[0]] <= beat_data[7:0];
+        up_scale[beat_address[0]] <= beat_data[7:0];
       end
       if (is_blend_beta) begin
-        shadow_tables.blend_beta[beat_address[0]] <= beat_data[8:0];
+        blend_beta[beat_address[0]] <= beat_data[8:0];
       end
       if (is_width) begin
-        shadow_tables.width_div8 <= beat_data[9:3];
+        width_div8 <= beat_data[9:3];
       end
       if (is_height) begin
-        shadow_tables.height_div8 <= beat_data[12:3];
+        height_div8 <= beat_data[12:3];
       end
     end
+  end
+
+  always_comb begin
+    shadow_tables.exp_weight = exp_weight;
+    shadow_tables.noise_scale = noise_scale;
+    shadow_tables.spatial_weight = spatial_weight;
+    shadow_tables.up_scale = up_scale;
+    shadow_tables.blend_beta = blend_beta;
+    shadow_tables.width_div8 = width_div8;
+    shadow_tables.height_div8 = height_div8;
   end
 
   // Outgoing beat
