@@ -1,3 +1,7 @@
+// Input stream unit. A beat passes a port register, a counting stage and an
+// output register. The count against the geometry of the frame's own table
+// copy decides the framing, and TUSER and TLAST are only compared with it.
+// frame_start leaves the counting stage, one cycle ahead of the pixel.
 module cnr_input (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -28,10 +32,6 @@ module cnr_input (
   output logic                 framing_mismatch
 );
 
-  // Input stream unit. A beat passes a port register, a counting stage and an
-  // output register. The count against the geometry of the frame's own table
-  // copy decides the framing, and TUSER and TLAST are only compared with it.
-  // frame_start leaves the counting stage, one cycle ahead of the pixel.
 
   // Port registers
   logic        ready;

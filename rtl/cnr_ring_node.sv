@@ -1,3 +1,7 @@
+// One node of the register ring. A beat is captured in the input register,
+// taken or forwarded in one combinational stage, and leaves from the output
+// register on the next edge. The node holds the shadow table set and raises
+// commit_request, a level to the pixel domain, until the acknowledge returns.
 module cnr_ring_node (
   input  logic                 ring_clk,
   input  logic                 rst_n,
@@ -15,10 +19,6 @@ module cnr_ring_node (
   input  logic [7:0]           mismatch_count_gray
 );
 
-  // One node of the register ring. A beat is captured in the input register,
-  // taken or forwarded in one combinational stage, and leaves from the output
-  // register on the next edge. The node holds the shadow table set and raises
-  // commit_request, a level to the pixel domain, until the acknowledge returns.
 
   import cnr_pkg::*;
   import cnr_defaults_pkg::*;

@@ -1,3 +1,8 @@
+// Pixel-side table copies, one for each frame parity. At a frame start the
+// copy of the new parity is loaded from the ring's shadow when a commit is
+// pending and not yet acknowledged, and from the other copy otherwise. The
+// shadow is held still by the ring node while its request is high, so it is
+// sampled here without a synchronizer of its own.
 module cnr_table_set (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -17,11 +22,6 @@ module cnr_table_set (
   output cnr_pkg::cnr_tables_t tables_odd
 );
 
-  // Pixel-side table copies, one for each frame parity. At a frame start the
-  // copy of the new parity is loaded from the ring's shadow when a commit is
-  // pending and not yet acknowledged, and from the other copy otherwise. The
-  // shadow is held still by the ring node while its request is high, so it is
-  // sampled here without a synchronizer of its own.
 
   import cnr_pkg::*;
   import cnr_defaults_pkg::*;
