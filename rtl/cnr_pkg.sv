@@ -10,6 +10,11 @@ package cnr_pkg;
   localparam int unsigned LEVELS = 3;
   localparam int unsigned SPATIAL_TAPS = 6;
 
+  // Level filter and upsampler sizing
+  localparam int unsigned LANES = 9;
+  localparam int unsigned FILTER_LATENCY = 12 + (25 + LANES - 1) / LANES;
+  localparam int unsigned UPSAMPLER_LATENCY = 13;
+
   // One complete set of filter and geometry tables
   typedef struct packed {
     logic [9:0]                        height_div8;
