@@ -723,10 +723,12 @@ def main():
             busy = 100.0 * model.filter_jobs * model.slot / model.cycle
             if name in REQUIRED and (stall or late or anchors or not drained):
                 failed = True
-            if anchors or not drained:
-                failed = True
             l1_limit = COARSE_ROW_WORDS * 3 // 4
             l2_limit = COARSE_ROW_WORDS // 4
+            if anchors or not drained or model.luma_peak > LUMA_WORDS or model.chroma_peak > 256:
+                failed = True
+            if model.coarse_rows_peak_l1 > l1_limit or model.coarse_rows_peak_l2 > l2_limit:
+                failed = True
             row = (lanes, name, rate, stall, late, model.luma_peak_lag,
                    f"{model.luma_peak}/{LUMA_WORDS}", f"{model.chroma_peak}/256",
                    f"{model.coarse_rows_peak_l1}/{l1_limit}", f"{model.coarse_rows_peak_l2}/{l2_limit}",
