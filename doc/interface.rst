@@ -69,7 +69,7 @@ Address        Access Contents                  Bits      Reset
 0x07C          RW     width in pixels           [15:0]    512
 0x07D          RW     height in rows            [15:0]    32
 0x080          RW     commit                    [0]       0
-0x081          RO     status                    [1:0]     0
+0x081          RO     status                    [1:0]     2
 0x082          RO     framing mismatch count    [7:0]     0
 ============== ====== ========================= ========= =====================
 
@@ -77,7 +77,10 @@ Commit (0x080). Writing 1 to bit 0 requests a commit, which is then pending
 until the pixel domain takes it at the next frame start. A read returns 1
 while a commit is pending. Writing 0 does nothing.
 
-Status (0x081). Bit 0 is the pending commit. Bit 1 is set by a pixel reset
+Status (0x081). Bit 0 is the pending commit. It stays set until the
+acknowledge from the pixel side has fallen again, a few ring cycles after
+the commit was taken, so that a commit is never lost when clk runs slowly.
+Bit 1 is set by a pixel reset
 and cleared when the pixel domain takes a commit; while it is set the pixel
 side runs on reset values.
 
@@ -91,15 +94,18 @@ Access outcomes
 Request                                         Status  Effect
 =============================================== ======= ===============================
 read of a mapped address                        done    data = value
-write of a table entry, no commit pending        done    written, data = new value
-write of any RW register while a commit pends   busy    nothing written, data = value
-width or height that is out of range or not a   error   nothing written, data = value
-multiple of 8, or blend_beta above 256
+write of an RW register, no commit pending       done    written, data = new value
+write of an RW register while a commit pends    busy    nothing written, data = value
+width, height or blend_beta out of range         error   nothing written, data = value
 write to a read-only register                   error   nothing written, data = value
 access to an unmapped address                   error   data = 0
 =============================================== ======= ===============================
 
-Unused data bits of a write are ignored.
+A width or height is in range when it is a multiple of 8 from 64 to 512
+(width) or from 32 to 4096 (height). blend_beta is in range up to 256. While
+a commit pends every write to an RW register is busy, whatever its value, and
+writes to read-only or unmapped addresses are errors. Unused data bits of a
+write are ignored.
 
 Where requests meet
 -------------------
