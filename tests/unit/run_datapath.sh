@@ -21,7 +21,7 @@ for lanes in 9 13; do
     --Mdir "$out/level_filter_$lanes" -o level_filter_tb \
     $filter_sources tests/unit/level_filter_tb.sv > "$out/level_filter_$lanes.build.log" 2>&1
   "$out/level_filter_$lanes/level_filter_tb" +vectors="$vectors" | tee "$out/level_filter_$lanes.log"
-  tail -n 1 "$out/level_filter_$lanes.log" | grep -q "^BENCH PASS" || status=1
+  grep "^BENCH " "$out/level_filter_$lanes.log" | tail -n 1 | grep -q "^BENCH PASS" || status=1
 done
 
 if [ -f rtl/cnr_upsampler.sv ]; then
@@ -30,7 +30,7 @@ if [ -f rtl/cnr_upsampler.sv ]; then
     --Mdir "$out/upsampler" -o upsampler_tb \
     $upsampler_sources tests/unit/upsampler_tb.sv > "$out/upsampler.build.log" 2>&1
   "$out/upsampler/upsampler_tb" +vectors="$vectors" | tee "$out/upsampler.log"
-  tail -n 1 "$out/upsampler.log" | grep -q "^BENCH PASS" || status=1
+  grep "^BENCH " "$out/upsampler.log" | tail -n 1 | grep -q "^BENCH PASS" || status=1
 else
   echo "rtl/cnr_upsampler.sv missing"
   status=1
