@@ -305,18 +305,14 @@ class Model:
 
     # Stream steps
     #
-    # Every step shifts one column into the stream's window registers. A step
-    # takes the next column of the head pass when it is ready, otherwise a
-    # pending tail job of the previous pass shifts a dummy column alone.
+    # Every step shifts one column into the stream's window registers. The
+    # last two jobs of a pass (its tail) shift a dummy column each, without
+    # a memory access.
 
     def stream_step(self, stream):
         p = stream.queue[0] if stream.queue else None
         if stream.pending_tails:
             job = stream.pending_tails[0]
-            if p is not None:
-                column = self.column_step(stream, p)
-                if column[1]:
-                    return (job, p, column[0], self.job_ready(job), self.step_deadline(stream, p, job))
             return (job, None, 0, self.job_ready(job), self.step_deadline(stream, None, job))
         if p is None:
             return None
