@@ -1,0 +1,1207 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of cnr
+module cnr_tb;
+
+  // Case sizes
+  localparam int MAX_BEATS = 266240;
+  localparam int MAX_RING_BEATS = 4096;
+  localparam int MAX_COUNT_WORDS = 1029;
+  localparam int MAX_FRAMES = MAX_COUNT_WORDS - 5;
+  localparam int NO_GATE = 32'h7fffffff;
+
+  // Run limits
+  localparam int WATCHDOG_CYCLES = 60000;
+  localparam int MAX_CYCLES = 2000000;
+  localparam int MAX_ERRORS = 20;
+  localparam int MAX_POLLS = 20000;
+
+  // Ring register map
+  localparam logic [9:0] ADDRESS_BLEND_BETA = 10'h07A;
+  localparam logic [9:0] ADDRESS_WIDTH = 10'h07C;
+  localparam logic [9:0] ADDRESS_HEIGHT = 10'h07D;
+  localparam logic [9:0] ADDRESS_COMMIT = 10'h080;
+  localparam logic [9:0] ADDRESS_STATUS = 10'h081;
+  localparam logic [9:0] ADDRESS_MISMATCH = 10'h082;
+  localparam logic [1:0] STATUS_DONE = 2'd0;
+  localparam logic [1:0] STATUS_BUSY = 2'd1;
+  localparam logic [1:0] STATUS_ERROR = 2'd2;
+
+  // Design ports
+  logic clk;
+  logic rst_n;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [31:0] s_axis_tdata;
+  logic s_axis_tuser;
+  logic s_axis_tlast;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+  logic [31:0] m_axis_tdata;
+  logic m_axis_tuser;
+  logic m_axis_tlast;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic scan_en;
+  logic scan_mode;
+  logic [8:0] scan_in;
+  logic [8:0] scan_out;
+
+  cnr dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tlast(m_axis_tlast),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  string case_root;
+  int unsigned seed;
+  real period_ns;
+  real clock_high_ns;
+  real clock_low_ns;
+  int errors;
+
+  // Case data
+  logic [35:0] input_beats [MAX_BEATS];
+  logic [35:0] output_beats [MAX_BEATS];
+  logic [39:0] ring_lines [MAX_RING_BEATS];
+  logic [31:0] count_words [MAX_COUNT_WORDS];
+  string case_name;
+  int input_total;
+  int output_total;
+  int ring_total;
+  int frame_total;
+  int mismatch_expected;
+  int frame_first [MAX_FRAMES];
+  int ring_first [MAX_FRAMES + 1];
+
+  // Pixel side state, updated at rising clk edges
+  longint clock_cycle;
+  longint progress_cycle;
+  int pixel_release_edges;
+  bit pixel_reset_now;
+  bit pixel_checking;
+  bit release_check_armed;
+  bit source_active;
+  bit source_restart;
+  int source_limit;
+  int input_gate;
+  int valid_percent;
+  int ready_percent;
+  int input_index;
+  int input_accepted;
+  longint first_input_cycle;
+  longint last_input_cycle;
+  bit sink_active;
+  int output_index;
+  int output_frame;
+  int output_row;
+  int output_column;
+  bit output_held;
+  logic [33:0] output_held_beat;
+  int unsigned source_random;
+  int unsigned sink_random;
+
+  // Ring side state
+  typedef struct {
+    logic [31:0] request;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit present;
+    bit dropped;
+    int ticket;
+  } ring_slot_t;
+
+  ring_slot_t ring_waiting [$];
+  ring_slot_t ring_flight [2];
+  logic [31:0] ring_responses [int];
+  bit ring_response_dropped [int];
+  int ring_pushed;
+  int ring_completed;
+  int ring_release_edges;
+  bit ring_reset_now;
+  bit ring_checking;
+  int unsigned ring_random;
+
+  // Register model of the ring node
+  logic [15:0] model_registers [128];
+  logic [15:0] saved_registers [128];
+  bit model_pending;
+  bit model_pending_known;
+  bit model_defaults;
+  bit model_defaults_known;
+  logic [7:0] model_mismatch;
+  bit model_mismatch_known;
+  bit commit_since_pixel_reset;
+
+  // Schedule control
+  int ring_reset_frame;
+  bit schedule_done;
+
+  // Reporting
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+
+    // Nothing more of the calling process may run
+    #1;
+  endtask
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $display("BENCH FAIL at %0t ps: %s", $time, message);
+    if (errors >= MAX_ERRORS) begin
+      finish_run();
+    end
+  endtask
+
+  function automatic string beat_text(input logic [33:0] beat);
+    return $sformatf("user %0d last %0d Y %0d U %0d V %0d top %0d", beat[33], beat[32],
+                     beat[9:0], beat[19:10], beat[29:20], beat[31:30]);
+  endfunction
+
+  // Random numbers
+
+  function automatic int unsigned next_random(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic bit random_chance(inout int unsigned state, input int percent);
+    int unsigned value;
+    value = next_random(state);
+    return (value % 100) < percent;
+  endfunction
+
+  // Clocks
+
+  initial begin
+    clk = 1'b0;
+    period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clock_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clock_low_ns = period_ns - clock_high_ns;
+    forever begin
+      #(clock_low_ns) clk = 1'b1;
+      #(clock_high_ns) clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts off the pixel clock grid and drifts against it.
+  initial begin
+    ring_clk = 1'b0;
+    #3.7;
+    forever begin
+      #5.0 ring_clk = ~ring_clk;
+    end
+  end
+
+  // Case files
+
+  function automatic bit file_exists(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      return 1'b0;
+    end
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string directory;
+    int frame;
+    directory = {case_root, "/", name};
+    case_name = name;
+    foreach (count_words[i]) begin
+      count_words[i] = 32'hffffffff;
+    end
+    if (!file_exists({directory, "/count.hex"}) || !file_exists({directory, "/input.hex"})
+        || !file_exists({directory, "/output.hex"}) || !file_exists({directory, "/ring.hex"})) begin
+      fail($sformatf("case %s is missing a file in %s", name, directory));
+      finish_run();
+    end
+    $readmemh({directory, "/count.hex"}, count_words);
+    input_total = int'(count_words[0]);
+    output_total = int'(count_words[1]);
+    ring_total = int'(count_words[2]);
+    frame_total = int'(count_words[3]);
+    mismatch_expected = int'(count_words[4]);
+    if (input_total <= 0 || input_total > MAX_BEATS || output_total <= 0 || output_total > MAX_BEATS
+        || ring_total < 0 || ring_total > MAX_RING_BEATS || frame_total <= 0 || frame_total > MAX_FRAMES
+        || count_words[5 + frame_total - 1] == 32'hffffffff) begin
+      fail($sformatf("case %s has unusable counts", name));
+      finish_run();
+    end
+    for (int f = 0; f < frame_total; f++) begin
+      frame_first[f] = int'(count_words[5 + f]);
+    end
+
+    // Sentinels show a file shorter than its count
+    input_beats[input_total - 1] = 36'hfffffffff;
+    output_beats[output_total - 1] = 36'hfffffffff;
+    ring_lines[0] = 40'hffffffffff;
+    if (ring_total > 0) begin
+      ring_lines[ring_total - 1] = 40'hffffffffff;
+    end
+    $readmemh({directory, "/input.hex"}, input_beats);
+    $readmemh({directory, "/output.hex"}, output_beats);
+    $readmemh({directory, "/ring.hex"}, ring_lines);
+    if (input_beats[input_total - 1] == 36'hfffffffff || output_beats[output_total - 1] == 36'hfffffffff
+        || (ring_total > 0 && ring_lines[ring_total - 1] == 40'hffffffffff)) begin
+      fail($sformatf("case %s has a file shorter than its count", name));
+      finish_run();
+    end
+
+    // Ring writes grouped by frame
+    frame = 0;
+    ring_first[0] = 0;
+    for (int r = 0; r < ring_total; r++) begin
+      if (int'(ring_lines[r][39:32]) < frame || int'(ring_lines[r][39:32]) >= frame_total
+          || ring_lines[r][31:28] != 4'b0100 || ring_lines[r][27:26] != 2'b00) begin
+        fail($sformatf("case %s ring line %0d is not an ordered write request", name, r));
+        finish_run();
+      end
+      while (frame < int'(ring_lines[r][39:32])) begin
+        frame = frame + 1;
+        ring_first[frame] = r;
+      end
+    end
+    while (frame < frame_total) begin
+      frame = frame + 1;
+      ring_first[frame] = ring_total;
+    end
+    $display("case %s: %0d input beats, %0d output beats, %0d ring writes, %0d frames", name,
+             input_total, output_total, ring_total, frame_total);
+  endtask
+
+  // Register model
+
+  function automatic logic [15:0] reset_value(input logic [9:0] address);
+    real weight;
+    if (address < 10'h040) begin
+      weight = 255.0 * (2.0 ** (-real'(address) / 8.0));
+      return 16'($rtoi($floor(weight + 0.5)));
+    end
+    if (address < 10'h070) begin
+      return 16'd64;
+    end
+    case (address)
+      10'h070: return 16'd255;
+      10'h071: return 16'd204;
+      10'h072: return 16'd164;
+      10'h073: return 16'd105;
+      10'h074: return 16'd84;
+      10'h075: return 16'd43;
+      10'h078, 10'h079: return 16'd64;
+      10'h07A, 10'h07B: return 16'd128;
+      ADDRESS_WIDTH: return 16'd512;
+      ADDRESS_HEIGHT: return 16'd32;
+      default: return 16'd0;
+    endcase
+  endfunction
+
+  function automatic bit is_table(input logic [9:0] address);
+    return address < 10'h076 || (address >= 10'h078 && address <= ADDRESS_HEIGHT);
+  endfunction
+
+  function automatic bit is_mapped(input logic [9:0] address);
+    return is_table(address) || (address >= ADDRESS_COMMIT && address <= ADDRESS_MISMATCH);
+  endfunction
+
+  function automatic logic [15:0] field_mask(input logic [9:0] address);
+    if (address == ADDRESS_WIDTH || address == ADDRESS_HEIGHT) begin
+      return 16'hffff;
+    end
+    if (address == ADDRESS_BLEND_BETA || address == ADDRESS_BLEND_BETA + 10'd1) begin
+      return 16'h01ff;
+    end
+    return 16'h00ff;
+  endfunction
+
+  function automatic bit geometry_valid(input logic [9:0] address, input logic [15:0] value);
+    if (value[2:0] != 3'd0) begin
+      return 1'b0;
+    end
+    if (address == ADDRESS_WIDTH) begin
+      return value >= 16'd64 && value <= 16'd512;
+    end
+    return value >= 16'd32 && value <= 16'd4096;
+  endfunction
+
+  task automatic model_ring_reset();
+    for (int a = 0; a < 128; a++) begin
+      model_registers[a] = reset_value(10'(a));
+    end
+    model_pending = 1'b0;
+    model_pending_known = 1'b1;
+  endtask
+
+  task automatic model_pixel_reset();
+    model_defaults = 1'b1;
+    model_defaults_known = 1'b0;
+    model_mismatch = 8'd0;
+    model_mismatch_known = 1'b0;
+    commit_since_pixel_reset = 1'b0;
+  endtask
+
+  // Value of a mapped register and the bits of it that the bench knows
+  task automatic model_value(input logic [9:0] address, output logic [15:0] value, output logic [15:0] known);
+    value = 16'd0;
+    known = 16'hffff;
+    if (is_table(address)) begin
+      value = model_registers[address[6:0]];
+    end
+    else if (address == ADDRESS_COMMIT) begin
+      value[0] = model_pending;
+      known[0] = model_pending_known;
+    end
+    else if (address == ADDRESS_STATUS) begin
+      value[0] = model_pending;
+      value[1] = model_defaults;
+      known[0] = model_pending_known;
+      known[1] = model_defaults_known;
+    end
+    else if (address == ADDRESS_MISMATCH) begin
+      value[7:0] = model_mismatch;
+      known[7:0] = {8{model_mismatch_known}};
+    end
+  endtask
+
+  // Expected ring output for a request, applying its effect to the model
+  task automatic model_request(input logic [31:0] request, output logic [31:0] expected, output logic [31:0] mask);
+    logic [9:0] address;
+    logic [15:0] value;
+    logic [15:0] known;
+    logic [15:0] data;
+    expected = request;
+    mask = 32'hffffffff;
+    address = request[25:16];
+    data = request[15:0];
+    if (request[31]) begin
+      return;
+    end
+    if (request[29:28] != 2'd0) begin
+      expected[29:28] = request[29:28] - 2'd1;
+      return;
+    end
+    expected[31] = 1'b1;
+    expected[27:26] = STATUS_DONE;
+    if (!is_mapped(address)) begin
+      expected[27:26] = STATUS_ERROR;
+      expected[15:0] = 16'd0;
+      return;
+    end
+    model_value(address, value, known);
+    expected[15:0] = value;
+    mask[15:0] = known;
+    if (!request[30]) begin
+      return;
+    end
+    if (address == ADDRESS_STATUS || address == ADDRESS_MISMATCH) begin
+      expected[27:26] = STATUS_ERROR;
+      return;
+    end
+    if (!model_pending_known) begin
+      fail($sformatf("bench error: write to 0x%03h while the commit state is unknown", address));
+      return;
+    end
+    if (model_pending) begin
+      expected[27:26] = STATUS_BUSY;
+      return;
+    end
+    if ((address == ADDRESS_WIDTH || address == ADDRESS_HEIGHT) && !geometry_valid(address, data)) begin
+      expected[27:26] = STATUS_ERROR;
+      return;
+    end
+    if ((address == ADDRESS_BLEND_BETA || address == ADDRESS_BLEND_BETA + 10'd1) && data[8:0] > 9'd256) begin
+      expected[27:26] = STATUS_ERROR;
+      return;
+    end
+    if (address == ADDRESS_COMMIT) begin
+      if (data[0]) begin
+        model_pending = 1'b1;
+      end
+      expected[15:0] = {15'd0, data[0]};
+      return;
+    end
+    model_registers[address[6:0]] = data & field_mask(address);
+    expected[15:0] = model_registers[address[6:0]];
+  endtask
+
+  // Ring driver
+
+  function automatic logic [31:0] read_request(input logic [9:0] address);
+    logic [15:0] filler;
+    filler = 16'(next_random(ring_random));
+    return {1'b0, 1'b0, 2'd0, 2'd0, address, filler};
+  endfunction
+
+  function automatic logic [31:0] write_request(input logic [9:0] address, input logic [15:0] data);
+    return {1'b0, 1'b1, 2'd0, 2'd0, address, data};
+  endfunction
+
+  // Queue a beat; a beat that the design must drop is not modelled.
+  task automatic ring_push(input logic [31:0] request, input bit modelled, output int ticket);
+    ring_slot_t slot;
+    slot.request = request;
+    slot.expected = request;
+    slot.mask = 32'd0;
+    if (modelled) begin
+      model_request(request, slot.expected, slot.mask);
+    end
+    slot.present = 1'b1;
+    slot.dropped = 1'b0;
+    slot.ticket = ring_pushed;
+    ticket = ring_pushed;
+    ring_pushed = ring_pushed + 1;
+    ring_waiting.push_back(slot);
+  endtask
+
+  task automatic ring_send(input logic [31:0] request);
+    int ticket;
+    ring_push(request, 1'b1, ticket);
+  endtask
+
+  task automatic ring_wait(input int ticket, output logic [31:0] response);
+    while (ring_completed <= ticket) begin
+      @(negedge ring_clk);
+    end
+    response = ring_responses[ticket];
+  endtask
+
+  task automatic ring_drain();
+    while (ring_completed != ring_pushed) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic ring_access(input logic [31:0] request, output logic [31:0] response);
+    int ticket;
+    ring_push(request, 1'b1, ticket);
+    ring_wait(ticket, response);
+  endtask
+
+  always @(posedge ring_clk) begin
+    ring_reset_now = !ring_rst_n || ring_release_edges < 2;
+    if (!ring_rst_n) begin
+      ring_release_edges = 0;
+    end
+    else if (ring_release_edges < 2) begin
+      ring_release_edges = ring_release_edges + 1;
+    end
+    if (ring_reset_now) begin
+      ring_flight[0].dropped = 1'b1;
+      ring_flight[1].dropped = 1'b1;
+    end
+  end
+
+  // Beats go out and come back at falling edges: a beat driven at one falling
+  // edge is captured at the next rising edge and must show two falling edges on.
+  always @(negedge ring_clk) begin
+    ring_slot_t slot;
+    slot = ring_flight[1];
+    // A beat that left before the reset pin fell may still show until the next edge
+    if (ring_checking) begin
+      if (slot.present && !slot.dropped) begin
+        if (!ring_out_valid) begin
+          if (ring_rst_n) begin
+            fail($sformatf("ring request %08h got no response two edges later", slot.request));
+          end
+        end
+        else if (((ring_out_data ^ slot.expected) & slot.mask) != 32'd0) begin
+          fail($sformatf("ring request %08h returned %08h, expected %08h under mask %08h", slot.request,
+                         ring_out_data, slot.expected, slot.mask));
+        end
+      end
+      else if (ring_out_valid) begin
+        fail($sformatf("ring beat %08h appeared with no request two edges before", ring_out_data));
+      end
+    end
+    if (slot.present) begin
+      ring_responses[slot.ticket] = ring_out_data;
+      ring_response_dropped[slot.ticket] = slot.dropped || !ring_out_valid;
+      ring_completed = slot.ticket + 1;
+      progress_cycle = clock_cycle;
+    end
+    ring_flight[1] = ring_flight[0];
+    if (ring_waiting.size() > 0) begin
+      slot = ring_waiting.pop_front();
+      ring_in_valid <= 1'b1;
+      ring_in_data <= slot.request;
+      ring_flight[0] = slot;
+    end
+    else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= next_random(ring_random);
+      ring_flight[0].present = 1'b0;
+      ring_flight[0].dropped = 1'b0;
+    end
+  end
+
+  // Pixel source, sink and checks
+
+  always @(posedge clk) begin
+    logic [33:0] beat;
+    logic [33:0] expected;
+    clock_cycle = clock_cycle + 1;
+    pixel_reset_now = !rst_n || pixel_release_edges < 2;
+    if (!rst_n) begin
+      pixel_release_edges = 0;
+    end
+    else if (pixel_release_edges < 2) begin
+      pixel_release_edges = pixel_release_edges + 1;
+    end
+
+    // Input handshake
+    if (pixel_checking && s_axis_tvalid && s_axis_tready) begin
+      if (pixel_reset_now) begin
+        fail($sformatf("input beat %0d accepted while the pixel side is in reset", input_index));
+      end
+      else begin
+        if (input_accepted == 0) begin
+          first_input_cycle = clock_cycle;
+        end
+        last_input_cycle = clock_cycle;
+        input_accepted = input_accepted + 1;
+        input_index = input_index + 1;
+        progress_cycle = clock_cycle;
+      end
+    end
+    if (release_check_armed && !pixel_reset_now) begin
+      release_check_armed = 1'b0;
+      if (!(s_axis_tvalid && s_axis_tready)) begin
+        fail("the beat offered in the first cycle after the pixel reset was not accepted");
+      end
+    end
+
+    // Output handshake
+    beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    if (pixel_checking && output_held && !pixel_reset_now) begin
+      if (!m_axis_tvalid || beat != output_held_beat) begin
+        fail($sformatf("output beat %0d changed before it moved: %s, then valid %0d %s", output_index,
+                       beat_text(output_held_beat), m_axis_tvalid, beat_text(beat)));
+      end
+    end
+    output_held = 1'b0;
+    if (pixel_checking && m_axis_tvalid && m_axis_tready) begin
+      if (pixel_reset_now) begin
+        fail("output beat sent while the pixel side is in reset");
+      end
+      else if (!sink_active || output_index >= output_total) begin
+        fail($sformatf("output beat beyond the expected %0d: %s", output_total, beat_text(beat)));
+      end
+      else begin
+        expected = output_beats[output_index][33:0];
+        if (expected[33]) begin
+          if (output_index > 0) begin
+            output_frame = output_frame + 1;
+          end
+          output_row = 0;
+          output_column = 0;
+        end
+        if (beat != expected) begin
+          fail($sformatf("output beat %0d (frame %0d row %0d column %0d) of case %s: got %s, expected %s",
+                         output_index, output_frame, output_row, output_column, case_name, beat_text(beat),
+                         beat_text(expected)));
+        end
+        output_index = output_index + 1;
+        output_column = output_column + 1;
+        if (expected[32]) begin
+          output_row = output_row + 1;
+          output_column = 0;
+        end
+        progress_cycle = clock_cycle;
+      end
+    end
+    else if (pixel_checking && m_axis_tvalid && !pixel_reset_now) begin
+      output_held = 1'b1;
+      output_held_beat = beat;
+    end
+
+    // Next input beat
+    if (source_restart || !(s_axis_tvalid && !s_axis_tready)) begin
+      source_restart = 1'b0;
+      if (source_active && input_index < source_limit && input_index < input_gate
+          && random_chance(source_random, valid_percent)) begin
+        s_axis_tvalid <= 1'b1;
+        s_axis_tdata <= input_beats[input_index][31:0];
+        s_axis_tlast <= input_beats[input_index][32];
+        s_axis_tuser <= input_beats[input_index][33];
+      end
+      else begin
+        s_axis_tvalid <= 1'b0;
+        s_axis_tdata <= next_random(source_random);
+        s_axis_tlast <= source_random[20];
+        s_axis_tuser <= source_random[21];
+      end
+    end
+
+    // Sink readiness
+    m_axis_tready <= random_chance(sink_random, ready_percent);
+  end
+
+  // Watchdog
+  always @(negedge clk) begin
+    if (clock_cycle - progress_cycle > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: no beat moved for %0d cycles (input %0d of %0d, output %0d of %0d, ring %0d of %0d)",
+                     WATCHDOG_CYCLES, input_index, input_total, output_index, output_total, ring_completed,
+                     ring_pushed));
+      finish_run();
+    end
+    if (clock_cycle > MAX_CYCLES) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", MAX_CYCLES));
+      finish_run();
+    end
+  end
+
+  // Sequence helpers
+
+  task automatic pixel_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Waits that look at counters every cycle slow the simulation, so these poll
+  task automatic pixel_pause();
+    #(period_ns * 16.0);
+  endtask
+
+  task automatic ring_cycles(input int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  task automatic poll_commit_taken();
+    logic [31:0] response;
+    for (int attempt = 0; attempt < MAX_POLLS; attempt++) begin
+      ring_access(read_request(ADDRESS_STATUS), response);
+      if (!response[0]) begin
+        if (model_pending) begin
+          commit_since_pixel_reset = 1'b1;
+          model_defaults = 1'b0;
+          model_defaults_known = 1'b0;
+        end
+        model_pending = 1'b0;
+        model_pending_known = 1'b1;
+        return;
+      end
+    end
+    fail("the pending commit was never taken");
+    finish_run();
+  endtask
+
+  // Writes of frame f and their commit, sent when frame f-1 has started
+  task automatic send_frame_tables(input int frame);
+    int ticket;
+    logic [31:0] response;
+    for (int r = ring_first[frame]; r < ring_first[frame + 1]; r++) begin
+      ring_send(ring_lines[r][31:0]);
+    end
+    ring_push(write_request(ADDRESS_COMMIT, 16'd1), 1'b1, ticket);
+    model_pending_known = 1'b0;
+    model_defaults_known = 1'b0;
+    ring_wait(ticket, response);
+  endtask
+
+  task automatic run_ring_schedule(input int start_frame, input int end_frame);
+    for (int f = start_frame; f < end_frame; f++) begin
+      if (ring_first[f] == ring_first[f + 1]) begin
+        continue;
+      end
+      input_gate = frame_first[f];
+      if (f > 0) begin
+        while (input_index <= frame_first[f - 1]) begin
+          pixel_pause();
+        end
+      end
+      poll_commit_taken();
+      if (f == ring_reset_frame) begin
+        ring_reset_in_traffic();
+      end
+      send_frame_tables(f);
+
+      // The commit needs a few pixel cycles to cross before the frame starts
+      ring_cycles(1);
+      input_gate = NO_GATE;
+    end
+    schedule_done = 1'b1;
+  endtask
+
+  task automatic start_stream(input int limit, input int valid_chance, input int ready_chance);
+    input_index = 0;
+    input_accepted = 0;
+    output_index = 0;
+    output_frame = 0;
+    output_row = 0;
+    output_column = 0;
+    output_held = 1'b0;
+    source_limit = limit;
+    valid_percent = valid_chance;
+    ready_percent = ready_chance;
+    input_gate = NO_GATE;
+    source_active = 1'b1;
+    sink_active = 1'b1;
+  endtask
+
+  task automatic finish_stream();
+    while (input_index != input_total || output_index != output_total || !schedule_done) begin
+      pixel_pause();
+    end
+    pixel_cycles(500);
+    source_active = 1'b0;
+    $display("case %s: %0d input and %0d output beats compared by cycle %0d", case_name, input_index,
+             output_index, clock_cycle);
+  endtask
+
+  task automatic check_final_status();
+    poll_commit_taken();
+    ring_cycles(8);
+    model_defaults = !commit_since_pixel_reset;
+    model_defaults_known = 1'b1;
+    model_mismatch = 8'(mismatch_expected);
+    model_mismatch_known = 1'b1;
+    ring_send(read_request(ADDRESS_STATUS));
+    ring_send(read_request(ADDRESS_MISMATCH));
+    ring_send(read_request(ADDRESS_COMMIT));
+    ring_drain();
+  endtask
+
+  task automatic run_case(input string name, input int valid_chance, input int ready_chance);
+    load_case(name);
+    schedule_done = 1'b0;
+    start_stream(input_total, valid_chance, ready_chance);
+    if (ring_first[0] != ring_first[1]) begin
+      input_gate = 0;
+    end
+    fork
+      run_ring_schedule(0, frame_total);
+    join_none
+    finish_stream();
+    check_final_status();
+  endtask
+
+  // Read every mapped register and some unmapped ones
+  task automatic read_all_registers();
+    for (int a = 0; a < 10'h084; a++) begin
+      ring_send(read_request(10'(a)));
+    end
+    ring_send(read_request(10'h0ff));
+    ring_send(read_request(10'h3ff));
+    ring_drain();
+  endtask
+
+  // Writes that bring the shadow back to a saved copy
+  task automatic restore_registers();
+    for (int a = 0; a <= int'(ADDRESS_HEIGHT); a++) begin
+      if (is_table(10'(a)) && model_registers[a] != saved_registers[a]) begin
+        ring_send(write_request(10'(a), saved_registers[a]));
+      end
+    end
+    ring_drain();
+  endtask
+
+  function automatic logic [9:0] random_table_address();
+    logic [9:0] address;
+    address = 10'(next_random(ring_random) % 124);
+    if (address >= 10'h076) begin
+      address = address + 10'd2;
+    end
+    if (address == ADDRESS_WIDTH || address == ADDRESS_HEIGHT) begin
+      address = 10'h030;
+    end
+    return address;
+  endfunction
+
+  // Ring reset during ring and pixel traffic. The beat driven two falling
+  // edges after release is the first that the node must take.
+  task automatic ring_reset_in_traffic();
+    int ticket;
+    logic [9:0] address;
+    logic [31:0] response;
+    for (int a = 0; a < 128; a++) begin
+      saved_registers[a] = model_registers[a];
+    end
+    for (int i = 0; i < 12; i++) begin
+      address = random_table_address();
+      ring_send(write_request(address, 16'(next_random(ring_random))));
+      ring_send(read_request(address));
+    end
+    ring_cycles(5 + int'(next_random(ring_random) % 8));
+    @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b0;
+    ring_waiting.delete();
+    model_ring_reset();
+    $display("ring reset asserted at cycle %0d with input beat %0d and output beat %0d", clock_cycle,
+             input_index, output_index);
+    for (int i = 0; i < 6; i++) begin
+      ring_push(write_request(random_table_address(), 16'(next_random(ring_random))), 1'b0, ticket);
+      ring_cycles(1);
+    end
+    ring_drain();
+    @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b1;
+    ring_push(write_request(10'h011, 16'h00a5), 1'b0, ticket);
+    ring_push(write_request(10'h012, 16'h005a), 1'b0, ticket);
+    address = random_table_address();
+    ring_push(write_request(address, 16'h0033), 1'b1, ticket);
+    ring_wait(ticket, response);
+    if (ring_response_dropped[ticket]) begin
+      fail("the ring access in the first cycle after the ring reset was dropped");
+    end
+    read_all_registers();
+    restore_registers();
+  endtask
+
+  // Pixel reset in mid-traffic: commits runs into frame 1, then reset_pixel
+  // must come out exactly on the reset tables.
+  task automatic pixel_reset_in_traffic();
+    logic [31:0] response;
+    int wait_cycles;
+    load_case("commits");
+    schedule_done = 1'b0;
+    start_stream(frame_first[2], 100, 100);
+    input_gate = 0;
+    fork
+      run_ring_schedule(0, 2);
+    join_none
+    while (!schedule_done) begin
+      pixel_pause();
+    end
+    poll_commit_taken();
+    while (input_index <= frame_first[1] + 64 || output_index <= 64) begin
+      pixel_pause();
+    end
+    wait_cycles = int'(next_random(ring_random) % 200);
+    pixel_cycles(wait_cycles);
+    if (input_index >= source_limit - 16) begin
+      fail("bench error: the input stopped before the pixel reset");
+    end
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    model_pixel_reset();
+    $display("pixel reset asserted at cycle %0d with input beat %0d and output beat %0d", clock_cycle,
+             input_index, output_index);
+    pixel_cycles(3);
+    load_case("reset_pixel");
+    schedule_done = 1'b0;
+    start_stream(input_total, 100, 100);
+    source_restart = 1'b1;
+    pixel_cycles(12);
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    release_check_armed = 1'b1;
+    fork
+      run_ring_schedule(0, frame_total);
+    join_none
+
+    // The flag crosses as a level, so wait before reading it
+    ring_cycles(6);
+    model_defaults_known = 1'b1;
+    ring_access(read_request(ADDRESS_STATUS), response);
+    finish_stream();
+    check_final_status();
+  endtask
+
+  // Ring protocol with the pixel side idle, then case zero_weight takes the commit
+  task automatic ring_protocol();
+    logic [31:0] response;
+    logic [9:0] address;
+    logic [15:0] data;
+    logic [31:0] beat;
+    int ticket;
+    load_case("zero_weight");
+
+    // Reset values, the defaults flag of the power-on pixel reset
+    model_defaults_known = 1'b1;
+    model_mismatch_known = 1'b1;
+    read_all_registers();
+
+    // Table writes and reads back to back, unused bits dropped
+    for (int i = 0; i < 48; i++) begin
+      address = random_table_address();
+      data = 16'(next_random(ring_random));
+      ring_send(write_request(address, data));
+      ring_send(read_request(address));
+    end
+    for (int a = 0; a < 10'h07C; a++) begin
+      if (is_table(10'(a))) begin
+        ring_send(write_request(10'(a), 16'(next_random(ring_random))));
+      end
+    end
+    read_all_registers();
+
+    // Geometry and blend_beta in and out of range
+    ring_send(write_request(ADDRESS_WIDTH, 16'd64));
+    ring_send(write_request(ADDRESS_WIDTH, 16'd56));
+    ring_send(write_request(ADDRESS_WIDTH, 16'd520));
+    ring_send(write_request(ADDRESS_WIDTH, 16'd100));
+    ring_send(write_request(ADDRESS_WIDTH, 16'd0));
+    ring_send(write_request(ADDRESS_WIDTH, 16'h8200));
+    ring_send(read_request(ADDRESS_WIDTH));
+    ring_send(write_request(ADDRESS_WIDTH, 16'd512));
+    ring_send(write_request(ADDRESS_WIDTH, 16'd513));
+    ring_send(write_request(ADDRESS_WIDTH, 16'd136));
+    ring_send(write_request(ADDRESS_HEIGHT, 16'd4096));
+    ring_send(write_request(ADDRESS_HEIGHT, 16'd4104));
+    ring_send(write_request(ADDRESS_HEIGHT, 16'd24));
+    ring_send(write_request(ADDRESS_HEIGHT, 16'd36));
+    ring_send(write_request(ADDRESS_HEIGHT, 16'h1020));
+    ring_send(read_request(ADDRESS_HEIGHT));
+    ring_send(write_request(ADDRESS_HEIGHT, 16'd32));
+    ring_send(write_request(ADDRESS_HEIGHT, 16'd31));
+    ring_send(write_request(ADDRESS_HEIGHT, 16'd1000));
+    ring_send(read_request(ADDRESS_HEIGHT));
+    ring_send(write_request(ADDRESS_BLEND_BETA, 16'd256));
+    ring_send(write_request(ADDRESS_BLEND_BETA, 16'd257));
+    ring_send(write_request(ADDRESS_BLEND_BETA + 10'd1, 16'h01ff));
+    ring_send(write_request(ADDRESS_BLEND_BETA + 10'd1, 16'hfe00));
+    ring_send(write_request(ADDRESS_BLEND_BETA + 10'd1, 16'h0e80));
+    ring_send(read_request(ADDRESS_BLEND_BETA));
+    ring_send(read_request(ADDRESS_BLEND_BETA + 10'd1));
+
+    // Read-only and unmapped addresses
+    ring_send(write_request(ADDRESS_STATUS, 16'hffff));
+    ring_send(write_request(ADDRESS_MISMATCH, 16'h00ff));
+    ring_send(read_request(ADDRESS_STATUS));
+    ring_send(read_request(ADDRESS_MISMATCH));
+    for (int i = 0; i < 16; i++) begin
+      address = 10'(next_random(ring_random));
+      if (address < 10'h083) begin
+        address = 10'h076 + 10'(i % 2);
+      end
+      ring_send(read_request(address));
+      ring_send(write_request(address, 16'(next_random(ring_random))));
+    end
+    ring_send(write_request(10'h07E, 16'd1));
+    ring_send(write_request(10'h07F, 16'd1));
+    ring_send(write_request(10'h083, 16'd1));
+    read_all_registers();
+
+    // Beats for other nodes and returning responses pass without effect
+    for (int i = 0; i < 24; i++) begin
+      address = (i % 3 == 0) ? ADDRESS_COMMIT : random_table_address();
+      beat = {1'b0, 1'(i % 2), 2'(1 + i % 3), 2'd0, address, 16'(next_random(ring_random) | 1)};
+      ring_send(beat);
+      beat = next_random(ring_random);
+      beat[31] = 1'b1;
+      if (i % 2 == 0) begin
+        beat[30:16] = {1'b1, 2'd0, 2'(i % 3), (i % 3 == 0) ? ADDRESS_COMMIT : random_table_address()};
+      end
+      ring_send(beat);
+    end
+    read_all_registers();
+
+    // Commit register without a commit
+    ring_send(write_request(ADDRESS_COMMIT, 16'd0));
+    ring_send(write_request(ADDRESS_COMMIT, 16'hfffe));
+    ring_send(read_request(ADDRESS_COMMIT));
+    ring_send(read_request(ADDRESS_STATUS));
+
+    // A commit stays pending while no frame starts, and writes are refused
+    ring_send(write_request(ADDRESS_COMMIT, 16'd1));
+    ring_send(read_request(ADDRESS_COMMIT));
+    ring_send(read_request(ADDRESS_STATUS));
+    for (int i = 0; i < 16; i++) begin
+      address = random_table_address();
+      ring_send(write_request(address, 16'(next_random(ring_random))));
+      ring_send(read_request(address));
+    end
+    ring_send(write_request(ADDRESS_WIDTH, 16'd64));
+    ring_send(write_request(ADDRESS_WIDTH, 16'd56));
+    ring_send(write_request(ADDRESS_HEIGHT, 16'd64));
+    ring_send(write_request(ADDRESS_BLEND_BETA, 16'd300));
+    ring_send(write_request(ADDRESS_COMMIT, 16'd1));
+    ring_send(write_request(ADDRESS_COMMIT, 16'd0));
+    ring_send(write_request(ADDRESS_STATUS, 16'd0));
+    ring_send(write_request(10'h090, 16'd0));
+    ring_send(read_request(10'h090));
+    ring_cycles(40);
+    read_all_registers();
+
+    // A ring reset clears the pending commit and the shadow
+    @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b0;
+    model_ring_reset();
+    ring_cycles(4);
+    @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b1;
+    ring_push(read_request(ADDRESS_STATUS), 1'b0, ticket);
+    ring_push(read_request(ADDRESS_STATUS), 1'b0, ticket);
+    ring_push(read_request(ADDRESS_STATUS), 1'b1, ticket);
+    ring_wait(ticket, response);
+    if (ring_response_dropped[ticket]) begin
+      fail("the ring access in the first cycle after the ring reset was dropped");
+    end
+    read_all_registers();
+
+    // Tables of frame 0, then the stream takes the commit
+    for (int r = ring_first[0]; r < ring_first[1]; r++) begin
+      ring_send(ring_lines[r][31:0]);
+    end
+    ring_send(write_request(ADDRESS_COMMIT, 16'd1));
+    ring_send(read_request(ADDRESS_STATUS));
+    ring_drain();
+    ring_cycles(20);
+    ring_send(read_request(ADDRESS_STATUS));
+    ring_send(write_request(10'h000, 16'd1));
+    ring_drain();
+    model_pending_known = 1'b0;
+    model_defaults_known = 1'b0;
+    schedule_done = 1'b0;
+    start_stream(input_total, 100, 100);
+    fork
+      run_ring_schedule(1, frame_total);
+    join_none
+    finish_stream();
+    check_final_status();
+  endtask
+
+  // Main sequence
+
+  initial begin
+    errors = 0;
+    seed = 1;
+    case_root = "tests/cases";
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    source_random = 32'h9e3779b9 ^ (seed * 32'd2654435761);
+    sink_random = 32'h7f4a7c15 ^ (seed * 32'd40503);
+    ring_random = 32'h2545f491 ^ (seed * 32'd69069);
+    if (source_random == 0) source_random = 1;
+    if (sink_random == 0) sink_random = 1;
+    if (ring_random == 0) ring_random = 1;
+
+    clock_cycle = 0;
+    progress_cycle = 0;
+    pixel_release_edges = 0;
+    pixel_reset_now = 1'b1;
+    pixel_checking = 1'b0;
+    release_check_armed = 1'b0;
+    source_active = 1'b0;
+    source_restart = 1'b0;
+    source_limit = 0;
+    input_gate = NO_GATE;
+    valid_percent = 100;
+    ready_percent = 100;
+    input_index = 0;
+    input_accepted = 0;
+    input_total = 0;
+    output_total = 0;
+    first_input_cycle = 0;
+    last_input_cycle = 0;
+    sink_active = 1'b0;
+    output_index = 0;
+    output_frame = 0;
+    output_row = 0;
+    output_column = 0;
+    output_held = 1'b0;
+    output_held_beat = 34'd0;
+    ring_pushed = 0;
+    ring_completed = 0;
+    ring_release_edges = 0;
+    ring_reset_now = 1'b1;
+    ring_checking = 1'b0;
+    ring_flight[0].present = 1'b0;
+    ring_flight[0].dropped = 1'b0;
+    ring_flight[1].present = 1'b0;
+    ring_flight[1].dropped = 1'b0;
+    ring_reset_frame = -1;
+    schedule_done = 1'b0;
+    case_name = "none";
+    model_ring_reset();
+    model_pixel_reset();
+
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = 32'd0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b1;
+    ring_in_valid = 1'b0;
+    ring_in_data = 32'd0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 9'd0;
+
+    // Power-on reset of both domains
+    $display("test %s, seed %0d, clk period %0.3f ns (high %0.3f, low %0.3f), ring_clk period 10 ns",
+             test_name, seed, period_ns, clock_high_ns, clock_low_ns);
+    pixel_cycles(4);
+    pixel_checking = 1'b1;
+    ring_cycles(2);
+    ring_checking = 1'b1;
+    ring_cycles(2);
+    @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b1;
+    pixel_cycles(3);
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    pixel_cycles(8);
+    ring_cycles(4);
+
+    case (test_name)
+      "workload": begin
+        run_case("workload", 100, 100);
+        $display("FIGURE pixels_per_kcycle %0d",
+                 (longint'(input_accepted) * 1000) / (last_input_cycle - first_input_cycle + 1));
+      end
+      "random": run_case("random", 70, 60);
+      "pixel_reset": pixel_reset_in_traffic();
+      "ring_reset": begin
+        ring_reset_frame = 2;
+        run_case("commits", 100, 100);
+      end
+      "commits": run_case("commits", 100, 100);
+      "min_geometry": run_case("min_geometry", 100, 100);
+      "max_height": run_case("max_height", 100, 100);
+      "framing": run_case("framing", 100, 100);
+      "ring": ring_protocol();
+      "zero_weight": run_case("zero_weight", 100, 100);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
