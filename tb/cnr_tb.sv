@@ -881,6 +881,9 @@ module cnr_tb;
     if (ring_response_dropped[ticket]) begin
       fail("the ring access in the first cycle after the ring reset was dropped");
     end
+
+    // The pixel side keeps the set that frame 1 took
+    model_defaults_known = 1'b1;
     read_all_registers();
     restore_registers();
   endtask
@@ -1010,6 +1013,11 @@ module cnr_tb;
     ring_send(write_request(10'h07E, 16'd1));
     ring_send(write_request(10'h07F, 16'd1));
     ring_send(write_request(10'h083, 16'd1));
+    ring_send(write_request(10'h100, 16'd7));
+    ring_send(write_request(10'h17C, 16'd64));
+    ring_send(write_request(10'h280, 16'd1));
+    ring_send(read_request(10'h281));
+    ring_send(read_request(10'h200));
     read_all_registers();
 
     // Beats for other nodes and returning responses pass without effect
