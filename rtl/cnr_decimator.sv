@@ -1,0 +1,217 @@
+// Builds level-1 samples as level-0 rows arrive. An even level-0 row leaves
+// its pair sums, two a word, in the waiting words of u_coarse_window; the odd
+// row below reads them back and writes each level-1 row there as quads of
+// four samples, where the coarse stream of the window picks them up. The
+// input is held while a pair-sum word would overwrite a quad that the coarse
+// stream has not read yet.
+module cnr_decimator (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  cnr_pipeline_pkg::geometry_t [1:0] geometry,
+
+  input  logic                              pixel_valid,
+  input  logic [9:0]                        pixel_y,
+  input  logic [9:0]                        pixel_u,
+  input  logic [9:0]                        pixel_v,
+  input  logic [11:0]                       pixel_row,
+  input  logic [8:0]                        pixel_col,
+  input  logic                              pixel_parity,
+
+  // Waiting words of u_coarse_window, served first
+  output logic                              area_enable,
+  output logic                              area_write,
+  output logic [5:0]                        area_address,
+  output logic [127:0]                      area_write_data,
+  input  logic [127:0]                      area_read_data,
+
+  // Level-1 quads written, and what the coarse stream has read
+  output logic                              level1_row_start,
+  output logic [5:0]                        level1_quads_written,
+  input  logic [5:0]                        level1_quads_read,
+  input  logic [5:0]                        level2_quads_written,
+  input  logic [5:0]                        level2_quads_read,
+  output logic                              hold,
+
+  // Input position in pixels, for the scheduler's deadlines
+  output logic [15:0]                       pixel_count,
+  output logic [15:0]                       pair_row_pixel
+);
+
+  logic        chroma_site;
+  logic        pair_row;
+  logic        sum_row;
+  logic [7:0]  column;
+  logic [8:0]  last_column;
+  logic [29:0] sample;
+
+  assign chroma_site = pixel_valid && !pixel_row[0] && !pixel_col[0];
+  assign pair_row = pixel_row[1:0] == 2'd0;
+  assign sum_row = pixel_row[1:0] == 2'd2;
+  assign column = pixel_col[8:1];
+  assign last_column = 9'(10'(geometry[pixel_parity].width_div8) << 2) - 9'd1;
+  assign sample = {pixel_v, pixel_u, pixel_y};
+
+  // Horizontal pair sums, 11 bits for each of Yg, U and V
+  logic [29:0] left_sample;
+  logic [32:0] pair_sum;
+  logic [32:0] first_pair;
+
+  assign pair_sum = {{1'b0, left_sample[29:20]} + {1'b0, sample[29:20]},
+                     {1'b0, left_sample[19:10]} + {1'b0, sample[19:10]},
+                     {1'b0, left_sample[9:0]} + {1'b0, sample[9:0]}};
+
+  always_ff @(posedge clk) begin
+    if (chroma_site && !column[0]) begin
+      left_sample <= sample;
+    end
+    if (chroma_site && column[0] && !column[1]) begin
+      first_pair <= pair_sum;
+    end
+  end
+
+  // Level-1 samples of the odd row from the stored sums
+  logic [127:0] stored_pairs;
+  logic         stored_load;
+  logic [29:0]  level1_even;
+  logic [29:0]  level1_odd;
+
+  function automatic logic [9:0] mean4(input logic [10:0] upper, input logic [10:0] lower);
+    logic [11:0] total;
+    total = {1'b0, upper} + {1'b0, lower} + 12'd2;
+    return total[11:2];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (stored_load) begin
+      stored_pairs <= area_read_data;
+    end
+  end
+
+  assign level1_even = {mean4(stored_pairs[32:22], first_pair[32:22]),
+                        mean4(stored_pairs[21:11], first_pair[21:11]),
+                        mean4(stored_pairs[10:0], first_pair[10:0])};
+  assign level1_odd = {mean4(stored_pairs[65:55], pair_sum[32:22]),
+                       mean4(stored_pairs[54:44], pair_sum[21:11]),
+                       mean4(stored_pairs[43:33], pair_sum[10:0])};
+
+  // Port accesses, one cycle after the sample that completes them
+  logic         pair_write;
+  logic [65:0]  pair_data;
+  logic         pair_read;
+  logic         quad_write;
+  logic [3:0][29:0] quad;
+  logic [5:0]   pair_address;
+  logic [5:0]   quad_address;
+  logic [5:0]   read_address;
+  logic         quad_complete;
+  logic         row_last;
+
+  assign row_last = 9'(column) == last_column;
+  assign quad_complete = column[2] || row_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_write <= 1'b0;
+      pair_read <= 1'b0;
+      quad_write <= 1'b0;
+      stored_load <= 1'b0;
+      level1_quads_written <= '0;
+    end else begin
+      pair_write <= chroma_site && pair_row && column[1:0] == 2'd3;
+      pair_read <= chroma_site && sum_row && column[1:0] == 2'd1;
+      stored_load <= pair_read;
+      quad_write <= chroma_site && sum_row && column[1:0] == 2'd3 && quad_complete;
+      if (level1_row_start) begin
+        level1_quads_written <= '0;
+      end else if (quad_write) begin
+        level1_quads_written <= level1_quads_written + 6'd1;
+      end
+    end
+  end
+
+  assign level1_row_start = chroma_site && sum_row && column == 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (chroma_site && pair_row && column[1:0] == 2'd3) begin
+      pair_data <= {pair_sum, first_pair};
+      pair_address <= 6'(column[7:2]);
+    end
+    if (chroma_site && sum_row && column[1:0] == 2'd1) begin
+      read_address <= 6'(column[7:2]);
+    end
+    if (chroma_site && sum_row && column[1:0] == 2'd3) begin
+      quad[{column[2], 1'b0}] <= level1_even;
+      quad[{column[2], 1'b1}] <= level1_odd;
+      quad_address <= 6'(column[7:3]);
+    end
+  end
+
+  always_comb begin
+    area_enable = pair_write || pair_read || quad_write;
+    area_write = pair_write || quad_write;
+    area_write_data = {62'd0, pair_data};
+    area_address = read_address;
+    if (pair_write) begin
+      area_address = pair_address;
+    end else if (quad_write) begin
+      area_address = quad_address;
+      area_write_data = {8'd0, quad};
+    end
+  end
+
+  // A pair-sum word may only be written once the coarse stream has read the
+  // level-1 and level-2 quads in it. Look eight pixels ahead, because beats
+  // already accepted keep arriving for a few cycles after the hold.
+  function automatic logic word_busy(input logic [5:0] word);
+    return (word < level1_quads_written && word >= level1_quads_read)
+           || (word < level2_quads_written && word >= level2_quads_read);
+  endfunction
+
+  logic [1:0] position_row;
+  logic [8:0] position_col;
+  logic       position_parity;
+  logic [5:0] next_word;
+  logic [9:0] width;
+  logic       near_row_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position_row <= 2'd1;
+      position_col <= '0;
+      position_parity <= 1'b0;
+    end else if (pixel_valid) begin
+      position_row <= pixel_row[1:0];
+      position_col <= pixel_col;
+      position_parity <= pixel_parity;
+    end
+  end
+
+  assign width = 10'(geometry[pixel_parity].width_div8) << 3;
+  assign next_word = 6'(position_col[8:3]);
+  assign near_row_end = 10'(position_col) + 10'd8
+                        >= (10'(geometry[position_parity].width_div8) << 3);
+
+  assign hold = (position_row == 2'd0 && (word_busy(next_word) || word_busy(next_word + 6'd1)))
+                || (position_row == 2'd3 && near_row_end && word_busy(6'd0));
+
+  // Pixel position for deadlines
+  logic [15:0] row_start_pixel;
+  logic [1:0]  rows_to_pair;
+
+  assign rows_to_pair = 2'd0 - pixel_row[1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pixel_count <= '0;
+      row_start_pixel <= '0;
+      pair_row_pixel <= '0;
+    end else if (pixel_valid) begin
+      pixel_count <= pixel_count + 16'd1;
+      if (pixel_col == 9'd0) begin
+        row_start_pixel <= pixel_count;
+        pair_row_pixel <= pixel_count + 16'(rows_to_pair) * 16'(width);
+      end
+    end
+  end
+
+endmodule

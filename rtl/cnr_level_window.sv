@@ -1,0 +1,441 @@
+// The two window memories and the 5x5 windows of the level filter. Each of
+// the two streams (level 0, and levels 1 and 2 together) has a column machine
+// and five column registers; a fired step shifts one column in, and a job
+// takes its 25 taps from the registers, mirrored at the left and right edges
+// by the choice of column. The coarse stream inserts level-1 and level-2 rows
+// from the waiting words, and averages each odd level-1 row with the row
+// above it into the next level-2 row.
+module cnr_level_window (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // Level-0 stream
+  input  logic                   level0_request_valid,
+  input  logic [7:0]             level0_request_column,
+  input  logic                   level0_request_insert,
+  input  logic [3:0]             level0_request_mirror,
+  output logic                   level0_request_accept,
+  input  logic                   level0_insert_valid,
+  input  logic [9:0]             level0_insert_luma,
+  input  logic [9:0]             level0_insert_u,
+  input  logic [9:0]             level0_insert_v,
+  input  logic [8:0]             level0_insert_row_base,
+  output logic                   level0_insert_pop,
+  output logic [8:0]             level0_row_base,
+  output logic                   level0_column_valid,
+  input  logic                   level0_fire,
+  input  logic                   level0_fire_column,
+
+  // Coarse stream
+  input  logic                   coarse_request_valid,
+  input  logic [7:0]             coarse_request_column,
+  input  logic                   coarse_request_level2,
+  input  logic                   coarse_request_insert,
+  input  logic [3:0]             coarse_request_mirror,
+  input  logic                   coarse_request_generate,
+  input  logic                   coarse_request_last,
+  output logic                   coarse_request_accept,
+  output logic                   coarse_column_valid,
+  input  logic                   coarse_fire,
+  input  logic                   coarse_fire_column,
+  input  logic                   level2_row_start,
+
+  // Waiting words
+  input  logic                   area_enable,
+  input  logic                   area_write,
+  input  logic [5:0]             area_address,
+  input  logic [127:0]           area_write_data,
+  output logic [127:0]           area_read_data,
+  input  logic                   level1_row_start,
+  input  logic [5:0]             level1_quads_written,
+  output logic [5:0]             level1_quads_read,
+  output logic [5:0]             level2_quads_written,
+  output logic [5:0]             level2_quads_read,
+
+  // Job of the fired step
+  input  logic                   job_fire,
+  input  logic                   job_coarse,
+  input  logic [1:0]             job_level,
+  input  logic                   job_parity,
+  input  logic [3:0]             job_edge,
+  input  logic [4:0]             job_anchor,
+  output logic                   job_valid,
+  output logic [1:0]             job_level_out,
+  output logic                   job_parity_out,
+  output logic [24:0][29:0]      job_window,
+  output logic [3:0][9:0]        job_anchor_luma,
+  output logic [9:0]             job_fine_luma
+);
+
+  // ---------------------------------------------------------------------
+  // Level-0 stream
+  // ---------------------------------------------------------------------
+
+  logic               level0_enable;
+  logic               level0_write;
+  logic [7:0]         level0_address;
+  logic [127:0]       level0_write_data;
+  logic [127:0]       level0_read_data;
+  logic [4:0][29:0]   level0_next;
+  logic               level0_formed;
+  logic [29:0]        level0_formed_above;
+  logic [29:0]        level0_formed_insert;
+
+  cnr_window_column u_level0_column (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .request_valid   (level0_request_valid),
+    .request_address (level0_request_column),
+    .request_insert  (level0_request_insert),
+    .request_mirror  (level0_request_mirror),
+    .request_accept  (level0_request_accept),
+    .insert_valid    (level0_insert_valid),
+    .insert_sample   ({level0_insert_v, level0_insert_u, level0_insert_luma}),
+    .insert_take     (level0_insert_pop),
+    .port_free       (1'b1),
+    .port_enable     (level0_enable),
+    .port_write      (level0_write),
+    .port_address    (level0_address),
+    .port_write_data (level0_write_data),
+    .port_read_data  (level0_read_data),
+    .fire            (level0_fire && level0_fire_column),
+    .column_valid    (level0_column_valid),
+    .next_column     (level0_next),
+    .formed          (level0_formed),
+    .formed_above    (level0_formed_above),
+    .formed_insert   (level0_formed_insert)
+  );
+
+  cnr_sram_256x128 u_level0_window (
+    .clk        (clk),
+    .enable     (level0_enable),
+    .write      (level0_write),
+    .address    (level0_address),
+    .write_data (level0_write_data),
+    .read_data  (level0_read_data)
+  );
+
+  // Row slot of the row being inserted, for the chroma buffer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level0_row_base <= '0;
+    end else if (level0_insert_pop) begin
+      level0_row_base <= level0_insert_row_base;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Coarse stream
+  // ---------------------------------------------------------------------
+
+  logic               coarse_enable;
+  logic               coarse_write;
+  logic [7:0]         coarse_address;
+  logic [127:0]       coarse_write_data;
+  logic [127:0]       coarse_read_data;
+  logic               column_enable;
+  logic               column_write;
+  logic [7:0]         column_address;
+  logic [127:0]       column_write_data;
+  logic [4:0][29:0]   coarse_next;
+  logic               coarse_formed;
+  logic [29:0]        coarse_formed_above;
+  logic [29:0]        coarse_formed_insert;
+  logic               column_port_free;
+
+  // Waiting quad of the inserted row
+  logic               quad_valid;
+  logic               quad_level2;
+  logic [5:0]         quad_index;
+  logic [3:0][29:0]   quad;
+  logic               quad_match;
+  logic               quad_needed;
+  logic               quad_available;
+  logic               quad_read;
+  logic               quad_pending;
+  logic               quad_pending_level2;
+  logic [5:0]         request_quad;
+
+  assign request_quad = 6'(coarse_request_column[7:2]);
+  assign quad_match = quad_valid && quad_level2 == coarse_request_level2
+                      && quad_index == request_quad;
+  assign quad_needed = coarse_request_valid && coarse_request_insert && !quad_match && !quad_pending;
+  assign quad_available = coarse_request_level2 ? request_quad < level2_quads_written
+                                                : request_quad < level1_quads_written;
+
+  // Level-2 quads made from odd level-1 rows
+  logic               level2_write;
+  logic [3:0][29:0]   level2_quad;
+  logic [5:0]         level2_address;
+  logic               generate_column;
+  logic               generate_last;
+  logic [7:0]         generate_index;
+  logic [29:0]        left_above;
+  logic [29:0]        left_insert;
+
+  // Port: decimator, level-2 quad, column write-back, quad read, column read
+  assign quad_read = quad_needed && quad_available && !area_enable && !level2_write
+                     && !column_write;
+  assign column_port_free = !area_enable && !level2_write && !quad_read;
+
+  cnr_window_column u_coarse_column (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .request_valid   (coarse_request_valid),
+    .request_address (coarse_request_column),
+    .request_insert  (coarse_request_insert),
+    .request_mirror  (coarse_request_mirror),
+    .request_accept  (coarse_request_accept),
+    .insert_valid    (quad_match),
+    .insert_sample   (quad[coarse_request_column[1:0]]),
+    .insert_take     (),
+    .port_free       (column_port_free),
+    .port_enable     (column_enable),
+    .port_write      (column_write),
+    .port_address    (column_address),
+    .port_write_data (column_write_data),
+    .port_read_data  (coarse_read_data),
+    .fire            (coarse_fire && coarse_fire_column),
+    .column_valid    (coarse_column_valid),
+    .next_column     (coarse_next),
+    .formed          (coarse_formed),
+    .formed_above    (coarse_formed_above),
+    .formed_insert   (coarse_formed_insert)
+  );
+
+  always_comb begin
+    coarse_enable = area_enable || level2_write || quad_read || column_enable;
+    coarse_write = area_write;
+    coarse_address = 8'(cnr_pipeline_pkg::WAITING_BASE) + 8'(area_address);
+    coarse_write_data = area_write_data;
+    if (area_enable) begin
+      coarse_write = area_write;
+    end else if (level2_write) begin
+      coarse_write = 1'b1;
+      coarse_address = 8'(cnr_pipeline_pkg::WAITING_BASE) + 8'(level2_address);
+      coarse_write_data = {8'd0, level2_quad};
+    end else if (quad_read) begin
+      coarse_write = 1'b0;
+      coarse_address = 8'(cnr_pipeline_pkg::WAITING_BASE) + 8'(request_quad);
+    end else begin
+      coarse_write = column_write;
+      coarse_address = column_address;
+      coarse_write_data = column_write_data;
+    end
+  end
+
+  cnr_sram_256x128 u_coarse_window (
+    .clk        (clk),
+    .enable     (coarse_enable),
+    .write      (coarse_write),
+    .address    (coarse_address),
+    .write_data (coarse_write_data),
+    .read_data  (coarse_read_data)
+  );
+
+  assign area_read_data = coarse_read_data;
+
+  // Quad register and the read counts that free the waiting words
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quad_valid <= 1'b0;
+      quad_pending <= 1'b0;
+      level1_quads_read <= '0;
+      level2_quads_read <= '0;
+    end else begin
+      quad_pending <= quad_read;
+      if (quad_read) begin
+        quad_valid <= 1'b0;
+        quad_pending_level2 <= coarse_request_level2;
+        quad_index <= request_quad;
+        if (coarse_request_level2) begin
+          level2_quads_read <= level2_quads_read + 6'd1;
+        end else begin
+          level1_quads_read <= level1_quads_read + 6'd1;
+        end
+      end
+      if (quad_pending) begin
+        quad_valid <= 1'b1;
+        quad_level2 <= quad_pending_level2;
+      end
+      if (level1_row_start) begin
+        level1_quads_read <= '0;
+        if (!quad_level2) begin
+          quad_valid <= 1'b0;
+        end
+      end
+      if (level2_row_start) begin
+        level2_quads_read <= '0;
+        if (quad_level2) begin
+          quad_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (quad_pending) begin
+      quad <= coarse_read_data[119:0];
+    end
+  end
+
+  // Level-2 averages of each pair of columns of an odd level-1 row
+  function automatic logic [9:0] mean4(input logic [9:0] a, input logic [9:0] b,
+                                       input logic [9:0] c, input logic [9:0] d);
+    logic [11:0] total;
+    total = 12'(a) + 12'(b) + 12'(c) + 12'(d) + 12'd2;
+    return total[11:2];
+  endfunction
+
+  logic [29:0] level2_sample;
+
+  assign level2_sample = {mean4(left_above[29:20], left_insert[29:20],
+                                coarse_formed_above[29:20], coarse_formed_insert[29:20]),
+                          mean4(left_above[19:10], left_insert[19:10],
+                                coarse_formed_above[19:10], coarse_formed_insert[19:10]),
+                          mean4(left_above[9:0], left_insert[9:0],
+                                coarse_formed_above[9:0], coarse_formed_insert[9:0])};
+
+  always_ff @(posedge clk) begin
+    if (coarse_request_accept) begin
+      generate_column <= coarse_request_generate;
+      generate_last <= coarse_request_last;
+      generate_index <= coarse_request_column;
+    end
+    if (coarse_formed && generate_column && !generate_index[0]) begin
+      left_above <= coarse_formed_above;
+      left_insert <= coarse_formed_insert;
+    end
+    if (coarse_formed && generate_column && generate_index[0]) begin
+      level2_quad[generate_index[2:1]] <= level2_sample;
+      level2_address <= 6'(generate_index[7:3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level2_write <= 1'b0;
+      level2_quads_written <= '0;
+    end else begin
+      if (coarse_formed && generate_column && generate_index[0]
+          && (generate_index[2:1] == 2'd3 || generate_last)) begin
+        level2_write <= 1'b1;
+      end else if (!area_enable) begin
+        level2_write <= 1'b0;
+      end
+      if (level2_write && !area_enable) begin
+        level2_quads_written <= level2_quads_written + 6'd1;
+      end
+      if (level2_row_start) begin
+        level2_quads_written <= '0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Window registers and the job
+  // ---------------------------------------------------------------------
+
+  logic [4:0][4:0][29:0] level0_window;
+  logic [4:0][4:0][29:0] coarse_window;
+
+  always_ff @(posedge clk) begin
+    if (level0_fire) begin
+      level0_window[3:0] <= level0_window[4:1];
+      level0_window[4] <= level0_fire_column ? level0_next : '0;
+    end
+    if (coarse_fire) begin
+      coarse_window[3:0] <= coarse_window[4:1];
+      coarse_window[4] <= coarse_fire_column ? coarse_next : '0;
+    end
+  end
+
+  // Job attributes, registered with the shift
+  logic       job_pending;
+  logic       job_from_coarse;
+  logic [1:0] job_pending_level;
+  logic       job_pending_parity;
+  logic [3:0] job_pending_edge;
+  logic [4:0] job_pending_anchor;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_pending <= 1'b0;
+    end else begin
+      job_pending <= job_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_fire) begin
+      job_from_coarse <= job_coarse;
+      job_pending_level <= job_level;
+      job_pending_parity <= job_parity;
+      job_pending_edge <= job_edge;
+      job_pending_anchor <= job_anchor;
+    end
+  end
+
+  // Horizontal mirror: edge bit 0 centre column 0, 1 column 1,
+  // 2 column N-2, 3 column N-1
+  logic [4:0][4:0][29:0] window;
+  logic [4:0][4:0][29:0] columns;
+
+  assign window = job_from_coarse ? coarse_window : level0_window;
+
+  always_comb begin
+    columns = window;
+    if (job_pending_edge[0]) begin
+      columns[0] = window[4];
+      columns[1] = window[3];
+    end
+    if (job_pending_edge[1]) begin
+      columns[0] = window[2];
+    end
+    if (job_pending_edge[2]) begin
+      columns[4] = window[2];
+    end
+    if (job_pending_edge[3]) begin
+      columns[3] = window[1];
+      columns[4] = window[0];
+    end
+    for (int dy = 0; dy < 5; dy++) begin
+      for (int dx = 0; dx < 5; dx++) begin
+        job_window[5 * dy + dx] = columns[dx][dy];
+      end
+    end
+  end
+
+  assign job_valid = job_pending;
+  assign job_level_out = job_pending_level;
+  assign job_parity_out = job_pending_parity;
+
+  // Level-0 anchors, taken from unmirrored positions. Anchor bit 0: centre
+  // row even, 1 row 0, 2 column even, 3 column 0, 4 column N-1.
+  logic [2:0] above_row;
+  logic [2:0] own_row;
+  logic [2:0] left_column;
+  logic [2:0] right_column;
+
+  always_comb begin
+    above_row = 3'd2;
+    own_row = 3'd2;
+    if (job_pending_anchor[0]) begin
+      above_row = job_pending_anchor[1] ? 3'd3 : 3'd1;
+      own_row = 3'd3;
+    end
+    if (job_pending_anchor[2]) begin
+      left_column = job_pending_anchor[3] ? 3'd2 : 3'd0;
+      right_column = 3'd2;
+    end else begin
+      left_column = 3'd1;
+      right_column = job_pending_anchor[4] ? 3'd1 : 3'd3;
+    end
+    job_anchor_luma[0] = level0_window[left_column][above_row][9:0];
+    job_anchor_luma[1] = level0_window[right_column][above_row][9:0];
+    job_anchor_luma[2] = level0_window[left_column][own_row][9:0];
+    job_anchor_luma[3] = level0_window[right_column][own_row][9:0];
+    job_fine_luma = level0_window[2][2][9:0];
+  end
+
+endmodule
