@@ -303,6 +303,7 @@ module cnr (
   logic [7:0]  level1_columns_done;
   logic        level1_space;
   logic        level2_space;
+  logic        context_space;
 
   cnr_level_scheduler #(.SLOT(SLOT)) u_scheduler (
     .clk                     (clk),
@@ -349,6 +350,7 @@ module cnr (
     .level1_space            (level1_space),
     .level2_space            (level2_space),
     .r0_rows_full            (r0_rows_full),
+    .context_space           (context_space),
     .r0_row_push             (r0_row_push),
     .r0_row_base             (r0_row_base),
     .reserve_valid           (reserve_valid),
@@ -497,7 +499,8 @@ module cnr (
     .level1_rows_done    (level1_rows_done),
     .level1_columns_done (level1_columns_done),
     .level1_space        (level1_space),
-    .level2_space        (level2_space)
+    .level2_space        (level2_space),
+    .context_space       (context_space)
   );
 
   cnr_upsampler #(.TAG_BITS(2)) u_upsampler (

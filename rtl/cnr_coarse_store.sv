@@ -57,7 +57,8 @@ module cnr_coarse_store (
   output logic [4:0]                        level1_rows_done,
   output logic [7:0]                        level1_columns_done,
   output logic                              level1_space,
-  output logic                              level2_space
+  output logic                              level2_space,
+  output logic                              context_space
 );
 
   localparam logic [7:0] LEVEL1_WORDS = 8'(cnr_pipeline_pkg::LEVEL1_REGION_WORDS);
@@ -165,12 +166,12 @@ module cnr_coarse_store (
   logic [2:0] engine_granted_slot;
   logic [2:0] fetch_slot;
   logic [2:0] engine_slot;
-  logic [1:0] fetch_pending_target;
-  logic [1:0] engine_pending_target;
-  logic [1:0] fetch_granted_target;
-  logic [1:0] engine_granted_target;
-  logic [1:0] fetch_target;
-  logic [1:0] engine_target;
+  logic [2:0] fetch_pending_target;
+  logic [2:0] engine_pending_target;
+  logic [2:0] fetch_granted_target;
+  logic [2:0] engine_granted_target;
+  logic [2:0] fetch_target;
+  logic [2:0] engine_target;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -344,66 +345,70 @@ module cnr_coarse_store (
   // R1 engine
   // ---------------------------------------------------------------------
 
+  // Each support row keeps the columns (i-1, i, i+1) of fine column j, i =
+  // j >> 1: an even j takes the first two, an odd j the last two. The third
+  // column is loaded as soon as an odd j has moved the window on. Reads:
+  // 0 and 1 column 0 of the above and own rows into the first two, 2 and 3
+  // the third column, 4 the F1 sample.
   logic        engine_parity;
   logic [10:0] engine_row;
   logic [7:0]  engine_column;
+  logic [6:0]  engine_third;
   logic [7:0]  engine_row_base;
   logic [5:0]  engine_above_base;
   logic [5:0]  engine_own_base;
   logic [4:0]  engine_level2_row;
+  logic [4:0]  engine_level1_row;
   logic [2:0][29:0] engine_above;
   logic [2:0][29:0] engine_own;
   logic [19:0] engine_fine;
-  logic [2:0]  engine_needs;
-  logic [2:0]  engine_outstanding;
+  logic [4:0]  engine_needs;
+  logic [4:0]  engine_outstanding;
+  logic [4:0]  engine_next;
   logic        engine_ready;
   logic        engine_issue;
-  logic [6:0]  engine_support_column;
+  logic        engine_last;
   logic [6:0]  engine_last_column;
-  logic        engine_level2_written;
-  logic        engine_level1_written;
-  logic [4:0]  engine_level1_row;
+  logic [6:0]  engine_read_column;
   logic [4:0]  level2_rows_ahead;
   logic [4:0]  level1_rows_ahead;
-  logic        engine_last;
+  logic        engine_level2_written;
+  logic        engine_level1_written;
+  logic [4:0]  engine_wanted;
   logic        r0_issue;
 
-  // Support columns: even j takes (i-1, i), odd j takes (i, i+1), clamped
   assign engine_last_column = columns2(engine_parity) - 7'd1;
-  assign engine_support_column = engine_column[0]
-                                 ? (7'(engine_column >> 1) + 7'd1 > engine_last_column
-                                    ? engine_last_column : 7'(engine_column >> 1) + 7'd1)
-                                 : 7'(engine_column >> 1);
+  assign engine_last = engine_column == columns1(engine_parity) - 8'd1;
+  assign engine_next = engine_needs & (~engine_needs + 5'd1);
+  assign engine_read_column = (engine_next[0] || engine_next[1]) ? 7'd0 : engine_third;
   assign level2_rows_ahead = f2_rows_done - engine_level2_row;
   assign engine_level2_written = (level2_rows_ahead != 5'd0 && !level2_rows_ahead[4])
-                                 || (level2_rows_ahead == 5'd0 && f2_columns_done > engine_support_column);
+                                 || (level2_rows_ahead == 5'd0 && f2_columns_done > engine_read_column);
   assign level1_rows_ahead = f1_rows_done - engine_level1_row;
   assign engine_level1_written = (level1_rows_ahead != 5'd0 && !level1_rows_ahead[4])
                                  || (level1_rows_ahead == 5'd0 && f1_columns_done > engine_column);
-  assign engine_last = engine_column == columns1(engine_parity) - 8'd1;
 
-  // Reads: bit 0 the above row's new column, bit 1 the own row's, bit 2 F1
   always_comb begin
-    engine_read = engine_needs != 3'd0 && engine_level2_written && engine_level1_written;
-    engine_pending_slot = 3'd0;
-    engine_pending_target = 2'd0;
-    engine_address = '0;
-    if (engine_needs[0]) begin
-      engine_address = LEVEL2_BASE + 8'(engine_above_base + 6'(engine_support_column >> 2));
-      engine_pending_slot = {1'b0, engine_support_column[1:0]};
-      engine_pending_target = 2'd0;
-    end else if (engine_needs[1]) begin
-      engine_address = LEVEL2_BASE + 8'(engine_own_base + 6'(engine_support_column >> 2));
-      engine_pending_slot = {1'b0, engine_support_column[1:0]};
-      engine_pending_target = 2'd1;
-    end else begin
-      engine_address = level1_add(engine_row_base, 8'(engine_column / 8'd6));
+    engine_read = engine_next[4] ? engine_level1_written
+                                 : (engine_next != 5'd0 && engine_level2_written);
+    engine_pending_slot = {1'b0, engine_read_column[1:0]};
+    engine_pending_target = 3'd4;
+    engine_address = level1_add(engine_row_base, 8'(engine_column / 8'd6));
+    for (int t = 3; t >= 0; t--) begin
+      if (engine_next[t]) begin
+        engine_pending_target = 3'(t);
+        engine_address = LEVEL2_BASE + 8'((t[0] ? engine_own_base : engine_above_base)
+                                          + 6'(engine_read_column >> 2));
+      end
+    end
+    if (engine_next[4]) begin
       engine_pending_slot = 3'(engine_column % 8'd6);
-      engine_pending_target = 2'd2;
     end
   end
 
-  assign engine_ready = engine_needs == 3'd0 && engine_outstanding == 3'd0
+  // An even column needs the first two columns and F1, an odd one all
+  assign engine_wanted = engine_column[0] ? 5'b11111 : 5'b10011;
+  assign engine_ready = ((engine_needs | engine_outstanding) & engine_wanted) == 5'd0
                         && anchor1_valid;
   assign engine_issue = engine_ready && !r0_issue;
   assign anchor1_pop = engine_issue;
@@ -413,31 +418,34 @@ module cnr_coarse_store (
       engine_parity <= 1'b0;
       engine_row <= '0;
       engine_column <= '0;
+      engine_third <= 7'd1;
       engine_row_base <= '0;
       engine_above_base <= '0;
       engine_own_base <= '0;
       engine_level2_row <= '0;
       engine_level1_row <= '0;
-      engine_needs <= 3'b111;
+      engine_needs <= 5'b11111;
       engine_outstanding <= '0;
     end else begin
       if (engine_read && engine_grant) begin
-        engine_needs <= engine_needs & (engine_needs - 3'd1);
-        engine_outstanding <= engine_outstanding | (3'd1 << engine_pending_target);
+        engine_needs <= engine_needs & ~engine_next;
+        engine_outstanding <= engine_outstanding | engine_next;
       end
       if (engine_captured) begin
         engine_outstanding[engine_target] <= 1'b0;
       end
       if (engine_issue) begin
         engine_column <= engine_column + 8'd1;
-        // Next sample: odd columns load the next support column
-        engine_needs <= {1'b1, !engine_column[0], !engine_column[0]};
-        if (!engine_column[0] && 7'(engine_column >> 1) + 7'd1 > engine_last_column) begin
-          engine_needs <= 3'b100;
+        engine_needs <= 5'b10000;
+        if (engine_column[0]) begin
+          engine_needs <= 5'b11100;
+          engine_third <= 7'(engine_column >> 1) + 7'd2 > engine_last_column
+                          ? engine_last_column : 7'(engine_column >> 1) + 7'd2;
         end
         if (engine_last) begin
           engine_column <= '0;
-          engine_needs <= 3'b111;
+          engine_third <= 7'd1;
+          engine_needs <= 5'b11111;
           engine_row <= engine_row + 11'd1;
           engine_level1_row <= engine_level1_row + 5'd1;
           engine_row_base <= level1_add(engine_row_base, words1(engine_parity));
@@ -457,39 +465,25 @@ module cnr_coarse_store (
     end
   end
 
-  // Captures into the support windows
   always_ff @(posedge clk) begin
+    if (engine_issue && engine_column[0]) begin
+      engine_above[1:0] <= engine_above[2:1];
+      engine_own[1:0] <= engine_own[2:1];
+    end
     if (engine_captured) begin
       case (engine_target)
-        2'd0: begin
-          engine_above[2] <= fetched_level2;
-          if (engine_column == 8'd0) begin
-            engine_above[1] <= fetched_level2;
-            engine_above[0] <= fetched_level2;
-          end
+        3'd0: begin
+          engine_above[0] <= fetched_level2;
+          engine_above[1] <= fetched_level2;
         end
-        2'd1: begin
-          engine_own[2] <= fetched_level2;
-          if (engine_column == 8'd0) begin
-            engine_own[1] <= fetched_level2;
-            engine_own[0] <= fetched_level2;
-          end
+        3'd1: begin
+          engine_own[0] <= fetched_level2;
+          engine_own[1] <= fetched_level2;
         end
-        default: begin
-          engine_fine <= read_register[20 * engine_slot +: 20];
-        end
+        3'd2: engine_above[2] <= fetched_level2;
+        3'd3: engine_own[2] <= fetched_level2;
+        default: engine_fine <= read_register[20 * engine_slot +: 20];
       endcase
-    end
-    if (engine_issue) begin
-      if (engine_column[0]) begin
-        engine_above[0] <= engine_above[1];
-        engine_above[1] <= engine_above[2];
-        engine_own[0] <= engine_own[1];
-        engine_own[1] <= engine_own[2];
-      end else if (7'(engine_column >> 1) + 7'd1 > engine_last_column) begin
-        engine_above[2] <= engine_above[1];
-        engine_own[2] <= engine_own[1];
-      end
     end
   end
 
@@ -530,63 +524,84 @@ module cnr_coarse_store (
     .count     (context_count)
   );
 
-  // Support fetcher, following the level-0 jobs in order
+  // Level-0 jobs wait while the contexts could overflow
+  assign context_space = context_count < 4'd6;
+
+  // Support fetcher, following the level-0 jobs in order, with the same
+  // window as the R1 engine: reads 0 and 1 column 0, 2 and 3 the third column
   logic        fetch_parity;
   logic [11:0] fetch_row;
   logic [7:0]  fetch_column;
+  logic [7:0]  fetch_third;
   logic [7:0]  fetch_above_base;
   logic [7:0]  fetch_own_base;
   logic [2:0][19:0] fetch_above;
   logic [2:0][19:0] fetch_own;
-  logic [1:0]  fetch_needs;
-  logic [1:0]  fetch_outstanding;
-  logic [7:0]  fetch_support_column;
+  logic [3:0]  fetch_needs;
+  logic [3:0]  fetch_outstanding;
+  logic [3:0]  fetch_next;
+  logic [3:0]  fetch_wanted;
   logic [7:0]  fetch_last_column;
+  logic [7:0]  fetch_read_column;
   logic        fetch_row_last;
-  logic        fetch_first;
 
   assign fetch_last_column = columns1(fetch_parity) - 8'd1;
-  assign fetch_support_column = fetch_column[0]
-                                ? ((fetch_column >> 1) + 8'd1 > fetch_last_column
-                                   ? fetch_last_column : (fetch_column >> 1) + 8'd1)
-                                : fetch_column >> 1;
   assign fetch_row_last = fetch_column == (8'(geometry[fetch_parity].width_div8) << 2) - 8'd1;
+  assign fetch_next = fetch_needs & (~fetch_needs + 4'd1);
+  assign fetch_read_column = (fetch_next[0] || fetch_next[1]) ? 8'd0 : fetch_third;
 
   always_comb begin
-    fetch_read = !context_empty && fetch_needs != 2'd0;
-    fetch_address = level1_add(fetch_needs[0] ? fetch_above_base : fetch_own_base,
-                               8'(fetch_support_column / 8'd6));
-    fetch_pending_slot = 3'(fetch_support_column % 8'd6);
-    fetch_pending_target = fetch_needs[0] ? 2'd0 : 2'd1;
+    fetch_read = !context_empty && fetch_needs != 4'd0;
+    fetch_address = level1_add((fetch_next[0] || fetch_next[2]) ? fetch_above_base : fetch_own_base,
+                               8'(fetch_read_column / 8'd6));
+    fetch_pending_slot = 3'(fetch_read_column % 8'd6);
+    fetch_pending_target = 3'd0;
+    for (int t = 3; t >= 0; t--) begin
+      if (fetch_next[t]) begin
+        fetch_pending_target = 3'(t);
+      end
+    end
   end
 
-  assign r0_issue = !f0_empty && !context_empty && fetch_needs == 2'd0 && fetch_outstanding == 2'd0;
+  // R0 jobs at least two cycles apart, so that an R0 word whose write waits
+  // one cycle behind a raw write is not overwritten
+  logic r0_recent;
+
+  assign fetch_wanted = fetch_column[0] ? 4'b1111 : 4'b0011;
+  assign r0_issue = !f0_empty && !context_empty && !r0_recent
+                    && ((fetch_needs | fetch_outstanding) & fetch_wanted) == 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      r0_recent <= 1'b0;
       fetch_parity <= 1'b0;
       fetch_row <= '0;
       fetch_column <= '0;
+      fetch_third <= 8'd1;
       fetch_above_base <= '0;
       fetch_own_base <= '0;
-      fetch_needs <= 2'b11;
+      fetch_needs <= 4'b1111;
       fetch_outstanding <= '0;
-      fetch_first <= 1'b1;
     end else begin
+      r0_recent <= r0_issue;
       if (fetch_read && fetch_grant) begin
-        fetch_needs <= fetch_needs & (fetch_needs - 2'd1);
-        fetch_outstanding <= fetch_outstanding | (2'd1 << fetch_pending_target);
+        fetch_needs <= fetch_needs & ~fetch_next;
+        fetch_outstanding <= fetch_outstanding | fetch_next;
       end
       if (fetch_captured) begin
-        fetch_outstanding[fetch_target] <= 1'b0;
+        fetch_outstanding[fetch_target[1:0]] <= 1'b0;
       end
       if (r0_issue) begin
         fetch_column <= fetch_column + 8'd1;
-        fetch_needs <= (!fetch_column[0] && (fetch_column >> 1) + 8'd1 <= fetch_last_column)
-                       ? 2'b11 : 2'b00;
+        if (fetch_column[0]) begin
+          fetch_needs <= 4'b1100;
+          fetch_third <= (fetch_column >> 1) + 8'd2 > fetch_last_column
+                         ? fetch_last_column : (fetch_column >> 1) + 8'd2;
+        end
         if (fetch_row_last) begin
           fetch_column <= '0;
-          fetch_needs <= 2'b11;
+          fetch_third <= 8'd1;
+          fetch_needs <= 4'b1111;
           fetch_row <= fetch_row + 12'd1;
           // Rows 2i and 2i+1 share level-1 rows i-1 and i
           if (fetch_row[0]) begin
@@ -605,31 +620,23 @@ module cnr_coarse_store (
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_captured) begin
-      if (fetch_target == 2'd0) begin
-        fetch_above[2] <= fetched_level1;
-        if (fetch_column == 8'd0) begin
-          fetch_above[1] <= fetched_level1;
-          fetch_above[0] <= fetched_level1;
-        end
-      end else begin
-        fetch_own[2] <= fetched_level1;
-        if (fetch_column == 8'd0) begin
-          fetch_own[1] <= fetched_level1;
-          fetch_own[0] <= fetched_level1;
-        end
-      end
+    if (r0_issue && fetch_column[0]) begin
+      fetch_above[1:0] <= fetch_above[2:1];
+      fetch_own[1:0] <= fetch_own[2:1];
     end
-    if (r0_issue) begin
-      if (fetch_column[0]) begin
-        fetch_above[0] <= fetch_above[1];
-        fetch_above[1] <= fetch_above[2];
-        fetch_own[0] <= fetch_own[1];
-        fetch_own[1] <= fetch_own[2];
-      end else if ((fetch_column >> 1) + 8'd1 > fetch_last_column) begin
-        fetch_above[2] <= fetch_above[1];
-        fetch_own[2] <= fetch_own[1];
-      end
+    if (fetch_captured) begin
+      case (fetch_target[1:0])
+        2'd0: begin
+          fetch_above[0] <= fetched_level1;
+          fetch_above[1] <= fetched_level1;
+        end
+        2'd1: begin
+          fetch_own[0] <= fetched_level1;
+          fetch_own[1] <= fetched_level1;
+        end
+        2'd2: fetch_above[2] <= fetched_level1;
+        default: fetch_own[2] <= fetched_level1;
+      endcase
     end
   end
 

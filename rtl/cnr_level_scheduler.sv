@@ -60,6 +60,7 @@ module cnr_level_scheduler #(
   input  logic                              level1_space,
   input  logic                              level2_space,
   input  logic                              r0_rows_full,
+  input  logic                              context_space,
   output logic                              r0_row_push,
   output logic [8:0]                        r0_row_base,
   output logic                              reserve_valid,
@@ -216,9 +217,11 @@ module cnr_level_scheduler #(
                                : job_row_word;
   assign support_row = level1_frame_base_next + 5'(level0_step_row >> 1);
   assign level1_columns = 8'(geometry[level0_step_parity].width_div8) << 1;
-  assign support_column = (9'(level0_step_centre) + 9'd1) >> 1 >= 9'(level1_columns) - 9'd1
+  // One column beyond the job's own support, because the support fetcher
+  // loads the next column as soon as the previous odd column has gone
+  assign support_column = ((9'(level0_step_centre) + 9'd1) >> 1) + 9'd1 >= 9'(level1_columns) - 9'd1
                           ? level1_columns - 8'd1
-                          : 8'((9'(level0_step_centre) + 9'd1) >> 1);
+                          : 8'(((9'(level0_step_centre) + 9'd1) >> 1) + 9'd1);
   assign rows_ahead = level1_rows_done - support_row;
   assign support_ready = (rows_ahead != 5'd0 && !rows_ahead[4])
                          || (rows_ahead == 5'd0 && level1_columns_done > support_column);
@@ -287,7 +290,7 @@ module cnr_level_scheduler #(
   logic       coarse_job;
 
   assign slot_free = slot_wait == 2'd0;
-  assign level0_job_ready = level0_step_valid && level0_step_job && support_ready
+  assign level0_job_ready = level0_step_valid && level0_step_job && support_ready && context_space
                             && !(level0_step_first && r0_rows_full);
   assign coarse_job_ready = coarse_step_valid && coarse_step_job
                             && (coarse_step_level == 2'd2 ? level2_space : level1_space);

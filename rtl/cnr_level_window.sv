@@ -156,7 +156,8 @@ module cnr_level_window (
   logic               quad_pending_level2;
   logic [5:0]         request_quad;
 
-  assign request_quad = 6'(coarse_request_column[7:2]);
+  assign request_quad = coarse_request_level2 ? {2'b00, coarse_request_column[5:2]}
+                                              : {1'b0, coarse_request_column[6:2]};
   assign quad_match = quad_valid && quad_level2 == coarse_request_level2
                       && quad_index == request_quad;
   assign quad_needed = coarse_request_valid && coarse_request_insert && !quad_match && !quad_pending;

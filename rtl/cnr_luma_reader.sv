@@ -90,10 +90,10 @@ module cnr_luma_reader #(
   logic       word_end;
   logic       row_end;
   logic       frame_end;
-  logic [4:0] next_offset;
+  logic [5:0] next_offset;
 
-  assign next_offset = offset + 5'(STEP);
-  assign word_end = next_offset >= 5'd25;
+  assign next_offset = 6'(offset) + 6'(STEP);
+  assign word_end = next_offset >= 6'd25;
   assign row_end = column == columns - 9'd1;
   assign frame_end = row == rows - 12'd1;
 
@@ -130,7 +130,7 @@ module cnr_luma_reader #(
       if (fifo_push) begin
         slot_index <= slot_index + 1'b1;
         column <= column + 9'd1;
-        offset <= word_end ? next_offset - 5'd25 : next_offset;
+        offset <= word_end ? 5'(next_offset - 6'd25) : 5'(next_offset);
         if (word_end || row_end) begin
           capture_valid <= 1'b0;
         end
