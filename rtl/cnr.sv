@@ -148,7 +148,7 @@ module cnr (
   logic         level1_row_start;
   logic [5:0]   level1_quads_written;
   logic [5:0]   level1_quads_read;
-  logic [5:0]   level2_quads_written;
+  logic [5:0]   level2_quads_reserved;
   logic [5:0]   level2_quads_read;
   logic         decimator_hold;
   logic [15:0]  pixel_count;
@@ -173,7 +173,7 @@ module cnr (
     .level1_row_start     (level1_row_start),
     .level1_quads_written (level1_quads_written),
     .level1_quads_read    (level1_quads_read),
-    .level2_quads_written (level2_quads_written),
+    .level2_quads_reserved (level2_quads_reserved),
     .level2_quads_read    (level2_quads_read),
     .hold                 (decimator_hold),
     .pixel_count          (pixel_count),
@@ -214,6 +214,7 @@ module cnr (
   logic        output_luma_valid;
   logic [9:0]  output_luma;
   logic        output_chroma_pop;
+  logic [1:0]  output_frames_done;
   logic        output_chroma_valid;
   logic [9:0]  output_u;
   logic [9:0]  output_v;
@@ -234,6 +235,7 @@ module cnr (
     .pixel_parity         (pixel_parity),
     .pixel_frame_start    (pixel_frame_start),
     .pixel_row_last       (pixel_row_last),
+    .output_frames_done   (output_frames_done),
     .hold                 (delay_hold),
     .input_frame_seen     (input_frame_seen),
     .input_frame_parity   (input_frame_parity),
@@ -293,6 +295,7 @@ module cnr (
   logic        coarse_fire;
   logic        coarse_fire_column;
   logic        level2_row_start;
+  logic [5:0]  level2_row_quads;
   logic        job_fire;
   logic        job_coarse;
   logic [1:0]  job_level;
@@ -339,6 +342,7 @@ module cnr (
     .coarse_fire             (coarse_fire),
     .coarse_fire_column      (coarse_fire_column),
     .level2_row_start        (level2_row_start),
+    .level2_row_quads        (level2_row_quads),
     .job_fire                (job_fire),
     .job_coarse              (job_coarse),
     .job_level               (job_level),
@@ -395,6 +399,7 @@ module cnr (
     .coarse_fire             (coarse_fire),
     .coarse_fire_column      (coarse_fire_column),
     .level2_row_start        (level2_row_start),
+    .level2_row_quads        (level2_row_quads),
     .area_enable             (area_enable),
     .area_write              (area_write),
     .area_address            (area_address),
@@ -403,7 +408,7 @@ module cnr (
     .level1_row_start        (level1_row_start),
     .level1_quads_written    (level1_quads_written),
     .level1_quads_read       (level1_quads_read),
-    .level2_quads_written    (level2_quads_written),
+    .level2_quads_reserved   (level2_quads_reserved),
     .level2_quads_read       (level2_quads_read),
     .job_fire                (job_fire),
     .job_coarse              (job_coarse),
@@ -537,6 +542,7 @@ module cnr (
     .luma_valid    (output_luma_valid),
     .luma          (output_luma),
     .chroma_pop    (output_chroma_pop),
+    .frames_done   (output_frames_done),
     .chroma_valid  (output_chroma_valid),
     .chroma_u      (output_u),
     .chroma_v      (output_v),

@@ -28,7 +28,7 @@ module cnr_decimator (
   output logic                              level1_row_start,
   output logic [5:0]                        level1_quads_written,
   input  logic [5:0]                        level1_quads_read,
-  input  logic [5:0]                        level2_quads_written,
+  input  logic [5:0]                        level2_quads_reserved,
   input  logic [5:0]                        level2_quads_read,
   output logic                              hold,
 
@@ -164,7 +164,7 @@ module cnr_decimator (
   // already accepted keep arriving for a few cycles after the hold.
   function automatic logic word_busy(input logic [5:0] word);
     return (word < level1_quads_written && word >= level1_quads_read)
-           || (word < level2_quads_written && word >= level2_quads_read);
+           || (word < level2_quads_reserved && word >= level2_quads_read);
   endfunction
 
   logic [1:0] position_row;

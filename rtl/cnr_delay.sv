@@ -21,6 +21,7 @@ module cnr_delay (
   input  logic                              pixel_parity,
   input  logic                              pixel_frame_start,
   input  logic                              pixel_row_last,
+  input  logic [1:0]                        output_frames_done,
   output logic                              hold,
   output logic                              input_frame_seen,
   output logic                              input_frame_parity,
@@ -73,15 +74,40 @@ module cnr_delay (
   logic       r0_granted;
 
   // Input frame tracking
+  logic [1:0]  input_frames;
+  logic [11:0] position_row;
+  logic [8:0]  position_col;
+  logic        position_parity;
+  logic        frame_end_near;
+  logic        frame_hold;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_frame_seen <= 1'b0;
       input_frame_parity <= 1'b0;
-    end else if (pixel_valid && pixel_frame_start) begin
-      input_frame_seen <= 1'b1;
-      input_frame_parity <= pixel_parity;
+      input_frames <= '0;
+      position_row <= '0;
+      position_col <= '0;
+      position_parity <= 1'b0;
+    end else if (pixel_valid) begin
+      position_row <= pixel_row;
+      position_col <= pixel_col;
+      position_parity <= pixel_parity;
+      if (pixel_frame_start) begin
+        input_frame_seen <= 1'b1;
+        input_frame_parity <= pixel_parity;
+        input_frames <= input_frames + 2'd1;
+      end
     end
   end
+
+  // A frame takes over the table copy of the frame two before it, so it may
+  // only start once that frame has left the output. Beats of a narrow frame
+  // can follow a wide one faster than the wide one drains.
+  assign frame_end_near = input_frame_seen
+                          && position_row == (12'(geometry[position_parity].height_div8) << 3) - 12'd1
+                          && 10'(position_col) + 10'd8 >= (10'(geometry[position_parity].width_div8) << 3);
+  assign frame_hold = frame_end_near && input_frames - output_frames_done >= 2'd2;
 
   // ---------------------------------------------------------------------
   // Luma delay
@@ -330,7 +356,7 @@ module cnr_delay (
   assign luma_read_data[0] = bank_read_data[0][249:0];
   assign luma_read_data[1] = bank_read_data[1][249:0];
 
-  assign hold = luma_used >= 10'(cnr_pipeline_pkg::LUMA_HOLD_WORDS) || chroma_hold;
+  assign hold = luma_used >= 10'(cnr_pipeline_pkg::LUMA_HOLD_WORDS) || chroma_hold || frame_hold;
 
   // ---------------------------------------------------------------------
   // Chroma buffer

@@ -45,6 +45,7 @@ module cnr_level_scheduler #(
   output logic                              coarse_fire,
   output logic                              coarse_fire_column,
   output logic                              level2_row_start,
+  output logic [5:0]                        level2_row_quads,
 
   // Job to the window and the filter
   output logic                              job_fire,
@@ -132,6 +133,7 @@ module cnr_level_scheduler #(
     .request_last        (),
     .request_accept      (level0_request_accept),
     .level2_row_start    (),
+    .level2_row_quads    (),
     .level1_row_done     (),
     .level2_row_done     (),
     .column_valid        (level0_column_valid),
@@ -169,6 +171,7 @@ module cnr_level_scheduler #(
     .request_last        (coarse_request_last),
     .request_accept      (coarse_request_accept),
     .level2_row_start    (level2_row_start),
+    .level2_row_quads    (level2_row_quads),
     .level1_row_done     (level1_row_done),
     .level2_row_done     (level2_row_done),
     .column_valid        (coarse_column_valid),

@@ -39,6 +39,7 @@ module cnr_level_window (
   input  logic                   coarse_fire,
   input  logic                   coarse_fire_column,
   input  logic                   level2_row_start,
+  input  logic [5:0]             level2_row_quads,
 
   // Waiting words
   input  logic                   area_enable,
@@ -49,7 +50,7 @@ module cnr_level_window (
   input  logic                   level1_row_start,
   input  logic [5:0]             level1_quads_written,
   output logic [5:0]             level1_quads_read,
-  output logic [5:0]             level2_quads_written,
+  output logic [5:0]             level2_quads_reserved,
   output logic [5:0]             level2_quads_read,
 
   // Job of the fired step
@@ -164,7 +165,10 @@ module cnr_level_window (
   assign quad_available = coarse_request_level2 ? request_quad < level2_quads_written
                                                 : request_quad < level1_quads_written;
 
-  // Level-2 quads made from odd level-1 rows
+  // Level-2 quads made from odd level-1 rows. Their words are reserved from
+  // the start of the odd level-1 pass, because a late pass would otherwise
+  // write a quad over pair sums that the decimator has stored meanwhile.
+  logic [5:0]         level2_quads_written;
   logic               level2_write;
   logic [3:0][29:0]   level2_quad;
   logic [5:0]         level2_address;
@@ -317,7 +321,11 @@ module cnr_level_window (
     if (!rst_n) begin
       level2_write <= 1'b0;
       level2_quads_written <= '0;
+      level2_quads_reserved <= '0;
     end else begin
+      if (level2_row_start) begin
+        level2_quads_reserved <= level2_row_quads;
+      end
       if (coarse_formed && generate_column && generate_index[0]
           && (generate_index[2:1] == 2'd3 || generate_last)) begin
         level2_write <= 1'b1;

@@ -13,6 +13,7 @@ module cnr_output (
   input  logic                              luma_valid,
   input  logic [9:0]                        luma,
   output logic                              chroma_pop,
+  output logic [1:0]                        frames_done,
   input  logic                              chroma_valid,
   input  logic [9:0]                        chroma_u,
   input  logic [9:0]                        chroma_v,
@@ -61,6 +62,7 @@ module cnr_output (
       row <= '0;
       column <= '0;
       luma_offset <= '0;
+      frames_done <= '0;
     end else if (luma_take) begin
       column <= row_last ? 10'd0 : column + 10'd1;
       luma_offset <= luma_word_end ? 5'd0 : luma_offset + 5'd1;
@@ -70,6 +72,7 @@ module cnr_output (
       if (frame_last) begin
         row <= '0;
         parity <= !parity;
+        frames_done <= frames_done + 2'd1;
       end
     end
   end

@@ -26,6 +26,7 @@ module cnr_stream_sequencer #(
   output logic                              request_last,
   input  logic                              request_accept,
   output logic                              level2_row_start,
+  output logic [5:0]                        level2_row_quads,
   output logic                              level1_row_done,
   output logic                              level2_row_done,
 
@@ -268,6 +269,7 @@ module cnr_stream_sequencer #(
                             && requester.insert_row[0] && request_insert;
   assign request_last = requester_step == requester_insert_columns - 9'd1;
   assign level2_row_start = COARSE && request_accept && request_generate && requester_step == 9'd0;
+  assign level2_row_quads = 6'(cnr_pipeline_pkg::quarter_words(geometry[requester.insert_parity].width_div8));
   assign level1_row_done = COARSE && request_accept && request_insert && !requester.level2 && request_last;
   assign level2_row_done = COARSE && request_accept && request_insert && requester.level2 && request_last;
 
