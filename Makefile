@@ -1,0 +1,79 @@
+# cnr build: synthesis and placement through ORFS, checks, sign-off
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+WORK_HOME ?= build/flow
+RESULTS = $(WORK_HOME)/results/asap7/cnr/base
+LOGS = $(WORK_HOME)/logs/asap7/cnr/base
+REPORTS = $(WORK_HOME)/reports/asap7/cnr/base
+
+# The platform sets DONT_USE_CELLS itself, so the whole list goes on make's command line.
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" $(ORFS_ARGS)
+
+OPENROAD = openroad -no_init -no_splash -exit
+
+.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad early signoff-design ci clean-place
+
+synth:
+	$(ORFS) synth
+
+# The outline follows the synthesized area, and a new outline restarts the floorplan
+floorplan: synth
+	python3 flow/floorplan.py --stat $(REPORTS)/synth_stat.txt \
+		--out $(WORK_HOME)/floorplan.mk --record $(WORK_HOME)/floorplan.json
+	if [ $(WORK_HOME)/floorplan.mk -nt $(RESULTS)/2_1_floorplan.odb ]; then $(ORFS) clean_floorplan; fi
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+clean-place:
+	$(ORFS) clean_floorplan clean_place
+	rm -f $(WORK_HOME)/floorplan.mk $(WORK_HOME)/floorplan.json
+
+# CI checks on the placed database, in each sign-off mode and the flow's own
+CHECKS = $(WORK_HOME)/checks
+check-place:
+	mkdir -p $(CHECKS)
+	for mode in func shift; do \
+		rm -f $(CHECKS)/place_$$mode.txt; \
+		CNR_MODE=$$mode CNR_CHECKS=$(CHECKS) CNR_PLACED=$(RESULTS)/3_place.odb \
+			$(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_$$mode > /dev/null; \
+	done
+	for mode in func shift; do \
+		grep -q '^DONE 0 failed' $(CHECKS)/place_$$mode.txt || { cat $(CHECKS)/place_$$mode.txt; exit 1; }; \
+	done
+
+# Floorplan and scan targets on the placed database
+check-floorplan:
+	openroad -python -no_splash -exit scripts/check_floorplan.py --db $(RESULTS)/3_place.odb \
+		--record $(WORK_HOME)/floorplan.json --stage placed
+
+# A hand-made bad floorplan that the check must reject
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+check-floorplan-bad:
+	! openroad -python -no_splash -exit scripts/check_floorplan.py --stage floorplan \
+		--def tests/cases/floorplan_bad/cnr_bad.def \
+		--lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/fakeram7_256x256.lef $(PLATFORM_LEF)/fakeram_256x128.lef
+
+# Sign-off's constraint and tap checks on the placed database
+early:
+	signoff run signoff/cnr.toml --early $(RESULTS)/3_place.odb --out build/signoff/cnr-early -j $(NUM_CORES)
+
+signoff-design:
+	signoff run signoff/cnr.toml --only lock,design,bench -j $(NUM_CORES)
+
+# Everything CI runs, each step counted
+CI_STEPS = place check-place check-floorplan early signoff-design
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "CI step $$step passed"; \
+		else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

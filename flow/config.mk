@@ -1,0 +1,49 @@
+# ORFS settings for cnr, read from the project root
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = cnr
+export DESIGN_NICKNAME = cnr
+export PLATFORM = asap7
+
+# Sources
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export SDC_FILE = $(PROJECT_DIR)/constraints/cnr_flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# Macros
+MACRO_NAMES = fakeram7_256x256 fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# Libraries: LVT first gives the flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Floorplan
+-include $(WORK_HOME)/floorplan.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/place_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/place_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,2 @@
+# Buffers that repair_design added join the supplies
+global_connect
