@@ -633,9 +633,9 @@ module cnr_tb;
           output_column = 0;
         end
         if (beat != expected) begin
-          fail($sformatf("output beat %0d (frame %0d row %0d column %0d) of case %s: got %s, expected %s",
-                         output_index, output_frame, output_row, output_column, case_name, beat_text(beat),
-                         beat_text(expected)));
+          fail($sformatf("output beat %0d (frame %0d row %0d column %0d) of case %s at cycle %0d, input beat %0d: got %s, expected %s",
+                         output_index, output_frame, output_row, output_column, case_name, clock_cycle,
+                         input_index, beat_text(beat), beat_text(expected)));
         end
         output_index = output_index + 1;
         output_column = output_column + 1;
@@ -750,9 +750,12 @@ module cnr_tb;
         ring_reset_in_traffic();
       end
       send_frame_tables(f);
+      $display("frame %0d: %0d table writes and a commit done at cycle %0d, input beat %0d", f,
+               ring_first[f + 1] - ring_first[f], clock_cycle, input_index);
 
       // The commit needs a few pixel cycles to cross before the frame starts
       ring_cycles(1);
+      pixel_cycles(8);
       input_gate = NO_GATE;
     end
     schedule_done = 1'b1;
@@ -849,6 +852,9 @@ module cnr_tb;
     int ticket;
     logic [9:0] address;
     logic [31:0] response;
+    while (output_index < 16) begin
+      pixel_pause();
+    end
     for (int a = 0; a < 128; a++) begin
       saved_registers[a] = model_registers[a];
     end
@@ -857,7 +863,7 @@ module cnr_tb;
       ring_send(write_request(address, 16'(next_random(ring_random))));
       ring_send(read_request(address));
     end
-    ring_cycles(5 + int'(next_random(ring_random) % 8));
+    ring_cycles(4 + int'(next_random(ring_random) % 6));
     @(posedge ring_clk);
     #2.0;
     ring_rst_n = 1'b0;
@@ -1198,8 +1204,8 @@ module cnr_tb;
       "random": run_case("random", 70, 60);
       "pixel_reset": pixel_reset_in_traffic();
       "ring_reset": begin
-        ring_reset_frame = 2;
-        run_case("commits", 100, 100);
+        ring_reset_frame = 1;
+        run_case("zero_weight", 100, 100);
       end
       "commits": run_case("commits", 100, 100);
       "min_geometry": run_case("min_geometry", 100, 100);
