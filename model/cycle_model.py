@@ -570,6 +570,9 @@ class Model:
         if self.luma_opened - self.luma_freed >= LUMA_WORDS - 1:
             causes.append("luma delay full")
         pixel = self.source_pixel()
+        # A frame takes the table copy of the frame two before it
+        if pixel and pixel[0] >= 2 and pixel[1] == 0 and pixel[2] == 0 and self.output_frame <= pixel[0] - 2:
+            causes.append("table copy in use")
         next_word = self.chroma_opened
         if pixel and pixel[1] % 2 == 0 and pixel[2] < 6:
             next_word = max(next_word, self.chroma_head)
