@@ -473,7 +473,7 @@ module cnr_tb;
     return {1'b0, 1'b1, 2'd0, 2'd0, address, data};
   endfunction
 
-  // Queue a beat; a beat that the design must drop is not modelled.
+  // Queue a beat. A beat that the design must drop is not modelled.
   task automatic ring_push(input logic [31:0] request, input bit modelled, output int ticket);
     ring_slot_t slot;
     slot.request = request;
@@ -888,14 +888,14 @@ module cnr_tb;
       fail("the ring access in the first cycle after the ring reset was dropped");
     end
 
-    // The pixel side keeps the set that frame 1 took
+    // The pixel side keeps its copies and the flag
     model_defaults_known = 1'b1;
     read_all_registers();
     restore_registers();
   endtask
 
-  // Pixel reset in mid-traffic: commits runs into frame 1, then reset_pixel
-  // must come out exactly on the reset tables.
+  // Pixel reset in mid-traffic. Case commits runs into frame 1, and case
+  // reset_pixel must then come out exactly on the reset tables.
   task automatic pixel_reset_in_traffic();
     logic [31:0] response;
     int wait_cycles;
