@@ -365,9 +365,22 @@ module cnr_delay (
   logic [8:0] chroma_write_word;
   logic [8:0] chroma_free;
   logic [8:0] chroma_used;
+  logic [4:0] position_words;
+  logic [4:0] position_other_words;
 
+  // Outside an even row, the whole next row slot must fit, because the end
+  // of an enlarged first-row slot is skipped without a write
+  logic [4:0] next_slot_words;
+  logic [8:0] next_slot_end;
+
+  assign position_words = cnr_pipeline_pkg::third_words(geometry[position_parity].width_div8);
+  assign position_other_words = cnr_pipeline_pkg::third_words(geometry[!position_parity].width_div8);
+  assign next_slot_words = position_other_words > position_words ? position_other_words : position_words;
+  assign next_slot_end = chroma_write_word + 9'(next_slot_words) - chroma_free;
   assign chroma_used = chroma_write_word - chroma_free;
-  assign chroma_hold = chroma_used >= 9'(cnr_pipeline_pkg::CHROMA_HOLD_WORDS);
+  assign chroma_hold = chroma_used >= 9'(cnr_pipeline_pkg::CHROMA_HOLD_WORDS)
+                       || ((position_row[0] || !input_frame_seen)
+                           && next_slot_end >= 9'(cnr_pipeline_pkg::CHROMA_HOLD_WORDS));
 
   // Raw staging: rows 0 and 1 of a frame also hold the previous frame's
   // bottom R0 rows, so their slots take the larger of the two row sizes.
@@ -388,6 +401,7 @@ module cnr_delay (
   assign raw_last_site = pixel_col == 9'((10'(geometry[pixel_parity].width_div8) << 3) - 10'd2);
   assign raw_row_words = cnr_pipeline_pkg::third_words(geometry[pixel_parity].width_div8);
   assign raw_other_words = cnr_pipeline_pkg::third_words(geometry[!pixel_parity].width_div8);
+
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

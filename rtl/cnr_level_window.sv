@@ -145,6 +145,7 @@ module cnr_level_window (
   logic               column_port_free;
 
   // Waiting quad of the inserted row
+  logic [5:0]         level2_quads_written;
   logic               quad_valid;
   logic               quad_level2;
   logic [5:0]         quad_index;
@@ -168,7 +169,6 @@ module cnr_level_window (
   // Level-2 quads made from odd level-1 rows. Their words are reserved from
   // the start of the odd level-1 pass, because a late pass would otherwise
   // write a quad over pair sums that the decimator has stored meanwhile.
-  logic [5:0]         level2_quads_written;
   logic               level2_write;
   logic [3:0][29:0]   level2_quad;
   logic [5:0]         level2_address;
