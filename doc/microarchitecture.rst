@@ -1,0 +1,298 @@
+Pixel pipeline micro-architecture
+=================================
+
+The pixel pipeline turns the stream of ``cnr_input`` into the output stream
+with one level filter, shared by three levels, and one upsampler. Levels 1 and
+2 are filtered in the front end as their rows arrive, and level 0 in the back
+end from the delayed chroma, just ahead of the output. Every unit
+moves when its data is there, and the output waits for its R0 sample, so the
+alignment delay is not fixed: it settles at what the schedule needs, and the
+input is held only when a memory would overflow. This note describes the RTL
+as built and gives the cycle model's figures for it.
+
+Data flow
+---------
+
+=================== ==========================================================
+Unit                Job in the pipeline
+=================== ==========================================================
+cnr_delay           the luma FIFO in u_luma_delay_a and _b with its output
+                    reader and three subsampling readers (level-0 guide,
+                    level-1 and level-2 anchors), the chroma buffer
+                    u_chroma_buffer with raw level-0 rows and R0 rows, and
+                    the input holds
+cnr_decimator       pair sums of even level-0 rows and level-1 rows, both in
+                    the waiting words of u_coarse_window
+cnr_level_window    u_level0_window, u_coarse_window, a column machine and five
+                    column registers for each stream, the 25-tap job
+                    multiplexer, the level-2 averages
+cnr_level_scheduler two stream sequencers, earliest deadline first between
+                    them, one job at most every SLOT cycles
+cnr_coarse_store    u_coarse_rows with F1, R1 and F2 rows, the R1 engine, the
+                    R0 support fetcher and the upsampler jobs
+cnr_output          the output walk, a 4-beat FIFO and the port register
+=================== ==========================================================
+
+Levels 1 and 2 share one stream (the coarse stream) and level 0 has its own.
+A stream works in passes. A pass inserts one row into the stream's column
+words and issues the jobs of the centre row two rows above it. A step of the
+pass reads one column word (four stored rows), adds the inserted sample,
+writes the four newest rows back and leaves the five rows in the stream's
+``next_column`` register. When the scheduler fires the step, the column
+shifts into the five column registers, and a job, if the step carries one,
+takes its 25 taps from them. The centre column is always the third register,
+so the left and right mirrors are a choice among the five registers, and the
+top and bottom mirrors are applied when the column is formed.
+
+The coarse stream runs level-1 passes and, after each odd level-1 row, the
+level-2 pass of the row made from it: L1(0), L1(1), L2(0), L1(2), L1(3),
+L2(1), and so on. The level-1 pass of an odd row also averages each pair of
+columns with the row above it into the next level-2 row.
+
+Steps and tails
+~~~~~~~~~~~~~~~
+
+Step ``s`` of a pass reads column ``s`` and issues centre column ``s-2``.
+The last two centre columns of a pass (its tail) need columns past the edge
+and fire as steps without a column, each shifting a zero column in. The next
+pass's first two steps carry no job, so a row of ``N`` columns takes ``N``
+jobs and ``N+2`` shifts. A pass whose inserted row and centre row come from
+frames of different width takes as many steps as the wider of the two.
+
+Frame ends
+~~~~~~~~~~
+
+The bottom two centre rows of a level need no newer row. At the end of a frame
+each stream keeps them as records (level 0 two, the coarse stream four: two
+of level 1 and two of level 2) and lets them ride on the passes that insert
+the next frame's rows 0 and 1 of the same level, which carry no jobs of their
+own. The work of a frame boundary then has the same timing as the rest of a
+frame. When the input has been idle for 64 cycles before the next frame
+starts, the records run as passes of their own, which lets the last frame of
+a stream drain without further input.
+
+Scheduler
+---------
+
+A step without a job fires as soon as its column is formed. A step with a job
+needs the filter slot, which is free SLOT = ceil(25 / LANES) cycles after the
+last job, and its readiness:
+
+* Level 0: the R1 rows ``i-1`` and ``i`` (``i = r >> 1``) are written up to
+  column ``min(((c+1) >> 1) + 1, W/4-1)``, one column beyond the support of
+  job ``(r, c)``, because the support fetcher loads one column ahead. The
+  job's context needs a free entry, and a job of column 0 a free entry in the
+  list of R0 rows.
+* Coarse: the F1 or F2 ring has room for another word.
+
+When both streams have a job ready, the one with the earlier deadline goes,
+compared in input pixels:
+
+* A level-0 job ``(r, c)`` is due when the luma writer would reach the word of
+  luma pixel ``(2r, 2c)`` plus 498 words. The slack in words is multiplied
+  by 25.
+* A coarse job is due before the decimator writes the oldest waiting word
+  that the coarse stream has not read yet: the pixel at which the next pair-sum
+  row starts, plus 8 times that word's index, plus 6, less 96. With no waiting
+  word unread, the coarse stream has no deadline.
+
+The comparison is registered, so it is one cycle old when used.
+
+Memories
+--------
+
+=================== ======================= ====================================
+Instance            Words                   Contents
+=================== ======================= ====================================
+u_luma_delay_a, _b  512 in all, even words  luma FIFO, 25 pixels a word
+                    in _a, odd in _b
+u_chroma_buffer     0 to 255, circular      row slots: raw level-0 U, V, then
+                                            R0 of the row two above
+u_level0_window     0 to W/2-1              level-0 column words
+u_coarse_window     0 to 127                level-1 column words
+                    128 to 191              level-2 column words
+                    192 to 255              waiting words: pair sums, level-1
+                                            quads, level-2 quads
+u_coarse_rows       0 to 191, circular      level-1 rows, F1 then R1 in place
+                    192 to 255, circular    level-2 rows, F2 with its anchor
+=================== ======================= ====================================
+
+u_coarse_rows is a fakeram_256x128 (wrapper cnr_sram_256x128), not the
+planned fakeram_256x64. With 64-bit words (three level-1 samples or two
+level-2 samples a word) the cycle model needs 258 words for level 1 and 96
+for level 2 at ``W = 512``, against 256 in all. With 128-bit words it needs
+132 and 48.
+
+Word layouts
+~~~~~~~~~~~~
+
+================== ========================================================
+Word               Bits
+================== ========================================================
+luma               pixel ``k`` of the word in [10k+9:10k], k = 0 to 24
+chroma             pair ``k`` in [20k+19:20k] as {V, U}, k = 0 to 11
+column word        row ``k`` in [30k+29:30k] as {V, U, Yg}, k = 0 oldest
+                   to 3 newest
+pair sums          pair ``2q`` in [32:0], ``2q+1`` in [65:33], each
+                   {V, U, Yg} of 11 bits
+level-1 quad       level-1 sample ``4q+k`` in [30k+29:30k] as {V, U, Yg}
+level-2 quad       level-2 sample ``4q+k`` in [30k+29:30k] as {V, U, Yg}
+level-1 row word   sample ``6w+k`` in [20k+19:20k] as {V, U}
+level-2 row word   sample ``4w+k`` in [30k+29:30k] as {anchor, V, U}
+================== ========================================================
+
+Luma delay
+~~~~~~~~~~
+
+Each luma row pair starts a new word and takes ``ceil(2W/25)`` words (41 at
+``W = 512``, 6 at ``W = 64``), so a reader finds the even row of any pair at a
+word boundary. Words alternate between the two banks. The writer stages 25
+pixels and writes in the cycle after the last, when it has the bank to
+itself. The output reads the next word ahead into a second register. The
+guide reader takes every second pixel of each even row, the level-1 anchor
+reader every fourth pixel of the even row of every second pair from pair 1,
+and the level-2 anchor reader every eighth pixel of the even row of every
+fourth pair from pair 3. Each keeps only those pixels of a word and passes
+them through a 4-entry FIFO. A reader reads only words the writer has
+completed, and waits at a frame boundary until the next frame has started.
+
+Chroma buffer
+~~~~~~~~~~~~~
+
+Each level-0 row gets a slot of ``ceil(W/24)`` words (22 at ``W = 512``),
+rows 0 and 1 of a frame the larger of that and the previous frame's. The raw
+row waits in its slot until the level-0 pass that inserts it reads it. That
+pass makes R0 of the row two above, which is written into the same slot after
+the raw words it replaces have been read. The bottom two R0 rows of a
+frame go into the slots of the next frame's rows 0 and 1, which is why those
+slots may be enlarged. Records that run alone get two new slots at the write
+pointer.
+
+The free pointer is the next R0 word that the output will read, or, with no
+R0 row pending, the slot of the row that the level-0 stream is inserting.
+Rows 0 and 1 of a frame that follows an idle input carry no R0 and are passed
+over by the free pointer.
+
+Coarse window
+~~~~~~~~~~~~~
+
+An even level-0 row writes its pair sums, two a word, into waiting word
+``c >> 2``. The odd row below reads each word back, forms two level-1 samples
+and writes them, four a word, into waiting word ``q`` for samples ``4q`` to
+``4q+3``. The coarse stream reads those quads, and the odd level-1 pass writes
+the level-2 quad ``q`` after it has read level-1 quad ``2q+1``. A pair-sum word
+is written only after the quads in it have been read, and the words of the
+level-2 row are reserved from the start of the odd level-1 pass, so that a
+late pass never writes a quad over new pair sums.
+
+Coarse rows
+~~~~~~~~~~~
+
+F1 rows fill the level-1 ring in order, six samples a word, each row starting
+a word. The R1 engine reads F1 and writes R1 into the same word. A level-1
+row is freed when level 0 has passed the rows that use it as the row above.
+F2 rows fill the level-2 ring with their anchors, freed when the R1 engine has
+passed them. The R1 engine and the R0 support fetcher keep three columns of
+each of their two support rows, read one sample at a time, and load the third
+column as soon as an odd column has gone.
+
+Input holds
+-----------
+
+``input_hold`` goes to ``cnr_input`` and takes effect a few beats later, so
+every hold leaves a margin:
+
+==================== =========================================================
+Hold                 Condition
+==================== =========================================================
+luma delay           510 of the 512 words in use
+chroma buffer        254 words in use, or, outside an even row, the next row
+                     slot would not fit in 254
+waiting words        the pair-sum word written within the next 8 pixels holds
+                     an unread level-1 or reserved level-2 quad
+table copy           within 8 pixels of a frame's end while the frame two
+                     before has not left the output
+==================== =========================================================
+
+The table-copy hold covers a case the plan did not: a frame takes the table
+copy of the frame two before it, and a narrow frame after a wide one can
+start that frame's successor before the wide one has left the output (512 x 32
+followed by 64 x 40, for example). Frames of one size never meet it.
+
+Tags and latencies
+------------------
+
+The filter carries the job's level as its tag (TAG_BITS = 2), and the
+upsampler carries {last of row, level 1} (TAG_BITS = 2). Results come back in
+job order, so everything else a result needs waits in FIFOs: the anchors and
+guide of each level-0 job (8 entries), the F0 results (8), the level-2 anchors
+and the R0 row slots.
+
+================================================== ======
+Path                                               Cycles
+================================================== ======
+window read of a column to the job at the filter   4 at
+(read, read register, column formed, shift)        least
+job to normalized sample (cnr_pkg::FILTER_LATENCY) 15
+window read to normalized sample                   19
+upsampler job to R (cnr_pkg::UPSAMPLER_LATENCY)    13
+================================================== ======
+
+The window part is a minimum: a formed column waits in ``next_column`` until
+its job may go. The 19 cycles were measured in simulation (see below) and are
+within the requirement of 28.
+
+Cycle model
+-----------
+
+``model/cycle_model.py`` runs the scheduler, the streams and the six memories
+cycle by cycle as described above, with the filter and upsampler as fixed
+latencies. It streams back-to-back frames at one pixel a cycle with the sink
+always ready, each frame on its own table copy, and checks every anchor read
+against the luma delay. It fails when a stream of one size stalls, a memory
+region overflows, an anchor is missing or the output does not drain. The
+figures below were made with::
+
+    python3 model/cycle_model.py
+
+===== ========= ======== ====== ====== ======= ======= ======= ======= ======
+LANES Frames    Pixels   Stall  Lag    Luma    Chroma  Level-1 Level-2 Filter
+                a kcycle cycles pixels words   words   words   words   busy
+===== ========= ======== ====== ====== ======= ======= ======= ======= ======
+9     512 x 32  1000     0      12,323 495/512 223/256 132/192 48/64   87.5%
+9     512 x 512 1000     0      12,323 495/512 223/256 132/192 48/64   96.9%
+9     64 x 32   1000     0      1,628  78/512  33/256  18/192  6/64    92.3%
+9     mixed     990      2,759  12,418 502/512 255/256 160/192 48/64   93.7%
+13    512 x 32  1000     0      12,007 482/512 220/256 132/192 48/64   58.5%
+13    512 x 512 1000     0      12,007 482/512 220/256 132/192 48/64   64.6%
+13    64 x 32   1000     0      1,576  76/512  33/256  15/192  6/64    61.7%
+13    mixed     994      1,639  12,016 498/512 254/256 163/192 48/64   62.8%
+===== ========= ======== ====== ====== ======= ======= ======= ======= ======
+
+A stream of one size has 6 frames of 512 x 32, 3 of 512 x 512 or 12 of
+64 x 32, and the mixed stream is 512 x 32, 512 x 512, 64 x 32, 64 x 32 and
+512 x 32. Every anchor read found its pixel, and no sample was late. Nine lanes sustain one
+pixel a cycle on streams of one size, with 17 luma words to spare at
+``W = 512``, so LANES = 9 stands. A change of width stalls the input for
+about 2,800 cycles at 9 lanes (1,600 at 13): the narrow frames wait in the
+memories behind the wide frame's 24 rows, and the wide frame's bottom rows
+load the filter while the narrow frame needs its own coarse rows.
+
+Measured in RTL
+~~~~~~~~~~~~~~~
+
+``tests/unit/run_pipeline_occupancy.sh`` runs cases of the top-level
+testbench with ``tests/unit/pipeline_occupancy.sv`` bound into ``cnr``. At
+LANES = 9:
+
+============= ============ ======== ======= ======= ======= ===============
+Case          Pixels a     Luma     Chroma  Level-1 Level-2 Window read to
+              kcycle       words    words   words   words   F0, cycles
+============= ============ ======== ======= ======= ======= ===============
+workload      1000         502/512  230/256 112/192 35/64   19 at least
+commits       (holds)      496/512  248/256 150/192 50/64   19 at least
+min_geometry  1000         87/512   36/256  18/192  6/64    19 at least
+============= ============ ======== ======= ======= ======= ===============
+
+All eleven runs of the top-level testbench pass on this RTL, every output beat
+bit-exact against the reference model.
