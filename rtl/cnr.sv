@@ -111,7 +111,6 @@ module cnr (
   logic        pixel_parity;
   logic        pixel_frame_start;
   logic        pixel_row_last;
-  logic        pixel_frame_last;
 
   cnr_input u_input (
     .clk               (clk),
@@ -133,7 +132,7 @@ module cnr (
     .pixel_parity      (pixel_parity),
     .pixel_frame_start (pixel_frame_start),
     .pixel_row_last    (pixel_row_last),
-    .pixel_frame_last  (pixel_frame_last),
+    .pixel_frame_last  (),
     .frame_start       (frame_start),
     .frame_parity      (frame_parity),
     .framing_mismatch  (framing_mismatch)
@@ -196,7 +195,6 @@ module cnr (
   logic        anchor1_valid;
   logic [9:0]  anchor1_luma;
   logic        anchor2_pop;
-  logic        anchor2_valid;
   logic [9:0]  anchor2_luma;
   logic        r0_row_push;
   logic [8:0]  r0_row_base;
@@ -251,7 +249,7 @@ module cnr (
     .anchor1_valid        (anchor1_valid),
     .anchor1_luma         (anchor1_luma),
     .anchor2_pop          (anchor2_pop),
-    .anchor2_valid        (anchor2_valid),
+    .anchor2_valid        (),
     .anchor2_luma         (anchor2_luma),
     .r0_row_push          (r0_row_push),
     .r0_row_base          (r0_row_base),
@@ -478,7 +476,6 @@ module cnr (
     .anchor1_valid       (anchor1_valid),
     .anchor1_luma        (anchor1_luma),
     .anchor1_pop         (anchor1_pop),
-    .anchor2_valid       (anchor2_valid),
     .anchor2_luma        (anchor2_luma),
     .anchor2_pop         (anchor2_pop),
     .up_valid            (up_valid),

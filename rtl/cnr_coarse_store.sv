@@ -25,7 +25,6 @@ module cnr_coarse_store (
   input  logic                              anchor1_valid,
   input  logic [9:0]                        anchor1_luma,
   output logic                              anchor1_pop,
-  input  logic                              anchor2_valid,
   input  logic [9:0]                        anchor2_luma,
   output logic                              anchor2_pop,
 
@@ -220,7 +219,6 @@ module cnr_coarse_store (
   logic [4:0]  f1_rows_done;
   logic [7:0]  f1_columns_done;
   logic [7:0]  f1_pending_columns;
-  logic        f1_row_end;
   logic        f1_pending_row_end;
   logic        f1_result;
   logic        f1_last;
@@ -397,7 +395,7 @@ module cnr_coarse_store (
     for (int t = 3; t >= 0; t--) begin
       if (engine_next[t]) begin
         engine_pending_target = 3'(t);
-        engine_address = LEVEL2_BASE + 8'((t[0] ? engine_own_base : engine_above_base)
+        engine_address = LEVEL2_BASE + 8'(6'(t[0] ? engine_own_base : engine_above_base)
                                           + 6'(engine_read_column >> 2));
       end
     end

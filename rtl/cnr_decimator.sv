@@ -195,7 +195,6 @@ module cnr_decimator (
                 || (position_row == 2'd3 && near_row_end && word_busy(6'd0));
 
   // Pixel position for deadlines
-  logic [15:0] row_start_pixel;
   logic [1:0]  rows_to_pair;
 
   assign rows_to_pair = 2'd0 - pixel_row[1:0];
@@ -203,12 +202,10 @@ module cnr_decimator (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pixel_count <= '0;
-      row_start_pixel <= '0;
       pair_row_pixel <= '0;
     end else if (pixel_valid) begin
       pixel_count <= pixel_count + 16'd1;
       if (pixel_col == 9'd0) begin
-        row_start_pixel <= pixel_count;
         pair_row_pixel <= pixel_count + 16'(rows_to_pair) * 16'(width);
       end
     end

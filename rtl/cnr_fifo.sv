@@ -20,7 +20,7 @@ module cnr_fifo #(
   logic [INDEX_BITS-1:0]       read_index;
 
   assign empty = count == 0;
-  assign full = count == DEPTH;
+  assign full = count == ($clog2(DEPTH) + 1)'(DEPTH);
   assign head = entries[read_index];
 
   always_ff @(posedge clk) begin
@@ -35,7 +35,7 @@ module cnr_fifo #(
       if (pop) begin
         read_index <= read_index + 1'b1;
       end
-      count <= count + (push ? 1'b1 : 1'b0) - (pop ? 1'b1 : 1'b0);
+      count <= count + ($clog2(DEPTH) + 1)'(push) - ($clog2(DEPTH) + 1)'(pop);
     end
   end
 

@@ -55,7 +55,7 @@ module cnr_luma_reader #(
   assign pair_words = cnr_pipeline_pkg::luma_pair_words(width_div8);
   assign next_pair_words = cnr_pipeline_pkg::luma_pair_words(next_width_div8);
   assign rows = 12'(geometry[parity].height_div8) << ROW_SHIFT;
-  assign columns = 9'((10'(width_div8) << 3) / STEP);
+  assign columns = 9'((10'(width_div8) << 3) >> $clog2(STEP));
 
   // Word requests
   logic written;

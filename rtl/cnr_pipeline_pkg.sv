@@ -8,10 +8,6 @@ package cnr_pipeline_pkg;
   } geometry_t;
 
   // Memory layouts
-  localparam int unsigned LUMA_PIXELS_PER_WORD = 25;
-  localparam int unsigned CHROMA_PAIRS_PER_WORD = 12;
-  localparam int unsigned LEVEL1_SAMPLES_PER_WORD = 6;
-  localparam int unsigned LEVEL2_SAMPLES_PER_WORD = 4;
   localparam int unsigned LEVEL1_REGION_WORDS = 192;
   localparam int unsigned LEVEL2_REGION_WORDS = 64;
   localparam int unsigned WAITING_BASE = 192;

@@ -92,7 +92,6 @@ module cnr_stream_sequencer #(
   logic [3:0]  record_valid;
   logic        record_parity;
   logic [3:0]  dispatch;
-  logic        create;
   pass_t       created;
   logic        frame_started;
   logic        at_frame_start;
@@ -218,7 +217,6 @@ module cnr_stream_sequencer #(
   logic [8:0]  head_insert_columns;
   logic [8:0]  head_job_columns;
   logic [8:0]  head_steps;
-  logic [11:0] head_job_rows;
 
   assign head_insert_columns = head.insert
                                ? level_columns(geometry[head.insert_parity].width_div8, head.level2)
@@ -228,7 +226,6 @@ module cnr_stream_sequencer #(
                             : 9'd0;
   assign head_steps = head_insert_columns > head_job_columns ? head_insert_columns
                                                              : head_job_columns;
-  assign head_job_rows = level_rows(geometry[head.job_parity].height_div8, head.level2);
 
   // Requests: the head until it has requested every column, then the second
   pass_t      requester;
