@@ -116,6 +116,7 @@ module cnr_tb;
   int input_accepted;
   longint first_input_cycle;
   longint last_input_cycle;
+  longint last_output_cycle;
   bit sink_active;
   int output_index;
   int output_frame;
@@ -638,6 +639,7 @@ module cnr_tb;
                          input_index, beat_text(beat), beat_text(expected)));
         end
         output_index = output_index + 1;
+        last_output_cycle = clock_cycle;
         output_column = output_column + 1;
         if (expected[32]) begin
           output_row = output_row + 1;
@@ -869,8 +871,8 @@ module cnr_tb;
     ring_rst_n = 1'b0;
     ring_waiting.delete();
     model_ring_reset();
-    $display("ring reset asserted at cycle %0d with input beat %0d and output beat %0d", clock_cycle,
-             input_index, output_index);
+    $display("ring reset asserted at cycle %0d with input beat %0d and output beat %0d, last moved at cycles %0d and %0d",
+             clock_cycle, input_index, output_index, last_input_cycle, last_output_cycle);
     for (int i = 0; i < 6; i++) begin
       ring_push(write_request(random_table_address(), 16'(next_random(ring_random))), 1'b0, ticket);
       ring_cycles(1);
@@ -915,11 +917,15 @@ module cnr_tb;
     end
     wait_cycles = int'(next_random(ring_random) % 200);
     pixel_cycles(wait_cycles);
-    if (input_index >= source_limit - 16) begin
-      fail("bench error: the input stopped before the pixel reset");
+
+    // Reset half a cycle after an edge at which beats moved both ways
+    for (int i = 0; last_input_cycle != clock_cycle || last_output_cycle != clock_cycle; i++) begin
+      if (i == 1000 || input_index >= source_limit - 16) begin
+        fail("bench error: the streams stopped before the pixel reset");
+        finish_run();
+      end
+      @(negedge clk);
     end
-    @(posedge clk);
-    #0.2;
     rst_n = 1'b0;
     model_pixel_reset();
     $display("pixel reset asserted at cycle %0d with input beat %0d and output beat %0d", clock_cycle,
@@ -1142,6 +1148,7 @@ module cnr_tb;
     output_total = 0;
     first_input_cycle = 0;
     last_input_cycle = 0;
+    last_output_cycle = 0;
     sink_active = 1'b0;
     output_index = 0;
     output_frame = 0;
