@@ -25,12 +25,14 @@ module cnr_level_filter #(
   localparam int unsigned TAPS = 25;
   localparam int unsigned CENTRE_TAP = 12;
   localparam int unsigned SLOT = (TAPS + LANES - 1) / LANES;
-  localparam int unsigned DIVIDER_STAGES = 5;
-  localparam int unsigned LATENCY = 7 + SLOT + DIVIDER_STAGES;
 
-  // Lane stages up to the group tree, the cycle after the window capture is 1
-  localparam int unsigned LOOKUP_STAGE = 3;
+  // Stages of a job, the cycle after the window capture is 1
+  localparam int unsigned SCALE_STAGE = 3;
+  localparam int unsigned LOOKUP_STAGE = 4;
   localparam int unsigned ACCUMULATE_STAGE = 7;
+  localparam int unsigned TOTAL_STAGE = ACCUMULATE_STAGE + SLOT;
+  localparam int unsigned DIVIDER_STAGES = 5;
+  localparam int unsigned LATENCY = TOTAL_STAGE + 1 + DIVIDER_STAGES;
 
   localparam int unsigned EXP_ENTRIES = cnr_pkg::EXP_ENTRIES;
   localparam int unsigned SPATIAL_TAPS = cnr_pkg::SPATIAL_TAPS;
@@ -38,14 +40,11 @@ module cnr_level_filter #(
   localparam int unsigned NOISE_BINS = cnr_pkg::NOISE_BINS;
 
   localparam int unsigned PRODUCT_BITS = 27;
-  localparam int unsigned GROUP_PRODUCT_BITS = 31;
   localparam int unsigned PRODUCT_SUM_BITS = 32;
-  localparam int unsigned GROUP_WEIGHT_BITS = 20;
   localparam int unsigned WEIGHT_SUM_BITS = 21;
 
   // Side data hops one register every SLOT cycles
-  localparam int unsigned DIVIDE_CYCLE = ACCUMULATE_STAGE + SLOT;
-  localparam int unsigned CENTRE_HOPS = (DIVIDE_CYCLE - 1) / SLOT;
+  localparam int unsigned CENTRE_HOPS = (TOTAL_STAGE - 1) / SLOT;
   localparam int unsigned TAG_HOPS = (LATENCY - 2) / SLOT;
 
   // Spatial weight class of a tap, SPATIAL_TAPS for a lane without a tap
@@ -65,25 +64,36 @@ module cnr_level_filter #(
   endfunction
 
   // Window capture and group shift
-  logic [SLOT-1:0][LANES-1:0][29:0] group_taps;
+  logic [29:0]                      group_taps [SLOT][LANES];
   logic [29:0]                      centre;
   logic [1:0]                       level;
   logic                             parity;
 
-  always_ff @(posedge clk) begin
-    if (job_valid) begin
-      for (int group = 0; group < SLOT; group++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          group_taps[group][lane] <= group * LANES + lane < TAPS ? job_window[group * LANES + lane] : '0;
+  // Slots of the last group without a tap are never written, and their
+  // lanes get a zero spatial weight.
+  for (genvar group = 0; group < SLOT; group++) begin : g_capture
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_tap
+      localparam int unsigned TAP = group * LANES + lane;
+
+      if (TAP < TAPS && TAP + LANES < TAPS) begin : g_shift
+        always_ff @(posedge clk) begin
+          group_taps[group][lane] <= job_valid ? job_window[TAP] : group_taps[group+1][lane];
+        end
+      end else if (TAP < TAPS) begin : g_load
+        always_ff @(posedge clk) begin
+          if (job_valid) begin
+            group_taps[group][lane] <= job_window[TAP];
+          end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_valid) begin
       centre <= job_window[CENTRE_TAP];
       level <= job_level;
       parity <= job_parity;
-    end else begin
-      for (int group = 0; group + 1 < SLOT; group++) begin
-        group_taps[group] <= group_taps[group+1];
-      end
     end
   end
 
@@ -122,14 +132,14 @@ module cnr_level_filter #(
   end
 
   // Noise scale of the centre luma
-  logic [LEVELS-1:0][NOISE_BINS-1:0][7:0] noise_scale;
-  logic [7:0]                             scale;
+  logic [LEVELS*NOISE_BINS-1:0][7:0] noise_scale;
+  logic [7:0]                        scale;
 
   assign noise_scale = parity ? tables_odd.noise_scale : tables_even.noise_scale;
 
   always_ff @(posedge clk) begin
-    if (tap_active && tap_group == '0) begin
-      scale <= noise_scale[level][centre[9:6]];
+    if (active_delay[SCALE_STAGE-1] && group_delay[SCALE_STAGE-1] == '0) begin
+      scale <= noise_scale[{level, centre[9:6]}];
     end
   end
 
@@ -174,128 +184,74 @@ module cnr_level_filter #(
     );
   end
 
-  // Group trees
-  logic [LANES-1:0][GROUP_WEIGHT_BITS-1:0]      weight_rows;
-  logic [2*LANES-1:0][GROUP_PRODUCT_BITS-1:0]   u_rows;
-  logic [2*LANES-1:0][GROUP_PRODUCT_BITS-1:0]   v_rows;
-  logic [GROUP_WEIGHT_BITS-1:0]                 weight_tree_sum;
-  logic [GROUP_WEIGHT_BITS-1:0]                 weight_tree_carry;
-  logic [GROUP_PRODUCT_BITS-1:0]                u_tree_sum;
-  logic [GROUP_PRODUCT_BITS-1:0]                u_tree_carry;
-  logic [GROUP_PRODUCT_BITS-1:0]                v_tree_sum;
-  logic [GROUP_PRODUCT_BITS-1:0]                v_tree_carry;
+  // Group trees with the running totals
+  // The totals stay in carry-save form while the groups of a job come in,
+  // so the loop holds no carry-propagate add.
+  logic                                  first_group;
+  logic [WEIGHT_SUM_BITS-1:0]            weight_total_sum;
+  logic [WEIGHT_SUM_BITS-1:0]            weight_total_carry;
+  logic [1:0][PRODUCT_SUM_BITS-1:0]      product_total_sum;
+  logic [1:0][PRODUCT_SUM_BITS-1:0]      product_total_carry;
+  logic                                  any_weight;
+  logic [LANES+1:0][WEIGHT_SUM_BITS-1:0] weight_rows;
+  logic [WEIGHT_SUM_BITS-1:0]            weight_next_sum;
+  logic [WEIGHT_SUM_BITS-1:0]            weight_next_carry;
+
+  assign first_group = group_delay[ACCUMULATE_STAGE] == '0;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      weight_rows[lane] = GROUP_WEIGHT_BITS'(lane_weight[lane]);
-      u_rows[2*lane] = GROUP_PRODUCT_BITS'(lane_u_sum[lane]);
-      u_rows[2*lane+1] = GROUP_PRODUCT_BITS'(lane_u_carry[lane]);
-      v_rows[2*lane] = GROUP_PRODUCT_BITS'(lane_v_sum[lane]);
-      v_rows[2*lane+1] = GROUP_PRODUCT_BITS'(lane_v_carry[lane]);
+      weight_rows[lane] = WEIGHT_SUM_BITS'(lane_weight[lane]);
     end
+    weight_rows[LANES] = first_group ? '0 : weight_total_sum;
+    weight_rows[LANES+1] = first_group ? '0 : weight_total_carry;
   end
 
   cnr_filter_compressor #(
-    .ROWS(LANES),
-    .WIDTH(GROUP_WEIGHT_BITS)
+    .ROWS(LANES + 2),
+    .WIDTH(WEIGHT_SUM_BITS)
   ) u_weight_tree (
     .operands(weight_rows),
-    .sum(weight_tree_sum),
-    .carry(weight_tree_carry)
-  );
-
-  cnr_filter_compressor #(
-    .ROWS(2 * LANES),
-    .WIDTH(GROUP_PRODUCT_BITS)
-  ) u_u_tree (
-    .operands(u_rows),
-    .sum(u_tree_sum),
-    .carry(u_tree_carry)
-  );
-
-  cnr_filter_compressor #(
-    .ROWS(2 * LANES),
-    .WIDTH(GROUP_PRODUCT_BITS)
-  ) u_v_tree (
-    .operands(v_rows),
-    .sum(v_tree_sum),
-    .carry(v_tree_carry)
-  );
-
-  logic [GROUP_WEIGHT_BITS-1:0]  group_weight_sum;
-  logic [GROUP_WEIGHT_BITS-1:0]  group_weight_carry;
-  logic [GROUP_PRODUCT_BITS-1:0] group_u_sum;
-  logic [GROUP_PRODUCT_BITS-1:0] group_u_carry;
-  logic [GROUP_PRODUCT_BITS-1:0] group_v_sum;
-  logic [GROUP_PRODUCT_BITS-1:0] group_v_carry;
-
-  always_ff @(posedge clk) begin
-    group_weight_sum <= weight_tree_sum;
-    group_weight_carry <= weight_tree_carry;
-    group_u_sum <= u_tree_sum;
-    group_u_carry <= u_tree_carry;
-    group_v_sum <= v_tree_sum;
-    group_v_carry <= v_tree_carry;
-  end
-
-  // Accumulation of the groups
-  logic                        first_group;
-  logic [WEIGHT_SUM_BITS-1:0]  weight_total;
-  logic [PRODUCT_SUM_BITS-1:0] u_total;
-  logic [PRODUCT_SUM_BITS-1:0] v_total;
-  logic [WEIGHT_SUM_BITS-1:0]  weight_base;
-  logic [PRODUCT_SUM_BITS-1:0] u_base;
-  logic [PRODUCT_SUM_BITS-1:0] v_base;
-  logic [2:0][WEIGHT_SUM_BITS-1:0]  weight_terms;
-  logic [2:0][PRODUCT_SUM_BITS-1:0] u_terms;
-  logic [2:0][PRODUCT_SUM_BITS-1:0] v_terms;
-  logic [WEIGHT_SUM_BITS-1:0]  weight_next_sum;
-  logic [WEIGHT_SUM_BITS-1:0]  weight_next_carry;
-  logic [PRODUCT_SUM_BITS-1:0] u_next_sum;
-  logic [PRODUCT_SUM_BITS-1:0] u_next_carry;
-  logic [PRODUCT_SUM_BITS-1:0] v_next_sum;
-  logic [PRODUCT_SUM_BITS-1:0] v_next_carry;
-
-  assign first_group = group_delay[ACCUMULATE_STAGE] == '0;
-  assign weight_base = first_group ? '0 : weight_total;
-  assign u_base = first_group ? '0 : u_total;
-  assign v_base = first_group ? '0 : v_total;
-  assign weight_terms = {weight_base, WEIGHT_SUM_BITS'(group_weight_sum), WEIGHT_SUM_BITS'(group_weight_carry)};
-  assign u_terms = {u_base, PRODUCT_SUM_BITS'(group_u_sum), PRODUCT_SUM_BITS'(group_u_carry)};
-  assign v_terms = {v_base, PRODUCT_SUM_BITS'(group_v_sum), PRODUCT_SUM_BITS'(group_v_carry)};
-
-  cnr_filter_compressor #(
-    .ROWS(3),
-    .WIDTH(WEIGHT_SUM_BITS)
-  ) u_weight_accumulator (
-    .operands(weight_terms),
     .sum(weight_next_sum),
     .carry(weight_next_carry)
   );
 
-  cnr_filter_compressor #(
-    .ROWS(3),
-    .WIDTH(PRODUCT_SUM_BITS)
-  ) u_u_accumulator (
-    .operands(u_terms),
-    .sum(u_next_sum),
-    .carry(u_next_carry)
-  );
+  for (genvar channel = 0; channel < 2; channel++) begin : g_product_tree
+    logic [2*LANES+1:0][PRODUCT_SUM_BITS-1:0] rows;
+    logic [PRODUCT_SUM_BITS-1:0]              next_sum;
+    logic [PRODUCT_SUM_BITS-1:0]              next_carry;
 
-  cnr_filter_compressor #(
-    .ROWS(3),
-    .WIDTH(PRODUCT_SUM_BITS)
-  ) u_v_accumulator (
-    .operands(v_terms),
-    .sum(v_next_sum),
-    .carry(v_next_carry)
-  );
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        rows[2*lane] = PRODUCT_SUM_BITS'(channel == 0 ? lane_u_sum[lane] : lane_v_sum[lane]);
+        rows[2*lane+1] = PRODUCT_SUM_BITS'(channel == 0 ? lane_u_carry[lane] : lane_v_carry[lane]);
+      end
+      rows[2*LANES] = first_group ? '0 : product_total_sum[channel];
+      rows[2*LANES+1] = first_group ? '0 : product_total_carry[channel];
+    end
+
+    cnr_filter_compressor #(
+      .ROWS(2 * LANES + 2),
+      .WIDTH(PRODUCT_SUM_BITS)
+    ) u_tree (
+      .operands(rows),
+      .sum(next_sum),
+      .carry(next_carry)
+    );
+
+    always_ff @(posedge clk) begin
+      if (active_delay[ACCUMULATE_STAGE]) begin
+        product_total_sum[channel] <= next_sum;
+        product_total_carry[channel] <= next_carry;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (active_delay[ACCUMULATE_STAGE]) begin
-      weight_total <= weight_next_sum + weight_next_carry;
-      u_total <= u_next_sum + u_next_carry;
-      v_total <= v_next_sum + v_next_carry;
+      weight_total_sum <= weight_next_sum;
+      weight_total_carry <= weight_next_carry;
+      any_weight <= |lane_weight || (!first_group && any_weight);
     end
   end
 
@@ -338,39 +294,41 @@ module cnr_level_filter #(
   // The lanes summed weight * (2 * chroma + 1), which is 2 * usum + wsum, so
   // half of it divided by wsum is already the mean rounded half up. A zero
   // weight sum divides the centre sample by one.
-  logic                        weight_zero;
-  logic [PRODUCT_SUM_BITS-2:0] u_dividend;
-  logic [PRODUCT_SUM_BITS-2:0] v_dividend;
-  logic [WEIGHT_SUM_BITS-1:0]  divisor;
+  logic [1:0][PRODUCT_SUM_BITS-2:0] dividend;
+  logic [WEIGHT_SUM_BITS-1:0]       divisor;
+  logic [1:0][PRODUCT_SUM_BITS-1:0] product_total;
+  logic [WEIGHT_SUM_BITS-1:0]       weight_total;
+  logic [1:0][9:0]                  quotient;
 
-  assign weight_zero = weight_total == '0;
-  assign u_dividend = weight_zero ? (PRODUCT_SUM_BITS-1)'(centre_chroma[CENTRE_HOPS][9:0]) : u_total[PRODUCT_SUM_BITS-1:1];
-  assign v_dividend = weight_zero ? (PRODUCT_SUM_BITS-1)'(centre_chroma[CENTRE_HOPS][19:10]) : v_total[PRODUCT_SUM_BITS-1:1];
-  assign divisor = weight_zero ? WEIGHT_SUM_BITS'(1) : weight_total;
+  assign weight_total = weight_total_sum + weight_total_carry;
 
-  cnr_divider #(
-    .DIVIDEND_BITS(PRODUCT_SUM_BITS - 1),
-    .DIVISOR_BITS(WEIGHT_SUM_BITS),
-    .QUOTIENT_BITS(10),
-    .STEP_BITS(2)
-  ) u_u_divider (
-    .clk(clk),
-    .dividend(u_dividend),
-    .divisor(divisor),
-    .quotient(result_u)
-  );
+  always_ff @(posedge clk) begin
+    divisor <= any_weight ? weight_total : WEIGHT_SUM_BITS'(1);
+  end
 
-  cnr_divider #(
-    .DIVIDEND_BITS(PRODUCT_SUM_BITS - 1),
-    .DIVISOR_BITS(WEIGHT_SUM_BITS),
-    .QUOTIENT_BITS(10),
-    .STEP_BITS(2)
-  ) u_v_divider (
-    .clk(clk),
-    .dividend(v_dividend),
-    .divisor(divisor),
-    .quotient(result_v)
-  );
+  for (genvar channel = 0; channel < 2; channel++) begin : g_divider
+    assign product_total[channel] = product_total_sum[channel] + product_total_carry[channel];
+
+    always_ff @(posedge clk) begin
+      dividend[channel] <= any_weight ? product_total[channel][PRODUCT_SUM_BITS-1:1]
+                                      : (PRODUCT_SUM_BITS-1)'(centre_chroma[CENTRE_HOPS][10*channel +: 10]);
+    end
+
+    cnr_divider #(
+      .DIVIDEND_BITS(PRODUCT_SUM_BITS - 1),
+      .DIVISOR_BITS(WEIGHT_SUM_BITS),
+      .QUOTIENT_BITS(10),
+      .STEP_BITS(2)
+    ) u_divider (
+      .clk(clk),
+      .dividend(dividend[channel]),
+      .divisor(divisor),
+      .quotient(quotient[channel])
+    );
+  end
+
+  assign result_u = quotient[0];
+  assign result_v = quotient[1];
 
   // Result
   always_ff @(posedge clk) begin

@@ -29,11 +29,13 @@ module cnr_upsampler #(
 );
 
   localparam int unsigned SUPPORT = 4;
+
+  // Stages of a job, the cycle after the capture is 1
+  localparam int unsigned FACTOR_STAGE = 2;
   localparam int unsigned LOOKUP_STAGE = 3;
-  localparam int unsigned PRODUCT_STAGE = 4;
-  localparam int unsigned DIVIDE_STAGE = 6;
+  localparam int unsigned TOTAL_STAGE = 5;
   localparam int unsigned DIVIDER_STAGES = 5;
-  localparam int unsigned BLEND_STAGE = DIVIDE_STAGE + DIVIDER_STAGES;
+  localparam int unsigned BLEND_STAGE = TOTAL_STAGE + 1 + DIVIDER_STAGES;
   localparam int unsigned LATENCY = BLEND_STAGE + 2;
 
   localparam int unsigned PRODUCT_BITS = 23;
@@ -48,7 +50,7 @@ module cnr_upsampler #(
   logic [BLEND_STAGE:1]              level_delay;
   logic [BLEND_STAGE:1]              parity_delay;
   logic [BLEND_STAGE:1][19:0]        fine_chroma_delay;
-  logic [PRODUCT_STAGE:1][3:0][19:0] support_chroma_delay;
+  logic [FACTOR_STAGE:1][3:0][19:0]  support_chroma_delay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,7 +68,7 @@ module cnr_upsampler #(
     for (int i = 0; i < SUPPORT; i++) begin
       support_chroma_delay[1][i] <= {support_v[i], support_u[i]};
     end
-    support_chroma_delay[PRODUCT_STAGE:2] <= support_chroma_delay[PRODUCT_STAGE-1:1];
+    support_chroma_delay[FACTOR_STAGE:2] <= support_chroma_delay[FACTOR_STAGE-1:1];
   end
 
   // Luma capture
@@ -117,54 +119,130 @@ module cnr_upsampler #(
   logic [3:0][5:0] index;
   logic [3:0][3:0] spatial_at_lookup;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SUPPORT; i++) begin
-      logic [17:0] scaled_distance;
-      scaled_distance = luma_distance[i] * scale;
+  for (genvar i = 0; i < SUPPORT; i++) begin : g_index
+    logic [7:0][17:0] rows;
+    logic [17:0]      sum;
+    logic [17:0]      carry;
+    logic [17:0]      scaled_distance;
+
+    always_comb begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        rows[bit_index] = scale[bit_index] ? 18'(luma_distance[i]) << bit_index : '0;
+      end
+    end
+
+    cnr_filter_compressor #(
+      .ROWS(8),
+      .WIDTH(18)
+    ) u_scaled (
+      .operands(rows),
+      .sum(sum),
+      .carry(carry)
+    );
+
+    assign scaled_distance = sum + carry;
+
+    always_ff @(posedge clk) begin
       index[i] <= scaled_distance[17:6] > 12'd63 ? 6'd63 : scaled_distance[11:6];
     end
+  end
+
+  always_ff @(posedge clk) begin
     spatial_at_lookup <= spatial;
   end
 
-  // Table lookup and weight
+  // Spatial weight times (2 * chroma + 1), ahead of the range weight
+  logic [1:0][3:0][FACTOR_BITS+3:0] spatial_factor;
+  logic [1:0][3:0][FACTOR_BITS+3:0] spatial_factor_at_product;
+  logic [3:0][3:0]                  spatial_at_product;
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_factor_channel
+    for (genvar i = 0; i < SUPPORT; i++) begin : g_factor
+      logic [FACTOR_BITS-1:0]             factor;
+      logic [3:0][FACTOR_BITS+3:0]        rows;
+      logic [FACTOR_BITS+3:0]             sum;
+      logic [FACTOR_BITS+3:0]             carry;
+
+      assign factor = {support_chroma_delay[FACTOR_STAGE][i][10*channel +: 10], 1'b1};
+
+      always_comb begin
+        for (int bit_index = 0; bit_index < 4; bit_index++) begin
+          rows[bit_index] = spatial[i][bit_index] ? (FACTOR_BITS+4)'(factor) << bit_index : '0;
+        end
+      end
+
+      cnr_filter_compressor #(
+        .ROWS(4),
+        .WIDTH(FACTOR_BITS + 4)
+      ) u_factor (
+        .operands(rows),
+        .sum(sum),
+        .carry(carry)
+      );
+
+      always_ff @(posedge clk) begin
+        spatial_factor[channel][i] <= sum + carry;
+      end
+    end
+  end
+
+  // Table lookup
   logic [cnr_pkg::EXP_ENTRIES-1:0][7:0] exp_weight;
-  logic [3:0][11:0]                     weight;
+  logic [3:0][7:0]                      exp_value;
 
   assign exp_weight = parity_delay[LOOKUP_STAGE] ? tables_odd.exp_weight : tables_even.exp_weight;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SUPPORT; i++) begin
-      weight[i] <= spatial_at_lookup[i] * exp_weight[index[i]];
+      exp_value[i] <= exp_weight[index[i]];
+    end
+    spatial_factor_at_product <= spatial_factor;
+    spatial_at_product <= spatial_at_lookup;
+  end
+
+  // Weight sum and carry-save products of the range weight
+  logic [15:0][WEIGHT_SUM_BITS-1:0]  weight_rows;
+  logic [WEIGHT_SUM_BITS-1:0]        weight_rows_sum;
+  logic [WEIGHT_SUM_BITS-1:0]        weight_rows_carry;
+  logic [WEIGHT_SUM_BITS-1:0]        weight_sum;
+  logic [1:0][3:0][PRODUCT_BITS-1:0] product_sum;
+  logic [1:0][3:0][PRODUCT_BITS-1:0] product_carry;
+
+  for (genvar i = 0; i < SUPPORT; i++) begin : g_weight_rows
+    always_comb begin
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        weight_rows[4*i+bit_index] = spatial_at_product[i][bit_index] ? WEIGHT_SUM_BITS'(exp_value[i]) << bit_index : '0;
+      end
     end
   end
 
-  // Weight sum and carry-save products weight * (2 * chroma + 1)
-  logic [WEIGHT_SUM_BITS-1:0]                  weight_sum;
-  logic [1:0][3:0][PRODUCT_BITS-1:0]           product_sum;
-  logic [1:0][3:0][PRODUCT_BITS-1:0]           product_carry;
+  cnr_filter_compressor #(
+    .ROWS(16),
+    .WIDTH(WEIGHT_SUM_BITS)
+  ) u_weight (
+    .operands(weight_rows),
+    .sum(weight_rows_sum),
+    .carry(weight_rows_carry)
+  );
 
   always_ff @(posedge clk) begin
-    weight_sum <= WEIGHT_SUM_BITS'(weight[0]) + WEIGHT_SUM_BITS'(weight[1])
-                + WEIGHT_SUM_BITS'(weight[2]) + WEIGHT_SUM_BITS'(weight[3]);
+    weight_sum <= weight_rows_sum + weight_rows_carry;
   end
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_product_channel
     for (genvar i = 0; i < SUPPORT; i++) begin : g_product
-      logic [FACTOR_BITS-1:0]                   factor;
-      logic [FACTOR_BITS-1:0][PRODUCT_BITS-1:0] rows;
-      logic [PRODUCT_BITS-1:0]                  sum;
-      logic [PRODUCT_BITS-1:0]                  carry;
-
-      assign factor = {support_chroma_delay[PRODUCT_STAGE][i][10*channel +: 10], 1'b1};
+      logic [7:0][PRODUCT_BITS-1:0] rows;
+      logic [PRODUCT_BITS-1:0]      sum;
+      logic [PRODUCT_BITS-1:0]      carry;
 
       always_comb begin
-        for (int bit_index = 0; bit_index < FACTOR_BITS; bit_index++) begin
-          rows[bit_index] = factor[bit_index] ? PRODUCT_BITS'(weight[i]) << bit_index : '0;
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          rows[bit_index] = exp_value[i][bit_index] ? PRODUCT_BITS'(spatial_factor_at_product[channel][i]) << bit_index : '0;
         end
       end
 
       cnr_filter_compressor #(
-        .ROWS(FACTOR_BITS),
+        .ROWS(8),
         .WIDTH(PRODUCT_BITS)
       ) u_product (
         .operands(rows),
@@ -179,14 +257,26 @@ module cnr_upsampler #(
     end
   end
 
-  // Product totals, 2 * usum + wsum
-  logic [1:0][PRODUCT_BITS-1:0] product_total;
-  logic [WEIGHT_SUM_BITS-1:0]   divisor_weight;
+  // Totals and divider inputs
+  // The products sum to 2 * usum + wsum, so halving it and dividing by wsum
+  // gives the mean rounded half up. A zero weight sum divides the filtered
+  // sample by one, giving F_L.
+  logic                         weight_zero;
+  logic [WEIGHT_SUM_BITS-1:0]   divisor;
+  logic [1:0][PRODUCT_BITS-2:0] dividend;
+  logic [1:0][9:0]              upsampled;
 
-  for (genvar channel = 0; channel < 2; channel++) begin : g_total
+  assign weight_zero = weight_sum == '0;
+
+  always_ff @(posedge clk) begin
+    divisor <= weight_zero ? WEIGHT_SUM_BITS'(1) : weight_sum;
+  end
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_divider
     logic [7:0][PRODUCT_BITS-1:0] rows;
     logic [PRODUCT_BITS-1:0]      sum;
     logic [PRODUCT_BITS-1:0]      carry;
+    logic [PRODUCT_BITS-1:0]      total;
 
     always_comb begin
       for (int i = 0; i < SUPPORT; i++) begin
@@ -204,29 +294,12 @@ module cnr_upsampler #(
       .carry(carry)
     );
 
+    assign total = sum + carry;
+
     always_ff @(posedge clk) begin
-      product_total[channel] <= sum + carry;
+      dividend[channel] <= weight_zero ? (PRODUCT_BITS-1)'(fine_chroma_delay[TOTAL_STAGE][10*channel +: 10])
+                                       : total[PRODUCT_BITS-1:1];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    divisor_weight <= weight_sum;
-  end
-
-  // Division
-  // Halving 2 * usum + wsum and dividing by wsum gives the mean rounded half
-  // up. A zero weight sum divides the filtered sample by one, giving F_L.
-  logic                         weight_zero;
-  logic [WEIGHT_SUM_BITS-1:0]   divisor;
-  logic [1:0][PRODUCT_BITS-2:0] dividend;
-  logic [1:0][9:0]              upsampled;
-
-  assign weight_zero = divisor_weight == '0;
-  assign divisor = weight_zero ? WEIGHT_SUM_BITS'(1) : divisor_weight;
-
-  for (genvar channel = 0; channel < 2; channel++) begin : g_divider
-    assign dividend[channel] = weight_zero ? (PRODUCT_BITS-1)'(fine_chroma_delay[DIVIDE_STAGE][10*channel +: 10])
-                                           : product_total[channel][PRODUCT_BITS-1:1];
 
     cnr_divider #(
       .DIVIDEND_BITS(PRODUCT_BITS - 1),
@@ -250,9 +323,12 @@ module cnr_upsampler #(
   logic [1:0][BLEND_BITS-1:0]   blend_carry;
   logic [1:0][9:0]              blended;
 
-  assign blend_beta = parity_delay[BLEND_STAGE] ? tables_odd.blend_beta : tables_even.blend_beta;
-  assign beta = blend_beta[level_delay[BLEND_STAGE]];
-  assign beta_complement = BETA_BITS'(256) - beta;
+  assign blend_beta = parity_delay[BLEND_STAGE-1] ? tables_odd.blend_beta : tables_even.blend_beta;
+
+  always_ff @(posedge clk) begin
+    beta <= blend_beta[level_delay[BLEND_STAGE-1]];
+    beta_complement <= BETA_BITS'(256) - blend_beta[level_delay[BLEND_STAGE-1]];
+  end
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_blend
     logic [9:0]                                fine;

@@ -56,7 +56,7 @@ module level_filter_tb;
   );
 
   // Expected results in job order
-  typedef struct {
+  typedef struct packed {
     int unsigned index;
     int unsigned cycle;
     logic [9:0]  u;

@@ -65,7 +65,7 @@ module upsampler_tb;
   );
 
   // Expected results in job order
-  typedef struct {
+  typedef struct packed {
     int unsigned index;
     int unsigned cycle;
     logic [9:0]  u;
