@@ -118,7 +118,7 @@ module level_filter_tb;
     end
   endtask
 
-  task automatic issue(int unsigned index);
+  task automatic send_job(int unsigned index);
     logic [JOB_BITS-1:0] line;
     expected_t           want;
     line = job_memory[index];
@@ -195,7 +195,7 @@ module level_filter_tb;
         wait_cycles($urandom_range(4));
       end
 
-      issue(index);
+      send_job(index);
       wait_cycles(SLOT - 1);
       if (index == reset_job + 3) begin
         wait_cycles(5);

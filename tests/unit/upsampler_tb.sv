@@ -132,7 +132,7 @@ module upsampler_tb;
     job_tag <= TAG_BITS'($urandom);
   endtask
 
-  task automatic issue(int unsigned index);
+  task automatic send_job(int unsigned index);
     logic [JOB_BITS-1:0] line;
     expected_t           want;
     line = job_memory[index];
@@ -216,7 +216,7 @@ module upsampler_tb;
         wait_cycles($urandom_range(4));
       end
 
-      issue(index);
+      send_job(index);
       if (index == reset_job + 3) begin
         wait_cycles(5);
         reset_pipeline(1);
