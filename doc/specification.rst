@@ -113,8 +113,9 @@ integer with ties rounded up::
     usum   = sum of weight * Ut over the 25 taps          (31 bits)
     F_L(U) = (2 * usum + wsum) / (2 * wsum)               integer division
 
-The hardware gets the same value as ``(q + 1) >> 1`` with the 11-bit quotient
-``q = (2 * usum) / wsum``. A weighted mean of 10-bit values never exceeds
+The hardware sums ``weight * (2 * Ut + 1)``, which is ``2 * usum + wsum``,
+and divides half of it, with the fraction dropped, by ``wsum``, which gives
+the same 10-bit value. A weighted mean of 10-bit values never exceeds
 1023, so the clip to 1023 of the plan never acts. If ``wsum`` is zero the
 result is the centre sample, ``F_L(U) = Uc``.
 
@@ -210,7 +211,9 @@ The ring domain keeps one copy of the set (the shadow). The pixel domain keeps
 two, selected by the parity of the frame, so that the work of a frame that
 is still in flight uses the set that was in force when its first beat came
 in. At each frame start the pixel copy of the new frame's parity is loaded,
-from the shadow if a commit is pending and from the other copy otherwise.
+from the shadow if a commit is pending and from the other copy otherwise. A
+frame start is held until the frame two before it, which used the same copy,
+has left the output (see `Frame end and deadline order`_).
 
 Register ring
 -------------
@@ -222,12 +225,13 @@ There is no back-pressure.
 ======== ============ =========================================================
 Bits     Field        Meaning
 ======== ============ =========================================================
-[31]     response     0 on a request; set by the node that takes the beat
+[31]     response     0 on a request, set by the node that takes the beat
 [30]     write        1 for a write, 0 for a read
 [29:28]  hop          nodes still to pass before the target
-[27:26]  status       0 done, 1 busy (commit pending), 2 error; 0 on a request
+[27:26]  status       0 done, 1 busy (commit pending), 2 error, and 0 on a
+                      request
 [25:16]  address      register word address
-[15:0]   data         write data; on a response the register's value
+[15:0]   data         write data, or on a response the register's value
 ======== ============ =========================================================
 
 A node forwards a beat whose response bit is set unchanged. It takes a
@@ -286,8 +290,8 @@ cnr_level_window    the two window memories, the column update and the 5x5
                     window registers
 cnr_level_scheduler picks the next sample (level, row, column, parity) every
                     slot, earliest deadline first
-cnr_level_filter    LANES tap lanes, adder trees, accumulation, two dividers,
-                    round and clip
+cnr_level_filter    LANES tap lanes, carry-save trees, accumulation and two
+                    dividers
 cnr_upsampler       2x2 joint bilateral interpolation, its dividers and the
                     blend
 cnr_delay           luma delay (two macros) and chroma buffer, write staging
@@ -296,7 +300,7 @@ cnr_coarse_store    filtered coarse rows (F1, F2, R1) in their memory
 cnr_output          output staging, TUSER and TLAST from the geometry
 cnr_ring_node       ring node, shadow tables and ring-side registers
 cnr_table_set       the two pixel-side copies and the commit across domains
-cnr_sram_*          wrappers of the three macro types
+cnr_sram_*          wrappers of the two macro types
 cnr_clock_gate      wrapper of the kit's integrated clock gate
 cnr_sync            two-flop synchronizer of a level
 cnr_reset_sync      reset synchronizer with the scan-mode bypass
@@ -423,7 +427,11 @@ Schedule and alignment
 Times in this section are counted in luma rows of ``W`` cycles, because one
 pixel arrives each cycle. Luma row ``y`` of a frame arrives during row time
 ``y``. A result is ready during a luma row when the last input it needs
-arrives during that row.
+arrives during that row. This section derives the timing that the memories
+are sized to. How the RTL keeps to it (its streams, passes, deadlines and
+input holds) is described in the pixel pipeline micro-architecture, which is
+the detailed part of this specification. The two documents state each fact
+once.
 
 Arrival of the levels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -441,32 +449,35 @@ Row       Needs                          Ready during luma row
 ========= ============================== =====================================
 F0(r)     level-0 row r+2                ``2r+4``
 F1(m)     level-1 row m+2                ``4m+10``
-F2(k)     level-2 row k+2                ``8k+22`` for its data, filtered
-                                         during ``8k+23``
-R1(m)     F1(m), F2(i-1), F2(i)          ``4m+23`` at most
-R0(r)     F0(r), R1(i-1), R1(i)          ``2r+23`` at most
+F2(k)     level-2 row k+2                ``8k+22``, filtered within about a
+                                         row by its deadline
+R1(m)     F1(m), F2(i-1), F2(i)          about ``4m+23``
+R0(r)     F0(r), R1(i-1), R1(i)          about ``2r+23``
 ========= ============================== =====================================
 
 The upsampler's support is the coarse row that contains the fine row and the
-row above it, so an R row needs nothing below its own coarse row. F2(i) is
-filtered during luma row ``8i+23``. For R1(m) we have ``2i <= m``, so F2(i)
-is ready by ``4m+23``, exactly then for an even ``m`` and four rows earlier
-for an odd one. F1(m) comes much earlier, so R1(m) is ready by ``4m+23``. In
-the same way R1(i) for R0(r) is ready by ``4i+23 <= 2r+23``, and F0(r) long
-before, so R0(r) is ready by ``2r+23``. A support that also took the coarse
-row below would need R1(i+1), ready by ``2r+27``, and a delay of 28 rows
-(14,336 pixels at ``W = 512``), which the luma delay cannot hold.
+row above it, so an R row needs nothing below its own coarse row. F2(i) can
+be filtered from luma row ``8i+22`` and is filtered within about a row (see
+`Luma row 8k+6`_). For R1(m) we have ``2i <= m``, so F2(i) is ready by about
+``4m+23``, and F1(m) comes much earlier. In the same way R1(i) for R0(r) is
+ready by about ``4i+23 <= 2r+23``, and F0(r) long before, so R0(r) is ready
+by about ``2r+23``. A support that also took the coarse row below would need
+R1(i+1), ready by ``2r+27``, and a delay of 28 rows (14,336 pixels at
+``W = 512``), which the luma delay cannot hold.
 
 Alignment delay
 ~~~~~~~~~~~~~~~
 
-Output luma row ``2r`` carries R0(r), which is ready during luma row
-``2r+23`` at the latest. The output therefore runs D = 24 rows behind the
-input, at every width. At ``W = 512`` that is 24 x 512 = 12,288 pixels, plus
-an output pipeline of a few tens of cycles. The luma delay holds 2 x 256
-words of 25 pixels, 12,800 pixels, which leaves 512 pixels (one row) for the
-pipeline and the scheduler's slack. R0 is made one to two rows ahead of the
-output.
+Output luma row ``2r`` carries R0(r), which is ready at about luma row
+``2r+23``. The RTL does not set the delay. The output sends each beat once
+its luma word and, at a chroma site, its R0 sample are there, so the lag of
+the output behind the input settles at what the schedule needs, about
+24 rows plus the pipeline at every width. The cycle model measures a lag of
+12,323 pixels at ``W = 512`` (24 rows and 35 pixels) and 1,628 pixels at
+``W = 64`` (25 rows and 28 pixels). The luma delay holds 512 words of
+25 pixels, and every row pair starts a new word, so at ``W = 512`` (41 words
+a pair) it holds 12,787 pixels, almost 25 rows. The input is held before it
+overflows (see `Memories`_).
 
 Filter load
 ~~~~~~~~~~~
@@ -482,154 +493,204 @@ level-0 rate. Every 8 luma rows bring 4 level-0 rows of ``W/2`` samples,
 With LANES = 9 a sample takes 3 cycles, so the filter is busy for 7.875W of
 the 8W cycles, 98.4%. At ``W = 512`` that is 1,344 samples in 4,032 of 4,096
 cycles, which leaves 64 cycles, about 21 slots, in every 8 rows. The
-scheduler must therefore start a job in every slot, across changes of row,
-level and frame.
+scheduler must therefore start a job in almost every slot, across changes of
+row, level and frame.
 
 Luma row 8k+6
 ~~~~~~~~~~~~~
 
-F1 rows are filtered during luma rows ``8k+2`` and ``8k+6``, as level-1 rows
-``2k`` and ``2k+1`` arrive. Level-2 row ``k`` also arrives during luma row
+Level-1 row ``2k+1`` and level-2 row ``k`` are both complete during luma row
 ``8k+6``. Filtering F1(2k-1), ``W/4`` samples, and F2(k-2), ``W/8`` samples,
-in that one row would take 3 x (W/4 + W/8) = 1.125W cycles in W, before any
-level-0 job, and the window has no room for the excess (64 cycles or about
-21 samples at ``W = 512``). Level-2 row ``k`` is therefore written into the
-pair-sum words of u_coarse_window that level-1 row ``2k+1`` has just freed,
-and F2(k-2) is filtered during luma row ``8k+7``, which has no coarse
-arrival. This is why F2(k) is filtered during ``8k+23``. The coarse jobs then
-take 0.75W cycles in luma rows ``8k+2`` and ``8k+6`` and 0.375W in ``8k+7``,
-and level-0 jobs fill every other slot.
+within that one row would take 3 x (W/4 + W/8) = 1.125W cycles in W, before
+any level-0 job. A coarse row is therefore not tied to a luma row. Every
+level-1 row waits in the waiting words of u_coarse_window, where the
+decimator writes it, and the level-1 pass of an odd row writes the level-2
+row that it makes into the same words. Both wait there until the coarse
+stream inserts them, and the coarse jobs go by their deadline against the
+level-0 jobs, so the excess of row ``8k+6`` spreads into the rows after it.
+A coarse job is due before the decimator writes new pair sums over the
+oldest waiting word that the coarse stream has not read, from luma row
+``8k+8`` on, and the input is held while that word is unread.
 
 Frame end and deadline order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At the bottom of a frame the mirrored rows need nothing newer than the last
-row of their level. The last three rows of F1 and of F2 therefore become
-ready together in luma row ``H-2``, when level-1 row ``H/4-1`` and level-2
-row ``H/8-1`` are complete. That is 3 x W/4 + 3 x W/8 = 1.125W samples, 576
-at ``W = 512``, or 1,728 cycles (3.4 rows of filter time), while level-0 rows
-of the same frame are due at the output. If levels 1 and 2 always went first,
-R0(H/2-12), due at the output in luma row ``H``, would wait at least 704
-cycles with only 512 pixels spare in the luma delay, and the input would
-stall on every frame.
+row of their level. Filtered together in luma row ``H-2``, the last three
+rows of F1 and of F2 would be 3 x W/4 + 3 x W/8 = 1.125W samples, 576 at
+``W = 512``, or 1,728 cycles (3.4 rows of filter time), while level-0 rows
+of the same frame are due at the output. If levels 1 and 2 always went
+first, R0(H/2-12), due at the output in luma row ``H``, would wait at least
+704 cycles with only about 500 pixels spare in the luma delay, and the input
+would stall on every frame.
 
-The scheduler therefore orders every job by its deadline:
+Two rules avoid this. First, each stream keeps the bottom two centre rows of
+each of its levels as records and lets them ride on the passes that insert
+the next frame's rows 0 and 1 of the same level, which carry no jobs of
+their own. The work at a frame boundary then has the timing of any other
+row. When the input has been idle for ``cnr_pipeline_pkg::IDLE_FLUSH_CYCLES``
+(64) cycles before the next frame starts, the records run as passes of their
+own, so the last frame of a stream drains without further input. Second, the
+scheduler orders every job by its deadline:
 
-* A coarse job is due before the next frame's rows overwrite its window rows.
-* A level-0 job is due before its sample leaves the output.
+* A coarse job is due before the decimator overwrites the waiting word that
+  it needs.
+* A level-0 job is due before the luma writer reaches the word of its output
+  pixel, less a margin.
 
-R0 goes into a FIFO in the chroma buffer and leaves at the output rate.
+Both deadlines, in input pixels, are given in the pixel pipeline
+micro-architecture, section Scheduler.
+
 Frames follow back to back at one pixel a cycle, so the back end finishes
-frame N while the front end starts frame N+1. About 700 cycles of the
-frame-end coarse jobs of frame N run after frame N+1 has started, which is
-why every job carries the parity of its frame (see `Tables`_).
+frame N while the front end starts frame N+1, and the records of frame N are
+filtered after frame N+1 has started. Every job therefore carries the parity
+of its frame (see `Tables`_). Frame N+2 loads the copy that frame N uses, so
+a frame start is held until the frame two before it has left the output. A
+copy is not always free at a frame start. A frame 512 wide leaves the output
+about 12,300 cycles after its last input beat. A 64 x 40 frame after it
+takes only 2,560 cycles, and the frame after that would load the copy of the
+wide frame while the wide frame is still in the back end. Frames of one
+geometry never meet this hold.
 
-The cycle model must show no input stall and no late sample for back-to-back
-frames of 512 x 32, 512 x 512 and 64 x 32. If 9 lanes cannot meet this,
-LANES = 13, a sample every 2 cycles, is the fallback.
+With LANES = 9 the cycle model shows no input hold and no late sample on
+back-to-back frames of 512 x 32, 512 x 512 and 64 x 32 (see `Cycle model`_),
+so the fallback of LANES = 13 is not needed.
 
 Memories
 --------
 
-Six single-port SRAM instances hold the delayed and buffered data. None of
-the three macro types has a write mask, so every write stores a whole word,
-and a word that holds several items is written back whole after a read.
+Six single-port SRAM instances hold the delayed and buffered data. Neither
+macro type has a write mask, so every write stores a whole word, and a word
+that holds several items is written back whole after a read. The word maps
+and layouts are given in the pixel pipeline micro-architecture, sections
+Memories and Word layouts. The peak use in the table is the cycle model's at
+``W = 512`` and LANES = 9 (see `Cycle model`_).
 
-================= ================ ===================================== ================
-Instance          Macro            Word                                  Capacity
-================= ================ ===================================== ================
-u_luma_delay_a    fakeram7_256x256 25 Y of 10 bits (250 bits)            6,400 pixels
-u_luma_delay_b    fakeram7_256x256 25 Y of 10 bits (250 bits)            6,400 pixels
-u_chroma_buffer   fakeram7_256x256 12 pairs of U, V (240 bits)           3,072 pairs
-u_level0_window   fakeram_256x128  4 x (Yg, U, V) of 30 bits (120 bits)  256 columns
-u_coarse_window   fakeram_256x128  words 0 to 191 as u_level0_window,    128 + 64
-                                   words 192 to 255 two level-1 pair     columns and
-                                   sums of 33 bits, or one waiting       64 words
-                                   level-2 sample of 30 bits
-u_coarse_rows     fakeram_256x64   3 x (U, V) of 20 bits (60 bits)       768 entries,
-                                                                         15,360 bits
-================= ================ ===================================== ================
+====================== ================ ============================= =========== ===========
+Instance               Macro            Contents                      Capacity    Peak use
+====================== ================ ============================= =========== ===========
+u_luma_delay_a and _b  fakeram7_256x256 luma FIFO of 25 Y a word,     512 words   495 words
+                                        even words in _a, odd in _b
+u_chroma_buffer        fakeram7_256x256 row slots of raw level-0      256 words,  223 words
+                                        U, V and then R0, 12 pairs    3,072 pairs
+                                        a word
+u_level0_window        fakeram_256x128  level-0 column words, four    256 columns all 256
+                                        rows of (Yg, U, V)                        words
+u_coarse_window        fakeram_256x128  level-1 and level-2 column    128 + 64    all 256
+                                        words, and 64 waiting words   columns,    words
+                                                                      64 words
+u_coarse_rows          fakeram_256x128  level-1 rows (F1, then R1),   192 + 64    132 + 48
+                                        level-2 rows (F2 and anchor)  words       words
+====================== ================ ============================= =========== ===========
 
-The needs at ``W = 512`` follow from the schedule above.
+Luma delay. The two macros form one luma FIFO of 25-pixel words in which the
+banks alternate. Every row pair starts a new word, so that a reader finds the
+even row of any pair at a word boundary. Besides the output, three readers
+take from it the level-0 guide Yg0 for the level-0 stream and the level-1
+and level-2 anchors, so the chroma buffer holds U and V only. The input is
+held from ``cnr_pipeline_pkg::LUMA_HOLD_WORDS`` (510) words in use.
 
-Luma delay. The two macros form one luma FIFO in which the banks alternate.
-It holds D = 24 rows plus the output pipeline, 12,288 pixels and a few tens,
-against 12,800. A second read pointer, 4 rows ahead of the output, gives Yg0
-to the back end, so the chroma buffer holds U and V only.
-
-Chroma buffer. Level-0 row ``r+2``, the last that F0(r) needs, arrives in
-luma row ``2r+4`` and is read into the level-0 window when F0(r) is made, one
-to two rows before its output in luma row ``2r+24``. It waits 18 to 19 luma
-rows, that is 9 to 9.5 level-0 rows of ``W/2 = 256`` pairs, up to 2,432
-pairs. The R0 FIFO holds up to 1.5 level-0 rows, 384 pairs. The need is
-about 2,800 pairs against 3,072.
+Chroma buffer. The buffer is one circular FIFO of row slots, one slot of
+``ceil(W/24)`` words (22 at ``W = 512``) for each level-0 row. The raw row
+waits in its slot until the level-0 pass that inserts it reads it. That pass
+makes R0 of the row two above, which is written into the same slot after the
+raw words it replaces have been read, and the output reads R0 from there.
+The bottom two R0 rows of a frame go into the slots of the next frame's
+rows 0 and 1, which take the larger of the two frames' slot sizes. A slot
+thus lives from the arrival of level-0 row ``r+2`` in luma row ``2r+4`` until
+the output of luma row ``2r`` about 20 rows later, 10 slots or 220 words at
+``W = 512``. The input is held from ``cnr_pipeline_pkg::CHROMA_HOLD_WORDS``
+(254) words in use, and outside an even row when the whole next slot would
+not fit below that.
 
 Level-0 window. The window keeps four level-0 rows, one word a column, so
-``W/2 = 256`` words, all of the macro. The fifth row of the 5x5 window comes
-from the chroma buffer and the luma delay as each column is updated.
+``W/2 = 256`` words, all of the macro. The fifth row of the 5x5 window is the
+row that the pass inserts, from the chroma buffer and the guide reader.
 
-Coarse window. Level 1 has ``W/4 = 128`` columns in words 0 to 127, and
-level 2 has ``W/8 = 64`` columns in words 128 to 191. A level-1 pair sum is
-the sum of two horizontally adjacent level-0 samples of an even level-0 row,
-11 bits for each of Yg, U and V, kept until the odd row below arrives. The
-128 sums of a row, two a word, fill words 192 to 255. Level-2 pairs need no
-stored sums, because the column update reads the previous level-1 row anyway.
-When level-1 row ``2k+1`` is made during luma row ``8k+6``, each pair-sum
-word is freed just before level-2 sample ``j`` of row ``k`` is made from the
-same columns, and that sample waits in word ``192+j`` until it is filtered
-during luma row ``8k+7``. The next pair sums are written from luma row
-``8k+8``. All 256 words are used at ``W = 512``. The peak load is about 0.7
-accesses a cycle, during luma row ``8k+6``.
+Coarse window. Level 1 has ``W/4 = 128`` column words in words 0 to 127, and
+level 2 has ``W/8 = 64`` in words 128 to 191. Words 192 to 255 are the
+waiting words. An even level-0 row writes its pair sums there, two a word,
+64 words at ``W = 512``. The odd row below reads them back and writes the
+level-1 row, four samples a word, and the odd level-1 pass writes the level-2
+row made from it, four samples a word. Level-2 pairs need no stored sums,
+because the column update reads the previous level-1 row anyway. The input is
+held when a pair-sum word about to be written still holds a level-1 or
+level-2 row that the coarse stream has not read.
 
-Coarse rows. u_coarse_rows keeps F1, R1 (U, V) and F2 (U, V and its anchor)
-until their last use. F1(m) waits for R1(m). R1(m) waits for R0(2m+3), the
-last level-0 row that uses it, and F2(k) waits for R1(2k+3). Just before
-R1(2i) is made during luma row ``8i+23``, F1(2i) to F1(2i+3) wait, R1(2i-1)
-waits and F2(i-1) waits, and later moments hold the same mix. That is five
-level-1 rows of 128 x 20 bits, 12,800 bits, and one level-2 row of 64 x
-30 bits, 1,920 bits, 14,720 bits in all. The word layout uses 60 of the 64
-bits, so the capacity is 15,360 bits and the margin 640 bits, a quarter of a
-level-1 row. The count is rough, because rows are freed while others are
-written, and this memory is the tightest. If the cycle model shows it
-overflowing, the only change allowed is a fakeram_256x128 in its place, with
-the model's figures as the reason.
+Coarse rows. u_coarse_rows keeps each level-1 row from F1 until its R1 has
+been used, with R1 written over F1 in the same words, and each F2 row with
+its anchors until the R1 engine has passed it. Level-1 rows take words 0 to
+191, six samples of (U, V) a word, and level-2 rows words 192 to 255, four
+samples of (anchor, U, V) a word.
+
+u_coarse_rows is a fakeram_256x128, not the fakeram_256x64 first planned.
+With 64-bit words, three level-1 or two level-2 samples a word, the cycle
+model needs 258 words for level-1 rows and 96 for level-2 rows at
+``W = 512``, 354 words against 256, and fails::
+
+    python3 model/cycle_model.py --lanes 9 --coarse-word-bits 64
+
+With 128-bit words it needs 132 of the 192 level-1 words and 48 of the 64
+level-2 words. A fakeram_256x128 in its place was the one change allowed if
+the cycle model showed this memory overflowing, and these figures are the
+reason for it.
 
 Anchors. Anchors for upsampling into level 0 lie inside the 5x5 window of the
 same level-0 sample (level-0 rows ``r-2`` to ``r+1``, columns ``c-2`` to
-``c+1``), so R0 is formed in the same pass as F0. A level-1 anchor, at luma
-row ``4m+2``, is read from the luma delay when R1(m) is made, by luma row
-``4m+23``, 21 rows after it arrived and well within the 25 rows that the
-delay keeps. A level-2 anchor is read when F2 is made and is stored with it.
-
-The cycle model measures the occupancy of every memory. Its figures are
-given in the section `Cycle model`_.
+``c+1``), so R0 is formed from the same pass as F0. A level-1 anchor, at luma
+row ``4m+2``, is read from the luma delay when R1(m) is made, about 21 rows
+after it arrived. A level-2 anchor is read when F2 is made and is stored with
+it. The cycle model checks every anchor read against the luma delay.
 
 Cycle model
 -----------
 
-The cycle model runs the scheduler and the six memories cycle by cycle, with
-the row timing, the deadline order and the word layouts given above. It is
-run from the repository root with::
+The cycle model runs the scheduler, the two streams and the six memories
+cycle by cycle, with the row timing, deadlines, holds and word layouts
+described above and in the pixel pipeline micro-architecture, and the filter
+and upsampler as fixed latencies. It streams back-to-back frames at one pixel
+a cycle with the sink always ready, each frame on its own table copy. It
+fails when a stream of one geometry is held, a sample is late, a memory
+region overflows, an anchor or guide read misses its pixel, R0 or pair sums
+overwrite unread data, or the output does not drain. The figures below were
+made at commit 16a2416 with::
 
     python3 model/cycle_model.py
 
-It streams back-to-back frames of 512 x 32, 512 x 512 and 64 x 32 at one
-pixel a cycle with the sink always ready, with tables committed at frame
-starts, and reports for each:
+A stream of one geometry has 6 frames of 512 x 32, 3 of 512 x 512 or 12 of
+64 x 32. The mixed stream is 512 x 32, 512 x 512, 64 x 32, 64 x 32 and
+512 x 32. Peaks are in words of each memory region.
 
-* the input stalls, in cycles in which a beat could not be accepted
-* the late samples, R0 samples that are not ready when their output beat is
-  due
-* the peak occupancy of each memory, the luma delay in pixels, the chroma
-  buffer in pairs (raw level-0 rows and the R0 FIFO apart), the pair-sum and
-  waiting level-2 words of u_coarse_window, and u_coarse_rows in bits and
-  words
-* the peak accesses a cycle of each memory
-* the filter slots used and left idle
+===== ========= ======== ====== ==== ====== ======= ======= ======= ======= ======
+LANES Frames    Pixels   Stall  Late Lag    Luma    Chroma  Level-1 Level-2 Filter
+                a kcycle cycles      pixels words   words   rows    rows    busy
+===== ========= ======== ====== ==== ====== ======= ======= ======= ======= ======
+9     512 x 32  1000     0      0    12,323 495/512 223/256 132/192 48/64   87.5%
+9     512 x 512 1000     0      0    12,323 495/512 223/256 132/192 48/64   96.9%
+9     64 x 32   1000     0      0    1,628  78/512  33/256  18/192  6/64    92.3%
+9     mixed     990      2,759  0    12,418 502/512 255/256 160/192 48/64   93.7%
+13    512 x 32  1000     0      0    12,007 482/512 220/256 132/192 48/64   58.5%
+13    512 x 512 1000     0      0    12,007 482/512 220/256 132/192 48/64   64.6%
+13    64 x 32   1000     0      0    1,576  76/512  33/256  15/192  6/64    61.7%
+13    mixed     994      1,639  0    12,016 498/512 254/256 163/192 48/64   62.8%
+===== ========= ======== ====== ==== ====== ======= ======= ======= ======= ======
 
-It also asserts that every anchor read finds its pixel still stored, and it
-runs the top edge of the upsampler. The model has not been run yet, so this
-section gives no figures.
+Every anchor read found its pixel and every output drained, 12,325 cycles
+after the last input at ``W = 512`` and LANES = 9. Nine lanes sustain one
+pixel a cycle on streams of one geometry, so LANES = 9 stands. On the mixed
+stream at LANES = 9 the input is held for 2,759 cycles, by a full chroma
+buffer (2,756 cycles), by an unread waiting word (836) and by the table copy
+(2), several causes in some cycles. The narrow frames wait in the memories
+behind the wide frame's 24 rows, and the wide frame's bottom rows load the
+filter while the narrow frames need their own coarse rows.
+
+The model takes the filter latency as 12 + SLOT by default, one cycle less
+than ``cnr_pkg::FILTER_LATENCY`` at commit edaf673 (13 + SLOT). Run with
+``--filter-latency 16`` at LANES = 9 and ``--filter-latency 15`` at
+LANES = 13, it gives the same rates, peaks and filter load, a lag and drain
+at most 3 cycles longer, and one more cycle of hold on the mixed stream. The
+RTL of commit edaf673 falls short of the model on the workload run (see the
+pixel pipeline micro-architecture, section Measured in RTL).
 
 Floorplan and clocking
 ----------------------
@@ -637,16 +698,23 @@ Floorplan and clocking
 Outline
 ~~~~~~~
 
-The core area is the cell area plus 11,890 um2 of macros, divided by the
+The core area is the cell area plus 12,592 um2 of macros, divided by the
 starting utilization of 0.52. The macros are three fakeram7_256x256 of
-33.25 x 84 um (8,379 um2), two fakeram_256x128 of 16.72 x 84 um (2,809 um2)
-and one fakeram_256x64 of 16.72 x 42 um (702 um2). The cell area is the first
-synthesis's, plus scan and an allowance for SRAM hold cells, about three on
-each SRAM input. There are 1,148 SRAM inputs (3 x 266 + 2 x 138 + 74, clocks
-aside), so the allowance is about 3,400 cells. With an estimate of
-6,300 um2 of cells the core is (6,300 + 11,890) / 0.52 = 34,980 um2, which
-at 2:1 is 264.5 x 132.3 um, near 266 x 133 um. The outline is fixed at RTL
-freeze.
+33.25 x 84 um (8,379 um2) and three fakeram_256x128 of 16.72 x 84 um
+(4,213 um2). The cell area is the first synthesis's, plus scan and an
+allowance for SRAM hold cells, about three on each SRAM input. There are
+1,212 SRAM inputs (3 x 266 + 3 x 138, clocks aside), so the allowance is
+about 3,600 cells. The outline is fixed at RTL freeze.
+
+The outline was first estimated from 6,300 um2 of cells, which gave a core of
+(6,300 + 11,890) / 0.52 = 34,980 um2, near 266 x 133 um, with a
+fakeram_256x64 in place of the third fakeram_256x128. The first synthesis of
+the full RTL at LANES = 9 (ORFS synthesis, kept in the flow's run records)
+gave 141,240 cells, the six macros included, and 29,678 um2, of which about
+17,300 um2 are standard cells. Before scan and hold cells that makes a core
+of (17,300 + 12,592) / 0.52 = 57,500 um2, about 340 x 170 um. The cell count
+is far above the planned 60,000 and the requirement of about 50,000 placed
+cells, and the outline will be set from it.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -658,9 +726,10 @@ u_coarse_window. The east group holds u_level0_window, nearest the centre,
 and u_coarse_rows. Each macro has all its pins on one side, on M4, and that
 side faces a channel of its own, at least 10 um wide, where its staging
 registers sit. The west group is 116.5 um of macro width and the east group
-33.4 um. With six channels of 10 um, about 56 um of the 266 um width remain
-for the filter at full height, and 49 um of height remain above the 84 um
-macros.
+33.4 um. On the first estimate of 266 x 133 um, six channels of 10 um left
+about 56 um of width for the filter at full height and 49 um of height above
+the 84 um macros. The outline from the first synthesis is wider (see
+`Outline`_).
 
 The input, the decimator and the write staging sit north of the west group,
 and the back end and the output north of the east group. The ring node and
@@ -690,9 +759,10 @@ Power grid
 Signals are routed on M1 to M7. The grid has M1 and M2 rails under the cells,
 straps on M5 and M6, which also reach the M4 power pins of the macros, and
 straps on M7, M8 and M9. The power pins are on M9, which the top level feeds.
-The static IR drop is held to 3% per rail. For the drop analysis the SRAMs
-are taken at 3.0 mW for each 256x256, 1.8 mW for each 256x128 and 1.0 mW for
-the 256x64, 13.6 mW in all. These are estimates, not characterized values.
+The static IR drop is held to 3% per rail. For the drop analysis the SRAMs are
+taken at 3.0 mW for each 256x256 and 1.8 mW for each 256x128, 14.4 mW in all,
+u_coarse_rows included at the 256x128 figure. These are estimates, not
+characterized values.
 
 Clock tree
 ~~~~~~~~~~
@@ -720,32 +790,39 @@ not scanned, because in scan mode the resets come from the pins.
 Latency of the level filter
 ---------------------------
 
-The filter latency counts from the cycle in which the window SRAM read is
-started to the cycle in which the normalized sample is valid. Its bound is
-28 cycles, because the alignment memories are sized to it. The planned
-stages are:
+The filter latency counts from the cycle in which the window SRAM read of a
+job's newest column is started to the cycle in which the normalized sample is
+valid. Its bound is 28 cycles. The stages below are those of the RTL at
+commit edaf673, and timing work may still move them by a cycle or two, so the
+constants are named. SLOT is ``ceil(25 / LANES)``, 3 at LANES = 9.
 
-====================================== ======
-Stage                                  Cycles
-====================================== ======
-SRAM read                              1
-read register                          1
-tap select                             1
-distance                               1
-scale multiply                         1
-index and exp table                    1
-weight multiply                        1
-chroma products                        1
-adder tree                             2
-accumulation of three lane groups      3
-divide, 11 quotient bits, two a cycle  6
-round and clip                         1
-total                                  20
-====================================== ======
+=========================== ===================================================
+Cycles                      Stage
+=========================== ===================================================
+4 at least                  window SRAM read, read register, column formed and
+                            shift into the column registers (cnr_level_window)
+7 (``ACCUMULATE_STAGE``)    job capture to the first group's weights and
+                            carry-save products, through centre differences,
+                            distance, scale, exp table and weight
+SLOT                        accumulation of the SLOT tap groups
+1                           final add, divider inputs registered
+5 (``DIVIDER_STAGES``)      two dividers, 10 quotient bits, two a stage
+13 + SLOT, 16               job to normalized sample,
+                            ``cnr_pkg::FILTER_LATENCY``
+20 at least                 window read to normalized sample
+=========================== ===================================================
 
-The budget is 20 cycles against the bound of 28, so 8 stages remain for
-timing. The read and its register lie in cnr_level_window, before the
-filter's job input, so the filter's own ``LATENCY`` plus those two cycles
-must stay within 28. The measured figure comes from the unit testbench of
-the level filter, which counts the cycles from window read to result and
-checks them against the bound.
+The window part is a minimum. A formed column waits in the stream's
+``next_column`` register until the scheduler fires its step. The longest
+path from read to result in the measurement below was 9,918 cycles, in the
+workload run. Such a wait does not disturb the alignment, because the output
+waits for its R0 sample and the input is held before a memory overflows,
+rather than the memories being sized to a fixed delay. The filter part is
+fixed, and the unit testbench of the level filter checks that every result
+comes exactly ``cnr_pkg::FILTER_LATENCY`` cycles after its job.
+
+Measured in simulation at commit edaf673, with the pipeline occupancy monitor
+bound into the top-level testbench, the shortest path from the window read of
+a level-0 job's newest column to its result is 20 cycles in the workload,
+commits and min_geometry runs, against the bound of 28. At commit 16a2416,
+before the filter was pipelined further, it was 19.
