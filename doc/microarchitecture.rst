@@ -7,8 +7,11 @@ with one level filter, shared by three levels, and one upsampler. Levels 1 and
 end from the delayed chroma, just ahead of the output. Every unit
 moves when its data is there, and the output waits for its R0 sample, so the
 alignment delay is not fixed: it settles at what the schedule needs, and the
-input is held only when a memory would overflow. This note describes the RTL
-as built and gives the cycle model's figures for it.
+input is held only when a memory would overflow. This note is the detailed
+part of the specification. It describes the RTL as built, and the
+specification's sections Schedule and alignment, Memories, Cycle model and
+Latency of the level filter give the derivations and figures that it rests
+on.
 
 Data flow
 ---------
@@ -110,18 +113,16 @@ u_chroma_buffer     0 to 255, circular      row slots: raw level-0 U, V, then
                                             R0 of the row two above
 u_level0_window     0 to W/2-1              level-0 column words
 u_coarse_window     0 to 127                level-1 column words
-                    128 to 191              level-2 column words
-                    192 to 255              waiting words: pair sums, level-1
+u_coarse_window     128 to 191              level-2 column words
+u_coarse_window     192 to 255              waiting words: pair sums, level-1
                                             quads, level-2 quads
 u_coarse_rows       0 to 191, circular      level-1 rows, F1 then R1 in place
-                    192 to 255, circular    level-2 rows, F2 with its anchor
+u_coarse_rows       192 to 255, circular    level-2 rows, F2 with its anchor
 =================== ======================= ====================================
 
-u_coarse_rows is a fakeram_256x128 (wrapper cnr_sram_256x128), not the
-planned fakeram_256x64. With 64-bit words (three level-1 samples or two
-level-2 samples a word) the cycle model needs 258 words for level 1 and 96
-for level 2 at ``W = 512``, against 256 in all. With 128-bit words it needs
-132 and 48.
+u_coarse_rows is a fakeram_256x128 (wrapper cnr_sram_256x128). The cycle
+model's figures that decided this are in the specification's section
+Memories.
 
 Word layouts
 ~~~~~~~~~~~~
@@ -214,10 +215,10 @@ table copy           within 8 pixels of a frame's end while the frame two
                      before has not left the output
 ==================== =========================================================
 
-The table-copy hold covers a case the plan did not: a frame takes the table
-copy of the frame two before it, and a narrow frame after a wide one can
-start that frame's successor before the wide one has left the output (512 x 32
-followed by 64 x 40, for example). Frames of one size never meet it.
+A frame takes the table copy of the frame two before it, and a narrow frame
+after a wide one can start its successor before the wide one has left the
+output. The specification's section Frame end and deadline order works an
+example. Frames of one size never meet this hold.
 
 Tags and latencies
 ------------------
@@ -228,71 +229,55 @@ job order, so everything else a result needs waits in FIFOs: the anchors and
 guide of each level-0 job (8 entries), the F0 results (8), the level-2 anchors
 and the R0 row slots.
 
-================================================== ======
-Path                                               Cycles
-================================================== ======
-window read of a column to the job at the filter   4 at
-(read, read register, column formed, shift)        least
-job to normalized sample (cnr_pkg::FILTER_LATENCY) 15
-window read to normalized sample                   19
-upsampler job to R (cnr_pkg::UPSAMPLER_LATENCY)    13
-================================================== ======
+============================== ====================================================
+Cycles                         Path
+============================== ====================================================
+4 at least                     window read of a column to the job at the filter
+                               (read, read register, column formed, shift)
+``cnr_pkg::FILTER_LATENCY``    job to normalized sample
+``cnr_pkg::UPSAMPLER_LATENCY`` upsampler job to R
+============================== ====================================================
 
 The window part is a minimum: a formed column waits in ``next_column`` until
-its job may go. The 19 cycles were measured in simulation (see below) and are
-within the requirement of 28.
+its job may go. The values of the two constants, the stages behind them and
+the measured latency from window read to normalized sample are given in the
+specification's section Latency of the level filter.
 
 Cycle model
 -----------
 
-``model/cycle_model.py`` runs the scheduler, the streams and the six memories
-cycle by cycle as described above, with the filter and upsampler as fixed
-latencies. It streams back-to-back frames at one pixel a cycle with the sink
-always ready, each frame on its own table copy, and checks every anchor read
-against the luma delay. It fails when a stream of one size stalls, a memory
-region overflows, an anchor is missing or the output does not drain. The
-figures below were made with::
-
-    python3 model/cycle_model.py
-
-===== ========= ======== ====== ====== ======= ======= ======= ======= ======
-LANES Frames    Pixels   Stall  Lag    Luma    Chroma  Level-1 Level-2 Filter
-                a kcycle cycles pixels words   words   words   words   busy
-===== ========= ======== ====== ====== ======= ======= ======= ======= ======
-9     512 x 32  1000     0      12,323 495/512 223/256 132/192 48/64   87.5%
-9     512 x 512 1000     0      12,323 495/512 223/256 132/192 48/64   96.9%
-9     64 x 32   1000     0      1,628  78/512  33/256  18/192  6/64    92.3%
-9     mixed     990      2,759  12,418 502/512 255/256 160/192 48/64   93.7%
-13    512 x 32  1000     0      12,007 482/512 220/256 132/192 48/64   58.5%
-13    512 x 512 1000     0      12,007 482/512 220/256 132/192 48/64   64.6%
-13    64 x 32   1000     0      1,576  76/512  33/256  15/192  6/64    61.7%
-13    mixed     994      1,639  12,016 498/512 254/256 163/192 48/64   62.8%
-===== ========= ======== ====== ====== ======= ======= ======= ======= ======
-
-A stream of one size has 6 frames of 512 x 32, 3 of 512 x 512 or 12 of
-64 x 32, and the mixed stream is 512 x 32, 512 x 512, 64 x 32, 64 x 32 and
-512 x 32. Every anchor read found its pixel, and no sample was late. Nine lanes sustain one
-pixel a cycle on streams of one size, with 17 luma words to spare at
-``W = 512``, so LANES = 9 stands. A change of width stalls the input for
-about 2,800 cycles at 9 lanes (1,600 at 13): the narrow frames wait in the
-memories behind the wide frame's 24 rows, and the wide frame's bottom rows
-load the filter while the narrow frame needs its own coarse rows.
+``model/cycle_model.py`` models the scheduler, the streams, the holds and the
+six memories as this note describes them, with the filter and upsampler as
+fixed latencies. Its command, its figures and the commit they were made at
+are in the specification's section Cycle model.
 
 Measured in RTL
 ~~~~~~~~~~~~~~~
 
 ``tests/unit/run_pipeline_occupancy.sh`` runs cases of the top-level
-testbench with ``tests/unit/pipeline_occupancy.sv`` bound into ``cnr``. At
-LANES = 9:
+testbench with ``tests/unit/pipeline_occupancy.sv`` bound into ``cnr``. It
+reports the input rate, the peak words in use of each memory region, and the
+shortest path from the window read of a level-0 job's newest column to its
+result. We ran it at LANES = 9 on two commits, the last before the filter and
+upsampler were pipelined further (16a2416) and the one that did so (edaf673).
 
-============= ============ ======== ======= ======= ======= ===============
-Case          Pixels a     Luma     Chroma  Level-1 Level-2 Window read to
-              kcycle       words    words   words   words   F0, cycles
-============= ============ ======== ======= ======= ======= ===============
-workload      1000         502/512  230/256 112/192 35/64   19 at least
-commits       (holds)      496/512  248/256 150/192 50/64   19 at least
-min_geometry  1000         87/512   36/256  18/192  6/64    19 at least
-============= ============ ======== ======= ======= ======= ===============
+============= ======= ======== ======= ======= ======= ======= ===============
+Case          Commit  Pixels a Luma    Chroma  Level-1 Level-2 Window read to
+                      kcycle   words   words   words   words   F0, cycles
+============= ======= ======== ======= ======= ======= ======= ===============
+workload      16a2416 1000     502/512 230/256 112/192 35/64   19
+workload      edaf673 993      506/512 234/256 123/192 43/64   20
+commits       edaf673 (holds)  496/512 249/256 148/192 50/64   20
+min_geometry  edaf673 1000     85/512  36/256  18/192  6/64    20
+============= ======= ======== ======= ======= ======= ======= ===============
 
-All eleven runs of the top-level testbench pass on this RTL, every output beat
-bit-exact against the reference model.
+In the commits case the testbench holds the input while it waits for each
+commit, so its rate says nothing about the pipeline. All ten runs of the top-level
+testbench pass on the RTL of commit c6fa231, every output beat bit-exact
+against the reference model, with the workload at 1000 pixels a kcycle. On
+edaf673 we ran the ten runs in the build above. Nine pass, every output beat
+bit-exact, but the workload prints 993 pixels a kcycle, and max_height stops
+on the testbench's watchdog with 253,952 of its 262,144 output beats sent. At
+16a2416 the same build passes max_height. The cycle model, run with the filter
+latency of edaf673, still shows 1000, so it does not yet explain the loss.
+Both faults are open.
