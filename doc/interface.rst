@@ -44,18 +44,31 @@ Pixel stream
 
 Both streams follow AXI4-Stream: a beat moves on a rising edge of ``clk`` at
 which valid and ready are both high, and a source holds its beat until it
-moves. The block sustains one input beat a cycle indefinitely when the sink
-is always ready. Back-pressure on the output fills the internal delay, and
-the block then lowers ``s_axis_tready``. The latency from input to output is
-about 24 rows plus a pipeline of a few tens of cycles; the output follows
-from the data and needs no further input, so the last frame of a stream
-drains completely.
+moves. With the sink always ready, the block takes one input beat a cycle
+indefinitely on frames of one geometry. When a narrower frame follows a
+wider one, the input is held at times while the older frame drains from the
+delay memories, and a frame start waits until the frame two before it has
+left the output. On the cycle model's mixed stream, frames of 512 x 32,
+512 x 512, 64 x 32, 64 x 32 and 512 x 32 in that order, the input rate is
+990 beats per 1000 cycles at LANES = 9, with 2,759 cycles of hold.
+
+The block lowers ``s_axis_tready`` one cycle after the pipeline asks to
+hold. The pipeline asks a few beats before a memory would overflow, so the
+beats that arrive in the meantime always fit. Back-pressure on the output
+fills the internal delay, and the block then lowers ``s_axis_tready`` in the
+same way.
+
+The output runs about 24 rows behind the input, plus a pipeline of a few
+tens of cycles (the specification's section Cycle model gives the lag). It
+follows from the data and needs no further input. When the input has been
+idle for 64 cycles, the bottom rows of the last frame are filtered without
+it, so the last frame of a stream drains completely.
 
 Register map
 ------------
 
 Addresses are word addresses in the address field of a ring beat. Table
-entries hold the value in the low bits of the data field; a read returns the
+entries hold the value in the low bits of the data field. A read returns the
 shadow copy, with zero in the unused bits.
 
 ============== ====== ========================= ========= =====================
@@ -73,16 +86,18 @@ Address        Access Contents                  Bits      Reset
 0x082          RO     framing mismatch count    [7:0]     0
 ============== ====== ========================= ========= =====================
 
-Commit (0x080). Writing 1 to bit 0 requests a commit, which is then pending
-until the pixel domain takes it at the next frame start. A read returns 1
-while a commit is pending. Writing 0 does nothing.
+Commit (0x080). Writing 1 to bit 0 requests a commit, which the pixel domain
+takes at its next frame start. A read returns 1 while the commit is pending,
+as status bit 0 defines it. Writing 0 does nothing.
 
-Status (0x081). Bit 0 is the pending commit. It stays set until the
-acknowledge from the pixel side has fallen again, a few ring cycles after
-the commit was taken, so that a commit is never lost when clk runs slowly.
-Bit 1 is set by a pixel reset
-and cleared when the pixel domain takes a commit; while it is set the pixel
-side runs on reset values.
+Status (0x081). Bit 0 is the pending commit. It is set by the write of 1 to
+the commit register and stays set through the whole handshake. The pixel
+side takes the commit and raises its acknowledge, the node lowers the
+request, and the pixel side lowers the acknowledge. Bit 0 clears once the
+node sees the acknowledge low again, a few ring_clk cycles after the commit
+was taken, so that a new request never meets an old acknowledge. Bit 1 is
+set by a pixel reset and cleared when the pixel domain takes a commit. While
+it is set the pixel side runs on reset values.
 
 Framing mismatch count (0x082). Counts mismatching beats modulo 256 (see the
 specification's geometry section). It is cleared by a pixel reset.
@@ -90,21 +105,23 @@ specification's geometry section). It is cleared by a pixel reset.
 Access outcomes
 ---------------
 
-=============================================== ======= ===============================
-Request                                         Status  Effect
-=============================================== ======= ===============================
-read of a mapped address                        done    data = value
-write of an RW register, no commit pending       done    written, data = new value
-write of an RW register while a commit pends    busy    nothing written, data = value
-width, height or blend_beta out of range         error   nothing written, data = value
-write to a read-only register                   error   nothing written, data = value
-access to an unmapped address                   error   data = 0
-=============================================== ======= ===============================
+====================================================== ====== =============================
+Request                                                Status Effect
+====================================================== ====== =============================
+read of a mapped address                               done   data = value
+write of an RW register in range, none pending         done   written, data = new value
+write of an RW register while a commit pends           busy   nothing written, data = value
+out-of-range width, height or blend_beta, none pending error  nothing written, data = value
+write to a read-only register                          error  nothing written, data = value
+access to an unmapped address                          error  data = 0
+====================================================== ====== =============================
 
 A width or height is in range when it is a multiple of 8 from 64 to 512
-(width) or from 32 to 4096 (height). blend_beta is in range up to 256. While
-a commit pends every write to an RW register is busy, whatever its value, and
-writes to read-only or unmapped addresses are errors. Unused data bits of a
+(width) or from 32 to 4096 (height). blend_beta is in range up to 256. The
+outcomes are checked in this order: an unmapped address, a write to a
+read-only register, a pending commit, and then the range. So while a commit
+pends every write to an RW register is busy, whatever its value, and writes
+to read-only or unmapped addresses are still errors. Unused data bits of a
 write are ignored.
 
 Where requests meet
@@ -117,12 +134,13 @@ Ring writes and a pending commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write changes the shadow only. Frames use it from the commit on. A commit
-is pending from the beat that writes 1 to the commit register until the pixel
-side has taken it. A write of any RW register in that time, the commit
-register included, returns with busy status and writes nothing. Beats are
-handled in the order in which they arrive on ``ring_in``, so a table write on
-the ring_clk cycle after a commit write already gets busy. The first write
-after the pending bit has cleared is done normally.
+is pending from the beat that writes 1 to the commit register until the
+handshake has finished, as status bit 0 shows. A write of any RW register in
+that time, the commit register included, returns with busy status and writes
+nothing. Beats are handled in the order in which they arrive on
+``ring_in``, so a table write on the ring_clk cycle after a commit write
+already gets busy. The first write after the pending bit has cleared is done
+normally.
 
 Reads during a commit
 ~~~~~~~~~~~~~~~~~~~~~
@@ -144,7 +162,8 @@ cycle in which a frame's first beat is accepted is not taken by that frame.
 It waits for the following frame start, and that frame still runs on the
 previous set. Taking a commit loads only the copy of the new frame's parity,
 so frames that are still in flight keep their own set. The pending bit clears
-on the ring once the acknowledge has crossed back.
+on the ring once the acknowledge has crossed back, the request has fallen and
+the acknowledge has fallen again.
 
 Because ``ring_clk`` and ``clk`` are asynchronous, the ports do not show in
 which cycle the request reaches the pixel side. A testbench that writes the
@@ -176,17 +195,28 @@ Ring reset during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From the cycle in which ``ring_rst_n`` falls until the second rising edge of
-``ring_clk`` after it rises, ``ring_out_valid`` is low and beats on
-``ring_in`` are neither taken nor forwarded. A beat inside the node is
-dropped, and its requester gets no response. The shadow returns to its reset
-values and a pending commit is cleared without being taken. The pixel side
-keeps both copies, and the frames in flight are not disturbed. A beat
-presented in the first ring_clk cycle after release is handled normally.
+``ring_clk`` after it rises, beats on ``ring_in`` are neither taken nor
+forwarded. ``ring_out_valid`` is low from the first ring_clk edge after the
+fall. Until that edge ``ring_out_valid`` and ``ring_out_data`` may still show
+a beat that left the node before the reset pin fell, and the next node or
+the ring master handles it as a normal beat. A beat inside the node is
+dropped, and its requester gets no response. The pixel side keeps both
+copies, and the frames in flight are not disturbed. A beat presented in the
+first ring_clk cycle after release is handled normally.
 
-If the ring reset asserts while the pixel side still sees a pending request,
-up to three clk cycles before a frame start, that frame start can load the
-shadow while it is being reset. The specification does not define the copy
-loaded in that case.
+The shadow returns to its reset values and a pending commit is cleared
+without being taken, in two steps. On the first ring_clk edge of the reset
+the node lowers the commit request. The shadow keeps the committed values
+for one more edge and only then returns to its reset values. Through its
+synchronizer the pixel side still sees the request for two to three clk
+cycles after it falls, so a frame start within about two clk cycles of the
+fall can still take the commit, and it then loads the whole committed set.
+A later frame start takes nothing and keeps the copy of the previous frame.
+Which of the two happens is free, but the pixel side never loads a mix of
+the two sets. This holds while three clk cycles are shorter than one
+ring_clk period, as in func mode (2.8 ns against 10 ns). When status bit 1
+was set before the reset, a status read afterwards shows which of the two
+happened.
 
 Framing flags against the geometry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,7 +249,8 @@ Their place on the ring tells them apart. A request with hop count 0 is
 taken by the first node that it reaches and one with hop count 1 by the
 second, and each node that passes a request decrements its count. A node
 forwards a beat whose response bit is set unchanged, so a response is never
-taken again and returns to the start of the ring. A request whose hop count
-is larger than the number of nodes after it returns to the start of the ring
-with its response bit still clear, and no register is accessed. Every node
-delays a beat by two ring_clk edges.
+taken again and returns to the start of the ring. With two copies on the
+ring, a request with hop count 2 or 3 goes round without an answer. It
+returns to the start of the ring with its response bit still clear and its
+hop count 0 or 1, and no register is accessed. Every node delays a beat by
+two ring_clk edges.
