@@ -5,13 +5,24 @@ The architecture was reviewed against the requirements before any design
 work. The reviewers had no part in the plan and worked concrete cases through
 it, in ordinary operation, at limits and mode changes, and against the area,
 timing and hold budgets. They found the eleven faults below. Each was fixed in
-the plan, and the specification now carries the fix. No requirement was
-eased.
+the plan, and the specification carries the fix as it was built. No
+requirement was eased.
 
-The last column says whether the covering test or run has been done. The
-testbench runs are named by their ``+test=`` argument. The cycle model is
-``model/cycle_model.py``, and the placement and clock-tree runs are recorded
-in ``runs/``.
+The last column says what the covering test or run has shown so far. The
+testbench runs are named by their ``+test=`` argument. All ten runs of the
+top-level testbench pass on the RTL of commit c6fa231, every output beat
+bit-exact against the reference model, and the workload run prints
+``FIGURE pixels_per_kcycle 1000``, as recorded with commit 16a2416. On commit
+edaf673, which pipelines the filter and upsampler further, we ran the ten runs
+again in the build that carries the pipeline occupancy monitor. Nine pass
+bit-exact, the workload among them but at 993 pixels a kcycle, and max_height
+stops on the testbench's watchdog. The cycle model's figures are those of the
+specification's section Cycle model, made at commit 16a2416 with
+``python3 model/cycle_model.py``. The placement and clock-tree runs will be
+recorded in ``runs/``.
+
+The implementation changed the fixes of findings 2, 4 and 6, as their rows
+say. These changes have not yet had a review of their own.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +46,9 @@ in ``runs/``.
        alignment delay stays at 24 rows.
      - Top-edge case of the cycle model. The workload run, compared bit-exact
        from the first row of every frame.
-     - not yet run
+     - The workload run passes bit-exact at c6fa231 and at edaf673. The cycle
+       model has no case of its own for the top edge, but every frame in it
+       starts with one, and no sample was late.
    * - 2
      - Table copies. With H = 512 and a commit between frames N and N+1, the
        last three rows of F1 and F2 of frame N are ready in luma row H-2 and
@@ -46,13 +59,19 @@ in ``runs/``.
      - serious
      - Every job carries the parity of its frame, which selects one of two
        pixel-side copies. The copy of a frame's parity is loaded at that
-       frame's input frame start. It is free then, because its previous user
-       left the output 24 rows after its own end and a frame is at least
-       32 rows.
+       frame's input frame start. The plan held that the copy is always free
+       then, because its previous user left the output 24 rows after its own
+       end and a frame is at least 32 rows. That fails when a narrow frame
+       follows a wide one. A 64 x 40 frame after a 512-wide one takes 2,560
+       cycles, while the wide frame leaves the output about 12,300 cycles
+       after its last input beat. The RTL therefore holds a frame start until
+       the frame two before it has left the output.
      - The commits run, which commits different tables and geometries
        between back-to-back frames and compares bit-exact. The min_geometry
-       run, with 32-row frames.
-     - not yet run
+       run, with 32-row frames. The cycle model's mixed stream.
+     - The commits and min_geometry runs pass bit-exact at c6fa231 and at
+       edaf673. In the cycle model the hold acts for 2 cycles on the mixed
+       stream and never on streams of one geometry.
    * - 3
      - Level-1 anchors. Every anchor was read from the luma delay, which keeps
        a pixel 25 rows. For R0(4k) the anchors of R1(2k-1) lie in luma row
@@ -64,7 +83,9 @@ in ``runs/``.
        21 rows after it arrived. A level-2 anchor is stored with F2.
      - The cycle model, which asserts that every anchor read finds its pixel
        still stored. The workload run.
-     - not yet run
+     - Every anchor read of the cycle model found its pixel, in all eight of
+       its runs. The workload run passes bit-exact at c6fa231 and at
+       edaf673.
    * - 4
      - Frame-end burst. The last three rows of F1 and F2 are ready together in
        luma row H-2, 576 samples or 1,728 cycles at W = 512. With levels 1
@@ -73,12 +94,19 @@ in ``runs/``.
        input stalled on every frame.
      - serious
      - The scheduler orders jobs by deadline. A coarse job is due before the
-       next frame's rows overwrite its window rows, and a level-0 job before
-       its sample leaves the output. The fallback is 13 lanes.
+       decimator overwrites the waiting word that it needs, and a level-0 job
+       before its sample leaves the output. In the RTL the bottom rows of a
+       frame also ride on the passes of the next frame's first rows, or run
+       alone after 64 idle input cycles, so they never come as one burst.
+       The fallback is 13 lanes.
      - The cycle model with back-to-back frames of 512 x 32, 512 x 512 and
        64 x 32. The workload run, which must print pixels_per_kcycle 1000.
        The min_geometry run.
-     - not yet run
+     - The cycle model shows no input hold and no late sample on the three
+       streams at 9 lanes, so 13 lanes are not needed. The workload run
+       prints 1000 at c6fa231 but 993 at edaf673, which is open. The
+       min_geometry run passes at both commits, at one beat a cycle on
+       edaf673.
    * - 5
      - Pixel reset alone. After a commit of W = 256 and H = 64, a pixel reset
        returned both pixel-side copies to their reset values while the shadow
@@ -89,17 +117,21 @@ in ``runs/``.
        taken. Recovery is a pixel reset followed by a commit.
      - The pixel_reset run, which resets the pixel domain alone in
        mid-traffic and reads the status.
-     - not yet run
+     - The pixel_reset run passes at c6fa231 and at edaf673.
    * - 6
      - Coarse arrivals in luma row 8k+6. Level-1 row 2k+1 and level-2 row k
        arrive together and ask for 1.125 filter slots a cycle. The window had
        no room for the excess of about 21 samples at W = 512.
      - moderate
-     - Level-2 row k waits in the pair-sum words that level-1 row 2k+1 has
-       just freed and is filtered in luma row 8k+7, which has no coarse
-       arrival.
+     - The plan let level-2 row k wait in the pair-sum words that level-1
+       row 2k+1 frees and filtered it in luma row 8k+7. In the RTL every
+       level-1 row and every level-2 row waits in those words until the
+       coarse stream inserts it, and the coarse jobs go by deadline, so the
+       excess of row 8k+6 spreads over the following rows.
      - Occupancy of u_coarse_window in the cycle model. The workload run.
-     - not yet run
+     - In the cycle model the input is never held for a waiting word on
+       streams of one geometry, and for 836 cycles on the mixed stream at
+       9 lanes. The workload run passes bit-exact at both commits.
    * - 7
      - Handshake during reset. rst_n falls just after an edge with tvalid and
        tready high. tready, a register with a synchronous reset, stays high to
@@ -110,7 +142,7 @@ in ``runs/``.
      - The pixel_reset and ring_reset runs. They check that no handshake
        completes while a reset is asserted and that a beat offered in the
        first cycle after release is taken.
-     - not yet run
+     - Both runs pass at c6fa231 and at edaf673.
    * - 8
      - Upsampler zero weight sum. With an exp table that reaches 0 at index
        36, a fine sample on a thin bright line (Y 800, anchors near 100) gets
@@ -119,8 +151,10 @@ in ``runs/``.
      - A zero weight sum gives Up_L = F_L.
      - The zero_weight run, with such a table and image. The model's own
        check ``test_upsample_zero_weight_sum_gives_filtered``.
-     - Model check passes (17 of 17 checks of ``model/test_model.py``). The
-       zero_weight run is not yet run.
+     - The zero_weight run passes bit-exact at c6fa231 and at edaf673. The
+       model check passes. Of the 19 checks of ``model/test_model.py``,
+       only the one that counts the case folders fails, on a folder that
+       the floorplan checks added.
    * - 9
      - Ring response. Pipe 0 takes a beat with hop count 0 and returns it
        with the count still 0, so pipe 1 takes it as well and both pipes are
@@ -130,7 +164,7 @@ in ``runs/``.
        beat whose response bit is set.
      - The ring run, which sends a beat with the response bit set and checks
        that it passes unchanged.
-     - not yet run
+     - The ring run passes at c6fa231 and at edaf673.
    * - 10
      - Pair sums. Level-1 pair sums (128) and level-2 pair sums (64), three
        33-bit sums a word, need 43 + 22 = 65 words against the 64 left in
@@ -139,7 +173,9 @@ in ``runs/``.
      - Level-2 pairs take the previous level-1 row from the column update, so
        only level-1 sums are stored, two a word in 64 words.
      - Occupancy of u_coarse_window in the cycle model.
-     - not yet run
+     - At W = 512 the pair sums of a row take all 64 waiting words. In its
+       eight runs the cycle model never wrote pair sums over an unread
+       word.
    * - 11
      - Estimate and outline. The itemized estimate was 57.5k cells at the
        smallest lane count, before about 3,400 hold cells on the 1,148 SRAM
@@ -152,7 +188,11 @@ in ``runs/``.
        delay cells at the SRAM pins.
      - The cell count of the first synthesis. The placement and clock-tree
        run records in ``runs/``.
-     - not yet run
+     - Open. ORFS synthesis of the full RTL at 9 lanes gives 141,240 cells,
+       the six macros included, and 29,678 um2, against the 60k of the
+       plan. With u_coarse_rows a fakeram_256x128 there are 1,212 SRAM
+       inputs, so the hold allowance is about 3,600 cells. The placement and
+       clock-tree runs have not yet run.
 
 Any later change to the architecture is reviewed in the same way, and its
 findings are added to this table.
