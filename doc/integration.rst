@@ -14,9 +14,12 @@ Outline and pins
 ----------------
 
 The outline is a rectangle, twice as wide as it is tall. It is sized from
-the first synthesis at 52% utilization and fixed at RTL freeze. The
-estimate before synthesis is a core of about 266 x 133 um. The six SRAMs
-stand along the south edge, so the south edge has no pins.
+the first synthesis at 52% utilization and fixed at RTL freeze. The estimate
+before synthesis was a core of about 266 x 133 um. The first synthesis gave
+far more cells than planned, which makes the core about 340 x 170 um before
+scan and hold cells (see the specification's section Outline), so the final
+size comes with the floorplan at RTL freeze. The six SRAMs stand along the
+south edge, so the south edge has no pins.
 
 ======= ===== ===================================================================
 Edge    Pins  Ports
@@ -166,9 +169,8 @@ figures, which are estimates, not characterized values.
 Macro               Count  Each         Total
 =================== ====== ============ ==========
 fakeram7_256x256    3      3.0 mW       9.0 mW
-fakeram_256x128     2      1.8 mW       3.6 mW
-fakeram_256x64      1      1.0 mW       1.0 mW
-all SRAMs           6                   13.6 mW
+fakeram_256x128     3      1.8 mW       5.4 mW
+all SRAMs           6                   14.4 mW
 =================== ====== ============ ==========
 
 The power of the standard cells comes from the activity of the testbench's
@@ -196,23 +198,24 @@ extracted timing summary        setup and hold slack, insertion delay and skew
 Figures
 -------
 
-The table gives each figure that the integrator needs and the run that
-measures it. The measured values are filled in from the run records as the
-runs land. None of these runs has been done yet, so no value is given here.
+The table gives each figure that the integrator needs, the run that measures
+it and what has been measured so far. Runs not yet done are marked so.
 
-================================ ===================== ============================
-Figure                           Target                Measured by
-================================ ===================== ============================
-core outline                     2:1, about 266 x      floorplan at RTL freeze
-                                 133 um (estimate)
-placed cells                     about 50,000          first synthesis and
-                                                       placement
-clk insertion delay at SS        350 ps at most        clock-tree run
-clk skew at SS                   80 ps at most         clock-tree run
-setup slack at SS                0 or more             sign-off timing
-hold slack at SS and FF          0 or more             sign-off timing
-static IR drop                   3% per rail at most   sign-off power grid
-SLVT share of cells              32% at most           sign-off
-sustained input rate             1000 pixels per       workload run
-                                 1000 cycles
-================================ ===================== ============================
+========================= ================ ================ ==========================
+Figure                    Target           Measured by      Measured
+========================= ================ ================ ==========================
+core outline              2:1              floorplan at RTL not yet fixed
+                                           freeze
+cells                     about 50,000     first synthesis, 141,240 after synthesis
+                          placed           placement        with the six macros, not
+                                                            yet placed
+clk insertion delay at SS 350 ps at most   clock-tree run   not yet run
+clk skew at SS            80 ps at most    clock-tree run   not yet run
+setup slack at SS         0 or more        sign-off timing  not yet run
+hold slack at SS and FF   0 or more        sign-off timing  not yet run
+static IR drop            3% per rail at   sign-off power   not yet run
+                          most             grid
+SLVT share of cells       32% at most      sign-off         not yet run
+sustained input rate      1000 pixels per  workload run     1000 at commit c6fa231,
+                          1000 cycles                       993 at edaf673 (open)
+========================= ================ ================ ==========================
