@@ -300,7 +300,7 @@ module cnr (
   logic        job_parity;
   logic [3:0]  job_edge;
   logic [4:0]  job_anchor;
-  logic [4:0]  level1_rows_done;
+  logic [6:0]  level1_rows_done;
   logic [7:0]  level1_columns_done;
   logic        level1_space;
   logic        level2_space;

@@ -53,7 +53,7 @@ module cnr_coarse_store (
   output logic                              r0_row_last,
 
   // Progress and space for the scheduler
-  output logic [4:0]                        level1_rows_done,
+  output logic [6:0]                        level1_rows_done,
   output logic [7:0]                        level1_columns_done,
   output logic                              level1_space,
   output logic                              level2_space,
@@ -61,8 +61,7 @@ module cnr_coarse_store (
 );
 
   localparam logic [7:0] LEVEL1_WORDS = 8'(cnr_pipeline_pkg::LEVEL1_REGION_WORDS);
-  localparam logic [7:0] LEVEL2_BASE = 8'(cnr_pipeline_pkg::LEVEL1_REGION_WORDS);
-  localparam logic [5:0] LEVEL2_WORDS_LAST = 6'(cnr_pipeline_pkg::LEVEL2_REGION_WORDS - 1);
+  localparam logic [1:0] LEVEL2_PAGE = 2'(cnr_pipeline_pkg::LEVEL1_REGION_WORDS >> 6);
 
   // Ring arithmetic of the level-1 region
   function automatic logic [7:0] level1_add(input logic [7:0] base, input logic [7:0] words);
@@ -71,77 +70,144 @@ module cnr_coarse_store (
     return sum >= 9'(LEVEL1_WORDS) ? 8'(sum - 9'(LEVEL1_WORDS)) : 8'(sum);
   endfunction
 
-  function automatic logic [7:0] level1_distance(input logic [7:0] ahead, input logic [7:0] behind);
-    return ahead >= behind ? ahead - behind : ahead + LEVEL1_WORDS - behind;
+  function automatic logic [7:0] level1_next(input logic [7:0] word);
+    return word == LEVEL1_WORDS - 8'd1 ? 8'd0 : word + 8'd1;
   endfunction
 
-  // Geometry helpers
-  function automatic logic [7:0] columns1(input logic parity);
-    return 8'(geometry[parity].width_div8) << 1;
+  function automatic logic [2:0] slot_next(input logic [2:0] slot);
+    return slot == 3'd5 ? 3'd0 : slot + 3'd1;
   endfunction
 
-  function automatic logic [6:0] columns2(input logic parity);
-    return geometry[parity].width_div8;
-  endfunction
+  // ---------------------------------------------------------------------
+  // Geometry of the frame of each walker, registered. A table copy changes
+  // only at the start of a frame of its parity, long before its first
+  // coarse result, and a walker changes parity at least two cycles before
+  // it next uses these limits.
+  // ---------------------------------------------------------------------
 
-  function automatic logic [10:0] rows1(input logic parity);
-    return 11'(geometry[parity].height_div8) << 1;
-  endfunction
+  logic        f1_parity;
+  logic        f2_parity;
+  logic        engine_parity;
+  logic        fetch_parity;
+  logic [7:0]  f1_last_column;
+  logic [10:0] f1_last_row;
+  logic [6:0]  f2_last_column;
+  logic [9:0]  f2_last_row;
+  logic [7:0]  engine_last_column;
+  logic [6:0]  engine_last_third;
+  logic [10:0] engine_last_row;
+  logic [5:0]  engine_row_words;
+  logic [7:0]  fetch_last_column;
+  logic [7:0]  fetch_last_third;
+  logic [11:0] fetch_last_row;
+  logic [7:0]  fetch_row_words;
 
-  function automatic logic [7:0] words1(input logic parity);
-    return 8'(cnr_pipeline_pkg::third_words(geometry[parity].width_div8));
-  endfunction
+  cnr_pipeline_pkg::geometry_t [1:0] frame_geometry;
+  logic [1:0][7:0]                   level1_row_words;
+  logic [1:0][5:0]                   level2_row_words;
 
-  function automatic logic [5:0] words2(input logic parity);
-    return 6'(cnr_pipeline_pkg::quarter_words(geometry[parity].width_div8));
-  endfunction
+  always_ff @(posedge clk) begin
+    frame_geometry <= geometry;
+    for (int p = 0; p < 2; p++) begin
+      level1_row_words[p] <= 8'(cnr_pipeline_pkg::third_words(frame_geometry[p].width_div8));
+      level2_row_words[p] <= 6'(cnr_pipeline_pkg::quarter_words(frame_geometry[p].width_div8));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    f1_last_column <= (8'(frame_geometry[f1_parity].width_div8) << 1) - 8'd1;
+    f1_last_row <= (11'(frame_geometry[f1_parity].height_div8) << 1) - 11'd1;
+    f2_last_column <= frame_geometry[f2_parity].width_div8 - 7'd1;
+    f2_last_row <= frame_geometry[f2_parity].height_div8 - 10'd1;
+    engine_last_column <= (8'(frame_geometry[engine_parity].width_div8) << 1) - 8'd1;
+    engine_last_third <= frame_geometry[engine_parity].width_div8 - 7'd1;
+    engine_last_row <= (11'(frame_geometry[engine_parity].height_div8) << 1) - 11'd1;
+    engine_row_words <= level2_row_words[engine_parity];
+    fetch_last_column <= 8'((9'(frame_geometry[fetch_parity].width_div8) << 2) - 9'd1);
+    fetch_last_third <= (8'(frame_geometry[fetch_parity].width_div8) << 1) - 8'd1;
+    fetch_last_row <= (12'(frame_geometry[fetch_parity].height_div8) << 2) - 12'd1;
+    fetch_row_words <= level1_row_words[fetch_parity];
+  end
 
   // ---------------------------------------------------------------------
   // Port of u_coarse_rows: writes of F1, F2 and R1, then the R0 side's
-  // reads, then the R1 engine's
+  // reads, then the R1 engine's. The write of each cycle is chosen a cycle
+  // ahead, so the write selects are registers.
   // ---------------------------------------------------------------------
 
-  logic         f1_write;
-  logic [7:0]   f1_address;
+  logic             f1_write;
+  logic [7:0]       f1_address;
   logic [5:0][19:0] f1_staging;
-  logic         f2_write;
-  logic [7:0]   f2_address;
+  logic             f2_write;
+  logic             f2_waiting;
+  logic [5:0]       f2_address;
   logic [3:0][29:0] f2_staging;
-  logic         r1_write;
-  logic [7:0]   r1_address;
+  logic             r1_write;
+  logic             r1_waiting;
+  logic [7:0]       r1_address;
   logic [5:0][19:0] r1_staging;
-  logic         fetch_read;
-  logic [7:0]   fetch_address;
-  logic         engine_read;
-  logic [7:0]   engine_address;
-  logic         fetch_grant;
-  logic         engine_grant;
-  logic         rows_enable;
-  logic         rows_write;
-  logic [7:0]   rows_address;
-  logic [127:0] rows_write_data;
-  logic [127:0] rows_read_data;
-  logic [127:0] read_register;
+  logic             fetch_read;
+  logic [3:0]       fetch_next;
+  logic [7:0]       fetch_address;
+  logic [2:0]       fetch_slot;
+  logic             engine_read;
+  logic [4:0]       engine_next;
+  logic [7:0]       engine_address;
+  logic [2:0]       engine_slot;
+  logic             any_write;
+  logic             fetch_grant;
+  logic             engine_grant;
+  logic             rows_enable;
+  logic             rows_write;
+  logic [7:0]       rows_address;
+  logic [127:0]     rows_write_data;
+  logic [127:0]     rows_read_data;
 
-  assign fetch_grant = !f1_write && !f2_write && !r1_write;
-  assign engine_grant = fetch_grant && !fetch_read;
+  assign fetch_grant = fetch_read && !any_write;
+  assign engine_grant = engine_read && !any_write && !fetch_read;
 
   always_comb begin
-    rows_enable = f1_write || f2_write || r1_write || fetch_read || engine_read;
-    rows_write = f1_write || f2_write || r1_write;
-    rows_write_data = {8'd0, f1_staging};
-    if (f1_write) begin
-      rows_address = f1_address;
-    end else if (f2_write) begin
-      rows_address = f2_address;
-      rows_write_data = {8'd0, f2_staging};
-    end else if (r1_write) begin
-      rows_address = r1_address;
-      rows_write_data = {8'd0, r1_staging};
+    rows_enable = any_write || fetch_read || engine_read;
+    rows_write = any_write;
+    rows_write_data = ({128{f1_write}} & {8'd0, f1_staging})
+                      | ({128{f2_write}} & {8'd0, f2_staging})
+                      | ({128{r1_write}} & {8'd0, r1_staging});
+    if (any_write) begin
+      rows_address = ({8{f1_write}} & f1_address)
+                     | ({8{f2_write}} & {LEVEL2_PAGE, f2_address})
+                     | ({8{r1_write}} & r1_address);
     end else if (fetch_read) begin
       rows_address = fetch_address;
     end else begin
       rows_address = engine_address;
+    end
+  end
+
+  // Writes waiting, and the one of the next cycle: F1 first, then F2
+  logic f1_complete;
+  logic f2_complete;
+  logic r1_complete;
+  logic f2_waiting_next;
+  logic r1_waiting_next;
+
+  assign f2_waiting_next = (f2_waiting && !f2_write) || f2_complete;
+  assign r1_waiting_next = (r1_waiting && !r1_write) || r1_complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      any_write <= 1'b0;
+      f1_write <= 1'b0;
+      f2_write <= 1'b0;
+      r1_write <= 1'b0;
+      f2_waiting <= 1'b0;
+      r1_waiting <= 1'b0;
+    end else begin
+      any_write <= f1_complete || f2_waiting_next || r1_waiting_next;
+      f1_write <= f1_complete;
+      f2_write <= f2_waiting_next && !f1_complete;
+      r1_write <= r1_waiting_next && !f1_complete && !f2_waiting_next;
+      f2_waiting <= f2_waiting_next;
+      r1_waiting <= r1_waiting_next;
     end
   end
 
@@ -154,77 +220,57 @@ module cnr_coarse_store (
     .read_data  (rows_read_data)
   );
 
-  // Read data registered, with the reader and the sample it wanted
-  logic       fetch_pending;
-  logic       engine_pending;
-  logic       fetch_captured;
-  logic       engine_captured;
-  logic [2:0] fetch_pending_slot;
-  logic [2:0] engine_pending_slot;
-  logic [2:0] fetch_granted_slot;
-  logic [2:0] engine_granted_slot;
-  logic [2:0] fetch_slot;
-  logic [2:0] engine_slot;
-  logic [2:0] fetch_pending_target;
-  logic [2:0] engine_pending_target;
-  logic [2:0] fetch_granted_target;
-  logic [2:0] engine_granted_target;
-  logic [2:0] fetch_target;
-  logic [2:0] engine_target;
+  // The read word is taken apart straight from the macro, in the cycle
+  // after the read, with the reader and the sample it wanted
+  logic [3:0] fetch_capture;
+  logic [4:0] engine_capture;
+  logic [2:0] fetch_data_slot;
+  logic [2:0] engine_data_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_pending <= 1'b0;
-      engine_pending <= 1'b0;
-      fetch_captured <= 1'b0;
-      engine_captured <= 1'b0;
+      fetch_capture <= '0;
+      engine_capture <= '0;
     end else begin
-      fetch_pending <= fetch_read && fetch_grant;
-      engine_pending <= engine_read && engine_grant;
-      fetch_captured <= fetch_pending;
-      engine_captured <= engine_pending;
+      fetch_capture <= fetch_grant ? fetch_next : 4'd0;
+      engine_capture <= engine_grant ? engine_next : 5'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_pending || engine_pending) begin
-      read_register <= rows_read_data;
-    end
-    fetch_granted_slot <= fetch_pending_slot;
-    fetch_granted_target <= fetch_pending_target;
-    engine_granted_slot <= engine_pending_slot;
-    engine_granted_target <= engine_pending_target;
-    fetch_slot <= fetch_granted_slot;
-    fetch_target <= fetch_granted_target;
-    engine_slot <= engine_granted_slot;
-    engine_target <= engine_granted_target;
+    fetch_data_slot <= fetch_slot;
+    engine_data_slot <= engine_slot;
   end
 
   logic [19:0] fetched_level1;
+  logic [19:0] fetched_fine;
   logic [29:0] fetched_level2;
 
-  assign fetched_level1 = read_register[20 * fetch_slot +: 20];
-  assign fetched_level2 = read_register[30 * engine_slot[1:0] +: 30];
+  assign fetched_level1 = rows_read_data[20 * fetch_data_slot +: 20];
+  assign fetched_fine = rows_read_data[20 * engine_data_slot +: 20];
+  assign fetched_level2 = rows_read_data[30 * engine_data_slot[1:0] +: 30];
 
   // ---------------------------------------------------------------------
-  // F1 and F2 writers
+  // F1 and F2 writers. Rows follow each other in their ring without gaps,
+  // so each writer's address only counts on.
   // ---------------------------------------------------------------------
 
-  logic        f1_parity;
   logic [10:0] f1_row;
   logic [7:0]  f1_column;
   logic [2:0]  f1_index;
-  logic [7:0]  f1_row_base;
-  logic [7:0]  f1_word;
-  logic [4:0]  f1_rows_done;
+  logic [7:0]  f1_next_address;
+  logic [6:0]  f1_rows_done;
   logic [7:0]  f1_columns_done;
   logic [7:0]  f1_pending_columns;
   logic        f1_pending_row_end;
   logic        f1_result;
   logic        f1_last;
+  logic        f1_word_end;
 
+  // f1_last and f1_word_end are registered: the next result ends its row,
+  // or its word
   assign f1_result = result_valid && result_level == 2'd1;
-  assign f1_last = f1_column == columns1(f1_parity) - 8'd1;
+  assign f1_complete = f1_result && f1_word_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,34 +278,31 @@ module cnr_coarse_store (
       f1_row <= '0;
       f1_column <= '0;
       f1_index <= '0;
-      f1_row_base <= '0;
-      f1_word <= '0;
-      f1_write <= 1'b0;
+      f1_last <= 1'b0;
+      f1_word_end <= 1'b0;
+      f1_next_address <= '0;
       f1_rows_done <= '0;
       f1_columns_done <= '0;
     end else begin
       if (f1_write) begin
-        f1_write <= 1'b0;
         f1_columns_done <= f1_pending_columns;
         if (f1_pending_row_end) begin
-          f1_rows_done <= f1_rows_done + 5'd1;
+          f1_rows_done <= f1_rows_done + 7'd1;
           f1_columns_done <= '0;
         end
       end
       if (f1_result) begin
-        f1_index <= (f1_index == 3'd5 || f1_last) ? 3'd0 : f1_index + 3'd1;
+        f1_index <= f1_word_end ? 3'd0 : f1_index + 3'd1;
         f1_column <= f1_last ? 8'd0 : f1_column + 8'd1;
-        if (f1_index == 3'd5 || f1_last) begin
-          f1_write <= 1'b1;
-          f1_address <= level1_add(f1_row_base, f1_word);
-          f1_pending_columns <= f1_column + 8'd1;
-          f1_pending_row_end <= f1_last;
-          f1_word <= f1_last ? 8'd0 : f1_word + 8'd1;
+        f1_last <= !f1_last && f1_column + 8'd1 == f1_last_column;
+        f1_word_end <= (!f1_word_end && f1_index == 3'd4)
+                       || (!f1_last && f1_column + 8'd1 == f1_last_column);
+        if (f1_complete) begin
+          f1_next_address <= level1_next(f1_next_address);
         end
         if (f1_last) begin
-          f1_row_base <= level1_add(f1_row_base, words1(f1_parity));
           f1_row <= f1_row + 11'd1;
-          if (f1_row == rows1(f1_parity) - 11'd1) begin
+          if (f1_row == f1_last_row) begin
             f1_row <= '0;
             f1_parity <= !f1_parity;
           end
@@ -272,23 +315,27 @@ module cnr_coarse_store (
     if (f1_result) begin
       f1_staging[f1_index] <= {result_v, result_u};
     end
+    if (f1_complete) begin
+      f1_address <= f1_next_address;
+      f1_pending_columns <= f1_column + 8'd1;
+      f1_pending_row_end <= f1_last;
+    end
   end
 
-  logic        f2_parity;
   logic [9:0]  f2_row;
   logic [6:0]  f2_column;
   logic [1:0]  f2_index;
-  logic [5:0]  f2_row_base;
-  logic [5:0]  f2_word;
-  logic [4:0]  f2_rows_done;
+  logic [5:0]  f2_next_address;
+  logic [6:0]  f2_rows_done;
   logic [6:0]  f2_columns_done;
   logic [6:0]  f2_pending_columns;
   logic        f2_pending_row_end;
   logic        f2_result;
   logic        f2_last;
+  logic        f2_word_end;
 
   assign f2_result = result_valid && result_level == 2'd2;
-  assign f2_last = f2_column == columns2(f2_parity) - 7'd1;
+  assign f2_complete = f2_result && f2_word_end;
   assign anchor2_pop = f2_result;
 
   always_ff @(posedge clk) begin
@@ -297,34 +344,31 @@ module cnr_coarse_store (
       f2_row <= '0;
       f2_column <= '0;
       f2_index <= '0;
-      f2_row_base <= '0;
-      f2_word <= '0;
-      f2_write <= 1'b0;
+      f2_last <= 1'b0;
+      f2_word_end <= 1'b0;
+      f2_next_address <= '0;
       f2_rows_done <= '0;
       f2_columns_done <= '0;
     end else begin
-      if (f2_write && !f1_write) begin
-        f2_write <= 1'b0;
+      if (f2_write) begin
         f2_columns_done <= f2_pending_columns;
         if (f2_pending_row_end) begin
-          f2_rows_done <= f2_rows_done + 5'd1;
+          f2_rows_done <= f2_rows_done + 7'd1;
           f2_columns_done <= '0;
         end
       end
       if (f2_result) begin
         f2_index <= f2_last ? 2'd0 : f2_index + 2'd1;
         f2_column <= f2_last ? 7'd0 : f2_column + 7'd1;
-        if (f2_index == 2'd3 || f2_last) begin
-          f2_write <= 1'b1;
-          f2_address <= LEVEL2_BASE + 8'(f2_row_base + f2_word);
-          f2_pending_columns <= f2_column + 7'd1;
-          f2_pending_row_end <= f2_last;
-          f2_word <= f2_last ? 6'd0 : f2_word + 6'd1;
+        f2_last <= !f2_last && f2_column + 7'd1 == f2_last_column;
+        f2_word_end <= (!f2_word_end && f2_index == 2'd2)
+                       || (!f2_last && f2_column + 7'd1 == f2_last_column);
+        if (f2_complete) begin
+          f2_next_address <= f2_next_address + 6'd1;
         end
         if (f2_last) begin
-          f2_row_base <= f2_row_base + words2(f2_parity);
           f2_row <= f2_row + 10'd1;
-          if (f2_row == geometry[f2_parity].height_div8 - 10'd1) begin
+          if (f2_row == f2_last_row) begin
             f2_row <= '0;
             f2_parity <= !f2_parity;
           end
@@ -337,6 +381,11 @@ module cnr_coarse_store (
     if (f2_result) begin
       f2_staging[f2_index] <= {anchor2_luma, result_v, result_u};
     end
+    if (f2_complete) begin
+      f2_address <= f2_next_address;
+      f2_pending_columns <= f2_column + 7'd1;
+      f2_pending_row_end <= f2_last;
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -348,59 +397,106 @@ module cnr_coarse_store (
   // column is loaded as soon as an odd j has moved the window on. Reads:
   // 0 and 1 column 0 of the above and own rows into the first two, 2 and 3
   // the third column, 4 the F1 sample.
-  logic        engine_parity;
-  logic [10:0] engine_row;
-  logic [7:0]  engine_column;
-  logic [6:0]  engine_third;
-  logic [7:0]  engine_row_base;
-  logic [5:0]  engine_above_base;
-  logic [5:0]  engine_own_base;
-  logic [4:0]  engine_level2_row;
-  logic [4:0]  engine_level1_row;
+  logic             engine_go;
+  logic             engine_next_go;
+  logic             engine_shift;
+  logic [10:0]      engine_row;
+  logic [7:0]       engine_column;
+  logic [2:0]       engine_fine_slot;
+  logic [7:0]       engine_fine_address;
+  logic [6:0]       engine_third;
+  logic             engine_third_last;
+  logic [5:0]       engine_above_base;
+  logic [5:0]       engine_own_base;
+  logic [5:0]       engine_next_own_base;
+  logic [5:0]       engine_above_third;
+  logic [5:0]       engine_own_third;
+  logic [6:0]       engine_level2_row;
+  logic [6:0]       engine_level1_row;
   logic [2:0][29:0] engine_above;
   logic [2:0][29:0] engine_own;
-  logic [19:0] engine_fine;
-  logic [4:0]  engine_needs;
-  logic [4:0]  engine_outstanding;
-  logic [4:0]  engine_next;
-  logic        engine_ready;
-  logic        engine_issue;
-  logic        engine_last;
-  logic [6:0]  engine_last_column;
-  logic [6:0]  engine_read_column;
-  logic [4:0]  level2_rows_ahead;
-  logic [4:0]  level1_rows_ahead;
-  logic        engine_level2_written;
-  logic        engine_level1_written;
-  logic [4:0]  engine_wanted;
-  logic        r0_issue;
+  logic [19:0]      engine_fine;
+  logic [4:0]       engine_needs;
+  logic [4:0]       engine_outstanding;
+  logic [4:0]       engine_wanted;
+  logic             engine_ready;
+  logic             engine_last;
+  logic             engine_frame_last;
+  logic             level1_written;
+  logic             level2_first_written;
+  logic             level2_third_written;
 
-  assign engine_last_column = columns2(engine_parity) - 7'd1;
-  assign engine_last = engine_column == columns1(engine_parity) - 8'd1;
+  assign engine_frame_last = engine_row == engine_last_row;
   assign engine_next = engine_needs & (~engine_needs + 5'd1);
-  assign engine_read_column = (engine_next[0] || engine_next[1]) ? 7'd0 : engine_third;
-  assign level2_rows_ahead = f2_rows_done - engine_level2_row;
-  assign engine_level2_written = (level2_rows_ahead != 5'd0 && !level2_rows_ahead[4])
-                                 || (level2_rows_ahead == 5'd0 && f2_columns_done > engine_read_column);
-  assign level1_rows_ahead = f1_rows_done - engine_level1_row;
-  assign engine_level1_written = (level1_rows_ahead != 5'd0 && !level1_rows_ahead[4])
-                                 || (level1_rows_ahead == 5'd0 && f1_columns_done > engine_column);
+
+  // Position after this cycle's R1 job
+  logic [7:0] engine_column_next;
+  logic [6:0] engine_third_next;
+  logic [6:0] engine_level1_row_next;
+  logic [6:0] engine_level2_row_next;
 
   always_comb begin
-    engine_read = engine_next[4] ? engine_level1_written
-                                 : (engine_next != 5'd0 && engine_level2_written);
-    engine_pending_slot = {1'b0, engine_read_column[1:0]};
-    engine_pending_target = 3'd4;
-    engine_address = level1_add(engine_row_base, 8'(engine_column / 8'd6));
-    for (int t = 3; t >= 0; t--) begin
-      if (engine_next[t]) begin
-        engine_pending_target = 3'(t);
-        engine_address = LEVEL2_BASE + 8'(6'(t[0] ? engine_own_base : engine_above_base)
-                                          + 6'(engine_read_column >> 2));
+    engine_column_next = engine_column;
+    engine_third_next = engine_third;
+    engine_level1_row_next = engine_level1_row;
+    engine_level2_row_next = engine_level2_row;
+    if (engine_go) begin
+      engine_column_next = engine_column + 8'd1;
+      if (engine_column[0] && !engine_third_last) begin
+        engine_third_next = engine_third + 7'd1;
+      end
+      if (engine_last) begin
+        engine_column_next = '0;
+        engine_third_next = 7'd1;
+        engine_level1_row_next = engine_level1_row + 7'd1;
+        if (engine_row[0]) begin
+          engine_level2_row_next = engine_level2_row + 7'd1;
+        end
       end
     end
-    if (engine_next[4]) begin
-      engine_pending_slot = 3'(engine_column % 8'd6);
+  end
+
+  // Readiness of the reads at the position of the next cycle, registered
+  logic [6:0] level1_rows_ahead;
+  logic [6:0] level2_rows_ahead;
+
+  assign level1_rows_ahead = f1_rows_done - engine_level1_row_next;
+  assign level2_rows_ahead = f2_rows_done - engine_level2_row_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_last <= 1'b0;
+      level1_written <= 1'b0;
+      level2_first_written <= 1'b0;
+      level2_third_written <= 1'b0;
+    end else begin
+      engine_last <= engine_column_next == engine_last_column;
+      level1_written <= (level1_rows_ahead != 7'd0 && !level1_rows_ahead[6])
+                        || (level1_rows_ahead == 7'd0 && f1_columns_done > engine_column_next);
+      level2_first_written <= (level2_rows_ahead != 7'd0 && !level2_rows_ahead[6])
+                              || (level2_rows_ahead == 7'd0 && f2_columns_done != 7'd0);
+      level2_third_written <= (level2_rows_ahead != 7'd0 && !level2_rows_ahead[6])
+                              || (level2_rows_ahead == 7'd0 && f2_columns_done > engine_third_next);
+    end
+  end
+
+  always_comb begin
+    engine_read = engine_next[4] ? level1_written
+                : (engine_next[0] || engine_next[1]) ? level2_first_written
+                : engine_next != 5'd0 && level2_third_written;
+    engine_slot = {1'b0, engine_third[1:0]};
+    engine_address = {LEVEL2_PAGE, engine_own_third};
+    if (engine_next[0]) begin
+      engine_slot = 3'd0;
+      engine_address = {LEVEL2_PAGE, engine_above_base};
+    end else if (engine_next[1]) begin
+      engine_slot = 3'd0;
+      engine_address = {LEVEL2_PAGE, engine_own_base};
+    end else if (engine_next[2]) begin
+      engine_address = {LEVEL2_PAGE, engine_above_third};
+    end else if (engine_next[4]) begin
+      engine_slot = engine_fine_slot;
+      engine_address = engine_fine_address;
     end
   end
 
@@ -408,55 +504,74 @@ module cnr_coarse_store (
   assign engine_wanted = engine_column[0] ? 5'b11111 : 5'b10011;
   assign engine_ready = ((engine_needs | engine_outstanding) & engine_wanted) == 5'd0
                         && anchor1_valid;
-  assign engine_issue = engine_ready && !r0_issue;
-  assign anchor1_pop = engine_issue;
+  assign anchor1_pop = engine_go;
+
+  // The third column stops at the last column; it moves at most every
+  // second job, so a flag one cycle old is enough
+  always_ff @(posedge clk) begin
+    engine_next_own_base <= engine_own_base + engine_row_words;
+    engine_third_last <= engine_third == engine_last_third;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_parity <= 1'b0;
       engine_row <= '0;
       engine_column <= '0;
+      engine_fine_slot <= '0;
+      engine_fine_address <= '0;
       engine_third <= 7'd1;
-      engine_row_base <= '0;
       engine_above_base <= '0;
       engine_own_base <= '0;
+      engine_above_third <= '0;
+      engine_own_third <= '0;
       engine_level2_row <= '0;
       engine_level1_row <= '0;
       engine_needs <= 5'b11111;
       engine_outstanding <= '0;
     end else begin
-      if (engine_read && engine_grant) begin
+      if (engine_grant) begin
         engine_needs <= engine_needs & ~engine_next;
-        engine_outstanding <= engine_outstanding | engine_next;
       end
-      if (engine_captured) begin
-        engine_outstanding[engine_target] <= 1'b0;
-      end
-      if (engine_issue) begin
-        engine_column <= engine_column + 8'd1;
+      engine_outstanding <= (engine_grant ? engine_outstanding | engine_next : engine_outstanding)
+                            & ~engine_capture;
+      engine_column <= engine_column_next;
+      engine_third <= engine_third_next;
+      engine_level1_row <= engine_level1_row_next;
+      engine_level2_row <= engine_level2_row_next;
+      if (engine_go) begin
+        engine_fine_slot <= slot_next(engine_fine_slot);
+        if (engine_fine_slot == 3'd5) begin
+          engine_fine_address <= level1_next(engine_fine_address);
+        end
         engine_needs <= 5'b10000;
         if (engine_column[0]) begin
           engine_needs <= 5'b11100;
-          engine_third <= 7'(engine_column >> 1) + 7'd2 > engine_last_column
-                          ? engine_last_column : 7'(engine_column >> 1) + 7'd2;
+          if (!engine_third_last && engine_third[1:0] == 2'd3) begin
+            engine_above_third <= engine_above_third + 6'd1;
+            engine_own_third <= engine_own_third + 6'd1;
+          end
         end
         if (engine_last) begin
-          engine_column <= '0;
-          engine_third <= 7'd1;
+          engine_fine_slot <= '0;
+          engine_fine_address <= level1_next(engine_fine_address);
           engine_needs <= 5'b11111;
           engine_row <= engine_row + 11'd1;
-          engine_level1_row <= engine_level1_row + 5'd1;
-          engine_row_base <= level1_add(engine_row_base, words1(engine_parity));
+          engine_above_third <= engine_above_base;
+          engine_own_third <= engine_own_base;
           if (engine_row[0]) begin
             engine_above_base <= engine_own_base;
-            engine_own_base <= engine_own_base + words2(engine_parity);
-            engine_level2_row <= engine_level2_row + 5'd1;
+            engine_own_base <= engine_next_own_base;
+            engine_above_third <= engine_own_base;
+            engine_own_third <= engine_next_own_base;
           end
-          if (engine_row == rows1(engine_parity) - 11'd1) begin
+          if (engine_frame_last) begin
             engine_row <= '0;
             engine_parity <= !engine_parity;
-            engine_above_base <= engine_own_base + words2(engine_parity);
-            engine_own_base <= engine_own_base + words2(engine_parity);
+            engine_above_base <= engine_next_own_base;
+            engine_own_base <= engine_next_own_base;
+            engine_above_third <= engine_next_own_base;
+            engine_own_third <= engine_next_own_base;
           end
         end
       end
@@ -464,24 +579,26 @@ module cnr_coarse_store (
   end
 
   always_ff @(posedge clk) begin
-    if (engine_issue && engine_column[0]) begin
+    if (engine_shift) begin
       engine_above[1:0] <= engine_above[2:1];
       engine_own[1:0] <= engine_own[2:1];
     end
-    if (engine_captured) begin
-      case (engine_target)
-        3'd0: begin
-          engine_above[0] <= fetched_level2;
-          engine_above[1] <= fetched_level2;
-        end
-        3'd1: begin
-          engine_own[0] <= fetched_level2;
-          engine_own[1] <= fetched_level2;
-        end
-        3'd2: engine_above[2] <= fetched_level2;
-        3'd3: engine_own[2] <= fetched_level2;
-        default: engine_fine <= read_register[20 * engine_slot +: 20];
-      endcase
+    if (engine_capture[0]) begin
+      engine_above[0] <= fetched_level2;
+      engine_above[1] <= fetched_level2;
+    end
+    if (engine_capture[1]) begin
+      engine_own[0] <= fetched_level2;
+      engine_own[1] <= fetched_level2;
+    end
+    if (engine_capture[2]) begin
+      engine_above[2] <= fetched_level2;
+    end
+    if (engine_capture[3]) begin
+      engine_own[2] <= fetched_level2;
+    end
+    if (engine_capture[4]) begin
+      engine_fine <= fetched_fine;
     end
   end
 
@@ -489,128 +606,268 @@ module cnr_coarse_store (
   // R0 side: F0 results, job contexts and the R1 support
   // ---------------------------------------------------------------------
 
-  logic        f0_empty;
-  logic        f0_full;
-  logic [19:0] f0_head;
-  logic [3:0]  f0_count;
-  logic        context_empty;
-  logic        context_full;
-  logic [49:0] context_head;
-  logic [3:0]  context_count;
+  // Level-0 jobs in flight: each entry takes the job's context when the job
+  // leaves the window and its F0 result later. The head is always entry 0,
+  // so the R0 job reads its fields without a select; a level-0 job waits
+  // while all entries are taken.
+  localparam int unsigned CONTEXTS = 7;
 
-  cnr_fifo #(.WIDTH(20), .DEPTH(8)) u_f0_results (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (result_valid && result_level == 2'd0),
-    .push_data ({result_v, result_u}),
-    .pop       (r0_issue),
-    .empty     (f0_empty),
-    .full      (f0_full),
-    .head      (f0_head),
-    .count     (f0_count)
-  );
+  typedef struct packed {
+    logic [19:0]     result;
+    logic [3:0][9:0] anchor;
+    logic [9:0]      fine;
+  } context_t;
 
-  cnr_fifo #(.WIDTH(50), .DEPTH(8)) u_contexts (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (context_push),
-    .push_data ({context_anchor, context_fine}),
-    .pop       (r0_issue),
-    .empty     (context_empty),
-    .full      (context_full),
-    .head      (context_head),
-    .count     (context_count)
-  );
+  logic                        r0_go;
+  logic                        r0_next;
+  logic                        fetch_shift;
+  logic [CONTEXTS-1:0]         context_pop;
+  context_t [CONTEXTS-1:0]     contexts;
+  logic [2:0]                  context_count;
+  logic [2:0]                  result_count;
+  logic [2:0]                  context_index;
+  logic [2:0]                  result_index;
+  logic                        result_push;
+  logic                        context_empty;
 
-  // Level-0 jobs wait while the contexts could overflow
-  assign context_space = context_count < 4'd6;
+  assign result_push = result_valid && result_level == 2'd0;
+  assign context_index = context_count - 3'(r0_go);
+  assign result_index = result_count - 3'(r0_go);
+  assign context_empty = context_count == 3'd0;
+  assign context_space = context_count != 3'(CONTEXTS);
+
+  // Entries that a push and a result of this cycle go to, one-hot and
+  // registered, with this cycle's R0 job already taken out
+  logic [CONTEXTS:0] context_slot;
+  logic [CONTEXTS:0] result_slot;
+
+  function automatic logic [CONTEXTS:0] slot_move(input logic [CONTEXTS:0] slot,
+                                                 input logic push,
+                                                 input logic pop);
+    if (push && !pop) begin
+      return slot << 1;
+    end
+    if (pop && !push) begin
+      return slot >> 1;
+    end
+    return slot;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_slot <= (CONTEXTS + 1)'(1);
+    end else begin
+      result_slot <= slot_move(result_slot, result_push, r0_next);
+    end
+  end
+
+  // Three copies of the context slot, each enabling a third of an entry
+  logic [2:0][CONTEXTS:0] context_slot_copy;
+
+  for (genvar g = 0; g < 3; g++) begin : g_context_slot
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        context_slot_copy[g] <= (CONTEXTS + 1)'(1);
+      end else begin
+        context_slot_copy[g] <= slot_move(context_slot, context_push, r0_next);
+      end
+    end
+  end
+
+  assign context_slot = context_slot_copy[0];
+
+  // Copies of the pop for the shift of the entries
+  for (genvar k = 0; k < CONTEXTS; k++) begin : g_context_pop
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        context_pop[k] <= 1'b0;
+      end else begin
+        context_pop[k] <= r0_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (context_pop[k] && k + 1 < CONTEXTS) begin
+        contexts[k] <= contexts[(k + 1) % CONTEXTS];
+      end
+      if (context_push && context_slot_copy[0][k]) begin
+        contexts[k].anchor[1:0] <= context_anchor[1:0];
+      end
+      if (context_push && context_slot_copy[1][k]) begin
+        contexts[k].anchor[3:2] <= context_anchor[3:2];
+      end
+      if (context_push && context_slot_copy[2][k]) begin
+        contexts[k].fine <= context_fine;
+      end
+      if (result_push && result_slot[k]) begin
+        contexts[k].result <= {result_v, result_u};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_count <= '0;
+      result_count <= '0;
+    end else begin
+      context_count <= context_index + 3'(context_push);
+      result_count <= result_index + 3'(result_push);
+    end
+  end
 
   // Support fetcher, following the level-0 jobs in order, with the same
   // window as the R1 engine: reads 0 and 1 column 0, 2 and 3 the third column
-  logic        fetch_parity;
-  logic [11:0] fetch_row;
-  logic [7:0]  fetch_column;
-  logic [7:0]  fetch_third;
-  logic [7:0]  fetch_above_base;
-  logic [7:0]  fetch_own_base;
+  logic [11:0]      fetch_row;
+  logic [7:0]       fetch_column;
+  logic [7:0]       fetch_third;
+  logic             fetch_third_last;
+  logic [2:0]       fetch_third_slot;
+  logic [7:0]       fetch_above_base;
+  logic [7:0]       fetch_own_base;
+  logic [7:0]       fetch_next_own_base;
+  logic [7:0]       fetch_above_third;
+  logic [7:0]       fetch_own_third;
   logic [2:0][19:0] fetch_above;
   logic [2:0][19:0] fetch_own;
-  logic [3:0]  fetch_needs;
-  logic [3:0]  fetch_outstanding;
-  logic [3:0]  fetch_next;
-  logic [3:0]  fetch_wanted;
-  logic [7:0]  fetch_last_column;
-  logic [7:0]  fetch_read_column;
-  logic        fetch_row_last;
+  logic [3:0]       fetch_needs;
+  logic [3:0]       fetch_outstanding;
+  logic [3:0]       fetch_wanted;
+  logic             fetch_row_last;
+  logic             fetch_frame_last;
 
-  assign fetch_last_column = columns1(fetch_parity) - 8'd1;
-  assign fetch_row_last = fetch_column == (8'(geometry[fetch_parity].width_div8) << 2) - 8'd1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_row_last <= 1'b0;
+    end else if (r0_go) begin
+      fetch_row_last <= !fetch_row_last && fetch_column + 8'd1 == fetch_last_column;
+    end
+  end
+
+  assign fetch_frame_last = fetch_row == fetch_last_row;
   assign fetch_next = fetch_needs & (~fetch_needs + 4'd1);
-  assign fetch_read_column = (fetch_next[0] || fetch_next[1]) ? 8'd0 : fetch_third;
+  assign fetch_read = !context_empty && fetch_needs != 4'd0;
 
   always_comb begin
-    fetch_read = !context_empty && fetch_needs != 4'd0;
-    fetch_address = level1_add((fetch_next[0] || fetch_next[2]) ? fetch_above_base : fetch_own_base,
-                               8'(fetch_read_column / 8'd6));
-    fetch_pending_slot = 3'(fetch_read_column % 8'd6);
-    fetch_pending_target = 3'd0;
-    for (int t = 3; t >= 0; t--) begin
-      if (fetch_next[t]) begin
-        fetch_pending_target = 3'(t);
-      end
+    fetch_slot = fetch_third_slot;
+    fetch_address = fetch_own_third;
+    if (fetch_next[0]) begin
+      fetch_slot = 3'd0;
+      fetch_address = fetch_above_base;
+    end else if (fetch_next[1]) begin
+      fetch_slot = 3'd0;
+      fetch_address = fetch_own_base;
+    end else if (fetch_next[2]) begin
+      fetch_address = fetch_above_third;
     end
   end
 
   // R0 jobs at least two cycles apart, so that an R0 word whose write waits
-  // one cycle behind a raw write is not overwritten
-  logic r0_recent;
-
+  // one cycle behind a raw write is not overwritten. The decision is
+  // registered; its conditions hold into the next cycle, because only the
+  // R0 job itself consumes them.
   assign fetch_wanted = fetch_column[0] ? 4'b1111 : 4'b0011;
-  assign r0_issue = !f0_empty && !context_empty && !r0_recent
+
+  logic r0_ready;
+
+  assign r0_ready = result_count != 3'd0
                     && ((fetch_needs | fetch_outstanding) & fetch_wanted) == 4'd0;
+
+  assign r0_next = r0_ready && !r0_go;
+  assign engine_next_go = engine_ready && !engine_go && !r0_next;
+
+  // The R0 decision has a copy of its own for the upsampler job select, and
+  // the windows' shift enables are registered beside the decisions
+  logic up_from_r0;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r0_go <= 1'b0;
+    end else begin
+      r0_go <= r0_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_from_r0 <= 1'b0;
+    end else begin
+      up_from_r0 <= r0_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r0_recent <= 1'b0;
+      engine_go <= 1'b0;
+      fetch_shift <= 1'b0;
+      engine_shift <= 1'b0;
+    end else begin
+      engine_go <= engine_next_go;
+      fetch_shift <= r0_next && fetch_column[0];
+      engine_shift <= engine_next_go && engine_column[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_next_own_base <= level1_add(fetch_own_base, fetch_row_words);
+    fetch_third_last <= fetch_third == fetch_last_third;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       fetch_parity <= 1'b0;
       fetch_row <= '0;
       fetch_column <= '0;
       fetch_third <= 8'd1;
+      fetch_third_slot <= 3'd1;
       fetch_above_base <= '0;
       fetch_own_base <= '0;
+      fetch_above_third <= '0;
+      fetch_own_third <= '0;
       fetch_needs <= 4'b1111;
       fetch_outstanding <= '0;
     end else begin
-      r0_recent <= r0_issue;
-      if (fetch_read && fetch_grant) begin
+      if (fetch_grant) begin
         fetch_needs <= fetch_needs & ~fetch_next;
-        fetch_outstanding <= fetch_outstanding | fetch_next;
       end
-      if (fetch_captured) begin
-        fetch_outstanding[fetch_target[1:0]] <= 1'b0;
-      end
-      if (r0_issue) begin
+      fetch_outstanding <= (fetch_grant ? fetch_outstanding | fetch_next : fetch_outstanding)
+                           & ~fetch_capture;
+      if (r0_go) begin
         fetch_column <= fetch_column + 8'd1;
         if (fetch_column[0]) begin
           fetch_needs <= 4'b1100;
-          fetch_third <= (fetch_column >> 1) + 8'd2 > fetch_last_column
-                         ? fetch_last_column : (fetch_column >> 1) + 8'd2;
+          if (!fetch_third_last) begin
+            fetch_third <= fetch_third + 8'd1;
+            fetch_third_slot <= slot_next(fetch_third_slot);
+            if (fetch_third_slot == 3'd5) begin
+              fetch_above_third <= level1_next(fetch_above_third);
+              fetch_own_third <= level1_next(fetch_own_third);
+            end
+          end
         end
         if (fetch_row_last) begin
           fetch_column <= '0;
           fetch_third <= 8'd1;
+          fetch_third_slot <= 3'd1;
           fetch_needs <= 4'b1111;
           fetch_row <= fetch_row + 12'd1;
+          fetch_above_third <= fetch_above_base;
+          fetch_own_third <= fetch_own_base;
           // Rows 2i and 2i+1 share level-1 rows i-1 and i
           if (fetch_row[0]) begin
             fetch_above_base <= fetch_own_base;
-            fetch_own_base <= level1_add(fetch_own_base, words1(fetch_parity));
+            fetch_own_base <= fetch_next_own_base;
+            fetch_above_third <= fetch_own_base;
+            fetch_own_third <= fetch_next_own_base;
           end
-          if (fetch_row == (12'(geometry[fetch_parity].height_div8) << 2) - 12'd1) begin
+          if (fetch_frame_last) begin
             fetch_row <= '0;
             fetch_parity <= !fetch_parity;
-            fetch_above_base <= level1_add(fetch_own_base, words1(fetch_parity));
-            fetch_own_base <= level1_add(fetch_own_base, words1(fetch_parity));
+            fetch_above_base <= fetch_next_own_base;
+            fetch_own_base <= fetch_next_own_base;
+            fetch_above_third <= fetch_next_own_base;
+            fetch_own_third <= fetch_next_own_base;
           end
         end
       end
@@ -618,35 +875,46 @@ module cnr_coarse_store (
   end
 
   always_ff @(posedge clk) begin
-    if (r0_issue && fetch_column[0]) begin
+    if (fetch_shift) begin
       fetch_above[1:0] <= fetch_above[2:1];
       fetch_own[1:0] <= fetch_own[2:1];
     end
-    if (fetch_captured) begin
-      case (fetch_target[1:0])
-        2'd0: begin
-          fetch_above[0] <= fetched_level1;
-          fetch_above[1] <= fetched_level1;
-        end
-        2'd1: begin
-          fetch_own[0] <= fetched_level1;
-          fetch_own[1] <= fetched_level1;
-        end
-        2'd2: fetch_above[2] <= fetched_level1;
-        default: fetch_own[2] <= fetched_level1;
-      endcase
+    if (fetch_capture[0]) begin
+      fetch_above[0] <= fetched_level1;
+      fetch_above[1] <= fetched_level1;
+    end
+    if (fetch_capture[1]) begin
+      fetch_own[0] <= fetched_level1;
+      fetch_own[1] <= fetched_level1;
+    end
+    if (fetch_capture[2]) begin
+      fetch_above[2] <= fetched_level1;
+    end
+    if (fetch_capture[3]) begin
+      fetch_own[2] <= fetched_level1;
     end
   end
 
   // Ring space: a level-1 row is free once level 0 has passed it, a
-  // level-2 row once the R1 engine has
+  // level-2 row once the R1 engine has. Both flags are registered, so the
+  // level-1 margin has one word more for the write they may miss.
   logic [7:0] level1_used;
   logic [5:0] level2_used;
 
-  assign level1_used = level1_distance(f1_row_base, fetch_above_base) + f1_word;
-  assign level2_used = f2_row_base + f2_word - engine_above_base;
-  assign level1_space = level1_used + 8'd3 < LEVEL1_WORDS;
-  assign level2_space = level2_used < LEVEL2_WORDS_LAST - 6'd2;
+  assign level1_used = f1_next_address >= fetch_above_base
+                       ? f1_next_address - fetch_above_base
+                       : f1_next_address + LEVEL1_WORDS - fetch_above_base;
+  assign level2_used = f2_next_address - engine_above_base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level1_space <= 1'b1;
+      level2_space <= 1'b1;
+    end else begin
+      level1_space <= level1_used + 8'd4 < LEVEL1_WORDS;
+      level2_space <= level2_used < 6'(cnr_pipeline_pkg::LEVEL2_REGION_WORDS - 4);
+    end
+  end
 
   // ---------------------------------------------------------------------
   // Upsampler jobs: R0 first, R1 in the other cycles
@@ -656,7 +924,7 @@ module cnr_coarse_store (
   logic [1:0][29:0] level2_pair_own;
 
   always_comb begin
-    if (engine_column[0]) begin
+    if (engine_shift) begin
       level2_pair_above = {engine_above[2], engine_above[1]};
       level2_pair_own = {engine_own[2], engine_own[1]};
     end else begin
@@ -666,17 +934,17 @@ module cnr_coarse_store (
   end
 
   always_comb begin
-    up_valid = r0_issue || engine_issue;
-    up_level = !r0_issue;
-    if (r0_issue) begin
+    up_valid = up_from_r0 || engine_go;
+    up_level = !up_from_r0;
+    if (up_from_r0) begin
       up_parity = fetch_parity;
       up_row_odd = fetch_row[0];
       up_col_odd = fetch_column[0];
-      up_fine_luma = context_head[9:0];
-      up_fine_u = f0_head[9:0];
-      up_fine_v = f0_head[19:10];
-      up_support_luma = context_head[49:10];
-      if (fetch_column[0]) begin
+      up_fine_luma = contexts[0].fine;
+      up_fine_u = contexts[0].result[9:0];
+      up_fine_v = contexts[0].result[19:10];
+      up_support_luma = contexts[0].anchor;
+      if (fetch_shift) begin
         up_support_u = {fetch_own[2][9:0], fetch_own[1][9:0], fetch_above[2][9:0], fetch_above[1][9:0]};
         up_support_v = {fetch_own[2][19:10], fetch_own[1][19:10], fetch_above[2][19:10], fetch_above[1][19:10]};
       end else begin
@@ -703,10 +971,9 @@ module cnr_coarse_store (
 
   // R1 results are written in place of their F1 word
   logic [2:0]  r1_index;
-  logic [7:0]  r1_row_base;
-  logic [7:0]  r1_word;
-  logic        r1_parity;
-  logic [10:0] r1_row;
+  logic        r1_index_full;
+  logic [7:0]  r1_column;
+  logic [7:0]  r1_next_address;
   logic [7:0]  r1_pending_columns;
   logic        r1_pending_row_end;
   logic        r1_result;
@@ -714,42 +981,30 @@ module cnr_coarse_store (
 
   assign r1_result = up_result_valid && up_result_tag[0];
   assign r1_result_last = up_result_tag[1];
+  assign r1_complete = r1_result && (r1_index_full || r1_result_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r1_index <= '0;
-      r1_row_base <= '0;
-      r1_word <= '0;
-      r1_parity <= 1'b0;
-      r1_row <= '0;
-      r1_write <= 1'b0;
+      r1_index_full <= 1'b0;
+      r1_column <= '0;
+      r1_next_address <= '0;
       level1_rows_done <= '0;
       level1_columns_done <= '0;
     end else begin
-      if (r1_write && !f1_write && !f2_write) begin
-        r1_write <= 1'b0;
+      if (r1_write) begin
         level1_columns_done <= r1_pending_columns;
         if (r1_pending_row_end) begin
-          level1_rows_done <= level1_rows_done + 5'd1;
+          level1_rows_done <= level1_rows_done + 7'd1;
           level1_columns_done <= '0;
         end
       end
       if (r1_result) begin
-        r1_index <= (r1_index == 3'd5 || r1_result_last) ? 3'd0 : r1_index + 3'd1;
-        if (r1_index == 3'd5 || r1_result_last) begin
-          r1_write <= 1'b1;
-          r1_address <= level1_add(r1_row_base, r1_word);
-          r1_pending_columns <= 8'(r1_word) * 8'd6 + 8'(r1_index) + 8'd1;
-          r1_pending_row_end <= r1_result_last;
-          r1_word <= r1_result_last ? 8'd0 : r1_word + 8'd1;
-        end
-        if (r1_result_last) begin
-          r1_row_base <= level1_add(r1_row_base, words1(r1_parity));
-          r1_row <= r1_row + 11'd1;
-          if (r1_row == rows1(r1_parity) - 11'd1) begin
-            r1_row <= '0;
-            r1_parity <= !r1_parity;
-          end
+        r1_index <= r1_complete ? 3'd0 : r1_index + 3'd1;
+        r1_index_full <= !r1_complete && r1_index == 3'd4;
+        r1_column <= r1_result_last ? 8'd0 : r1_column + 8'd1;
+        if (r1_complete) begin
+          r1_next_address <= level1_next(r1_next_address);
         end
       end
     end
@@ -758,6 +1013,11 @@ module cnr_coarse_store (
   always_ff @(posedge clk) begin
     if (r1_result) begin
       r1_staging[r1_index] <= {up_result_v, up_result_u};
+    end
+    if (r1_complete) begin
+      r1_address <= r1_next_address;
+      r1_pending_columns <= r1_column + 8'd1;
+      r1_pending_row_end <= r1_result_last;
     end
   end
 

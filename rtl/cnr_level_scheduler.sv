@@ -56,7 +56,7 @@ module cnr_level_scheduler #(
   output logic [4:0]                        job_anchor,
 
   // Readiness from the coarse store and the chroma buffer
-  input  logic [4:0]                        level1_rows_done,
+  input  logic [6:0]                        level1_rows_done,
   input  logic [7:0]                        level1_columns_done,
   input  logic                              level1_space,
   input  logic                              level2_space,
@@ -198,27 +198,27 @@ module cnr_level_scheduler #(
 
   // Level-1 row numbers and luma words of the level-0 job rows
   logic        last_job_parity;
-  logic [4:0]  level1_frame_base;
-  logic [4:0]  level1_frame_base_next;
+  logic [6:0]  level1_frame_base;
+  logic [6:0]  level1_frame_base_next;
   logic [9:0]  job_row_word;
   logic [9:0]  job_row_word_next;
   logic        job_row_seen;
-  logic [4:0]  support_row;
+  logic [6:0]  support_row;
   logic [7:0]  support_column;
   logic [7:0]  level1_columns;
-  logic [4:0]  rows_ahead;
+  logic [6:0]  rows_ahead;
   logic        support_ready;
   logic        new_frame;
 
   assign new_frame = level0_step_parity != last_job_parity;
   assign level1_frame_base_next = new_frame
-                                  ? level1_frame_base + 5'(geometry[last_job_parity].height_div8 << 1)
+                                  ? level1_frame_base + 7'(geometry[last_job_parity].height_div8 << 1)
                                   : level1_frame_base;
   assign job_row_word_next = !job_row_seen ? 10'd0
                              : level0_step_first
                                ? job_row_word + 10'(cnr_pipeline_pkg::luma_pair_words(geometry[last_job_parity].width_div8))
                                : job_row_word;
-  assign support_row = level1_frame_base_next + 5'(level0_step_row >> 1);
+  assign support_row = level1_frame_base_next + 7'(level0_step_row >> 1);
   assign level1_columns = 8'(geometry[level0_step_parity].width_div8) << 1;
   // One column beyond the job's own support, because the support fetcher
   // loads the next column as soon as the previous odd column has gone
@@ -226,8 +226,8 @@ module cnr_level_scheduler #(
                           ? level1_columns - 8'd1
                           : 8'(((9'(level0_step_centre) + 9'd1) >> 1) + 9'd1);
   assign rows_ahead = level1_rows_done - support_row;
-  assign support_ready = (rows_ahead != 5'd0 && !rows_ahead[4])
-                         || (rows_ahead == 5'd0 && level1_columns_done > support_column);
+  assign support_ready = (rows_ahead != 7'd0 && !rows_ahead[6])
+                         || (rows_ahead == 7'd0 && level1_columns_done > support_column);
 
   // ---------------------------------------------------------------------
   // Deadlines, in pixels
