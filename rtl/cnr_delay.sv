@@ -364,6 +364,19 @@ module cnr_delay (
 
   logic [8:0] chroma_write_word;
   logic [8:0] chroma_free;
+
+  // Chroma port
+  logic         chroma_enable;
+  logic         chroma_write;
+  logic [7:0]   chroma_address;
+  logic [255:0] chroma_write_data;
+  logic [255:0] chroma_read_data;
+  logic         chroma_read_issued;
+  logic         chroma_read_output;
+  logic [7:0]   chroma_read_address;
+  logic         chroma_read_done;
+  logic [8:0]   out_address;
+
   logic [8:0] chroma_used;
   logic [4:0] position_words;
   logic [4:0] position_other_words;
@@ -387,6 +400,7 @@ module cnr_delay (
   logic [11:0][19:0] raw_staging;
   logic [3:0]        raw_index;
   logic              raw_write;
+  logic [5:0]        raw_write_select;
   logic              raw_row_end;
   logic              chroma_site;
   logic              raw_last_site;
@@ -438,6 +452,15 @@ module cnr_delay (
 
   assign reserve_base = chroma_write_word;
 
+  // Copies of raw_write for the write data select; keep stops synthesis
+  // from merging them
+  for (genvar k = 0; k < 6; k++) begin : g_raw_write_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      raw_write_select[k] <= chroma_site && (raw_index == 4'd11 || raw_last_site);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (chroma_site) begin
       raw_staging[raw_index] <= {pixel_v, pixel_u};
@@ -461,7 +484,6 @@ module cnr_delay (
   logic [3:0]        raw_slot;
   logic [11:0][19:0] raw_capture;
   logic              raw_request;
-  logic              raw_grant;
   logic [8:0]        raw_ahead;
   logic [8:0]        raw_columns;
   logic [11:0]       raw_rows;
@@ -482,6 +504,7 @@ module cnr_delay (
                                : cnr_pipeline_pkg::third_words(geometry[raw_parity].width_div8);
   assign raw_ahead = chroma_write_word - raw_read_word;
   assign raw_request = !raw_waiting_frame && !raw_capture_valid && !raw_pending
+                       && !(chroma_read_issued && !chroma_read_output)
                        && raw_ahead != 9'd0 && !raw_ahead[8];
   assign raw_fifo_push = raw_capture_valid && !raw_fifo_full;
   assign raw_push_row_end = raw_column == raw_columns - 9'd1;
@@ -498,7 +521,7 @@ module cnr_delay (
       raw_pending <= 1'b0;
       raw_slot <= '0;
     end else begin
-      raw_pending <= raw_request && raw_grant;
+      raw_pending <= chroma_read_done && !chroma_read_output;
       if (raw_pending) begin
         raw_capture_valid <= 1'b1;
         raw_slot <= '0;
@@ -664,7 +687,6 @@ module cnr_delay (
   logic [3:0]        out_slot;
   logic [11:0][19:0] out_capture;
   logic              out_request;
-  logic              out_grant;
   logic              out_fifo_push;
   logic              out_fifo_full;
   logic              out_fifo_empty;
@@ -680,7 +702,8 @@ module cnr_delay (
   assign out_rows = 12'(geometry[out_parity].height_div8) << 2;
   assign out_rows_ahead = r0_rows_written - out_row_number;
   assign out_word_written = out_rows_ahead != 4'd0 || r0_words_written > out_word;
-  assign out_request = !r0_read_empty && !out_capture_valid && !out_pending && out_word_written;
+  assign out_request = !r0_read_empty && !out_capture_valid && !out_pending
+                       && !(chroma_read_issued && chroma_read_output) && out_word_written;
   assign out_fifo_push = out_capture_valid && !out_fifo_full;
   assign out_row_end = out_column == out_columns - 9'd1;
   assign r0_read_row_done = out_fifo_push && out_row_end;
@@ -696,7 +719,7 @@ module cnr_delay (
       out_pending <= 1'b0;
       out_slot <= '0;
     end else begin
-      out_pending <= out_request && out_grant;
+      out_pending <= chroma_read_done && chroma_read_output;
       if (out_pending) begin
         out_capture_valid <= 1'b1;
         out_slot <= '0;
@@ -748,33 +771,44 @@ module cnr_delay (
   end
 
   // Chroma port: raw write, R0 write, output read, raw read
-  logic         chroma_enable;
-  logic         chroma_write;
-  logic [7:0]   chroma_address;
-  logic [255:0] chroma_write_data;
-  logic [255:0] chroma_read_data;
-  logic         raw_capture_load;
-  logic         out_capture_load;
+  // Reads are issued into a register a cycle ahead of the macro. A write in
+  // that cycle drops the read, and its reader asks again.
 
   assign r0_granted = !raw_write;
-  assign out_grant = !raw_write && !r0_write;
-  assign raw_grant = !raw_write && !r0_write && !out_request;
+  assign chroma_read_done = chroma_read_issued && !raw_write && !r0_write;
+  assign out_address = r0_read_base + 9'(out_word);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chroma_read_issued <= 1'b0;
+      chroma_read_output <= 1'b0;
+    end else begin
+      chroma_read_issued <= out_request || raw_request;
+      chroma_read_output <= out_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chroma_read_address <= out_request ? out_address[7:0] : raw_read_word[7:0];
+  end
 
   always_comb begin
-    chroma_enable = raw_write || r0_write || out_request || raw_request;
+    chroma_enable = raw_write || r0_write || chroma_read_issued;
     chroma_write = raw_write || r0_write;
-    chroma_write_data = {16'd0, raw_staging};
     if (raw_write) begin
       chroma_address = chroma_write_word[7:0];
     end else if (r0_write) begin
       chroma_address = r0_write_address[7:0];
-      chroma_write_data = {16'd0, r0_staging};
-    end else if (out_request) begin
-      chroma_address = 8'(r0_read_base + 9'(out_word));
     end else begin
-      chroma_address = raw_read_word[7:0];
+      chroma_address = chroma_read_address;
     end
   end
+
+  // Write data select, one copy of raw_write for every two pairs
+  for (genvar k = 0; k < 12; k++) begin : g_chroma_write_data
+    assign chroma_write_data[20 * k +: 20] = raw_write_select[k / 2] ? raw_staging[k] : r0_staging[k];
+  end
+  assign chroma_write_data[255:240] = '0;
 
   cnr_sram_256x256 u_chroma_buffer (
     .clk        (clk),
