@@ -73,10 +73,37 @@ module cnr_delay (
   logic       r0_write_done_row;
   logic       r0_granted;
 
+  // Frame constants of both table copies, registered. They lag a copy by a
+  // cycle: a copy is loaded with the first pixel of its frame, which is
+  // neither a last chroma site nor in the last row, and the readers move to
+  // a frame only after its first pixel.
+  logic [1:0][5:0]  pair_words;
+  logic [1:0][4:0]  row_words;
+  logic [1:0][4:0]  first_row_words;
+  logic [1:0][8:0]  last_site;
+  logic [1:0][8:0]  last_column;
+  logic [1:0][11:0] last_row;
+  logic [1:0][11:0] last_luma_row;
+  logic [1:0][8:0]  end_column;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      pair_words[p] <= cnr_pipeline_pkg::luma_pair_words(geometry[p].width_div8);
+      row_words[p] <= cnr_pipeline_pkg::third_words(geometry[p].width_div8);
+      first_row_words[p] <= (geometry[1 - p].width_div8 > geometry[p].width_div8)
+                            ? cnr_pipeline_pkg::third_words(geometry[1 - p].width_div8)
+                            : cnr_pipeline_pkg::third_words(geometry[p].width_div8);
+      last_site[p] <= 9'((10'(geometry[p].width_div8) << 3) - 10'd2);
+      last_column[p] <= 9'((10'(geometry[p].width_div8) << 2) - 10'd1);
+      last_row[p] <= (12'(geometry[p].height_div8) << 2) - 12'd1;
+      last_luma_row[p] <= (12'(geometry[p].height_div8) << 3) - 12'd1;
+      end_column[p] <= 9'((10'(geometry[p].width_div8) << 3) - 10'd8);
+    end
+  end
+
   // Input frame tracking
   logic [1:0]  input_frames;
-  logic [11:0] position_row;
-  logic [8:0]  position_col;
+  logic        position_odd_row;
   logic        position_parity;
   logic        frame_end_near;
   logic        frame_hold;
@@ -86,13 +113,14 @@ module cnr_delay (
       input_frame_seen <= 1'b0;
       input_frame_parity <= 1'b0;
       input_frames <= '0;
-      position_row <= '0;
-      position_col <= '0;
+      position_odd_row <= 1'b0;
       position_parity <= 1'b0;
+      frame_end_near <= 1'b0;
     end else if (pixel_valid) begin
-      position_row <= pixel_row;
-      position_col <= pixel_col;
+      position_odd_row <= pixel_row[0];
       position_parity <= pixel_parity;
+      frame_end_near <= pixel_row == last_luma_row[pixel_parity]
+                        && pixel_col >= end_column[pixel_parity];
       if (pixel_frame_start) begin
         input_frame_seen <= 1'b1;
         input_frame_parity <= pixel_parity;
@@ -104,10 +132,8 @@ module cnr_delay (
   // A frame takes over the table copy of the frame two before it, so it may
   // only start once that frame has left the output. Beats of a narrow frame
   // can follow a wide one faster than the wide one drains.
-  assign frame_end_near = input_frame_seen
-                          && position_row == (12'(geometry[position_parity].height_div8) << 3) - 12'd1
-                          && 10'(position_col) + 10'd8 >= (10'(geometry[position_parity].width_div8) << 3);
-  assign frame_hold = frame_end_near && input_frames - output_frames_done >= 2'd2;
+  assign frame_hold = input_frame_seen && frame_end_near
+                      && input_frames - output_frames_done >= 2'd2;
 
   // ---------------------------------------------------------------------
   // Luma delay
@@ -356,7 +382,15 @@ module cnr_delay (
   assign luma_read_data[0] = bank_read_data[0][249:0];
   assign luma_read_data[1] = bank_read_data[1][249:0];
 
-  assign hold = luma_used >= 10'(cnr_pipeline_pkg::LUMA_HOLD_WORDS) || chroma_hold || frame_hold;
+  // The hold is registered. The input then takes one more pixel before it
+  // stops, which the margins of the hold thresholds cover.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= luma_used >= 10'(cnr_pipeline_pkg::LUMA_HOLD_WORDS) || chroma_hold || frame_hold;
+    end
+  end
 
   // ---------------------------------------------------------------------
   // Chroma buffer
@@ -378,21 +412,15 @@ module cnr_delay (
   logic [8:0]   out_address;
 
   logic [8:0] chroma_used;
-  logic [4:0] position_words;
-  logic [4:0] position_other_words;
 
   // Outside an even row, the whole next row slot must fit, because the end
   // of an enlarged first-row slot is skipped without a write
-  logic [4:0] next_slot_words;
   logic [8:0] next_slot_end;
 
-  assign position_words = cnr_pipeline_pkg::third_words(geometry[position_parity].width_div8);
-  assign position_other_words = cnr_pipeline_pkg::third_words(geometry[!position_parity].width_div8);
-  assign next_slot_words = position_other_words > position_words ? position_other_words : position_words;
-  assign next_slot_end = chroma_write_word + 9'(next_slot_words) - chroma_free;
+  assign next_slot_end = chroma_write_word + 9'(first_row_words[position_parity]) - chroma_free;
   assign chroma_used = chroma_write_word - chroma_free;
   assign chroma_hold = chroma_used >= 9'(cnr_pipeline_pkg::CHROMA_HOLD_WORDS)
-                       || ((position_row[0] || !input_frame_seen)
+                       || ((position_odd_row || !input_frame_seen)
                            && next_slot_end >= 9'(cnr_pipeline_pkg::CHROMA_HOLD_WORDS));
 
   // Raw staging: rows 0 and 1 of a frame also hold the previous frame's
@@ -404,17 +432,13 @@ module cnr_delay (
   logic              raw_row_end;
   logic              chroma_site;
   logic              raw_last_site;
-  logic [4:0]        raw_row_words;
-  logic [4:0]        raw_other_words;
   logic [4:0]        raw_slot_words;
   logic [4:0]        raw_words_written;
   logic [1:0][8:0]   frame_base;
   logic              raw_frame_first;
 
   assign chroma_site = pixel_valid && !pixel_row[0] && !pixel_col[0];
-  assign raw_last_site = pixel_col == 9'((10'(geometry[pixel_parity].width_div8) << 3) - 10'd2);
-  assign raw_row_words = cnr_pipeline_pkg::third_words(geometry[pixel_parity].width_div8);
-  assign raw_other_words = cnr_pipeline_pkg::third_words(geometry[!pixel_parity].width_div8);
+  assign raw_last_site = pixel_col == last_site[pixel_parity];
 
 
   always_ff @(posedge clk) begin
@@ -464,8 +488,7 @@ module cnr_delay (
   always_ff @(posedge clk) begin
     if (chroma_site) begin
       raw_staging[raw_index] <= {pixel_v, pixel_u};
-      raw_slot_words <= (pixel_row[11:2] == 10'd0 && raw_other_words > raw_row_words)
-                        ? raw_other_words : raw_row_words;
+      raw_slot_words <= (pixel_row[11:2] == 10'd0) ? first_row_words[pixel_parity] : row_words[pixel_parity];
     end
     if (raw_write && raw_frame_first) begin
       frame_base[input_frame_parity] <= chroma_write_word;
@@ -485,8 +508,6 @@ module cnr_delay (
   logic [11:0][19:0] raw_capture;
   logic              raw_request;
   logic [8:0]        raw_ahead;
-  logic [8:0]        raw_columns;
-  logic [11:0]       raw_rows;
   logic [4:0]        raw_read_slot_words;
   logic              raw_fifo_push;
   logic              raw_fifo_full;
@@ -495,19 +516,13 @@ module cnr_delay (
   logic [28:0]       raw_fifo_head;
   logic              raw_push_row_end;
 
-  assign raw_columns = 9'(10'(geometry[raw_parity].width_div8) << 2);
-  assign raw_rows = 12'(geometry[raw_parity].height_div8) << 2;
-  assign raw_read_slot_words = (raw_row < 12'd2
-                                && cnr_pipeline_pkg::third_words(geometry[!raw_parity].width_div8)
-                                   > cnr_pipeline_pkg::third_words(geometry[raw_parity].width_div8))
-                               ? cnr_pipeline_pkg::third_words(geometry[!raw_parity].width_div8)
-                               : cnr_pipeline_pkg::third_words(geometry[raw_parity].width_div8);
+  assign raw_read_slot_words = (raw_row < 12'd2) ? first_row_words[raw_parity] : row_words[raw_parity];
   assign raw_ahead = chroma_write_word - raw_read_word;
   assign raw_request = !raw_waiting_frame && !raw_capture_valid && !raw_pending
                        && !(chroma_read_issued && !chroma_read_output)
                        && raw_ahead != 9'd0 && !raw_ahead[8];
   assign raw_fifo_push = raw_capture_valid && !raw_fifo_full;
-  assign raw_push_row_end = raw_column == raw_columns - 9'd1;
+  assign raw_push_row_end = raw_column == last_column[raw_parity];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -547,7 +562,7 @@ module cnr_delay (
           raw_row <= raw_row + 12'd1;
           raw_row_base <= raw_row_base + 9'(raw_read_slot_words);
           raw_read_word <= raw_row_base + 9'(raw_read_slot_words);
-          if (raw_row == raw_rows - 12'd1) begin
+          if (raw_row == last_row[raw_parity]) begin
             raw_waiting_frame <= 1'b1;
           end
         end
@@ -692,20 +707,16 @@ module cnr_delay (
   logic              out_fifo_empty;
   logic [2:0]        out_fifo_count;
   logic [19:0]       out_fifo_head;
-  logic [8:0]        out_columns;
-  logic [11:0]       out_rows;
   logic              out_word_written;
   logic              out_row_end;
   logic [3:0]        out_rows_ahead;
 
-  assign out_columns = 9'(10'(geometry[out_parity].width_div8) << 2);
-  assign out_rows = 12'(geometry[out_parity].height_div8) << 2;
   assign out_rows_ahead = r0_rows_written - out_row_number;
   assign out_word_written = out_rows_ahead != 4'd0 || r0_words_written > out_word;
   assign out_request = !r0_read_empty && !out_capture_valid && !out_pending
                        && !(chroma_read_issued && chroma_read_output) && out_word_written;
   assign out_fifo_push = out_capture_valid && !out_fifo_full;
-  assign out_row_end = out_column == out_columns - 9'd1;
+  assign out_row_end = out_column == last_column[out_parity];
   assign r0_read_row_done = out_fifo_push && out_row_end;
 
   always_ff @(posedge clk) begin
@@ -736,7 +747,7 @@ module cnr_delay (
           out_word <= '0;
           out_row_number <= out_row_number + 4'd1;
           out_row <= out_row + 12'd1;
-          if (out_row == out_rows - 12'd1) begin
+          if (out_row == last_row[out_parity]) begin
             out_row <= '0;
             out_parity <= !out_parity;
           end
@@ -761,12 +772,14 @@ module cnr_delay (
   assign output_u = out_fifo_head[9:0];
   assign output_v = out_fifo_head[19:10];
 
-  // Words that no reader needs any more
-  always_comb begin
-    if (!r0_read_empty) begin
-      chroma_free = r0_read_base + 9'(out_word);
+  // Words that no reader needs any more, a cycle late for the holds
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chroma_free <= '0;
+    end else if (!r0_read_empty) begin
+      chroma_free <= out_address;
     end else begin
-      chroma_free = consumer_row_base;
+      chroma_free <= consumer_row_base;
     end
   end
 
