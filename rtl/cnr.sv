@@ -207,8 +207,6 @@ module cnr (
   logic [9:0]  r0_v;
   logic        r0_row_last;
   logic        output_luma_take;
-  logic        output_luma_word_end;
-  logic [4:0]  output_luma_offset;
   logic        output_luma_valid;
   logic [9:0]  output_luma;
   logic        output_chroma_pop;
@@ -262,8 +260,6 @@ module cnr (
     .r0_v                 (r0_v),
     .r0_row_last          (r0_row_last),
     .output_luma_take     (output_luma_take),
-    .output_luma_word_end (output_luma_word_end),
-    .output_luma_offset   (output_luma_offset),
     .output_luma_valid    (output_luma_valid),
     .output_luma          (output_luma),
     .output_chroma_pop    (output_chroma_pop),
@@ -532,10 +528,9 @@ module cnr (
   cnr_output u_output (
     .clk           (clk),
     .rst_n         (pixel_rst_n),
+    .scan_en       (scan_en),
     .geometry      (geometry),
     .luma_take     (output_luma_take),
-    .luma_word_end (output_luma_word_end),
-    .luma_offset   (output_luma_offset),
     .luma_valid    (output_luma_valid),
     .luma          (output_luma),
     .chroma_pop    (output_chroma_pop),

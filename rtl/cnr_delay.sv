@@ -58,8 +58,6 @@ module cnr_delay (
 
   // Output
   input  logic                              output_luma_take,
-  input  logic                              output_luma_word_end,
-  input  logic [4:0]                        output_luma_offset,
   output logic                              output_luma_valid,
   output logic [9:0]                        output_luma,
   input  logic                              output_chroma_pop,
@@ -77,6 +75,7 @@ module cnr_delay (
   // cycle: a copy is loaded with the first pixel of its frame, which is
   // neither a last chroma site nor in the last row, and the readers move to
   // a frame only after its first pixel.
+  logic [1:0][6:0]  width_div8;
   logic [1:0][5:0]  pair_words;
   logic [1:0][4:0]  row_words;
   logic [1:0][4:0]  first_row_words;
@@ -88,6 +87,7 @@ module cnr_delay (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
+      width_div8[p] <= geometry[p].width_div8;
       pair_words[p] <= cnr_pipeline_pkg::luma_pair_words(geometry[p].width_div8);
       row_words[p] <= cnr_pipeline_pkg::third_words(geometry[p].width_div8);
       first_row_words[p] <= (geometry[1 - p].width_div8 > geometry[p].width_div8)
@@ -139,24 +139,39 @@ module cnr_delay (
   // Luma delay
   // ---------------------------------------------------------------------
 
-  // Write staging, one word per 25 pixels or per row pair end
+  // Write staging, one word per 25 pixels or per row pair end. A word keeps
+  // the offset of its last pixel in bits 254:250 for the output.
   logic [24:0][9:0] luma_staging;
   logic [4:0]       luma_offset;
+  logic [4:0]       luma_last;
   logic             luma_write;
   logic [9:0]       luma_used;
+  logic [9:0]       luma_opened;
+  logic [9:0]       luma_released;
   logic             luma_open;
   logic             luma_release;
   logic             pair_end;
 
   assign pair_end = pixel_row[0] && pixel_row_last;
-  assign luma_open = pixel_valid && luma_offset == 5'd0;
+  // Words in use count a word from the cycle after its first pixel
+  assign luma_used = luma_opened - luma_released;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      luma_open <= 1'b0;
+    end else begin
+      luma_open <= pixel_valid && luma_offset == 5'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       luma_offset <= '0;
+      luma_last <= '0;
       luma_write <= 1'b0;
       luma_write_word <= '0;
-      luma_used <= '0;
+      luma_opened <= '0;
+      luma_released <= '0;
     end else begin
       luma_write <= pixel_valid && (luma_offset == 5'd24 || pair_end);
       if (luma_write) begin
@@ -164,44 +179,55 @@ module cnr_delay (
       end
       if (pixel_valid) begin
         luma_offset <= (luma_offset == 5'd24 || pair_end) ? 5'd0 : luma_offset + 5'd1;
+        luma_last <= luma_offset;
       end
-      luma_used <= luma_used + (luma_open ? 10'd1 : 10'd0) - (luma_release ? 10'd1 : 10'd0);
+      if (luma_open) begin
+        luma_opened <= luma_opened + 10'd1;
+      end
+      if (luma_release) begin
+        luma_released <= luma_released + 10'd1;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pixel_valid) begin
-      luma_staging[luma_offset] <= pixel_y;
+  // One clock gate for each pixel of the staged word
+  logic [24:0] luma_staging_clock;
+
+  for (genvar k = 0; k < 25; k++) begin : g_luma_staging
+    cnr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (pixel_valid && luma_offset == 5'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (luma_staging_clock[k])
+    );
+
+    always_ff @(posedge luma_staging_clock[k]) begin
+      luma_staging[k] <= pixel_y;
     end
   end
 
   // Readers
-  logic [1:0][249:0] luma_read_data;
-  logic              guide_request;
-  logic [9:0]        guide_word;
-  logic              guide_grant;
-  logic              anchor1_request;
-  logic [9:0]        anchor1_word;
-  logic              anchor1_grant;
-  logic              anchor2_request;
-  logic [9:0]        anchor2_word;
-  logic              anchor2_grant;
-  logic              output_request;
-  logic [9:0]        output_read_word;
-  logic              output_grant;
+  logic [1:0][254:0] luma_read_data;
+  logic [1:0][249:0] reader_data;
+  logic [3:0]        read_request;
+  logic [3:0][9:0]   read_word;
+  logic [3:0]        read_grant;
+  logic [3:0]        read_done;
   logic              guide_valid;
 
   cnr_luma_reader #(.STEP(2), .FIRST_PAIR(0), .PAIR_STEP(1)) u_guide_reader (
     .clk                (clk),
     .rst_n              (rst_n),
     .geometry           (geometry),
+    .pair_words         (pair_words),
     .input_frame_seen   (input_frame_seen),
     .input_frame_parity (input_frame_parity),
     .write_word         (luma_write_word),
-    .read_request       (guide_request),
-    .read_word          (guide_word),
-    .read_grant         (guide_grant),
-    .bank_data          (luma_read_data),
+    .read_request       (read_request[1]),
+    .read_word          (read_word[1]),
+    .read_grant         (read_grant[1]),
+    .read_done          (read_done[1]),
+    .bank_data          (reader_data),
     .pop                (insert_pop),
     .pixel_valid        (guide_valid),
     .pixel              (insert_luma)
@@ -211,13 +237,15 @@ module cnr_delay (
     .clk                (clk),
     .rst_n              (rst_n),
     .geometry           (geometry),
+    .pair_words         (pair_words),
     .input_frame_seen   (input_frame_seen),
     .input_frame_parity (input_frame_parity),
     .write_word         (luma_write_word),
-    .read_request       (anchor1_request),
-    .read_word          (anchor1_word),
-    .read_grant         (anchor1_grant),
-    .bank_data          (luma_read_data),
+    .read_request       (read_request[2]),
+    .read_word          (read_word[2]),
+    .read_grant         (read_grant[2]),
+    .read_done          (read_done[2]),
+    .bank_data          (reader_data),
     .pop                (anchor1_pop),
     .pixel_valid        (anchor1_valid),
     .pixel              (anchor1_luma)
@@ -227,46 +255,65 @@ module cnr_delay (
     .clk                (clk),
     .rst_n              (rst_n),
     .geometry           (geometry),
+    .pair_words         (pair_words),
     .input_frame_seen   (input_frame_seen),
     .input_frame_parity (input_frame_parity),
     .write_word         (luma_write_word),
-    .read_request       (anchor2_request),
-    .read_word          (anchor2_word),
-    .read_grant         (anchor2_grant),
-    .bank_data          (luma_read_data),
+    .read_request       (read_request[3]),
+    .read_word          (read_word[3]),
+    .read_grant         (read_grant[3]),
+    .read_done          (read_done[3]),
+    .bank_data          (reader_data),
     .pop                (anchor2_pop),
     .pixel_valid        (anchor2_valid),
     .pixel              (anchor2_luma)
   );
 
-  // Output words: the next word is read ahead into output_next
+  assign reader_data[0] = luma_read_data[0][249:0];
+  assign reader_data[1] = luma_read_data[1][249:0];
+
+  // Output words: the next word is read ahead into output_next, and the
+  // current word shifts one pixel a take
   logic [249:0] output_word;
-  logic [249:0] output_next;
+  logic [254:0] output_next;
+  logic [4:0]   output_remaining;
+  logic         output_last;
   logic         output_word_valid;
   logic         output_next_valid;
+  logic         output_issued;
   logic         output_pending;
   logic         output_load;
   logic         output_next_load;
   logic [9:0]   output_ahead;
+  logic         output_written;
 
-  assign output_ahead = luma_write_word - output_read_word;
-  assign output_request = !output_next_valid && !output_pending
-                          && output_ahead != 10'd0 && !output_ahead[9];
-  assign output_load = output_next_valid
-                       && (!output_word_valid || (output_luma_take && output_luma_word_end));
+  // The read word moves at least two cycles before the next request, so the
+  // written flag may be registered
+  assign output_ahead = luma_write_word - read_word[0];
+  assign read_request[0] = !output_next_valid && !output_issued && !output_pending
+                           && output_written;
+
+  always_ff @(posedge clk) begin
+    output_written <= output_ahead != 10'd0 && !output_ahead[9];
+  end
+  assign luma_release = output_luma_take && output_last;
+  assign output_load = output_next_valid && (!output_word_valid || luma_release);
   assign output_next_load = output_pending;
-  assign luma_release = output_luma_take && output_luma_word_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_read_word <= '0;
+      read_word[0] <= '0;
+      output_issued <= 1'b0;
       output_pending <= 1'b0;
       output_word_valid <= 1'b0;
       output_next_valid <= 1'b0;
+      output_remaining <= '0;
+      output_last <= 1'b0;
     end else begin
-      output_pending <= output_request && output_grant;
-      if (output_request && output_grant) begin
-        output_read_word <= output_read_word + 10'd1;
+      output_issued <= read_request[0] && read_grant[0];
+      output_pending <= output_issued && read_done[0];
+      if (output_issued && read_done[0]) begin
+        read_word[0] <= read_word[0] + 10'd1;
       end
       if (output_pending) begin
         output_next_valid <= 1'b1;
@@ -278,22 +325,61 @@ module cnr_delay (
       end else if (luma_release) begin
         output_word_valid <= 1'b0;
       end
+      if (output_load) begin
+        output_remaining <= output_next[254:250];
+        output_last <= output_next[254:250] == 5'd0;
+      end else if (output_luma_take) begin
+        output_remaining <= output_remaining - 5'd1;
+        output_last <= output_remaining == 5'd1;
+      end
     end
   end
 
-  logic output_bank;
-  logic output_word_clock;
-  logic output_next_clock;
+  // Copies of the word's load select, which is set when the word is empty or
+  // at its last pixel
+  logic [7:0] output_select_load;
+  logic       output_select_next;
 
-  always_ff @(posedge clk) begin
-    if (output_request && output_grant) begin
-      output_bank <= output_read_word[0];
+  always_comb begin
+    if (output_load) begin
+      output_select_next = output_next[254:250] == 5'd0;
+    end else if (luma_release) begin
+      output_select_next = 1'b1;
+    end else if (output_luma_take) begin
+      output_select_next = output_remaining == 5'd1;
+    end else begin
+      output_select_next = !output_word_valid || output_last;
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_output_select_load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        output_select_load[k] <= 1'b1;
+      end else begin
+        output_select_load[k] <= output_select_next;
+      end
+    end
+  end
+
+  // Copies of the output bank for the capture select. The read word only
+  // moves on when its read is done, so in the capture cycle they hold the
+  // bank of the word read.
+  logic [7:0] output_bank;
+  logic       output_word_clock;
+  logic       output_next_clock;
+
+  for (genvar k = 0; k < 8; k++) begin : g_output_bank
+    (* keep *)
+    always_ff @(posedge clk) begin
+      output_bank[k] <= read_word[0][0];
     end
   end
 
   cnr_clock_gate u_output_word_gate (
     .clk       (clk),
-    .enable    (output_load),
+    .enable    (output_load || output_luma_take),
     .scan_en   (scan_en),
     .gated_clk (output_word_clock)
   );
@@ -306,52 +392,72 @@ module cnr_delay (
   );
 
   always_ff @(posedge output_next_clock) begin
-    output_next <= luma_read_data[output_bank];
+    for (int k = 0; k < 25; k++) begin
+      output_next[10 * k +: 10] <= luma_read_data[output_bank[k / 4]][10 * k +: 10];
+    end
+    output_next[254:250] <= luma_read_data[output_bank[7]][254:250];
   end
 
   always_ff @(posedge output_word_clock) begin
-    output_word <= output_next;
+    for (int k = 0; k < 24; k++) begin
+      output_word[10 * k +: 10] <= output_select_load[k / 3] ? output_next[10 * k +: 10]
+                                                              : output_word[10 * k + 10 +: 10];
+    end
+    output_word[249:240] <= output_next[249:240];
   end
 
   assign output_luma_valid = output_word_valid;
-  assign output_luma = output_word[10 * output_luma_offset +: 10];
+  assign output_luma = output_word[9:0];
 
-  // Bank ports: the writer first, then the output, guide and anchors
+  // Bank ports. The writer takes its bank in the cycle after the word is
+  // staged. Reads are issued a cycle ahead into a register per bank, the
+  // output first, then the guide and the anchors, and a write to the bank
+  // in the issued cycle drops the read.
   logic [1:0]       bank_enable;
   logic [1:0]       bank_write;
   logic [1:0][7:0]  bank_address;
-  logic [1:0]       bank_taken_write;
-  logic [1:0]       bank_taken_output;
-  logic [1:0]       bank_taken_guide;
-  logic [1:0]       bank_taken_anchor1;
+  logic [1:0][3:0]  bank_wanted;
+  logic [1:0][3:0]  bank_issue;
+  logic [1:0][3:0]  bank_issued;
+  logic [1:0][7:0]  bank_issue_address;
+  logic [1:0][7:0]  bank_issued_address;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_taken_write[b] = luma_write && luma_write_word[0] == 1'(b);
-      bank_taken_output[b] = bank_taken_write[b]
-                             || (output_request && output_read_word[0] == 1'(b));
-      bank_taken_guide[b] = bank_taken_output[b]
-                            || (guide_request && guide_word[0] == 1'(b));
-      bank_taken_anchor1[b] = bank_taken_guide[b]
-                              || (anchor1_request && anchor1_word[0] == 1'(b));
+      for (int r = 0; r < 4; r++) begin
+        bank_wanted[b][r] = read_request[r] && read_word[r][0] == 1'(b);
+      end
+      bank_issue[b] = bank_wanted[b] & (~bank_wanted[b] + 4'd1);
+      bank_issue_address[b] = read_word[3][8:1];
+      for (int r = 2; r >= 0; r--) begin
+        if (bank_wanted[b][r]) begin
+          bank_issue_address[b] = read_word[r][8:1];
+        end
+      end
     end
-    output_grant = !bank_taken_write[output_read_word[0]];
-    guide_grant = !bank_taken_output[guide_word[0]];
-    anchor1_grant = !bank_taken_guide[anchor1_word[0]];
-    anchor2_grant = !bank_taken_anchor1[anchor2_word[0]];
+    read_grant = bank_issue[0] | bank_issue[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_issued <= '0;
+    end else begin
+      bank_issued <= bank_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_issued_address <= bank_issue_address;
+  end
+
+  always_comb begin
+    read_done = '0;
     for (int b = 0; b < 2; b++) begin
-      bank_write[b] = bank_taken_write[b];
-      bank_enable[b] = bank_taken_anchor1[b] || (anchor2_request && anchor2_word[0] == 1'(b));
-      if (bank_taken_write[b]) begin
-        bank_address[b] = luma_write_word[8:1];
-      end else if (output_request && output_read_word[0] == 1'(b)) begin
-        bank_address[b] = output_read_word[8:1];
-      end else if (guide_request && guide_word[0] == 1'(b)) begin
-        bank_address[b] = guide_word[8:1];
-      end else if (anchor1_request && anchor1_word[0] == 1'(b)) begin
-        bank_address[b] = anchor1_word[8:1];
-      end else begin
-        bank_address[b] = anchor2_word[8:1];
+      bank_write[b] = luma_write && luma_write_word[0] == 1'(b);
+      bank_enable[b] = bank_write[b] || bank_issued[b] != 4'd0;
+      bank_address[b] = bank_write[b] ? luma_write_word[8:1] : bank_issued_address[b];
+      if (!bank_write[b]) begin
+        read_done = read_done | bank_issued[b];
       end
     end
   end
@@ -359,7 +465,7 @@ module cnr_delay (
   logic [255:0] luma_write_data;
   logic [1:0][255:0] bank_read_data;
 
-  assign luma_write_data = {6'd0, luma_staging};
+  assign luma_write_data = {1'b0, luma_last, luma_staging};
 
   cnr_sram_256x256 u_luma_delay_a (
     .clk        (clk),
@@ -379,8 +485,8 @@ module cnr_delay (
     .read_data  (bank_read_data[1])
   );
 
-  assign luma_read_data[0] = bank_read_data[0][249:0];
-  assign luma_read_data[1] = bank_read_data[1][249:0];
+  assign luma_read_data[0] = bank_read_data[0][254:0];
+  assign luma_read_data[1] = bank_read_data[1][254:0];
 
   // The hold is registered. The input then takes one more pixel before it
   // stops, which the margins of the hold thresholds cover.
@@ -441,6 +547,12 @@ module cnr_delay (
   assign raw_last_site = pixel_col == last_site[pixel_parity];
 
 
+  // A reserved row belongs to the frame of one of the two copies, and a copy
+  // that holds its width gives its slot size
+  logic [4:0] reserve_words;
+
+  assign reserve_words = (reserve_width_div8 == width_div8[0]) ? row_words[0] : row_words[1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       raw_index <= '0;
@@ -468,8 +580,7 @@ module cnr_delay (
         end
       end
       if (reserve_valid) begin
-        chroma_write_word <= chroma_write_word
-                             + 9'(cnr_pipeline_pkg::third_words(reserve_width_div8));
+        chroma_write_word <= chroma_write_word + 9'(reserve_words);
       end
     end
   end
@@ -485,9 +596,24 @@ module cnr_delay (
     end
   end
 
+  // One clock gate for each pair of the staged word
+  logic [11:0] raw_staging_clock;
+
+  for (genvar k = 0; k < 12; k++) begin : g_raw_staging
+    cnr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (chroma_site && raw_index == 4'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (raw_staging_clock[k])
+    );
+
+    always_ff @(posedge raw_staging_clock[k]) begin
+      raw_staging[k] <= {pixel_v, pixel_u};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (chroma_site) begin
-      raw_staging[raw_index] <= {pixel_v, pixel_u};
       raw_slot_words <= (pixel_row[11:2] == 10'd0) ? first_row_words[pixel_parity] : row_words[pixel_parity];
     end
     if (raw_write && raw_frame_first) begin
@@ -509,6 +635,9 @@ module cnr_delay (
   logic              raw_request;
   logic [8:0]        raw_ahead;
   logic [4:0]        raw_read_slot_words;
+  logic [8:0]        raw_next_base;
+  logic              raw_switch;
+  logic              raw_last_row;
   logic              raw_fifo_push;
   logic              raw_fifo_full;
   logic              raw_fifo_empty;
@@ -523,6 +652,16 @@ module cnr_delay (
                        && raw_ahead != 9'd0 && !raw_ahead[8];
   assign raw_fifo_push = raw_capture_valid && !raw_fifo_full;
   assign raw_push_row_end = raw_column == last_column[raw_parity];
+  assign raw_switch = raw_waiting_frame && input_frame_seen && input_frame_parity == !raw_parity
+                      && frame_base_ready;
+
+  // The row base and row change at least 32 pushes before the next row
+  // end, so the base of the next row slot and the last row flag are
+  // registered
+  always_ff @(posedge clk) begin
+    raw_next_base <= raw_row_base + 9'(raw_read_slot_words);
+    raw_last_row <= raw_row == last_row[raw_parity];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -541,12 +680,9 @@ module cnr_delay (
         raw_capture_valid <= 1'b1;
         raw_slot <= '0;
       end
-      if (raw_waiting_frame && input_frame_seen && input_frame_parity == !raw_parity
-          && frame_base_ready) begin
+      if (raw_switch) begin
         raw_waiting_frame <= 1'b0;
         raw_parity <= !raw_parity;
-        raw_row <= '0;
-        raw_column <= '0;
         raw_row_base <= frame_base[!raw_parity];
         raw_read_word <= frame_base[!raw_parity];
       end
@@ -560,10 +696,11 @@ module cnr_delay (
         if (raw_push_row_end) begin
           raw_column <= '0;
           raw_row <= raw_row + 12'd1;
-          raw_row_base <= raw_row_base + 9'(raw_read_slot_words);
-          raw_read_word <= raw_row_base + 9'(raw_read_slot_words);
-          if (raw_row == last_row[raw_parity]) begin
+          raw_row_base <= raw_next_base;
+          raw_read_word <= raw_next_base;
+          if (raw_last_row) begin
             raw_waiting_frame <= 1'b1;
+            raw_row <= '0;
           end
         end
       end
@@ -576,8 +713,7 @@ module cnr_delay (
       frame_base_ready <= 1'b0;
     end else if (raw_write && raw_frame_first) begin
       frame_base_ready <= 1'b1;
-    end else if (raw_waiting_frame && input_frame_seen && input_frame_parity == !raw_parity
-                 && frame_base_ready) begin
+    end else if (raw_switch) begin
       frame_base_ready <= 1'b0;
     end
   end
@@ -586,7 +722,7 @@ module cnr_delay (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (raw_fifo_push),
-    .push_data ({raw_row_base, raw_capture[raw_slot]}),
+    .push_data ({raw_row_base, raw_capture[0]}),
     .pop       (insert_pop),
     .empty     (raw_fifo_empty),
     .full      (raw_fifo_full),
@@ -685,9 +821,18 @@ module cnr_delay (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r0_valid) begin
-      r0_staging[r0_index] <= {r0_v, r0_u};
+  logic [11:0] r0_staging_clock;
+
+  for (genvar k = 0; k < 12; k++) begin : g_r0_staging
+    cnr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (r0_valid && r0_index == 4'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (r0_staging_clock[k])
+    );
+
+    always_ff @(posedge r0_staging_clock[k]) begin
+      r0_staging[k] <= {r0_v, r0_u};
     end
   end
 
@@ -710,6 +855,7 @@ module cnr_delay (
   logic              out_word_written;
   logic              out_row_end;
   logic [3:0]        out_rows_ahead;
+  logic              out_last_row;
 
   assign out_rows_ahead = r0_rows_written - out_row_number;
   assign out_word_written = out_rows_ahead != 4'd0 || r0_words_written > out_word;
@@ -718,6 +864,11 @@ module cnr_delay (
   assign out_fifo_push = out_capture_valid && !out_fifo_full;
   assign out_row_end = out_column == last_column[out_parity];
   assign r0_read_row_done = out_fifo_push && out_row_end;
+
+  // The row changes at least 32 pushes before the next row end
+  always_ff @(posedge clk) begin
+    out_last_row <= out_row == last_row[out_parity];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -747,7 +898,7 @@ module cnr_delay (
           out_word <= '0;
           out_row_number <= out_row_number + 4'd1;
           out_row <= out_row + 12'd1;
-          if (out_row == last_row[out_parity]) begin
+          if (out_last_row) begin
             out_row <= '0;
             out_parity <= !out_parity;
           end
@@ -760,7 +911,7 @@ module cnr_delay (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (out_fifo_push),
-    .push_data (out_capture[out_slot]),
+    .push_data (out_capture[0]),
     .pop       (output_chroma_pop),
     .empty     (out_fifo_empty),
     .full      (out_fifo_full),
@@ -832,16 +983,47 @@ module cnr_delay (
     .read_data  (chroma_read_data)
   );
 
-  assign raw_capture_load = raw_pending;
-  assign out_capture_load = out_pending;
+  // Captured words shift one pair a push. Copies of the pending flags
+  // select the load.
+  logic [5:0] raw_load;
+  logic [5:0] out_load;
+  logic       raw_capture_clock;
+  logic       out_capture_clock;
 
-  always_ff @(posedge clk) begin
-    if (raw_capture_load) begin
-      raw_capture <= chroma_read_data[239:0];
+  for (genvar k = 0; k < 6; k++) begin : g_capture_load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      raw_load[k] <= chroma_read_done && !chroma_read_output;
+      out_load[k] <= chroma_read_done && chroma_read_output;
     end
-    if (out_capture_load) begin
-      out_capture <= chroma_read_data[239:0];
+  end
+
+  cnr_clock_gate u_raw_capture_gate (
+    .clk       (clk),
+    .enable    (raw_pending || raw_fifo_push),
+    .scan_en   (scan_en),
+    .gated_clk (raw_capture_clock)
+  );
+
+  cnr_clock_gate u_out_capture_gate (
+    .clk       (clk),
+    .enable    (out_pending || out_fifo_push),
+    .scan_en   (scan_en),
+    .gated_clk (out_capture_clock)
+  );
+
+  always_ff @(posedge raw_capture_clock) begin
+    for (int k = 0; k < 11; k++) begin
+      raw_capture[k] <= raw_load[k / 2] ? chroma_read_data[20 * k +: 20] : raw_capture[k + 1];
     end
+    raw_capture[11] <= chroma_read_data[239:220];
+  end
+
+  always_ff @(posedge out_capture_clock) begin
+    for (int k = 0; k < 11; k++) begin
+      out_capture[k] <= out_load[k / 2] ? chroma_read_data[20 * k +: 20] : out_capture[k + 1];
+    end
+    out_capture[11] <= chroma_read_data[239:220];
   end
 
 endmodule

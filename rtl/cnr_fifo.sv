@@ -13,35 +13,53 @@ module cnr_fifo #(
   output logic [$clog2(DEPTH):0] count
 );
 
-  localparam int unsigned INDEX_BITS = $clog2(DEPTH);
+  localparam int unsigned COUNT_BITS = $clog2(DEPTH) + 1;
 
   logic [DEPTH-1:0][WIDTH-1:0] entries;
-  logic [INDEX_BITS-1:0]       write_index;
-  logic [INDEX_BITS-1:0]       read_index;
+  logic [DEPTH-1:0]            write_select;
+  logic [DEPTH-1:0]            read_select;
 
-  assign empty = count == 0;
-  assign full = count == ($clog2(DEPTH) + 1)'(DEPTH);
-  assign head = entries[read_index];
-
+  // One-hot pointers and registered flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= '0;
-      read_index <= '0;
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
       count <= '0;
+      empty <= 1'b1;
+      full <= 1'b0;
     end else begin
       if (push) begin
-        write_index <= write_index + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop) begin
-        read_index <= read_index + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      count <= count + ($clog2(DEPTH) + 1)'(push) - ($clog2(DEPTH) + 1)'(pop);
+      if (push && !pop) begin
+        count <= count + COUNT_BITS'(1);
+        empty <= 1'b0;
+        full <= count == COUNT_BITS'(DEPTH - 1);
+      end else if (pop && !push) begin
+        count <= count - COUNT_BITS'(1);
+        empty <= count == COUNT_BITS'(1);
+        full <= 1'b0;
+      end
     end
   end
 
+  // The free entry at the write pointer takes push_data in every cycle, so
+  // that push only moves the pointer
   always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_index] <= push_data;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (!full && write_select[k]) begin
+        entries[k] <= push_data;
+      end
+    end
+  end
+
+  always_comb begin
+    head = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      head = head | ({WIDTH{read_select[k]}} & entries[k]);
     end
   end
 

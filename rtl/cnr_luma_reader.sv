@@ -12,6 +12,7 @@ module cnr_luma_reader #(
   input  logic                                clk,
   input  logic                                rst_n,
   input  cnr_pipeline_pkg::geometry_t [1:0]   geometry,
+  input  logic [1:0][5:0]                     pair_words,
   input  logic                                input_frame_seen,
   input  logic                                input_frame_parity,
   input  logic [9:0]                          write_word,
@@ -19,6 +20,7 @@ module cnr_luma_reader #(
   output logic                                read_request,
   output logic [9:0]                          read_word,
   input  logic                                read_grant,
+  input  logic                                read_done,
   input  logic [1:0][249:0]                   bank_data,
 
   input  logic                                pop,
@@ -28,6 +30,8 @@ module cnr_luma_reader #(
 
   localparam int unsigned SLOTS = (25 + STEP - 1) / STEP;
   localparam int unsigned ROW_SHIFT = (PAIR_STEP == 1) ? 2 : (PAIR_STEP == 2) ? 1 : 0;
+  localparam int unsigned COLUMN_SHIFT = 3 - $clog2(STEP);
+  localparam int unsigned SELECT_COPIES = (SLOTS + 3) / 4;
 
   logic               waiting_frame;
   logic               parity;
@@ -36,34 +40,51 @@ module cnr_luma_reader #(
   logic [4:0]         offset;
   logic [9:0]         pair_base;
   logic               capture_valid;
+  logic               read_issued;
   logic               read_pending;
-  logic               read_bank;
-  logic [4:0]         read_offset;
   logic [SLOTS-1:0][9:0] slots;
   logic [$clog2(SLOTS+1)-1:0] slot_index;
 
-  // Geometry of the current and the next frame
-  logic [6:0]  width_div8;
-  logic [6:0]  next_width_div8;
-  logic [5:0]  pair_words;
-  logic [5:0]  next_pair_words;
-  logic [11:0] rows;
-  logic [8:0]  columns;
+  // Constants of the next frame, loaded while the reader waits for it. The
+  // reader moves on a cycle after the frame has started, when they and the
+  // first read word hold the new frame's values.
+  logic [8:0]  last_column;
+  logic [11:0] last_row;
+  logic [7:0]  step_words;
+  logic [5:0]  frame_words;
+  logic        frame_ready;
 
-  assign width_div8 = geometry[parity].width_div8;
-  assign next_width_div8 = geometry[!parity].width_div8;
-  assign pair_words = cnr_pipeline_pkg::luma_pair_words(width_div8);
-  assign next_pair_words = cnr_pipeline_pkg::luma_pair_words(next_width_div8);
-  assign rows = 12'(geometry[parity].height_div8) << ROW_SHIFT;
-  assign columns = 9'((10'(width_div8) << 3) >> $clog2(STEP));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_ready <= 1'b0;
+    end else begin
+      frame_ready <= waiting_frame && input_frame_seen && input_frame_parity == !parity;
+    end
+  end
 
-  // Word requests
-  logic written;
+  always_ff @(posedge clk) begin
+    if (waiting_frame) begin
+      last_column <= 9'((10'(geometry[!parity].width_div8) << COLUMN_SHIFT) - 10'd1);
+      last_row <= (12'(geometry[!parity].height_div8) << ROW_SHIFT) - 12'd1;
+      step_words <= 8'(pair_words[!parity]) * 8'(PAIR_STEP);
+      frame_words <= pair_words[!parity];
+    end
+  end
+
+  // Word requests. The written flag is registered, so a request waits a
+  // cycle after the read word has moved.
+  logic       written;
+  logic       word_moved;
   logic [9:0] ahead;
 
   assign ahead = write_word - read_word;
-  assign written = ahead != 10'd0 && !ahead[9];
-  assign read_request = !waiting_frame && !capture_valid && !read_pending && written;
+
+  always_ff @(posedge clk) begin
+    written <= ahead != 10'd0 && !ahead[9];
+  end
+
+  assign read_request = !waiting_frame && !capture_valid && !read_issued && !read_pending
+                        && !word_moved && written;
 
   // FIFO of pixels
   logic       fifo_push;
@@ -94,8 +115,12 @@ module cnr_luma_reader #(
 
   assign next_offset = 6'(offset) + 6'(STEP);
   assign word_end = next_offset >= 6'd25;
-  assign row_end = column == columns - 9'd1;
-  assign frame_end = row == rows - 12'd1;
+  assign row_end = column == last_column;
+
+  // A row takes at least eight pushes, so the last row flag is registered
+  always_ff @(posedge clk) begin
+    frame_end <= row == last_row;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,24 +132,27 @@ module cnr_luma_reader #(
       pair_base <= '0;
       read_word <= '0;
       capture_valid <= 1'b0;
+      word_moved <= 1'b0;
+      read_issued <= 1'b0;
       read_pending <= 1'b0;
       slot_index <= '0;
     end else begin
-      read_pending <= read_request && read_grant;
+      read_issued <= read_request && read_grant;
+      word_moved <= fifo_push && (word_end || row_end);
+      read_pending <= read_issued && read_done;
       if (read_pending) begin
         capture_valid <= 1'b1;
         slot_index <= '0;
       end
 
       // Next frame: its first row pair follows the last pair of this one
-      if (waiting_frame && input_frame_seen && input_frame_parity == !parity) begin
+      if (waiting_frame) begin
+        read_word <= pair_base + 10'(pair_words[!parity]) * 10'(FIRST_PAIR);
+      end
+      if (waiting_frame && frame_ready) begin
         waiting_frame <= 1'b0;
         parity <= !parity;
-        row <= '0;
-        column <= '0;
-        offset <= '0;
-        pair_base <= pair_base + 10'(next_pair_words) * 10'(FIRST_PAIR);
-        read_word <= pair_base + 10'(next_pair_words) * 10'(FIRST_PAIR);
+        pair_base <= read_word;
       end
 
       if (fifo_push) begin
@@ -141,32 +169,53 @@ module cnr_luma_reader #(
           column <= '0;
           offset <= '0;
           row <= row + 12'd1;
-          pair_base <= pair_base + 10'(pair_words) * 10'(PAIR_STEP);
-          read_word <= pair_base + 10'(pair_words) * 10'(PAIR_STEP);
+          pair_base <= pair_base + 10'(step_words);
+          read_word <= pair_base + 10'(step_words);
           if (frame_end) begin
             waiting_frame <= 1'b1;
-            pair_base <= pair_base + 10'(pair_words);
+            row <= '0;
+            pair_base <= pair_base + 10'(frame_words);
           end
         end
       end
     end
   end
 
-  // Capture of the word, read data registered
-  always_ff @(posedge clk) begin
-    if (read_request && read_grant) begin
-      read_bank <= read_word[0];
-      read_offset <= offset;
-    end
-    if (read_pending) begin
-      for (int k = 0; k < SLOTS; k++) begin
-        slots[k] <= '0;
+  // Capture select, one-hot in bank and offset, in copies of at most four
+  // slots each. The word and offset hold from the request to the capture.
+  logic [SELECT_COPIES-1:0][1:0][STEP-1:0] capture_select;
+
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_capture_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 2; b++) begin
         for (int o = 0; o < STEP; o++) begin
-          if (read_offset == 5'(o) && o + STEP * k < 25) begin
-            slots[k] <= bank_data[read_bank][10 * (o + STEP * k) +: 10];
+          capture_select[c][b][o] <= read_word[0] == 1'(b) && offset == 5'(o);
+        end
+      end
+    end
+  end
+
+  // Pixels of the word in the read data
+  logic [SLOTS-1:0][9:0] capture_data;
+
+  always_comb begin
+    capture_data = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int o = 0; o < STEP; o++) begin
+          if (o + STEP * k < 25) begin
+            capture_data[k] = capture_data[k] | ({10{capture_select[k / 4][b][o]}}
+                                                 & bank_data[b][10 * (o + STEP * k) +: 10]);
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      slots <= capture_data;
     end
   end
 
