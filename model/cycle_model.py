@@ -10,6 +10,9 @@ LUMA_PIXELS_PER_WORD = 25
 CHROMA_PAIRS_PER_WORD = 12
 COARSE_ROW_WORDS = 256
 IDLE_FLUSH_CYCLES = 64
+# A level-0 job goes only while fewer contexts than this wait for their R0
+# jobs, as in cnr_coarse_store (8 entries)
+CONTEXT_LIMIT = 7
 INFINITE = 1 << 60
 
 
@@ -79,8 +82,9 @@ class Stream:
 
 class Model:
     def __init__(self, frames_spec, lanes, filter_latency, upsampler_latency,
-                 coarse_word_bits):
+                 coarse_word_bits, context_limit=CONTEXT_LIMIT):
         self.slot = ceil_div(25, lanes)
+        self.context_limit = context_limit
         self.lanes = lanes
         self.filter_latency = filter_latency
         self.upsampler_latency = upsampler_latency
@@ -160,6 +164,7 @@ class Model:
         self.filter_results = collections.deque()
         self.upsampler_results = collections.deque()
         self.r0_pending = collections.deque()
+        self.contexts = 0
 
         self.f1_done = {}
         self.f2_done = {}
@@ -373,6 +378,9 @@ class Model:
         level, f, r, c = job
         if level != 0:
             return True
+        # A level-0 job keeps its context from its slot to its R0 job
+        if self.contexts >= self.context_limit:
+            return False
         frame = self.frames[f]
         m = r >> 1
         j = min((c + 1) >> 1, frame.columns[1] - 1)
@@ -429,6 +437,7 @@ class Model:
         self.next_slot = t + self.slot
         self.filter_jobs += 1
         if level == 0:
+            self.contexts += 1
             if self.frames[f].pixel(2 * row, 2 * c) + frame.luma_capacity() < self.input_count:
                 self.late["level 0"] += 1
         if level == 2:
@@ -450,12 +459,13 @@ class Model:
             self.f2_done_time[(f, row, c)] = t + 1
             self.l2_live.setdefault((f, row), t)
         else:
-            self.r0_pending.append((t + 2, (f, row, c)))
+            self.r0_pending.append((t + 3, (f, row, c)))
 
     def upsampler_step(self):
         t = self.cycle
         if self.r0_pending and self.r0_pending[0][0] <= t:
             _, job = self.r0_pending.popleft()
+            self.contexts -= 1
             self.upsampler_results.append((t + self.upsampler_latency, 0, job))
             f, r, c = job
             frame = self.frames[f]
@@ -700,6 +710,7 @@ def main():
     parser.add_argument("--filter-latency", type=int, default=None)
     parser.add_argument("--upsampler-latency", type=int, default=13)
     parser.add_argument("--coarse-word-bits", type=int, default=128)
+    parser.add_argument("--context-limit", type=int, default=CONTEXT_LIMIT)
     args = parser.parse_args()
 
     header = ("lanes", "frames", "px/kcycle", "stall", "late", "lag px", "luma",
@@ -707,10 +718,11 @@ def main():
     print(" ".join(f"{h:>9}" for h in header))
     failed = False
     for lanes in args.lanes:
-        latency = args.filter_latency or 12 + ceil_div(25, lanes)
+        latency = args.filter_latency or 13 + ceil_div(25, lanes)
         for name in args.scenarios:
             spec = SCENARIOS[name]
-            model = Model(spec, lanes, latency, args.upsampler_latency, args.coarse_word_bits)
+            model = Model(spec, lanes, latency, args.upsampler_latency, args.coarse_word_bits,
+                          args.context_limit)
             model.run(4 * model.total_pixels + 200000)
             span = model.last_input - model.first_input + 1
             rate = 1000 * model.input_count // span
