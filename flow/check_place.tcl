@@ -118,17 +118,21 @@ foreach net {VDD VSS} {
   verdict grid_$net [expr {!$broken}] $message
 }
 
-# Slack at placement, slow corner for setup and fast for hold
-estimate_parasitics -placement
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $report_dir/setup_$mode.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_$mode.rpt
-puts $verdicts [format "FIGURE wns_ps %.1f" $setup_slack]
-puts $verdicts [format "FIGURE tns_ps %.1f" $setup_tns]
-puts $verdicts [format "FIGURE hold_ps %.1f" $hold_slack]
-puts [format "%s: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" $mode $setup_slack $setup_tns $hold_slack]
+# Slack at placement in functional mode, slow corner for setup and fast for hold
+if {$mode eq "func"} {
+  estimate_parasitics -placement
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $report_dir/setup_$mode.rpt
+  report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end \
+    > $report_dir/setup_endpoints_$mode.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_$mode.rpt
+  puts $verdicts [format "FIGURE wns_ps %.1f" $setup_slack]
+  puts $verdicts [format "FIGURE tns_ps %.1f" $setup_tns]
+  puts $verdicts [format "FIGURE hold_ps %.1f" $hold_slack]
+  puts [format "worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" $setup_slack $setup_tns $hold_slack]
+}
 
 puts $verdicts "DONE $failures failed"
 close $verdicts

@@ -24,12 +24,19 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# The stock report after each stage took minutes at 140,000 cells; make check-place
+# reports the placed timing instead
+export SKIP_REPORT_METRICS = 1
+
 # Synthesis
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_MEMORY_MAX_BITS = 8192
 
-# Floorplan
+# Floorplan. Timing repair on wire-load models took minutes an iteration at
+# 140,000 cells and gained little, so the buffers from synthesis are removed here
+# and placement buffers and sizes by wire.
+export REMOVE_ABC_BUFFERS = 1
 -include $(WORK_HOME)/floorplan.mk
 export FOOTPRINT_TCL = $(FLOW_DIR)/place_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

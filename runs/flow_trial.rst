@@ -1,0 +1,56 @@
+Flow trial on a stand-in top
+============================
+
+Before the full RTL landed we ran the flow through placement on a stand-in
+top that was never committed. It had the real ports, the six macros under
+their real instance paths, the input unit, ring node and table set of that
+day, and a small multiply-add datapath: 27,000 cells, 4,029 flops and four
+clock gates. Its timing says nothing about cnr. The run only proved the
+scripts and settled how the flow treats scan and supplies.
+
+What the trial changed
+----------------------
+
+The scan swap ran on 4,029 flops and kept the four reset synchronizer flops.
+With the functional SDC in the flow, ``scan_en`` was a constant by case
+analysis, so repair_design did not buffer it and left one net with 4,034
+loads::
+
+    max slew violation count 4034
+
+The flow now reads ``constraints/cnr_flow.sdc``, which has the functional
+clocks and leaves ``scan_en`` and ``scan_mode`` free. Sign-off keeps its two
+modes with case analysis.
+
+Buffering the scan ports with insert_buffer after global placement stopped
+the stage::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+The stitching script now adds the port buffers itself with odb. The same run
+showed that a buffer added by repair_design had no supply connection::
+
+    FAIL supply_pins 2 unconnected wire3625/VDD wire3625/VSS
+
+``flow/connect_supplies.tcl`` runs global_connect after detailed placement.
+
+The first early sign-off run failed on three points of the constraints:
+a comment shared by two exceptions, an early derate on the macros' setup and
+hold times (which eases hold) and ports that no ``[[timing.port]]`` covered
+in shift mode or at all (scan ports, drivers and loads). After the fixes it
+gave SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc
+passing.
+
+============================= ================== =================
+Check                         first run          after the fixes
+============================= ================== =================
+signoff --early               FAIL (sdc, except) PARTIAL, all pass
+check-place, func             2 failed           passed on the first real placement
+check_floorplan.py            1 failed (groups)  51 passed
+============================= ================== =================
+
+The check on the stand-in counted 368 or 369 flops in each of chains 0 to 7
+and 1,082 in chain 8. Shift mode reports endpoints behind clock gates as
+unconstrained in OpenSTA, because a gate whose test enable is held at 1
+passes no edge there. check-place leaves that mode's endpoint check to the
+early sign-off run, which times those registers.
