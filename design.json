@@ -75,7 +75,8 @@
       "+test=max_height",
       "+test=framing",
       "+test=ring",
-      "+test=zero_weight"
+      "+test=zero_weight",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/specification.rst",

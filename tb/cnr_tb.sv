@@ -4,7 +4,7 @@
 module cnr_tb;
 
   // Case sizes
-  localparam int MAX_BEATS = 266240;
+  localparam int MAX_BEATS = 311296;
   localparam int MAX_RING_BEATS = 4096;
   localparam int MAX_COUNT_WORDS = 1029;
   localparam int MAX_FRAMES = MAX_COUNT_WORDS - 5;
@@ -15,6 +15,11 @@ module cnr_tb;
   localparam int MAX_CYCLES = 2000000;
   localparam int MAX_ERRORS = 20;
   localparam int MAX_POLLS = 20000;
+
+  // Output back-pressure
+  localparam int SINK_BURST_MAX = 32;
+  localparam int LONG_STALL_CYCLES = 20000;
+  localparam int LUMA_DELAY_PIXELS = 512 * 25;
 
   // Ring register map
   localparam logic [9:0] ADDRESS_BLEND_BETA = 10'h07A;
@@ -126,6 +131,22 @@ module cnr_tb;
   logic [33:0] output_held_beat;
   int unsigned source_random;
   int unsigned sink_random;
+
+  // Sink bursts and long output stalls
+  typedef enum int {STALL_NONE, STALL_HOLDING, STALL_RELEASED} stall_phase_t;
+  bit sink_bursts;
+  bit sink_burst_ready;
+  int sink_burst_left;
+  longint sink_cycles;
+  longint sink_ready_cycles;
+  int long_stall_beats [$];
+  int long_stall_left;
+  stall_phase_t stall_phase;
+  longint stall_start_cycle;
+  longint stall_last_ready_cycle;
+  longint stall_release_cycle;
+  int stall_start_output;
+  int stall_start_accepted;
 
   // Ring side state
   typedef struct {
@@ -242,48 +263,93 @@ module cnr_tb;
   endfunction
 
   task automatic load_case(input string name);
+    input_total = 0;
+    output_total = 0;
+    ring_total = 0;
+    frame_total = 0;
+    mismatch_expected = 0;
+    case_name = "";
+    append_case(name);
+  endtask
+
+  // A case appended to the loaded one runs on from its last frame without a
+  // reset. Its first frame writes back the reset value of every table that the
+  // cases before it wrote, so that it starts on the tables it was made with.
+  task automatic append_case(input string name);
     string directory;
+    int input_base;
+    int output_base;
+    int ring_base;
+    int frame_base;
+    int ring_count;
     int frame;
+    bit written [128];
     directory = {case_root, "/", name};
-    case_name = name;
-    foreach (count_words[i]) begin
-      count_words[i] = 32'hffffffff;
-    end
+    case_name = (case_name == "") ? name : {case_name, "+", name};
     if (!file_exists({directory, "/count.hex"}) || !file_exists({directory, "/input.hex"})
         || !file_exists({directory, "/output.hex"}) || !file_exists({directory, "/ring.hex"})) begin
       fail($sformatf("case %s is missing a file in %s", name, directory));
       finish_run();
     end
+    input_base = input_total;
+    output_base = output_total;
+    frame_base = frame_total;
+
+    // Tables back to their reset values
+    foreach (written[a]) begin
+      written[a] = 1'b0;
+    end
+    for (int r = 0; r < ring_total; r++) begin
+      if (is_table(ring_lines[r][25:16])) begin
+        written[ring_lines[r][22:16]] = 1'b1;
+      end
+    end
+    ring_base = ring_total;
+    for (int a = 0; a < 128; a++) begin
+      if (written[a]) begin
+        ring_lines[ring_base] = {8'(frame_base), write_request(10'(a), reset_value(10'(a)))};
+        ring_base = ring_base + 1;
+      end
+    end
+
+    foreach (count_words[i]) begin
+      count_words[i] = 32'hffffffff;
+    end
     $readmemh({directory, "/count.hex"}, count_words);
-    input_total = int'(count_words[0]);
-    output_total = int'(count_words[1]);
-    ring_total = int'(count_words[2]);
-    frame_total = int'(count_words[3]);
-    mismatch_expected = int'(count_words[4]);
-    if (input_total <= 0 || input_total > MAX_BEATS || output_total <= 0 || output_total > MAX_BEATS
-        || ring_total < 0 || ring_total > MAX_RING_BEATS || frame_total <= 0 || frame_total > MAX_FRAMES
-        || count_words[5 + frame_total - 1] == 32'hffffffff) begin
+    ring_count = int'(count_words[2]);
+    if (int'(count_words[0]) <= 0 || input_base + int'(count_words[0]) > MAX_BEATS
+        || int'(count_words[1]) <= 0 || output_base + int'(count_words[1]) > MAX_BEATS
+        || ring_count < 0 || ring_base + ring_count > MAX_RING_BEATS
+        || int'(count_words[3]) <= 0 || frame_base + int'(count_words[3]) > MAX_FRAMES
+        || count_words[5 + count_words[3] - 1] == 32'hffffffff) begin
       fail($sformatf("case %s has unusable counts", name));
       finish_run();
     end
-    for (int f = 0; f < frame_total; f++) begin
-      frame_first[f] = int'(count_words[5 + f]);
+    input_total = input_base + int'(count_words[0]);
+    output_total = output_base + int'(count_words[1]);
+    ring_total = ring_base + ring_count;
+    frame_total = frame_base + int'(count_words[3]);
+    mismatch_expected = (mismatch_expected + int'(count_words[4])) % 256;
+    for (int f = frame_base; f < frame_total; f++) begin
+      frame_first[f] = input_base + int'(count_words[5 + f - frame_base]);
     end
 
     // Sentinels show a file shorter than its count
     input_beats[input_total - 1] = 36'hfffffffff;
     output_beats[output_total - 1] = 36'hfffffffff;
-    ring_lines[0] = 40'hffffffffff;
-    if (ring_total > 0) begin
+    if (ring_count > 0) begin
       ring_lines[ring_total - 1] = 40'hffffffffff;
     end
-    $readmemh({directory, "/input.hex"}, input_beats);
-    $readmemh({directory, "/output.hex"}, output_beats);
-    $readmemh({directory, "/ring.hex"}, ring_lines);
+    $readmemh({directory, "/input.hex"}, input_beats, input_base);
+    $readmemh({directory, "/output.hex"}, output_beats, output_base);
+    $readmemh({directory, "/ring.hex"}, ring_lines, ring_base);
     if (input_beats[input_total - 1] == 36'hfffffffff || output_beats[output_total - 1] == 36'hfffffffff
-        || (ring_total > 0 && ring_lines[ring_total - 1] == 40'hffffffffff)) begin
+        || (ring_count > 0 && ring_lines[ring_total - 1] == 40'hffffffffff)) begin
       fail($sformatf("case %s has a file shorter than its count", name));
       finish_run();
+    end
+    for (int r = ring_base; r < ring_total; r++) begin
+      ring_lines[r][39:32] = ring_lines[r][39:32] + 8'(frame_base);
     end
 
     // Ring writes grouped by frame
@@ -292,7 +358,7 @@ module cnr_tb;
     for (int r = 0; r < ring_total; r++) begin
       if (int'(ring_lines[r][39:32]) < frame || int'(ring_lines[r][39:32]) >= frame_total
           || ring_lines[r][31:28] != 4'b0100 || ring_lines[r][27:26] != 2'b00) begin
-        fail($sformatf("case %s ring line %0d is not an ordered write request", name, r));
+        fail($sformatf("case %s ring line %0d is not an ordered write request", case_name, r));
         finish_run();
       end
       while (frame < int'(ring_lines[r][39:32])) begin
@@ -304,7 +370,7 @@ module cnr_tb;
       frame = frame + 1;
       ring_first[frame] = ring_total;
     end
-    $display("case %s: %0d input beats, %0d output beats, %0d ring writes, %0d frames", name,
+    $display("case %s: %0d input beats, %0d output beats, %0d ring writes, %0d frames", case_name,
              input_total, output_total, ring_total, frame_total);
   endtask
 
@@ -574,6 +640,42 @@ module cnr_tb;
 
   // Pixel source, sink and checks
 
+  // Ready bursts of 1 to SINK_BURST_MAX cycles, and idle bursts whose mean
+  // length gives ready_percent
+  function automatic int burst_length(input bit ready);
+    int idle_span;
+    if (ready) begin
+      return 1 + int'(next_random(sink_random) % SINK_BURST_MAX);
+    end
+    idle_span = (SINK_BURST_MAX + 1) * (100 - ready_percent) / ready_percent - 1;
+    if (idle_span < 1) begin
+      idle_span = 1;
+    end
+    return 1 + int'(next_random(sink_random) % idle_span);
+  endfunction
+
+  // The output has moved for the first time since a long stall began, so the
+  // input must have been held in the cycle before.
+  task automatic check_stall_end();
+    int accepted;
+    accepted = input_accepted - stall_start_accepted;
+    if (!s_axis_tvalid || input_index >= source_limit) begin
+      fail("bench error: the source ran out of beats during a long output stall");
+    end
+    else if (stall_last_ready_cycle == clock_cycle) begin
+      fail($sformatf("s_axis_tready high at the end of the long output stall from output beat %0d",
+                     stall_start_output));
+    end
+    if (accepted > LUMA_DELAY_PIXELS) begin
+      fail($sformatf("%0d input beats accepted while no output beat moved, more than the luma delay holds",
+                     accepted));
+    end
+    $display("long output stall from output beat %0d: %0d cycles, %0d input beats accepted, s_axis_tready low for the last %0d",
+             stall_start_output, clock_cycle - stall_start_cycle, accepted, clock_cycle - stall_last_ready_cycle);
+    stall_phase = STALL_RELEASED;
+    stall_release_cycle = clock_cycle;
+  endtask
+
   always @(posedge clk) begin
     logic [33:0] beat;
     logic [33:0] expected;
@@ -671,8 +773,56 @@ module cnr_tb;
       end
     end
 
+    // Input side of a long output stall
+    if (pixel_checking && stall_phase == STALL_HOLDING) begin
+      if (s_axis_tready) begin
+        stall_last_ready_cycle = clock_cycle;
+      end
+      if (m_axis_tvalid && m_axis_tready) begin
+        check_stall_end();
+      end
+    end
+    else if (pixel_checking && stall_phase == STALL_RELEASED) begin
+      if (s_axis_tready) begin
+        $display("  s_axis_tready rose %0d cycles after the output moved again", clock_cycle - stall_release_cycle);
+        stall_phase = STALL_NONE;
+      end
+      else if (clock_cycle - stall_release_cycle >= LONG_STALL_CYCLES) begin
+        fail($sformatf("s_axis_tready still low %0d cycles after the output moved again", LONG_STALL_CYCLES));
+        stall_phase = STALL_NONE;
+      end
+    end
+
     // Sink readiness
-    m_axis_tready <= random_chance(sink_random, ready_percent);
+    if (long_stall_left > 0) begin
+      long_stall_left = long_stall_left - 1;
+      m_axis_tready <= 1'b0;
+    end
+    else if (sink_active && long_stall_beats.size() > 0 && output_index >= long_stall_beats[0]) begin
+      void'(long_stall_beats.pop_front());
+      long_stall_left = LONG_STALL_CYCLES - 1;
+      stall_phase = STALL_HOLDING;
+      stall_start_cycle = clock_cycle;
+      stall_last_ready_cycle = clock_cycle;
+      stall_start_output = output_index;
+      stall_start_accepted = input_accepted;
+      m_axis_tready <= 1'b0;
+    end
+    else if (sink_bursts) begin
+      if (sink_burst_left == 0) begin
+        sink_burst_ready = !sink_burst_ready;
+        sink_burst_left = burst_length(sink_burst_ready);
+      end
+      sink_burst_left = sink_burst_left - 1;
+      sink_cycles = sink_cycles + 1;
+      if (sink_burst_ready) begin
+        sink_ready_cycles = sink_ready_cycles + 1;
+      end
+      m_axis_tready <= sink_burst_ready;
+    end
+    else begin
+      m_axis_tready <= random_chance(sink_random, ready_percent);
+    end
   end
 
   // Watchdog
@@ -804,6 +954,10 @@ module cnr_tb;
 
   task automatic run_case(input string name, input int valid_chance, input int ready_chance);
     load_case(name);
+    run_loaded(valid_chance, ready_chance);
+  endtask
+
+  task automatic run_loaded(input int valid_chance, input int ready_chance);
     schedule_done = 1'b0;
     start_stream(input_total, valid_chance, ready_chance);
     if (ring_first[0] != ring_first[1]) begin
@@ -814,6 +968,24 @@ module cnr_tb;
     join_none
     finish_stream();
     check_final_status();
+  endtask
+
+  // A tall frame and then the wide frames of case workload, the sink ready in
+  // bursts 30% of the cycles and stalled for LONG_STALL_CYCLES in the middle of
+  // the tall frame and in its bottom rows
+  task automatic back_pressure();
+    int tall_beats;
+    load_case("max_height");
+    tall_beats = output_total;
+    append_case("workload");
+    long_stall_beats.push_back(tall_beats / 2);
+    long_stall_beats.push_back(tall_beats - 8 * 64);
+    sink_bursts = 1'b1;
+    run_loaded(100, 30);
+    $display("sink ready in %0d of %0d cycles outside the long stalls", sink_ready_cycles, sink_cycles);
+    if (long_stall_beats.size() != 0 || stall_phase != STALL_NONE) begin
+      fail("bench error: a long output stall did not take place");
+    end
   endtask
 
   // Read every mapped register and some unmapped ones
@@ -1156,6 +1328,18 @@ module cnr_tb;
     output_column = 0;
     output_held = 1'b0;
     output_held_beat = 34'd0;
+    sink_bursts = 1'b0;
+    sink_burst_ready = 1'b0;
+    sink_burst_left = 0;
+    sink_cycles = 0;
+    sink_ready_cycles = 0;
+    long_stall_left = 0;
+    stall_phase = STALL_NONE;
+    stall_start_cycle = 0;
+    stall_last_ready_cycle = 0;
+    stall_release_cycle = 0;
+    stall_start_output = 0;
+    stall_start_accepted = 0;
     ring_pushed = 0;
     ring_completed = 0;
     ring_release_edges = 0;
@@ -1220,6 +1404,7 @@ module cnr_tb;
       "framing": run_case("framing", 100, 100);
       "ring": ring_protocol();
       "zero_weight": run_case("zero_weight", 100, 100);
+      "backpressure": back_pressure();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
