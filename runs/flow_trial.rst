@@ -54,3 +54,18 @@ and 1,082 in chain 8. Shift mode reports endpoints behind clock gates as
 unconstrained in OpenSTA, because a gate whose test enable is held at 1
 passes no edge there. check-place leaves that mode's endpoint check to the
 early sign-off run, which times those registers.
+
+The floorplan check on a bad input
+----------------------------------
+
+``make check-floorplan-bad`` runs ``scripts/check_floorplan.py`` on
+``tests/cases/floorplan_bad/cnr_bad.def``, a hand-made floorplan with a 3:1
+die, macros off the south edge, one turned R270, one facing the west edge,
+channels blocked or shared, the stream-in valid on the north edge and
+``ring_clk`` on M8. The check exited 1 with::
+
+    FAIL outline_aspect die 300.00 x 100.00 um, 3.000:1
+    FAIL macro_orientation/u_coarse_rows R270
+    FAIL macro_channel/u_luma_delay_b 10 um strip, blocked by ['u_chroma_buffer']
+    FAIL pin_sides 2 misplaced ['s_axis_tvalid north', 'ring_clk on M8']
+    23 passed, 18 failed
