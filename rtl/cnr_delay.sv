@@ -553,6 +553,21 @@ module cnr_delay (
 
   assign reserve_words = (reserve_width_div8 == width_div8[0]) ? row_words[0] : row_words[1];
 
+  // Write pointer steps: a word, the rest of a row slot, or a reserved slot.
+  // Reservations come only while the input is idle, so never with a raw
+  // write.
+  logic [4:0] chroma_step;
+
+  always_comb begin
+    if (!raw_write) begin
+      chroma_step = reserve_words;
+    end else if (raw_row_end) begin
+      chroma_step = raw_slot_words - raw_words_written;
+    end else begin
+      chroma_step = 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       raw_index <= '0;
@@ -572,15 +587,13 @@ module cnr_delay (
       end
       if (raw_write) begin
         raw_frame_first <= 1'b0;
-        chroma_write_word <= chroma_write_word + 9'd1;
         raw_words_written <= raw_words_written + 5'd1;
         if (raw_row_end) begin
-          chroma_write_word <= chroma_write_word + 9'(raw_slot_words - raw_words_written);
           raw_words_written <= '0;
         end
       end
-      if (reserve_valid) begin
-        chroma_write_word <= chroma_write_word + 9'(reserve_words);
+      if (raw_write || reserve_valid) begin
+        chroma_write_word <= chroma_write_word + 9'(chroma_step);
       end
     end
   end
@@ -651,7 +664,6 @@ module cnr_delay (
                        && !(chroma_read_issued && !chroma_read_output)
                        && raw_ahead != 9'd0 && !raw_ahead[8];
   assign raw_fifo_push = raw_capture_valid && !raw_fifo_full;
-  assign raw_push_row_end = raw_column == last_column[raw_parity];
   assign raw_switch = raw_waiting_frame && input_frame_seen && input_frame_parity == !raw_parity
                       && frame_base_ready;
 
@@ -669,6 +681,7 @@ module cnr_delay (
       raw_waiting_frame <= 1'b1;
       raw_row <= '0;
       raw_column <= '0;
+      raw_push_row_end <= 1'b0;
       raw_read_word <= '0;
       raw_row_base <= '0;
       raw_capture_valid <= 1'b0;
@@ -689,12 +702,14 @@ module cnr_delay (
       if (raw_fifo_push) begin
         raw_slot <= raw_slot + 4'd1;
         raw_column <= raw_column + 9'd1;
+        raw_push_row_end <= raw_column + 9'd1 == last_column[raw_parity];
         if (raw_slot == 4'd11 || raw_push_row_end) begin
           raw_capture_valid <= 1'b0;
           raw_read_word <= raw_read_word + 9'd1;
         end
         if (raw_push_row_end) begin
           raw_column <= '0;
+          raw_push_row_end <= 1'b0;
           raw_row <= raw_row + 12'd1;
           raw_row_base <= raw_next_base;
           raw_read_word <= raw_next_base;
@@ -862,7 +877,6 @@ module cnr_delay (
   assign out_request = !r0_read_empty && !out_capture_valid && !out_pending
                        && !(chroma_read_issued && chroma_read_output) && out_word_written;
   assign out_fifo_push = out_capture_valid && !out_fifo_full;
-  assign out_row_end = out_column == last_column[out_parity];
   assign r0_read_row_done = out_fifo_push && out_row_end;
 
   // The row changes at least 32 pushes before the next row end
@@ -877,6 +891,7 @@ module cnr_delay (
       out_row_number <= '0;
       out_word <= '0;
       out_column <= '0;
+      out_row_end <= 1'b0;
       out_capture_valid <= 1'b0;
       out_pending <= 1'b0;
       out_slot <= '0;
@@ -889,12 +904,14 @@ module cnr_delay (
       if (out_fifo_push) begin
         out_slot <= out_slot + 4'd1;
         out_column <= out_column + 9'd1;
+        out_row_end <= out_column + 9'd1 == last_column[out_parity];
         if (out_slot == 4'd11 || out_row_end) begin
           out_capture_valid <= 1'b0;
           out_word <= out_word + 5'd1;
         end
         if (out_row_end) begin
           out_column <= '0;
+          out_row_end <= 1'b0;
           out_word <= '0;
           out_row_number <= out_row_number + 4'd1;
           out_row <= out_row + 12'd1;

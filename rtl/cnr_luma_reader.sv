@@ -107,7 +107,8 @@ module cnr_luma_reader #(
   assign pixel_valid = !fifo_empty;
   assign fifo_push = capture_valid && !fifo_full;
 
-  // Position of the pixel being pushed
+  // Position of the pixel being pushed. A row has at least eight pixels, so
+  // the row end flag is cleared with the column.
   logic       word_end;
   logic       row_end;
   logic       frame_end;
@@ -115,7 +116,6 @@ module cnr_luma_reader #(
 
   assign next_offset = 6'(offset) + 6'(STEP);
   assign word_end = next_offset >= 6'd25;
-  assign row_end = column == last_column;
 
   // A row takes at least eight pushes, so the last row flag is registered
   always_ff @(posedge clk) begin
@@ -129,6 +129,7 @@ module cnr_luma_reader #(
       row <= '0;
       column <= '0;
       offset <= '0;
+      row_end <= 1'b0;
       pair_base <= '0;
       read_word <= '0;
       capture_valid <= 1'b0;
@@ -158,6 +159,7 @@ module cnr_luma_reader #(
       if (fifo_push) begin
         slot_index <= slot_index + 1'b1;
         column <= column + 9'd1;
+        row_end <= column + 9'd1 == last_column;
         offset <= word_end ? 5'(next_offset - 6'd25) : 5'(next_offset);
         if (word_end || row_end) begin
           capture_valid <= 1'b0;
@@ -167,6 +169,7 @@ module cnr_luma_reader #(
         end
         if (row_end) begin
           column <= '0;
+          row_end <= 1'b0;
           offset <= '0;
           row <= row + 12'd1;
           pair_base <= pair_base + 10'(step_words);
