@@ -644,7 +644,7 @@ module cnr_delay (
   logic              raw_capture_valid;
   logic              raw_pending;
   logic [3:0]        raw_slot;
-  logic [11:0][19:0] raw_capture;
+  logic [3:0][19:0]  raw_capture;
   logic              raw_request;
   logic [8:0]        raw_ahead;
   logic [4:0]        raw_read_slot_words;
@@ -691,7 +691,6 @@ module cnr_delay (
       raw_pending <= chroma_read_done && !chroma_read_output;
       if (raw_pending) begin
         raw_capture_valid <= 1'b1;
-        raw_slot <= '0;
       end
       if (raw_switch) begin
         raw_waiting_frame <= 1'b0;
@@ -703,8 +702,11 @@ module cnr_delay (
         raw_slot <= raw_slot + 4'd1;
         raw_column <= raw_column + 9'd1;
         raw_push_row_end <= raw_column + 9'd1 == last_column[raw_parity];
-        if (raw_slot == 4'd11 || raw_push_row_end) begin
+        if (raw_slot[1:0] == 2'd3 || raw_push_row_end) begin
           raw_capture_valid <= 1'b0;
+        end
+        if (raw_slot == 4'd11 || raw_push_row_end) begin
+          raw_slot <= '0;
           raw_read_word <= raw_read_word + 9'd1;
         end
         if (raw_push_row_end) begin
@@ -860,7 +862,7 @@ module cnr_delay (
   logic              out_capture_valid;
   logic              out_pending;
   logic [3:0]        out_slot;
-  logic [11:0][19:0] out_capture;
+  logic [3:0][19:0]  out_capture;
   logic              out_request;
   logic              out_fifo_push;
   logic              out_fifo_full;
@@ -899,14 +901,16 @@ module cnr_delay (
       out_pending <= chroma_read_done && chroma_read_output;
       if (out_pending) begin
         out_capture_valid <= 1'b1;
-        out_slot <= '0;
       end
       if (out_fifo_push) begin
         out_slot <= out_slot + 4'd1;
         out_column <= out_column + 9'd1;
         out_row_end <= out_column + 9'd1 == last_column[out_parity];
-        if (out_slot == 4'd11 || out_row_end) begin
+        if (out_slot[1:0] == 2'd3 || out_row_end) begin
           out_capture_valid <= 1'b0;
+        end
+        if (out_slot == 4'd11 || out_row_end) begin
+          out_slot <= '0;
           out_word <= out_word + 5'd1;
         end
         if (out_row_end) begin
@@ -1000,18 +1004,40 @@ module cnr_delay (
     .read_data  (chroma_read_data)
   );
 
-  // Captured words shift one pair a push. Copies of the pending flags
-  // select the load.
-  logic [5:0] raw_load;
-  logic [5:0] out_load;
-  logic       raw_capture_clock;
-  logic       out_capture_clock;
+  // A read captures a group of four pairs of a word, which then shift one
+  // pair a push. Copies of the pending flags select the load, and copies of
+  // the group index select the pairs.
+  logic [1:0]        raw_load;
+  logic [1:0]        out_load;
+  logic [1:0][2:0]   raw_group;
+  logic [1:0][2:0]   out_group;
+  logic [3:0][19:0]  raw_group_data;
+  logic [3:0][19:0]  out_group_data;
+  logic              raw_capture_clock;
+  logic              out_capture_clock;
 
-  for (genvar k = 0; k < 6; k++) begin : g_capture_load
+  for (genvar c = 0; c < 2; c++) begin : g_capture_select
     (* keep *)
     always_ff @(posedge clk) begin
-      raw_load[k] <= chroma_read_done && !chroma_read_output;
-      out_load[k] <= chroma_read_done && chroma_read_output;
+      raw_load[c] <= chroma_read_done && !chroma_read_output;
+      out_load[c] <= chroma_read_done && chroma_read_output;
+      for (int g = 0; g < 3; g++) begin
+        raw_group[c][g] <= raw_slot[3:2] == 2'(g);
+        out_group[c][g] <= out_slot[3:2] == 2'(g);
+      end
+    end
+  end
+
+  always_comb begin
+    raw_group_data = '0;
+    out_group_data = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int g = 0; g < 3; g++) begin
+        raw_group_data[k] = raw_group_data[k]
+                            | ({20{raw_group[k / 2][g]}} & chroma_read_data[20 * (4 * g + k) +: 20]);
+        out_group_data[k] = out_group_data[k]
+                            | ({20{out_group[k / 2][g]}} & chroma_read_data[20 * (4 * g + k) +: 20]);
+      end
     end
   end
 
@@ -1030,17 +1056,17 @@ module cnr_delay (
   );
 
   always_ff @(posedge raw_capture_clock) begin
-    for (int k = 0; k < 11; k++) begin
-      raw_capture[k] <= raw_load[k / 2] ? chroma_read_data[20 * k +: 20] : raw_capture[k + 1];
+    for (int k = 0; k < 3; k++) begin
+      raw_capture[k] <= raw_load[k / 2] ? raw_group_data[k] : raw_capture[k + 1];
     end
-    raw_capture[11] <= chroma_read_data[239:220];
+    raw_capture[3] <= raw_group_data[3];
   end
 
   always_ff @(posedge out_capture_clock) begin
-    for (int k = 0; k < 11; k++) begin
-      out_capture[k] <= out_load[k / 2] ? chroma_read_data[20 * k +: 20] : out_capture[k + 1];
+    for (int k = 0; k < 3; k++) begin
+      out_capture[k] <= out_load[k / 2] ? out_group_data[k] : out_capture[k + 1];
     end
-    out_capture[11] <= chroma_read_data[239:220];
+    out_capture[3] <= out_group_data[3];
   end
 
 endmodule
