@@ -272,48 +272,78 @@ module cnr_delay (
   assign reader_data[0] = luma_read_data[0][249:0];
   assign reader_data[1] = luma_read_data[1][249:0];
 
-  // Output words: the next word is read ahead into output_next, and the
-  // current word shifts one pixel a take
-  logic [249:0] output_word;
-  logic [254:0] output_next;
-  logic [4:0]   output_remaining;
-  logic         output_last;
-  logic         output_word_valid;
-  logic         output_next_valid;
-  logic         output_issued;
-  logic         output_pending;
-  logic         output_load;
-  logic         output_next_load;
-  logic [9:0]   output_ahead;
-  logic         output_written;
+  // Output words, read in two halves of pixels 0 to 12 and 13 to 24. The
+  // next half is read ahead into output_next, and the current half shifts
+  // one pixel a take. A half keeps the count of its pixels after the first
+  // and whether it ends its word.
+  logic [12:0][9:0] output_word;
+  logic [12:0][9:0] output_next;
+  logic [3:0]       output_next_remaining;
+  logic             output_next_final;
+  logic [3:0]       output_remaining;
+  logic             output_last;
+  logic             output_final;
+  logic             output_half;
+  logic             output_word_valid;
+  logic             output_next_valid;
+  logic             output_issued;
+  logic             output_pending;
+  logic             output_load;
+  logic             output_half_end;
+  logic [9:0]       output_ahead;
+  logic             output_written;
+  logic [4:0]       output_read_last;
+  logic [3:0]       output_read_remaining;
+  logic             output_read_final;
+  logic             output_bank;
 
-  // The read word moves at least two cycles before the next request, so the
-  // written flag may be registered
+  // The read word and half move in the cycle after the capture. The written
+  // flag is registered, so a request waits a cycle after the read word has
+  // moved.
+  logic output_advance;
+  logic output_moved;
+
   assign output_ahead = luma_write_word - read_word[0];
   assign read_request[0] = !output_next_valid && !output_issued && !output_pending
-                           && output_written;
+                           && !output_advance && !output_moved && output_written;
 
   always_ff @(posedge clk) begin
     output_written <= output_ahead != 10'd0 && !output_ahead[9];
   end
-  assign luma_release = output_luma_take && output_last;
-  assign output_load = output_next_valid && (!output_word_valid || luma_release);
-  assign output_next_load = output_pending;
+
+  assign output_half_end = output_luma_take && output_last;
+  assign luma_release = output_half_end && output_final;
+  assign output_load = output_next_valid && (!output_word_valid || output_half_end);
+
+  // Pixels of the half being read, from the offset of the word's last pixel
+  assign output_read_last = luma_read_data[output_bank][254:250];
+  assign output_read_final = output_half || output_read_last <= 5'd12;
+  assign output_read_remaining = output_half ? 4'(output_read_last - 5'd13)
+                                 : output_read_final ? 4'(output_read_last) : 4'd12;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_word[0] <= '0;
+      output_half <= 1'b0;
+      output_advance <= 1'b0;
+      output_moved <= 1'b0;
       output_issued <= 1'b0;
       output_pending <= 1'b0;
       output_word_valid <= 1'b0;
       output_next_valid <= 1'b0;
       output_remaining <= '0;
       output_last <= 1'b0;
+      output_final <= 1'b0;
     end else begin
       output_issued <= read_request[0] && read_grant[0];
       output_pending <= output_issued && read_done[0];
-      if (output_issued && read_done[0]) begin
-        read_word[0] <= read_word[0] + 10'd1;
+      output_advance <= output_pending;
+      output_moved <= output_advance;
+      if (output_advance) begin
+        output_half <= !output_next_final;
+        if (output_next_final) begin
+          read_word[0] <= read_word[0] + 10'd1;
+        end
       end
       if (output_pending) begin
         output_next_valid <= 1'b1;
@@ -322,37 +352,38 @@ module cnr_delay (
       end
       if (output_load) begin
         output_word_valid <= 1'b1;
-      end else if (luma_release) begin
+      end else if (output_half_end) begin
         output_word_valid <= 1'b0;
       end
       if (output_load) begin
-        output_remaining <= output_next[254:250];
-        output_last <= output_next[254:250] == 5'd0;
+        output_remaining <= output_next_remaining;
+        output_last <= output_next_remaining == 4'd0;
+        output_final <= output_next_final;
       end else if (output_luma_take) begin
-        output_remaining <= output_remaining - 5'd1;
-        output_last <= output_remaining == 5'd1;
+        output_remaining <= output_remaining - 4'd1;
+        output_last <= output_remaining == 4'd1;
       end
     end
   end
 
-  // Copies of the word's load select, which is set when the word is empty or
+  // Copies of the half's load select, which is set when the half is empty or
   // at its last pixel
-  logic [7:0] output_select_load;
+  logic [4:0] output_select_load;
   logic       output_select_next;
 
   always_comb begin
     if (output_load) begin
-      output_select_next = output_next[254:250] == 5'd0;
-    end else if (luma_release) begin
+      output_select_next = output_next_remaining == 4'd0;
+    end else if (output_half_end) begin
       output_select_next = 1'b1;
     end else if (output_luma_take) begin
-      output_select_next = output_remaining == 5'd1;
+      output_select_next = output_remaining == 4'd1;
     end else begin
       output_select_next = !output_word_valid || output_last;
     end
   end
 
-  for (genvar k = 0; k < 8; k++) begin : g_output_select_load
+  for (genvar k = 0; k < 5; k++) begin : g_output_select_load
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -363,18 +394,26 @@ module cnr_delay (
     end
   end
 
-  // Copies of the output bank for the capture select. The read word only
-  // moves on when its read is done, so in the capture cycle they hold the
-  // bank of the word read.
-  logic [7:0] output_bank;
-  logic       output_word_clock;
-  logic       output_next_clock;
+  // Copies of the capture select, one-hot in bank and half, and the bank.
+  // The read word and half only move after the capture, so these hold the
+  // word and half read.
+  logic [3:0][1:0][1:0] output_capture_select;
+  logic                 output_word_clock;
+  logic                 output_next_clock;
 
-  for (genvar k = 0; k < 8; k++) begin : g_output_bank
+  for (genvar c = 0; c < 4; c++) begin : g_output_capture_select
     (* keep *)
     always_ff @(posedge clk) begin
-      output_bank[k] <= read_word[0][0];
+      for (int b = 0; b < 2; b++) begin
+        for (int h = 0; h < 2; h++) begin
+          output_capture_select[c][b][h] <= read_word[0][0] == 1'(b) && output_half == 1'(h);
+        end
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    output_bank <= read_word[0][0];
   end
 
   cnr_clock_gate u_output_word_gate (
@@ -386,28 +425,43 @@ module cnr_delay (
 
   cnr_clock_gate u_output_next_gate (
     .clk       (clk),
-    .enable    (output_next_load),
+    .enable    (output_pending),
     .scan_en   (scan_en),
     .gated_clk (output_next_clock)
   );
 
-  always_ff @(posedge output_next_clock) begin
-    for (int k = 0; k < 25; k++) begin
-      output_next[10 * k +: 10] <= luma_read_data[output_bank[k / 4]][10 * k +: 10];
+  logic [12:0][9:0] output_capture_data;
+
+  always_comb begin
+    output_capture_data = '0;
+    for (int k = 0; k < 13; k++) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int h = 0; h < 2; h++) begin
+          if (13 * h + k < 25) begin
+            output_capture_data[k] = output_capture_data[k]
+                                     | ({10{output_capture_select[k / 4][b][h]}}
+                                        & luma_read_data[b][10 * (13 * h + k) +: 10]);
+          end
+        end
+      end
     end
-    output_next[254:250] <= luma_read_data[output_bank[7]][254:250];
+  end
+
+  always_ff @(posedge output_next_clock) begin
+    output_next <= output_capture_data;
+    output_next_remaining <= output_read_remaining;
+    output_next_final <= output_read_final;
   end
 
   always_ff @(posedge output_word_clock) begin
-    for (int k = 0; k < 24; k++) begin
-      output_word[10 * k +: 10] <= output_select_load[k / 3] ? output_next[10 * k +: 10]
-                                                              : output_word[10 * k + 10 +: 10];
+    for (int k = 0; k < 12; k++) begin
+      output_word[k] <= output_select_load[k / 3] ? output_next[k] : output_word[k + 1];
     end
-    output_word[249:240] <= output_next[249:240];
+    output_word[12] <= output_next[12];
   end
 
   assign output_luma_valid = output_word_valid;
-  assign output_luma = output_word[9:0];
+  assign output_luma = output_word[0];
 
   // Bank ports. The writer takes its bank in the cycle after the word is
   // staged. Reads are issued a cycle ahead into a register per bank, the
@@ -873,13 +927,16 @@ module cnr_delay (
   logic              out_row_end;
   logic [3:0]        out_rows_ahead;
   logic              out_last_row;
+  logic              out_row_advance;
 
+  // The list and the row move in the cycle after the row end, and the next
+  // request waits for them
   assign out_rows_ahead = r0_rows_written - out_row_number;
   assign out_word_written = out_rows_ahead != 4'd0 || r0_words_written > out_word;
-  assign out_request = !r0_read_empty && !out_capture_valid && !out_pending
+  assign out_request = !r0_read_empty && !out_capture_valid && !out_pending && !out_row_advance
                        && !(chroma_read_issued && chroma_read_output) && out_word_written;
   assign out_fifo_push = out_capture_valid && !out_fifo_full;
-  assign r0_read_row_done = out_fifo_push && out_row_end;
+  assign r0_read_row_done = out_row_advance;
 
   // The row changes at least 32 pushes before the next row end
   always_ff @(posedge clk) begin
@@ -894,11 +951,13 @@ module cnr_delay (
       out_word <= '0;
       out_column <= '0;
       out_row_end <= 1'b0;
+      out_row_advance <= 1'b0;
       out_capture_valid <= 1'b0;
       out_pending <= 1'b0;
       out_slot <= '0;
     end else begin
       out_pending <= chroma_read_done && chroma_read_output;
+      out_row_advance <= out_fifo_push && out_row_end;
       if (out_pending) begin
         out_capture_valid <= 1'b1;
       end
@@ -917,12 +976,14 @@ module cnr_delay (
           out_column <= '0;
           out_row_end <= 1'b0;
           out_word <= '0;
-          out_row_number <= out_row_number + 4'd1;
-          out_row <= out_row + 12'd1;
-          if (out_last_row) begin
-            out_row <= '0;
-            out_parity <= !out_parity;
-          end
+        end
+      end
+      if (out_row_advance) begin
+        out_row_number <= out_row_number + 4'd1;
+        out_row <= out_row + 12'd1;
+        if (out_last_row) begin
+          out_row <= '0;
+          out_parity <= !out_parity;
         end
       end
     end

@@ -32,10 +32,11 @@ module cnr_luma_reader #(
   localparam int unsigned ROW_SHIFT = (PAIR_STEP == 1) ? 2 : (PAIR_STEP == 2) ? 1 : 0;
   localparam int unsigned COLUMN_SHIFT = 3 - $clog2(STEP);
   localparam int unsigned SELECT_COPIES = (SLOTS + 3) / 4;
+  localparam int unsigned ROW_BITS = 9 + ROW_SHIFT;
 
   logic               waiting_frame;
   logic               parity;
-  logic [11:0]        row;
+  logic [ROW_BITS-1:0] row;
   logic [8:0]         column;
   logic [4:0]         offset;
   logic [9:0]         pair_base;
@@ -49,7 +50,7 @@ module cnr_luma_reader #(
   // reader moves on a cycle after the frame has started, when they and the
   // first read word hold the new frame's values.
   logic [8:0]  last_column;
-  logic [11:0] last_row;
+  logic [ROW_BITS-1:0] last_row;
   logic [7:0]  step_words;
   logic [5:0]  frame_words;
   logic        frame_ready;
@@ -65,7 +66,7 @@ module cnr_luma_reader #(
   always_ff @(posedge clk) begin
     if (waiting_frame) begin
       last_column <= 9'((10'(geometry[!parity].width_div8) << COLUMN_SHIFT) - 10'd1);
-      last_row <= (12'(geometry[!parity].height_div8) << ROW_SHIFT) - 12'd1;
+      last_row <= ROW_BITS'((12'(geometry[!parity].height_div8) << ROW_SHIFT) - 12'd1);
       step_words <= 8'(pair_words[!parity]) * 8'(PAIR_STEP);
       frame_words <= pair_words[!parity];
     end
@@ -75,6 +76,7 @@ module cnr_luma_reader #(
   // cycle after the read word has moved.
   logic       written;
   logic       word_moved;
+  logic       row_advance;
   logic [9:0] ahead;
 
   assign ahead = write_word - read_word;
@@ -134,12 +136,14 @@ module cnr_luma_reader #(
       read_word <= '0;
       capture_valid <= 1'b0;
       word_moved <= 1'b0;
+      row_advance <= 1'b0;
       read_issued <= 1'b0;
       read_pending <= 1'b0;
       slot_index <= '0;
     end else begin
       read_issued <= read_request && read_grant;
-      word_moved <= fifo_push && (word_end || row_end);
+      row_advance <= fifo_push && row_end;
+      word_moved <= (fifo_push && (word_end || row_end)) || row_advance;
       read_pending <= read_issued && read_done;
       if (read_pending) begin
         capture_valid <= 1'b1;
@@ -171,14 +175,18 @@ module cnr_luma_reader #(
           column <= '0;
           row_end <= 1'b0;
           offset <= '0;
-          row <= row + 12'd1;
-          pair_base <= pair_base + 10'(step_words);
-          read_word <= pair_base + 10'(step_words);
-          if (frame_end) begin
-            waiting_frame <= 1'b1;
-            row <= '0;
-            pair_base <= pair_base + 10'(frame_words);
-          end
+        end
+      end
+
+      // The next row, in the cycle after its end
+      if (row_advance) begin
+        row <= row + ROW_BITS'(1);
+        pair_base <= pair_base + 10'(step_words);
+        read_word <= pair_base + 10'(step_words);
+        if (frame_end) begin
+          waiting_frame <= 1'b1;
+          row <= '0;
+          pair_base <= pair_base + 10'(frame_words);
         end
       end
     end
