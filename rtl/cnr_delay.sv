@@ -1005,10 +1005,13 @@ module cnr_delay (
   assign output_u = out_fifo_head[9:0];
   assign output_v = out_fifo_head[19:10];
 
-  // Words that no reader needs any more, a cycle late for the holds
+  // Words that no reader needs any more, a cycle late for the holds. The
+  // pointer holds while the output's row list moves on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chroma_free <= '0;
+    end else if (out_row_advance) begin
+      chroma_free <= chroma_free;
     end else if (!r0_read_empty) begin
       chroma_free <= out_address;
     end else begin
