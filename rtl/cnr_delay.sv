@@ -806,41 +806,67 @@ module cnr_delay (
   assign insert_v = raw_fifo_head[19:10];
   assign insert_row_base = raw_fifo_head[28:20];
 
-  // R0 row slots, one list for the writer and one for the output reader
-  logic       r0_write_empty;
-  logic       r0_write_full;
-  logic [8:0] r0_write_base;
-  logic       r0_read_empty;
-  logic       r0_read_full;
-  logic [8:0] r0_read_base;
-  logic [3:0] r0_write_count;
-  logic [3:0] r0_read_count;
-  logic       r0_write_row_done;
-  logic       r0_read_row_done;
+  // R0 row slots: one list of row bases, with a pointer for the writer and
+  // one for the output reader, which is never ahead of the writer
+  logic [7:0][8:0] r0_rows;
+  logic [7:0]      r0_push_select;
+  logic [7:0]      r0_write_select;
+  logic [7:0]      r0_read_select;
+  logic [3:0]      r0_read_count;
+  logic            r0_read_empty;
+  logic            r0_read_full;
+  logic [8:0]      r0_write_base;
+  logic [8:0]      r0_read_base;
+  logic            r0_write_row_done;
+  logic            r0_read_row_done;
 
-  cnr_fifo #(.WIDTH(9), .DEPTH(8)) u_r0_write_rows (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (r0_row_push),
-    .push_data (r0_row_base),
-    .pop       (r0_write_row_done),
-    .empty     (r0_write_empty),
-    .full      (r0_write_full),
-    .head      (r0_write_base),
-    .count     (r0_write_count)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r0_push_select <= 8'd1;
+      r0_write_select <= 8'd1;
+      r0_read_select <= 8'd1;
+      r0_read_count <= '0;
+      r0_read_empty <= 1'b1;
+      r0_read_full <= 1'b0;
+    end else begin
+      if (r0_row_push) begin
+        r0_push_select <= {r0_push_select[6:0], r0_push_select[7]};
+      end
+      if (r0_write_row_done) begin
+        r0_write_select <= {r0_write_select[6:0], r0_write_select[7]};
+      end
+      if (r0_read_row_done) begin
+        r0_read_select <= {r0_read_select[6:0], r0_read_select[7]};
+      end
+      if (r0_row_push && !r0_read_row_done) begin
+        r0_read_count <= r0_read_count + 4'd1;
+        r0_read_empty <= 1'b0;
+        r0_read_full <= r0_read_count == 4'd7;
+      end else if (r0_read_row_done && !r0_row_push) begin
+        r0_read_count <= r0_read_count - 4'd1;
+        r0_read_empty <= r0_read_count == 4'd1;
+        r0_read_full <= 1'b0;
+      end
+    end
+  end
 
-  cnr_fifo #(.WIDTH(9), .DEPTH(8)) u_r0_read_rows (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (r0_row_push),
-    .push_data (r0_row_base),
-    .pop       (r0_read_row_done),
-    .empty     (r0_read_empty),
-    .full      (r0_read_full),
-    .head      (r0_read_base),
-    .count     (r0_read_count)
-  );
+  // The free entry takes the pushed base in every cycle
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (!r0_read_full && r0_push_select[k]) begin
+        r0_rows[k] <= r0_row_base;
+      end
+    end
+  end
+
+  always_comb begin
+    r0_write_base = '0;
+    r0_read_base = '0;
+    for (int k = 0; k < 8; k++) begin
+      r0_write_base = r0_write_base | ({9{r0_write_select[k]}} & r0_rows[k]);
+      r0_read_base = r0_read_base | ({9{r0_read_select[k]}} & r0_rows[k]);
+    end
+  end
 
   assign r0_rows_full = r0_read_full;
 
