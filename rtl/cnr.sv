@@ -139,6 +139,7 @@ module cnr (
   );
 
   // Decimator
+  logic         area_next;
   logic         area_enable;
   logic         area_write;
   logic [5:0]   area_address;
@@ -164,6 +165,7 @@ module cnr (
     .pixel_row            (pixel_row),
     .pixel_col            (pixel_col),
     .pixel_parity         (pixel_parity),
+    .area_next            (area_next),
     .area_enable          (area_enable),
     .area_write           (area_write),
     .area_address         (area_address),
@@ -275,8 +277,9 @@ module cnr (
   logic [3:0]  level0_request_mirror;
   logic        level0_request_accept;
   logic        level0_column_valid;
-  logic        level0_fire;
-  logic        level0_fire_column;
+  logic        level0_next_column_valid;
+  logic [8:0]  level0_shift;
+  logic        level0_shift_column;
   logic        coarse_request_valid;
   logic [7:0]  coarse_request_column;
   logic        coarse_request_level2;
@@ -286,8 +289,9 @@ module cnr (
   logic        coarse_request_last;
   logic        coarse_request_accept;
   logic        coarse_column_valid;
-  logic        coarse_fire;
-  logic        coarse_fire_column;
+  logic        coarse_next_column_valid;
+  logic [8:0]  coarse_shift;
+  logic        coarse_shift_column;
   logic        level2_row_start;
   logic [5:0]  level2_row_quads;
   logic        job_fire;
@@ -321,8 +325,9 @@ module cnr (
     .level0_request_mirror   (level0_request_mirror),
     .level0_request_accept   (level0_request_accept),
     .level0_column_valid     (level0_column_valid),
-    .level0_fire             (level0_fire),
-    .level0_fire_column      (level0_fire_column),
+    .level0_next_column_valid (level0_next_column_valid),
+    .level0_shift            (level0_shift),
+    .level0_shift_column     (level0_shift_column),
     .level0_row_base         (level0_row_base),
     .coarse_request_valid    (coarse_request_valid),
     .coarse_request_column   (coarse_request_column),
@@ -333,8 +338,9 @@ module cnr (
     .coarse_request_last     (coarse_request_last),
     .coarse_request_accept   (coarse_request_accept),
     .coarse_column_valid     (coarse_column_valid),
-    .coarse_fire             (coarse_fire),
-    .coarse_fire_column      (coarse_fire_column),
+    .coarse_next_column_valid (coarse_next_column_valid),
+    .coarse_shift            (coarse_shift),
+    .coarse_shift_column     (coarse_shift_column),
     .level2_row_start        (level2_row_start),
     .level2_row_quads        (level2_row_quads),
     .job_fire                (job_fire),
@@ -379,8 +385,9 @@ module cnr (
     .level0_insert_pop       (insert_pop),
     .level0_row_base         (level0_row_base),
     .level0_column_valid     (level0_column_valid),
-    .level0_fire             (level0_fire),
-    .level0_fire_column      (level0_fire_column),
+    .level0_next_column_valid (level0_next_column_valid),
+    .level0_shift            (level0_shift),
+    .level0_shift_column     (level0_shift_column),
     .coarse_request_valid    (coarse_request_valid),
     .coarse_request_column   (coarse_request_column),
     .coarse_request_level2   (coarse_request_level2),
@@ -390,10 +397,12 @@ module cnr (
     .coarse_request_last     (coarse_request_last),
     .coarse_request_accept   (coarse_request_accept),
     .coarse_column_valid     (coarse_column_valid),
-    .coarse_fire             (coarse_fire),
-    .coarse_fire_column      (coarse_fire_column),
+    .coarse_next_column_valid (coarse_next_column_valid),
+    .coarse_shift            (coarse_shift),
+    .coarse_shift_column     (coarse_shift_column),
     .level2_row_start        (level2_row_start),
     .level2_row_quads        (level2_row_quads),
+    .area_next               (area_next),
     .area_enable             (area_enable),
     .area_write              (area_write),
     .area_address            (area_address),
@@ -466,7 +475,7 @@ module cnr (
     .result_level        (result_level),
     .result_u            (result_u),
     .result_v            (result_v),
-    .context_push        (filter_job_valid && filter_job_level == 2'd0),
+    .context_next        (job_fire && !job_coarse),
     .context_anchor      (job_anchor_luma),
     .context_fine        (job_fine_luma),
     .anchor1_valid       (anchor1_valid),

@@ -16,8 +16,8 @@ module cnr_coarse_store (
   input  logic [9:0]                        result_u,
   input  logic [9:0]                        result_v,
 
-  // Level-0 job context from the window
-  input  logic                              context_push,
+  // Level-0 job context from the window, the cycle after context_next
+  input  logic                              context_next,
   input  logic [3:0][9:0]                   context_anchor,
   input  logic [9:0]                        context_fine,
 
@@ -628,6 +628,7 @@ module cnr_coarse_store (
   logic [2:0]                  context_index;
   logic [2:0]                  result_index;
   logic                        result_push;
+  logic                        context_push;
   logic                        context_empty;
 
   assign result_push = result_valid && result_level == 2'd0;
@@ -661,20 +662,30 @@ module cnr_coarse_store (
     end
   end
 
-  // Three copies of the context slot, each enabling a third of an entry
-  logic [2:0][CONTEXTS:0] context_slot_copy;
-
-  for (genvar g = 0; g < 3; g++) begin : g_context_slot
-    (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        context_slot_copy[g] <= (CONTEXTS + 1)'(1);
-      end else begin
-        context_slot_copy[g] <= slot_move(context_slot, context_push, r0_next);
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_slot <= (CONTEXTS + 1)'(1);
+      context_push <= 1'b0;
+    end else begin
+      context_slot <= slot_move(context_slot, context_push, r0_next);
+      context_push <= context_next;
     end
   end
 
-  assign context_slot = context_slot_copy[0];
+  // The context of a job comes in the cycle after context_next, so the
+  // entry it goes to is known a cycle ahead; three copies of the write
+  // enables each take a third of an entry
+  logic [2:0][CONTEXTS-1:0] context_write;
+
+  for (genvar g = 0; g < 3; g++) begin : g_context_write
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        context_write[g] <= '0;
+      end else begin
+        context_write[g] <= context_next ? CONTEXTS'(slot_move(context_slot, context_push, r0_next)) : '0;
+      end
+    end
+  end
 
   // Copies of the pop for the shift of the entries
   for (genvar k = 0; k < CONTEXTS; k++) begin : g_context_pop
@@ -692,13 +703,13 @@ module cnr_coarse_store (
       if (context_pop[k] && k + 1 < CONTEXTS) begin
         contexts[k] <= contexts[(k + 1) % CONTEXTS];
       end
-      if (context_push && context_slot_copy[0][k]) begin
+      if (context_write[0][k]) begin
         contexts[k].anchor[1:0] <= context_anchor[1:0];
       end
-      if (context_push && context_slot_copy[1][k]) begin
+      if (context_write[1][k]) begin
         contexts[k].anchor[3:2] <= context_anchor[3:2];
       end
-      if (context_push && context_slot_copy[2][k]) begin
+      if (context_write[2][k]) begin
         contexts[k].fine <= context_fine;
       end
       if (result_push && result_slot[k]) begin
@@ -983,22 +994,34 @@ module cnr_coarse_store (
   assign r1_result_last = up_result_tag[1];
   assign r1_complete = r1_result && (r1_index_full || r1_result_last);
 
+  // The progress of R1 given to the scheduler counts this cycle's write,
+  // because the scheduler registers its readiness
+  logic [6:0] level1_rows_written;
+  logic [7:0] level1_columns_written;
+
+  always_comb begin
+    level1_rows_done = level1_rows_written;
+    level1_columns_done = level1_columns_written;
+    if (r1_write) begin
+      level1_columns_done = r1_pending_columns;
+      if (r1_pending_row_end) begin
+        level1_rows_done = level1_rows_written + 7'd1;
+        level1_columns_done = '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r1_index <= '0;
       r1_index_full <= 1'b0;
       r1_column <= '0;
       r1_next_address <= '0;
-      level1_rows_done <= '0;
-      level1_columns_done <= '0;
+      level1_rows_written <= '0;
+      level1_columns_written <= '0;
     end else begin
-      if (r1_write) begin
-        level1_columns_done <= r1_pending_columns;
-        if (r1_pending_row_end) begin
-          level1_rows_done <= level1_rows_done + 7'd1;
-          level1_columns_done <= '0;
-        end
-      end
+      level1_rows_written <= level1_rows_done;
+      level1_columns_written <= level1_columns_done;
       if (r1_result) begin
         r1_index <= r1_complete ? 3'd0 : r1_index + 3'd1;
         r1_index_full <= !r1_complete && r1_index == 3'd4;

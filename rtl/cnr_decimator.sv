@@ -17,7 +17,9 @@ module cnr_decimator (
   input  logic [8:0]                        pixel_col,
   input  logic                              pixel_parity,
 
-  // Waiting words of u_coarse_window, served first
+  // Waiting words of u_coarse_window, served first; area_next is the
+  // access of the next cycle
+  output logic                              area_next,
   output logic                              area_enable,
   output logic                              area_write,
   output logic [5:0]                        area_address,
@@ -38,18 +40,70 @@ module cnr_decimator (
 );
 
   logic        chroma_site;
-  logic        pair_row;
   logic        sum_row;
   logic [7:0]  column;
   logic [8:0]  last_column;
   logic [29:0] sample;
 
   assign chroma_site = pixel_valid && !pixel_row[0] && !pixel_col[0];
-  assign pair_row = pixel_row[1:0] == 2'd0;
   assign sum_row = pixel_row[1:0] == 2'd2;
   assign column = pixel_col[8:1];
   assign last_column = 9'(10'(geometry[pixel_parity].width_div8) << 2) - 9'd1;
   assign sample = {pixel_v, pixel_u, pixel_y};
+
+  // The sample registers are enabled from flags registered with the last
+  // pixel. Widths and heights are multiples of 8, so the low bits of the
+  // next pixel's position follow from the last pixel's alone.
+  logic [2:0] next_col;
+  logic [1:0] next_row;
+  logic       left_next;
+  logic       first_next;
+  logic       pair_next;
+  logic       read_next;
+  logic       quad_next;
+
+  assign next_col = pixel_col[2:0] + 3'd1;
+  assign next_row = pixel_row[1:0] + 2'(column == 8'(last_column) && pixel_col[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left_next <= 1'b1;
+      first_next <= 1'b0;
+      read_next <= 1'b0;
+    end else if (pixel_valid) begin
+      left_next <= !next_row[0] && !next_col[0] && !next_col[1];
+      first_next <= !next_row[0] && next_col == 3'b010;
+      read_next <= next_row == 2'd2 && next_col == 3'b010;
+    end
+  end
+
+  // The pair-sum word has three copies of its flag, one for each third,
+  // and the level-1 quad two, one for each sample of a pair
+  logic [2:0] pair_copies;
+  logic [1:0] quad_copies;
+
+  for (genvar k = 0; k < 3; k++) begin : g_pair_next
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_copies[k] <= 1'b0;
+      end else if (pixel_valid) begin
+        pair_copies[k] <= next_row == 2'd0 && next_col == 3'b110;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_quad_next
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        quad_copies[k] <= 1'b0;
+      end else if (pixel_valid) begin
+        quad_copies[k] <= next_row == 2'd2 && next_col == 3'b110;
+      end
+    end
+  end
+
+  assign pair_next = pair_copies[0];
+  assign quad_next = quad_copies[0];
 
   // Horizontal pair sums, 11 bits for each of Yg, U and V
   logic [29:0] left_sample;
@@ -61,10 +115,10 @@ module cnr_decimator (
                      {1'b0, left_sample[9:0]} + {1'b0, sample[9:0]}};
 
   always_ff @(posedge clk) begin
-    if (chroma_site && !column[0]) begin
+    if (pixel_valid && left_next) begin
       left_sample <= sample;
     end
-    if (chroma_site && column[0] && !column[1]) begin
+    if (pixel_valid && first_next) begin
       first_pair <= pair_sum;
     end
   end
@@ -94,8 +148,13 @@ module cnr_decimator (
                        mean4(stored_pairs[54:44], pair_sum[21:11]),
                        mean4(stored_pairs[43:33], pair_sum[10:0])};
 
-  // Port accesses, one cycle after the sample that completes them
+  // Port accesses, two cycles after the sample that completes them. The
+  // window learns of each a cycle ahead, so that its write data select is a
+  // register. The data and addresses hold for four chroma sites.
   logic         pair_write;
+  logic         pair_write_next;
+  logic         pair_read_next;
+  logic         quad_write_next;
   logic [65:0]  pair_data;
   logic         pair_read;
   logic         quad_write;
@@ -111,16 +170,24 @@ module cnr_decimator (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pair_write_next <= 1'b0;
+      pair_read_next <= 1'b0;
+      quad_write_next <= 1'b0;
       pair_write <= 1'b0;
       pair_read <= 1'b0;
       quad_write <= 1'b0;
+      area_enable <= 1'b0;
       stored_load <= 1'b0;
       level1_quads_written <= '0;
     end else begin
-      pair_write <= chroma_site && pair_row && column[1:0] == 2'd3;
-      pair_read <= chroma_site && sum_row && column[1:0] == 2'd1;
+      pair_write_next <= pixel_valid && pair_next;
+      pair_read_next <= pixel_valid && read_next;
+      quad_write_next <= pixel_valid && quad_next && quad_complete;
+      pair_write <= pair_write_next;
+      pair_read <= pair_read_next;
+      quad_write <= quad_write_next;
+      area_enable <= area_next;
       stored_load <= pair_read;
-      quad_write <= chroma_site && sum_row && column[1:0] == 2'd3 && quad_complete;
       if (level1_row_start) begin
         level1_quads_written <= '0;
       end else if (quad_write) begin
@@ -132,30 +199,40 @@ module cnr_decimator (
   assign level1_row_start = chroma_site && sum_row && column == 8'd0;
 
   always_ff @(posedge clk) begin
-    if (chroma_site && pair_row && column[1:0] == 2'd3) begin
-      pair_data <= {pair_sum, first_pair};
+    if (pixel_valid && pair_copies[0]) begin
+      pair_data[21:0] <= first_pair[21:0];
       pair_address <= 6'(column[7:2]);
     end
-    if (chroma_site && sum_row && column[1:0] == 2'd1) begin
+    if (pixel_valid && pair_copies[1]) begin
+      pair_data[43:22] <= {pair_sum[10:0], first_pair[32:22]};
+    end
+    if (pixel_valid && pair_copies[2]) begin
+      pair_data[65:44] <= pair_sum[32:11];
+    end
+    if (pixel_valid && read_next) begin
       read_address <= 6'(column[7:2]);
     end
-    if (chroma_site && sum_row && column[1:0] == 2'd3) begin
+    if (pixel_valid && quad_copies[0]) begin
       quad[{column[2], 1'b0}] <= level1_even;
+    end
+    if (pixel_valid && quad_copies[1]) begin
       quad[{column[2], 1'b1}] <= level1_odd;
+    end
+    if (pixel_valid && quad_next) begin
       quad_address <= 6'(column[7:3]);
     end
   end
 
+  assign area_next = pair_write_next || pair_read_next || quad_write_next;
+
   always_comb begin
-    area_enable = pair_write || pair_read || quad_write;
     area_write = pair_write || quad_write;
-    area_write_data = {62'd0, pair_data};
+    area_write_data = pair_write ? {62'd0, pair_data} : {8'd0, quad};
     area_address = read_address;
     if (pair_write) begin
       area_address = pair_address;
     end else if (quad_write) begin
       area_address = quad_address;
-      area_write_data = {8'd0, quad};
     end
   end
 

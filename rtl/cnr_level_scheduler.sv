@@ -3,9 +3,11 @@
 // first. A level-0 job is due before its luma word would overflow the luma
 // delay, and a coarse job before the decimator needs the waiting word that
 // the coarse stream reads next; both are compared in pixels. Steps without a
-// job move on whenever their column is ready.
+// job move on whenever their column is ready. Every decision is registered
+// and acts on the window and the sequencers in the next cycle.
 module cnr_level_scheduler #(
-  parameter int unsigned SLOT = 3
+  parameter int unsigned SLOT = 3,
+  parameter int unsigned SHIFT_COPIES = 9
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -28,8 +30,9 @@ module cnr_level_scheduler #(
   output logic [3:0]                        level0_request_mirror,
   input  logic                              level0_request_accept,
   input  logic                              level0_column_valid,
-  output logic                              level0_fire,
-  output logic                              level0_fire_column,
+  input  logic                              level0_next_column_valid,
+  output logic [SHIFT_COPIES-1:0]           level0_shift,
+  output logic                              level0_shift_column,
   input  logic [8:0]                        level0_row_base,
 
   // Coarse stream
@@ -42,12 +45,13 @@ module cnr_level_scheduler #(
   output logic                              coarse_request_last,
   input  logic                              coarse_request_accept,
   input  logic                              coarse_column_valid,
-  output logic                              coarse_fire,
-  output logic                              coarse_fire_column,
+  input  logic                              coarse_next_column_valid,
+  output logic [SHIFT_COPIES-1:0]           coarse_shift,
+  output logic                              coarse_shift_column,
   output logic                              level2_row_start,
   output logic [5:0]                        level2_row_quads,
 
-  // Job to the window and the filter
+  // Job to the window and the filter, in the cycle of the shift
   output logic                              job_fire,
   output logic                              job_coarse,
   output logic [1:0]                        job_level,
@@ -93,26 +97,25 @@ module cnr_level_scheduler #(
   end
 
   // Sequencers
+  logic [2:0]  level0_fired;
+  logic [2:0]  coarse_fired;
   logic        level0_step_valid;
   logic        level0_step_column;
   logic        level0_step_job;
-  logic [1:0]  level0_step_level;
   logic        level0_step_parity;
-  logic [11:0] level0_step_row;
-  logic [7:0]  level0_step_centre;
   logic [3:0]  level0_step_edge;
+  logic [4:0]  level0_step_anchor;
   logic        level0_step_first;
   logic        level0_step_standalone;
   logic [8:0]  level0_step_slot;
+  logic        level0_step_support_ready;
+  logic [9:0]  level0_step_deadline;
   logic        coarse_step_valid;
   logic        coarse_step_column;
   logic        coarse_step_job;
   logic [1:0]  coarse_step_level;
   logic        coarse_step_parity;
-  logic [11:0] coarse_step_row;
-  logic [7:0]  coarse_step_centre;
   logic [3:0]  coarse_step_edge;
-  logic        coarse_step_first;
   logic        level1_row_done;
   logic        level2_row_done;
 
@@ -136,22 +139,24 @@ module cnr_level_scheduler #(
     .level2_row_quads    (),
     .level1_row_done     (),
     .level2_row_done     (),
-    .column_valid        (level0_column_valid),
     .step_valid          (level0_step_valid),
     .step_column         (level0_step_column),
     .step_job            (level0_step_job),
-    .step_level          (level0_step_level),
+    .step_level          (),
     .step_parity         (level0_step_parity),
-    .step_row            (level0_step_row),
-    .step_centre         (level0_step_centre),
     .step_edge           (level0_step_edge),
+    .step_anchor         (level0_step_anchor),
     .step_row_first      (level0_step_first),
-    .fire                (level0_fire),
+    .step_standalone     (level0_step_standalone),
+    .step_slot           (level0_step_slot),
+    .step_support_ready  (level0_step_support_ready),
+    .step_deadline       (level0_step_deadline),
+    .level1_rows_done    (level1_rows_done),
+    .level1_columns_done (level1_columns_done),
+    .fire                (level0_fired[1:0]),
     .reserve_valid       (reserve_valid),
     .reserve_width_div8  (reserve_width_div8),
-    .reserve_base        (reserve_base),
-    .step_standalone     (level0_step_standalone),
-    .step_slot           (level0_step_slot)
+    .reserve_base        (reserve_base)
   );
 
   cnr_stream_sequencer #(.COARSE(1'b1)) u_coarse_sequencer (
@@ -174,92 +179,56 @@ module cnr_level_scheduler #(
     .level2_row_quads    (level2_row_quads),
     .level1_row_done     (level1_row_done),
     .level2_row_done     (level2_row_done),
-    .column_valid        (coarse_column_valid),
     .step_valid          (coarse_step_valid),
     .step_column         (coarse_step_column),
     .step_job            (coarse_step_job),
     .step_level          (coarse_step_level),
     .step_parity         (coarse_step_parity),
-    .step_row            (coarse_step_row),
-    .step_centre         (coarse_step_centre),
     .step_edge           (coarse_step_edge),
-    .step_row_first      (coarse_step_first),
-    .fire                (coarse_fire),
+    .step_anchor         (),
+    .step_row_first      (),
+    .step_standalone     (),
+    .step_slot           (),
+    .step_support_ready  (),
+    .step_deadline       (),
+    .level1_rows_done    (7'd0),
+    .level1_columns_done (8'd0),
+    .fire                (coarse_fired[1:0]),
     .reserve_valid       (),
     .reserve_width_div8  (),
-    .reserve_base        (9'd0),
-    .step_standalone     (),
-    .step_slot           ()
+    .reserve_base        (9'd0)
   );
 
   // ---------------------------------------------------------------------
-  // Level-0 readiness: the R1 support must be written
+  // Deadlines, in pixels, two or three cycles old when used
   // ---------------------------------------------------------------------
 
-  // Level-1 row numbers and luma words of the level-0 job rows
-  logic        last_job_parity;
-  logic [6:0]  level1_frame_base;
-  logic [6:0]  level1_frame_base_next;
-  logic [9:0]  job_row_word;
-  logic [9:0]  job_row_word_next;
-  logic        job_row_seen;
-  logic [6:0]  support_row;
-  logic [7:0]  support_column;
-  logic [7:0]  level1_columns;
-  logic [6:0]  rows_ahead;
-  logic        support_ready;
-  logic        new_frame;
-
-  assign new_frame = level0_step_parity != last_job_parity;
-  assign level1_frame_base_next = new_frame
-                                  ? level1_frame_base + 7'(geometry[last_job_parity].height_div8 << 1)
-                                  : level1_frame_base;
-  assign job_row_word_next = !job_row_seen ? 10'd0
-                             : level0_step_first
-                               ? job_row_word + 10'(cnr_pipeline_pkg::luma_pair_words(geometry[last_job_parity].width_div8))
-                               : job_row_word;
-  assign support_row = level1_frame_base_next + 7'(level0_step_row >> 1);
-  assign level1_columns = 8'(geometry[level0_step_parity].width_div8) << 1;
-  // One column beyond the job's own support, because the support fetcher
-  // loads the next column as soon as the previous odd column has gone
-  assign support_column = ((9'(level0_step_centre) + 9'd1) >> 1) + 9'd1 >= 9'(level1_columns) - 9'd1
-                          ? level1_columns - 8'd1
-                          : 8'(((9'(level0_step_centre) + 9'd1) >> 1) + 9'd1);
-  assign rows_ahead = level1_rows_done - support_row;
-  assign support_ready = (rows_ahead != 7'd0 && !rows_ahead[6])
-                         || (rows_ahead == 7'd0 && level1_columns_done > support_column);
-
-  // ---------------------------------------------------------------------
-  // Deadlines, in pixels
-  // ---------------------------------------------------------------------
-
-  logic signed [15:0] level0_slack;
   logic signed [15:0] coarse_slack;
-  logic [9:0]         level0_words_left;
-  logic [9:0]         column_words;
+  logic signed [9:0]  level0_words_left;
   logic               level1_pending;
   logic               level2_pending;
   logic [1:0]         level1_rows_consumed;
   logic [5:0]         oldest_quad;
   logic               prefer_level0;
 
-  assign column_words = 10'((16'(level0_step_centre) * 16'd82) >> 10);
-  assign level0_words_left = job_row_word_next + column_words + 10'd498 - luma_write_word;
-  assign level0_slack = 16'(signed'(level0_words_left)) * 16'sd25;
   assign level1_pending = level1_rows_started != level1_rows_consumed;
 
-  always_comb begin
-    oldest_quad = 6'd63;
-    if (level2_pending) begin
-      oldest_quad = level2_quads_read;
-    end
-    if (level1_pending && level1_quads_read < oldest_quad) begin
-      oldest_quad = level1_quads_read;
-    end
-    if (level1_pending || level2_pending) begin
-      coarse_slack = signed'(pair_row_pixel + {7'd0, oldest_quad, 3'd0} + 16'd6 - 16'd96 - pixel_count);
+  // The oldest unread quad, registered
+  logic coarse_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest_quad <= 6'd63;
+      coarse_pending <= 1'b0;
     end else begin
-      coarse_slack = 16'sh7fff;
+      oldest_quad <= 6'd63;
+      if (level2_pending) begin
+        oldest_quad <= level2_quads_read;
+      end
+      if (level1_pending && (!level2_pending || level1_quads_read < level2_quads_read)) begin
+        oldest_quad <= level1_quads_read;
+      end
+      coarse_pending <= level1_pending || level2_pending;
     end
   end
 
@@ -268,6 +237,8 @@ module cnr_level_scheduler #(
       level1_rows_consumed <= '0;
       level2_pending <= 1'b0;
       prefer_level0 <= 1'b1;
+      level0_words_left <= '0;
+      coarse_slack <= 16'sh7fff;
     end else begin
       if (level1_row_done) begin
         level1_rows_consumed <= level1_rows_consumed + 2'd1;
@@ -277,7 +248,13 @@ module cnr_level_scheduler #(
       end else if (level2_row_done) begin
         level2_pending <= 1'b0;
       end
-      prefer_level0 <= level0_slack < coarse_slack;
+      level0_words_left <= signed'(level0_step_deadline - luma_write_word);
+      if (coarse_pending) begin
+        coarse_slack <= signed'(pair_row_pixel + {7'd0, oldest_quad, 3'd0} + 16'd6 - 16'd96 - pixel_count);
+      end else begin
+        coarse_slack <= 16'sh7fff;
+      end
+      prefer_level0 <= 16'(level0_words_left) * 16'sd25 < coarse_slack;
     end
   end
 
@@ -287,55 +264,89 @@ module cnr_level_scheduler #(
 
   logic [1:0] slot_wait;
   logic       slot_free;
+  logic       level0_step_ready;
+  logic       coarse_step_ready;
   logic       level0_job_ready;
   logic       coarse_job_ready;
   logic       level0_job;
   logic       coarse_job;
+  logic       level0_fire;
+  logic       level0_fire_column;
+  logic       coarse_fire;
+
+  // While a stream's last fire is on its way, its sequencer shows the step
+  // after it, whose column is the one behind the column being shifted in
+  logic level0_column_ready;
+  logic coarse_column_ready;
 
   assign slot_free = slot_wait == 2'd0;
-  assign level0_job_ready = level0_step_valid && level0_step_job && support_ready && context_space
-                            && !(level0_step_first && r0_rows_full);
-  assign coarse_job_ready = coarse_step_valid && coarse_step_job
+  assign level0_column_ready = level0_fired[2] && level0_shift_column ? level0_next_column_valid
+                                                                     : level0_column_valid;
+  assign coarse_column_ready = coarse_fired[2] && coarse_shift_column ? coarse_next_column_valid
+                                                                     : coarse_column_valid;
+  assign level0_step_ready = level0_step_valid && (!level0_step_column || level0_column_ready);
+  assign coarse_step_ready = coarse_step_valid && (!coarse_step_column || coarse_column_ready);
+  assign level0_job_ready = level0_step_ready && level0_step_job && level0_step_support_ready
+                            && context_space && !(level0_step_first && r0_rows_full);
+  assign coarse_job_ready = coarse_step_ready && coarse_step_job
                             && (coarse_step_level == 2'd2 ? level2_space : level1_space);
   assign level0_job = slot_free && level0_job_ready && (prefer_level0 || !coarse_job_ready);
   assign coarse_job = slot_free && coarse_job_ready && !level0_job;
-
-  assign level0_fire = level0_job || (level0_step_valid && !level0_step_job);
-  assign coarse_fire = coarse_job || (coarse_step_valid && !coarse_step_job);
+  assign level0_fire = level0_job || (level0_step_ready && !level0_step_job);
+  assign coarse_fire = coarse_job || (coarse_step_ready && !coarse_step_job);
   assign level0_fire_column = level0_step_column;
-  assign coarse_fire_column = coarse_step_column;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_wait <= '0;
-      last_job_parity <= 1'b0;
-      level1_frame_base <= '0;
-      job_row_word <= '0;
-      job_row_seen <= 1'b0;
+      job_fire <= 1'b0;
+      r0_row_push <= 1'b0;
     end else begin
       if (level0_job || coarse_job) begin
         slot_wait <= 2'(SLOT - 1);
       end else if (!slot_free) begin
         slot_wait <= slot_wait - 2'd1;
       end
-      if (level0_job) begin
-        last_job_parity <= level0_step_parity;
-        level1_frame_base <= level1_frame_base_next;
-        job_row_word <= job_row_word_next;
-        job_row_seen <= 1'b1;
+      job_fire <= level0_job || coarse_job;
+      r0_row_push <= level0_job && level0_step_first;
+    end
+  end
+
+  // Copies of the decisions for the sequencers and the column check, and
+  // for the window: columns 0 to 3, and each row of column 4
+  for (genvar k = 0; k < 3; k++) begin : g_fired
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        level0_fired[k] <= 1'b0;
+        coarse_fired[k] <= 1'b0;
+      end else begin
+        level0_fired[k] <= level0_fire;
+        coarse_fired[k] <= coarse_fire;
       end
     end
   end
 
-  assign job_fire = level0_job || coarse_job;
-  assign job_coarse = coarse_job;
-  assign job_level = coarse_job ? coarse_step_level : 2'd0;
-  assign job_parity = coarse_job ? coarse_step_parity : level0_step_parity;
-  assign job_edge = coarse_job ? coarse_step_edge : level0_step_edge;
-  assign job_anchor = {level0_step_edge[3], level0_step_edge[0], !level0_step_centre[0],
-                       level0_step_row == 12'd0, !level0_step_row[0]};
+  for (genvar k = 0; k < SHIFT_COPIES; k++) begin : g_shift
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        level0_shift[k] <= 1'b0;
+        coarse_shift[k] <= 1'b0;
+      end else begin
+        level0_shift[k] <= level0_fire;
+        coarse_shift[k] <= coarse_fire;
+      end
+    end
+  end
 
-  assign r0_row_push = level0_job && level0_step_first;
-  assign r0_row_base = level0_step_standalone ? level0_step_slot : level0_row_base;
+  always_ff @(posedge clk) begin
+    level0_shift_column <= level0_fire_column;
+    coarse_shift_column <= coarse_step_column;
+    job_coarse <= coarse_job;
+    job_level <= coarse_job ? coarse_step_level : 2'd0;
+    job_parity <= coarse_job ? coarse_step_parity : level0_step_parity;
+    job_edge <= coarse_job ? coarse_step_edge : level0_step_edge;
+    job_anchor <= level0_step_anchor;
+    r0_row_base <= level0_step_standalone ? level0_step_slot : level0_row_base;
+  end
 
 endmodule

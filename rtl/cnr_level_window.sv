@@ -1,71 +1,76 @@
 // The two window memories and the 5x5 windows of the level filter. Each of
 // the two streams (level 0, and levels 1 and 2 together) has a column machine
-// and five column registers; a fired step shifts one column in, and a job
-// takes its 25 taps from the registers, mirrored at the left and right edges
-// by the choice of column. The coarse stream inserts level-1 and level-2 rows
-// from the waiting words, and averages each odd level-1 row with the row
-// above it into the next level-2 row.
-module cnr_level_window (
-  input  logic                   clk,
-  input  logic                   rst_n,
+// and five column registers; a registered shift from the scheduler moves one
+// column in, and a job takes its 25 taps from the registers, mirrored at the
+// left and right edges by the choice of column. The coarse stream inserts
+// level-1 and level-2 rows from the waiting words, and averages each odd
+// level-1 row with the row above it into the next level-2 row.
+module cnr_level_window #(
+  parameter int unsigned SHIFT_COPIES = 9
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
 
   // Level-0 stream
-  input  logic                   level0_request_valid,
-  input  logic [7:0]             level0_request_column,
-  input  logic                   level0_request_insert,
-  input  logic [3:0]             level0_request_mirror,
-  output logic                   level0_request_accept,
-  input  logic                   level0_insert_valid,
-  input  logic [9:0]             level0_insert_luma,
-  input  logic [9:0]             level0_insert_u,
-  input  logic [9:0]             level0_insert_v,
-  input  logic [8:0]             level0_insert_row_base,
-  output logic                   level0_insert_pop,
-  output logic [8:0]             level0_row_base,
-  output logic                   level0_column_valid,
-  input  logic                   level0_fire,
-  input  logic                   level0_fire_column,
+  input  logic                    level0_request_valid,
+  input  logic [7:0]              level0_request_column,
+  input  logic                    level0_request_insert,
+  input  logic [3:0]              level0_request_mirror,
+  output logic                    level0_request_accept,
+  input  logic                    level0_insert_valid,
+  input  logic [9:0]              level0_insert_luma,
+  input  logic [9:0]              level0_insert_u,
+  input  logic [9:0]              level0_insert_v,
+  input  logic [8:0]              level0_insert_row_base,
+  output logic                    level0_insert_pop,
+  output logic [8:0]              level0_row_base,
+  output logic                    level0_column_valid,
+  output logic                    level0_next_column_valid,
+  input  logic [SHIFT_COPIES-1:0] level0_shift,
+  input  logic                    level0_shift_column,
 
   // Coarse stream
-  input  logic                   coarse_request_valid,
-  input  logic [7:0]             coarse_request_column,
-  input  logic                   coarse_request_level2,
-  input  logic                   coarse_request_insert,
-  input  logic [3:0]             coarse_request_mirror,
-  input  logic                   coarse_request_generate,
-  input  logic                   coarse_request_last,
-  output logic                   coarse_request_accept,
-  output logic                   coarse_column_valid,
-  input  logic                   coarse_fire,
-  input  logic                   coarse_fire_column,
-  input  logic                   level2_row_start,
-  input  logic [5:0]             level2_row_quads,
+  input  logic                    coarse_request_valid,
+  input  logic [7:0]              coarse_request_column,
+  input  logic                    coarse_request_level2,
+  input  logic                    coarse_request_insert,
+  input  logic [3:0]              coarse_request_mirror,
+  input  logic                    coarse_request_generate,
+  input  logic                    coarse_request_last,
+  output logic                    coarse_request_accept,
+  output logic                    coarse_column_valid,
+  output logic                    coarse_next_column_valid,
+  input  logic [SHIFT_COPIES-1:0] coarse_shift,
+  input  logic                    coarse_shift_column,
+  input  logic                    level2_row_start,
+  input  logic [5:0]              level2_row_quads,
 
-  // Waiting words
-  input  logic                   area_enable,
-  input  logic                   area_write,
-  input  logic [5:0]             area_address,
-  input  logic [127:0]           area_write_data,
-  output logic [127:0]           area_read_data,
-  input  logic                   level1_row_start,
-  input  logic [5:0]             level1_quads_written,
-  output logic [5:0]             level1_quads_read,
-  output logic [5:0]             level2_quads_reserved,
-  output logic [5:0]             level2_quads_read,
+  // Waiting words; area_next is the decimator's access of the next cycle
+  input  logic                    area_next,
+  input  logic                    area_enable,
+  input  logic                    area_write,
+  input  logic [5:0]              area_address,
+  input  logic [127:0]            area_write_data,
+  output logic [127:0]            area_read_data,
+  input  logic                    level1_row_start,
+  input  logic [5:0]              level1_quads_written,
+  output logic [5:0]              level1_quads_read,
+  output logic [5:0]              level2_quads_reserved,
+  output logic [5:0]              level2_quads_read,
 
-  // Job of the fired step
-  input  logic                   job_fire,
-  input  logic                   job_coarse,
-  input  logic [1:0]             job_level,
-  input  logic                   job_parity,
-  input  logic [3:0]             job_edge,
-  input  logic [4:0]             job_anchor,
-  output logic                   job_valid,
-  output logic [1:0]             job_level_out,
-  output logic                   job_parity_out,
-  output logic [24:0][29:0]      job_window,
-  output logic [3:0][9:0]        job_anchor_luma,
-  output logic [9:0]             job_fine_luma
+  // Job of the shift
+  input  logic                    job_fire,
+  input  logic                    job_coarse,
+  input  logic [1:0]              job_level,
+  input  logic                    job_parity,
+  input  logic [3:0]              job_edge,
+  input  logic [4:0]              job_anchor,
+  output logic                    job_valid,
+  output logic [1:0]              job_level_out,
+  output logic                    job_parity_out,
+  output logic [24:0][29:0]       job_window,
+  output logic [3:0][9:0]         job_anchor_luma,
+  output logic [9:0]              job_fine_luma
 );
 
   // ---------------------------------------------------------------------
@@ -77,34 +82,37 @@ module cnr_level_window (
   logic [7:0]         level0_address;
   logic [127:0]       level0_write_data;
   logic [127:0]       level0_read_data;
-  logic [4:0][29:0]   level0_next;
-  logic               level0_formed;
-  logic [29:0]        level0_formed_above;
-  logic [29:0]        level0_formed_insert;
+  logic [4:0][29:0]   level0_column;
 
   cnr_window_column u_level0_column (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .request_valid   (level0_request_valid),
-    .request_address (level0_request_column),
-    .request_insert  (level0_request_insert),
-    .request_mirror  (level0_request_mirror),
-    .request_accept  (level0_request_accept),
-    .insert_valid    (level0_insert_valid),
-    .insert_sample   ({level0_insert_v, level0_insert_u, level0_insert_luma}),
-    .insert_take     (level0_insert_pop),
-    .port_free       (1'b1),
-    .port_enable     (level0_enable),
-    .port_write      (level0_write),
-    .port_address    (level0_address),
-    .port_write_data (level0_write_data),
-    .port_read_data  (level0_read_data),
-    .fire            (level0_fire && level0_fire_column),
-    .column_valid    (level0_column_valid),
-    .next_column     (level0_next),
-    .formed          (level0_formed),
-    .formed_above    (level0_formed_above),
-    .formed_insert   (level0_formed_insert)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .request_valid    (level0_request_valid),
+    .request_address  (level0_request_column),
+    .request_insert   (level0_request_insert),
+    .request_mirror   (level0_request_mirror),
+    .request_generate (1'b0),
+    .request_last     (1'b0),
+    .request_accept   (level0_request_accept),
+    .insert_valid     (level0_insert_valid),
+    .insert_sample    ({level0_insert_v, level0_insert_u, level0_insert_luma}),
+    .insert_take      (level0_insert_pop),
+    .port_free        (1'b1),
+    .port_enable      (level0_enable),
+    .port_write       (level0_write),
+    .port_address     (level0_address),
+    .port_write_data  (level0_write_data),
+    .port_read_data   (level0_read_data),
+    .shift            (level0_shift[0] && level0_shift_column),
+    .column_valid     (level0_column_valid),
+    .next_column_valid (level0_next_column_valid),
+    .column           (level0_column),
+    .written_left     (),
+    .written_right    (),
+    .written_above    (),
+    .written_insert   (),
+    .written_last     (),
+    .written_address  ()
   );
 
   cnr_sram_256x128 u_level0_window (
@@ -138,11 +146,14 @@ module cnr_level_window (
   logic               column_write;
   logic [7:0]         column_address;
   logic [127:0]       column_write_data;
-  logic [4:0][29:0]   coarse_next;
-  logic               coarse_formed;
-  logic [29:0]        coarse_formed_above;
-  logic [29:0]        coarse_formed_insert;
+  logic [4:0][29:0]   coarse_column;
   logic               column_port_free;
+  logic               level2_left;
+  logic               level2_right;
+  logic [29:0]        written_above;
+  logic [29:0]        written_insert;
+  logic               written_last;
+  logic [7:0]         written_address;
 
   // Waiting quad of the inserted row
   logic [5:0]         level2_quads_written;
@@ -172,61 +183,81 @@ module cnr_level_window (
   logic               level2_write;
   logic [3:0][29:0]   level2_quad;
   logic [5:0]         level2_address;
-  logic               generate_column;
-  logic               generate_last;
-  logic [7:0]         generate_index;
   logic [29:0]        left_above;
   logic [29:0]        left_insert;
 
-  // Port: decimator, level-2 quad, column write-back, quad read, column read
-  assign quad_read = quad_needed && quad_available && !area_enable && !level2_write
-                     && !column_write;
+  // Port: decimator, level-2 quad, quad read, then the column machine
+  assign quad_read = quad_needed && quad_available && !area_enable && !level2_write;
   assign column_port_free = !area_enable && !level2_write && !quad_read;
 
   cnr_window_column u_coarse_column (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .request_valid   (coarse_request_valid),
-    .request_address (coarse_request_column),
-    .request_insert  (coarse_request_insert),
-    .request_mirror  (coarse_request_mirror),
-    .request_accept  (coarse_request_accept),
-    .insert_valid    (quad_match),
-    .insert_sample   (quad[coarse_request_column[1:0]]),
-    .insert_take     (),
-    .port_free       (column_port_free),
-    .port_enable     (column_enable),
-    .port_write      (column_write),
-    .port_address    (column_address),
-    .port_write_data (column_write_data),
-    .port_read_data  (coarse_read_data),
-    .fire            (coarse_fire && coarse_fire_column),
-    .column_valid    (coarse_column_valid),
-    .next_column     (coarse_next),
-    .formed          (coarse_formed),
-    .formed_above    (coarse_formed_above),
-    .formed_insert   (coarse_formed_insert)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .request_valid    (coarse_request_valid),
+    .request_address  (coarse_request_column),
+    .request_insert   (coarse_request_insert),
+    .request_mirror   (coarse_request_mirror),
+    .request_generate (coarse_request_generate),
+    .request_last     (coarse_request_last),
+    .request_accept   (coarse_request_accept),
+    .insert_valid     (quad_match),
+    .insert_sample    (quad[coarse_request_column[1:0]]),
+    .insert_take      (),
+    .port_free        (column_port_free),
+    .port_enable      (column_enable),
+    .port_write       (column_write),
+    .port_address     (column_address),
+    .port_write_data  (column_write_data),
+    .port_read_data   (coarse_read_data),
+    .shift            (coarse_shift[0] && coarse_shift_column),
+    .column_valid     (coarse_column_valid),
+    .next_column_valid (coarse_next_column_valid),
+    .column           (coarse_column),
+    .written_left     (level2_left),
+    .written_right    (level2_right),
+    .written_above    (written_above),
+    .written_insert   (written_insert),
+    .written_last     (written_last),
+    .written_address  (written_address)
   );
+
+  // The write data do not depend on the quad read, which writes nothing,
+  // and their selects are registered from the decimator's next access
+  logic level2_write_next;
+  logic data_from_area;
+  logic data_from_level2;
+  logic data_from_column;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_from_area <= 1'b0;
+      data_from_level2 <= 1'b0;
+      data_from_column <= 1'b1;
+    end else begin
+      data_from_area <= area_next;
+      data_from_level2 <= !area_next && level2_write_next;
+      data_from_column <= !area_next && !level2_write_next;
+    end
+  end
 
   always_comb begin
     coarse_enable = area_enable || level2_write || quad_read || column_enable;
-    coarse_write = area_write;
-    coarse_address = 8'(cnr_pipeline_pkg::WAITING_BASE) + 8'(area_address);
-    coarse_write_data = area_write_data;
     if (area_enable) begin
       coarse_write = area_write;
+      coarse_address = 8'(cnr_pipeline_pkg::WAITING_BASE) + 8'(area_address);
     end else if (level2_write) begin
       coarse_write = 1'b1;
       coarse_address = 8'(cnr_pipeline_pkg::WAITING_BASE) + 8'(level2_address);
-      coarse_write_data = {8'd0, level2_quad};
     end else if (quad_read) begin
       coarse_write = 1'b0;
       coarse_address = 8'(cnr_pipeline_pkg::WAITING_BASE) + 8'(request_quad);
     end else begin
       coarse_write = column_write;
       coarse_address = column_address;
-      coarse_write_data = column_write_data;
     end
+    coarse_write_data = ({128{data_from_area}} & area_write_data)
+                        | ({128{data_from_level2}} & {8'd0, level2_quad})
+                        | ({128{data_from_column}} & column_write_data);
   end
 
   cnr_sram_256x128 u_coarse_window (
@@ -244,11 +275,9 @@ module cnr_level_window (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quad_valid <= 1'b0;
-      quad_pending <= 1'b0;
       level1_quads_read <= '0;
       level2_quads_read <= '0;
     end else begin
-      quad_pending <= quad_read;
       if (quad_read) begin
         quad_valid <= 1'b0;
         quad_pending_level2 <= coarse_request_level2;
@@ -278,13 +307,27 @@ module cnr_level_window (
     end
   end
 
+  // The quad capture has a copy of quad_pending of its own
+  logic quad_capture;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quad_pending <= 1'b0;
+      quad_capture <= 1'b0;
+    end else begin
+      quad_pending <= quad_read;
+      quad_capture <= quad_read;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (quad_pending) begin
+    if (quad_capture) begin
       quad <= coarse_read_data[119:0];
     end
   end
 
-  // Level-2 averages of each pair of columns of an odd level-1 row
+  // Level-2 averages of each pair of columns of an odd level-1 row, taken
+  // as the columns are written back
   function automatic logic [9:0] mean4(input logic [9:0] a, input logic [9:0] b,
                                        input logic [9:0] c, input logic [9:0] d);
     logic [11:0] total;
@@ -295,27 +338,26 @@ module cnr_level_window (
   logic [29:0] level2_sample;
 
   assign level2_sample = {mean4(left_above[29:20], left_insert[29:20],
-                                coarse_formed_above[29:20], coarse_formed_insert[29:20]),
+                                written_above[29:20], written_insert[29:20]),
                           mean4(left_above[19:10], left_insert[19:10],
-                                coarse_formed_above[19:10], coarse_formed_insert[19:10]),
+                                written_above[19:10], written_insert[19:10]),
                           mean4(left_above[9:0], left_insert[9:0],
-                                coarse_formed_above[9:0], coarse_formed_insert[9:0])};
+                                written_above[9:0], written_insert[9:0])};
 
   always_ff @(posedge clk) begin
-    if (coarse_request_accept) begin
-      generate_column <= coarse_request_generate;
-      generate_last <= coarse_request_last;
-      generate_index <= coarse_request_column;
+    if (level2_left) begin
+      left_above <= written_above;
+      left_insert <= written_insert;
     end
-    if (coarse_formed && generate_column && !generate_index[0]) begin
-      left_above <= coarse_formed_above;
-      left_insert <= coarse_formed_insert;
-    end
-    if (coarse_formed && generate_column && generate_index[0]) begin
-      level2_quad[generate_index[2:1]] <= level2_sample;
-      level2_address <= 6'(generate_index[7:3]);
+    if (level2_right) begin
+      level2_quad[written_address[2:1]] <= level2_sample;
+      level2_address <= 6'(written_address[7:3]);
     end
   end
+
+  // A level-2 quad waits while the decimator uses the port
+  assign level2_write_next = (level2_right && (written_address[2:1] == 2'd3 || written_last))
+                             || (level2_write && area_enable);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -326,12 +368,7 @@ module cnr_level_window (
       if (level2_row_start) begin
         level2_quads_reserved <= level2_row_quads;
       end
-      if (coarse_formed && generate_column && generate_index[0]
-          && (generate_index[2:1] == 2'd3 || generate_last)) begin
-        level2_write <= 1'b1;
-      end else if (!area_enable) begin
-        level2_write <= 1'b0;
-      end
+      level2_write <= level2_write_next;
       if (level2_write && !area_enable) begin
         level2_quads_written <= level2_quads_written + 6'd1;
       end
@@ -348,24 +385,57 @@ module cnr_level_window (
   logic [4:0][4:0][29:0] level0_window;
   logic [4:0][4:0][29:0] coarse_window;
 
+  // Window columns 0 to 3 and each row of column 4 have their own copy of
+  // the shift. A tail step shifts in whatever the head buffer holds: the
+  // mirror of its jobs, and the first two steps of the next pass, never let
+  // that column reach a job.
   always_ff @(posedge clk) begin
-    if (level0_fire) begin
-      level0_window[3:0] <= level0_window[4:1];
-      level0_window[4] <= level0_fire_column ? level0_next : '0;
+    for (int k = 0; k < 4; k++) begin
+      if (level0_shift[k]) begin
+        level0_window[k] <= level0_window[k+1];
+      end
+      if (coarse_shift[k]) begin
+        coarse_window[k] <= coarse_window[k+1];
+      end
     end
-    if (coarse_fire) begin
-      coarse_window[3:0] <= coarse_window[4:1];
-      coarse_window[4] <= coarse_fire_column ? coarse_next : '0;
+    for (int r = 0; r < 5; r++) begin
+      if (level0_shift[4+r]) begin
+        level0_window[4][r] <= level0_column[r];
+      end
+      if (coarse_shift[4+r]) begin
+        coarse_window[4][r] <= coarse_column[r];
+      end
     end
   end
 
-  // Job attributes, registered with the shift
-  logic       job_pending;
-  logic       job_from_coarse;
-  logic [1:0] job_pending_level;
-  logic       job_pending_parity;
-  logic [3:0] job_pending_edge;
-  logic [4:0] job_pending_anchor;
+  // Job attributes, registered with the shift. The horizontal mirror is a
+  // choice of window column for each of the five output columns: bit 0 of
+  // the edge is centre column 0, 1 column 1, 2 column N-2, 3 column N-1.
+  logic             job_pending;
+  logic [1:0]       job_pending_level;
+  logic             job_pending_parity;
+  logic [4:0]       job_pending_anchor;
+  logic [4:0][4:0]  level0_pick;
+  logic [4:0][4:0]  coarse_pick;
+  logic [4:0][4:0]  pick;
+
+  always_comb begin
+    pick = {5'b10000, 5'b01000, 5'b00100, 5'b00010, 5'b00001};
+    if (job_edge[0]) begin
+      pick[0] = 5'b10000;
+      pick[1] = 5'b01000;
+    end
+    if (job_edge[1]) begin
+      pick[0] = 5'b00100;
+    end
+    if (job_edge[2]) begin
+      pick[4] = 5'b00100;
+    end
+    if (job_edge[3]) begin
+      pick[3] = 5'b00010;
+      pick[4] = 5'b00001;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -377,40 +447,23 @@ module cnr_level_window (
 
   always_ff @(posedge clk) begin
     if (job_fire) begin
-      job_from_coarse <= job_coarse;
       job_pending_level <= job_level;
       job_pending_parity <= job_parity;
-      job_pending_edge <= job_edge;
       job_pending_anchor <= job_anchor;
+      level0_pick <= job_coarse ? '0 : pick;
+      coarse_pick <= job_coarse ? pick : '0;
     end
   end
 
-  // Horizontal mirror: edge bit 0 centre column 0, 1 column 1,
-  // 2 column N-2, 3 column N-1
-  logic [4:0][4:0][29:0] window;
-  logic [4:0][4:0][29:0] columns;
-
-  assign window = job_from_coarse ? coarse_window : level0_window;
-
   always_comb begin
-    columns = window;
-    if (job_pending_edge[0]) begin
-      columns[0] = window[4];
-      columns[1] = window[3];
-    end
-    if (job_pending_edge[1]) begin
-      columns[0] = window[2];
-    end
-    if (job_pending_edge[2]) begin
-      columns[4] = window[2];
-    end
-    if (job_pending_edge[3]) begin
-      columns[3] = window[1];
-      columns[4] = window[0];
-    end
     for (int dy = 0; dy < 5; dy++) begin
       for (int dx = 0; dx < 5; dx++) begin
-        job_window[5 * dy + dx] = columns[dx][dy];
+        job_window[5 * dy + dx] = '0;
+        for (int source = 0; source < 5; source++) begin
+          job_window[5 * dy + dx] = job_window[5 * dy + dx]
+                                    | ({30{level0_pick[dx][source]}} & level0_window[source][dy])
+                                    | ({30{coarse_pick[dx][source]}} & coarse_window[source][dy]);
+        end
       end
     end
   end

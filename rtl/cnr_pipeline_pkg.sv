@@ -20,19 +20,36 @@ package cnr_pipeline_pkg;
   // Idle input cycles after which the bottom rows of a frame are filtered alone
   localparam int unsigned IDLE_FLUSH_CYCLES = 64;
 
+  // Both functions below are tables of their 128 inputs, which map to far
+  // shallower logic than the multiplies they are defined by.
+
   // Luma delay words of a row pair, ceil(2W / 25) for W = 8 width_div8
   function automatic logic [5:0] luma_pair_words(input logic [6:0] width_div8);
     logic [22:0] product;
-    product = ({12'd0, width_div8, 4'd0} + 23'd24) * 23'd5243;
-    return product[22:17];
+    logic [5:0]  words;
+    words = '0;
+    for (int w = 0; w < 128; w++) begin
+      product = ({12'd0, 7'(w), 4'd0} + 23'd24) * 23'd5243;
+      if (width_div8 == 7'(w)) begin
+        words = product[22:17];
+      end
+    end
+    return words;
   endfunction
 
   // Words of a level-0 row in the chroma buffer (12 pairs a word) and of a
   // level-1 row in u_coarse_rows (6 samples a word): both ceil(width_div8 / 3)
   function automatic logic [4:0] third_words(input logic [6:0] width_div8);
     logic [13:0] product;
-    product = ({7'd0, width_div8} + 14'd2) * 14'd171;
-    return product[13:9];
+    logic [4:0]  words;
+    words = '0;
+    for (int w = 0; w < 128; w++) begin
+      product = ({7'd0, 7'(w)} + 14'd2) * 14'd171;
+      if (width_div8 == 7'(w)) begin
+        words = product[13:9];
+      end
+    end
+    return words;
   endfunction
 
   // Words of a level-2 row in u_coarse_rows, 4 samples a word

@@ -1,10 +1,13 @@
 // Pass sequencer of one window stream. A pass inserts one row into the
 // stream's column words and issues the jobs of the centre row two rows
-// above; its column requests run ahead of its fired steps. The last two jobs
-// of a pass (the tail) fire without a column. The bottom two rows of a frame
-// are kept as records and ride on the first two passes of the next frame,
-// or go alone when the input has been idle. The coarse stream (COARSE = 1)
-// runs level-1 rows and, after each odd one, the level-2 row made from it.
+// above. Passes wait in a queue of two with their sizes, and two walkers go
+// through them: one makes the column requests, which run ahead, the other
+// the steps, whose attributes wait in registers until the scheduler fires
+// them. The last two jobs of a pass (the tail) fire without a column. The
+// bottom two rows of a frame are kept as records and ride on the first two
+// passes of the next frame, or go alone when the input has been idle. The
+// coarse stream (COARSE = 1) runs level-1 rows and, after each odd one, the
+// level-2 row made from it.
 module cnr_stream_sequencer #(
   parameter bit COARSE = 1'b0
 ) (
@@ -16,7 +19,7 @@ module cnr_stream_sequencer #(
   input  logic                              input_idle,
   input  logic [1:0]                        level1_rows_started,
 
-  // Column requests
+  // Column requests, registered; a request stays until the cycle after its accept
   output logic                              request_valid,
   output logic [7:0]                        request_column,
   output logic                              request_level2,
@@ -30,31 +33,38 @@ module cnr_stream_sequencer #(
   output logic                              level1_row_done,
   output logic                              level2_row_done,
 
-  // Step at the head
-  input  logic                              column_valid,
+  // Step at the head, registered; fire (two copies) is the scheduler's
+  // registered decision to take the head, and while it is high the outputs
+  // show the step after
   output logic                              step_valid,
   output logic                              step_column,
   output logic                              step_job,
   output logic [1:0]                        step_level,
   output logic                              step_parity,
-  output logic [11:0]                       step_row,
-  output logic [7:0]                        step_centre,
   output logic [3:0]                        step_edge,
+  output logic [4:0]                        step_anchor,
   output logic                              step_row_first,
-  input  logic                              fire,
+  output logic                              step_standalone,
+  output logic [8:0]                        step_slot,
+  output logic                              step_support_ready,
+  output logic [9:0]                        step_deadline,
+  input  logic [6:0]                        level1_rows_done,
+  input  logic [7:0]                        level1_columns_done,
+  input  logic [1:0]                        fire,
 
   // Standalone bottom rows of level 0 need a chroma slot each
   output logic                              reserve_valid,
   output logic [6:0]                        reserve_width_div8,
-  input  logic [8:0]                        reserve_base,
-  output logic                              step_standalone,
-  output logic [8:0]                        step_slot
+  input  logic [8:0]                        reserve_base
 );
+
+  // Luma words ahead of a level-0 job's own word at which it is due
+  localparam logic [9:0] DEADLINE_WORDS = 10'd498;
 
   typedef struct packed {
     logic        insert;
     logic        insert_parity;
-    logic [11:0] insert_row;
+    logic        insert_odd;
     logic        job;
     logic        job_parity;
     logic [11:0] job_row;
@@ -62,9 +72,36 @@ module cnr_stream_sequencer #(
     logic        standalone;
     logic [8:0]  slot;
     logic [1:0]  sequence_number;
+    logic [3:0]  mirror;
+    logic [8:0]  insert_columns;
+    logic [8:0]  job_columns;
+    logic [8:0]  steps;
+    logic [8:0]  total;
+    logic [5:0]  level2_quads;
   } pass_t;
 
-  // Columns and rows of a level from the geometry
+  typedef struct packed {
+    logic        column;
+    logic        job;
+    logic        level2;
+    logic [3:0]  edge_flags;
+    logic        centre_even;
+    logic [7:0]  support_column;
+    logic [4:0]  column_words;
+    logic        tag;
+  } step_t;
+
+  typedef struct packed {
+    logic        parity;
+    logic        standalone;
+    logic [8:0]  slot;
+    logic [6:0]  support_row;
+    logic [9:0]  row_word;
+    logic        row_zero;
+    logic        row_even;
+  } pass_info_t;
+
+  // Columns and rows of a level
   function automatic logic [8:0] level_columns(input logic [6:0] width_div8,
                                                input logic level2);
     if (!COARSE) begin
@@ -80,6 +117,23 @@ module cnr_stream_sequencer #(
     end
     return level2 ? 12'(height_div8) : 12'(height_div8) << 1;
   endfunction
+
+  // Geometry of both table copies, registered. A copy changes at the start
+  // of a frame of its parity, before any pass of that frame is made.
+  cnr_pipeline_pkg::geometry_t [1:0] frame_geometry;
+
+  // Words of a row pair in the luma delay (level 0) and quads of a level-2
+  // row (coarse), for each parity
+  logic [1:0][5:0] pair_words;
+  logic [1:0][5:0] row_quads;
+
+  always_ff @(posedge clk) begin
+    frame_geometry <= geometry;
+    for (int p = 0; p < 2; p++) begin
+      pair_words[p] <= cnr_pipeline_pkg::luma_pair_words(frame_geometry[p].width_div8);
+      row_quads[p] <= 6'(cnr_pipeline_pkg::quarter_words(frame_geometry[p].width_div8));
+    end
+  end
 
   // ---------------------------------------------------------------------
   // Pass generator
@@ -97,57 +151,119 @@ module cnr_stream_sequencer #(
   logic        at_frame_start;
   logic [11:0] next_rows;
   logic [1:0]  record_index;
+  logic [11:0] record_rows;
+  logic [11:0] level0_record_rows;
+  logic [11:0] level2_record_rows;
+  logic [8:0]  created_insert_columns;
+  logic [8:0]  created_job_columns;
+  logic [8:0]  created_steps;
 
   assign frame_started = input_frame_seen && input_frame_parity == next_parity;
   assign at_frame_start = next_row == 12'd0 && !next_level2;
-  assign next_rows = level_rows(geometry[next_parity].height_div8, next_level2);
+  assign next_rows = level_rows(frame_geometry[next_parity].height_div8, next_level2);
+  assign record_rows = level_rows(frame_geometry[record_parity].height_div8, next_level2);
+  assign level0_record_rows = level_rows(frame_geometry[record_parity].height_div8, 1'b0);
+  assign level2_record_rows = level_rows(frame_geometry[record_parity].height_div8, 1'b1);
 
   // Records: 0 and 1 the level-1 (or level-0) rows N-2 and N-1, 2 and 3 the
-  // level-2 rows N-2 and N-1
+  // level-2 rows N-2 and N-1. Only the first two rows and the records of a
+  // frame meet its edges, so the vertical mirror is known from the case.
   always_comb begin
     record_index = {next_level2, next_row[0]};
     created = '0;
     created.insert = 1'b1;
     created.insert_parity = next_parity;
-    created.insert_row = next_row;
+    created.insert_odd = next_row[0];
     created.level2 = next_level2;
     created.sequence_number = next_sequence;
     if (next_row >= 12'd2) begin
       created.job = 1'b1;
       created.job_parity = next_parity;
       created.job_row = next_row - 12'd2;
+      created.mirror = {2'b00, next_row == 12'd3, next_row == 12'd2};
     end else if (record_valid[record_index]) begin
       created.job = 1'b1;
       created.job_parity = record_parity;
-      created.job_row = level_rows(geometry[record_parity].height_div8, next_level2)
-                        - 12'd2 + 12'(next_row[0]);
+      created.job_row = record_rows - 12'd2 + 12'(next_row[0]);
+      created.mirror = {next_row[0], !next_row[0], 2'b00};
     end
     if (dispatch != 4'd0) begin
       created.insert = 1'b0;
       created.job = 1'b1;
       created.job_parity = record_parity;
       created.standalone = 1'b1;
-      created.slot = reserve_base;
       if (dispatch[0] || dispatch[1]) begin
         created.level2 = 1'b0;
-        created.job_row = level_rows(geometry[record_parity].height_div8, 1'b0)
-                          - 12'd2 + 12'(!dispatch[0]);
+        created.job_row = level0_record_rows - 12'd2 + 12'(!dispatch[0]);
+        created.mirror = {!dispatch[0], dispatch[0], 2'b00};
       end else begin
         created.level2 = 1'b1;
-        created.job_row = level_rows(geometry[record_parity].height_div8, 1'b1)
-                          - 12'd2 + 12'(!dispatch[2]);
+        created.job_row = level2_record_rows - 12'd2 + 12'(!dispatch[2]);
+        created.mirror = {!dispatch[2], dispatch[2], 2'b00};
       end
     end
   end
 
-  logic queue_space;
-  logic create_pass;
-  logic frame_wait;
+  // Sizes: a pass takes as many column steps as the wider of its rows, and
+  // its tail jobs follow them. They are worked out a cycle after the rest.
+  pass_t created_basic;
+
+  always_ff @(posedge clk) begin
+    created_basic <= created;
+  end
+
+  always_comb begin
+    created_insert_columns = created_basic.insert
+                             ? level_columns(frame_geometry[created_basic.insert_parity].width_div8,
+                                             created_basic.level2)
+                             : 9'd0;
+    created_job_columns = created_basic.job
+                          ? level_columns(frame_geometry[created_basic.job_parity].width_div8,
+                                          created_basic.level2)
+                          : 9'd0;
+    created_steps = created_insert_columns > created_job_columns ? created_insert_columns
+                                                                 : created_job_columns;
+  end
+
+  // A pass is made in the cycle after the decision to make it, from fields
+  // registered in two steps, so the decision waits until the generator has
+  // not changed for a cycle. What it rests on can only become more true
+  // meanwhile. The chroma slot of a standalone row is taken in the cycle of
+  // the pass, with the reservation.
+  logic  queue_space;
+  logic  create_pass;
+  logic  create_decision;
+  logic  frame_wait;
+  logic  dispatch_start;
+  logic  generator_changed;
+  pass_t created_pass;
 
   assign frame_wait = at_frame_start && !frame_started;
-  assign create_pass = queue_space && (dispatch != 4'd0 || !frame_wait);
+  assign dispatch_start = frame_wait && input_idle && dispatch == 4'd0 && record_valid != 4'd0;
+  assign create_decision = !create_pass && !generator_changed && queue_space
+                           && (dispatch != 4'd0 || !frame_wait);
   assign reserve_valid = !COARSE && create_pass && dispatch != 4'd0;
-  assign reserve_width_div8 = geometry[record_parity].width_div8;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      create_pass <= 1'b0;
+      generator_changed <= 1'b1;
+    end else begin
+      create_pass <= create_decision;
+      generator_changed <= create_pass || dispatch_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    created_pass <= created_basic;
+    created_pass.insert_columns <= created_insert_columns;
+    created_pass.job_columns <= created_job_columns;
+    created_pass.steps <= created_steps;
+    created_pass.total <= created_basic.job && created_job_columns + 9'd2 > created_steps
+                          ? created_job_columns + 9'd2 : created_steps;
+    created_pass.level2_quads <= row_quads[created_basic.insert_parity];
+  end
+  assign reserve_width_div8 = frame_geometry[record_parity].width_div8;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,7 +276,7 @@ module cnr_stream_sequencer #(
       dispatch <= '0;
     end else begin
       // Idle input before the next frame: the records go alone
-      if (frame_wait && input_idle && dispatch == 4'd0 && record_valid != 4'd0) begin
+      if (dispatch_start) begin
         dispatch <= record_valid;
         record_valid <= '0;
       end
@@ -198,166 +314,427 @@ module cnr_stream_sequencer #(
   end
 
   // ---------------------------------------------------------------------
-  // Pass queue of two: the head fires, either entry may request
+  // Pass queue of two. The request walker leaves a pass when it has
+  // requested every column, the step walker when it has made every step,
+  // and the head goes when both have left it.
   // ---------------------------------------------------------------------
 
   pass_t      head;
   pass_t      second;
   logic       head_valid;
   logic       second_valid;
-  logic [8:0] head_requested;
-  logic [8:0] second_requested;
-  logic [8:0] head_fired;
-  logic [1:0] head_tails;
   logic       head_pop;
+  logic       request_on_second;
+  logic [8:0] request_index;
+  logic [8:0] step_index;
+  logic       requests_done;
+  logic       steps_done;
 
-  assign queue_space = !second_valid || (!head_valid);
+  assign queue_space = !second_valid || !head_valid;
+  assign requests_done = request_on_second || request_index == head.steps;
+  assign steps_done = step_index == head.total;
 
-  // Sizes of the head and of the requesting entry
-  logic [8:0]  head_insert_columns;
-  logic [8:0]  head_job_columns;
-  logic [8:0]  head_steps;
+  // Pops and loads are decided a cycle ahead, on the state that the
+  // operations under way will leave
+  logic pop_decision;
+  logic head_valid_next;
+  logic second_valid_next;
+  logic head_from_second;
+  logic head_from_created;
 
-  assign head_insert_columns = head.insert
-                               ? level_columns(geometry[head.insert_parity].width_div8, head.level2)
-                               : 9'd0;
-  assign head_job_columns = head.job
-                            ? level_columns(geometry[head.job_parity].width_div8, head.level2)
-                            : 9'd0;
-  assign head_steps = head_insert_columns > head_job_columns ? head_insert_columns
-                                                             : head_job_columns;
-
-  // Requests: the head until it has requested every column, then the second
-  pass_t      requester;
-  logic       requester_valid;
-  logic [8:0] requester_step;
-  logic [8:0] requester_insert_columns;
-  logic [8:0] requester_job_columns;
-  logic [8:0] requester_steps;
-  logic [11:0] requester_job_rows;
-  logic       requester_is_head;
-  logic       level1_ready;
-
-  assign requester_is_head = head_valid && head_requested < head_steps;
-  assign requester = requester_is_head ? head : second;
-  assign requester_valid = requester_is_head || (second_valid && head_valid && head_requested >= head_steps);
-  assign requester_step = requester_is_head ? head_requested : second_requested;
-  assign requester_insert_columns = requester.insert
-                                    ? level_columns(geometry[requester.insert_parity].width_div8, requester.level2)
-                                    : 9'd0;
-  assign requester_job_columns = requester.job
-                                 ? level_columns(geometry[requester.job_parity].width_div8, requester.level2)
-                                 : 9'd0;
-  assign requester_steps = requester_insert_columns > requester_job_columns
-                           ? requester_insert_columns : requester_job_columns;
-  assign requester_job_rows = level_rows(geometry[requester.job_parity].height_div8, requester.level2);
-
-  // A level-1 row can be inserted once the decimator has started it
-  assign level1_ready = !COARSE || requester.level2 || !requester.insert
-                        || level1_rows_started != requester.sequence_number;
-
-  assign request_valid = requester_valid && requester_step < requester_steps && level1_ready;
-  assign request_column = COARSE && requester.level2
-                          ? 8'(cnr_pipeline_pkg::LEVEL2_COLUMN_BASE) + 8'(requester_step)
-                          : 8'(requester_step);
-  assign request_level2 = requester.level2;
-  assign request_insert = requester.insert && requester_step < requester_insert_columns;
-  assign request_generate = COARSE && !requester.level2 && requester.insert
-                            && requester.insert_row[0] && request_insert;
-  assign request_last = requester_step == requester_insert_columns - 9'd1;
-  assign level2_row_start = COARSE && request_accept && request_generate && requester_step == 9'd0;
-  assign level2_row_quads = 6'(cnr_pipeline_pkg::quarter_words(geometry[requester.insert_parity].width_div8));
-  assign level1_row_done = COARSE && request_accept && request_insert && !requester.level2 && request_last;
-  assign level2_row_done = COARSE && request_accept && request_insert && requester.level2 && request_last;
+  assign pop_decision = !head_pop && head_valid && requests_done && steps_done;
 
   always_comb begin
-    request_mirror = '0;
-    if (requester.job) begin
-      request_mirror[0] = requester.job_row == 12'd0;
-      request_mirror[1] = requester.job_row == 12'd1;
-      request_mirror[2] = requester.job_row == requester_job_rows - 12'd2;
-      request_mirror[3] = requester.job_row == requester_job_rows - 12'd1;
+    head_valid_next = head_valid;
+    second_valid_next = second_valid;
+    if (head_pop) begin
+      head_valid_next = second_valid;
+      second_valid_next = 1'b0;
+    end
+    if (create_pass) begin
+      if (!head_valid || (head_pop && !second_valid)) begin
+        head_valid_next = 1'b1;
+      end else begin
+        second_valid_next = 1'b1;
+      end
     end
   end
-
-  // Step at the head: a column step, or a tail job without a column
-  logic [8:0] centre;
-  logic       column_step;
-
-  assign column_step = head_fired < head_steps;
-  assign centre = column_step ? head_fired - 9'd2 : head_job_columns - 9'(head_tails);
-  assign step_column = column_step;
-  assign step_job = head.job && (column_step ? (head_fired >= 9'd2 && head_fired - 9'd2 < head_job_columns)
-                                             : head_tails != 2'd0);
-  assign step_valid = head_valid && (column_step ? column_valid : head_tails != 2'd0);
-  assign step_level = COARSE ? (head.level2 ? 2'd2 : 2'd1) : 2'd0;
-  assign step_parity = head.job_parity;
-  assign step_row = head.job_row;
-  assign step_centre = 8'(centre);
-  assign step_edge = {centre == head_job_columns - 9'd1, centre == head_job_columns - 9'd2,
-                      centre == 9'd1, centre == 9'd0};
-  assign step_row_first = centre == 9'd0;
-  assign step_standalone = head.standalone;
-  assign step_slot = head.slot;
-  assign head_pop = head_valid && !column_step && head_tails == 2'd0;
-
-  // Tails: the jobs whose right neighbours lie past the last column
-  logic [1:0] tails_of_head;
-  logic [8:0] tail_start;
-
-  assign tail_start = head_steps >= 9'd2 ? head_steps - 9'd2 : 9'd0;
-  assign tails_of_head = head.job && head_job_columns > tail_start
-                         ? 2'(head_job_columns - tail_start) : 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head_pop <= 1'b0;
+      head_from_second <= 1'b0;
+      head_from_created <= 1'b0;
       head_valid <= 1'b0;
       second_valid <= 1'b0;
-      head_requested <= '0;
-      second_requested <= '0;
-      head_fired <= '0;
-      head_tails <= '0;
     end else begin
-      if (request_accept) begin
-        if (requester_is_head) begin
-          head_requested <= head_requested + 9'd1;
-        end else begin
-          second_requested <= second_requested + 9'd1;
-        end
+      head_pop <= pop_decision;
+      head_from_second <= pop_decision && second_valid_next;
+      head_from_created <= create_decision
+                           && (!head_valid_next || (pop_decision && !second_valid_next));
+      head_valid <= head_valid_next;
+      second_valid <= second_valid_next;
+    end
+  end
+
+  // A pass is written into second whenever it is made; second_valid tells
+  // whether it stays there
+  always_ff @(posedge clk) begin
+    if (head_from_second) begin
+      head <= second;
+    end
+    if (head_from_created) begin
+      head <= created_pass;
+      head.slot <= reserve_base;
+    end
+    if (create_pass) begin
+      second <= created_pass;
+      second.slot <= reserve_base;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Request walker
+  // ---------------------------------------------------------------------
+
+  // The next request is made from registers in the cycle before it is
+  // loaded. Loads come at most every second cycle, so after a load, a move
+  // to the second pass or a pop the next one waits a cycle for fresh fields.
+  pass_t      requester;
+  logic       requester_valid;
+  logic       request_ready;
+  logic       request_taken;
+  logic       request_loaded;
+  logic       request_hold_valid;
+  logic       request_fresh;
+  logic       request_move;
+  logic [7:0] coming_column;
+  logic       coming_level2;
+  logic       coming_insert;
+  logic       coming_generate;
+  logic       coming_last;
+  logic [3:0] coming_mirror;
+  logic [1:0] coming_sequence_number;
+  logic       coming_needs_row;
+  logic [5:0] coming_quads;
+  logic [1:0] request_sequence;
+  logic       request_needs_row;
+
+  assign requester = request_on_second ? second : head;
+  assign requester_valid = request_on_second ? second_valid : head_valid;
+  assign request_move = !request_on_second && head_valid && request_index == head.steps
+                        && second_valid && !head_pop;
+  assign request_loaded = request_ready && request_fresh && (!request_hold_valid || request_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_taken <= 1'b0;
+      request_ready <= 1'b0;
+      request_fresh <= 1'b0;
+    end else begin
+      request_taken <= request_accept;
+      request_ready <= requester_valid && request_index < requester.steps;
+      request_fresh <= !request_loaded && !request_move && !head_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coming_column <= COARSE && requester.level2
+                   ? 8'(cnr_pipeline_pkg::LEVEL2_COLUMN_BASE) + 8'(request_index)
+                   : 8'(request_index);
+    coming_level2 <= requester.level2;
+    coming_insert <= requester.insert && request_index < requester.insert_columns;
+    coming_generate <= COARSE && !requester.level2 && requester.insert && requester.insert_odd
+                     && request_index < requester.insert_columns;
+    coming_last <= request_index == requester.insert_columns - 9'd1;
+    coming_mirror <= requester.job ? requester.mirror : 4'd0;
+    coming_sequence_number <= requester.sequence_number;
+    coming_needs_row <= COARSE && !requester.level2 && requester.insert;
+    coming_quads <= requester.level2_quads;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_hold_valid <= 1'b0;
+      request_on_second <= 1'b0;
+      request_index <= '0;
+    end else begin
+      if (request_taken) begin
+        request_hold_valid <= 1'b0;
       end
-      if (fire && step_valid) begin
-        if (column_step) begin
-          head_fired <= head_fired + 9'd1;
-          if (head_fired + 9'd1 == head_steps) begin
-            head_tails <= tails_of_head;
-          end
-        end else begin
-          head_tails <= head_tails - 2'd1;
-        end
+      if (request_loaded) begin
+        request_hold_valid <= 1'b1;
+        request_index <= request_index + 9'd1;
+      end
+      if (request_move) begin
+        request_on_second <= 1'b1;
+        request_index <= '0;
       end
       if (head_pop) begin
-        head_valid <= second_valid;
-        head <= second;
-        head_requested <= second_requested + ((request_accept && !requester_is_head) ? 9'd1 : 9'd0);
-        head_fired <= '0;
-        head_tails <= '0;
-        second_valid <= 1'b0;
-        second_requested <= '0;
-      end
-      if (create_pass) begin
-        if (!head_valid || (head_pop && !second_valid)) begin
-          head_valid <= 1'b1;
-          head <= created;
-          head_requested <= '0;
-          head_fired <= '0;
-          head_tails <= '0;
-        end else begin
-          second_valid <= 1'b1;
-          second <= created;
-          second_requested <= '0;
+        request_on_second <= 1'b0;
+        if (!request_on_second) begin
+          request_index <= '0;
         end
       end
     end
   end
+
+  // Request fields; a level-1 row can be inserted once the decimator has
+  // started it
+  always_ff @(posedge clk) begin
+    if (request_loaded) begin
+      request_column <= coming_column;
+      request_level2 <= coming_level2;
+      request_insert <= coming_insert;
+      request_generate <= coming_generate;
+      request_last <= coming_last;
+      request_mirror <= coming_mirror;
+      request_sequence <= coming_sequence_number;
+      request_needs_row <= coming_needs_row;
+      level2_row_quads <= coming_quads;
+    end
+  end
+
+  assign request_valid = request_hold_valid && !request_taken
+                         && (!request_needs_row || level1_rows_started != request_sequence);
+
+  // Row events, the cycle after the accept
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level2_row_start <= 1'b0;
+      level1_row_done <= 1'b0;
+      level2_row_done <= 1'b0;
+    end else begin
+      level2_row_start <= COARSE && request_accept && request_generate && request_column == 8'd0;
+      level1_row_done <= COARSE && request_accept && request_insert && !request_level2 && request_last;
+      level2_row_done <= COARSE && request_accept && request_insert && request_level2 && request_last;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Step walker. The values that a step takes from its pass wait in a
+  // table of two, one for each of the last two passes, and each step keeps
+  // a tag of its pass. Level-0 jobs also need the luma word of their row
+  // pair and the level-1 row of their support, which change only from one
+  // pass to the next, so the walker sets them at a pass's first step.
+  // ---------------------------------------------------------------------
+
+  logic        last_job_parity;
+  logic [6:0]  level1_frame_base;
+  logic [9:0]  job_row_word;
+  logic        job_row_seen;
+  logic [7:0]  pass_support_last;
+  logic [8:0]  pass_edge_right;
+  logic [8:0]  pass_edge_inner;
+  logic        pass_tag;
+  logic [14:0] column_fraction;
+  logic        new_frame;
+  logic [6:0]  frame_base_next;
+  logic [9:0]  row_word_next;
+  logic        pass_start;
+
+  assign new_frame = head.job_parity != last_job_parity;
+  assign frame_base_next = new_frame
+                           ? level1_frame_base + 7'(frame_geometry[last_job_parity].height_div8 << 1)
+                           : level1_frame_base;
+  assign row_word_next = job_row_seen
+                         ? job_row_word + 10'(pair_words[last_job_parity])
+                         : 10'd0;
+
+  // Step of the head pass at step_index
+  step_t      made;
+  logic       step_ready;
+  logic       step_push;
+  logic [8:0] centre;
+
+  assign centre = step_index - 9'd2;
+  assign pass_start = step_push && step_index == 9'd0;
+
+  // Whether the head pass has a step left, registered from the state of
+  // the next cycle
+  logic [8:0] step_index_next;
+  logic [8:0] head_total_next;
+
+  always_comb begin
+    step_index_next = step_index;
+    if (head_pop) begin
+      step_index_next = '0;
+    end else if (step_push) begin
+      step_index_next = step_index + 9'd1;
+    end
+    head_total_next = head.total;
+    if (head_from_second) begin
+      head_total_next = second.total;
+    end else if (head_from_created) begin
+      head_total_next = created_pass.total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_ready <= 1'b0;
+    end else begin
+      step_ready <= head_valid_next && step_index_next != head_total_next;
+    end
+  end
+
+  always_comb begin
+    made.column = step_index < head.steps;
+    made.job = head.job && step_index >= 9'd2 && step_index < head.job_columns + 9'd2;
+    made.level2 = head.level2;
+    made.edge_flags = {centre == pass_edge_right, centre == pass_edge_inner, centre == 9'd1, centre == 9'd0};
+    made.centre_even = !centre[0];
+    made.support_column = 8'((step_index + 9'd1) >> 1) >= pass_support_last
+                          ? pass_support_last : 8'((step_index + 9'd1) >> 1);
+    made.column_words = column_fraction[14:10];
+    made.tag = step_index == 9'd0 ? !pass_tag : pass_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_index <= '0;
+      pass_tag <= 1'b0;
+      last_job_parity <= 1'b0;
+      level1_frame_base <= '0;
+      job_row_word <= '0;
+      job_row_seen <= 1'b0;
+    end else begin
+      step_index <= step_index_next;
+      if (pass_start) begin
+        pass_tag <= !pass_tag;
+      end
+      if (!COARSE && pass_start && head.job) begin
+        last_job_parity <= head.job_parity;
+        level1_frame_base <= frame_base_next;
+        job_row_word <= row_word_next;
+        job_row_seen <= 1'b1;
+      end
+    end
+  end
+
+  // Pass values, written while the head pass has not started, into the
+  // entry of the table that no waiting step uses, and kept from its first
+  // step on; the jobs start at its third
+  pass_info_t [1:0] pass_info;
+  logic             step_index_zero;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_index_zero <= 1'b1;
+    end else begin
+      step_index_zero <= step_index_next == 9'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_index_zero) begin
+      pass_support_last <= (8'(frame_geometry[head.job_parity].width_div8) << 1) - 8'd1;
+      pass_edge_right <= head.job_columns - 9'd1;
+      pass_edge_inner <= head.job_columns - 9'd2;
+    end
+    for (int t = 0; t < 2; t++) begin
+      if (step_index_zero && pass_tag != 1'(t)) begin
+        pass_info[t].parity <= head.job_parity;
+        pass_info[t].standalone <= head.standalone;
+        pass_info[t].slot <= head.slot;
+        pass_info[t].support_row <= frame_base_next + 7'(head.job_row >> 1);
+        pass_info[t].row_word <= row_word_next;
+        pass_info[t].row_zero <= head.job_row == 12'd0;
+        pass_info[t].row_even <= !head.job_row[0];
+      end
+    end
+    if (step_push) begin
+      column_fraction <= step_index < 9'd2 ? 15'd0 : column_fraction + 15'd82;
+    end
+  end
+
+  // Two steps wait in a ring of two entries: the head, which the scheduler
+  // sees, and the one after it
+  step_t [1:0] waiting;
+  logic [1:0]  waiting_valid;
+  logic [1:0]  waiting_ready;
+  logic        read_pointer;
+  logic        write_pointer;
+
+  assign step_push = step_ready && (!waiting_valid[write_pointer] || fire[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_valid <= '0;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
+    end else begin
+      if (fire[1]) begin
+        waiting_valid[read_pointer] <= 1'b0;
+        read_pointer <= !read_pointer;
+      end
+      if (step_push) begin
+        waiting_valid[write_pointer] <= 1'b1;
+        write_pointer <= !write_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (step_push && write_pointer == 1'(k)) begin
+        waiting[k] <= made;
+      end
+    end
+  end
+
+  // Support of a level-0 job: R1 written up to one column beyond it. The
+  // flags are registered, so a step just written counts as not ready for a
+  // cycle.
+  function automatic logic support_written(input logic [6:0] support_row,
+                                           input logic [7:0] support_column);
+    logic [6:0] rows_ahead;
+    rows_ahead = level1_rows_done - support_row;
+    return (rows_ahead != 7'd0 && !rows_ahead[6])
+           || (rows_ahead == 7'd0 && level1_columns_done > support_column);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_ready <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        waiting_ready[k] <= !(step_push && write_pointer == 1'(k))
+                            && support_written(pass_info[waiting[k].tag].support_row,
+                                               waiting[k].support_column);
+      end
+    end
+  end
+
+  // While the head's fire is on its way, the scheduler sees the step after
+  // it. The head's deadline is registered.
+  step_t      head_step;
+  step_t      candidate;
+  pass_info_t candidate_pass;
+  logic       candidate_valid;
+  logic       candidate_ready;
+
+  assign head_step = waiting[read_pointer];
+  assign candidate = fire[0] ? waiting[!read_pointer] : waiting[read_pointer];
+  assign candidate_valid = fire[0] ? waiting_valid[!read_pointer] : waiting_valid[read_pointer];
+  assign candidate_ready = fire[0] ? waiting_ready[!read_pointer] : waiting_ready[read_pointer];
+  assign candidate_pass = pass_info[candidate.tag];
+
+  always_ff @(posedge clk) begin
+    step_deadline <= pass_info[head_step.tag].row_word + 10'(head_step.column_words) + DEADLINE_WORDS;
+  end
+
+  assign step_valid = candidate_valid;
+  assign step_column = candidate.column;
+  assign step_job = candidate.job;
+  assign step_level = COARSE ? (candidate.level2 ? 2'd2 : 2'd1) : 2'd0;
+  assign step_parity = candidate_pass.parity;
+  assign step_edge = candidate.edge_flags;
+  assign step_anchor = {candidate.edge_flags[3], candidate.edge_flags[0], candidate.centre_even,
+                        candidate_pass.row_zero, candidate_pass.row_even};
+  assign step_row_first = candidate.edge_flags[0];
+  assign step_standalone = candidate_pass.standalone;
+  assign step_slot = candidate_pass.slot;
+  assign step_support_ready = !COARSE && candidate_ready;
 
 endmodule
