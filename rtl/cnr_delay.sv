@@ -218,6 +218,7 @@ module cnr_delay (
   cnr_luma_reader #(.STEP(2), .FIRST_PAIR(0), .PAIR_STEP(1)) u_guide_reader (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .geometry           (geometry),
     .pair_words         (pair_words),
     .input_frame_seen   (input_frame_seen),
@@ -236,6 +237,7 @@ module cnr_delay (
   cnr_luma_reader #(.STEP(4), .FIRST_PAIR(1), .PAIR_STEP(2)) u_anchor1_reader (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .geometry           (geometry),
     .pair_words         (pair_words),
     .input_frame_seen   (input_frame_seen),
@@ -254,6 +256,7 @@ module cnr_delay (
   cnr_luma_reader #(.STEP(8), .FIRST_PAIR(3), .PAIR_STEP(4)) u_anchor2_reader (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .geometry           (geometry),
     .pair_words         (pair_words),
     .input_frame_seen   (input_frame_seen),
@@ -705,6 +708,7 @@ module cnr_delay (
   logic [8:0]        raw_next_base;
   logic              raw_switch;
   logic              raw_last_row;
+  logic              raw_row_advance;
   logic              raw_fifo_push;
   logic              raw_fifo_full;
   logic              raw_fifo_empty;
@@ -714,7 +718,7 @@ module cnr_delay (
 
   assign raw_read_slot_words = (raw_row < 12'd2) ? first_row_words[raw_parity] : row_words[raw_parity];
   assign raw_ahead = chroma_write_word - raw_read_word;
-  assign raw_request = !raw_waiting_frame && !raw_capture_valid && !raw_pending
+  assign raw_request = !raw_waiting_frame && !raw_capture_valid && !raw_pending && !raw_row_advance
                        && !(chroma_read_issued && !chroma_read_output)
                        && raw_ahead != 9'd0 && !raw_ahead[8];
   assign raw_fifo_push = raw_capture_valid && !raw_fifo_full;
@@ -740,9 +744,11 @@ module cnr_delay (
       raw_row_base <= '0;
       raw_capture_valid <= 1'b0;
       raw_pending <= 1'b0;
+      raw_row_advance <= 1'b0;
       raw_slot <= '0;
     end else begin
       raw_pending <= chroma_read_done && !chroma_read_output;
+      raw_row_advance <= raw_fifo_push && raw_push_row_end;
       if (raw_pending) begin
         raw_capture_valid <= 1'b1;
       end
@@ -766,13 +772,17 @@ module cnr_delay (
         if (raw_push_row_end) begin
           raw_column <= '0;
           raw_push_row_end <= 1'b0;
-          raw_row <= raw_row + 12'd1;
-          raw_row_base <= raw_next_base;
-          raw_read_word <= raw_next_base;
-          if (raw_last_row) begin
-            raw_waiting_frame <= 1'b1;
-            raw_row <= '0;
-          end
+        end
+      end
+
+      // The next row, in the cycle after its end
+      if (raw_row_advance) begin
+        raw_row <= raw_row + 12'd1;
+        raw_row_base <= raw_next_base;
+        raw_read_word <= raw_next_base;
+        if (raw_last_row) begin
+          raw_waiting_frame <= 1'b1;
+          raw_row <= '0;
         end
       end
     end

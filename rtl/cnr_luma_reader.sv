@@ -11,6 +11,7 @@ module cnr_luma_reader #(
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  cnr_pipeline_pkg::geometry_t [1:0]   geometry,
   input  logic [1:0][5:0]                     pair_words,
   input  logic                                input_frame_seen,
@@ -44,7 +45,6 @@ module cnr_luma_reader #(
   logic               read_issued;
   logic               read_pending;
   logic [SLOTS-1:0][9:0] slots;
-  logic [$clog2(SLOTS+1)-1:0] slot_index;
 
   // Constants of the next frame, loaded while the reader waits for it. The
   // reader moves on a cycle after the frame has started, when they and the
@@ -98,7 +98,7 @@ module cnr_luma_reader #(
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (fifo_push),
-    .push_data (slots[slot_index]),
+    .push_data (slots[0]),
     .pop       (pop),
     .empty     (fifo_empty),
     .full      (fifo_full),
@@ -139,7 +139,6 @@ module cnr_luma_reader #(
       row_advance <= 1'b0;
       read_issued <= 1'b0;
       read_pending <= 1'b0;
-      slot_index <= '0;
     end else begin
       read_issued <= read_request && read_grant;
       row_advance <= fifo_push && row_end;
@@ -147,7 +146,6 @@ module cnr_luma_reader #(
       read_pending <= read_issued && read_done;
       if (read_pending) begin
         capture_valid <= 1'b1;
-        slot_index <= '0;
       end
 
       // Next frame: its first row pair follows the last pair of this one
@@ -161,7 +159,6 @@ module cnr_luma_reader #(
       end
 
       if (fifo_push) begin
-        slot_index <= slot_index + 1'b1;
         column <= column + 9'd1;
         row_end <= column + 9'd1 == last_column;
         offset <= word_end ? 5'(next_offset - 6'd25) : 5'(next_offset);
@@ -192,9 +189,11 @@ module cnr_luma_reader #(
     end
   end
 
-  // Capture select, one-hot in bank and offset, in copies of at most four
-  // slots each. The word and offset hold from the request to the capture.
+  // Capture select, one-hot in bank and offset, and the load select, in
+  // copies of at most four slots each. The word and offset hold from the
+  // request to the capture.
   logic [SELECT_COPIES-1:0][1:0][STEP-1:0] capture_select;
+  logic [SELECT_COPIES-1:0]                capture_load;
 
   for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_capture_select
     (* keep *)
@@ -204,6 +203,7 @@ module cnr_luma_reader #(
           capture_select[c][b][o] <= read_word[0] == 1'(b) && offset == 5'(o);
         end
       end
+      capture_load[c] <= read_issued && read_done;
     end
   end
 
@@ -224,10 +224,21 @@ module cnr_luma_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      slots <= capture_data;
+  // The captured pixels shift one slot a push
+  logic slots_clock;
+
+  cnr_clock_gate u_slots_gate (
+    .clk       (clk),
+    .enable    (read_pending || fifo_push),
+    .scan_en   (scan_en),
+    .gated_clk (slots_clock)
+  );
+
+  always_ff @(posedge slots_clock) begin
+    for (int k = 0; k < SLOTS - 1; k++) begin
+      slots[k] <= capture_load[k / 4] ? capture_data[k] : slots[k + 1];
     end
+    slots[SLOTS - 1] <= capture_data[SLOTS - 1];
   end
 
 endmodule
