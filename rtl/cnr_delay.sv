@@ -75,7 +75,7 @@ module cnr_delay (
   // cycle: a copy is loaded with the first pixel of its frame, which is
   // neither a last chroma site nor in the last row, and the readers move to
   // a frame only after its first pixel.
-  logic [1:0][6:0]  width_div8;
+  logic [6:0]       even_width_div8;
   logic [1:0][5:0]  pair_words;
   logic [1:0][4:0]  row_words;
   logic [1:0][4:0]  first_row_words;
@@ -87,7 +87,6 @@ module cnr_delay (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      width_div8[p] <= geometry[p].width_div8;
       pair_words[p] <= cnr_pipeline_pkg::luma_pair_words(geometry[p].width_div8);
       row_words[p] <= cnr_pipeline_pkg::third_words(geometry[p].width_div8);
       first_row_words[p] <= (geometry[1 - p].width_div8 > geometry[p].width_div8)
@@ -99,6 +98,7 @@ module cnr_delay (
       last_luma_row[p] <= (12'(geometry[p].height_div8) << 3) - 12'd1;
       end_column[p] <= 9'((10'(geometry[p].width_div8) << 3) - 10'd8);
     end
+    even_width_div8 <= geometry[0].width_div8;
   end
 
   // Input frame tracking
@@ -319,7 +319,7 @@ module cnr_delay (
   assign output_load = output_next_valid && (!output_word_valid || output_half_end);
 
   // Pixels of the half being read, from the offset of the word's last pixel
-  assign output_read_last = luma_read_data[output_bank][254:250];
+  assign output_read_last = output_bank ? luma_read_data[1][254:250] : luma_read_data[0][254:250];
   assign output_read_final = output_half || output_read_last <= 5'd12;
   assign output_read_remaining = output_half ? 4'(output_read_last - 5'd13)
                                  : output_read_final ? 4'(output_read_last) : 4'd12;
@@ -407,11 +407,7 @@ module cnr_delay (
   for (genvar c = 0; c < 4; c++) begin : g_output_capture_select
     (* keep *)
     always_ff @(posedge clk) begin
-      for (int b = 0; b < 2; b++) begin
-        for (int h = 0; h < 2; h++) begin
-          output_capture_select[c][b][h] <= read_word[0][0] == 1'(b) && output_half == 1'(h);
-        end
-      end
+      output_capture_select[c] <= 4'd1 << {read_word[0][0], output_half};
     end
   end
 
@@ -435,19 +431,19 @@ module cnr_delay (
 
   logic [12:0][9:0] output_capture_data;
 
-  always_comb begin
-    output_capture_data = '0;
-    for (int k = 0; k < 13; k++) begin
-      for (int b = 0; b < 2; b++) begin
-        for (int h = 0; h < 2; h++) begin
-          if (13 * h + k < 25) begin
-            output_capture_data[k] = output_capture_data[k]
-                                     | ({10{output_capture_select[k / 4][b][h]}}
-                                        & luma_read_data[b][10 * (13 * h + k) +: 10]);
-          end
-        end
+  for (genvar k = 0; k < 13; k++) begin : g_output_capture
+    logic [1:0][9:0] half_data;
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      if (k < 12) begin : g_second_half
+        assign half_data[b] = ({10{output_capture_select[k / 4][b][0]}} & luma_read_data[b][10 * k +: 10])
+                              | ({10{output_capture_select[k / 4][b][1]}} & luma_read_data[b][10 * (13 + k) +: 10]);
+      end else begin : g_first_half
+        assign half_data[b] = {10{output_capture_select[k / 4][b][0]}} & luma_read_data[b][10 * k +: 10];
       end
     end
+
+    assign output_capture_data[k] = half_data[0] | half_data[1];
   end
 
   always_ff @(posedge output_next_clock) begin
@@ -479,21 +475,27 @@ module cnr_delay (
   logic [1:0][7:0]  bank_issue_address;
   logic [1:0][7:0]  bank_issued_address;
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      for (int r = 0; r < 4; r++) begin
-        bank_wanted[b][r] = read_request[r] && read_word[r][0] == 1'(b);
-      end
-      bank_issue[b] = bank_wanted[b] & (~bank_wanted[b] + 4'd1);
-      bank_issue_address[b] = read_word[3][8:1];
-      for (int r = 2; r >= 0; r--) begin
-        if (bank_wanted[b][r]) begin
-          bank_issue_address[b] = read_word[r][8:1];
-        end
+  for (genvar b = 0; b < 2; b++) begin : g_bank_issue
+    for (genvar r = 0; r < 4; r++) begin : g_requester
+      assign bank_wanted[b][r] = read_request[r] && read_word[r][0] == 1'(b);
+    end
+
+    assign bank_issue[b] = bank_wanted[b] & (~bank_wanted[b] + 4'd1);
+
+    always_comb begin
+      if (bank_wanted[b][0]) begin
+        bank_issue_address[b] = read_word[0][8:1];
+      end else if (bank_wanted[b][1]) begin
+        bank_issue_address[b] = read_word[1][8:1];
+      end else if (bank_wanted[b][2]) begin
+        bank_issue_address[b] = read_word[2][8:1];
+      end else begin
+        bank_issue_address[b] = read_word[3][8:1];
       end
     end
-    read_grant = bank_issue[0] | bank_issue[1];
   end
+
+  assign read_grant = bank_issue[0] | bank_issue[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -507,17 +509,13 @@ module cnr_delay (
     bank_issued_address <= bank_issue_address;
   end
 
-  always_comb begin
-    read_done = '0;
-    for (int b = 0; b < 2; b++) begin
-      bank_write[b] = luma_write && luma_write_word[0] == 1'(b);
-      bank_enable[b] = bank_write[b] || bank_issued[b] != 4'd0;
-      bank_address[b] = bank_write[b] ? luma_write_word[8:1] : bank_issued_address[b];
-      if (!bank_write[b]) begin
-        read_done = read_done | bank_issued[b];
-      end
-    end
+  for (genvar b = 0; b < 2; b++) begin : g_bank_port
+    assign bank_write[b] = luma_write && luma_write_word[0] == 1'(b);
+    assign bank_enable[b] = bank_write[b] || bank_issued[b] != 4'd0;
+    assign bank_address[b] = bank_write[b] ? luma_write_word[8:1] : bank_issued_address[b];
   end
+
+  assign read_done = (bank_write[0] ? 4'd0 : bank_issued[0]) | (bank_write[1] ? 4'd0 : bank_issued[1]);
 
   logic [255:0] luma_write_data;
   logic [1:0][255:0] bank_read_data;
@@ -604,11 +602,11 @@ module cnr_delay (
   assign raw_last_site = pixel_col == last_site[pixel_parity];
 
 
-  // A reserved row belongs to the frame of one of the two copies, and a copy
-  // that holds its width gives its slot size
+  // A reserved row belongs to the frame of one of the two copies, so its slot
+  // size is the even copy's if the widths match and the odd copy's otherwise
   logic [4:0] reserve_words;
 
-  assign reserve_words = (reserve_width_div8 == width_div8[0]) ? row_words[0] : row_words[1];
+  assign reserve_words = (reserve_width_div8 == even_width_div8) ? row_words[0] : row_words[1];
 
   // Write pointer steps: a word, the rest of a row slot, or a reserved slot.
   // Reservations come only while the input is idle, so never with a raw
@@ -712,7 +710,6 @@ module cnr_delay (
   logic              raw_fifo_push;
   logic              raw_fifo_full;
   logic              raw_fifo_empty;
-  logic [2:0]        raw_fifo_count;
   logic [28:0]       raw_fifo_head;
   logic              raw_push_row_end;
 
@@ -808,7 +805,7 @@ module cnr_delay (
     .empty     (raw_fifo_empty),
     .full      (raw_fifo_full),
     .head      (raw_fifo_head),
-    .count     (raw_fifo_count)
+    .count     ()
   );
 
   assign insert_valid = !raw_fifo_empty && guide_valid;
@@ -957,7 +954,6 @@ module cnr_delay (
   logic              out_fifo_push;
   logic              out_fifo_full;
   logic              out_fifo_empty;
-  logic [2:0]        out_fifo_count;
   logic [19:0]       out_fifo_head;
   logic              out_word_written;
   logic              out_row_end;
@@ -1034,7 +1030,7 @@ module cnr_delay (
     .empty     (out_fifo_empty),
     .full      (out_fifo_full),
     .head      (out_fifo_head),
-    .count     (out_fifo_count)
+    .count     ()
   );
 
   assign output_chroma_valid = !out_fifo_empty;
@@ -1121,24 +1117,18 @@ module cnr_delay (
     always_ff @(posedge clk) begin
       raw_load[c] <= chroma_read_done && !chroma_read_output;
       out_load[c] <= chroma_read_done && chroma_read_output;
-      for (int g = 0; g < 3; g++) begin
-        raw_group[c][g] <= raw_slot[3:2] == 2'(g);
-        out_group[c][g] <= out_slot[3:2] == 2'(g);
-      end
+      raw_group[c] <= 3'(3'd1 << raw_slot[3:2]);
+      out_group[c] <= 3'(3'd1 << out_slot[3:2]);
     end
   end
 
-  always_comb begin
-    raw_group_data = '0;
-    out_group_data = '0;
-    for (int k = 0; k < 4; k++) begin
-      for (int g = 0; g < 3; g++) begin
-        raw_group_data[k] = raw_group_data[k]
-                            | ({20{raw_group[k / 2][g]}} & chroma_read_data[20 * (4 * g + k) +: 20]);
-        out_group_data[k] = out_group_data[k]
-                            | ({20{out_group[k / 2][g]}} & chroma_read_data[20 * (4 * g + k) +: 20]);
-      end
-    end
+  for (genvar k = 0; k < 4; k++) begin : g_group_data
+    assign raw_group_data[k] = ({20{raw_group[k / 2][0]}} & chroma_read_data[20 * k +: 20])
+                               | ({20{raw_group[k / 2][1]}} & chroma_read_data[20 * (4 + k) +: 20])
+                               | ({20{raw_group[k / 2][2]}} & chroma_read_data[20 * (8 + k) +: 20]);
+    assign out_group_data[k] = ({20{out_group[k / 2][0]}} & chroma_read_data[20 * k +: 20])
+                               | ({20{out_group[k / 2][1]}} & chroma_read_data[20 * (4 + k) +: 20])
+                               | ({20{out_group[k / 2][2]}} & chroma_read_data[20 * (8 + k) +: 20]);
   end
 
   cnr_clock_gate u_raw_capture_gate (

@@ -92,7 +92,6 @@ module cnr_luma_reader #(
   logic       fifo_push;
   logic       fifo_full;
   logic       fifo_empty;
-  logic [2:0] fifo_count;
 
   cnr_fifo #(.WIDTH(10), .DEPTH(4)) u_pixels (
     .clk       (clk),
@@ -103,7 +102,7 @@ module cnr_luma_reader #(
     .empty     (fifo_empty),
     .full      (fifo_full),
     .head      (pixel),
-    .count     (fifo_count)
+    .count     ()
   );
 
   assign pixel_valid = !fifo_empty;
@@ -198,11 +197,7 @@ module cnr_luma_reader #(
   for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_capture_select
     (* keep *)
     always_ff @(posedge clk) begin
-      for (int b = 0; b < 2; b++) begin
-        for (int o = 0; o < STEP; o++) begin
-          capture_select[c][b][o] <= read_word[0] == 1'(b) && offset == 5'(o);
-        end
-      end
+      capture_select[c] <= (2 * STEP)'(1) << (STEP * read_word[0] + 32'(offset));
       capture_load[c] <= read_issued && read_done;
     end
   end
@@ -210,16 +205,24 @@ module cnr_luma_reader #(
   // Pixels of the word in the read data
   logic [SLOTS-1:0][9:0] capture_data;
 
-  always_comb begin
-    capture_data = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      for (int b = 0; b < 2; b++) begin
-        for (int o = 0; o < STEP; o++) begin
-          if (o + STEP * k < 25) begin
-            capture_data[k] = capture_data[k] | ({10{capture_select[k / 4][b][o]}}
-                                                 & bank_data[b][10 * (o + STEP * k) +: 10]);
-          end
+  for (genvar k = 0; k < SLOTS; k++) begin : g_capture_data
+    logic [9:0] candidates [2 * STEP];
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      for (genvar o = 0; o < STEP; o++) begin : g_offset
+        if (o + STEP * k < 25) begin : g_pixel
+          assign candidates[STEP * b + o] = {10{capture_select[k / 4][b][o]}}
+                                            & bank_data[b][10 * (o + STEP * k) +: 10];
+        end else begin : g_none
+          assign candidates[STEP * b + o] = '0;
         end
+      end
+    end
+
+    always_comb begin
+      capture_data[k] = '0;
+      for (int i = 0; i < 2 * STEP; i++) begin
+        capture_data[k] = capture_data[k] | candidates[i];
       end
     end
   end

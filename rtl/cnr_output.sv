@@ -54,7 +54,6 @@ module cnr_output (
   logic        fifo_empty;
   logic        fifo_full;
   logic [33:0] fifo_head;
-  logic [1:0]  fifo_count;
 
   assign luma_take = luma_valid && (!chroma_site || chroma_valid) && !fifo_full;
   assign chroma_pop = luma_take && chroma_site;
@@ -101,7 +100,7 @@ module cnr_output (
     .empty     (fifo_empty),
     .full      (fifo_full),
     .head      (fifo_head),
-    .count     (fifo_count)
+    .count     ()
   );
 
   // Port register
