@@ -153,6 +153,7 @@ module cnr_delay (
   logic             pair_end;
 
   assign pair_end = pixel_row[0] && pixel_row_last;
+
   // Words in use count a word from the cycle after its first pixel
   assign luma_used = luma_opened - luma_released;
 
@@ -206,7 +207,7 @@ module cnr_delay (
     end
   end
 
-  // Readers
+  // Readers: 0 the output, 1 the guide, 2 and 3 the anchors
   logic [1:0][254:0] luma_read_data;
   logic [1:0][249:0] reader_data;
   logic [3:0]        read_request;
@@ -371,7 +372,7 @@ module cnr_delay (
 
   // Copies of the half's load select, which is set when the half is empty or
   // at its last pixel
-  logic [4:0] output_select_load;
+  logic [3:0] output_select_load;
   logic       output_select_next;
 
   always_comb begin
@@ -386,7 +387,7 @@ module cnr_delay (
     end
   end
 
-  for (genvar k = 0; k < 5; k++) begin : g_output_select_load
+  for (genvar k = 0; k < 4; k++) begin : g_output_select_load
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -435,10 +436,10 @@ module cnr_delay (
     logic [1:0][9:0] half_data;
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
-      if (k < 12) begin : g_second_half
+      if (k < 12) begin : g_both_halves
         assign half_data[b] = ({10{output_capture_select[k / 4][b][0]}} & luma_read_data[b][10 * k +: 10])
                               | ({10{output_capture_select[k / 4][b][1]}} & luma_read_data[b][10 * (13 + k) +: 10]);
-      end else begin : g_first_half
+      end else begin : g_first_half_only
         assign half_data[b] = {10{output_capture_select[k / 4][b][0]}} & luma_read_data[b][10 * k +: 10];
       end
     end
@@ -543,8 +544,9 @@ module cnr_delay (
   assign luma_read_data[0] = bank_read_data[0][254:0];
   assign luma_read_data[1] = bank_read_data[1][254:0];
 
-  // The hold is registered. The input then takes one more pixel before it
-  // stops, which the margins of the hold thresholds cover.
+  // The hold is registered, and so are the word count and the free pointer
+  // behind it. The input then takes up to two more pixels before it stops,
+  // at most one more word in either memory, which the hold margins cover.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= 1'b0;
@@ -601,7 +603,6 @@ module cnr_delay (
   assign chroma_site = pixel_valid && !pixel_row[0] && !pixel_col[0];
   assign raw_last_site = pixel_col == last_site[pixel_parity];
 
-
   // A reserved row belongs to the frame of one of the two copies, so its slot
   // size is the even copy's if the widths match and the odd copy's otherwise
   logic [4:0] reserve_words;
@@ -655,8 +656,8 @@ module cnr_delay (
 
   assign reserve_base = chroma_write_word;
 
-  // Copies of raw_write for the write data select; keep stops synthesis
-  // from merging them
+  // Copies of raw_write for the write data select. The keep attribute here
+  // and on the other copies stops synthesis from merging them.
   for (genvar k = 0; k < 6; k++) begin : g_raw_write_select
     (* keep *)
     always_ff @(posedge clk) begin
@@ -813,8 +814,8 @@ module cnr_delay (
   assign insert_v = raw_fifo_head[19:10];
   assign insert_row_base = raw_fifo_head[28:20];
 
-  // R0 row slots: one list of row bases, with a pointer for the writer and
-  // one for the output reader, which is never ahead of the writer
+  // R0 row slots, one list of row bases with a pointer for the writer and one
+  // for the output reader, which is never ahead of the writer
   logic [7:0][8:0] r0_rows;
   logic [7:0]      r0_push_select;
   logic [7:0]      r0_write_select;

@@ -35,25 +35,25 @@ module cnr_luma_reader #(
   localparam int unsigned SELECT_COPIES = (SLOTS + 3) / 4;
   localparam int unsigned ROW_BITS = 9 + ROW_SHIFT;
 
-  logic               waiting_frame;
-  logic               parity;
-  logic [ROW_BITS-1:0] row;
-  logic [8:0]         column;
-  logic [4:0]         offset;
-  logic [9:0]         pair_base;
-  logic               capture_valid;
-  logic               read_issued;
-  logic               read_pending;
+  logic                  waiting_frame;
+  logic                  parity;
+  logic [ROW_BITS-1:0]   row;
+  logic [8:0]            column;
+  logic [4:0]            offset;
+  logic [9:0]            pair_base;
+  logic                  capture_valid;
+  logic                  read_issued;
+  logic                  read_pending;
   logic [SLOTS-1:0][9:0] slots;
 
   // Constants of the next frame, loaded while the reader waits for it. The
   // reader moves on a cycle after the frame has started, when they and the
   // first read word hold the new frame's values.
-  logic [8:0]  last_column;
+  logic [8:0]          last_column;
   logic [ROW_BITS-1:0] last_row;
-  logic [7:0]  step_words;
-  logic [5:0]  frame_words;
-  logic        frame_ready;
+  logic [7:0]          step_words;
+  logic [5:0]          frame_words;
+  logic                frame_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,7 +147,7 @@ module cnr_luma_reader #(
         capture_valid <= 1'b1;
       end
 
-      // Next frame: its first row pair follows the last pair of this one
+      // The next frame's first row pair follows the last pair of this one
       if (waiting_frame) begin
         read_word <= pair_base + 10'(pair_words[!parity]) * 10'(FIRST_PAIR);
       end

@@ -1,7 +1,7 @@
-// Output stream. A counter walks the output frames in order; a beat is formed
-// when its luma pixel is at the head of the luma delay and, at a chroma site,
-// its R0 pair is ready. Beats pass a two-entry FIFO into the port register,
-// so that a stalled sink never loses a beat that is already formed.
+// Output stream. A counter walks the output frames in order, and a beat is
+// formed when its luma pixel is at the head of the luma delay and, at a
+// chroma site, its R0 pair is ready. Beats pass a two-entry FIFO into the
+// port register, so that a stalled sink never loses a beat already formed.
 module cnr_output (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -24,8 +24,8 @@ module cnr_output (
   output logic                              m_axis_tlast
 );
 
-  // Frame constants of both copies, registered; a copy is loaded long before
-  // its frame reaches the output
+  // Frame constants of both copies, registered. A copy is loaded long before
+  // its frame reaches the output.
   logic [1:0][9:0]  second_last_column;
   logic [1:0][12:0] second_last_row;
 
