@@ -7,7 +7,10 @@ module level_filter_tb;
 
   localparam int unsigned TAG_BITS = 8;
   localparam int unsigned SLOT = (25 + LANES - 1) / LANES;
-  localparam int unsigned LATENCY_BOUND = 26;
+  // The window spends 4 cycles from its SRAM read to the job (measured in the
+  // full design by tests/unit/run_pipeline_occupancy.sh), so the filter alone
+  // has 24 of the 28 cycles that the specification allows.
+  localparam int unsigned LATENCY_BOUND = 24;
   localparam int unsigned MAX_BLOCKS = 64;
   localparam int unsigned MAX_JOBS = 32768;
   localparam int unsigned TABLE_BITS = $bits(cnr_pkg::cnr_tables_t);
@@ -218,8 +221,7 @@ module level_filter_tb;
       errors++;
     end
     $display("LANES %0d, %0d jobs, %0d results checked", LANES, jobs, checked);
-    $display("FILTER_LATENCY %0d cycles (job to result), %0d from window read, bound %0d and 28",
-             latency_seen, latency_seen + 2, LATENCY_BOUND);
+    $display("FILTER_LATENCY %0d cycles from job to result, bound %0d", latency_seen, LATENCY_BOUND);
     if (latency_seen > LATENCY_BOUND) begin
       errors++;
     end
