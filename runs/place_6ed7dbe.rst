@@ -33,27 +33,27 @@ check-place, check-floorplan              pass, 53 of 53  pass, 53 of 53
 Worst path into each group of endpoints
 ---------------------------------------
 
-============================================ ====== ======= ============================== =====
-Endpoints in                                 failing worst  starts at                      cells
-============================================ ====== ======= ============================== =====
-u_window.u_level0_column (formed_insert)     294    -754.2  u_table_set.tables_odd[984]    19+7
-u_delay.u_guide_reader (count)               9      -641.8  u_table_set.tables_odd[984]    19+5
-u_delay.u_raw_samples (count)                9      -641.0  u_table_set.tables_odd[984]    20+6
-u_window (level0_row_base, window registers) 1,750  -640.2  u_table_set.tables_odd[984]    20+7
-u_window.u_level0_window (ce_in)             9      -620.0  u_table_set.tables_odd[984]    18+6
-u_scheduler.u_level0_sequencer               29     -582.3  u_table_set.tables_odd[984]    20+5
-u_scheduler (prefer_level0)                  23     -572.1  u_scheduler.last_job_parity    21+6
-u_window.u_coarse_column                     286    -555.5  u_table_set.tables_odd[984]    23+11
-u_window.u_coarse_window (wd_in)             129    -532.2  u_table_set.tables_odd[984]    21+11
-u_scheduler.u_coarse_sequencer               69     -528.9  u_table_set.tables_odd[984]    24+10
-u_delay.u_r0_read_rows, u_r0_write_rows      27     -389.2  u_table_set.tables_odd[984]    18+6
-u_filter.g_divider (remainder stages)        188    -350.2  divisor of the stage before    18+2
-u_filter.g_lane (index)                      100    -335.8  u_filter.scale[1]              16+4
-u_upsampler (index)                          53     -312.5  u_upsampler.scale[1]           13+3
-u_filter (dividend)                          30     -259.3  u_filter.product_total_sum[3]  16+1
-u_upsampler.g_divider                        105    -202.5  remainder of the stage before  14+0
-u_decimator (quad)                           31     -156.7
-============================================ ====== ======= ============================== =====
+============================================ ======= ======== ============================= =====
+Endpoints in                                 failing worst ps starts at                     cells
+============================================ ======= ======== ============================= =====
+u_window.u_level0_column (formed_insert)     294     -754.2   u_table_set.tables_odd[984]   19+7
+u_delay.u_guide_reader (count)               9       -641.8   u_table_set.tables_odd[984]   19+5
+u_delay.u_raw_samples (count)                9       -641.0   u_table_set.tables_odd[984]   20+6
+u_window (level0_row_base, window registers) 1,750   -640.2   u_table_set.tables_odd[984]   20+7
+u_window.u_level0_window (ce_in)             9       -620.0   u_table_set.tables_odd[984]   18+6
+u_scheduler.u_level0_sequencer               29      -582.3   u_table_set.tables_odd[984]   20+5
+u_scheduler (prefer_level0)                  23      -572.1   u_scheduler.last_job_parity   21+6
+u_window.u_coarse_column                     286     -555.5   u_table_set.tables_odd[984]   23+11
+u_window.u_coarse_window (wd_in)             129     -532.2   u_table_set.tables_odd[984]   21+11
+u_scheduler.u_coarse_sequencer               69      -528.9   u_table_set.tables_odd[984]   24+10
+u_delay.u_r0_read_rows, u_r0_write_rows      27      -389.2   u_table_set.tables_odd[984]   18+6
+u_filter.g_divider (remainder stages)        188     -350.2   divisor of the stage before   18+2
+u_filter.g_lane (index)                      100     -335.8   u_filter.scale[1]             16+4
+u_upsampler (index)                          53      -312.5   u_upsampler.scale[1]          13+3
+u_filter (dividend)                          30      -259.3   u_filter.product_total_sum[3] 16+1
+u_upsampler.g_divider                        105     -202.5   remainder of the stage before 14+0
+u_decimator (quad)                           31      -156.7
+============================================ ======= ======== ============================= =====
 
 The cells column counts logic cells and, after the plus, the buffers that
 placement added. Bit 984 of a table copy is the top bit of ``width_div8``. The
