@@ -36,18 +36,16 @@ clean-place:
 	$(ORFS) clean_floorplan clean_place
 	rm -f $(WORK_HOME)/floorplan.mk $(WORK_HOME)/floorplan.json
 
-# CI checks on the placed database, in each sign-off mode and the flow's own
+# CI checks on the placed database, one session for each sign-off mode
 CHECKS = $(WORK_HOME)/checks
-check-place:
+check-place: check-place-func check-place-shift
+
+check-place-%:
 	mkdir -p $(CHECKS)
-	for mode in func shift; do \
-		rm -f $(CHECKS)/place_$$mode.txt; \
-		CNR_MODE=$$mode CNR_CHECKS=$(CHECKS) CNR_PLACED=$(RESULTS)/3_place.odb \
-			$(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_$$mode > /dev/null; \
-	done
-	for mode in func shift; do \
-		grep -q '^DONE 0 failed' $(CHECKS)/place_$$mode.txt || { cat $(CHECKS)/place_$$mode.txt; exit 1; }; \
-	done
+	rm -f $(CHECKS)/place_$*.txt
+	-CNR_MODE=$* CNR_CHECKS=$(CHECKS) CNR_PLACED=$(RESULTS)/3_place.odb \
+		$(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_$* > /dev/null
+	grep -q '^DONE 0 failed' $(CHECKS)/place_$*.txt || { cat $(CHECKS)/place_$*.txt; exit 1; }
 
 # Floorplan and scan targets on the placed database
 check-floorplan:
@@ -68,12 +66,18 @@ early:
 signoff-design:
 	signoff run signoff/cnr.toml --only lock,design,bench -j $(NUM_CORES)
 
-# Everything CI runs, each step counted
-CI_STEPS = place check-place check-floorplan early signoff-design
+# Everything CI runs, each step counted. The checks of the placed database run side by side.
+CI_CHECKS = check-place-func check-place-shift check-floorplan early signoff-design
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "CI step $$step passed"; \
+	@mkdir -p $(WORK_HOME)/ci; passed=0; failed=0; \
+	if $(MAKE) --no-print-directory place; then passed=1; echo "CI step place passed"; \
+	else failed=1; echo "CI step place failed"; fi; \
+	for step in $(CI_CHECKS); do \
+		( $(MAKE) --no-print-directory $$step > $(WORK_HOME)/ci/$$step.log 2>&1; echo $$? > $(WORK_HOME)/ci/$$step.status ) & \
+	done; wait; \
+	for step in $(CI_CHECKS); do \
+		tail -n 20 $(WORK_HOME)/ci/$$step.log; \
+		if [ "$$(cat $(WORK_HOME)/ci/$$step.status)" = 0 ]; then passed=$$((passed + 1)); echo "CI step $$step passed"; \
 		else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
