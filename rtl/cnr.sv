@@ -165,6 +165,7 @@ module cnr (
     .pixel_row            (pixel_row),
     .pixel_col            (pixel_col),
     .pixel_parity         (pixel_parity),
+    .pixel_row_last       (pixel_row_last),
     .area_next            (area_next),
     .area_enable          (area_enable),
     .area_write           (area_write),
@@ -278,19 +279,23 @@ module cnr (
   logic        level0_request_accept;
   logic        level0_column_valid;
   logic        level0_next_column_valid;
-  logic [8:0]  level0_shift;
+  logic [9:0]  level0_shift;
   logic        level0_shift_column;
   logic        coarse_request_valid;
   logic [7:0]  coarse_request_column;
+  logic [5:0]  coarse_request_quad;
   logic        coarse_request_level2;
   logic        coarse_request_insert;
   logic [3:0]  coarse_request_mirror;
   logic        coarse_request_generate;
   logic        coarse_request_last;
+  logic        coarse_request_reload;
+  logic [5:0]  coarse_request_next_quad;
+  logic        coarse_request_next_level2;
   logic        coarse_request_accept;
   logic        coarse_column_valid;
   logic        coarse_next_column_valid;
-  logic [8:0]  coarse_shift;
+  logic [9:0]  coarse_shift;
   logic        coarse_shift_column;
   logic        level2_row_start;
   logic [5:0]  level2_row_quads;
@@ -331,11 +336,15 @@ module cnr (
     .level0_row_base         (level0_row_base),
     .coarse_request_valid    (coarse_request_valid),
     .coarse_request_column   (coarse_request_column),
+    .coarse_request_quad     (coarse_request_quad),
     .coarse_request_level2   (coarse_request_level2),
     .coarse_request_insert   (coarse_request_insert),
     .coarse_request_mirror   (coarse_request_mirror),
     .coarse_request_generate (coarse_request_generate),
     .coarse_request_last     (coarse_request_last),
+    .coarse_request_reload   (coarse_request_reload),
+    .coarse_request_next_quad (coarse_request_next_quad),
+    .coarse_request_next_level2 (coarse_request_next_level2),
     .coarse_request_accept   (coarse_request_accept),
     .coarse_column_valid     (coarse_column_valid),
     .coarse_next_column_valid (coarse_next_column_valid),
@@ -390,11 +399,15 @@ module cnr (
     .level0_shift_column     (level0_shift_column),
     .coarse_request_valid    (coarse_request_valid),
     .coarse_request_column   (coarse_request_column),
+    .coarse_request_quad     (coarse_request_quad),
     .coarse_request_level2   (coarse_request_level2),
     .coarse_request_insert   (coarse_request_insert),
     .coarse_request_mirror   (coarse_request_mirror),
     .coarse_request_generate (coarse_request_generate),
     .coarse_request_last     (coarse_request_last),
+    .coarse_request_reload   (coarse_request_reload),
+    .coarse_request_next_quad (coarse_request_next_quad),
+    .coarse_request_next_level2 (coarse_request_next_level2),
     .coarse_request_accept   (coarse_request_accept),
     .coarse_column_valid     (coarse_column_valid),
     .coarse_next_column_valid (coarse_next_column_valid),

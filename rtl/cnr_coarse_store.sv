@@ -106,8 +106,12 @@ module cnr_coarse_store (
   logic [1:0][7:0]                   level1_row_words;
   logic [1:0][5:0]                   level2_row_words;
 
-  always_ff @(posedge clk) begin
+  // The copy is kept apart from the other modules' copies
+  (* keep *) always_ff @(posedge clk) begin
     frame_geometry <= geometry;
+  end
+
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       level1_row_words[p] <= 8'(cnr_pipeline_pkg::third_words(frame_geometry[p].width_div8));
       level2_row_words[p] <= 6'(cnr_pipeline_pkg::quarter_words(frame_geometry[p].width_div8));
@@ -463,14 +467,25 @@ module cnr_coarse_store (
   assign level1_rows_ahead = f1_rows_done - engine_level1_row_next;
   assign level2_rows_ahead = f2_rows_done - engine_level2_row_next;
 
-  always_ff @(posedge clk) begin
+  // The last-column flag has a second copy for the engine's state
+  logic engine_row_end;
+
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_last <= 1'b0;
+      engine_row_end <= 1'b0;
+    end else begin
+      engine_last <= engine_column_next == engine_last_column;
+      engine_row_end <= engine_column_next == engine_last_column;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       level1_written <= 1'b0;
       level2_first_written <= 1'b0;
       level2_third_written <= 1'b0;
     end else begin
-      engine_last <= engine_column_next == engine_last_column;
       level1_written <= (level1_rows_ahead != 7'd0 && !level1_rows_ahead[6])
                         || (level1_rows_ahead == 7'd0 && f1_columns_done > engine_column_next);
       level2_first_written <= (level2_rows_ahead != 7'd0 && !level2_rows_ahead[6])
@@ -552,7 +567,7 @@ module cnr_coarse_store (
             engine_own_third <= engine_own_third + 6'd1;
           end
         end
-        if (engine_last) begin
+        if (engine_row_end) begin
           engine_fine_slot <= '0;
           engine_fine_address <= level1_next(engine_fine_address);
           engine_needs <= 5'b11111;
@@ -820,9 +835,23 @@ module cnr_coarse_store (
     end
   end
 
+  // The third-column addresses of the next row, ready before its first job
+  logic [7:0] fetch_row_above_third;
+  logic [7:0] fetch_row_own_third;
+
   always_ff @(posedge clk) begin
     fetch_next_own_base <= level1_add(fetch_own_base, fetch_row_words);
     fetch_third_last <= fetch_third == fetch_last_third;
+    if (fetch_frame_last) begin
+      fetch_row_above_third <= fetch_next_own_base;
+      fetch_row_own_third <= fetch_next_own_base;
+    end else if (fetch_row[0]) begin
+      fetch_row_above_third <= fetch_own_base;
+      fetch_row_own_third <= fetch_next_own_base;
+    end else begin
+      fetch_row_above_third <= fetch_above_base;
+      fetch_row_own_third <= fetch_own_base;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -863,22 +892,18 @@ module cnr_coarse_store (
           fetch_third_slot <= 3'd1;
           fetch_needs <= 4'b1111;
           fetch_row <= fetch_row + 12'd1;
-          fetch_above_third <= fetch_above_base;
-          fetch_own_third <= fetch_own_base;
+          fetch_above_third <= fetch_row_above_third;
+          fetch_own_third <= fetch_row_own_third;
           // Rows 2i and 2i+1 share level-1 rows i-1 and i
           if (fetch_row[0]) begin
             fetch_above_base <= fetch_own_base;
             fetch_own_base <= fetch_next_own_base;
-            fetch_above_third <= fetch_own_base;
-            fetch_own_third <= fetch_next_own_base;
           end
           if (fetch_frame_last) begin
             fetch_row <= '0;
             fetch_parity <= !fetch_parity;
             fetch_above_base <= fetch_next_own_base;
             fetch_own_base <= fetch_next_own_base;
-            fetch_above_third <= fetch_next_own_base;
-            fetch_own_third <= fetch_next_own_base;
           end
         end
       end

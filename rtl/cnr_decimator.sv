@@ -16,6 +16,7 @@ module cnr_decimator (
   input  logic [11:0]                       pixel_row,
   input  logic [8:0]                        pixel_col,
   input  logic                              pixel_parity,
+  input  logic                              pixel_row_last,
 
   // Waiting words of u_coarse_window, served first; area_next is the
   // access of the next cycle
@@ -39,20 +40,17 @@ module cnr_decimator (
   output logic [15:0]                       pair_row_pixel
 );
 
-  logic        chroma_site;
-  logic        sum_row;
+
   logic [7:0]  column;
   logic [8:0]  last_column;
   logic [29:0] sample;
 
-  assign chroma_site = pixel_valid && !pixel_row[0] && !pixel_col[0];
-  assign sum_row = pixel_row[1:0] == 2'd2;
   assign column = pixel_col[8:1];
   assign last_column = 9'(10'(geometry[pixel_parity].width_div8) << 2) - 9'd1;
   assign sample = {pixel_v, pixel_u, pixel_y};
 
-  // The sample registers are enabled from flags registered with the last
-  // pixel. Widths and heights are multiples of 8, so the low bits of the
+  // The sample registers and the level-1 row start are enabled from flags
+  // registered with the last pixel. Widths and heights are multiples of 8, so the low bits of the
   // next pixel's position follow from the last pixel's alone.
   logic [2:0] next_col;
   logic [1:0] next_row;
@@ -61,19 +59,24 @@ module cnr_decimator (
   logic       pair_next;
   logic       read_next;
   logic       quad_next;
+  logic       start_next;
+  logic       row_end;
 
+  assign row_end = pixel_row_last;
   assign next_col = pixel_col[2:0] + 3'd1;
-  assign next_row = pixel_row[1:0] + 2'(column == 8'(last_column) && pixel_col[0]);
+  assign next_row = pixel_row[1:0] + 2'(row_end);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       left_next <= 1'b1;
       first_next <= 1'b0;
       read_next <= 1'b0;
+      start_next <= 1'b0;
     end else if (pixel_valid) begin
       left_next <= !next_row[0] && !next_col[0] && !next_col[1];
       first_next <= !next_row[0] && next_col == 3'b010;
       read_next <= next_row == 2'd2 && next_col == 3'b010;
+      start_next <= row_end && next_row == 2'd2;
     end
   end
 
@@ -196,7 +199,7 @@ module cnr_decimator (
     end
   end
 
-  assign level1_row_start = chroma_site && sum_row && column == 8'd0;
+  assign level1_row_start = pixel_valid && start_next;
 
   always_ff @(posedge clk) begin
     if (pixel_valid && pair_copies[0]) begin
@@ -225,9 +228,10 @@ module cnr_decimator (
 
   assign area_next = pair_write_next || pair_read_next || quad_write_next;
 
+  // The write data are zero outside a write, so the window may OR them in
   always_comb begin
     area_write = pair_write || quad_write;
-    area_write_data = pair_write ? {62'd0, pair_data} : {8'd0, quad};
+    area_write_data = ({128{pair_write}} & {62'd0, pair_data}) | ({128{quad_write}} & {8'd0, quad});
     area_address = read_address;
     if (pair_write) begin
       area_address = pair_address;
@@ -263,7 +267,11 @@ module cnr_decimator (
     end
   end
 
-  assign width = 10'(geometry[pixel_parity].width_div8) << 3;
+  // The width of the frame, registered: the first row-pair start after a
+  // change of frame is the frame's row 0, which does not need it
+  always_ff @(posedge clk) begin
+    width <= 10'(geometry[pixel_parity].width_div8) << 3;
+  end
   assign next_word = 6'(position_col[8:3]);
   assign near_row_end = 10'(position_col) + 10'd8
                         >= (10'(geometry[position_parity].width_div8) << 3);

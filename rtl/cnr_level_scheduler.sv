@@ -7,7 +7,7 @@
 // and acts on the window and the sequencers in the next cycle.
 module cnr_level_scheduler #(
   parameter int unsigned SLOT = 3,
-  parameter int unsigned SHIFT_COPIES = 9
+  parameter int unsigned SHIFT_COPIES = 10
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -38,11 +38,15 @@ module cnr_level_scheduler #(
   // Coarse stream
   output logic                              coarse_request_valid,
   output logic [7:0]                        coarse_request_column,
+  output logic [5:0]                        coarse_request_quad,
   output logic                              coarse_request_level2,
   output logic                              coarse_request_insert,
   output logic [3:0]                        coarse_request_mirror,
   output logic                              coarse_request_generate,
   output logic                              coarse_request_last,
+  output logic                              coarse_request_reload,
+  output logic [5:0]                        coarse_request_next_quad,
+  output logic                              coarse_request_next_level2,
   input  logic                              coarse_request_accept,
   input  logic                              coarse_column_valid,
   input  logic                              coarse_next_column_valid,
@@ -129,11 +133,15 @@ module cnr_level_scheduler #(
     .level1_rows_started (level1_rows_started),
     .request_valid       (level0_request_valid),
     .request_column      (level0_request_column),
+    .request_quad        (),
     .request_level2      (),
     .request_insert      (level0_request_insert),
     .request_mirror      (level0_request_mirror),
     .request_generate    (),
     .request_last        (),
+    .request_reload      (),
+    .request_next_quad   (),
+    .request_next_level2 (),
     .request_accept      (level0_request_accept),
     .level2_row_start    (),
     .level2_row_quads    (),
@@ -169,11 +177,15 @@ module cnr_level_scheduler #(
     .level1_rows_started (level1_rows_started),
     .request_valid       (coarse_request_valid),
     .request_column      (coarse_request_column),
+    .request_quad        (coarse_request_quad),
     .request_level2      (coarse_request_level2),
     .request_insert      (coarse_request_insert),
     .request_mirror      (coarse_request_mirror),
     .request_generate    (coarse_request_generate),
     .request_last        (coarse_request_last),
+    .request_reload      (coarse_request_reload),
+    .request_next_quad   (coarse_request_next_quad),
+    .request_next_level2 (coarse_request_next_level2),
     .request_accept      (coarse_request_accept),
     .level2_row_start    (level2_row_start),
     .level2_row_quads    (level2_row_quads),
@@ -203,6 +215,7 @@ module cnr_level_scheduler #(
   // Deadlines, in pixels, two or three cycles old when used
   // ---------------------------------------------------------------------
 
+  logic [15:0]        coarse_base;
   logic signed [15:0] coarse_slack;
   logic signed [9:0]  level0_words_left;
   logic               level1_pending;
@@ -239,6 +252,7 @@ module cnr_level_scheduler #(
       prefer_level0 <= 1'b1;
       level0_words_left <= '0;
       coarse_slack <= 16'sh7fff;
+      coarse_base <= '0;
     end else begin
       if (level1_row_done) begin
         level1_rows_consumed <= level1_rows_consumed + 2'd1;
@@ -249,8 +263,9 @@ module cnr_level_scheduler #(
         level2_pending <= 1'b0;
       end
       level0_words_left <= signed'(level0_step_deadline - luma_write_word);
+      coarse_base <= pair_row_pixel + 16'd6 - 16'd96 - pixel_count;
       if (coarse_pending) begin
-        coarse_slack <= signed'(pair_row_pixel + {7'd0, oldest_quad, 3'd0} + 16'd6 - 16'd96 - pixel_count);
+        coarse_slack <= signed'(coarse_base + {7'd0, oldest_quad, 3'd0});
       end else begin
         coarse_slack <= 16'sh7fff;
       end
@@ -313,7 +328,8 @@ module cnr_level_scheduler #(
   end
 
   // Copies of the decisions for the sequencers and the column check, and
-  // for the window: columns 0 to 3, and each row of column 4
+  // for the window: columns 0 to 3, each row of column 4 and the column
+  // machine
   for (genvar k = 0; k < 3; k++) begin : g_fired
     (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -6,7 +6,7 @@
 // level-1 and level-2 rows from the waiting words, and averages each odd
 // level-1 row with the row above it into the next level-2 row.
 module cnr_level_window #(
-  parameter int unsigned SHIFT_COPIES = 9
+  parameter int unsigned SHIFT_COPIES = 10
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -32,11 +32,15 @@ module cnr_level_window #(
   // Coarse stream
   input  logic                    coarse_request_valid,
   input  logic [7:0]              coarse_request_column,
+  input  logic [5:0]              coarse_request_quad,
   input  logic                    coarse_request_level2,
   input  logic                    coarse_request_insert,
   input  logic [3:0]              coarse_request_mirror,
   input  logic                    coarse_request_generate,
   input  logic                    coarse_request_last,
+  input  logic                    coarse_request_reload,
+  input  logic [5:0]              coarse_request_next_quad,
+  input  logic                    coarse_request_next_level2,
   output logic                    coarse_request_accept,
   output logic                    coarse_column_valid,
   output logic                    coarse_next_column_valid,
@@ -103,7 +107,7 @@ module cnr_level_window #(
     .port_address     (level0_address),
     .port_write_data  (level0_write_data),
     .port_read_data   (level0_read_data),
-    .shift            (level0_shift[0] && level0_shift_column),
+    .shift            (level0_shift[9] && level0_shift_column),
     .column_valid     (level0_column_valid),
     .next_column_valid (level0_next_column_valid),
     .column           (level0_column),
@@ -169,13 +173,8 @@ module cnr_level_window #(
   logic               quad_pending_level2;
   logic [5:0]         request_quad;
 
-  assign request_quad = coarse_request_level2 ? {2'b00, coarse_request_column[5:2]}
-                                              : {1'b0, coarse_request_column[6:2]};
-  assign quad_match = quad_valid && quad_level2 == coarse_request_level2
-                      && quad_index == request_quad;
+  assign request_quad = coarse_request_quad;
   assign quad_needed = coarse_request_valid && coarse_request_insert && !quad_match && !quad_pending;
-  assign quad_available = coarse_request_level2 ? request_quad < level2_quads_written
-                                                : request_quad < level1_quads_written;
 
   // Level-2 quads made from odd level-1 rows. Their words are reserved from
   // the start of the odd level-1 pass, because a late pass would otherwise
@@ -183,8 +182,6 @@ module cnr_level_window #(
   logic               level2_write;
   logic [3:0][29:0]   level2_quad;
   logic [5:0]         level2_address;
-  logic [29:0]        left_above;
-  logic [29:0]        left_insert;
 
   // Port: decimator, level-2 quad, quad read, then the column machine
   assign quad_read = quad_needed && quad_available && !area_enable && !level2_write;
@@ -209,7 +206,7 @@ module cnr_level_window #(
     .port_address     (column_address),
     .port_write_data  (column_write_data),
     .port_read_data   (coarse_read_data),
-    .shift            (coarse_shift[0] && coarse_shift_column),
+    .shift            (coarse_shift[9] && coarse_shift_column),
     .column_valid     (coarse_column_valid),
     .next_column_valid (coarse_next_column_valid),
     .column           (coarse_column),
@@ -221,20 +218,18 @@ module cnr_level_window #(
     .written_address  (written_address)
   );
 
-  // The write data do not depend on the quad read, which writes nothing,
-  // and their selects are registered from the decimator's next access
+  // The write data do not depend on the quad read, which writes nothing.
+  // The decimator's are zero when it does not write, and the other selects
+  // are registered from its access of the next cycle.
   logic level2_write_next;
-  logic data_from_area;
   logic data_from_level2;
   logic data_from_column;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_from_area <= 1'b0;
       data_from_level2 <= 1'b0;
       data_from_column <= 1'b1;
     end else begin
-      data_from_area <= area_next;
       data_from_level2 <= !area_next && level2_write_next;
       data_from_column <= !area_next && !level2_write_next;
     end
@@ -255,7 +250,7 @@ module cnr_level_window #(
       coarse_write = column_write;
       coarse_address = column_address;
     end
-    coarse_write_data = ({128{data_from_area}} & area_write_data)
+    coarse_write_data = area_write_data
                         | ({128{data_from_level2}} & {8'd0, level2_quad})
                         | ({128{data_from_column}} & column_write_data);
   end
@@ -270,6 +265,48 @@ module cnr_level_window #(
   );
 
   assign area_read_data = coarse_read_data;
+
+  // Whether the quad register holds the request's quad is registered: it
+  // is worked out from the quad and the request of the next cycle
+  logic       quad_valid_next;
+  logic       quad_level2_next;
+  logic [5:0] quad_index_next;
+  logic [5:0] match_quad;
+  logic       match_level2;
+
+  always_comb begin
+    quad_valid_next = quad_valid;
+    if (quad_read) begin
+      quad_valid_next = 1'b0;
+    end
+    if (quad_pending) begin
+      quad_valid_next = 1'b1;
+    end
+    if (level1_row_start && !quad_level2) begin
+      quad_valid_next = 1'b0;
+    end
+    if (level2_row_start && quad_level2) begin
+      quad_valid_next = 1'b0;
+    end
+    quad_level2_next = quad_pending ? quad_pending_level2 : quad_level2;
+    quad_index_next = quad_read ? request_quad : quad_index;
+    match_quad = coarse_request_reload ? coarse_request_next_quad : request_quad;
+    match_level2 = coarse_request_reload ? coarse_request_next_level2 : coarse_request_level2;
+  end
+
+  // Whether the request's quad has been written is registered too, from
+  // the request of the next cycle and this cycle's counts. A count only
+  // grows within a row, and none is taken in the cycle of its row start.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quad_match <= 1'b0;
+      quad_available <= 1'b0;
+    end else begin
+      quad_match <= quad_valid_next && quad_level2_next == match_level2 && quad_index_next == match_quad;
+      quad_available <= match_level2 ? !level2_row_start && match_quad < level2_quads_written
+                                     : !level1_row_start && match_quad < level1_quads_written;
+    end
+  end
 
   // Quad register and the read counts that free the waiting words
   always_ff @(posedge clk) begin
@@ -327,36 +364,55 @@ module cnr_level_window #(
   end
 
   // Level-2 averages of each pair of columns of an odd level-1 row, taken
-  // as the columns are written back
-  function automatic logic [9:0] mean4(input logic [9:0] a, input logic [9:0] b,
-                                       input logic [9:0] c, input logic [9:0] d);
+  // as the columns are written back: each column's two rows are summed in
+  // the cycle after its write-back, and the pair averaged in the next
+  function automatic logic [32:0] column_sums(input logic [29:0] above, input logic [29:0] insert);
+    return {11'(above[29:20]) + 11'(insert[29:20]),
+            11'(above[19:10]) + 11'(insert[19:10]),
+            11'(above[9:0]) + 11'(insert[9:0])};
+  endfunction
+
+  function automatic logic [9:0] mean4(input logic [10:0] left, input logic [10:0] right);
     logic [11:0] total;
-    total = 12'(a) + 12'(b) + 12'(c) + 12'(d) + 12'd2;
+    total = 12'(left) + 12'(right) + 12'd2;
     return total[11:2];
   endfunction
 
-  logic [29:0] level2_sample;
+  logic [32:0] left_sums;
+  logic [32:0] right_sums;
+  logic        level2_average;
+  logic [1:0]  average_index;
+  logic [5:0]  average_address;
+  logic        average_last;
 
-  assign level2_sample = {mean4(left_above[29:20], left_insert[29:20],
-                                written_above[29:20], written_insert[29:20]),
-                          mean4(left_above[19:10], left_insert[19:10],
-                                written_above[19:10], written_insert[19:10]),
-                          mean4(left_above[9:0], left_insert[9:0],
-                                written_above[9:0], written_insert[9:0])};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level2_average <= 1'b0;
+    end else begin
+      level2_average <= level2_right;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (level2_left) begin
-      left_above <= written_above;
-      left_insert <= written_insert;
+      left_sums <= column_sums(written_above, written_insert);
     end
     if (level2_right) begin
-      level2_quad[written_address[2:1]] <= level2_sample;
-      level2_address <= 6'(written_address[7:3]);
+      right_sums <= column_sums(written_above, written_insert);
+      average_index <= written_address[2:1];
+      average_address <= 6'(written_address[7:3]);
+      average_last <= written_last;
+    end
+    if (level2_average) begin
+      level2_quad[average_index] <= {mean4(left_sums[32:22], right_sums[32:22]),
+                                     mean4(left_sums[21:11], right_sums[21:11]),
+                                     mean4(left_sums[10:0], right_sums[10:0])};
+      level2_address <= average_address;
     end
   end
 
   // A level-2 quad waits while the decimator uses the port
-  assign level2_write_next = (level2_right && (written_address[2:1] == 2'd3 || written_last))
+  assign level2_write_next = (level2_average && (average_index == 2'd3 || average_last))
                              || (level2_write && area_enable);
 
   always_ff @(posedge clk) begin

@@ -22,11 +22,15 @@ module cnr_stream_sequencer #(
   // Column requests, registered; a request stays until the cycle after its accept
   output logic                              request_valid,
   output logic [7:0]                        request_column,
+  output logic [5:0]                        request_quad,
   output logic                              request_level2,
   output logic                              request_insert,
   output logic [3:0]                        request_mirror,
   output logic                              request_generate,
   output logic                              request_last,
+  output logic                              request_reload,
+  output logic [5:0]                        request_next_quad,
+  output logic                              request_next_level2,
   input  logic                              request_accept,
   output logic                              level2_row_start,
   output logic [5:0]                        level2_row_quads,
@@ -96,7 +100,7 @@ module cnr_stream_sequencer #(
     logic        standalone;
     logic [8:0]  slot;
     logic [6:0]  support_row;
-    logic [9:0]  row_word;
+    logic [9:0]  row_deadline;
     logic        row_zero;
     logic        row_even;
   } pass_info_t;
@@ -127,8 +131,12 @@ module cnr_stream_sequencer #(
   logic [1:0][5:0] pair_words;
   logic [1:0][5:0] row_quads;
 
-  always_ff @(posedge clk) begin
+  // The copy is kept apart from the other modules' copies
+  (* keep *) always_ff @(posedge clk) begin
     frame_geometry <= geometry;
+  end
+
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       pair_words[p] <= cnr_pipeline_pkg::luma_pair_words(frame_geometry[p].width_div8);
       row_quads[p] <= 6'(cnr_pipeline_pkg::quarter_words(frame_geometry[p].width_div8));
@@ -157,6 +165,14 @@ module cnr_stream_sequencer #(
   logic [8:0]  created_insert_columns;
   logic [8:0]  created_job_columns;
   logic [8:0]  created_steps;
+
+  // Whether the next row is the frame's last, registered: the generator
+  // changes only with a pass, and passes are at least three cycles apart
+  logic next_row_last;
+
+  always_ff @(posedge clk) begin
+    next_row_last <= (!COARSE || next_level2) && next_row == next_rows - 12'd1;
+  end
 
   assign frame_started = input_frame_seen && input_frame_parity == next_parity;
   assign at_frame_start = next_row == 12'd0 && !next_level2;
@@ -259,11 +275,14 @@ module cnr_stream_sequencer #(
     created_pass.insert_columns <= created_insert_columns;
     created_pass.job_columns <= created_job_columns;
     created_pass.steps <= created_steps;
-    created_pass.total <= created_basic.job && created_job_columns + 9'd2 > created_steps
-                          ? created_job_columns + 9'd2 : created_steps;
+    created_pass.total <= !created_basic.job ? created_insert_columns
+                          : created_job_columns + 9'd2 > created_insert_columns ? created_job_columns + 9'd2
+                          : created_insert_columns;
     created_pass.level2_quads <= row_quads[created_basic.insert_parity];
   end
-  assign reserve_width_div8 = frame_geometry[record_parity].width_div8;
+  always_ff @(posedge clk) begin
+    reserve_width_div8 <= frame_geometry[record_parity].width_div8;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,8 +319,7 @@ module cnr_stream_sequencer #(
             next_row <= next_row + 12'd1;
           end
           // The last row of the frame leaves its records
-          if ((!COARSE && next_row == next_rows - 12'd1)
-              || (COARSE && next_level2 && next_row == next_rows - 12'd1)) begin
+          if (next_row_last) begin
             record_valid <= COARSE ? 4'b1111 : 4'b0011;
             record_parity <= next_parity;
             next_parity <= !next_parity;
@@ -409,6 +427,7 @@ module cnr_stream_sequencer #(
   logic       request_fresh;
   logic       request_move;
   logic [7:0] coming_column;
+  logic [5:0] coming_quad;
   logic       coming_level2;
   logic       coming_insert;
   logic       coming_generate;
@@ -442,6 +461,7 @@ module cnr_stream_sequencer #(
     coming_column <= COARSE && requester.level2
                    ? 8'(cnr_pipeline_pkg::LEVEL2_COLUMN_BASE) + 8'(request_index)
                    : 8'(request_index);
+    coming_quad <= requester.level2 ? 6'(request_index[5:2]) : 6'(request_index[6:2]);
     coming_level2 <= requester.level2;
     coming_insert <= requester.insert && request_index < requester.insert_columns;
     coming_generate <= COARSE && !requester.level2 && requester.insert && requester.insert_odd
@@ -484,6 +504,7 @@ module cnr_stream_sequencer #(
   always_ff @(posedge clk) begin
     if (request_loaded) begin
       request_column <= coming_column;
+      request_quad <= coming_quad;
       request_level2 <= coming_level2;
       request_insert <= coming_insert;
       request_generate <= coming_generate;
@@ -494,6 +515,11 @@ module cnr_stream_sequencer #(
       level2_row_quads <= coming_quads;
     end
   end
+
+  // What the request will be in the next cycle, for the window's quad match
+  assign request_reload = request_loaded;
+  assign request_next_quad = coming_quad;
+  assign request_next_level2 = coming_level2;
 
   assign request_valid = request_hold_valid && !request_taken
                          && (!request_needs_row || level1_rows_started != request_sequence);
@@ -516,7 +542,8 @@ module cnr_stream_sequencer #(
   // table of two, one for each of the last two passes, and each step keeps
   // a tag of its pass. Level-0 jobs also need the luma word of their row
   // pair and the level-1 row of their support, which change only from one
-  // pass to the next, so the walker sets them at a pass's first step.
+  // pass to the next, so the walker moves them on in the cycle after a
+  // pass's first step.
   // ---------------------------------------------------------------------
 
   logic        last_job_parity;
@@ -532,6 +559,7 @@ module cnr_stream_sequencer #(
   logic [6:0]  frame_base_next;
   logic [9:0]  row_word_next;
   logic        pass_start;
+  logic        pass_started;
 
   assign new_frame = head.job_parity != last_job_parity;
   assign frame_base_next = new_frame
@@ -593,6 +621,7 @@ module cnr_stream_sequencer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_index <= '0;
+      pass_started <= 1'b0;
       pass_tag <= 1'b0;
       last_job_parity <= 1'b0;
       level1_frame_base <= '0;
@@ -603,7 +632,8 @@ module cnr_stream_sequencer #(
       if (pass_start) begin
         pass_tag <= !pass_tag;
       end
-      if (!COARSE && pass_start && head.job) begin
+      pass_started <= pass_start;
+      if (!COARSE && pass_started && head.job) begin
         last_job_parity <= head.job_parity;
         level1_frame_base <= frame_base_next;
         job_row_word <= row_word_next;
@@ -638,7 +668,7 @@ module cnr_stream_sequencer #(
         pass_info[t].standalone <= head.standalone;
         pass_info[t].slot <= head.slot;
         pass_info[t].support_row <= frame_base_next + 7'(head.job_row >> 1);
-        pass_info[t].row_word <= row_word_next;
+        pass_info[t].row_deadline <= row_word_next + DEADLINE_WORDS;
         pass_info[t].row_zero <= head.job_row == 12'd0;
         pass_info[t].row_even <= !head.job_row[0];
       end
@@ -721,7 +751,7 @@ module cnr_stream_sequencer #(
   assign candidate_pass = pass_info[candidate.tag];
 
   always_ff @(posedge clk) begin
-    step_deadline <= pass_info[head_step.tag].row_word + 10'(head_step.column_words) + DEADLINE_WORDS;
+    step_deadline <= pass_info[head_step.tag].row_deadline + 10'(head_step.column_words);
   end
 
   assign step_valid = candidate_valid;
