@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad early signoff-design ci clean-place
+.PHONY: synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
 
 synth:
 	$(ORFS) synth
@@ -46,6 +46,20 @@ check-place-%:
 	-CNR_MODE=$* CNR_CHECKS=$(CHECKS) CNR_PLACED=$(RESULTS)/3_place.odb \
 		$(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_$* > /dev/null
 	grep -q '^DONE 0 failed' $(CHECKS)/place_$*.txt || { cat $(CHECKS)/place_$*.txt; exit 1; }
+
+# A broken copy of the placed database and broken constraints, which every
+# check above must reject
+BAD_PLACE = tests/cases/place_bad
+check-place-bad:
+	mkdir -p $(CHECKS)/bad
+	CNR_PLACED=$(RESULTS)/3_place.odb CNR_BROKEN=$(CHECKS)/bad/3_place_bad.odb \
+		$(OPENROAD) $(BAD_PLACE)/break_placement.tcl > $(CHECKS)/bad/break.log
+	-CNR_MODE=func CNR_CHECKS=$(CHECKS)/bad CNR_PLACED=$(CHECKS)/bad/3_place_bad.odb CNR_SDC=$(BAD_PLACE)/cnr_bad.sdc \
+		$(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_bad > /dev/null
+	cat $(CHECKS)/bad/place_func.txt
+	for check in sdc_matches unconstrained_endpoints macros supply_pins; do \
+		grep -q "^FAIL $$check" $(CHECKS)/bad/place_func.txt || { echo "check $$check passed a bad input"; exit 1; }; \
+	done
 
 # Floorplan and scan targets on the placed database
 check-floorplan:

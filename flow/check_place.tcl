@@ -1,4 +1,5 @@
-# CI checks of the placed database in the mode CNR_MODE, reported under CNR_CHECKS
+# CI checks of the placed database in the mode CNR_MODE, reported under CNR_CHECKS.
+# CNR_SDC may name another SDC in place of the mode's.
 
 set mode $::env(CNR_MODE)
 set report_dir $::env(CNR_CHECKS)
@@ -22,10 +23,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # Constraints, with every warning kept
+set sdc constraints/cnr_$mode.sdc
+if {[info exists ::env(CNR_SDC)]} {
+  set sdc $::env(CNR_SDC)
+}
 utl::teeStringBegin
-read_sdc constraints/cnr_$mode.sdc
+read_sdc $sdc
 set messages [utl::teeStringEnd]
-set unmatched [regexp -all -inline -line {^.*(not found|no valid objects).*$} $messages]
+set unmatched [regexp -all -inline -line {^.*(?:not found|no valid objects).*$} $messages]
 verdict sdc_matches [expr {[llength $unmatched] == 0}] "[llength $unmatched] constraints match nothing [join $unmatched {; }]"
 
 # Endpoints held constant by case analysis, such as the scan enables in

@@ -1,5 +1,10 @@
 # Power grid: M1/M2 rails, M5/M6 straps, an M7-M8-M9 mesh, pins on M9
 
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# (PSM-0021). These are the extraction rules' figures, kept in the database.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -69,3 +69,20 @@ channels blocked or shared, the stream-in valid on the north edge and
     FAIL macro_channel/u_luma_delay_b 10 um strip, blocked by ['u_chroma_buffer']
     FAIL pin_sides 2 misplaced ['s_axis_tvalid north', 'ring_clk on M8']
     23 passed, 18 failed
+
+The placement checks on a bad input
+-----------------------------------
+
+``make check-place-bad`` breaks a copy of the placed database of RTL 6ed7dbe
+with ``tests/cases/place_bad/break_placement.tcl`` (u_luma_delay_b pushed
+onto u_luma_delay_a and unfixed, one cell cut from VDD) and checks it against
+``tests/cases/place_bad/cnr_bad.sdc`` (no port delays, one name that matches
+nothing). Each of the four CI conditions failed, as it must::
+
+    FAIL sdc_matches 2 constraints match nothing [WARNING STA-0366] port 's_axis_tdata_typo*' not found.; not found
+    FAIL unconstrained_endpoints 149 endpoints {m_axis_tdata[0]} ...
+    FAIL macros 6 macros u_delay.u_luma_delay_a.u_macro overlaps u_delay.u_luma_delay_b.u_macro; ...
+    FAIL supply_pins 1 unconnected _126412_/VDD
+
+The count of 2 for one unmatched name came from the pattern's group, which
+we then made non-capturing.
