@@ -4,7 +4,6 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 WORK_HOME ?= build/flow
 RESULTS = $(WORK_HOME)/results/asap7/cnr/base
-LOGS = $(WORK_HOME)/logs/asap7/cnr/base
 REPORTS = $(WORK_HOME)/reports/asap7/cnr/base
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on make's command line.
