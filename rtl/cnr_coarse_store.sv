@@ -79,28 +79,17 @@ module cnr_coarse_store (
   endfunction
 
   // ---------------------------------------------------------------------
-  // Geometry of the frame of each walker, registered. A table copy changes
-  // only at the start of a frame of its parity, long before its first
-  // coarse result, and a walker changes parity at least two cycles before
-  // it next uses these limits.
+  // Geometry of both table copies, registered. A copy changes only at the
+  // start of a frame of its parity, long before its first coarse result.
+  // Each walker compares its position with the geometry of its frame in a
+  // registered flag; a walker changes frame at least two cycles before it
+  // next uses one.
   // ---------------------------------------------------------------------
 
   logic        f1_parity;
   logic        f2_parity;
   logic        engine_parity;
   logic        fetch_parity;
-  logic [7:0]  f1_last_column;
-  logic [10:0] f1_last_row;
-  logic [6:0]  f2_last_column;
-  logic [9:0]  f2_last_row;
-  logic [7:0]  engine_last_column;
-  logic [6:0]  engine_last_third;
-  logic [10:0] engine_last_row;
-  logic [5:0]  engine_row_words;
-  logic [7:0]  fetch_last_column;
-  logic [7:0]  fetch_last_third;
-  logic [11:0] fetch_last_row;
-  logic [7:0]  fetch_row_words;
 
   cnr_pipeline_pkg::geometry_t [1:0] frame_geometry;
   logic [1:0][7:0]                   level1_row_words;
@@ -118,20 +107,14 @@ module cnr_coarse_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    f1_last_column <= (8'(frame_geometry[f1_parity].width_div8) << 1) - 8'd1;
-    f1_last_row <= (11'(frame_geometry[f1_parity].height_div8) << 1) - 11'd1;
-    f2_last_column <= frame_geometry[f2_parity].width_div8 - 7'd1;
-    f2_last_row <= frame_geometry[f2_parity].height_div8 - 10'd1;
-    engine_last_column <= (8'(frame_geometry[engine_parity].width_div8) << 1) - 8'd1;
-    engine_last_third <= frame_geometry[engine_parity].width_div8 - 7'd1;
-    engine_last_row <= (11'(frame_geometry[engine_parity].height_div8) << 1) - 11'd1;
-    engine_row_words <= level2_row_words[engine_parity];
-    fetch_last_column <= 8'((9'(frame_geometry[fetch_parity].width_div8) << 2) - 9'd1);
-    fetch_last_third <= (8'(frame_geometry[fetch_parity].width_div8) << 1) - 8'd1;
-    fetch_last_row <= (12'(frame_geometry[fetch_parity].height_div8) << 2) - 12'd1;
-    fetch_row_words <= level1_row_words[fetch_parity];
-  end
+  // Columns and rows of a level in the frame of a walker
+  function automatic logic [8:0] columns_of(input logic parity, input int unsigned level);
+    return 9'(frame_geometry[parity].width_div8) << (2 - level);
+  endfunction
+
+  function automatic logic [11:0] rows_of(input logic parity, input int unsigned level);
+    return 12'(frame_geometry[parity].height_div8) << (2 - level);
+  endfunction
 
   // ---------------------------------------------------------------------
   // Port of u_coarse_rows: writes of F1, F2 and R1, then the R0 side's
@@ -270,9 +253,14 @@ module cnr_coarse_store (
   logic        f1_result;
   logic        f1_last;
   logic        f1_word_end;
+  logic        f1_frame_last;
 
   // f1_last and f1_word_end are registered: the next result ends its row,
   // or its word
+  always_ff @(posedge clk) begin
+    f1_frame_last <= 12'(f1_row) + 12'd1 == rows_of(f1_parity, 1);
+  end
+
   assign f1_result = result_valid && result_level == 2'd1;
   assign f1_complete = f1_result && f1_word_end;
 
@@ -298,15 +286,15 @@ module cnr_coarse_store (
       if (f1_result) begin
         f1_index <= f1_word_end ? 3'd0 : f1_index + 3'd1;
         f1_column <= f1_last ? 8'd0 : f1_column + 8'd1;
-        f1_last <= !f1_last && f1_column + 8'd1 == f1_last_column;
+        f1_last <= !f1_last && 9'(f1_column) + 9'd2 == columns_of(f1_parity, 1);
         f1_word_end <= (!f1_word_end && f1_index == 3'd4)
-                       || (!f1_last && f1_column + 8'd1 == f1_last_column);
+                       || (!f1_last && 9'(f1_column) + 9'd2 == columns_of(f1_parity, 1));
         if (f1_complete) begin
           f1_next_address <= level1_next(f1_next_address);
         end
         if (f1_last) begin
           f1_row <= f1_row + 11'd1;
-          if (f1_row == f1_last_row) begin
+          if (f1_frame_last) begin
             f1_row <= '0;
             f1_parity <= !f1_parity;
           end
@@ -337,6 +325,11 @@ module cnr_coarse_store (
   logic        f2_result;
   logic        f2_last;
   logic        f2_word_end;
+  logic        f2_frame_last;
+
+  always_ff @(posedge clk) begin
+    f2_frame_last <= 12'(f2_row) + 12'd1 == rows_of(f2_parity, 2);
+  end
 
   assign f2_result = result_valid && result_level == 2'd2;
   assign f2_complete = f2_result && f2_word_end;
@@ -364,15 +357,15 @@ module cnr_coarse_store (
       if (f2_result) begin
         f2_index <= f2_last ? 2'd0 : f2_index + 2'd1;
         f2_column <= f2_last ? 7'd0 : f2_column + 7'd1;
-        f2_last <= !f2_last && f2_column + 7'd1 == f2_last_column;
+        f2_last <= !f2_last && 9'(f2_column) + 9'd2 == columns_of(f2_parity, 2);
         f2_word_end <= (!f2_word_end && f2_index == 2'd2)
-                       || (!f2_last && f2_column + 7'd1 == f2_last_column);
+                       || (!f2_last && 9'(f2_column) + 9'd2 == columns_of(f2_parity, 2));
         if (f2_complete) begin
           f2_next_address <= f2_next_address + 6'd1;
         end
         if (f2_last) begin
           f2_row <= f2_row + 10'd1;
-          if (f2_row == f2_last_row) begin
+          if (f2_frame_last) begin
             f2_row <= '0;
             f2_parity <= !f2_parity;
           end
@@ -430,7 +423,6 @@ module cnr_coarse_store (
   logic             level2_first_written;
   logic             level2_third_written;
 
-  assign engine_frame_last = engine_row == engine_last_row;
   assign engine_next = engine_needs & (~engine_needs + 5'd1);
 
   // Position after this cycle's R1 job
@@ -475,8 +467,8 @@ module cnr_coarse_store (
       engine_last <= 1'b0;
       engine_row_end <= 1'b0;
     end else begin
-      engine_last <= engine_column_next == engine_last_column;
-      engine_row_end <= engine_column_next == engine_last_column;
+      engine_last <= 9'(engine_column_next) + 9'd1 == columns_of(engine_parity, 1);
+      engine_row_end <= 9'(engine_column_next) + 9'd1 == columns_of(engine_parity, 1);
     end
   end
 
@@ -524,8 +516,9 @@ module cnr_coarse_store (
   // The third column stops at the last column; it moves at most every
   // second job, so a flag one cycle old is enough
   always_ff @(posedge clk) begin
-    engine_next_own_base <= engine_own_base + engine_row_words;
-    engine_third_last <= engine_third == engine_last_third;
+    engine_next_own_base <= engine_own_base + level2_row_words[engine_parity];
+    engine_third_last <= 9'(engine_third) + 9'd1 == columns_of(engine_parity, 2);
+    engine_frame_last <= 12'(engine_row) + 12'd1 == rows_of(engine_parity, 1);
   end
 
   always_ff @(posedge clk) begin
@@ -767,11 +760,10 @@ module cnr_coarse_store (
     if (!rst_n) begin
       fetch_row_last <= 1'b0;
     end else if (r0_go) begin
-      fetch_row_last <= !fetch_row_last && fetch_column + 8'd1 == fetch_last_column;
+      fetch_row_last <= !fetch_row_last && 9'(fetch_column) + 9'd2 == columns_of(fetch_parity, 0);
     end
   end
 
-  assign fetch_frame_last = fetch_row == fetch_last_row;
   assign fetch_next = fetch_needs & (~fetch_needs + 4'd1);
   assign fetch_read = !context_empty && fetch_needs != 4'd0;
 
@@ -840,8 +832,9 @@ module cnr_coarse_store (
   logic [7:0] fetch_row_own_third;
 
   always_ff @(posedge clk) begin
-    fetch_next_own_base <= level1_add(fetch_own_base, fetch_row_words);
-    fetch_third_last <= fetch_third == fetch_last_third;
+    fetch_next_own_base <= level1_add(fetch_own_base, level1_row_words[fetch_parity]);
+    fetch_third_last <= 9'(fetch_third) + 9'd1 == columns_of(fetch_parity, 1);
+    fetch_frame_last <= fetch_row + 12'd1 == rows_of(fetch_parity, 0);
     if (fetch_frame_last) begin
       fetch_row_above_third <= fetch_next_own_base;
       fetch_row_own_third <= fetch_next_own_base;

@@ -100,6 +100,14 @@ module cnr_level_scheduler #(
     end
   end
 
+  // Geometry of both table copies for the sequencers, registered and kept
+  // apart from the other modules' copies
+  cnr_pipeline_pkg::geometry_t [1:0] frame_geometry;
+
+  (* keep *) always_ff @(posedge clk) begin
+    frame_geometry <= geometry;
+  end
+
   // Sequencers
   logic [2:0]  level0_fired;
   logic [2:0]  coarse_fired;
@@ -126,7 +134,7 @@ module cnr_level_scheduler #(
   cnr_stream_sequencer #(.COARSE(1'b0)) u_level0_sequencer (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .geometry            (geometry),
+    .geometry            (frame_geometry),
     .input_frame_seen    (input_frame_seen),
     .input_frame_parity  (input_frame_parity),
     .input_idle          (input_idle),
@@ -170,7 +178,7 @@ module cnr_level_scheduler #(
   cnr_stream_sequencer #(.COARSE(1'b1)) u_coarse_sequencer (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .geometry            (geometry),
+    .geometry            (frame_geometry),
     .input_frame_seen    (input_frame_seen),
     .input_frame_parity  (input_frame_parity),
     .input_idle          (input_idle),

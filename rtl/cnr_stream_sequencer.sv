@@ -13,6 +13,9 @@ module cnr_stream_sequencer #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  // Geometry of both table copies, registered by the scheduler. A copy
+  // changes at the start of a frame of its parity, before any pass of that
+  // frame is made.
   input  cnr_pipeline_pkg::geometry_t [1:0] geometry,
   input  logic                              input_frame_seen,
   input  logic                              input_frame_parity,
@@ -77,12 +80,15 @@ module cnr_stream_sequencer #(
     logic [8:0]  slot;
     logic [1:0]  sequence_number;
     logic [3:0]  mirror;
+  } pass_t;
+
+  typedef struct packed {
     logic [8:0]  insert_columns;
     logic [8:0]  job_columns;
     logic [8:0]  steps;
     logic [8:0]  total;
     logic [5:0]  level2_quads;
-  } pass_t;
+  } pass_sizes_t;
 
   typedef struct packed {
     logic        column;
@@ -97,10 +103,7 @@ module cnr_stream_sequencer #(
 
   typedef struct packed {
     logic        parity;
-    logic        standalone;
-    logic [8:0]  slot;
     logic [6:0]  support_row;
-    logic [9:0]  row_deadline;
     logic        row_zero;
     logic        row_even;
   } pass_info_t;
@@ -122,24 +125,15 @@ module cnr_stream_sequencer #(
     return level2 ? 12'(height_div8) : 12'(height_div8) << 1;
   endfunction
 
-  // Geometry of both table copies, registered. A copy changes at the start
-  // of a frame of its parity, before any pass of that frame is made.
-  cnr_pipeline_pkg::geometry_t [1:0] frame_geometry;
-
   // Words of a row pair in the luma delay (level 0) and quads of a level-2
   // row (coarse), for each parity
   logic [1:0][5:0] pair_words;
   logic [1:0][5:0] row_quads;
 
-  // The copy is kept apart from the other modules' copies
-  (* keep *) always_ff @(posedge clk) begin
-    frame_geometry <= geometry;
-  end
-
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      pair_words[p] <= cnr_pipeline_pkg::luma_pair_words(frame_geometry[p].width_div8);
-      row_quads[p] <= 6'(cnr_pipeline_pkg::quarter_words(frame_geometry[p].width_div8));
+      pair_words[p] <= cnr_pipeline_pkg::luma_pair_words(geometry[p].width_div8);
+      row_quads[p] <= 6'(cnr_pipeline_pkg::quarter_words(geometry[p].width_div8));
     end
   end
 
@@ -176,10 +170,10 @@ module cnr_stream_sequencer #(
 
   assign frame_started = input_frame_seen && input_frame_parity == next_parity;
   assign at_frame_start = next_row == 12'd0 && !next_level2;
-  assign next_rows = level_rows(frame_geometry[next_parity].height_div8, next_level2);
-  assign record_rows = level_rows(frame_geometry[record_parity].height_div8, next_level2);
-  assign level0_record_rows = level_rows(frame_geometry[record_parity].height_div8, 1'b0);
-  assign level2_record_rows = level_rows(frame_geometry[record_parity].height_div8, 1'b1);
+  assign next_rows = level_rows(geometry[next_parity].height_div8, next_level2);
+  assign record_rows = level_rows(geometry[record_parity].height_div8, next_level2);
+  assign level0_record_rows = level_rows(geometry[record_parity].height_div8, 1'b0);
+  assign level2_record_rows = level_rows(geometry[record_parity].height_div8, 1'b1);
 
   // Records: 0 and 1 the level-1 (or level-0) rows N-2 and N-1, 2 and 3 the
   // level-2 rows N-2 and N-1. Only the first two rows and the records of a
@@ -220,68 +214,63 @@ module cnr_stream_sequencer #(
     end
   end
 
-  // Sizes: a pass takes as many column steps as the wider of its rows, and
-  // its tail jobs follow them. They are worked out a cycle after the rest.
-  pass_t created_basic;
+  // The generator's next pass is registered in two steps, its fields first
+  // and then its sizes: a pass takes as many column steps as the wider of
+  // its rows, and its tail jobs follow them. The pass is ready once the
+  // generator has not changed for two cycles; what that rests on can only
+  // become more true until the head takes the pass.
+  logic  frame_wait;
+  logic  dispatch_start;
+  logic  take_pass;
+  logic  generator_change;
+  logic  generator_changed;
+  logic  created_ready;
+  pass_t created_pass;
+
+  assign frame_wait = at_frame_start && !frame_started;
+  assign dispatch_start = frame_wait && input_idle && dispatch == 4'd0 && record_valid != 4'd0;
+  assign generator_change = take_pass || dispatch_start;
 
   always_ff @(posedge clk) begin
-    created_basic <= created;
+    if (!rst_n) begin
+      generator_changed <= 1'b1;
+      created_ready <= 1'b0;
+    end else begin
+      generator_changed <= generator_change;
+      created_ready <= !generator_change && !generator_changed && (dispatch != 4'd0 || !frame_wait);
+    end
+  end
+
+  pass_sizes_t created_sizes;
+
+  always_ff @(posedge clk) begin
+    created_pass <= created;
+    created_sizes.insert_columns <= created_insert_columns;
+    created_sizes.job_columns <= created_job_columns;
+    created_sizes.steps <= created_steps;
+    created_sizes.total <= !created_pass.job ? created_insert_columns
+                           : created_job_columns + 9'd2 > created_insert_columns ? created_job_columns + 9'd2
+                           : created_insert_columns;
+    created_sizes.level2_quads <= row_quads[created_pass.insert_parity];
   end
 
   always_comb begin
-    created_insert_columns = created_basic.insert
-                             ? level_columns(frame_geometry[created_basic.insert_parity].width_div8,
-                                             created_basic.level2)
+    created_insert_columns = created_pass.insert
+                             ? level_columns(geometry[created_pass.insert_parity].width_div8,
+                                             created_pass.level2)
                              : 9'd0;
-    created_job_columns = created_basic.job
-                          ? level_columns(frame_geometry[created_basic.job_parity].width_div8,
-                                          created_basic.level2)
+    created_job_columns = created_pass.job
+                          ? level_columns(geometry[created_pass.job_parity].width_div8,
+                                          created_pass.level2)
                           : 9'd0;
     created_steps = created_insert_columns > created_job_columns ? created_insert_columns
                                                                  : created_job_columns;
   end
 
-  // A pass is made in the cycle after the decision to make it, from fields
-  // registered in two steps, so the decision waits until the generator has
-  // not changed for a cycle. What it rests on can only become more true
-  // meanwhile. The chroma slot of a standalone row is taken in the cycle of
-  // the pass, with the reservation.
-  logic  queue_space;
-  logic  create_pass;
-  logic  create_decision;
-  logic  frame_wait;
-  logic  dispatch_start;
-  logic  generator_changed;
-  pass_t created_pass;
-
-  assign frame_wait = at_frame_start && !frame_started;
-  assign dispatch_start = frame_wait && input_idle && dispatch == 4'd0 && record_valid != 4'd0;
-  assign create_decision = !create_pass && !generator_changed && queue_space
-                           && (dispatch != 4'd0 || !frame_wait);
-  assign reserve_valid = !COARSE && create_pass && dispatch != 4'd0;
+  assign reserve_valid = !COARSE && take_pass && dispatch != 4'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      create_pass <= 1'b0;
-      generator_changed <= 1'b1;
-    end else begin
-      create_pass <= create_decision;
-      generator_changed <= create_pass || dispatch_start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    created_pass <= created_basic;
-    created_pass.insert_columns <= created_insert_columns;
-    created_pass.job_columns <= created_job_columns;
-    created_pass.steps <= created_steps;
-    created_pass.total <= !created_basic.job ? created_insert_columns
-                          : created_job_columns + 9'd2 > created_insert_columns ? created_job_columns + 9'd2
-                          : created_insert_columns;
-    created_pass.level2_quads <= row_quads[created_basic.insert_parity];
-  end
-  always_ff @(posedge clk) begin
-    reserve_width_div8 <= frame_geometry[record_parity].width_div8;
+    reserve_width_div8 <= geometry[record_parity].width_div8;
   end
 
   always_ff @(posedge clk) begin
@@ -299,7 +288,7 @@ module cnr_stream_sequencer #(
         dispatch <= record_valid;
         record_valid <= '0;
       end
-      if (create_pass) begin
+      if (take_pass) begin
         if (dispatch != 4'd0) begin
           dispatch <= dispatch & (dispatch - 4'd1);
         end else begin
@@ -332,82 +321,53 @@ module cnr_stream_sequencer #(
   end
 
   // ---------------------------------------------------------------------
-  // Pass queue of two. The request walker leaves a pass when it has
-  // requested every column, the step walker when it has made every step,
-  // and the head goes when both have left it.
+  // The head pass and the generator's next one. The request walker leaves
+  // the head when it has requested every column and may go on to the next
+  // pass, the step walker when it has made every step, and the head goes
+  // when both have left it, taking the next pass if it is ready. Pops and
+  // takes are decided a cycle ahead.
   // ---------------------------------------------------------------------
 
-  pass_t      head;
-  pass_t      second;
-  logic       head_valid;
-  logic       second_valid;
+  pass_t       head;
+  pass_sizes_t head_sizes;
+  logic        head_valid;
   logic       head_pop;
   logic       request_on_second;
   logic [8:0] request_index;
   logic [8:0] step_index;
   logic       requests_done;
   logic       steps_done;
+  logic       pop_decision;
+  logic       take_decision;
 
-  assign queue_space = !second_valid || !head_valid;
-  assign requests_done = request_on_second || request_index == head.steps;
-  assign steps_done = step_index == head.total;
-
-  // Pops and loads are decided a cycle ahead, on the state that the
-  // operations under way will leave
-  logic pop_decision;
-  logic head_valid_next;
-  logic second_valid_next;
-  logic head_from_second;
-  logic head_from_created;
-
+  assign requests_done = request_on_second || request_index == head_sizes.steps;
+  assign steps_done = step_index == head_sizes.total;
   assign pop_decision = !head_pop && head_valid && requests_done && steps_done;
-
-  always_comb begin
-    head_valid_next = head_valid;
-    second_valid_next = second_valid;
-    if (head_pop) begin
-      head_valid_next = second_valid;
-      second_valid_next = 1'b0;
-    end
-    if (create_pass) begin
-      if (!head_valid || (head_pop && !second_valid)) begin
-        head_valid_next = 1'b1;
-      end else begin
-        second_valid_next = 1'b1;
-      end
-    end
-  end
+  assign take_decision = !take_pass && created_ready && (!head_valid || pop_decision);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_pop <= 1'b0;
-      head_from_second <= 1'b0;
-      head_from_created <= 1'b0;
+      take_pass <= 1'b0;
       head_valid <= 1'b0;
-      second_valid <= 1'b0;
     end else begin
       head_pop <= pop_decision;
-      head_from_second <= pop_decision && second_valid_next;
-      head_from_created <= create_decision
-                           && (!head_valid_next || (pop_decision && !second_valid_next));
-      head_valid <= head_valid_next;
-      second_valid <= second_valid_next;
+      take_pass <= take_decision;
+      if (head_pop) begin
+        head_valid <= 1'b0;
+      end
+      if (take_pass) begin
+        head_valid <= 1'b1;
+      end
     end
   end
 
-  // A pass is written into second whenever it is made; second_valid tells
-  // whether it stays there
+  // The chroma slot of a standalone row is taken with the reservation
   always_ff @(posedge clk) begin
-    if (head_from_second) begin
-      head <= second;
-    end
-    if (head_from_created) begin
+    if (take_pass) begin
       head <= created_pass;
       head.slot <= reserve_base;
-    end
-    if (create_pass) begin
-      second <= created_pass;
-      second.slot <= reserve_base;
+      head_sizes <= created_sizes;
     end
   end
 
@@ -439,10 +399,13 @@ module cnr_stream_sequencer #(
   logic [1:0] request_sequence;
   logic       request_needs_row;
 
-  assign requester = request_on_second ? second : head;
-  assign requester_valid = request_on_second ? second_valid : head_valid;
-  assign request_move = !request_on_second && head_valid && request_index == head.steps
-                        && second_valid && !head_pop;
+  pass_sizes_t requester_sizes;
+
+  assign requester = request_on_second ? created_pass : head;
+  assign requester_sizes = request_on_second ? created_sizes : head_sizes;
+  assign requester_valid = request_on_second ? created_ready : head_valid;
+  assign request_move = !request_on_second && head_valid && request_index == head_sizes.steps
+                        && created_ready && !head_pop;
   assign request_loaded = request_ready && request_fresh && (!request_hold_valid || request_taken);
 
   always_ff @(posedge clk) begin
@@ -452,7 +415,7 @@ module cnr_stream_sequencer #(
       request_fresh <= 1'b0;
     end else begin
       request_taken <= request_accept;
-      request_ready <= requester_valid && request_index < requester.steps;
+      request_ready <= requester_valid && request_index < requester_sizes.steps;
       request_fresh <= !request_loaded && !request_move && !head_pop;
     end
   end
@@ -463,14 +426,14 @@ module cnr_stream_sequencer #(
                    : 8'(request_index);
     coming_quad <= requester.level2 ? 6'(request_index[5:2]) : 6'(request_index[6:2]);
     coming_level2 <= requester.level2;
-    coming_insert <= requester.insert && request_index < requester.insert_columns;
+    coming_insert <= requester.insert && request_index < requester_sizes.insert_columns;
     coming_generate <= COARSE && !requester.level2 && requester.insert && requester.insert_odd
-                     && request_index < requester.insert_columns;
-    coming_last <= request_index == requester.insert_columns - 9'd1;
+                     && request_index < requester_sizes.insert_columns;
+    coming_last <= request_index == requester_sizes.insert_columns - 9'd1;
     coming_mirror <= requester.job ? requester.mirror : 4'd0;
     coming_sequence_number <= requester.sequence_number;
     coming_needs_row <= COARSE && !requester.level2 && requester.insert;
-    coming_quads <= requester.level2_quads;
+    coming_quads <= requester_sizes.level2_quads;
   end
 
   always_ff @(posedge clk) begin
@@ -551,6 +514,7 @@ module cnr_stream_sequencer #(
   logic [9:0]  job_row_word;
   logic        job_row_seen;
   logic [7:0]  pass_support_last;
+  logic [9:0]  pass_row_deadline;
   logic [8:0]  pass_edge_right;
   logic [8:0]  pass_edge_inner;
   logic        pass_tag;
@@ -563,7 +527,7 @@ module cnr_stream_sequencer #(
 
   assign new_frame = head.job_parity != last_job_parity;
   assign frame_base_next = new_frame
-                           ? level1_frame_base + 7'(frame_geometry[last_job_parity].height_div8 << 1)
+                           ? level1_frame_base + 7'(geometry[last_job_parity].height_div8 << 1)
                            : level1_frame_base;
   assign row_word_next = job_row_seen
                          ? job_row_word + 10'(pair_words[last_job_parity])
@@ -590,25 +554,20 @@ module cnr_stream_sequencer #(
     end else if (step_push) begin
       step_index_next = step_index + 9'd1;
     end
-    head_total_next = head.total;
-    if (head_from_second) begin
-      head_total_next = second.total;
-    end else if (head_from_created) begin
-      head_total_next = created_pass.total;
-    end
+    head_total_next = take_pass ? created_sizes.total : head_sizes.total;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_ready <= 1'b0;
     end else begin
-      step_ready <= head_valid_next && step_index_next != head_total_next;
+      step_ready <= (take_pass || (head_valid && !head_pop)) && step_index_next != head_total_next;
     end
   end
 
   always_comb begin
-    made.column = step_index < head.steps;
-    made.job = head.job && step_index >= 9'd2 && step_index < head.job_columns + 9'd2;
+    made.column = step_index < head_sizes.steps;
+    made.job = head.job && step_index >= 9'd2 && step_index < head_sizes.job_columns + 9'd2;
     made.level2 = head.level2;
     made.edge_flags = {centre == pass_edge_right, centre == pass_edge_inner, centre == 9'd1, centre == 9'd0};
     made.centre_even = !centre[0];
@@ -658,17 +617,15 @@ module cnr_stream_sequencer #(
 
   always_ff @(posedge clk) begin
     if (step_index_zero) begin
-      pass_support_last <= (8'(frame_geometry[head.job_parity].width_div8) << 1) - 8'd1;
-      pass_edge_right <= head.job_columns - 9'd1;
-      pass_edge_inner <= head.job_columns - 9'd2;
+      pass_row_deadline <= row_word_next + DEADLINE_WORDS;
+      pass_support_last <= (8'(geometry[head.job_parity].width_div8) << 1) - 8'd1;
+      pass_edge_right <= head_sizes.job_columns - 9'd1;
+      pass_edge_inner <= head_sizes.job_columns - 9'd2;
     end
     for (int t = 0; t < 2; t++) begin
       if (step_index_zero && pass_tag != 1'(t)) begin
         pass_info[t].parity <= head.job_parity;
-        pass_info[t].standalone <= head.standalone;
-        pass_info[t].slot <= head.slot;
         pass_info[t].support_row <= frame_base_next + 7'(head.job_row >> 1);
-        pass_info[t].row_deadline <= row_word_next + DEADLINE_WORDS;
         pass_info[t].row_zero <= head.job_row == 12'd0;
         pass_info[t].row_even <= !head.job_row[0];
       end
@@ -737,7 +694,10 @@ module cnr_stream_sequencer #(
   end
 
   // While the head's fire is on its way, the scheduler sees the step after
-  // it. The head's deadline is registered.
+  // it. The deadline is the head step's, from the luma word of the pass
+  // being walked, which differs only for the last two steps of a pass. The
+  // chroma slot is needed only for a pass's first job, which fires while its
+  // pass is still the head.
   step_t      head_step;
   step_t      candidate;
   pass_info_t candidate_pass;
@@ -751,7 +711,7 @@ module cnr_stream_sequencer #(
   assign candidate_pass = pass_info[candidate.tag];
 
   always_ff @(posedge clk) begin
-    step_deadline <= pass_info[head_step.tag].row_deadline + 10'(head_step.column_words);
+    step_deadline <= pass_row_deadline + 10'(head_step.column_words);
   end
 
   assign step_valid = candidate_valid;
@@ -763,8 +723,8 @@ module cnr_stream_sequencer #(
   assign step_anchor = {candidate.edge_flags[3], candidate.edge_flags[0], candidate.centre_even,
                         candidate_pass.row_zero, candidate_pass.row_even};
   assign step_row_first = candidate.edge_flags[0];
-  assign step_standalone = candidate_pass.standalone;
-  assign step_slot = candidate_pass.slot;
+  assign step_standalone = head.standalone;
+  assign step_slot = head.slot;
   assign step_support_ready = !COARSE && candidate_ready;
 
 endmodule
