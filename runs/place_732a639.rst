@@ -22,20 +22,20 @@ and tap index and in the upsampler's index::
 
 Thirty-seven endpoints fail, all in these four places.
 
-========================================= =============== ===============
-Figure                                    6ed7dbe         732a639
-========================================= =============== ===============
-synthesized cells                         131,406         131,881
-flops                                     17,287          17,188
-die (um)                                  347.22 x 173.61 347.76 x 173.88
-placed cells, taps and macros aside       not counted     126,977
-placed cell area (um2)                    not counted     17,714
-SLVT share of placed cells                not counted     6.3%
-worst setup slack, func, SS (ps)          -754.2          -30.0
-total negative slack (ps)                 -1,258,226      -336.8
-worst hold slack, ideal clocks (ps)       -11.2           -11.6
-check-place, func                         pass            pass
-========================================= =============== ===============
+========================================== ================ ================
+Figure                                     6ed7dbe          732a639
+========================================== ================ ================
+synthesized cells                          131,406          131,881
+flops                                      17,287           17,188
+die (um)                                   347.22 x 173.61  347.76 x 173.88
+placed cells, taps and macros aside        not counted      126,977
+placed cell area, macros aside (um2)       not counted      17,714
+SLVT share of placed cells                 not counted      6.3%
+worst setup slack, func, SS (ps)           -754.2           -30.0
+total negative slack (ps)                  -1,258,226       -336.8
+worst hold slack, ideal clocks (ps)        -11.2            -11.6
+check-place, func                          pass             pass
+========================================== ================ ================
 
 The worst setup slack is within the 47 ps (5% of the period) that the trial
 netlist allows at placement. The datapath paths above are being pipelined
