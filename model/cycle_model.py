@@ -376,6 +376,10 @@ class Model:
 
     def job_ready(self, job):
         level, f, r, c = job
+        if level == 2:
+            # A level-2 job waits for the luma word of its anchor
+            when = self.luma_written[self.luma_word(f, 8 * r + 6, 8 * c)]
+            return when is not None and when + 1 <= self.cycle
         if level != 0:
             return True
         # A level-0 job keeps its context from its slot to its R0 job
@@ -442,7 +446,7 @@ class Model:
                 self.late["level 0"] += 1
         if level == 2:
             word = self.luma_word(f, 8 * row + 6, 8 * c)
-            if word < self.luma_freed or self.luma_written[word] is None or self.luma_written[word] > t:
+            if word < self.luma_freed:
                 self.errors["level-2 anchor missing"] += 1
         self.filter_results.append((t + self.filter_latency, level, job))
 

@@ -199,6 +199,8 @@ module cnr (
   logic [9:0]  anchor1_luma;
   logic        anchor2_pop;
   logic [9:0]  anchor2_luma;
+  logic        anchor2_ready;
+  logic        level2_job;
   logic        r0_row_push;
   logic [8:0]  r0_row_base;
   logic        r0_rows_full;
@@ -252,6 +254,8 @@ module cnr (
     .anchor2_pop          (anchor2_pop),
     .anchor2_valid        (),
     .anchor2_luma         (anchor2_luma),
+    .level2_job           (level2_job),
+    .anchor2_ready        (anchor2_ready),
     .r0_row_push          (r0_row_push),
     .r0_row_base          (r0_row_base),
     .r0_rows_full         (r0_rows_full),
@@ -311,6 +315,8 @@ module cnr (
   logic        level2_space;
   logic        context_space;
 
+  assign level2_job = job_fire && job_level == 2'd2;
+
   cnr_level_scheduler #(.SLOT(SLOT)) u_scheduler (
     .clk                     (clk),
     .rst_n                   (pixel_rst_n),
@@ -361,7 +367,7 @@ module cnr (
     .level1_rows_done        (level1_rows_done),
     .level1_columns_done     (level1_columns_done),
     .level1_space            (level1_space),
-    .level2_space            (level2_space),
+    .level2_space            (level2_space && anchor2_ready),
     .r0_rows_full            (r0_rows_full),
     .context_space           (context_space),
     .r0_row_push             (r0_row_push),

@@ -43,6 +43,8 @@ module cnr_delay (
   input  logic                              anchor2_pop,
   output logic                              anchor2_valid,
   output logic [9:0]                        anchor2_luma,
+  input  logic                              level2_job,
+  output logic                              anchor2_ready,
 
   // R0 row slots and results
   input  logic                              r0_row_push,
@@ -188,6 +190,55 @@ module cnr_delay (
       if (luma_release) begin
         luma_released <= luma_released + 10'd1;
       end
+    end
+  end
+
+  // Level-2 anchors written less level-2 jobs issued, and a level-2 job
+  // waits until its anchor is written. The word with an anchor of a frame's
+  // last level-2 row is completed by up to 17 pixels of luma row H-1, which
+  // that row's samples do not need, so without the wait its jobs can run
+  // ahead of the anchor when the input stops there. The wait cannot block
+  // the input, because no hold stays on there once the output has drained
+  // the rows above H-8, and those rows do not need these jobs.
+  logic       anchor2_pixel;
+  logic [2:0] anchor2_staged;
+  logic [2:0] anchor2_closed;
+  logic [9:0] anchor2_ahead;
+  logic [9:0] anchor2_ahead_next;
+
+  assign anchor2_pixel = pixel_row[2:0] == 3'd6 && pixel_col[2:0] == 3'd0;
+  assign anchor2_ahead_next = anchor2_ahead + 10'(anchor2_closed) - 10'(level2_job);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      anchor2_staged <= '0;
+      anchor2_closed <= '0;
+      anchor2_ahead <= '0;
+      anchor2_ready <= 1'b0;
+    end else begin
+      anchor2_closed <= '0;
+      if (pixel_valid) begin
+        anchor2_staged <= anchor2_staged + 3'(anchor2_pixel);
+        if (luma_offset == 5'd24 || pair_end) begin
+          anchor2_staged <= '0;
+          anchor2_closed <= anchor2_staged + 3'(anchor2_pixel);
+        end
+      end
+      anchor2_ahead <= anchor2_ahead_next;
+      anchor2_ready <= anchor2_ahead_next != 10'd0;
+    end
+  end
+
+  // The ready flag follows a job two cycles after the scheduler's decision,
+  // so level-2 jobs must be at least two cycles apart. The anchor reader is
+  // not paced by the jobs and must have read an anchor by the time the
+  // job's result takes it.
+  always @(posedge clk) begin
+    if (rst_n && level2_job) begin
+      assert (anchor2_ahead != 10'd0) else $error("level-2 job issued ahead of its anchor");
+    end
+    if (rst_n && anchor2_pop) begin
+      assert (anchor2_valid) else $error("level-2 anchor taken before it was read");
     end
   end
 
