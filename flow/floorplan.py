@@ -45,13 +45,31 @@ def lef_macro(path):
 
 def synthesized_cells(stat_path):
     cells = {}
-    for line in Path(stat_path).read_text().splitlines():
+    text = Path(stat_path).read_text()
+
+    # A hierarchical netlist has a table for each module, then the whole design's
+    if "=== design hierarchy ===" in text:
+        text = text.split("=== design hierarchy ===")[1]
+
+    # The cell table follows the line with the total count
+    table = False
+    for line in text.splitlines():
         found = re.match(r"\s+(\d+)\s+(\d[0-9.eE+-]*)\s+(\S+)\s*$", line)
-        if found and found.group(3) not in ("cells",):
-            count, area, name = int(found.group(1)), float(found.group(2)), found.group(3)
-            cells[name] = (count, area)
+        if not found:
+            continue
+        if found.group(3) == "cells":
+            table = True
+        elif table:
+            cells[found.group(3)] = (int(found.group(1)), float(found.group(2)))
     if not cells:
         raise SystemExit(f"{stat_path}: no cell table")
+
+    # The table must add up to the design's area, or it was misread
+    total = re.search(r"Chip area for (?:top )?module '\\cnr': ([0-9.]+)", text)
+    summed = sum(area for count, area in cells.values())
+    if not total or abs(summed - float(total.group(1))) > 0.01 * float(total.group(1)):
+        raise SystemExit(f"{stat_path}: the cell table gives {summed:.0f} um2 against the design's "
+                         + (total.group(1) if total else "missing total"))
     return cells
 
 

@@ -4,3 +4,4 @@ first_synthesis,2f1c617,synthesis,,,,,,141240,29876,first_synthesis.rst
 place_2f1c617,2f1c617,placed,-805.1,-1708763.9,-11.0,,,148030,31767,place_2f1c617.rst
 place_6ed7dbe,6ed7dbe,placed,-754.2,-1258226.2,-11.2,,,133900,30822,place_6ed7dbe.rst
 place_732a639,732a639,placed,-30.0,-336.8,-11.6,,,126983,30306,place_732a639.rst
+synth_hierarchical,6ed7dbe,synthesis,,,,,,168747,33294,synth_hierarchical.rst
