@@ -13,8 +13,9 @@ design area (um2)    29,023      33,294
 flops                17,287      17,778
 ==================== =========== ==============
 
-The hierarchical netlist has 28% more cells, beyond the 150,000 that the
-locked cell plan allows a synthesized netlist, and 15% more area, because
+The hierarchical netlist has 28% more cells, 157,074 without buffers and ties,
+beyond the 150,000 that the locked cell plan allows a synthesized netlist, and
+15% more area, because
 registers and logic are no longer shared or merged across module borders.
 Synthesis stays flat, and we stopped the run before placement.
 
