@@ -11,8 +11,11 @@ CHROMA_PAIRS_PER_WORD = 12
 COARSE_ROW_WORDS = 256
 IDLE_FLUSH_CYCLES = 64
 # A level-0 job goes only while fewer contexts than this wait for their R0
-# jobs, as in cnr_coarse_store (8 entries)
+# jobs, as in cnr_coarse_store (7 entries)
 CONTEXT_LIMIT = 7
+# Cycles from a job's slot to the filter, in which the scheduler registers
+# its decision
+JOB_TO_FILTER = 1
 INFINITE = 1 << 60
 
 
@@ -448,7 +451,7 @@ class Model:
             word = self.luma_word(f, 8 * row + 6, 8 * c)
             if word < self.luma_freed:
                 self.errors["level-2 anchor missing"] += 1
-        self.filter_results.append((t + self.filter_latency, level, job))
+        self.filter_results.append((t + JOB_TO_FILTER + self.filter_latency, level, job))
 
     # Results, upsampler and coarse rows
 

@@ -307,7 +307,8 @@ module cnr (
   logic        job_coarse;
   logic [1:0]  job_level;
   logic        job_parity;
-  logic [3:0]  job_edge;
+  logic [4:0][4:0] level0_pick;
+  logic [4:0][4:0] coarse_pick;
   logic [4:0]  job_anchor;
   logic [6:0]  level1_rows_done;
   logic [7:0]  level1_columns_done;
@@ -362,7 +363,8 @@ module cnr (
     .job_coarse              (job_coarse),
     .job_level               (job_level),
     .job_parity              (job_parity),
-    .job_edge                (job_edge),
+    .level0_pick             (level0_pick),
+    .coarse_pick             (coarse_pick),
     .job_anchor              (job_anchor),
     .level1_rows_done        (level1_rows_done),
     .level1_columns_done     (level1_columns_done),
@@ -436,7 +438,8 @@ module cnr (
     .job_coarse              (job_coarse),
     .job_level               (job_level),
     .job_parity              (job_parity),
-    .job_edge                (job_edge),
+    .level0_pick             (level0_pick),
+    .coarse_pick             (coarse_pick),
     .job_anchor              (job_anchor),
     .job_valid               (filter_job_valid),
     .job_level_out           (filter_job_level),

@@ -55,12 +55,15 @@ module cnr_level_scheduler #(
   output logic                              level2_row_start,
   output logic [5:0]                        level2_row_quads,
 
-  // Job to the window and the filter, in the cycle of the shift
+  // Job to the window and the filter, in the cycle of the shift: for each
+  // output column a one-hot choice among window columns 1 to 4 and the
+  // column being shifted in, with the horizontal mirror
   output logic                              job_fire,
   output logic                              job_coarse,
   output logic [1:0]                        job_level,
   output logic                              job_parity,
-  output logic [3:0]                        job_edge,
+  output logic [4:0][4:0]                   level0_pick,
+  output logic [4:0][4:0]                   coarse_pick,
   output logic [4:0]                        job_anchor,
 
   // Readiness from the coarse store and the chroma buffer
@@ -281,6 +284,30 @@ module cnr_level_scheduler #(
     end
   end
 
+  // Window column of each output column once the job's column is in, as a
+  // choice among the registers before the shift: bit 0 of the edge is
+  // centre column 0, 1 column 1, 2 column N-2, 3 column N-1. Choice k is
+  // window column k + 1, and choice 4 the column being shifted in.
+  function automatic logic [4:0][4:0] mirror_pick(input logic [3:0] job_edge);
+    logic [4:0][4:0] pick;
+    pick = {5'b10000, 5'b01000, 5'b00100, 5'b00010, 5'b00001};
+    if (job_edge[0]) begin
+      pick[0] = 5'b10000;
+      pick[1] = 5'b01000;
+    end
+    if (job_edge[1]) begin
+      pick[0] = 5'b00100;
+    end
+    if (job_edge[2]) begin
+      pick[4] = 5'b00100;
+    end
+    if (job_edge[3]) begin
+      pick[3] = 5'b00010;
+      pick[4] = 5'b00001;
+    end
+    return pick;
+  endfunction
+
   // ---------------------------------------------------------------------
   // Slots and fires
   // ---------------------------------------------------------------------
@@ -368,7 +395,8 @@ module cnr_level_scheduler #(
     job_coarse <= coarse_job;
     job_level <= coarse_job ? coarse_step_level : 2'd0;
     job_parity <= coarse_job ? coarse_step_parity : level0_step_parity;
-    job_edge <= coarse_job ? coarse_step_edge : level0_step_edge;
+    level0_pick <= level0_job ? mirror_pick(level0_step_edge) : '0;
+    coarse_pick <= coarse_job ? mirror_pick(coarse_step_edge) : '0;
     job_anchor <= level0_step_anchor;
     r0_row_base <= level0_step_standalone ? level0_step_slot : level0_row_base;
   end

@@ -67,7 +67,8 @@ module cnr_level_window #(
   input  logic                    job_coarse,
   input  logic [1:0]              job_level,
   input  logic                    job_parity,
-  input  logic [3:0]              job_edge,
+  input  logic [4:0][4:0]         level0_pick,
+  input  logic [4:0][4:0]         coarse_pick,
   input  logic [4:0]              job_anchor,
   output logic                    job_valid,
   output logic [1:0]              job_level_out,
@@ -464,69 +465,46 @@ module cnr_level_window #(
     end
   end
 
-  // Job attributes, registered with the shift. The horizontal mirror is a
-  // choice of window column for each of the five output columns: bit 0 of
-  // the edge is centre column 0, 1 column 1, 2 column N-2, 3 column N-1.
-  logic             job_pending;
-  logic [1:0]       job_pending_level;
-  logic             job_pending_parity;
-  logic [4:0]       job_pending_anchor;
-  logic [4:0][4:0]  level0_pick;
-  logic [4:0][4:0]  coarse_pick;
-  logic [4:0][4:0]  pick;
+  // The job goes to the filter in the cycle of its shift, so its taps are
+  // taken from window columns 1 to 4 and the column being shifted in, as
+  // the scheduler's one-hot choices say. Only these choices occur.
+  localparam logic [4:0][4:0] CHOICES = {5'b10101, 5'b01010, 5'b00100, 5'b01010, 5'b10101};
 
-  always_comb begin
-    pick = {5'b10000, 5'b01000, 5'b00100, 5'b00010, 5'b00001};
-    if (job_edge[0]) begin
-      pick[0] = 5'b10000;
-      pick[1] = 5'b01000;
-    end
-    if (job_edge[1]) begin
-      pick[0] = 5'b00100;
-    end
-    if (job_edge[2]) begin
-      pick[4] = 5'b00100;
-    end
-    if (job_edge[3]) begin
-      pick[3] = 5'b00010;
-      pick[4] = 5'b00001;
-    end
-  end
+  logic [4:0][4:0][29:0] level0_source;
+  logic [4:0][4:0][29:0] coarse_source;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      job_pending <= 1'b0;
-    end else begin
-      job_pending <= job_fire;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (job_fire) begin
-      job_pending_level <= job_level;
-      job_pending_parity <= job_parity;
-      job_pending_anchor <= job_anchor;
-      level0_pick <= job_coarse ? '0 : pick;
-      coarse_pick <= job_coarse ? pick : '0;
-    end
-  end
+  assign level0_source = {level0_column, level0_window[4:1]};
+  assign coarse_source = {coarse_column, coarse_window[4:1]};
 
   always_comb begin
     for (int dy = 0; dy < 5; dy++) begin
       for (int dx = 0; dx < 5; dx++) begin
         job_window[5 * dy + dx] = '0;
         for (int source = 0; source < 5; source++) begin
-          job_window[5 * dy + dx] = job_window[5 * dy + dx]
-                                    | ({30{level0_pick[dx][source]}} & level0_window[source][dy])
-                                    | ({30{coarse_pick[dx][source]}} & coarse_window[source][dy]);
+          if (CHOICES[dx][source]) begin
+            job_window[5 * dy + dx] = job_window[5 * dy + dx]
+                                      | ({30{level0_pick[dx][source]}} & level0_source[source][dy])
+                                      | ({30{coarse_pick[dx][source]}} & coarse_source[source][dy]);
+          end
         end
       end
     end
   end
 
-  assign job_valid = job_pending;
-  assign job_level_out = job_pending_level;
-  assign job_parity_out = job_pending_parity;
+  assign job_valid = job_fire;
+  assign job_level_out = job_level;
+  assign job_parity_out = job_parity;
+
+  // The level-0 anchors go to the coarse store a cycle later, from the
+  // shifted window; the stream's next shift comes two cycles after its job
+  // at the earliest
+  logic [4:0] job_pending_anchor;
+
+  always_ff @(posedge clk) begin
+    if (job_fire) begin
+      job_pending_anchor <= job_anchor;
+    end
+  end
 
   // Level-0 anchors, taken from unmirrored positions. Anchor bit 0: centre
   // row even, 1 row 0, 2 column even, 3 column 0, 4 column N-1.
