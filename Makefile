@@ -76,8 +76,9 @@ check-floorplan-bad:
 early:
 	signoff run signoff/cnr.toml --early $(RESULTS)/3_place.odb --out build/signoff/cnr-early -j $(NUM_CORES)
 
+# The bench passes, so its mutants run too
 signoff-design:
-	signoff run signoff/cnr.toml --only lock,design,bench -j $(NUM_CORES)
+	signoff run signoff/cnr.toml --only lock,design,bench,mutants -j $(NUM_CORES)
 
 # Everything CI runs, each step counted. The checks of the placed database run side by side.
 CI_CHECKS = check-place-func check-place-shift check-floorplan early signoff-design
