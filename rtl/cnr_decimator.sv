@@ -138,6 +138,15 @@ module cnr_decimator (
     return total[11:2];
   endfunction
 
+  // The odd sample adds the stored sum and the two samples of its pair in
+  // one sum, which maps to a carry-save step and a single carry chain
+  function automatic logic [9:0] mean3(input logic [10:0] upper, input logic [9:0] left,
+                                       input logic [9:0] right);
+    logic [11:0] total;
+    total = {1'b0, upper} + 12'(left) + 12'(right) + 12'd2;
+    return total[11:2];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (stored_load) begin
       stored_pairs <= area_read_data;
@@ -147,9 +156,9 @@ module cnr_decimator (
   assign level1_even = {mean4(stored_pairs[32:22], first_pair[32:22]),
                         mean4(stored_pairs[21:11], first_pair[21:11]),
                         mean4(stored_pairs[10:0], first_pair[10:0])};
-  assign level1_odd = {mean4(stored_pairs[65:55], pair_sum[32:22]),
-                       mean4(stored_pairs[54:44], pair_sum[21:11]),
-                       mean4(stored_pairs[43:33], pair_sum[10:0])};
+  assign level1_odd = {mean3(stored_pairs[65:55], left_sample[29:20], sample[29:20]),
+                       mean3(stored_pairs[54:44], left_sample[19:10], sample[19:10]),
+                       mean3(stored_pairs[43:33], left_sample[9:0], sample[9:0])};
 
   // Port accesses, two cycles after the sample that completes them. The
   // window learns of each a cycle ahead, so that its write data select is a
