@@ -15,6 +15,13 @@ status=0
 for test in workload commits min_geometry; do
   "$build/cnr_tb" +test=$test +period_ns=0.941 > "$build/$test.log" 2>&1 || status=1
   grep -q "^BENCH PASS" "$build/$test.log" || status=1
-  echo "$test: $(grep -E '^(FIGURE|OCCUPANCY)' "$build/$test.log" | tr '\n' ' ')"
+  echo "$test: $(grep -E '^(FIGURE|OCCUPANCY|FILTER_LATENCY)' "$build/$test.log" | tr '\n' ' ')"
+
+  # Filter latency against the specification's bound; no measurement is a failure
+  latency=$(sed -n 's/^FILTER_LATENCY \([0-9]*\) cycles.*/\1/p' "$build/$test.log")
+  if [ -z "$latency" ] || [ "$latency" -eq 0 ] || [ "$latency" -gt 28 ]; then
+    echo "$test: filter latency '${latency}' not measured or over 28"
+    status=1
+  fi
 done
 exit $status
