@@ -191,16 +191,17 @@ def main():
 
     rng = np.random.default_rng(20240104)
     frame1 = smooth_tables(64, 40)
-    frame2 = geometry_tables(128, 32, frame1)
+    frame2 = geometry_tables(128, 48, frame1)
     frame2["spatial_weight"] = [255, 160, 100, 60, 30, 10]
     frame2["exp_weight"][0:8] = [255, 250, 245, 240, 235, 230, 225, 220]
     frame2["noise_scale"][0][0:4] = [160, 140, 120, 100]
-    frame3 = geometry_tables(128, 32, frame2)
+    frame2["up_scale"] = [97, 45]
+    frame3 = geometry_tables(128, 48, frame2)
     frame3["up_scale"] = [20, 200]
     frame3["blend_beta"] = [200, 37]
     build_case("commits",
                [synthetic_frame(512, 32, rng), synthetic_frame(64, 40, rng),
-                synthetic_frame(128, 32, rng), synthetic_frame(128, 32, rng)],
+                synthetic_frame(128, 48, rng), synthetic_frame(128, 48, rng)],
                {1: changed_writes(model.default_tables(), frame1),
                 2: changed_writes(frame1, frame2),
                 3: changed_writes(frame2, frame3, geometry=False)})

@@ -122,6 +122,8 @@ module cnr_tb;
   longint first_input_cycle;
   longint last_input_cycle;
   longint last_output_cycle;
+  longint input_hold_cycles;
+  bit full_rate_expected;
   bit sink_active;
   int output_index;
   int output_frame;
@@ -703,6 +705,14 @@ module cnr_tb;
         progress_cycle = clock_cycle;
       end
     end
+    if (pixel_checking && !pixel_reset_now && s_axis_tvalid && !s_axis_tready) begin
+      input_hold_cycles = input_hold_cycles + 1;
+      if (full_rate_expected) begin
+        fail($sformatf("input beat %0d held at cycle %0d on frames of one geometry with the sink always ready",
+                       input_index, clock_cycle));
+        full_rate_expected = 1'b0;
+      end
+    end
     if (release_check_armed && !pixel_reset_now) begin
       release_check_armed = 1'b0;
       if (!(s_axis_tvalid && s_axis_tready)) begin
@@ -916,6 +926,7 @@ module cnr_tb;
   task automatic start_stream(input int limit, input int valid_chance, input int ready_chance);
     input_index = 0;
     input_accepted = 0;
+    input_hold_cycles = 0;
     output_index = 0;
     output_frame = 0;
     output_row = 0;
@@ -935,8 +946,8 @@ module cnr_tb;
     end
     pixel_cycles(500);
     source_active = 1'b0;
-    $display("case %s: %0d input and %0d output beats compared by cycle %0d", case_name, input_index,
-             output_index, clock_cycle);
+    $display("case %s: %0d input and %0d output beats compared by cycle %0d, input held for %0d cycles",
+             case_name, input_index, output_index, clock_cycle, input_hold_cycles);
   endtask
 
   task automatic check_final_status();
@@ -1388,6 +1399,7 @@ module cnr_tb;
 
     case (test_name)
       "workload": begin
+        full_rate_expected = 1'b1;
         run_case("workload", 100, 100);
         $display("FIGURE pixels_per_kcycle %0d",
                  (longint'(input_accepted) * 1000) / (last_input_cycle - first_input_cycle + 1));
@@ -1396,14 +1408,27 @@ module cnr_tb;
       "pixel_reset": pixel_reset_in_traffic();
       "ring_reset": begin
         ring_reset_frame = 1;
+        full_rate_expected = 1'b1;
         run_case("zero_weight", 100, 100);
       end
       "commits": run_case("commits", 100, 100);
-      "min_geometry": run_case("min_geometry", 100, 100);
-      "max_height": run_case("max_height", 100, 100);
-      "framing": run_case("framing", 100, 100);
+      "min_geometry": begin
+        full_rate_expected = 1'b1;
+        run_case("min_geometry", 100, 100);
+      end
+      "max_height": begin
+        full_rate_expected = 1'b1;
+        run_case("max_height", 100, 100);
+      end
+      "framing": begin
+        full_rate_expected = 1'b1;
+        run_case("framing", 100, 100);
+      end
       "ring": ring_protocol();
-      "zero_weight": run_case("zero_weight", 100, 100);
+      "zero_weight": begin
+        full_rate_expected = 1'b1;
+        run_case("zero_weight", 100, 100);
+      end
       "backpressure": back_pressure();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
