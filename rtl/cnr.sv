@@ -304,6 +304,7 @@ module cnr (
   logic        level2_row_start;
   logic [5:0]  level2_row_quads;
   logic        job_fire;
+  logic        level0_job_fired;
   logic        job_coarse;
   logic [1:0]  job_level;
   logic        job_parity;
@@ -316,7 +317,6 @@ module cnr (
   logic        level2_space;
   logic        context_space;
 
-  assign level2_job = job_fire && job_level == 2'd2;
 
   cnr_level_scheduler #(.SLOT(SLOT)) u_scheduler (
     .clk                     (clk),
@@ -360,6 +360,8 @@ module cnr (
     .level2_row_start        (level2_row_start),
     .level2_row_quads        (level2_row_quads),
     .job_fire                (job_fire),
+    .level0_job_fired        (level0_job_fired),
+    .level2_job_fired        (level2_job),
     .job_coarse              (job_coarse),
     .job_level               (job_level),
     .job_parity              (job_parity),
@@ -435,6 +437,7 @@ module cnr (
     .level2_quads_reserved   (level2_quads_reserved),
     .level2_quads_read       (level2_quads_read),
     .job_fire                (job_fire),
+    .level0_job_fired        (level0_job_fired),
     .job_coarse              (job_coarse),
     .job_level               (job_level),
     .job_parity              (job_parity),
@@ -497,7 +500,7 @@ module cnr (
     .result_level        (result_level),
     .result_u            (result_u),
     .result_v            (result_v),
-    .context_next        (job_fire && !job_coarse),
+    .context_next        (level0_job_fired),
     .context_anchor      (job_anchor_luma),
     .context_fine        (job_fine_luma),
     .anchor1_valid       (anchor1_valid),

@@ -397,6 +397,7 @@ module cnr_coarse_store (
   logic             engine_go;
   logic             engine_next_go;
   logic             engine_shift;
+  logic             engine_row_step;
   logic [10:0]      engine_row;
   logic [7:0]       engine_column;
   logic [2:0]       engine_fine_slot;
@@ -459,16 +460,11 @@ module cnr_coarse_store (
   assign level1_rows_ahead = f1_rows_done - engine_level1_row_next;
   assign level2_rows_ahead = f2_rows_done - engine_level2_row_next;
 
-  // The last-column flag has a second copy for the engine's state
-  logic engine_row_end;
-
-  (* keep *) always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_last <= 1'b0;
-      engine_row_end <= 1'b0;
     end else begin
       engine_last <= 9'(engine_column_next) + 9'd1 == columns_of(engine_parity, 1);
-      engine_row_end <= 9'(engine_column_next) + 9'd1 == columns_of(engine_parity, 1);
     end
   end
 
@@ -560,27 +556,27 @@ module cnr_coarse_store (
             engine_own_third <= engine_own_third + 6'd1;
           end
         end
-        if (engine_row_end) begin
-          engine_fine_slot <= '0;
-          engine_fine_address <= level1_next(engine_fine_address);
-          engine_needs <= 5'b11111;
-          engine_row <= engine_row + 11'd1;
-          engine_above_third <= engine_above_base;
-          engine_own_third <= engine_own_base;
-          if (engine_row[0]) begin
-            engine_above_base <= engine_own_base;
-            engine_own_base <= engine_next_own_base;
-            engine_above_third <= engine_own_base;
-            engine_own_third <= engine_next_own_base;
-          end
-          if (engine_frame_last) begin
-            engine_row <= '0;
-            engine_parity <= !engine_parity;
-            engine_above_base <= engine_next_own_base;
-            engine_own_base <= engine_next_own_base;
-            engine_above_third <= engine_next_own_base;
-            engine_own_third <= engine_next_own_base;
-          end
+      end
+      if (engine_row_step) begin
+        engine_fine_slot <= '0;
+        engine_fine_address <= level1_next(engine_fine_address);
+        engine_needs <= 5'b11111;
+        engine_row <= engine_row + 11'd1;
+        engine_above_third <= engine_above_base;
+        engine_own_third <= engine_own_base;
+        if (engine_row[0]) begin
+          engine_above_base <= engine_own_base;
+          engine_own_base <= engine_next_own_base;
+          engine_above_third <= engine_own_base;
+          engine_own_third <= engine_next_own_base;
+        end
+        if (engine_frame_last) begin
+          engine_row <= '0;
+          engine_parity <= !engine_parity;
+          engine_above_base <= engine_next_own_base;
+          engine_own_base <= engine_next_own_base;
+          engine_above_third <= engine_next_own_base;
+          engine_own_third <= engine_next_own_base;
         end
       end
     end
@@ -629,6 +625,7 @@ module cnr_coarse_store (
   logic                        r0_go;
   logic                        r0_next;
   logic                        fetch_shift;
+  logic                        fetch_row_step;
   logic [CONTEXTS-1:0]         context_pop;
   context_t [CONTEXTS-1:0]     contexts;
   logic [2:0]                  context_count;
@@ -796,7 +793,8 @@ module cnr_coarse_store (
   assign engine_next_go = engine_ready && !engine_go && !r0_next;
 
   // The R0 decision has a copy of its own for the upsampler job select, and
-  // the windows' shift enables are registered beside the decisions
+  // the windows' shift enables and the walkers' row steps are registered
+  // beside the decisions
   logic up_from_r0;
 
   (* keep *) always_ff @(posedge clk) begin
@@ -820,10 +818,14 @@ module cnr_coarse_store (
       engine_go <= 1'b0;
       fetch_shift <= 1'b0;
       engine_shift <= 1'b0;
+      fetch_row_step <= 1'b0;
+      engine_row_step <= 1'b0;
     end else begin
       engine_go <= engine_next_go;
       fetch_shift <= r0_next && fetch_column[0];
       engine_shift <= engine_next_go && engine_column[0];
+      fetch_row_step <= r0_next && fetch_row_last;
+      engine_row_step <= engine_next_go && 9'(engine_column) + 9'd1 == columns_of(engine_parity, 1);
     end
   end
 
@@ -879,25 +881,25 @@ module cnr_coarse_store (
             end
           end
         end
-        if (fetch_row_last) begin
-          fetch_column <= '0;
-          fetch_third <= 8'd1;
-          fetch_third_slot <= 3'd1;
-          fetch_needs <= 4'b1111;
-          fetch_row <= fetch_row + 12'd1;
-          fetch_above_third <= fetch_row_above_third;
-          fetch_own_third <= fetch_row_own_third;
-          // Rows 2i and 2i+1 share level-1 rows i-1 and i
-          if (fetch_row[0]) begin
-            fetch_above_base <= fetch_own_base;
-            fetch_own_base <= fetch_next_own_base;
-          end
-          if (fetch_frame_last) begin
-            fetch_row <= '0;
-            fetch_parity <= !fetch_parity;
-            fetch_above_base <= fetch_next_own_base;
-            fetch_own_base <= fetch_next_own_base;
-          end
+      end
+      if (fetch_row_step) begin
+        fetch_column <= '0;
+        fetch_third <= 8'd1;
+        fetch_third_slot <= 3'd1;
+        fetch_needs <= 4'b1111;
+        fetch_row <= fetch_row + 12'd1;
+        fetch_above_third <= fetch_row_above_third;
+        fetch_own_third <= fetch_row_own_third;
+        // Rows 2i and 2i+1 share level-1 rows i-1 and i
+        if (fetch_row[0]) begin
+          fetch_above_base <= fetch_own_base;
+          fetch_own_base <= fetch_next_own_base;
+        end
+        if (fetch_frame_last) begin
+          fetch_row <= '0;
+          fetch_parity <= !fetch_parity;
+          fetch_above_base <= fetch_next_own_base;
+          fetch_own_base <= fetch_next_own_base;
         end
       end
     end

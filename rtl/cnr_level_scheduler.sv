@@ -55,10 +55,13 @@ module cnr_level_scheduler #(
   output logic                              level2_row_start,
   output logic [5:0]                        level2_row_quads,
 
-  // Job to the window and the filter, in the cycle of the shift: for each
+  // Job to the window and the filter, in the cycle of the shift, with
+  // copies of job_fire for level-0 and level-2 jobs alone: for each
   // output column a one-hot choice among window columns 1 to 4 and the
   // column being shifted in, with the horizontal mirror
   output logic                              job_fire,
+  output logic                              level0_job_fired,
+  output logic                              level2_job_fired,
   output logic                              job_coarse,
   output logic [1:0]                        job_level,
   output logic                              job_parity,
@@ -142,6 +145,7 @@ module cnr_level_scheduler #(
     .input_frame_parity  (input_frame_parity),
     .input_idle          (input_idle),
     .level1_rows_started (level1_rows_started),
+    .level1_row_start    (level1_row_start),
     .request_valid       (level0_request_valid),
     .request_column      (level0_request_column),
     .request_quad        (),
@@ -186,6 +190,7 @@ module cnr_level_scheduler #(
     .input_frame_parity  (input_frame_parity),
     .input_idle          (input_idle),
     .level1_rows_started (level1_rows_started),
+    .level1_row_start    (level1_row_start),
     .request_valid       (coarse_request_valid),
     .request_column      (coarse_request_column),
     .request_quad        (coarse_request_quad),
@@ -274,9 +279,9 @@ module cnr_level_scheduler #(
         level2_pending <= 1'b0;
       end
       level0_words_left <= signed'(level0_step_deadline - luma_write_word);
-      coarse_base <= pair_row_pixel + 16'd6 - 16'd96 - pixel_count;
+      coarse_base <= pair_row_pixel - pixel_count;
       if (coarse_pending) begin
-        coarse_slack <= signed'(coarse_base + {7'd0, oldest_quad, 3'd0});
+        coarse_slack <= signed'(coarse_base + {7'd0, oldest_quad, 3'd0} + 16'd6 - 16'd96);
       end else begin
         coarse_slack <= 16'sh7fff;
       end
@@ -350,6 +355,8 @@ module cnr_level_scheduler #(
     if (!rst_n) begin
       slot_wait <= '0;
       job_fire <= 1'b0;
+      level0_job_fired <= 1'b0;
+      level2_job_fired <= 1'b0;
       r0_row_push <= 1'b0;
     end else begin
       if (level0_job || coarse_job) begin
@@ -358,6 +365,8 @@ module cnr_level_scheduler #(
         slot_wait <= slot_wait - 2'd1;
       end
       job_fire <= level0_job || coarse_job;
+      level0_job_fired <= level0_job;
+      level2_job_fired <= coarse_job && coarse_step_level == 2'd2;
       r0_row_push <= level0_job && level0_step_first;
     end
   end

@@ -64,6 +64,7 @@ module cnr_level_window #(
 
   // Job of the shift
   input  logic                    job_fire,
+  input  logic                    level0_job_fired,
   input  logic                    job_coarse,
   input  logic [1:0]              job_level,
   input  logic                    job_parity,
@@ -501,7 +502,7 @@ module cnr_level_window #(
   logic [4:0] job_pending_anchor;
 
   always_ff @(posedge clk) begin
-    if (job_fire) begin
+    if (level0_job_fired) begin
       job_pending_anchor <= job_anchor;
     end
   end

@@ -1,9 +1,9 @@
 // Pass sequencer of one window stream. A pass inserts one row into the
 // stream's column words and issues the jobs of the centre row two rows
-// above. Passes wait in a queue of two with their sizes, and two walkers go
-// through them: one makes the column requests, which run ahead, the other
-// the steps, whose attributes wait in registers until the scheduler fires
-// them. The last two jobs of a pass (the tail) fire without a column. The
+// above. The head pass and the next one are kept with their sizes, and two
+// walkers go through them: one makes the column requests, which run ahead,
+// the other the steps, whose attributes wait in registers until the
+// scheduler fires them. The last two jobs of a pass (the tail) fire without a column. The
 // bottom two rows of a frame are kept as records and ride on the first two
 // passes of the next frame, or go alone when the input has been idle. The
 // coarse stream (COARSE = 1) runs level-1 rows and, after each odd one, the
@@ -21,6 +21,7 @@ module cnr_stream_sequencer #(
   input  logic                              input_frame_parity,
   input  logic                              input_idle,
   input  logic [1:0]                        level1_rows_started,
+  input  logic                              level1_row_start,
 
   // Column requests, registered; a request stays until the cycle after its accept
   output logic                              request_valid,
@@ -484,8 +485,25 @@ module cnr_stream_sequencer #(
   assign request_next_quad = coming_quad;
   assign request_next_level2 = coming_level2;
 
-  assign request_valid = request_hold_valid && !request_taken
-                         && (!request_needs_row || level1_rows_started != request_sequence);
+  // Whether the request's level-1 row has started, registered from the
+  // request and the row count of the next cycle
+  logic request_row_started;
+  logic next_needs_row;
+  logic [1:0] next_request_sequence;
+
+  assign next_needs_row = request_loaded ? coming_needs_row : request_needs_row;
+  assign next_request_sequence = request_loaded ? coming_sequence_number : request_sequence;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_row_started <= 1'b0;
+    end else begin
+      request_row_started <= !next_needs_row
+                             || level1_rows_started + 2'(level1_row_start) != next_request_sequence;
+    end
+  end
+
+  assign request_valid = request_hold_valid && !request_taken && request_row_started;
 
   // Row events, the cycle after the accept
   always_ff @(posedge clk) begin

@@ -81,7 +81,7 @@ module cnr_window_column (
                        && (!request_insert || insert_valid);
   assign request_accept = read_wanted && port_free;
   assign write_back = dirty[write_pointer] && port_free && !read_wanted;
-  assign insert_take = capture != 2'b00 && inserted_pending;
+
   assign shift_next = shift_pointer ^ shifting;
 
   always_ff @(posedge clk) begin
@@ -94,7 +94,9 @@ module cnr_window_column (
       shift_pointer <= 1'b0;
       write_pointer <= 1'b0;
       inserted_pending <= 1'b0;
+      insert_take <= 1'b0;
     end else begin
+      insert_take <= request_accept && request_insert;
       capture <= '0;
       if (shifting) begin
         held[shift_pointer] <= 1'b0;
@@ -185,7 +187,9 @@ module cnr_window_column (
     end
   end
 
-  // Port; the write data have a copy of the write pointer of their own
+  // Port; the address does not wait for port_free, because a user of higher
+  // priority takes the port then. The write data have a copy of the write
+  // pointer of their own.
   logic data_pointer;
 
   (* keep *) always_ff @(posedge clk) begin
@@ -198,7 +202,7 @@ module cnr_window_column (
 
   assign port_enable = write_back || request_accept;
   assign port_write = write_back;
-  assign port_address = write_back ? address[write_pointer] : request_address;
+  assign port_address = dirty[write_pointer] && !read_wanted ? address[write_pointer] : request_address;
   assign port_write_data = {8'd0, inserted[data_pointer], rows[data_pointer][3:1]};
 
   // A written buffer keeps its data for at least a cycle, because a refill
