@@ -26,26 +26,30 @@ cnr_delay           the luma FIFO in u_luma_delay_a and _b with its output
                     the input holds
 cnr_decimator       pair sums of even level-0 rows and level-1 rows, both in
                     the waiting words of u_coarse_window
-cnr_level_window    u_level0_window, u_coarse_window, a column machine and five
-                    column registers for each stream, the 25-tap job
-                    multiplexer, the level-2 averages
+cnr_level_window    u_level0_window, u_coarse_window, a column machine with
+                    two column buffers and five column registers for each
+                    stream, the 25-tap job multiplexer, the level-2 averages
 cnr_level_scheduler two stream sequencers, earliest deadline first between
                     them, one job at most every SLOT cycles
 cnr_coarse_store    u_coarse_rows with F1, R1 and F2 rows, the R1 engine, the
-                    R0 support fetcher and the upsampler jobs
-cnr_output          the output walk, a 4-beat FIFO and the port register
+                    R0 support fetcher, the level-0 job contexts and the
+                    upsampler jobs
+cnr_output          the output walk, a 2-beat FIFO and the port register
 =================== ==========================================================
 
 Levels 1 and 2 share one stream (the coarse stream) and level 0 has its own.
 A stream works in passes. A pass inserts one row into the stream's column
 words and issues the jobs of the centre row two rows above it. A step of the
-pass reads one column word (four stored rows), adds the inserted sample,
-writes the four newest rows back and leaves the five rows in the stream's
-``next_column`` register. When the scheduler fires the step, the column
+pass reads one column word (four stored rows) into one of the column
+machine's two column buffers, adds the inserted sample, writes the four
+newest rows back and offers the five rows until the scheduler fires the
+step. The scheduler's decision is registered. In the next cycle the column
 shifts into the five column registers, and a job, if the step carries one,
-takes its 25 taps from them. The centre column is always the third register,
-so the left and right mirrors are a choice among the five registers, and the
-top and bottom mirrors are applied when the column is formed.
+goes to the filter in that same cycle. It takes its 25 taps from window
+columns 1 to 4 and the column being shifted in, so the left and right
+mirrors are a one-hot choice among these five, which the scheduler registers
+with its decision. The top and bottom mirrors are applied in the column
+buffer. Window column 0 keeps only the luma that the level-0 anchors need.
 
 The coarse stream runs level-1 passes and, after each odd level-1 row, the
 level-2 pass of the row made from it: L1(0), L1(1), L2(0), L1(2), L1(3),
@@ -57,8 +61,9 @@ Steps and tails
 
 Step ``s`` of a pass reads column ``s`` and issues centre column ``s-2``.
 The last two centre columns of a pass (its tail) need columns past the edge
-and fire as steps without a column, each shifting a zero column in. The next
-pass's first two steps carry no job, so a row of ``N`` columns takes ``N``
+and fire as steps without a column. Each shifts in whatever the head column
+buffer holds, which the mirror of their jobs never lets reach a job. The
+next pass's first two steps carry no job, so a row of ``N`` columns takes ``N``
 jobs and ``N+2`` shifts. A pass whose inserted row and centre row come from
 frames of different width takes as many steps as the wider of the two.
 
@@ -77,16 +82,17 @@ a stream drain without further input.
 Scheduler
 ---------
 
-A step without a job fires as soon as its column is formed. A step with a job
+A step without a job fires as soon as its column is in its column buffer. A step with a job
 needs the filter slot, which is free SLOT = ceil(25 / LANES) cycles after the
 last job, and its readiness:
 
 * Level 0: the R1 rows ``i-1`` and ``i`` (``i = r >> 1``) are written up to
   column ``min(((c+1) >> 1) + 1, W/4-1)``, one column beyond the support of
   job ``(r, c)``, because the support fetcher loads one column ahead. The
-  job's context needs a free entry, and a job of column 0 a free entry in the
-  list of R0 rows.
-* Coarse: the F1 or F2 ring has room for another word.
+  job's context needs a free entry (see `Job contexts`_), and a job of
+  column 0 a free entry in the list of R0 rows.
+* Coarse: the F1 or F2 ring has room for another word. A level-2 job also
+  needs its anchor in a written luma word (see `Level-2 anchors`_).
 
 When both streams have a job ready, the one with the earlier deadline goes,
 compared in input pixels:
@@ -99,7 +105,31 @@ compared in input pixels:
   row starts, plus 8 times that word's index, plus 6, less 96. With no waiting
   word unread, the coarse stream has no deadline.
 
-The comparison is registered, so it is one cycle old when used.
+The deadlines are two or three cycles old when the scheduler compares them.
+Its decision is registered and acts on the window and the sequencers in the
+next cycle. The sequencers keep the head pass and the next one with their
+sizes, and hand out column requests and steps from registers.
+
+Level-2 anchors
+~~~~~~~~~~~~~~~
+
+A level-2 job waits until its anchor's luma word has been written.
+cnr_delay counts the level-2 anchors in written luma words against the
+level-2 jobs issued, and ``cnr.sv`` gates the scheduler's level-2 space with
+the result. The word with an anchor of a frame's last level-2 row is
+completed only by up to 17 pixels of luma row ``H-1``, which the row's
+samples do not need. Without the wait, the bottom rows flushed while the
+input was held in row ``H-1`` ran ahead of their anchors and took them from an
+empty FIFO. The backpressure run of the top-level testbench showed it as
+wrong chroma in output rows 4092 and 4094 of its 4096-row frame. The wait cannot deadlock. No hold stays on in row ``H-1``
+once the output has drained the rows above ``H-8``, and those rows do not
+need these jobs.
+
+Two assertions in cnr_delay check that a level-2 job never outruns its
+anchor and that the anchor reader has the anchor when the F2 result takes
+it. Both fire on the RTL without the wait. The ready flag follows a job two
+cycles after the decision, so level-2 jobs must be at least two cycles
+apart, which SLOT ensures at both lane counts.
 
 Memories
 --------
@@ -130,7 +160,8 @@ Word layouts
 ================== ========================================================
 Word               Bits
 ================== ========================================================
-luma               pixel ``k`` of the word in [10k+9:10k], k = 0 to 24
+luma               pixel ``k`` of the word in [10k+9:10k], k = 0 to 24,
+                   and the offset of the word's last pixel in [254:250]
 chroma             pair ``k`` in [20k+19:20k] as {V, U}, k = 0 to 11
 column word        row ``k`` in [30k+29:30k] as {V, U, Yg}, k = 0 oldest
                    to 3 newest
@@ -149,12 +180,21 @@ Each luma row pair starts a new word and takes ``ceil(2W/25)`` words (41 at
 ``W = 512``, 6 at ``W = 64``), so a reader finds the even row of any pair at a
 word boundary. Words alternate between the two banks. The writer stages 25
 pixels and writes in the cycle after the last, when it has the bank to
-itself. The output reads the next word ahead into a second register. The
+itself. Reads are issued a cycle ahead into a register of each bank, the
+output first, then the guide and the anchors, and a write to the bank in
+the issued cycle drops the read, which its reader asks for again.
+
+The output reads a word in two halves, pixels 0 to 12 and 13 to 24, so its
+registers are 130 bits wide rather than a whole word. The next half is read
+ahead, and the current half shifts one pixel a take. The offset of the
+word's last pixel, which the writer stores with the word, tells the output
+where a short word at a row pair end stops. The
 guide reader takes every second pixel of each even row, the level-1 anchor
 reader every fourth pixel of the even row of every second pair from pair 1,
 and the level-2 anchor reader every eighth pixel of the even row of every
 fourth pair from pair 3. Each keeps only those pixels of a word and passes
-them through a 4-entry FIFO. A reader reads only words the writer has
+them through a 4-entry FIFO. The captured pixels shift one slot a push. A
+reader reads only words the writer has
 completed, and waits at a frame boundary until the next frame has started.
 
 Chroma buffer
@@ -172,7 +212,14 @@ pointer.
 The free pointer is the next R0 word that the output will read, or, with no
 R0 row pending, the slot of the row that the level-0 stream is inserting.
 Rows 0 and 1 of a frame that follows an idle input carry no R0 and are passed
-over by the free pointer.
+over by the free pointer. The free pointer holds while the output's list of
+R0 rows moves on to the next row.
+
+Chroma reads are issued a cycle ahead into a register, and a write in that
+cycle drops the read. The raw reader and the R0 reader take a word in three
+groups of four pairs, 80 bits a capture, which then shift one pair a push.
+The R0 rows are one list of eight row bases with a pointer for the writer
+and one for the output reader, which is never ahead of the writer.
 
 Coarse window
 ~~~~~~~~~~~~~
@@ -197,11 +244,31 @@ passed them. The R1 engine and the R0 support fetcher keep three columns of
 each of their two support rows, read one sample at a time, and load the third
 column as soon as an odd column has gone.
 
+Job contexts
+~~~~~~~~~~~~
+
+A level-0 job's context (its four anchors, its fine luma and later its F0
+result) waits in a queue of 7 entries in cnr_coarse_store, from the cycle
+after the job leaves the window until its R0 job. The queue is a shift
+register whose head is always entry 0, so the R0 job reads its fields
+without a select. A level-0 job waits while all entries are taken.
+
+An entry is held from the scheduler's decision for the 17 cycles to F0
+(``cnr_pkg::FILTER_LATENCY`` of 16 and the cycle of the decision) and then
+until its R0 job goes. With a job every 3 cycles at most, 7 entries cover
+21 cycles, which is enough up to those 17 cycles to F0. The cycle model
+shows it at LANES = 9 on the 512 x 32 stream. With 7 entries it runs at 1000
+pixels a kcycle, with 6 at 957, and with a filter latency of 17 (18 cycles to
+F0) at 996 with 7 entries and 1000 with 8. A longer filter therefore needs
+a longer queue.
+
 Input holds
 -----------
 
 ``input_hold`` goes to ``cnr_input`` and takes effect a few beats later, so
-every hold leaves a margin:
+every hold leaves a margin. The hold is registered, and so are the word
+count and the free pointer behind it, so the input takes up to two more
+pixels before it stops, at most one more word in either memory.
 
 ==================== =========================================================
 Hold                 Condition
@@ -225,31 +292,45 @@ Tags and latencies
 
 The filter carries the job's level as its tag (TAG_BITS = 2), and the
 upsampler carries {last of row, level 1} (TAG_BITS = 2). Results come back in
-job order, so everything else a result needs waits in FIFOs: the anchors and
-guide of each level-0 job (8 entries), the F0 results (8), the level-2 anchors
-and the R0 row slots.
+job order, so everything else a result needs waits in queues: the contexts of
+the level-0 jobs with their F0 results (7 entries, see `Job contexts`_), the
+level-2 anchors and the R0 row slots.
 
 ============================== ====================================================
 Cycles                         Path
 ============================== ====================================================
-4 at least                     window read of a column to the job at the filter
-                               (read, read register, column formed, shift)
-``cnr_pkg::FILTER_LATENCY``    job to normalized sample
+3 at least                     window read of a column to the job at the filter
+                               (read, column buffer, registered decision)
+``cnr_pkg::FILTER_LATENCY``    job to normalized sample, 16 at LANES = 9
 ``cnr_pkg::UPSAMPLER_LATENCY`` upsampler job to R
 ============================== ====================================================
 
-The window part is a minimum: a formed column waits in ``next_column`` until
-its job may go. The values of the two constants, the stages behind them and
-the measured latency from window read to normalized sample are given in the
-specification's section Latency of the level filter.
+The window part is a minimum, because a column waits in its buffer until its
+job may go. The stages behind the two constants and the measured latency
+from window read to normalized sample are given in the specification's
+section Latency of the level filter.
+
+Geometry copies
+---------------
+
+cnr_delay and its readers, the scheduler (one copy for both sequencers), the
+coarse store and the output each register the geometry of both table copies,
+or the frame constants made from it, and keep them apart from the other
+units' copies. No path then runs from the table set across the block. A copy
+lags the table set by a cycle, which is safe because a table copy changes
+only at the start of a frame of its parity, and each unit uses it only
+later.
 
 Cycle model
 -----------
 
 ``model/cycle_model.py`` models the scheduler, the streams, the holds and the
 six memories as this note describes them, with the filter and upsampler as
-fixed latencies. Its command, its figures and the commit they were made at
-are in the specification's section Cycle model.
+fixed latencies. It takes one cycle from a job's slot to the filter for the
+registered decision, holds a level-0 job while the 7 job contexts are taken
+and a level-2 job until its anchor's word is written. Its command, its
+figures and the commit they were made at are in the specification's section
+Cycle model.
 
 Measured in RTL
 ~~~~~~~~~~~~~~~
@@ -258,26 +339,21 @@ Measured in RTL
 testbench with ``tests/unit/pipeline_occupancy.sv`` bound into ``cnr``. It
 reports the input rate, the peak words in use of each memory region, and the
 shortest path from the window read of a level-0 job's newest column to its
-result. We ran it at LANES = 9 on two commits, the last before the filter and
-upsampler were pipelined further (16a2416) and the one that did so (edaf673).
+result, and fails when that path is not measured or exceeds 28 cycles. We
+ran the same build and runs at LANES = 9 on commit 87978d6. All three pass,
+every output beat bit-exact.
 
 ============= ======= ======== ======= ======= ======= ======= ===============
 Case          Commit  Pixels a Luma    Chroma  Level-1 Level-2 Window read to
                       kcycle   words   words   words   words   F0, cycles
 ============= ======= ======== ======= ======= ======= ======= ===============
-workload      16a2416 1000     502/512 230/256 112/192 35/64   19
-workload      edaf673 993      506/512 234/256 123/192 43/64   20
-commits       edaf673 (holds)  496/512 249/256 148/192 50/64   20
-min_geometry  edaf673 1000     85/512  36/256  18/192  6/64    20
+workload      87978d6 1000     496/512 223/256 112/192 35/64   19
+commits       87978d6 (holds)  496/512 248/256 150/192 50/64   19
+min_geometry  87978d6 1000     87/512  37/256  18/192  6/64    19
 ============= ======= ======== ======= ======= ======= ======= ===============
 
 In the commits case the testbench holds the input while it waits for each
-commit, so its rate says nothing about the pipeline. All ten runs of the top-level
-testbench pass on the RTL of commit c6fa231, every output beat bit-exact
-against the reference model, with the workload at 1000 pixels a kcycle. On
-edaf673 we ran the ten runs in the build above. Nine pass, every output beat
-bit-exact, but the workload prints 993 pixels a kcycle, and max_height stops
-on the testbench's watchdog with 253,952 of its 262,144 output beats sent. At
-16a2416 the same build passes max_height. The cycle model, run with the filter
-latency of edaf673, still shows 1000, so it does not yet explain the loss.
-Both faults are open.
+commit, so its rate says nothing about the pipeline. Columns read ahead wait
+for their slot, so the shortest path is the pipeline's latency. In the
+workload run 12 of the 12,192 level-0 jobs took the 19 cycles, 12,122 took at
+most 28, and the longest waited 9,919 cycles.
