@@ -473,8 +473,8 @@ Output luma row ``2r`` carries R0(r), which is ready at about luma row
 its luma word and, at a chroma site, its R0 sample are there, so the lag of
 the output behind the input settles at what the schedule needs, about
 24 rows plus the pipeline at every width. The cycle model measures a lag of
-12,323 pixels at ``W = 512`` (24 rows and 35 pixels) and 1,628 pixels at
-``W = 64`` (25 rows and 28 pixels). The luma delay holds 512 words of
+12,328 pixels at ``W = 512`` (24 rows and 40 pixels) and 1,633 pixels at
+``W = 64`` (25 rows and 33 pixels). The luma delay holds 512 words of
 25 pixels, and every row pair starts a new word, so at ``W = 512`` (41 words
 a pair) it holds 12,787 pixels, almost 25 rows. The input is held before it
 overflows (see `Memories`_).
@@ -640,7 +640,11 @@ same level-0 sample (level-0 rows ``r-2`` to ``r+1``, columns ``c-2`` to
 ``c+1``), so R0 is formed from the same pass as F0. A level-1 anchor, at luma
 row ``4m+2``, is read from the luma delay when R1(m) is made, about 21 rows
 after it arrived. A level-2 anchor is read when F2 is made and is stored with
-it. The cycle model checks every anchor read against the luma delay.
+it. A level-2 job waits until the luma word of its anchor has been written,
+in the cycle model as in the RTL, because the word with an anchor of a
+frame's last level-2 row is completed only in luma row ``H-1`` (see the pixel
+pipeline micro-architecture, section Level-2 anchors). The cycle model also
+checks that no anchor is read from a word that the luma delay has freed.
 
 Cycle model
 -----------
@@ -653,7 +657,7 @@ a cycle with the sink always ready, each frame on its own table copy. It
 fails when a stream of one geometry is held, a sample is late, a memory
 region overflows, an anchor or guide read misses its pixel, R0 or pair sums
 overwrite unread data, or the output does not drain. The figures below were
-made at commit 16a2416 with::
+made at commit 87978d6 with::
 
     python3 model/cycle_model.py
 
@@ -665,32 +669,31 @@ A stream of one geometry has 6 frames of 512 x 32, 3 of 512 x 512 or 12 of
 LANES Frames    Pixels   Stall  Late Lag    Luma    Chroma  Level-1 Level-2 Filter
                 a kcycle cycles      pixels words   words   rows    rows    busy
 ===== ========= ======== ====== ==== ====== ======= ======= ======= ======= ======
-9     512 x 32  1000     0      0    12,323 495/512 223/256 132/192 48/64   87.5%
-9     512 x 512 1000     0      0    12,323 495/512 223/256 132/192 48/64   96.9%
-9     64 x 32   1000     0      0    1,628  78/512  33/256  18/192  6/64    92.3%
-9     mixed     990      2,759  0    12,418 502/512 255/256 160/192 48/64   93.7%
-13    512 x 32  1000     0      0    12,007 482/512 220/256 132/192 48/64   58.5%
-13    512 x 512 1000     0      0    12,007 482/512 220/256 132/192 48/64   64.6%
-13    64 x 32   1000     0      0    1,576  76/512  33/256  15/192  6/64    61.7%
-13    mixed     994      1,639  0    12,016 498/512 254/256 163/192 48/64   62.8%
+9     512 x 32  1000     0      0    12,328 495/512 223/256 132/192 48/64   87.5%
+9     512 x 512 1000     0      0    12,328 495/512 223/256 132/192 48/64   96.9%
+9     64 x 32   1000     0      0    1,633  78/512  33/256  18/192  6/64    92.3%
+9     mixed     990      2,762  0    12,394 502/512 255/256 160/192 48/64   93.7%
+13    512 x 32  1000     0      0    12,184 489/512 220/256 154/192 48/64   58.4%
+13    512 x 512 1000     0      0    12,184 489/512 220/256 154/192 48/64   64.6%
+13    64 x 32   1000     0      0    1,599  77/512  33/256  18/192  6/64    61.6%
+13    mixed     993      2,106  0    12,394 502/512 255/256 160/192 48/64   62.6%
 ===== ========= ======== ====== ==== ====== ======= ======= ======= ======= ======
 
-Every anchor read found its pixel and every output drained, 12,325 cycles
+Every anchor read found its pixel and every output drained, 12,328 cycles
 after the last input at ``W = 512`` and LANES = 9. Nine lanes sustain one
 pixel a cycle on streams of one geometry, so LANES = 9 stands. On the mixed
-stream at LANES = 9 the input is held for 2,759 cycles, by a full chroma
-buffer (2,756 cycles), by an unread waiting word (836) and by the table copy
+stream at LANES = 9 the input is held for 2,762 cycles, by a full chroma
+buffer (2,759 cycles), by an unread waiting word (834) and by the table copy
 (2), several causes in some cycles. The narrow frames wait in the memories
 behind the wide frame's 24 rows, and the wide frame's bottom rows load the
 filter while the narrow frames need their own coarse rows.
 
-The model takes the filter latency as 12 + SLOT by default, one cycle less
-than ``cnr_pkg::FILTER_LATENCY`` at commit edaf673 (13 + SLOT). Run with
-``--filter-latency 16`` at LANES = 9 and ``--filter-latency 15`` at
-LANES = 13, it gives the same rates, peaks and filter load, a lag and drain
-at most 3 cycles longer, and one more cycle of hold on the mixed stream. The
-RTL of commit edaf673 falls short of the model on the workload run (see the
-pixel pipeline micro-architecture, section Measured in RTL).
+The model takes the filter latency of ``cnr_pkg`` (13 + SLOT) and one cycle
+from a job's slot to the filter, as the RTL's registered decision does, and
+lets a level-0 job go only while one of the coarse store's 7 job contexts is
+free. ``--filter-latency`` and ``--context-limit`` change the two. The
+pixel pipeline micro-architecture, section Job contexts, gives what they
+show about the 7 entries.
 
 Floorplan and clocking
 ----------------------
@@ -698,23 +701,25 @@ Floorplan and clocking
 Outline
 ~~~~~~~
 
-The core area is the cell area plus 12,592 um2 of macros, divided by the
-starting utilization of 0.52. The macros are three fakeram7_256x256 of
-33.25 x 84 um (8,379 um2) and three fakeram_256x128 of 16.72 x 84 um
-(4,213 um2). The cell area is the first synthesis's, plus scan and an
-allowance for SRAM hold cells, about three on each SRAM input. There are
-1,212 SRAM inputs (3 x 266 + 3 x 138, clocks aside), so the allowance is
-about 3,600 cells. The outline is fixed at RTL freeze.
+The core area is the synthesized standard cell area, plus the growth of
+each flop into its scan twin, three hold buffers on each SRAM input and
+12,592 um2 of macros, divided by the starting utilization of 0.52. The
+macros are three fakeram7_256x256 of 33.25 x 84 um (8,379 um2) and three
+fakeram_256x128 of 16.72 x 84 um (4,213 um2). There are 1,212 SRAM inputs
+(3 x 266 + 3 x 138, clocks aside), so the hold allowance is about 3,600
+cells. The die is twice as wide as it is tall, with a margin of four rows
+all round. ``flow/floorplan.py`` works it out from each synthesis, so the
+outline follows the RTL until it is fixed at RTL freeze.
 
 The outline was first estimated from 6,300 um2 of cells, which gave a core of
 (6,300 + 11,890) / 0.52 = 34,980 um2, near 266 x 133 um, with a
 fakeram_256x64 in place of the third fakeram_256x128. The first synthesis of
-the full RTL at LANES = 9 (ORFS synthesis, kept in the flow's run records)
-gave 141,240 cells, the six macros included, and 29,678 um2, of which about
-17,300 um2 are standard cells. Before scan and hold cells that makes a core
-of (17,300 + 12,592) / 0.52 = 57,500 um2, about 340 x 170 um. The cell count
-is far above the planned 60,000 and the requirement of about 50,000 placed
-cells, and the outline will be set from it.
+the full RTL at LANES = 9 (commit 2f1c617) gave 141,240 cells, the six
+macros included, and a die of 350.46 x 175.23 um. The latest placement, in
+the run record Placement of the pipelined scheduler and windows, synthesized
+131,881 cells from the RTL of commit 732a639 and placed them at 52% in a die
+of 347.76 x 173.88 um. The cell count is far above the planned 60,000 and
+the requirement of about 50,000 placed cells.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -728,8 +733,8 @@ side faces a channel of its own, at least 10 um wide, where its staging
 registers sit. The west group is 116.5 um of macro width and the east group
 33.4 um. On the first estimate of 266 x 133 um, six channels of 10 um left
 about 56 um of width for the filter at full height and 49 um of height above
-the 84 um macros. The outline from the first synthesis is wider (see
-`Outline`_).
+the 84 um macros. The outline from synthesis, about 348 x 174 um, is wider
+(see `Outline`_).
 
 The input, the decimator and the write staging sit north of the west group,
 and the back end and the output north of the east group. The ring node and
@@ -793,14 +798,16 @@ Latency of the level filter
 The filter latency counts from the cycle in which the window SRAM read of a
 job's newest column is started to the cycle in which the normalized sample is
 valid. Its bound is 28 cycles. The stages below are those of the RTL at
-commit edaf673, and timing work may still move them by a cycle or two, so the
-constants are named. SLOT is ``ceil(25 / LANES)``, 3 at LANES = 9.
+commit 87978d6, and the constants are named. SLOT is ``ceil(25 / LANES)``,
+3 at LANES = 9.
 
 =========================== ===================================================
 Cycles                      Stage
 =========================== ===================================================
-4 at least                  window SRAM read, read register, column formed and
-                            shift into the column registers (cnr_level_window)
+3 at least                  window SRAM read, column buffer and the
+                            scheduler's registered decision, after which the
+                            job goes to the filter as the column shifts in
+                            (cnr_level_window, cnr_level_scheduler)
 7 (``ACCUMULATE_STAGE``)    job capture to the first group's weights and
                             carry-save products, through centre differences,
                             distance, scale, exp table and weight
@@ -809,20 +816,22 @@ SLOT                        accumulation of the SLOT tap groups
 5 (``DIVIDER_STAGES``)      two dividers, 10 quotient bits, two a stage
 13 + SLOT, 16               job to normalized sample,
                             ``cnr_pkg::FILTER_LATENCY``
-20 at least                 window read to normalized sample
+19 at least                 window read to normalized sample
 =========================== ===================================================
 
-The window part is a minimum. A formed column waits in the stream's
-``next_column`` register until the scheduler fires its step. The longest
-path from read to result in the measurement below was 9,918 cycles, in the
-workload run. Such a wait does not disturb the alignment, because the output
-waits for its R0 sample and the input is held before a memory overflows,
-rather than the memories being sized to a fixed delay. The filter part is
-fixed, and the unit testbench of the level filter checks that every result
-comes exactly ``cnr_pkg::FILTER_LATENCY`` cycles after its job.
+The window part is a minimum. A column read ahead waits in its column buffer
+until its job has a slot, so the shortest time from read to result is the
+pipeline's latency, and longer times are waits for a slot. Such a wait does
+not disturb the alignment, because the output waits for its R0 sample and
+the input is held before a memory overflows, rather than the memories being
+sized to a fixed delay. The filter part is fixed, and the unit testbench of
+the level filter checks that every result comes exactly
+``cnr_pkg::FILTER_LATENCY`` cycles after its job.
 
-Measured in simulation at commit edaf673, with the pipeline occupancy monitor
-bound into the top-level testbench, the shortest path from the window read of
-a level-0 job's newest column to its result is 20 cycles in the workload,
-commits and min_geometry runs, against the bound of 28. At commit 16a2416,
-before the filter was pipelined further, it was 19.
+``tests/unit/run_pipeline_occupancy.sh`` measures the latency in simulation,
+with the pipeline occupancy monitor bound into the top-level testbench, and
+fails when it measures none or one over 28. At commit 87978d6 the shortest
+path from the window read of a level-0 job's newest column to its result is
+19 cycles in the workload, commits and min_geometry runs, as the runner
+prints. In the workload run 12,122 of the 12,192 level-0 jobs take at most
+28 cycles, and the rest wait for their slot.
