@@ -9,17 +9,20 @@ the plan, and the specification carries the fix as it was built. No
 requirement was eased.
 
 The last column says what the covering test or run has shown so far. The
-testbench runs are named by their ``+test=`` argument. All ten runs of the
-top-level testbench pass on the RTL of commit c6fa231, every output beat
-bit-exact against the reference model, and the workload run prints
-``FIGURE pixels_per_kcycle 1000``, as recorded with commit 16a2416. On commit
-edaf673, which pipelines the filter and upsampler further, we ran the ten runs
-again in the build that carries the pipeline occupancy monitor. Nine pass
-bit-exact, the workload among them but at 993 pixels a kcycle, and max_height
-stops on the testbench's watchdog. The cycle model's figures are those of the
-specification's section Cycle model, made at commit 16a2416 with
-``python3 model/cycle_model.py``. The placement and clock-tree runs will be
-recorded in ``runs/``.
+testbench runs are named by their ``+test=`` argument. All eleven runs of
+the top-level testbench pass on the RTL of commit 87978d6, every output beat
+bit-exact against the reference model, as recorded with that commit, and the
+workload run prints ``FIGURE pixels_per_kcycle 1000``. We ran the workload,
+commits and min_geometry runs again at 87978d6 with the pipeline occupancy
+monitor bound in, and all three pass. The backpressure run
+has passed since commit fa071f7, which makes a level-2 job wait for its
+anchor. The cycle model's figures are those of the specification's section
+Cycle model, made at commit 87978d6 with ``python3 model/cycle_model.py``.
+The latest placement is the run record Placement of the pipelined scheduler
+and windows, on the RTL of commit 732a639. From 131,881 synthesized cells
+it placed 126,977, taps and macros aside, at 52% utilization in a die of
+347.76 x 173.88 um, with a worst setup slack of -30 ps at SS in the func
+mode and 6.3% SLVT cells. The clock tree has not been run.
 
 The implementation changed the fixes of findings 2, 4 and 6, as their rows
 say. These changes have not yet had a review of their own.
@@ -46,9 +49,9 @@ say. These changes have not yet had a review of their own.
        alignment delay stays at 24 rows.
      - Top-edge case of the cycle model. The workload run, compared bit-exact
        from the first row of every frame.
-     - The workload run passes bit-exact at c6fa231 and at edaf673. The cycle
-       model has no case of its own for the top edge, but every frame in it
-       starts with one, and no sample was late.
+     - The workload run passes bit-exact at 87978d6. The cycle model has no
+       case of its own for the top edge, but every frame in it starts with
+       one, and no sample was late.
    * - 2
      - Table copies. With H = 512 and a commit between frames N and N+1, the
        last three rows of F1 and F2 of frame N are ready in luma row H-2 and
@@ -69,9 +72,9 @@ say. These changes have not yet had a review of their own.
      - The commits run, which commits different tables and geometries
        between back-to-back frames and compares bit-exact. The min_geometry
        run, with 32-row frames. The cycle model's mixed stream.
-     - The commits and min_geometry runs pass bit-exact at c6fa231 and at
-       edaf673. In the cycle model the hold acts for 2 cycles on the mixed
-       stream and never on streams of one geometry.
+     - The commits and min_geometry runs pass bit-exact at 87978d6. In the
+       cycle model the hold acts for 2 cycles on the mixed stream and never
+       on streams of one geometry.
    * - 3
      - Level-1 anchors. Every anchor was read from the luma delay, which keeps
        a pixel 25 rows. For R0(4k) the anchors of R1(2k-1) lie in luma row
@@ -84,8 +87,11 @@ say. These changes have not yet had a review of their own.
      - The cycle model, which asserts that every anchor read finds its pixel
        still stored. The workload run.
      - Every anchor read of the cycle model found its pixel, in all eight of
-       its runs. The workload run passes bit-exact at c6fa231 and at
-       edaf673.
+       its runs. The workload and backpressure runs pass bit-exact at
+       87978d6. The backpressure run found that a level-2 job could outrun
+       its anchor's luma word at the bottom of a tall frame. Since commit
+       fa071f7 such a job waits for the word, and two assertions check the
+       anchor.
    * - 4
      - Frame-end burst. The last three rows of F1 and F2 are ready together in
        luma row H-2, 576 samples or 1,728 cycles at W = 512. With levels 1
@@ -104,9 +110,8 @@ say. These changes have not yet had a review of their own.
        The min_geometry run.
      - The cycle model shows no input hold and no late sample on the three
        streams at 9 lanes, so 13 lanes are not needed. The workload run
-       prints 1000 at c6fa231 but 993 at edaf673, which is open. The
-       min_geometry run passes at both commits, at one beat a cycle on
-       edaf673.
+       prints 1000 at 87978d6. The min_geometry run passes at 87978d6, and
+       it fails on any input hold.
    * - 5
      - Pixel reset alone. After a commit of W = 256 and H = 64, a pixel reset
        returned both pixel-side copies to their reset values while the shadow
@@ -117,7 +122,7 @@ say. These changes have not yet had a review of their own.
        taken. Recovery is a pixel reset followed by a commit.
      - The pixel_reset run, which resets the pixel domain alone in
        mid-traffic and reads the status.
-     - The pixel_reset run passes at c6fa231 and at edaf673.
+     - The pixel_reset run passes at 87978d6.
    * - 6
      - Coarse arrivals in luma row 8k+6. Level-1 row 2k+1 and level-2 row k
        arrive together and ask for 1.125 filter slots a cycle. The window had
@@ -130,8 +135,8 @@ say. These changes have not yet had a review of their own.
        excess of row 8k+6 spreads over the following rows.
      - Occupancy of u_coarse_window in the cycle model. The workload run.
      - In the cycle model the input is never held for a waiting word on
-       streams of one geometry, and for 836 cycles on the mixed stream at
-       9 lanes. The workload run passes bit-exact at both commits.
+       streams of one geometry, and for 834 cycles on the mixed stream at
+       9 lanes. The workload run passes bit-exact at 87978d6.
    * - 7
      - Handshake during reset. rst_n falls just after an edge with tvalid and
        tready high. tready, a register with a synchronous reset, stays high to
@@ -142,7 +147,7 @@ say. These changes have not yet had a review of their own.
      - The pixel_reset and ring_reset runs. They check that no handshake
        completes while a reset is asserted and that a beat offered in the
        first cycle after release is taken.
-     - Both runs pass at c6fa231 and at edaf673.
+     - Both runs pass at 87978d6.
    * - 8
      - Upsampler zero weight sum. With an exp table that reaches 0 at index
        36, a fine sample on a thin bright line (Y 800, anchors near 100) gets
@@ -151,10 +156,10 @@ say. These changes have not yet had a review of their own.
      - A zero weight sum gives Up_L = F_L.
      - The zero_weight run, with such a table and image. The model's own
        check ``test_upsample_zero_weight_sum_gives_filtered``.
-     - The zero_weight run passes bit-exact at c6fa231 and at edaf673. The
-       model check passes. Of the 19 checks of ``model/test_model.py``,
-       only the one that counts the case folders fails, on a folder that
-       the floorplan checks added.
+     - The zero_weight run passes bit-exact at 87978d6. The model check
+       passes. Of the 19 checks of ``model/test_model.py`` at 87978d6, only
+       the one that counts the case folders fails, on the folders that the
+       floorplan and placement checks added.
    * - 9
      - Ring response. Pipe 0 takes a beat with hop count 0 and returns it
        with the count still 0, so pipe 1 takes it as well and both pipes are
@@ -164,7 +169,7 @@ say. These changes have not yet had a review of their own.
        beat whose response bit is set.
      - The ring run, which sends a beat with the response bit set and checks
        that it passes unchanged.
-     - The ring run passes at c6fa231 and at edaf673.
+     - The ring run passes at 87978d6.
    * - 10
      - Pair sums. Level-1 pair sums (128) and level-2 pair sums (64), three
        33-bit sums a word, need 43 + 22 = 65 words against the 64 left in
@@ -188,11 +193,14 @@ say. These changes have not yet had a review of their own.
        delay cells at the SRAM pins.
      - The cell count of the first synthesis. The placement and clock-tree
        run records in ``runs/``.
-     - Open. ORFS synthesis of the full RTL at 9 lanes gives 141,240 cells,
-       the six macros included, and 29,678 um2, against the 60k of the
-       plan. With u_coarse_rows a fakeram_256x128 there are 1,212 SRAM
-       inputs, so the hold allowance is about 3,600 cells. The placement and
-       clock-tree runs have not yet run.
+     - Open. The first synthesis of the full RTL at 9 lanes gave 141,240
+       cells, the six macros included, and the synthesis of 732a639 gave
+       131,881, against about 50,000 placed cells in the requirements. The
+       outline follows from the synthesis, 347.76 x 173.88 um at 52% for
+       732a639. With u_coarse_rows a fakeram_256x128 there are 1,212 SRAM
+       inputs, so the hold allowance is about 3,600 cells. The clock tree
+       has not run, so the choice between an early SRAM clock and delay
+       cells is still open.
 
 Any later change to the architecture is reviewed in the same way, and its
 findings are added to this table.
