@@ -14,12 +14,13 @@ Outline and pins
 ----------------
 
 The outline is a rectangle, twice as wide as it is tall. It is sized from
-the first synthesis at 52% utilization and fixed at RTL freeze. The estimate
-before synthesis was a core of about 266 x 133 um. The first synthesis gave
-far more cells than planned, which makes the core about 340 x 170 um before
-scan and hold cells (see the specification's section Outline), so the final
-size comes with the floorplan at RTL freeze. The six SRAMs stand along the
-south edge, so the south edge has no pins.
+each synthesis at 52% utilization, with scan and SRAM hold cells allowed
+for (see the specification's section Outline), and fixed at RTL freeze. The
+latest placement, in the run record Placement of the pipelined scheduler
+and windows, has a die of 347.76 x 173.88 um for the RTL of commit 732a639,
+against about 266 x 133 um estimated before synthesis. The RTL is not yet
+frozen, so the final size may still move by a few um. The six SRAMs stand
+along the south edge, so the south edge has no pins.
 
 ======= ===== ===================================================================
 Edge    Pins  Ports
@@ -199,23 +200,38 @@ Figures
 -------
 
 The table gives each figure that the integrator needs, the run that measures
-it and what has been measured so far. Runs not yet done are marked so.
+it and what has been measured so far. The placed figures are those of the
+run record Placement of the pipelined scheduler and windows (RTL of commit
+732a639), with ideal clocks. Runs not yet done are marked so.
 
 ========================= ================ ================ ==========================
 Figure                    Target           Measured by      Measured
 ========================= ================ ================ ==========================
-core outline              2:1              floorplan at RTL not yet fixed
-                                           freeze
-cells                     about 50,000     first synthesis, 141,240 after synthesis
-                          placed           placement        with the six macros, not
-                                                            yet placed
+core outline              2:1              floorplan at RTL die 347.76 x 173.88 um at
+                                           freeze           732a639, not yet fixed
+cells                     about 50,000     synthesis,       131,881 synthesized,
+                          placed           placement        126,977 placed (taps and
+                                                            macros aside)
+utilization               52% at start     placement        52%
 clk insertion delay at SS 350 ps at most   clock-tree run   not yet run
 clk skew at SS            80 ps at most    clock-tree run   not yet run
-setup slack at SS         0 or more        sign-off timing  not yet run
+setup slack at SS         0 or more        sign-off timing  -30 ps after placement
+                                                            with ideal clocks, func
+                                                            mode, sign-off not yet
+                                                            run
 hold slack at SS and FF   0 or more        sign-off timing  not yet run
 static IR drop            3% per rail at   sign-off power   not yet run
                           most             grid
-SLVT share of cells       32% at most      sign-off         not yet run
-sustained input rate      1000 pixels per  workload run     1000 at commit c6fa231,
-                          1000 cycles                       993 at edaf673 (open)
+SLVT share of cells       32% at most      sign-off         6.3% after placement,
+                                                            sign-off not yet run
+sustained input rate      1000 pixels per  workload run     1000 at commit 87978d6
+                          1000 cycles
 ========================= ================ ================ ==========================
+
+Not yet measured are the clock tree (insertion delay, skew and the choice
+between an early SRAM clock and delay cells at the SRAM inputs), routing,
+hold repair, the shift mode, IR drop, power and the final views. The
+worst setup slack after placement is within 5% of the period (47 ps). Its
+37 failing endpoints lie in the filter's noise scale and tap index, the
+upsampler's index and the decimator, and these paths are being pipelined
+further.
