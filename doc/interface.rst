@@ -50,7 +50,7 @@ wider one, the input is held at times while the older frame drains from the
 delay memories, and a frame start waits until the frame two before it has
 left the output. On the cycle model's mixed stream, frames of 512 x 32,
 512 x 512, 64 x 32, 64 x 32 and 512 x 32 in that order, the input rate is
-990 beats per 1000 cycles at LANES = 9, with 2,759 cycles of hold.
+990 beats per 1000 cycles at LANES = 9, with 2,762 cycles of hold.
 
 The block lowers ``s_axis_tready`` one cycle after the pipeline asks to
 hold. The pipeline asks a few beats before a memory would overflow, so the
