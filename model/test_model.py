@@ -228,8 +228,11 @@ def read_hex(path):
 
 def test_case_files_match_model():
     cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-    names = sorted(name for name in os.listdir(cases) if os.path.isdir(os.path.join(cases, name)))
-    assert len(names) == 8, names
+    # Bench cases are the folders with a count file; the flow keeps its own
+    # bad inputs beside them
+    names = sorted(name for name in os.listdir(cases) if os.path.isfile(os.path.join(cases, name, "count.hex")))
+    assert names == ["commits", "framing", "max_height", "min_geometry", "random", "reset_pixel", "workload",
+                     "zero_weight"], names
     for name in names:
         directory = os.path.join(cases, name)
         counts = read_hex(os.path.join(directory, "count.hex"))
