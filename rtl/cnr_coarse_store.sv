@@ -626,6 +626,8 @@ module cnr_coarse_store (
   logic                        r0_next;
   logic                        fetch_shift;
   logic                        fetch_row_step;
+  logic                        fetch_column_step;
+  logic                        fetch_third_step;
   logic [CONTEXTS-1:0]         context_pop;
   context_t [CONTEXTS-1:0]     contexts;
   logic [2:0]                  context_count;
@@ -793,8 +795,8 @@ module cnr_coarse_store (
   assign engine_next_go = engine_ready && !engine_go && !r0_next;
 
   // The R0 decision has a copy of its own for the upsampler job select, and
-  // the windows' shift enables and the walkers' row steps are registered
-  // beside the decisions
+  // the windows' shift enables and the walkers' column, third-column and
+  // row steps are registered beside the decisions
   logic up_from_r0;
 
   (* keep *) always_ff @(posedge clk) begin
@@ -819,12 +821,16 @@ module cnr_coarse_store (
       fetch_shift <= 1'b0;
       engine_shift <= 1'b0;
       fetch_row_step <= 1'b0;
+      fetch_column_step <= 1'b0;
+      fetch_third_step <= 1'b0;
       engine_row_step <= 1'b0;
     end else begin
       engine_go <= engine_next_go;
       fetch_shift <= r0_next && fetch_column[0];
       engine_shift <= engine_next_go && engine_column[0];
       fetch_row_step <= r0_next && fetch_row_last;
+      fetch_column_step <= r0_next && !fetch_row_last;
+      fetch_third_step <= r0_next && !fetch_row_last && fetch_column[0] && !fetch_third_last;
       engine_row_step <= engine_next_go && 9'(engine_column) + 9'd1 == columns_of(engine_parity, 1);
     end
   end
@@ -868,18 +874,18 @@ module cnr_coarse_store (
       end
       fetch_outstanding <= (fetch_grant ? fetch_outstanding | fetch_next : fetch_outstanding)
                            & ~fetch_capture;
-      if (r0_go) begin
+      if (fetch_column_step) begin
         fetch_column <= fetch_column + 8'd1;
         if (fetch_column[0]) begin
           fetch_needs <= 4'b1100;
-          if (!fetch_third_last) begin
-            fetch_third <= fetch_third + 8'd1;
-            fetch_third_slot <= slot_next(fetch_third_slot);
-            if (fetch_third_slot == 3'd5) begin
-              fetch_above_third <= level1_next(fetch_above_third);
-              fetch_own_third <= level1_next(fetch_own_third);
-            end
-          end
+        end
+      end
+      if (fetch_third_step) begin
+        fetch_third <= fetch_third + 8'd1;
+        fetch_third_slot <= slot_next(fetch_third_slot);
+        if (fetch_third_slot == 3'd5) begin
+          fetch_above_third <= level1_next(fetch_above_third);
+          fetch_own_third <= level1_next(fetch_own_third);
         end
       end
       if (fetch_row_step) begin
