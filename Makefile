@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
+.PHONY: synth floorplan place unit check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
 
 synth:
 	$(ORFS) synth
@@ -80,8 +80,16 @@ early:
 signoff-design:
 	signoff run signoff/cnr.toml --only lock,design,bench,mutants -j $(NUM_CORES)
 
+# Model checks and unit testbenches: ring and input, filter and upsampler,
+# and the pipeline's occupancy and filter latency inside the whole design
+unit:
+	python3 model/test_model.py
+	sh tests/unit/run_ring_input.sh
+	sh tests/unit/run_datapath.sh
+	sh tests/unit/run_pipeline_occupancy.sh
+
 # Everything CI runs, each step counted. The checks of the placed database run side by side.
-CI_CHECKS = check-place-func check-place-shift check-floorplan early signoff-design
+CI_CHECKS = check-place-func check-place-shift check-floorplan early signoff-design unit
 ci:
 	@mkdir -p $(WORK_HOME)/ci; passed=0; failed=0; \
 	if $(MAKE) --no-print-directory place; then passed=1; echo "CI step place passed"; \
