@@ -151,8 +151,7 @@ module cnr (
   logic [5:0]   level2_quads_reserved;
   logic [5:0]   level2_quads_read;
   logic         decimator_hold;
-  logic [15:0]  pixel_count;
-  logic [15:0]  pair_row_pixel;
+  logic [15:0]  pair_row_distance;
 
   cnr_decimator u_decimator (
     .clk                  (clk),
@@ -178,8 +177,7 @@ module cnr (
     .level2_quads_reserved (level2_quads_reserved),
     .level2_quads_read    (level2_quads_read),
     .hold                 (decimator_hold),
-    .pixel_count          (pixel_count),
-    .pair_row_pixel       (pair_row_pixel)
+    .pair_row_distance    (pair_row_distance)
   );
 
   // Delay memories
@@ -326,8 +324,7 @@ module cnr (
     .input_frame_seen        (input_frame_seen),
     .input_frame_parity      (input_frame_parity),
     .level1_row_start        (level1_row_start),
-    .pixel_count             (pixel_count),
-    .pair_row_pixel          (pair_row_pixel),
+    .pair_row_distance       (pair_row_distance),
     .luma_write_word         (luma_write_word),
     .level1_quads_read       (level1_quads_read),
     .level2_quads_read       (level2_quads_read),

@@ -35,9 +35,8 @@ module cnr_decimator (
   input  logic [5:0]                        level2_quads_read,
   output logic                              hold,
 
-  // Input position in pixels, for the scheduler's deadlines
-  output logic [15:0]                       pixel_count,
-  output logic [15:0]                       pair_row_pixel
+  // Distance in input pixels to the next pair-sum row, for the scheduler
+  output logic [15:0]                       pair_row_distance
 );
 
 
@@ -288,20 +287,18 @@ module cnr_decimator (
   assign hold = (position_row == 2'd0 && (word_busy(next_word) || word_busy(next_word + 6'd1)))
                 || (position_row == 2'd3 && near_row_end && word_busy(6'd0));
 
-  // Pixel position for deadlines
+  // Input pixels from the next one to the start of the next pair-sum row,
+  // for the scheduler's deadlines; it counts down and may go below zero
   logic [1:0]  rows_to_pair;
 
   assign rows_to_pair = 2'd0 - pixel_row[1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pixel_count <= '0;
-      pair_row_pixel <= '0;
+      pair_row_distance <= '0;
     end else if (pixel_valid) begin
-      pixel_count <= pixel_count + 16'd1;
-      if (pixel_col == 9'd0) begin
-        pair_row_pixel <= pixel_count + 16'(rows_to_pair) * 16'(width);
-      end
+      pair_row_distance <= pixel_col == 9'd0 ? 16'(rows_to_pair) * 16'(width) - 16'd1
+                                             : pair_row_distance - 16'd1;
     end
   end
 

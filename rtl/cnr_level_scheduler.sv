@@ -17,8 +17,7 @@ module cnr_level_scheduler #(
   input  logic                              input_frame_seen,
   input  logic                              input_frame_parity,
   input  logic                              level1_row_start,
-  input  logic [15:0]                       pixel_count,
-  input  logic [15:0]                       pair_row_pixel,
+  input  logic [15:0]                       pair_row_distance,
   input  logic [9:0]                        luma_write_word,
   input  logic [5:0]                        level1_quads_read,
   input  logic [5:0]                        level2_quads_read,
@@ -231,7 +230,6 @@ module cnr_level_scheduler #(
   // Deadlines, in pixels, two or three cycles old when used
   // ---------------------------------------------------------------------
 
-  logic [15:0]        coarse_base;
   logic signed [15:0] coarse_slack;
   logic signed [9:0]  level0_words_left;
   logic               level1_pending;
@@ -268,7 +266,6 @@ module cnr_level_scheduler #(
       prefer_level0 <= 1'b1;
       level0_words_left <= '0;
       coarse_slack <= 16'sh7fff;
-      coarse_base <= '0;
     end else begin
       if (level1_row_done) begin
         level1_rows_consumed <= level1_rows_consumed + 2'd1;
@@ -279,9 +276,8 @@ module cnr_level_scheduler #(
         level2_pending <= 1'b0;
       end
       level0_words_left <= signed'(level0_step_deadline - luma_write_word);
-      coarse_base <= pair_row_pixel - pixel_count;
       if (coarse_pending) begin
-        coarse_slack <= signed'(coarse_base + {7'd0, oldest_quad, 3'd0} + 16'd6 - 16'd96);
+        coarse_slack <= signed'(pair_row_distance + {7'd0, oldest_quad, 3'd0} + 16'd6 - 16'd96);
       end else begin
         coarse_slack <= 16'sh7fff;
       end
