@@ -5,3 +5,4 @@ place_2f1c617,2f1c617,placed,-805.1,-1708763.9,-11.0,,,148030,31767,place_2f1c61
 place_6ed7dbe,6ed7dbe,placed,-754.2,-1258226.2,-11.2,,,133900,30822,place_6ed7dbe.rst
 place_732a639,732a639,placed,-30.0,-336.8,-11.6,,,126983,30306,place_732a639.rst
 synth_hierarchical,6ed7dbe,synthesis,,,,,,168747,33294,synth_hierarchical.rst
+place_fa071f7,fa071f7,placed,-22.7,-155.3,-11.2,,,125922,30184,place_fa071f7.rst
