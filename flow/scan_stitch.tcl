@@ -63,15 +63,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A synchronizer's first stage takes its D from a flop of the other domain.
-# No chain may end on one, or the scan output would read a metastable stage.
+# A synchronizer's first stage takes its D from a flop of the other domain, through
+# buffers at most. No chain may end on one, or the scan output would read a
+# metastable stage.
 proc first_stage {flop domain} {
   set net [[$flop findITerm D] getNet]
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [dict exists $domain $driver]} {
-      return [expr {[dict get $domain $driver] ne [dict get $domain $flop]}]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[dict exists $domain $driver]} {
+        return [expr {[dict get $domain $driver] ne [dict get $domain $flop]}]
+      }
+      if {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        set next [[$driver findITerm A] getNet]
+      }
     }
+    set net $next
   }
   return 0
 }

@@ -264,6 +264,22 @@ def clock_source(inst):
     return ""
 
 
+def first_stage(flop):
+    """Whether a flop's D comes, through buffers at most, from a flop of another clock."""
+    net = flop.findITerm("D").getNet()
+    for _ in range(16):
+        source = driver(net) if net is not None else None
+        if source is None:
+            return False
+        inst = source.getInst()
+        if inst.getMaster().getName().startswith(("SDF", "DFF")):
+            return clock_source(inst) != clock_source(flop)
+        if not re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
+            return False
+        net = inst.findITerm("A").getNet()
+    return False
+
+
 def loads_past_buffers(net):
     """Input pins and ports that a net reaches, through buffers and inverter pairs alike."""
     found = []
@@ -314,8 +330,11 @@ def check_scan(block, stage):
             net = flop.findITerm("QN").getNet()
         wanted = "ring_clk" if index == CHAINS - 1 else "clk"
         clocks = {clock_source(flop) for flop in chain}
-        verdict(f"scan_chain/{index}", ends and chain and clocks == {wanted},
-                f"{len(chain)} flops on {sorted(clocks)}, " + ("ends at its port" if ends else "does not reach its port"))
+        last = chain[-1] if chain else None
+        synchronizer = last is not None and first_stage(last)
+        verdict(f"scan_chain/{index}", ends and chain and clocks == {wanted} and not synchronizer,
+                f"{len(chain)} flops on {sorted(clocks)}, " + ("ends at its port" if ends else "does not reach its port")
+                + (f", ends on the synchronizer stage {last.getName()}" if synchronizer else ""))
         for flop in chain:
             on_chain[flop.getName()] = on_chain.get(flop.getName(), 0) + 1
         lengths.append(len(chain))
