@@ -303,7 +303,6 @@ module cnr (
   logic [5:0]  level2_row_quads;
   logic        job_fire;
   logic        level0_job_fired;
-  logic        job_coarse;
   logic [1:0]  job_level;
   logic        job_parity;
   logic [4:0][4:0] level0_pick;
@@ -359,7 +358,6 @@ module cnr (
     .job_fire                (job_fire),
     .level0_job_fired        (level0_job_fired),
     .level2_job_fired        (level2_job),
-    .job_coarse              (job_coarse),
     .job_level               (job_level),
     .job_parity              (job_parity),
     .level0_pick             (level0_pick),
@@ -435,7 +433,6 @@ module cnr (
     .level2_quads_read       (level2_quads_read),
     .job_fire                (job_fire),
     .level0_job_fired        (level0_job_fired),
-    .job_coarse              (job_coarse),
     .job_level               (job_level),
     .job_parity              (job_parity),
     .level0_pick             (level0_pick),

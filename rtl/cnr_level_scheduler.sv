@@ -61,7 +61,6 @@ module cnr_level_scheduler #(
   output logic                              job_fire,
   output logic                              level0_job_fired,
   output logic                              level2_job_fired,
-  output logic                              job_coarse,
   output logic [1:0]                        job_level,
   output logic                              job_parity,
   output logic [4:0][4:0]                   level0_pick,
@@ -397,7 +396,6 @@ module cnr_level_scheduler #(
   always_ff @(posedge clk) begin
     level0_shift_column <= level0_fire_column;
     coarse_shift_column <= coarse_step_column;
-    job_coarse <= coarse_job;
     job_level <= coarse_job ? coarse_step_level : 2'd0;
     job_parity <= coarse_job ? coarse_step_parity : level0_step_parity;
     level0_pick <= level0_job ? mirror_pick(level0_step_edge) : '0;

@@ -65,7 +65,6 @@ module cnr_level_window #(
   // Job of the shift
   input  logic                    job_fire,
   input  logic                    level0_job_fired,
-  input  logic                    job_coarse,
   input  logic [1:0]              job_level,
   input  logic                    job_parity,
   input  logic [4:0][4:0]         level0_pick,
