@@ -65,6 +65,32 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# Crossings between the pixel and ring domains, as the specification's table set and ring node describe them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.commit_request", "u_table_set.commit_ack", "u_table_set.mismatch_count_gray", "u_table_set.reset_values"]
+reason = "commit handshake levels, the Gray-coded mismatch count and the reset-values flag, each through a two-flop cnr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.shadow_tables", "u_ring_node.width_div8", "u_ring_node.height_div8"]
+to = ["u_table_set.tables_even", "u_table_set.tables_odd"]
+reason = "the ring node holds the shadow still while its commit request is high, and the table set loads a copy only when the synchronized request is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the pixel reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+modes = ["func"]
+reason = "the ring reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
