@@ -16,10 +16,10 @@ black).
 
 ## Status
 
-The block is at the trial netlist stage and is not signed off. The RTL, the
+The block is placed but not routed, and it is not signed off. The RTL, the
 bit-exact model, the cycle model and the testbench are complete at full size,
-and the design is placed on its floorplan. Clock tree, routing, GDS and the
-full sign-off run have not been run yet.
+and the design is placed on its floorplan. Clock tree, routing, GDS and a
+whole `signoff run` have not been run yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
