@@ -10,9 +10,14 @@ LUMA_PIXELS_PER_WORD = 25
 CHROMA_PAIRS_PER_WORD = 12
 COARSE_ROW_WORDS = 256
 IDLE_FLUSH_CYCLES = 64
-# A level-0 job goes only while fewer contexts than this wait for their R0
-# jobs, as in cnr_coarse_store (7 entries)
-CONTEXT_LIMIT = 7
+# Filter and upsampler latencies of cnr_pkg, the filter's as a constant plus
+# the slot
+FILTER_LATENCY_BASE = 20
+UPSAMPLER_LATENCY = 20
+# A level-0 job goes only while fewer contexts than the limit wait for their
+# R0 jobs. As in cnr_coarse_store, there are contexts for a job every slot
+# over the filter latency and this many cycles more.
+CONTEXT_CYCLES = 5
 # Cycles from a job's slot to the filter, in which the scheduler registers
 # its decision
 JOB_TO_FILTER = 1
@@ -85,9 +90,9 @@ class Stream:
 
 class Model:
     def __init__(self, frames_spec, lanes, filter_latency, upsampler_latency,
-                 coarse_word_bits, context_limit=CONTEXT_LIMIT):
+                 coarse_word_bits, context_limit=None):
         self.slot = ceil_div(25, lanes)
-        self.context_limit = context_limit
+        self.context_limit = context_limit or ceil_div(filter_latency + CONTEXT_CYCLES, self.slot)
         self.lanes = lanes
         self.filter_latency = filter_latency
         self.upsampler_latency = upsampler_latency
@@ -715,9 +720,9 @@ def main():
     parser.add_argument("--lanes", type=int, nargs="+", default=[9, 13])
     parser.add_argument("--scenarios", nargs="+", default=list(SCENARIOS))
     parser.add_argument("--filter-latency", type=int, default=None)
-    parser.add_argument("--upsampler-latency", type=int, default=13)
+    parser.add_argument("--upsampler-latency", type=int, default=UPSAMPLER_LATENCY)
     parser.add_argument("--coarse-word-bits", type=int, default=128)
-    parser.add_argument("--context-limit", type=int, default=CONTEXT_LIMIT)
+    parser.add_argument("--context-limit", type=int, default=None)
     args = parser.parse_args()
 
     header = ("lanes", "frames", "px/kcycle", "stall", "late", "lag px", "luma",
@@ -725,7 +730,7 @@ def main():
     print(" ".join(f"{h:>9}" for h in header))
     failed = False
     for lanes in args.lanes:
-        latency = args.filter_latency or 13 + ceil_div(25, lanes)
+        latency = args.filter_latency or FILTER_LATENCY_BASE + ceil_div(25, lanes)
         for name in args.scenarios:
             spec = SCENARIOS[name]
             model = Model(spec, lanes, latency, args.upsampler_latency, args.coarse_word_bits,

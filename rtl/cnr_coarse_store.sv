@@ -613,8 +613,11 @@ module cnr_coarse_store (
   // Level-0 jobs in flight: each entry takes the job's context when the job
   // leaves the window and its F0 result later. The head is always entry 0,
   // so the R0 job reads its fields without a select; a level-0 job waits
-  // while all entries are taken.
-  localparam int unsigned CONTEXTS = 7;
+  // while all entries are taken. There are entries for a job every SLOT
+  // cycles over the filter latency and five cycles more.
+  localparam int unsigned SLOT = (25 + cnr_pkg::LANES - 1) / cnr_pkg::LANES;
+  localparam int unsigned CONTEXTS = (cnr_pkg::FILTER_LATENCY + 5 + SLOT - 1) / SLOT;
+  localparam int unsigned COUNT_BITS = $clog2(CONTEXTS + 1);
 
   typedef struct packed {
     logic [19:0]     result;
@@ -630,19 +633,19 @@ module cnr_coarse_store (
   logic                        fetch_third_step;
   logic [CONTEXTS-1:0]         context_pop;
   context_t [CONTEXTS-1:0]     contexts;
-  logic [2:0]                  context_count;
-  logic [2:0]                  result_count;
-  logic [2:0]                  context_index;
-  logic [2:0]                  result_index;
+  logic [COUNT_BITS-1:0]       context_count;
+  logic [COUNT_BITS-1:0]       result_count;
+  logic [COUNT_BITS-1:0]       context_index;
+  logic [COUNT_BITS-1:0]       result_index;
   logic                        result_push;
   logic                        context_push;
   logic                        context_empty;
 
   assign result_push = result_valid && result_level == 2'd0;
-  assign context_index = context_count - 3'(r0_go);
-  assign result_index = result_count - 3'(r0_go);
-  assign context_empty = context_count == 3'd0;
-  assign context_space = context_count != 3'(CONTEXTS);
+  assign context_index = context_count - COUNT_BITS'(r0_go);
+  assign result_index = result_count - COUNT_BITS'(r0_go);
+  assign context_empty = context_count == '0;
+  assign context_space = context_count != COUNT_BITS'(CONTEXTS);
 
   // Entries that a push and a result of this cycle go to, one-hot and
   // registered, with this cycle's R0 job already taken out
@@ -730,8 +733,8 @@ module cnr_coarse_store (
       context_count <= '0;
       result_count <= '0;
     end else begin
-      context_count <= context_index + 3'(context_push);
-      result_count <= result_index + 3'(result_push);
+      context_count <= context_index + COUNT_BITS'(context_push);
+      result_count <= result_index + COUNT_BITS'(result_push);
     end
   end
 
@@ -788,7 +791,7 @@ module cnr_coarse_store (
 
   logic r0_ready;
 
-  assign r0_ready = result_count != 3'd0
+  assign r0_ready = result_count != '0
                     && ((fetch_needs | fetch_outstanding) & fetch_wanted) == 4'd0;
 
   assign r0_next = r0_ready && !r0_go;

@@ -1,36 +1,34 @@
 // One tap lane of the level filter. A tap goes from its luma and chroma
-// distance to the centre through the noise-scaled table index, the exp table
-// and the spatial weight to its weight, and leaves as that weight and the
-// carry-save products weight * (2 * U + 1) and weight * (2 * V + 1), six
-// cycles after the tap is presented.
+// distance to the centre through the noise-scaled table index and the exp
+// table, and leaves six cycles after it is presented as the carry-save
+// weight exp * spatial and the carry-save products exp * spatial * (2 * U + 1)
+// and exp * spatial * (2 * V + 1). The spatial factors spatial * (2 * chroma
+// + 1) are formed while the index is, so that the range weight only needs
+// one multiply after its lookup. The scale comes two cycles after the tap,
+// the spatial weight three and the exp table four.
 module cnr_filter_lane (
-  input  logic                 clk,
-  input  logic [29:0]          tap,
-  input  logic [29:0]          centre,
-  input  logic [7:0]           scale,
-  input  logic [63:0][7:0]     exp_weight,
-  input  logic [7:0]           spatial_weight,
-  output logic [15:0]          weight,
-  output logic [26:0]          u_sum,
-  output logic [26:0]          u_carry,
-  output logic [26:0]          v_sum,
-  output logic [26:0]          v_carry
+  input  logic             clk,
+  input  logic [29:0]      tap,
+  input  logic [29:0]      centre,
+  input  logic [7:0]       scale,
+  input  logic [63:0][7:0] exp_weight,
+  input  logic [7:0]       spatial_weight,
+  output logic             nonzero,
+  output logic [15:0]      weight_sum,
+  output logic [15:0]      weight_carry,
+  output logic [26:0]      u_sum,
+  output logic [26:0]      u_carry,
+  output logic [26:0]      v_sum,
+  output logic [26:0]      v_carry
 );
 
   localparam int unsigned PRODUCT_BITS = 27;
   localparam int unsigned FACTOR_BITS = 11;
-
-  logic [11:0]      distance;
-  logic [5:0]       index;
-  logic [7:0]       exp_value;
-  logic [7:0]       spatial_value;
-  logic [15:0]      weight_value;
-  logic [4:0][19:0] chroma;
+  localparam int unsigned SPATIAL_FACTOR_BITS = 19;
 
   // Differences to the centre
   // Each absolute difference is kept as its ones' complement with the sign
-  // apart, and the sign is added back in the distance sum. The centre drives
-  // every lane, so the differences get a cycle of their own.
+  // apart, and the sign is added back in the distance sum.
   logic [2:0][9:0] magnitude;
   logic [2:0]      negative;
 
@@ -47,6 +45,7 @@ module cnr_filter_lane (
   logic [5:0][11:0] distance_rows;
   logic [11:0]      distance_sum;
   logic [11:0]      distance_carry;
+  logic [11:0]      distance;
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
@@ -68,12 +67,16 @@ module cnr_filter_lane (
     distance <= distance_sum + distance_carry;
   end
 
-  // Scaled table index
+  // Scaled distance
+  // Only bits 6 and up of the product make the index, so the carry-save
+  // rows keep those bits and the carry out of the bits below.
   logic [7:0][19:0] scaled_rows;
-  logic [19:0]      scaled_sum;
-  logic [19:0]      scaled_carry;
-  logic [19:0]      scaled_distance;
-  logic [13:0]      index_unclipped;
+  logic [19:0]      scaled_sum_next;
+  logic [19:0]      scaled_carry_next;
+  logic [6:0]       scaled_low;
+  logic [19:6]      scaled_sum;
+  logic [19:6]      scaled_carry;
+  logic             scaled_carry_in;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
@@ -86,27 +89,95 @@ module cnr_filter_lane (
     .WIDTH(20)
   ) u_scaled (
     .operands(scaled_rows),
-    .sum(scaled_sum),
-    .carry(scaled_carry)
+    .sum(scaled_sum_next),
+    .carry(scaled_carry_next)
   );
 
-  assign scaled_distance = scaled_sum + scaled_carry;
-  assign index_unclipped = scaled_distance[19:6];
+  assign scaled_low = 7'(scaled_sum_next[5:0]) + 7'(scaled_carry_next[5:0]);
 
   always_ff @(posedge clk) begin
-    index <= index_unclipped > 14'd63 ? 6'd63 : index_unclipped[5:0];
+    scaled_sum <= scaled_sum_next[19:6];
+    scaled_carry <= scaled_carry_next[19:6];
+    scaled_carry_in <= scaled_low[6];
+  end
+
+  // Table index, clamped to the last entry
+  // Two copies of the index each look up half of the weight bits.
+  logic [19:6]     scaled_distance;
+  logic [1:0][5:0] index;
+
+  assign scaled_distance = scaled_sum + scaled_carry + 14'(scaled_carry_in);
+
+  for (genvar half = 0; half < 2; half++) begin : g_index
+    (* keep *) always_ff @(posedge clk) begin
+      index[half] <= |scaled_distance[19:12] ? 6'd63 : scaled_distance[11:6];
+    end
   end
 
   // Table lookup
+  logic [7:0] exp_value;
+
   always_ff @(posedge clk) begin
-    exp_value <= exp_weight[index];
-    spatial_value <= spatial_weight;
+    for (int half = 0; half < 2; half++) begin
+      exp_value[4*half +: 4] <= exp_weight[index[half]][4*half +: 4];
+    end
   end
 
-  // Tap weight
+  // Chroma waits for its spatial weight
+  logic [2:0][19:0] chroma;
+
+  always_ff @(posedge clk) begin
+    chroma[0] <= tap[29:10];
+    chroma[1] <= chroma[0];
+    chroma[2] <= chroma[1];
+  end
+
+  // Spatial factors in carry-save form, then added
+  logic [1:0][SPATIAL_FACTOR_BITS-1:0] factor_sum;
+  logic [1:0][SPATIAL_FACTOR_BITS-1:0] factor_carry;
+  logic [1:0][SPATIAL_FACTOR_BITS-1:0] spatial_factor;
+  logic [7:0]                          spatial_delayed;
+  logic [7:0]                          spatial_value;
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_factor
+    logic [FACTOR_BITS-1:0]              factor;
+    logic [7:0][SPATIAL_FACTOR_BITS-1:0] rows;
+    logic [SPATIAL_FACTOR_BITS-1:0]      sum;
+    logic [SPATIAL_FACTOR_BITS-1:0]      carry;
+
+    assign factor = {chroma[2][10*channel +: 10], 1'b1};
+
+    always_comb begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        rows[bit_index] = spatial_weight[bit_index] ? SPATIAL_FACTOR_BITS'(factor) << bit_index : '0;
+      end
+    end
+
+    cnr_filter_compressor #(
+      .ROWS(8),
+      .WIDTH(SPATIAL_FACTOR_BITS)
+    ) u_factor (
+      .operands(rows),
+      .sum(sum),
+      .carry(carry)
+    );
+
+    always_ff @(posedge clk) begin
+      factor_sum[channel] <= sum;
+      factor_carry[channel] <= carry;
+      spatial_factor[channel] <= factor_sum[channel] + factor_carry[channel];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spatial_delayed <= spatial_weight;
+    spatial_value <= spatial_delayed;
+  end
+
+  // Carry-save weight and products of the range weight
   logic [7:0][15:0] weight_rows;
-  logic [15:0]      weight_sum;
-  logic [15:0]      weight_carry;
+  logic [15:0]      weight_sum_next;
+  logic [15:0]      weight_carry_next;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
@@ -119,66 +190,40 @@ module cnr_filter_lane (
     .WIDTH(16)
   ) u_weight (
     .operands(weight_rows),
-    .sum(weight_sum),
-    .carry(weight_carry)
+    .sum(weight_sum_next),
+    .carry(weight_carry_next)
   );
 
-  always_ff @(posedge clk) begin
-    weight_value <= weight_sum + weight_carry;
-  end
+  logic [1:0][PRODUCT_BITS-1:0] product_sum_next;
+  logic [1:0][PRODUCT_BITS-1:0] product_carry_next;
 
-  // Chroma waits for its weight
-  always_ff @(posedge clk) begin
-    chroma[0] <= tap[29:10];
-    for (int stage = 1; stage < 5; stage++) begin
-      chroma[stage] <= chroma[stage-1];
+  for (genvar channel = 0; channel < 2; channel++) begin : g_product
+    logic [7:0][PRODUCT_BITS-1:0] rows;
+
+    always_comb begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        rows[bit_index] = exp_value[bit_index] ? PRODUCT_BITS'(spatial_factor[channel]) << bit_index : '0;
+      end
     end
+
+    cnr_filter_compressor #(
+      .ROWS(8),
+      .WIDTH(PRODUCT_BITS)
+    ) u_product (
+      .operands(rows),
+      .sum(product_sum_next[channel]),
+      .carry(product_carry_next[channel])
+    );
   end
-
-  // Carry-save chroma products
-  logic [FACTOR_BITS-1:0]                     u_factor;
-  logic [FACTOR_BITS-1:0]                     v_factor;
-  logic [FACTOR_BITS-1:0][PRODUCT_BITS-1:0]   u_rows;
-  logic [FACTOR_BITS-1:0][PRODUCT_BITS-1:0]   v_rows;
-  logic [PRODUCT_BITS-1:0]                    u_sum_next;
-  logic [PRODUCT_BITS-1:0]                    u_carry_next;
-  logic [PRODUCT_BITS-1:0]                    v_sum_next;
-  logic [PRODUCT_BITS-1:0]                    v_carry_next;
-
-  assign u_factor = {chroma[4][9:0], 1'b1};
-  assign v_factor = {chroma[4][19:10], 1'b1};
-
-  always_comb begin
-    for (int bit_index = 0; bit_index < FACTOR_BITS; bit_index++) begin
-      u_rows[bit_index] = u_factor[bit_index] ? PRODUCT_BITS'(weight_value) << bit_index : '0;
-      v_rows[bit_index] = v_factor[bit_index] ? PRODUCT_BITS'(weight_value) << bit_index : '0;
-    end
-  end
-
-  cnr_filter_compressor #(
-    .ROWS(FACTOR_BITS),
-    .WIDTH(PRODUCT_BITS)
-  ) u_u_product (
-    .operands(u_rows),
-    .sum(u_sum_next),
-    .carry(u_carry_next)
-  );
-
-  cnr_filter_compressor #(
-    .ROWS(FACTOR_BITS),
-    .WIDTH(PRODUCT_BITS)
-  ) u_v_product (
-    .operands(v_rows),
-    .sum(v_sum_next),
-    .carry(v_carry_next)
-  );
 
   always_ff @(posedge clk) begin
-    weight <= weight_value;
-    u_sum <= u_sum_next;
-    u_carry <= u_carry_next;
-    v_sum <= v_sum_next;
-    v_carry <= v_carry_next;
+    nonzero <= |exp_value && |spatial_value;
+    weight_sum <= weight_sum_next;
+    weight_carry <= weight_carry_next;
+    u_sum <= product_sum_next[0];
+    u_carry <= product_carry_next[0];
+    v_sum <= product_sum_next[1];
+    v_carry <= product_carry_next[1];
   end
 
 endmodule

@@ -12,8 +12,8 @@ package cnr_pkg;
 
   // Level filter and upsampler sizing
   localparam int unsigned LANES = 9;
-  localparam int unsigned FILTER_LATENCY = 13 + (25 + LANES - 1) / LANES;
-  localparam int unsigned UPSAMPLER_LATENCY = 13;
+  localparam int unsigned FILTER_LATENCY = 20 + (25 + LANES - 1) / LANES;
+  localparam int unsigned UPSAMPLER_LATENCY = 20;
 
   // One complete set of filter and geometry tables
   typedef struct packed {
