@@ -131,7 +131,7 @@ module cnr_level_filter #(
   // Group sequence
   logic [1:0]                 tap_group;
   logic [REDUCE_STAGE:2][1:0] group_delay;
-  logic [LOOKUP_STAGE-2:2]    parity_delay;
+  logic [LOOKUP_STAGE-1:2]    parity_delay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,7 +145,7 @@ module cnr_level_filter #(
 
   always_ff @(posedge clk) begin
     group_delay <= {group_delay[REDUCE_STAGE-1:2], tap_group};
-    parity_delay <= {parity_delay[LOOKUP_STAGE-3:2], parity};
+    parity_delay <= {parity_delay[LOOKUP_STAGE-2:2], parity};
   end
 
   // Side data of each job
@@ -237,14 +237,12 @@ module cnr_level_filter #(
 
   for (genvar part = 0; part < TABLE_PARTS; part++) begin : g_exp_table
     (* keep *) always_ff @(posedge clk) begin
-      lookup_parity[part] <= parity_delay[LOOKUP_STAGE-2];
+      lookup_parity[part] <= parity_delay[LOOKUP_STAGE-1];
     end
 
-    always_ff @(posedge clk) begin
-      exp_table[PART_ENTRIES*part +: PART_ENTRIES] <= lookup_parity[part]
-        ? tables_odd.exp_weight[PART_ENTRIES*part +: PART_ENTRIES]
-        : tables_even.exp_weight[PART_ENTRIES*part +: PART_ENTRIES];
-    end
+    assign exp_table[PART_ENTRIES*part +: PART_ENTRIES] = lookup_parity[part]
+                                                        ? tables_odd.exp_weight[PART_ENTRIES*part +: PART_ENTRIES]
+                                                        : tables_even.exp_weight[PART_ENTRIES*part +: PART_ENTRIES];
   end
 
   // Tap lanes

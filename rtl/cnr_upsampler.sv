@@ -42,7 +42,7 @@ module cnr_upsampler #(
   localparam int unsigned LATENCY = BLEND_STAGE + 2;
 
   localparam int unsigned EXP_ENTRIES = cnr_pkg::EXP_ENTRIES;
-  localparam int unsigned TABLE_PARTS = 4;
+  localparam int unsigned TABLE_PARTS = 8;
   localparam int unsigned PRODUCT_BITS = 23;
   localparam int unsigned FACTOR_BITS = 11;
   localparam int unsigned SPATIAL_FACTOR_BITS = FACTOR_BITS + 4;
@@ -186,14 +186,12 @@ module cnr_upsampler #(
 
   for (genvar part = 0; part < TABLE_PARTS; part++) begin : g_exp_table
     (* keep *) always_ff @(posedge clk) begin
-      lookup_parity[part] <= parity_delay[LOOKUP_STAGE-2];
+      lookup_parity[part] <= parity_delay[LOOKUP_STAGE-1];
     end
 
-    always_ff @(posedge clk) begin
-      exp_table[PART_ENTRIES*part +: PART_ENTRIES] <= lookup_parity[part]
-        ? tables_odd.exp_weight[PART_ENTRIES*part +: PART_ENTRIES]
-        : tables_even.exp_weight[PART_ENTRIES*part +: PART_ENTRIES];
-    end
+    assign exp_table[PART_ENTRIES*part +: PART_ENTRIES] = lookup_parity[part]
+                                                        ? tables_odd.exp_weight[PART_ENTRIES*part +: PART_ENTRIES]
+                                                        : tables_even.exp_weight[PART_ENTRIES*part +: PART_ENTRIES];
   end
 
   // Table lookup
