@@ -6,3 +6,4 @@ place_6ed7dbe,6ed7dbe,placed,-754.2,-1258226.2,-11.2,,,133900,30822,place_6ed7db
 place_732a639,732a639,placed,-30.0,-336.8,-11.6,,,126983,30306,place_732a639.rst
 synth_hierarchical,6ed7dbe,synthesis,,,,,,168747,33294,synth_hierarchical.rst
 place_fa071f7,fa071f7,placed,-22.7,-155.3,-11.2,,,125922,30184,place_fa071f7.rst
+place_87978d6,87978d6,placed,-39.9,-1164.8,-11.1,,,125443,30048,place_87978d6.rst
