@@ -473,8 +473,8 @@ Output luma row ``2r`` carries R0(r), which is ready at about luma row
 its luma word and, at a chroma site, its R0 sample are there, so the lag of
 the output behind the input settles at what the schedule needs, about
 24 rows plus the pipeline at every width. The cycle model measures a lag of
-12,328 pixels at ``W = 512`` (24 rows and 40 pixels) and 1,633 pixels at
-``W = 64`` (25 rows and 33 pixels). The luma delay holds 512 words of
+12,358 pixels at ``W = 512`` (24 rows and 70 pixels) and 1,661 pixels at
+``W = 64`` (25 rows and 61 pixels). The luma delay holds 512 words of
 25 pixels, and every row pair starts a new word, so at ``W = 512`` (41 words
 a pair) it holds 12,787 pixels, almost 25 rows. The input is held before it
 overflows (see `Memories`_).
@@ -569,9 +569,9 @@ Memories and Word layouts. The peak use in the table is the cycle model's at
 ====================== ================ ============================= =========== ===========
 Instance               Macro            Contents                      Capacity    Peak use
 ====================== ================ ============================= =========== ===========
-u_luma_delay_a and _b  fakeram7_256x256 luma FIFO of 25 Y a word,     512 words   495 words
+u_luma_delay_a and _b  fakeram7_256x256 luma FIFO of 25 Y a word,     512 words   496 words
                                         even words in _a, odd in _b
-u_chroma_buffer        fakeram7_256x256 row slots of raw level-0      256 words,  223 words
+u_chroma_buffer        fakeram7_256x256 row slots of raw level-0      256 words,  224 words
                                         U, V and then R0, 12 pairs    3,072 pairs
                                         a word
 u_level0_window        fakeram_256x128  level-0 column words, four    256 columns all 256
@@ -657,7 +657,7 @@ a cycle with the sink always ready, each frame on its own table copy. It
 fails when a stream of one geometry is held, a sample is late, a memory
 region overflows, an anchor or guide read misses its pixel, R0 or pair sums
 overwrite unread data, or the output does not drain. The figures below were
-made at commit 87978d6 with::
+made at commit c7f8a6b with::
 
     python3 model/cycle_model.py
 
@@ -669,31 +669,33 @@ A stream of one geometry has 6 frames of 512 x 32, 3 of 512 x 512 or 12 of
 LANES Frames    Pixels   Stall  Late Lag    Luma    Chroma  Level-1 Level-2 Filter
                 a kcycle cycles      pixels words   words   rows    rows    busy
 ===== ========= ======== ====== ==== ====== ======= ======= ======= ======= ======
-9     512 x 32  1000     0      0    12,328 495/512 223/256 132/192 48/64   87.5%
-9     512 x 512 1000     0      0    12,328 495/512 223/256 132/192 48/64   96.9%
-9     64 x 32   1000     0      0    1,633  78/512  33/256  18/192  6/64    92.3%
-9     mixed     990      2,762  0    12,394 502/512 255/256 160/192 48/64   93.7%
-13    512 x 32  1000     0      0    12,184 489/512 220/256 154/192 48/64   58.4%
-13    512 x 512 1000     0      0    12,184 489/512 220/256 154/192 48/64   64.6%
-13    64 x 32   1000     0      0    1,599  77/512  33/256  18/192  6/64    61.6%
-13    mixed     993      2,106  0    12,394 502/512 255/256 160/192 48/64   62.6%
+9     512 x 32  1000     0      0    12,358 496/512 224/256 132/192 48/64   87.4%
+9     512 x 512 1000     0      0    12,358 496/512 224/256 132/192 48/64   96.9%
+9     64 x 32   1000     0      0    1,661  79/512  34/256  18/192  6/64    92.2%
+9     mixed     990      2,778  0    12,394 502/512 255/256 160/192 48/64   93.7%
+13    512 x 32  1000     0      0    12,043 484/512 220/256 132/192 48/64   58.5%
+13    512 x 512 1000     0      0    12,043 484/512 220/256 132/192 48/64   64.6%
+13    64 x 32   1000     0      0    1,609  77/512  33/256  18/192  6/64    61.6%
+13    mixed     994      1,661  0    12,145 498/512 254/256 160/192 48/64   62.7%
 ===== ========= ======== ====== ==== ====== ======= ======= ======= ======= ======
 
-Every anchor read found its pixel and every output drained, 12,328 cycles
+Every anchor read found its pixel and every output drained, 12,359 cycles
 after the last input at ``W = 512`` and LANES = 9. Nine lanes sustain one
 pixel a cycle on streams of one geometry, so LANES = 9 stands. On the mixed
-stream at LANES = 9 the input is held for 2,762 cycles, by a full chroma
-buffer (2,759 cycles), by an unread waiting word (834) and by the table copy
+stream at LANES = 9 the input is held for 2,778 cycles, by a full chroma
+buffer (2,775 cycles), by an unread waiting word (836) and by the table copy
 (2), several causes in some cycles. The narrow frames wait in the memories
 behind the wide frame's 24 rows, and the wide frame's bottom rows load the
 filter while the narrow frames need their own coarse rows.
 
-The model takes the filter latency of ``cnr_pkg`` (13 + SLOT) and one cycle
-from a job's slot to the filter, as the RTL's registered decision does, and
-lets a level-0 job go only while one of the coarse store's 7 job contexts is
-free. ``--filter-latency`` and ``--context-limit`` change the two. The
-pixel pipeline micro-architecture, section Job contexts, gives what they
-show about the 7 entries.
+The model takes the latencies of ``cnr_pkg``, 20 + SLOT for the filter and
+20 for the upsampler, and one cycle from a job's slot to the filter, as the
+RTL's registered decision does. It lets a level-0 job go only while one of
+the coarse store's ``ceil((FILTER_LATENCY + 5) / SLOT)`` job contexts is
+free, 10 at LANES = 9 and 14 at LANES = 13. ``--filter-latency`` and
+``--context-limit`` change the filter latency and the number of contexts.
+The pixel pipeline micro-architecture, section Job contexts, gives what they
+show about the number of entries.
 
 Floorplan and clocking
 ----------------------
@@ -798,7 +800,7 @@ Latency of the level filter
 The filter latency counts from the cycle in which the window SRAM read of a
 job's newest column is started to the cycle in which the normalized sample is
 valid. Its bound is 28 cycles. The stages below are those of the RTL at
-commit 87978d6, and the constants are named. SLOT is ``ceil(25 / LANES)``,
+commit c7f8a6b, and the constants are named. SLOT is ``ceil(25 / LANES)``,
 3 at LANES = 9.
 
 =========================== ===================================================
@@ -808,15 +810,18 @@ Cycles                      Stage
                             scheduler's registered decision, after which the
                             job goes to the filter as the column shifts in
                             (cnr_level_window, cnr_level_scheduler)
-7 (``ACCUMULATE_STAGE``)    job capture to the first group's weights and
-                            carry-save products, through centre differences,
-                            distance, scale, exp table and weight
+7 (``LANE_STAGE``)          job capture to the first group's weights and
+                            carry-save products in the tap lanes, through
+                            centre differences, distance, scale, exp table
+                            and weight
+1                           lane rows reduced to four per sum
 SLOT                        accumulation of the SLOT tap groups
-1                           final add, divider inputs registered
-5 (``DIVIDER_STAGES``)      two dividers, 10 quotient bits, two a stage
-13 + SLOT, 16               job to normalized sample,
+2                           dividend and divisor added in two halves, divider
+                            inputs registered
+10 (``DIVIDER_STAGES``)     two dividers, 10 quotient bits, one a stage
+20 + SLOT, 23               job to normalized sample,
                             ``cnr_pkg::FILTER_LATENCY``
-19 at least                 window read to normalized sample
+26 at least                 window read to normalized sample
 =========================== ===================================================
 
 The window part is a minimum. A column read ahead waits in its column buffer
@@ -830,8 +835,8 @@ the level filter checks that every result comes exactly
 
 ``tests/unit/run_pipeline_occupancy.sh`` measures the latency in simulation,
 with the pipeline occupancy monitor bound into the top-level testbench, and
-fails when it measures none or one over 28. At commit 87978d6 the shortest
+fails when it measures none or one over 28. At commit c7f8a6b the shortest
 path from the window read of a level-0 job's newest column to its result is
-19 cycles in the workload, commits and min_geometry runs, as the runner
-prints. In the workload run 12,122 of the 12,192 level-0 jobs take at most
-28 cycles, and the rest wait for their slot.
+26 cycles in the workload, commits and min_geometry runs, as the runner
+prints. In the workload run 12 of the 12,192 level-0 jobs take the 26 cycles,
+52 take at most 28, and the rest wait for their slot.
