@@ -248,19 +248,21 @@ Job contexts
 ~~~~~~~~~~~~
 
 A level-0 job's context (its four anchors, its fine luma and later its F0
-result) waits in a queue of 7 entries in cnr_coarse_store, from the cycle
+result) waits in a queue of ``ceil((cnr_pkg::FILTER_LATENCY + 5) / SLOT)``
+entries in cnr_coarse_store, 10 at LANES = 9, from the cycle
 after the job leaves the window until its R0 job. The queue is a shift
 register whose head is always entry 0, so the R0 job reads its fields
 without a select. A level-0 job waits while all entries are taken.
 
-An entry is held from the scheduler's decision for the 17 cycles to F0
-(``cnr_pkg::FILTER_LATENCY`` of 16 and the cycle of the decision) and then
-until its R0 job goes. With a job every 3 cycles at most, 7 entries cover
-21 cycles, which is enough up to those 17 cycles to F0. The cycle model
-shows it at LANES = 9 on the 512 x 32 stream. With 7 entries it runs at 1000
-pixels a kcycle, with 6 at 957, and with a filter latency of 17 (18 cycles to
-F0) at 996 with 7 entries and 1000 with 8. A longer filter therefore needs
-a longer queue.
+An entry is held from the scheduler's decision for the 24 cycles to F0
+(``cnr_pkg::FILTER_LATENCY`` of 23 and the cycle of the decision) and then
+until its R0 job goes. With a job every 3 cycles at most, 10 entries cover
+30 cycles, which is enough for those 24 cycles to F0. The queue follows the
+filter latency, so a longer filter gets a longer queue. The cycle model
+shows the need at LANES = 9 on the 512 x 32 stream at commit c7f8a6b. With
+10 entries it runs at 1000 pixels a kcycle, with 9 at 999 and with 8 at 956,
+and with a filter latency of 24 (25 cycles to F0) it still runs at 1000 with
+10 entries.
 
 Input holds
 -----------
@@ -293,7 +295,7 @@ Tags and latencies
 The filter carries the job's level as its tag (TAG_BITS = 2), and the
 upsampler carries {last of row, level 1} (TAG_BITS = 2). Results come back in
 job order, so everything else a result needs waits in queues: the contexts of
-the level-0 jobs with their F0 results (7 entries, see `Job contexts`_), the
+the level-0 jobs with their F0 results (10 entries, see `Job contexts`_), the
 level-2 anchors and the R0 row slots.
 
 ============================== ====================================================
@@ -301,8 +303,9 @@ Cycles                         Path
 ============================== ====================================================
 3 at least                     window read of a column to the job at the filter
                                (read, column buffer, registered decision)
-``cnr_pkg::FILTER_LATENCY``    job to normalized sample, 16 at LANES = 9
-``cnr_pkg::UPSAMPLER_LATENCY`` upsampler job to R
+``cnr_pkg::FILTER_LATENCY``    job to normalized sample, 20 + SLOT, 23 at
+                               LANES = 9
+``cnr_pkg::UPSAMPLER_LATENCY`` upsampler job to R, 20
 ============================== ====================================================
 
 The window part is a minimum, because a column waits in its buffer until its
@@ -327,7 +330,7 @@ Cycle model
 ``model/cycle_model.py`` models the scheduler, the streams, the holds and the
 six memories as this note describes them, with the filter and upsampler as
 fixed latencies. It takes one cycle from a job's slot to the filter for the
-registered decision, holds a level-0 job while the 7 job contexts are taken
+registered decision, holds a level-0 job while the 10 job contexts are taken
 and a level-2 job until its anchor's word is written. Its command, its
 figures and the commit they were made at are in the specification's section
 Cycle model.
@@ -340,20 +343,20 @@ testbench with ``tests/unit/pipeline_occupancy.sv`` bound into ``cnr``. It
 reports the input rate, the peak words in use of each memory region, and the
 shortest path from the window read of a level-0 job's newest column to its
 result, and fails when that path is not measured or exceeds 28 cycles. We
-ran the same build and runs at LANES = 9 on commit 87978d6. All three pass,
+ran the same build and runs at LANES = 9 on commit c7f8a6b. All three pass,
 every output beat bit-exact.
 
 ============= ======= ======== ======= ======= ======= ======= ===============
 Case          Commit  Pixels a Luma    Chroma  Level-1 Level-2 Window read to
                       kcycle   words   words   words   words   F0, cycles
 ============= ======= ======== ======= ======= ======= ======= ===============
-workload      87978d6 1000     496/512 223/256 112/192 35/64   19
-commits       87978d6 (holds)  496/512 248/256 150/192 50/64   19
-min_geometry  87978d6 1000     87/512  37/256  18/192  6/64    19
+workload      c7f8a6b 1000     497/512 224/256 113/192 36/64   26
+commits       c7f8a6b (holds)  497/512 248/256 150/192 50/64   26
+min_geometry  c7f8a6b 1000     88/512  38/256  19/192  6/64    26
 ============= ======= ======== ======= ======= ======= ======= ===============
 
 In the commits case the testbench holds the input while it waits for each
 commit, so its rate says nothing about the pipeline. Columns read ahead wait
 for their slot, so the shortest path is the pipeline's latency. In the
-workload run 12 of the 12,192 level-0 jobs took the 19 cycles, 12,122 took at
-most 28, and the longest waited 9,919 cycles.
+workload run 12 of the 12,192 level-0 jobs took the 26 cycles, 52 took at
+most 28, and the longest waited 9,926 cycles.
