@@ -27,8 +27,8 @@ whole `signoff run` have not been run yet.
 | Testbench, eleven runs bit-exact against the model | all pass | all pass | same run |
 | Line and branch coverage | 90% each | passes | same run |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | signoff `--only mutants` at fffd1d1 (tb/README.rst) |
-| Filter latency, window SRAM read to sample | 28 cycles | 19 | tests/unit/run_pipeline_occupancy.sh at 87978d6 |
-| Cycle model, 512 x 32, 512 x 512, 64 x 32 back to back | no stall | no stall, 1000 | model/cycle_model.py at 87978d6 |
+| Filter latency, window SRAM read to sample | 28 cycles | 26 | tests/unit/run_pipeline_occupancy.sh at c7f8a6b |
+| Cycle model, 512 x 32, 512 x 512, 64 x 32 back to back | no stall | no stall, 1000 | model/cycle_model.py at c7f8a6b |
 | Worst setup slack at placement, SS, func | -47 ps or better | -22.7 ps | runs/place_fa071f7.rst |
 | SLVT share of cells | 32% at most | 6.5% | runs/place_fa071f7.rst |
 | Starting utilization | 52% | 51.0% placed | runs/place_fa071f7.rst |
