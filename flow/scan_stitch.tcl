@@ -181,38 +181,52 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 stitch [end_clear [stripe_order $ring_flops] $domain] $chains
 utl::info FLW 922 "scan chains: $total clk flops in $chains chains, [llength $ring_flops] ring_clk flops in chain $chains"
 
-# Ports that the flow left unbuffered, scan ones under case analysis among them
+# Ports that the flow left unbuffered, scan ones under case analysis among them. An
+# unread input or a tied output never switches and keeps no buffer. The port stays
+# on its own net, so that the netlist's port and net names agree.
 set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk ring_clk}} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk ring_clk}} {
     continue
   }
   set buffered 0
+  set loads 0
+  set tied 0
   foreach iterm [$net getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
       set buffered 1
     }
-  }
-  if {!$buffered} {
-    set name [regsub -all {\W} [$bterm getName] _]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "port_buffer_$name"]
-    set inner [odb::dbNet_create $block "port_net_$name"]
-    set box [$bterm getBBox]
-    $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}] \
-      [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
-    $buffer setPlacementStatus PLACED
-    if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-      }
-    } else {
-      $bterm disconnect
-      $bterm connect $inner
+    if {[$iterm isInputSignal]} {
+      incr loads
     }
+    if {[string match TIE* [$master getName]]} {
+      set tied 1
+    }
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  if {$buffered || ($input && $loads == 0) || (!$input && $tied)} {
+    continue
+  }
+
+  set name [regsub -all {\W} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "port_buffer_$name"]
+  set inner [odb::dbNet_create $block "port_net_$name"]
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {$input} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
 }
 global_connect

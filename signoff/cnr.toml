@@ -91,6 +91,17 @@ to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
 modes = ["func"]
 reason = "the ring reset pin, asserted asynchronously and released through its two-flop synchronizer"
 
+# Beat bits 31:30 are zero in both streams
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "the specification packs zeros in bits 31:30 of an input beat, and the block ignores them"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "the specification packs zeros in bits 31:30 of an output beat"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
