@@ -96,6 +96,7 @@ def check_utilization(block, core_area):
     cell_area = 0.0
     slvt = 0
     cells = 0
+    flops_off_lvt = []
     for inst in block.getInsts():
         master = inst.getMaster()
         area = um(block, master.getWidth()) * um(block, master.getHeight())
@@ -105,11 +106,14 @@ def check_utilization(block, core_area):
         if not master.isBlock():
             cells += 1
             slvt += master.getName().endswith("_SL")
+            if re.match(r"(SDF|DFF)", master.getName()) and not master.getName().endswith("_L"):
+                flops_off_lvt.append(inst.getName())
     utilization = cell_area / core_area
     verdict("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
             f"{utilization:.1%} of the core, target {TARGET_UTILIZATION:.0%}")
     if cells:
         verdict("slvt_share", slvt / cells <= MAX_SLVT_SHARE, f"{slvt} of {cells} cells, {slvt / cells:.1%}")
+        verdict("flops_lvt", not flops_off_lvt, f"{len(flops_off_lvt)} flops off LVT {flops_off_lvt[:3]}")
 
 
 def check_macros(block, halo_x, halo_y):
