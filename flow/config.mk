@@ -13,7 +13,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/cnr_flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 # Macros
-MACRO_NAMES = fakeram7_256x256 fakeram_256x128 fakeram_256x64
+MACRO_NAMES = fakeram7_256x256 fakeram_256x128
 export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 

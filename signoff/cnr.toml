@@ -62,9 +62,6 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram_256x128"
 
-[[macro]]
-name = "fakeram_256x64"
-
 # Crossings between the pixel and ring domains, as the specification's table set and ring node describe them
 [[crossing]]
 scheme = "synchroniser"
