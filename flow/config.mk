@@ -46,8 +46,10 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
-# Placement
+# Placement. The routability mode of global placement inflated no cell on this
+# design and took a fifth of its time, with the same placement without it.
 export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 

@@ -47,3 +47,17 @@ every port on its own net. The two tied outputs and the unread input bits
 reason. After a new placement (23 minutes from global placement on, same
 RTL) the structure and crossing checks pass on the placed netlist, and the
 slack moved from -22.7 to -23.1 ps (TNS -155.3 to -158.1 ps).
+
+Routability mode of global placement
+------------------------------------
+
+On the same floorplan of fa071f7 we ran global placement again with
+GPL_ROUTABILITY_DRIVEN = 0. The routability mode had reported::
+
+    [INFO GPL-1005] Routability final weighted congestion: 0.9798
+    [INFO GPL-1012] Total routability artificial inflation: 0.00 (+0.00%)
+
+so it inflated nothing. Without it, global placement took 707 s instead of
+912 s, and all 132,607 instances of the placed database stood where they did
+before (same slack, -23.1 ps). The flow now runs without it, which saves
+about 3.5 minutes in CI. It should come back if a later design congests.
