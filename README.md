@@ -8,7 +8,7 @@ and a blend, and sends the result out with the original luma. It is one flat
 ASAP7 macro, `cnr`, clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with
 six SRAM macros, and it is placed twice on the ISP.
 
-![Placement of cnr](runs/place_fa071f7.png)
+![Placement of cnr](runs/place_c7f8a6b.png)
 
 Macros are grey on the south edge, cells are coloured by unit (filter orange,
 upsampler pink, window light blue, delay violet, coarse store green, ring node
@@ -21,18 +21,24 @@ bit-exact model, the cycle model and the testbench are complete at full size,
 and the design is placed on its floorplan. Clock tree, routing, GDS and a
 whole `signoff run` have not been run yet.
 
+The RTL last changed in commit c7f8a6b, and the figures below come from that
+commit unless the table names another. The commits after it change the
+flow's port buffering and placement settings, the checks and the documents.
+A clean clone of commit 439ee1f ran the CI command in about an hour with all
+seven steps passing.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, workload run | 1000 pixels per kcycle | 1000 | signoff `--only bench,coverage,mutants` at fa071f7 |
+| Throughput, workload run | 1000 pixels per kcycle | 1000 | signoff `--only bench,mutants` at c7f8a6b |
 | Testbench, eleven runs bit-exact against the model | all pass | all pass | same run |
-| Line and branch coverage | 90% each | passes | same run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | signoff `--only mutants` at fffd1d1 (tb/README.rst) |
+| Line and branch coverage | 90% each | passes | signoff `--only bench,coverage,mutants` at fa071f7 |
+| Mutants caught | 26 of 30, 14 of 20 in control | passes, one survivor (tb/README.rst) | signoff `--only bench,mutants` at c7f8a6b |
 | Filter latency, window SRAM read to sample | 28 cycles | 26 | tests/unit/run_pipeline_occupancy.sh at c7f8a6b |
 | Cycle model, 512 x 32, 512 x 512, 64 x 32 back to back | no stall | no stall, 1000 | model/cycle_model.py at c7f8a6b |
-| Worst setup slack at placement, SS, func | -47 ps or better | -22.7 ps | runs/place_fa071f7.rst |
-| SLVT share of cells | 32% at most | 6.5% | runs/place_fa071f7.rst |
-| Starting utilization | 52% | 51.0% placed | runs/place_fa071f7.rst |
-| Cells | about 50,000 | 130,750 synthesized | runs/place_fa071f7.rst |
+| Worst setup slack at placement, SS, func | -47 ps or better | +48.4 ps, no failing endpoint | runs/place_c7f8a6b.rst |
+| SLVT share of cells | 32% at most | 7.4% | runs/place_c7f8a6b.rst |
+| Starting utilization | 52% | 52%, die 353.16 x 176.58 um | runs/place_c7f8a6b.rst |
+| Cells | about 50,000 | 133,279 synthesized, 128,310 placed | runs/place_c7f8a6b.rst |
 
 ## Open
 
