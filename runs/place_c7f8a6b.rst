@@ -41,5 +41,9 @@ The pipelining cost 3,200 flops and 2,900 placed cells, and the die grew by
 database, with 20,019 scan flops on nine chains (2,367 or 2,368 on clk and
 1,082 on ring_clk).
 
+``signoff run signoff/cnr.toml --early`` on this database, from commit
+121ea33, gives SIGNOFF PARTIAL with lock, placement, exceptions, constrained
+and sdc passing (82,703 timed endpoints, 12 exceptions).
+
 Not run: clock tree, routing, hold repair. The shift-mode check was not run
 on this database; CI runs it on its own placement.
