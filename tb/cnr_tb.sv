@@ -849,7 +849,7 @@ module cnr_tb;
     end
   end
 
-  // Sequence helpers
+  // Sequence tasks
 
   task automatic pixel_cycles(input int count);
     repeat (count) @(negedge clk);
