@@ -10,3 +10,4 @@ place_87978d6,87978d6,placed,-39.9,-1164.8,-11.1,,,125443,30048,place_87978d6.rs
 ci_aab1736,9e4b9e1,placed,-12.0,-33.6,-11.1,,,125184,30026,ci_and_port_buffers.rst
 place_fa071f7_stitch,fa071f7,placed,-23.1,-158.1,-11.1,,,125918,30184,ci_and_port_buffers.rst
 place_c7f8a6b,c7f8a6b,placed,48.4,0.0,-11.3,,,128316,31278,place_c7f8a6b.rst
+place_15d1af1,15d1af1,placed,48.5,0.0,-11.4,,,128312,31278,place_15d1af1.rst
