@@ -30,7 +30,7 @@ signoff --early                           PARTIAL, 5 of 5 checks passed
 
 The worst pixel-clock path now ends at the port ``m_axis_tvalid``: the
 pixel reset synchronizer's output gates the output register (as the
-specification asks), through 380 ps of logic and buffers before the 420 ps
+specification asks), through 444 ps of logic and buffers ahead of the 420 ps
 budget. The next worst, +64.5 ps, runs from the scheduler's
 ``level0_shift_column`` to the level-0 window macro. Hold, the clock tree and
 routing were not run.
