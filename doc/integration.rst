@@ -38,7 +38,8 @@ south   0
 
 Pin positions and layers are those of the LEF. Every port is registered
 inside the block, next to its pins. ``s_axis_tready`` and ``m_axis_tvalid``
-are the AND of a register and the pixel reset synchronizer output.
+are the AND of a register and the pixel reset synchronizer output, which is
+a register too.
 
 Clocks and budgets
 ------------------
@@ -80,10 +81,13 @@ Resets
 ------
 
 Each clock domain has its own reset, asserted low, and each may be used
-alone. A reset is asserted asynchronously and released through a two-flop
-synchronizer of its own domain, on the second rising edge of its clock after
-the pin rises. The clock must run during the reset, because every other flop
-is reset synchronously.
+alone. Each passes a two-flop synchronizer of its own clock and is released
+on the second rising edge of that clock after the pin rises. ``ring_rst_n``
+asserts with the pin. ``rst_n`` asserts on the second rising edge of ``clk``
+after the pin falls, so that ``s_axis_tready`` and ``m_axis_tvalid`` change
+only after a clock edge and the neighbours never sample them in transition.
+Both clocks must run during a reset, because every other flop is reset
+synchronously.
 
 * ``rst_n`` empties the pixel pipeline, the delay pointers and the schedule,
   returns both pixel-side table copies to their reset values and sets status

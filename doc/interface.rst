@@ -173,14 +173,22 @@ the two frames as the first one on the new set.
 Pixel reset during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the cycle in which ``rst_n`` falls until the second rising edge of
-``clk`` after it rises, ``s_axis_tready`` and ``m_axis_tvalid`` are low, so
-no handshake completes on either stream. A beat that the source offers in
-that time stays with the source. Beats that were accepted before the reset
-and have not left are dropped, and the remaining beats of a partly sent
-output frame never come. In the first cycle after release ``s_axis_tready``
-is high, so a beat offered then is taken, and it is the first pixel of a
-frame. The output restarts with that frame, with TUSER on its first beat.
+The pixel reset is synchronized on both edges, so the stream ports change
+only just after a rising edge of ``clk``. Handshakes at the first and second
+rising edges after ``rst_n`` falls complete as usual. From just after the
+second edge until the second rising edge after ``rst_n`` rises,
+``s_axis_tready`` and ``m_axis_tvalid`` are low, so no handshake completes
+on either stream, and a beat that the source offers in that time stays with
+the source. A reset pulse shorter than a clk period may be missed. Beats
+that were accepted before the reset took effect and have not left are
+dropped, and the remaining beats of a partly sent output frame never come.
+
+In the first cycle after release ``s_axis_tready`` is high, so a beat
+offered then is taken. If it has TUSER it is the first pixel of a frame.
+Otherwise it and every following beat without TUSER are discarded, so a
+source that keeps streaming through the reset is taken up again at its next
+frame start. The output restarts with the first frame taken, with TUSER on
+its first beat.
 
 The pixel reset also returns both pixel-side copies to their reset values,
 clears the framing mismatch count and sets status bit 1, which ring reads
@@ -221,14 +229,21 @@ happened.
 Framing flags against the geometry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The count against the programmed geometry decides where rows and frames
-begin and end. A beat whose TUSER or TLAST disagrees with the count adds one
+A frame starts only at a beat with TUSER. Between frames, a beat without
+TUSER is accepted and discarded, and the mismatch count does not change.
+Inside a frame the count against the programmed geometry decides where rows
+and frames end. A beat whose TUSER or TLAST disagrees with the count adds one
 to the framing mismatch count, once for the beat even if both flags
 disagree, and is otherwise processed as if its flags were right. An early
 TUSER does not restart the frame, and a missing TLAST does not lengthen the
 row. The output keeps the programmed geometry, with TUSER and TLAST made from
-the count, so it stays well formed. A pixel reset brings a source that has
-lost its frame position back into step.
+the count, so it stays well formed.
+
+For example, if one beat of a 64 x 32 frame is lost, the frame ends on the
+first beat of the next frame, whose TUSER is one mismatch. The remaining
+beats of that next frame have no TUSER and are discarded, and the frame
+after it starts in step. The output shows the damaged frame whole and skips
+the next one.
 
 Long output back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~

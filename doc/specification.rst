@@ -52,14 +52,17 @@ Level        Width           Height
 2            W/8 (8..64)     H/8 (4..512)
 ============ =============== ===============
 
-The block counts beats against the programmed geometry. Framing follows the
-count alone: the beat after the last pixel of a frame is the first pixel of
-the next frame. TUSER and TLAST are compared with the count. A beat whose
-TUSER or TLAST differs from the count is a framing mismatch. The mismatch
-counter (see the interface specification) is incremented once for each such
-beat, and the beat is otherwise processed as if its flags had been correct,
-so the output stays well formed. A pixel reset restarts the count, and the
-first beat after it is taken as the first pixel of a frame.
+A frame starts only at a beat with TUSER. Between frames, that is after the
+last pixel of a frame and after a pixel reset, every beat without TUSER is
+accepted and discarded. It is not counted as a mismatch and leaves no trace
+in the output. Inside a frame the block counts beats against the programmed
+geometry, and framing follows the count alone. TUSER and TLAST are compared
+with the count. A beat whose TUSER or TLAST differs from the count is a
+framing mismatch. The mismatch counter (see the interface specification) is
+incremented once for each such beat, and the beat is otherwise processed as
+if its flags had been correct, so the output stays well formed. A source
+that lost or repeated beats is therefore back in step at its first TUSER
+after the frame in progress has ended.
 
 Algorithm
 ---------
@@ -254,13 +257,17 @@ func         941 ps       10 ns, async    scan_en = 0, scan_mode = 0
 shift        10 ns        10 ns, async    scan_en = 1, scan_mode = 1
 ============ ============ =============== ===============================
 
-Each domain has its own reset. ``rst_n`` and ``ring_rst_n`` are asserted
-asynchronously and released through a two-flop synchronizer of their own
-domain. The synchronizer output is asserted as soon as the pin is, and is
-released on the second rising clock edge after the pin rises. Every other
-flop is reset synchronously from the synchronizer output, because the kit's
-scan flops have no reset pin. In scan mode the synchronizer is bypassed and
-the reset comes from the pin.
+Each domain has its own reset, which passes a two-flop synchronizer of its
+own clock. The pixel synchronizer (``rst_n``) has no asynchronous reset, so
+its output asserts on the second rising edge of ``clk`` after the pin falls
+and releases on the second rising edge after the pin rises. It gates the
+stream ports, which the neighbours sample on ``clk``, so these must change
+only after a clock edge. The ring synchronizer (``ring_rst_n``) asserts with
+the pin and releases on the second rising edge of ``ring_clk`` after the pin
+rises. Every other flop is reset synchronously from its synchronizer output,
+because the kit's scan flops have no reset pin, so both clocks must run
+during a reset. In scan mode the synchronizers are bypassed and the resets
+come from the pins.
 
 A pixel reset alone empties the pipeline, the delay pointers and the
 schedule, and returns both pixel-side table copies to their reset values.
@@ -272,8 +279,11 @@ A ring reset alone returns the shadow to its reset values, clears a pending
 commit and drops ring beats while it lasts. The pixel side keeps its copies.
 
 No port accepts a transfer while the logic behind it is in reset.
-``s_axis_tready`` and ``m_axis_tvalid`` are gated by the pixel synchronizer
-output, so no handshake completes in the cycle in which ``rst_n`` falls.
+``s_axis_tready`` and ``m_axis_tvalid`` are the AND of a register and the
+pixel synchronizer output, so they fall on the same clk edge at which the
+reset reaches the pixel logic. A handshake at one of the two edges before it
+is an ordinary transfer, and the beat is then lost with the rest of the
+pipeline.
 
 Units
 -----

@@ -14,8 +14,9 @@ set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
 
-  # Only the reset synchronizers have an asynchronous reset, and no scan flop has one
-  if {[string match DFFASR* $master_name]} {
+  # The reset synchronizers stay unscanned. The ring one has an asynchronous
+  # reset, which no scan flop has, and the pixel one is found by name.
+  if {[string match DFFASR* $master_name] || [string match *reset_sync.stage* [$inst getName]]} {
     incr kept
     continue
   }
@@ -46,4 +47,4 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SI] connect $output_net
   incr swapped
 }
-utl::info FLW 911 "scan swap: $swapped flops swapped, $kept with asynchronous reset kept"
+utl::info FLW 911 "scan swap: $swapped flops swapped, $kept reset synchronizer stages kept"

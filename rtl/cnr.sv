@@ -38,7 +38,11 @@ module cnr (
   logic pixel_rst_n;
   logic ring_sync_rst_n;
 
-  cnr_reset_sync u_reset_sync (
+  // The pixel reset asserts on a clk edge as well, because it gates
+  // s_axis_tready and m_axis_tvalid, which the neighbours sample on clk
+  cnr_reset_sync #(
+    .ASSERT_ASYNC (1'b0)
+  ) u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),

@@ -1,7 +1,9 @@
 // Input stream unit. A beat passes a port register, a counting stage and an
-// output register. The count against the geometry of the frame's own table
-// copy decides the framing, and TUSER and TLAST are only compared with it.
-// frame_start leaves the counting stage, one cycle ahead of the pixel.
+// output register. A frame starts only at a beat with TUSER, and beats
+// between frames without it are discarded. Inside a frame the count against
+// the geometry of the frame's own table copy decides the framing, and TUSER
+// and TLAST are only compared with it. frame_start leaves the counting stage,
+// one cycle ahead of the pixel.
 module cnr_input (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -86,10 +88,12 @@ module cnr_input (
   logic row_last;
   logic frame_last;
   logic mismatch;
+  logic take;
 
   assign row_last = (next_col[8:3] == last_col_div8) && (next_col[2:0] == 3'd7);
   assign frame_last = row_last && (next_row[11:3] == last_row_div8) && (next_row[2:0] == 3'd7);
   assign mismatch = (port_user != next_first) || (port_last != row_last);
+  assign take = port_valid && (port_user || !next_first);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,7 +101,7 @@ module cnr_input (
       next_row <= 12'd0;
       next_first <= 1'b1;
       next_parity <= 1'b0;
-    end else if (port_valid) begin
+    end else if (take) begin
       next_first <= frame_last;
       if (row_last) begin
         next_col <= 9'd0;
@@ -129,9 +133,9 @@ module cnr_input (
       frame_start <= 1'b0;
       framing_mismatch <= 1'b0;
     end else begin
-      counted_valid <= port_valid;
-      frame_start <= port_valid && next_first;
-      framing_mismatch <= port_valid && mismatch;
+      counted_valid <= take;
+      frame_start <= take && next_first;
+      framing_mismatch <= take && mismatch;
     end
   end
 

@@ -1,22 +1,33 @@
-module cnr_reset_sync (
+module cnr_reset_sync #(
+  parameter bit ASSERT_ASYNC = 1'b1
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
   output logic rst_sync_n
 );
 
-  // Asserted with rst_n, released on the second clock edge after it.
-  // These two flops are the only ones with an asynchronous reset, and they
-  // stay out of the scan chains.
+  // Released on the second clock edge after rst_n rises. With ASSERT_ASYNC
+  // the output also asserts with rst_n, and these two flops are the only ones
+  // with an asynchronous reset. Without it the assertion is synchronized too,
+  // so that outputs gated by rst_sync_n change only after a clock edge. The
+  // stages stay out of the scan chains in both forms.
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
+  if (ASSERT_ASYNC) begin : g_async_assert
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
+      end else begin
+        stage1 <= 1'b1;
+        stage2 <= stage1;
+      end
+    end
+  end else begin : g_sync_assert
+    always_ff @(posedge clk) begin
+      stage1 <= rst_n;
       stage2 <= stage1;
     end
   end

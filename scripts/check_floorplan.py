@@ -309,7 +309,8 @@ def loads_past_buffers(net):
 
 
 def check_scan(block, stage):
-    plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFF[HL]QN", inst.getMaster().getName())]
+    plain = [inst.getName() for inst in block.getInsts()
+             if re.match(r"DFF[HL]QN", inst.getMaster().getName()) and "reset_sync.stage" not in inst.getName()]
     scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
     verdict("scan_swap", not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain flops {plain[:3]}")
     if stage != "placed":

@@ -75,11 +75,11 @@ to = ["u_table_set.tables_even", "u_table_set.tables_odd"]
 reason = "the ring node holds the shadow still while its commit request is high, and the table set loads a copy only when the synchronized request is high"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
-to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+to = ["u_reset_sync.stage1"]
 modes = ["func"]
-reason = "the pixel reset pin, asserted asynchronously and released through its two-flop synchronizer"
+reason = "the pixel reset pin, asserted and released through its two-flop synchronizer, so that the stream ports it gates change only after a clk edge"
 
 [[crossing]]
 scheme = "reset"
