@@ -16,24 +16,53 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place unit check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
+.PHONY: synth floorplan place cts route finish unit check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
+
+# Each stage runs again only when the content of its inputs, or the result of
+# the stage before it, changes. A new checkout keeps its stages this way, while
+# the flow's own rules would go by the files' dates and redo everything.
+STAMPS = $(WORK_HOME)/stamps
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk constraints/cnr_flow.sdc constraints/cnr_interfaces.sdc
+FLOORPLAN_INPUTS = flow/floorplan.py flow/place_pins.tcl flow/scan_swap.tcl flow/place_macros.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/connect_supplies.tcl
+CTS_INPUTS = flow/backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl
+ROUTE_INPUTS = flow/backend.mk
+FINISH_INPUTS = flow/backend.mk flow/final_report_prepare.tcl
+
+# $(1) stage, $(2) stamp of the stage before, $(3) inputs, $(4) commands of the stage
+define stage
+	@mkdir -p $(STAMPS)
+	@cat $(2) $(3) | sha256sum > $(STAMPS)/$(1).want
+	@if cmp -s $(STAMPS)/$(1).want $(STAMPS)/$(1); then echo "$(1): inputs unchanged, results kept"; \
+	else rm -f $(STAMPS)/$(1) && $(4) && mv $(STAMPS)/$(1).want $(STAMPS)/$(1); fi
+endef
 
 synth:
-	$(ORFS) synth
+	$(call stage,synth,,$(SYNTH_INPUTS),$(ORFS) clean_synth synth)
 
-# The outline follows the synthesized area, and a new outline restarts the floorplan
+# The outline follows the synthesized area
 floorplan: synth
 	python3 flow/floorplan.py --stat $(REPORTS)/synth_stat.txt \
 		--out $(WORK_HOME)/floorplan.mk --record $(WORK_HOME)/floorplan.json
-	if [ $(WORK_HOME)/floorplan.mk -nt $(RESULTS)/2_1_floorplan.odb ]; then $(ORFS) clean_floorplan; fi
-	$(ORFS) floorplan
+	$(call stage,floorplan,$(STAMPS)/synth,$(FLOORPLAN_INPUTS) $(WORK_HOME)/floorplan.mk,$(ORFS) clean_floorplan do-floorplan)
 
 place: floorplan
-	$(ORFS) place
+	$(call stage,place,$(STAMPS)/floorplan,$(PLACE_INPUTS),$(ORFS) clean_place do-place)
+
+cts: place
+	$(call stage,cts,$(STAMPS)/place,$(CTS_INPUTS),$(ORFS) clean_cts do-cts)
+
+route: cts
+	$(call stage,route,$(STAMPS)/cts,$(ROUTE_INPUTS),$(ORFS) clean_route do-route)
+
+# Final report with extraction and drop analysis, then the merged GDS
+finish: route
+	$(call stage,finish,$(STAMPS)/route,$(FINISH_INPUTS),$(ORFS) clean_finish do-finish do-gds)
 
 clean-place:
 	$(ORFS) clean_floorplan clean_place
-	rm -f $(WORK_HOME)/floorplan.mk $(WORK_HOME)/floorplan.json
+	rm -f $(WORK_HOME)/floorplan.mk $(WORK_HOME)/floorplan.json $(STAMPS)/floorplan $(STAMPS)/place
 
 # CI checks on the placed database, one session for each sign-off mode
 CHECKS = $(WORK_HOME)/checks

@@ -65,7 +65,7 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[8]}]
 # Resets
 set pixel_period [get_property [get_clocks clk] period]
 set ring_period [get_property [get_clocks ring_clk] period]
-# rst_n is asynchronous and released through a two-flop synchronizer, so its delay
+# rst_n is asynchronous and passes a two-flop synchronizer, so its delay
 # is only bounded, to one period of its own domain
 set_max_delay $pixel_period -ignore_clock_latency -from [get_ports rst_n]
 # The asynchronous reset has no hold requirement against clk
