@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
 
   # The reset synchronizers stay unscanned. The ring one has an asynchronous
   # reset, which no scan flop has, and the pixel one is found by name.
-  if {[string match DFFASR* $master_name] || [string match *reset_sync.stage* [$inst getName]]} {
+  if {[string match DFFASR* $master_name] || [regexp {^u_(ring_)?reset_sync\.stage} [$inst getName]]} {
     incr kept
     continue
   }

@@ -310,7 +310,7 @@ def loads_past_buffers(net):
 
 def check_scan(block, stage):
     plain = [inst.getName() for inst in block.getInsts()
-             if re.match(r"DFF[HL]QN", inst.getMaster().getName()) and "reset_sync.stage" not in inst.getName()]
+             if re.match(r"DFF[HL]QN", inst.getMaster().getName()) and not re.match(r"u_(ring_)?reset_sync\.stage", inst.getName())]
     scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
     verdict("scan_swap", not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain flops {plain[:3]}")
     if stage != "placed":
