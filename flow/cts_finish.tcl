@@ -1,24 +1,30 @@
 # Clock tree, after the tree builder
 
-# Each SRAM takes the leaf clock net of the flop that drives its address, so
-# the SRAM and its staging flops share one tree buffer and hold at the SRAM
-# inputs only has to cover the SRAM's own hold time.
+# Each SRAM takes the leaf clock net of a flop that drives its address, found
+# breadth first through the address logic, so the SRAM and its staging flops
+# share one tree buffer and hold at the SRAM inputs only has to cover the
+# SRAM's own hold time.
 proc driving_flop {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set driver [$iterm getInst]
-      if {[$driver findITerm CLK] ne "NULL"} {
-        return $driver
-      }
-      if {[regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-        set next [[$driver findITerm A] getNet]
+  set front [list $net]
+  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        if {[$driver findITerm CLK] ne "NULL"} {
+          return $driver
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
       }
     }
-    set net $next
+    set front $next
   }
   return "NULL"
 }
