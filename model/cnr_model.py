@@ -288,6 +288,10 @@ def unpack_beats(beats, width, height):
     return beats & 0x3FF, (beats >> 10) & 0x3FF, (beats >> 20) & 0x3FF
 
 
+TUSER = 1 << 33
+TLAST = 1 << 32
+
+
 def table_set_of_frame(table_sets_by_frame, frame):
     if isinstance(table_sets_by_frame, dict):
         in_force = max(f for f in table_sets_by_frame if f <= frame)
@@ -295,39 +299,98 @@ def table_set_of_frame(table_sets_by_frame, frame):
     return table_sets_by_frame[min(frame, len(table_sets_by_frame) - 1)]
 
 
-def frame_starts(beat_count, table_sets_by_frame):
-    """First beat index of each frame of a stream, counted by the programmed geometry."""
-    starts = []
-    position = 0
-    while position < beat_count:
-        tables = table_set_of_frame(table_sets_by_frame, len(starts))
-        starts.append(position)
-        position += tables["width"] * tables["height"]
-    if position != beat_count:
-        raise ValueError(f"stream ends inside frame {len(starts) - 1}")
-    return starts
+def frame_stream(beats, table_sets_by_frame, resets=(), whole=True):
+    """The frames that the block makes of a beat stream, as the geometry section gives them.
 
+    A frame starts only at a beat with TUSER, and between frames every other
+    beat is discarded. Inside a frame the block takes width * height beats
+    whatever their flags, and counts each beat whose flags differ from the
+    count once.
 
-def process_stream(beats, table_sets_by_frame):
-    """Frames a beat stream by the programmed geometry and processes each frame.
+    table_sets_by_frame is a list with the set of each frame (the last one
+    stays in force), or a dict from the frame at which a commit is taken to
+    the committed set. resets holds, for each pixel reset, the index of the
+    beat offered when it falls. The frame in progress is then lost with the
+    pipeline, the mismatch count clears, and with a dict the frames after the
+    reset run on reset values until the next commit.
 
-    beats holds integers with TUSER in bit 33, TLAST in bit 32 and TDATA below.
-    table_sets_by_frame is a list with the set of each frame (the last one stays
-    in force for later frames), or a dict from the frame at which a set takes
-    effect to the set. Returns the output beats and the framing mismatch count.
+    Returns a list of (first beat, end beat, tables, complete) for each frame
+    started, and the mismatch count since the last reset. Unless whole is
+    cleared, the stream must not end inside a frame.
     """
     beats = np.asarray(beats, dtype=np.int64)
-    output = []
+    pending_resets = sorted(resets)
+    frames = []
     mismatches = 0
-    for frame, start in enumerate(frame_starts(len(beats), table_sets_by_frame)):
-        tables = table_set_of_frame(table_sets_by_frame, frame)
+    in_force = default_tables()
+    after_reset = False
+    frame_end = None
+    index = 0
+    while index < len(beats):
+        if pending_resets and index >= pending_resets[0]:
+            pending_resets.pop(0)
+            if frame_end is not None:
+                frames[-1][3] = False
+                frame_end = None
+            mismatches = 0
+            after_reset = True
+        beat = int(beats[index])
+        if frame_end is None:
+            if not beat & TUSER:
+                index += 1
+                continue
+            frame = len(frames)
+            if isinstance(table_sets_by_frame, dict):
+                if frame in table_sets_by_frame:
+                    in_force = table_sets_by_frame[frame]
+                elif after_reset:
+                    in_force = default_tables()
+            else:
+                in_force = table_set_of_frame(table_sets_by_frame, frame)
+            after_reset = False
+            frame_end = index + in_force["width"] * in_force["height"]
+            frames.append([index, frame_end, in_force, True])
+
+        # flags against the count
+        position = index - frames[-1][0]
+        width = frames[-1][2]["width"]
+        user = position == 0
+        last = position % width == width - 1
+        if bool(beat & TUSER) != user or bool(beat & TLAST) != last:
+            mismatches += 1
+        index += 1
+        if index == frame_end:
+            frame_end = None
+    if frame_end is not None and whole:
+        raise ValueError(f"stream ends inside frame {len(frames) - 1}")
+    return [tuple(frame) for frame in frames], mismatches
+
+
+def frame_starts(beats, table_sets_by_frame, resets=()):
+    """First beat index of each frame that the block starts."""
+    frames, _ = frame_stream(beats, table_sets_by_frame, resets)
+    return [first for first, _, _, _ in frames]
+
+
+def process_stream(beats, table_sets_by_frame, resets=()):
+    """Frames a beat stream as the block does and processes each frame.
+
+    beats holds integers with TUSER in bit 33, TLAST in bit 32 and TDATA below,
+    and the other arguments are those of frame_stream. A frame that a pixel
+    reset cuts is processed from the beats that the source sends for it, so
+    that the part of its output that leaves before the reset can be compared.
+    Returns the output beats and the framing mismatch count since the last
+    reset.
+    """
+    beats = np.asarray(beats, dtype=np.int64)
+    frames, mismatches = frame_stream(beats, table_sets_by_frame, resets)
+    output = []
+    for first, end, tables, _ in frames:
         width = tables["width"]
         height = tables["height"]
-        frame_beats = beats[start:start + width * height]
-        zero = np.zeros((height, width), dtype=np.int64)
-        expected_flags = pack_beats(zero, zero, zero) >> 32
-        mismatches += int(np.count_nonzero(((frame_beats >> 32) & 3) != expected_flags))
-        y, u, v = unpack_beats(frame_beats, width, height)
+        if end > len(beats):
+            raise ValueError(f"the source sends too few beats for the frame at beat {first}")
+        y, u, v = unpack_beats(beats[first:end], width, height)
         y_out, u_out, v_out = process_frame(y, u, v, tables)
         output.append(pack_beats(y_out, u_out, v_out))
     output_beats = np.concatenate(output) if output else np.zeros(0, dtype=np.int64)

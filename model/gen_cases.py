@@ -116,40 +116,53 @@ def smooth_tables(width, height):
 # case assembly
 
 def corrupt_framing(beats):
-    """Wrong flags on five beats of three 64 x 32 frames, one beat with both wrong."""
+    """Five beats with wrong flags inside frames, and a frame without TUSER.
+
+    Frame 3 has no TUSER, so the block discards it whole with its extra
+    TLAST, which is not counted. The beat with both flags wrong counts once.
+    """
     beats = beats.copy()
-    beats[2048] &= ~TUSER                 # frame 1 starts without TUSER
     beats[1000] |= TUSER                  # extra TUSER inside frame 0
-    beats[4096 + 5 * 64 + 63] &= ~TLAST   # frame 2, row 5 ends without TLAST
     beats[2048 + 700] |= TLAST            # extra TLAST inside a row of frame 1
+    beats[4096 + 5 * 64 + 63] &= ~TLAST   # frame 2, row 5 ends without TLAST
     beats[4096 + 1500] |= TUSER | TLAST   # both flags wrong, counted once
+    beats[6144] &= ~TUSER                 # frame 3 starts without TUSER
+    beats[6144 + 300] |= TLAST            # inside the discarded frame 3
+    beats[8192 + 63] &= ~TLAST            # frame 4, row 0 ends without TLAST
     return beats, 5
 
 
 def build_case(name, frames, writes_by_frame, corrupt=None, statistics_frames=()):
-    """frames: list of (y, u, v); writes_by_frame: {frame: [(address, data)]}."""
+    """Writes one case from the source's frames, a list of (y, u, v).
+
+    writes_by_frame maps a frame that the block starts to the ring writes
+    committed for it. corrupt changes the beat stream and returns it with the
+    mismatch count it plans.
+    """
     shadow = model.default_tables()
-    table_sets = []
+    commits = {}
     ring = []
-    for frame in range(len(frames)):
-        for address, data in writes_by_frame.get(frame, []):
+    for frame in sorted(writes_by_frame):
+        for address, data in writes_by_frame[frame]:
             shadow = model.apply_write(shadow, address, data)
             ring.append((frame << 32) | model.ring_write_beat(address, data))
-        table_sets.append(shadow)
-
-    for frame, (y, _, _) in enumerate(frames):
-        tables = table_sets[frame]
-        if y.shape != (tables["height"], tables["width"]):
-            raise ValueError(f"{name}: frame {frame} does not match its geometry")
+        commits[frame] = shadow
 
     beats = np.concatenate([model.pack_beats(*frame) for frame in frames])
     planned_mismatches = 0
     if corrupt is not None:
         beats, planned_mismatches = corrupt(beats)
-    output, mismatches = model.process_stream(beats, table_sets)
+    block_frames, mismatches = model.frame_stream(beats, commits)
     if mismatches != planned_mismatches:
         raise ValueError(f"{name}: {mismatches} framing mismatches, {planned_mismatches} planned")
-    starts = model.frame_starts(len(beats), table_sets)
+    if corrupt is None:
+        for frame, (y, _, _) in enumerate(frames):
+            tables = block_frames[frame][2]
+            if y.shape != (tables["height"], tables["width"]):
+                raise ValueError(f"{name}: frame {frame} does not match its geometry")
+
+    output, _ = model.process_stream(beats, commits)
+    starts = [first for first, _, _, _ in block_frames]
 
     directory = os.path.join(CASES_DIRECTORY, name)
     os.makedirs(directory, exist_ok=True)
@@ -157,18 +170,18 @@ def build_case(name, frames, writes_by_frame, corrupt=None, statistics_frames=()
     write_lines(os.path.join(directory, "output.hex"), (f"{beat:09x}" for beat in output))
     # an empty file upsets $readmemh, so a case without writes gets one unused zero line
     write_lines(os.path.join(directory, "ring.hex"), (f"{beat:010x}" for beat in (ring or [0])))
-    counts = [len(beats), len(output), len(ring), len(frames), mismatches % 256] + starts
+    counts = [len(beats), len(output), len(ring), len(block_frames), mismatches % 256] + starts
     write_lines(os.path.join(directory, "count.hex"), (f"{count:08x}" for count in counts))
 
-    geometry = " ".join(f"{tables['width']}x{tables['height']}" for tables in table_sets)
+    geometry = " ".join(f"{tables['width']}x{tables['height']}" for _, _, tables, _ in block_frames)
     writes = " ".join(f"f{frame}:{len(writes_by_frame[frame])}" for frame in sorted(writes_by_frame))
     extra = ""
     for frame in statistics_frames:
         statistics = {}
-        model.process_frame(*frames[frame], table_sets[frame], statistics)
+        model.process_frame(*frames[frame], block_frames[frame][2], statistics)
         extra += f" zero sums f{frame}: " + " ".join(
             f"{key.replace('_zero_sums_', ' L')}={value}" for key, value in sorted(statistics.items()))
-    print(f"{name}: {len(frames)} frames {geometry}, {len(beats)} beats, "
+    print(f"{name}: {len(frames)} source frames, {len(block_frames)} frames {geometry}, {len(beats)} beats, "
           f"ring writes {writes or 'none'}, mismatches {mismatches}{extra}")
 
 
@@ -215,7 +228,7 @@ def main():
                {0: changed_writes(model.default_tables(), geometry_tables(64, 4096))})
 
     rng = np.random.default_rng(20240107)
-    build_case("framing", [synthetic_frame(64, 32, rng) for _ in range(3)],
+    build_case("framing", [synthetic_frame(64, 32, rng) for _ in range(5)],
                {0: changed_writes(model.default_tables(), geometry_tables(64, 32))},
                corrupt=corrupt_framing)
 

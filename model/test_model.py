@@ -199,24 +199,82 @@ def test_non_chroma_sites_ignored():
     assert all(np.array_equal(a, b) for a, b in zip(reference, changed))
 
 
-def test_stream_framing_follows_geometry():
+def two_frames():
     tables = model.default_tables()
     tables["width"], tables["height"] = 64, 32
     rng = np.random.default_rng(6)
-    frames = [tuple(rng.integers(0, 1024, (32, 64)) for _ in range(3)) for _ in range(2)]
-    beats = np.concatenate([model.pack_beats(*frame) for frame in frames])
+    frames = [tuple(rng.integers(0, 1024, (32, 64)) for _ in range(3)) for _ in range(3)]
+    return tables, frames, np.concatenate([model.pack_beats(*frame) for frame in frames])
+
+
+def test_stream_framing_follows_geometry():
+    tables, _, beats = two_frames()
     clean, mismatches = model.process_stream(beats, [tables])
     assert mismatches == 0
-    assert len(clean) == 2 * 64 * 32
+    assert len(clean) == 3 * 64 * 32
     corrupted = beats.copy()
-    corrupted[2048] &= ~(1 << 33)                 # missing TUSER
     corrupted[100] |= 1 << 33                     # extra TUSER
     corrupted[63] &= ~(1 << 32)                   # missing TLAST
     corrupted[70] |= (1 << 32) | (1 << 33)        # both flags wrong, one beat
+    corrupted[2048 + 5] |= 1 << 32                # extra TLAST
     output, mismatches = model.process_stream(corrupted, [tables])
     assert mismatches == 4, mismatches
     assert np.array_equal(output, clean)
-    assert model.frame_starts(len(beats), [tables]) == [0, 2048]
+    assert model.frame_starts(beats, [tables]) == [0, 2048, 4096]
+
+
+def test_frame_without_tuser_is_discarded():
+    tables, _, beats = two_frames()
+    clean, _ = model.process_stream(beats, [tables])
+    corrupted = beats.copy()
+    corrupted[2048] &= ~(1 << 33)
+    corrupted[2048 + 9] |= 1 << 32                # not counted, the frame is discarded
+    output, mismatches = model.process_stream(corrupted, [tables])
+    assert mismatches == 0
+    assert model.frame_starts(corrupted, [tables]) == [0, 4096]
+    assert np.array_equal(output, np.concatenate([clean[:2048], clean[4096:]]))
+    # beats before the first TUSER are discarded too
+    output, mismatches = model.process_stream(beats[5:], [tables])
+    assert mismatches == 0 and np.array_equal(output, clean[2048:])
+
+
+def test_lost_beat_ends_frame_on_next_first_beat():
+    tables, frames, beats = two_frames()
+    clean, _ = model.process_stream(beats, [tables])
+    damaged = np.delete(beats, 2047)
+    output, mismatches = model.process_stream(damaged, [tables])
+    assert mismatches == 1, mismatches
+    assert model.frame_starts(damaged, [tables]) == [0, 4095]
+    assert len(output) == 2 * 2048
+    # the damaged frame ends on the first beat of frame 1, and frame 2 is in step
+    y = frames[0][0].copy()
+    y[31, 63] = frames[1][0][0, 0]
+    assert np.array_equal(output[:2048] & 0x3FF, y.reshape(-1))
+    assert np.array_equal(output[2048:], clean[4096:])
+    # a beat lost inside a row shifts every later row end, two mismatches a row
+    damaged = np.delete(beats, 10 * 64 + 20)
+    _, mismatches = model.process_stream(damaged, [tables])
+    assert mismatches == 2 * 21 + 2, mismatches
+
+
+def test_pixel_reset_cuts_frame():
+    tables, _, beats = two_frames()
+    committed = {0: tables}
+    clean, _ = model.process_stream(beats, committed)
+    frames, _ = model.frame_stream(beats, committed, resets=[2048 + 1000], whole=False)
+    assert [(first, complete) for first, _, _, complete in frames] == [(0, True), (2048, False), (4096, True)]
+    # after the reset the frame runs on reset values, 512 x 32, until a commit
+    assert frames[1][2] is tables and frames[2][2] == model.default_tables()
+    with_commit = {0: tables, 2: tables}
+    corrupted = beats.copy()
+    corrupted[300] |= 1 << 33
+    frames, mismatches = model.frame_stream(corrupted, with_commit, resets=[2048 + 1000])
+    assert frames[2][2] is tables
+    assert mismatches == 0, mismatches
+    _, mismatches = model.frame_stream(corrupted[:2048 + 1000], with_commit, whole=False)
+    assert mismatches == 1, mismatches
+    output, _ = model.process_stream(beats, with_commit, resets=[2048 + 1000])
+    assert np.array_equal(output, clean)
 
 
 # committed case files
@@ -239,23 +297,21 @@ def test_case_files_match_model():
         beats = read_hex(os.path.join(directory, "input.hex"))
         expected = read_hex(os.path.join(directory, "output.hex"))
         ring = read_hex(os.path.join(directory, "ring.hex"))[:counts[2]]
-        frames = counts[3]
         assert counts[0] == len(beats) and counts[1] == len(expected), name
         assert all(beat >> 34 == 0 and (beat >> 30) & 3 == 0 for beat in beats + expected), name
 
         shadow = model.default_tables()
-        table_sets = []
-        for frame in range(frames):
-            for word in ring:
-                if word >> 32 == frame:
-                    request = word & 0xFFFFFFFF
-                    assert request >> 26 == 0b010000, f"{name}: {request:08x} is not a write request"
-                    shadow = model.apply_write(shadow, (request >> 16) & 0x3FF, request & 0xFFFF)
-            table_sets.append(shadow)
-        output, mismatches = model.process_stream(beats, table_sets)
+        commits = {}
+        for word in ring:
+            request = word & 0xFFFFFFFF
+            assert request >> 26 == 0b010000, f"{name}: {request:08x} is not a write request"
+            shadow = model.apply_write(shadow, (request >> 16) & 0x3FF, request & 0xFFFF)
+            commits[word >> 32] = shadow
+        output, mismatches = model.process_stream(beats, commits)
         assert output.tolist() == expected, f"{name}: output differs"
         assert mismatches % 256 == counts[4], name
-        assert model.frame_starts(len(beats), table_sets) == counts[5:], name
+        assert model.frame_starts(beats, commits) == counts[5:], name
+        assert counts[3] == len(counts) - 5, name
 
 
 # independent scalar reading of the specification

@@ -108,7 +108,11 @@ module cnr_tb;
   longint clock_cycle;
   longint progress_cycle;
   int pixel_release_edges;
+  int pixel_fall_edges;
   bit pixel_reset_now;
+  realtime last_rise_time;
+  int fall_edge_inputs;
+  int fall_edge_outputs;
   bit pixel_checking;
   bit release_check_armed;
   bit source_active;
@@ -678,16 +682,32 @@ module cnr_tb;
     stall_release_cycle = clock_cycle;
   endtask
 
+  // The pixel reset reaches the logic at the second rising edge after rst_n
+  // falls, so beats still move at the first two, and leaves it at the second
+  // rising edge after rst_n rises.
   always @(posedge clk) begin
     logic [33:0] beat;
     logic [33:0] expected;
+    last_rise_time = $realtime;
     clock_cycle = clock_cycle + 1;
-    pixel_reset_now = !rst_n || pixel_release_edges < 2;
+    pixel_reset_now = rst_n ? (pixel_release_edges < 2) : (pixel_fall_edges >= 2);
     if (!rst_n) begin
       pixel_release_edges = 0;
+      if (pixel_fall_edges < 2) begin
+        pixel_fall_edges = pixel_fall_edges + 1;
+        if (pixel_checking && s_axis_tvalid && s_axis_tready) begin
+          fall_edge_inputs = fall_edge_inputs + 1;
+        end
+        if (pixel_checking && m_axis_tvalid && m_axis_tready) begin
+          fall_edge_outputs = fall_edge_outputs + 1;
+        end
+      end
     end
-    else if (pixel_release_edges < 2) begin
-      pixel_release_edges = pixel_release_edges + 1;
+    else begin
+      pixel_fall_edges = 0;
+      if (pixel_release_edges < 2) begin
+        pixel_release_edges = pixel_release_edges + 1;
+      end
     end
 
     // Input handshake
@@ -832,6 +852,15 @@ module cnr_tb;
     end
     else begin
       m_axis_tready <= random_chance(sink_random, ready_percent);
+    end
+  end
+
+  // The stream ports are registers gated by the synchronized pixel reset, so
+  // they may change only at a rising clk edge, whatever the phase of rst_n
+  always @(s_axis_tready or m_axis_tvalid) begin
+    if (pixel_checking && $realtime != last_rise_time) begin
+      fail($sformatf("s_axis_tready (now %0d) or m_axis_tvalid (now %0d) changed %0.3f ns after the last rising clk edge",
+                     s_axis_tready, m_axis_tvalid, $realtime - last_rise_time));
     end
   end
 
@@ -1080,7 +1109,8 @@ module cnr_tb;
   endtask
 
   // Pixel reset in mid-traffic. Case commits runs into frame 1, and case
-  // reset_pixel must then come out exactly on the reset tables.
+  // reset_pixel must then come out exactly on the reset tables. Beats of
+  // case commits still move at the two edges after the fall.
   task automatic pixel_reset_in_traffic();
     logic [31:0] response;
     int wait_cycles;
@@ -1111,9 +1141,13 @@ module cnr_tb;
     end
     rst_n = 1'b0;
     model_pixel_reset();
+    fall_edge_inputs = 0;
+    fall_edge_outputs = 0;
     $display("pixel reset asserted at cycle %0d with input beat %0d and output beat %0d", clock_cycle,
              input_index, output_index);
     pixel_cycles(3);
+    $display("  %0d input and %0d output beats moved at the two edges after the fall", fall_edge_inputs,
+             fall_edge_outputs);
     load_case("reset_pixel");
     schedule_done = 1'b0;
     start_stream(input_total, 100, 100);
@@ -1316,7 +1350,11 @@ module cnr_tb;
     clock_cycle = 0;
     progress_cycle = 0;
     pixel_release_edges = 0;
+    pixel_fall_edges = 0;
     pixel_reset_now = 1'b1;
+    last_rise_time = 0.0;
+    fall_edge_inputs = 0;
+    fall_edge_outputs = 0;
     pixel_checking = 1'b0;
     release_check_armed = 1'b0;
     source_active = 1'b0;
