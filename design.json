@@ -71,12 +71,13 @@
       "+test=pixel_reset",
       "+test=ring_reset",
       "+test=commits",
-      "+test=min_geometry",
       "+test=max_height",
       "+test=framing",
       "+test=ring",
-      "+test=zero_weight",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=table_copies",
+      "+test=resync",
+      "+test=ring_commit"
     ]
   },
   "spec": "doc/specification.rst",

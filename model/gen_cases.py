@@ -115,6 +115,11 @@ def smooth_tables(width, height):
 
 # case assembly
 
+def full_writes(tables):
+    """Ring writes of every table entry, in address order."""
+    return sorted(model.table_registers(tables).items())
+
+
 def corrupt_framing(beats):
     """Five beats with wrong flags inside frames, and a frame without TUSER.
 
@@ -132,12 +137,17 @@ def corrupt_framing(beats):
     return beats, 5
 
 
-def build_case(name, frames, writes_by_frame, corrupt=None, statistics_frames=()):
+def build_case(name, frames, writes_by_frame, corrupt=None, statistics_frames=(), events=()):
     """Writes one case from the source's frames, a list of (y, u, v).
 
     writes_by_frame maps a frame that the block starts to the ring writes
     committed for it. corrupt changes the beat stream and returns it with the
-    mismatch count it plans.
+    mismatch count it plans. events are (kind, phase, beat, planned count) for
+    the bench: 1 reads the mismatch count, 2 is a pixel reset, 3 turns the
+    full-rate check on (phase 1) or off (phase 0), and 4 is a ring reset that
+    clears the commit of the frame starting at the beat, whose first beat moves
+    phase - 8 clk edges after it. output_kept.hex then gives the output with
+    each such frame on the set of the frame before.
     """
     shadow = model.default_tables()
     commits = {}
@@ -152,16 +162,32 @@ def build_case(name, frames, writes_by_frame, corrupt=None, statistics_frames=()
     planned_mismatches = 0
     if corrupt is not None:
         beats, planned_mismatches = corrupt(beats)
-    block_frames, mismatches = model.frame_stream(beats, commits)
+    resets = [beat for kind, _, beat, _ in events if kind == 2]
+    block_frames, mismatches = model.frame_stream(beats, commits, resets)
     if mismatches != planned_mismatches:
         raise ValueError(f"{name}: {mismatches} framing mismatches, {planned_mismatches} planned")
-    if corrupt is None:
+    if corrupt is None and not resets:
         for frame, (y, _, _) in enumerate(frames):
             tables = block_frames[frame][2]
             if y.shape != (tables["height"], tables["width"]):
                 raise ValueError(f"{name}: frame {frame} does not match its geometry")
 
-    output, _ = model.process_stream(beats, commits)
+    # A reset must cut a frame with the two beats that still move after it falls
+    for reset in resets:
+        inside = [first < reset and reset + 2 < end for first, end, _, _ in block_frames]
+        if not any(inside):
+            raise ValueError(f"{name}: the pixel reset at beat {reset} does not fall inside a frame")
+
+    event_lines = []
+    for kind, phase, beat, planned in events:
+        count = 0
+        if kind == 1:
+            _, count = model.frame_stream(beats[:beat], commits, [r for r in resets if r < beat], whole=False)
+            if count != planned:
+                raise ValueError(f"{name}: {count} mismatches at beat {beat}, {planned} planned")
+        event_lines.append(f"{kind:02x}{phase:02x}{count % 256:02x}{beat:08x}")
+
+    output, _ = model.process_stream(beats, commits, resets)
     starts = [first for first, _, _, _ in block_frames]
 
     directory = os.path.join(CASES_DIRECTORY, name)
@@ -172,6 +198,16 @@ def build_case(name, frames, writes_by_frame, corrupt=None, statistics_frames=()
     write_lines(os.path.join(directory, "ring.hex"), (f"{beat:010x}" for beat in (ring or [0])))
     counts = [len(beats), len(output), len(ring), len(block_frames), mismatches % 256] + starts
     write_lines(os.path.join(directory, "count.hex"), (f"{count:08x}" for count in counts))
+    if event_lines:
+        write_lines(os.path.join(directory, "events.hex"), event_lines)
+    ring_resets = [beat for kind, _, beat, _ in events if kind == 4]
+    kept_frames = [frame for frame, (first, _, _, _) in enumerate(block_frames) if first in ring_resets]
+    if len(kept_frames) != len(ring_resets):
+        raise ValueError(f"{name}: a ring reset event is not at a frame start")
+    if kept_frames:
+        kept = {frame: tables for frame, tables in commits.items() if frame not in kept_frames}
+        output_kept, _ = model.process_stream(beats, kept, resets)
+        write_lines(os.path.join(directory, "output_kept.hex"), (f"{beat:09x}" for beat in output_kept))
 
     geometry = " ".join(f"{tables['width']}x{tables['height']}" for _, _, tables, _ in block_frames)
     writes = " ".join(f"f{frame}:{len(writes_by_frame[frame])}" for frame in sorted(writes_by_frame))
@@ -181,8 +217,11 @@ def build_case(name, frames, writes_by_frame, corrupt=None, statistics_frames=()
         model.process_frame(*frames[frame], block_frames[frame][2], statistics)
         extra += f" zero sums f{frame}: " + " ".join(
             f"{key.replace('_zero_sums_', ' L')}={value}" for key, value in sorted(statistics.items()))
+    if event_lines:
+        extra += " events " + " ".join(f"{kind}@{beat}" for kind, _, beat, _ in events)
     print(f"{name}: {len(frames)} source frames, {len(block_frames)} frames {geometry}, {len(beats)} beats, "
           f"ring writes {writes or 'none'}, mismatches {mismatches}{extra}")
+    return block_frames
 
 
 def write_lines(path, lines):
@@ -242,6 +281,73 @@ def main():
                {0: changed_writes(model.default_tables(), frame0),
                 1: changed_writes(frame0, frame1, geometry=False)},
                statistics_frames=(0, 1))
+
+    # A wide frame, then narrow frames on other tables, of which the third
+    # parity-mate of the wide frame loads its copy while that one drains
+    rng = np.random.default_rng(20240109)
+    wide = random_tables(512, 32, rng)
+    narrow = [smooth_tables(64, 32)] + [random_tables(64, 32, rng) for _ in range(5)]
+    writes = {0: changed_writes(model.default_tables(), wide), 1: changed_writes(wide, narrow[0])}
+    for frame in range(3, 8):
+        writes[frame] = changed_writes(narrow[frame - 3], narrow[frame - 2])
+    build_case("table_copies", [synthetic_frame(512, 32, rng)] + [synthetic_frame(64, 32, rng) for _ in range(7)],
+               writes)
+
+    build_resync_case()
+
+    # Frame 0 and each even frame after it have a commit that a ring reset
+    # clears, so they run on either their own set or the set of the frame
+    # before, the reset values for frame 0. Full sets are written because the
+    # ring reset returns the shadow to reset values.
+    rng = np.random.default_rng(20240111)
+    offsets = [0, -3, -1, 0, 1, 2, 3, 4]
+    sets = [random_tables(512, 32, rng)] + [random_tables(64, 32, rng) for _ in range(14)]
+    frames = [synthetic_frame(512, 32, rng)] + [synthetic_frame(64, 32, rng) for _ in range(14)]
+    starts = [0] + [16384 + 2048 * frame for frame in range(14)]
+    events = [(4, offset + 8, starts[2 * trial], None) for trial, offset in enumerate(offsets)]
+    build_case("ring_commit", frames, {frame: full_writes(tables) for frame, tables in enumerate(sets)},
+               events=events)
+
+
+def build_resync_case():
+    """Lost beats, then pixel resets in the middle of frames while the source streams on.
+
+    Frame 1 loses its last beat and frame 4 a beat in row 10, so each ends on
+    the first beat of the next frame, which the block then skips. Frames 7 on
+    are 512 x 32, the reset geometry, and three pixel resets cut frames 8, 10
+    and 12 at 5%, 50% and 95% of the clk period after an edge.
+    """
+    rng = np.random.default_rng(20240110)
+    narrow = random_tables(64, 32, rng)
+    wide = [random_tables(512, 32, rng) for _ in range(2)]
+    frames = [synthetic_frame(64, 32, rng) for _ in range(7)] + [synthetic_frame(512, 32, rng) for _ in range(7)]
+    lost = [2 * 2048 - 1, 4 * 2048 + 10 * 64 + 20]
+
+    def lose_beats(beats):
+        # the count shifts by one in rows 10 to 31 of frame 4, two mismatches a row
+        return np.delete(beats, lost), 0
+
+    sizes = [2048] * 7 + [16384] * 7
+    original = np.concatenate([[0], np.cumsum(sizes)])
+    source = [int(start) - sum(1 for beat in lost if beat < start) for start in original]
+    events = [(3, 1, 0, None),
+              (1, 0, source[3] + 200, 1),
+              (3, 0, source[7], None),
+              (3, 1, source[8], None),
+              (1, 0, source[8] + 6000, 1 + 2 * 21 + 2),
+              (2, 5, source[8] + 13000, None),
+              (1, 0, source[9] + 6000, 0),
+              (2, 50, source[10] + 13000, None),
+              (2, 95, source[12] + 13000, None)]
+    # frames 2 and 5 are skipped, so the block's frames 5 and 8 are frames 7 and 10
+    writes = {0: changed_writes(model.default_tables(), narrow),
+              5: changed_writes(narrow, wide[0]),
+              8: changed_writes(wide[0], wide[1])}
+    block_frames = build_case("resync", frames, writes, corrupt=lose_beats, events=events)
+    firsts = [first for first, _, _, _ in block_frames]
+    expected = [source[frame] for frame in (0, 1, 3, 4, 6, 7, 8, 9, 10, 11, 12, 13)]
+    if firsts != expected:
+        raise ValueError(f"resync: frames start at {firsts}, planned {expected}")
 
 
 if __name__ == "__main__":

@@ -289,14 +289,18 @@ def test_case_files_match_model():
     # Bench cases are the folders with a count file; the flow keeps its own
     # bad inputs beside them
     names = sorted(name for name in os.listdir(cases) if os.path.isfile(os.path.join(cases, name, "count.hex")))
-    assert names == ["commits", "framing", "max_height", "min_geometry", "random", "reset_pixel", "workload",
-                     "zero_weight"], names
+    assert names == ["commits", "framing", "max_height", "min_geometry", "random", "reset_pixel", "resync",
+                     "ring_commit", "table_copies", "workload", "zero_weight"], names
     for name in names:
         directory = os.path.join(cases, name)
         counts = read_hex(os.path.join(directory, "count.hex"))
         beats = read_hex(os.path.join(directory, "input.hex"))
         expected = read_hex(os.path.join(directory, "output.hex"))
         ring = read_hex(os.path.join(directory, "ring.hex"))[:counts[2]]
+        events = []
+        if os.path.isfile(os.path.join(directory, "events.hex")):
+            events = read_hex(os.path.join(directory, "events.hex"))
+        resets = [event & 0xFFFFFFFF for event in events if event >> 48 == 2]
         assert counts[0] == len(beats) and counts[1] == len(expected), name
         assert all(beat >> 34 == 0 and (beat >> 30) & 3 == 0 for beat in beats + expected), name
 
@@ -307,11 +311,26 @@ def test_case_files_match_model():
             assert request >> 26 == 0b010000, f"{name}: {request:08x} is not a write request"
             shadow = model.apply_write(shadow, (request >> 16) & 0x3FF, request & 0xFFFF)
             commits[word >> 32] = shadow
-        output, mismatches = model.process_stream(beats, commits)
+        output, mismatches = model.process_stream(beats, commits, resets)
         assert output.tolist() == expected, f"{name}: output differs"
         assert mismatches % 256 == counts[4], name
-        assert model.frame_starts(beats, commits) == counts[5:], name
+        assert model.frame_starts(beats, commits, resets) == counts[5:], name
         assert counts[3] == len(counts) - 5, name
+        for event in events:
+            beat = event & 0xFFFFFFFF
+            if event >> 48 == 1:
+                _, count = model.frame_stream(beats[:beat], commits, [r for r in resets if r < beat], whole=False)
+                assert count % 256 == (event >> 32) & 0xFF, f"{name}: mismatch count at beat {beat}"
+
+        kept_path = os.path.join(directory, "output_kept.hex")
+        ring_resets = [event & 0xFFFFFFFF for event in events if event >> 48 == 4]
+        assert os.path.isfile(kept_path) == bool(ring_resets), name
+        if ring_resets:
+            # frames whose commit a ring reset clears keep the set of the frame before
+            starts = counts[5:]
+            kept = {frame: tables for frame, tables in commits.items() if starts[frame] not in ring_resets}
+            output, _ = model.process_stream(beats, kept, resets)
+            assert output.tolist() == read_hex(kept_path), f"{name}: kept output differs"
 
 
 # independent scalar reading of the specification

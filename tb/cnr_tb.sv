@@ -8,6 +8,7 @@ module cnr_tb;
   localparam int MAX_RING_BEATS = 4096;
   localparam int MAX_COUNT_WORDS = 1029;
   localparam int MAX_FRAMES = MAX_COUNT_WORDS - 5;
+  localparam int MAX_EVENTS = 64;
   localparam int NO_GATE = 32'h7fffffff;
 
   // Run limits
@@ -20,6 +21,15 @@ module cnr_tb;
   localparam int SINK_BURST_MAX = 32;
   localparam int LONG_STALL_CYCLES = 20000;
   localparam int LUMA_DELAY_PIXELS = 512 * 25;
+
+  // Case events
+  localparam int EVENT_READ_MISMATCH = 1;
+  localparam int EVENT_PIXEL_RESET = 2;
+  localparam int EVENT_FULL_RATE = 3;
+  localparam int EVENT_RING_RESET = 4;
+  localparam int PIXEL_RESET_CYCLES = 12;
+  localparam int COMMIT_LEAD_BEATS = 1500;
+  localparam int FRAME_OUTPUT_CYCLES = 20000;
 
   // Ring register map
   localparam logic [9:0] ADDRESS_BLEND_BETA = 10'h07A;
@@ -103,6 +113,11 @@ module cnr_tb;
   int mismatch_expected;
   int frame_first [MAX_FRAMES];
   int ring_first [MAX_FRAMES + 1];
+  int output_first [MAX_FRAMES + 1];
+  logic [35:0] kept_beats [MAX_BEATS];
+  bit has_kept;
+  logic [55:0] event_lines [MAX_EVENTS];
+  int event_total;
 
   // Pixel side state, updated at rising clk edges
   longint clock_cycle;
@@ -113,6 +128,8 @@ module cnr_tb;
   realtime last_rise_time;
   int fall_edge_inputs;
   int fall_edge_outputs;
+  bit output_jump_pending;
+  int output_restart_frame;
   bit pixel_checking;
   bit release_check_armed;
   bit source_active;
@@ -137,6 +154,15 @@ module cnr_tb;
   logic [33:0] output_held_beat;
   int unsigned source_random;
   int unsigned sink_random;
+
+  // Input cycle of each beat
+  int input_cycle_of [MAX_BEATS];
+
+  // Output frames checked against the committed set and the kept one
+  bit frame_primary_ok [MAX_FRAMES];
+  bit frame_kept_ok [MAX_FRAMES];
+  bit frame_mix_reported [MAX_FRAMES];
+  longint output_frame_done_cycle [MAX_FRAMES];
 
   // Sink bursts and long output stalls
   typedef enum int {STALL_NONE, STALL_HOLDING, STALL_RELEASED} stall_phase_t;
@@ -274,6 +300,8 @@ module cnr_tb;
     ring_total = 0;
     frame_total = 0;
     mismatch_expected = 0;
+    event_total = 0;
+    has_kept = 1'b0;
     case_name = "";
     append_case(name);
   endtask
@@ -354,6 +382,51 @@ module cnr_tb;
       fail($sformatf("case %s has a file shorter than its count", name));
       finish_run();
     end
+
+    // Output of the frames whose commit a ring reset may clear
+    if (file_exists({directory, "/output_kept.hex"})) begin
+      kept_beats[output_total - 1] = 36'hfffffffff;
+      $readmemh({directory, "/output_kept.hex"}, kept_beats, output_base);
+      if (kept_beats[output_total - 1] == 36'hfffffffff) begin
+        fail($sformatf("case %s has a kept output shorter than its count", name));
+        finish_run();
+      end
+      has_kept = 1'b1;
+    end
+    else begin
+      for (int i = output_base; i < output_total; i++) begin
+        kept_beats[i] = output_beats[i];
+      end
+    end
+
+    // Output frame starts, one for each frame
+    frame = frame_base;
+    for (int i = output_base; i < output_total; i++) begin
+      if (output_beats[i][33]) begin
+        if (frame < frame_total) begin
+          output_first[frame] = i;
+        end
+        frame = frame + 1;
+      end
+    end
+    output_first[frame_total] = output_total;
+    if (frame != frame_total) begin
+      fail($sformatf("case %s has %0d output frames for %0d frames", name, frame - frame_base,
+                     frame_total - frame_base));
+      finish_run();
+    end
+
+    // Events, each at an input beat
+    if (file_exists({directory, "/events.hex"})) begin
+      for (int e = event_total; e < MAX_EVENTS; e++) begin
+        event_lines[e] = '1;
+      end
+      $readmemh({directory, "/events.hex"}, event_lines, event_total);
+      while (event_total < MAX_EVENTS && event_lines[event_total] != '1) begin
+        event_lines[event_total][31:0] = event_lines[event_total][31:0] + 32'(input_base);
+        event_total = event_total + 1;
+      end
+    end
     for (int r = ring_base; r < ring_total; r++) begin
       ring_lines[r][39:32] = ring_lines[r][39:32] + 8'(frame_base);
     end
@@ -376,8 +449,8 @@ module cnr_tb;
       frame = frame + 1;
       ring_first[frame] = ring_total;
     end
-    $display("case %s: %0d input beats, %0d output beats, %0d ring writes, %0d frames", case_name,
-             input_total, output_total, ring_total, frame_total);
+    $display("case %s: %0d input beats, %0d output beats, %0d ring writes, %0d frames, %0d events", case_name,
+             input_total, output_total, ring_total, frame_total, event_total);
   endtask
 
   // Register model
@@ -688,6 +761,9 @@ module cnr_tb;
   always @(posedge clk) begin
     logic [33:0] beat;
     logic [33:0] expected;
+    logic [33:0] kept;
+    bit primary_match;
+    bit kept_match;
     last_rise_time = $realtime;
     clock_cycle = clock_cycle + 1;
     pixel_reset_now = rst_n ? (pixel_release_edges < 2) : (pixel_fall_edges >= 2);
@@ -710,6 +786,16 @@ module cnr_tb;
       end
     end
 
+    // The output restarts with the first frame that starts after the reset
+    if (output_jump_pending && pixel_reset_now) begin
+      output_jump_pending = 1'b0;
+      output_index = output_first[output_restart_frame];
+      output_frame = output_restart_frame - 1;
+      output_row = 0;
+      output_column = 0;
+      output_held = 1'b0;
+    end
+
     // Input handshake
     if (pixel_checking && s_axis_tvalid && s_axis_tready) begin
       if (pixel_reset_now) begin
@@ -720,6 +806,7 @@ module cnr_tb;
           first_input_cycle = clock_cycle;
         end
         last_input_cycle = clock_cycle;
+        input_cycle_of[input_index] = int'(clock_cycle);
         input_accepted = input_accepted + 1;
         input_index = input_index + 1;
         progress_cycle = clock_cycle;
@@ -758,20 +845,37 @@ module cnr_tb;
       end
       else begin
         expected = output_beats[output_index][33:0];
+        kept = kept_beats[output_index][33:0];
         if (expected[33]) begin
           if (output_index > 0) begin
             output_frame = output_frame + 1;
           end
           output_row = 0;
           output_column = 0;
+          frame_primary_ok[output_frame] = 1'b1;
+          frame_kept_ok[output_frame] = 1'b1;
+          frame_mix_reported[output_frame] = 1'b0;
         end
-        if (beat != expected) begin
+        primary_match = beat == expected;
+        kept_match = beat == kept;
+        if (!primary_match && !kept_match) begin
           fail($sformatf("output beat %0d (frame %0d row %0d column %0d) of case %s at cycle %0d, input beat %0d: got %s, expected %s",
                          output_index, output_frame, output_row, output_column, case_name, clock_cycle,
                          input_index, beat_text(beat), beat_text(expected)));
         end
+        frame_primary_ok[output_frame] = frame_primary_ok[output_frame] && primary_match;
+        frame_kept_ok[output_frame] = frame_kept_ok[output_frame] && kept_match;
+        if (has_kept && !frame_primary_ok[output_frame] && !frame_kept_ok[output_frame]
+            && !frame_mix_reported[output_frame] && (primary_match || kept_match)) begin
+          fail($sformatf("output frame %0d of case %s mixes the committed and the kept table set (beat %0d)",
+                         output_frame, case_name, output_index));
+          frame_mix_reported[output_frame] = 1'b1;
+        end
         output_index = output_index + 1;
         last_output_cycle = clock_cycle;
+        if (output_index == output_first[output_frame + 1]) begin
+          output_frame_done_cycle[output_frame] = clock_cycle;
+        end
         output_column = output_column + 1;
         if (expected[32]) begin
           output_row = output_row + 1;
@@ -977,6 +1081,9 @@ module cnr_tb;
     source_active = 1'b0;
     $display("case %s: %0d input and %0d output beats compared by cycle %0d, input held for %0d cycles",
              case_name, input_index, output_index, clock_cycle, input_hold_cycles);
+    if (output_jump_pending) begin
+      fail("bench error: a pixel reset never reached the pixel side");
+    end
   endtask
 
   task automatic check_final_status();
@@ -1005,7 +1112,249 @@ module cnr_tb;
     end
     fork
       run_ring_schedule(0, frame_total);
+      run_events();
     join_none
+    finish_stream();
+    check_final_status();
+  endtask
+
+  // Waits until the input has taken the beats before the given one. The
+  // last cycles are waited one by one, so the wait ends in the cycle in
+  // which that beat is offered.
+  task automatic wait_input(input int beat);
+    while (input_index < beat - 64) begin
+      pixel_pause();
+    end
+    while (input_index < beat) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Mismatch count reads, pixel resets and the full-rate check, at the input
+  // beats of the case's events
+  task automatic run_events();
+    int kind;
+    int phase;
+    int beat;
+    for (int e = 0; e < event_total; e++) begin
+      kind = int'(event_lines[e][55:48]);
+      phase = int'(event_lines[e][47:40]);
+      beat = int'(event_lines[e][31:0]);
+      case (kind)
+        EVENT_READ_MISMATCH: begin
+          wait_input(beat);
+          model_mismatch = event_lines[e][39:32];
+          model_mismatch_known = 1'b1;
+          ring_send(read_request(ADDRESS_MISMATCH));
+          ring_drain();
+          model_mismatch_known = 1'b0;
+          $display("mismatch count read at input beat %0d, expected %0d", input_index, event_lines[e][39:32]);
+        end
+        EVENT_PIXEL_RESET: pixel_reset_at(beat, phase);
+        EVENT_FULL_RATE: begin
+          wait_input(beat);
+          full_rate_expected = phase[0];
+        end
+        EVENT_RING_RESET: begin
+        end
+        default: begin
+          fail($sformatf("case %s has an unknown event %014h", case_name, event_lines[e]));
+        end
+      endcase
+    end
+  endtask
+
+  // Pixel reset while the source streams on, phase percent of the clk period
+  // after an edge at which beats moved in and out. The source holds its beat
+  // through the reset, and the output restarts with the first frame that
+  // starts after it.
+  task automatic pixel_reset_at(input int beat, input int phase);
+    logic [31:0] response;
+    int next_frame;
+    while (input_index < beat - COMMIT_LEAD_BEATS) begin
+      pixel_pause();
+    end
+    poll_commit_taken();
+    wait_input(beat);
+    for (int i = 0; ; i++) begin
+      if (i == 1000 || input_index >= source_limit - 16) begin
+        fail("bench error: the streams stopped before the pixel reset");
+        finish_run();
+      end
+      @(posedge clk);
+      #(period_ns * phase / 100.0);
+      if (last_input_cycle == clock_cycle && last_output_cycle == clock_cycle) begin
+        break;
+      end
+    end
+    rst_n = 1'b0;
+    model_pixel_reset();
+    fall_edge_inputs = 0;
+    fall_edge_outputs = 0;
+    next_frame = 0;
+    while (next_frame < frame_total && frame_first[next_frame] <= input_index) begin
+      next_frame = next_frame + 1;
+    end
+    output_restart_frame = next_frame;
+    output_jump_pending = 1'b1;
+    $display("pixel reset asserted %0d%% of the period after the edge of cycle %0d, input beat %0d, output beat %0d, next frame %0d",
+             phase, clock_cycle, input_index, output_index, next_frame);
+    pixel_cycles(PIXEL_RESET_CYCLES + int'(next_random(ring_random) % 8));
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    release_check_armed = 1'b1;
+    $display("  %0d input and %0d output beats moved at the two edges after the fall", fall_edge_inputs,
+             fall_edge_outputs);
+
+    // The flag crosses as a level, so wait before reading it
+    ring_cycles(6);
+    model_defaults = 1'b1;
+    model_defaults_known = 1'b1;
+    ring_access(read_request(ADDRESS_STATUS), response);
+  endtask
+
+  // Ring reset with the commit of frame f pending and its first beat held.
+  // The reset takes effect at the ring_clk edge after ring_rst_n falls, and
+  // the gate opens so that the first beat moves at rising clk edge offset
+  // after it, 0 being the first. The ring edge is chosen at least 0.1 ns away
+  // from every clk edge.
+  task automatic timed_ring_reset(input int frame, input int offset);
+    realtime reset_edge;
+    realtime first_rise;
+    real distance;
+    int rises;
+    longint gate_cycle;
+    forever begin
+      @(posedge ring_clk);
+      reset_edge = $realtime + 10.0;
+      distance = reset_edge - last_rise_time;
+      distance = distance - period_ns * $floor(distance / period_ns);
+      if (distance > 0.1 && distance < period_ns - 0.1) begin
+        break;
+      end
+    end
+    #2.0;
+    ring_rst_n = 1'b0;
+    model_ring_reset();
+
+    // Rising edge 0 is the first after the negedge below
+    @(negedge clk);
+    first_rise = $realtime + clock_low_ns;
+    rises = 0;
+    while (first_rise + rises * period_ns < reset_edge) begin
+      rises = rises + 1;
+    end
+    repeat (rises + offset - 1) @(negedge clk);
+    input_gate = (frame + 1 < frame_total) ? frame_first[frame + 1] : NO_GATE;
+    gate_cycle = clock_cycle;
+    while (input_index <= frame_first[frame]) begin
+      if (clock_cycle > gate_cycle + 1000) begin
+        fail($sformatf("the first beat of frame %0d was not taken within 1000 cycles", frame));
+        finish_run();
+      end
+      @(negedge clk);
+    end
+    if (longint'(input_cycle_of[frame_first[frame]]) != gate_cycle + 2) begin
+      fail($sformatf("bench error: the first beat of frame %0d moved %0d cycles after the planned edge, s_axis_tready was low",
+                     frame, longint'(input_cycle_of[frame_first[frame]]) - gate_cycle - 2));
+    end
+    $display("ring reset with the commit of frame %0d pending: ring_clk edge at %0.3f ns, first beat at clk edge %0d after it (%0.3f ns)",
+             frame, reset_edge, offset, first_rise + (rises + offset) * period_ns - reset_edge);
+
+    ring_cycles(3);
+    @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b1;
+    ring_cycles(2);
+  endtask
+
+  // Frames whose case event asks for a ring reset take their commit through
+  // timed_ring_reset. Every other frame takes its commit as usual.
+  task automatic ring_reset_commits();
+    logic [31:0] response;
+    int offset;
+    bit trial;
+    bit took;
+    longint wait_cycle;
+    load_case("ring_commit");
+    if (!has_kept) begin
+      fail("case ring_commit has no kept output");
+      finish_run();
+    end
+    schedule_done = 1'b0;
+    start_stream(input_total, 100, 100);
+    input_gate = 0;
+    for (int f = 0; f < frame_total; f++) begin
+      trial = 1'b0;
+      offset = 0;
+      for (int e = 0; e < event_total; e++) begin
+        if (int'(event_lines[e][55:48]) == EVENT_RING_RESET && int'(event_lines[e][31:0]) == frame_first[f]) begin
+          trial = 1'b1;
+          offset = int'(event_lines[e][47:40]) - 8;
+        end
+      end
+      while (input_index < frame_first[f]) begin
+        pixel_pause();
+      end
+      poll_commit_taken();
+      send_frame_tables(f);
+      if (!trial) begin
+        ring_cycles(1);
+        pixel_cycles(8);
+        input_gate = (f + 1 < frame_total) ? frame_first[f + 1] : NO_GATE;
+        continue;
+      end
+
+      // No frame can start, so the commit stays pending while the output drains
+      model_pending_known = 1'b1;
+      while (output_index < output_first[f]) begin
+        pixel_pause();
+      end
+      pixel_cycles(100);
+      model_defaults_known = 1'b1;
+      ring_access(read_request(ADDRESS_STATUS), response);
+      timed_ring_reset(f, offset);
+      model_defaults_known = 1'b0;
+      ring_access(read_request(ADDRESS_STATUS), response);
+
+      // The frame's output tells which set it took. A copy with the reset
+      // geometry would wait for beats that never come.
+      wait_cycle = clock_cycle + 2 * (output_first[f + 1] - output_first[f]) + FRAME_OUTPUT_CYCLES;
+      while (output_index < output_first[f + 1]) begin
+        if (clock_cycle > wait_cycle) begin
+          fail($sformatf("frame %0d has sent only %0d of its %0d output beats, so its copy has another geometry",
+                         f, output_index - output_first[f], output_first[f + 1] - output_first[f]));
+          finish_run();
+        end
+        pixel_pause();
+      end
+      took = frame_primary_ok[f] && !frame_kept_ok[f];
+      if (frame_primary_ok[f] && frame_kept_ok[f]) begin
+        fail($sformatf("bench error: frame %0d has the same output on both sets", f));
+      end
+      else if (took) begin
+        $display("  frame %0d ran on the committed set", f);
+      end
+      else if (frame_kept_ok[f]) begin
+        $display("  frame %0d ran on the set of the frame before", f);
+      end
+      if (took && offset >= 4) begin
+        fail($sformatf("frame %0d took the commit at clk edge %0d after the ring reset cleared it", f, offset));
+      end
+      if (!took && offset <= -3) begin
+        fail($sformatf("frame %0d did not take the commit pending %0d clk edges before the ring reset", f, -offset));
+      end
+
+      // Status bit 1 shows whether a frame on reset values took the commit
+      if (took) begin
+        commit_since_pixel_reset = 1'b1;
+        model_defaults = 1'b0;
+      end
+      model_defaults_known = 1'b1;
+      ring_access(read_request(ADDRESS_STATUS), response);
+    end
+    schedule_done = 1'b1;
     finish_stream();
     check_final_status();
   endtask
@@ -1169,7 +1518,8 @@ module cnr_tb;
     check_final_status();
   endtask
 
-  // Ring protocol with the pixel side idle, then case zero_weight takes the commit
+  // Ring protocol with the pixel side idle, then cases zero_weight and
+  // min_geometry at full rate, the first taking the commit
   task automatic ring_protocol();
     logic [31:0] response;
     logic [9:0] address;
@@ -1177,6 +1527,7 @@ module cnr_tb;
     logic [31:0] beat;
     int ticket;
     load_case("zero_weight");
+    append_case("min_geometry");
 
     // Reset values, the defaults flag of the power-on pixel reset
     model_defaults_known = 1'b1;
@@ -1322,6 +1673,7 @@ module cnr_tb;
     model_pending_known = 1'b0;
     model_defaults_known = 1'b0;
     schedule_done = 1'b0;
+    full_rate_expected = 1'b1;
     start_stream(input_total, 100, 100);
     fork
       run_ring_schedule(1, frame_total);
@@ -1355,6 +1707,10 @@ module cnr_tb;
     last_rise_time = 0.0;
     fall_edge_inputs = 0;
     fall_edge_outputs = 0;
+    output_jump_pending = 1'b0;
+    output_restart_frame = 0;
+    event_total = 0;
+    has_kept = 1'b0;
     pixel_checking = 1'b0;
     release_check_armed = 1'b0;
     source_active = 1'b0;
@@ -1450,10 +1806,6 @@ module cnr_tb;
         run_case("zero_weight", 100, 100);
       end
       "commits": run_case("commits", 100, 100);
-      "min_geometry": begin
-        full_rate_expected = 1'b1;
-        run_case("min_geometry", 100, 100);
-      end
       "max_height": begin
         full_rate_expected = 1'b1;
         run_case("max_height", 100, 100);
@@ -1463,11 +1815,19 @@ module cnr_tb;
         run_case("framing", 100, 100);
       end
       "ring": ring_protocol();
-      "zero_weight": begin
-        full_rate_expected = 1'b1;
-        run_case("zero_weight", 100, 100);
-      end
       "backpressure": back_pressure();
+      "table_copies": begin
+        load_case("table_copies");
+        long_stall_beats.push_back(output_first[3] + 1000);
+        run_loaded(100, 100);
+        $display("frame 2 took its first beat at cycle %0d, the last output beat of frame 0 left at cycle %0d",
+                 input_cycle_of[frame_first[2]], output_frame_done_cycle[0]);
+        if (long_stall_beats.size() != 0 || stall_phase != STALL_NONE) begin
+          fail("bench error: the long output stall did not take place");
+        end
+      end
+      "resync": run_case("resync", 100, 100);
+      "ring_commit": ring_reset_commits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
