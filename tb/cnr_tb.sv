@@ -155,8 +155,12 @@ module cnr_tb;
   int unsigned source_random;
   int unsigned sink_random;
 
-  // Input cycle of each beat
+  // Input cycle of each beat, and the lag of the output behind it
   int input_cycle_of [MAX_BEATS];
+  bit lag_tracking;
+  int largest_lag_beats;
+  int largest_lag_cycles;
+  int largest_lag_output;
 
   // Output frames checked against the committed set and the kept one
   bit frame_primary_ok [MAX_FRAMES];
@@ -764,6 +768,7 @@ module cnr_tb;
     logic [33:0] kept;
     bit primary_match;
     bit kept_match;
+    int lag;
     last_rise_time = $realtime;
     clock_cycle = clock_cycle + 1;
     pixel_reset_now = rst_n ? (pixel_release_edges < 2) : (pixel_fall_edges >= 2);
@@ -870,6 +875,16 @@ module cnr_tb;
           fail($sformatf("output frame %0d of case %s mixes the committed and the kept table set (beat %0d)",
                          output_frame, case_name, output_index));
           frame_mix_reported[output_frame] = 1'b1;
+        end
+        if (lag_tracking) begin
+          lag = input_accepted - output_index - 1;
+          if (lag > largest_lag_beats) begin
+            largest_lag_beats = lag;
+            largest_lag_output = output_index;
+          end
+          if (int'(clock_cycle) - input_cycle_of[output_index] > largest_lag_cycles) begin
+            largest_lag_cycles = int'(clock_cycle) - input_cycle_of[output_index];
+          end
         end
         output_index = output_index + 1;
         last_output_cycle = clock_cycle;
@@ -1709,6 +1724,10 @@ module cnr_tb;
     fall_edge_outputs = 0;
     output_jump_pending = 1'b0;
     output_restart_frame = 0;
+    lag_tracking = 1'b0;
+    largest_lag_beats = 0;
+    largest_lag_cycles = 0;
+    largest_lag_output = 0;
     event_total = 0;
     has_kept = 1'b0;
     pixel_checking = 1'b0;
@@ -1794,7 +1813,13 @@ module cnr_tb;
     case (test_name)
       "workload": begin
         full_rate_expected = 1'b1;
+        lag_tracking = 1'b1;
         run_case("workload", 100, 100);
+        if (input_hold_cycles != 0) begin
+          fail($sformatf("the workload input was held for %0d cycles", input_hold_cycles));
+        end
+        $display("largest lag of an output beat behind its input beat: %0d input beats (output beat %0d), %0d cycles",
+                 largest_lag_beats, largest_lag_output, largest_lag_cycles);
         $display("FIGURE pixels_per_kcycle %0d",
                  (longint'(input_accepted) * 1000) / (last_input_cycle - first_input_cycle + 1));
       end
