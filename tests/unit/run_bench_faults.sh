@@ -1,0 +1,45 @@
+#!/bin/sh
+# Each fault in tests/cases/bench_faults must fail the top-level bench runs listed for it
+set -u
+
+build=${1:-build/bench_faults}
+mkdir -p "$build"
+files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+status=0
+check_fault() {
+  fault=$1
+  shift
+  rm -rf "$build/$fault"
+  mkdir -p "$build/$fault"
+  cp -r rtl "$build/$fault/rtl"
+  if ! patch -s -d "$build/$fault" -p1 < "tests/cases/bench_faults/$fault.patch"; then
+    echo "FAIL $fault: the patch does not apply"
+    status=1
+    return
+  fi
+  sources=$(for file in $files; do echo "$build/$fault/$file"; done)
+  if ! verilator --binary --timing -O3 -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module cnr_tb \
+      -I"$build/$fault/rtl" -Mdir "$build/$fault/obj" $sources tests/unit/pipeline_kit_models.sv tb/cnr_tb.sv \
+      > "$build/$fault/build.log" 2>&1; then
+    echo "FAIL $fault: build, see $build/$fault/build.log"
+    status=1
+    return
+  fi
+  for run in "$@"; do
+    "$build/$fault/obj/Vcnr_tb" +test=$run +period_ns=0.941 > "$build/$fault/$run.log" 2>&1
+    if grep -q "^BENCH PASS" "$build/$fault/$run.log"; then
+      echo "FAIL $fault: run $run passes"
+      status=1
+    else
+      echo "PASS $fault: run $run fails, $(grep -m 1 "^BENCH FAIL at" "$build/$fault/$run.log")"
+    fi
+  done
+}
+
+check_fault async_reset_assert pixel_reset resync
+check_fault count_every_beat framing resync
+check_fault no_frame_start_hold table_copies
+check_fault early_shadow_reset ring_commit
+
+exit $status
