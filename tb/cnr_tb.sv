@@ -1831,6 +1831,10 @@ module cnr_tb;
         run_case("zero_weight", 100, 100);
       end
       "commits": run_case("commits", 100, 100);
+      "min_geometry": begin
+        full_rate_expected = 1'b1;
+        run_case("min_geometry", 100, 100);
+      end
       "max_height": begin
         full_rate_expected = 1'b1;
         run_case("max_height", 100, 100);
@@ -1840,6 +1844,10 @@ module cnr_tb;
         run_case("framing", 100, 100);
       end
       "ring": ring_protocol();
+      "zero_weight": begin
+        full_rate_expected = 1'b1;
+        run_case("zero_weight", 100, 100);
+      end
       "backpressure": back_pressure();
       "table_copies": begin
         load_case("table_copies");
