@@ -155,8 +155,8 @@ Commit against a frame start
 
 The commit request crosses to ``clk`` through a two-flop synchronizer, so the
 pixel side sees it two to three clk cycles after the ring node raises it. A
-frame start is the beat that the count makes the first of a frame, whatever
-its TUSER. The rule is that a commit is taken at the next frame start after
+frame start is the first beat with TUSER that is taken between frames. The
+rule is that a commit is taken at the next frame start after
 the pixel side sees the request. A request that reaches the pixel side in the
 cycle in which a frame's first beat is accepted is not taken by that frame.
 It waits for the following frame start, and that frame still runs on the
@@ -188,7 +188,9 @@ offered then is taken. If it has TUSER it is the first pixel of a frame.
 Otherwise it and every following beat without TUSER are discarded, so a
 source that keeps streaming through the reset is taken up again at its next
 frame start. The output restarts with the first frame taken, with TUSER on
-its first beat.
+its first beat. That frame and the ones after it run on the reset values,
+geometry included, until a commit is taken, so a source of another geometry
+is only in step again after the pixel reset and a commit.
 
 The pixel reset also returns both pixel-side copies to their reset values,
 clears the framing mismatch count and sets status bit 1, which ring reads
@@ -239,11 +241,14 @@ TUSER does not restart the frame, and a missing TLAST does not lengthen the
 row. The output keeps the programmed geometry, with TUSER and TLAST made from
 the count, so it stays well formed.
 
-For example, if one beat of a 64 x 32 frame is lost, the frame ends on the
-first beat of the next frame, whose TUSER is one mismatch. The remaining
+For example, if the last beat of a 64 x 32 frame is lost, the frame ends on
+the first beat of the next frame, whose TUSER is one mismatch. The remaining
 beats of that next frame have no TUSER and are discarded, and the frame
 after it starts in step. The output shows the damaged frame whole and skips
-the next one.
+the next one. A beat lost inside a row also moves every later row end of
+its frame, so each of those rows adds two mismatches (a TLAST one beat
+early and one missing), and the frame still ends on the next frame's first
+beat.
 
 Long output back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~
