@@ -204,3 +204,78 @@ say. These changes have not yet had a review of their own.
 
 Any later change to the architecture is reviewed in the same way, and its
 findings are added to this table.
+
+Second reading of the plan
+--------------------------
+
+A second reading of the plan against the requirements raised five further
+cases, worked by hand and not run at the time. Each was then given a
+testbench run and run on the RTL. Two showed real faults, which were fixed at
+their cause. The other three were already handled by the RTL, and the runs
+now show it. The runs named below pass at commit f9b22b8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 27 20 12
+
+   * - No.
+     - Failing case
+     - Fix or reason
+     - Covered by
+     - Status
+   * - 12
+     - A frame of 512 x 32 followed by two of 64 x 32, sink ready. The third
+       frame has the first one's parity and would load its table copy while
+       about 10,000 of the first frame's pixels are still to leave. A stalled
+       sink does the same with frames of one size.
+     - The input is held near the end of a frame while the frame two before
+       it has not left the output (the input frame hold of the luma delay),
+       so a copy is loaded only once its previous frame has left.
+     - The table_copies run: 512 x 32, 64 x 32, 64 x 32 on three table sets,
+       then 64 x 32 frames behind a 20,000-cycle sink stall, every beat
+       compared. The third frame took its first beat at cycle 31,037, three
+       cycles after the first frame's last output beat.
+     - Already handled.
+   * - 13
+     - The source keeps streaming through a pixel reset, and the first beat
+       after release is in the middle of a frame. Counting from it as pixel
+       (0, 0) would displace every later frame. A lost beat does the same.
+     - A frame starts only at a beat with TUSER, and beats between frames
+       without it are discarded. The specification and the model follow.
+     - The resync run: two lost beats, then three pixel resets in mid-frame
+       with the source streaming on, every later frame compared.
+     - Fixed.
+   * - 14
+     - rst_n falls just before a clk edge. The synchronizer output asserted
+       with the pin and gated s_axis_tready and m_axis_tvalid, so both changed
+       inside the neighbours' setup window.
+     - The pixel reset synchronizer asserts on the second clk edge after the
+       pin falls, so the ports change only after a clk edge. Handshakes at the
+       two edges before are ordinary transfers.
+     - The pixel_reset and resync runs, which fail any change of the two
+       ports away from a rising clk edge, with rst_n falling at 5%, 50% and
+       95% of the period.
+     - Fixed.
+   * - 15
+     - A ring reset while a commit is pending. If the shadow took its reset
+       values on the edge that drops the request, a frame start within the
+       pixel side's synchronizer delay would load them.
+     - The shadow keeps the committed values for one ring_clk edge after the
+       request falls, so a frame start either takes the whole committed set
+       or keeps the previous copy.
+     - The ring_commit run, with the frame's first beat from three ring_clk
+       edges before to four clk cycles after the reset edge. Each frame ran
+       on one of the two allowed sets.
+     - Already handled.
+   * - 16
+     - At 512 wide, R0 rows 4k and 4k+1 wait for F2(k), filtered in luma row
+       8k+23, and the filter owes 2,112 cycles in the four rows before they
+       are due. A fixed delay of 24 rows would be 64 cycles short.
+     - The RTL sets no delay. The output sends a beat once its R0 sample is
+       there, so the lag settles at what the schedule needs, and the luma
+       delay holds 12,787 pixels at 512 wide.
+     - The workload run, back-to-back 512-wide frames with the sink ready,
+       fails if the input is ever held. Its largest lag is 12,378 beats, and
+       it prints 1000 pixels per kcycle.
+     - Already handled.
+
