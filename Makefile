@@ -132,3 +132,46 @@ ci:
 		else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Hand-off views
+
+# Each session takes one thread, so that make -j 2 writes two views at once.
+# VIEWS_SOURCE names the database that the sessions read. A placed one
+# (3_place) gives every view but the GDS and the SPEF, with estimated wires.
+VIEWS = $(WORK_HOME)/views
+VIEWS_SOURCE ?= 6_final
+VIEWS_LOGS = $(WORK_HOME)/logs/asap7/cnr/base
+VIEWS_CONSTRAINTS = constraints/cnr_func.sdc constraints/cnr_shift.sdc constraints/cnr_interfaces.sdc
+VIEWS_SESSION = CNR_VIEWS=$(abspath $(VIEWS)) CNR_VIEWS_SOURCE=$(VIEWS_SOURCE) \
+	CNR_COMMIT=$$(git rev-parse --short HEAD 2> /dev/null || echo unknown) $(ORFS) run NUM_CORES=1
+VIEW_CORNER_ss = slow
+VIEW_CORNER_ff = fast
+
+.PHONY: views do-views do-view-sessions
+views: finish
+	$(MAKE) --no-print-directory do-views
+
+do-views: do-view-sessions $(VIEWS)/cnr.gds $(VIEWS)/cnr.spef
+
+do-view-sessions: $(VIEWS)/cnr_func.sdc $(VIEWS)/cnr_shift.sdc $(VIEWS)/cnr_ss.lib $(VIEWS)/cnr_ff.lib
+
+$(VIEWS)/cnr.gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/cnr.spef: $(RESULTS)/6_final.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# The func session writes the netlist and the LEF too
+$(VIEWS)/cnr_%.sdc: $(RESULTS)/$(VIEWS_SOURCE).odb flow/write_views.tcl $(VIEWS_CONSTRAINTS)
+	rm -f $@ $(if $(filter func,$*),$(VIEWS)/cnr.v $(VIEWS)/cnr.lef)
+	CNR_MODE=$* $(VIEWS_SESSION) RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=views_$* > /dev/null \
+		|| { tail -n 20 $(VIEWS_LOGS)/views_$*.log; exit 1; }
+	test -s $@ $(if $(filter func,$*),-a -s $(VIEWS)/cnr.v -a -s $(VIEWS)/cnr.lef)
+
+$(VIEWS)/cnr_%.lib: $(VIEWS)/cnr_func.sdc flow/write_timing_views.tcl
+	rm -f $@ $(VIEWS)/timing_$*.txt
+	CNR_CORNER=$(VIEW_CORNER_$*) $(VIEWS_SESSION) RUN_SCRIPT=flow/write_timing_views.tcl RUN_LOG_NAME_STEM=views_$* > /dev/null \
+		|| { tail -n 20 $(VIEWS_LOGS)/views_$*.log; exit 1; }
+	test -s $@ -a -s $(VIEWS)/timing_$*.txt
