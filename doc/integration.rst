@@ -184,21 +184,69 @@ workload run on the final netlist.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout and the installed
-tools. None of them is kept in the repository.
+``make views`` builds the views after ``make finish``, from a clean checkout
+and the installed tools, and writes them to ``views/`` in the flow's work
+folder (``build/flow/views`` by default). None of them is kept in the
+repository. A view is written again when its database, its script or the
+constraints change. Each session takes one thread, so ``make -j 2 views``
+runs two at once.
 
-=============================== ================================================
-View                            Contents
-=============================== ================================================
-GDS                             the routed layout, with the SRAMs' own layouts
-LEF                             outline, pins and obstructions for placement
-Liberty                         timing model of the block at SS and at FF
-scan-inserted netlist           the final netlist with the nine chains
-SDC                             constraints of the func and shift modes
-SPEF                            parasitics extracted from the final layout
-extracted timing summary        setup and hold slack, insertion delay and skew
-                                at SS and at FF
-=============================== ================================================
+============== ============================== =======================================
+File           Contents                       Made by
+============== ============================== =======================================
+cnr.gds        the routed layout, with the    copy of the flow's 6_final.gds
+               SRAMs' own layouts
+cnr.lef        outline, the 162 signal pins,  write_abstract_lef -bloat_occupied_layers
+               VDD and VSS on M9, and         on 6_final.odb, less the obstruction
+               obstructions                   on M9
+cnr_ss.lib,    timing model of the func mode  write_timing_model on 6_final.odb, one
+cnr_ff.lib     at SS and at FF                session a corner
+cnr.v          the scan-inserted final        write_verilog on 6_final.odb, with the
+               netlist                        physical-only cells (fill, taps) left out
+cnr.spef       parasitics of the final        copy of the flow's 6_final.spef,
+               layout                         extracted by OpenRCX with the platform's
+                                              rules
+cnr_func.sdc,  constraints of each mode       write_sdc on 6_final.odb after the
+cnr_shift.sdc                                 mode's SDC is read as sign-off reads it
+timing_ss.txt, extracted timing summary of    the sessions that write the Liberty
+timing_ff.txt  the func mode
+============== ============================== =======================================
+
+The SDC files are flat. The project's constraints source the port budgets'
+helper from the sign-off installation, and each budget counts from the port
+register whose clock arrival is nearest the mean, which the helper picks on
+the layout. The flat file names that register's clock pin with
+``-reference_pin`` and needs no other file. It is written with both corners
+loaded, so the register is the one nearest the mean at both. Times are in ps
+and capacitances in fF.
+
+Each Liberty model is written in a session that loads only its own corner's
+Liberty. With both corners loaded, the fast model took the slow corner's
+clock-to-output, which would hide hold misses at the top. The sessions read
+the flat func SDC without the driving cell on ``clk`` and ``ring_clk``,
+because the model would count that cell into every arc, while the top drives
+the clock pins from its own tree. The data inputs keep their BUFx4 driver,
+which gives the scalar input arcs a realistic slew. The models cover the
+func mode only, with ``scan_en`` and ``scan_mode`` held at 0, and the
+shift mode is timed at the top on ``cnr.v`` with ``cnr.spef`` and
+``cnr_shift.sdc``. The models include the block's 5% derates and the SRAMs'
+10%, so the top should not derate the ``cnr`` cell again. VDD and VSS appear
+in them as inputs without arcs.
+
+The LEF obstructs every layer that the block uses, M1 to M8 and the
+threshold-voltage layers, over the bounding box of the block's own shapes.
+On this floorplan that leaves a strip of about 1 um free along the south
+edge, where the block has nothing. M9 holds only the VDD and
+VSS straps, which are the power pins, so it has no obstruction and the top's
+M9 straps join them on M9. M8 keeps its obstruction, because the block's own
+M8 straps are not pins.
+
+The timing summary gives the worst setup and hold slack, the total negative
+slack and the number of failing endpoints at each corner, and the clock
+insertion from each clock port as ``report_clock_latency`` reports it. It
+uses the flow's extraction at one RC corner and no driving cell on the clock
+ports, so its figures can differ by a few ps from sign-off's, which extracts
+afresh.
 
 Figures
 -------

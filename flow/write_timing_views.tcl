@@ -60,7 +60,7 @@ if {$stage >= 6} {
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement with the platform's wire RC"
 }
 
 # Summary
