@@ -1,4 +1,4 @@
-# Hand-off views of one mode: its flat SDC, and for func the netlist and the abstract LEF
+# Hand-off views of one mode, and in func mode the netlist and the LEF
 
 set mode $::env(CNR_MODE)
 set views $::env(CNR_VIEWS)
