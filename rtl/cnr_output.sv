@@ -127,9 +127,19 @@ module cnr_output (
     .gated_clk (port_clock)
   );
 
+  // TUSER and TLAST are reset, so that no control output is unknown while
+  // no beat has left yet
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
+    end else if (fifo_pop) begin
+      m_axis_tuser <= fifo_head[33];
+      m_axis_tlast <= fifo_head[32];
+    end
+  end
+
   always_ff @(posedge port_clock) begin
-    m_axis_tuser <= fifo_head[33];
-    m_axis_tlast <= fifo_head[32];
     m_axis_tdata <= fifo_head[31:0];
   end
 
