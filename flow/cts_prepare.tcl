@@ -4,6 +4,8 @@
 # more than twice M5's resistance and would overbuild the tree.
 set_wire_rc -clock -layer M5
 
+source [file join [file dirname [info script]] clock_gate_split.tcl]
+
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well apart from their staging flops. Their clock pins leave the net here and
 # join the register tree after it is built.
