@@ -35,6 +35,8 @@ foreach gate $gates {
       lappend sinks $iterm
     }
   }
+  # The RTL's gate is the smallest, and every gate drives its sinks directly
+  $gate swapMaster $gate_master
   set groups [expr {([llength $sinks] + $sinks_per_gate - 1) / $sinks_per_gate}]
   if {$groups < 2} {
     continue
@@ -61,7 +63,6 @@ foreach gate $gates {
   set clock_net [[$gate findITerm CLK] getNet]
   set enable_net [[$gate findITerm ENA] getNet]
   set test_net [[$gate findITerm SE] getNet]
-  $gate swapMaster $gate_master
   place_at_centre $gate [lindex $parts 0]
   set index 0
   foreach part [lrange $parts 1 end] {

@@ -10,6 +10,8 @@ set ::clock_tree_built 1
 source $::env(CNR_FLOW_SDC)
 estimate_parasitics -placement
 
+# Slew and capacitance first, since global routing repairs nothing here
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
