@@ -1,5 +1,6 @@
-# cnr build: synthesis and placement through ORFS, checks, sign-off
+# cnr build: the ORFS flow to GDS, hand-off views, checks, sign-off
 
+SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 WORK_HOME ?= build/flow
@@ -16,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place cts route finish unit check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
+.PHONY: synth floorplan place cts route finish signoff signoff-run filter-latency unit check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
 
 # Each stage runs again only when the content of its inputs, or the result of
 # the stage before it, changes. A new checkout keeps its stages this way, while
@@ -104,6 +105,25 @@ check-floorplan-bad:
 # Sign-off's constraint and tap checks on the placed database
 early:
 	signoff run signoff/cnr.toml --early $(RESULTS)/3_place.odb --out build/signoff/cnr-early -j $(NUM_CORES)
+
+# Full sign-off from a clean checkout: the flow to GDS, the sign-off command in
+# both modes at every corner, the project's own checks of the routed design and
+# the filter latency. Every step runs, and the target fails if any step failed.
+# The sign-off configuration reads the flow's results under build/flow.
+SIGNOFF_LOG = build/signoff/make_signoff.log
+signoff: finish
+	@mkdir -p build/signoff; rm -f $(SIGNOFF_LOG); failed=0; \
+	for step in signoff-run own-checks filter-latency; do \
+		if $(MAKE) --no-print-directory $$step 2>&1 | tee -a $(SIGNOFF_LOG); test $${PIPESTATUS[0]} -eq 0; then \
+			echo "SIGNOFF STEP $$step passed" | tee -a $(SIGNOFF_LOG); \
+		else failed=$$((failed + 1)); echo "SIGNOFF STEP $$step failed" | tee -a $(SIGNOFF_LOG); fi; \
+	done; test $$failed -eq 0
+
+signoff-run:
+	signoff run signoff/cnr.toml -j $(NUM_CORES)
+
+filter-latency:
+	sh tests/unit/run_pipeline_occupancy.sh
 
 # The bench passes, so its mutants run too
 signoff-design:
