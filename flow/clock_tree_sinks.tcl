@@ -1,11 +1,12 @@
 # SRAMs on the register tree of clk, after the tree builder
 set block [ord::get_db_block]
 
-# SRAM clock pins take the net of the nearest leaf buffer of clk, or with an
-# early SRAM clock the net that feeds that buffer
+# SRAM clock pins take the net of the nearest leaf buffer of clk's register
+# tree (not of the gates' tree, which runs ahead), or with an early SRAM clock
+# the net that feeds that buffer
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_leaf_\d+_clk(_regs)?$} [$inst getName]]} {
+  if {[regexp {^clkbuf_leaf_\d+_clk_regs$} [$inst getName]]} {
     lappend leaves $inst
   }
 }
