@@ -103,3 +103,30 @@ ci:
 		else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Own sign-off scripts, on the routed database. Each -bad target shows its
+# script rejecting a bad input.
+OWN_CHECKS ?= $(WORK_HOME)/own_checks
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+OWN_BAD = $(OWN_CHECKS)/bad
+
+.PHONY: own-checks own-checks-bad check-floorplan-final check-floorplan-final-bad
+
+own-checks: check-floorplan-final
+own-checks-bad: check-floorplan-final-bad
+
+check-floorplan-final:
+	openroad -python -no_splash -exit scripts/check_floorplan.py --db $(FINAL_ODB) \
+		--record $(WORK_HOME)/floorplan.json --stage final
+
+# A hand-made routed layout and floorplan record that the final stage must reject
+check-floorplan-final-bad:
+	mkdir -p $(OWN_BAD)
+	! openroad -python -no_splash -exit scripts/check_floorplan.py --stage final \
+		--def tests/cases/floorplan_final_bad/cnr_final_bad.def --record tests/cases/floorplan_final_bad/floorplan_bad.json \
+		--lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef > $(OWN_BAD)/floorplan_final.txt
+	cat $(OWN_BAD)/floorplan_final.txt
+	for check in starting_utilization slvt_share pin_sides signal_wires scan_chain/0; do \
+		grep -q "^FAIL $$check " $(OWN_BAD)/floorplan_final.txt || { echo "check $$check passed a bad input"; exit 1; }; \
+	done

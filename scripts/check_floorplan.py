@@ -10,6 +10,7 @@ import odb
 
 TARGET_UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.05
+RECORD_TOLERANCE = 0.01
 ASPECT = 2.0
 CHANNEL_UM = 10.0
 CENTRE_UM = 20.0
@@ -92,7 +93,7 @@ def check_outline(block, record):
     return core_area
 
 
-def check_utilization(block, core_area):
+def check_utilization(block, core_area, record, stage):
     cell_area = 0.0
     slvt = 0
     cells = 0
@@ -109,8 +110,20 @@ def check_utilization(block, core_area):
             if re.match(r"(SDF|DFF)", master.getName()) and not master.getName().endswith("_L"):
                 flops_off_lvt.append(inst.getName())
     utilization = cell_area / core_area
-    verdict("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-            f"{utilization:.1%} of the core, target {TARGET_UTILIZATION:.0%}")
+    if stage != "final":
+        verdict("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                f"{utilization:.1%} of the core, target {TARGET_UTILIZATION:.0%}")
+    else:
+        # Timing repair grows the cells after the outline is fixed, so the routed
+        # database is held to the utilization that the outline was sized for
+        if record:
+            parts = ("cell_area_um2", "scan_area_um2", "hold_area_um2", "macro_area_um2")
+            starting = sum(record[part] for part in parts) / record["core_area_um2"]
+            verdict("starting_utilization", abs(starting - TARGET_UTILIZATION) <= RECORD_TOLERANCE,
+                    f"{starting:.1%} of the core in the floorplan record, target {TARGET_UTILIZATION:.0%};"
+                    f" the routed cells and macros fill {utilization:.1%}")
+        else:
+            verdict("starting_utilization", False, "no floorplan record given")
     if cells:
         verdict("slvt_share", slvt / cells <= MAX_SLVT_SHARE, f"{slvt} of {cells} cells, {slvt / cells:.1%}")
         verdict("flops_lvt", not flops_off_lvt, f"{len(flops_off_lvt)} flops off LVT {flops_off_lvt[:3]}")
@@ -225,13 +238,15 @@ def check_pins(block):
             "clk missing" if clock_offset is None else f"{clock_offset:.1%} of the width off centre")
 
 
-def check_layers(block, flow):
+def check_layers(block, flow, stage):
     verdict("routing_layers", flow.get("MIN_ROUTING_LAYER") == "M2" and flow.get("MAX_ROUTING_LAYER") == TOP_SIGNAL_LAYER,
             f"{flow.get('MIN_ROUTING_LAYER')} to {flow.get('MAX_ROUTING_LAYER')}")
     high = set()
+    routed = 0
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
+        routed += 1
         decoder = odb.dbWireDecoder()
         decoder.begin(net.getWire())
         while True:
@@ -241,7 +256,11 @@ def check_layers(block, flow):
             layer = decoder.getLayer()
             if layer is not None and layer_number(layer.getName()) > layer_number(TOP_SIGNAL_LAYER):
                 high.add(net.getName())
-    verdict("signal_wires", not high, f"{len(high)} nets routed above {TOP_SIGNAL_LAYER} {sorted(high)[:5]}")
+    if stage == "final":
+        verdict("signal_wires", routed > 0 and not high,
+                f"{routed} routed nets, {len(high)} of them above {TOP_SIGNAL_LAYER} {sorted(high)[:5]}")
+    else:
+        verdict("signal_wires", not high, f"{len(high)} nets routed above {TOP_SIGNAL_LAYER} {sorted(high)[:5]}")
 
 
 def driver(net):
@@ -313,7 +332,7 @@ def check_scan(block, stage):
              if re.match(r"DFF[HL]QN", inst.getMaster().getName()) and "reset_sync.stage" not in inst.getName()]
     scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
     verdict("scan_swap", not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain flops {plain[:3]}")
-    if stage != "placed":
+    if stage == "floorplan":
         return
 
     on_chain = {}
@@ -354,7 +373,7 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--record", help="floorplan.json written by flow/floorplan.py")
-    parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
+    parser.add_argument("--stage", choices=["floorplan", "placed", "final"], default="placed")
     args = parser.parse_args()
 
     flow = settings(args.config)
@@ -365,10 +384,10 @@ def main():
     halo_y = int(float(flow.get("MACRO_ROWS_HALO_Y", "0")) * microns)
 
     core_area = check_outline(block, record)
-    check_utilization(block, core_area)
+    check_utilization(block, core_area, record, args.stage)
     check_macros(block, halo_x, halo_y)
     check_pins(block)
-    check_layers(block, flow)
+    check_layers(block, flow, args.stage)
     check_scan(block, args.stage)
 
     failed = results.count(False)
