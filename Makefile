@@ -108,12 +108,29 @@ ci:
 # script rejecting a bad input.
 OWN_CHECKS ?= $(WORK_HOME)/own_checks
 FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_NETLIST = $(OWN_CHECKS)/$(basename $(notdir $(FINAL_ODB))).v
 OWN_BAD = $(OWN_CHECKS)/bad
 
-.PHONY: own-checks own-checks-bad check-floorplan-final check-floorplan-final-bad
+.PHONY: own-checks own-checks-bad check-scan-shift check-scan-shift-bad check-floorplan-final check-floorplan-final-bad
 
-own-checks: check-floorplan-final
-own-checks-bad: check-floorplan-final-bad
+own-checks: check-scan-shift check-floorplan-final
+own-checks-bad: check-scan-shift-bad check-floorplan-final-bad
+
+$(FINAL_NETLIST): $(FINAL_ODB)
+	mkdir -p $(OWN_CHECKS)
+	CNR_ODB=$< CNR_NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl > $(OWN_CHECKS)/write_netlist.log
+
+check-scan-shift: $(FINAL_NETLIST)
+	python3 scripts/scan_shift.py --netlist $< --build $(OWN_CHECKS)/scan_shift
+
+check-scan-shift-bad: $(FINAL_NETLIST)
+	mkdir -p $(OWN_BAD)
+	python3 tests/cases/scan_shift_bad/break_chain.py --netlist $< --chain 3 --out $(OWN_BAD)/cnr_chain_broken.v
+	! python3 scripts/scan_shift.py --netlist $(OWN_BAD)/cnr_chain_broken.v --build $(OWN_BAD)/scan_shift \
+		> $(OWN_BAD)/scan_shift.txt
+	cat $(OWN_BAD)/scan_shift.txt
+	grep -q '^FAIL scan_chain/3 ' $(OWN_BAD)/scan_shift.txt
+	! grep -q '^FAIL scan_chain/[012456789] ' $(OWN_BAD)/scan_shift.txt
 
 check-floorplan-final:
 	openroad -python -no_splash -exit scripts/check_floorplan.py --db $(FINAL_ODB) \
