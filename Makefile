@@ -111,10 +111,11 @@ FINAL_ODB ?= $(RESULTS)/6_final.odb
 FINAL_NETLIST = $(OWN_CHECKS)/$(basename $(notdir $(FINAL_ODB))).v
 OWN_BAD = $(OWN_CHECKS)/bad
 
-.PHONY: own-checks own-checks-bad check-scan-shift check-scan-shift-bad check-floorplan-final check-floorplan-final-bad
+.PHONY: own-checks own-checks-bad check-scan-shift check-scan-shift-bad check-reset-sim check-reset-sim-bad \
+	check-floorplan-final check-floorplan-final-bad
 
-own-checks: check-scan-shift check-floorplan-final
-own-checks-bad: check-scan-shift-bad check-floorplan-final-bad
+own-checks: check-scan-shift check-reset-sim check-floorplan-final
+own-checks-bad: check-scan-shift-bad check-reset-sim-bad check-floorplan-final-bad
 
 $(FINAL_NETLIST): $(FINAL_ODB)
 	mkdir -p $(OWN_CHECKS)
@@ -131,6 +132,17 @@ check-scan-shift-bad: $(FINAL_NETLIST)
 	cat $(OWN_BAD)/scan_shift.txt
 	grep -q '^FAIL scan_chain/3 ' $(OWN_BAD)/scan_shift.txt
 	! grep -q '^FAIL scan_chain/[012456789] ' $(OWN_BAD)/scan_shift.txt
+
+check-reset-sim: $(FINAL_NETLIST)
+	python3 scripts/reset_sim.py --netlist $< --build $(OWN_CHECKS)/reset_sim
+
+check-reset-sim-bad: $(FINAL_NETLIST)
+	mkdir -p $(OWN_BAD)
+	python3 tests/cases/reset_sim_bad/break_reset.py --netlist $< --port ring_out_valid --out $(OWN_BAD)/cnr_reset_broken.v
+	! python3 scripts/reset_sim.py --netlist $(OWN_BAD)/cnr_reset_broken.v --build $(OWN_BAD)/reset_sim \
+		> $(OWN_BAD)/reset_sim.txt
+	cat $(OWN_BAD)/reset_sim.txt
+	grep -q '^FAIL reset/ring_out_valid ' $(OWN_BAD)/reset_sim.txt
 
 check-floorplan-final:
 	openroad -python -no_splash -exit scripts/check_floorplan.py --db $(FINAL_ODB) \
