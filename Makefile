@@ -104,18 +104,20 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Own sign-off scripts, on the routed database. Each -bad target shows its
-# script rejecting a bad input.
+# Own sign-off scripts, on the routed database: scan shift through every
+# chain, four-state reset, clock insertion and skew, final floorplan. Each
+# -bad target shows its script rejecting a bad input.
 OWN_CHECKS ?= $(WORK_HOME)/own_checks
 FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_SDC ?= $(RESULTS)/6_final.sdc
 FINAL_NETLIST = $(OWN_CHECKS)/$(basename $(notdir $(FINAL_ODB))).v
 OWN_BAD = $(OWN_CHECKS)/bad
 
 .PHONY: own-checks own-checks-bad check-scan-shift check-scan-shift-bad check-reset-sim check-reset-sim-bad \
-	check-floorplan-final check-floorplan-final-bad
+	check-clock-tree check-clock-tree-bad check-floorplan-final check-floorplan-final-bad
 
-own-checks: check-scan-shift check-reset-sim check-floorplan-final
-own-checks-bad: check-scan-shift-bad check-reset-sim-bad check-floorplan-final-bad
+own-checks: check-scan-shift check-reset-sim check-clock-tree check-floorplan-final
+own-checks-bad: check-scan-shift-bad check-reset-sim-bad check-clock-tree-bad check-floorplan-final-bad
 
 $(FINAL_NETLIST): $(FINAL_ODB)
 	mkdir -p $(OWN_CHECKS)
@@ -143,6 +145,20 @@ check-reset-sim-bad: $(FINAL_NETLIST)
 		> $(OWN_BAD)/reset_sim.txt
 	cat $(OWN_BAD)/reset_sim.txt
 	grep -q '^FAIL reset/ring_out_valid ' $(OWN_BAD)/reset_sim.txt
+
+check-clock-tree:
+	mkdir -p $(OWN_CHECKS)
+	CNR_TREE_ODB=$(FINAL_ODB) CNR_TREE_SDC=$(FINAL_SDC) $(OPENROAD) scripts/clock_tree.tcl > $(OWN_CHECKS)/clock_tree.txt; \
+		status=$$?; cat $(OWN_CHECKS)/clock_tree.txt; test $$status -eq 0
+	grep -q '^CLOCK TREE PASS' $(OWN_CHECKS)/clock_tree.txt
+
+# The placed database has no tree
+check-clock-tree-bad:
+	mkdir -p $(OWN_BAD)
+	! CNR_TREE_ODB=$(RESULTS)/3_place.odb CNR_TREE_SDC=$(RESULTS)/3_place.sdc $(OPENROAD) scripts/clock_tree.tcl \
+		> $(OWN_BAD)/clock_tree.txt
+	cat $(OWN_BAD)/clock_tree.txt
+	grep -q '^FAIL clock_tree_built/clk ' $(OWN_BAD)/clock_tree.txt
 
 check-floorplan-final:
 	openroad -python -no_splash -exit scripts/check_floorplan.py --db $(FINAL_ODB) \
