@@ -121,7 +121,7 @@ def check_utilization(block, core_area, record, stage):
             starting = sum(record[part] for part in parts) / record["core_area_um2"]
             verdict("starting_utilization", abs(starting - TARGET_UTILIZATION) <= RECORD_TOLERANCE,
                     f"{starting:.1%} of the core in the floorplan record, target {TARGET_UTILIZATION:.0%};"
-                    f" the routed cells and macros fill {utilization:.1%}")
+                    f" the cells and macros now fill {utilization:.1%}")
         else:
             verdict("starting_utilization", False, "no floorplan record given")
     if cells:
