@@ -195,3 +195,75 @@ $(VIEWS)/cnr_%.lib: $(VIEWS)/cnr_func.sdc flow/write_timing_views.tcl
 	CNR_CORNER=$(VIEW_CORNER_$*) $(VIEWS_SESSION) RUN_SCRIPT=flow/write_timing_views.tcl RUN_LOG_NAME_STEM=views_$* > /dev/null \
 		|| { tail -n 20 $(VIEWS_LOGS)/views_$*.log; exit 1; }
 	test -s $@ -a -s $(VIEWS)/timing_$*.txt
+
+# Own sign-off scripts, on the routed database: scan shift through every
+# chain, four-state reset, clock insertion and skew, final floorplan. Each
+# -bad target shows its script rejecting a bad input.
+OWN_CHECKS ?= $(WORK_HOME)/own_checks
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_SDC ?= $(RESULTS)/6_final.sdc
+FINAL_NETLIST = $(OWN_CHECKS)/$(basename $(notdir $(FINAL_ODB))).v
+OWN_BAD = $(OWN_CHECKS)/bad
+
+.PHONY: own-checks own-checks-bad check-scan-shift check-scan-shift-bad check-reset-sim check-reset-sim-bad \
+	check-clock-tree check-clock-tree-bad check-floorplan-final check-floorplan-final-bad
+
+own-checks: check-scan-shift check-reset-sim check-clock-tree check-floorplan-final
+own-checks-bad: check-scan-shift-bad check-reset-sim-bad check-clock-tree-bad check-floorplan-final-bad
+
+$(FINAL_NETLIST): $(FINAL_ODB)
+	mkdir -p $(OWN_CHECKS)
+	CNR_ODB=$< CNR_NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl > $(OWN_CHECKS)/write_netlist.log
+
+check-scan-shift: $(FINAL_NETLIST)
+	python3 scripts/scan_shift.py --netlist $< --build $(OWN_CHECKS)/scan_shift
+
+check-scan-shift-bad: $(FINAL_NETLIST)
+	mkdir -p $(OWN_BAD)
+	python3 tests/cases/scan_shift_bad/break_chain.py --netlist $< --chain 3 --out $(OWN_BAD)/cnr_chain_broken.v
+	! python3 scripts/scan_shift.py --netlist $(OWN_BAD)/cnr_chain_broken.v --build $(OWN_BAD)/scan_shift \
+		> $(OWN_BAD)/scan_shift.txt
+	cat $(OWN_BAD)/scan_shift.txt
+	grep -q '^FAIL scan_chain/3 ' $(OWN_BAD)/scan_shift.txt
+	! grep -q '^FAIL scan_chain/[012456789] ' $(OWN_BAD)/scan_shift.txt
+
+check-reset-sim: $(FINAL_NETLIST)
+	python3 scripts/reset_sim.py --netlist $< --build $(OWN_CHECKS)/reset_sim
+
+check-reset-sim-bad: $(FINAL_NETLIST)
+	mkdir -p $(OWN_BAD)
+	python3 tests/cases/reset_sim_bad/break_reset.py --netlist $< --port ring_out_valid --out $(OWN_BAD)/cnr_reset_broken.v
+	! python3 scripts/reset_sim.py --netlist $(OWN_BAD)/cnr_reset_broken.v --build $(OWN_BAD)/reset_sim \
+		> $(OWN_BAD)/reset_sim.txt
+	cat $(OWN_BAD)/reset_sim.txt
+	grep -q '^FAIL reset/ring_out_valid ' $(OWN_BAD)/reset_sim.txt
+
+check-clock-tree:
+	mkdir -p $(OWN_CHECKS)
+	CNR_TREE_ODB=$(FINAL_ODB) CNR_TREE_SDC=$(FINAL_SDC) $(OPENROAD) scripts/clock_tree.tcl > $(OWN_CHECKS)/clock_tree.txt; \
+		status=$$?; cat $(OWN_CHECKS)/clock_tree.txt; test $$status -eq 0
+	grep -q '^CLOCK TREE PASS' $(OWN_CHECKS)/clock_tree.txt
+
+# The placed database has no tree
+check-clock-tree-bad:
+	mkdir -p $(OWN_BAD)
+	! CNR_TREE_ODB=$(RESULTS)/3_place.odb CNR_TREE_SDC=$(RESULTS)/3_place.sdc $(OPENROAD) scripts/clock_tree.tcl \
+		> $(OWN_BAD)/clock_tree.txt
+	cat $(OWN_BAD)/clock_tree.txt
+	grep -q '^FAIL clock_tree_built/clk ' $(OWN_BAD)/clock_tree.txt
+
+check-floorplan-final:
+	openroad -python -no_splash -exit scripts/check_floorplan.py --db $(FINAL_ODB) \
+		--record $(WORK_HOME)/floorplan.json --stage final
+
+# A hand-made routed layout and floorplan record that the final stage must reject
+check-floorplan-final-bad:
+	mkdir -p $(OWN_BAD)
+	! openroad -python -no_splash -exit scripts/check_floorplan.py --stage final \
+		--def tests/cases/floorplan_final_bad/cnr_final_bad.def --record tests/cases/floorplan_final_bad/floorplan_bad.json \
+		--lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef > $(OWN_BAD)/floorplan_final.txt
+	cat $(OWN_BAD)/floorplan_final.txt
+	for check in starting_utilization slvt_share pin_sides signal_wires scan_chain/0; do \
+		grep -q "^FAIL $$check " $(OWN_BAD)/floorplan_final.txt || { echo "check $$check passed a bad input"; exit 1; }; \
+	done
