@@ -111,9 +111,10 @@ early:
 # the filter latency. Every step runs, and the target fails if any step failed.
 # The sign-off configuration reads the flow's results under build/flow.
 SIGNOFF_LOG = build/signoff/make_signoff.log
+OWN_CHECK_STEPS = check-scan-shift check-reset-sim check-clock-tree check-floorplan-final
 signoff: finish
 	@mkdir -p build/signoff; rm -f $(SIGNOFF_LOG); failed=0; \
-	for step in signoff-run own-checks filter-latency; do \
+	for step in signoff-run $(OWN_CHECK_STEPS) filter-latency; do \
 		if $(MAKE) --no-print-directory $$step 2>&1 | tee -a $(SIGNOFF_LOG); test $${PIPESTATUS[0]} -eq 0; then \
 			echo "SIGNOFF STEP $$step passed" | tee -a $(SIGNOFF_LOG); \
 		else failed=$$((failed + 1)); echo "SIGNOFF STEP $$step failed" | tee -a $(SIGNOFF_LOG); fi; \
