@@ -126,9 +126,9 @@ signoff-run:
 filter-latency:
 	sh tests/unit/run_pipeline_occupancy.sh
 
-# The bench passes, so its mutants run too
+# The bench passes, so its mutants run too, and since the RTL freeze its coverage
 signoff-design:
-	signoff run signoff/cnr.toml --only lock,design,bench,mutants -j $(NUM_CORES)
+	signoff run signoff/cnr.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
 # Model checks and unit testbenches: ring and input, filter and upsampler,
 # and the pipeline's occupancy and filter latency inside the whole design
