@@ -793,8 +793,19 @@ neighbours on the same stream with these two figures.
 An SRAM input needs 55 ps of hold (50 ps derated by 10%) plus 8 ps of hold
 uncertainty, 63 ps in all, while a staging flop at FF gives about 28 ps. The
 missing 35 ps come either from clocking each SRAM early, within the 80 ps
-skew cap, or from delay cells at its input pins. The first clock-tree run
-decides between the two, and each channel keeps room for the delay cells.
+skew cap, or from delay cells at its input pins. The first clock-tree runs
+settled on both. Each SRAM takes its clock from the net that feeds the
+nearest leaf buffer of the register tree, one buffer delay (about 35 ps at
+SS) ahead of the flops around it, and hold repair adds buffers for what
+remains.
+
+The clock gates need a branch of their own. The kit's ICG cell takes 170 to
+250 ps from CLK to GCLK at SS, about five times a leaf buffer, so a gate's
+flops would be that much late if the gate hung on the register tree. The
+gates therefore sit on a tree that runs ahead of the registers', and each
+gate of the RTL is split by location into copies of at most 12 flops, which
+each copy drives directly. The trials that led here are recorded in the run
+record Clock tree trials.
 
 Cells and scan
 ~~~~~~~~~~~~~~
