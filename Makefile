@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place cts route finish signoff signoff-run filter-latency unit check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
+.PHONY: synth floorplan place cts grt route finish signoff signoff-run filter-latency unit check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
 
 # Each stage runs again only when the content of its inputs, or the result of
 # the stage before it, changes. A new checkout keeps its stages this way, while
@@ -54,8 +54,14 @@ place: floorplan
 cts: place
 	$(call stage,cts,$(STAMPS)/place,$(CTS_INPUTS),$(ORFS) clean_cts do-cts)
 
-route: cts
-	$(call stage,route,$(STAMPS)/cts,$(ROUTE_INPUTS),$(ORFS) clean_route do-route)
+# Global and detailed routing are stages of their own, so that a stopped
+# detailed route restarts from the global route
+grt: cts
+	$(call stage,grt,$(STAMPS)/cts,$(ROUTE_INPUTS),$(ORFS) clean_route do-grt)
+
+route: grt
+	$(call stage,route,$(STAMPS)/grt,,rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.* \
+		&& $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final report with extraction and drop analysis, then the merged GDS
 finish: route
