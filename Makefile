@@ -116,6 +116,7 @@ early:
 # both modes at every corner, the project's own checks of the routed design and
 # the filter latency. Every step runs, and the target fails if any step failed.
 # The sign-off configuration reads the flow's results under build/flow.
+# SIGNOFF_ARGS=--record writes runs/signoff.csv from the run.
 SIGNOFF_LOG = build/signoff/make_signoff.log
 OWN_CHECK_STEPS = check-scan-shift check-reset-sim check-clock-tree check-floorplan-final
 signoff: finish
@@ -127,7 +128,7 @@ signoff: finish
 	done; test $$failed -eq 0
 
 signoff-run:
-	signoff run signoff/cnr.toml -j $(NUM_CORES)
+	signoff run signoff/cnr.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 filter-latency:
 	sh tests/unit/run_pipeline_occupancy.sh
