@@ -1,7 +1,9 @@
 `timescale 1ns/1ps
 
 // Unit testbench of the input unit with its table set
-module input_tb;
+module input_tb #(
+  parameter bit RESET_ASSERT_ASYNC = 1'b0
+);
 
   import cnr_pkg::*;
   import cnr_defaults_pkg::*;
@@ -15,7 +17,10 @@ module input_tb;
 
   always #0.4705 clk = !clk;
 
-  cnr_reset_sync u_reset (
+  // Synchronized assertion as at the top level, unless a fault run sets it
+  cnr_reset_sync #(
+    .ASSERT_ASYNC (RESET_ASSERT_ASYNC)
+  ) u_reset (
     .clk        (clk),
     .rst_n      (rst_pin_n),
     .scan_mode  (scan_mode),
@@ -149,6 +154,7 @@ module input_tb;
   int  expected_mismatches = 0;
   int  seen_mismatches = 0;
   int  accepted = 0;
+  int  discarded = 0;
   int  first_accept_edge = -1;
   bit  hold_taken = 1'b0;
   int  frame_start_edge = -10;
@@ -180,6 +186,12 @@ module input_tb;
       if (first_accept_edge < 0) begin
         first_accept_edge = edge_count;
       end
+    end
+
+    // Between frames a beat without TUSER is dropped
+    if (s_axis_tvalid && s_axis_tready && reference_first && !s_axis_tuser) begin
+      discarded++;
+    end else if (s_axis_tvalid && s_axis_tready) begin
       if (reference_first) begin
         reference_width = plan_width.size() > 0 ? plan_width.pop_front() : default_width;
         reference_height = plan_height.size() > 0 ? plan_height.pop_front() : default_height;
@@ -346,7 +358,11 @@ module input_tb;
   initial begin : main
     int rise_edge;
     int drop_edge;
+    int fall_edge;
     int accepted_before;
+    int frames_before;
+    int discarded_before;
+    int mismatches_before;
 
     // Ready during and after the first reset
     test_begin();
@@ -413,10 +429,15 @@ module input_tb;
     check(expected_mismatches == 0 && seen_mismatches == 0, "no mismatches");
     test_end("geometry commits, gaps and input_hold");
 
-    // Framing faults, one count per faulty beat
+    // Framing faults, one count per faulty beat inside a frame
     test_begin();
     source_random = 1'b0;
+
+    // The random hold may have left input_hold high
     hold_random = 1'b0;
+    input_hold = 1'b0;
+    frames_before = frames_seen;
+    discarded_before = discarded;
     send_frame(136, 64, NO_USER, 0);
     send_frame(136, 64, EXTRA_USER, 700);
     send_frame(136, 64, NO_LAST, 135);
@@ -424,20 +445,37 @@ module input_tb;
     send_frame(136, 64, BOTH, 271);
     send_frame(136, 64, BOTH, 0);
     drain();
-    check(expected_mismatches == 6, $sformatf("reference counted %0d", expected_mismatches));
-    check(seen_mismatches == 6, $sformatf("framing_mismatch pulsed %0d times", seen_mismatches));
-    check(mismatch_count() == 6, $sformatf("mismatch count %0d", mismatch_count()));
+
+    // The two frames without TUSER on their first beat never start
+    check(frames_seen - frames_before == 4, $sformatf("%0d frames", frames_seen - frames_before));
+    check(discarded - discarded_before == 2 * 136 * 64, $sformatf("%0d beats discarded", discarded - discarded_before));
+    check(expected_mismatches == 4, $sformatf("reference counted %0d", expected_mismatches));
+    check(seen_mismatches == 4, $sformatf("framing_mismatch pulsed %0d times", seen_mismatches));
+    check(mismatch_count() == 4, $sformatf("mismatch count %0d", mismatch_count()));
     test_end("missing and extra TUSER and TLAST");
 
     // Frames shorter and longer than programmed: the count decides
     test_begin();
+    frames_before = frames_seen;
+    discarded_before = discarded;
+    mismatches_before = expected_mismatches;
     send_frame(128, 64, CLEAN, -1);
     send_frame(144, 64, CLEAN, -1);
     send_frame(136, 60, CLEAN, -1);
     send_frame(136, 68, CLEAN, -1);
     drain();
+
+    // The 136 x 64 count ends the 128-wide frame 512 beats into the 144-wide
+    // one and the 60-row frame 544 beats into the 68-row one, and the rest of
+    // each of those is discarded. The 128-wide frame has 118 TLAST mismatches,
+    // the counted part of the 144-wide one seven more and its early TUSER, and
+    // the 68-row frame only its early TUSER.
+    check(frames_seen - frames_before == 2, $sformatf("%0d frames", frames_seen - frames_before));
+    check(discarded - discarded_before == (144 * 64 - 512) + (136 * 68 - 544),
+          $sformatf("%0d beats discarded", discarded - discarded_before));
+    check(expected_mismatches - mismatches_before == 127,
+          $sformatf("reference counted %0d", expected_mismatches - mismatches_before));
     check(seen_mismatches == expected_mismatches, "pulses match the reference");
-    check(expected_mismatches > 6, "malformed frames counted");
     check(mismatch_count() == expected_mismatches % 256, "mismatch count");
     test_end("frames of the wrong size, count decides");
 
@@ -454,8 +492,9 @@ module input_tb;
         repeat (3000) @(negedge clk);
         #0.2;
         rst_pin_n = 1'b0;
+        fall_edge = edge_count;
         #0.01;
-        check(s_axis_tready == 1'b0, "tready falls with the reset pin");
+        check(s_axis_tready == 1'b1, "tready stays high when the reset pin falls");
         accepted_before = accepted;
         disable fork;
       end
@@ -464,6 +503,14 @@ module input_tb;
     s_axis_tvalid = 1'b1;
     s_axis_tuser = 1'b0;
     s_axis_tlast = 1'b0;
+
+    // Handshakes at the two edges before the reset takes effect still complete
+    wait (!rst_n);
+    check(edge_count == fall_edge + 2, $sformatf("reset took effect %0d edges after the pin", edge_count - fall_edge));
+    #0.01;
+    check(s_axis_tready == 1'b0, "tready falls with the synchronized reset");
+    check(accepted == accepted_before + 2, $sformatf("%0d beats taken after the pin fell", accepted - accepted_before));
+    accepted_before = accepted;
     @(negedge clk);
     reference_reset();
     default_width = 512;
@@ -477,6 +524,7 @@ module input_tb;
     expected_mismatches = 0;
     seen_mismatches = 0;
     frames_seen = 0;
+    discarded = 0;
     rst_pin_n = 1'b1;
     rise_edge = edge_count;
     wait (first_accept_edge >= 0);
@@ -488,8 +536,10 @@ module input_tb;
     end
     send_frame(512, 32, CLEAN, -1);
     drain();
-    check(frames_seen == 2, $sformatf("%0d frames after the reset", frames_seen));
-    check(expected_mismatches == 1 && seen_mismatches == 1, "the beat without TUSER after the reset is one mismatch");
+    check(frames_seen == 1, $sformatf("%0d frames after the reset", frames_seen));
+    check(discarded == 512 * 32, $sformatf("%0d beats discarded ahead of the first TUSER", discarded));
+    check(frame_start_parity == 1'b0, "first frame after the reset at parity 0");
+    check(expected_mismatches == 0 && seen_mismatches == 0 && mismatch_count() == 0, "beats without TUSER after the reset are no mismatch");
     test_end("pixel reset in mid-frame, count restarts at parity 0");
 
     if (errors == 0) begin

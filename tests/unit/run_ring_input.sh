@@ -2,7 +2,7 @@
 # Build and run the ring and input unit testbenches with Verilator
 set -e
 
-build=build/ring
+build=${BUILD:-build/ring}
 mkdir -p "$build"
 
 # Behavioural model of the kit's clock gate: the kit ships none for the L flavor
@@ -49,5 +49,46 @@ run_bench() {
 
 run_bench ring_tb rtl/cnr_ring_node.sv rtl/cnr_table_set.sv tests/unit/ring_tb.sv
 run_bench input_tb rtl/cnr_input.sv rtl/cnr_table_set.sv tests/unit/input_tb.sv
+
+# With --faults, input_tb must fail the listed cases on each fault
+run_fault() {
+  name=$1
+  must_fail=$2
+  shift 2
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+      --top-module input_tb -Mdir "$build/$name" -o input_tb "$@" \
+      > "$build/$name.build.log" 2>&1; then
+    echo "FAIL $name: build, see $build/$name.build.log"
+    status=1
+    return
+  fi
+  "$build/$name/input_tb" > "$build/$name.log" 2>&1 || true
+  separator=$IFS
+  IFS=";"
+  for case in $must_fail; do
+    IFS=$separator
+    if grep -q "^FAIL $case (" "$build/$name.log"; then
+      echo "PASS $name: $case fails"
+    else
+      echo "FAIL $name: $case does not fail, see $build/$name.log"
+      status=1
+    fi
+  done
+  IFS=$separator
+}
+
+if [ "${1:-}" = "--faults" ]; then
+  rm -rf "$build/count_every_beat"
+  mkdir -p "$build/count_every_beat"
+  cp -r rtl "$build/count_every_beat/rtl"
+  patch -s -d "$build/count_every_beat" -p1 < tests/cases/bench_faults/count_every_beat.patch
+  run_fault count_every_beat \
+    "missing and extra TUSER and TLAST;frames of the wrong size, count decides;pixel reset in mid-frame, count restarts at parity 0" \
+    $rtl "$build/count_every_beat/rtl/cnr_input.sv" rtl/cnr_table_set.sv tests/unit/input_tb.sv
+
+  # The unit counterpart of async_reset_assert, which patches the top level
+  run_fault async_reset_assert "pixel reset in mid-frame, count restarts at parity 0" \
+    -GRESET_ASSERT_ASYNC=1 $rtl rtl/cnr_input.sv rtl/cnr_table_set.sv tests/unit/input_tb.sv
+fi
 
 exit $status
