@@ -11,3 +11,5 @@ ci_aab1736,9e4b9e1,placed,-12.0,-33.6,-11.1,,,125184,30026,ci_and_port_buffers.r
 place_fa071f7_stitch,fa071f7,placed,-23.1,-158.1,-11.1,,,125918,30184,ci_and_port_buffers.rst
 place_c7f8a6b,c7f8a6b,placed,48.4,0.0,-11.3,,,128316,31278,place_c7f8a6b.rst
 place_15d1af1,15d1af1,placed,48.5,0.0,-11.4,,,128312,31278,place_15d1af1.rst
+trial_a1d6453,a1d6453,clock tree,13.1,,10.0,0,,144303,,clock_tree_trials.rst
+full_pass_26f8f5a,26f8f5a,global route,-26.8,-446.7,-13.0,0,,139216,32470,full_pass_26f8f5a.rst
