@@ -18,11 +18,11 @@ monitor bound in, and all three pass. The backpressure run
 has passed since commit fa071f7, which makes a level-2 job wait for its
 anchor. The cycle model's figures are those of the specification's section
 Cycle model, made at commit 87978d6 with ``python3 model/cycle_model.py``.
-The latest placement is the run record Placement of the pipelined scheduler
-and windows, on the RTL of commit 732a639. From 131,881 synthesized cells
-it placed 126,977, taps and macros aside, at 52% utilization in a die of
-347.76 x 173.88 um, with a worst setup slack of -30 ps at SS in the func
-mode and 6.3% SLVT cells. The clock tree has not been run.
+The latest layout is the first full pass (run record First full pass, RTL
+of commit 26f8f5a, frozen). From 132,426 synthesized cells it has 139,216
+after the clock tree and hold repair, at 52% starting utilization in a die of
+352.62 x 176.31 um, with 4.9% SLVT cells. It has been routed globally with
+no overflow; detailed routing and a whole sign-off run have not finished.
 
 The implementation changed the fixes of findings 2, 4 and 6, as their rows
 say. These changes have not yet had a review of their own.
@@ -193,14 +193,17 @@ say. These changes have not yet had a review of their own.
        delay cells at the SRAM pins.
      - The cell count of the first synthesis. The placement and clock-tree
        run records in ``runs/``.
-     - Open. The first synthesis of the full RTL at 9 lanes gave 141,240
-       cells, the six macros included, and the synthesis of 732a639 gave
-       131,881, against about 50,000 placed cells in the requirements. The
-       outline follows from the synthesis, 347.76 x 173.88 um at 52% for
-       732a639. With u_coarse_rows a fakeram_256x128 there are 1,212 SRAM
-       inputs, so the hold allowance is about 3,600 cells. The clock tree
-       has not run, so the choice between an early SRAM clock and delay
-       cells is still open.
+     - Open for the cell count. The first synthesis of the full RTL at 9
+       lanes gave 141,240 cells, the six macros included, and the frozen RTL
+       of 26f8f5a gives 132,426, against about 50,000 placed cells in the
+       requirements. The outline follows from the synthesis, 352.62 x
+       176.31 um at 52%. With u_coarse_rows a fakeram_256x128 there are
+       1,212 SRAM inputs, so the hold allowance is about 3,600 cells. The
+       clock-tree runs settled the SRAM clock: each SRAM is clocked one
+       buffer ahead of its neighbours, and hold repair adds buffers for the
+       rest. The first full pass added 8,367 hold buffers in all, many of
+       them on scan paths (run records Clock tree trials and First full
+       pass).
 
 Any later change to the architecture is reviewed in the same way, and its
 findings are added to this table.

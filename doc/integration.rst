@@ -252,38 +252,34 @@ Figures
 -------
 
 The table gives each figure that the integrator needs, the run that measures
-it and what has been measured so far. The placed figures are those of the
-run record Placement of the pipelined scheduler and windows (RTL of commit
-732a639), with ideal clocks. Runs not yet done are marked so.
+it and what has been measured so far. The figures are those of the run
+record First full pass (RTL of commit 26f8f5a, frozen), before detailed
+routing. Wires are estimated there, so the timing and tree figures are
+estimates until the routed design has been extracted and signed off.
 
 ========================= ================ ================ ==========================
 Figure                    Target           Measured by      Measured
 ========================= ================ ================ ==========================
-core outline              2:1              floorplan at RTL die 347.76 x 173.88 um at
-                                           freeze           732a639, not yet fixed
-cells                     about 50,000     synthesis,       131,881 synthesized,
-                          placed           placement        126,977 placed (taps and
-                                                            macros aside)
-utilization               52% at start     placement        52%
-clk insertion delay at SS 350 ps at most   clock-tree run   not yet run
-clk skew at SS            80 ps at most    clock-tree run   not yet run
-setup slack at SS         0 or more        sign-off timing  -30 ps after placement
-                                                            with ideal clocks, func
-                                                            mode, sign-off not yet
-                                                            run
-hold slack at SS and FF   0 or more        sign-off timing  not yet run
-static IR drop            3% per rail at   sign-off power   not yet run
-                          most             grid
-SLVT share of cells       32% at most      sign-off         6.3% after placement,
-                                                            sign-off not yet run
-sustained input rate      1000 pixels per  workload run     1000 at commit 87978d6
+die                       2:1              floorplan at RTL 352.62 x 176.31 um
+                                           freeze           (62,170 um2), fixed
+cells                     about 50,000     synthesis,       132,426 synthesized,
+                          placed           clock tree       139,216 after the tree
+utilization               52% at start     floorplan        52.0%
+clk insertion delay at SS 350 ps at most   check-clock-tree 485 ps estimated
+clk skew at SS            80 ps at most    check-clock-tree 196 ps estimated
+setup slack at SS         0 or more        sign-off timing  -26.8 ps with global-route
+                                                            parasitics, sign-off not
+                                                            yet run
+hold slack at SS and FF   0 or more        sign-off timing  -13.0 ps with global-route
+                                                            parasitics
+static IR drop            3% per rail at   sign-off ir      not yet run
+                          most
+SLVT share of cells       32% at most      check-floorplan  4.9%
+sustained input rate      1000 pixels per  workload run     1000 at commit 0da81ce
                           1000 cycles
 ========================= ================ ================ ==========================
 
-Not yet measured are the clock tree (insertion delay, skew and the choice
-between an early SRAM clock and delay cells at the SRAM inputs), routing,
-hold repair, the shift mode, IR drop, power and the final views. The
-worst setup slack after placement is within 5% of the period (47 ps). Its
-37 failing endpoints lie in the filter's noise scale and tap index, the
-upsampler's index and the decimator, and these paths are being pipelined
-further.
+Not yet measured are the routed timing, the clock tree on extracted wires,
+the shift mode, IR drop, power and the final views. The top level should
+take the block's clock latency from its Liberty views once they are written
+from the routed design, not from the estimates above.
