@@ -47,7 +47,12 @@ foreach line [split $listed \n] {
   if {$pin eq "NULL"} {
     set pin [sta::get_port_pin [sta::find_port $name]]
   }
-  if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    continue
+  }
+  # A synchronizer's first stage behind an asynchronous input is timed by the
+  # input's set_max_delay alone, which check_setup does not count
+  if {[llength [find_timing_paths -to $pin -path_delay max]] == 0} {
     lappend unconstrained $name
   }
 }
