@@ -33,10 +33,10 @@ RTL of 26f8f5a, flow of 0da81ce) unless the table names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | 1000 pixels per kcycle | 1000 | signoff `--only lock,design,bench,coverage` at 0da81ce |
+| Throughput, workload run | 1000 pixels per kcycle | 1000 | signoff `--only lock,design,bench,coverage,mutants` at 8656ef9 |
 | Testbench, twelve runs bit-exact against the model | all pass | all pass | same run |
 | Line and branch coverage | 90% each | passes, 3 of 3 items | same run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20, one survivor (tb/README.rst) | signoff `--only lock,design,bench,mutants` at e7f22e1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20, one survivor (tb/README.rst) | same run |
 | Filter latency, window SRAM read to sample | 28 cycles | 26 | `make unit` at 6039973 |
 | Cycle model, 512 x 32, 512 x 512, 64 x 32 back to back | no stall | no stall, 1000 | model/cycle_model.py at c7f8a6b |
 | Worst setup slack, SS, func | 0 or better | +11.2 ps after the tree's repair, -26.8 ps with global-route parasitics | first full pass |
