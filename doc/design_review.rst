@@ -24,8 +24,8 @@ after the clock tree and hold repair, at 52% starting utilization in a die of
 352.62 x 176.31 um, with 4.9% SLVT cells. It has been routed globally with
 no overflow; detailed routing and a whole sign-off run have not finished.
 
-The implementation changed the fixes of findings 2, 4 and 6, as their rows
-say. These changes have not yet had a review of their own.
+The implementation changed the fixes of findings 2, 4, 6 and 7, as their
+rows say. These changes have not yet had a review of their own.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +147,12 @@ say. These changes have not yet had a review of their own.
      - The pixel_reset and ring_reset runs. They check that no handshake
        completes while a reset is asserted and that a beat offered in the
        first cycle after release is taken.
-     - Both runs pass at 87978d6.
+     - Both runs passed at 87978d6. The fix was changed after the second
+       reading (row 14): the synchronizer output now asserts on the second
+       clk edge after rst_n falls, so a beat retired at those two edges is an
+       ordinary transfer that the reset then drops, while the logic behind
+       the port is not yet in reset. The pixel_reset run checks this form and
+       passes at 8656ef9.
    * - 8
      - Upsampler zero weight sum. With an exp table that reaches 0 at index
        36, a fine sample on a thin bright line (Y 800, anchors near 100) gets
