@@ -5,9 +5,11 @@ RTL of commit 26f8f5a (frozen), flow of commit 0da81ce, built with
 ``make finish`` in a clean worktree on eight threads. Global routing ran on
 14 threads. Detailed routing started on 14 threads, neared the machine's
 48 GB at 70% of its first pass (45 GB resident), and was stopped and
-restarted from the global route on eight. It was still in its first pass
-when this record was written, so the routed figures, the GDS and the
-sign-off run (``make signoff``) of this pass are not here yet.
+restarted from the global route on eight, which needed 44 GB all the same.
+Its first pass took 50 minutes and left 26,399 violations, and its second
+pass was half done after another 36 minutes when this record was written.
+The routed figures, the GDS and the sign-off run (``make signoff``) of this
+pass are therefore not here yet.
 
 ============================ ======================== =========================
 Stage                        Time                     Result
@@ -17,7 +19,7 @@ floorplan and grid           3 min                    die 352.62 x 176.31 um, 52
 placement                    19 min                   (12 in global placement)
 clock tree and repair        11 min                   8,367 hold buffers
 global routing               13 min (14 threads)      no overflow, 19.8% of tracks
-detailed routing             over 50 min (8 threads)  not finished
+detailed routing             over 90 min (8 threads)  not finished
 ============================ ======================== =========================
 
 Figures before detailed routing
