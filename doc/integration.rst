@@ -213,9 +213,9 @@ timing_ff.txt  the func mode
 ============== ============================== =======================================
 
 The SDC files are flat. The project's constraints source the port budgets'
-helper from the sign-off installation, and each budget counts from the port
-register whose clock arrival is nearest the mean, which the helper picks on
-the layout. The flat file names that register's clock pin with
+procedures from the sign-off installation, and each budget counts from the
+port register whose clock arrival is nearest the mean, which those
+procedures pick on the layout. The flat file names that register's clock pin with
 ``-reference_pin`` and needs no other file. It is written with both corners
 loaded, so the register is the one nearest the mean at both. Times are in ps
 and capacitances in fF.

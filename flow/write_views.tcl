@@ -32,7 +32,7 @@ if {$stage >= 4} {
 read_sdc constraints/cnr_$mode.sdc
 
 # The SDC is handed over flat. The project's files source the port budgets'
-# helper from the sign-off installation and pick each budget's reference
+# procedures from the sign-off installation and pick each budget's reference
 # register from this layout's clock arrivals. The flat file holds the result,
 # with that register's clock pin named, and needs no other file. Both corners
 # are loaded, so the register is the one nearest the mean at both.
