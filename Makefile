@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place cts grt route finish signoff signoff-run filter-latency unit check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
+.PHONY: synth floorplan place cts grt route eco finish signoff signoff-run filter-latency unit check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
 
 # Each stage runs again only when the content of its inputs, or the result of
 # the stage before it, changes. A new checkout keeps its stages this way, while
@@ -29,6 +29,7 @@ FLOORPLAN_INPUTS = flow/floorplan.py flow/place_pins.tcl flow/scan_swap.tcl flow
 PLACE_INPUTS = flow/scan_stitch.tcl flow/connect_supplies.tcl
 CTS_INPUTS = flow/backend.mk flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/cts_finish.tcl flow/clock_tree_sinks.tcl
 ROUTE_INPUTS = flow/backend.mk
+ECO_INPUTS = flow/backend.mk flow/eco.tcl
 FINISH_INPUTS = flow/backend.mk flow/final_report_prepare.tcl
 
 # $(1) stage, $(2) stamp of the stage before, $(3) inputs, $(4) commands of the stage
@@ -63,9 +64,19 @@ route: grt
 	$(call stage,route,$(STAMPS)/grt,,rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.* \
 		&& $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Final report with extraction and drop analysis, then the merged GDS
-finish: route
-	$(call stage,finish,$(STAMPS)/route,$(FINISH_INPUTS),$(ORFS) clean_finish do-finish do-gds)
+# ECO on the routed database: what the extracted wires show of slew,
+# capacitance, setup and hold is repaired, and the changed nets are routed again
+eco: route
+	$(call stage,eco,$(STAMPS)/route,$(ECO_INPUTS),rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc \
+		&& $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+		&& test -f $(RESULTS)/5_4_eco.odb)
+
+# Final report with extraction and drop analysis, then the merged GDS. The
+# ECO's database stands in for the flow's density fill, which this kit has not.
+finish: eco
+	$(call stage,finish,$(STAMPS)/eco,$(FINISH_INPUTS),$(ORFS) clean_finish \
+		&& cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc \
+		&& $(ORFS) do-6_final.sdc do-6_report do-gds)
 
 clean-place:
 	$(ORFS) clean_floorplan clean_place

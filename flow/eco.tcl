@@ -1,0 +1,165 @@
+# ECO on the routed database: the slew, capacitance, setup and hold misses
+# that extraction of the detailed wires shows, repaired in place, then
+# incremental global routing and detailed routing of the nets that changed.
+#
+# Reads 5_route.odb (detailed routing with fill) and writes 5_4_eco.odb and
+# 5_4_eco.sdc; the finish stage takes them as its filled database. The
+# figures before and after go to reports/.../5_4_eco.rpt.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+# The port budgets follow the built tree, as after the clock tree stage
+set ::clock_tree_built 1
+source $::env(CNR_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set eco_report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+
+proc eco_note {text} {
+  global eco_report
+  puts $eco_report $text
+  flush $eco_report
+  puts "ECO: $text"
+}
+
+# Extraction of the detailed wires with the platform's rules, read for both
+# corners; the kit has one set of rules
+define_process_corner -ext_model_index 0 X
+proc eco_extract {name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Worst slack over both corners, in ps, and the count of slew and
+# capacitance misses (the fanout count crashes this OpenSTA)
+proc eco_figures {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  eco_note [format "%-10s setup %7.1f ps  TNS %9.1f ps  hold %7.1f ps  slew %d  cap %d" \
+    $label $setup $tns $hold $slew $cap]
+}
+
+eco_extract 5_4_eco_before
+eco_figures "routed"
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_before_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_before_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_before_electrical.rpt
+
+# Every placed cell before the edits: name, master and origin
+set before [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getOrigin] x y
+  dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
+}
+
+remove_fillers
+set before_fill [dict create]
+foreach inst [$block getInsts] {
+  dict set before_fill [$inst getName] 1
+}
+
+# Nets that the edits touch are routed again globally; unchanged nets keep
+# their SPEF parasitics, changed ones get the global route's estimate
+global_route -start_incremental
+est::set_parasitics_src global_routing
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Only new and resized cells move: the rest are held where they are
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] master x y
+  if {$master eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net on a new, resized or moved cell are taken out, so that
+# detailed routing draws them again from the new guides
+set changed_cells 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  set name [$inst getName]
+  lassign [$inst getOrigin] x y
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x0 y0
+    if {$master eq [[$inst getMaster] getName] && $x == $x0 && $y == $y0} {
+      continue
+    }
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set removed [expr {[dict size $before_fill] - ([llength [$block getInsts]] - $changed_cells)}]
+set rewired 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+eco_note "new, resized or moved cells: $changed_cells; nets whose wires were taken out: $rewired"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Detailed routing with the flow's settings
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "ECO: nets left unrouted"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+eco_extract 5_4_eco_after
+eco_figures "after ECO"
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_after_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_after_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_after_electrical.rpt
+close $eco_report
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
