@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/floorplan.py flow/place_pins.tcl flow/scan_swap.tcl flow
 PLACE_INPUTS = flow/scan_stitch.tcl flow/connect_supplies.tcl
 CTS_INPUTS = flow/backend.mk flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/cts_finish.tcl flow/clock_tree_sinks.tcl
 ROUTE_INPUTS = flow/backend.mk
-ECO_INPUTS = flow/backend.mk flow/eco.tcl
+ECO_INPUTS = flow/backend.mk flow/extract.tcl flow/eco.tcl
 FINISH_INPUTS = flow/backend.mk flow/final_report_prepare.tcl
 
 # $(1) stage, $(2) stamp of the stage before, $(3) inputs, $(4) commands of the stage
@@ -67,7 +67,10 @@ route: grt
 # ECO on the routed database: what the extracted wires show of slew,
 # capacitance, setup and hold is repaired, and the changed nets are routed again
 eco: route
-	$(call stage,eco,$(STAMPS)/route,$(ECO_INPUTS),rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc \
+	$(call stage,eco,$(STAMPS)/route,$(ECO_INPUTS),rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_4_eco_before.spef \
+		&& CNR_EXTRACT_ODB=$(RESULTS)/5_route.odb CNR_EXTRACT_SPEF=$(RESULTS)/5_4_eco_before.spef \
+		$(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract > /dev/null \
+		&& test -f $(RESULTS)/5_4_eco_before.spef \
 		&& $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
 		&& test -f $(RESULTS)/5_4_eco.odb)
 

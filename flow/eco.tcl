@@ -2,9 +2,10 @@
 # that extraction of the detailed wires shows, repaired in place, then
 # incremental global routing and detailed routing of the nets that changed.
 #
-# Reads 5_route.odb (detailed routing with fill) and writes 5_4_eco.odb and
-# 5_4_eco.sdc; the finish stage takes them as its filled database. The
-# figures before and after go to reports/.../5_4_eco.rpt.
+# Reads 5_route.odb (detailed routing with fill) and its extraction
+# 5_4_eco_before.spef, and writes 5_4_eco.odb and 5_4_eco.sdc, which the
+# finish stage takes as its filled database. The figures before and after
+# go to reports/.../5_4_eco.rpt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -24,13 +25,10 @@ proc eco_note {text} {
   puts "ECO: $text"
 }
 
-# Extraction of the detailed wires with the platform's rules, read for both
-# corners; the kit has one set of rules
-define_process_corner -ext_model_index 0 X
-proc eco_extract {name} {
-  set spef $::env(RESULTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# Parasitics of the detailed wires, extracted in a session of their own
+# (flow/extract.tcl) with the platform's rules and read for both corners;
+# the kit has one set of rules
+proc eco_read_spef {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -48,7 +46,7 @@ proc eco_figures {label} {
     $label $setup $tns $hold $slew $cap]
 }
 
-eco_extract 5_4_eco_before
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 eco_figures "routed"
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_before_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_before_hold.rpt
@@ -154,12 +152,17 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-eco_extract 5_4_eco_after
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+
+# Figures after the ECO, from an extraction of the written database, which
+# this session no longer changes
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 eco_figures "after ECO"
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_after_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_after_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_after_electrical.rpt
 close $eco_report
-
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
