@@ -65,14 +65,21 @@ route: grt
 		&& $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # ECO on the routed database: what the extracted wires show of slew,
-# capacitance, setup and hold is repaired, and the changed nets are routed again
-eco: route
-	$(call stage,eco,$(STAMPS)/route,$(ECO_INPUTS),rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_4_eco_before.spef \
-		&& CNR_EXTRACT_ODB=$(RESULTS)/5_route.odb CNR_EXTRACT_SPEF=$(RESULTS)/5_4_eco_before.spef \
+# capacitance, setup and hold is repaired, and the changed nets are routed
+# again. It is off unless CNR_ECO=1, since it has not yet run on a routed
+# database; off, the routed database passes through unchanged.
+CNR_ECO ?= 0
+ifeq ($(CNR_ECO),1)
+ECO_COMMANDS = CNR_EXTRACT_ODB=$(RESULTS)/5_route.odb CNR_EXTRACT_SPEF=$(RESULTS)/5_4_eco_before.spef \
 		$(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract > /dev/null \
-		&& test -f $(RESULTS)/5_4_eco_before.spef \
-		&& $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
-		&& test -f $(RESULTS)/5_4_eco.odb)
+	&& test -f $(RESULTS)/5_4_eco_before.spef \
+	&& $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+else
+ECO_COMMANDS = cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb && cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
+endif
+eco: route
+	$(call stage,eco,$(STAMPS)/route,$(ECO_INPUTS) <(echo CNR_ECO=$(CNR_ECO)),rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_4_eco_before.spef \
+		&& $(ECO_COMMANDS) && test -f $(RESULTS)/5_4_eco.odb)
 
 # Final report with extraction and drop analysis, then the merged GDS. The
 # ECO's database stands in for the flow's density fill, which this kit has not.

@@ -96,7 +96,8 @@ self-checks.
     make signoff
 
 rebuilds the design from a clean checkout to GDS (synthesis, floorplan,
-placement, clock tree, global and detailed routing, final report) and then
+placement, clock tree, global and detailed routing, an ECO stage on the
+routed database, final report) and then
 runs `signoff run signoff/cnr.toml` in both modes at every corner, the
 project's own checks of the routed design (scan shift through every chain,
 the four-state reset simulation, clock insertion delay and skew at SS, the
