@@ -104,3 +104,17 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Registers that synthesis merged or removed, so that what they feed rests on
+# the rtl check's random runs
+[[retimed]]
+registers = ["u_filter.g_lane[2].u_lane.weight_sum[0]", "u_filter.g_lane[2].u_lane.v_sum[0]", "u_filter.g_lane[4].u_lane.weight_sum[0]", "u_filter.g_lane[4].u_lane.v_sum[0]", "u_filter.g_lane[6].u_lane.weight_sum[0]", "u_filter.g_lane[6].u_lane.v_sum[0]", "u_filter.g_total[2].reduced[0]"]
+reason = "bit 0 of a lane's weight, U and V products is the same AND of the lowest exp and spatial bits from the third cycle on, so Yosys merges the three registers, and the tree sums of those bits with them"
+
+[[retimed]]
+registers = ["u_scheduler.u_level0_sequencer.pass_edge_right[0]", "u_scheduler.u_level0_sequencer.pass_edge_right[1]", "u_scheduler.u_level0_sequencer.pass_edge_inner[1]"]
+reason = "a level-0 pass has a multiple of four job columns, so the low bits of its edge columns load a constant, and Yosys drops them as constant registers"
+
+[[retimed]]
+registers = ["u_window.level0_window[0]", "u_window.level0_window[1]", "u_window.level0_window[2]", "u_window.level0_window[3]", "u_window.level0_window[4]", "u_window.level0_window[5]", "u_window.level0_window[6]", "u_window.level0_window[7]", "u_window.level0_window[8]", "u_window.level0_window[9]", "u_decimator.position_col[0]", "u_decimator.position_col[1]", "u_decimator.position_col[2]"]
+reason = "no output depends on them, since the anchors never select row 0 of window column 0 and the decimator's row-end test ignores the low three column bits, so synthesis removes them"
