@@ -136,16 +136,21 @@ early:
 # Full sign-off from a clean checkout: the flow to GDS, the sign-off command in
 # both modes at every corner, the project's own checks of the routed design and
 # the filter latency. Every step runs, and the target fails if any step failed.
-# The sign-off configuration reads the flow's results under build/flow.
+# The steps run side by side, each logged under build/signoff/steps. The
+# sign-off configuration reads the flow's results under build/flow.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run.
-SIGNOFF_LOG = build/signoff/make_signoff.log
-OWN_CHECK_STEPS = check-scan-shift check-reset-sim check-clock-tree check-floorplan-final
+SIGNOFF_LOGS = build/signoff/steps
+SIGNOFF_STEPS = signoff-run check-scan-shift check-reset-sim check-clock-tree check-floorplan-final filter-latency
 signoff: finish
-	@mkdir -p build/signoff; rm -f $(SIGNOFF_LOG); failed=0; \
-	for step in signoff-run $(OWN_CHECK_STEPS) filter-latency; do \
-		if $(MAKE) --no-print-directory $$step 2>&1 | tee -a $(SIGNOFF_LOG); test $${PIPESTATUS[0]} -eq 0; then \
-			echo "SIGNOFF STEP $$step passed" | tee -a $(SIGNOFF_LOG); \
-		else failed=$$((failed + 1)); echo "SIGNOFF STEP $$step failed" | tee -a $(SIGNOFF_LOG); fi; \
+	$(MAKE) --no-print-directory $(FINAL_NETLIST)
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		( $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$step.status ) & \
+	done; wait; \
+	for step in $(SIGNOFF_STEPS); do \
+		tail -n 40 $(SIGNOFF_LOGS)/$$step.log; \
+		if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status)" = 0 ]; then echo "SIGNOFF STEP $$step passed"; \
+		else failed=$$((failed + 1)); echo "SIGNOFF STEP $$step failed"; fi; \
 	done; test $$failed -eq 0
 
 signoff-run:
