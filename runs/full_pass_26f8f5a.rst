@@ -1,77 +1,130 @@
 First full pass
 ===============
 
-RTL of commit 26f8f5a (frozen), flow of commit 0da81ce, built with
-``make finish`` in a clean worktree on eight threads. Global routing ran on
-14 threads. Detailed routing started on 14 threads, neared the machine's
-48 GB at 70% of its first pass (45 GB resident), and was stopped and
-restarted from the global route on eight, which needed 44 GB all the same.
-Its first pass took 50 minutes and left 26,399 violations, and its second
-pass was half done after another 36 minutes when this record was written.
-The routed figures, the GDS and the sign-off run (``make signoff``) of this
-pass are therefore not here yet.
+RTL of commit 26f8f5a (frozen). Synthesis, floorplan, placement, clock tree
+and global routing ran with the flow of commit 0da81ce. Detailed routing, the
+final report, the GDS and ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
+ran on the same build with the project at commit e4f04e4, whose flow files up
+to global routing have the same content, so that the content stamps kept
+those stages. The ECO stage was off (its default), so the routed database went
+to the final report unchanged.
 
-============================ ======================== =========================
+.. image:: layout_26f8f5a.png
+
+Routing layers of the GDS (``flow/layout_picture.py``): M2 blue, M3 green, M4
+orange, M5 pink, M6 violet, M7 black. The six SRAMs stand on the south edge,
+two in the east group and four in the west.
+
+============================ ======================== ==============================
 Stage                        Time                     Result
-============================ ======================== =========================
+============================ ======================== ==============================
 synthesis                    8 min                    132,426 cells, 20,021 flops
 floorplan and grid           3 min                    die 352.62 x 176.31 um, 52%
 placement                    19 min                   (12 in global placement)
 clock tree and repair        11 min                   8,367 hold buffers
 global routing               13 min (14 threads)      no overflow, 19.8% of tracks
-detailed routing             over 90 min (8 threads)  not finished
-============================ ======================== =========================
+detailed routing             2 h 32 min (8 threads)   0 violations, 45.6 GB peak
+final report and GDS         12 min                   IR drop 4.21% VDD, 4.36% VSS
+signoff run                  78 min (8 cores)         SIGNOFF FAIL, 22 checks pass
+============================ ======================== ==============================
 
-Figures before detailed routing
--------------------------------
+Detailed routing left 39,573 violations after its first pass (most of them M2
+end-of-line keep-outs), then 4,506, 2,774, 53, 12, 12 and none. It laid
+888,839 um of wire and 1,462,160 vias. M2 to M4 carry 89% of the wire and M7
+almost none (2,488 um), so the next run should steer long nets upward in
+global routing; memory stayed near 44 GB whatever the thread count.
 
-``scripts/check_floorplan.py --stage final`` on the globally routed database
-passes 53 of 54 checks. The one failure, signal_wires, only says that the
-database has no detailed wires yet::
+Sign-off
+--------
 
-    PASS starting_utilization 52.0% of the core in the floorplan record, target 52%; the cells and macros now fill 53.2%
-    PASS slvt_share 6793 of 139216 cells, 4.9%
-    PASS scan_coverage 20019 of 20019 scan flops on one chain each, lengths [2367, 2367, 2367, 2367, 2367, 2367, 2367, 2368, 1082]
-    FAIL signal_wires 0 routed nets, 0 of them above M7 []
+``signoff run signoff/cnr.toml -j 8 --record`` on the routed design, both
+modes at every corner::
 
-The scan shift simulation and the four-state reset simulation ran on the
-netlist of the same database (``make check-scan-shift check-reset-sim``)::
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 48 pins over; worst u_delay.u_output_word_gate.u_icg_split8/SE 0.4097 ns (at most 0.32)
+    FAIL  slack        37 of 42 items passed
+          fail setup/func/SS: -0.022896 ns (at least 0), u_reset_sync.stage2$_DFF_P_/QN to u_table_set.tables_odd[797]$_SDFF_PN0_/D; 31 of 41623 endpoints miss, by 0.3052 ns in all
+          fail hold/func/FF: -0.012476 ns (at least 0), u_delay.u_anchor2_reader.slots[21]$_DFF_P_/QN to u_delay.u_guide_reader.slots[81]$_DFF_P_/SI; 36 of 41607 endpoints miss, by 0.11 ns in all
+    FAIL  clocks       14 of 16 items passed
+          fail slew/func/TT: 76.964 ps (at most 60), u_delay.u_anchor1_reader.slots[0]$_DFF_P_/CLK; 15 of 20023 pins over
+    ERROR power        0 of 1 items passed
+          error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+    ERROR ir           0 of 1 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+          note: the deck ran on 130 of the die's 648 windows; --seed draws others
+    FAIL  rtl          5 of 6 items passed
+          fail registers: 1033 of 20911 registers' next states differ from the RTL
+    SIGNOFF FAIL cnr (not signed off): 22 passed; failed: rtl, power, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-    PASS scan_chain/8 1082 flops, non-inverting, 1486 of 1486 bits out as shifted in, first known output in cycle 1082
+The other passing checks are lock, size, design, structure, placement, bench,
+grid, crossings, equiv, coverage, gatesim, macros, parasitics, corners,
+exceptions, constrained, sdc and goals. The run wrote runs/signoff.csv.
+
+The misses, with their causes:
+
+- Setup. The pixel reset synchronizer's second stage reaches the table
+  copies' synchronous reset through six placement buffers (the path ends at
+  0.66 ns of data delay), and it is clocked from the register tree 56 ps
+  later than the gated capture flops. Five of the 31 endpoints are
+  ring_out_data ports.
+- Hold. Scan inputs of the delay's reader slots behind the split clock gates,
+  at FF (36 endpoints) and TT (2).
+- Electrical. scan_en reaches the SE pins of the split clock gates too
+  slowly. The tree stage repaired slew before the gates were split.
+- Clock slew. 15 flop clock pins of the delay's anchor readers see 77 ps at
+  TT against the 60 ps that sign-off allows on this kit.
+- Power and ir. The locked power table names fakeram_256x64, which this
+  layout does not have: coarse rows use a fakeram_256x128, as the plan
+  allows where the cycle model shows the smaller one overflowing. Sign-off
+  therefore measures neither. The flow's final report, which feeds the grid
+  over every top strap with its own activity, gives 4.21% of drop on VDD and
+  4.36% on VSS, over the 3% limit.
+- rtl. See the section below.
+
+RTL comparison
+--------------
+
+On the global route of the same design, with the [[retimed]] entries of
+commit 3465721, ``signoff run --only rtl`` passed (7 of 7 items, 23 compare
+points on random runs). In this run it matched far fewer registers: 571 RTL
+registers found no partner (u_filter.g_divider, u_upsampler.g_divider and
+u_filter.g_lane lead), and 1,033 netlist registers failed through them. The
+logic of the two databases is the same, since detailed routing changes no
+cell. An ECO session with eight threads ran beside this check for its last
+half hour, so the check may have run short of time; the check was started
+again alone (see the README for its outcome).
+
+Own checks
+----------
+
+``make signoff`` ran them beside the sign-off run, on 6_final.odb::
+
     PASS scan_coverage 20019 of 20019 scan flops shifted
     SCAN SHIFT PASS: 10 passed, 0 failed
-    PASS reset/m_axis_tuser 0 unknown and 0 high of 800 reads after release, last unknown at 2352 ps
     RESET SIM PASS: 5 passed, 0 failed
+    FAIL insertion/clk 18945 sinks, insertion 368.8 ps at u_delay.u_guide_reader.slots[102]$_DFF_P_/CLK, earliest 251.6 ps at u_delay.raw_capture[57]$_DFF_P_/CLK, skew 117.2 ps, limit 350.0 ps
+    FAIL skew/clk 117.2 ps, limit 80.0 ps
+    PASS sram_clock_pins 6 of 6 macro clock pins on clk, 6 expected
+    PASS slvt_share 6793 of 139216 cells, 4.9%
+    PASS signal_wires 139170 routed nets, 0 of them above M7 []
+    (check_floorplan.py --stage final: 54 of 54 pass)
+    workload: FIGURE pixels_per_kcycle 1000 FILTER_LATENCY 26 cycles from window SRAM read to normalized sample, bound 28
 
-Timing with global-route parasitics, both corners in one OpenSTA session
-(a script of the run, not the sign-off)::
+The clock tree check reads the final report's SPEF, so its figures replace
+the estimates of the global route (485.3 ps and 195.7 ps).
 
-    worst slack max -26.80
-    worst slack min -13.02
-    tns max -446.68
-    u_filter.g_lane[1].u_lane.exp_value[5]$_DFF_P_/D           -26.80 (VIOLATED)
-    u_table_set.u_even_gate.u_icg_split80/ENA                  -26.77 (VIOLATED)
-    u_delay.u_guide_reader.slots[81]$_DFF_P_/SI                -13.02 (VIOLATED)
-    u_delay.u_output_word_gate.u_icg_split8/SE   320.00  386.57  -66.57 (VIOLATED)
+ECO trial
+---------
 
-The flow repaired setup, hold, slew and capacitance after the clock tree with
-placement parasitics (setup +11.2 ps, hold +10 ps there) and, to save the half
-hour that repair took in global routing on the trial run, not again. The
-misses above are what routing estimates added: 27 ps of setup at the table
-copies' clock gate enables and one filter lane, hold on scan paths behind the
-split gates, and the slew of scan_en at the new gate copies' SE pins. They
-are for an ECO stage on the routed database.
-
-The clock tree at SS, clk's latency as the mean of early and late arrival with
-M5's resistance for clock wires (the estimate of the run record Clock tree
-trials), spreads from 292 to 380 ps over the 18,945 flop and SRAM clock pins.
-``make check-clock-tree`` on the same database, which estimates the wires
-with the platform's clock resistance (51 ohm/um, against 19 for M5) and takes
-the early minimum against the late maximum, gives 485.3 ps insertion and
-195.7 ps skew, against 350 and 80 ps. The routed figure decides.
-
-Not run
--------
-
-Detailed routing to the end, the final report with extraction and the drop
-analysis, the GDS, the hand-off views and ``make signoff`` of this pass.
+The ECO stage (``make eco CNR_ECO=1``) was started on a copy of the routed
+database while the sign-off run went on. Its extraction read the same
+figures as sign-off (setup -22.9 ps, TNS -305.2 ps, hold -12.5 ps, 57 slew
+misses). Its first attempt stopped in repair_design (RSZ-0074), because a
+database read after detailed routing has no global routes to estimate
+changed nets from; with placement estimates for changed nets it inserted 11
+buffers on 8 slew-failing nets, swapped the threshold of 4 cells for setup
+(+11.3 ps by its estimate) and added 134 hold buffers (+10.0 ps), then
+started detailed routing of 1,089 nets. Its outcome is in the README.
