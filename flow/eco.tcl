@@ -65,10 +65,11 @@ foreach inst [$block getInsts] {
   dict set before_fill [$inst getName] 1
 }
 
-# Nets that the edits touch are routed again globally; unchanged nets keep
-# their SPEF parasitics, changed ones get the global route's estimate
+# Nets that the edits touch are routed again globally. Unchanged nets keep
+# their SPEF parasitics and changed ones get the placement estimate, since
+# a database read after detailed routing has no global routes to estimate from
 global_route -start_incremental
-est::set_parasitics_src global_routing
+est::set_parasitics_src placement
 
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
