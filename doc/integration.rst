@@ -253,9 +253,8 @@ Figures
 
 The table gives each figure that the integrator needs, the run that measures
 it and what has been measured so far. The figures are those of the run
-record First full pass (RTL of commit 26f8f5a, frozen), before detailed
-routing. Wires are estimated there, so the timing and tree figures are
-estimates until the routed design has been extracted and signed off.
+record First full pass (RTL of commit 26f8f5a, frozen), routed and extracted,
+whose sign-off run failed on the misses below.
 
 ========================= ================ ================ ==========================
 Figure                    Target           Measured by      Measured
@@ -265,21 +264,20 @@ die                       2:1              floorplan at RTL 352.62 x 176.31 um
 cells                     about 50,000     synthesis,       132,426 synthesized,
                           placed           clock tree       139,216 after the tree
 utilization               52% at start     floorplan        52.0%
-clk insertion delay at SS 350 ps at most   check-clock-tree 485 ps estimated
-clk skew at SS            80 ps at most    check-clock-tree 196 ps estimated
-setup slack at SS         0 or more        sign-off timing  -26.8 ps with global-route
-                                                            parasitics, sign-off not
-                                                            yet run
-hold slack at SS and FF   0 or more        sign-off timing  -13.0 ps with global-route
-                                                            parasitics
-static IR drop            3% per rail at   sign-off ir      not yet run
-                          most
+clk insertion delay at SS 350 ps at most   check-clock-tree 368.8 ps
+clk skew at SS            80 ps at most    check-clock-tree 117.2 ps
+setup slack at SS         0 or more        sign-off slack   -22.9 ps (31 endpoints)
+hold slack at FF and TT   0 or more        sign-off slack   -12.5 ps at FF, -1.8 ps
+                                                            at TT
+static IR drop            3% per rail at   sign-off ir      not measured (locked power
+                          most                              table); flow estimate
+                                                            4.21% VDD, 4.36% VSS
 SLVT share of cells       32% at most      check-floorplan  4.9%
-sustained input rate      1000 pixels per  workload run     1000 at commit 0da81ce
+sustained input rate      1000 pixels per  workload run     1000
                           1000 cycles
 ========================= ================ ================ ==========================
 
-Not yet measured are the routed timing, the clock tree on extracted wires,
-the shift mode, IR drop, power and the final views. The top level should
-take the block's clock latency from its Liberty views once they are written
-from the routed design, not from the estimates above.
+The hand-off views have not been written from the routed design yet. The
+top level should take the block's clock latency from its Liberty views once
+they are written from a routed design that meets timing, not from the
+figures above.

@@ -8,13 +8,12 @@ and a blend, and sends the result out with the original luma. It is one flat
 ASAP7 macro, `cnr`, clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with
 six SRAM macros, and it is placed twice on the ISP.
 
-![Placement of cnr after global routing](runs/place_26f8f5a.png)
+![Routed layout of cnr, routing layers M2 to M7](runs/layout_26f8f5a.png)
 
-The six SRAMs stand grey on the south edge, the stream enters on the west
-edge and leaves on the east, and the ring and scan pins are on the north
-edge. Cells are coloured by unit (filter orange, upsampler pink, window light
-blue, delay violet, coarse store green, ring node black); light grey cells are
-the table copies, clock buffers and repair buffers.
+The six SRAMs stand on the south edge, the stream enters on the west edge
+and leaves on the east, and the ring and scan pins are on the north edge.
+The picture shows the routing layers of the GDS (M2 blue, M3 green, M4
+orange, M5 pink, M6 violet, M7 black).
 
 ## Status
 
@@ -22,60 +21,73 @@ The RTL is frozen at commit 26f8f5a. Later RTL changes need a reason from a
 report, a review or a failing test. The die is fixed with it at
 352.62 x 176.31 um (62,170 um2), 52% starting utilization.
 
-The block is not signed off, and its first full pass is not finished. The
-design has been synthesized, placed, given its clock tree and routed
-globally, with no overflow, and the project's own scan shift, reset,
-floorplan and tree checks have run on that database. Detailed routing, the
-GDS and a whole `make signoff` have not finished yet (runs/full_pass_26f8f5a.rst).
-
-The figures below come from the first full pass (runs/full_pass_26f8f5a.rst:
-RTL of 26f8f5a, flow of 0da81ce) unless the table names another run.
+The block is not signed off. Its first full pass has run to GDS and through
+one `make signoff` (runs/full_pass_26f8f5a.rst): RTL of 26f8f5a, flow of
+0da81ce up to global routing, then detailed routing, the final report and
+the sign-off steps with the project at e4f04e4, the ECO stage off. The
+verdict was SIGNOFF FAIL with 22 checks passing and six failing (slack,
+electrical, clocks, rtl, power, ir). signoff/pending lists every miss with
+its figure and cause. The figures below come from that run unless the table
+names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | 1000 pixels per kcycle | 1000 | signoff `--only lock,design,bench,coverage,mutants` at 8656ef9 |
-| Testbench, twelve runs bit-exact against the model | all pass | all pass | same run |
-| Line and branch coverage | 90% each | passes, 3 of 3 items | same run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20, one survivor (tb/README.rst) | same run |
-| Filter latency, window SRAM read to sample | 28 cycles | 26 | `make unit` at 6039973 |
-| Cycle model, 512 x 32, 512 x 512, 64 x 32 back to back | no stall | no stall, 1000 | model/cycle_model.py at c7f8a6b |
-| Worst setup slack, SS, func | 0 or better | +11.2 ps after the tree's repair, -26.8 ps with global-route parasitics | first full pass |
-| Worst hold slack | 0 or better | +10 ps after the tree's repair, -13.0 ps with global-route parasitics | first full pass |
-| clk insertion delay at SS | 350 ps at most | 485.3 ps estimated (380 ps with M5's clock resistance) | `make check-clock-tree`, first full pass |
-| clk skew at SS | 80 ps at most | 195.7 ps estimated (88 ps with M5's clock resistance) | same |
-| SLVT share of cells | 32% at most | 4.9% | `check_floorplan.py --stage final`, first full pass |
+| Throughput, workload run | 1000 pixels per kcycle | 1000 | first full pass, signoff bench |
+| Testbench, twelve runs bit-exact against the model | all pass | all pass, on RTL and on both netlists (gatesim 24 of 24) | first full pass |
+| Line and branch coverage | 90% each | passes, 3 of 3 items | first full pass |
+| Mutants caught | 26 of 30, 14 of 20 in control | passes, one survivor (tb/README.rst) | first full pass |
+| Filter latency, window SRAM read to sample | 28 cycles | 26 | first full pass, make filter-latency |
+| Worst setup slack, SS, func | 0 or better | -22.9 ps, 31 endpoints | first full pass, signoff slack |
+| Worst hold slack | 0 or better | -12.5 ps at FF, 36 endpoints | same |
+| Slew, capacitance | Liberty's and the SDC's | scan_en at 48 clock gate SE pins, 410 ps against 320 | first full pass, signoff electrical |
+| Clock pin slew at TT | 60 ps | 77 ps on 15 pins | first full pass, signoff clocks |
+| clk insertion delay at SS | 350 ps at most | 368.8 ps | first full pass, make check-clock-tree on extracted wires |
+| clk skew at SS | 80 ps at most | 117.2 ps | same |
+| Static IR drop | 3% | not measured by sign-off (locked power table); flow estimate 4.21% VDD, 4.36% VSS | first full pass, final report |
+| DRC, LVS, routing | clean | pass (DRC on 130 of 648 windows, as sign-off draws them) | first full pass |
+| Scan shift, 9 chains | every chain | 20,019 of 20,019 flops shifted | first full pass, make check-scan-shift |
+| Four-state reset simulation | no unknown control output | none unknown | first full pass, make check-reset-sim |
+| SLVT share of cells | 32% at most | 4.9% | first full pass, make check-floorplan-final (54 of 54) |
 | Starting utilization | 52% | 52.0% | same |
 | Pin sides | stream west and east, ring and scan north | 0 misplaced | same |
-| Scan shift, 9 chains | every chain | 20,019 of 20,019 flops shifted | `make check-scan-shift`, first full pass |
-| Four-state reset simulation | no unknown control output | none unknown | `make check-reset-sim`, first full pass |
-| Global routing overflow | none | none, 19.8% of tracks | first full pass |
-| Cells | about 50,000 | 132,426 synthesized, 139,216 after the tree | first full pass |
-| Sign-off | SIGNOFF PASS | not yet run on a routed design | |
+| Cells | about 50,000 | 132,426 synthesized, 139,216 placed | first full pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | first full pass |
 
 ## Open
 
-- The first full pass has to finish: detailed routing, the final report with
-  extraction and IR drop, the GDS, the hand-off views and one `make signoff`
-  with a verdict. Its misses then join signoff/pending.
-- Timing with global-route parasitics misses setup by 26.8 ps (TNS
-  -447 ps) and hold by 13.0 ps, and the scan enable breaks the slew limit at
-  the split clock gates' SE pins (387 ps against 320). The flow repairs only
-  after the clock tree, so these are for an ECO stage on the routed database,
-  which is not written yet.
+- Setup, hold and slew. The pixel reset synchronizer drives the table
+  copies' synchronous reset through six placement buffers and misses setup
+  by 22.9 ps. Scan inputs behind the split clock gates miss hold by 12.5 ps
+  at FF, and scan_en reaches the split gates' SE pins too slowly. The ECO
+  stage on the routed database (flow/eco.tcl, `make signoff CNR_ECO=1`)
+  repairs these, but it is off by default until it has run to the end on a
+  routed database. Its first trial is in the run record.
 - Clock tree. The ICG cells take 170 to 250 ps at SS, so the gates hang on a
-  branch of their own, which the tree builder balances only roughly. The
-  estimate misses both caps (runs/clock_tree_trials.rst); signoff/pending
-  lists it as clock_tree.
+  branch of their own, which the tree builder balances only roughly: 368.8 ps
+  insertion and 117.2 ps skew against 350 and 80 ps, and 15 leaf pins over
+  sign-off's clock slew limit at TT (runs/clock_tree_trials.rst).
+- Power and IR drop. The locked power table gives a power to
+  fakeram_256x64, which the layout does not have (coarse rows use a
+  fakeram_256x128, as the plan allows), so sign-off measures neither. The
+  flow's own drop analysis reads 4.21% and 4.36%, over the 3% limit.
+- rtl. On the global route the check passed with the registers that
+  synthesis merged or removed listed as retimed (signoff/cnr.toml). In the
+  sign-off run it matched 571 fewer registers and failed, on the same logic.
+  It was started again alone; the outcome is below the table of runs in the
+  run record when it lands.
 - Cell count. 132,426 synthesized cells against the plan's estimate of
   60,000 and the requirement of about 50,000 (finding 11 of the design
   review). The filter alone is about 53,000 cells and the upsampler 18,000.
   LANES = 9 is kept because 13 is larger still. The locked limits plan
   100,000 cells, which is not what the requirements say; signoff/pending
   lists both.
-- CI takes about 40 to 60 minutes against the 20-minute aim, most of it in
+- Detailed routing takes 2 h 32 min on eight threads and 45.6 GB, most of it
+  on M2 and M3, with M7 nearly empty.
+- CI takes about 45 minutes against the 20-minute aim, most of it in
   synthesis and placement of the full design.
 - One mutant survives (tb/README.rst). It changes only how many beats are
   taken under back-pressure, which the specification leaves open.
+- The bench's twelve runs take 42 s against sign-off's guide of 40 s.
 
 ## Tools
 
@@ -96,13 +108,14 @@ self-checks.
     make signoff
 
 rebuilds the design from a clean checkout to GDS (synthesis, floorplan,
-placement, clock tree, global and detailed routing, an ECO stage on the
-routed database, final report) and then
-runs `signoff run signoff/cnr.toml` in both modes at every corner, the
-project's own checks of the routed design (scan shift through every chain,
-the four-state reset simulation, clock insertion delay and skew at SS, the
-final floorplan with SLVT share, utilization and pin sides) and the filter
-latency. It takes several hours. `make views` writes the hand-off views
+placement, clock tree, global and detailed routing, the ECO stage when
+CNR_ECO=1, final report) and then runs, side by side, `signoff run
+signoff/cnr.toml` in both modes at every corner, the project's own checks
+of the routed design (scan shift through every chain, the four-state reset
+simulation, clock insertion delay and skew at SS, the final floorplan with
+SLVT share, utilization and pin sides) and the filter latency. It takes
+about five hours on eight threads and needs about 46 GB of memory in
+detailed routing. `make views` writes the hand-off views
 (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) into
 build/flow/views. The block is flat, so the flat timing script of a
 hierarchy does not apply to it.
