@@ -89,13 +89,19 @@ RTL comparison
 
 On the global route of the same design, with the [[retimed]] entries of
 commit 3465721, ``signoff run --only rtl`` passed (7 of 7 items, 23 compare
-points on random runs). In this run it matched far fewer registers: 571 RTL
-registers found no partner (u_filter.g_divider, u_upsampler.g_divider and
-u_filter.g_lane lead), and 1,033 netlist registers failed through them. The
-logic of the two databases is the same, since detailed routing changes no
-cell. An ECO session with eight threads ran beside this check for its last
-half hour, so the check may have run short of time; the check was started
-again alone (see the README for its outcome).
+points on random runs). In the sign-off run it matched far fewer registers:
+571 RTL registers found no partner (u_filter.g_divider, u_upsampler.g_divider
+and u_filter.g_lane lead), and 1,033 netlist registers failed through them.
+An ECO session with eight threads ran beside the sign-off run for its last
+40 minutes. Started again alone on the same final database, the check
+passed::
+
+    signoff run signoff/cnr.toml --only rtl -j 2
+    PASS  rtl          7 of 7 items passed, 1641 s
+            note: not a full proof: 23 of 64149 compare points rest on 20000 random cycles (u_filter.g_total[0].reduced[0], u_filter.g_total[0].reduced[1], u_filter.g_total[0].reduced[23] and 20 more)
+
+The full run's failure therefore stays listed until a full run on a quiet
+machine passes it.
 
 Own checks
 ----------

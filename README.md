@@ -70,11 +70,11 @@ names another.
   fakeram_256x64, which the layout does not have (coarse rows use a
   fakeram_256x128, as the plan allows), so sign-off measures neither. The
   flow's own drop analysis reads 4.21% and 4.36%, over the 3% limit.
-- rtl. On the global route the check passed with the registers that
-  synthesis merged or removed listed as retimed (signoff/cnr.toml). In the
-  sign-off run it matched 571 fewer registers and failed, on the same logic.
-  It was started again alone; the outcome is below the table of runs in the
-  run record when it lands.
+- rtl. The check failed in the sign-off run, matching 571 fewer registers,
+  while an ECO session of eight threads ran beside it. Started again alone
+  on the same final database, it passes 7 of 7 items, with the registers
+  that synthesis merged or removed listed as retimed (signoff/cnr.toml) and
+  23 compare points on random runs. The next full run decides.
 - Cell count. 132,426 synthesized cells against the plan's estimate of
   60,000 and the requirement of about 50,000 (finding 11 of the design
   review). The filter alone is about 53,000 cells and the upsampler 18,000.
