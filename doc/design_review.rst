@@ -21,8 +21,10 @@ Cycle model, made at commit 87978d6 with ``python3 model/cycle_model.py``.
 The latest layout is the first full pass (run record First full pass, RTL
 of commit 26f8f5a, frozen). From 132,426 synthesized cells it has 139,216
 after the clock tree and hold repair, at 52% starting utilization in a die of
-352.62 x 176.31 um, with 4.9% SLVT cells. It has been routed globally with
-no overflow; detailed routing and a whole sign-off run have not finished.
+352.62 x 176.31 um, with 4.9% SLVT cells. It has been routed to GDS with no
+router violation, and its sign-off run failed on setup (-22.9 ps), hold
+(-12.5 ps), slew, clock slew, rtl matching, and power and IR drop, which the
+locked power table stops; signoff/pending gives each miss its cause.
 
 The implementation changed the fixes of findings 2, 4, 6 and 7, as their
 rows say. These changes have not yet had a review of their own.
