@@ -143,7 +143,34 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+# Detailed routing can stop with DRT-1231 on a pin next to a new cell, on a
+# net that was not touched (first trial: a table flop's SE pin, 27 minutes
+# in). The wires of each such pin's net are taken out and routing runs again.
+# This retry has not yet run.
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {[incr attempts] > 2 || [llength $pins] == 0} {
+    error "ECO: detailed routing stopped: $message"
+  }
+  foreach {line pin} $pins {
+    set name [string map {\\ {}} $pin]
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    eco_note "DRT-1231 at $name: wires of [$net getName] taken out, routing again"
+  }
+}
 if {![design_is_routed]} {
   error "ECO: nets left unrouted"
 }

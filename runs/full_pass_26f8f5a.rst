@@ -132,5 +132,12 @@ misses). Its first attempt stopped in repair_design (RSZ-0074), because a
 database read after detailed routing has no global routes to estimate
 changed nets from; with placement estimates for changed nets it inserted 11
 buffers on 8 slew-failing nets, swapped the threshold of 4 cells for setup
-(+11.3 ps by its estimate) and added 134 hold buffers (+10.0 ps), then
-started detailed routing of 1,089 nets. Its outcome is in the README.
+(+11.3 ps by its estimate) and added 134 hold buffers (+10.0 ps), changing
+or moving 1,099 cells, and took out the wires of 1,089 nets. Its detailed
+routing then stopped 27 minutes in::
+
+    [ERROR DRT-1231] Pin u_table_set.tables_even\[623\]$_SDFF_PN0_/SE does not have access point
+
+so the ECO has no routed result yet. flow/eco.tcl now takes out the wires of
+each net that DRT-1231 names and routes again, up to twice; that retry has
+not run. The ECO stage stays off by default.

@@ -60,8 +60,10 @@ names another.
   by 22.9 ps. Scan inputs behind the split clock gates miss hold by 12.5 ps
   at FF, and scan_en reaches the split gates' SE pins too slowly. The ECO
   stage on the routed database (flow/eco.tcl, `make signoff CNR_ECO=1`)
-  repairs these, but it is off by default until it has run to the end on a
-  routed database. Its first trial is in the run record.
+  repairs these by its own estimate, but its first trial stopped in
+  detailed routing (DRT-1231, a pin without access point) and the retry
+  written for that has not run, so the stage is off by default (run
+  record First full pass, section ECO trial).
 - Clock tree. The ICG cells take 170 to 250 ps at SS, so the gates hang on a
   branch of their own, which the tree builder balances only roughly: 368.8 ps
   insertion and 117.2 ps skew against 350 and 80 ps, and 15 leaf pins over
