@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 135000
 
 [limits]
 ir_drop_pct = 3
@@ -11,7 +11,6 @@ top_layer = "M7"
 [power]
 macro_mw.fakeram7_256x256 = 3.0
 macro_mw.fakeram_256x128 = 1.8
-macro_mw.fakeram_256x64 = 1.0
 
 [[timing.clock]]
 name = "clk"
@@ -56,3 +55,7 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 62171
