@@ -155,7 +155,7 @@ while 1 {
   if {!$failed} {
     break
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} "$route_log\n$message"]
   if {[incr attempts] > 2 || [llength $pins] == 0} {
     error "ECO: detailed routing stopped: $message"
   }
