@@ -6,6 +6,7 @@
     "rtl/cnr_pipeline_pkg.sv",
     "rtl/cnr_sync.sv",
     "rtl/cnr_reset_sync.sv",
+    "rtl/cnr_reset_copies.sv",
     "rtl/cnr_clock_gate.sv",
     "rtl/cnr_sram_256x256.sv",
     "rtl/cnr_sram_256x128.sv",

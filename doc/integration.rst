@@ -38,8 +38,7 @@ south   0
 
 Pin positions and layers are those of the LEF. Every port is registered
 inside the block, next to its pins. ``s_axis_tready`` and ``m_axis_tvalid``
-are the AND of a register and the pixel reset synchronizer output, which is
-a register too.
+are the AND of a register and a registered copy of the pixel reset.
 
 Clocks and budgets
 ------------------
@@ -81,11 +80,13 @@ Resets
 ------
 
 Each clock domain has its own reset, asserted low, and each may be used
-alone. Each passes a two-flop synchronizer of its own clock and is released
-on the second rising edge of that clock after the pin rises. ``ring_rst_n``
-asserts with the pin. ``rst_n`` asserts on the second rising edge of ``clk``
-after the pin falls, so that ``s_axis_tready`` and ``m_axis_tvalid`` change
-only after a clock edge and the neighbours never sample them in transition.
+alone. Each passes a two-flop synchronizer of its own clock. ``ring_rst_n``
+asserts with the pin and is released on the second rising edge of
+``ring_clk`` after the pin rises. ``rst_n`` then passes a third stage of
+registered copies, and asserts and releases on the third rising edge of
+``clk`` after the pin changes, so that ``s_axis_tready`` and
+``m_axis_tvalid`` change only after a clock edge and the neighbours never
+sample them in transition.
 Both clocks must run during a reset, because every other flop is reset
 synchronously.
 

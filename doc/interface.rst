@@ -174,9 +174,9 @@ Pixel reset during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pixel reset is synchronized on both edges, so the stream ports change
-only just after a rising edge of ``clk``. Handshakes at the first and second
-rising edges after ``rst_n`` falls complete as usual. From just after the
-second edge until the second rising edge after ``rst_n`` rises,
+only just after a rising edge of ``clk``. Handshakes at the first, second
+and third rising edges after ``rst_n`` falls complete as usual. From just
+after the third edge until the third rising edge after ``rst_n`` rises,
 ``s_axis_tready`` and ``m_axis_tvalid`` are low, so no handshake completes
 on either stream, and a beat that the source offers in that time stays with
 the source. A reset pulse shorter than a clk period may be missed. Beats

@@ -258,16 +258,20 @@ shift        10 ns        10 ns, async    scan_en = 1, scan_mode = 1
 ============ ============ =============== ===============================
 
 Each domain has its own reset, which passes a two-flop synchronizer of its
-own clock. The pixel synchronizer (``rst_n``) has no asynchronous reset, so
-its output asserts on the second rising edge of ``clk`` after the pin falls
-and releases on the second rising edge after the pin rises. It gates the
-stream ports, which the neighbours sample on ``clk``, so these must change
-only after a clock edge. The ring synchronizer (``ring_rst_n``) asserts with
-the pin and releases on the second rising edge of ``ring_clk`` after the pin
-rises. Every other flop is reset synchronously from its synchronizer output,
-because the kit's scan flops have no reset pin, so both clocks must run
-during a reset. In scan mode the synchronizers are bypassed and the resets
-come from the pins.
+own clock. The pixel synchronizer (``rst_n``) has no asynchronous reset. Its
+output reaches the pixel logic through a third register stage of 25 copies,
+one for each unit and 16 for the table copies, because a single flop could
+not drive the synchronous reset of over two thousand table flops within a
+941 ps cycle. Each copy is placed beside the flops it drives. The pixel reset
+therefore asserts on the third rising edge of ``clk`` after the pin falls
+and releases on the third rising edge after the pin rises, in every unit on
+the same edge. It gates the stream ports, which the neighbours sample on
+``clk``, so these must change only after a clock edge. The ring synchronizer
+(``ring_rst_n``) asserts with the pin and releases on the second rising edge
+of ``ring_clk`` after the pin rises. Every other flop is reset synchronously
+from its synchronizer output or copy, because the kit's scan flops have no
+reset pin, so both clocks must run during a reset. In scan mode the
+synchronizers and the copies are bypassed and the resets come from the pins.
 
 A pixel reset alone empties the pipeline, the delay pointers and the
 schedule, and returns both pixel-side table copies to their reset values.
@@ -279,10 +283,10 @@ A ring reset alone returns the shadow to its reset values, clears a pending
 commit and drops ring beats while it lasts. The pixel side keeps its copies.
 
 No port accepts a transfer while the logic behind it is in reset.
-``s_axis_tready`` and ``m_axis_tvalid`` are the AND of a register and the
-pixel synchronizer output, so they fall on the same clk edge at which the
-reset reaches the pixel logic. A handshake at one of the two edges before it
-is an ordinary transfer, and the beat is then lost with the rest of the
+``s_axis_tready`` and ``m_axis_tvalid`` are the AND of a register and a
+copy of the pixel reset, so they fall on the same clk edge at which the
+reset reaches the rest of the pixel logic. A handshake at one of the three
+edges before it is an ordinary transfer, and the beat is then lost with the rest of the
 pipeline.
 
 Units

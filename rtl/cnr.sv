@@ -49,6 +49,34 @@ module cnr (
     .rst_sync_n (pixel_rst_n)
   );
 
+  // The synchronized pixel reset reaches its thousands of flops through
+  // registered copies, one for each unit and more for the table copies. It
+  // thereby asserts and releases on the third clk edge.
+  localparam int unsigned TABLE_RESET_COPIES = 16;
+
+  logic [TABLE_RESET_COPIES-1:0] table_rst_n;
+  logic [8:0]                    unit_rst_n;
+
+  cnr_reset_copies #(
+    .COPIES (TABLE_RESET_COPIES)
+  ) u_table_reset (
+    .clk        (clk),
+    .rst_sync_n (pixel_rst_n),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_copy_n (table_rst_n)
+  );
+
+  cnr_reset_copies #(
+    .COPIES (9)
+  ) u_unit_reset (
+    .clk        (clk),
+    .rst_sync_n (pixel_rst_n),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_copy_n (unit_rst_n)
+  );
+
   cnr_reset_sync u_ring_reset_sync (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
@@ -83,9 +111,11 @@ module cnr (
     .mismatch_count_gray (mismatch_count_gray)
   );
 
-  cnr_table_set u_table_set (
+  cnr_table_set #(
+    .RESET_COPIES (TABLE_RESET_COPIES)
+  ) u_table_set (
     .clk                 (clk),
-    .rst_n               (pixel_rst_n),
+    .rst_n               (table_rst_n),
     .scan_en             (scan_en),
     .shadow_tables       (shadow_tables),
     .commit_request      (commit_request),
@@ -118,7 +148,7 @@ module cnr (
 
   cnr_input u_input (
     .clk               (clk),
-    .rst_n             (pixel_rst_n),
+    .rst_n             (unit_rst_n[0]),
     .s_axis_tvalid     (s_axis_tvalid),
     .s_axis_tready     (s_axis_tready),
     .s_axis_tdata      (s_axis_tdata),
@@ -159,7 +189,7 @@ module cnr (
 
   cnr_decimator u_decimator (
     .clk                  (clk),
-    .rst_n                (pixel_rst_n),
+    .rst_n                (unit_rst_n[1]),
     .geometry             (geometry),
     .pixel_valid          (pixel_valid),
     .pixel_y              (pixel_y),
@@ -226,7 +256,7 @@ module cnr (
 
   cnr_delay u_delay (
     .clk                  (clk),
-    .rst_n                (pixel_rst_n),
+    .rst_n                (unit_rst_n[2]),
     .scan_en              (scan_en),
     .geometry             (geometry),
     .pixel_valid          (pixel_valid),
@@ -321,7 +351,7 @@ module cnr (
 
   cnr_level_scheduler #(.SLOT(SLOT)) u_scheduler (
     .clk                     (clk),
-    .rst_n                   (pixel_rst_n),
+    .rst_n                   (unit_rst_n[3]),
     .geometry                (geometry),
     .pixel_valid             (pixel_valid),
     .input_frame_seen        (input_frame_seen),
@@ -389,7 +419,7 @@ module cnr (
 
   cnr_level_window u_window (
     .clk                     (clk),
-    .rst_n                   (pixel_rst_n),
+    .rst_n                   (unit_rst_n[4]),
     .level0_request_valid    (level0_request_valid),
     .level0_request_column   (level0_request_column),
     .level0_request_insert   (level0_request_insert),
@@ -458,7 +488,7 @@ module cnr (
 
   cnr_level_filter #(.LANES(cnr_pkg::LANES), .TAG_BITS(2)) u_filter (
     .clk          (clk),
-    .rst_n        (pixel_rst_n),
+    .rst_n        (unit_rst_n[5]),
     .job_valid    (filter_job_valid),
     .job_level    (filter_job_level),
     .job_parity   (filter_job_parity),
@@ -492,7 +522,7 @@ module cnr (
 
   cnr_coarse_store u_coarse_store (
     .clk                 (clk),
-    .rst_n               (pixel_rst_n),
+    .rst_n               (unit_rst_n[6]),
     .geometry            (geometry),
     .result_valid        (result_valid),
     .result_level        (result_level),
@@ -535,7 +565,7 @@ module cnr (
 
   cnr_upsampler #(.TAG_BITS(2)) u_upsampler (
     .clk          (clk),
-    .rst_n        (pixel_rst_n),
+    .rst_n        (unit_rst_n[7]),
     .job_valid    (up_valid),
     .job_level    (up_level),
     .job_parity   (up_parity),
@@ -559,7 +589,7 @@ module cnr (
   // Output
   cnr_output u_output (
     .clk           (clk),
-    .rst_n         (pixel_rst_n),
+    .rst_n         (unit_rst_n[8]),
     .scan_en       (scan_en),
     .geometry      (geometry),
     .luma_take     (output_luma_take),

@@ -3,9 +3,11 @@
 // pending and not yet acknowledged, and from the other copy otherwise. The
 // shadow is held still by the ring node while its request is high, so it is
 // sampled here without a synchronizer of its own.
-module cnr_table_set (
-  input  logic                 clk,
-  input  logic                 rst_n,
+module cnr_table_set #(
+  parameter int unsigned RESET_COPIES = 1
+) (
+  input  logic                    clk,
+  input  logic [RESET_COPIES-1:0] rst_n,
   input  logic                 scan_en,
 
   input  cnr_pkg::cnr_tables_t shadow_tables,
@@ -43,7 +45,7 @@ module cnr_table_set (
   assign take_commit = frame_start && commit_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       commit_ack <= 1'b0;
     end else if (take_commit) begin
       commit_ack <= 1'b1;
@@ -53,7 +55,7 @@ module cnr_table_set (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       reset_values <= 1'b1;
     end else if (take_commit) begin
       reset_values <= 1'b0;
@@ -72,8 +74,8 @@ module cnr_table_set (
 
   assign load_even = frame_start && !frame_parity;
   assign load_odd = frame_start && frame_parity;
-  assign enable_even = load_even || !rst_n;
-  assign enable_odd = load_odd || !rst_n;
+  assign enable_even = load_even || !rst_n[0];
+  assign enable_odd = load_odd || !rst_n[0];
   assign source_even = commit_ready ? shadow_tables : tables_odd;
   assign source_odd = commit_ready ? shadow_tables : tables_even;
 
@@ -91,28 +93,29 @@ module cnr_table_set (
     .gated_clk (clk_odd)
   );
 
+  // Each reset copy clears an equal slice of the table bits
+  localparam int unsigned TABLE_BITS = $bits(cnr_tables_t);
+
+  logic [TABLE_BITS-1:0] clear;
+
+  for (genvar index = 0; index < TABLE_BITS; index++) begin : g_clear
+    assign clear[index] = !rst_n[index * RESET_COPIES / TABLE_BITS];
+  end
+
   // The clock gates alone hold each copy between loads
   always_ff @(posedge clk_even) begin
-    if (!rst_n) begin
-      tables_even <= RESET_TABLES;
-    end else begin
-      tables_even <= source_even;
-    end
+    tables_even <= (source_even & ~clear) | (RESET_TABLES & clear);
   end
 
   always_ff @(posedge clk_odd) begin
-    if (!rst_n) begin
-      tables_odd <= RESET_TABLES;
-    end else begin
-      tables_odd <= source_odd;
-    end
+    tables_odd <= (source_odd & ~clear) | (RESET_TABLES & clear);
   end
 
   // Framing mismatch count
   logic [7:0] mismatch_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       mismatch_count <= 8'd0;
       mismatch_count_gray <= 8'd0;
     end else begin
