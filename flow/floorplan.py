@@ -15,6 +15,9 @@ HOLD_BUFFER = "BUFx2_ASAP7_75t_L"
 ROW_HEIGHT = 0.27
 MARGIN = 4 * ROW_HEIGHT
 
+# Outline fixed at RTL freeze (commit 26f8f5a); later syntheses are held to it
+FROZEN_DIE = (352.620, 176.310)
+
 
 def liberty_areas(paths):
     areas = {}
@@ -119,9 +122,10 @@ def main():
     a, b, c = 2.0, -6.0 * MARGIN, 4.0 * MARGIN * MARGIN - core_area
     die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
     core_height = math.ceil((die_height - 2 * MARGIN) / ROW_HEIGHT) * ROW_HEIGHT
-    die_height = core_height + 2 * MARGIN
-    die_width = 2 * die_height
+    sized_die = (2 * (core_height + 2 * MARGIN), core_height + 2 * MARGIN)
+    die_width, die_height = FROZEN_DIE
     core_width = die_width - 2 * MARGIN
+    core_height = die_height - 2 * MARGIN
 
     figures = {
         "cells": cell_count,
@@ -133,13 +137,16 @@ def main():
         "macros": macro_count,
         "macro_area_um2": round(macro_area, 1),
         "utilization": UTILIZATION,
+        "sized_die_um": [round(sized_die[0], 3), round(sized_die[1], 3)],
+        "starting_utilization": round((cell_area + scan_area + hold_area + macro_area)
+                                      / (core_width * core_height), 4),
         "core_area_um2": round(core_width * core_height, 1),
         "die_um": [round(die_width, 3), round(die_height, 3)],
         "core_um": [MARGIN, MARGIN, round(MARGIN + core_width, 3), round(MARGIN + core_height, 3)],
     }
     Path(args.record).write_text(json.dumps(figures, indent=2) + "\n")
     include = (
-        "# Written by flow/floorplan.py from the synthesized cell area\n"
+        "# Written by flow/floorplan.py; outline fixed at RTL freeze, sized from the synthesized cell area\n"
         f"# cells {cell_area:.1f} + scan {scan_area:.1f} + SRAM hold {hold_area:.1f}"
         f" + macros {macro_area:.1f} um2, at {UTILIZATION:.0%}\n"
         f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n"
