@@ -17,13 +17,25 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 
-# Repair margins in ps. Sign-off's extraction was kinder to setup than the
-# flow's estimates on this kit, and hold at the top reads a few ps worse than
-# in the block alone.
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+# Slew is repaired against a limit 30% tighter, and capacitance 20%, because
+# routed wires came out slower than the placement's estimate (first full
+# pass: scan_en at a split gate 288 ps estimated after the tree, 410 ps
+# routed at SS, against 320).
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
-# Global routing. Its repair after routing took over half an hour at this
+# Repair margins in ps. Sign-off's extraction was kinder to setup than the
+# flow's estimates on this kit. Hold on scan paths between split gates read
+# 22 ps worse at FF after routing than the tree's estimate (first full pass:
+# -12.5 ps at sign-off after a 10 ps margin), and hold at the top reads a few
+# ps worse than in the block alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+
+# Global routing, with layer adjustments set before the router
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
+
+# Its repair after routing took over half an hour at this
 # size, mostly in incremental routing, so the tree's hook repairs slew,
 # capacitance, setup and hold, and what routing leaves is for the ECO stage.
 export SKIP_INCREMENTAL_REPAIR = 1
