@@ -260,12 +260,14 @@ shift        10 ns        10 ns, async    scan_en = 1, scan_mode = 1
 Each domain has its own reset, which passes a two-flop synchronizer of its
 own clock. The pixel synchronizer (``rst_n``) has no asynchronous reset. Its
 output reaches the pixel logic through a third register stage of 25 copies,
-one for each unit and 16 for the table copies, because a single flop could
-not drive the synchronous reset of over two thousand table flops within a
-941 ps cycle. Each copy is placed beside the flops it drives. The pixel reset
-therefore asserts on the third rising edge of ``clk`` after the pin falls
-and releases on the third rising edge after the pin rises, in every unit on
-the same edge. It gates the stream ports, which the neighbours sample on
+16 for the table set and one for each of the nine other pixel-side units,
+because a single flop could not drive the synchronous reset of over two
+thousand table flops within a 941 ps cycle. Each copy is placed beside the
+flops it drives. The copies go low just after the third rising edge of
+``clk`` after the pin falls, and high just after the third rising edge after
+the pin rises, in every unit on the same edge. The first synchronizer stage
+may resolve a pin change that comes close to an edge one cycle later, so a
+pulse on ``rst_n`` must last at least two ``clk`` periods to be taken. It gates the stream ports, which the neighbours sample on
 ``clk``, so these must change only after a clock edge. The ring synchronizer
 (``ring_rst_n``) asserts with the pin and releases on the second rising edge
 of ``ring_clk`` after the pin rises. Every other flop is reset synchronously
@@ -284,9 +286,10 @@ commit and drops ring beats while it lasts. The pixel side keeps its copies.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` and ``m_axis_tvalid`` are the AND of a register and a
-copy of the pixel reset, so they fall on the same clk edge at which the
-reset reaches the rest of the pixel logic. A handshake at one of the three
-edges before it is an ordinary transfer, and the beat is then lost with the rest of the
+copy of the pixel reset, so they fall just after the third edge, together
+with the reset inputs of the rest of the pixel logic, whose flops take their
+reset values at the next edge. A handshake at one of the first three edges
+after ``rst_n`` falls is an ordinary transfer, and the beat is then lost with the rest of the
 pipeline.
 
 Units
