@@ -3,7 +3,7 @@
 # delay the tree builder can only match by delaying every other register, so
 # each copy of the gate takes a compact group of at most this many sinks.
 set sinks_per_gate $::env(CNR_GATE_SINKS)
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set block [ord::get_db_block]
 
 proc place_at_centre {inst iterms} {

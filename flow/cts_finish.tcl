@@ -1,8 +1,10 @@
 # Clock tree, after the tree builder
 
-# The SRAMs are clocked one buffer ahead of their neighbours, which takes
-# most of the SRAM inputs' hold time off the data paths
-set ::cnr_sram_clock_early 1
+# The SRAMs take the clock of their nearest leaf buffer, like their
+# neighbours. Hung one buffer early, on the leaf's input net, they stretched
+# nets that the tree builder had already sized, and those leaves came out up
+# to 90 ps later than the rest. Hold repair pads the SRAM inputs instead.
+set ::cnr_sram_clock_early 0
 source [file join [file dirname [info script]] clock_tree_sinks.tcl]
 
 # Port budgets follow the built tree, so the constraints are read again
