@@ -780,13 +780,38 @@ pins lie in the upper 49 um, next to the input unit.
 Power grid
 ~~~~~~~~~~
 
-Signals are routed on M1 to M7. The grid has M1 and M2 rails under the cells,
-straps on M5 and M6, which also reach the M4 power pins of the macros, and
-straps on M7, M8 and M9. The power pins are on M9, which the top level feeds.
-The static IR drop is held to 3% per rail. For the drop analysis the SRAMs are
-taken at 3.0 mW for each 256x256 and 1.8 mW for each 256x128, 14.4 mW in all,
-u_coarse_rows included at the 256x128 figure. These are estimates, not
-characterized values.
+Signals are routed on M2 to M7. The grid has M1 and M2 rails under the
+cells, straps on M5 and M6, which also reach the M4 power pins of the
+macros, and straps on M7, M8 and M9. The power pins are the M9 straps, which
+the top level feeds.
+
+=========== ============ ========== ================================================
+Layer       Width (um)   Pitch (um) Role
+=========== ============ ========== ================================================
+M1, M2      0.018        0.54       rails on every row boundary
+M5          0.12         2.7        vertical straps, each reached from the rails by
+                                    a V2 to V4 stack on every rail of its net
+M6          0.288        5.4        horizontal straps
+M7          0.544        10.8       vertical straps
+M8, M9      1.6          10.8       horizontal and vertical straps, no signals
+=========== ============ ========== ================================================
+
+The static IR drop is held to 3% per rail, shared with the top level, whose
+own grid drop adds to the block's. The block therefore aims at well under
+half of it. On the first full pass (straps on M5, M8 and M9 at twice the
+pitch above) sign-off measured 95.5 mW at TT on its simulated workload and a
+drop of 1.15% on VSS and 1.11% on VDD, fed at the M9 pins. The flow's own
+analysis of the same layout, with vectorless activity at SS (281 mW), read
+4.2% and 4.4%, with the worst drop in a broad bowl over the level filter.
+Setting the resistance of one group of layers to a hundredth in that
+analysis took the 4.2% to 2.4% (rails), 2.8% (the M2 to M5 stacks), 1.9% (M5
+and M6 with their vias) and 2.3% (M7 to M9), so the drop is spread over the
+whole stack. Halving the pitch of M5 halves the length of each rail run
+between stacks and doubles the stacks, and M8 and M9 carry no signals, so
+they went to half the pitch too. These figures are estimates, because the
+SRAMs are taken at 3.0 mW for each 256x256 and 1.8 mW for each 256x128 (14.4
+mW in all, u_coarse_rows at the 256x128 figure) rather than characterized
+values.
 
 Clock tree
 ~~~~~~~~~~
