@@ -43,6 +43,38 @@ endef
 synth:
 	$(call stage,synth,,$(SYNTH_INPUTS),$(ORFS) clean_synth synth)
 
+# Cells and area by RTL unit from the flat netlist, with the flattened RTL
+# for the instance that drives each named net. The table names the last
+# commit that changed the synthesis inputs. doc/unit_cells.rst is a copy of
+# its output.
+UNIT_TABLE = $(WORK_HOME)/unit_table
+UNIT_TABLE_ARGS = --stat $(REPORTS)/synth_stat.txt --elaborated $(UNIT_TABLE)/cnr_flat.json \
+	--liberty $$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
+SYNTH_COMMIT = $$(git log -1 --format=%h -- $(SYNTH_INPUTS))$$(git diff --quiet HEAD -- $(SYNTH_INPUTS) || echo ' with uncommitted changes')
+
+.PHONY: unit-table unit-table-bad unit-table-flat
+unit-table-flat: synth
+	mkdir -p $(UNIT_TABLE)
+	yosys -q -p "read_rtlil $(RESULTS)/1_1_yosys_canonicalize.rtlil; hierarchy -check -top cnr; \
+		flatten -scopename; write_json $(UNIT_TABLE)/cnr_flat.json"
+
+unit-table: unit-table-flat
+	python3 scripts/unit_table.py $(UNIT_TABLE_ARGS) --netlist $(RESULTS)/1_2_yosys.v \
+		--commit "$(SYNTH_COMMIT)" --out $(UNIT_TABLE)/unit_cells.rst
+
+# A netlist with two flops taken out and one gate added that drives nothing,
+# which the script must reject on both counts
+unit-table-bad: unit-table-flat
+	mkdir -p $(UNIT_TABLE)/bad
+	python3 tests/cases/unit_table_bad/break_netlist.py --netlist $(RESULTS)/1_2_yosys.v \
+		--out $(UNIT_TABLE)/bad/1_2_yosys_broken.v
+	! python3 scripts/unit_table.py $(UNIT_TABLE_ARGS) --netlist $(UNIT_TABLE)/bad/1_2_yosys_broken.v \
+		--out $(UNIT_TABLE)/bad/unit_cells.rst > $(UNIT_TABLE)/bad/unit_table.txt
+	cat $(UNIT_TABLE)/bad/unit_table.txt
+	grep -q '^FAIL totals: ' $(UNIT_TABLE)/bad/unit_table.txt
+	grep -q '^FAIL cell _9999999_ (INVx1_ASAP7_75t_R) has no unit' $(UNIT_TABLE)/bad/unit_table.txt
+	test ! -e $(UNIT_TABLE)/bad/unit_cells.rst
+
 # The outline follows the synthesized area
 floorplan: synth
 	python3 flow/floorplan.py --stat $(REPORTS)/synth_stat.txt \

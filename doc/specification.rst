@@ -711,6 +711,62 @@ free, 10 at LANES = 9 and 14 at LANES = 13. ``--filter-latency`` and
 The pixel pipeline micro-architecture, section Job contexts, gives what they
 show about the number of entries.
 
+Size
+----
+
+The requirements ask for about 50,000 placed cells, and the plan estimated
+about 60,000 at nine lanes. The flat synthesis of commit d510d82 has 132,937
+cells and 29,869 um2 of cell area, the six SRAM macros included, or 122,862
+cells without the buffers that the floorplan stage removes. The frozen RTL of
+commit 26f8f5a had 132,426 in the first full pass, and the run record Cells
+by unit of d510d82 compares the two by unit. The locked limits plan
+135,000 cells, taken from the first synthesis, which leaves 2,063 cells at
+synthesis. Placement, the clock tree and hold repair add to the count, to
+139,216 cells in the first full pass. The other figures in this section come
+from ``make unit-table`` on commit d510d82.
+
+By the parts of the estimate, the synthesis compares as follows:
+
+=========================================== ======== =========== ==============================
+Part                                        Estimate Synthesized Instances
+=========================================== ======== =========== ==============================
+Level filter                                38,000   56,350      u_filter
+Upsampler and blend                         6,000    19,846      u_upsampler
+Windows and scheduler                       3,000    16,738      u_window, u_scheduler
+Three table copies, ring and crossings      7,000    12,600      u_ring_node, u_table_set
+Delay and staging                           2,500    12,477      u_delay
+Coarse store                                none     11,456      u_coarse_store
+Decimator                                   1,500    2,167       u_decimator
+Input and output                            1,500    1,256       u_input, u_output
+Resets and top level                        none     47          u_reset_sync, u_ring_reset_sync,
+                                                                 u_table_reset, u_unit_reset
+Total                                       59,500   132,937
+=========================================== ======== =========== ==============================
+
+Each of the nine tap lanes has about 4,400 cells (39,784 in all). Most of a
+lane is arithmetic in carry-save form, done for one tap every cycle: the
+scaled distance (12 by 8 bits), two spatial factors (11 by 8 bits), the
+weight (8 by 8 bits) and the two chroma products (19 by 8 bits into 27-bit
+rows). The compressors of the two products alone take 10,516 cells over the
+nine lanes. The other large part is the exp table lookup. A lane reads 8
+bits out of 64 entries that are held in flops, so every bit is a 64-to-1
+multiplexer, 9,238 cells over the nine lanes or nearly a quarter of them.
+Outside the lanes the filter holds the tap registers that pass a job's 25
+taps to the lanes in three groups (750 flops and 4,200 cells with their
+multiplexers), the reduction and total trees (4,199 cells) and the two
+dividers (3,879). The upsampler repeats the pattern for its four support
+samples, with four exp lookups (5,344 cells), eight product compressors
+(3,566) and two dividers (1,938).
+
+Each of the three table copies has about 1,000 flops (978 in the ring node's
+shadow, 995 in each pixel-side copy), and with their load and read
+multiplexers the ring node and the table set take 12,600 cells, about four
+cells a flop. The 5x5 window registers of the two levels take 6,188 cells of
+u_window, and the coarse store's job contexts 4,047. Nine lanes are the fewest
+that the schedule allows, so the count cannot come down through LANES.
+
+.. include:: unit_cells.rst
+
 Floorplan and clocking
 ----------------------
 

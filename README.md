@@ -132,7 +132,7 @@ hierarchy does not apply to it.
 | model/ | bit-exact model, cycle model, case generator |
 | constraints/ | SDC by mode |
 | flow/ | ORFS settings and hooks: floorplan, grid, scan, clock tree, views, pictures |
-| scripts/ | the project's own checks of the layout |
+| scripts/ | the project's own checks of the layout, and the table of cells by unit (`make unit-table`) |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification, micro-architecture, interface, review table, integration notes |
 | runs/ | table of runs, run records and pictures |
