@@ -790,11 +790,10 @@ The outline was first estimated from 6,300 um2 of cells, which gave a core of
 (6,300 + 11,890) / 0.52 = 34,980 um2, near 266 x 133 um, with a
 fakeram_256x64 in place of the third fakeram_256x128. The first synthesis of
 the full RTL at LANES = 9 (commit 2f1c617) gave 141,240 cells, the six
-macros included, and a die of 350.46 x 175.23 um. The latest placement, in
-the run record Placement of the pipelined scheduler and windows, synthesized
-131,881 cells from the RTL of commit 732a639 and placed them at 52% in a die
-of 347.76 x 173.88 um. The cell count is far above the planned 60,000 and
-the requirement of about 50,000 placed cells.
+macros included. The outline was fixed at RTL freeze (commit 26f8f5a) at
+352.62 x 176.31 um, and ``flow/floorplan.py`` now keeps it and records the
+starting utilization that each synthesis gives in it (52.1% for commit
+d510d82, 132,937 cells). Section `Size`_ gives the cells by unit.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
