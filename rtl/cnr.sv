@@ -77,7 +77,13 @@ module cnr (
     .rst_copy_n (unit_rst_n)
   );
 
-  cnr_reset_sync u_ring_reset_sync (
+  // The ring reset asserts on a ring_clk edge too, so that every ring flop
+  // takes it on the same edge. Asserted from the pin, it reached the commit
+  // request and the shadow at unrelated times, and a commit write taken at
+  // that edge could raise the request over a shadow already reset.
+  cnr_reset_sync #(
+    .ASSERT_ASYNC (1'b0)
+  ) u_ring_reset_sync (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
     .scan_mode  (scan_mode),

@@ -82,11 +82,11 @@ modes = ["func"]
 reason = "the pixel reset pin, asserted and released through its two-flop synchronizer, so that the stream ports it gates change only after a clk edge"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+to = ["u_ring_reset_sync.stage1"]
 modes = ["func"]
-reason = "the ring reset pin, asserted asynchronously and released through its two-flop synchronizer"
+reason = "the ring reset pin, asserted and released through its two-flop synchronizer, so that every ring flop takes it on the same ring_clk edge"
 
 # Beat bits 31:30 are zero in both streams
 [[allow]]
