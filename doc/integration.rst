@@ -38,7 +38,8 @@ south   0
 
 Pin positions and layers are those of the LEF. Every port is registered
 inside the block, next to its pins. ``s_axis_tready`` and ``m_axis_tvalid``
-are the AND of a register and a registered copy of the pixel reset.
+are each the AND of a register and the registered copy of the pixel reset
+that resets the unit behind the port (u_input and u_output).
 
 Clocks and budgets
 ------------------
@@ -80,27 +81,52 @@ Resets
 ------
 
 Each clock domain has its own reset, asserted low, and each may be used
-alone. Each passes a two-flop synchronizer of its own clock. ``ring_rst_n``
-asserts with the pin and is released on the second rising edge of
-``ring_clk`` after the pin rises. ``rst_n`` then passes a third stage of
-registered copies, and asserts and releases on the third rising edge of
-``clk`` after the pin changes, so that ``s_axis_tready`` and
-``m_axis_tvalid`` change only after a clock edge and the neighbours never
-sample them in transition.
-Both clocks must run during a reset, because every other flop is reset
-synchronously.
+alone. Each passes a two-flop synchronizer of its own clock, and every other
+flop is reset synchronously, so a domain's clock must run while its reset is
+asserted. ``rst_n`` also passes a third stage of registered copies. It
+asserts and releases on the third rising edge of ``clk`` after the pin
+changes, or the fourth when the pin changes close to the first, so that
+``s_axis_tready`` and ``m_axis_tvalid`` change only after a clock edge and
+the neighbours never sample them in transition. A low pulse on ``rst_n`` of
+two clk periods or more is always taken. ``ring_rst_n`` asserts with the
+pin and releases on the second rising edge of ``ring_clk`` after the pin
+rises.
 
 * ``rst_n`` empties the pixel pipeline, the delay pointers and the schedule,
   returns both pixel-side table copies to their reset values and sets status
-  bit 1 on the ring. No stream handshake completes while it is asserted. Recovery is a
-  pixel reset followed by a commit.
+  bit 1 on the ring. No stream handshake completes while it is asserted, and
+  it is the reset of both streams (see `Streams`_). Recovery is a pixel
+  reset followed by a commit.
 * ``ring_rst_n`` returns the shadow tables to their reset values, clears a
   pending commit and drops ring beats while it is asserted. The pixel side
-  keeps its tables and its frames.
+  keeps its tables and its frames. ``clk`` must run at 300 MHz or faster
+  while ``ring_rst_n`` is asserted. With ``clk`` stopped, a frame start just
+  after it runs again can take the shadow's reset values as a commit.
 
 In scan mode the synchronizers are bypassed and the resets come straight
 from the pins. The interface specification gives the outcome of each reset
 in mid-traffic.
+
+Streams
+-------
+
+Both streams follow AXI4-Stream on ``clk`` and take ``rst_n`` as their
+reset. At a pixel reset ``m_axis_tvalid`` falls just after the third clk
+edge even when a beat is waiting for ``m_axis_tready``, and the output frame
+in progress stops without its remaining beats and without TLAST on its last
+row. The next frame starts with TUSER. A neighbour that is reset together
+with ``cnr`` sees nothing unusual. Tone mapping, when it is not reset with
+``cnr``, must accept a withdrawn TVALID at a pixel reset of ``cnr`` and drop
+the cut frame. ``s_axis_tready`` may fall at any time, as the protocol
+allows.
+
+At power-up the synchronizer, the copies and the registers behind the two
+gated ports are unknown until the reset has reached them. With ``rst_n`` low
+and ``clk`` running, ``s_axis_tready`` and ``m_axis_tvalid`` are low from
+just after the third rising edge of ``clk``, and unknown before it. Until
+that third edge has passed, the color stage must keep ``s_axis_tvalid`` low
+and tone mapping must keep ``m_axis_tready`` low, or both must be held in
+reset, so that neither sees a transfer.
 
 Modes and case analysis
 -----------------------

@@ -35,9 +35,10 @@ scan_in              in    9                 north   chains 0-7 on clk, chain 8 
 scan_out             out   9                 north
 ==================== ===== ====== ========== ======= ===================================
 
-Every port is registered inside the block. ``s_axis_tready`` and
-``m_axis_tvalid`` are the AND of a register and the pixel reset synchronizer
-output.
+Every port is registered inside the block. ``s_axis_tready`` is the AND of
+a register and the reset copy of ``u_input``, and ``m_axis_tvalid`` the AND
+of a register and the reset copy of ``u_output``. The specification's
+section Clocks, resets and modes lists the copies.
 
 Pixel stream
 ------------
@@ -62,7 +63,18 @@ The output runs about 24 rows behind the input, plus a pipeline of a few
 tens of cycles (the specification's section Cycle model gives the lag). It
 follows from the data and needs no further input. When the input has been
 idle for 64 cycles, the bottom rows of the last frame are filtered without
-it, so the last frame of a stream drains completely.
+it, so the last frame of a stream drains completely. The input is idle in
+every cycle in which no beat is taken into a frame, so beats that are
+discarded between frames count as idle. A frame that ends on the first
+beat of the next frame (see `Framing flags against the geometry`_) therefore
+drains as soon as it would if the source had stopped after that beat.
+
+Both streams take ``rst_n`` as their reset. A pixel reset is the one case in
+which the block breaks the rule that a source holds its beat until it moves.
+``m_axis_tvalid`` falls with the reset even when a beat is waiting for
+``m_axis_tready``, and the output frame in progress ends without its
+remaining beats and without TLAST on its last row. The integration notes,
+section Streams, give what this asks of the neighbours.
 
 Register map
 ------------
@@ -82,8 +94,8 @@ Address        Access Contents                  Bits      Reset
 0x07C          RW     width in pixels           [15:0]    512
 0x07D          RW     height in rows            [15:0]    32
 0x080          RW     commit                    [0]       0
-0x081          RO     status                    [1:0]     2
-0x082          RO     framing mismatch count    [7:0]     0
+0x081          RO     status                    [1:0]     see below
+0x082          RO     framing mismatch count    [7:0]     see below
 ============== ====== ========================= ========= =====================
 
 Commit (0x080). Writing 1 to bit 0 requests a commit, which the pixel domain
@@ -95,12 +107,55 @@ the commit register and stays set through the whole handshake. The pixel
 side takes the commit and raises its acknowledge, the node lowers the
 request, and the pixel side lowers the acknowledge. Bit 0 clears once the
 node sees the acknowledge low again, a few ring_clk cycles after the commit
-was taken, so that a new request never meets an old acknowledge. Bit 1 is
-set by a pixel reset and cleared when the pixel domain takes a commit. While
-it is set the pixel side runs on reset values.
+was taken, so that a new request never meets an old acknowledge.
+
+Bit 1 is set by a pixel reset and cleared when the pixel domain takes a
+commit. While it is set, frames that start run on reset values. It describes
+the frames that start from then on, not the output. After a commit clears
+it, the output keeps carrying frames that started earlier on reset values
+until the last of them has left, about 24 rows and the pipeline later (the
+specification's section Alignment delay gives the lag). The first output frame
+on the committed set is the one made from the input frame that took the
+commit.
 
 Framing mismatch count (0x082). Counts mismatching beats modulo 256 (see the
 specification's geometry section). It is cleared by a pixel reset.
+
+Bit 1 and the count belong to the pixel side, and ring reads see them
+through synchronizers of two flops on ``ring_clk``. These synchronizers, and
+the one of the acknowledge behind bit 0, have no reset, so they follow the
+pixel side through a ring reset. The values read therefore depend on the
+reset that came last:
+
+==================================== ============ ============
+After                                Bit 1        Count
+==================================== ============ ============
+power-on, both resets                1            0
+a pixel reset alone                  1            0
+a ring reset alone                   unchanged    unchanged
+==================================== ============ ============
+
+A change on the pixel side shows in a read whose beat is captured at the
+second or third ring_clk edge after the clk edge of the change, or later.
+Bit 0 reads 0 after power-on. A pixel reset alone leaves a pending commit
+pending (see `Pixel reset during a transfer`_). A ring reset alone clears
+the request, and bit 0 then reads 1 only while the node still sees an
+acknowledge that the pixel side raised before the reset.
+
+Bits 0 and 1 cross through separate synchronizers. When both change on one
+clk edge, for example when a pixel reset clears the acknowledge and sets
+bit 1 together, one read can show bit 0 already clear and bit 1 not yet
+set. A read one ring_clk cycle later shows both, so software that polls bit
+0 reads the status once more before it trusts bit 1.
+
+The count is registered as an 8-bit Gray code on the pixel side and steps
+by one at most every clk cycle. Every bit reaches its synchronizer within
+one clk period (see the specification's section Table set and ring node),
+so a read during counting returns one of two consecutive counts. The clear at a pixel reset changes several Gray
+bits on one clk edge (the fourth or fifth after ``rst_n`` falls). The read
+whose beat is captured at the second ring_clk edge after that clk edge may
+therefore return any value. Reads captured earlier return the old count and
+later ones the new.
 
 Access outcomes
 ---------------
@@ -153,80 +208,148 @@ address, even on the next ring_clk cycle, returns the written value.
 Commit against a frame start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The commit request crosses to ``clk`` through a two-flop synchronizer, so the
-pixel side sees it two to three clk cycles after the ring node raises it. A
-frame start is the first beat with TUSER that is taken between frames. The
-rule is that a commit is taken at the next frame start after
-the pixel side sees the request. A request that reaches the pixel side in the
-cycle in which a frame's first beat is accepted is not taken by that frame.
-It waits for the following frame start, and that frame still runs on the
-previous set. Taking a commit loads only the copy of the new frame's parity,
-so frames that are still in flight keep their own set. The pending bit clears
-on the ring once the acknowledge has crossed back, the request has fallen and
-the acknowledge has fallen again.
+A frame start is the first beat with TUSER that is taken between frames. A
+commit is taken at the first frame start at which the pixel side sees the
+request. The node raises ``commit_request`` on the edge at which the
+response of the commit beat leaves, E+1 for a beat captured at ring_clk
+edge E, and the request reaches the table set through a two-flop
+synchronizer on ``clk``. For a frame whose first beat moves at clk edge F,
+the table set loads the frame's copy at edge F+2, from the shadow if the
+synchronizer output was high after edge F+1.
 
-Because ``ring_clk`` and ``clk`` are asynchronous, the ports do not show in
-which cycle the request reaches the pixel side. A testbench that writes the
-commit within a few clk cycles of a frame's first beat must accept either of
-the two frames as the first one on the new set.
+In port terms, with the commit beat captured at ring_clk edge E:
+
+======================================= =====================================
+First beat of the frame moves           The frame runs on
+======================================= =====================================
+at or before ring_clk edge E+1          the previous set
+more than three clk periods after E+1   the committed set, unless an earlier
+                                        frame took it
+in between                              either of the two
+======================================= =====================================
+
+Between the two bounds the order is free. In RTL simulation the request
+reaches the synchronizer without delay, and the frames split exactly at E+1.
+In the layout the request may take up to one clk period to arrive (the
+constraint on crossings in the specification's section Table set and ring
+node), and the first synchronizer flop may resolve a change near an edge one
+cycle later. Together these move the upper bound by up to two clk periods
+and a setup time, which the three periods (2.8 ns in func mode) cover.
+
+Taking a commit loads only the copy of the new frame's parity, so frames
+that are still in flight keep their own set. The pending bit clears on the
+ring once the acknowledge has crossed back, the request has fallen and the
+acknowledge has fallen again.
 
 Pixel reset during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pixel reset is synchronized on both edges, so the stream ports change
-only just after a rising edge of ``clk``. Handshakes at the first, second
-and third rising edges after ``rst_n`` falls complete as usual. From just
-after the third edge until the third rising edge after ``rst_n`` rises,
-``s_axis_tready`` and ``m_axis_tvalid`` are low, so no handshake completes
-on either stream, and a beat that the source offers in that time stays with
-the source. A reset pulse shorter than a clk period may be missed. Beats
-that were accepted before the reset took effect and have not left are
-dropped, and the remaining beats of a partly sent output frame never come.
+The pixel reset asserts and releases on rising edges of ``clk``, so the
+stream ports change only just after an edge. We count the rising edges after
+``rst_n`` falls as 1, 2, 3 and those after it rises as 1', 2', 3'.
 
-In the first cycle after release ``s_axis_tready`` is high, so a beat
-offered then is taken. If it has TUSER it is the first pixel of a frame.
-Otherwise it and every following beat without TUSER are discarded, so a
-source that keeps streaming through the reset is taken up again at its next
-frame start. The output restarts with the first frame taken, with TUSER on
-its first beat. That frame and the ones after it run on the reset values,
-geometry included, until a commit is taken, so a source of another geometry
-is only in step again after the pixel reset and a commit.
+=============== ==============================================================
+Edge            What happens
+=============== ==============================================================
+1, 2 and 3      handshakes complete as usual
+just after 3    ``s_axis_tready`` and ``m_axis_tvalid`` go low
+4               the pixel flops take their reset values, and beats that were
+                accepted and have not left are dropped
+just after 3'   ``s_axis_tready`` goes high
+4'              a beat offered in the first cycle after release moves
+=============== ==============================================================
+
+When ``rst_n`` changes within the setup and hold window of edge 1 or 1', the
+first synchronizer flop may resolve the change one cycle late, and every
+step after it moves one edge later. A fourth handshake then completes at
+edge 4, or the first beat after release moves at edge 5'. A low pulse of
+two clk periods or more is always taken, and one that spans no rising edge
+of ``clk`` is missed. A pulse that is taken at a single edge still resets
+every pixel flop.
+
+From just after edge 3 to just after edge 3' no handshake completes on
+either stream, and a beat that the source offers in that time stays with the
+source. The remaining beats of a partly sent output frame never come (see
+`Pixel stream`_).
+
+A beat that moves at edge 4' is taken. If it has TUSER it is the first pixel
+of a frame. Otherwise it and every following beat without TUSER are
+discarded, so a source that keeps streaming through the reset is taken up
+again at its next frame start. The output restarts with the first frame
+taken, with TUSER on its first beat.
 
 The pixel reset also returns both pixel-side copies to their reset values,
 clears the framing mismatch count and sets status bit 1, which ring reads
-show once the flag has crossed. A pending commit stays pending and is taken
-at the first frame start after the pixel side sees it again, which clears
-status bit 1. If the reset meets a commit that is just being acknowledged,
-the pixel side may take the same shadow once more after release or not. The
-order is free here, and status bit 1 shows in both cases which set the pixel
-side runs on. Ring beats are not affected.
+show once it has crossed. The first frame after release runs on the reset
+values, geometry included, unless a commit is pending. A source of another
+geometry is therefore only in step again after the pixel reset and a commit.
+
+A commit that is pending through the reset is taken by the first frame
+after release. The table set's synchronizer of the request has no reset, so
+it shows the request throughout, and the reset clears the acknowledge. For
+example, with a commit pending and a beat with TUSER offered from the rise
+on, the beat moves at edge 4', the table set loads the committed set at edge
+6', and status bit 1 clears again. If the reset meets a commit that is just
+being acknowledged, the pixel side may take the same shadow once more after
+release or not. The order is free here, and status bit 1 shows in both cases
+which set the pixel side runs on (read it twice, see `Register map`_). Ring
+beats are not affected.
 
 Ring reset during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the cycle in which ``ring_rst_n`` falls until the second rising edge of
-``ring_clk`` after it rises, beats on ``ring_in`` are neither taken nor
-forwarded. ``ring_out_valid`` is low from the first ring_clk edge after the
-fall. Until that edge ``ring_out_valid`` and ``ring_out_data`` may still show
-a beat that left the node before the reset pin fell, and the next node or
-the ring master handles it as a normal beat. A beat inside the node is
-dropped, and its requester gets no response. The pixel side keeps both
-copies, and the frames in flight are not disturbed. A beat presented in the
-first ring_clk cycle after release is handled normally.
+The ring reset asserts with the pin, asynchronously to ``ring_clk``, into
+flops that take it synchronously. Each ring flop therefore takes it at the
+first rising edge of ``ring_clk`` after ``ring_rst_n`` falls (E1) or, when
+the pin falls close to E1, at the second (E2), each flop on its own. The
+reset releases for every flop at the third rising edge after the pin rises,
+or at the fourth when the pin rises within the setup and hold window of the
+first.
+
+Until E1, ``ring_out_valid`` and ``ring_out_data`` may still show a beat
+that left the node before the pin fell, and the next node or the ring
+master handles it as a normal beat. The beat captured at the edge before E1
+either leaves at E1 as a normal response or is dropped without one, and a
+table write in it is undone by the shadow's reset in either case. Every
+later beat is dropped until release, and ``ring_out_valid`` is low
+from E2 at the latest. The pixel side keeps both copies, status bit 1 and
+the mismatch count, and the frames in flight are not disturbed.
+
+A beat presented in the first ring_clk cycle after release, and captured at
+the third edge after the pin rises, is handled normally. The shadow's reset
+releases together with the rest of the node, so a write taken then stays,
+and a read of the same address on the next cycle returns it.
 
 The shadow returns to its reset values and a pending commit is cleared
-without being taken, in two steps. On the first ring_clk edge of the reset
-the node lowers the commit request. The shadow keeps the committed values
-for one more edge and only then returns to its reset values. Through its
-synchronizer the pixel side still sees the request for two to three clk
-cycles after it falls, so a frame start within about two clk cycles of the
-fall can still take the commit, and it then loads the whole committed set.
-A later frame start takes nothing and keeps the copy of the previous frame.
-Which of the two happens is free, but the pixel side never loads a mix of
-the two sets. This holds while three clk cycles are shorter than one
-ring_clk period, as in func mode (2.8 ns against 10 ns). When status bit 1
-was set before the reset, a status read afterwards shows which of the two
-happened.
+without being taken, in two steps. The node lowers the commit request at E1
+or E2. The shadow's reset is derived from the registered request, so the
+shadow keeps the committed values until the edge after the one at which the
+request fell, and returns to its reset values only then. Through its
+synchronizer the pixel side still sees the request for up to three clk
+cycles after it falls, so a frame start in that time can still take the
+commit, and it then loads the whole committed set. A later frame start takes
+nothing and keeps the copy of the previous frame. Which of the two happens
+is free, but the pixel side never loads a mix of the two sets. When status
+bit 1 was set before the reset, a status read afterwards shows which of the
+two happened.
+
+This needs ``clk`` to run at 300 MHz or faster while the ring reset is
+asserted, so that three clk cycles are shorter than one ring_clk period (in
+func mode 2.8 ns against 10 ns). When ``clk`` is stopped or slower, a frame
+start in the first two clk cycles after it runs again can take the shadow
+with its reset values as a commit. Status bit 1 is then clear although the
+pixel side runs on reset values. An acknowledge that the pixel side raised
+before ``clk`` stopped stays high, and while the node sees it, status bit 0
+stays set and every write of an RW register returns busy. A new request
+therefore never meets the old acknowledge.
+
+One case is not covered by these rules. When the beat captured at the edge
+before E1 is a commit write and no commit is pending, the request flop may
+miss the reset at E1 while all or part of the shadow takes it. The request
+is then high for one ring_clk cycle over a shadow that holds its reset
+values or a mix of the two sets, and a frame start in that time loads it. This is an open fault of
+the RTL (design review, section Review of the architecture changes,
+finding 2).
 
 Framing flags against the geometry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -75,9 +75,11 @@ each stream keeps them as records (level 0 two, the coarse stream four: two
 of level 1 and two of level 2) and lets them ride on the passes that insert
 the next frame's rows 0 and 1 of the same level, which carry no jobs of their
 own. The work of a frame boundary then has the same timing as the rest of a
-frame. When the input has been idle for 64 cycles before the next frame
-starts, the records run as passes of their own, which lets the last frame of
-a stream drain without further input.
+frame. When the input has been idle before the next frame starts, the
+records run as passes of their own, which lets the last frame of a stream
+drain without further input. The specification's section Frame end and
+deadline order defines idle, and beats discarded between frames count as
+idle, because they never reach ``pixel_valid``.
 
 Scheduler
 ---------
@@ -344,7 +346,8 @@ reports the input rate, the peak words in use of each memory region, and the
 shortest path from the window read of a level-0 job's newest column to its
 result, and fails when that path is not measured or exceeds 28 cycles. We
 ran the same build and runs at LANES = 9 on commit c7f8a6b. All three pass,
-every output beat bit-exact.
+every output beat bit-exact. The same build and runs on the RTL of commit
+d510d82 (the reset copies) pass with the same figures.
 
 ============= ======= ======== ======= ======= ======= ======= ===============
 Case          Commit  Pixels a Luma    Chroma  Level-1 Level-2 Window read to

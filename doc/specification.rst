@@ -54,8 +54,9 @@ Level        Width           Height
 
 A frame starts only at a beat with TUSER. Between frames, that is after the
 last pixel of a frame and after a pixel reset, every beat without TUSER is
-accepted and discarded. It is not counted as a mismatch and leaves no trace
-in the output. Inside a frame the block counts beats against the programmed
+accepted and discarded. It is not counted as a mismatch, leaves no trace
+in the output and counts as an idle cycle of the input (see `Frame end and
+deadline order`_). Inside a frame the block counts beats against the programmed
 geometry, and framing follows the count alone. TUSER and TLAST are compared
 with the count. A beat whose TUSER or TLAST differs from the count is a
 framing mismatch. The mismatch counter (see the interface specification) is
@@ -243,7 +244,8 @@ count decremented. A taken beat leaves with the response bit set, its
 status and, in the data field, the register's value after the access. Every
 beat leaves on ``ring_out`` two ``ring_clk`` edges after it was presented on
 ``ring_in``: it is captured on the first edge and ``ring_out`` changes on the
-second.
+second. The access takes effect on the second edge as well, so a commit
+write raises ``commit_request`` on the edge at which its response leaves.
 
 The register map and the access rules are in the interface specification.
 
@@ -258,22 +260,63 @@ shift        10 ns        10 ns, async    scan_en = 1, scan_mode = 1
 ============ ============ =============== ===============================
 
 Each domain has its own reset, which passes a two-flop synchronizer of its
-own clock. The pixel synchronizer (``rst_n``) has no asynchronous reset. Its
-output reaches the pixel logic through a third register stage of 25 copies,
-16 for the table set and one for each of the nine other pixel-side units,
-because a single flop could not drive the synchronous reset of over two
-thousand table flops within a 941 ps cycle. Each copy is placed beside the
-flops it drives. The copies go low just after the third rising edge of
-``clk`` after the pin falls, and high just after the third rising edge after
-the pin rises, in every unit on the same edge. The first synchronizer stage
-may resolve a pin change that comes close to an edge one cycle later, so a
-pulse on ``rst_n`` must last at least two ``clk`` periods to be taken. It gates the stream ports, which the neighbours sample on
-``clk``, so these must change only after a clock edge. The ring synchronizer
-(``ring_rst_n``) asserts with the pin and releases on the second rising edge
-of ``ring_clk`` after the pin rises. Every other flop is reset synchronously
-from its synchronizer output or copy, because the kit's scan flops have no
-reset pin, so both clocks must run during a reset. In scan mode the
-synchronizers and the copies are bypassed and the resets come from the pins.
+own clock. Every other flop is reset synchronously, because the kit's scan
+flops have no reset pin, so a domain's clock must run while its reset is
+asserted. In scan mode the synchronizers and the reset copies are bypassed
+and the resets come from the pins.
+
+The pixel synchronizer (``u_reset_sync``) has no asynchronous reset, so the
+pixel reset asserts on a clk edge as well as releasing on one. It gates the
+stream ports, which the neighbours sample on ``clk``, so these must change
+only after a clock edge. The synchronizer drives nothing but a third register
+stage of 25 copies, each placed beside the flops it drives, because a single
+flop could not drive the synchronous reset of over two thousand table flops
+within a 941 ps cycle. Every pixel-side flop with a reset takes it from one
+of these copies:
+
+===================== =========================================================
+Copy                  Resets
+===================== =========================================================
+u_table_reset[0]      the table set's control (``commit_ack``, the reset-values
+                      flag, the mismatch count and its Gray register, the
+                      enables of both copies' clock gates) and the first
+                      sixteenth of the bits of both table copies
+u_table_reset[1..15]  one sixteenth each of the bits of both table copies
+u_unit_reset[0]       u_input, with the gate of ``s_axis_tready``
+u_unit_reset[1]       u_decimator
+u_unit_reset[2]       u_delay
+u_unit_reset[3]       u_scheduler
+u_unit_reset[4]       u_window
+u_unit_reset[5]       u_filter
+u_unit_reset[6]       u_coarse_store
+u_unit_reset[7]       u_upsampler
+u_unit_reset[8]       u_output, with the gate of ``m_axis_tvalid``
+===================== =========================================================
+
+The synchronizer output changes just after the second rising edge of ``clk``
+after the pin changes, and every copy just after the third. The flops take
+their reset values at the fourth edge after the pin falls and leave reset at
+the fourth edge after it rises. ``s_axis_tready`` and ``m_axis_tvalid`` are
+each the AND of a register and the copy of their unit, so they fall just
+after the third edge together with the reset inputs of the rest of the
+pixel logic, and no port accepts a transfer while the logic behind it is in
+reset. The interface specification, section Pixel reset during a transfer,
+gives these edges in port terms, with the handshakes that still complete,
+the one-edge shift when the pin changes close to an edge and the shortest
+pulse that is always taken.
+
+The ring synchronizer (``u_ring_reset_sync``) asserts with the pin and
+releases just after the second rising edge of ``ring_clk`` after the pin
+rises. Its output drives the synchronous resets of the ring node directly.
+The assertion is asynchronous to ``ring_clk``, so each ring flop takes the
+reset at the first ring_clk edge after the pin falls or, when the pin falls
+close to that edge, at the second, each flop on its own. The node derives
+the shadow's reset from its registered commit request, so that with a
+commit pending the shadow resets one edge after the request falls, whichever
+edge that is (see `Table set and ring node`_). A commit write that the node
+takes on the first of these edges is not protected this way, which is an
+open fault (design review, section Review of the architecture changes,
+finding 2).
 
 A pixel reset alone empties the pipeline, the delay pointers and the
 schedule, and returns both pixel-side table copies to their reset values.
@@ -283,14 +326,10 @@ Recovery is a pixel reset followed by a commit.
 
 A ring reset alone returns the shadow to its reset values, clears a pending
 commit and drops ring beats while it lasts. The pixel side keeps its copies.
-
-No port accepts a transfer while the logic behind it is in reset.
-``s_axis_tready`` and ``m_axis_tvalid`` are the AND of a register and a
-copy of the pixel reset, so they fall just after the third edge, together
-with the reset inputs of the rest of the pixel logic, whose flops take their
-reset values at the next edge. A handshake at one of the first three edges
-after ``rst_n`` falls is an ordinary transfer, and the beat is then lost with the rest of the
-pipeline.
+In functional use ``clk`` must run at 300 MHz or faster while the ring reset
+is asserted, so that the pixel side sees the request fall before the shadow
+changes (see the
+interface specification, section Ring reset during a transfer).
 
 Units
 -----
@@ -323,11 +362,12 @@ cnr_sync            two-flop synchronizer of a level
 cnr_reset_sync      reset synchronizer with the scan-mode bypass
 =================== ==========================================================
 
-Every unit of the pixel domain takes ``clk`` and ``rst_n``, the output of the
-pixel reset synchronizer, and resets its registers synchronously. Ring-domain
-units take ``ring_clk`` and the ring synchronizer output alike. Datapath
-registers that never reach a control decision before they are written have no
-reset.
+Every unit of the pixel domain takes ``clk`` and, as its ``rst_n``, its own
+registered copy of the pixel reset (see `Clocks, resets and modes`_), and
+resets its registers synchronously. The ring node takes ``ring_clk`` and the
+ring synchronizer output alike. Datapath registers that never reach a
+control decision before they are written have no reset, and neither have
+the ``cnr_sync`` synchronizers between the domains.
 
 Tables inside the block travel as the packed structure ``cnr_tables_t`` of
 ``cnr_pkg``. The geometry is held there as ``width_div8`` (8 to 64) and
@@ -421,7 +461,11 @@ framing_mismatch  out   1                     a mismatching beat
 
 ``frame_start`` is given one cycle ahead of the frame's first pixel on
 ``pixel_valid``, so that the table set has loaded the new copy when the pixel
-arrives. Both come from registers, never straight from the port.
+arrives. Both come from registers, never straight from the port. A beat
+passes the port register and the counting stage first, so for a first beat
+that moves at clk edge F, ``frame_start`` is high from edge F+1 to F+2, the
+table set loads the new copy at F+2, and the pixel is on ``pixel_valid``
+from F+2.
 
 Table set and ring node
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,8 +479,29 @@ shadow if the synchronized request is high and ``commit_ack`` is low, and
 raises ``commit_ack``. The node clears the request when it sees the
 acknowledge, and the table set clears the acknowledge when it sees the
 request fall. Each level crosses through ``cnr_sync``. The mismatch count
-crosses as an 8-bit Gray code, and the flag that the pixel side runs on
-reset values as a level.
+crosses as an 8-bit Gray code, made in a register from the binary count, and
+the flag that the pixel side runs on reset values as a level.
+
+The ``cnr_sync`` synchronizers have no reset, so each keeps following the
+other domain through a reset of its own. This decides two cases. After a
+pixel reset the table set still sees a pending request, and the reset has
+cleared ``commit_ack``, so the first frame after release takes the commit.
+After a ring reset the node still sees the pixel side's acknowledge, flag
+and count. Its pending bit is ``commit_request || ack_seen``, so a new
+commit stays busy until an acknowledge from before the reset has fallen,
+and status and count reads show the pixel side's values at once.
+
+The shadow's reset is ``!rst_n && !commit_request``, from the registered
+request. With a commit pending, the shadow therefore takes its reset values
+at the edge after the one at which the request flop took the ring reset,
+and it releases with the rest of the node. The shadow is held still while
+the request is high, so the table set samples it without a synchronizer.
+
+Every path from ``clk`` to ``ring_clk`` and back is constrained to one clk
+period (941 ps) from launch to capture (``constraints/cnr_interfaces.sdc``).
+The bits of the Gray count therefore reach the first synchronizer flops
+within one step of the count, and the shadow reaches the table copies before
+the request synchronizer can show the request.
 
 Schedule and alignment
 ----------------------
@@ -547,7 +612,10 @@ the next frame's rows 0 and 1 of the same level, which carry no jobs of
 their own. The work at a frame boundary then has the timing of any other
 row. When the input has been idle for ``cnr_pipeline_pkg::IDLE_FLUSH_CYCLES``
 (64) cycles before the next frame starts, the records run as passes of their
-own, so the last frame of a stream drains without further input. Second, the
+own, so the last frame of a stream drains without further input. A cycle is
+idle when no pixel of a frame leaves ``cnr_input`` (``pixel_valid`` low), so
+beats discarded between frames count as idle. The scheduler counts these
+cycles and restarts at every pixel. Second, the
 scheduler orders every job by its deadline:
 
 * A coarse job is due before the decimator overwrites the waiting word that
@@ -580,25 +648,30 @@ Six single-port SRAM instances hold the delayed and buffered data. Neither
 macro type has a write mask, so every write stores a whole word, and a word
 that holds several items is written back whole after a read. The word maps
 and layouts are given in the pixel pipeline micro-architecture, sections
-Memories and Word layouts. The peak use in the table is the cycle model's at
-``W = 512`` and LANES = 9 (see `Cycle model`_).
+Memories and Word layouts. The peak use in the table is the larger of two
+figures at LANES = 9, the cycle model's on any of its streams (see `Cycle
+model`_) and the RTL's in the pipeline occupancy runs (pixel pipeline
+micro-architecture, section Measured in RTL), and the table names the one
+that it gives.
 
-====================== ================ ============================= =========== ===========
+====================== ================ ============================= =========== ==================
 Instance               Macro            Contents                      Capacity    Peak use
-====================== ================ ============================= =========== ===========
-u_luma_delay_a and _b  fakeram7_256x256 luma FIFO of 25 Y a word,     512 words   496 words
-                                        even words in _a, odd in _b
-u_chroma_buffer        fakeram7_256x256 row slots of raw level-0      256 words,  224 words
-                                        U, V and then R0, 12 pairs    3,072 pairs
+====================== ================ ============================= =========== ==================
+u_luma_delay_a and _b  fakeram7_256x256 luma FIFO of 25 Y a word,     512 words   502 words (model,
+                                        even words in _a, odd in _b               mixed stream)
+u_chroma_buffer        fakeram7_256x256 row slots of raw level-0      256 words,  255 words (model,
+                                        U, V and then R0, 12 pairs    3,072 pairs mixed stream)
                                         a word
-u_level0_window        fakeram_256x128  level-0 column words, four    256 columns all 256
-                                        rows of (Yg, U, V)                        words
-u_coarse_window        fakeram_256x128  level-1 and level-2 column    128 + 64    all 256
-                                        words, and 64 waiting words   columns,    words
+u_level0_window        fakeram_256x128  level-0 column words, four    256 columns all 256 words
+                                        rows of (Yg, U, V)
+u_coarse_window        fakeram_256x128  level-1 and level-2 column    128 + 64    all 256 words
+                                        words, and 64 waiting words   columns,
                                                                       64 words
-u_coarse_rows          fakeram_256x128  level-1 rows (F1, then R1),   192 + 64    132 + 48
-                                        level-2 rows (F2 and anchor)  words       words
-====================== ================ ============================= =========== ===========
+u_coarse_rows          fakeram_256x128  level-1 rows (F1, then R1),   192 + 64    160 words (model,
+                                        level-2 rows (F2 and anchor)  words       mixed stream) +
+                                                                                  50 words (RTL,
+                                                                                  commits run)
+====================== ================ ============================= =========== ==================
 
 Luma delay. The two macros form one luma FIFO of 25-pixel words in which the
 banks alternate. Every row pair starts a new word, so that a reader finds the
@@ -648,9 +721,19 @@ model needs 258 words for level-1 rows and 96 for level-2 rows at
     python3 model/cycle_model.py --lanes 9 --coarse-word-bits 64
 
 With 128-bit words it needs 132 of the 192 level-1 words and 48 of the 64
-level-2 words. A fakeram_256x128 in its place was the one change allowed if
-the cycle model showed this memory overflowing, and these figures are the
+level-2 words on streams of one geometry. The customer's list of memories
+has a 256x64 for the filtered coarse rows, so this is a departure from it.
+The architecture plan (Sydney-CNR architecture, section Memories) allows
+this one change, a fakeram_256x128 in place of the 256x64, if the
+cycle model shows the memory overflowing, and the figures above are the
 reason for it.
+
+The RTL peaks higher than the model on streams of one geometry. In the
+commits run it uses 150 level-1 and 50 level-2 words, which leaves 14
+level-2 words, less than one level-2 row at ``W = 512`` (16 words). The
+memory cannot overflow, because a coarse job waits while its region has
+fewer than five free words, so a fuller region delays F1 or F2 jobs and
+loses nothing.
 
 Anchors. Anchors for upsampling into level 0 lie inside the 5x5 window of the
 same level-0 sample (level-0 rows ``r-2`` to ``r+1``, columns ``c-2`` to
