@@ -27,7 +27,9 @@ router violation, and its sign-off run failed on setup (-22.9 ps), hold
 locked power table stops; signoff/pending gives each miss its cause.
 
 The implementation changed the fixes of findings 2, 4, 6 and 7, as their
-rows say. These changes have not yet had a review of their own.
+rows say. The changed fixes of findings 2, 4 and 7 were read again, with
+the later changes to the resets, in section `Review of the architecture
+changes`_. The changed fix of finding 6 has not yet had a review of its own.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +291,253 @@ now show it. The runs named below pass at commit f9b22b8.
        it prints 1000 pixels per kcycle.
      - Already handled.
 
+Review of the architecture changes
+----------------------------------
+
+The changes since the second reading (the pixel reset asserting on a clk
+edge through 25 registered copies, the commit handshake across either reset,
+the fakeram_256x128 for the coarse rows and the split clock gates) were
+reviewed independently of the work that made them. The review read only the
+requirements, the specification, the interface specification and the pixel
+pipeline micro-architecture, with no RTL, run or model, and reported 18
+findings: 4 faults, 8 ambiguities and 6 remarks. The numbers below are the
+review's own. Each finding was then decided against the frozen RTL of
+commit d510d82, which was not changed. Where the documents misstated the
+RTL they were corrected, where the RTL breaks a requirement the fault is
+left open, and where the RTL already handles the case the row says why.
+
+The runs named below were made on the RTL of d510d82. Top-level testbench
+runs are named by their ``+test=`` argument and were built as
+``tests/unit/run_pipeline_occupancy.sh`` builds them. The workload, commits,
+min_geometry, ring, ring_reset, ring_commit and framing runs pass. The
+pixel_reset and resync runs fail, because the bench still expects the pixel
+reset at the second clk edge. They fail the handshake at edge 3 and expect
+the first beat after release at edge 3' instead of 4'. Four measurements were made once with a throwaway
+testbench that drives ``cnr`` directly and is not kept in the repository,
+so they cannot be repeated from it. The rows call these the window,
+pending, idle and edges runs. Every other decision rests on reading the RTL
+only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 26 9 32 20
+
+   * - No.
+     - Finding and case
+     - Outcome
+     - Fix or reason
+     - Covered by
+   * - 1
+     - Port gates and unit resets were stated three ways. rst_n falls just
+       before clk edge 1 and rises just before edge 1', and the source
+       offers a beat every cycle.
+     - documents fixed
+     - ``s_axis_tready`` is gated by u_input's copy and ``m_axis_tvalid``
+       by u_output's, and every pixel unit takes a copy. The synchronizer
+       output drives only the copies. Handshakes at edges 1 to 3 complete,
+       the ports fall just after edge 3, the flops reset at edge 4 and the
+       first beat after release moves at edge 4'. The interface (Ports,
+       Pixel reset during a transfer) and the specification (Clocks, resets
+       and modes, Units) now say so, with the edge table given once in the
+       interface.
+     - pixel_reset and resync, which fail at d510d82 on their two-edge
+       expectation. The edges run: three handshakes after the fall and the
+       first at edge 4', at five phases of the fall.
+   * - 2
+     - The ring reset asserts asynchronously into synchronously reset
+       flops. ring_rst_n falls just before ring_clk edge E1 with a commit
+       pending and a frame start due.
+     - documents fixed, and a fault open
+     - The stated case does not fail. The shadow's reset is
+       ``!rst_n && !commit_request``, from the registered request, so with
+       a commit pending the shadow resets one edge after the request fell,
+       whichever edge that was. ``ring_out_data`` has no reset, so no
+       partly cleared beat leaves. The documents now say that each ring
+       flop takes the reset at E1 or E2. Open fault: the pin falls within
+       the reset net's skew before E1 while the node takes a commit write
+       (captured at E0, nothing pending). The request flop can miss the
+       reset at E1 while the shadow's clock gate and data inputs, whose
+       reset is then ``!rst_n`` alone, take it in whole or in part. The
+       request is high from E1 to E2 over a shadow with reset values or a
+       mix, and a frame start in that time loads it and clears status bit
+       1. A synchronous assertion of the ring reset would remove it and
+       change the interface's ring edges. The RTL is frozen, so it is left
+       for a decision.
+     - ring_commit for the pending case, which passes at d510d82. None for
+       the open fault, which an RTL simulation cannot show, since its reset
+       net has no delay.
+   * - 3
+     - Status and count after a ring reset alone contradicted the Reset
+       column. Bit 1 clear and a count of 17, then a ring reset, then reads
+       of 0x081 and 0x082 in the first cycle after release.
+     - documents fixed
+     - ``cnr_sync`` has no reset, so the ring side keeps following the
+       pixel side and the reads return bit 1 clear and 17. The register map
+       now gives bit 1 and the count after each kind of reset, and when a
+       change on the pixel side shows.
+     - ring_reset, which reads every register after a ring reset and
+       expects the pixel side's flag and count. It passes at d510d82.
+   * - 4
+     - A ring reset while clk is stopped lets a new request meet an old
+       acknowledge. Also a frame start just after clk restarts, with the
+       old request still in the synchronizer.
+     - documents fixed
+     - The first case does not fail. The pending bit is
+       ``commit_request || ack_seen`` and the acknowledge's synchronizer has
+       no reset, so after release every write returns busy until the old
+       acknowledge has fallen. The second case holds, so the interface and
+       the specification now require clk at 300 MHz or faster while the
+       ring reset is asserted and give what happens otherwise.
+     - None. No run stops clk.
+   * - 5
+     - The shadow's delayed reset might release one edge late. A write in
+       the first ring_clk cycle after a ring reset and a read of it on the
+       next cycle.
+     - does not hold
+     - The shadow's reset is ``!rst_n && !commit_request``, delayed only
+       while the request is high, and it releases with ``rst_n`` on the
+       same edge as the rest of the node. The interface now says so.
+     - ring_reset, which writes in the first cycle after release and reads
+       every register back. It passes at d510d82.
+   * - 6
+     - Status bit 1 may lag bit 0. A pixel reset clears the acknowledge and
+       sets the flag on one clk edge, and software polls bit 0.
+     - documents fixed
+     - The two levels cross through separate synchronizers, so they can
+       show one ring_clk cycle apart. The RTL was not changed. The
+       interface gives the lag and tells software to read the status once
+       more before it trusts bit 1.
+     - None. Reading of the RTL only.
+   * - 7
+     - A commit pending through a pixel reset, with a beat with TUSER in
+       the first cycle after release.
+     - documents fixed
+     - The request synchronizer has no reset, so the pixel side sees the
+       request throughout, and the reset clears ``commit_ack``. The first
+       frame after release takes the commit. The interface gives the
+       outcome and an example, and the specification the edges from the
+       first beat to the load (F+1 and F+2).
+     - None in the repository. The pending run: the beat moved at edge 4',
+       the committed set was loaded at edge 6', status bit 1 read 0 and the
+       output kept the committed 64-pixel rows.
+   * - 8
+     - The window in which a commit and a frame start are free had no
+       number. The commit beat is captured at ring_clk edge E, and a
+       frame's first beat moves on clk near E.
+     - documents fixed
+     - The request rises at E+1, the edge of the response. The table set
+       loads at F+2 and takes the commit if the synchronized request was
+       high after F+1. A frame whose first beat moves at or before E+1
+       keeps the previous set, one more than three clk periods after E+1
+       takes the commit, and either may happen in between. The interface
+       gives this as a table.
+     - None in the repository. The window run: of 54 frames with F from
+       2.8 periods before to 5.8 periods after E+1, the 18 before E+1 kept
+       the previous set and the 36 after it took the commit.
+   * - 9
+     - The pixel reset edge count ignored the synchronizer's uncertainty,
+       and no pulse that is always taken was given. rst_n changes within
+       the setup and hold window of edge 1.
+     - documents fixed
+     - Every step moves one edge later when the first flop resolves late.
+       A low pulse of two clk periods or more is always taken, one that
+       spans no clk edge is missed, and one taken at a single edge resets
+       every pixel flop. The interface gives all three.
+     - pixel_reset and resync (failing, see row 1). The edges run: a pulse
+       of 0.6 periods was missed without an edge and taken across one. An
+       RTL simulation cannot show the late resolution.
+   * - 10
+     - The output withdraws TVALID at a pixel reset. The sink holds
+       ``m_axis_tready`` low with a beat waiting, and rst_n falls.
+     - documents fixed
+     - ``m_axis_tvalid`` is ``port_valid`` AND u_output's copy, so it falls
+       just after edge 3 without a transfer. The interface names
+       ``rst_n`` as the reset of both streams and this as the one exception
+       to a source holding its beat. The integration notes, section
+       Streams, state what tone mapping must accept when it is not reset
+       with the block.
+     - None. pixel_reset and resync check that no output beat moves during
+       the reset, not what the sink sees.
+   * - 11
+     - The Gray count jumps at a pixel reset, and its bus skew was not
+       bounded. The count is 90 when a pixel reset clears it during a read.
+     - documents fixed
+     - The clear changes several Gray bits on one clk edge, so the one read
+       captured at the second ring_clk edge after it may return any value.
+       The constraints already bound every crossing to one clk period
+       (``constraints/cnr_interfaces.sdc``), which is one step of the
+       count. The interface and the specification now state both.
+     - None for the read across the clear. resync reads the count after a
+       pixel reset, outside that cycle.
+   * - 12
+     - Idle was not defined for discarded beats. A frame's last beat is
+       lost, the frame ends on the next frame's first beat, and the rest of
+       that frame is discarded.
+     - documents fixed
+     - The scheduler counts idle cycles from ``pixel_valid``, which a
+       discarded beat never raises, so discarded beats count as idle. Both
+       documents now say so.
+     - None in the repository. The idle run: a 64 x 32 frame ended that way
+       left its last output beat 1,770 cycles after the ending beat, both
+       with 6,000 discarded beats following and with the source stopped.
+   * - 13
+     - At power-up the stream ports are unknown until the third clk edge.
+       rst_n is low as clk starts, and a neighbour is out of reset.
+     - documents fixed
+     - The copies are unknown until edge 3, so the two gated ports are too.
+       The integration notes, section Streams, now require the color stage
+       to keep its valid and tone mapping its ready low until that edge
+       has passed, or both to be held in reset.
+     - None. The four-state reset simulation (``make check-reset-sim``)
+       starts its check after reset.
+   * - 14
+     - Status bit 1 describes new frames, not the output. Frames F0 and F1
+       run on reset values and F2 takes a commit.
+     - documents fixed
+     - Bit 1 clears at F2's frame start, while F1 still leaves the output
+       for about 24 rows. The interface now says that bit 1 describes the
+       frames that start and gives the lag to the output.
+     - None. Reading of the RTL only.
+   * - 15
+     - The coarse-row memory departs from the customer's list, and its
+       Peak use was not the peak.
+     - documents fixed
+     - The specification's section Memories names the departure, cites
+       the architecture plan's section Memories for the allowance, and
+       gives the peak as the larger of the cycle model (160 level-1 words,
+       mixed stream) and the RTL (50 level-2 words, commits run), with why
+       the memory cannot overflow. The README and the integration notes
+       are not changed here and do not yet list the departure.
+     - The pipeline occupancy runs (workload, commits, min_geometry), with
+       the figures of c7f8a6b again at d510d82.
+   * - 16
+     - The budget of the clock-gate branch and of the gate enables was not
+       derived. The slowest ICG, at 250 ps, on the far side of the die.
+     - open
+     - The section Floorplan and clocking is not edited here. The review's
+       figures agree with the specification: 350 - 250 = 100 ps for the
+       branch to the slowest ICG, and 941 - 250 - 28 = 663 ps for an
+       enable, less the ICG's setup. The first full pass already misses the
+       caps at 368.8 ps and 117.2 ps (signoff/pending, clock_tree).
+     - ``make check-clock-tree``, which fails at the first full pass.
+   * - 17
+     - The early SRAM clock was derived with figures from two corners. An
+       SRAM input hold check at FF and a flop-to-SRAM setup check at SS.
+     - open
+     - The section Floorplan and clocking is not edited here. The 10%
+       derate on the SRAMs comes from the constraints, which give the
+       fakeram macros twice the 5% derate because they have a typical view
+       only. How early the SRAM clock is at each corner against the hold
+       shortfall there, and the skew left to the register tree, are not
+       derived yet.
+     - Sign-off hold at SS and FF, which fails at the first full pass on
+       scan inputs, not on SRAM inputs.
+   * - 18
+     - The count of reset copies did not match the units. Match each copy
+       to the flops it drives.
+     - documents fixed
+     - u_table_reset has 16 copies, the first also resetting the table
+       set's control, and u_unit_reset has nine, one for each other pixel
+       unit. The specification's section Clocks, resets and modes now
+       lists every copy with what it resets, the two port gates included.
+     - None. Reading of ``rtl/cnr.sv`` and ``rtl/cnr_table_set.sv``.
