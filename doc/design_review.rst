@@ -347,25 +347,23 @@ only.
      - The ring reset asserts asynchronously into synchronously reset
        flops. ring_rst_n falls just before ring_clk edge E1 with a commit
        pending and a frame start due.
-     - documents fixed, and a fault open
+     - fault fixed in the RTL (commit 84ea1db), documents fixed
      - The stated case does not fail. The shadow's reset is
        ``!rst_n && !commit_request``, from the registered request, so with
        a commit pending the shadow resets one edge after the request fell,
        whichever edge that was. ``ring_out_data`` has no reset, so no
-       partly cleared beat leaves. The documents now say that each ring
-       flop takes the reset at E1 or E2. Open fault: the pin falls within
-       the reset net's skew before E1 while the node takes a commit write
-       (captured at E0, nothing pending). The request flop can miss the
-       reset at E1 while the shadow's clock gate and data inputs, whose
-       reset is then ``!rst_n`` alone, take it in whole or in part. The
-       request is high from E1 to E2 over a shadow with reset values or a
-       mix, and a frame start in that time loads it and clears status bit
-       1. A synchronous assertion of the ring reset would remove it and
-       change the interface's ring edges. The RTL is frozen, so it is left
-       for a decision.
-     - ring_commit for the pending case, which passes at d510d82. None for
-       the open fault, which an RTL simulation cannot show, since its reset
-       net has no delay.
+       partly cleared beat leaves. A related case did fail: the pin falls
+       within the reset net's skew before E1 while the node takes a commit
+       write (captured at E0, nothing pending). The request flop could miss
+       the reset at E1 while the shadow's clock gate and data inputs, whose
+       reset is then ``!rst_n`` alone, took it in whole or in part, and a
+       frame start could load the mix. The ring reset now asserts through
+       its synchronizer on a ring_clk edge, so every ring flop takes it at
+       the same edge (E3), and the interface gives the ring edges anew.
+     - ring_commit for the pending case, which passes at d510d82, and
+       ring_reset. An RTL simulation could not show the old fault, since
+       its reset net has no delay; with the synchronous assertion there is
+       no such net left.
    * - 3
      - Status and count after a ring reset alone contradicted the Reset
        column. Bit 1 clear and a count of 17, then a ring reset, then reads

@@ -88,9 +88,11 @@ asserts and releases on the third rising edge of ``clk`` after the pin
 changes, or the fourth when the pin changes close to the first, so that
 ``s_axis_tready`` and ``m_axis_tvalid`` change only after a clock edge and
 the neighbours never sample them in transition. A low pulse on ``rst_n`` of
-two clk periods or more is always taken. ``ring_rst_n`` asserts with the
-pin and releases on the second rising edge of ``ring_clk`` after the pin
-rises.
+two clk periods or more is always taken. ``ring_rst_n`` passes a two-flop
+synchronizer without a bypass of the assertion, so the ring node takes it at
+the third rising edge of ``ring_clk`` after the pin falls and leaves it at
+the second after the pin rises. A low pulse on ``ring_rst_n`` of two
+ring_clk periods or more is always taken.
 
 * ``rst_n`` empties the pixel pipeline, the delay pointers and the schedule,
   returns both pixel-side table copies to their reset values and sets status

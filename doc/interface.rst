@@ -298,22 +298,20 @@ beats are not affected.
 Ring reset during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring reset asserts with the pin, asynchronously to ``ring_clk``, into
-flops that take it synchronously. Each ring flop therefore takes it at the
-first rising edge of ``ring_clk`` after ``ring_rst_n`` falls (E1) or, when
-the pin falls close to E1, at the second (E2), each flop on its own. The
-reset releases for every flop at the third rising edge after the pin rises,
-or at the fourth when the pin rises within the setup and hold window of the
-first.
+The ring reset passes a two-flop synchronizer of ``ring_clk`` in both
+directions. Let E1, E2 and E3 be the first three rising edges of
+``ring_clk`` after ``ring_rst_n`` falls. Every ring flop takes the reset at
+E3, or at the edge after it when the pin falls within the setup and hold
+window of E1. A low pulse of two ring_clk periods or more is always taken.
+The reset releases for every flop at the second rising edge after the pin
+rises, or the third when the pin rises close to the first.
 
-Until E1, ``ring_out_valid`` and ``ring_out_data`` may still show a beat
-that left the node before the pin fell, and the next node or the ring
-master handles it as a normal beat. The beat captured at the edge before E1
-either leaves at E1 as a normal response or is dropped without one, and a
-table write in it is undone by the shadow's reset in either case. Every
-later beat is dropped until release, and ``ring_out_valid`` is low
-from E2 at the latest. The pixel side keeps both copies, status bit 1 and
-the mismatch count, and the frames in flight are not disturbed.
+Beats captured at E1 and E2 are handled normally, and their responses leave
+at E2 and E3. The beat captured at E3 is dropped, ``ring_out_valid`` is low
+from just after E3 until release, and every later beat is dropped until
+release. A table write taken at E1 or E2 is undone by the shadow's reset.
+The pixel side keeps both copies, status bit 1 and the mismatch count, and
+the frames in flight are not disturbed.
 
 A beat presented in the first ring_clk cycle after release, and captured at
 the third edge after the pin rises, is handled normally. The shadow's reset
@@ -321,17 +319,16 @@ releases together with the rest of the node, so a write taken then stays,
 and a read of the same address on the next cycle returns it.
 
 The shadow returns to its reset values and a pending commit is cleared
-without being taken, in two steps. The node lowers the commit request at E1
-or E2. The shadow's reset is derived from the registered request, so the
-shadow keeps the committed values until the edge after the one at which the
-request fell, and returns to its reset values only then. Through its
-synchronizer the pixel side still sees the request for up to three clk
-cycles after it falls, so a frame start in that time can still take the
-commit, and it then loads the whole committed set. A later frame start takes
-nothing and keeps the copy of the previous frame. Which of the two happens
-is free, but the pixel side never loads a mix of the two sets. When status
-bit 1 was set before the reset, a status read afterwards shows which of the
-two happened.
+without being taken, in two steps. The node lowers the commit request at
+E3. The shadow's reset is derived from the registered request, so the
+shadow keeps the committed values until the next edge, and returns to its
+reset values only then. Through its synchronizer the pixel side still sees
+the request for up to three clk cycles after it falls, so a frame start in
+that time can still take the commit, and it then loads the whole committed
+set. A later frame start takes nothing and keeps the copy of the previous
+frame. Which of the two happens is free, but the pixel side never loads a
+mix of the two sets. When status bit 1 was set before the reset, a status
+read afterwards shows which of the two happened.
 
 This needs ``clk`` to run at 300 MHz or faster while the ring reset is
 asserted, so that three clk cycles are shorter than one ring_clk period (in
@@ -342,14 +339,6 @@ pixel side runs on reset values. An acknowledge that the pixel side raised
 before ``clk`` stopped stays high, and while the node sees it, status bit 0
 stays set and every write of an RW register returns busy. A new request
 therefore never meets the old acknowledge.
-
-One case is not covered by these rules. When the beat captured at the edge
-before E1 is a commit write and no commit is pending, the request flop may
-miss the reset at E1 while all or part of the shadow takes it. The request
-is then high for one ring_clk cycle over a shadow that holds its reset
-values or a mix of the two sets, and a frame start in that time loads it. This is an open fault of
-the RTL (design review, section Review of the architecture changes,
-finding 2).
 
 Framing flags against the geometry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

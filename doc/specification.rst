@@ -305,18 +305,19 @@ gives these edges in port terms, with the handshakes that still complete,
 the one-edge shift when the pin changes close to an edge and the shortest
 pulse that is always taken.
 
-The ring synchronizer (``u_ring_reset_sync``) asserts with the pin and
-releases just after the second rising edge of ``ring_clk`` after the pin
-rises. Its output drives the synchronous resets of the ring node directly.
-The assertion is asynchronous to ``ring_clk``, so each ring flop takes the
-reset at the first ring_clk edge after the pin falls or, when the pin falls
-close to that edge, at the second, each flop on its own. The node derives
-the shadow's reset from its registered commit request, so that with a
-commit pending the shadow resets one edge after the request falls, whichever
-edge that is (see `Table set and ring node`_). A commit write that the node
-takes on the first of these edges is not protected this way, which is an
-open fault (design review, section Review of the architecture changes,
-finding 2).
+The ring synchronizer (``u_ring_reset_sync``) has no asynchronous reset
+either. Its output goes low just after the second rising edge of
+``ring_clk`` after the pin falls and high just after the second rising edge
+after the pin rises (the third when the pin changes close to the first).
+It drives the synchronous resets of the ring node directly, so every ring
+flop takes the reset at the same edge, the third after the pin falls. The
+node derives the shadow's reset from its registered commit request, so that
+with a commit pending the shadow resets one edge after the request falls
+(see `Table set and ring node`_). An earlier form asserted the ring reset
+with the pin, so that each flop took it at its own edge, and a commit write
+taken at that edge could raise the request over a shadow that had already
+reset (design review, section Review of the architecture changes, finding
+2).
 
 A pixel reset alone empties the pipeline, the delay pointers and the
 schedule, and returns both pixel-side table copies to their reset values.
@@ -493,8 +494,9 @@ and status and count reads show the pixel side's values at once.
 
 The shadow's reset is ``!rst_n && !commit_request``, from the registered
 request. With a commit pending, the shadow therefore takes its reset values
-at the edge after the one at which the request flop took the ring reset,
-and it releases with the rest of the node. The shadow is held still while
+at the edge after the one at which the request flop took the ring reset
+(the fourth ring_clk edge after the pin falls), and it releases with the
+rest of the node. The shadow is held still while
 the request is high, so the table set samples it without a synchronizer.
 
 Every path from ``clk`` to ``ring_clk`` and back is constrained to one clk
