@@ -31,6 +31,9 @@ module cnr_tb;
   localparam int COMMIT_LEAD_BEATS = 1500;
   localparam int FRAME_OUTPUT_CYCLES = 20000;
 
+  // Rising clk edge after an rst_n change at which the pixel reset changes
+  localparam int PIXEL_RESET_EDGE = 3;
+
   // Ring register map
   localparam logic [9:0] ADDRESS_BLEND_BETA = 10'h07A;
   localparam logic [9:0] ADDRESS_WIDTH = 10'h07C;
@@ -759,8 +762,8 @@ module cnr_tb;
     stall_release_cycle = clock_cycle;
   endtask
 
-  // The pixel reset reaches the logic at the second rising edge after rst_n
-  // falls, so beats still move at the first two, and leaves it at the second
+  // The pixel reset reaches the logic at the third rising edge after rst_n
+  // falls, so beats still move at the first three, and leaves it at the third
   // rising edge after rst_n rises.
   always @(posedge clk) begin
     logic [33:0] beat;
@@ -771,10 +774,10 @@ module cnr_tb;
     int lag;
     last_rise_time = $realtime;
     clock_cycle = clock_cycle + 1;
-    pixel_reset_now = rst_n ? (pixel_release_edges < 2) : (pixel_fall_edges >= 2);
+    pixel_reset_now = rst_n ? (pixel_release_edges < PIXEL_RESET_EDGE) : (pixel_fall_edges >= PIXEL_RESET_EDGE);
     if (!rst_n) begin
       pixel_release_edges = 0;
-      if (pixel_fall_edges < 2) begin
+      if (pixel_fall_edges < PIXEL_RESET_EDGE) begin
         pixel_fall_edges = pixel_fall_edges + 1;
         if (pixel_checking && s_axis_tvalid && s_axis_tready) begin
           fall_edge_inputs = fall_edge_inputs + 1;
@@ -786,7 +789,7 @@ module cnr_tb;
     end
     else begin
       pixel_fall_edges = 0;
-      if (pixel_release_edges < 2) begin
+      if (pixel_release_edges < PIXEL_RESET_EDGE) begin
         pixel_release_edges = pixel_release_edges + 1;
       end
     end
@@ -1219,7 +1222,7 @@ module cnr_tb;
     #0.2;
     rst_n = 1'b1;
     release_check_armed = 1'b1;
-    $display("  %0d input and %0d output beats moved at the two edges after the fall", fall_edge_inputs,
+    $display("  %0d input and %0d output beats moved at the three edges after the fall", fall_edge_inputs,
              fall_edge_outputs);
 
     // The flag crosses as a level, so wait before reading it
@@ -1474,7 +1477,7 @@ module cnr_tb;
 
   // Pixel reset in mid-traffic. Case commits runs into frame 1, and case
   // reset_pixel must then come out exactly on the reset tables. Beats of
-  // case commits still move at the two edges after the fall.
+  // case commits still move at the three edges after the fall.
   task automatic pixel_reset_in_traffic();
     logic [31:0] response;
     int wait_cycles;
@@ -1509,8 +1512,8 @@ module cnr_tb;
     fall_edge_outputs = 0;
     $display("pixel reset asserted at cycle %0d with input beat %0d and output beat %0d", clock_cycle,
              input_index, output_index);
-    pixel_cycles(3);
-    $display("  %0d input and %0d output beats moved at the two edges after the fall", fall_edge_inputs,
+    pixel_cycles(PIXEL_RESET_EDGE);
+    $display("  %0d input and %0d output beats moved at the three edges after the fall", fall_edge_inputs,
              fall_edge_outputs);
     load_case("reset_pixel");
     schedule_done = 1'b0;
