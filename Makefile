@@ -133,15 +133,17 @@ check-floorplan-bad:
 early:
 	signoff run signoff/cnr.toml --early $(RESULTS)/3_place.odb --out build/signoff/cnr-early -j $(NUM_CORES)
 
-# Full sign-off from a clean checkout: the flow to GDS, the sign-off command in
-# both modes at every corner, the project's own checks of the routed design and
-# the filter latency. Every step runs, and the target fails if any step failed.
-# The steps run side by side, each logged under build/signoff/steps. The
-# sign-off configuration reads the flow's results under build/flow.
+# Full sign-off from a clean checkout: the flow to GDS, the hand-off views, the
+# sign-off command in both modes at every corner, the project's own checks of
+# the routed design and of the views, and the filter latency. Every step runs,
+# and the target fails if any step failed. The steps run side by side, each
+# logged under build/signoff/steps. The sign-off configuration reads the flow's
+# results and the views under build/flow, so the views are written first.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run.
 SIGNOFF_LOGS = build/signoff/steps
-SIGNOFF_STEPS = signoff-run check-scan-shift check-reset-sim check-clock-tree check-floorplan-final filter-latency
+SIGNOFF_STEPS = signoff-run check-scan-shift check-reset-sim check-clock-tree check-floorplan-final check-views filter-latency
 signoff: finish
+	$(MAKE) --no-print-directory -j 2 do-views
 	$(MAKE) --no-print-directory $(FINAL_NETLIST)
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -192,43 +194,108 @@ ci:
 # Each session takes one thread, so that make -j 2 writes two views at once.
 # VIEWS_SOURCE names the database that the sessions read. A placed one
 # (3_place) gives every view but the GDS and the SPEF, with estimated wires.
+# The first line of each view names the database with its checksum, and
+# VIEWS_ORIGIN may add the run that made it.
 VIEWS = $(WORK_HOME)/views
 VIEWS_SOURCE ?= 6_final
+VIEWS_DATABASE = $(RESULTS)/$(VIEWS_SOURCE).odb
+VIEWS_ORIGIN ?=
 VIEWS_LOGS = $(WORK_HOME)/logs/asap7/cnr/base
 VIEWS_CONSTRAINTS = constraints/cnr_func.sdc constraints/cnr_shift.sdc constraints/cnr_interfaces.sdc
-VIEWS_SESSION = CNR_VIEWS=$(abspath $(VIEWS)) CNR_VIEWS_SOURCE=$(VIEWS_SOURCE) \
-	CNR_COMMIT=$$(git rev-parse --short HEAD 2> /dev/null || echo unknown) $(ORFS) run NUM_CORES=1
+VIEWS_NAME = $(VIEWS_SOURCE).odb$(if $(VIEWS_ORIGIN), of $(VIEWS_ORIGIN)), sha256 $$(sha256sum $(VIEWS_DATABASE) | cut -c 1-16)
+VIEWS_SESSION = CNR_VIEWS=$(abspath $(VIEWS)) CNR_VIEWS_SOURCE=$(VIEWS_SOURCE) CNR_VIEWS_ORIGIN="$(VIEWS_NAME)" \
+	/usr/bin/time -f "%e s, peak %M kB" -o $(VIEWS_LOGS)/$(1).time $(ORFS) run NUM_CORES=1 RUN_LOG_NAME_STEM=$(1)
 VIEW_CORNER_ss = slow
 VIEW_CORNER_ff = fast
+VIEWS_PARTS = $(foreach mode,func shift,$(foreach tag,ss ff,$(VIEWS)/timing_$(mode)_$(tag).txt))
 
-.PHONY: views do-views do-view-sessions
+.PHONY: views do-views keep-views
 views: finish
 	$(MAKE) --no-print-directory do-views
 
-do-views: do-view-sessions $(VIEWS)/cnr.gds $(VIEWS)/cnr.spef
+do-views: $(VIEWS)/cnr_func.sdc $(VIEWS)/cnr_shift.sdc $(VIEWS)/cnr_ss.lib $(VIEWS)/cnr_ff.lib $(VIEWS)/cnr_timing.txt \
+		$(VIEWS)/cnr.gds $(VIEWS)/cnr_slow.spef $(VIEWS)/cnr_fast.spef
+	@for log in $(VIEWS_LOGS)/views_*.time; do echo "$$(basename $$log .time): $$(cat $$log)"; done
 
-do-view-sessions: $(VIEWS)/cnr_func.sdc $(VIEWS)/cnr_shift.sdc $(VIEWS)/cnr_ss.lib $(VIEWS)/cnr_ff.lib
+# The views that the repository keeps, copied after a run that changed them
+keep-views: do-views
+	mkdir -p views
+	cp $(VIEWS)/cnr.lef $(VIEWS)/cnr_ss.lib $(VIEWS)/cnr_ff.lib $(VIEWS)/cnr_timing.txt views/
 
 $(VIEWS)/cnr.gds: $(RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/cnr.spef: $(RESULTS)/6_final.spef
+# The kit has one set of extraction rules, so the slow and the fast corner
+# share one extraction
+$(VIEWS)/cnr_slow.spef: $(RESULTS)/6_final.spef
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
+$(VIEWS)/cnr_fast.spef: $(VIEWS)/cnr_slow.spef
+	ln -f $< $@
+
 # The func session writes the netlist and the LEF too
-$(VIEWS)/cnr_%.sdc: $(RESULTS)/$(VIEWS_SOURCE).odb flow/write_views.tcl $(VIEWS_CONSTRAINTS)
+$(VIEWS)/cnr_%.sdc: $(VIEWS_DATABASE) flow/write_views.tcl $(VIEWS_CONSTRAINTS)
+	@mkdir -p $(VIEWS) $(VIEWS_LOGS)
 	rm -f $@ $(if $(filter func,$*),$(VIEWS)/cnr.v $(VIEWS)/cnr.lef)
-	CNR_MODE=$* $(VIEWS_SESSION) RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=views_$* > /dev/null \
+	CNR_MODE=$* $(call VIEWS_SESSION,views_$*) RUN_SCRIPT=flow/write_views.tcl > /dev/null \
 		|| { tail -n 20 $(VIEWS_LOGS)/views_$*.log; exit 1; }
 	test -s $@ $(if $(filter func,$*),-a -s $(VIEWS)/cnr.v -a -s $(VIEWS)/cnr.lef)
 
-$(VIEWS)/cnr_%.lib: $(VIEWS)/cnr_func.sdc flow/write_timing_views.tcl
-	rm -f $@ $(VIEWS)/timing_$*.txt
-	CNR_CORNER=$(VIEW_CORNER_$*) $(VIEWS_SESSION) RUN_SCRIPT=flow/write_timing_views.tcl RUN_LOG_NAME_STEM=views_$* > /dev/null \
-		|| { tail -n 20 $(VIEWS_LOGS)/views_$*.log; exit 1; }
-	test -s $@ -a -s $(VIEWS)/timing_$*.txt
+# Timing summary of one mode at one corner, each in a session that loads only
+# that corner. The func sessions write the Liberty models too.
+$(VIEWS)/timing_func_%.txt: $(VIEWS)/cnr_func.sdc flow/write_timing_views.tcl
+	rm -f $@ $(VIEWS)/cnr_$*.lib
+	CNR_MODE=func CNR_CORNER=$(VIEW_CORNER_$*) $(call VIEWS_SESSION,views_func_$*) RUN_SCRIPT=flow/write_timing_views.tcl > /dev/null \
+		|| { tail -n 20 $(VIEWS_LOGS)/views_func_$*.log; exit 1; }
+	test -s $@ -a -s $(VIEWS)/cnr_$*.lib
+
+$(VIEWS)/timing_shift_%.txt: $(VIEWS)/cnr_shift.sdc flow/write_timing_views.tcl
+	rm -f $@
+	CNR_MODE=shift CNR_CORNER=$(VIEW_CORNER_$*) $(call VIEWS_SESSION,views_shift_$*) RUN_SCRIPT=flow/write_timing_views.tcl > /dev/null \
+		|| { tail -n 20 $(VIEWS_LOGS)/views_shift_$*.log; exit 1; }
+	test -s $@
+
+$(VIEWS)/cnr_%.lib: $(VIEWS)/timing_func_%.txt
+	test -s $@
+
+$(VIEWS)/cnr_timing.txt: $(VIEWS_PARTS)
+	{ echo "cnr timing summary. Generated by make do-views (flow/write_timing_views.tcl) from $(VIEWS_NAME). Do not edit."; \
+	  echo "Times in ps. Port slack is against the budget or bound of the flat SDC. Setup and Hold are taken as sign-off"; \
+	  echo "takes them, with the OCV derates and every port driven by BUFx4_ASAP7_75t_L and loaded with 4 fF. Setup n"; \
+	  echo "and Hold n are nominal, without the derates and with the clock ports undriven, as the Liberty models see them,"; \
+	  echo "and so is the arrival on each reference line at the register that a budget counts from. Timed counts the"; \
+	  echo "ports with a setup and with a hold path. Insertion and skew are without the derates, the clock ports driven."; \
+	  for part in $^; do echo; cat $$part; done; } > $@.tmp
+	mv $@.tmp $@
+
+# The LEF and each Liberty model read back as a top level reads them, and
+# the model's port timing held to the timing summary
+VIEW_LABEL_ss = SS
+VIEW_LABEL_ff = FF
+READ_VIEWS = CNR_VIEW_LEF=$(VIEWS)/cnr.lef CNR_VIEW_SUMMARY=$(VIEWS)/cnr_timing.txt \
+	CNR_TOP_NETLIST=tests/cases/views_top/cnr_top.v FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/read_views.tcl
+
+.PHONY: check-views check-views-ss check-views-ff check-views-bad
+
+# Both corners run, whatever the first gives
+check-views:
+	status=0; for tag in ss ff; do $(MAKE) --no-print-directory check-views-$$tag || status=1; done; exit $$status
+
+check-views-ss check-views-ff: check-views-%:
+	CNR_VIEW_CORNER=$(VIEW_LABEL_$*) CNR_VIEW_LIB=$(VIEWS)/cnr_$*.lib $(READ_VIEWS) > $(VIEWS)/read_views_$*.txt; \
+		status=$$?; cat $(VIEWS)/read_views_$*.txt; test $$status -eq 0
+	grep -q '^VIEWS READ BACK PASS' $(VIEWS)/read_views_$*.txt
+
+# A model without the setup arc of s_axis_tvalid, which the read-back must reject
+check-views-bad:
+	mkdir -p $(VIEWS)/bad
+	python3 tests/cases/views_bad/drop_arc.py --lib $(VIEWS)/cnr_ss.lib --pin s_axis_tvalid --type setup_rising \
+		--out $(VIEWS)/bad/cnr_ss.lib
+	! CNR_VIEW_CORNER=SS CNR_VIEW_LIB=$(VIEWS)/bad/cnr_ss.lib $(READ_VIEWS) > $(VIEWS)/bad/read_views.txt
+	cat $(VIEWS)/bad/read_views.txt
+	grep -q '^FAIL s_axis_in/setup_arcs ' $(VIEWS)/bad/read_views.txt
 
 # Own sign-off scripts, on the routed database: scan shift through every
 # chain, four-state reset, clock insertion and skew, final floorplan. Each

@@ -1,11 +1,12 @@
-# Timing model and timing summary of the func mode at one corner
+# Timing summary of one mode at one corner, and in func mode the timing model
 
+set mode $::env(CNR_MODE)
 set corner $::env(CNR_CORNER)
 set views $::env(CNR_VIEWS)
 set stem $::env(CNR_VIEWS_SOURCE)
-set stage [string index $stem 0]
+set origin $::env(CNR_VIEWS_ORIGIN)
 set tag [dict get {slow ss fast ff} $corner]
-set commit [expr {[info exists ::env(CNR_COMMIT)] ? $::env(CNR_COMMIT) : "unknown"}]
+set stage [string index $stem 0]
 
 # Only this corner's Liberty. With both corners loaded, the fast model took
 # the slow corner's clock-to-output, which hides hold misses at the top.
@@ -14,39 +15,84 @@ foreach file $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/$stem.odb
 
-# The flat func SDC without the driving cell on the clock ports. The model
-# would count that cell into every arc, and the top drives the clock pin
-# with its own tree.
-set source [open $views/cnr_func.sdc]
-set lines [split [read $source] \n]
+# Flat SDC of the mode: clocks, budgets and their reference registers,
+# bounds on the asynchronous inputs, derates
+set source [open $views/cnr_$mode.sdc]
+set text [read $source]
 close $source
+set lines [split [string map [list "\\\n" ""] $text] \n]
+
 set clock_ports {}
+set reference_pins {}
+set budgets {}
+set bounds {}
+set derates {}
 foreach line $lines {
-  if {[regexp {^create_clock .*\[get_ports \{(\S+)\}\]} $line -> port]} {
+  if {[regexp {^create_clock -name (\S+) .*\[get_ports \{(\S+)\}\]} $line -> clock port]} {
     lappend clock_ports $port
   }
+  if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -max .*-reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]} \
+         $line -> direction delay clock pin port]} {
+    dict set budgets $port [list $clock $delay]
+    if {[dict exists $reference_pins $clock] && [dict get $reference_pins $clock] ne $pin} {
+      error "$clock has two reference pins in cnr_$mode.sdc"
+    }
+    dict set reference_pins $clock $pin
+  }
+  if {[regexp {^set_max_delay -ignore_clock_latency\s*-from (.*\[get_ports .*) (\S+)$} $line -> from delay]
+      && ![string match {*-to *} $from]} {
+    foreach {-> port} [regexp -all -inline {\[get_ports \{(\S+)\}\]} $from] {
+      dict set bounds $port $delay
+    }
+  }
+  if {[string match set_timing_derate* $line]} {
+    lappend derates $line
+  }
 }
-if {[llength $clock_ports] == 0} {
-  error "no clock port in $views/cnr_func.sdc"
+if {[llength $clock_ports] != 2 || [dict size $reference_pins] != 2 || [llength $derates] == 0} {
+  error "cnr_$mode.sdc: expected clk and ring_clk with a reference pin each and the derates,\
+    found ports {$clock_ports}, pins {$reference_pins}, [llength $derates] derates"
 }
+
+# The model counts a clock port's driving cell into every arc, and the top
+# drives the clock pins from its own tree. So the clock ports' drivers are
+# left out here and set again, as sign-off sets them, before the summary.
 set kept {}
-set dropped 0
+set clock_drivers {}
 foreach line $lines {
   if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]} $line -> port] && $port in $clock_ports} {
-    incr dropped
+    lappend clock_drivers $line
     continue
   }
   lappend kept $line
 }
-if {$dropped != [llength $clock_ports]} {
-  error "found $dropped driving cells for the clock ports $clock_ports"
+if {[llength $clock_drivers] != [llength $clock_ports]} {
+  error "found [llength $clock_drivers] driving cells for the clock ports $clock_ports"
 }
-set model_sdc $views/cnr_func_model_$tag.sdc.tmp
+set model_sdc $views/cnr_${mode}_$tag.sdc.tmp
 set sdc [open $model_sdc w]
 puts $sdc [join $kept \n]
 close $sdc
 read_sdc $model_sdc
 file delete $model_sdc
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
+# leaves every gated register untimed in shift mode. There the gates' SE pins
+# are left free and scan_en is held at the flops' own SE pins.
+set held_se 0
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  foreach pin [get_pins -hierarchical */SE] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match SDF* $cell]} {
+      set_case_analysis 1 $pin
+      incr held_se
+    }
+  }
+  if {$held_se == 0} {
+    error "no scan flop SE pin found"
+  }
+}
 
 # Parasitics after the constraints. A load set after the SPEF is timed
 # wrongly until the SPEF is read again.
@@ -56,45 +102,215 @@ if {$stage >= 6} {
     error "no parasitics: $spef is missing"
   }
   read_spef $spef
-  set parasitics "extracted, $stem.spef"
+  set parasitics "extracted ($stem.spef)"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement with the platform's wire RC"
 }
 
-# Summary
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-set setup_failing [sta::endpoint_violation_count max]
-set hold_failing [sta::endpoint_violation_count min]
-
-set summary {}
-lappend summary "cnr timing at [string toupper $tag], func mode, $stem of commit $commit"
-lappend summary "Parasitics $parasitics. Constraints cnr_func.sdc, clock ports [join $clock_ports {, }] without a driving cell."
-lappend summary ""
-lappend summary [format "%-6s %18s %14s %18s" check "worst slack (ps)" "TNS (ps)" "failing endpoints"]
-lappend summary [format "%-6s %18.1f %14.1f %18d" setup $setup_slack $setup_tns $setup_failing]
-lappend summary [format "%-6s %18.1f %14.1f %18d" hold $hold_slack $hold_tns $hold_failing]
-lappend summary ""
-
-# Clock insertion from the clock ports
-set propagated {}
-foreach clock [all_clocks] {
-  if {[get_property $clock is_propagated]} {
-    lappend propagated [get_name $clock]
+# Port groups, each with one budget or bound
+set groups {
+  s_axis_in      {s_axis_tvalid s_axis_tdata[*] s_axis_tuser s_axis_tlast}
+  s_axis_tready  {s_axis_tready}
+  m_axis_out     {m_axis_tvalid m_axis_tdata[*] m_axis_tuser m_axis_tlast}
+  m_axis_tready  {m_axis_tready}
+  ring_in        {ring_in_valid ring_in_data[*]}
+  ring_out       {ring_out_valid ring_out_data[*]}
+  scan_in_clk    {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+  scan_in_ring   {scan_in[8]}
+  scan_out_clk   {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+  scan_out_ring  {scan_out[8]}
+  rst_n          {rst_n}
+  ring_rst_n     {ring_rst_n}
+}
+set unlisted {}
+foreach port [get_ports *] {
+  dict set unlisted [get_full_name $port] 1
+}
+foreach port [concat $clock_ports {scan_en scan_mode VDD VSS}] {
+  dict unset unlisted $port
+}
+set limits {}
+foreach {group patterns} $groups {
+  foreach port [get_ports $patterns] {
+    set name [get_full_name $port]
+    dict unset unlisted $name
+    if {[dict exists $budgets $name]} {
+      set limit [dict get $budgets $name]
+    } elseif {[dict exists $bounds $name]} {
+      set limit [list async [dict get $bounds $name]]
+    } else {
+      error "$name has neither a budget nor a bound in cnr_$mode.sdc"
+    }
+    if {[dict exists $limits $group] && [dict get $limits $group] ne $limit} {
+      error "$group has more than one budget: [dict get $limits $group] and $limit at $name"
+    }
+    dict set limits $group $limit
   }
 }
-lappend summary "Clocks propagated: [expr {[llength $propagated] ? [join $propagated {, }] : {none}}]"
-utl::teeStringBegin
-report_clock_latency -digits 1
-lappend summary [string trimright [utl::teeStringEnd]]
+if {[dict size $unlisted]} {
+  error "ports in no group: [dict keys $unlisted]"
+}
 
-# Timing model
-write_timing_model -library_name cnr_$tag -cell_name cnr $views/cnr_$tag.lib
+# Worst slack of the paths from an input or to an output. The port's own
+# slack property read -696 ps on an unread input, which has no path.
+proc port_slack {port direction side} {
+  set ends [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $port -path_delay $side -group_path_count 1]
+  set worst INF
+  foreach end $ends {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "INF" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 
-set text [open $views/timing_$tag.txt w]
-puts $text [join $summary \n]
-close $text
+# {group {setup hold setup_timed hold_timed}}, once with the derates off and once on
+proc group_slacks {groups} {
+  set found {}
+  foreach {group patterns} $groups {
+    set worst {setup "" hold ""}
+    set timed {setup 0 hold 0}
+    foreach port [get_ports $patterns] {
+      set direction [get_property $port direction]
+      foreach {check side} {setup max hold min} {
+        set slack [port_slack $port $direction $side]
+        if {$slack eq "INF"} {
+          continue
+        }
+        dict incr timed $check
+        if {[dict get $worst $check] eq "" || $slack < [dict get $worst $check]} {
+          dict set worst $check $slack
+        }
+      }
+    }
+    set figures {}
+    foreach check {setup hold} {
+      lappend figures [expr {[dict get $worst $check] eq "" ? "none" : [format %.1f [dict get $worst $check]]}]
+    }
+    dict set found $group [concat $figures [dict get $timed setup] [dict get $timed hold]]
+  }
+  return $found
+}
+
+# The model's view: nominal delays, since write_timing_model leaves the OCV
+# derates out, and the clock ports undriven
+unset_timing_derate
+sta::worst_slack_cmd max
+set references {}
+foreach clock [lsort [dict keys $reference_pins]] {
+  set pin [get_pins [dict get $reference_pins $clock]]
+  set vertex [lindex [$pin vertices] 0]
+  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  if {$late eq "NULL" || $early eq "NULL"} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  lappend references [format "reference %-8s %s late %.1f early %.1f" $clock [get_full_name $pin] \
+    [sta::time_sta_ui [$late arrival]] [sta::time_sta_ui [$early arrival]]]
+}
+set nominal [group_slacks $groups]
+
+if {$mode eq "func"} {
+  set scratch $views/cnr_$tag.lib.tmp
+  write_timing_model -library_name cnr_$tag -cell_name cnr $scratch
+  set source [open $scratch]
+  set model [read $source]
+  close $source
+  file delete $scratch
+  set lib [open $views/cnr_$tag.lib w]
+  puts $lib "/* Generated by make do-views (flow/write_timing_views.tcl) from $origin. Do not edit. */"
+  puts -nonewline $lib $model
+  close $lib
+}
+
+# Sign-off's view: derates on, every port driven
+foreach line [concat $derates $clock_drivers] {
+  eval $line
+}
+
+set summary {}
+lappend summary "$mode mode at [string toupper $tag], parasitics $parasitics"
+if {$held_se} {
+  lappend summary "scan_en held at the SE pins of $held_se scan flops, the clock gates' SE pins free"
+}
+lappend summary ""
+lappend summary [format "%-6s %10s %10s %8s  %s" Check "Slack" "TNS" Failing "Worst endpoint"]
+foreach {check side} {setup max hold min} {
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set failing [sta::endpoint_violation_count $side]
+
+  # A path end is read at once, since the next timing update frees it
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    error "no $check path"
+  }
+  set endpoint [get_full_name [[lindex $ends 0] pin]]
+  lappend summary [format "%-6s %10.1f %10.1f %8d  %s" $check $slack $tns $failing $endpoint]
+}
+lappend summary ""
+
+set signoff [group_slacks $groups]
+lappend summary [format "%-14s %-9s %5s %-8s %8s %8s %8s %8s %8s %6s" Group Direction Ports Clock Budget \
+  Setup Hold "Setup n" "Hold n" Timed]
+foreach {group patterns} $groups {
+  set ports [get_ports $patterns]
+  lassign [dict get $limits $group] clock budget
+  lassign [dict get $signoff $group] setup hold setup_timed hold_timed
+  lassign [dict get $nominal $group] setup_nominal hold_nominal
+  lappend summary [format "%-14s %-9s %5d %-8s %8.1f %8s %8s %8s %8s %6s" $group \
+    [get_property [lindex $ports 0] direction] [llength $ports] $clock $budget \
+    $setup $hold $setup_nominal $hold_nominal $setup_timed/$hold_timed]
+}
+lappend summary ""
+lappend summary {*}$references
+lappend summary ""
+
+# Insertion delay and skew over every register and macro clock pin, without
+# the OCV derates, as the specification's clock tree limits are measured
+unset_timing_derate
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set sinks [get_full_name $pin] $pin
+}
+foreach inst [get_cells -hierarchical *] {
+  if {[string match fakeram* [get_property $inst ref_name]]} {
+    set pin [$inst find_pin clk]
+    dict set sinks [get_full_name $pin] $pin
+  }
+}
+sta::worst_slack_cmd max
+set arrivals {}
+set unclocked 0
+foreach pin [dict values $sinks] {
+  set vertex [lindex [$pin vertices] 0]
+  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  set clocks [get_property $pin clocks]
+  if {$late eq "NULL" || $early eq "NULL" || [llength $clocks] != 1} {
+    incr unclocked
+    continue
+  }
+  dict lappend arrivals [get_name [lindex $clocks 0]] \
+    [list [sta::time_sta_ui [$late arrival]] [sta::time_sta_ui [$early arrival]] [get_full_name $pin]]
+}
+lappend summary [format "%-8s %6s %10s %10s %10s  %s" Clock Sinks Insertion Earliest Skew "Latest sink"]
+foreach clock {clk ring_clk} {
+  if {![dict exists $arrivals $clock]} {
+    error "no sink of $clock has a clock arrival"
+  }
+  set latest [lindex [lsort -real -decreasing -index 0 [dict get $arrivals $clock]] 0]
+  set earliest [lindex [lsort -real -index 1 [dict get $arrivals $clock]] 0]
+  lappend summary [format "%-8s %6d %10.1f %10.1f %10.1f  %s" $clock [llength [dict get $arrivals $clock]] \
+    [lindex $latest 0] [lindex $earliest 1] [expr {[lindex $latest 0] - [lindex $earliest 1]}] [lindex $latest 2]]
+}
+if {$unclocked} {
+  error "$unclocked register or macro clock pins have no single clock arrival"
+}
+
+set part [open $views/timing_${mode}_$tag.txt w]
+puts $part [join $summary \n]
+close $part
