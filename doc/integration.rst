@@ -153,8 +153,8 @@ SRAMs. Its insertion delay from the clk pin is at most 350 ps at SS and its
 skew at most 80 ps. The top level balances this delay against both
 neighbours on the same stream, so that the port budgets above hold at both
 ends. The measured figures come from the clock-tree run and go into the
-table under `Figures`_. The Liberty view carries the insertion delay in its
-clock-to-output and setup arcs.
+table under `Figures`_. The Liberty models carry the insertion delay as clock
+tree path arcs, and in their clock-to-output, setup and hold arcs.
 
 Power
 -----
@@ -185,33 +185,41 @@ workload run on the final netlist.
 Hand-off views
 --------------
 
-``make views`` builds the views after ``make finish``, from a clean checkout
-and the installed tools, and writes them to ``views/`` in the flow's work
-folder (``build/flow/views`` by default). None of them is kept in the
-repository. A view is written again when its database, its script or the
-constraints change. Each session takes one thread, so ``make -j 2 views``
-runs two at once.
+``make views`` builds the views after ``make finish``, and ``make -j 2
+do-views`` builds them from the database already in the flow's work folder,
+without running the flow again. They are written to ``build/flow/views``.
+Each session reads the routed database on one thread, and the first line of
+every view that a session writes names that database with its checksum
+(``VIEWS_ORIGIN`` adds the run that made it). The LEF, both Liberty models and the timing summary are
+also kept in ``views/``. Sign-off's ``rebuilt`` check compares these copies
+with the built ones, so ``make signoff`` writes the views before its steps,
+and ``make keep-views`` copies them after a run that changed them.
 
-============== ============================== =======================================
-File           Contents                       Made by
-============== ============================== =======================================
-cnr.gds        the routed layout, with the    copy of the flow's 6_final.gds
-               SRAMs' own layouts
-cnr.lef        outline, the 162 signal pins,  write_abstract_lef -bloat_occupied_layers
-               VDD and VSS on M9, and         on 6_final.odb, less the obstruction
-               obstructions                   on M9
-cnr_ss.lib,    timing model of the func mode  write_timing_model on 6_final.odb, one
-cnr_ff.lib     at SS and at FF                session a corner
-cnr.v          the scan-inserted final        write_verilog on 6_final.odb, with the
-               netlist                        physical-only cells (fill, taps) left out
-cnr.spef       parasitics of the final        copy of the flow's 6_final.spef,
-               layout                         extracted by OpenRCX with the platform's
-                                              rules
-cnr_func.sdc,  constraints of each mode       write_sdc on 6_final.odb after the
-cnr_shift.sdc                                 mode's SDC is read as sign-off reads it
-timing_ss.txt, extracted timing summary of    the sessions that write the Liberty
-timing_ff.txt  the func mode
-============== ============================== =======================================
+============== ======= ================================= ==========================================
+File           Kept    Contents                          Made by
+============== ======= ================================= ==========================================
+cnr.gds        no      the routed layout, with the       copy of the flow's 6_final.gds
+                       SRAMs' own layouts
+cnr.lef        views/  outline, 162 signal pins (M4 on   write_abstract_lef -bloat_occupied_layers,
+                       the west and east edges, M5 on    less the obstruction on M9
+                       the north edge), VDD and VSS on
+                       M9, obstructions
+cnr.v          no      the scan-inserted final netlist,  write_verilog, with the physical-only
+                       139,222 instances with the six    cells (216,472 fill, tap and decap) left
+                       SRAMs                             out
+cnr_slow.spef, no      parasitics of the routed layout   copy of the flow's 6_final.spef (OpenRCX
+cnr_fast.spef                                            with the platform's rules)
+cnr_func.sdc,  no      flat constraints of each mode     write_sdc after the mode's SDC is read as
+cnr_shift.sdc                                            sign-off reads it
+cnr_ss.lib,    views/  timing model of the func mode     write_timing_model, one session a corner
+cnr_ff.lib
+cnr_timing.txt views/  timing summary of both modes at   one session for each mode and corner
+                       SS and FF
+============== ======= ================================= ==========================================
+
+The kit has one set of extraction rules, so an extraction at slow RC and one
+at fast RC are the same file. ``cnr_fast.spef`` is a link to
+``cnr_slow.spef``, so that a top's scripts can name one file for each corner.
 
 The SDC files are flat. The project's constraints source the port budgets'
 procedures from the sign-off installation, and each budget counts from the
@@ -221,33 +229,127 @@ procedures pick on the layout. The flat file names that register's clock pin wit
 loaded, so the register is the one nearest the mean at both. Times are in ps
 and capacitances in fF.
 
-Each Liberty model is written in a session that loads only its own corner's
+In shift mode the flat SDC holds ``scan_en`` at 1. OpenSTA passes no rising
+edge through an ICG whose SE pin is held at 1, and on this layout 4,410
+register clock pins behind the clock gates then have no clock arrival. A top
+that times shift mode on ``cnr.v`` should hold ``scan_en`` at the scan flops'
+SE pins and leave the gates' SE pins free, as the timing summary does.
+
+The LEF obstructs every layer that the block uses, M1 to M8 and the
+threshold-voltage layers, over the bounding box of the block's own shapes.
+On this floorplan that leaves a strip of about 0.1 um free along the south
+edge, where the block has nothing. M9 holds only the VDD and VSS straps,
+which are the power pins, so it has no obstruction and the top's M9 straps
+join them on M9. M8 keeps its obstruction, because the block's own M8
+straps are not pins.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+Each model is written in a session that loads only its own corner's
 Liberty. With both corners loaded, the fast model took the slow corner's
 clock-to-output, which would hide hold misses at the top. The sessions read
 the flat func SDC without the driving cell on ``clk`` and ``ring_clk``,
 because the model would count that cell into every arc, while the top drives
-the clock pins from its own tree. The data inputs keep their BUFx4 driver,
-which gives the scalar input arcs a realistic slew. The models cover the
-func mode only, with ``scan_en`` and ``scan_mode`` held at 0, and the
-shift mode is timed at the top on ``cnr.v`` with ``cnr.spef`` and
-``cnr_shift.sdc``. The models include the block's 5% derates and the SRAMs'
-10%, so the top should not derate the ``cnr`` cell again. VDD and VSS appear
-in them as inputs without arcs.
+the clock pins from its own tree. The models cover the func mode only, with
+``scan_en`` and ``scan_mode`` held at 0. The shift mode is timed at the top
+on ``cnr.v`` with the SPEF and ``cnr_shift.sdc``.
 
-The LEF obstructs every layer that the block uses, M1 to M8 and the
-threshold-voltage layers, over the bounding box of the block's own shapes.
-On this floorplan that leaves a strip of about 1 um free along the south
-edge, where the block has nothing. M9 holds only the VDD and
-VSS straps, which are the power pins, so it has no obstruction and the top's
-M9 straps join them on M9. M8 keeps its obstruction, because the block's own
-M8 straps are not pins.
+The models are nominal. write_timing_model leaves the OCV derates out: a
+model written with the block's 5% derates and the SRAMs' 10% in the session
+came out the same as one written without them, and the read-back below
+matches every input to the block's timing without derates. Each model holds:
 
-The timing summary gives the worst setup and hold slack, the total negative
-slack and the number of failing endpoints at each corner, and the clock
-insertion from each clock port as ``report_clock_latency`` reports it. It
-uses the flow's extraction at one RC corner and no driving cell on the clock
-ports, so its figures can differ by a few ps from sign-off's, which extracts
-afresh.
+* the insertion of ``clk`` and ``ring_clk`` as minimum and maximum clock tree
+  path arcs (``clk`` 224.4 and 340.9 ps rising at SS, 139.2 and 236.7 ps at
+  FF),
+* a scalar setup and hold arc on each timed input (the data inputs keep their
+  BUFx4 driver, which sets the slew behind these arcs),
+* a clock-to-output table over the load on each timed output,
+* no arc on ``s_axis_tdata[31:30]`` and ``m_axis_tdata[31:30]``, which are
+  unread and constant,
+* a setup arc alone on ``rst_n`` and ``ring_rst_n``, which stands for their
+  bound of one period of their own clock and is stricter than it,
+* VDD and VSS as inputs without arcs, and an area of 32,264 um2, which is
+  that of the cells and macros, not of the outline.
+
+A top must time the models with its clocks propagated. With ideal clocks
+OpenSTA takes the clock tree path out of every arc, so that the
+clock-to-output of ``m_axis_tvalid`` reads 292.6 ps instead of 633.6 ps at
+SS without a load.
+
+Each port budget counts from the clock arrival at a reference register
+inside the block, which the models leave inside. The reference lines of the
+timing summary give that arrival as the models see it. At the top an
+input's external delay is the budget plus the arrival (the late one for
+setup, the early one for hold), and an output's is the budget less it. For
+``m_axis_tready`` at SS, for example, the top sets 420 + 275.2 = 695.2 ps for
+setup and 263.4 ps for hold against the ``cnr`` clock pin.
+
+Because the models are nominal, their port slacks read better than
+sign-off's by the share of OCV in each path, 4 to 47 ps at SS (the summary's
+Setup and Hold columns against Setup n and Hold n). One clock-to-output table
+serves both early and late arrivals, and it comes from the latest path, so
+hold at the block's outputs reads too well at the top (see the read-back
+below). Port timing at the top should therefore be signed off flat, on
+``cnr.v`` with the SPEF and the flat SDC, and the models serve for planning
+with those differences as margin.
+
+Timing summary
+~~~~~~~~~~~~~~
+
+``cnr_timing.txt`` gives, for each mode at SS and at FF, the worst setup and
+hold slack with its total, the number of failing endpoints and the worst
+endpoint, and the worst setup and hold slack of each port group against its
+budget, the number of ports timed and the reference arrivals. Port slack is
+given twice, once as sign-off takes it (OCV derates on, every port driven by
+BUFx4 and loaded with 4 fF) and once nominal with the clock ports undriven,
+as the models see it. The insertion delay and skew of ``clk`` and
+``ring_clk`` are taken over every register and SRAM clock pin without the
+derates, with the clock ports driven, as the clock tree limits are measured.
+The parasitics are the flow's extraction, which sign-off repeats, so its
+figures can differ by a few ps from sign-off's.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` reads ``cnr.lef`` and each model into a top that holds
+one ``cnr`` and nothing else (``tests/cases/views_top/cnr_top.v``), with the
+kit's technology and cell LEFs. It sets the budgets as above, reports each
+model arc and a port-to-register check of one port of each group, and holds
+every port group to the func lines of the summary at the model's corner: the
+arcs against the ports that the block times, and the worst setup and hold
+slack against the nominal ones within 1 ps. ``make check-views-bad`` drops
+the setup arc of ``s_axis_tvalid`` from a copy of ``cnr_ss.lib``, and the
+read-back then fails on ``s_axis_in/setup_arcs`` (32 arcs for 33 timed
+ports).
+
+On the views of the first full pass the LEF reads as a block of 352.62 x
+176.31 um with the model's 162 signal pins, power on M9 alone and no
+obstruction on M9. Every group has one arc for each port that the block
+times (78 setup, 76 hold and 76 clock-to-output arcs), and every input
+group's setup and hold slack at the top equals the block's nominal one
+within 0.1 ps at SS and FF. The outputs do not agree, and the read-back
+fails on them, ten items at each corner:
+
+=============== ================= =================
+Output group    Setup, SS / FF    Hold, SS / FF
+=============== ================= =================
+s_axis_tready   -10.8 / -5.6 ps   +257.3 / +146.9 ps
+m_axis_out      -10.1 / -5.4 ps   +26.8 / +13.3 ps
+ring_out        -7.8 / -4.6 ps    +20.5 / +10.8 ps
+scan_out_clk    -7.2 / -3.2 ps    +26.8 / +13.0 ps
+scan_out_ring   -6.0 / -3.1 ps    +15.6 / +8.0 ps
+=============== ================= =================
+
+The figures are the top's worst slack less the block's nominal one. For hold,
+the single clock-to-output table comes from the latest path. The latest path
+to ``s_axis_tready`` starts at the pixel reset synchronizer and the earliest
+at ``u_input.ready``, so the model's hold there is 257 ps too good. For setup
+the tables read a few ps late. On ``m_axis_tdata[0]`` at SS the model gives
+477.5 ps at 4.24 fF against the block's 465.8 ps, and we have not found the
+cause. signoff/pending lists the
+read-back as ``views_readback``.
 
 Figures
 -------
@@ -278,7 +380,42 @@ sustained input rate      1000 pixels per  workload run     1000
                           1000 cycles
 ========================= ================ ================ ==========================
 
-The hand-off views have not been written from the routed design yet. The
-top level should take the block's clock latency from its Liberty views once
-they are written from a routed design that meets timing, not from the
-figures above.
+The timing summary of the same database follows, written by ``make -j 2
+do-views`` with the scripts of commit a00262a (``views/cnr_timing.txt``).
+Its register figures equal those of sign-off's slack check and of
+check-clock-tree above. The design is not signed off, so these views are
+those of a first pass, and the top should not yet balance its tree to them.
+
+====== ====== ====================== ====================== ============== ==============
+Mode   Corner Setup (failing)        Hold (failing)         clk insertion, ring_clk
+                                                            skew           insertion, skew
+====== ====== ====================== ====================== ============== ==============
+func   SS     -22.9 ps (31)          0.4 ps                 368.8, 117.2   212.7, 60.4
+func   FF     264.1 ps               -12.5 ps (36)          246.8, 97.9    128.1, 38.6
+shift  SS     577.3 ps               0.4 ps                 368.8, 117.2   212.7, 60.4
+shift  FF     756.6 ps               -12.5 ps (36)          246.8, 97.9    128.1, 38.6
+====== ====== ====================== ====================== ============== ==============
+
+The worst setup endpoint at SS is ``u_table_set.tables_odd[797]``, behind the
+pixel reset, and the worst hold endpoint at FF is the scan input of
+``u_delay.u_guide_reader.slots[81]``. Clock figures are in ps.
+
+============== ======== ============ ========== ============ ==========
+Port group     Budget   Setup, SS    Hold, SS   Setup, FF    Hold, FF
+============== ======== ============ ========== ============ ==========
+s_axis inputs  380 ps   319.0        25.0       435.8        -0.9
+s_axis_tready  380 ps   54.5         190.3      269.1        99.6
+m_axis outputs 420 ps   116.7        121.2      264.1        59.8
+m_axis_tready  420 ps   66.9         53.2       272.6        22.5
+ring_in        5 ns     4809.2       36.0       4886.7       11.7
+ring_out       5 ns     4693.9       100.7      4842.7       47.5
+scan_in[7:0]   376.4 ps 300.1        20.5       428.9        6.4
+scan_in[8]     4 ns     5831.1       37.7       5893.1       15.9
+scan_out[7:0]  376.4 ps 332.3        118.9      430.5        63.7
+scan_out[8]    4 ns     5856.5       93.9       5911.9       45.8
+============== ======== ============ ========== ============ ==========
+
+The port slacks are those of the func mode in ps, as sign-off takes them.
+The scan budgets are 40% of their clock's period. One s_axis input misses
+hold at FF by 0.9 ps (1.4 ps in shift mode), so the register behind it is one
+of the 36 failing hold endpoints at FF.

@@ -118,3 +118,20 @@ reason = "a level-0 pass has a multiple of four job columns, so the low bits of 
 [[retimed]]
 registers = ["u_window.level0_window[0]", "u_window.level0_window[1]", "u_window.level0_window[2]", "u_window.level0_window[3]", "u_window.level0_window[4]", "u_window.level0_window[5]", "u_window.level0_window[6]", "u_window.level0_window[7]", "u_window.level0_window[8]", "u_window.level0_window[9]", "u_decimator.position_col[0]", "u_decimator.position_col[1]", "u_decimator.position_col[2]"]
 reason = "no output depends on them, since the anchors never select row 0 of window column 0 and the decimator's row-end test ignores the low three column bits, so synthesis removes them"
+
+# Hand-off views kept in views/, as make do-views writes them (make keep-views copies them)
+[[rebuilt]]
+committed = "views/cnr.lef"
+built = "build/flow/views/cnr.lef"
+
+[[rebuilt]]
+committed = "views/cnr_ss.lib"
+built = "build/flow/views/cnr_ss.lib"
+
+[[rebuilt]]
+committed = "views/cnr_ff.lib"
+built = "build/flow/views/cnr_ff.lib"
+
+[[rebuilt]]
+committed = "views/cnr_timing.txt"
+built = "build/flow/views/cnr_timing.txt"
