@@ -268,8 +268,9 @@ matches every input to the block's timing without derates. Each model holds:
 * a clock-to-output table over the load on each timed output,
 * no arc on ``s_axis_tdata[31:30]`` and ``m_axis_tdata[31:30]``, which are
   unread and constant,
-* a setup arc alone on ``rst_n`` and ``ring_rst_n``, which stands for their
-  bound of one period of their own clock and is stricter than it,
+* a setup arc alone on ``rst_n`` and ``ring_rst_n``, although the block
+  bounds these asynchronous inputs by a maximum delay of one period instead,
+  so the read-back compares only their arcs,
 * VDD and VSS as inputs without arcs, and an area of 32,264 um2, which is
   that of the cells and macros, not of the outline.
 
