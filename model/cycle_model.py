@@ -138,6 +138,12 @@ class Model:
         self.input_count = 0
         self.last_accept = 0
         self.hold_history = collections.deque([False] * 3, maxlen=3)
+
+        # Pixels taken at the port, three cycles on their way to cnr_delay's
+        # frame-end register (port, counted and pixel registers)
+        self.port_pipeline = collections.deque([None] * 4, maxlen=4)
+        self.frames_started = 0
+        self.frame_end_near = False
         self.stall_cycles = collections.Counter()
         self.errors = collections.Counter()
         self.late = collections.Counter()
@@ -223,6 +229,10 @@ class Model:
         if self.first_input is None:
             self.first_input = t
         self.last_input = t
+
+        # Table copy of the frame two before
+        if y == 0 and x == 0 and f >= 2 and self.output_frame <= f - 2:
+            self.errors["frame started on a table copy in use"] += 1
 
         # Luma delay staging, pair aligned
         offset = (y & 1) * frame.width + x
@@ -591,10 +601,12 @@ class Model:
         causes = []
         if self.luma_opened - self.luma_freed >= LUMA_WORDS - 1:
             causes.append("luma delay full")
-        pixel = self.source_pixel()
-        # A frame takes the table copy of the frame two before it
-        if pixel and pixel[0] >= 2 and pixel[1] == 0 and pixel[2] == 0 and self.output_frame <= pixel[0] - 2:
+        # Table copy, from cnr_delay's frame-end register as the RTL raises
+        # it. A hold raised at the next frame's first pixel takes effect after
+        # that pixel has been taken, so it never stops a frame start.
+        if self.frame_end_near and self.frames_started - self.output_frame >= 2:
             causes.append("table copy in use")
+        pixel = self.source_pixel()
         next_word = self.chroma_opened
         if pixel and pixel[1] % 2 == 0 and pixel[2] < 6:
             next_word = max(next_word, self.chroma_head)
@@ -623,14 +635,26 @@ class Model:
 
             # Input
             pixel = self.source_pixel()
+            taken = None
             if pixel is not None:
                 if not self.hold_history[0]:
                     self.accept_pixel(*pixel)
                     self.advance_input()
+                    taken = pixel
                     if self.source_pixel() is None:
                         self.input_done_cycle = t
                 else:
                     self.stall_cycles["total"] += 1
+
+            # Frame end register of cnr_delay
+            self.port_pipeline.append(taken)
+            counted = self.port_pipeline[0]
+            if counted is not None:
+                f, y, x = counted
+                frame = self.frames[f]
+                if y == 0 and x == 0:
+                    self.frames_started += 1
+                self.frame_end_near = y == frame.height - 1 and x >= frame.width - 8
 
             # Idle input sends the bottom rows alone
             if t - self.last_accept >= IDLE_FLUSH_CYCLES:

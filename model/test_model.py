@@ -1,4 +1,4 @@
-"""Self-checks of the reference model; run as python3 model/test_model.py [model file]."""
+"""Self-checks of the reference and cycle models; run as python3 model/test_model.py [model file [cycle model file]]."""
 
 import importlib.util
 import os
@@ -11,6 +11,11 @@ MODEL_PATH = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(
 specification = importlib.util.spec_from_file_location("cnr_model", MODEL_PATH)
 model = importlib.util.module_from_spec(specification)
 specification.loader.exec_module(model)
+
+CYCLE_MODEL_PATH = sys.argv[2] if len(sys.argv) > 2 else os.path.join(os.path.dirname(__file__), "cycle_model.py")
+specification = importlib.util.spec_from_file_location("cycle_model", CYCLE_MODEL_PATH)
+cycle_model = importlib.util.module_from_spec(specification)
+specification.loader.exec_module(cycle_model)
 
 SPECIFICATION_EXP_WEIGHT = [
     255, 234, 214, 197, 180, 165, 152, 139, 128, 117, 107, 98, 90, 83, 76, 70,
@@ -516,6 +521,47 @@ def test_matches_scalar_reading_zero_sums():
     assert statistics["filter_zero_sums_0"] > 0 and statistics["upsample_zero_sums_0"] > 0
     assert statistics["upsample_zero_sums_1"] > 0
     compare_with_naive(tables, y, u, v)
+
+
+# cycle model
+
+def run_cycle_model(frames, lanes=9):
+    latency = cycle_model.FILTER_LATENCY_BASE + cycle_model.ceil_div(25, lanes)
+    simulation = cycle_model.Model(frames, lanes, latency, cycle_model.UPSAMPLER_LATENCY, 128)
+    first_input = {}
+    output_done = {}
+    limit = 4 * simulation.total_pixels + 200000
+
+    # One cycle a call, watching the frames at both ends
+    while simulation.cycle < limit and simulation.output_done_cycle is None:
+        cycle = simulation.cycle
+        simulation.run(cycle + 1)
+        for index, frame in enumerate(simulation.frames):
+            if index not in first_input and simulation.input_count > frame.base:
+                first_input[index] = cycle
+        for index in range(simulation.output_frame):
+            output_done.setdefault(index, cycle)
+    assert simulation.output_done_cycle is not None, "the output did not drain"
+    return simulation, first_input, output_done
+
+
+def test_cycle_model_one_geometry_unheld():
+    for frames in ([(512, 32)] * 3, [(64, 32)] * 6):
+        simulation, _, _ = run_cycle_model(frames)
+        assert simulation.stall_cycles["total"] == 0, (frames[0], simulation.stall_cycles)
+        assert not simulation.late and not simulation.errors, (simulation.late, simulation.errors)
+
+
+def test_cycle_model_table_copy_hold():
+    # The 512 x 32 frame leaves the output over 12,000 cycles after its last
+    # beat and a 64 x 32 frame takes 2,048 cycles, so the second 64 x 32 frame
+    # must wait for it.
+    simulation, first_input, output_done = run_cycle_model([(512, 32), (64, 32), (64, 32)])
+    for index in range(2, len(simulation.frames)):
+        assert first_input[index] > output_done[index - 2], \
+            f"frame {index} started at cycle {first_input[index]}, frame {index - 2} left the output at {output_done[index - 2]}"
+    assert simulation.stall_cycles["table copy in use"] > 0, simulation.stall_cycles
+    assert not simulation.errors, simulation.errors
 
 
 def main():
