@@ -49,9 +49,9 @@ moves. With the sink always ready, the block takes one input beat a cycle
 indefinitely on frames of one geometry. When a narrower frame follows a
 wider one, the input is held at times while the older frame drains from the
 delay memories, and a frame start waits until the frame two before it has
-left the output. On the cycle model's mixed stream, frames of 512 x 32,
-512 x 512, 64 x 32, 64 x 32 and 512 x 32 in that order, the input rate is
-990 beats per 1000 cycles at LANES = 9, with 2,762 cycles of hold.
+left the output. The specification, section Cycle model, gives the input
+rate and the held cycles of the cycle model and of the RTL for frames of
+512 x 32, 512 x 512, 64 x 32, 64 x 32 and 512 x 32 in that order.
 
 The block lowers ``s_axis_tready`` one cycle after the pipeline asks to
 hold. The pipeline asks a few beats before a memory would overflow, so the

@@ -759,7 +759,7 @@ a cycle with the sink always ready, each frame on its own table copy. It
 fails when a stream of one geometry is held, a sample is late, a memory
 region overflows, an anchor or guide read misses its pixel, R0 or pair sums
 overwrite unread data, or the output does not drain. The figures below were
-made at commit c7f8a6b with::
+made at commit 27efad3 with::
 
     python3 model/cycle_model.py
 
@@ -774,21 +774,42 @@ LANES Frames    Pixels   Stall  Late Lag    Luma    Chroma  Level-1 Level-2 Filt
 9     512 x 32  1000     0      0    12,358 496/512 224/256 132/192 48/64   87.4%
 9     512 x 512 1000     0      0    12,358 496/512 224/256 132/192 48/64   96.9%
 9     64 x 32   1000     0      0    1,661  79/512  34/256  18/192  6/64    92.2%
-9     mixed     990      2,778  0    12,394 502/512 255/256 160/192 48/64   93.7%
+9     mixed     963      11,424 0    12,394 502/512 255/256 160/192 48/64   91.2%
 13    512 x 32  1000     0      0    12,043 484/512 220/256 132/192 48/64   58.5%
 13    512 x 512 1000     0      0    12,043 484/512 220/256 132/192 48/64   64.6%
 13    64 x 32   1000     0      0    1,609  77/512  33/256  18/192  6/64    61.6%
-13    mixed     994      1,661  0    12,145 498/512 254/256 160/192 48/64   62.7%
+13    mixed     966      10,307 0    12,145 493/512 254/256 160/192 48/64   61.1%
 ===== ========= ======== ====== ==== ====== ======= ======= ======= ======= ======
 
 Every anchor read found its pixel and every output drained, 12,359 cycles
 after the last input at ``W = 512`` and LANES = 9. Nine lanes sustain one
-pixel a cycle on streams of one geometry, so LANES = 9 stands. On the mixed
-stream at LANES = 9 the input is held for 2,778 cycles, by a full chroma
-buffer (2,775 cycles), by an unread waiting word (836) and by the table copy
-(2), several causes in some cycles. The narrow frames wait in the memories
-behind the wide frame's 24 rows, and the wide frame's bottom rows load the
-filter while the narrow frames need their own coarse rows.
+pixel a cycle on streams of one geometry, so LANES = 9 stands.
+
+On the mixed stream at LANES = 9 the input is held for 11,424 cycles, all of
+them in the first 64 x 32 frame. The table copy hold takes 9,814 of them at
+the end of that frame, because the next frame loads the copy of the
+512 x 512 frame and must wait until that frame has left the output. Before
+that, the narrow frame waits in the memories behind the wide frame's
+24 rows, held by a full chroma buffer (1,609 cycles) and an unread waiting
+word (836), several causes in some cycles. The model counts a frame that
+starts before the frame two before it has left the output as an error.
+
+The RTL holds the same stream for 11,121 cycles (``sh
+tests/unit/run_mixed_holds.sh`` at commit 27efad3), 303 fewer than the
+model. We traced the same run with a copy of the testbench that printed
+every hold, every output stop and every frame end, which is not kept in the
+repository. It puts 8,839 of the RTL's cycles in the table copy hold at the
+same frame end. The model's 512 x 512 frame leaves the output 318 cycles
+later than the RTL's. While the narrow frame is held, the model's output
+stops for 1,110 cycles in row 488 of the wide frame to wait for R0, and the
+RTL's for 772 cycles in rows 488 and 492 (stops of more than 8 cycles). The
+model also releases the hold two cycles later after the frame has left. The
+RTL's output runs about 20 cycles behind the model's, so the RTL is held
+for another 17 cycles at the end of the second 64 x 32 frame, where the
+model is not. That makes the 303 cycles (318 + 2 - 17). The holds inside
+the first 64 x 32 frame (1,610 cycles in the model, 2,265 in the RTL) only
+move the start of the table copy hold, not its end. The model's figure is
+therefore an estimate of the RTL's and not a bound on it.
 
 The model takes the latencies of ``cnr_pkg``, 20 + SLOT for the filter and
 20 for the upsampler, and one cycle from a job's slot to the filter, as the
