@@ -76,9 +76,12 @@ changes`_. The changed fix of finding 6 has not yet had a review of its own.
      - The commits run, which commits different tables and geometries
        between back-to-back frames and compares bit-exact. The min_geometry
        run, with 32-row frames. The cycle model's mixed stream.
-     - The commits and min_geometry runs pass bit-exact at 87978d6. In the
-       cycle model the hold acts for 2 cycles on the mixed stream and never
-       on streams of one geometry.
+     - The commits and min_geometry runs pass bit-exact at 87978d6. The
+       cycle model first raised this hold too late to stop a frame start
+       (2 cycles on the mixed stream). Corrected at 27efad3, it holds the
+       input 9,814 cycles on the mixed stream for this reason, and never on
+       streams of one geometry. The RTL holds the mixed stream 11,121 cycles
+       in all (tests/unit/run_mixed_holds.sh at 3e024c4).
    * - 3
      - Level-1 anchors. Every anchor was read from the luma delay, which keeps
        a pixel 25 rows. For R0(4k) the anchors of R1(2k-1) lie in luma row
@@ -139,8 +142,8 @@ changes`_. The changed fix of finding 6 has not yet had a review of its own.
        excess of row 8k+6 spreads over the following rows.
      - Occupancy of u_coarse_window in the cycle model. The workload run.
      - In the cycle model the input is never held for a waiting word on
-       streams of one geometry, and for 834 cycles on the mixed stream at
-       9 lanes. The workload run passes bit-exact at 87978d6.
+       streams of one geometry, and for 836 cycles on the mixed stream at
+       9 lanes (cycle model of 27efad3). The workload run passes bit-exact at 87978d6.
    * - 7
      - Handshake during reset. rst_n falls just after an edge with tvalid and
        tready high. tready, a register with a synchronous reset, stays high to
