@@ -12,8 +12,13 @@ set ::clock_tree_built 1
 source $::env(CNR_FLOW_SDC)
 estimate_parasitics -placement
 
-# Slew and capacitance first, since global routing repairs nothing here
+# Slew and capacitance first, since global routing repairs nothing here.
+# Repair passes over nets that case analysis holds constant, which left the
+# reset bypass nets behind scan_mode (about 50 loads each) at 1.5 ns, so
+# scan_mode is free for this step and held again for timing.
+unset_case_analysis [get_ports scan_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
