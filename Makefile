@@ -28,7 +28,7 @@ SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk constraints/cnr_flow.sdc 
 FLOORPLAN_INPUTS = flow/floorplan.py flow/place_pins.tcl flow/scan_swap.tcl flow/place_macros.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/connect_supplies.tcl
 CTS_INPUTS = flow/backend.mk flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/cts_finish.tcl flow/clock_tree_sinks.tcl
-ROUTE_INPUTS = flow/backend.mk flow/grt_prepare.tcl
+ROUTE_INPUTS = flow/backend.mk flow/grt_prepare.tcl flow/grt_finish.tcl
 ECO_INPUTS = flow/backend.mk flow/extract.tcl flow/eco.tcl
 FINISH_INPUTS = flow/backend.mk flow/final_report_prepare.tcl
 
@@ -88,9 +88,10 @@ cts: place
 	$(call stage,cts,$(STAMPS)/place,$(CTS_INPUTS),$(ORFS) clean_cts do-cts)
 
 # Global and detailed routing are stages of their own, so that a stopped
-# detailed route restarts from the global route
+# detailed route restarts from the global route. The hook after global
+# routing is given here, with the stage whose stamp covers it.
 grt: cts
-	$(call stage,grt,$(STAMPS)/cts,$(ROUTE_INPUTS),$(ORFS) clean_route do-grt)
+	$(call stage,grt,$(STAMPS)/cts,$(ROUTE_INPUTS),$(ORFS) clean_route do-grt POST_GLOBAL_ROUTE_TCL=$(abspath flow/grt_finish.tcl))
 
 route: grt
 	$(call stage,route,$(STAMPS)/grt,,rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.* \
