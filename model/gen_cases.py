@@ -146,7 +146,8 @@ def build_case(name, frames, writes_by_frame, corrupt=None, statistics_frames=()
     the bench: 1 reads the mismatch count, 2 is a pixel reset, 3 turns the
     full-rate check on (phase 1) or off (phase 0), and 4 is a ring reset that
     clears the commit of the frame starting at the beat, whose first beat moves
-    phase - 8 clk edges after it. output_kept.hex then gives the output with
+    phase - 8 clk edges after the ring_clk edge at which the node takes the
+    reset. output_kept.hex then gives the output with
     each such frame on the set of the frame before.
     """
     shadow = model.default_tables()
@@ -172,9 +173,9 @@ def build_case(name, frames, writes_by_frame, corrupt=None, statistics_frames=()
             if y.shape != (tables["height"], tables["width"]):
                 raise ValueError(f"{name}: frame {frame} does not match its geometry")
 
-    # A reset must cut a frame with the two beats that still move after it falls
+    # A reset must cut a frame with the three beats that still move after it falls
     for reset in resets:
-        inside = [first < reset and reset + 2 < end for first, end, _, _ in block_frames]
+        inside = [first < reset and reset + 3 < end for first, end, _, _ in block_frames]
         if not any(inside):
             raise ValueError(f"{name}: the pixel reset at beat {reset} does not fall inside a frame")
 

@@ -34,6 +34,12 @@ module cnr_tb;
   // Rising clk edge after an rst_n change at which the pixel reset changes
   localparam int PIXEL_RESET_EDGE = 3;
 
+  // Rising ring_clk edge after a ring_rst_n change at which the ring reset changes
+  localparam int RING_RESET_EDGE = 2;
+
+  // Clk periods for which the pixel side may still see a commit request that fell
+  localparam int REQUEST_SEEN_CYCLES = 3;
+
   // Ring register map
   localparam logic [9:0] ADDRESS_BLEND_BETA = 10'h07A;
   localparam logic [9:0] ADDRESS_WIDTH = 10'h07C;
@@ -194,6 +200,7 @@ module cnr_tb;
     logic [31:0] mask;
     bit present;
     bit dropped;
+    bit either;
     int ticket;
   } ring_slot_t;
 
@@ -203,6 +210,7 @@ module cnr_tb;
   bit ring_response_dropped [int];
   int ring_pushed;
   int ring_completed;
+  int ring_fall_edges;
   int ring_release_edges;
   bit ring_reset_now;
   bit ring_checking;
@@ -637,6 +645,7 @@ module cnr_tb;
     end
     slot.present = 1'b1;
     slot.dropped = 1'b0;
+    slot.either = 1'b0;
     slot.ticket = ring_pushed;
     ticket = ring_pushed;
     ring_pushed = ring_pushed + 1;
@@ -667,17 +676,39 @@ module cnr_tb;
     ring_wait(ticket, response);
   endtask
 
+  // The ring reset reaches the node just after the second rising ring_clk edge
+  // after ring_rst_n falls, so beats captured at the first two edges are
+  // handled, and leaves it just after the second edge after ring_rst_n rises.
+  // ring_flight[0] holds the beat captured at this edge and ring_flight[1] the
+  // one whose response leaves at it.
   always @(posedge ring_clk) begin
-    ring_reset_now = !ring_rst_n || ring_release_edges < 2;
+    bit reset_before;
+    reset_before = ring_reset_now;
+    ring_reset_now = ring_rst_n ? (ring_release_edges < RING_RESET_EDGE) : (ring_fall_edges >= RING_RESET_EDGE);
     if (!ring_rst_n) begin
       ring_release_edges = 0;
+      if (ring_fall_edges < RING_RESET_EDGE) begin
+        ring_fall_edges = ring_fall_edges + 1;
+      end
     end
-    else if (ring_release_edges < 2) begin
-      ring_release_edges = ring_release_edges + 1;
+    else begin
+      ring_fall_edges = 0;
+      if (ring_release_edges < RING_RESET_EDGE) begin
+        ring_release_edges = ring_release_edges + 1;
+      end
     end
     if (ring_reset_now) begin
       ring_flight[0].dropped = 1'b1;
-      ring_flight[1].dropped = 1'b1;
+
+      // The interface specification gives the response of the beat captured
+      // at the second edge as leaving at the third, and ring_out_valid as low
+      // from just after the third, so either outcome is taken here.
+      if (!reset_before) begin
+        ring_flight[1].either = 1'b1;
+      end
+      else begin
+        ring_flight[1].dropped = 1'b1;
+      end
     end
   end
 
@@ -686,11 +717,10 @@ module cnr_tb;
   always @(negedge ring_clk) begin
     ring_slot_t slot;
     slot = ring_flight[1];
-    // A beat that left before the reset pin fell may still show until the next edge
     if (ring_checking) begin
       if (slot.present && !slot.dropped) begin
         if (!ring_out_valid) begin
-          if (ring_rst_n) begin
+          if (!slot.either) begin
             fail($sformatf("ring request %08h got no response two edges later", slot.request));
           end
         end
@@ -702,6 +732,13 @@ module cnr_tb;
       else if (ring_out_valid) begin
         fail($sformatf("ring beat %08h appeared with no request two edges before", ring_out_data));
       end
+    end
+    if (slot.present && slot.either && ring_out_valid) begin
+      $display("ring request %08h, captured at the second ring_clk edge after the fall, left at the third",
+               slot.request);
+    end
+    else if (slot.present && slot.either) begin
+      $display("ring request %08h, captured at the second ring_clk edge after the fall, was dropped", slot.request);
     end
     if (slot.present) begin
       ring_responses[slot.ticket] = ring_out_data;
@@ -721,6 +758,7 @@ module cnr_tb;
       ring_in_data <= next_random(ring_random);
       ring_flight[0].present = 1'b0;
       ring_flight[0].dropped = 1'b0;
+      ring_flight[0].either = 1'b0;
     end
   end
 
@@ -1233,10 +1271,10 @@ module cnr_tb;
   endtask
 
   // Ring reset with the commit of frame f pending and its first beat held.
-  // The reset takes effect at the ring_clk edge after ring_rst_n falls, and
-  // the gate opens so that the first beat moves at rising clk edge offset
-  // after it, 0 being the first. The ring edge is chosen at least 0.1 ns away
-  // from every clk edge.
+  // The node takes the reset, and lowers the request, at the third ring_clk
+  // edge after ring_rst_n falls, and the gate opens so that the first beat
+  // moves at rising clk edge offset after that edge, 0 being the first. That
+  // ring edge is chosen at least 0.1 ns away from every clk edge.
   task automatic timed_ring_reset(input int frame, input int offset);
     realtime reset_edge;
     realtime first_rise;
@@ -1245,7 +1283,7 @@ module cnr_tb;
     longint gate_cycle;
     forever begin
       @(posedge ring_clk);
-      reset_edge = $realtime + 10.0;
+      reset_edge = $realtime + 10.0 * (RING_RESET_EDGE + 1);
       distance = reset_edge - last_rise_time;
       distance = distance - period_ns * $floor(distance / period_ns);
       if (distance > 0.1 && distance < period_ns - 0.1) begin
@@ -1357,11 +1395,14 @@ module cnr_tb;
       else if (frame_kept_ok[f]) begin
         $display("  frame %0d ran on the set of the frame before", f);
       end
-      if (took && offset >= 4) begin
+      // The pixel side may see the request for up to three clk periods after
+      // it falls, so only frames from edge 3 on must keep the set before
+      if (took && offset >= REQUEST_SEEN_CYCLES) begin
         fail($sformatf("frame %0d took the commit at clk edge %0d after the ring reset cleared it", f, offset));
       end
-      if (!took && offset <= -3) begin
-        fail($sformatf("frame %0d did not take the commit pending %0d clk edges before the ring reset", f, -offset));
+      if (!took && offset < 0) begin
+        fail($sformatf("frame %0d did not take the commit, which was still pending at its first beat (clk edge %0d)",
+                       f, offset));
       end
 
       // Status bit 1 shows whether a frame on reset values took the commit
@@ -1427,8 +1468,11 @@ module cnr_tb;
     return address;
   endfunction
 
-  // Ring reset during ring and pixel traffic. The beat driven two falling
-  // edges after release is the first that the node must take.
+  // Ring reset during ring and pixel traffic. The burst runs on through the
+  // first two ring_clk edges after the fall, whose beats the node handles, and
+  // the beats captured from the third edge until release are not modelled. The
+  // beat driven two falling edges after release is the first that the node
+  // must take.
   task automatic ring_reset_in_traffic();
     int ticket;
     logic [9:0] address;
@@ -1448,10 +1492,15 @@ module cnr_tb;
     @(posedge ring_clk);
     #2.0;
     ring_rst_n = 1'b0;
-    ring_waiting.delete();
-    model_ring_reset();
     $display("ring reset asserted at cycle %0d with input beat %0d and output beat %0d, last moved at cycles %0d and %0d",
              clock_cycle, input_index, output_index, last_input_cycle, last_output_cycle);
+    if (ring_waiting.size() < 2) begin
+      fail("bench error: the ring burst ended before the ring reset");
+    end
+    repeat (RING_RESET_EDGE) @(posedge ring_clk);
+    #2.0;
+    ring_waiting.delete();
+    model_ring_reset();
     for (int i = 0; i < 6; i++) begin
       ring_push(write_request(random_table_address(), 16'(next_random(ring_random))), 1'b0, ticket);
       ring_cycles(1);
@@ -1464,6 +1513,7 @@ module cnr_tb;
     ring_push(write_request(10'h012, 16'h005a), 1'b0, ticket);
     address = random_table_address();
     ring_push(write_request(address, 16'h0033), 1'b1, ticket);
+    ring_send(read_request(address));
     ring_wait(ticket, response);
     if (ring_response_dropped[ticket]) begin
       fail("the ring access in the first cycle after the ring reset was dropped");
@@ -1769,13 +1819,16 @@ module cnr_tb;
     stall_start_accepted = 0;
     ring_pushed = 0;
     ring_completed = 0;
+    ring_fall_edges = 0;
     ring_release_edges = 0;
-    ring_reset_now = 1'b1;
+    ring_reset_now = 1'b0;
     ring_checking = 1'b0;
     ring_flight[0].present = 1'b0;
     ring_flight[0].dropped = 1'b0;
+    ring_flight[0].either = 1'b0;
     ring_flight[1].present = 1'b0;
     ring_flight[1].dropped = 1'b0;
+    ring_flight[1].either = 1'b0;
     ring_reset_frame = -1;
     schedule_done = 1'b0;
     case_name = "none";
@@ -1800,9 +1853,9 @@ module cnr_tb;
              test_name, seed, period_ns, clock_high_ns, clock_low_ns);
     pixel_cycles(4);
     pixel_checking = 1'b1;
-    ring_cycles(2);
+    ring_cycles(3);
     ring_checking = 1'b1;
-    ring_cycles(2);
+    ring_cycles(1);
     @(posedge ring_clk);
     #2.0;
     ring_rst_n = 1'b1;

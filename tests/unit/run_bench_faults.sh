@@ -19,7 +19,7 @@ check_fault() {
     return
   fi
   sources=$(for file in $files; do echo "$build/$fault/$file"; done)
-  if ! verilator --binary --timing -O3 -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module cnr_tb \
+  if ! verilator --binary --timing -O3 -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module cnr_tb \
       -I"$build/$fault/rtl" -Mdir "$build/$fault/obj" $sources tests/unit/pipeline_kit_models.sv tb/cnr_tb.sv \
       > "$build/$fault/build.log" 2>&1; then
     echo "FAIL $fault: build, see $build/$fault/build.log"
@@ -41,5 +41,7 @@ check_fault async_reset_assert pixel_reset resync
 check_fault count_every_beat framing resync
 check_fault no_frame_start_hold table_copies
 check_fault early_shadow_reset ring_commit
+check_fault ring_async_reset_assert ring_reset ring_commit
+check_fault ring_reset_late ring_reset ring_commit
 
 exit $status
