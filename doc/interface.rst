@@ -306,10 +306,11 @@ window of E1. A low pulse of two ring_clk periods or more is always taken.
 The reset releases for every flop at the second rising edge after the pin
 rises, or the third when the pin rises close to the first.
 
-Beats captured at E1 and E2 are handled normally, and their responses leave
-at E2 and E3. The beat captured at E3 is dropped, ``ring_out_valid`` is low
-from just after E3 until release, and every later beat is dropped until
-release. A table write taken at E1 or E2 is undone by the shadow's reset.
+The beat captured at E1 is handled normally, and its response leaves at E2.
+The beat captured at E2 would leave at E3, where the output register takes
+the reset, so it is dropped without a response, and so is every later beat
+until release. ``ring_out_valid`` is low from just after E3 until release. A
+table write taken at E1 is undone by the shadow's reset.
 The pixel side keeps both copies, status bit 1 and the mismatch count, and
 the frames in flight are not disturbed.
 
