@@ -171,20 +171,27 @@ unit:
 	sh tests/unit/run_datapath.sh
 	sh tests/unit/run_pipeline_occupancy.sh
 
-# Everything CI runs, each step counted. The checks of the placed database run side by side.
+# Everything CI runs, each step counted and timed, its log under $(CI_LOGS). The
+# checks of the placed database run side by side. A step that did not run fails.
+CI_LOGS = $(WORK_HOME)/ci
+CI_FLOW = synth floorplan place
 CI_CHECKS = check-place-func check-place-shift check-floorplan early signoff-design unit
+CI_STEP = MAKE=$(MAKE) .ci/step $(CI_LOGS)
 ci:
-	@mkdir -p $(WORK_HOME)/ci; passed=0; failed=0; \
-	if $(MAKE) --no-print-directory place; then passed=1; echo "CI step place passed"; \
-	else failed=1; echo "CI step place failed"; fi; \
-	for step in $(CI_CHECKS); do \
-		( $(MAKE) --no-print-directory $$step > $(WORK_HOME)/ci/$$step.log 2>&1; echo $$? > $(WORK_HOME)/ci/$$step.status ) & \
-	done; wait; \
-	for step in $(CI_CHECKS); do \
-		tail -n 20 $(WORK_HOME)/ci/$$step.log; \
-		if [ "$$(cat $(WORK_HOME)/ci/$$step.status)" = 0 ]; then passed=$$((passed + 1)); echo "CI step $$step passed"; \
-		else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); start=$$(date +%s); \
+	for step in $(CI_FLOW); do \
+		$(CI_STEP) $$step || break; \
 	done; \
+	for step in $(CI_CHECKS); do \
+		$(CI_STEP) $$step & \
+	done; wait; \
+	passed=0; failed=0; \
+	for step in $(CI_FLOW) $(CI_CHECKS); do \
+		if [ ! -f $(CI_LOGS)/$$step.status ]; then echo "CI step $$step did not run"; failed=$$((failed + 1)); \
+		elif [ "$$(cut -d ' ' -f 1 $(CI_LOGS)/$$step.status)" = 0 ]; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "CI took $$(($$(date +%s) - start)) s"; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Hand-off views
