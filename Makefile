@@ -172,24 +172,37 @@ unit:
 	sh tests/unit/run_pipeline_occupancy.sh
 
 # Everything CI runs, each step counted and timed, its log under $(CI_LOGS). The
-# checks of the placed database run side by side. A step that did not run fails.
+# RTL's steps need no layout, so they start beside synthesis. They run at a lower
+# priority, because the flow is the longer lane and should keep its cores. The
+# checks of the placed database run side by side once placement has passed. A
+# step that did not run fails.
 CI_LOGS = $(WORK_HOME)/ci
+CI_RTL = signoff-design unit
 CI_FLOW = synth floorplan place
-CI_CHECKS = check-place-func check-place-shift check-floorplan early signoff-design unit
-CI_STEP = MAKE=$(MAKE) .ci/step $(CI_LOGS)
+CI_PLACED = check-place-func check-place-shift check-floorplan early
+CI_STEP = env MAKE=$(MAKE) .ci/step $(CI_LOGS)
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); start=$$(date +%s); \
+	for step in $(CI_RTL); do \
+		nice -n 10 $(CI_STEP) $$step & \
+	done; \
 	for step in $(CI_FLOW); do \
 		$(CI_STEP) $$step || break; \
 	done; \
-	for step in $(CI_CHECKS); do \
-		$(CI_STEP) $$step & \
-	done; wait; \
+	if [ "$$(cut -d ' ' -f 1 $(CI_LOGS)/$(lastword $(CI_FLOW)).status 2> /dev/null)" = 0 ]; then \
+		for step in $(CI_PLACED); do \
+			$(CI_STEP) $$step & \
+		done; \
+	fi; \
+	wait; \
 	passed=0; failed=0; \
-	for step in $(CI_FLOW) $(CI_CHECKS); do \
-		if [ ! -f $(CI_LOGS)/$$step.status ]; then echo "CI step $$step did not run"; failed=$$((failed + 1)); \
-		elif [ "$$(cut -d ' ' -f 1 $(CI_LOGS)/$$step.status)" = 0 ]; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); fi; \
+	echo "CI steps, start, end and duration"; \
+	for step in $(CI_RTL) $(CI_FLOW) $(CI_PLACED); do \
+		if ! read -r status begin end 2> /dev/null < $(CI_LOGS)/$$step.status; then \
+			echo "CI step $$step did not run"; failed=$$((failed + 1)); continue; \
+		fi; \
+		if [ "$$status" = 0 ]; then verdict=passed; passed=$$((passed + 1)); else verdict=failed; failed=$$((failed + 1)); fi; \
+		printf '%-18s %-7s %s %s %6d s\n' $$step $$verdict $$(date -d @$$begin +%T) $$(date -d @$$end +%T) $$((end - begin)); \
 	done; \
 	echo "CI took $$(($$(date +%s) - start)) s"; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

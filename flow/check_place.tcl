@@ -71,6 +71,14 @@ check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
 set problems [string trim [utl::teeStringEnd]]
 verdict clocks_and_loops [expr {$problems eq ""}] [lindex [split $problems \n] 0]
 
+# The database checks below are the same in both modes, and the grid check
+# takes minutes, so only the functional session runs them
+if {$mode ne "func"} {
+  puts $verdicts "DONE $failures failed"
+  close $verdicts
+  return
+}
+
 # Macros: placed and fixed, inside the core, on the grid, apart
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -128,21 +136,19 @@ foreach net {VDD VSS} {
   verdict grid_$net [expr {!$broken}] $message
 }
 
-# Slack at placement in functional mode, slow corner for setup and fast for hold
-if {$mode eq "func"} {
-  estimate_parasitics -placement
-  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $report_dir/setup_$mode.rpt
-  report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end \
-    > $report_dir/setup_endpoints_$mode.rpt
-  report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_$mode.rpt
-  puts $verdicts [format "FIGURE wns_ps %.1f" $setup_slack]
-  puts $verdicts [format "FIGURE tns_ps %.1f" $setup_tns]
-  puts $verdicts [format "FIGURE hold_ps %.1f" $hold_slack]
-  puts [format "worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" $setup_slack $setup_tns $hold_slack]
-}
+# Slack at placement, slow corner for setup and fast for hold
+estimate_parasitics -placement
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $report_dir/setup_$mode.rpt
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end \
+  > $report_dir/setup_endpoints_$mode.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_$mode.rpt
+puts $verdicts [format "FIGURE wns_ps %.1f" $setup_slack]
+puts $verdicts [format "FIGURE tns_ps %.1f" $setup_tns]
+puts $verdicts [format "FIGURE hold_ps %.1f" $hold_slack]
+puts [format "worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" $setup_slack $setup_tns $hold_slack]
 
 puts $verdicts "DONE $failures failed"
 close $verdicts
