@@ -14,3 +14,4 @@ place_15d1af1,15d1af1,placed,48.5,0.0,-11.4,,,128312,31278,place_15d1af1.rst
 trial_a1d6453,a1d6453,clock tree,13.1,,10.0,0,,144303,,clock_tree_trials.rst
 full_pass_26f8f5a,26f8f5a,global route,-26.8,-446.7,-13.0,0,,139216,32470,full_pass_26f8f5a.rst
 full_pass_26f8f5a_routed,26f8f5a,routed (make signoff at e4f04e4),-22.9,-305.2,-12.5,0,0,139216,,full_pass_26f8f5a.rst
+ci_2aa0df7,d510d82,placed,13.1,0.0,-11.2,,,128151,31273,ci_steps.rst

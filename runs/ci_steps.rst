@@ -1,0 +1,110 @@
+CI in two lanes
+===============
+
+CI took about 45 minutes against its aim of 20. We timed every step of
+``make ci`` and found that it ran in one lane: synthesis, floorplan and
+placement, and only then the six checks side by side, the RTL's sign-off
+checks and the unit testbenches among them. Those two need no layout, so
+they now start beside synthesis, at lower priority (nice 10) because the flow
+is the longer lane. The placed checks follow placement as before.
+
+Both runs below are ``.ci/run`` on a clean clone, with ``NUM_CORES=4`` and
+the run pinned to four of the machine's 15 cores, while other jobs ran on
+the rest (load average about 18 during the first run and about 10 during
+the second). The RTL is that of d510d82 in both.
+
+Repeated work in check-place
+----------------------------
+
+With the checks timed, check-place-shift took as long as check-place-func
+(701 and 742 s side by side, about 270 s alone). Both sessions ran the macro,
+legal placement, supply pin and grid checks, which do not depend on the mode,
+and ``check_power_grid`` on VDD and VSS alone took 193 s of each session. The
+shift session now stops after its constraint checks (sdc_matches, the
+unconstrained endpoint note, clocks_and_loops), and the functional session
+runs the database checks once. Alone, the shift session takes 59 s.
+
+``make check-place-bad`` still fails each of the four CI conditions, and the
+legal placement, on the broken database of the first run::
+
+    FAIL sdc_matches 1 constraints match nothing [WARNING STA-0366] port 's_axis_tdata_typo*' not found.
+    FAIL unconstrained_endpoints 150 endpoints {m_axis_tdata[0]} ...
+    FAIL macros 6 macros u_delay.u_luma_delay_a.u_macro overlaps u_delay.u_luma_delay_b.u_macro; ...
+    FAIL placement DPL-0033 [WARNING DPL-0005] Overlap check failed (1).
+    FAIL supply_pins 1 unconnected _125739_/VDD
+
+The shift session on the same database with the broken SDC (``CNR_MODE=shift
+CNR_SDC=tests/cases/place_bad/cnr_bad.sdc``) fails sdc_matches the same way.
+
+Global placement is not enough
+------------------------------
+
+Detailed placement and the resizing step before it took 339 s of the first
+run (3_4 167 s, 3_5 172 s), so we ran the checks on the global placement
+(3_3_place_gp.odb) of that run. Constraints, macros and supply pins pass
+there, but four checks fail, because the cells are not yet on their sites
+and rails::
+
+    FAIL placement DPL-0033 [WARNING DPL-0006] Site aligned check failed (128134).
+    FAIL grid_VDD PSM-0069
+    FAIL grid_VSS PSM-0069
+    FAIL macro_keepout 194 cells within 1.0 x 2.0 um of a macro
+
+CI would have to drop the keep-out check, which the floorplan targets need,
+so it keeps placing to the end of detailed placement.
+
+Before and after
+----------------
+
+Times in seconds, from the CI log of each run. Before is a3b7107, the
+earlier ``make ci`` with timing added. After is 2aa0df7.
+
+================== ======== ============ ============
+Step               Lane     a3b7107      2aa0df7
+================== ======== ============ ============
+synth              flow     699          673
+floorplan          flow     221          243
+place              flow     1,384        966
+check-place-func   flow     742          380
+check-place-shift  flow     701          87
+check-floorplan    flow     35           15
+early              flow     657          304
+signoff-design     RTL      641 (fail)   484 (fail)
+unit               RTL      604          410
+CI, start to end            3,046        2,263
+================== ======== ============ ============
+
+The end of placement moved from 2,304 to 1,882 s only because the machine
+was less loaded: global placement took 950 s in the first run and 617 s in
+the second, on the same database and with the same result (WNS +13.1 ps,
+hold -11.2 ps). What the change gained is the tail after placement, which
+fell from 742 to 380 s, with check-place-func and early now the longest. The
+RTL lane ended 1,398 s before placement did.
+
+Both runs ended with ``8 passed, 1 failed``. signoff-design fails since
+d510d82, whose pixel reset asserts on the third clk edge while the bench
+still expects the second::
+
+    fail run/test=pixel_reset: BENCH FAIL at 15842000 ps: input beat 16457 accepted while the pixel side is in reset, ...
+    fail run/test=resync: BENCH FAIL at 42553000 ps: input beat 43721 accepted while the pixel side is in reset, ...
+
+Coverage and mutants stop when the bench fails, so neither run timed them.
+We therefore ran the RTL lane alone on c2e5d7c (RTL of 26f8f5a, on which the
+bench passes), both steps side by side at nice 10 on the same four cores.
+signoff-design passed in 782 s, with 16 of 16 bench items, 3 of 3 coverage
+items and the mutants (the known survivor only), and unit in 286 s. That is
+well inside the 1,882 to 2,304 s that the flow lane needs to the end of
+placement, but the lane was not timed beside a running flow with a passing
+bench.
+
+The lock check was N/A in both clones, which have no locked copy beside
+them to compare with.
+
+What is left
+------------
+
+CI is now the flow lane: synthesis (ABC alone took 340 to 379 s), the
+floorplan, and global placement with its timing-driven repair. These are
+the flow's settings, which CI does not change. Neither run was made on a
+quiet machine with all 15 cores, as CI has them, so the CI figure there is
+not measured.

@@ -85,8 +85,9 @@ names another.
   lists both.
 - Detailed routing takes 2 h 32 min on eight threads and 45.6 GB, most of it
   on M2 and M3, with M7 nearly empty.
-- CI takes about 45 minutes against the 20-minute aim, most of it in
-  synthesis and placement of the full design.
+- CI took 38 minutes on four cores (2,263 s, runs/ci_steps.rst) against the
+  20-minute aim. Nearly all of it is the flow lane, in synthesis (ABC alone
+  takes 340 to 380 s), the floorplan and timing-driven global placement.
 - One mutant survives (tb/README.rst). It changes only how many beats are
   taken under back-pressure, which the specification leaves open.
 - The bench's twelve runs take 42 s against sign-off's guide of 40 s.
@@ -101,11 +102,35 @@ Verilog, Verilator 5, and Python 3 with NumPy.
 
     make ci
 
-runs what CI runs: synthesis and placement of the full design, the checks of
-the placed database in both modes, the floorplan check, `signoff run --early`
-on the placed database, `signoff run signoff/cnr.toml --only
-lock,design,bench,coverage,mutants`, and the unit testbenches with the model's
-self-checks.
+runs what CI runs, and .ci/run calls it from a clean checkout with an empty
+home. It has two lanes that start together. The flow lane synthesizes and
+places the full design and then checks the placed database, with the four
+checks side by side. The RTL lane needs no layout and runs at lower priority
+(nice 10), since the flow lane is the longer one. The CI log gives each
+step's start, end and duration, and each step's log is kept under the work
+folder's ci/ (build/flow-ci/ci under .ci/run).
+
+| Step | Lane | What it runs | Time (s) |
+|---|---|---|---|
+| synth | flow | Yosys synthesis of the full design | 673 |
+| floorplan | flow | outline, pins, macros, taps, power grid | 243 |
+| place | flow | global placement with scan stitching, resizing, detailed placement | 966 |
+| check-place-func | flow | constraints in func mode, macros, legal placement, supply pins, grid, slack | 380 |
+| check-place-shift | flow | constraints in shift mode | 87 |
+| check-floorplan | flow | floorplan and scan targets on the placed database | 15 |
+| early | flow | `signoff run --early` on the placed database | 304 |
+| signoff-design | RTL | `signoff run signoff/cnr.toml --only lock,design,bench,coverage,mutants` | 484, failed |
+| unit | RTL | model self-checks and the unit testbenches | 410 |
+
+The times come from `.ci/run` on a clean clone of 2aa0df7, with NUM_CORES=4
+and the run pinned to four cores of this machine while other jobs ran on it.
+It took 2,263 s and ended with `8 passed, 1 failed`. signoff-design failed
+because the bench's pixel_reset and resync runs still expect the pixel reset
+on the second clk edge, which d510d82 moved to the third, so coverage and
+mutants did not run. On c2e5d7c, whose bench passes, the RTL lane alone took
+782 s with them. The same run of the single-lane CI before it took
+3,046 s. runs/ci_steps.rst has both runs and why CI still places to the end
+of detailed placement.
 
     make signoff
 
