@@ -1,16 +1,55 @@
 # Global routing, after the router
 
-# The tree's hold repair worked on placement estimates, and the routed clock
-# put the split gates further apart: at global route 578 endpoints missed
-# hold by up to 74 ps (scan inputs between gate copies), and 7 missed setup
-# by up to 33 ps. Both are repaired here on the global routes' parasitics,
-# and only the nets that change are routed again.
+# The tree's repair worked on placement estimates. At global route of the
+# second pass 7 endpoints missed setup by up to 59 ps, and setup is repaired
+# here on the global routes' parasitics, routing only the changed nets again.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+
+# Hold is not repaired here. Repair on these parasitics put buffers on shared
+# nets of the delay unit's readers and cost 238 ps of setup and 616 slew
+# misses (second pass). Scan inputs that miss hold between gate copies, by up
+# to 118 ps, only get a chain of buffers in front of the pin, one for every
+# 12 ps missing (a BUFx2 at FF), which no functional path passes. The rest is
+# left to the ECO stage on extracted parasitics.
+set ::hold_block [ord::get_db_block]
+set ::hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set ::hold_chained 0
+proc chain_buffers {name count} {
+  set slash [string last / $name]
+  set inst [$::hold_block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  set net [$iterm getNet]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    incr ::hold_chained
+    set buffer [odb::dbInst_create $::hold_block $::hold_master "hold_chain_$::hold_chained"]
+    set chain_net [odb::dbNet_create $::hold_block "hold_chain_net_$::hold_chained"]
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $chain_net
+    [$buffer findITerm Y] connect $chain_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $chain_net
+  }
+}
+
+set scan_inputs {}
+foreach path [find_timing_paths -path_delay min -slack_max 10 -group_path_count 20000 -endpoint_path_count 1] {
+  set name [get_full_name [get_property $path endpoint]]
+  if {[string match */SI $name]} {
+    lappend scan_inputs $name [get_property $path slack]
+  }
+}
+foreach {name slack} $scan_inputs {
+  chain_buffers $name [expr {int(ceil((10.0 - $slack) / 12.0))}]
+}
+utl::info FLW 940 "hold: $::hold_chained buffers chained in front of [expr {[llength $scan_inputs] / 2}] scan inputs"
+global_connect
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
