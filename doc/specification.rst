@@ -983,28 +983,63 @@ SRAM clock pins join the register tree rather than a separate macro tree, so
 the skew cap covers them too. The top level balances the block against its
 neighbours on the same stream with these two figures.
 
-An SRAM input needs 55 ps of hold (50 ps derated by 10%) plus 8 ps of hold
-uncertainty, 63 ps in all, while a staging flop at FF gives about 28 ps. The
-missing 35 ps come either from clocking each SRAM early, within the 80 ps
-skew cap, or from delay cells at its input pins. The first clock-tree runs
-settled on both. Each SRAM takes its clock from the net that feeds the
-nearest leaf buffer of the register tree, one buffer delay (about 35 ps at
-SS) ahead of the flops around it, and hold repair adds buffers for what
-remains.
+The tree has two branches from the clk pin, one to the registers and SRAMs
+and one to the clock gates, and the cap is shared between their parts as
+below. The figures are those of the tree of the second full pass at its
+tree stage, at SS, nominal, with the tree builder's own wire model (clock
+wires on M5), read on three sinks: the earliest register (a filter lane),
+the latest register with an SRAM on the same leaf (u_coarse_store), and the
+latest gated flop (a delay unit reader).
 
-The clock gates need a branch of their own. The kit's ICG cell takes 170 to
-250 ps from CLK to GCLK at SS, about five times a leaf buffer, so a gate's
-flops would be that much late if the gate hung on the register tree. The
-gates therefore sit on a tree that runs ahead of the registers', and each
+========================= ============ ================== ===================
+Part                      Budget (ps)  Register branch    Gate branch
+========================= ============ ================== ===================
+pin, root and delay       110          107                113
+buffers
+trunk levels              150          113 to 169         86 (one level)
+leaf buffer               50           31 to 43           86 to 91
+clock gate copy and its   40           none               27 to 43, then up
+flops' wires                                              to 15 of wire
+total at the sink         350          251 to 320         348
+========================= ============ ================== ===================
+
+The skew over all sinks was 96 ps by this model (1st to 100th percentile of
+the registers 251 to 320 ps, gated flops 257 to 347 ps), against the cap of
+80. The gate branch's leaf nets, each reaching several gate copies, take
+most of the excess, and the routed figures of the first full pass were
+368.8 ps and 117.2 ps. The tree does not yet meet the skew cap.
+
+Clock buffers and clock gates are SLVT cells, about 2,500 cells. SLVT took
+11% off the insertion delay on the first full pass's placement.
+
+Each SRAM takes its clock from the output of its nearest leaf buffer, like
+the flops around it. An SRAM input needs 55 ps of hold at FF (the macro's
+50 ps, a typical-only figure, derated by 10% as the constraints derate
+cells that have only a typical view) plus 8 ps of hold uncertainty, 63 ps in
+all, while a staging flop gives about 28 ps at FF, so hold repair pads each
+input with about three buffers, which the outline allows for. An earlier
+form clocked each SRAM one buffer early, from the net that feeds its leaf
+buffer. That hook-up lengthened leaf input nets that the tree builder had
+already sized, and left 25 sinks up to 90 ps late, and the early clock cost
+the same buffer delay of skew and of setup into the SRAM. Both figures are
+estimates, because the SRAMs have only typical models.
+
+The clock gates need a branch of their own. The kit's ICG cell, driving a
+whole gate's registers, took 170 to 250 ps from CLK to GCLK at SS, so each
 gate of the RTL is split by location into copies of at most 12 flops, which
-each copy drives directly. The trials that led here are recorded in the run
-record Clock tree trials.
+each copy drives directly, and a copy then takes 27 to 43 ps. The copies sit
+on a branch that runs ahead of the registers' by about that much. A gate
+enable is launched by a register on the register tree (251 to 320 ps) and
+captured at a copy's clock pin (about 290 ps in the path above), so it keeps
+about 880 ps of the 941 ps period after the uncertainty, and each enable
+fans out to every copy of its gate, buffered by repair. The trials that led
+here are recorded in the run records Clock tree trials and Second full pass.
 
 Cells and scan
 ~~~~~~~~~~~~~~
 
-Flops and clock buffers use LVT cells. SLVT cells may be used where timing
-needs them, up to 32% of all cells. There are nine scan chains, eight on clk
+Flops use LVT cells. Clock buffers and clock gates use SLVT cells, and other
+SLVT cells may be used where timing needs them, up to 32% of all cells. There are nine scan chains, eight on clk
 and one on ring_clk, each stitched by location. The reset synchronizers are
 not scanned, because in scan mode the resets come from the pins.
 
