@@ -10,93 +10,103 @@ six SRAM macros, and it is placed twice on the ISP.
 
 ![Routed layout of cnr, routing layers M2 to M7](runs/layout_26f8f5a.png)
 
-The six SRAMs stand on the south edge, the stream enters on the west edge
-and leaves on the east, and the ring and scan pins are on the north edge.
-The picture shows the routing layers of the GDS (M2 blue, M3 green, M4
-orange, M5 pink, M6 violet, M7 black).
+The picture is the routed first full pass (RTL 26f8f5a). The six SRAMs
+stand on the south edge, the stream enters on the west edge and leaves on
+the east, and the ring and scan pins are on the north edge. It shows the
+routing layers of the GDS (M2 blue, M3 green, M4 orange, M5 pink, M6 violet,
+M7 black).
 
 ## Status
 
-The RTL is frozen at commit 26f8f5a. Later RTL changes need a reason from a
-report, a review or a failing test. The die is fixed with it at
-352.62 x 176.31 um (62,170 um2), 52% starting utilization.
+The block is not signed off.
 
-The block is not signed off. Its first full pass has run to GDS and through
-one `make signoff` (runs/full_pass_26f8f5a.rst): RTL of 26f8f5a, flow of
-0da81ce up to global routing, then detailed routing, the final report and
-the sign-off steps with the project at e4f04e4, the ECO stage off. The
-verdict was SIGNOFF FAIL with 22 checks passing and six failing (slack,
-electrical, clocks, rtl, power, ir). signoff/pending lists every miss with
-its figure and cause. The figures below come from that run unless the table
-names another.
+The RTL was frozen at commit 26f8f5a, and two changes have come since, each
+with its reason: the pixel reset reaches the logic through registered copies
+(d510d82, for the first pass's setup miss), and the ring reset asserts on a
+ring_clk edge (84ea1db, from the design review of the changes). The die is
+fixed at 352.62 x 176.31 um (62,171 um2 at most by the locked goal), and
+`flow/floorplan.py` keeps it.
+
+The last run of `make signoff` is that of the first full pass
+(runs/full_pass_26f8f5a.rst: RTL 26f8f5a, make signoff at e4f04e4): SIGNOFF
+FAIL, with slack, electrical, clocks and rtl failing and power and ir
+stopped by the locked power table as it then stood. With the corrected
+table, `signoff run --only power,ir` on the same final database passed both.
+The second full pass (runs/second_pass_84ea1db.rst: RTL 84ea1db, flow
+6f06cb0) took each of the first pass's misses at its cause and was judged at
+the clock tree and at global routing. It has not been routed, because at
+global routing its clock tree still left the delay unit's readers with hold
+and setup misses (see Open). signoff/pending lists every miss with its
+figure and cause.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | 1000 pixels per kcycle | 1000 | first full pass, signoff bench |
-| Testbench, twelve runs bit-exact against the model | all pass | all pass, on RTL and on both netlists (gatesim 24 of 24) | first full pass |
-| Line and branch coverage | 90% each | passes, 3 of 3 items | first full pass |
-| Mutants caught | 26 of 30, 14 of 20 in control | passes, one survivor (tb/README.rst) | first full pass |
-| Filter latency, window SRAM read to sample | 28 cycles | 26 | first full pass, make filter-latency |
+| Throughput, workload run | 1000 pixels per kcycle | 1000 | signoff --only bench,mutants at 4a22dd8 (RTL 84ea1db) |
+| Testbench, twelve runs bit-exact against the model | all pass | all pass on RTL; on both netlists 24 of 24 | RTL: same run; netlists: first full pass |
+| Line and branch coverage | 90% each | passes, 3 of 3 items | .ci/run on a clean clone of 5c9b2aa, step signoff-design |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; one survivor (tb/README.rst) | signoff --only bench,mutants at 4a22dd8 |
+| Filter latency, window SRAM read to sample | 28 cycles | 26 | run_pipeline_occupancy.sh at 4a22dd8 (RTL 84ea1db) |
 | Worst setup slack, SS, func | 0 or better | -22.9 ps, 31 endpoints | first full pass, signoff slack |
 | Worst hold slack | 0 or better | -12.5 ps at FF, 36 endpoints | same |
 | Slew, capacitance | Liberty's and the SDC's | scan_en at 48 clock gate SE pins, 410 ps against 320 | first full pass, signoff electrical |
 | Clock pin slew at TT | 60 ps | 77 ps on 15 pins | first full pass, signoff clocks |
-| clk insertion delay at SS | 350 ps at most | 368.8 ps | first full pass, make check-clock-tree on extracted wires |
-| clk skew at SS | 80 ps at most | 117.2 ps | same |
-| Static IR drop | 3% | not measured by sign-off (locked power table); flow estimate 4.21% VDD, 4.36% VSS | first full pass, final report |
+| clk insertion delay at SS | 350 ps at most | 368.8 ps routed; 347 ps at the tree stage of the second pass | first pass: make check-clock-tree on extracted wires; second pass: tree builder's wire model |
+| clk skew at SS | 80 ps at most | 117.2 ps routed; 96 ps at the tree stage of the second pass | same |
+| Power at TT, workload | no limit | 95.5 mW | signoff --only power,ir on the first pass's final database, corrected power table |
+| Static IR drop | 3% | 1.15% VSS, 1.11% VDD | same run |
 | DRC, LVS, routing | clean | pass (DRC on 130 of 648 windows, as sign-off draws them) | first full pass |
 | Scan shift, 9 chains | every chain | 20,019 of 20,019 flops shifted | first full pass, make check-scan-shift |
 | Four-state reset simulation | no unknown control output | none unknown | first full pass, make check-reset-sim |
 | SLVT share of cells | 32% at most | 4.9% | first full pass, make check-floorplan-final (54 of 54) |
-| Starting utilization | 52% | 52.0% | same |
-| Pin sides | stream west and east, ring and scan north | 0 misplaced | same |
-| Cells | about 50,000 | 132,426 synthesized, 139,216 placed | first full pass |
+| Starting utilization | 52% | 52.1% | second pass, flow/floorplan.py record |
+| Pin sides | stream west and east, ring and scan north | 0 misplaced | first full pass, make check-floorplan-final |
+| Cells | 135,000 (locked plan; requirements: about 50,000) | 132,936 synthesized (RTL 84ea1db); doc/unit_cells.rst by unit | second pass, synthesis |
+| Die area | 62,171 um2 at most | 62,171 um2 (352.62 x 176.31 um) | flow/floorplan.py |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL | first full pass |
 
 ## Open
 
-- Setup, hold and slew. The pixel reset synchronizer drives the table
-  copies' synchronous reset through six placement buffers and misses setup
-  by 22.9 ps. Scan inputs behind the split clock gates miss hold by 12.5 ps
-  at FF, and scan_en reaches the split gates' SE pins too slowly. The ECO
-  stage on the routed database (flow/eco.tcl, `make signoff CNR_ECO=1`)
-  repairs these by its own estimate, but its first trial stopped in
-  detailed routing (DRT-1231, a pin without access point) and the retry
-  written for that has not run, so the stage is off by default (run
-  record First full pass, section ECO trial).
-- Clock tree. The ICG cells take 170 to 250 ps at SS, so the gates hang on a
-  branch of their own, which the tree builder balances only roughly: 368.8 ps
-  insertion and 117.2 ps skew against 350 and 80 ps, and 15 leaf pins over
-  sign-off's clock slew limit at TT (runs/clock_tree_trials.rst).
-- Power and IR drop. The locked power table gives a power to
-  fakeram_256x64, which the layout does not have (coarse rows use a
-  fakeram_256x128, as the plan allows), so sign-off measures neither. The
-  flow's own drop analysis reads 4.21% and 4.36%, over the 3% limit.
-- rtl. The check failed in the sign-off run, matching 571 fewer registers,
-  while an ECO session of eight threads ran beside it. Started again alone
-  on the same final database, it passes 7 of 7 items, with the registers
-  that synthesis merged or removed listed as retimed (signoff/cnr.toml) and
-  23 compare points on random runs. The next full run decides.
-- Cell count. 132,426 synthesized cells against the plan's estimate of
-  60,000 and the requirement of about 50,000 (finding 11 of the design
-  review). The filter alone is about 53,000 cells and the upsampler 18,000.
-  LANES = 9 is kept because 13 is larger still. The locked limits plan
-  100,000 cells, which is not what the requirements say; signoff/pending
-  lists both.
-- Detailed routing takes 2 h 32 min on eight threads and 45.6 GB, most of it
-  on M2 and M3, with M7 nearly empty.
-- CI took 38 minutes on four cores (2,263 s, runs/ci_steps.rst) against the
-  20-minute aim. Nearly all of it is the flow lane, in synthesis (ABC alone
-  takes 340 to 380 s), the floorplan and timing-driven global placement.
-- Hand-off views. The Liberty models are nominal, since write_timing_model
+- Clock tree. The skew cap is missed: 117.2 ps routed on the first pass and
+  96 ps at the tree stage of the second, against 80. The gate branch's leaf
+  nets, each reaching several copies of a split gate, make the delay unit's
+  reader flops the latest sinks (specification, section Clock tree).
+- Hold and setup around the delay unit's readers. At global routing of the
+  second pass, with the tree routed, the readers' scan inputs missed hold by
+  up to 118 ps and their D inputs' paths came under setup pressure. Hold
+  repair on the global routes' parasitics stalled at -72 ps after 43 minutes
+  and cost 238 ps of setup and 616 slew misses, so the flow now repairs only
+  setup there and chains buffers in front of failing scan inputs, and leaves
+  the rest to the ECO stage. This last form of the hook (6f06cb0) is judged
+  in the run record.
+- ECO stage (flow/eco.tcl, CNR_ECO=1). Its second trial on the first pass's
+  routed database reached detailed routing and was stopped at 20% of the
+  router's first pass, at 40 GB, to keep memory for the flow beside it. It
+  has not run to the end, and it stays off by default.
+- Detailed routing took 2 h 32 min and 45.6 GB on the first pass, which this
+  machine carried only with a swap file. Global routing of the second pass
+  moved wire off M2 (demand 493,673 to 314,859 tracks) and onto M5 to M7,
+  which should shorten detailed routing; its memory is not yet measured.
+- rtl. The check failed in the first pass's sign-off run while another
+  eight-thread session ran beside it, and passed alone on the same files. The
+  next full run on a quiet machine decides.
+- Cell count. 132,936 synthesized cells against the requirement of about
+  50,000, within the locked plan of 135,000. doc/unit_cells.rst shows where
+  they go (the filter lanes 39,784, the upsampler 19,846).
+- CI took 2,421 s on four cores (.ci/run on a clean clone of 5c9b2aa, 9
+  passed, 0 failed) against the 20-minute aim. Nearly all of it is the flow
+  lane, in synthesis, the floorplan and timing-driven global placement
+  (runs/ci_steps.rst).
+- Hand-off views. They are written from the first full pass, which is not
+  signed off. The Liberty models are nominal, since write_timing_model
   leaves the OCV derates out, and each output has one clock-to-output table
   from its latest path. The read-back matches every input to the block but
   reads hold at the outputs up to 257 ps too good (s_axis_tready), so port
   timing at the top is to be signed off flat on the netlist and the SPEF
   (doc/integration.rst, section Hand-off views).
 - One mutant survives (tb/README.rst). It changes only how many beats are
-  taken under back-pressure, which the specification leaves open.
-- The bench's twelve runs take 42 s against sign-off's guide of 40 s.
+  taken under back-pressure, which the specification leaves open, and no
+  test from the specification can kill it.
+- Release 1.0 is not made: it needs a closing run that passes.
 
 ## Tools
 
@@ -118,25 +128,22 @@ folder's ci/ (build/flow-ci/ci under .ci/run).
 
 | Step | Lane | What it runs | Time (s) |
 |---|---|---|---|
-| synth | flow | Yosys synthesis of the full design | 673 |
-| floorplan | flow | outline, pins, macros, taps, power grid | 243 |
-| place | flow | global placement with scan stitching, resizing, detailed placement | 966 |
-| check-place-func | flow | constraints in func mode, macros, legal placement, supply pins, grid, slack | 380 |
-| check-place-shift | flow | constraints in shift mode | 87 |
-| check-floorplan | flow | floorplan and scan targets on the placed database | 15 |
-| early | flow | `signoff run --early` on the placed database | 304 |
-| signoff-design | RTL | `signoff run signoff/cnr.toml --only lock,design,bench,coverage,mutants` | 484, failed |
-| unit | RTL | model self-checks and the unit testbenches | 410 |
+| synth | flow | Yosys synthesis of the full design | 635 |
+| floorplan | flow | outline, pins, macros, taps, power grid | 221 |
+| place | flow | global placement with scan stitching, resizing, detailed placement | 1,175 |
+| check-place-func | flow | constraints in func mode, macros, legal placement, supply pins, grid, slack | 390 |
+| check-place-shift | flow | constraints in shift mode | 63 |
+| check-floorplan | flow | floorplan and scan targets on the placed database | 14 |
+| early | flow | `signoff run --early` on the placed database | 309 |
+| signoff-design | RTL | `signoff run signoff/cnr.toml --only lock,design,bench,coverage,mutants` | 711 |
+| unit | RTL | model self-checks and the unit testbenches | 217 |
 
-The times come from `.ci/run` on a clean clone of 2aa0df7, with NUM_CORES=4
-and the run pinned to four cores of this machine while other jobs ran on it.
-It took 2,263 s and ended with `8 passed, 1 failed`. signoff-design failed
-because the bench's pixel_reset and resync runs still expect the pixel reset
-on the second clk edge, which d510d82 moved to the third, so coverage and
-mutants did not run. On c2e5d7c, whose bench passes, the RTL lane alone took
-782 s with them. The same run of the single-lane CI before it took
-3,046 s. runs/ci_steps.rst has both runs and why CI still places to the end
-of detailed placement.
+The times come from `.ci/run` on a clean clone of 5c9b2aa with NUM_CORES=4
+and an empty home, while a global routing of ten threads ran on the same
+machine. It took 2,421 s and ended with `9 passed, 0 failed`. The lock check
+reads N/A in a clone, which has no locked copy beside it. runs/ci_steps.rst
+has the earlier runs and why CI still places to the end of detailed
+placement.
 
     make signoff
 
