@@ -1,9 +1,15 @@
 # Global routing, after the router
 
-# The tree's repair worked on placement estimates. At global route of the
-# second pass 7 endpoints missed setup by up to 59 ps, and setup is repaired
-# here on the global routes' parasitics, routing only the changed nets again.
+# The tree's repair worked on placement estimates. On the global routes'
+# parasitics the delay unit's readers showed nets of 50 to 70 fF on small
+# buffers, with slews up to 794 ps and setup misses up to 213 ps (second
+# pass), so slew, capacitance and setup are repaired here, with scan_mode
+# free for the first as in the tree's hook, and only the nets that change
+# are routed again.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 
 # Hold is not repaired here. Repair on these parasitics put buffers on shared
