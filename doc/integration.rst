@@ -13,14 +13,11 @@ floorplan is derived in the specification's section Floorplan and clocking.
 Outline and pins
 ----------------
 
-The outline is a rectangle, twice as wide as it is tall. It is sized from
-each synthesis at 52% utilization, with scan and SRAM hold cells allowed
-for (see the specification's section Outline), and fixed at RTL freeze. The
-latest placement, in the run record Placement of the pipelined scheduler
-and windows, has a die of 347.76 x 173.88 um for the RTL of commit 732a639,
-against about 266 x 133 um estimated before synthesis. The RTL is not yet
-frozen, so the final size may still move by a few um. The six SRAMs stand
-along the south edge, so the south edge has no pins.
+The outline is a rectangle of 352.62 x 176.31 um, twice as wide as it is
+tall, sized from the synthesis at RTL freeze (commit 26f8f5a) at 52%
+utilization with scan and SRAM hold cells allowed for (see the
+specification's section Outline), and fixed since. The six SRAMs stand along
+the south edge, so the south edge has no pins.
 
 ======= ===== ===================================================================
 Edge    Pins  Ports
@@ -193,11 +190,17 @@ should therefore not be routed across the block. Inside, the grid has M1 and
 M2 rails, straps on M5 and M6 that also reach the M4 power pins of the SRAMs,
 and straps on M7, M8 and M9.
 
-The static IR drop inside the block is held to 3% per rail, measured from
-the M9 pins. The drops of the levels add, so the top level's own drop to
-these pins must come out of the chip's budget, and the block's 3% is its
-share of it. For the IR analysis the SRAMs are taken at the following
-figures, which are estimates, not characterized values.
+The static IR drop is limited to 3% per rail, and the limit is shared
+between the levels, because the block's drop from its M9 pins adds to the
+top level's drop to those pins. On the first full pass, with sign-off's
+workload at TT (95.5 mW), the block's own drop was 1.15% on VSS and 1.11% on
+VDD (``signoff run --only power,ir`` on its final database), which leaves
+the top about 1.8% to the pins of each copy. The grid has since been made
+denser on M5, M8 and M9 (specification, section Power grid), which lowers
+the block's share. For the IR analysis the SRAMs are taken at the following
+figures, which are estimates from abstract, typical-only models, not
+characterized values. Their timing comes from the same typical-only models,
+derated by 10% at every corner.
 
 =================== ====== ============ ==========
 Macro               Count  Each         Total
@@ -209,6 +212,24 @@ all SRAMs           6                   14.4 mW
 
 The power of the standard cells comes from the activity of the testbench's
 workload run on the final netlist.
+
+Macros and placing two copies
+-----------------------------
+
+The block holds three fakeram7_256x256 (the luma delay banks and the level-0
+window) and three fakeram_256x128 (the chroma buffer, the coarse window and
+the coarse rows). The coarse rows were planned as a 256x64, and the plan
+allowed a larger memory where the cycle model showed it overflowing. With
+64-bit words the coarse rows need 354 words at a width of 512, so
+u_coarse_rows is a 256x128 (specification, section Memories).
+
+The two copies of ``cnr`` are placed side by side, one per pixel pipe, each
+with its stream pins facing its own neighbours. A mirrored copy (MY) keeps
+its pins on their layers and its tracks on the top's grid when it is placed
+with place_macro at a legal origin. The ring daisy chain runs from the
+first copy's north-edge ring pins to the second's. Flat timing of a top over
+both copies read hold inside a block 4 to 6 ps worse than the block alone in
+this kit, so the block repairs hold with a margin of 20 ps.
 
 Hand-off views
 --------------
@@ -401,9 +422,9 @@ clk skew at SS            80 ps at most    check-clock-tree 117.2 ps
 setup slack at SS         0 or more        sign-off slack   -22.9 ps (31 endpoints)
 hold slack at FF and TT   0 or more        sign-off slack   -12.5 ps at FF, -1.8 ps
                                                             at TT
-static IR drop            3% per rail at   sign-off ir      not measured (locked power
-                          most                              table); flow estimate
-                                                            4.21% VDD, 4.36% VSS
+static IR drop            3% per rail at   sign-off ir      1.11% VDD, 1.15% VSS at
+                          most, shared                      95.5 mW (--only power,ir,
+                          with the top                      corrected power table)
 SLVT share of cells       32% at most      check-floorplan  4.9%
 sustained input rate      1000 pixels per  workload run     1000
                           1000 cycles
