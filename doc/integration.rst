@@ -225,11 +225,12 @@ u_coarse_rows is a 256x128 (specification, section Memories).
 
 The two copies of ``cnr`` are placed side by side, one per pixel pipe, each
 with its stream pins facing its own neighbours. A mirrored copy (MY) keeps
-its pins on their layers and its tracks on the top's grid when it is placed
+its pins on their layers and its tracks on the top's grid if it is placed
 with place_macro at a legal origin. The ring daisy chain runs from the
-first copy's north-edge ring pins to the second's. Flat timing of a top over
-both copies read hold inside a block 4 to 6 ps worse than the block alone in
-this kit, so the block repairs hold with a margin of 20 ps.
+first copy's north-edge ring pins to the second's. Hold inside a block reads
+a few ps worse in flat timing of a top than in the block alone, so the block
+repairs hold with a margin of 20 ps. Flat timing of a top over both copies
+has not been run.
 
 Hand-off views
 --------------
