@@ -1087,5 +1087,5 @@ with the pipeline occupancy monitor bound into the top-level testbench, and
 fails when it measures none or one over 28. At commit c7f8a6b the shortest
 path from the window read of a level-0 job's newest column to its result is
 26 cycles in the workload, commits and min_geometry runs, as the runner
-prints. In the workload run 12 of the 12,192 level-0 jobs take the 26 cycles,
+prints, and it is 26 again with the bench of 4a22dd8 on the RTL of 84ea1db. In the workload run 12 of the 12,192 level-0 jobs take the 26 cycles,
 52 take at most 28, and the rest wait for their slot.
