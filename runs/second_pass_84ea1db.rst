@@ -114,6 +114,13 @@ global routing          14 to 43 min 3.8 GB       no overflow; the hook's time b
 The placed database passed make check-place-func (WNS +32.1 ps with ideal
 clocks, hold -11.1 ps, 0 unconstrained endpoints).
 
+.. image:: cts_84ea1db.png
+
+Placement after the clock tree (``flow/placement_picture.py`` on 4_cts.odb):
+macros grey, cells coloured by unit. The delay unit (violet) fills the west
+part above the SRAMs and runs down the channels between them, where its
+readers' nets are long.
+
 Global routing and its hook
 ---------------------------
 
