@@ -78,14 +78,14 @@ Detailed routing. Global routing now derates M2 by 0.6, M3 0.5, M4 0.35, M5
 0.2, M6 0.15 and M7 0.1 (0.25 on every layer before).
 
 ===== =================== ===================
-Layer First pass demand    This pass demand
+Layer First pass demand   This pass demand
 ===== =================== ===================
-M2   493,673 (39.6%)     314,859 (51.5%)
-M3   545,731 (32.0%)     434,041 (40.1%)
-M4   313,207 (23.8%)     380,584 (36.9%)
-M5   60,247 (4.3%)       214,097 (16.2%)
-M6   104,854 (10.4%)     237,770 (20.7%)
-M7   4,355 (0.4%)        38,475 (2.9%)
+M2    493,673 (39.6%)     314,859 (51.5%)
+M3    545,731 (32.0%)     434,041 (40.1%)
+M4    313,207 (23.8%)     380,584 (36.9%)
+M5    60,247 (4.3%)       214,097 (16.2%)
+M6    104,854 (10.4%)     237,770 (20.7%)
+M7    4,355 (0.4%)        38,475 (2.9%)
 ===== =================== ===================
 
 Demand is in global routing's track units, with the share of each layer's
