@@ -158,6 +158,17 @@ hook now repairs slew and capacitance before setup. Hold on the readers' D
 inputs (down to -117 ps at guide_reader.slots[123]) comes from the gate
 branch's skew, as in the first pass, and is left to the ECO stage.
 
+The last form of the hook (commit 1889858) repairs slew and capacitance
+first. On the same tree it inserted 411 buffers in 205 nets and resized 70
+cells in 7 minutes, after which repair_timing found no setup violation, and
+it chained 1,572 buffers in front of 803 scan inputs. Its incremental global
+routing of the changed nets then ran for more than an hour (00:00 to past
+00:45, 4.6 GB, two to three threads busy) and had not finished when the
+session closed, so the global-route figures of the flow as committed are not
+measured. Incremental routing of a few thousand changed nets is as slow as
+the first pass found it, and the next run should repair on global-route
+parasitics with fewer, larger changes or route globally again from scratch.
+
 Not run
 -------
 

@@ -32,11 +32,13 @@ The last run of `make signoff` is that of the first full pass
 FAIL, with slack, electrical, clocks and rtl failing and power and ir
 stopped by the locked power table as it then stood. With the corrected
 table, `signoff run --only power,ir` on the same final database passed both.
-The second full pass (runs/second_pass_84ea1db.rst: RTL 84ea1db, flow
-6f06cb0) took each of the first pass's misses at its cause and was judged at
-the clock tree and at global routing. It has not been routed, because at
-global routing its clock tree still left the delay unit's readers with hold
-and setup misses (see Open). signoff/pending lists every miss with its
+The second full pass (runs/second_pass_84ea1db.rst: RTL 84ea1db, flows of
+84ea1db to 1889858) took each of the first pass's misses at its cause and
+was judged at the clock tree and at global routing. It has not been routed,
+because at global routing its clock tree still left the delay unit's
+readers with hold and setup misses, and the last form of the global-route
+hook (1889858) had not finished its incremental routing when this status
+was written (see Open). signoff/pending lists every miss with its
 figure and cause.
 
 | Target | Specification | Measured | Run |
@@ -76,8 +78,10 @@ figure and cause.
   repair on the global routes' parasitics stalled at -72 ps after 43 minutes
   and cost 238 ps of setup and 616 slew misses, so the flow now repairs only
   setup there and chains buffers in front of failing scan inputs, and leaves
-  the rest to the ECO stage. This last form of the hook (6f06cb0) is judged
-  in the run record.
+  the rest to the ECO stage. With slew repair added (1889858) setup was met
+  on the same tree, but the incremental routing of the changed nets ran over
+  an hour without finishing, so the committed flow is not yet measured at
+  global routing.
 - ECO stage (flow/eco.tcl, CNR_ECO=1). Its second trial on the first pass's
   routed database reached detailed routing and was stopped at 20% of the
   router's first pass, at 40 GB, to keep memory for the flow beside it. It
