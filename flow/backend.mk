@@ -3,18 +3,19 @@
 # Clock tree. Timing is repaired in the hook, after the constraints are read
 # again with the tree built, because the port budgets follow the tree.
 export CNR_FLOW_SDC = $(PROJECT_DIR)/constraints/cnr_flow.sdc
-# The ICG cells take 170 to 250 ps at SS, so the gates hang on a tree of their
-# own that runs ahead of the registers' (the tree builder's macro tree). The
-# hooks split each gate into copies of at most CNR_GATE_SINKS sinks by
-# location, which the copies drive directly: only clk and ring_clk are built.
-# With the RTL's gates whole, that tree missed the registers' by up to 270 ps.
-# Buffers every 150 um took a level off the tree. Clock buffers and gates
-# are SLVT, which took 11% off the insertion delay on the first full pass's
-# placement (about 2,500 cells against the 32% share).
+# The ICG cells take 170 to 250 ps at SS. The hooks split each gate into
+# copies of at most CNR_GATE_SINKS sinks by location, and the tree builder
+# builds every clock net, the copies' too. It then knows each gate's own
+# delay and drives the gates that much earlier. With only clk and ring_clk
+# built (second pass), the gated registers came out about 100 ps after the
+# rest. With the RTL's gates whole, the tree missed the registers' by up to
+# 270 ps. Buffers every 150 um took a level off the tree. Clock buffers and
+# gates are SLVT, which took 11% off the insertion delay on the first full
+# pass's placement (about 2,500 cells against the 32% share).
 export CNR_GATE_SINKS = 12
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list "BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL" \
-	-clk_nets "clk ring_clk" -distance_between_buffers 150
+	-distance_between_buffers 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
