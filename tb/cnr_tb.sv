@@ -200,7 +200,7 @@ module cnr_tb;
     logic [31:0] mask;
     bit present;
     bit dropped;
-    bit either;
+    bit cut_by_reset;
     int ticket;
   } ring_slot_t;
 
@@ -645,7 +645,7 @@ module cnr_tb;
     end
     slot.present = 1'b1;
     slot.dropped = 1'b0;
-    slot.either = 1'b0;
+    slot.cut_by_reset = 1'b0;
     slot.ticket = ring_pushed;
     ticket = ring_pushed;
     ring_pushed = ring_pushed + 1;
@@ -677,10 +677,12 @@ module cnr_tb;
   endtask
 
   // The ring reset reaches the node just after the second rising ring_clk edge
-  // after ring_rst_n falls, so beats captured at the first two edges are
-  // handled, and leaves it just after the second edge after ring_rst_n rises.
-  // ring_flight[0] holds the beat captured at this edge and ring_flight[1] the
-  // one whose response leaves at it.
+  // after ring_rst_n falls, and leaves it just after the second edge after
+  // ring_rst_n rises. ring_flight[0] holds the beat captured at this edge and
+  // ring_flight[1] the one whose response leaves at it. Only the beat captured
+  // at the first edge after the fall gets a response. The one captured at the
+  // second would leave at the third, where the output register takes the
+  // reset, so it is dropped like every later beat until release.
   always @(posedge ring_clk) begin
     bit reset_before;
     reset_before = ring_reset_now;
@@ -699,15 +701,9 @@ module cnr_tb;
     end
     if (ring_reset_now) begin
       ring_flight[0].dropped = 1'b1;
-
-      // The interface specification gives the response of the beat captured
-      // at the second edge as leaving at the third, and ring_out_valid as low
-      // from just after the third, so either outcome is taken here.
+      ring_flight[1].dropped = 1'b1;
       if (!reset_before) begin
-        ring_flight[1].either = 1'b1;
-      end
-      else begin
-        ring_flight[1].dropped = 1'b1;
+        ring_flight[1].cut_by_reset = 1'b1;
       end
     end
   end
@@ -720,24 +716,22 @@ module cnr_tb;
     if (ring_checking) begin
       if (slot.present && !slot.dropped) begin
         if (!ring_out_valid) begin
-          if (!slot.either) begin
-            fail($sformatf("ring request %08h got no response two edges later", slot.request));
-          end
+          fail($sformatf("ring request %08h got no response two edges later", slot.request));
         end
         else if (((ring_out_data ^ slot.expected) & slot.mask) != 32'd0) begin
           fail($sformatf("ring request %08h returned %08h, expected %08h under mask %08h", slot.request,
                          ring_out_data, slot.expected, slot.mask));
         end
       end
+      else if (ring_out_valid && slot.present && slot.cut_by_reset) begin
+        fail($sformatf("ring request %08h, captured at the second ring_clk edge after the fall, left as %08h at the third, where the ring reset drops it",
+                       slot.request, ring_out_data));
+      end
       else if (ring_out_valid) begin
         fail($sformatf("ring beat %08h appeared with no request two edges before", ring_out_data));
       end
     end
-    if (slot.present && slot.either && ring_out_valid) begin
-      $display("ring request %08h, captured at the second ring_clk edge after the fall, left at the third",
-               slot.request);
-    end
-    else if (slot.present && slot.either) begin
+    if (slot.present && slot.cut_by_reset && !ring_out_valid) begin
       $display("ring request %08h, captured at the second ring_clk edge after the fall, was dropped", slot.request);
     end
     if (slot.present) begin
@@ -758,7 +752,7 @@ module cnr_tb;
       ring_in_data <= next_random(ring_random);
       ring_flight[0].present = 1'b0;
       ring_flight[0].dropped = 1'b0;
-      ring_flight[0].either = 1'b0;
+      ring_flight[0].cut_by_reset = 1'b0;
     end
   end
 
@@ -1469,10 +1463,11 @@ module cnr_tb;
   endfunction
 
   // Ring reset during ring and pixel traffic. The burst runs on through the
-  // first two ring_clk edges after the fall, whose beats the node handles, and
-  // the beats captured from the third edge until release are not modelled. The
-  // beat driven two falling edges after release is the first that the node
-  // must take.
+  // first two ring_clk edges after the fall. The node answers the beat captured
+  // at the first and drops the one captured at the second, and the beats
+  // captured from the third edge until release are not modelled. The beat
+  // driven two falling edges after release is the first that the node must
+  // take.
   task automatic ring_reset_in_traffic();
     int ticket;
     logic [9:0] address;
@@ -1825,10 +1820,10 @@ module cnr_tb;
     ring_checking = 1'b0;
     ring_flight[0].present = 1'b0;
     ring_flight[0].dropped = 1'b0;
-    ring_flight[0].either = 1'b0;
+    ring_flight[0].cut_by_reset = 1'b0;
     ring_flight[1].present = 1'b0;
     ring_flight[1].dropped = 1'b0;
-    ring_flight[1].either = 1'b0;
+    ring_flight[1].cut_by_reset = 1'b0;
     ring_reset_frame = -1;
     schedule_done = 1'b0;
     case_name = "none";
