@@ -1,7 +1,9 @@
 `timescale 1ns/1ps
 
 // Unit testbench of two chained ring nodes and their pixel-side table sets
-module ring_tb;
+module ring_tb #(
+  parameter bit RING_RESET_ASSERT_ASYNC = 1'b0
+);
 
   import cnr_pkg::*;
   import cnr_defaults_pkg::*;
@@ -36,7 +38,10 @@ module ring_tb;
     .rst_sync_n (rst_n)
   );
 
-  cnr_reset_sync u_ring_reset (
+  // The top asserts the ring reset on a ring_clk edge
+  cnr_reset_sync #(
+    .ASSERT_ASYNC (RING_RESET_ASSERT_ASYNC)
+  ) u_ring_reset (
     .clk        (ring_clk),
     .rst_n      (ring_rst_pin_n),
     .scan_mode  (scan_mode),
@@ -331,6 +336,8 @@ module ring_tb;
     logic [31:0] response;
     int sent_edge;
     int received_edge;
+    int fall_edges;
+    int rise_edges;
     cnr_tables_t committed;
     cnr_tables_t other;
     logic [15:0] bad_widths [10] = '{0, 8, 56, 60, 65, 100, 513, 520, 1024, 16'hFFFF};
@@ -582,26 +589,43 @@ module ring_tb;
     expect_access(0, 1'b0, 'h081, 16'h0000, DONE, status_value(reset_values[0], 1'b0));
     test_end("pixel reset during the acknowledge");
 
-    // Ring reset alone while a commit is pending
+    // Ring reset alone while a commit is pending. E1, E2 and E3 are the first
+    // three ring_clk edges after the pin falls.
     test_begin();
     write_all(0, 4);
     expect_access(0, 1'b1, 'h080, 16'h0001, DONE, 16'h0001);
     committed = model_tables(0);
     other = tables_even[0];
     ring_wait(2);
+    ring_clear();
     @(negedge ring_clk);
+    fall_edges = ring_edges;
     ring_valid[0] = 1'b1;
     ring_data[0] = request_beat(1'b1, 0, 'h000, 16'h0011);
     #1;
     ring_rst_pin_n = 1'b0;
-    ring_wait(3);
+    @(negedge ring_clk);
+    ring_data[0] = request_beat(1'b0, 0, 'h001, 16'h0000);
+    @(negedge ring_clk);
+    check(commit_request[0] == 1'b1, "request still high after E2");
+    ring_data[0] = request_beat(1'b0, 0, 'h002, 16'h0000);
+    @(negedge ring_clk);
     ring_valid[0] = 1'b0;
-    check(ring_valid[1] == 1'b0 && ring_valid[2] == 1'b0, "beats dropped in ring reset");
-    check(shadow_tables[0] == RESET_TABLES, "ring reset returns the shadow");
-    check(commit_request[0] == 1'b0, "ring reset clears the request");
+    check(commit_request[0] == 1'b0, "ring reset lowers the request at E3");
+    check(shadow_tables[0] == committed, "shadow kept until the edge after the request falls");
+    @(negedge ring_clk);
+    check(shadow_tables[0] == RESET_TABLES, "ring reset returns the shadow at E4");
+    ring_wait(4);
+    check(link_beat.size() == 1, $sformatf("%0d beats left node 0, expected the one captured at E1", link_beat.size()));
+    check(link_beat.size() > 0 && link_beat[0] == {1'b1, 1'b1, 2'd0, BUSY, 10'h000, model[0]['h000]} &&
+          link_edge[0] == fall_edges + 2, "beat captured at E1 answered busy at E2");
+    check(response_beat.size() == 0, "node 1 drops the forwarded response in reset");
     check(tables_even[0] == other, "pixel copies kept");
+    @(negedge ring_clk);
     ring_rst_pin_n = 1'b1;
+    rise_edges = ring_edges;
     @(posedge ring_rst_n);
+    check(ring_edges == rise_edges + 2, $sformatf("ring reset released at edge %0d after the rise, expected 2", ring_edges - rise_edges));
     #1;
     ring_clear();
     ring_valid[0] = 1'b1;
@@ -618,7 +642,9 @@ module ring_tb;
     check(commit_ack[0] == 1'b0, "no commit taken");
     test_end("ring reset alone during a pending commit");
 
-    // Ring reset while the pixel side takes the commit
+    // Ring reset while the pixel side takes the commit. The frame start comes
+    // within a clk cycle after E3, where the request falls, so the pixel side
+    // still sees the request and the shadow still holds the committed set.
     test_begin();
     write_all(0, 5);
     committed = model_tables(0);
@@ -626,14 +652,17 @@ module ring_tb;
     ring_wait(2);
     @(negedge ring_clk);
     ring_rst_pin_n = 1'b0;
-    @(posedge ring_clk);
+    repeat (3) @(posedge ring_clk);
     @(negedge clk);
+    check(commit_request[0] == 1'b0, "request fell at E3");
+    check(shadow_tables[0] == committed, "shadow still held after E3");
     frame_start[0] = 1'b1;
     frame_parity[0] = 1'b1;
     @(negedge clk);
     frame_start[0] = 1'b0;
     check(tables_odd[0] == committed, "copy loaded whole from the held shadow");
     ring_wait(2);
+    check(shadow_tables[0] == RESET_TABLES, "shadow at reset values after E4");
     ring_rst_pin_n = 1'b1;
     ring_wait(4);
     check(shadow_tables[0] == RESET_TABLES, "shadow returned after the ring reset");

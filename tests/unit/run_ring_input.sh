@@ -50,19 +50,20 @@ run_bench() {
 run_bench ring_tb rtl/cnr_ring_node.sv rtl/cnr_table_set.sv tests/unit/ring_tb.sv
 run_bench input_tb rtl/cnr_input.sv rtl/cnr_table_set.sv tests/unit/input_tb.sv
 
-# With --faults, input_tb must fail the listed cases on each fault
+# With --faults, each bench must fail the listed cases on each fault
 run_fault() {
   name=$1
-  must_fail=$2
-  shift 2
+  top=$2
+  must_fail=$3
+  shift 3
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-      --top-module input_tb -Mdir "$build/$name" -o input_tb "$@" \
+      --top-module "$top" -Mdir "$build/$name" -o "$top" "$@" \
       > "$build/$name.build.log" 2>&1; then
     echo "FAIL $name: build, see $build/$name.build.log"
     status=1
     return
   fi
-  "$build/$name/input_tb" > "$build/$name.log" 2>&1 || true
+  "$build/$name/$top" > "$build/$name.log" 2>&1 || true
   separator=$IFS
   IFS=";"
   for case in $must_fail; do
@@ -82,13 +83,19 @@ if [ "${1:-}" = "--faults" ]; then
   mkdir -p "$build/count_every_beat"
   cp -r rtl "$build/count_every_beat/rtl"
   patch -s -d "$build/count_every_beat" -p1 < tests/cases/bench_faults/count_every_beat.patch
-  run_fault count_every_beat \
+  run_fault count_every_beat input_tb \
     "missing and extra TUSER and TLAST;frames of the wrong size, count decides;pixel reset in mid-frame, count restarts at parity 0" \
     $rtl "$build/count_every_beat/rtl/cnr_input.sv" rtl/cnr_table_set.sv tests/unit/input_tb.sv
 
   # The unit counterpart of async_reset_assert, which patches the top level
-  run_fault async_reset_assert "pixel reset in mid-frame, count restarts at parity 0" \
+  run_fault async_reset_assert input_tb "pixel reset in mid-frame, count restarts at parity 0" \
     -GRESET_ASSERT_ASYNC=1 $rtl rtl/cnr_input.sv rtl/cnr_table_set.sv tests/unit/input_tb.sv
+
+  # The unit counterpart of ring_async_reset_assert, the ring reset asserted
+  # with the pin as before 84ea1db
+  run_fault ring_async_reset_assert ring_tb \
+    "ring reset alone during a pending commit;ring reset while the commit is taken" \
+    -GRING_RESET_ASSERT_ASYNC=1 $rtl rtl/cnr_ring_node.sv rtl/cnr_table_set.sv tests/unit/ring_tb.sv
 fi
 
 exit $status
