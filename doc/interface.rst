@@ -310,7 +310,10 @@ The beat captured at E1 is handled normally, and its response leaves at E2.
 The beat captured at E2 would leave at E3, where the output register takes
 the reset, so it is dropped without a response, and so is every later beat
 until release. ``ring_out_valid`` is low from just after E3 until release. A
-table write taken at E1 is undone by the shadow's reset.
+table write taken at E1 is undone by the shadow's reset. When the pin falls
+within the setup and hold window of E1 and the reset is taken one edge
+late, every step here moves one edge later, so the beat captured at E2 is
+then answered at E3 and the one captured at E3 is dropped.
 The pixel side keeps both copies, status bit 1 and the mismatch count, and
 the frames in flight are not disturbed.
 
