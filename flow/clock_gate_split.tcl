@@ -19,6 +19,33 @@ proc place_at_centre {inst iterms} {
   $inst setPlacementStatus PLACED
 }
 
+# Groups by recursive bisection across the wider side of the sinks' box.
+# Columns cut by count (second pass) gave some copies sinks 45 um apart in
+# the channels between SRAMs, with 100 ps of wire delay on their nets.
+proc split_sinks {sinks groups} {
+  if {$groups < 2} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $sinks]
+  set left_groups [expr {$groups / 2}]
+  set cut [expr {int(round(double([llength $sinks]) * $left_groups / $groups))}]
+  return [concat \
+    [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $left_groups] \
+    [split_sinks [lrange $sorted $cut end] [expr {$groups - $left_groups}]]]
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -27,6 +54,7 @@ foreach inst [$block getInsts] {
 }
 
 set added 0
+set widest_group 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks {}
@@ -42,21 +70,17 @@ foreach gate $gates {
     continue
   }
 
-  # Columns of sinks by x, each cut into groups by y
-  set columns [expr {max(1, int(round(sqrt($groups))))}]
-  set per_column [expr {([llength $sinks] + $columns - 1) / $columns}]
-  set by_x [lsort -command {apply {{a b} {
-    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-  }}} $sinks]
-  set parts {}
-  for {set start 0} {$start < [llength $by_x]} {incr start $per_column} {
-    set column [lrange $by_x $start [expr {$start + $per_column - 1}]]
-    set by_y [lsort -command {apply {{a b} {
-      expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}
-    }}} $column]
-    for {set first 0} {$first < [llength $by_y]} {incr first $sinks_per_gate} {
-      lappend parts [lrange $by_y $first [expr {$first + $sinks_per_gate - 1}]]
+  set parts [split_sinks $sinks $groups]
+  foreach part $parts {
+    set xs {}
+    set ys {}
+    foreach iterm $part {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
     }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set widest_group [expr {max($widest_group, $span)}]
   }
 
   # The first group stays on the original gate
@@ -84,3 +108,4 @@ foreach gate $gates {
   }
 }
 utl::info FLW 933 "clock gates: $added copies added for groups of at most $sinks_per_gate sinks"
+utl::info FLW 935 "clock gates: widest group spans [format %.1f [expr {$widest_group / double([$block getDbUnitsPerMicron])}]] um (half perimeter)"
