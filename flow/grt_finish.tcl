@@ -1,18 +1,5 @@
 # Global routing, after the router
 
-# The tree's repair worked on placement estimates. On the global routes'
-# parasitics the delay unit's readers showed nets of 50 to 70 fF on small
-# buffers, with slews up to 794 ps and setup misses up to 213 ps (second
-# pass), so slew, capacitance and setup are repaired here, with scan_mode
-# free for the first as in the tree's hook. Incremental routing keeps the
-# parasitics of the nets that repair touches up to date.
-global_route -start_incremental
-unset_case_analysis [get_ports scan_mode]
-repair_design_helper
-set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-global_route -end_incremental
-
 # Hold is not repaired here. Repair on these parasitics put buffers on shared
 # nets of the delay unit's readers and cost 238 ps of setup and 616 slew
 # misses (second pass). Scan inputs that miss hold between gate copies, by up
@@ -60,6 +47,28 @@ check_placement -verbose
 # Legalisation moves thousands of cells a little, and incremental routing of
 # their nets ran over an hour without finishing (second pass), so everything
 # is routed again from scratch (7 minutes).
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_chains.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The tree's repair worked on placement estimates. On the global routes'
+# parasitics the delay unit's readers showed nets of 50 to 70 fF on small
+# buffers, with slews up to 794 ps and setup misses up to 213 ps (second
+# pass), so slew, capacitance and setup are repaired here, with scan_mode
+# free for the first as in the tree's hook. This comes after the new routes,
+# which read 150 ps worse for setup than the first ones that an earlier
+# repair had been judged on (third pass). Incremental routing keeps the
+# parasitics of the nets that repair touches up to date, and once the new
+# buffers are legalised everything is routed from scratch again.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+global_route -end_incremental
+detailed_placement
+check_placement -verbose
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
