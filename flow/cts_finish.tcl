@@ -20,5 +20,7 @@ unset_case_analysis [get_ports scan_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing_helper
+source [file join [file dirname [info script]] scan_hold_chains.tcl]
+global_connect
 detailed_placement
 check_placement -verbose
