@@ -1007,7 +1007,9 @@ The skew over all sinks was 96 ps by this model (1st to 100th percentile of
 the registers 251 to 320 ps, gated flops 257 to 347 ps), against the cap of
 80. The gate branch's leaf nets, each reaching several gate copies, take
 most of the excess, and the routed figures of the first full pass were
-368.8 ps and 117.2 ps. The tree does not yet meet the skew cap.
+368.8 ps and 117.2 ps. With every clock net built, the third pass's tree
+spread its registers from 249.9 to 338.9 ps (89 ps) by the same model. The
+tree does not yet meet the skew cap.
 
 Clock buffers and clock gates are SLVT cells, about 2,500 cells. SLVT took
 11% off the insertion delay on the first full pass's placement.
@@ -1026,14 +1028,19 @@ estimates, because the SRAMs have only typical models.
 
 The clock gates need a branch of their own. The kit's ICG cell, driving a
 whole gate's registers, took 170 to 250 ps from CLK to GCLK at SS, so each
-gate of the RTL is split by location into copies of at most 12 flops, which
-each copy drives directly, and a copy then takes 27 to 43 ps. The copies sit
-on a branch that runs ahead of the registers' by about that much. A gate
-enable is launched by a register on the register tree (251 to 320 ps) and
-captured at a copy's clock pin (about 290 ps in the path above), so it keeps
-about 880 ps of the 941 ps period after the uncertainty, and each enable
+gate of the RTL is split into copies of at most 12 flops, grouped by
+recursive bisection of their locations, and a copy then takes 27 to 43 ps.
+The tree builder builds each copy's own net as well, so it knows the delay
+of each gate branch and drives the copies that much ahead of the registers
+(their clock pins at 186 to 279 ps, 236 ps at the median, against 250 ps
+for the earliest register on the third pass). A gate
+enable is launched by a register on the register tree (up to 339 ps on the
+third pass) and captured at a copy's clock pin (186 ps at the earliest), so
+it keeps about 760 ps of the 941 ps period after the 28 ps of uncertainty,
+and each enable
 fans out to every copy of its gate, buffered by repair. The trials that led
-here are recorded in the run records Clock tree trials and Second full pass.
+here are recorded in the run records Clock tree trials, Second full pass and
+Third pass.
 
 Cells and scan
 ~~~~~~~~~~~~~~

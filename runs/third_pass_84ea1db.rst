@@ -1,0 +1,134 @@
+Third pass, clock tree and global routing
+==========================================
+
+RTL of commit 84ea1db, synthesis, floorplan and placement of the second
+pass (runs/second_pass_84ea1db.rst), and the flows of fd72edf to d1abf6a
+from the clock tree on. The pass took the two causes that the second pass
+left at global routing, the late gated registers and the delay unit's
+readers, and changed the global-route hook after each attempt. It was
+judged at the tree and at global routing and has not been routed.
+
+Clock tree
+----------
+
+On the second pass the tree builder built only clk and ring_clk (CTS_ARGS
+with -clk_nets), and each copy of a split clock gate drove its sinks
+directly. The builder then saw a gate's clock pin as an ordinary sink and
+did not know the gate's own delay, so every gated register came out about
+one ICG delay after the free ones. Built with every clock net, the builder
+gives each gate branch its insertion delay and drives the gates that much
+earlier (on the last tree the gate copies' clock pins arrive at 186 to
+279 ps, 236 ps at the median, and the earliest register at 249.9 ps).
+
+The trials below start from the second pass's placement. Each is measured
+with the M5 clock wire model on placement parasitics at SS, over the 18,965
+register clock pins (gates and SRAMs left out). Hold figures are the tree
+hook's repair with its 20 ps margin, at FF on placement parasitics.
+
+============================== ========== ========== ============ ========= =============
+Tree                           Earliest   Latest     Hold TNS     Hold      Hold WNS
+                               (ps)       (ps)       before       buffers   after repair
+                                                     repair (ns)            (ps)
+============================== ========== ========== ============ ========= =============
+second pass, clk and ring_clk  251.2      347.3      -40.1        16,385    -45.4
+built, gate copies of 12
+every clock net, copies of 12  257.9      345.3      -22.6        15,771    -44.8
+(fd72edf)
+every clock net, gates whole   303.3      374.0      -26.7        16,477    -41.3
+every clock net, copies of 30  249.2      340.2      -31.3        16,144    -33.2
+every clock net, copies of 12  249.9      338.9      -30.3        16,202    -30.6
+by bisection (7fbad94)
+============================== ========== ========== ============ ========= =============
+
+The spread between earliest and latest register is 87 to 96 ps in every
+form but the whole gates, which meet 71 ps but put the latest register at
+374 ps, over the 350 ps cap. The late tail of the best forms is gated
+registers behind two buffer levels that the builder adds below a copy of
+12 sinks.
+
+The copies were grouped by columns cut by count. At global routing one
+copy of the guide reader's slot gate drove sinks 45 um apart in two SRAM
+channels, and its clock took 100 ps of wire at FF::
+
+    clkbuf_leaf_0_clk/Y            215.2   54.6 fF
+    ..u_slots_gate.u_icg_split1/CLK  314.0   slew 297
+    clkbuf_1_0__f_..slots_clock_split1/Y  366.6   53.6 fF
+    u_delay.u_guide_reader.slots[123]/CLK  470.5   slew 312
+
+    hold slack at FF   -207.6 ps   (capture_select[14] to slots[123]/D)
+
+The copies now take their sinks by recursive bisection across the wider
+side of the sinks' box (7fbad94). Groups of registers that are scattered
+in placement still span up to 97 um (half perimeter, the delay unit's
+output word gate), and sixteen of 358 groups span more than 30 um.
+
+The tree's repair still stops short on some scan inputs (RSZ-0064). Those
+pins now get a chain of BUFx2 in front of them in the tree's hook (d1abf6a):
+941 buffers in front of 630 scan inputs on this pass.
+
+Global routing and its hook
+---------------------------
+
+The figures come from the STA session of runs/second_pass_84ea1db.rst
+(func constraints, propagated clocks, global-route parasitics, slow and fast
+Liberty) or, where marked, from the hook's own report.
+
+=================================== ========== ========= ============================
+Hook                                Setup WNS  Hold WNS  Note
+                                    (ps)       (ps)
+=================================== ========== ========= ============================
+first routes, after slew repair     -20.5      n/a       hook's repair_timing, d1abf6a
+repair on the first routes, chains, -150.1     -207.6    fd72edf, STA session
+legalised, routed again from
+scratch
+chains legalised, routed again from -160.2     -134.7    0cd7474, hook's report; the
+scratch, before repair                                   repair after it stopped with
+                                                         EST-0104
+chains at the tree, repair on the   +5.6       n/a       hook's repair_timing, d1abf6a;
+first routes, incremental routing                        routing not finished
+=================================== ========== ========= ============================
+
+The second row's worst setup path runs through the anchor reader's select
+lines, which now read far longer than on the first routes::
+
+    u_delay.u_anchor1_reader.capture_select[12]/QN   403.0
+    place11902/Y (BUFx2, 19 loads, 53.6 fF)           587.8   slew 352
+    _131528_/Y (OR5x1, 1 load, 46.5 fF)              1043.8   slew 544
+    u_delay.u_anchor1_reader.slots[40]/D             1366.6   required 1216.5
+
+A route from scratch in the same session was tried once more on that
+database, to see whether the router forgets the layer adjustments between
+calls (both rows above route a second time in one session). It does not: both calls gave the same derated resources (M2 611,346,
+M7 1,322,812). Why the second routes read so much worse is not known. The
+chains and their legalisation came before them, and the legalisation moved
+cells by 7,160 um in all.
+
+In the last form the hook repairs slew and capacitance (412 buffers in 209
+nets, 72 cells resized, 7.8 minutes) and setup (-20.5 to +5.6 ps, 3 cells
+resized) on the first routes, and legalisation then moved cells by
+9,757 um in all, at most 18.3 um. The incremental routing of the moved
+cells' nets ran for more than 25 minutes and had not finished when this
+record was written, as on the second pass. Legalisation after repair moves
+thousands of cells a little, and each moved cell dirties its nets.
+
+Stages
+------
+
+============================= ======= =========== ==============================
+Stage                         Time    Peak memory Note
+============================= ======= =========== ==============================
+clock tree and hook           15 min  2.6 GB      8 threads, fd72edf and d1abf6a
+pin access for global routing 15 min  4.6 GB      8 threads, alone
+global routing, first routes  5-8 min             no overflow, 1,197,159 um
+hook, repair                  8 min
+hook, incremental routing     over 25 min         not finished
+============================= ======= =========== ==============================
+
+Not run
+-------
+
+Detailed routing, the final report and make signoff did not run, because
+global routing did not reach a measured state with timing nearly met. The
+hold at the readers' D inputs on the committed flow is not measured. The
+readers' select lines (a BUFx2 with 19 loads over the SRAM channels) are
+the next cause to take, at placement.

@@ -37,9 +37,16 @@ The second full pass (runs/second_pass_84ea1db.rst: RTL 84ea1db, flows of
 was judged at the clock tree and at global routing. It has not been routed,
 because at global routing its clock tree still left the delay unit's
 readers with hold and setup misses, and the last form of the global-route
-hook (1889858) had not finished its incremental routing when this status
-was written (see Open). signoff/pending lists every miss with its
-figure and cause.
+hook (1889858) had not finished its incremental routing. The third pass
+(runs/third_pass_84ea1db.rst: same RTL and placement, flows of fd72edf to
+d1abf6a) let the tree builder build every clock net, which brings the gated
+registers in with the rest, grouped the gate copies by bisection, and moved
+the scan input hold chains to the tree's hook. Setup was met on the first
+global routes after repair (+5.6 ps by the hook's estimate), but the
+incremental routing after legalisation again ran past 25 minutes, and a
+route from scratch read 150 ps worse, so global routing is still not
+measured in a state fit for detailed routing (see Open). signoff/pending
+lists every miss with its figure and cause.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,8 +59,8 @@ figure and cause.
 | Worst hold slack | 0 or better | -12.5 ps at FF, 36 endpoints | same |
 | Slew, capacitance | Liberty's and the SDC's | scan_en at 48 clock gate SE pins, 410 ps against 320 | first full pass, signoff electrical |
 | Clock pin slew at TT | 60 ps | 77 ps on 15 pins | first full pass, signoff clocks |
-| clk insertion delay at SS | 350 ps at most | 368.8 ps routed; 347 ps at the tree stage of the second pass | first pass: make check-clock-tree on extracted wires; second pass: tree builder's wire model |
-| clk skew at SS | 80 ps at most | 117.2 ps routed; 96 ps at the tree stage of the second pass | same |
+| clk insertion delay at SS | 350 ps at most | 368.8 ps routed; 338.9 ps at the tree stage of the third pass | first pass: make check-clock-tree on extracted wires; third pass: M5 clock wire model, register pins, 4_cts.odb of d1abf6a |
+| clk skew at SS | 80 ps at most | 117.2 ps routed; 89.0 ps over the registers at the tree stage of the third pass | same |
 | Power at TT, workload | no limit | 95.5 mW | signoff --only power,ir on the first pass's final database, corrected power table |
 | Static IR drop | 3% | 1.15% VSS, 1.11% VDD | same run |
 | DRC, LVS, routing | clean | pass (DRC on 130 of 648 windows, as sign-off draws them) | first full pass |
@@ -69,19 +76,21 @@ figure and cause.
 ## Open
 
 - Clock tree. The skew cap is missed: 117.2 ps routed on the first pass and
-  96 ps at the tree stage of the second, against 80. The gate branch's leaf
-  nets, each reaching several copies of a split gate, make the delay unit's
-  reader flops the latest sinks (specification, section Clock tree).
-- Hold and setup around the delay unit's readers. At global routing of the
-  second pass, with the tree routed, the readers' scan inputs missed hold by
-  up to 118 ps and their D inputs' paths came under setup pressure. Hold
-  repair on the global routes' parasitics stalled at -72 ps after 43 minutes
-  and cost 238 ps of setup and 616 slew misses, so the flow now repairs only
-  setup there and chains buffers in front of failing scan inputs, and leaves
-  the rest to the ECO stage. With slew repair added (1889858) setup was met
-  on the same tree, but the incremental routing of the changed nets ran over
-  an hour without finishing, so the committed flow is not yet measured at
-  global routing.
+  89.0 ps over the registers at the tree stage of the third pass, against
+  80. With every clock net built, the gated registers now arrive with the
+  rest. The late tail is gated registers behind two buffer levels that the
+  tree builder adds below a copy of 12 sinks (specification, section Clock
+  tree).
+- Global routing and its hook. Repair on the first global routes meets
+  setup (third pass: -20.5 to +5.6 ps), but the legalisation after it moves
+  thousands of cells a little, and the incremental routing of their nets ran
+  past an hour on the second pass and past 25 minutes on the third without
+  finishing. Routing again from scratch read setup -150 ps and hold
+  -207 ps, for a reason not yet found. Hold is left to the ECO stage. The
+  delay unit's readers drive their slot select lines across the SRAM
+  channels (a BUFx2 with 19 loads and 53.6 fF, and a 46.5 fF single-load
+  net), which sets the worst setup paths, and their placement is the next
+  cause to take.
 - ECO stage (flow/eco.tcl, CNR_ECO=1). Its second trial on the first pass's
   routed database reached detailed routing and was stopped at 20% of the
   router's first pass, at 40 GB, to keep memory for the flow beside it. It
