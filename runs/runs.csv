@@ -21,3 +21,4 @@ ci_2aa0df7,d510d82,placed,13.1,0.0,-11.2,,,128151,31273,ci_steps.rst
 second_pass_84ea1db,84ea1db,global route (hook off),-32.5,,-73.5,0,,,,second_pass_84ea1db.rst
 third_pass_fd72edf,84ea1db,global route (repaired then routed again from scratch),-150.1,-657.0,-207.6,,,150140,,third_pass_84ea1db.rst
 third_pass_d1abf6a,84ea1db,global route (hook's repair on first routes),5.6,,,0,,150446,,third_pass_84ea1db.rst
+third_pass_28b4fa2,84ea1db,global route (hook legalises only new and resized cells),5.6,0.0,-25.6,0,,150446,,third_pass_84ea1db.rst

@@ -2,11 +2,12 @@ Third pass, clock tree and global routing
 ==========================================
 
 RTL of commit 84ea1db, synthesis, floorplan and placement of the second
-pass (runs/second_pass_84ea1db.rst), and the flows of fd72edf to d1abf6a
+pass (runs/second_pass_84ea1db.rst), and the flows of fd72edf to 28b4fa2
 from the clock tree on. The pass took the two causes that the second pass
 left at global routing, the late gated registers and the delay unit's
-readers, and changed the global-route hook after each attempt. It was
-judged at the tree and at global routing and has not been routed.
+readers, and changed the global-route hook after each attempt. With the
+last hook (28b4fa2) global routing met setup and missed hold by 25.6 ps on
+203 endpoints, by estimate. The pass has not been routed.
 
 Clock tree
 ----------
@@ -86,6 +87,9 @@ scratch, before repair                                   repair after it stopped
                                                          EST-0104
 chains at the tree, repair on the   +5.6       n/a       hook's repair_timing, d1abf6a;
 first routes, incremental routing                        routing not finished
+as above, only new and resized      +5.6       -25.6     28b4fa2, STA session: no setup
+cells legalised                                          endpoint failing, 203 hold
+                                                         endpoints, 34 slew/cap lines
 =================================== ========== ========= ============================
 
 The second row's worst setup path runs through the anchor reader's select
@@ -103,13 +107,33 @@ M7 1,322,812). Why the second routes read so much worse is not known. The
 chains and their legalisation came before them, and the legalisation moved
 cells by 7,160 um in all.
 
-In the last form the hook repairs slew and capacitance (412 buffers in 209
+The form of d1abf6a repairs slew and capacitance (412 buffers in 209
 nets, 72 cells resized, 7.8 minutes) and setup (-20.5 to +5.6 ps, 3 cells
 resized) on the first routes, and legalisation then moved cells by
 9,757 um in all, at most 18.3 um. The incremental routing of the moved
-cells' nets ran for more than 25 minutes and had not finished when this
-record was written, as on the second pass. Legalisation after repair moves
-thousands of cells a little, and each moved cell dirties its nets.
+cells' nets ran for more than an hour and was stopped, as on the second
+pass. Legalisation after repair moves thousands of cells a little, and each
+moved cell dirties its nets.
+
+The last form (28b4fa2) locks every cell that repair did not add or resize
+before legalising, as an ECO would. Legalisation then moved 486 cells by
+2,749 um in all, the incremental routing finished at once, and the whole
+hook took 10 minutes. The STA session on its 5_1_grt.odb reads setup
++5.6 ps with no failing endpoint, and hold -25.6 ps on 203 endpoints, 31
+of them the chroma buffer SRAM's write data inputs (about -20 to -25 ps)
+and the worst a guide reader slot, whose gate copy's clock now arrives 72 ps
+after the launch instead of 270::
+
+    u_delay.u_guide_reader.capture_select[14]/CLK   201.1
+    u_delay.u_guide_reader.slots[122]/D             267.3
+    u_delay.u_guide_reader.slots[122]/CLK           272.9
+    hold slack at FF                                -25.6 ps
+
+The worst setup path is now ordinary upsampler logic
+(u_upsampler.lookup_parity[0] to exp_value[20], +5.6 ps at SS). Hold is
+left to the ECO stage, and the SRAM write data inputs show that the tree's
+hold repair on placement estimates falls about 25 ps short there once the
+SRAM clock pins are routed.
 
 Stages
 ------
@@ -117,18 +141,22 @@ Stages
 ============================= ======= =========== ==============================
 Stage                         Time    Peak memory Note
 ============================= ======= =========== ==============================
-clock tree and hook           15 min  2.6 GB      8 threads, fd72edf and d1abf6a
-pin access for global routing 15 min  4.6 GB      8 threads, alone
-global routing, first routes  5-8 min             no overflow, 1,197,159 um
-hook, repair                  8 min
-hook, incremental routing     over 25 min         not finished
+clock tree and hook           15 min  2.6 GB      8 threads, d1abf6a
+pin access for global routing 15-17   4.6 GB      7 or 8 threads
+                              min
+global routing, first routes  8 min               no overflow, 1,197,159 um
+hook, repair and incremental  10 min              28b4fa2
+routing
+global routing stage in all   38 min  4.6 GB      28b4fa2, 7 threads
 ============================= ======= =========== ==============================
 
 Not run
 -------
 
-Detailed routing, the final report and make signoff did not run, because
-global routing did not reach a measured state with timing nearly met. The
-hold at the readers' D inputs on the committed flow is not measured. The
-readers' select lines (a BUFx2 with 19 loads over the SRAM channels) are
-the next cause to take, at placement.
+Detailed routing, the final report and make signoff did not run. Global
+routing reached setup met and hold nearly met only with the last hook, too
+late for a detailed route (about 2.5 hours and 45 GB on the first pass) to
+end in the time that this work had. The tree-stage figures come from
+placement parasitics and the tree builder's M5 wire model, not from routed
+wires. The readers' select lines still cross the SRAM channels, and the
+clock skew cap is still missed.

@@ -39,13 +39,12 @@ because at global routing its clock tree still left the delay unit's
 readers with hold and setup misses, and the last form of the global-route
 hook (1889858) had not finished its incremental routing. The third pass
 (runs/third_pass_84ea1db.rst: same RTL and placement, flows of fd72edf to
-d1abf6a) let the tree builder build every clock net, which brings the gated
-registers in with the rest, grouped the gate copies by bisection, and moved
-the scan input hold chains to the tree's hook. Setup was met on the first
-global routes after repair (+5.6 ps by the hook's estimate), but the
-incremental routing after legalisation again ran past 25 minutes, and a
-route from scratch read 150 ps worse, so global routing is still not
-measured in a state fit for detailed routing (see Open). signoff/pending
+28b4fa2) let the tree builder build every clock net, which brings the gated
+registers in with the rest, grouped the gate copies by bisection, moved the
+scan input hold chains to the tree's hook, and made the global-route hook
+legalise only the cells that its repair adds or resizes. At global routing
+(28b4fa2, estimate from the global routes) setup is met (+5.6 ps) and hold
+misses by 25.6 ps on 203 endpoints. It has not been routed yet. signoff/pending
 lists every miss with its figure and cause.
 
 | Target | Specification | Measured | Run |
@@ -55,8 +54,8 @@ lists every miss with its figure and cause.
 | Line and branch coverage | 90% each | passes, 3 of 3 items | .ci/run on a clean clone of 5c9b2aa, step signoff-design |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; one survivor (tb/README.rst) | signoff --only bench,mutants at 4a22dd8 |
 | Filter latency, window SRAM read to sample | 28 cycles | 26 | run_pipeline_occupancy.sh at 4a22dd8 (RTL 84ea1db) |
-| Worst setup slack, SS, func | 0 or better | -22.9 ps, 31 endpoints | first full pass, signoff slack |
-| Worst hold slack | 0 or better | -12.5 ps at FF, 36 endpoints | same |
+| Worst setup slack, SS, func | 0 or better | -22.9 ps, 31 endpoints; +5.6 ps at global routing of the third pass | first full pass, signoff slack; third pass: STA on 5_1_grt.odb of 28b4fa2, global-route parasitics |
+| Worst hold slack | 0 or better | -12.5 ps at FF, 36 endpoints; -25.6 ps on 203 endpoints at global routing of the third pass | same |
 | Slew, capacitance | Liberty's and the SDC's | scan_en at 48 clock gate SE pins, 410 ps against 320 | first full pass, signoff electrical |
 | Clock pin slew at TT | 60 ps | 77 ps on 15 pins | first full pass, signoff clocks |
 | clk insertion delay at SS | 350 ps at most | 368.8 ps routed; 338.9 ps at the tree stage of the third pass | first pass: make check-clock-tree on extracted wires; third pass: M5 clock wire model, register pins, 4_cts.odb of d1abf6a |
@@ -81,16 +80,17 @@ lists every miss with its figure and cause.
   rest. The late tail is gated registers behind two buffer levels that the
   tree builder adds below a copy of 12 sinks (specification, section Clock
   tree).
-- Global routing and its hook. Repair on the first global routes meets
-  setup (third pass: -20.5 to +5.6 ps), but the legalisation after it moves
-  thousands of cells a little, and the incremental routing of their nets ran
-  past an hour on the second pass and past 25 minutes on the third without
-  finishing. Routing again from scratch read setup -150 ps and hold
-  -207 ps, for a reason not yet found. Hold is left to the ECO stage. The
-  delay unit's readers drive their slot select lines across the SRAM
-  channels (a BUFx2 with 19 loads and 53.6 fF, and a 46.5 fF single-load
-  net), which sets the worst setup paths, and their placement is the next
-  cause to take.
+- Hold after global routing. The third pass misses hold by up to 25.6 ps
+  at FF on 203 endpoints by the global routes' estimate, most of them the
+  chroma buffer SRAM's write data inputs, which the tree's hold repair on
+  placement estimates leaves about 25 ps short once the SRAM clock pins are
+  routed. The flow leaves them to the ECO stage. Why a global route from
+  scratch after repair read 150 ps worse than the first routes is not
+  known, so the hook routes only the changed nets.
+- Delay unit readers. Their slot select lines cross the SRAM channels, and
+  were the worst setup paths until the global-route hook repaired them (a
+  BUFx2 with 19 loads and 53.6 fF before). Their placement is still to be
+  taken at its cause.
 - ECO stage (flow/eco.tcl, CNR_ECO=1). Its second trial on the first pass's
   routed database reached detailed routing and was stopped at 20% of the
   router's first pass, at 40 GB, to keep memory for the flow beside it. It
