@@ -74,6 +74,18 @@ est::set_parasitics_src placement
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+# Margins of its own. The flow's (slew 30%, capacitance 20%, setup 10 ps,
+# hold 20 ps) stand for the gap between placement estimates and routed
+# wires. This extraction read the same figures as sign-off on the first full
+# pass (setup -22.9 ps, TNS -305.2 ps, hold -12.5 ps), so the ECO keeps only
+# 10% on slew and capacitance for the changed nets, which are estimated from
+# placement, 3 ps on setup, and 6 ps on hold, since a top that times the
+# block flat reads hold a few ps worse than the block alone.
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
+set ::env(SETUP_SLACK_MARGIN) 3
+set ::env(HOLD_SLACK_MARGIN) 6
+eco_note "margins: slew $::env(SLEW_MARGIN)%, capacitance $::env(CAP_MARGIN)%, setup $::env(SETUP_SLACK_MARGIN) ps, hold $::env(HOLD_SLACK_MARGIN) ps"
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
