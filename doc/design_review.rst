@@ -29,7 +29,9 @@ locked power table stops; signoff/pending gives each miss its cause.
 The implementation changed the fixes of findings 2, 4, 6 and 7, as their
 rows say. The changed fixes of findings 2, 4 and 7 were read again, with
 the later changes to the resets, in section `Review of the architecture
-changes`_. The changed fix of finding 6 has not yet had a review of its own.
+changes`_. The changed fix of finding 6 was read in section `Second review
+of the architecture changes`_, which worked luma row 8k+6 and a waiting word
+about to be overwritten through it and found no fault.
 
 .. list-table::
    :header-rows: 1
@@ -211,11 +213,14 @@ changes`_. The changed fix of finding 6 has not yet had a review of its own.
        requirements. The outline follows from the synthesis, 352.62 x
        176.31 um at 52%. With u_coarse_rows a fakeram_256x128 there are
        1,212 SRAM inputs, so the hold allowance is about 3,600 cells. The
-       clock-tree runs settled the SRAM clock: each SRAM is clocked one
-       buffer ahead of its neighbours, and hold repair adds buffers for the
-       rest. The first full pass added 8,367 hold buffers in all, many of
-       them on scan paths (run records Clock tree trials and First full
-       pass).
+       clock-tree trials and the first full pass clocked each SRAM one
+       buffer ahead of its neighbours. From the second full pass on, each
+       SRAM takes its clock from the output of its nearest leaf buffer,
+       like the flops around it, and hold repair pads every SRAM input,
+       which is the form that the allowance is derived for (specification,
+       section Clock tree). The first full pass added 8,367 hold buffers in
+       all, many of them on scan paths (run records Clock tree trials,
+       First full pass and Second full pass).
 
 Any later change to the architecture is reviewed in the same way, and its
 findings are added to this table.
@@ -542,3 +547,185 @@ only.
        unit. The specification's section Clocks, resets and modes now
        lists every copy with what it resets, the two port gates included.
      - None. Reading of ``rtl/cnr.sv`` and ``rtl/cnr_table_set.sv``.
+
+Second review of the architecture changes
+-----------------------------------------
+
+The architecture as it stood after the first review of the changes was
+reviewed again, independently of the work that made it. The review read the
+requirements, the plan, the specification and the interface specification of
+commit 5894539, and this document only for its format and the findings
+already made. It did not read the RTL, the testbenches, the models, the
+flow, the run records, the pixel pipeline micro-architecture or the
+integration notes, and it ran nothing. It worked concrete cases by hand and
+reported seven findings: 2 faults, 2 ambiguities and 3 remarks, by its own
+count. The numbers below are the review's own. It also worked luma row 8k+6
+at W = 512 and 64, a waiting word about to be overwritten, a wide frame
+draining behind a narrow one, the framing outcomes, each reset alone at the
+ports and the 300 MHz condition of a ring reset, and found no fault in them.
+
+Each finding was then decided against the RTL of main at commit 5894539,
+which is the RTL of 84ea1db and was not changed, because it is frozen for
+the layout in progress. Where the documents misstated or left open what the
+RTL does they were corrected, and where the RTL breaks a requirement the
+fault is left open. The testbench of the commit that added the run
+source_pause was built with ``verilator --binary --timing -O3`` from the
+files of design.json and ``tests/unit/pipeline_kit_models.sv``, and every
+run took ``+period_ns=0.941``. The twelve runs of the sign-off list pass on
+it with the held cycles of tb/README.rst's table at 4a22dd8, and so does
+source_pause. The new ring cases are those of the ring unit testbench, which
+passes in ``sh tests/unit/run_ring_input.sh``, and its ``--faults`` form
+passes as well. The runs on faulty copies of the RTL are recorded in
+tb/README.rst and tests/cases/README.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 24 9 40 20
+
+   * - No.
+     - Finding and case
+     - Outcome
+     - Decision
+     - Covered by
+   * - 1
+     - No bound on the input hold on mixed geometries. Frames of 512 x 32
+       and 64 x 32 in turn, sink always ready, run at about 620 pixels per
+       kcycle, and the interface gave held cycles for one sequence only.
+     - documents corrected (remark)
+     - By its hold conditions (read in cnr_delay and cnr_decimator, not
+       checked by a run), the RTL holds the input only while an earlier
+       frame is still in the block: in the last beats of a frame until the
+       frame before it has left the output (the table copy hold), and inside
+       a frame while an earlier frame of another width fills the luma delay,
+       the chroma buffer or the waiting words. The requirement's workload is
+       one geometry, where the input is never held, so the rate on
+       alternating frames breaks no requirement. The interface, section
+       Pixel stream, now gives both holds, that neither needs further input
+       to end, and the figures of the alternating stream. It does not take
+       up the review's rule that frames with more beats than the lag before
+       them run at one pixel a cycle, because the holds inside a narrower
+       frame do not depend on its height and no run has shown the rule.
+     - ``sh tests/unit/run_alternating_holds.sh``, new: four pairs of 512 x
+       32 and 64 x 32 frames, bit-exact, input held 44,416 cycles on the RTL
+       for 73,728 beats (at most 624 per kcycle), 45,696 cycles and 617 per
+       kcycle in the cycle model. It fails on a copy patched with
+       no_frame_start_hold. The workload run holds 0 cycles.
+   * - 2
+     - A source pause early in a frame keeps the last 16 rows of the frame
+       before. Frames of 512 x 512, the source stops after row 2 of frame
+       N+1 for 20,000 cycles, and the output of N stops at its row 496.
+     - documents corrected (ambiguity)
+     - The RTL takes the second reading. The stream sequencers let the
+       records go alone only while the next frame has not started
+       (``frame_wait`` in cnr_stream_sequencer), so once it has they wait
+       for its passes. No beat is lost or reordered, and no requirement asks
+       the output to drain during a pause inside a frame. The interface,
+       section Pixel stream, no longer says that the output needs no further
+       input. It gives the two stops, at the start of row H-16 until luma
+       row 6 of the next frame has arrived and at row H-8 until its row 14,
+       and the specification, section Frame end and deadline order, points
+       to it.
+     - ``+test=source_pause``, new and outside the sign-off list: pauses
+       from rows 3 and 8 of 512 x 32 frames leave the frame before at
+       exactly 8,192 and 12,288 of its 16,384 beats. On a copy whose records
+       go alone in a started frame it fails with 16,384.
+   * - 3
+     - The mismatch count cannot show a dropped frame. A frame whose first
+       beat lost TUSER is discarded whole and counts nothing, and a beat
+       lost in row 0 of a 512 x 4096 frame adds 8,192, 0 modulo 256.
+     - documents corrected (remark), status bit left open
+     - The RTL counts only beats taken into a frame (``take`` in cnr_input),
+       modulo 256, as the specification says, and both cases come out as the
+       review worked them. The plan asks for mismatches to be counted, which
+       the RTL does, not for lost frames to be shown. A sticky status bit or
+       a saturating count needs an RTL change and is left for the next one.
+       The interface, section Framing flags against the geometry, now gives
+       both cases, the count of ``2(H - y)`` for a beat lost in row ``y``,
+       and that lost frames are seen by counting frames on the two streams.
+     - The framing run (a frame without TUSER discarded whole, count 5) and
+       the resync run (a beat lost in row 10 of a 32-row frame adds 44). No
+       run shows the count wrapping to the same value.
+   * - 4
+     - A ring reset taken at a single edge clears a pending commit but
+       leaves the shadow. ``ring_rst_n`` low for 12 ns around one ring_clk
+       edge with a commit pending.
+     - documents corrected (fault)
+     - The case holds in the RTL. The shadow's reset is ``!rst_n &&
+       !commit_request``, so when the node takes the reset at one edge with
+       the request still high, the request is cleared and the shadow is
+       never reset. The documents allowed such a pulse, since two periods
+       were said to be always taken. The interface, the specification and
+       the integration notes now require ``ring_rst_n`` low for three
+       ring_clk periods, which reaches the node at two edges even when both
+       ends fall within a setup and hold window, and the interface gives
+       what a shorter pulse does. The stretched node reset of the review's
+       other fix needs an RTL change and was not made.
+     - Ring unit testbench, new case: a pulse across one edge clears the
+       request at E3, the shadow keeps the committed set, status bit 0 and
+       every table register read accordingly, and a three-period pulse then
+       returns the shadow. ``run_ring_input.sh --faults`` fails it on
+       early_shadow_reset.
+   * - 5
+     - The two resets are not ordered. At power-on ``rst_n`` released at 10
+       ns and ``ring_rst_n`` at 200 ns, and the first frame loads the shadow
+       while the request synchronizer still shows the request flop's
+       power-up value.
+     - documents corrected (fault)
+     - The case holds in the RTL. ``commit_request`` has only a synchronous
+       reset and the table set's synchronizer of it has none, so a frame
+       that starts before the ring reset has reached the node can take an
+       unknown shadow as a commit. The integration notes, section Resets,
+       now require ``rst_n`` at power-on to stay low until ``ring_rst_n``
+       has been low for four ring_clk periods (40 ns), which covers E3, or
+       E4 after a late resolution, and the crossing. The interface gives the outcome in
+       either order, and its register map names the order for the power-on
+       row. The review's milder case, with ``rst_n`` released first and a
+       commit pending, is a pixel reset alone followed by a ring reset
+       alone, and the interface now gives it.
+     - Ring unit testbench, two new cases: ``rst_n`` released two clk
+       periods after the fall takes the commit and clears status bit 1, and
+       released 40 ns after it runs on reset values with bit 1 set. The
+       four-state reset simulation (``scripts/reset_sim_tb.v``) releases
+       ``rst_n`` 40.2 ns after both pins fall, which keeps the order, since
+       on this RTL the ring reset reaches the node at 25 ns there. It passed
+       on the first full pass, whose RTL still asserted the ring reset with
+       the pin, and no run record has it on this RTL. No run shows the unknown
+       power-up value, since the Verilator testbenches have two states.
+   * - 6
+     - The skew budget cannot meet the 80 ps cap, and the third pass's
+       figure leaves out the gated flops. Parts with upper bounds only, and
+       gated flops taken at 213 to 244 ps against registers up to 338.9 ps.
+     - fault left open, documents corrected
+     - The budget point holds. The section Clock tree now takes the window
+       as 270 to 350 ps at SS and gives each part a lower bound, 100 ps for
+       the root and at least 170 ps below it on either branch. The second
+       point does not. The gate branch figures of the table (a copy and up
+       to 15 ps of wire) are the second pass's. On the third pass the tree
+       builder built each copy's net, with as much as two buffer levels
+       below it, and the 18,965 register clock pins of its figure (249.9 to
+       338.9 ps) include the gated flops, which form the late tail (run
+       record Third pass). The worked skew of 94.9 to 125.9 ps and the hold
+       of 133.9 ps rest on the other reading. The six SRAM pins were left
+       out of that figure, and their arrival on the third pass is not
+       measured yet. The tree misses the cap at 89.0 ps over the registers,
+       with the earliest 20.1 ps below the window, so the fault stays open.
+     - ``make check-clock-tree``, which fails on the first full pass (117.2
+       ps routed). signoff/pending, clock_tree. No new run.
+   * - 7
+     - The SRAM clock is stated two ways. The specification takes it from
+       the leaf buffer's output, and finding 11's status from one buffer
+       ahead.
+     - documents corrected (ambiguity)
+     - The flow connects each SRAM clock pin to the output of its nearest
+       leaf buffer of the register tree (``flow/clock_tree_sinks.tcl``, with
+       the early form turned off in ``flow/cts_finish.tcl``), as the
+       specification says. Finding 11's status gave the early form of the
+       clock-tree trials and the first full pass, and now gives the leaf
+       connection from the second full pass on. The hold allowance of about
+       three buffers on each of the 1,212 inputs is that of the leaf form,
+       and the specification now says that the SRAM pins share the window of
+       the flops on their leaf. No setup time into the SRAMs is derived
+       here.
+     - Third pass at global routing: 31 of the chroma buffer SRAM's write
+       data inputs still short of hold by about 20 to 25 ps after the tree's
+       repair (run record Third pass), left to the ECO stage.

@@ -88,8 +88,22 @@ the neighbours never sample them in transition. A low pulse on ``rst_n`` of
 two clk periods or more is always taken. ``ring_rst_n`` passes a two-flop
 synchronizer without a bypass of the assertion, so the ring node takes it at
 the third rising edge of ``ring_clk`` after the pin falls and leaves it at
-the second after the pin rises. A low pulse on ``ring_rst_n`` of two
-ring_clk periods or more is always taken.
+the second after the pin rises. A low pulse on ``ring_rst_n`` must last
+three ring_clk periods or more (30 ns in func mode). A shorter one can
+reach the node at a single edge, and with a commit pending it then clears
+the commit but leaves the shadow on the committed values.
+
+At power-on ``rst_n`` must stay low until ``ring_rst_n`` has been low for
+four ring_clk periods (40 ns in func mode), with both clocks running. The
+commit request is unknown at power-up until the ring reset reaches it, and
+the pixel side samples it through a synchronizer without a reset, so a
+frame that starts earlier can load the unknown shadow as a commit. The
+reset generator of the top level can meet this by releasing ``rst_n`` no
+earlier than ``ring_rst_n``, with both held low for 40 ns. When both resets
+are asserted together later, the order is free. Released the other way
+round with a commit pending, the first frame then takes the commit as after
+a pixel reset alone. The interface specification, sections Ring reset
+during a transfer and Both resets together, gives the outcomes.
 
 * ``rst_n`` empties the pixel pipeline, the delay pointers and the schedule,
   returns both pixel-side table copies to their reset values and sets status
@@ -240,32 +254,37 @@ do-views`` builds them from the database already in the flow's work folder,
 without running the flow again. They are written to ``build/flow/views``.
 Each session reads the routed database on one thread, and the first line of
 every view that a session writes names that database with its checksum
-(``VIEWS_ORIGIN`` adds the run that made it). The LEF, both Liberty models and the timing summary are
-also kept in ``views/``. Sign-off's ``rebuilt`` check compares these copies
-with the built ones, so ``make signoff`` writes the views before its steps,
-and ``make keep-views`` copies them after a run that changed them.
+(``VIEWS_ORIGIN`` adds the run that made it). The LEF, the Liberty models
+and the timing summary are also kept in ``views/``. Sign-off's ``rebuilt``
+check compares these copies with the built ones, so ``make signoff`` writes
+the views before its steps, and ``make keep-views`` copies them after a run
+that changed them.
 
-============== ======= ================================= ==========================================
-File           Kept    Contents                          Made by
-============== ======= ================================= ==========================================
-cnr.gds        no      the routed layout, with the       copy of the flow's 6_final.gds
-                       SRAMs' own layouts
-cnr.lef        views/  outline, 162 signal pins (M4 on   write_abstract_lef -bloat_occupied_layers,
-                       the west and east edges, M5 on    less the obstruction on M9
-                       the north edge), VDD and VSS on
-                       M9, obstructions
-cnr.v          no      the scan-inserted final netlist,  write_verilog, with the physical-only
-                       139,222 instances with the six    cells (216,472 fill, tap and decap) left
-                       SRAMs                             out
-cnr_slow.spef, no      parasitics of the routed layout   copy of the flow's 6_final.spef (OpenRCX
-cnr_fast.spef                                            with the platform's rules)
-cnr_func.sdc,  no      flat constraints of each mode     write_sdc after the mode's SDC is read as
-cnr_shift.sdc                                            sign-off reads it
-cnr_ss.lib,    views/  timing model of the func mode     write_timing_model, one session a corner
-cnr_ff.lib
-cnr_timing.txt views/  timing summary of both modes at   one session for each mode and corner
-                       SS and FF
-============== ======= ================================= ==========================================
+=============== ======= ================================= ==========================================
+File            Kept    Contents                          Made by
+=============== ======= ================================= ==========================================
+cnr.gds         no      the routed layout, with the       copy of the flow's 6_final.gds
+                        SRAMs' own layouts
+cnr.lef         views/  outline, 162 signal pins (M4 on   write_abstract_lef -bloat_occupied_layers,
+                        the west and east edges, M5 on    less the obstruction on M9
+                        the north edge), VDD and VSS on
+                        M9, obstructions
+cnr.v           no      the scan-inserted final netlist,  write_verilog, with the physical-only
+                        139,222 instances with the six    cells (216,472 fill, tap and decap) left
+                        SRAMs                             out
+cnr_slow.spef,  no      parasitics of the routed layout   copy of the flow's 6_final.spef (OpenRCX
+cnr_fast.spef                                             with the platform's rules)
+cnr_func.sdc,   no      flat constraints of each mode     write_sdc after the mode's SDC is read as
+cnr_shift.sdc                                             sign-off reads it
+cnr_ss.lib,     views/  max timing model of the func      write_timing_model, one session a corner,
+cnr_ff.lib              mode, for setup                   with the clock-to-output tables moved to
+                                                          the block's latest arrivals
+cnr_ss_min.lib, views/  min timing model of the func      the same session, the max model with the
+cnr_ff_min.lib          mode, for hold                    clock-to-output tables moved to the
+                                                          earliest arrivals
+cnr_timing.txt  views/  timing summary of both modes at   one session for each mode and corner
+                        SS and FF
+=============== ======= ================================= ==========================================
 
 The kit has one set of extraction rules, so an extraction at slow RC and one
 at fast RC are the same file. ``cnr_fast.spef`` is a link to
@@ -315,7 +334,8 @@ matches every input to the block's timing without derates. Each model holds:
   FF),
 * a scalar setup and hold arc on each timed input (the data inputs keep their
   BUFx4 driver, which sets the slew behind these arcs),
-* a clock-to-output table over the load on each timed output,
+* a clock-to-output table over the load on each timed output, which reads
+  the block's own arrival at the 4 fF of the SDC (see below),
 * no arc on ``s_axis_tdata[31:30]`` and ``m_axis_tdata[31:30]``, which are
   unread and constant,
 * a setup arc alone on ``rst_n`` and ``ring_rst_n``, although the block
@@ -324,9 +344,45 @@ matches every input to the block's timing without derates. Each model holds:
 * VDD and VSS as inputs without arcs, and an area of 32,264 um2, which is
   that of the cells and macros, not of the outline.
 
+Each corner has two models, which differ only in their clock-to-output
+tables. In the max model (``cnr_ss.lib``, ``cnr_ff.lib``) they come from
+each output's latest path and serve setup. In the min model
+(``cnr_ss_min.lib``, ``cnr_ff_min.lib``) they come from the earliest path
+and serve hold. The input arcs, the clock tree path arcs and the output
+transition tables are the same in both, so the min model keeps the
+transitions of the latest path. On ``s_axis_tready`` the two differ most,
+by 240 to 259 ps at SS, because its latest path starts at the pixel reset
+synchronizer and its earliest at ``u_input.ready``.
+
+The clock-to-output tables are not the ones that write_timing_model writes.
+It builds each table from the port's latest arrival, which already holds the
+4 fF that the SDC puts on the port, and adds the output driver's delay at the
+table's load less its delay at the port net's own wire, so the load is
+counted twice and the tables read late by the driver's delay for 4 fF (3 to
+6 ps at FF, 6 to 12 ps at SS, 12.0 ps on ``m_axis_tdata[0]`` at SS, which a
+BUFx2 drives). Each session therefore moves every table, rise and fall, so
+that it reads the block's own arrival at 4 fF plus the model's pin
+capacitance (the port net's wire), the latest for the max model and the
+earliest for the min model. The slope over the load stays the driver's. A top
+that loads a port with much more than 4 fF reads it a little early, because
+the slope leaves out the port wire's resistance. At 11.28 fF on the SS
+models, ``m_axis_tdata[0]`` and ``s_axis_tready`` read 0.3 to 0.4 ps early,
+and ``ring_out_valid``, whose port net has 4.5 fF of wire, 1.2 to 1.6 ps.
+
+A top reads both models of a corner into that corner, the max model with
+``-max`` and the min model with ``-min``, and times each corner in a
+session of its own. In OpenSTA, at SS::
+
+    read_liberty -max cnr_ss.lib
+    read_liberty -min cnr_ss_min.lib
+
+and at FF the same with ``cnr_ff.lib`` and ``cnr_ff_min.lib``. A top that
+reads the max model alone times hold at the outputs on the latest paths,
+which reads up to 257 ps too good (``s_axis_tready`` at SS).
+
 A top must time the models with its clocks propagated. With ideal clocks
 OpenSTA takes the clock tree path out of every arc, so that the
-clock-to-output of ``m_axis_tvalid`` reads 292.6 ps instead of 633.6 ps at
+clock-to-output of ``m_axis_tvalid`` reads 282.5 ps instead of 623.5 ps at
 SS without a load.
 
 Each port budget counts from the clock arrival at a reference register
@@ -339,12 +395,9 @@ setup and 263.4 ps for hold against the ``cnr`` clock pin.
 
 Because the models are nominal, their port slacks read better than
 sign-off's by the share of OCV in each path, 4 to 47 ps at SS (the summary's
-Setup and Hold columns against Setup n and Hold n). One clock-to-output table
-serves both early and late arrivals, and it comes from the latest path, so
-hold at the block's outputs reads too well at the top (see the read-back
-below). Port timing at the top should therefore be signed off flat, on
-``cnr.v`` with the SPEF and the flat SDC, and the models serve for planning
-with those differences as margin.
+Setup and Hold columns against Setup n and Hold n). Port timing at the top
+should therefore be signed off flat, on ``cnr.v`` with the SPEF and the flat
+SDC, and the models serve for planning with those differences as margin.
 
 Timing summary
 ~~~~~~~~~~~~~~
@@ -364,43 +417,34 @@ figures can differ by a few ps from sign-off's.
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` reads ``cnr.lef`` and each model into a top that holds
-one ``cnr`` and nothing else (``tests/cases/views_top/cnr_top.v``), with the
-kit's technology and cell LEFs. It sets the budgets as above, reports each
-model arc and a port-to-register check of one port of each group, and holds
-every port group to the func lines of the summary at the model's corner: the
-arcs against the ports that the block times, and the worst setup and hold
-slack against the nominal ones within 1 ps. ``make check-views-bad`` drops
-the setup arc of ``s_axis_tvalid`` from a copy of ``cnr_ss.lib``, and the
-read-back then fails on ``s_axis_in/setup_arcs`` (32 arcs for 33 timed
-ports).
+``make check-views`` reads ``cnr.lef`` and each corner's pair of models into
+a top that holds one ``cnr`` and nothing else
+(``tests/cases/views_top/cnr_top.v``), with the kit's technology and cell
+LEFs, the max model with ``-max`` and the min model with ``-min``. It first
+checks that the min model is the max model with only the clock-to-output
+values changed. It sets the budgets as above, reports each model arc and a
+port-to-register check of one port of each group, and holds every port group
+to the func lines of the summary at the model's corner: the arcs against the
+ports that the block times, each output's min arc no later than its max arc,
+and the worst setup slack through the max model and the worst hold slack
+through the min model against the nominal ones within 1 ps.
 
-On the views of the first full pass the LEF reads as a block of 352.62 x
+``make check-views-bad`` reads two bad models at SS. A copy of ``cnr_ss.lib``
+without the setup arc of ``s_axis_tvalid`` fails on ``s_axis_in/setup_arcs``
+(32 arcs for 33 timed ports) and on ``model/min_pairing``. A copy of
+``cnr_ss_min.lib`` whose clock-to-output arc on ``s_axis_tready`` is 30 ps
+late fails on ``s_axis_tready/hold_slack`` alone, and setup on that port
+still passes.
+
+On the views of the first full pass, written with the scripts of commit
+b6820e9 (runs/views_26f8f5a.rst), the LEF reads as a block of 352.62 x
 176.31 um with the model's 162 signal pins, power on M9 alone and no
 obstruction on M9. Every group has one arc for each port that the block
-times (78 setup, 76 hold and 76 clock-to-output arcs), and every input
-group's setup and hold slack at the top equals the block's nominal one
-within 0.1 ps at SS and FF. The outputs do not agree, and the read-back
-fails on them, ten items at each corner:
-
-=============== ================= =================
-Output group    Setup, SS / FF    Hold, SS / FF
-=============== ================= =================
-s_axis_tready   -10.8 / -5.6 ps   +257.3 / +146.9 ps
-m_axis_out      -10.1 / -5.4 ps   +26.8 / +13.3 ps
-ring_out        -7.8 / -4.6 ps    +20.5 / +10.8 ps
-scan_out_clk    -7.2 / -3.2 ps    +26.8 / +13.0 ps
-scan_out_ring   -6.0 / -3.1 ps    +15.6 / +8.0 ps
-=============== ================= =================
-
-The figures are the top's worst slack less the block's nominal one. For hold,
-the single clock-to-output table comes from the latest path. The latest path
-to ``s_axis_tready`` starts at the pixel reset synchronizer and the earliest
-at ``u_input.ready``, so the model's hold there is 257 ps too good. For setup
-the tables read a few ps late. On ``m_axis_tdata[0]`` at SS the model gives
-477.5 ps at 4.24 fF against the block's 465.8 ps, and we have not found the
-cause. signoff/pending lists the
-read-back as ``views_readback``.
+times (78 setup, 76 hold, and 76 clock-to-output arcs in each model), and
+every group's setup and hold slack at the top equals the block's nominal one
+within 0.1 ps at SS and FF, so the read-back passes at both corners. Before
+the tables were moved and the min models added, the outputs failed ten items
+at each corner, setup by up to 10.8 ps and hold by up to 257.3 ps.
 
 Figures
 -------

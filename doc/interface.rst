@@ -46,12 +46,28 @@ Pixel stream
 Both streams follow AXI4-Stream: a beat moves on a rising edge of ``clk`` at
 which valid and ready are both high, and a source holds its beat until it
 moves. With the sink always ready, the block takes one input beat a cycle
-indefinitely on frames of one geometry. When a narrower frame follows a
-wider one, the input is held at times while the older frame drains from the
-delay memories, and a frame start waits until the frame two before it has
-left the output. The specification, section Cycle model, gives the input
-rate and the held cycles of the cycle model and of the RTL for frames of
-512 x 32, 512 x 512, 64 x 32, 64 x 32 and 512 x 32 in that order.
+indefinitely on frames of one geometry. On a stream whose width changes,
+with the sink always ready, the input is held only while an earlier frame is
+still in the block, in two cases:
+
+* In the last beats of a frame, until the frame before it has left the
+  output, because the next frame loads that frame's table copy. A
+  512-wide frame leaves the output about 12,400 cycles after its last input
+  beat, so when a shorter frame follows it, the frame start after that one
+  waits for the rest of that time.
+* Inside a frame, while an earlier frame of another width is still in the
+  delay memories, because the two frames fill the luma delay, the chroma
+  buffer and the waiting words at different rates.
+
+Neither hold needs further input to end, and once every earlier frame has
+left the output the input is not held. The rate can fall well below one
+beat a cycle. On four pairs of frames of 512 x 32 and 64 x 32 in turn, the
+RTL holds the input for 44,416 cycles while it takes 73,728 beats, so it
+takes at most 624 beats per 1,000 cycles, and the cycle model holds it for
+45,696 cycles at 617 beats per 1,000 cycles (``sh
+tests/unit/run_alternating_holds.sh``). The specification, section Cycle
+model, gives the held cycles of the cycle model and of the RTL for frames
+of 512 x 32, 512 x 512, 64 x 32, 64 x 32 and 512 x 32 in that order.
 
 The block lowers ``s_axis_tready`` one cycle after the pipeline asks to
 hold. The pipeline asks a few beats before a memory would overflow, so the
@@ -60,14 +76,28 @@ fills the internal delay, and the block then lowers ``s_axis_tready`` in the
 same way.
 
 The output runs about 24 rows behind the input, plus a pipeline of a few
-tens of cycles (the specification's section Cycle model gives the lag). It
-follows from the data and needs no further input. When the input has been
-idle for 64 cycles, the bottom rows of the last frame are filtered without
-it, so the last frame of a stream drains completely. The input is idle in
-every cycle in which no beat is taken into a frame, so beats that are
-discarded between frames count as idle. A frame that ends on the first
-beat of the next frame (see `Framing flags against the geometry`_) therefore
-drains as soon as it would if the source had stopped after that beat.
+tens of cycles (the specification's section Cycle model gives the lag).
+Most of a frame leaves without further input, but its bottom rows are
+filtered together with the first rows of the next frame (the
+specification, section Frame end and deadline order), so the last 16 rows
+of a frame of ``H`` rows depend on what the source does after it:
+
+* When the input has been idle for 64 cycles before the next frame starts,
+  the bottom rows are filtered without it, so the last frame of a stream
+  drains completely. The input is idle in every cycle in which no beat is
+  taken into a frame, so beats that are discarded between frames count as
+  idle. A frame that ends on the first beat of the next frame (see
+  `Framing flags against the geometry`_) therefore drains as soon as it
+  would if the source had stopped after that beat.
+* Once the next frame has started, the bottom rows wait for its rows. The
+  output stops at the start of row ``H-16`` until luma row 6 of the next
+  frame has arrived, and at the start of row ``H-8`` until its luma row 14
+  has arrived. With a source that streams on, these rows come in time, as
+  for any other row. A source that pauses early in a frame holds back up
+  to the last 16 rows of the frame before until it resumes. For example,
+  with frames of 512 x 32, a pause from luma row 3 of a frame stops the
+  output of the frame before after 8,192 of its 16,384 beats, and a pause
+  from luma row 8 after 12,288 (``+test=source_pause`` of the testbench).
 
 Both streams take ``rst_n`` as their reset. A pixel reset is the one case in
 which the block breaks the rule that a source holds its beat until it moves.
@@ -130,10 +160,13 @@ reset that came last:
 ==================================== ============ ============
 After                                Bit 1        Count
 ==================================== ============ ============
-power-on, both resets                1            0
+power-on, both resets in order       1            0
 a pixel reset alone                  1            0
 a ring reset alone                   unchanged    unchanged
 ==================================== ============ ============
+
+Both resets are in order when ``rst_n`` is released no earlier than four
+ring_clk periods after ``ring_rst_n`` falls (see `Both resets together`_).
 
 A change on the pixel side shows in a read whose beat is captured at the
 second or third ring_clk edge after the clk edge of the change, or later.
@@ -302,9 +335,12 @@ The ring reset passes a two-flop synchronizer of ``ring_clk`` in both
 directions. Let E1, E2 and E3 be the first three rising edges of
 ``ring_clk`` after ``ring_rst_n`` falls. Every ring flop takes the reset at
 E3, or at the edge after it when the pin falls within the setup and hold
-window of E1. A low pulse of two ring_clk periods or more is always taken.
-The reset releases for every flop at the second rising edge after the pin
-rises, or the third when the pin rises close to the first.
+window of E1. The reset releases for every flop at the second rising edge
+after the pin rises, or the third when the pin rises close to the first.
+A low pulse on ``ring_rst_n`` must last at least three ring_clk periods
+(30 ns in func mode), so that the node takes it at two edges or more even
+when both ends fall within a setup and hold window. Everything below
+assumes such a pulse.
 
 The beat captured at E1 is handled normally, and its response leaves at E2.
 The beat captured at E2 would leave at E3, where the output register takes
@@ -344,6 +380,43 @@ before ``clk`` stopped stays high, and while the node sees it, status bit 0
 stays set and every write of an RW register returns busy. A new request
 therefore never meets the old acknowledge.
 
+A pulse shorter than three ring_clk periods can reach the node at a single
+edge (a pulse that spans only E1, or one of two periods whose fall and rise
+both lie within setup and hold windows). Every ring flop still takes the
+reset at that edge, but with a commit pending the shadow does not, because
+its reset waits for the edge after the request has fallen, and the node is
+out of reset by then. The request is cleared and the commit is not taken,
+unless a frame start within three clk cycles takes it as above, while the
+shadow keeps the committed values. Status bit 0 then reads 0 and every table
+register reads the committed value, and frames that start later keep the
+copy of the frame before. Without a commit pending a pulse taken at one edge
+returns the shadow to its reset values like a longer one. A pulse that spans
+no rising edge of ``ring_clk`` is missed.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+The commit request is a ring flop with a synchronous reset, and the table
+set's synchronizer of it has no reset. At power-on the request is therefore
+unknown until the ring reset has reached the node, at E3, or at E4 when the
+pin falls close to E1, which is less than four ring_clk periods after the
+pin falls. A frame that starts while the pixel side still sees an unknown
+request can take the shadow, itself unknown until the ring reset, as a
+commit. ``rst_n`` must therefore stay low until ``ring_rst_n`` has been low
+for four ring_clk periods (40 ns in func mode), with both clocks running.
+In that order the first frame after release runs on reset values, status
+bit 1 reads 1 and bit 0 reads 0.
+
+When both resets are asserted together later, with a commit pending, and
+``rst_n`` is released first, the outcome is that of a pixel reset alone
+followed by a ring reset alone. A frame that starts before the ring reset
+has reached the node takes the committed set and clears bit 1, and the
+shadow then returns to its reset values. For example, with ``rst_n`` low
+for two clk periods and ``ring_rst_n`` for 100 ns, a frame offered at
+release runs on the committed set and bit 1 reads 0 afterwards, while the
+shadow reads its reset values. Released in the order above, the same frame
+runs on reset values and bit 1 reads 1.
+
 Framing flags against the geometry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -364,7 +437,21 @@ after it starts in step. The output shows the damaged frame whole and skips
 the next one. A beat lost inside a row also moves every later row end of
 its frame, so each of those rows adds two mismatches (a TLAST one beat
 early and one missing), and the frame still ends on the next frame's first
-beat.
+beat. A beat lost in row ``y`` of a frame of ``H`` rows therefore adds
+``2(H - y)`` to the count.
+
+The count is a sign of damaged framing, not a count of lost frames, and a
+read of it can show no change although a frame is missing from the output:
+
+* A frame whose first beat lost its TUSER is discarded whole between
+  frames and adds nothing. The output goes from the frame before it to the
+  frame after it.
+* A lost beat adds ``2(H - y)`` modulo 256, which is 0 whenever ``H - y``
+  is a multiple of 128, for example a beat lost in row 0 of a 64 x 128
+  frame. The damaged frame leaves whole and the frame after it is missing.
+
+A lost frame is seen by counting the frames on the two streams, which the
+top level can do, not by this count.
 
 Long output back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~

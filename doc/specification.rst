@@ -329,8 +329,17 @@ A ring reset alone returns the shadow to its reset values, clears a pending
 commit and drops ring beats while it lasts. The pixel side keeps its copies.
 In functional use ``clk`` must run at 300 MHz or faster while the ring reset
 is asserted, so that the pixel side sees the request fall before the shadow
-changes (see the
-interface specification, section Ring reset during a transfer).
+changes, and ``ring_rst_n`` must be low for at least three ring_clk periods,
+so that the node takes the reset at two edges and the shadow's delayed
+reset lands (see the interface specification, section Ring reset during a
+transfer, which also gives what a shorter pulse does).
+
+The commit request and the shadow are unknown at power-on until the ring
+reset has reached them, and the pixel side reads the request through a
+synchronizer without a reset. At power-on ``rst_n`` is therefore released
+no earlier than four ring_clk periods after ``ring_rst_n`` falls. The
+interface specification, section Both resets together, gives the outcome
+of both resets in either order.
 
 Units
 -----
@@ -614,7 +623,11 @@ the next frame's rows 0 and 1 of the same level, which carry no jobs of
 their own. The work at a frame boundary then has the timing of any other
 row. When the input has been idle for ``cnr_pipeline_pkg::IDLE_FLUSH_CYCLES``
 (64) cycles before the next frame starts, the records run as passes of their
-own, so the last frame of a stream drains without further input. A cycle is
+own, so the last frame of a stream drains without further input. Once the
+next frame has started they wait for its passes, so a source that pauses in
+the first 14 luma rows of a frame holds back the bottom rows of the frame
+before (the interface specification, section Pixel stream, gives the
+rows). A cycle is
 idle when no pixel of a frame leaves ``cnr_input`` (``pixel_valid`` low), so
 beats discarded between frames count as idle. The scheduler counts these
 cycles and restarts at every pixel. Second, the
@@ -1007,9 +1020,44 @@ The skew over all sinks was 96 ps by this model (1st to 100th percentile of
 the registers 251 to 320 ps, gated flops 257 to 347 ps), against the cap of
 80. The gate branch's leaf nets, each reaching several gate copies, take
 most of the excess, and the routed figures of the first full pass were
-368.8 ps and 117.2 ps. With every clock net built, the third pass's tree
-spread its registers from 249.9 to 338.9 ps (89 ps) by the same model. The
-tree does not yet meet the skew cap.
+368.8 ps and 117.2 ps.
+
+The table gives each part an upper bound only, which does not bound the
+spread between sinks. The cap asks for every sink, gated flops and SRAM
+clock pins included, to arrive within one window of 80 ps that ends at
+350 ps at most. We take the window as 270 to 350 ps at SS, nominal, and
+give each part a lower bound too, so that the lower bounds add up to
+270 ps on each branch:
+
+========================= ================== ==================
+Part                      Register branch    Gate branch
+                          (ps)               (ps)
+========================= ================== ==================
+pin, root and delay       100 to 110         100 to 110
+buffers
+trunk levels and leaf     170 to 200         none
+buffer
+trunk to the copy, the    none               170 to 240
+copy, buffers below it
+and wires
+at the sink               270 to 310         270 to 350
+========================= ================== ==================
+
+A clock gate copy's own clock pin is not a sink of the cap. It runs ahead of
+its flops by the copy's delay and the buffers below it, which the tree
+builder chooses.
+
+The third pass built every clock net, so that the tree builder also built
+each gate copy's net, as much as two buffer levels below a copy, and drove
+each copy ahead by that branch's delay. Its tree put the 18,965 register
+clock pins, the gated flops among them, between 249.9 and 338.9 ps
+(89 ps) by the same model (run record Third pass, 4_cts.odb of d1abf6a).
+The latest sinks lie inside the window and the earliest 20.1 ps below it.
+The gated flops are the late tail, not early ones, and the parts of the
+table above were not read again on that tree. The six SRAM clock pins were
+left out of that measurement, and their arrival on the third pass is not
+measured yet. The tree does not yet meet the skew cap (signoff/pending,
+clock_tree).
 
 Clock buffers and clock gates are SLVT cells, about 2,500 cells. SLVT took
 11% off the insertion delay on the first full pass's placement.
@@ -1019,7 +1067,12 @@ the flops around it. An SRAM input needs 55 ps of hold at FF (the macro's
 50 ps, a typical-only figure, derated by 10% as the constraints derate
 cells that have only a typical view) plus 8 ps of hold uncertainty, 63 ps in
 all, while a staging flop gives about 28 ps at FF, so hold repair pads each
-input with about three buffers, which the outline allows for. An earlier
+input with about three buffers, which the outline allows for. An SRAM
+clock pin therefore takes the share of the window of the flops on its
+leaf, with the wire from the leaf buffer to the pin, and the hold
+allowance of the outline (about 3,600 cells) is derived for this form.
+``flow/clock_tree_sinks.tcl`` makes the connection after the tree builder,
+with the early form turned off in ``flow/cts_finish.tcl``. An earlier
 form clocked each SRAM one buffer early, from the net that feeds its leaf
 buffer. That hook-up lengthened leaf input nets that the tree builder had
 already sized, and left 25 sinks up to 90 ps late, and the early clock cost

@@ -30,6 +30,7 @@ module cnr_tb;
   localparam int PIXEL_RESET_CYCLES = 12;
   localparam int COMMIT_LEAD_BEATS = 1500;
   localparam int FRAME_OUTPUT_CYCLES = 20000;
+  localparam int SOURCE_PAUSE_CYCLES = 20000;
 
   // Rising clk edge after an rst_n change at which the pixel reset changes
   localparam int PIXEL_RESET_EDGE = 3;
@@ -1430,6 +1431,39 @@ module cnr_tb;
     end
   endtask
 
+  // Source pauses early in frames 1 and 2 of case workload (512 x 32). The
+  // bottom rows of the frame before ride on the passes that insert the paused
+  // frame's first level-1 and level-2 rows, so its output stops at row H-16
+  // for a pause from row 3 and at row H-8 for one from row 8, and goes on
+  // when the source resumes.
+  task automatic source_pauses();
+    int frame;
+    int beat;
+    int sent;
+    int expected;
+    if (frame_total < 3 || frame_first[1] - frame_first[0] != 512 * 32) begin
+      fail("bench error: source_pause needs case workload, frames of 512 x 32");
+      return;
+    end
+    for (int p = 0; p < 2; p++) begin
+      frame = p + 1;
+      beat = frame_first[frame] + (p == 0 ? 3 : 8) * 512;
+      expected = (p == 0 ? 32 - 16 : 32 - 8) * 512;
+      wait_input(beat);
+      input_gate = beat + 1;
+      pixel_cycles(SOURCE_PAUSE_CYCLES);
+      sent = output_index - output_first[frame - 1];
+      $display("source paused %0d cycles from input beat %0d (frame %0d row %0d): frame %0d had sent %0d of %0d output beats",
+               SOURCE_PAUSE_CYCLES, beat + 1, frame, (beat - frame_first[frame]) / 512, frame - 1, sent,
+               output_first[frame] - output_first[frame - 1]);
+      if (sent != expected) begin
+        fail($sformatf("frame %0d sent %0d output beats during the source pause, expected %0d", frame - 1, sent,
+                       expected));
+      end
+      input_gate = NO_GATE;
+    end
+  endtask
+
   // Read every mapped register and some unmapped ones
   task automatic read_all_registers();
     for (int a = 0; a < 10'h084; a++) begin
@@ -1911,6 +1945,13 @@ module cnr_tb;
         end
       end
       "resync": run_case("resync", 100, 100);
+      "source_pause": begin
+        load_case("workload");
+        fork
+          source_pauses();
+        join_none
+        run_loaded(100, 100);
+      end
       "ring_commit": ring_reset_commits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

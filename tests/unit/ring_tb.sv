@@ -691,6 +691,90 @@ module ring_tb #(
     expect_access(0, 1'b0, 'h081, 16'h0000, DONE, status_value(1'b0, 1'b0));
     test_end("first cycle after a pixel reset");
 
+    // Ring reset pulse that spans one ring_clk edge while a commit is
+    // pending. The node then takes the reset at E3 alone, where the request
+    // is still high, so the shadow keeps the committed set. The interface
+    // specification asks for three ring_clk periods, which the second pulse
+    // gives.
+    test_begin();
+    write_all(0, 7);
+    committed = model_tables(0);
+    expect_access(0, 1'b1, 'h080, 16'h0001, DONE, 16'h0001);
+    ring_wait(2);
+    @(negedge ring_clk);
+    ring_rst_pin_n = 1'b0;
+    @(posedge ring_clk);
+    #1;
+    ring_rst_pin_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    #1;
+    check(commit_request[0] == 1'b0, "request cleared at E3 by a reset taken at one edge");
+    ring_wait(4);
+    check(shadow_tables[0] == committed, "shadow keeps the committed set after a reset taken at one edge");
+    check(commit_ack[0] == 1'b0, "commit not taken");
+    expect_access(0, 1'b0, 'h081, 16'h0000, DONE, status_value(reset_values[0], 1'b0));
+    read_model(0, 'h000);
+    read_model(0, 'h07C);
+    @(negedge ring_clk);
+    ring_rst_pin_n = 1'b0;
+    ring_wait(3);
+    ring_rst_pin_n = 1'b1;
+    ring_wait(4);
+    check(shadow_tables[0] == RESET_TABLES, "a pulse of three ring_clk periods returns the shadow");
+    model_reset(0);
+    read_model(0, 'h000);
+    test_end("ring reset taken at a single edge during a pending commit");
+
+    // Both resets together while a commit is pending, rst_n for two clk
+    // periods and ring_rst_n for ten ring_clk periods. The pixel side leaves
+    // reset before the ring takes its own, so a frame start still sees the
+    // request and takes the committed set, as after a pixel reset alone.
+    test_begin();
+    write_all(0, 8);
+    committed = model_tables(0);
+    expect_access(0, 1'b1, 'h080, 16'h0001, DONE, 16'h0001);
+    ring_wait(2);
+    @(negedge ring_clk);
+    ring_rst_pin_n = 1'b0;
+    rst_pin_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_pin_n = 1'b1;
+    @(posedge rst_n);
+    pulse_frame_start(0, 1'b0);
+    check(tables_even[0] == committed, "rst_n released first: the first frame takes the committed set");
+    check(reset_values[0] == 1'b0, "rst_n released first: status bit 1 clear");
+    ring_wait(10);
+    ring_rst_pin_n = 1'b1;
+    ring_wait(4);
+    check(shadow_tables[0] == RESET_TABLES, "shadow at reset values");
+    model_reset(0);
+    expect_access(0, 1'b0, 'h081, 16'h0000, DONE, status_value(1'b0, 1'b0));
+    test_end("both resets, rst_n released two clk periods after the fall");
+
+    // The order of the integration notes: rst_n stays low until ring_rst_n
+    // has been low for four ring_clk periods, and the first frame runs on
+    // reset values.
+    test_begin();
+    write_all(0, 9);
+    expect_access(0, 1'b1, 'h080, 16'h0001, DONE, 16'h0001);
+    ring_wait(2);
+    @(negedge ring_clk);
+    ring_rst_pin_n = 1'b0;
+    rst_pin_n = 1'b0;
+    #40;
+    rst_pin_n = 1'b1;
+    @(posedge rst_n);
+    pulse_frame_start(0, 1'b0);
+    check(tables_even[0] == RESET_TABLES, "ordered release: the first frame runs on reset values");
+    check(reset_values[0] == 1'b1, "ordered release: status bit 1 set");
+    ring_wait(6);
+    ring_rst_pin_n = 1'b1;
+    ring_wait(4);
+    check(shadow_tables[0] == RESET_TABLES, "shadow at reset values");
+    model_reset(0);
+    expect_access(0, 1'b0, 'h081, 16'h0000, DONE, status_value(1'b1, 1'b0));
+    test_end("both resets, rst_n released four ring_clk periods after ring_rst_n fell");
+
     // A commit right after the last one, with clk slower than ring_clk
     test_begin();
     clk_half_period = 25ns;

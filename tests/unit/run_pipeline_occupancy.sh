@@ -12,7 +12,7 @@ verilator --binary --timing -O3 -j 4 -Wno-fatal -Wno-lint -Wno-style \
   > "$build/build.log" 2>&1
 
 status=0
-for test in workload commits min_geometry; do
+for test in workload commits min_geometry source_pause; do
   "$build/cnr_tb" +test=$test +period_ns=0.941 > "$build/$test.log" 2>&1 || status=1
   grep -q "^BENCH PASS" "$build/$test.log" || status=1
   echo "$test: $(grep -E '^(FIGURE|OCCUPANCY|FILTER_LATENCY)' "$build/$test.log" | tr '\n' ' ')"

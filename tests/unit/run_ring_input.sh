@@ -96,6 +96,15 @@ if [ "${1:-}" = "--faults" ]; then
   run_fault ring_async_reset_assert ring_tb \
     "ring reset alone during a pending commit;ring reset while the commit is taken" \
     -GRING_RESET_ASSERT_ASYNC=1 $rtl rtl/cnr_ring_node.sv rtl/cnr_table_set.sv tests/unit/ring_tb.sv
+
+  # The shadow reset without the delay behind the request
+  rm -rf "$build/early_shadow_reset"
+  mkdir -p "$build/early_shadow_reset"
+  cp -r rtl "$build/early_shadow_reset/rtl"
+  patch -s -d "$build/early_shadow_reset" -p1 < tests/cases/bench_faults/early_shadow_reset.patch
+  run_fault early_shadow_reset ring_tb \
+    "ring reset alone during a pending commit;ring reset taken at a single edge during a pending commit" \
+    $rtl "$build/early_shadow_reset/rtl/cnr_ring_node.sv" rtl/cnr_table_set.sv tests/unit/ring_tb.sv
 fi
 
 exit $status
