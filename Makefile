@@ -206,6 +206,7 @@ unit:
 	sh tests/unit/run_ring_input.sh
 	sh tests/unit/run_datapath.sh
 	sh tests/unit/run_pipeline_occupancy.sh
+	sh tests/unit/run_alternating_holds.sh
 
 # Everything CI runs, each step counted and timed, its log under $(CI_LOGS). The
 # RTL's steps need no layout, so they start beside synthesis. They run at a lower
@@ -267,14 +268,16 @@ VIEWS_PARTS = $(foreach mode,func shift,$(foreach tag,ss ff,$(VIEWS)/timing_$(mo
 views: finish
 	$(MAKE) --no-print-directory do-views
 
-do-views: $(VIEWS)/cnr_func.sdc $(VIEWS)/cnr_shift.sdc $(VIEWS)/cnr_ss.lib $(VIEWS)/cnr_ff.lib $(VIEWS)/cnr_timing.txt \
+do-views: $(VIEWS)/cnr_func.sdc $(VIEWS)/cnr_shift.sdc $(VIEWS)/cnr_ss.lib $(VIEWS)/cnr_ff.lib \
+		$(VIEWS)/cnr_ss_min.lib $(VIEWS)/cnr_ff_min.lib $(VIEWS)/cnr_timing.txt \
 		$(VIEWS)/cnr.gds $(VIEWS)/cnr_slow.spef $(VIEWS)/cnr_fast.spef
 	@for log in $(VIEWS_LOGS)/views_*.time; do echo "$$(basename $$log .time): $$(cat $$log)"; done
 
 # The views that the repository keeps, copied after a run that changed them
 keep-views: do-views
 	mkdir -p views
-	cp $(VIEWS)/cnr.lef $(VIEWS)/cnr_ss.lib $(VIEWS)/cnr_ff.lib $(VIEWS)/cnr_timing.txt views/
+	cp $(VIEWS)/cnr.lef $(VIEWS)/cnr_ss.lib $(VIEWS)/cnr_ff.lib $(VIEWS)/cnr_ss_min.lib $(VIEWS)/cnr_ff_min.lib \
+		$(VIEWS)/cnr_timing.txt views/
 
 $(VIEWS)/cnr.gds: $(RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
@@ -298,12 +301,13 @@ $(VIEWS)/cnr_%.sdc: $(VIEWS_DATABASE) flow/write_views.tcl $(VIEWS_CONSTRAINTS)
 	test -s $@ $(if $(filter func,$*),-a -s $(VIEWS)/cnr.v -a -s $(VIEWS)/cnr.lef)
 
 # Timing summary of one mode at one corner, each in a session that loads only
-# that corner. The func sessions write the Liberty models too.
+# that corner. The func sessions write the Liberty models too, the max model
+# from the latest paths and the min model from the earliest.
 $(VIEWS)/timing_func_%.txt: $(VIEWS)/cnr_func.sdc flow/write_timing_views.tcl
-	rm -f $@ $(VIEWS)/cnr_$*.lib
+	rm -f $@ $(VIEWS)/cnr_$*.lib $(VIEWS)/cnr_$*_min.lib
 	CNR_MODE=func CNR_CORNER=$(VIEW_CORNER_$*) $(call VIEWS_SESSION,views_func_$*) RUN_SCRIPT=flow/write_timing_views.tcl > /dev/null \
 		|| { tail -n 20 $(VIEWS_LOGS)/views_func_$*.log; exit 1; }
-	test -s $@ -a -s $(VIEWS)/cnr_$*.lib
+	test -s $@ -a -s $(VIEWS)/cnr_$*.lib -a -s $(VIEWS)/cnr_$*_min.lib
 
 $(VIEWS)/timing_shift_%.txt: $(VIEWS)/cnr_shift.sdc flow/write_timing_views.tcl
 	rm -f $@
@@ -312,6 +316,9 @@ $(VIEWS)/timing_shift_%.txt: $(VIEWS)/cnr_shift.sdc flow/write_timing_views.tcl
 	test -s $@
 
 $(VIEWS)/cnr_%.lib: $(VIEWS)/timing_func_%.txt
+	test -s $@
+
+$(VIEWS)/cnr_%_min.lib: $(VIEWS)/timing_func_%.txt
 	test -s $@
 
 $(VIEWS)/cnr_timing.txt: $(VIEWS_PARTS)
@@ -324,8 +331,9 @@ $(VIEWS)/cnr_timing.txt: $(VIEWS_PARTS)
 	  for part in $^; do echo; cat $$part; done; } > $@.tmp
 	mv $@.tmp $@
 
-# The LEF and each Liberty model read back as a top level reads them, and
-# the model's port timing held to the timing summary
+# The LEF and each corner's pair of Liberty models read back as a top level
+# reads them, the max model for setup and the min model for hold, and their
+# port timing held to the timing summary
 VIEW_LABEL_ss = SS
 VIEW_LABEL_ff = FF
 READ_VIEWS = CNR_VIEW_LEF=$(VIEWS)/cnr.lef CNR_VIEW_SUMMARY=$(VIEWS)/cnr_timing.txt \
@@ -338,18 +346,29 @@ check-views:
 	status=0; for tag in ss ff; do $(MAKE) --no-print-directory check-views-$$tag || status=1; done; exit $$status
 
 check-views-ss check-views-ff: check-views-%:
-	CNR_VIEW_CORNER=$(VIEW_LABEL_$*) CNR_VIEW_LIB=$(VIEWS)/cnr_$*.lib $(READ_VIEWS) > $(VIEWS)/read_views_$*.txt; \
+	CNR_VIEW_CORNER=$(VIEW_LABEL_$*) CNR_VIEW_LIB=$(VIEWS)/cnr_$*.lib CNR_VIEW_MIN_LIB=$(VIEWS)/cnr_$*_min.lib \
+		$(READ_VIEWS) > $(VIEWS)/read_views_$*.txt; \
 		status=$$?; cat $(VIEWS)/read_views_$*.txt; test $$status -eq 0
 	grep -q '^VIEWS READ BACK PASS' $(VIEWS)/read_views_$*.txt
 
-# A model without the setup arc of s_axis_tvalid, which the read-back must reject
+# Two bad models at SS, which the read-back must reject: a max model without
+# the setup arc of s_axis_tvalid, and a min model whose clock-to-output arc
+# of s_axis_tready is 30 ps late, which must fail on that port's hold alone
 check-views-bad:
 	mkdir -p $(VIEWS)/bad
 	python3 tests/cases/views_bad/drop_arc.py --lib $(VIEWS)/cnr_ss.lib --pin s_axis_tvalid --type setup_rising \
 		--out $(VIEWS)/bad/cnr_ss.lib
-	! CNR_VIEW_CORNER=SS CNR_VIEW_LIB=$(VIEWS)/bad/cnr_ss.lib $(READ_VIEWS) > $(VIEWS)/bad/read_views.txt
+	! CNR_VIEW_CORNER=SS CNR_VIEW_LIB=$(VIEWS)/bad/cnr_ss.lib CNR_VIEW_MIN_LIB=$(VIEWS)/cnr_ss_min.lib \
+		$(READ_VIEWS) > $(VIEWS)/bad/read_views.txt
 	cat $(VIEWS)/bad/read_views.txt
 	grep -q '^FAIL s_axis_in/setup_arcs ' $(VIEWS)/bad/read_views.txt
+	python3 tests/cases/views_bad/shift_arc.py --lib $(VIEWS)/cnr_ss_min.lib --pin s_axis_tready --type rising_edge \
+		--delay 30 --out $(VIEWS)/bad/cnr_ss_min.lib
+	! CNR_VIEW_CORNER=SS CNR_VIEW_LIB=$(VIEWS)/cnr_ss.lib CNR_VIEW_MIN_LIB=$(VIEWS)/bad/cnr_ss_min.lib \
+		$(READ_VIEWS) > $(VIEWS)/bad/read_views_min.txt
+	cat $(VIEWS)/bad/read_views_min.txt
+	grep -q '^FAIL s_axis_tready/hold_slack ' $(VIEWS)/bad/read_views_min.txt
+	grep -q '^PASS s_axis_tready/setup_slack ' $(VIEWS)/bad/read_views_min.txt
 
 # Own sign-off scripts, on the routed database: scan shift through every
 # chain, four-state reset, clock insertion and skew, final floorplan. Each

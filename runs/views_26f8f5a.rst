@@ -113,3 +113,105 @@ The LEF was read but not placed or routed in a top. No flat timing of a top
 with ``cnr.v`` and the SPEF was run, so the advice to sign off port timing
 flat rests on the differences above, not on such a run. The shift mode has
 no model. These views are those of a database that is not signed off.
+
+Min models and the clock-to-output tables
+-----------------------------------------
+
+The views were written again from the same database with the scripts of
+commit b6820e9, and read back::
+
+    make build/flow/views/cnr_func.sdc WORK_HOME=build/flow VIEWS_ORIGIN="the first full pass (RTL 26f8f5a, flow e4f04e4)"
+    make build/flow/views/cnr_shift.sdc WORK_HOME=build/flow VIEWS_ORIGIN="the first full pass (RTL 26f8f5a, flow e4f04e4)"
+    make -j 2 do-views WORK_HOME=build/flow VIEWS_ORIGIN="the first full pass (RTL 26f8f5a, flow e4f04e4)"
+    make check-views
+    make check-views-bad
+
+The two SDC sessions ran one after the other first, because side by side
+they take about 7 GiB (3.7 and 3.2 GiB), more than this run was allowed beside
+a detailed route. do-views then ran the four timing sessions two at a time,
+each at 2.0 GiB, in 6.9 to 7.2 min for func and about 6 min for shift. The
+SDCs, the LEF and the timing summary came out byte for byte as before. A first try stopped in both func sessions with
+``m_axis_tlast has a cell_rise table but no rise arrival in the block``,
+because the output arrivals were read after write_timing_model, which leaves
+them to be found again. They are now read before it.
+
+The setup offset of the output tables was found in an OpenSTA session on the
+same database at SS, set up as the func session is (flat SDC without the
+clock ports' drivers, SPEF, derates off), whose commands are not kept. The model that it wrote was the
+same as ``cnr_ss.lib``. With the 4 fF taken off the outputs and the SPEF read
+again (a load changed after the SPEF is timed wrongly until then),
+the latest arrival at ``m_axis_tdata[0]`` fell from 465.83 to 453.85 ps, and
+every value of its clock-to-output tables fell by the same 12.0 ps (rise
+469.48 to 457.50 ps at 1.44 fF). write_timing_model therefore builds each
+table from the port's latest arrival, which already holds the SDC's load,
+plus the driver's delay from the port wire alone up to the table's load, so
+the 4 fF is counted twice. The gap is the output driver's delay for 4 fF,
+which is why it was 3 to 11 ps and followed the drive strength. The
+unloaded model read 465.5 ps at the top's 4.24 fF, against the block's
+465.8 ps.
+
+The session now moves each table, rise and fall, so that it reads the
+block's own arrival at 4 fF plus the model's pin capacitance, and writes it
+twice: from the latest arrivals as ``cnr_ss.lib`` and from the earliest as
+``cnr_ss_min.lib`` (likewise at FF). Its log gives the moves::
+
+    cnr_ss.lib: 152 clock-to-output tables moved by -12.1 to -6.0 ps
+    cnr_ss_min.lib: 152 clock-to-output tables moved by -269.6 to -15.2 ps
+    cnr_ff.lib: 152 clock-to-output tables moved by -5.6 to -3.0 ps
+    cnr_ff_min.lib: 152 clock-to-output tables moved by -146.9 to -7.8 ps
+
+Nothing else in the max models changed (152 values lines at each corner).
+The read-back now reads each corner's max model with ``-max`` and its min
+model with ``-min``, and passes at both corners:
+
+============== =============== =============== =============== ===============
+Group          Setup at SS     Hold at SS      Setup at FF     Hold at FF
+============== =============== =============== =============== ===============
+s_axis inputs  359.8 / 359.8   59.4 / 59.3     458.0 / 458.0   21.0 / 21.0
+m_axis_tready  114.4 / 114.3   88.9 / 88.9     299.4 / 299.4   43.4 / 43.4
+ring_in        4833.6 / 4833.6 60.3 / 60.4     4900.1 / 4900.1 26.4 / 26.4
+s_axis_tready  77.3 / 77.3     200.7 / 200.7   281.7 / 281.7   105.3 / 105.3
+m_axis outputs 134.6 / 134.6   128.0 / 128.0   275.0 / 275.0   63.4 / 63.4
+ring_out       4708.6 / 4708.6 105.0 / 104.9   4849.7 / 4849.8 49.6 / 49.6
+============== =============== =============== =============== ===============
+
+As in the first table, each entry is the top's worst slack and then the
+block's nominal one, in ps. The output groups moved as follows (top less
+block, before and now):
+
+============== ================ ================ ================ ================
+Output group   Setup at SS      Hold at SS       Setup at FF      Hold at FF
+============== ================ ================ ================ ================
+s_axis_tready  -10.8 / -0.0     +257.3 / -0.0    -5.6 / -0.0      +146.9 / -0.0
+m_axis outputs -10.1 / +0.0     +26.8 / -0.0     -5.4 / -0.0      +13.3 / -0.0
+ring_out       -7.8 / +0.0      +20.5 / +0.1     -4.6 / -0.1      +10.8 / -0.0
+scan_out[7:0]  -7.2 / -0.0      +26.8 / -0.0     -3.2 / -0.0      +13.0 / -0.0
+scan_out[8]    -6.0 / -0.0      +15.6 / +0.0     -3.1 / -0.0      +8.0 / +0.0
+============== ================ ================ ================ ================
+
+The input groups and the scan inputs did not change. ``make check-views-bad``
+fails as it should on both bad models::
+
+    FAIL model/min_pairing 3865 lines against 3855, 2986 differ outside 152 and 152 clock-to-output tables
+    FAIL s_axis_in/setup_arcs 32 setup arcs, -155.4 to -110.9 ps, 33 ports timed in the block
+    FAIL s_axis_tready/hold_slack top 230.7 ps, block 200.7 ps nominal, difference +30.0 ps (at most 1.0)
+
+The new order check was run once by hand on a min model with
+``s_axis_tready`` 300 ps late, and failed
+(``FAIL s_axis_tready/output_order ... -59.7 to -41.2 ps``). A min model
+without the clock-to-output arc of ``m_axis_tvalid`` fails only on
+``model/min_pairing``, because OpenSTA then takes the max model's arc
+(warning STA-1111), so the min arcs are counted by that check.
+``views_readback`` is taken off signoff/pending.
+
+Not checked. The tables are exact at 4 fF only. Away from it they keep the
+driver's slope and leave out the port wire's resistance. In the same
+exploratory session, with 11.28 fF on the outputs and the SPEF read again,
+the SS models read 0.3 to 0.4 ps early on ``m_axis_tdata[0]`` and
+``s_axis_tready`` and 1.2 to 1.6 ps early on ``ring_out_valid``, which has
+4.5 fF of port wire. No other load or port and no FF figure was compared.
+The min models keep the output transitions of the latest paths. The copies
+in ``views/`` were not rewritten, and sign-off's ``rebuilt`` list
+(signoff/cnr.toml) does not yet name the min models, so the next
+``make keep-views`` has to be followed by two entries there. Flat timing of
+a top was still not run.

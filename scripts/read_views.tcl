@@ -1,5 +1,6 @@
-# The LEF and one Liberty model of cnr read back as a top level reads them, against the timing summary.
-# CNR_VIEW_LEF, CNR_VIEW_LIB and CNR_VIEW_SUMMARY name the views, CNR_VIEW_CORNER is SS or FF, CNR_TOP_NETLIST the top.
+# The LEF and one corner's max and min Liberty models of cnr read back as a top level reads them, against the timing summary.
+# CNR_VIEW_LEF, CNR_VIEW_LIB (max), CNR_VIEW_MIN_LIB and CNR_VIEW_SUMMARY name the views, CNR_VIEW_CORNER is SS or FF,
+# CNR_TOP_NETLIST the top.
 
 set corner $::env(CNR_VIEW_CORNER)
 set tolerance 1.0
@@ -47,7 +48,8 @@ foreach vt {L R SL} {
   read_lef $lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $::env(CNR_VIEW_LEF)
-read_liberty $::env(CNR_VIEW_LIB)
+read_liberty -max $::env(CNR_VIEW_LIB)
+read_liberty -min $::env(CNR_VIEW_MIN_LIB)
 read_verilog $::env(CNR_TOP_NETLIST)
 link_design cnr_top
 
@@ -88,16 +90,53 @@ foreach box [$master getObstructions] {
 verdict lef/obstructions [expr {![dict exists $obstructed M9] && [dict exists $obstructed M1] && [dict exists $obstructed M8]}] \
   "on [lsort [dict keys $obstructed]]"
 
-# Arcs of the model, by the block pin they end at
+# The min model is the max model with only its clock-to-output values moved
+proc model_outline {file} {
+  set source [open $file]
+  set text [read $source]
+  close $source
+  set kept {}
+  set kind ""
+  set table ""
+  set tables 0
+  foreach line [split $text \n] {
+    if {[regexp {^(/\*|library \()} $line]} {
+      continue
+    }
+    regexp {^\s+timing_type : (\S+);$} $line -> kind
+    regexp {^\s+(\w+)\(\S*\) \{$} $line -> table
+    if {$kind eq "rising_edge" && $table in {cell_rise cell_fall} && [regexp {^\s+values\(} $line]} {
+      set line "$table values"
+      incr tables
+    }
+    lappend kept $line
+  }
+  return [list $kept $tables]
+}
+lassign [model_outline $::env(CNR_VIEW_LIB)] max_outline max_tables
+lassign [model_outline $::env(CNR_VIEW_MIN_LIB)] min_outline min_tables
+set differing [llength [lmap max_line $max_outline min_line $min_outline {expr {$max_line eq $min_line ? [continue] : 1}}]]
+verdict model/min_pairing [expr {$differing == 0 && $max_tables == $min_tables && $max_tables > 0}] \
+  "[llength $min_outline] lines against [llength $max_outline], $differing differ outside $min_tables and $max_tables clock-to-output tables"
+
+# Arcs of the models, by the block pin they end at. A clock-to-output arc
+# reads the max model for the late delays and the min model for the early ones.
 set inst [get_cells u_cnr]
 set arcs {}
-foreach edge [concat {*}[get_timing_edges -of_objects $inst]] {
+set edges [concat {*}[get_timing_edges -of_objects $inst]]
+foreach edge $edges {
   set role [$edge role]
   set kind [dict get {setup setup hold hold {Reg Clk to Q} output} $role]
-  set pin [$edge to_pin]
-  dict lappend arcs [get_property $pin lib_pin_name] [list $kind [get_full_name [$edge from_pin]] [get_property $edge delay_max_rise]]
+  set name [get_property [$edge to_pin] lib_pin_name]
+  set from [get_full_name [$edge from_pin]]
+  dict lappend arcs $name [list $kind $from [get_property $edge delay_max_rise]]
+  if {$kind eq "output"} {
+    dict lappend arcs $name [list output_min $from [get_property $edge delay_min_rise]]
+    dict lappend arcs $name [list output_order $from [expr {[get_property $edge delay_max_rise] - [get_property $edge delay_min_rise]}] \
+      [expr {[get_property $edge delay_max_fall] - [get_property $edge delay_min_fall]}]]
+  }
 }
-puts "model arcs: [dict size $arcs] pins, [llength [concat {*}[dict values $arcs]]] arcs"
+puts "model arcs: [dict size $arcs] pins, [llength $edges] arcs"
 
 # Top constraints. Each budget counts from the clock arrival at its reference
 # register, which the model leaves inside, so the top adds it to the budget.
@@ -174,14 +213,14 @@ foreach {group names} $patterns {
   verdict $group/ports [expr {[llength $ports] == [dict get $expected ports]}] \
     "[llength $ports] ports at the top, [dict get $expected ports] in the summary"
 
-  set values {setup {} hold {} output {}}
+  set values {setup {} hold {} output {} output_min {} output_order {}}
   set setup_worst ""
   set hold_worst ""
   foreach port $ports {
     set name [get_full_name $port]
     if {[dict exists $arcs $name]} {
       foreach arc [dict get $arcs $name] {
-        dict lappend values [lindex $arc 0] [lindex $arc 2]
+        dict lappend values [lindex $arc 0] {*}[lrange $arc 2 end]
       }
     }
     set setup [port_slack $port $direction max]
@@ -203,6 +242,18 @@ foreach {group names} $patterns {
     set range [expr {[llength $found] ? [format ", %.1f to %.1f ps" [lindex $found 0] [lindex $found end]] : ""}]
     verdict $group/${kind}_arcs [expr {[llength $found] == [dict get $expected $timed]}] \
       "[llength $found] $kind arcs$range, [dict get $expected $timed] ports timed in the block"
+  }
+  # OpenSTA takes the max model's arc where the min model has none (STA-1111),
+  # so the min arcs are counted by model/min_pairing
+  if {$direction eq "output"} {
+    set early [lsort -real [dict get $values output_min]]
+    set gaps [lsort -real [dict get $values output_order]]
+    set range none
+    if {[llength $gaps]} {
+      set range [format "%.1f to %.1f ps, min arcs %.1f to %.1f ps" [lindex $gaps 0] [lindex $gaps end] [lindex $early 0] [lindex $early end]]
+    }
+    verdict $group/output_order [expr {[llength $gaps] > 0 && [lindex $gaps 0] >= 0}] \
+      "max less min arc, rise and fall, $range"
   }
 
   # The model turns an asynchronous bound into an ordinary setup arc, so only its arcs are compared

@@ -133,5 +133,13 @@ committed = "views/cnr_ff.lib"
 built = "build/flow/views/cnr_ff.lib"
 
 [[rebuilt]]
+committed = "views/cnr_ss_min.lib"
+built = "build/flow/views/cnr_ss_min.lib"
+
+[[rebuilt]]
+committed = "views/cnr_ff_min.lib"
+built = "build/flow/views/cnr_ff_min.lib"
+
+[[rebuilt]]
 committed = "views/cnr_timing.txt"
 built = "build/flow/views/cnr_timing.txt"
