@@ -22,3 +22,4 @@ second_pass_84ea1db,84ea1db,global route (hook off),-32.5,,-73.5,0,,,,second_pas
 third_pass_fd72edf,84ea1db,global route (repaired then routed again from scratch),-150.1,-657.0,-207.6,,,150140,,third_pass_84ea1db.rst
 third_pass_d1abf6a,84ea1db,global route (hook's repair on first routes),5.6,,,0,,150446,,third_pass_84ea1db.rst
 third_pass_28b4fa2,84ea1db,global route (hook legalises only new and resized cells),5.6,0.0,-25.6,0,,150446,,third_pass_84ea1db.rst
+third_pass_2ca9f8a,84ea1db,detailed route (from the global route of 28b4fa2; STA on extracted wires),16.4,0.0,-19.2,,0,150446,,third_pass_84ea1db.rst

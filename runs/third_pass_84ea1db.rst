@@ -1,4 +1,4 @@
-Third pass, clock tree and global routing
+Third pass, clock tree to detailed routing
 ==========================================
 
 RTL of commit 84ea1db, synthesis, floorplan and placement of the second
@@ -7,7 +7,8 @@ from the clock tree on. The pass took the two causes that the second pass
 left at global routing, the late gated registers and the delay unit's
 readers, and changed the global-route hook after each attempt. With the
 last hook (28b4fa2) global routing met setup and missed hold by 25.6 ps on
-203 endpoints, by estimate. The pass has not been routed.
+203 endpoints, by estimate. Detailed routing then ran from that global
+route, and took longer than on the first pass for the same memory.
 
 Clock tree
 ----------
@@ -135,6 +136,75 @@ left to the ECO stage, and the SRAM write data inputs show that the tree's
 hold repair on placement estimates falls about 25 ps short there once the
 SRAM clock pins are routed.
 
+Detailed routing
+----------------
+
+``make route`` ran from the global route of 28b4fa2 (stamps of synthesis to
+global routing kept, so only detailed routing ran) with 8 threads, started
+at 07:43 on a machine with 47 GB of memory and the 24 GB swap file. Each
+iteration of the router against the first full pass, from the router's own
+DRT-0199 and DRT-0267 lines:
+
+========== ============== ============ ============ ============== ==============
+Iteration  Violations     Time         CPU time     Violations     Time
+           after (third)  (third)      (third)      after (first)  (first)
+========== ============== ============ ============ ============== ==============
+0          35,062         1 h 17 min   9 h 54 min   39,573         52 min
+1          4,057          1 h 53 min   14 h 30 min  4,506          56 min
+2          2,503          1 h 12 min   9 h 14 min   2,774          30 min
+3          140            35 min       4 h 30 min   53             11 min
+4          6              5 min        19 min       12             1 min
+========== ============== ============ ============ ============== ==============
+
+The router's peak (DRT-0267) was 47.7 GB after the first iteration, and its
+resident size reached 48.6 GB, so up to 9 GB of it sat in swap. The CPU
+times show that the router was not waiting on swap: it kept 7.7 of its 8
+threads busy in the first iteration, and swap traffic was near zero when
+sampled (vmstat). It did twice the first pass's work for fewer violations.
+This pass has 150,446 cells against 139,216, and about 12,500 of the added
+hold buffers stand in front of scan inputs, packed beside the flops whose
+pins they feed, which crowds the pin access that the router repairs in
+each iteration. That reading is not yet shown by a run.
+
+Global routing of the second and third passes moved wire off M2, but the
+router's memory did not fall: it grows through the first iteration (13.9 GB
+at 10%, 46 GB at its end) and then stays. The region queries hold
+3,187,029 M1 and 5,171,033 V1 shapes, most of them the grid's M1 to M2 via
+arrays along every rail, but these are read before routing starts, so they
+do not explain the growth. Its cause is not known.
+
+The routes moved up as global routing planned. Of 941,972 um of wire
+after the fourth iteration, 70% lies on M2 to M4 (172,162, 265,283 and
+226,142 um), 118,174 um on M5, 138,429 um on M6 and 21,780 um on M7. The
+first pass had 888,839 um, 89% of it on M2 to M4 and 2,488 um on M7. So
+the layer split changed as intended but did not shorten the route.
+
+Iterations 5 to 7 (guide and stubborn tiles) took the last violations
+from 6 to 0 in 10 minutes. The router ended with no violation after
+5 h 11 min and 39 h 16 min of CPU time (DRT-0267), and the antenna check
+after it found 0 pin violations, at 55% utilization (33,789 um2 of cells).
+With pin access, the stage ran from 07:43 to 13:12. It wrote 5_2_route.odb,
+which the flow then fills.
+
+The filled database (5_route.odb) was extracted once in a session of its
+own (flow/extract.tcl, the platform's rules, 2 minutes) and timed in an
+STA session with func constraints, propagated clocks and the SPEF read for
+the slow and the fast corner, as the ECO stage reads it. This is not the
+sign-off run, but on the first pass the same extraction gave sign-off's
+figures exactly::
+
+    worst slack max 16.4          (u_upsampler.exp_value[22], SS)
+    tns max 0.0
+    worst slack min -19.2         (u_delay.u_guide_reader.slots[122]/D, FF)
+    setup endpoints failing: 0
+    hold endpoints failing: 150
+    slew/cap report lines: 27     (worst place11814/A, 372.4 ps against 320)
+
+Setup is met by 16.4 ps on the routed wires, 10.8 ps better than the
+global routes' estimate. Hold misses by up to 19.2 ps on 150 endpoints, the
+guide and anchor readers' slot inputs first, and 21 pins break the
+slew limit by up to 52 ps. These are what the ECO stage is for.
+
 Stages
 ------
 
@@ -148,15 +218,19 @@ global routing, first routes  8 min               no overflow, 1,197,159 um
 hook, repair and incremental  10 min              28b4fa2
 routing
 global routing stage in all   38 min  4.6 GB      28b4fa2, 7 threads
+pin access for detailed       15 min  4.6 GB      8 threads
+routing
+detailed routing, iterations  5 h 11  47.7 GB     8 threads, up to 9 GB in swap,
+0 to 7                        min                 0 violations
 ============================= ======= =========== ==============================
 
 Not run
 -------
 
-Detailed routing, the final report and make signoff did not run. Global
-routing reached setup met and hold nearly met only with the last hook, too
-late for a detailed route (about 2.5 hours and 45 GB on the first pass) to
-end in the time that this work had. The tree-stage figures come from
-placement parasitics and the tree builder's M5 wire model, not from routed
-wires. The readers' select lines still cross the SRAM channels, and the
-clock skew cap is still missed.
+The final report, the ECO stage and make signoff did not run on this pass,
+because detailed routing ended too late for them in the time that this
+work had. Power, drop, DRC, LVS and the own checks have not been read on
+the routed database. Its routed database is the ECO stage's next input. The tree-stage
+figures come from placement parasitics and the tree builder's M5 wire
+model, not from routed wires. The readers' select lines still cross the
+SRAM channels, and the clock skew cap is still missed.

@@ -44,8 +44,13 @@ registers in with the rest, grouped the gate copies by bisection, moved the
 scan input hold chains to the tree's hook, and made the global-route hook
 legalise only the cells that its repair adds or resizes. At global routing
 (28b4fa2, estimate from the global routes) setup is met (+5.6 ps) and hold
-misses by 25.6 ps on 203 endpoints. It has not been routed yet. signoff/pending
-lists every miss with its figure and cause.
+misses by 25.6 ps on 203 endpoints. Detailed routing from that global
+route ended with no violation after 5 h 11 min (peak 47.7 GB, with the
+swap file). On its extracted wires, by an STA session and not by
+sign-off, setup is met (+16.4 ps) and hold misses by 19.2 ps on 150
+endpoints, with 21 slew misses. No final report, ECO or `make
+signoff` has run on it yet.
+signoff/pending lists every miss with its figure and cause.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,8 +59,8 @@ lists every miss with its figure and cause.
 | Line and branch coverage | 90% each | passes, 3 of 3 items | .ci/run on a clean clone of 5c9b2aa, step signoff-design |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; one survivor (tb/README.rst) | signoff --only bench,mutants at 4a22dd8 |
 | Filter latency, window SRAM read to sample | 28 cycles | 26 | run_pipeline_occupancy.sh at 4a22dd8 (RTL 84ea1db) |
-| Worst setup slack, SS, func | 0 or better | -22.9 ps, 31 endpoints; +5.6 ps at global routing of the third pass | first full pass, signoff slack; third pass: STA on 5_1_grt.odb of 28b4fa2, global-route parasitics |
-| Worst hold slack | 0 or better | -12.5 ps at FF, 36 endpoints; -25.6 ps on 203 endpoints at global routing of the third pass | same |
+| Worst setup slack, SS, func | 0 or better | -22.9 ps, 31 endpoints; +16.4 ps routed on the third pass | first full pass, signoff slack; third pass: STA session on the extracted 5_route.odb routed at 2ca9f8a |
+| Worst hold slack | 0 or better | -12.5 ps at FF, 36 endpoints; -19.2 ps on 150 endpoints routed on the third pass | same |
 | Slew, capacitance | Liberty's and the SDC's | scan_en at 48 clock gate SE pins, 410 ps against 320 | first full pass, signoff electrical |
 | Clock pin slew at TT | 60 ps | 77 ps on 15 pins | first full pass, signoff clocks |
 | clk insertion delay at SS | 350 ps at most | 368.8 ps routed; 338.9 ps at the tree stage of the third pass | first pass: make check-clock-tree on extracted wires; third pass: M5 clock wire model, register pins, 4_cts.odb of d1abf6a |
@@ -94,11 +99,17 @@ lists every miss with its figure and cause.
 - ECO stage (flow/eco.tcl, CNR_ECO=1). Its second trial on the first pass's
   routed database reached detailed routing and was stopped at 20% of the
   router's first pass, at 40 GB, to keep memory for the flow beside it. It
-  has not run to the end, and it stays off by default.
-- Detailed routing took 2 h 32 min and 45.6 GB on the first pass, which this
-  machine carried only with a swap file. Global routing of the second pass
-  moved wire off M2 (demand 493,673 to 314,859 tracks) and onto M5 to M7,
-  which should shorten detailed routing; its memory is not yet measured.
+  now keeps margins of its own (slew and capacitance 10%, setup 3 ps, hold
+  6 ps), since its extraction read the same figures as sign-off. It has not
+  run to the end, and it stays off by default.
+- Detailed routing memory and time. It took 2 h 32 min and 45.6 GB on the
+  first pass. On the third pass, whose global routing moved wire off M2,
+  the router peaked at 47.7 GB (up to 9 GB in the swap file) and its first
+  three iterations took 4 h 22 min, against 2 h 18 min, at about twice the
+  first pass's CPU time for fewer violations. It ended with no violation
+  after 5 h 11 min (runs/third_pass_84ea1db.rst, section Detailed
+  routing). Its memory grows through the first iteration,
+  for a reason not yet known, so it does not fit the machine without swap.
 - rtl. The check failed in the first pass's sign-off run while another
   eight-thread session ran beside it, and passed alone on the same files. The
   next full run on a quiet machine decides.
@@ -110,12 +121,19 @@ lists every miss with its figure and cause.
   lane, in synthesis, the floorplan and timing-driven global placement
   (runs/ci_steps.rst).
 - Hand-off views. They are written from the first full pass, which is not
-  signed off. The Liberty models are nominal, since write_timing_model
-  leaves the OCV derates out, and each output has one clock-to-output table
-  from its latest path. The read-back matches every input to the block but
-  reads hold at the outputs up to 257 ps too good (s_axis_tready), so port
+  signed off. Each corner has a max model for setup and a min model for
+  hold, and the clock-to-output tables are set to the block's own arrivals
+  at 4 fF (runs/views_26f8f5a.rst). Read back as a top reads them, every
+  port group agrees with the block within 0.1 ps at SS and FF. The models
+  are nominal, since write_timing_model leaves the OCV derates out, so port
   timing at the top is to be signed off flat on the netlist and the SPEF
   (doc/integration.rst, section Hand-off views).
+- Design review. The second review of the architecture changes
+  (doc/design_review.rst) found two faults in the documents, now corrected
+  (the ring reset's shortest pulse and the order of releasing both resets
+  at power-on), and the skew budget, which stays open with the clock tree.
+  A sticky mismatch flag and a stretched ring reset would need RTL changes
+  and are not made.
 - One mutant survives (tb/README.rst). It changes only how many beats are
   taken under back-pressure, which the specification leaves open, and no
   test from the specification can kill it.
@@ -171,10 +189,11 @@ about five hours on eight threads and needs about 46 GB of memory in
 detailed routing. `make views` writes the hand-off views
 (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the timing summary)
 into build/flow/views, and `make signoff` writes them before its steps.
-The LEF, both Liberty models and the timing summary are also kept in views/,
+Each corner has a max Liberty model for setup and a min model for hold.
+The LEF, the models and the timing summary are also kept in views/,
 written from the first full pass, which is not signed off
-(runs/views_26f8f5a.rst). `make check-views` reads the LEF and each model
-back in a top and holds them to the summary. The block is flat, so the flat
+(runs/views_26f8f5a.rst). `make check-views` reads the LEF and each pair
+of models back in a top and holds them to the summary. The block is flat, so the flat
 timing script of a hierarchy does not apply to it.
 
 ## Layout of the repository
