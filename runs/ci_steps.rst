@@ -108,3 +108,33 @@ floorplan, and global placement with its timing-driven repair. These are
 the flow's settings, which CI does not change. Neither run was made on a
 quiet machine with all 15 cores, as CI has them, so the CI figure there is
 not measured.
+
+On a quiet machine
+------------------
+
+``.ci/run`` on a clean clone of 358fd38, alone on the machine with its 15
+cores (``NUM_CORES`` at its default of 8 for the flow lane), passed with
+``9 passed, 0 failed`` and took 1,990 s. Times in seconds, from its log:
+
+================== ======== ============
+Step               Lane     358fd38
+================== ======== ============
+synth              flow     559
+floorplan          flow     190
+place              flow     944
+check-place-func   flow     297
+check-place-shift  flow     55
+check-floorplan    flow     11
+early              flow     213
+signoff-design     RTL      501
+unit               RTL      351
+CI, start to end            1,990
+================== ======== ============
+
+The RTL lane ended at 501 s, so CI is the flow lane: synthesis (1_2_yosys
+470 s, one thread), global placement (3_3_place_gp 608 s at 1.9 cores on
+average, with two timing-driven iterations that each run repair_design; the
+log gives no time for each part), resizing and
+detailed placement (122 and 139 s), and check-place-func (297 s). More
+threads would not shorten them, since none of these keeps two cores busy.
+CI is 13 minutes over its aim.

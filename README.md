@@ -116,10 +116,12 @@ signoff/pending lists every miss with its figure and cause.
 - Cell count. 132,936 synthesized cells against the requirement of about
   50,000, within the locked plan of 135,000. doc/unit_cells.rst shows where
   they go (the filter lanes 39,784, the upsampler 19,846).
-- CI took 2,421 s on four cores (.ci/run on a clean clone of 5c9b2aa, 9
-  passed, 0 failed) against the 20-minute aim. Nearly all of it is the flow
-  lane, in synthesis, the floorplan and timing-driven global placement
-  (runs/ci_steps.rst).
+- CI took 1,990 s alone on the machine (.ci/run on a clean clone of
+  358fd38, 9 passed, 0 failed) against the 20-minute aim. The RTL lane ends
+  at 501 s; the rest is the flow lane, in synthesis (470 s on one thread),
+  timing-driven global placement (608 s) and check-place-func (297 s), none
+  of which keeps two cores busy (runs/ci_steps.rst, section On a quiet
+  machine).
 - Hand-off views. They are written from the first full pass, which is not
   signed off. Each corner has a max model for setup and a min model for
   hold, and the clock-to-output tables are set to the block's own arrivals
