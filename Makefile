@@ -94,9 +94,22 @@ cts: place
 grt: cts
 	$(call stage,grt,$(STAMPS)/cts,$(ROUTE_INPUTS),$(ORFS) clean_route do-grt POST_GLOBAL_ROUTE_TCL=$(abspath flow/grt_finish.tcl))
 
+# Detailed routing runs on ROUTE_CORES threads, with jemalloc in place of the
+# C library's allocator. The router's memory rises through each group of
+# workers and falls when the group ends. With the C library's allocator it
+# did not fall, and the router held 46 GB from its first iteration on (third
+# pass, 8 threads). With jemalloc it falls to 5 to 11 GB between groups, and
+# the first iteration took 38 minutes at 14 threads against 77 at 8, with the
+# same 35,062 violations; the peak within a group stays at 46 GB (fourth
+# pass). The ECO stage's router runs the same way. The thread count is part
+# of the stage's inputs.
+ROUTE_CORES ?= 14
+JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 route: grt
-	$(call stage,route,$(STAMPS)/grt,,rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.* \
-		&& $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) not found (Debian package libjemalloc2)"; exit 1; }
+	$(call stage,route,$(STAMPS)/grt,<(echo ROUTE_CORES=$(ROUTE_CORES) LD_PRELOAD=$(JEMALLOC)),rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.* \
+		&& LD_PRELOAD=$(JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route \
+		&& $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # ECO on the routed database: what the extracted wires show of slew,
 # capacitance, setup and hold is repaired, and the changed nets are routed
@@ -107,12 +120,12 @@ ifeq ($(CNR_ECO),1)
 ECO_COMMANDS = CNR_EXTRACT_ODB=$(RESULTS)/5_route.odb CNR_EXTRACT_SPEF=$(RESULTS)/5_4_eco_before.spef \
 		$(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract > /dev/null \
 	&& test -f $(RESULTS)/5_4_eco_before.spef \
-	&& $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	&& LD_PRELOAD=$(JEMALLOC) $(ORFS) run NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
 else
 ECO_COMMANDS = cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb && cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
 endif
 eco: route
-	$(call stage,eco,$(STAMPS)/route,$(ECO_INPUTS) <(echo CNR_ECO=$(CNR_ECO)),rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_4_eco_before.spef \
+	$(call stage,eco,$(STAMPS)/route,$(ECO_INPUTS) <(echo CNR_ECO=$(CNR_ECO) ROUTE_CORES=$(ROUTE_CORES) LD_PRELOAD=$(JEMALLOC)),rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_4_eco_before.spef \
 		&& $(ECO_COMMANDS) && test -f $(RESULTS)/5_4_eco.odb)
 
 # Final report with extraction and drop analysis, then the merged GDS. The

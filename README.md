@@ -145,7 +145,9 @@ signoff/pending lists every miss with its figure and cause.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), KLayout, Icarus
-Verilog, Verilator 5, and Python 3 with NumPy.
+Verilog, Verilator 5, Python 3 with NumPy, and jemalloc (Debian package
+libjemalloc2), which detailed routing and the ECO stage load in place of the
+C library's allocator.
 
 ## Test
 
@@ -161,22 +163,21 @@ folder's ci/ (build/flow-ci/ci under .ci/run).
 
 | Step | Lane | What it runs | Time (s) |
 |---|---|---|---|
-| synth | flow | Yosys synthesis of the full design | 635 |
-| floorplan | flow | outline, pins, macros, taps, power grid | 221 |
-| place | flow | global placement with scan stitching, resizing, detailed placement | 1,175 |
-| check-place-func | flow | constraints in func mode, macros, legal placement, supply pins, grid, slack | 390 |
-| check-place-shift | flow | constraints in shift mode | 63 |
-| check-floorplan | flow | floorplan and scan targets on the placed database | 14 |
-| early | flow | `signoff run --early` on the placed database | 309 |
-| signoff-design | RTL | `signoff run signoff/cnr.toml --only lock,design,bench,coverage,mutants` | 711 |
-| unit | RTL | model self-checks and the unit testbenches | 217 |
+| synth | flow | Yosys synthesis of the full design | 559 |
+| floorplan | flow | outline, pins, macros, taps, power grid | 190 |
+| place | flow | global placement with scan stitching, resizing, detailed placement | 944 |
+| check-place-func | flow | constraints in func mode, macros, legal placement, supply pins, grid, slack | 297 |
+| check-place-shift | flow | constraints in shift mode | 55 |
+| check-floorplan | flow | floorplan and scan targets on the placed database | 11 |
+| early | flow | `signoff run --early` on the placed database | 213 |
+| signoff-design | RTL | `signoff run signoff/cnr.toml --only lock,design,bench,coverage,mutants` | 501 |
+| unit | RTL | model self-checks and the unit testbenches | 351 |
 
-The times come from `.ci/run` on a clean clone of 5c9b2aa with NUM_CORES=4
-and an empty home, while a global routing of ten threads ran on the same
-machine. It took 2,421 s and ended with `9 passed, 0 failed`. The lock check
-reads N/A in a clone, which has no locked copy beside it. runs/ci_steps.rst
-has the earlier runs and why CI still places to the end of detailed
-placement.
+The times come from `.ci/run` on a clean clone of 358fd38, alone on the
+machine, with NUM_CORES at its default of 8 and an empty home. It took
+1,990 s and ended with `9 passed, 0 failed`. The lock check reads N/A in a
+clone, which has no locked copy beside it. runs/ci_steps.rst has the earlier
+runs and why CI still places to the end of detailed placement.
 
     make signoff
 
