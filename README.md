@@ -8,9 +8,10 @@ and a blend, and sends the result out with the original luma. It is one flat
 ASAP7 macro, `cnr`, clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with
 six SRAM macros, and it is placed twice on the ISP.
 
-![Routed layout of cnr, routing layers M2 to M7](runs/layout_26f8f5a.png)
+![Routed layout of cnr, routing layers M2 to M7](runs/layout_84ea1db.png)
 
-The picture is the routed first full pass (RTL 26f8f5a). The six SRAMs
+The picture is the routed fourth pass (RTL 84ea1db, flow 3b0186d, from its
+6_final.gds). The six SRAMs
 stand on the south edge, the stream enters on the west edge and leaves on
 the east, and the ring and scan pins are on the north edge. It shows the
 routing layers of the GDS (M2 blue, M3 green, M4 orange, M5 pink, M6 violet,
@@ -27,52 +28,44 @@ ring_clk edge (84ea1db, from the design review of the changes). The die is
 fixed at 352.62 x 176.31 um (62,171 um2 at most by the locked goal), and
 `flow/floorplan.py` keeps it.
 
-The last run of `make signoff` is that of the first full pass
-(runs/full_pass_26f8f5a.rst: RTL 26f8f5a, make signoff at e4f04e4): SIGNOFF
-FAIL, with slack, electrical, clocks and rtl failing and power and ir
-stopped by the locked power table as it then stood. With the corrected
-table, `signoff run --only power,ir` on the same final database passed both.
-The second full pass (runs/second_pass_84ea1db.rst: RTL 84ea1db, flows of
-84ea1db to 1889858) took each of the first pass's misses at its cause and
-was judged at the clock tree and at global routing. It has not been routed,
-because at global routing its clock tree still left the delay unit's
-readers with hold and setup misses, and the last form of the global-route
-hook (1889858) had not finished its incremental routing. The third pass
-(runs/third_pass_84ea1db.rst: same RTL and placement, flows of fd72edf to
-28b4fa2) let the tree builder build every clock net, which brings the gated
-registers in with the rest, grouped the gate copies by bisection, moved the
-scan input hold chains to the tree's hook, and made the global-route hook
-legalise only the cells that its repair adds or resizes. At global routing
-(28b4fa2, estimate from the global routes) setup is met (+5.6 ps) and hold
-misses by 25.6 ps on 203 endpoints. Detailed routing from that global
-route ended with no violation after 5 h 11 min (peak 47.7 GB, with the
-swap file). On its extracted wires, by an STA session and not by
-sign-off, setup is met (+16.4 ps) and hold misses by 19.2 ps on 150
-endpoints, with 21 slew misses. No final report, ECO or `make
-signoff` has run on it yet.
+The last run of `make signoff` is that of the fourth pass
+(runs/fourth_pass_84ea1db.rst: RTL 84ea1db, flow 3b0186d, ECO stage off).
+It rebuilt the third pass's flow from committed files on a new machine,
+with the same global route, and routed it on 14 threads with jemalloc in
+2 h 45 min, without swap, at a peak of 47,061 MB. Setup is met at every
+corner (+16.4 ps at SS), the clock insertion delay is within its cap
+(342.8 ps at SS), and the own checks of scan shift, the four-state reset,
+the final floorplan, the views' read-back and the filter latency pass.
+Hold misses by 19.2 ps at FF on 173 endpoints, 21 pins break the slew
+limit at SS, the skew is 123.3 ps against 80, and scan_out[2] has lost its
+port buffer; these, and the items listed below, keep the block from
+SIGNOFF PASS. The ECO stage, which is meant for the hold and slew misses,
+has not run on this database. The earlier passes are
+runs/full_pass_26f8f5a.rst (first full pass, make signoff at e4f04e4),
+runs/second_pass_84ea1db.rst and runs/third_pass_84ea1db.rst.
 signoff/pending lists every miss with its figure and cause.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, workload run | 1000 pixels per kcycle | 1000 | signoff --only bench,mutants at 4a22dd8 (RTL 84ea1db) |
-| Testbench, twelve runs bit-exact against the model | all pass | all pass on RTL; on both netlists 24 of 24 | RTL: same run; netlists: first full pass |
+| Testbench, twelve runs bit-exact against the model | all pass | all pass on RTL; on both netlists 24 of 24 | RTL: signoff --only bench,mutants at 4a22dd8; netlists: fourth pass, make signoff at 3b0186d, signoff gatesim |
 | Line and branch coverage | 90% each | passes, 3 of 3 items | .ci/run on a clean clone of 5c9b2aa, step signoff-design |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; one survivor (tb/README.rst) | signoff --only bench,mutants at 4a22dd8 |
-| Filter latency, window SRAM read to sample | 28 cycles | 26 | run_pipeline_occupancy.sh at 4a22dd8 (RTL 84ea1db) |
-| Worst setup slack, SS, func | 0 or better | -22.9 ps, 31 endpoints; +16.4 ps routed on the third pass | first full pass, signoff slack; third pass: STA session on the extracted 5_route.odb routed at 2ca9f8a |
-| Worst hold slack | 0 or better | -12.5 ps at FF, 36 endpoints; -19.2 ps on 150 endpoints routed on the third pass | same |
-| Slew, capacitance | Liberty's and the SDC's | scan_en at 48 clock gate SE pins, 410 ps against 320 | first full pass, signoff electrical |
+| Filter latency, window SRAM read to sample | 28 cycles | 26 | fourth pass, make signoff at 3b0186d, make filter-latency |
+| Worst setup slack, SS, func | 0 or better | +16.4 ps (u_upsampler.exp_value[22]) | fourth pass, make signoff at 3b0186d, signoff slack |
+| Worst hold slack | 0 or better | -19.2 ps at FF on 173 endpoints, -13.1 ps at TT on 17, -2.7 ps at SS on 1 | fourth pass, make signoff at 3b0186d, signoff slack (ECO stage off) |
+| Slew, capacitance | Liberty's and the SDC's | slew: 21 pins over at SS, worst 372.4 ps against 320; capacitance met | fourth pass, make signoff at 3b0186d, signoff electrical |
 | Clock pin slew at TT | 60 ps | 77 ps on 15 pins | first full pass, signoff clocks |
-| clk insertion delay at SS | 350 ps at most | 368.8 ps routed; 338.9 ps at the tree stage of the third pass | first pass: make check-clock-tree on extracted wires; third pass: M5 clock wire model, register pins, 4_cts.odb of d1abf6a |
-| clk skew at SS | 80 ps at most | 117.2 ps routed; 89.0 ps over the registers at the tree stage of the third pass | same |
+| clk insertion delay at SS | 350 ps at most | 342.8 ps | fourth pass, make signoff at 3b0186d, make check-clock-tree on extracted wires |
+| clk skew at SS | 80 ps at most | 123.3 ps | same |
 | Power at TT, workload | no limit | 95.5 mW | signoff --only power,ir on the first pass's final database, corrected power table |
 | Static IR drop | 3% | 1.15% VSS, 1.11% VDD | same run |
 | DRC, LVS, routing | clean | pass (DRC on 130 of 648 windows, as sign-off draws them) | first full pass |
-| Scan shift, 9 chains | every chain | 20,019 of 20,019 flops shifted | first full pass, make check-scan-shift |
-| Four-state reset simulation | no unknown control output | none unknown | first full pass, make check-reset-sim |
-| SLVT share of cells | 32% at most | 4.9% | first full pass, make check-floorplan-final (54 of 54) |
+| Scan shift, 9 chains | every chain | 20,045 of 20,045 flops shifted | fourth pass, make signoff at 3b0186d, make check-scan-shift |
+| Four-state reset simulation | no unknown control output | none unknown (5 of 5 ports) | fourth pass, make signoff at 3b0186d, make check-reset-sim |
+| SLVT share of cells | 32% at most | 8.2% (12,291 of 150,446) | fourth pass, make signoff at 3b0186d, make check-floorplan-final |
 | Starting utilization | 52% | 52.1% | second pass, flow/floorplan.py record |
-| Pin sides | stream west and east, ring and scan north | 0 misplaced | first full pass, make check-floorplan-final |
+| Pin sides | stream west and east, ring and scan north | 0 misplaced | fourth pass, make signoff at 3b0186d, make check-floorplan-final |
 | Cells | 135,000 (locked plan; requirements: about 50,000) | 132,936 synthesized (RTL 84ea1db); doc/unit_cells.rst by unit | second pass, synthesis |
 | Die area | 62,171 um2 at most | 62,171 um2 (352.62 x 176.31 um) | flow/floorplan.py |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL | first full pass |
@@ -102,14 +95,16 @@ signoff/pending lists every miss with its figure and cause.
   now keeps margins of its own (slew and capacitance 10%, setup 3 ps, hold
   6 ps), since its extraction read the same figures as sign-off. It has not
   run to the end, and it stays off by default.
-- Detailed routing memory and time. It took 2 h 32 min and 45.6 GB on the
-  first pass. On the third pass, whose global routing moved wire off M2,
-  the router peaked at 47.7 GB (up to 9 GB in the swap file) and its first
-  three iterations took 4 h 22 min, against 2 h 18 min, at about twice the
-  first pass's CPU time for fewer violations. It ended with no violation
-  after 5 h 11 min (runs/third_pass_84ea1db.rst, section Detailed
-  routing). Its memory grows through the first iteration,
-  for a reason not yet known, so it does not fit the machine without swap.
+- Detailed routing memory. The router keeps every worker of a group until
+  the group ends, so its memory is the group's working set: 47,061 MB at
+  its peak on the fourth pass (runs/fourth_pass_84ea1db.rst), with 0.5 GB
+  of the machine's 47 GiB left and no swap in use. With jemalloc in place
+  of the C library's allocator (3b0186d) the memory falls back to 5 to
+  11 GB between groups, and the route at 14 threads took 2 h 45 min
+  against 5 h 11 min at 8, with the same violations after each iteration
+  and the same 941,972 um of wire; the peak did not fall. What makes a
+  worker that large is not measured; the routing layers' grid graph and
+  the grid's M1 to M2 via arrays are the probes still to run.
 - rtl. The check failed in the first pass's sign-off run while another
   eight-thread session ran beside it, and passed alone on the same files. The
   next full run on a quiet machine decides.
@@ -122,11 +117,12 @@ signoff/pending lists every miss with its figure and cause.
   timing-driven global placement (608 s) and check-place-func (297 s), none
   of which keeps two cores busy (runs/ci_steps.rst, section On a quiet
   machine).
-- Hand-off views. They are written from the first full pass, which is not
-  signed off. Each corner has a max model for setup and a min model for
-  hold, and the clock-to-output tables are set to the block's own arrivals
-  at 4 fF (runs/views_26f8f5a.rst). Read back as a top reads them, every
-  port group agrees with the block within 0.1 ps at SS and FF. The models
+- Hand-off views. They are written from the fourth pass's final database,
+  which is not signed off, and read back as a top reads them with VIEWS
+  READ BACK PASS at SS and FF (make signoff at 3b0186d,
+  runs/fourth_pass_84ea1db.rst). Each corner has a max model for setup and
+  a min model for hold, and the clock-to-output tables are set to the
+  block's own arrivals at 4 fF (runs/views_26f8f5a.rst). The models
   are nominal, since write_timing_model leaves the OCV derates out, so port
   timing at the top is to be signed off flat on the netlist and the SPEF
   (doc/integration.rst, section Hand-off views).
@@ -194,8 +190,8 @@ detailed routing. `make views` writes the hand-off views
 into build/flow/views, and `make signoff` writes them before its steps.
 Each corner has a max Liberty model for setup and a min model for hold.
 The LEF, the models and the timing summary are also kept in views/,
-written from the first full pass, which is not signed off
-(runs/views_26f8f5a.rst). `make check-views` reads the LEF and each pair
+written from the fourth pass, which is not signed off
+(runs/fourth_pass_84ea1db.rst). `make check-views` reads the LEF and each pair
 of models back in a top and holds them to the summary. The block is flat, so the flat
 timing script of a hierarchy does not apply to it.
 
