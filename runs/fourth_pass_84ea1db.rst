@@ -163,3 +163,92 @@ showed, a guide reader slot behind its gate copy::
 The clock's latest sinks are the anchor and guide readers' slots (342.8,
 327.4 and 322 ps at SS) and its earliest the delay unit's output word and
 filter lane registers (219.5 to 225.3 ps), from make check-clock-tree.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` started at 18:08 on the routed
+database. The final report and the views were done by about 18:25, and
+the steps then ran side by side. The own steps all ended:
+
+======================== ========= ===============================================
+Step                     Result    Figures
+======================== ========= ===============================================
+check-scan-shift         pass      20,045 of 20,045 scan flops shifted, 9 chains
+check-reset-sim          pass      5 of 5 control outputs known after reset
+check-clock-tree         fail      clk insertion 342.8 ps (cap 350), skew 123.3 ps
+                                   (cap 80); ring_clk 224.1 ps, skew 36.8 ps
+check-floorplan-final    pass      54 of 54; SLVT 12,291 of 150,446 cells (8.2%),
+                                   0 pins misplaced, no signal wire above M7
+check-views              pass      VIEWS READ BACK PASS at SS and at FF
+filter-latency           pass      26 cycles against 28 on all four runs
+======================== ========= ===============================================
+
+The target ended at 19:39:53, with every own step passing but
+check-clock-tree, and ``signoff run`` gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    FAIL  rebuilt      0 of 6 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 94 s
+    PASS  structure    7 of 7 items passed, 117 s
+    PASS  placement    4 of 4 items passed, 139 s
+    PASS  design       14 of 14 items passed, 171 s
+    PASS  bench        16 of 16 items passed, 201 s
+    PASS  crossings    6 of 6 items passed, 267 s
+    PASS  equiv        6 of 6 items passed, 298 s
+    PASS  coverage     3 of 3 items passed, 334 s
+    PASS  grid         7 of 7 items passed, 532 s
+    PASS  lvs          7 of 7 items passed, 969 s
+    FAIL  electrical   6 of 13 items passed, 1130 s
+    PASS  parasitics   3 of 3 items passed, 1134 s
+    FAIL  slack        30 of 37 items passed, 1141 s
+    PASS  corners      11 of 11 items passed, 1141 s
+    PASS  power        4 of 4 items passed, 1584 s
+    PASS  exceptions   3 of 3 items passed, 2126 s
+    OPEN  clocks       14 of 16 items passed, 2128 s
+    PASS  constrained  19 of 19 items passed, 2128 s
+    PASS  sdc          21 of 21 items passed, 2128 s
+    PASS  macros       11 of 11 items passed, 2401 s
+    PASS  gatesim      24 of 24 items passed, 2697 s
+    PASS  ir           2 of 2 items passed, 2898 s
+    PASS  mutants      2 of 2 items passed, 3849 s
+    PASS  routing      5 of 5 items passed, 3984 s
+    PASS  drc          3 of 3 items passed, 4003 s
+    OPEN  rtl          5 of 6 items passed, 4084 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL cnr (not signed off): 24 passed; failed: slack, electrical, rebuilt; open: rtl, clocks; not applicable: frozen, antenna, levels, faults, record
+
+``rtl`` failed again, on a machine with nothing else running, so the load
+was not its cause: 1,032 of 20,937 registers' next states differ from the
+RTL, all through 570 RTL registers that found no partner
+(u_filter.centre_chroma[18] and others), which the command says synthesis
+moved or recoded. ``clocks`` failed on clock slew at TT, 132.05 ps against
+60 on 6 pins, the worst u_delay.u_guide_reader.slots[122]$_DFF_P_/CLK,
+the same register whose hold leads the hold misses.
+
+Of the failures, ``rebuilt`` compared the committed views, then those of
+the first pass, with the ones this run wrote; the views are now committed
+from this run's database. ``slack`` failed on hold only, and on the pending
+setup row, which nothing fails any more, so that row is taken out.
+``electrical`` failed on the slew pins and on ``port_buffers``: scan_out[2]
+is driven straight from u_upsampler.lookup_parity[0]$_DFF_P_, which also
+feeds logic through place12221 (BUFx5), while the other eight scan_out
+ports keep their port buffers. That flop starts the worst setup path at
+global routing, where the hook's setup repair ran, so the repair may have
+taken the buffer out; no run has shown it yet.
+
+The drop is 0.55% on VDD and 0.48% on VSS (ir/VDD.log, ir/VSS.log of the
+run), against 3%.
+
+Not run
+-------
+
+The ECO stage did not run on this database. It is what the flow leaves the
+hold and slew misses to, and its router will need the same memory as the
+route's. The memory probes of the router (top layer at M6, no M1 to M2
+via arrays) have not run.

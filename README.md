@@ -37,9 +37,10 @@ corner (+16.4 ps at SS), the clock insertion delay is within its cap
 (342.8 ps at SS), and the own checks of scan shift, the four-state reset,
 the final floorplan, the views' read-back and the filter latency pass.
 Hold misses by 19.2 ps at FF on 173 endpoints, 21 pins break the slew
-limit at SS, the skew is 123.3 ps against 80, and scan_out[2] has lost its
-port buffer; these, and the items listed below, keep the block from
-SIGNOFF PASS. The ECO stage, which is meant for the hold and slew misses,
+limit at SS, the skew is 123.3 ps against 80, and scan_out[2] has no
+port buffer; with rtl and clock slew at TT these keep the block from
+SIGNOFF PASS (SIGNOFF FAIL: 24 passed; failed slack, electrical, rebuilt;
+open rtl, clocks). The ECO stage, which is meant for the hold and slew misses,
 has not run on this database. The earlier passes are
 runs/full_pass_26f8f5a.rst (first full pass, make signoff at e4f04e4),
 runs/second_pass_84ea1db.rst and runs/third_pass_84ea1db.rst.
@@ -55,12 +56,12 @@ signoff/pending lists every miss with its figure and cause.
 | Worst setup slack, SS, func | 0 or better | +16.4 ps (u_upsampler.exp_value[22]) | fourth pass, make signoff at 3b0186d, signoff slack |
 | Worst hold slack | 0 or better | -19.2 ps at FF on 173 endpoints, -13.1 ps at TT on 17, -2.7 ps at SS on 1 | fourth pass, make signoff at 3b0186d, signoff slack (ECO stage off) |
 | Slew, capacitance | Liberty's and the SDC's | slew: 21 pins over at SS, worst 372.4 ps against 320; capacitance met | fourth pass, make signoff at 3b0186d, signoff electrical |
-| Clock pin slew at TT | 60 ps | 77 ps on 15 pins | first full pass, signoff clocks |
+| Clock pin slew at TT | 60 ps | 132.05 ps on 6 pins (u_delay.u_guide_reader.slots[122] and others) | fourth pass, make signoff at 3b0186d, signoff clocks |
 | clk insertion delay at SS | 350 ps at most | 342.8 ps | fourth pass, make signoff at 3b0186d, make check-clock-tree on extracted wires |
 | clk skew at SS | 80 ps at most | 123.3 ps | same |
-| Power at TT, workload | no limit | 95.5 mW | signoff --only power,ir on the first pass's final database, corrected power table |
-| Static IR drop | 3% | 1.15% VSS, 1.11% VDD | same run |
-| DRC, LVS, routing | clean | pass (DRC on 130 of 648 windows, as sign-off draws them) | first full pass |
+| Power at TT, workload | no limit | 95.5 mW on the first pass; the fourth pass's power item passes 4 of 4, its figure not read here | first pass: signoff --only power,ir on its final database; fourth pass, make signoff at 3b0186d |
+| Static IR drop | 3% | 0.55% VDD, 0.48% VSS | fourth pass, make signoff at 3b0186d, signoff ir (ir/VDD.log, ir/VSS.log) |
+| DRC, LVS, routing | clean | DRC 3 of 3 (130 of 648 windows, as sign-off draws them), LVS 7 of 7, routing 5 of 5 | fourth pass, make signoff at 3b0186d |
 | Scan shift, 9 chains | every chain | 20,045 of 20,045 flops shifted | fourth pass, make signoff at 3b0186d, make check-scan-shift |
 | Four-state reset simulation | no unknown control output | none unknown (5 of 5 ports) | fourth pass, make signoff at 3b0186d, make check-reset-sim |
 | SLVT share of cells | 32% at most | 8.2% (12,291 of 150,446) | fourth pass, make signoff at 3b0186d, make check-floorplan-final |
@@ -68,18 +69,24 @@ signoff/pending lists every miss with its figure and cause.
 | Pin sides | stream west and east, ring and scan north | 0 misplaced | fourth pass, make signoff at 3b0186d, make check-floorplan-final |
 | Cells | 135,000 (locked plan; requirements: about 50,000) | 132,936 synthesized (RTL 84ea1db); doc/unit_cells.rst by unit | second pass, synthesis |
 | Die area | 62,171 um2 at most | 62,171 um2 (352.62 x 176.31 um) | flow/floorplan.py |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | first full pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; failed slack, electrical, rebuilt; open rtl, clocks | fourth pass, make signoff at 3b0186d |
 
 ## Open
 
-- Clock tree. The skew cap is missed: 117.2 ps routed on the first pass and
-  89.0 ps over the registers at the tree stage of the third pass, against
-  80. With every clock net built, the gated registers now arrive with the
-  rest. The late tail is gated registers behind two buffer levels that the
+- Clock tree. The skew cap is missed: 123.3 ps routed on the fourth pass
+  (insertion 342.8 ps, within its cap), 117.2 ps routed on the first pass,
+  and 89.0 ps over the registers at the tree stage of the third pass,
+  whose tree the fourth rebuilt, against 80. So the routed tree reads
+  34 ps more skew than the tree builder's wire model. The latest sinks are the anchor and guide
+  readers' slots and the earliest the delay unit's output word
+  (runs/fourth_pass_84ea1db.rst). With every clock net built, the gated
+  registers now arrive with the rest. The late tail is gated registers behind two buffer levels that the
   tree builder adds below a copy of 12 sinks (specification, section Clock
   tree).
-- Hold after global routing. The third pass misses hold by up to 25.6 ps
-  at FF on 203 endpoints by the global routes' estimate, most of them the
+- Hold. The fourth pass's sign-off misses hold by 19.2 ps at FF on 173
+  endpoints, led by a guide reader slot behind its gate copy. At global
+  routing the third pass missed by up to 25.6 ps at FF on 203 endpoints
+  by the global routes' estimate, most of them the
   chroma buffer SRAM's write data inputs, which the tree's hold repair on
   placement estimates leaves about 25 ps short once the SRAM clock pins are
   routed. The flow leaves them to the ECO stage. Why a global route from
@@ -93,8 +100,9 @@ signoff/pending lists every miss with its figure and cause.
   routed database reached detailed routing and was stopped at 20% of the
   router's first pass, at 40 GB, to keep memory for the flow beside it. It
   now keeps margins of its own (slew and capacitance 10%, setup 3 ps, hold
-  6 ps), since its extraction read the same figures as sign-off. It has not
-  run to the end, and it stays off by default.
+  6 ps), since its extraction read the same figures as sign-off, and its
+  router now runs with jemalloc on 14 threads. It has not run to the end,
+  and it stays off by default; the fourth pass's sign-off ran without it.
 - Detailed routing memory. The router keeps every worker of a group until
   the group ends, so its memory is the group's working set: 47,061 MB at
   its peak on the fourth pass (runs/fourth_pass_84ea1db.rst), with 0.5 GB
@@ -106,8 +114,12 @@ signoff/pending lists every miss with its figure and cause.
   worker that large is not measured; the routing layers' grid graph and
   the grid's M1 to M2 via arrays are the probes still to run.
 - rtl. The check failed in the first pass's sign-off run while another
-  eight-thread session ran beside it, and passed alone on the same files. The
-  next full run on a quiet machine decides.
+  eight-thread session ran beside it, and passed alone on the same files.
+  The fourth pass's make signoff, with nothing else on the machine, failed
+  it too: 1,032 of 20,937 registers differ, all through 570 RTL registers
+  that found no partner (u_filter.centre_chroma and others), which the
+  command reads as moved or recoded by synthesis. So the load was not the
+  cause; the names have to be kept through synthesis or listed as retimed.
 - Cell count. 132,936 synthesized cells against the requirement of about
   50,000, within the locked plan of 135,000. doc/unit_cells.rst shows where
   they go (the filter lanes 39,784, the upsampler 19,846).
@@ -183,9 +195,11 @@ CNR_ECO=1, final report) and then runs, side by side, `signoff run
 signoff/cnr.toml` in both modes at every corner, the project's own checks
 of the routed design (scan shift through every chain, the four-state reset
 simulation, clock insertion delay and skew at SS, the final floorplan with
-SLVT share, utilization and pin sides) and the filter latency. It takes
-about five hours on eight threads and needs about 46 GB of memory in
-detailed routing. `make views` writes the hand-off views
+SLVT share, utilization and pin sides) and the filter latency. On the
+fourth pass the flow took about 4 h 10 min to the final database, 2 h 52 min
+of it detailed routing on 14 threads, which needs 47 GB of memory at its
+peak (runs/fourth_pass_84ea1db.rst); the final report, the views and the
+sign-off steps after it took 1 h 32 min. `make views` writes the hand-off views
 (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the timing summary)
 into build/flow/views, and `make signoff` writes them before its steps.
 Each corner has a max Liberty model for setup and a min model for hold.
