@@ -30,7 +30,7 @@ PLACE_INPUTS = flow/scan_stitch.tcl flow/connect_supplies.tcl
 CTS_INPUTS = flow/backend.mk flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/cts_finish.tcl flow/clock_tree_sinks.tcl \
 	flow/scan_hold_chains.tcl
 ROUTE_INPUTS = flow/backend.mk flow/grt_prepare.tcl flow/grt_finish.tcl
-ECO_INPUTS = flow/backend.mk flow/extract.tcl flow/eco.tcl
+ECO_INPUTS = flow/backend.mk flow/extract.tcl flow/eco.tcl flow/port_buffers.tcl
 FINISH_INPUTS = flow/backend.mk flow/final_report_prepare.tcl
 
 # $(1) stage, $(2) stamp of the stage before, $(3) inputs, $(4) commands of the stage
@@ -113,9 +113,10 @@ route: grt
 
 # ECO on the routed database: what the extracted wires show of slew,
 # capacitance, setup and hold is repaired, and the changed nets are routed
-# again. It is off unless CNR_ECO=1, since it has not yet run on a routed
-# database; off, the routed database passes through unchanged.
-CNR_ECO ?= 0
+# again, together with clock pins over the clock slew limit and ports without
+# a buffer of their own. CNR_ECO=0 passes the routed database through
+# unchanged.
+CNR_ECO ?= 1
 ifeq ($(CNR_ECO),1)
 ECO_COMMANDS = CNR_EXTRACT_ODB=$(RESULTS)/5_route.odb CNR_EXTRACT_SPEF=$(RESULTS)/5_4_eco_before.spef \
 		$(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract > /dev/null \

@@ -71,6 +71,40 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 est::set_parasitics_src placement
 
+# Clock pins whose edge comes in slower than 55 ps get a clock buffer beside
+# them, which drives those pins alone. Sign-off bounds clock slew at 60 ps at
+# TT, and on the fourth pass the extracted slews here came within 5 ps of its
+# figures; the pins were the far ends of leaf nets 40 um long behind the delay
+# unit's gate copies.
+set clock_pins [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > 55.0} {
+    dict lappend clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set clock_buffers 0
+dict for {net_name pins} $clock_pins {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getOrigin] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count [llength $pins]
+  set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins -location $location \
+    -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
+  eco_note "clock buffer eco_clock_buffer_$clock_buffers at $location on $net_name for [llength $pins] pins: [join [lmap pin $pins {get_full_name $pin}] {, }]"
+  incr clock_buffers
+}
+
+# A port left without a buffer of its own gets one, which the repairs below
+# then size like any other
+source [file join [file dirname [info script]] port_buffers.tcl]
+set bare_ports [cnr_buffer_bare_ports BUFx4_ASAP7_75t_L]
+eco_note "ports buffered: [llength $bare_ports] ([join $bare_ports {, }])"
+
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
