@@ -26,7 +26,7 @@ STAMPS = $(WORK_HOME)/stamps
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk constraints/cnr_flow.sdc constraints/cnr_interfaces.sdc
 FLOORPLAN_INPUTS = flow/floorplan.py flow/place_pins.tcl flow/scan_swap.tcl flow/place_macros.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl flow/connect_supplies.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/port_buffers.tcl flow/connect_supplies.tcl
 CTS_INPUTS = flow/backend.mk flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/cts_finish.tcl flow/clock_tree_sinks.tcl \
 	flow/scan_hold_chains.tcl
 ROUTE_INPUTS = flow/backend.mk flow/grt_prepare.tcl flow/grt_finish.tcl

@@ -181,52 +181,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 stitch [end_clear [stripe_order $ring_flops] $domain] $chains
 utl::info FLW 922 "scan chains: $total clk flops in $chains chains, [llength $ring_flops] ring_clk flops in chain $chains"
 
-# Ports that the flow left unbuffered, scan ones under case analysis among them. An
-# unread input or a tied output never switches and keeps no buffer. The port stays
-# on its own net, so that the netlist's port and net names agree.
-set core [$block getCoreArea]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk ring_clk}} {
-    continue
-  }
-  set buffered 0
-  set loads 0
-  set tied 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[string match BUF* [$master getName]]} {
-      set buffered 1
-    }
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-    if {[string match TIE* [$master getName]]} {
-      set tied 1
-    }
-  }
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  if {$buffered || ($input && $loads == 0) || (!$input && $tied)} {
-    continue
-  }
+# Ports that the flow left without a buffer of their own, the scan ports among
+# them. A port buffer's net may also carry a repair buffer of the chain's last
+# flop, so a buffer on the port's net is not yet a port buffer.
+source [file join [file dirname [info script]] port_buffers.tcl]
+set bare_ports [cnr_buffer_bare_ports BUFx4_ASAP7_75t_L]
+utl::info FLW 923 "port buffers added: [llength $bare_ports] ([join $bare_ports {, }])"
 
-  set name [regsub -all {\W} [$bterm getName] _]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "port_buffer_$name"]
-  set inner [odb::dbNet_create $block "port_net_$name"]
-  set box [$bterm getBBox]
-  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}] \
-    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
-  $buffer setPlacementStatus PLACED
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  if {$input} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  } else {
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-  }
-}
-global_connect
