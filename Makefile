@@ -114,9 +114,11 @@ route: grt
 # ECO on the routed database: what the extracted wires show of slew,
 # capacitance, setup and hold is repaired, and the changed nets are routed
 # again, together with clock pins over the clock slew limit and ports without
-# a buffer of their own. CNR_ECO=0 passes the routed database through
-# unchanged.
-CNR_ECO ?= 1
+# a buffer of their own. It is off unless CNR_ECO=1, since its router has not
+# yet converged on a routed database (fifth pass: about 2,000 M1 and M2
+# spacing violations left after three iterations); off, the routed database
+# passes through unchanged.
+CNR_ECO ?= 0
 ifeq ($(CNR_ECO),1)
 ECO_COMMANDS = CNR_EXTRACT_ODB=$(RESULTS)/5_route.odb CNR_EXTRACT_SPEF=$(RESULTS)/5_4_eco_before.spef \
 		$(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract > /dev/null \

@@ -179,8 +179,12 @@ dict for {name net} $nets {
 eco_note "new, resized or moved cells: $changed_cells; nets whose wires were taken out: $rewired"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# The edited database before detailed routing, so that what the router meets
+# can be looked at without another ECO
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+
 # Detailed routing with the flow's settings
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
@@ -191,8 +195,9 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # Detailed routing can stop with DRT-1231 on a pin next to a new cell, on a
 # net that was not touched (first trial: a table flop's SE pin, 27 minutes
-# in). The wires of each such pin's net are taken out and routing runs again.
-# This retry has not yet run.
+# in; fifth pass: a guide reader slot's SE pin in the third iteration). The
+# wires of each such pin's net are taken out and routing runs again. The
+# router prints the instance name escaped, as the database holds it.
 set attempts 0
 while 1 {
   utl::teeStringBegin
@@ -206,9 +211,16 @@ while 1 {
     error "ECO: detailed routing stopped: $message"
   }
   foreach {line pin} $pins {
-    set name [string map {\\ {}} $pin]
+    set name $pin
     set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: DRT-1231 names $name, which is not in the database"
+    }
     set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
