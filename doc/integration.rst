@@ -206,12 +206,11 @@ and straps on M7, M8 and M9.
 
 The static IR drop is limited to 3% per rail, and the limit is shared
 between the levels, because the block's drop from its M9 pins adds to the
-top level's drop to those pins. On the first full pass, with sign-off's
-workload at TT (95.5 mW), the block's own drop was 1.15% on VSS and 1.11% on
-VDD (``signoff run --only power,ir`` on its final database), which leaves
-the top about 1.8% to the pins of each copy. The grid has since been made
-denser on M5, M8 and M9 (specification, section Power grid), which lowers
-the block's share. For the IR analysis the SRAMs are taken at the following
+top level's drop to those pins. On the fourth pass, with sign-off's
+workload at TT (102.0 mW), the block's own drop was 0.55% on VDD and 0.48%
+on VSS (``make signoff`` at 3b0186d, sign-off's ir check), which leaves the
+top about 2.45% to the pins of each copy (specification, section Power
+grid). For the IR analysis the SRAMs are taken at the following
 figures, which are estimates from abstract, typical-only models, not
 characterized values. Their timing comes from the same typical-only models,
 derated by 10% at every corner.
@@ -444,73 +443,75 @@ times (78 setup, 76 hold, and 76 clock-to-output arcs in each model), and
 every group's setup and hold slack at the top equals the block's nominal one
 within 0.1 ps at SS and FF, so the read-back passes at both corners. Before
 the tables were moved and the min models added, the outputs failed ten items
-at each corner, setup by up to 10.8 ps and hold by up to 257.3 ps.
+at each corner, setup by up to 10.8 ps and hold by up to 257.3 ps. The views of the fourth pass, which views/ now holds, were read back the
+same way in its ``make signoff`` (check-views at 3b0186d) and passed at SS
+and FF.
 
 Figures
 -------
 
 The table gives each figure that the integrator needs, the run that measures
 it and what has been measured so far. The figures are those of the run
-record First full pass (RTL of commit 26f8f5a, frozen), routed and extracted,
-whose sign-off run failed on the misses below.
+record Fourth pass (RTL of commit 84ea1db, flow of 3b0186d), routed and
+extracted, whose sign-off run failed on the misses below. The block is not
+signed off, so the top should not yet balance its tree to them.
 
 ========================= ================ ================ ==========================
 Figure                    Target           Measured by      Measured
 ========================= ================ ================ ==========================
 die                       2:1              floorplan at RTL 352.62 x 176.31 um
                                            freeze           (62,170 um2), fixed
-cells                     about 50,000     synthesis,       132,426 synthesized,
-                          placed           clock tree       139,216 after the tree
-utilization               52% at start     floorplan        52.0%
-clk insertion delay at SS 350 ps at most   check-clock-tree 368.8 ps
-clk skew at SS            80 ps at most    check-clock-tree 117.2 ps
-setup slack at SS         0 or more        sign-off slack   -22.9 ps (31 endpoints)
-hold slack at FF and TT   0 or more        sign-off slack   -12.5 ps at FF, -1.8 ps
-                                                            at TT
-static IR drop            3% per rail at   sign-off ir      1.11% VDD, 1.15% VSS at
-                          most, shared                      95.5 mW (--only power,ir,
-                          with the top                      corrected power table)
-SLVT share of cells       32% at most      check-floorplan  4.9%
+cells                     about 50,000     synthesis,       132,930 synthesized,
+                          placed           routed database  150,446 placed
+utilization               52% at start     floorplan        52.1%
+clk insertion delay at SS 350 ps at most   check-clock-tree 342.8 ps
+clk skew at SS            80 ps at most    check-clock-tree 123.3 ps
+setup slack at SS         0 or more        sign-off slack   +16.4 ps
+hold slack at FF and TT   0 or more        sign-off slack   -19.2 ps at FF (173
+                                                            endpoints), -13.1 ps at TT
+static IR drop            3% per rail at   sign-off ir      0.55% VDD, 0.48% VSS at
+                          most, shared                      102.0 mW
+                          with the top
+SLVT share of cells       32% at most      check-floorplan  8.2%
 sustained input rate      1000 pixels per  workload run     1000
                           1000 cycles
 ========================= ================ ================ ==========================
 
 The timing summary of the same database follows, written by ``make -j 2
-do-views`` with the scripts of commit a00262a (``views/cnr_timing.txt``).
-Its register figures equal those of sign-off's slack check and of
-check-clock-tree above. The design is not signed off, so these views are
-those of a first pass, and the top should not yet balance its tree to them.
+do-views`` in ``make signoff`` at 3b0186d (``views/cnr_timing.txt``). Its
+register figures equal those of sign-off's slack check and of
+check-clock-tree above.
 
 ====== ====== ====================== ====================== ============== ==============
 Mode   Corner Setup (failing)        Hold (failing)         clk insertion, ring_clk
                                                             skew           insertion, skew
 ====== ====== ====================== ====================== ============== ==============
-func   SS     -22.9 ps (31)          0.4 ps                 368.8, 117.2   212.7, 60.4
-func   FF     264.1 ps               -12.5 ps (36)          246.8, 97.9    128.1, 38.6
-shift  SS     577.3 ps               0.4 ps                 368.8, 117.2   212.7, 60.4
-shift  FF     756.6 ps               -12.5 ps (36)          246.8, 97.9    128.1, 38.6
+func   SS     16.4 ps                -2.7 ps (1)            342.8, 123.3   224.1, 36.8
+func   FF     284.8 ps               -19.2 ps (173)         239.2, 102.7   146.1, 27.6
+shift  SS     568.0 ps               -2.7 ps (1)            342.8, 123.3   224.1, 36.8
+shift  FF     768.9 ps               -19.2 ps (150)         239.2, 102.7   146.1, 27.6
 ====== ====== ====================== ====================== ============== ==============
 
-The worst setup endpoint at SS is ``u_table_set.tables_odd[797]``, behind the
-pixel reset, and the worst hold endpoint at FF is the scan input of
-``u_delay.u_guide_reader.slots[81]``. Clock figures are in ps.
+The worst setup endpoint at SS is ``u_upsampler.exp_value[22]``, and the
+worst hold endpoint at every corner is ``u_delay.u_guide_reader.slots[122]``,
+a guide reader slot behind its gate copy. Clock figures are in ps.
 
 ============== ======== ============ ========== ============ ==========
 Port group     Budget   Setup, SS    Hold, SS   Setup, FF    Hold, FF
 ============== ======== ============ ========== ============ ==========
-s_axis inputs  380 ps   319.0        25.0       435.8        -0.9
-s_axis_tready  380 ps   54.5         190.3      269.1        99.6
-m_axis outputs 420 ps   116.7        121.2      264.1        59.8
-m_axis_tready  420 ps   66.9         53.2       272.6        22.5
-ring_in        5 ns     4809.2       36.0       4886.7       11.7
-ring_out       5 ns     4693.9       100.7      4842.7       47.5
-scan_in[7:0]   376.4 ps 300.1        20.5       428.9        6.4
-scan_in[8]     4 ns     5831.1       37.7       5893.1       15.9
-scan_out[7:0]  376.4 ps 332.3        118.9      430.5        63.7
-scan_out[8]    4 ns     5856.5       93.9       5911.9       45.8
+s_axis inputs  380 ps   342.9        37.2       431.7        3.0
+s_axis_tready  380 ps   245.6        156.4      389.9        72.8
+m_axis outputs 420 ps   140.6        129.7      317.9        67.4
+m_axis_tready  420 ps   92.3         66.6       284.8        24.3
+ring_in        5 ns     4798.8       21.3       4887.2       -3.3
+ring_out       5 ns     4694.4       102.2      4840.9       50.0
+scan_in[7:0]   376.4 ps 317.8        59.5       429.9        3.6
+scan_in[8]     4 ns     5797.1       75.2       5878.4       28.0
+scan_out[7:0]  376.4 ps 332.7        108.5      413.7        52.7
+scan_out[8]    4 ns     5840.8       106.2      5903.3       53.2
 ============== ======== ============ ========== ============ ==========
 
 The port slacks are those of the func mode in ps, as sign-off takes them.
-The scan budgets are 40% of their clock's period. One s_axis input misses
-hold at FF by 0.9 ps (1.4 ps in shift mode), so the register behind it is one
-of the 36 failing hold endpoints at FF.
+The scan budgets are 40% of their clock's period. A ring input misses hold
+at FF by 3.3 ps in func mode (it passes in shift mode), so the register
+behind it is one of the failing hold endpoints at FF.

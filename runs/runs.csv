@@ -24,3 +24,5 @@ third_pass_d1abf6a,84ea1db,global route (hook's repair on first routes),5.6,,,0,
 third_pass_28b4fa2,84ea1db,global route (hook legalises only new and resized cells),5.6,0.0,-25.6,0,,150446,,third_pass_84ea1db.rst
 third_pass_2ca9f8a,84ea1db,detailed route (from the global route of 28b4fa2; STA on extracted wires),16.4,0.0,-19.2,,0,150446,,third_pass_84ea1db.rst
 fourth_pass_3b0186d,84ea1db,make signoff (third pass flow rebuilt; route on 14 threads with jemalloc; ECO off; SIGNOFF FAIL),16.4,0.0,-19.2,,0,150446,,fourth_pass_84ea1db.rst
+fifth_pass_rtl_10a7868,84ea1db,signoff run --only rtl on the fourth pass's final database (merged registers listed as retimed),,,,,,,,fifth_pass_84ea1db.rst
+fifth_pass_eco_9194848,84ea1db,ECO stage on the fourth pass's routed database (hold repair met at its margin before routing; router not converged: 2016 violations after iteration 1; no routed figures),,,,,2016,,,fifth_pass_84ea1db.rst

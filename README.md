@@ -41,7 +41,18 @@ limit at SS, the skew is 123.3 ps against 80, and scan_out[2] has no
 port buffer; with rtl and clock slew at TT these keep the block from
 SIGNOFF PASS (SIGNOFF FAIL: 24 passed; failed slack, electrical, rebuilt;
 open rtl, clocks). The ECO stage, which is meant for the hold and slew misses,
-has not run on this database. The earlier passes are
+has not run on this database. The fifth pass (runs/fifth_pass_84ea1db.rst) took this routed database
+through the ECO stage, whose repairs met hold at a 6 ps margin with 302
+buffers and gave the slow clock pins and scan_out[2] buffers of their own,
+but whose router did not converge (2,912, 2,016 and about 1,990 violations
+after three iterations of about 45 minutes each, at 45.4 GB), so it
+reached no verdict and the ECO stage stays off. The same pass found the
+causes of two misses: the rtl check's 570 registers are ones that synthesis
+merged into equal registers, now listed as retimed, and with that
+configuration (10a7868) `signoff run --only rtl` on the fourth pass's
+final database passes every item; and scan_out[2] lost its buffer in the
+scan stitch, now fixed (a22bb80) but not yet in a routed database.
+The earlier passes are
 runs/full_pass_26f8f5a.rst (first full pass, make signoff at e4f04e4),
 runs/second_pass_84ea1db.rst and runs/third_pass_84ea1db.rst.
 signoff/pending lists every miss with its figure and cause.
@@ -59,7 +70,7 @@ signoff/pending lists every miss with its figure and cause.
 | Clock pin slew at TT | 60 ps | 132.05 ps on 6 pins (u_delay.u_guide_reader.slots[122] and others) | fourth pass, make signoff at 3b0186d, signoff clocks |
 | clk insertion delay at SS | 350 ps at most | 342.8 ps | fourth pass, make signoff at 3b0186d, make check-clock-tree on extracted wires |
 | clk skew at SS | 80 ps at most | 123.3 ps | same |
-| Power at TT, workload | no limit | 95.5 mW on the first pass; the fourth pass's power item passes 4 of 4, its figure not read here | first pass: signoff --only power,ir on its final database; fourth pass, make signoff at 3b0186d |
+| Power at TT, workload | no limit | 102.0 mW (clock 27.8, SRAMs 32.6, leakage 1.1) | fourth pass, make signoff at 3b0186d, signoff power (report.json figures) |
 | Static IR drop | 3% | 0.55% VDD, 0.48% VSS | fourth pass, make signoff at 3b0186d, signoff ir (ir/VDD.log, ir/VSS.log) |
 | DRC, LVS, routing | clean | DRC 3 of 3 (130 of 648 windows, as sign-off draws them), LVS 7 of 7, routing 5 of 5 | fourth pass, make signoff at 3b0186d |
 | Scan shift, 9 chains | every chain | 20,045 of 20,045 flops shifted | fourth pass, make signoff at 3b0186d, make check-scan-shift |
@@ -69,6 +80,7 @@ signoff/pending lists every miss with its figure and cause.
 | Pin sides | stream west and east, ring and scan north | 0 misplaced | fourth pass, make signoff at 3b0186d, make check-floorplan-final |
 | Cells | 135,000 (locked plan; requirements: about 50,000) | 132,936 synthesized (RTL 84ea1db); doc/unit_cells.rst by unit | second pass, synthesis |
 | Die area | 62,171 um2 at most | 62,171 um2 (352.62 x 176.31 um) | flow/floorplan.py |
+| Netlist against RTL (signoff rtl) | every item passes | 7 of 7 items pass (21,501 of 21,525 registers proved, 24 on 64 random runs) on the fourth pass's final database | fifth pass, signoff run --only rtl with the configuration of 10a7868 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; failed slack, electrical, rebuilt; open rtl, clocks | fourth pass, make signoff at 3b0186d |
 
 ## Open
@@ -96,13 +108,18 @@ signoff/pending lists every miss with its figure and cause.
   were the worst setup paths until the global-route hook repaired them (a
   BUFx2 with 19 loads and 53.6 fF before). Their placement is still to be
   taken at its cause.
-- ECO stage (flow/eco.tcl, CNR_ECO=1). Its second trial on the first pass's
-  routed database reached detailed routing and was stopped at 20% of the
-  router's first pass, at 40 GB, to keep memory for the flow beside it. It
-  now keeps margins of its own (slew and capacitance 10%, setup 3 ps, hold
-  6 ps), since its extraction read the same figures as sign-off, and its
-  router now runs with jemalloc on 14 threads. It has not run to the end,
-  and it stays off by default; the fourth pass's sign-off ran without it.
+- ECO stage (flow/eco.tcl, CNR_ECO=1). On the fourth pass's routed
+  database (fifth pass, runs/fifth_pass_84ea1db.rst) its extraction read
+  sign-off's figures to the tenth of a picosecond, and its repairs met hold
+  at a 6 ps margin with 302 buffers, buffered 14 clock pins over 55 ps and
+  the bare scan output, and resized one slew driver. Its router then left
+  2,912, 2,016 and about 1,990 violations after three iterations, mostly M1
+  and M2 spacing, where the full route's first iteration had 87 on M1, and
+  stopped with DRT-1231 on an untouched pin; the retry for that case failed
+  on an escaped name and is fixed. The router's checker reads no violation
+  around the new cells before routing, so the violations come from the
+  router's own work, whose cause is still open. The stage stays off by
+  default, and its router needs 45.4 GB, like the route's.
 - Detailed routing memory. The router keeps every worker of a group until
   the group ends, so its memory is the group's working set: 47,061 MB at
   its peak on the fourth pass (runs/fourth_pass_84ea1db.rst), with 0.5 GB
@@ -113,13 +130,6 @@ signoff/pending lists every miss with its figure and cause.
   and the same 941,972 um of wire; the peak did not fall. What makes a
   worker that large is not measured; the routing layers' grid graph and
   the grid's M1 to M2 via arrays are the probes still to run.
-- rtl. The check failed in the first pass's sign-off run while another
-  eight-thread session ran beside it, and passed alone on the same files.
-  The fourth pass's make signoff, with nothing else on the machine, failed
-  it too: 1,032 of 20,937 registers differ, all through 570 RTL registers
-  that found no partner (u_filter.centre_chroma and others), which the
-  command reads as moved or recoded by synthesis. So the load was not the
-  cause; the names have to be kept through synthesis or listed as retimed.
 - Cell count. 132,936 synthesized cells against the requirement of about
   50,000, within the locked plan of 135,000. doc/unit_cells.rst shows where
   they go (the filter lanes 39,784, the upsampler 19,846).
