@@ -138,3 +138,15 @@ log gives no time for each part), resizing and
 detailed placement (122 and 139 s), and check-place-func (297 s). More
 threads would not shorten them, since none of these keeps two cores busy.
 CI is 13 minutes over its aim.
+
+Beside a router run
+-------------------
+
+``.ci/run`` on a clean clone of 6334ae2 (the scan stitch's new port buffer
+test among its changes) passed with ``9 passed, 0 failed`` in 2,347 s,
+while a diagnostic detailed-routing run on 10 threads shared the machine,
+so its times are not the quiet machine's. Its placement added the same 19
+port buffers as the placement run of the fifth pass (FLW-0923). Times in
+seconds: synth 610, floorplan 190, place 1,208, check-place-func 339,
+check-place-shift 68, check-floorplan 26, early 242, signoff-design 809,
+unit 681.
