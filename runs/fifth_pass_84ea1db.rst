@@ -148,6 +148,33 @@ around 16 of the new cells, the 8 clock buffers among them. So the new
 cells do not land on other shapes, and the violations come from the
 router's own work.
 
+The router was then run alone on that database for its first two
+iterations (10 threads, jemalloc, the stage's other arguments), which left
+2,912 and then 2,016 violations, the same counts as in the stage, and its
+violations were written out. Of the 2,016:
+
+================================================  =====
+Violation sources                                 Count
+================================================  =====
+a clock net and a power rail (VDD or VSS)         1,686
+a clock net alone or with another signal net      274
+neither                                           56
+================================================  =====
+
+Only 60 of them involve a net of one of the ECO's new cells.
+
+The clock nets are the roots of the tree and of the gate copies' subtrees
+(clknet_0_* and the *_clock_split* nets, for example
+clknet_0_u_delay.u_guide_reader.slots_clock_split5), which carry the tree
+builder's non-default rule of double spacing. Nearly all of the violations
+are M1 and M2 metal spacing between those nets' vias and the rails, a few
+tens of nanometres across, spread over 56 bins of 20 um. These wires were
+not touched by the ECO and were clean in the route. So the router, reading
+a routed database back, holds the rooted clock nets' existing wires to the
+non-default spacing against the rails and cannot repair them, since the
+rails do not move. Taking the rule off those nets for the ECO's router, or
+keeping their wires out of its reach, is the next trial; neither has run.
+
 Open
 ----
 

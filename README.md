@@ -117,8 +117,12 @@ signoff/pending lists every miss with its figure and cause.
   and M2 spacing, where the full route's first iteration had 87 on M1, and
   stopped with DRT-1231 on an untouched pin; the retry for that case failed
   on an escaped name and is fixed. The router's checker reads no violation
-  around the new cells before routing, so the violations come from the
-  router's own work, whose cause is still open. The stage stays off by
+  around the new cells before routing. A rerun of the router's first two
+  iterations on the edited database wrote its violations: 1,686 of the
+  2,016 are spacing between a clock root net, which carries the tree's
+  double-spacing rule, and the M1 and M2 rails, on wires that the ECO did
+  not touch and that were clean in the route. Taking the rule off those
+  nets for the ECO's router is the next trial. The stage stays off by
   default, and its router needs 45.4 GB, like the route's.
 - Detailed routing memory. The router keeps every worker of a group until
   the group ends, so its memory is the group's working set: 47,061 MB at
