@@ -163,6 +163,15 @@ neither                                           56
 
 Only 60 of them involve a net of one of the ECO's new cells.
 
+The first of them in the router's report::
+
+    violation type: Metal Spacing
+        srcs: net:clknet_0_u_delay.u_anchor1_reader.slots_clock_split3 net:VDD
+        bbox = (42.1420, 31.5540) - (42.1790, 31.5810) on Layer M2
+    violation type: Metal Spacing
+        srcs: net:u_delay.u_guide_reader.slots_clock_split5 net:VDD
+        bbox = (41.5980, 41.8590) - (41.6340, 41.8770) on Layer M1
+
 The clock nets are the roots of the tree and of the gate copies' subtrees
 (clknet_0_* and the *_clock_split* nets, for example
 clknet_0_u_delay.u_guide_reader.slots_clock_split5), which carry the tree
