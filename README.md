@@ -40,13 +40,17 @@ Hold misses by 19.2 ps at FF on 173 endpoints, 21 pins break the slew
 limit at SS, the skew is 123.3 ps against 80, and scan_out[2] has no
 port buffer; with rtl and clock slew at TT these keep the block from
 SIGNOFF PASS (SIGNOFF FAIL: 24 passed; failed slack, electrical, rebuilt;
-open rtl, clocks). The ECO stage, which is meant for the hold and slew misses,
-has not run on this database. The fifth pass (runs/fifth_pass_84ea1db.rst) took this routed database
-through the ECO stage, whose repairs met hold at a 6 ps margin with 302
-buffers and gave the slow clock pins and scan_out[2] buffers of their own,
-but whose router did not converge (2,912, 2,016 and about 1,990 violations
-after three iterations of about 45 minutes each, at 45.4 GB), so it
-reached no verdict and the ECO stage stays off. The same pass found the
+open rtl, clocks).
+
+The fifth pass (runs/fifth_pass_84ea1db.rst) took this routed database
+through the ECO stage, which is meant for the hold and slew misses. Its
+repairs met hold at a 6 ps margin with 302 buffers and gave the slow clock
+pins and scan_out[2] buffers of their own, but its router did not converge
+(2,912, 2,016 and about 1,990 violations after three iterations of about
+45 minutes each, at 45.4 GB). Most of those are spacing between the clock
+root nets, which carry the tree's double-spacing rule, and the rails, on
+wires that the ECO did not touch. So the pass reached no verdict, and the
+ECO stage stays off. The same pass found the
 causes of two misses: the rtl check's 570 registers are ones that synthesis
 merged into equal registers, now listed as retimed, and with that
 configuration (10a7868) `signoff run --only rtl` on the fourth pass's
