@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place cts grt route eco finish signoff signoff-run filter-latency unit check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
+.PHONY: synth floorplan place cts grt route eco eco2 finish signoff signoff-run filter-latency unit check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
 
 # Each stage runs again only when the content of its inputs, or the result of
 # the stage before it, changes. A new checkout keeps its stages this way, while
@@ -114,28 +114,37 @@ route: grt
 # ECO on the routed database: what the extracted wires show of slew,
 # capacitance, setup and hold is repaired, and the changed nets are routed
 # again, together with clock pins over the clock slew limit and ports without
-# a buffer of their own. It is off unless CNR_ECO=1, since its router has not
-# yet converged on a routed database (fifth pass: about 2,000 M1 and M2
-# spacing violations left after three iterations); off, the routed database
-# passes through unchanged.
-CNR_ECO ?= 0
+# a buffer of their own. It is on by default; CNR_ECO=0 passes the routed
+# database through unchanged. Its router steps were first run to the end on
+# the fourth pass's routed database (sixth pass: 985 violations after the
+# incremental step, none after five more, about an hour in all).
+CNR_ECO ?= 1
+# A second round repairs what the first leaves, on its routed wires: the
+# first round's hold repair sees its own new nets only by estimate, and on
+# the fourth pass's database it left three endpoints short by up to 36.9 ps
+# behind the new clock buffers (sixth pass).
 ifeq ($(CNR_ECO),1)
-ECO_COMMANDS = CNR_EXTRACT_ODB=$(RESULTS)/5_route.odb CNR_EXTRACT_SPEF=$(RESULTS)/5_4_eco_before.spef \
-		$(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract > /dev/null \
-	&& test -f $(RESULTS)/5_4_eco_before.spef \
-	&& LD_PRELOAD=$(JEMALLOC) $(ORFS) run NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+eco_round = CNR_EXTRACT_ODB=$(RESULTS)/$(1).odb CNR_EXTRACT_SPEF=$(RESULTS)/$(2)_before.spef \
+		$(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=$(2)_extract > /dev/null \
+	&& test -f $(RESULTS)/$(2)_before.spef \
+	&& CNR_ECO_IN=$(1) CNR_ECO_OUT=$(2) LD_PRELOAD=$(JEMALLOC) \
+		$(ORFS) run NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(2) > /dev/null
 else
-ECO_COMMANDS = cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb && cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
+eco_round = cp $(RESULTS)/$(1).odb $(RESULTS)/$(2).odb && cp $(RESULTS)/$(1).sdc $(RESULTS)/$(2).sdc
 endif
+ECO_STAMP_TEXT = <(echo CNR_ECO=$(CNR_ECO) ROUTE_CORES=$(ROUTE_CORES) LD_PRELOAD=$(JEMALLOC))
 eco: route
-	$(call stage,eco,$(STAMPS)/route,$(ECO_INPUTS) <(echo CNR_ECO=$(CNR_ECO) ROUTE_CORES=$(ROUTE_CORES) LD_PRELOAD=$(JEMALLOC)),rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_4_eco_before.spef \
-		&& $(ECO_COMMANDS) && test -f $(RESULTS)/5_4_eco.odb)
+	$(call stage,eco,$(STAMPS)/route,$(ECO_INPUTS) $(ECO_STAMP_TEXT),rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_4_eco_before.spef \
+		&& $(call eco_round,5_route,5_4_eco) && test -f $(RESULTS)/5_4_eco.odb)
+eco2: eco
+	$(call stage,eco2,$(STAMPS)/eco,$(ECO_INPUTS) $(ECO_STAMP_TEXT),rm -f $(RESULTS)/5_5_eco2.odb $(RESULTS)/5_5_eco2.sdc $(RESULTS)/5_5_eco2_before.spef \
+		&& $(call eco_round,5_4_eco,5_5_eco2) && test -f $(RESULTS)/5_5_eco2.odb)
 
 # Final report with extraction and drop analysis, then the merged GDS. The
 # ECO's database stands in for the flow's density fill, which this kit has not.
-finish: eco
-	$(call stage,finish,$(STAMPS)/eco,$(FINISH_INPUTS),$(ORFS) clean_finish \
-		&& cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc \
+finish: eco2
+	$(call stage,finish,$(STAMPS)/eco2,$(FINISH_INPUTS),$(ORFS) clean_finish \
+		&& cp $(RESULTS)/5_5_eco2.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_5_eco2.sdc $(RESULTS)/6_1_fill.sdc \
 		&& $(ORFS) do-6_final.sdc do-6_report do-gds)
 
 clean-place:

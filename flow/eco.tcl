@@ -2,13 +2,16 @@
 # that extraction of the detailed wires shows, repaired in place, then
 # incremental global routing and detailed routing of the nets that changed.
 #
-# Reads 5_route.odb (detailed routing with fill) and its extraction
-# 5_4_eco_before.spef, and writes 5_4_eco.odb and 5_4_eco.sdc, which the
-# finish stage takes as its filled database. The figures before and after
-# go to reports/.../5_4_eco.rpt.
+# A round reads CNR_ECO_IN.odb (5_route.odb, detailed routing with fill, in
+# the first round) and its extraction CNR_ECO_OUT_before.spef, and writes
+# CNR_ECO_OUT.odb and .sdc (5_4_eco in the first round, 5_5_eco2 in the
+# second, which the finish stage takes as its filled database). The figures
+# before and after go to reports/.../CNR_ECO_OUT.rpt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set eco_in $::env(CNR_ECO_IN)
+set eco_out $::env(CNR_ECO_OUT)
+load_design $eco_in.odb $eco_in.sdc
 
 # The port budgets follow the built tree, as after the clock tree stage
 set ::clock_tree_built 1
@@ -16,7 +19,7 @@ source $::env(CNR_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set eco_report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+set eco_report [open $::env(REPORTS_DIR)/${eco_out}.rpt w]
 
 proc eco_note {text} {
   global eco_report
@@ -46,11 +49,11 @@ proc eco_figures {label} {
     $label $setup $tns $hold $slew $cap]
 }
 
-eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_read_spef $::env(RESULTS_DIR)/${eco_out}_before.spef
 eco_figures "routed"
-report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_before_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_before_hold.rpt
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_before_electrical.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/${eco_out}_before_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/${eco_out}_before_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/${eco_out}_before_electrical.rpt
 
 # Every placed cell before the edits: name, master and origin
 set before [dict create]
@@ -120,7 +123,13 @@ set ::env(CAP_MARGIN) 10
 set ::env(SETUP_SLACK_MARGIN) 3
 set ::env(HOLD_SLACK_MARGIN) 6
 eco_note "margins: slew $::env(SLEW_MARGIN)%, capacitance $::env(CAP_MARGIN)%, setup $::env(SETUP_SLACK_MARGIN) ps, hold $::env(HOLD_SLACK_MARGIN) ps"
+# Repair passes over nets that case analysis holds constant, which left the
+# reset bypass nets behind scan_mode at 1.5 ns in the tree and global-route
+# hooks, so scan_mode is free for this step and held again for timing, as
+# there.
+unset_case_analysis [get_ports scan_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing_helper -setup
 repair_timing_helper -hold
 
@@ -179,12 +188,30 @@ dict for {name net} $nets {
 eco_note "new, resized or moved cells: $changed_cells; nets whose wires were taken out: $rewired"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# The tree builder gives its clock nets a double-spacing rule. Routed from
+# guides, they came out clean, but the router on the routed database rips
+# them up in its windows and could not lay them again beside the M1 and M2
+# rails: of the 2,016 violations after its second iteration on the fourth
+# pass's database, 1,686 were such spacing between a clock net and a rail
+# (fifth pass), and an incremental step left 3,050 (sixth pass). The
+# ECO's router therefore routes without the rule. The wider spacing is the
+# tree builder's default, not a limit of the specification or of sign-off;
+# the clock nets keep the wires they have wherever the router leaves them.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+eco_note "clock nets routed without the tree's spacing rule: $ndr_nets"
+
 # The edited database before detailed routing, so that what the router meets
 # can be looked at without another ECO
-write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+write_db $::env(RESULTS_DIR)/${eco_out}_placed.odb
 
 # Detailed routing with the flow's settings
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_out}_drc.rpt -drc_report_iter_step 1 -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
@@ -192,7 +219,34 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# The router's full iterations rip up and route every net of the die again:
+# on the fourth pass's routed database each took 40 to 46 minutes and 45 GB,
+# and three of them left about 2,000 violations where the route had none
+# (fifth pass). So the ECO steps the router itself: one incremental step
+# (rip-up mode 3 of its single-step interface), which routes the nets whose
+# wires were taken out around the wires that stand, then steps that rip up
+# only at violations, until none is left.
+set route_args [concat $route_args -single_step_dr]
+set route_steps {{7 0 3 8 32 8 0.95 3 1}}
+foreach offset {0 -2 -5 0 -1 -3 -4 -6} {
+  lappend route_steps [list 7 $offset 8 8 32 8 0.95 0 1]
+}
+proc eco_route {route_args route_steps} {
+  detailed_route {*}$route_args
+  set step 0
+  foreach args $route_steps {
+    set start [clock seconds]
+    drt::detailed_route_step_drt {*}$args
+    set violations [drt::detailed_route_num_drvs]
+    eco_note "router step $step (rip-up mode [lindex $args 7], offset [lindex $args 1]): $violations violations, [expr {[clock seconds] - $start}] s"
+    incr step
+    if {$violations == 0} {
+      break
+    }
+  }
+  drt::step_end
+  return $violations
+}
 # Detailed routing can stop with DRT-1231 on a pin next to a new cell, on a
 # net that was not touched (first trial: a table flop's SE pin, 27 minutes
 # in; fifth pass: a guide reader slot's SE pin in the third iteration). The
@@ -201,9 +255,13 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set attempts 0
 while 1 {
   utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
+  set failed [catch {eco_route $route_args $route_steps} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
+    if {$message != 0} {
+      write_db $::env(RESULTS_DIR)/${eco_out}_unclean.odb
+      error "ECO: detailed routing left $message violations (${eco_out}_unclean.odb)"
+    }
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} "$route_log\n$message"]
@@ -232,23 +290,23 @@ while 1 {
 if {![design_is_routed]} {
   error "ECO: nets left unrouted"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${eco_out}_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+write_db $::env(RESULTS_DIR)/${eco_out}.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/${eco_out}.sdc
 
 # Figures after the ECO, from an extraction of the written database, which
 # this session no longer changes
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-eco_read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+write_spef $::env(RESULTS_DIR)/${eco_out}_after.spef
+eco_read_spef $::env(RESULTS_DIR)/${eco_out}_after.spef
 eco_figures "after ECO"
-report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_after_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_after_hold.rpt
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_after_electrical.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/${eco_out}_after_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/${eco_out}_after_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/${eco_out}_after_electrical.rpt
 close $eco_report
