@@ -85,8 +85,8 @@ foreach pin [get_pins -hierarchical */CLK] {
     dict lappend clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
-set clock_buffers 0
-dict for {net_name pins} $clock_pins {
+# Centre of the cells of the given pins, in microns
+proc eco_centre {pins} {
   set x 0
   set y 0
   foreach pin $pins {
@@ -95,11 +95,45 @@ dict for {net_name pins} $clock_pins {
     incr y $pin_y
   }
   set count [llength $pins]
-  set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+  return [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+}
+set clock_buffers 0
+dict for {net_name pins} $clock_pins {
+  set location [eco_centre $pins]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins -location $location \
     -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
   eco_note "clock buffer eco_clock_buffer_$clock_buffers at $location on $net_name for [llength $pins] pins: [join [lmap pin $pins {get_full_name $pin}] {, }]"
   incr clock_buffers
+}
+
+# Signal loads whose extracted slew is over the Liberty limit of 320 ps less
+# the ECO's 10% margin get a repeater halfway between their driver and their
+# centre, which drives them alone; repair_design left such loads as they were
+# (sixth pass: the 14 select loads of u_delay.u_anchor1_reader's
+# capture_select[15], at the end of 40 fF of wire from a BUFx16f, at 339 ps).
+# A buffer beside the loads would leave the wire, and its slew, on its input.
+set slow_loads [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > 288.0
+      && [dict size [dict filter $clock_pins key [get_full_name [get_nets -of_objects $pin]]]] == 0
+      && ![get_property $pin is_clock]} {
+    dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set repeaters 0
+dict for {net_name pins} $slow_loads {
+  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    eco_note "slow loads on $net_name left: no single driver cell"
+    continue
+  }
+  lassign [eco_centre $driver] driver_x driver_y
+  lassign [eco_centre $pins] loads_x loads_y
+  set location [list [expr {($driver_x + $loads_x) / 2.0}] [expr {($driver_y + $loads_y) / 2.0}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
+    -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
+  eco_note "repeater eco_repeater_$repeaters at $location on $net_name for [llength $pins] loads: [join [lmap pin $pins {get_full_name $pin}] {, }]"
+  incr repeaters
 }
 
 # A port left without a buffer of its own gets one, which the repairs below
@@ -185,7 +219,16 @@ dict for {name net} $nets {
     incr rewired
   }
 }
-eco_note "new, resized or moved cells: $changed_cells; nets whose wires were taken out: $rewired"
+# The repair commands take out the wires of the nets that they split
+# themselves (second round of the sixth pass: every net of its 16 hold
+# buffers had none left), so the count here is only of the rest
+set unrouted 0
+dict for {name net} $nets {
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+eco_note "new, resized or moved cells: $changed_cells; their nets: [dict size $nets], wires taken out here: $rewired, nets now without wires: $unrouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The tree builder gives its clock nets a double-spacing rule. Routed from
