@@ -50,6 +50,16 @@ proc eco_figures {label} {
 }
 
 eco_read_spef $::env(RESULTS_DIR)/${eco_out}_before.spef
+# Port budgets count from the register whose clock arrival is nearest the
+# mean at the port registers, and sign-off picks that register on the
+# extracted wires. Picked above, before the parasitics were read, it was
+# another register, and the ring inputs' hold read 11 ps better than
+# sign-off's (sixth pass: +7.9 against -3.1 ps on ring_in_data[5]; picked
+# again after the parasitics, -3.2 ps). So the port delays are set again now.
+unset_input_delay [all_inputs]
+unset_output_delay [all_outputs]
+source $::env(CNR_FLOW_SDC)
+set_propagated_clock [all_clocks]
 eco_figures "routed"
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/${eco_out}_before_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/${eco_out}_before_hold.rpt
