@@ -26,3 +26,6 @@ third_pass_2ca9f8a,84ea1db,detailed route (from the global route of 28b4fa2; STA
 fourth_pass_3b0186d,84ea1db,make signoff (third pass flow rebuilt; route on 14 threads with jemalloc; ECO off; SIGNOFF FAIL),16.4,0.0,-19.2,,0,150446,,fourth_pass_84ea1db.rst
 fifth_pass_rtl_10a7868,84ea1db,signoff run --only rtl on the fourth pass's final database (merged registers listed as retimed),,,,,,,,fifth_pass_84ea1db.rst
 fifth_pass_eco_9194848,84ea1db,ECO stage on the fourth pass's routed database (hold repair met at its margin before routing; router not converged: 2016 violations after iteration 1; no routed figures),,,,,2016,,,fifth_pass_84ea1db.rst
+sixth_pass_eco_round1,84ea1db,ECO first round on the fourth pass's routed database (stepped router; clock nets without the spacing rule; the stage's own extraction),13.9,0.0,-36.9,,0,,,sixth_pass_84ea1db.rst
+sixth_pass_eco_round2_33fa7d1,84ea1db,ECO second round by hand on the first round's database (the stage's own extraction),13.9,0.0,6.0,,0,150779,33789,sixth_pass_84ea1db.rst
+sixth_pass_signoff_33fa7d1,84ea1db,signoff run --only slack electrical clocks lvs on the second round's final database (hold -3.1 ps at FF on 23 ring inputs; 14 slew pins),13.9,,-3.1,,,150779,33789,sixth_pass_84ea1db.rst

@@ -38,24 +38,44 @@ corner (+16.4 ps at SS), the clock insertion delay is within its cap
 the final floorplan, the views' read-back and the filter latency pass.
 Hold misses by 19.2 ps at FF on 173 endpoints, 21 pins break the slew
 limit at SS, the skew is 123.3 ps against 80, and scan_out[2] has no
-port buffer; with rtl and clock slew at TT these keep the block from
+port buffer; with rtl and clock slew at TT these kept the block from
 SIGNOFF PASS (SIGNOFF FAIL: 24 passed; failed slack, electrical, rebuilt;
 open rtl, clocks).
 
 The fifth pass (runs/fifth_pass_84ea1db.rst) took this routed database
-through the ECO stage, which is meant for the hold and slew misses. Its
-repairs met hold at a 6 ps margin with 302 buffers and gave the slow clock
-pins and scan_out[2] buffers of their own, but its router did not converge
-(2,912, 2,016 and about 1,990 violations after three iterations of about
-45 minutes each, at 45.4 GB). Most of those are spacing between the clock
-root nets, which carry the tree's double-spacing rule, and the rails, on
-wires that the ECO did not touch. So the pass reached no verdict, and the
-ECO stage stays off. The same pass found the
-causes of two misses: the rtl check's 570 registers are ones that synthesis
-merged into equal registers, now listed as retimed, and with that
-configuration (10a7868) `signoff run --only rtl` on the fourth pass's
-final database passes every item; and scan_out[2] lost its buffer in the
-scan stitch, now fixed (a22bb80) but not yet in a routed database.
+through the ECO stage, whose router did not converge (about 2,000
+violations after three full iterations of about 45 minutes each). The
+same pass found the causes of two misses: the rtl check's 570 registers
+are ones that synthesis merged into equal registers, now listed as
+retimed, and with that configuration (10a7868) `signoff run --only rtl` on
+the fourth pass's final database passes every item; and scan_out[2] lost
+its buffer in the scan stitch, now fixed (a22bb80) but not yet in a routed
+database.
+
+The sixth pass (runs/sixth_pass_84ea1db.rst) ran the ECO stage to the end
+on the same routed database. The router's full iterations rip up every net
+of the die; the stage now steps it (one incremental step, then steps at
+violations) and takes the tree's double-spacing rule off the clock nets,
+which the router could not lay again beside the rails. Its first round
+routed clean in 62 minutes (985 violations after the incremental step, 0
+after five more steps) and a second round, on the first round's routed
+wires, in 20 minutes. By the stage's own extraction, which read sign-off's
+figures to the tenth of a picosecond on the fourth pass, hold at FF went
+from -19.2 ps to +6.0 ps, setup is +13.9 ps, and the slow clock pins and
+scan_out[2] have buffers; 14 loads of one select net stay at up to 339 ps
+against 320, which repair_design leaves alone. A repeater step for such
+loads is committed (90085f0); a third round with it placed six repeaters
+and 39 hold buffers and was stopped in its router's second step, so it
+has no routed result.
+`signoff run --only slack,electrical,clocks,lvs` on the second round's
+final database passes clock pin slew at TT (50.1 ps against 60), the port
+buffers and LVS, and meets hold at SS and TT. It reads hold -3.1 ps at FF
+on 23 ring inputs, which the ECO had read at +7.9 ps because it chose the
+register that port budgets count from before reading the parasitics (now
+after them, 7bb5e9d), and the same 14 slew pins. Its skew figure rose
+from 114.7 to 143.1 ps with the ECO's clock buffers. None of this comes
+from a `make signoff` of a clean checkout; the fourth pass's is still the
+last full verdict.
 The earlier passes are
 runs/full_pass_26f8f5a.rst (first full pass, make signoff at e4f04e4),
 runs/second_pass_84ea1db.rst and runs/third_pass_84ea1db.rst.
@@ -68,10 +88,10 @@ signoff/pending lists every miss with its figure and cause.
 | Line and branch coverage | 90% each | passes, 3 of 3 items | .ci/run on a clean clone of 5c9b2aa, step signoff-design |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; one survivor (tb/README.rst) | signoff --only bench,mutants at 4a22dd8 |
 | Filter latency, window SRAM read to sample | 28 cycles | 26 | fourth pass, make signoff at 3b0186d, make filter-latency |
-| Worst setup slack, SS, func | 0 or better | +16.4 ps (u_upsampler.exp_value[22]) | fourth pass, make signoff at 3b0186d, signoff slack |
-| Worst hold slack | 0 or better | -19.2 ps at FF on 173 endpoints, -13.1 ps at TT on 17, -2.7 ps at SS on 1 | fourth pass, make signoff at 3b0186d, signoff slack (ECO stage off) |
-| Slew, capacitance | Liberty's and the SDC's | slew: 21 pins over at SS, worst 372.4 ps against 320; capacitance met | fourth pass, make signoff at 3b0186d, signoff electrical |
-| Clock pin slew at TT | 60 ps | 132.05 ps on 6 pins (u_delay.u_guide_reader.slots[122] and others) | fourth pass, make signoff at 3b0186d, signoff clocks |
+| Worst setup slack, SS, func | 0 or better | +16.4 ps (u_upsampler.exp_value[22]); after the ECO +13.9 ps | fourth pass, make signoff at 3b0186d, signoff slack; after the ECO: sixth pass, as above |
+| Worst hold slack | 0 or better | -19.2 ps at FF on 173 endpoints, -13.1 ps at TT on 17, -2.7 ps at SS on 1; after the ECO: -3.1 ps at FF on 23 ring inputs, met at TT and SS | fourth pass, make signoff at 3b0186d, signoff slack (ECO stage off); after the ECO: sixth pass, signoff run --only slack,electrical,clocks,lvs at 33fa7d1 |
+| Slew, capacitance | Liberty's and the SDC's | slew: 21 pins over at SS, worst 372.4 ps against 320; after the ECO 14 pins, 338.8 ps; capacitance met | fourth pass, make signoff at 3b0186d, signoff electrical; after the ECO: sixth pass, as above |
+| Clock pin slew at TT | 60 ps | 132.05 ps on 6 pins; after the ECO 50.1 ps, none over | fourth pass, make signoff at 3b0186d, signoff clocks; after the ECO: sixth pass, as above |
 | clk insertion delay at SS | 350 ps at most | 342.8 ps | fourth pass, make signoff at 3b0186d, make check-clock-tree on extracted wires |
 | clk skew at SS | 80 ps at most | 123.3 ps | same |
 | Power at TT, workload | no limit | 102.0 mW (clock 27.8, SRAMs 32.6, leakage 1.1) | fourth pass, make signoff at 3b0186d, signoff power (report.json figures) |
@@ -98,7 +118,10 @@ signoff/pending lists every miss with its figure and cause.
   (runs/fourth_pass_84ea1db.rst). With every clock net built, the gated
   registers now arrive with the rest. The late tail is gated registers behind two buffer levels that the
   tree builder adds below a copy of 12 sinks (specification, section Clock
-  tree).
+  tree). The ECO's clock buffers for slow clock pins put those pins later
+  still: sign-off's skew figure went from 114.7 to 143.1 ps on the sixth
+  pass (runs/sixth_pass_84ea1db.rst), so the tree's leaf nets, not a buffer
+  after them, are where the clock slew is to be fixed.
 - Hold. The fourth pass's sign-off misses hold by 19.2 ps at FF on 173
   endpoints, led by a guide reader slot behind its gate copy. At global
   routing the third pass missed by up to 25.6 ps at FF on 203 endpoints
@@ -112,22 +135,14 @@ signoff/pending lists every miss with its figure and cause.
   were the worst setup paths until the global-route hook repaired them (a
   BUFx2 with 19 loads and 53.6 fF before). Their placement is still to be
   taken at its cause.
-- ECO stage (flow/eco.tcl, CNR_ECO=1). On the fourth pass's routed
-  database (fifth pass, runs/fifth_pass_84ea1db.rst) its extraction read
-  sign-off's figures to the tenth of a picosecond, and its repairs met hold
-  at a 6 ps margin with 302 buffers, buffered 14 clock pins over 55 ps and
-  the bare scan output, and resized one slew driver. Its router then left
-  2,912, 2,016 and about 1,990 violations after three iterations, mostly M1
-  and M2 spacing, where the full route's first iteration had 87 on M1, and
-  stopped with DRT-1231 on an untouched pin; the retry for that case failed
-  on an escaped name and is fixed. The router's checker reads no violation
-  around the new cells before routing. A rerun of the router's first two
-  iterations on the edited database wrote its violations: 1,686 of the
-  2,016 are spacing between a clock root net, which carries the tree's
-  double-spacing rule, and the M1 and M2 rails, on wires that the ECO did
-  not touch and that were clean in the route. Taking the rule off those
-  nets for the ECO's router is the next trial. The stage stays off by
-  default, and its router needs 45.4 GB, like the route's.
+- ECO stage (flow/eco.tcl, on by default, CNR_ECO=0 turns it off). It has
+  run to the end only by hand on the fourth pass's routed database (sixth
+  pass, runs/sixth_pass_84ea1db.rst): the first round as a make stage, the
+  second round with the eco2 stage's commands, neither from a clean
+  checkout and neither with the repeater step of 90085f0; a third round
+  with it was stopped in its router. Its router runs
+  without the tree's double-spacing rule on the clock nets. Its router
+  needs 44 to 47 GB, like the route's, so it needs the machine alone.
 - Detailed routing memory. The router keeps every worker of a group until
   the group ends, so its memory is the group's working set: 47,061 MB at
   its peak on the fourth pass (runs/fourth_pass_84ea1db.rst), with 0.5 GB
@@ -208,8 +223,8 @@ runs and why CI still places to the end of detailed placement.
     make signoff
 
 rebuilds the design from a clean checkout to GDS (synthesis, floorplan,
-placement, clock tree, global and detailed routing, the ECO stage when
-CNR_ECO=1, final report) and then runs, side by side, `signoff run
+placement, clock tree, global and detailed routing, two rounds of the ECO
+stage unless CNR_ECO=0, final report) and then runs, side by side, `signoff run
 signoff/cnr.toml` in both modes at every corner, the project's own checks
 of the routed design (scan shift through every chain, the four-state reset
 simulation, clock insertion delay and skew at SS, the final floorplan with
