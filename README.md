@@ -232,7 +232,9 @@ SLVT share, utilization and pin sides) and the filter latency. On the
 fourth pass the flow took about 4 h 10 min to the final database, 2 h 52 min
 of it detailed routing on 14 threads, which needs 47 GB of memory at its
 peak (runs/fourth_pass_84ea1db.rst); the final report, the views and the
-sign-off steps after it took 1 h 32 min. `make views` writes the hand-off views
+sign-off steps after it took 1 h 32 min. The two ECO rounds add about
+1 h 45 min (sixth pass, runs/sixth_pass_84ea1db.rst) and need the
+router's 44 to 47 GB again. `make views` writes the hand-off views
 (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the timing summary)
 into build/flow/views, and `make signoff` writes them before its steps.
 Each corner has a max Liberty model for setup and a min model for hold.
