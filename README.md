@@ -21,6 +21,20 @@ M7 black).
 
 The block is not signed off.
 
+The last run of `make signoff` is the seventh pass
+(runs/seventh_pass_a76ef7b.rst): a clean checkout of a76ef7b (RTL
+84ea1db) rebuilt on a new machine with the ECO stage on, 2 h 31 min from
+synthesis to the final database, with views committed as ae57672 before
+sign-off. Sign-off read SIGNOFF FAIL with 27 items passed and slack and
+electrical failed only because the pending rows for hold and slew were
+still listed: no hold endpoint and no slew pin fails at any corner (hold
++5.1 ps at FF, setup +14.5 ps at SS by the timing summary). Those rows are
+now taken out; signoff has not run again since, so no SIGNOFF PASS is on
+record. The routers peaked at 47.8 GB and needed a hand-made swap file
+(5.4 GB used at most), so the router memory stays open, and the clock skew
+is 119.6 ps against 80 (make check-clock-tree, insertion 340.7 ps).
+The sections below keep the earlier passes' account.
+
 The RTL was frozen at commit 26f8f5a, and two changes have come since, each
 with its reason: the pixel reset reaches the logic through registered copies
 (d510d82, for the first pass's setup miss), and the ring reset asserts on a
@@ -89,11 +103,11 @@ signoff/pending lists every miss with its figure and cause.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; one survivor (tb/README.rst) | signoff --only bench,mutants at 4a22dd8 |
 | Filter latency, window SRAM read to sample | 28 cycles | 26 | fourth pass, make signoff at 3b0186d, make filter-latency |
 | Worst setup slack, SS, func | 0 or better | +16.4 ps (u_upsampler.exp_value[22]); after the ECO +13.9 ps | fourth pass, make signoff at 3b0186d, signoff slack; after the ECO: sixth pass, as above |
-| Worst hold slack | 0 or better | -19.2 ps at FF on 173 endpoints, -13.1 ps at TT on 17, -2.7 ps at SS on 1; after the ECO: -3.1 ps at FF on 23 ring inputs, met at TT and SS | fourth pass, make signoff at 3b0186d, signoff slack (ECO stage off); after the ECO: sixth pass, signoff run --only slack,electrical,clocks,lvs at 33fa7d1 |
-| Slew, capacitance | Liberty's and the SDC's | slew: 21 pins over at SS, worst 372.4 ps against 320; after the ECO 14 pins, 338.8 ps; capacitance met | fourth pass, make signoff at 3b0186d, signoff electrical; after the ECO: sixth pass, as above |
+| Worst hold slack | 0 or better | seventh pass (make signoff at a76ef7b): no failing endpoint at any corner, +5.1 ps at FF by the timing summary; earlier: -19.2 ps at FF on 173 endpoints, -13.1 ps at TT on 17, -2.7 ps at SS on 1; after the ECO: -3.1 ps at FF on 23 ring inputs, met at TT and SS | fourth pass, make signoff at 3b0186d, signoff slack (ECO stage off); after the ECO: sixth pass, signoff run --only slack,electrical,clocks,lvs at 33fa7d1 |
+| Slew, capacitance | Liberty's and the SDC's | seventh pass (make signoff at a76ef7b): none over; earlier: slew: 21 pins over at SS, worst 372.4 ps against 320; after the ECO 14 pins, 338.8 ps; capacitance met | fourth pass, make signoff at 3b0186d, signoff electrical; after the ECO: sixth pass, as above |
 | Clock pin slew at TT | 60 ps | 132.05 ps on 6 pins; after the ECO 50.1 ps, none over | fourth pass, make signoff at 3b0186d, signoff clocks; after the ECO: sixth pass, as above |
 | clk insertion delay at SS | 350 ps at most | 342.8 ps | fourth pass, make signoff at 3b0186d, make check-clock-tree on extracted wires |
-| clk skew at SS | 80 ps at most | 123.3 ps | same |
+| clk skew at SS | 80 ps at most | 123.3 ps; seventh pass 119.6 ps (insertion 340.7 ps) | same; seventh pass, make signoff at a76ef7b, make check-clock-tree |
 | Power at TT, workload | no limit | 102.0 mW (clock 27.8, SRAMs 32.6, leakage 1.1) | fourth pass, make signoff at 3b0186d, signoff power (report.json figures) |
 | Static IR drop | 3% | 0.55% VDD, 0.48% VSS | fourth pass, make signoff at 3b0186d, signoff ir (ir/VDD.log, ir/VSS.log) |
 | DRC, LVS, routing | clean | DRC 3 of 3 (130 of 648 windows, as sign-off draws them), LVS 7 of 7, routing 5 of 5 | fourth pass, make signoff at 3b0186d |
@@ -105,7 +119,7 @@ signoff/pending lists every miss with its figure and cause.
 | Cells | 135,000 (locked plan; requirements: about 50,000) | 132,936 synthesized (RTL 84ea1db); doc/unit_cells.rst by unit | second pass, synthesis |
 | Die area | 62,171 um2 at most | 62,171 um2 (352.62 x 176.31 um) | flow/floorplan.py |
 | Netlist against RTL (signoff rtl) | every item passes | 7 of 7 items pass (21,501 of 21,525 registers proved, 24 on 64 random runs) on the fourth pass's final database | fifth pass, signoff run --only rtl with the configuration of 10a7868 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; failed slack, electrical, rebuilt; open rtl, clocks | fourth pass, make signoff at 3b0186d |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; failed slack and electrical only on stale pending rows (now removed, not rerun) | seventh pass, make signoff at a76ef7b (views ae57672) |
 
 ## Open
 
