@@ -241,9 +241,13 @@ with its stream pins facing its own neighbours. A mirrored copy (MY) keeps
 its pins on their layers and its tracks on the top's grid if it is placed
 with place_macro at a legal origin. The ring daisy chain runs from the
 first copy's north-edge ring pins to the second's. Hold inside a block reads
-a few ps worse in flat timing of a top than in the block alone, so the block
-repairs hold with a margin of 20 ps. Flat timing of a top over both copies
-has not been run.
+a few ps worse in flat timing of a top than in the block alone. The flow
+repairs hold with a margin of 20 ps on its estimates before routing, and the
+ECO stage with 6 ps on the routed and extracted wires, which leaves the
+worst register at +5.1 ps at FF and the s_axis inputs at +6.3 ps at FF
+(seventh pass, timing summary). A top that reads more than that in flat
+timing has to repair it at the block's ports. Flat timing of a top over both
+copies has not been run.
 
 Hand-off views
 --------------
@@ -443,18 +447,21 @@ times (78 setup, 76 hold, and 76 clock-to-output arcs in each model), and
 every group's setup and hold slack at the top equals the block's nominal one
 within 0.1 ps at SS and FF, so the read-back passes at both corners. Before
 the tables were moved and the min models added, the outputs failed ten items
-at each corner, setup by up to 10.8 ps and hold by up to 257.3 ps. The views of the fourth pass, which views/ now holds, were read back the
-same way in its ``make signoff`` (check-views at 3b0186d) and passed at SS
-and FF.
+at each corner, setup by up to 10.8 ps and hold by up to 257.3 ps. The views of the fourth pass were read back the same way in its ``make
+signoff`` (check-views at 3b0186d) and passed at SS and FF, and so did those
+of the seventh pass, which views/ now holds (check-views in ``make signoff``
+at a76ef7b).
 
 Figures
 -------
 
 The table gives each figure that the integrator needs, the run that measures
-it and what has been measured so far. The figures are those of the run
-record Fourth pass (RTL of commit 84ea1db, flow of 3b0186d), routed and
-extracted, whose sign-off run failed on the misses below. The block is not
-signed off, so the top should not yet balance its tree to them.
+it and what has been measured. The figures are those of the run record
+Seventh pass (``make signoff`` from a clean checkout of a76ef7b, RTL of
+84ea1db, ECO stage on; final database 6_final.odb, sha256 2a9c5b6c2dc18731),
+routed and extracted, where no other run is named. The clk skew misses its
+cap, so the top should balance its tree to the insertion delays below and
+take the block's skew as measured, not as specified.
 
 ========================= ================ ================ ==========================
 Figure                    Target           Measured by      Measured
@@ -462,56 +469,60 @@ Figure                    Target           Measured by      Measured
 die                       2:1              floorplan at RTL 352.62 x 176.31 um
                                            freeze           (62,170 um2), fixed
 cells                     about 50,000     synthesis,       132,930 synthesized,
-                          placed           routed database  150,446 placed
-utilization               52% at start     floorplan        52.1%
-clk insertion delay at SS 350 ps at most   check-clock-tree 342.8 ps
-clk skew at SS            80 ps at most    check-clock-tree 123.3 ps
-setup slack at SS         0 or more        sign-off slack   +16.4 ps
-hold slack at FF and TT   0 or more        sign-off slack   -19.2 ps at FF (173
-                                                            endpoints), -13.1 ps at TT
-static IR drop            3% per rail at   sign-off ir      0.55% VDD, 0.48% VSS at
-                          most, shared                      102.0 mW
-                          with the top
-SLVT share of cells       32% at most      check-floorplan  8.2%
+                          placed           routed database  150,726 placed
+utilization               52% at start     floorplan        52.1% (second pass)
+clk insertion delay at SS 350 ps at most   check-clock-tree 340.7 ps
+clk skew at SS            80 ps at most    check-clock-tree 119.6 ps, missed
+setup slack at SS         0 or more        sign-off slack   +14.5 ps
+hold slack at every       0 or more        sign-off slack   no failing endpoint;
+corner                                                      +5.1 ps at FF by the
+                                                            timing summary
+power at TT, workload     no limit         sign-off power   102.1 mW
+static IR drop            3% per rail at   sign-off ir      passes; 0.55% VDD, 0.48%
+                          most, shared                      VSS on the fourth pass
+                          with the top                      (figures of the seventh
+                                                            pass not read out)
+SLVT share of cells       32% at most      check-floorplan  8.2% (12,310 of 150,726)
 sustained input rate      1000 pixels per  workload run     1000
                           1000 cycles
 ========================= ================ ================ ==========================
 
 The timing summary of the same database follows, written by ``make -j 2
-do-views`` in ``make signoff`` at 3b0186d (``views/cnr_timing.txt``). Its
-register figures equal those of sign-off's slack check and of
-check-clock-tree above.
+do-views`` in the same run (``views/cnr_timing.txt``). Its clk figures at SS
+equal those of check-clock-tree above.
 
 ====== ====== ====================== ====================== ============== ==============
 Mode   Corner Setup (failing)        Hold (failing)         clk insertion, ring_clk
                                                             skew           insertion, skew
 ====== ====== ====================== ====================== ============== ==============
-func   SS     16.4 ps                -2.7 ps (1)            342.8, 123.3   224.1, 36.8
-func   FF     284.8 ps               -19.2 ps (173)         239.2, 102.7   146.1, 27.6
-shift  SS     568.0 ps               -2.7 ps (1)            342.8, 123.3   224.1, 36.8
-shift  FF     768.9 ps               -19.2 ps (150)         239.2, 102.7   146.1, 27.6
+func   SS     14.5 ps                26.1 ps                340.7, 119.6   212.8, 32.5
+func   FF     287.7 ps               5.1 ps                 227.2, 93.1    140.1, 26.6
+shift  SS     567.0 ps               26.1 ps                340.7, 119.6   212.8, 32.5
 ====== ====== ====================== ====================== ============== ==============
 
-The worst setup endpoint at SS is ``u_upsampler.exp_value[22]``, and the
-worst hold endpoint at every corner is ``u_delay.u_guide_reader.slots[122]``,
-a guide reader slot behind its gate copy. Clock figures are in ps.
+The worst setup endpoint at SS is ``u_upsampler.exp_value[26]``, and the
+worst hold endpoint at FF is the scan input of
+``u_delay.u_anchor1_reader.slots[9]``, an anchor reader slot behind its gate
+copy. The latest clk sink at both corners is an anchor reader slot
+(``u_delay.u_anchor1_reader.slots[5]``). Clock figures are in ps. The shift
+mode at FF is in ``views/cnr_timing.txt``.
 
 ============== ======== ============ ========== ============ ==========
 Port group     Budget   Setup, SS    Hold, SS   Setup, FF    Hold, FF
 ============== ======== ============ ========== ============ ==========
-s_axis inputs  380 ps   342.9        37.2       431.7        3.0
-s_axis_tready  380 ps   245.6        156.4      389.9        72.8
-m_axis outputs 420 ps   140.6        129.7      317.9        67.4
-m_axis_tready  420 ps   92.3         66.6       284.8        24.3
-ring_in        5 ns     4798.8       21.3       4887.2       -3.3
-ring_out       5 ns     4694.4       102.2      4840.9       50.0
-scan_in[7:0]   376.4 ps 317.8        59.5       429.9        3.6
-scan_in[8]     4 ns     5797.1       75.2       5878.4       28.0
-scan_out[7:0]  376.4 ps 332.7        108.5      413.7        52.7
-scan_out[8]    4 ns     5840.8       106.2      5903.3       53.2
+s_axis inputs  380 ps   332.5        39.9       428.6        6.3
+s_axis_tready  380 ps   236.8        174.1      384.7        82.8
+m_axis outputs 420 ps   145.7        130.3      322.9        69.0
+m_axis_tready  420 ps   95.6         63.4       287.7        20.9
+ring_in        5 ns     4812.0       39.5       4889.3       10.6
+ring_out       5 ns     4746.3       86.6       4871.3       38.8
+scan_in[7:0]   376.4 ps 312.1        48.7       424.8        10.1
+scan_in[8]     4 ns     5799.5       73.0       5879.0       26.8
+scan_out[7:0]  376.4 ps 341.4        105.1      433.9        51.3
+scan_out[8]    4 ns     5858.7       90.7       5916.5       41.9
 ============== ======== ============ ========== ============ ==========
 
-The port slacks are those of the func mode in ps, as sign-off takes them.
-The scan budgets are 40% of their clock's period. A ring input misses hold
-at FF by 3.3 ps in func mode (it passes in shift mode), so the register
-behind it is one of the failing hold endpoints at FF.
+The port slacks are those of the func mode in ps, as sign-off takes them
+(with the OCV derates, each port driven by BUFx4_ASAP7_75t_L and loaded with
+4 fF). Every group meets its budget at both corners. The scan budgets are
+40% of their clock's period.

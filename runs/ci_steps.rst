@@ -150,3 +150,40 @@ port buffers as the placement run of the fifth pass (FLW-0923). Times in
 seconds: synth 610, floorplan 190, place 1,208, check-place-func 339,
 check-place-shift 68, check-floorplan 26, early 242, signoff-design 809,
 unit 681.
+
+On the machine of the seventh pass
+----------------------------------
+
+The machine kind changed before the seventh pass, and its synthesis is
+faster (278 s in the seventh pass's make synth against 470 s before).
+CI's own run of b040754 passed in 1,048 s, inside the 20-minute aim; that
+figure is the CI service's, which keeps no log of a passing run, so its
+steps are not known.
+
+``.ci/run`` on a clean clone of b040754 was then run by hand, with an empty
+environment but PATH and the kit variables, while the release run's
+synthesis, floorplan, placement and tree stages ran beside it (8 threads),
+so its times are upper bounds and not the quiet machine's. It passed with
+``9 passed, 0 failed`` in 2,125 s. Times in seconds, from its log:
+
+================== ======== ============
+Step               Lane     b040754
+================== ======== ============
+synth              flow     648
+floorplan          flow     177
+place              flow     889
+check-place-func   flow     410
+check-place-shift  flow     52
+check-floorplan    flow     11
+early              flow     205
+signoff-design     RTL      601
+unit               RTL      523
+CI, start to end            2,125
+================== ======== ============
+
+Beside it the release run's synthesis took 563 s (1_2_yosys), its
+placement steps 3_3 to 3_5 840 s and its tree stage 731 s, against 278 s
+for synthesis, 497 s for the whole placement stage and 370 s for the tree
+in the seventh pass, so the two runs slowed each other, or this machine is
+slower than the seventh pass's, or both; the two cannot be told apart from
+these runs. CI was not made shorter this time.
