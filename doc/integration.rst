@@ -154,8 +154,11 @@ shift   scan_en = 1, scan_mode = 1           scan shift at 100 MHz
 In functional use both scan inputs are tied to 0 or driven low by the chip's
 test controller. There are nine scan chains. Chains 0 to 7 are clocked by
 clk and chain 8 by ring_clk. Each chain runs from ``scan_in[i]`` to
-``scan_out[i]``, and the chain lengths are given with the scan-inserted
-netlist. The reset synchronizers are not on any chain.
+``scan_out[i]``. The placement stage stitches them by location: the 18,963
+clk flops are cut into eight chains of 2,370 or 2,371 flops, and chain 8
+holds the 1,082 ring_clk flops, 20,045 in all (FLW-0922 in the placement
+log; make check-scan-shift shifts through every one). The reset
+synchronizers are not on any chain.
 
 Register ring between the two copies
 ------------------------------------
