@@ -8,14 +8,15 @@ and a blend, and sends the result out with the original luma. It is one flat
 ASAP7 macro, `cnr`, clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with
 six SRAM macros, and it is placed twice on the ISP.
 
-![Routed layout of cnr, routing layers M2 to M7](runs/layout_84ea1db.png)
+![Routed layout of cnr, routing layers M2 to M7](runs/layout_release_b040754.png)
 
-The picture is the routed fourth pass (RTL 84ea1db, flow 3b0186d, from its
-6_final.gds); the seventh pass's GDS was not drawn. The six SRAMs stand on
-the south edge, the stream enters on the west edge and leaves on the east,
-and the ring and scan pins are on the north edge. It shows the routing
-layers of the GDS (M2 blue, M3 green, M4 orange, M5 pink, M6 violet, M7
-black).
+The picture is the routed layout of the release run from a clean checkout
+of b040754 (runs/release_b040754.rst), drawn from its 6_final.gds by
+flow/layout_picture.py; its final database is the seventh pass's byte for
+byte. The six SRAMs stand on the south edge (their names are printed
+below it), the stream enters on the west edge and leaves on the east, and
+the ring and scan pins are on the north edge. It shows the routing layers
+of the GDS (M2 blue, M3 green, M4 orange, M5 pink, M6 violet, M7 black).
 
 ## Status
 
@@ -31,7 +32,11 @@ FAIL with 27 items passed, and slack and electrical failed only because the
 pending rows for hold and slew were still listed ("nothing fails under the
 pending row ...: remove the row"): no hold endpoint and no slew pin fails at
 any corner. Those rows were taken out in b040754, and no sign-off run has
-been made since. Release 1.0 is not made (section Release).
+been made since. A release run from a clean checkout of b040754 rebuilt
+the same final database byte for byte on another machine
+(runs/release_b040754.rst), so every figure below that the seventh pass
+measured on its final database holds for it too; that run was stopped
+before its sign-off steps, and release 1.0 is not made (section Release).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -84,13 +89,15 @@ changes).
   signoff/pending with its figure and cause (specification, section Clock
   tree).
 - Detailed routing memory: the router and the ECO stage's router peaked at
-  47.0 to 47.8 GB on the seventh pass, on a machine of 47 GiB, and a swap
-  file added by hand (not part of the project) carried up to 5.4 GB. What
+  47.0 to 47.8 GB on the seventh pass and at 46.9 to 48.2 GB on the release
+  run, on machines of 47 GiB, and a swap file added by hand (not part of the
+  project) carried up to 5.4 and 4.2 GB. What
   makes a router worker that large is not measured; the probes still to run
   are the top routing layer at M6 and the grid without M1 to M2 via arrays.
 - Sign-off verdict: no run has read SIGNOFF PASS. The seventh pass's run
-  failed only on two stale pending rows, which are removed, and has not been
-  repeated.
+  failed only on two stale pending rows, which are removed; the release run
+  rebuilt the same final database but was stopped before its sign-off
+  steps (runs/release_b040754.rst).
 - Cell count: 132,930 synthesized against the requirements' estimate of
   about 50,000, within the locked plan of 135,000. doc/unit_cells.rst shows
   where they go (the filter lanes 39,784, the upsampler 19,846).
@@ -114,9 +121,13 @@ changes).
 
 Release 1.0 is not made. It is to be one `make signoff` from a clean
 checkout of the release commit, then `make views`. A run of it from a clean
-checkout of b040754 was started on this machine, whose stages run about
-1.7 times slower than the seventh pass's, and could not end inside the
-working session; the account is in runs/release_b040754.rst. `signoff run
+checkout of b040754 (runs/release_b040754.rst) reached the final database
+and GDS in 5 h 15 min on a machine whose stages run about twice as long as
+the seventh pass's, and its final database is the seventh pass's, sha256
+2a9c5b6c2dc18731, byte for byte, so the committed views were written from the same
+database. It was
+stopped while it wrote the views, before the sign-off steps, when the time
+for landing this work came, so it has no verdict. `signoff run
 --release`, which allows nothing open, has not been run. The clock skew is
 measured by the project's own check, not by sign-off, and its row in
 signoff/pending has a key of the project's own, which sign-off does not
