@@ -15,7 +15,7 @@ first 35 minutes a hand run of ``.ci/run`` shared the machine
 The run went from synthesis to the final database and GDS in 5 h 15 min
 (17:30 to 22:45), and its final database is the seventh pass's byte for
 byte (section The final database). It was then writing the views, before
-the sign-off steps, when the time for landing this work came, and it was
+the sign-off steps, when the working session's time ran out, and it was
 stopped there: this run has no sign-off verdict and no own checks, and
 release 1.0 is not made. Its build folder holds every stage, so a
 ``make signoff`` from a clean checkout of the same flow, on the same build

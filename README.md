@@ -126,8 +126,8 @@ and GDS in 5 h 15 min on a machine whose stages run about twice as long as
 the seventh pass's, and its final database is the seventh pass's, sha256
 2a9c5b6c2dc18731, byte for byte, so the committed views were written from the same
 database. It was
-stopped while it wrote the views, before the sign-off steps, when the time
-for landing this work came, so it has no verdict. `signoff run
+stopped while it wrote the views, before the sign-off steps, when the working
+session's time ran out, so it has no verdict. `signoff run
 --release`, which allows nothing open, has not been run. The clock skew is
 measured by the project's own check, not by sign-off, and its row in
 signoff/pending has a key of the project's own, which sign-off does not
