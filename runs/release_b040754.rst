@@ -14,12 +14,52 @@ first 35 minutes a hand run of ``.ci/run`` shared the machine
 
 The run went from synthesis to the final database and GDS in 5 h 15 min
 (17:30 to 22:45), and its final database is the seventh pass's byte for
-byte (section The final database). It was then writing the views, before
-the sign-off steps, when the working session's time ran out, and it was
-stopped there: this run has no sign-off verdict and no own checks, and
-release 1.0 is not made. Its build folder holds every stage, so a
-``make signoff`` from a clean checkout of the same flow, on the same build
-folder, redoes only the views and the steps; the machine may not keep it.
+byte (section The final database). Its views and sign-off steps began at
+23:02, and the run was stopped at about 23:15, when the working session's
+time ran out, with ``signoff run`` still going: this run has no sign-off
+verdict, and release 1.0 is not made. Its build folder holds every stage,
+so a ``make signoff`` from a clean checkout of the same flow, on the same
+build folder, redoes only the views and the steps; the machine may not keep
+it.
+
+Steps that ended
+----------------
+
+From build/signoff/steps, before the stop:
+
+- check-scan-shift: SCAN SHIFT PASS, 10 passed, 20,045 of 20,045 flops
+  shifted; chain lengths 2,370, 2,370, 2,371, 2,370, 2,370, 2,371, 2,370,
+  2,371 and 1,082.
+- check-reset-sim: RESET SIM PASS, 5 passed, 0 failed.
+- check-floorplan-final: passes; starting utilization 52.1%, cells and
+  macros fill 55.0%, pin sides 0 misplaced.
+- check-views: VIEWS READ BACK PASS at SS and at FF.
+- check-clock-tree: CLOCK TREE FAIL, 1 failed: clk insertion 340.7 ps
+  (cap 350, met), skew 119.6 ps (cap 80, missed), 20,055 of 20,055 sinks
+  reached, 6 of 6 SRAM clock pins on clk.
+- filter-latency: passes, 26 cycles against 28 in every run printed
+  (workload, commits, min_geometry, source_pause).
+
+``signoff run signoff/cnr.toml -j 8``, as far as it came (its log, 442 s
+in)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 99 s
+    PASS  design       14 of 14 items passed, 127 s
+    PASS  structure    7 of 7 items passed, 145 s
+    PASS  placement    4 of 4 items passed, 150 s
+    PASS  bench        16 of 16 items passed, 292 s
+    PASS  equiv        6 of 6 items passed, 377 s
+    PASS  crossings    6 of 6 items passed, 411 s
+    PASS  coverage     3 of 3 items passed, 442 s
+
+rebuilt passing shows that the committed views (ae57672) equal the ones
+that this run wrote. The checks still to come (mutants, gatesim, rtl,
+slack, electrical, clocks, power, ir, drc, lvs, routing and the rest) did
+not end, so nothing is known of them from this run.
 
 Stage times and memory
 ----------------------

@@ -30,4 +30,4 @@ sixth_pass_eco_round1,84ea1db,ECO first round on the fourth pass's routed databa
 sixth_pass_eco_round2_33fa7d1,84ea1db,ECO second round by hand on the first round's database (the stage's own extraction),13.9,0.0,6.0,,0,150779,33789,sixth_pass_84ea1db.rst
 sixth_pass_signoff_33fa7d1,84ea1db,signoff run --only slack electrical clocks lvs on the second round's final database (hold -3.1 ps at FF on 23 ring inputs; 14 slew pins),13.9,,-3.1,,,150779,33789,sixth_pass_84ea1db.rst
 seventh_pass_a76ef7b,84ea1db,make signoff from a clean checkout of a76ef7b with the ECO stage on (signoff: 27 passed; slack and electrical failed only on stale pending rows),14.5,0.0,5.1,,0,150726,,seventh_pass_a76ef7b.rst
-release_b040754,84ea1db,make signoff from a clean checkout of b040754 (release run): final database equal to the seventh pass's (sha256 2a9c5b6c2dc18731); stopped before the sign-off steps,14.5,0.0,5.1,,0,150726,,release_b040754.rst
+release_b040754,84ea1db,make signoff from a clean checkout of b040754 (release run): final database equal to the seventh pass's (sha256 2a9c5b6c2dc18731); stopped before its sign-off run ended,14.5,0.0,5.1,,0,150726,,release_b040754.rst

@@ -36,7 +36,8 @@ been made since. A release run from a clean checkout of b040754 rebuilt
 the same final database byte for byte on another machine
 (runs/release_b040754.rst), so every figure below that the seventh pass
 measured on its final database holds for it too; that run was stopped
-before its sign-off steps, and release 1.0 is not made (section Release).
+before its sign-off run ended, and release 1.0 is not made (section
+Release).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -96,8 +97,8 @@ changes).
   are the top routing layer at M6 and the grid without M1 to M2 via arrays.
 - Sign-off verdict: no run has read SIGNOFF PASS. The seventh pass's run
   failed only on two stale pending rows, which are removed; the release run
-  rebuilt the same final database but was stopped before its sign-off
-  steps (runs/release_b040754.rst).
+  rebuilt the same final database but was stopped before its sign-off run
+  ended (runs/release_b040754.rst).
 - Cell count: 132,930 synthesized against the requirements' estimate of
   about 50,000, within the locked plan of 135,000. doc/unit_cells.rst shows
   where they go (the filter lanes 39,784, the upsampler 19,846).
@@ -126,8 +127,11 @@ and GDS in 5 h 15 min on a machine whose stages run about twice as long as
 the seventh pass's, and its final database is the seventh pass's, sha256
 2a9c5b6c2dc18731, byte for byte, so the committed views were written from the same
 database. It was
-stopped while it wrote the views, before the sign-off steps, when the working
-session's time ran out, so it has no verdict. `signoff run
+stopped when the working session's time ran out, with `signoff run` 442 s
+in: its first twelve checks had passed (rebuilt among them, so the
+committed views equal the ones it wrote), and the own checks of scan
+shift, reset simulation, final floorplan and views had passed and that of
+the clock tree had failed on the skew alone, but it has no verdict. `signoff run
 --release`, which allows nothing open, has not been run. The clock skew is
 measured by the project's own check, not by sign-off, and its row in
 signoff/pending has a key of the project's own, which sign-off does not
