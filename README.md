@@ -130,7 +130,8 @@ database. It was
 stopped when the working session's time ran out, with `signoff run` 442 s
 in: its first twelve checks had passed (rebuilt among them, so the
 committed views equal the ones it wrote), and the own checks of scan
-shift, reset simulation, final floorplan and views had passed and that of
+shift, reset simulation, final floorplan, views and filter latency had
+passed and that of
 the clock tree had failed on the skew alone, but it has no verdict. `signoff run
 --release`, which allows nothing open, has not been run. The clock skew is
 measured by the project's own check, not by sign-off, and its row in
