@@ -147,35 +147,46 @@ finish: eco2
 		&& cp $(RESULTS)/5_5_eco2.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_5_eco2.sdc $(RESULTS)/6_1_fill.sdc \
 		&& $(ORFS) do-6_final.sdc do-6_report do-gds)
 
-# Router memory probe: global routing and the first iteration of detailed
-# routing from the tree stage's database, with the top routing layer set to
+# Router memory probe: global routing and the first two iterations of
+# detailed routing (DETAILED_ROUTE_END_ITERATION = 1 ends after iteration 1)
+# from the tree stage's database, with the top routing layer set to
 # PROBE_TOP_LAYER, in a work folder of its own. Nothing of the flow reads its
 # results. It prints the router's memory lines (DRT-0267) and the process's
-# peak, to set beside the first iteration of the route stage (M7 on top). The
-# router's worker grid holds every routing layer up to the top one and the
-# tracks of each, and M7 carried 2% of the routed wire (release run: 21,344 of
-# 937,400 um; global routing put 2.8% of M7's resources to use).
+# peak, to set beside the route stage (M7 on top). It tested the guess that
+# a router worker's size follows the number of routing layers: with M6 on
+# top the router's memory was the same within 1% (runs/route_memory_probe_ba22121.rst).
 PROBE_TOP_LAYER ?= M6
 PROBE_HOME = $(WORK_HOME)-probe-$(PROBE_TOP_LAYER)
 PROBE_RESULTS = $(PROBE_HOME)/results/asap7/cnr/base
 PROBE_LOGS = $(PROBE_HOME)/logs/asap7/cnr/base
 PROBE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(PROBE_HOME) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	MAX_ROUTING_LAYER=$(PROBE_TOP_LAYER)
-.PHONY: route-memory-probe
-route-memory-probe: cts
-	@test -f $(JEMALLOC) || { echo "route-memory-probe: $(JEMALLOC) not found (Debian package libjemalloc2)"; exit 1; }
+	MAX_ROUTING_LAYER=$(PROBE_TOP_LAYER) PRE_GLOBAL_ROUTE_TCL=$(abspath flow/probe_grt_prepare.tcl)
+.PHONY: route-memory-probe route-memory-probe-grt
+# Global routing alone, which can run beside another flow's; the detailed
+# route's iterations need the machine's memory to itself. The hook
+# flow/probe_grt_prepare.tcl sets the routing layers and lets global routing
+# through with overflow, which it reports.
+route-memory-probe-grt: cts
 	rm -rf $(PROBE_HOME)
 	mkdir -p $(PROBE_RESULTS) $(PROBE_LOGS)
 	cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(PROBE_RESULTS)/
 	/usr/bin/time -f "%e s, peak %M kB" -o $(PROBE_LOGS)/5_1_grt.time \
 		$(PROBE_ORFS) NUM_CORES=$(NUM_CORES) do-grt POST_GLOBAL_ROUTE_TCL=$(abspath flow/grt_finish.tcl)
+	@echo "route-memory-probe, top layer $(PROBE_TOP_LAYER):"
+	@grep -E 'GRT-002[01]' $(PROBE_LOGS)/5_1_grt.log
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(PROBE_LOGS)/5_1_grt.log
+	@echo "global route: $$(cat $(PROBE_LOGS)/5_1_grt.time)"
+
+route-memory-probe:
+	@test -f $(JEMALLOC) || { echo "route-memory-probe: $(JEMALLOC) not found (Debian package libjemalloc2)"; exit 1; }
+	@test -f $(PROBE_RESULTS)/5_1_grt.odb || { echo "route-memory-probe: run make route-memory-probe-grt first"; exit 1; }
+	rm -f $(PROBE_RESULTS)/5_2_route.odb
 	LD_PRELOAD=$(JEMALLOC) /usr/bin/time -f "%e s, peak %M kB" -o $(PROBE_LOGS)/5_2_route.time \
 		$(PROBE_ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=1 do-5_2_route
 	@echo "route-memory-probe, top layer $(PROBE_TOP_LAYER):"
-	@sed -n '/Final congestion report/,/Total wirelength/p' $(PROBE_LOGS)/5_1_grt.log
 	@grep -E 'Number of violations|DRT-0267|Total wire length on LAYER M[2-7] ' $(PROBE_LOGS)/5_2_route.log
-	@echo "global route: $$(cat $(PROBE_LOGS)/5_1_grt.time); detailed route, iteration 0: $$(cat $(PROBE_LOGS)/5_2_route.time)"
+	@echo "detailed route, iterations 0 and 1: $$(cat $(PROBE_LOGS)/5_2_route.time)"
 
 clean-place:
 	$(ORFS) clean_floorplan clean_place
