@@ -209,13 +209,14 @@ and straps on M7, M8 and M9.
 
 The static IR drop is limited to 3% per rail, and the limit is shared
 between the levels, because the block's drop from its M9 pins adds to the
-top level's drop to those pins. On the fourth pass, with sign-off's
-workload at TT (102.0 mW), the block's own drop was 0.55% on VDD and 0.48%
-on VSS (``make signoff`` at 3b0186d, sign-off's ir check), which leaves the
-top about 2.45% to the pins of each copy (specification, section Power
-grid). For the IR analysis the SRAMs are taken at the following
-figures, which are estimates from abstract, typical-only models, not
-characterized values. Their timing comes from the same typical-only models,
+top level's drop to those pins. On the release run (``make signoff`` from
+a clean checkout of ba22121, whose final database is the seventh pass's),
+with sign-off's workload at TT (102.1 mW), the block's own drop was 0.65%
+on VDD (4.53 mV) and 0.47% on VSS (3.3 mV) by sign-off's ir check, which
+leaves the top about 2.35% to the pins of each copy (specification,
+section Power grid). The fourth pass read 0.55% and 0.48%. For the IR
+analysis the SRAMs are taken at the following figures, which are
+estimates from abstract, typical-only models, not characterized values. Their timing comes from the same typical-only models,
 derated by 10% at every corner.
 
 =================== ====== ============ ==========
@@ -481,10 +482,9 @@ hold slack at every       0 or more        sign-off slack   no failing endpoint;
 corner                                                      +5.1 ps at FF by the
                                                             timing summary
 power at TT, workload     no limit         sign-off power   102.1 mW
-static IR drop            3% per rail at   sign-off ir      passes; 0.55% VDD, 0.48%
-                          most, shared                      VSS on the fourth pass
-                          with the top                      (figures of the seventh
-                                                            pass not read out)
+static IR drop            3% per rail at   sign-off ir      0.65% VDD, 0.47% VSS
+                          most, shared                      (release run, same
+                          with the top                      final database)
 SLVT share of cells       32% at most      check-floorplan  8.2% (12,310 of 150,726)
 sustained input rate      1000 pixels per  workload run     1000
                           1000 cycles

@@ -985,7 +985,9 @@ between stacks and doubles the stacks, and M8 and M9 carry no signals, so
 they went to half the pitch too. These figures are estimates, because the
 SRAMs are taken at 3.0 mW for each 256x256 and 1.8 mW for each 256x128 (14.4
 mW in all, u_coarse_rows at the 256x128 figure) rather than characterized
-values.
+values. With the grid at these pitches, sign-off's ir check read 0.55% on
+VDD and 0.48% on VSS on the fourth pass, and 0.65% and 0.47% on the release
+run (``make signoff`` from a clean checkout of ba22121, 102.1 mW at TT).
 
 Clock tree
 ~~~~~~~~~~
