@@ -188,6 +188,52 @@ route-memory-probe:
 	@grep -E 'Number of violations|DRT-0267|Total wire length on LAYER M[2-7] ' $(PROBE_LOGS)/5_2_route.log
 	@echo "detailed route, iterations 0 and 1: $$(cat $(PROBE_LOGS)/5_2_route.time)"
 
+# Router memory probe, second kind: the global route's database with the
+# grid's M1 to M2 via arrays at another cut pitch (PROBE_V1_PITCH, um), then
+# detailed routing to its end, as the route stage runs it, in a work folder
+# of its own. flow/probe_v1_pdn.tcl rebuilds the grid and prints its shapes
+# by layer, and the -drop target gives the flow's estimate of the static
+# drop of both grids. The guides are the flow's own, so the router's memory
+# lines (DRT-0267) set beside the route stage's differ only by the grid.
+# Nothing of the flow reads its results.
+PROBE_V1_PITCH ?= 0.54
+PROBE_V1_HOME = $(WORK_HOME)-probe-v1
+PROBE_V1_RESULTS = $(PROBE_V1_HOME)/results/asap7/cnr/base
+PROBE_V1_LOGS = $(PROBE_V1_HOME)/logs/asap7/cnr/base
+PROBE_V1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(PROBE_V1_HOME) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+.PHONY: route-memory-probe-v1 route-memory-probe-v1-grid route-memory-probe-v1-drop
+route-memory-probe-v1-grid: grt
+	rm -rf $(PROBE_V1_HOME)
+	mkdir -p $(PROBE_V1_RESULTS) $(PROBE_V1_LOGS)
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(PROBE_V1_RESULTS)/
+	CNR_PROBE_V1_STEP=grid CNR_PROBE_V1_PITCH=$(PROBE_V1_PITCH) $(PROBE_V1_ORFS) run \
+		RUN_SCRIPT=$(abspath flow/probe_v1_pdn.tcl) RUN_LOG_NAME_STEM=probe_v1_grid > /dev/null
+	@grep -E '^probe-v1' $(PROBE_V1_LOGS)/probe_v1_grid.log
+	@grep -q '^probe-v1: grid rebuilt and written' $(PROBE_V1_LOGS)/probe_v1_grid.log
+
+# The flow's estimate of the static drop, of the flow's grid and the probe's,
+# with the cells' default activity
+route-memory-probe-v1-drop:
+	@test -f $(PROBE_V1_LOGS)/probe_v1_grid.log || { echo "route-memory-probe-v1-drop: run make route-memory-probe-v1-grid first"; exit 1; }
+	CNR_PROBE_V1_STEP=drop CNR_PROBE_V1_PITCH=$(PROBE_V1_PITCH) $(ORFS) run \
+		RUN_SCRIPT=$(abspath flow/probe_v1_pdn.tcl) RUN_LOG_NAME_STEM=probe_v1_drop_flow > /dev/null
+	CNR_PROBE_V1_STEP=drop CNR_PROBE_V1_PITCH=$(PROBE_V1_PITCH) $(PROBE_V1_ORFS) run \
+		RUN_SCRIPT=$(abspath flow/probe_v1_pdn.tcl) RUN_LOG_NAME_STEM=probe_v1_drop > /dev/null
+	@for log in $(WORK_HOME)/logs/asap7/cnr/base/probe_v1_drop_flow.log $(PROBE_V1_LOGS)/probe_v1_drop.log; do \
+		grep -E 'Worstcase voltage|Average voltage|Percentage drop|^probe-v1' $$log; \
+		grep -q '^probe-v1 drop of' $$log || exit 1; done
+
+route-memory-probe-v1:
+	@test -f $(JEMALLOC) || { echo "route-memory-probe-v1: $(JEMALLOC) not found (Debian package libjemalloc2)"; exit 1; }
+	@grep -q '^probe-v1: grid rebuilt and written' $(PROBE_V1_LOGS)/probe_v1_grid.log || { echo "route-memory-probe-v1: run make route-memory-probe-v1-grid first"; exit 1; }
+	rm -f $(PROBE_V1_RESULTS)/5_2_route.odb
+	LD_PRELOAD=$(JEMALLOC) /usr/bin/time -f "%e s, peak %M kB" -o $(PROBE_V1_LOGS)/5_2_route.time \
+		$(PROBE_V1_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	@echo "route-memory-probe-v1, M1 to M2 cut pitch $(PROBE_V1_PITCH) um:"
+	@grep -E 'DRT-0033|Number of violations|DRT-0267|Total wire length' $(PROBE_V1_LOGS)/5_2_route.log
+	@echo "detailed route: $$(cat $(PROBE_V1_LOGS)/5_2_route.time)"
+
 clean-place:
 	$(ORFS) clean_floorplan clean_place
 	rm -f $(WORK_HOME)/floorplan.mk $(WORK_HOME)/floorplan.json $(STAMPS)/floorplan $(STAMPS)/place
