@@ -989,6 +989,18 @@ values. With the grid at these pitches, sign-off's ir check read 0.55% on
 VDD and 0.48% on VSS on the fourth pass, and 0.65% and 0.47% on the release
 run (``make signoff`` from a clean checkout of ba22121, 102.1 mW at TT).
 
+The M1 and M2 rails of a row boundary meet through V1 cuts. Up to release
+1.0 the cuts filled the whole overlap at their least spacing, 4.9 million in
+all, and the detailed router held every one of them in its region query and
+in each worker that covers it. The grid now has one cut every 0.54 um along
+each rail (325,468 cuts). On the release run's global route, the router's
+peak in its first iteration fell from 46.5 to 34.4 GB with the same
+violation count, and the flow's own analysis (vectorless, SS, 265 mW) read
+1.51% on VDD and 1.67% on VSS against 1.41% and 1.50% with the full arrays
+(runs/route_memory_probe_v1_5c13b11.rst). A cell's current runs at most
+0.27 um on M1 alone before it reaches a cut, while the stacks up to M5 are
+2.7 um apart. Sign-off has not yet measured a layout with this grid.
+
 Clock tree
 ~~~~~~~~~~
 

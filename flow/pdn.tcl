@@ -24,7 +24,15 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
-add_pdn_connect -grid core -layers {M1 M2}
+# Between the M1 and M2 rails, one cut every 0.54 um along each rail in
+# place of cuts at their least spacing over the whole overlap. The full
+# arrays came to 4.9 million V1 cuts, which the detailed router held in its
+# region query and in every worker; with one cut every 0.54 um the router's
+# peak in its first iteration fell from 46.5 to 34.4 GB, with the same
+# violations, and the flow's estimate of the drop rose by 0.1 to 0.2 points
+# (runs/route_memory_probe_v1_5c13b11.rst). The M5 straps that take the current up
+# are 2.7 um apart.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 

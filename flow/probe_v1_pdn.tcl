@@ -6,11 +6,11 @@
 # after) or drop (the flow's estimate of the static drop of the database
 # that RESULTS_DIR holds, the flow's or the probe's).
 #
-# The grid's M1 to M2 connection fills the whole overlap of each pair of
-# rails with cuts at their least spacing, which the router's region query
-# holds as 5.2 million V1 shapes (DRT-0033 of the release run). A pitch of
-# one row pair (0.54 um) keeps a cut every 0.54 um along each rail, where
-# the M5 straps that take the current up are 2.7 um apart.
+# The first probe of this kind took the grid of the release run, whose M1 to
+# M2 connection filled the whole overlap of each pair of rails with cuts at
+# their least spacing (5.2 million V1 shapes in the router's region query,
+# DRT-0033), and rebuilt it with one cut every 0.54 um, which the flow's
+# grid now has (flow/pdn.tcl). The probe's pitch replaces the flow's.
 #
 # Nothing of the flow reads the probe's database.
 
@@ -72,6 +72,10 @@ if { $::env(CNR_PROBE_V1_STEP) eq "drop" } {
   proc ::add_pdn_connect { args } {
     set at [lsearch -exact $args -layers]
     if { $at >= 0 && [lindex $args [expr { $at + 1 }]] eq {M1 M2} } {
+      set given [lsearch -exact $args -cut_pitch]
+      if { $given >= 0 } {
+        set args [lreplace $args $given [expr { $given + 1 }]]
+      }
       lappend args -cut_pitch $::pitch
     }
     ::cnr_probe_add_pdn_connect {*}$args
