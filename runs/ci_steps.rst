@@ -187,3 +187,31 @@ for synthesis, 497 s for the whole placement stage and 370 s for the tree
 in the seventh pass, so the two runs slowed each other, or this machine is
 slower than the seventh pass's, or both; the two cannot be told apart from
 these runs. CI was not made shorter this time.
+
+With the grid's new V1 pitch
+----------------------------
+
+``.ci/run`` on a clean clone of 55e73fe, whose floorplan stage builds the
+grid with one V1 cut every 0.54 um between the M1 and M2 rails, passed
+with ``9 passed, 0 failed`` in 2,458 s. It ran at nice 10 beside the
+second router memory probe's detailed routing (14 threads), on a machine
+whose synthesis alone took 444 s in the release build beside nothing
+(1_2_yosys), so its times are not the quiet machine's. check-place-func,
+which checks both supply nets of the placed database with
+``check_power_grid``, passed with the new grid. Times in seconds, from its
+log:
+
+================== ======== ============
+Step               Lane     55e73fe
+================== ======== ============
+synth              flow     718
+floorplan          flow     255
+place              flow     1,283
+check-place-func   flow     170
+check-place-shift  flow     62
+check-floorplan    flow     14
+early              flow     202
+signoff-design     RTL      952
+unit               RTL      809
+CI, start to end            2,458
+================== ======== ============

@@ -33,3 +33,4 @@ seventh_pass_a76ef7b,84ea1db,make signoff from a clean checkout of a76ef7b with 
 release_b040754,84ea1db,make signoff from a clean checkout of b040754 (release run): final database equal to the seventh pass's (sha256 2a9c5b6c2dc18731); stopped before its sign-off run ended,14.5,0.0,5.1,,0,150726,,release_b040754.rst
 release_ba22121,84ea1db,make signoff from a clean checkout of ba22121 (release 1.0): final database equal to the seventh pass's (sha256 2a9c5b6c2dc18731); SIGNOFF PASS with 30 checks passed; own clock tree check failed on skew 119.6 ps,14.5,0.0,5.1,0,0,150726,21005,release_ba22121.rst
 route_memory_probe_m6,84ea1db,router memory probe: global route and detailed-route iterations 0 and 1 from the release run's tree database with M6 on top (M3 0.45 and M5 0.1); router peak 46513 MB in iteration 0 against 46499 MB with M7,,,,0,4295,,,route_memory_probe_ba22121.rst
+route_memory_probe_v1,84ea1db,router memory probe: the release build's global route with the grid's M1 to M2 cuts at a 0.54 um pitch and detailed routing to its end; router peak 34674 MB against 47046 MB with the same violations at every iteration,,,,0,0,,,route_memory_probe_v1_5c13b11.rst

@@ -8,7 +8,11 @@ and a blend, and sends the result out with the original luma. It is one flat
 ASAP7 macro, `cnr`, clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with
 six SRAM macros, and it is placed twice on the ISP.
 
-Release 1.0 is commit ba22121 (section Release).
+Release 1.0 is commit ba22121 (section Release). Since then, 55e73fe has
+changed the power grid (one V1 cut every 0.54 um between the M1 and M2
+rails, for the router's memory; section Open). No full run of that flow
+has been made yet, so every figure below is the release run's and belongs
+to ba22121.
 
 ![Routed layout of cnr, routing layers M2 to M7](runs/layout_release_ba22121.png)
 
@@ -63,8 +67,8 @@ the committed views (ae57672) were written from it.
 | Die area | 62,171 um2 at most | 62,170 um2 (352.62 x 176.31 um) | release run, signoff (die_area_um2) |
 | Hand-off views read back as a top | SS and FF | VIEWS READ BACK PASS at both | release run, make check-views |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | release run, signoff run signoff/cnr.toml in make signoff |
-| Release bars | nothing open | not known: the run was stopped after six checks | release run's build, signoff run --release (section Release) |
-| CI, clean checkout | 20 minutes | 2,198 s (ab32b23); 1,048 s (b040754) | CI's own runs of those commits |
+| Release bars | nothing open | not run: stopped after six checks, then not run again | release run's build, signoff run --release (section Release) |
+| CI, clean checkout | 20 minutes | 2,198 s (ab32b23); 1,048 s (b040754); 2,458 s (55e73fe, by hand beside a router run) | CI's own runs of the first two; runs/ci_steps.rst |
 
 runs/runs.csv lists every run with its commit, and runs/ holds each run's
 record. The earlier passes are runs/full_pass_26f8f5a.rst (first full pass),
@@ -93,13 +97,18 @@ review of the changes).
   47,046 MB (DRT-0267; 48,175 MB for the whole step) and the ECO stage's
   routers at 46,634 and 44,605 MB, on a machine of 47 GiB with a swap file
   added by hand (not part of the project). A probe with M6 as the top
-  routing layer (runs/route_memory_probe_ba22121.rst, make
-  route-memory-probe) routed globally without overflow once M3 and M5 took
-  M7's share, and its detailed router's memory was the release run's
-  within 1% at every point of the first iteration (peak 46,513 against
-  46,499 MB): the layer count does not set the router's size, and the flow
-  keeps M7. The lead still to probe is the grid's via arrays between the
-  M1 and M2 rails (5.2 million V1 shapes in the router's region query).
+  routing layer changed nothing (runs/route_memory_probe_ba22121.rst). A
+  second probe (runs/route_memory_probe_v1_5c13b11.rst, make
+  route-memory-probe-v1) rebuilt the release run's grid with one V1 cut
+  every 0.54 um between the M1 and M2 rails, in place of 4.9 million cuts
+  at their least spacing, and routed the same global route: the router's
+  peak fell to 34,447 MB in iteration 0 and 34,674 MB in iteration 1, with
+  the same violation counts (34,689 and 3,728), and the flow's vectorless
+  drop estimate rose from 1.41% to 1.51% (VDD) and 1.50% to 1.67% (VSS).
+  It routed to the end with no violation, after the same count at every
+  iteration (whole step 35,506 MB by /usr/bin/time against 48,175 MB). The flow now has this grid (55e73fe), but no `make
+  signoff` of it has run: the ECO stage's routers, drc, lvs and ir with the
+  new grid are not measured, and the class stays open until they are.
 - Hand-off views are nominal: write_timing_model leaves the OCV derates out,
   so port timing at the top is to be signed off flat on the netlist and the
   SPEF (doc/integration.rst, section Hand-off views). Flat timing of a top
@@ -112,7 +121,8 @@ review of the changes).
   test from the specification can kill it.
 - CI: the CI service's run of b040754 passed in 1,048 s, inside the aim,
   and its run of ab32b23 in 2,198 s, over it; a run of .ci/run by hand
-  beside the first release run's first stages took 2,125 s
+  beside the first release run's first stages took 2,125 s, and one of
+  55e73fe at nice 10 beside the second router probe 2,458 s
   (runs/ci_steps.rst). The aim holds only on a fast, quiet machine.
 
 ## Release
@@ -123,8 +133,10 @@ found every view up to date (runs/release_ba22121.rst). The run rebuilt the
 final database of the seventh pass byte for byte, its sign-off run read
 SIGNOFF PASS with 30 checks passed, and `make signoff` exited with status 2
 because the project's own clock tree check failed on the clk skew. The
-commits after ba22121 add records and the router memory probe; none changes
-the RTL, the constraints, the flow's stages or the views.
+commits after ba22121 up to 5c13b11 add records and the router memory
+probes, and change none of the RTL, the constraints, the flow's stages or
+the views. 55e73fe changes the grid of the floorplan stage, so a run of it
+is not the release.
 
 The release is not signed off against the whole specification while the
 clock skew row stands in signoff/pending. That row has a key of the
@@ -132,7 +144,13 @@ project's own, which sign-off does not read. A `signoff run signoff/cnr.toml --r
 on the release run's build was started after `make views` and was stopped
 by a restart of the machine after its first six checks (frozen N/A, lock,
 rebuilt, size, placement and structure had passed), so whether the release
-bars pass is not known.
+bars pass is not known. A third clean build of ba22121, on a new machine
+that had lost the release run's build folder, was stopped when its route
+stage began (its global route had the release run's 1,193,541 um of wire),
+because on that machine, slower than the release run's, `make signoff` and
+the `--release` run after it would not have ended in the time at hand. Its
+stages up to global routing fed the second router memory probe. The
+release bars have therefore still not been run.
 
 ## Tools
 
