@@ -15,6 +15,7 @@ set_timing_derate -late 1.05 -net_delay
 set macro_cells [get_lib_cells */fakeram*]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late 1.10 -cell_delay $macro_cells
+set_timing_derate -early 1.10 -cell_check $macro_cells
 set_timing_derate -late 1.10 -cell_check $macro_cells
 
 # Drivers and loads
