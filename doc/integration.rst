@@ -112,8 +112,9 @@ during a transfer and Both resets together, gives the outcomes.
   reset followed by a commit.
 * ``ring_rst_n`` returns the shadow tables to their reset values, clears a
   pending commit and drops ring beats while it is asserted. The pixel side
-  keeps its tables and its frames. ``clk`` must run at 300 MHz or faster
-  while ``ring_rst_n`` is asserted. With ``clk`` stopped, a frame start just
+  keeps its tables and its frames. ``clk`` must run at 350 MHz or faster
+  while ``ring_rst_n`` is asserted (the floor of the specification, section
+  Clocks, resets and modes). With ``clk`` stopped, a frame start just
   after it runs again can take the shadow's reset values as a commit.
 
 In scan mode the synchronizers are bypassed and the resets come straight

@@ -82,22 +82,30 @@ filtered together with the first rows of the next frame (the
 specification, section Frame end and deadline order), so the last 16 rows
 of a frame of ``H`` rows depend on what the source does after it:
 
-* When the input has been idle for 64 cycles before the next frame starts,
-  the bottom rows are filtered without it, so the last frame of a stream
-  drains completely. The input is idle in every cycle in which no beat is
-  taken into a frame, so beats that are discarded between frames count as
-  idle. A frame that ends on the first beat of the next frame (see
+* When the input has been idle for 64 cycles and is still idle when the
+  back end reaches the end of the frame, about 24 rows after its last beat,
+  the bottom rows are filtered without the next frame, so the last frame of
+  a stream drains completely. The input is idle in every cycle in which no
+  beat is taken into a frame, so beats that are discarded between frames
+  count as idle. A frame that ends on the first beat of the next frame (see
   `Framing flags against the geometry`_) therefore drains as soon as it
   would if the source had stopped after that beat.
-* Once the next frame has started, the bottom rows wait for its rows. The
-  output stops at the start of row ``H-16`` until luma row 6 of the next
-  frame has arrived, and at the start of row ``H-8`` until its luma row 14
-  has arrived. With a source that streams on, these rows come in time, as
-  for any other row. A source that pauses early in a frame holds back up
+* Otherwise the bottom rows wait for the rows of the next frame. The output
+  stops at the start of row ``H-16`` until luma row 6 of the next frame has
+  arrived, at the start of row ``H-8`` until its luma row 14 has arrived,
+  and at the start of row ``H-4`` until its luma row 3 has arrived. The
+  first two stops are skipped when levels 1 and 2 have already been
+  filtered without the next frame, which needs the input idle for 64
+  cycles before it starts (the specification, section Frame end and
+  deadline order). With a source that streams on, these rows come in time,
+  as for any other row. A source that pauses early in a frame holds back up
   to the last 16 rows of the frame before until it resumes. For example,
   with frames of 512 x 32, a pause from luma row 3 of a frame stops the
   output of the frame before after 8,192 of its 16,384 beats, and a pause
   from luma row 8 after 12,288 (``+test=source_pause`` of the testbench).
+  After an idle gap of more than 64 cycles that ends while the frame before
+  is still in its upper output rows, a pause within the first four luma
+  rows stops it after 14,336 beats (1,792 of 2,048 at 64 x 32).
 
 Both streams take ``rst_n`` as their reset. A pixel reset is the one case in
 which the block breaks the rule that a source holds its beat until it moves.
@@ -363,18 +371,18 @@ without being taken, in two steps. The node lowers the commit request at
 E3. The shadow's reset is derived from the registered request, so the
 shadow keeps the committed values until the next edge, and returns to its
 reset values only then. Through its synchronizer the pixel side still sees
-the request for up to three clk cycles after it falls, so a frame start in
-that time can still take the commit, and it then loads the whole committed
-set. A later frame start takes nothing and keeps the copy of the previous
-frame. Which of the two happens is free, but the pixel side never loads a
+the request for up to three clk cycles after the fall reaches it, so a
+frame start in that time can still take the commit, and it then loads the
+whole committed set. A later frame start takes nothing and keeps the copy
+of the previous frame. Which of the two happens is free, but the pixel side never loads a
 mix of the two sets. When status bit 1 was set before the reset, a status
 read afterwards shows which of the two happened.
 
-This needs ``clk`` to run at 300 MHz or faster while the ring reset is
-asserted, so that three clk cycles are shorter than one ring_clk period (in
-func mode 2.8 ns against 10 ns). When ``clk`` is stopped or slower, a frame
-start in the first two clk cycles after it runs again can take the shadow
-with its reset values as a commit. Status bit 1 is then clear although the
+This needs ``clk`` to run at 350 MHz or faster while the ring reset is
+asserted, the floor that the specification derives in its section Clocks,
+resets and modes. When ``clk`` is stopped or slower, a frame start in the
+first two clk cycles after it runs again can take the shadow with its reset
+values as a commit. Status bit 1 is then clear although the
 pixel side runs on reset values. An acknowledge that the pixel side raised
 before ``clk`` stopped stays high, and while the node sees it, status bit 0
 stays set and every write of an RW register returns busy. A new request

@@ -327,12 +327,23 @@ Recovery is a pixel reset followed by a commit.
 
 A ring reset alone returns the shadow to its reset values, clears a pending
 commit and drops ring beats while it lasts. The pixel side keeps its copies.
-In functional use ``clk`` must run at 300 MHz or faster while the ring reset
-is asserted, so that the pixel side sees the request fall before the shadow
-changes, and ``ring_rst_n`` must be low for at least three ring_clk periods,
-so that the node takes the reset at two edges and the shadow's delayed
-reset lands (see the interface specification, section Ring reset during a
-transfer, which also gives what a shorter pulse does).
+``ring_rst_n`` must be low for at least three ring_clk periods, so that the
+node takes the reset at two edges and the shadow's delayed reset lands (see
+the interface specification, section Ring reset during a transfer, which
+also gives what a shorter pulse does).
+
+With a commit pending, the node lowers the request at the edge at which it
+takes the ring reset, and the shadow starts to change one ring_clk period
+(10 ns) later. The pixel side must see the request fall before then. The
+falling request reaches the table set's synchronizer up to 941 ps after
+that edge (the constraint on crossings, see `Table set and ring node`_),
+and the first synchronizer flop may resolve it one cycle late, so a frame
+start can still load the shadow up to the third clk edge after it arrives.
+Three clk periods and 941 ps must therefore be shorter than the ring_clk
+period, with a margin for the shadow's path to the table copies, which may
+be shorter than the request's. At 350 MHz the sum is
+3 x 2.857 + 0.941 = 9.5 ns, which leaves 0.5 ns, so in functional use
+``clk`` must run at 350 MHz or faster while the ring reset is asserted.
 
 The commit request and the shadow are unknown at power-on until the ring
 reset has reached them, and the pixel side reads the request through a
@@ -621,13 +632,15 @@ Two rules avoid this. First, each stream keeps the bottom two centre rows of
 each of its levels as records and lets them ride on the passes that insert
 the next frame's rows 0 and 1 of the same level, which carry no jobs of
 their own. The work at a frame boundary then has the timing of any other
-row. When the input has been idle for ``cnr_pipeline_pkg::IDLE_FLUSH_CYCLES``
-(64) cycles before the next frame starts, the records run as passes of their
-own, so the last frame of a stream drains without further input. Once the
-next frame has started they wait for its passes, so a source that pauses in
-the first 14 luma rows of a frame holds back the bottom rows of the frame
-before (the interface specification, section Pixel stream, gives the
-rows). A cycle is
+row. A stream's records run as passes of their own when, before the next
+frame starts, the stream has reached the end of its frame and the input has
+been idle for ``cnr_pipeline_pkg::IDLE_FLUSH_CYCLES`` (64) cycles, so the
+last frame of a stream drains without further input. The level-0 stream, in
+the back end, reaches the end of a frame about 24 rows after its last beat,
+well after the coarse streams. Records that have not gone when the next
+frame starts wait for its passes, so a source that pauses in the first
+14 luma rows of a frame holds back the bottom rows of the frame before (the
+interface specification, section Pixel stream, gives the rows). A cycle is
 idle when no pixel of a frame leaves ``cnr_input`` (``pixel_valid`` low), so
 beats discarded between frames count as idle. The scheduler counts these
 cycles and restarts at every pixel. Second, the
