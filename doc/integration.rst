@@ -114,8 +114,9 @@ during a transfer and Both resets together, gives the outcomes.
   pending commit and drops ring beats while it is asserted. The pixel side
   keeps its tables and its frames. ``clk`` must run at 350 MHz or faster
   while ``ring_rst_n`` is asserted (the floor of the specification, section
-  Clocks, resets and modes). With ``clk`` stopped, a frame start just
-  after it runs again can take the shadow's reset values as a commit.
+  Clocks, resets and modes). If ``clk`` stops during a ring reset, a frame
+  that starts just before it stops or just after it runs again can take the
+  shadow's reset values as a commit.
 
 In scan mode the synchronizers are bypassed and the resets come straight
 from the pins. The interface specification gives the outcome of each reset

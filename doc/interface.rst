@@ -46,9 +46,10 @@ Pixel stream
 Both streams follow AXI4-Stream: a beat moves on a rising edge of ``clk`` at
 which valid and ready are both high, and a source holds its beat until it
 moves. With the sink always ready, the block takes one input beat a cycle
-indefinitely on frames of one geometry. On a stream whose width changes,
-with the sink always ready, the input is held only while an earlier frame is
-still in the block, in two cases:
+indefinitely on frames of one geometry, and the input is held only when the
+width changes. A change of height or gaps in the source never hold it. On a
+stream whose width changes, the input is held only while an earlier frame
+is still in the block, in two cases:
 
 * In the last beats of a frame, until the frame before it has left the
   output, because the next frame loads that frame's table copy. A
@@ -59,15 +60,17 @@ still in the block, in two cases:
   delay memories, because the two frames fill the luma delay, the chroma
   buffer and the waiting words at different rates.
 
-Neither hold needs further input to end, and once every earlier frame has
-left the output the input is not held. The rate can fall well below one
-beat a cycle. On four pairs of frames of 512 x 32 and 64 x 32 in turn, the
-RTL holds the input for 44,416 cycles while it takes 73,728 beats, so it
-takes at most 624 beats per 1,000 cycles, and the cycle model holds it for
-45,696 cycles at 617 beats per 1,000 cycles (``sh
-tests/unit/run_alternating_holds.sh``). The specification, section Cycle
-model, gives the held cycles of the cycle model and of the RTL for frames
-of 512 x 32, 512 x 512, 64 x 32, 64 x 32 and 512 x 32 in that order.
+Neither hold needs further input to end, and the input is not held later
+than eight clk cycles after every earlier frame has left the output. The
+rate can fall well below one beat a cycle. On four pairs of frames of
+512 x 32 and 64 x 32 in turn, the RTL holds the input for 44,416 cycles
+while it takes 73,728 beats, so it takes at most 624 beats per 1,000 cycles,
+and the cycle model holds it for 45,696 cycles at 617 beats per 1,000 cycles
+(``sh tests/unit/run_alternating_holds.sh``). The specification, section
+Cycle model, gives the held cycles of the cycle model and of the RTL for
+frames of 512 x 32, 512 x 512, 64 x 32, 64 x 32 and 512 x 32 in that order.
+A held cycle is a rising edge of ``clk`` at which ``s_axis_tvalid`` is high
+and ``s_axis_tready`` low.
 
 The block lowers ``s_axis_tready`` one cycle after the pipeline asks to
 hold. The pipeline asks a few beats before a memory would overflow, so the
@@ -75,12 +78,15 @@ beats that arrive in the meantime always fit. Back-pressure on the output
 fills the internal delay, and the block then lowers ``s_axis_tready`` in the
 same way.
 
-The output runs about 24 rows behind the input, plus a pipeline of a few
-tens of cycles (the specification's section Cycle model gives the lag).
-Most of a frame leaves without further input, but its bottom rows are
-filtered together with the first rows of the next frame (the
-specification, section Frame end and deadline order), so the last 16 rows
-of a frame of ``H`` rows depend on what the source does after it:
+The output runs about 24 rows behind the input. The lag depends on the
+width and is not specified further, but on a stream of one geometry it does
+not grow from frame to frame. For example, in RTL simulation with the sink
+always ready an output beat leaves LAG64 cycles after its input beat at
+``W = 64`` and LAG512 cycles after it at ``W = 512``. Most of a frame
+leaves without further input, but its bottom rows are filtered together
+with the first rows of the next frame (the specification, section Frame end
+and deadline order), so the last 16 rows of a frame of ``H`` rows depend on
+what the source does after it:
 
 * When the input has been idle for 64 cycles and is still idle when the
   back end reaches the end of the frame, about 24 rows after its last beat,
@@ -144,8 +150,9 @@ Status (0x081). Bit 0 is the pending commit. It is set by the write of 1 to
 the commit register and stays set through the whole handshake. The pixel
 side takes the commit and raises its acknowledge, the node lowers the
 request, and the pixel side lowers the acknowledge. Bit 0 clears once the
-node sees the acknowledge low again, a few ring_clk cycles after the commit
-was taken, so that a new request never meets an old acknowledge.
+node sees the acknowledge low again, within nine ring_clk periods after the
+first beat of the frame that takes the commit moves (``clk`` at 350 MHz or
+faster), so that a new request never meets an old acknowledge.
 
 Bit 1 is set by a pixel reset and cleared when the pixel domain takes a
 commit. While it is set, frames that start run on reset values. It describes
@@ -157,7 +164,8 @@ on the committed set is the one made from the input frame that took the
 commit.
 
 Framing mismatch count (0x082). Counts mismatching beats modulo 256 (see the
-specification's geometry section). It is cleared by a pixel reset.
+specification's geometry section). The count steps at the third clk edge
+after the mismatching beat moves. It is cleared by a pixel reset.
 
 Bit 1 and the count belong to the pixel side, and ring reads see them
 through synchronizers of two flops on ``ring_clk``. These synchronizers, and
@@ -362,9 +370,10 @@ The pixel side keeps both copies, status bit 1 and the mismatch count, and
 the frames in flight are not disturbed.
 
 A beat presented in the first ring_clk cycle after release, and captured at
-the third edge after the pin rises, is handled normally. The shadow's reset
-releases together with the rest of the node, so a write taken then stays,
-and a read of the same address on the next cycle returns it.
+the third edge after the pin rises, is handled normally. A beat captured at
+the second edge after the pin rises is dropped. The shadow's reset releases
+together with the rest of the node, so a write taken then stays, and a read
+of the same address on the next cycle returns it.
 
 The shadow returns to its reset values and a pending commit is cleared
 without being taken, in two steps. The node lowers the commit request at
@@ -380,9 +389,10 @@ read afterwards shows which of the two happened.
 
 This needs ``clk`` to run at 350 MHz or faster while the ring reset is
 asserted, the floor that the specification derives in its section Clocks,
-resets and modes. When ``clk`` is stopped or slower, a frame start in the
-first two clk cycles after it runs again can take the shadow with its reset
-values as a commit. Status bit 1 is then clear although the
+resets and modes. When ``clk`` is stopped or slower, a frame whose first
+beat moved at one of the last two rising edges of ``clk`` before it
+stopped, or moves at the first one after it restarts, can take the shadow
+with its reset values as a commit. Status bit 1 is then clear although the
 pixel side runs on reset values. An acknowledge that the pixel side raised
 before ``clk`` stopped stays high, and while the node sees it, status bit 0
 stays set and every write of an RW register returns busy. A new request
@@ -433,7 +443,9 @@ TUSER is accepted and discarded, and the mismatch count does not change.
 Inside a frame the count against the programmed geometry decides where rows
 and frames end. A beat whose TUSER or TLAST disagrees with the count adds one
 to the framing mismatch count, once for the beat even if both flags
-disagree, and is otherwise processed as if its flags were right. An early
+disagree, and is otherwise processed as if its flags were right. The beat
+with TUSER that starts a frame is its first pixel and is compared like any
+other, so a TLAST on it is one mismatch. An early
 TUSER does not restart the frame, and a missing TLAST does not lengthen the
 row. The output keeps the programmed geometry, with TUSER and TLAST made from
 the count, so it stays well formed.

@@ -235,14 +235,16 @@ Bits     Field        Meaning
 [27:26]  status       0 done, 1 busy (commit pending), 2 error, and 0 on a
                       request
 [25:16]  address      register word address
-[15:0]   data         write data, or on a response the register's value
+[15:0]   data         write data, ignored on a read, or on a response the
+                      register's value
 ======== ============ =========================================================
 
 A node forwards a beat whose response bit is set unchanged. It takes a
 request whose hop count is zero, and forwards any other request with its hop
 count decremented. A taken beat leaves with the response bit set, its
-status and, in the data field, the register's value after the access. Every
-beat leaves on ``ring_out`` two ``ring_clk`` edges after it was presented on
+status and, in the data field, the register's value after the access. It
+keeps its write bit and address, with a hop count of 0. Every beat leaves
+on ``ring_out`` two ``ring_clk`` edges after it was presented on
 ``ring_in``: it is captured on the first edge and ``ring_out`` changes on the
 second. The access takes effect on the second edge as well, so a commit
 write raises ``commit_request`` on the edge at which its response leaves.
@@ -264,6 +266,10 @@ own clock. Every other flop is reset synchronously, because the kit's scan
 flops have no reset pin, so a domain's clock must run while its reset is
 asserted. In scan mode the synchronizers and the reset copies are bypassed
 and the resets come from the pins.
+
+``ring_clk`` may stop at any time outside a ring reset. The pixel stream
+runs on, and a commit handshake under way ends when ``ring_clk`` runs
+again.
 
 The pixel synchronizer (``u_reset_sync``) has no asynchronous reset, so the
 pixel reset asserts on a clk edge as well as releasing on one. It gates the
