@@ -68,16 +68,17 @@ module cnr_window_column (
   logic [3:0]            head_mirror;
   logic                  shift_next;
 
-  // A read needs the buffer to fill to be written back, and shifted in by
-  // the end of this cycle at the latest, because its data only arrive at
-  // the end of the next. The read goes first, and the write-back takes the
+  // A read needs the buffer to fill to be written back and shifted in.
+  // It waits for the cycle after the shift, although its data would only
+  // arrive at the end of the next, because a read in the cycle of the
+  // shift keeps a column a slot longer in its buffer than the filter
+  // latency allows. The read goes first, and the write-back takes the
   // cycle after it, when the request is being reloaded.
   logic shifting;
   logic read_wanted;
 
   assign shifting = shift && column_valid;
-  assign read_wanted = request_valid && !dirty[fill_pointer]
-                       && (!held[fill_pointer] || (shifting && shift_pointer == fill_pointer))
+  assign read_wanted = request_valid && !dirty[fill_pointer] && !held[fill_pointer]
                        && (!request_insert || insert_valid);
   assign request_accept = read_wanted && port_free;
   assign write_back = dirty[write_pointer] && port_free && !read_wanted;
