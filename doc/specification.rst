@@ -1141,44 +1141,100 @@ Latency of the level filter
 
 The filter latency counts from the cycle in which the window SRAM read of a
 job's newest column is started to the cycle in which the normalized sample is
-valid. Its bound is 28 cycles. The stages below are those of the RTL at
-commit c7f8a6b, and the constants are named. SLOT is ``ceil(25 / LANES)``,
-3 at LANES = 9.
+valid. Its bound is 28 cycles. The window reads each column into one of its
+two column buffers while the column before it waits in the other, and a
+column waits in its buffer until its job has a slot. The stages below are
+those of the RTL at commit 0cf6139 at LANES = 9, and the constants are named.
+SLOT is ``ceil(25 / LANES)``, 3 at LANES = 9.
 
-=========================== ===================================================
-Cycles                      Stage
-=========================== ===================================================
-3 at least                  window SRAM read, column buffer and the
-                            scheduler's registered decision, after which the
-                            job goes to the filter as the column shifts in
-                            (cnr_level_window, cnr_level_scheduler)
-7 (``LANE_STAGE``)          job capture to the first group's weights and
-                            carry-save products in the tap lanes, through
-                            centre differences, distance, scale, exp table
-                            and weight
-1                           lane rows reduced to four per sum
-SLOT                        accumulation of the SLOT tap groups
-2                           dividend and divisor added in two halves, divider
-                            inputs registered
-10 (``DIVIDER_STAGES``)     two dividers, 10 quotient bits, one a stage
-20 + SLOT, 23               job to normalized sample,
-                            ``cnr_pkg::FILTER_LATENCY``
-26 at least                 window read to normalized sample
-=========================== ===================================================
+============================ ==================================================
+Cycles                       Stage
+============================ ==================================================
+1                            window SRAM read, started in the cycle after the
+                             buffer's last column has been shifted out
+                             (cnr_window_column)
+1                            read data into the column buffer
+2 (0 at least)               wait in the column buffer for the job's slot
+1                            the scheduler's registered decision, after which
+                             the job goes to the filter as the column shifts
+                             in (cnr_level_scheduler)
+7 (``LANE_STAGE``)           job capture to the first group's weights and
+                             carry-save products in the tap lanes, through
+                             centre differences, distance, scale, exp table
+                             and weight
+1                            lane rows reduced to four per sum
+SLOT                         accumulation of the SLOT tap groups
+2                            dividend and divisor added in two halves,
+                             divider inputs registered
+10 (``DIVIDER_STAGES``)      two dividers, 10 quotient bits, one a stage
+20 + SLOT, 23                job to normalized sample,
+                             ``cnr_pkg::FILTER_LATENCY``
+28 (26 at least)             window read to normalized sample, in steady
+                             state
+============================ ==================================================
 
-The window part is a minimum. A column read ahead waits in its column buffer
-until its job has a slot, so the shortest time from read to result is the
-pipeline's latency, and longer times are waits for a slot. Such a wait does
-not disturb the alignment, because the output waits for its R0 sample and
-the input is held before a memory overflows, rather than the memories being
-sized to a fixed delay. The filter part is fixed, and the unit testbench of
-the level filter checks that every result comes exactly
-``cnr_pkg::FILTER_LATENCY`` cycles after its job.
+A job runs in steady state when it shifts in a column of its own, is the
+third or a later job of its row, and takes its slot SLOT cycles after the
+level-0 job before it, which took its own slot SLOT cycles after the one
+before. Its column was then read in the cycle after the shift of the job
+two before it, 2 x SLOT - 2 cycles ahead of its own decision, so the
+steady-state latency is 2 x SLOT - 1 cycles of window and 20 + SLOT of
+filter, 28 cycles at LANES = 9. The bound of 28 holds this figure. The
+filter part is fixed, and the unit testbench of the level filter checks that
+every result comes exactly ``cnr_pkg::FILTER_LATENCY`` cycles after its job.
 
-``tests/unit/run_pipeline_occupancy.sh`` measures the latency in simulation,
-with the pipeline occupancy monitor bound into the top-level testbench, and
-fails when it measures none or one over 28. At commit c7f8a6b the shortest
-path from the window read of a level-0 job's newest column to its result is
-26 cycles in the workload, commits and min_geometry runs, as the runner
-prints, and it is 26 again with the bench of 4a22dd8 on the RTL of 84ea1db. In the workload run 12 of the 12,192 level-0 jobs take the 26 cycles,
-52 take at most 28, and the rest wait for their slot.
+Every other job waits longer for a slot, or shorter where its column could
+only be read late. At a row start the first two jobs take columns read in
+the row's lead-in steps, which go as soon as the columns can be read, often
+hundreds of cycles before the row's first job may go. The longest such wait
+is that of the stream's first row (9,930 cycles in the workload run). The
+two tail jobs of a row shift in no column, so their newest column is the one
+read for the job before them, and they come 3 and 6 cycles after it (31 and
+34 cycles when that job took 28). A job also waits where a coarse job
+takes its slot by deadline order, or where level 0 waits for a job context,
+an R0 row slot or its R1 support. These waits are not counted against the
+bound, because they add no stage to the pipeline and do not disturb the
+alignment. The output waits for its R0 sample and the input is held before a
+memory overflows, rather than the memories being sized to a fixed delay, and
+every level-0 job is due by a deadline in luma words (see `Frame end and
+deadline order`_).
+
+``tests/unit/run_pipeline_occupancy.sh`` (``make filter-latency``) measures
+the latency in simulation, with the pipeline occupancy monitor bound into
+the top-level testbench. The monitor times every level-0 job, tail jobs
+included, and prints the longest steady-state time as the figure, with the
+number of jobs in steady state, the most common, shortest and longest times
+and a histogram. The runner fails a run when the figure is over 28, when no
+job ran in steady state, or when the monitor's line is missing or cannot be
+parsed. At commit 0cf6139 every run passes.
+
+============= ======== =========== ======== ======== =========
+Run           Steady   Jobs in     Most     Shortest Longest
+              state    steady      common
+                       state
+============= ======== =========== ======== ======== =========
+workload      28       12,046 of   28       26       9,930
+                       12,288
+commits       28       7,124 of    28       26       9,930
+                       7,808
+min_geometry  28       829 of      28       26       1,321
+                       1,024
+source_pause  28       12,048 of   28       26       20,982
+                       12,288
+============= ======== =========== ======== ======== =========
+
+In the workload run the times spread as follows.
+
+=============== ========
+Cycles          Jobs
+=============== ========
+26              12
+27              28
+28              12,062
+31              50
+34              48
+40              2
+41 to 99        40
+100 to 999      44
+1,000 or more   2
+=============== ========
