@@ -186,11 +186,17 @@ itself. Reads are issued a cycle ahead into a register of each bank, the
 output first, then the guide and the anchors, and a write to the bank in
 the issued cycle drops the read, which its reader asks for again.
 
-The output reads a word in two halves, pixels 0 to 12 and 13 to 24, so its
-registers are 130 bits wide rather than a whole word. The next half is read
-ahead, and the current half shifts one pixel a take. The offset of the
-word's last pixel, which the writer stores with the word, tells the output
-where a short word at a row pair end stops. The
+The output reads a word in two halves, pixels 0 to 12 and 13 to 24, so each
+of its registers is 130 bits wide rather than a whole word. The next two
+halves are read ahead into a queue of two entries, and the current half
+shifts one pixel a take. The offset of the word's last pixel, which the
+writer stores with the word, tells the output where a short word at a row
+pair end stops. That word holds ``2W mod 25`` pixels (3 at ``W = 64``, 1 at
+``W = 288``), so its last half can leave in one to three cycles. A half
+lands three cycles after its request, and with a single half read ahead the
+request could only go once that half had moved up, so the half after a
+short one would arrive late. With two halves ahead it is already waiting.
+The
 guide reader takes every second pixel of each even row, the level-1 anchor
 reader every fourth pixel of the even row of every second pair from pair 1,
 and the level-2 anchor reader every eighth pixel of the even row of every

@@ -328,13 +328,20 @@ module cnr_delay (
   assign reader_data[1] = luma_read_data[1][249:0];
 
   // Output words, read in two halves of pixels 0 to 12 and 13 to 24. The
-  // next half is read ahead into output_next, and the current half shifts
-  // one pixel a take. A half keeps the count of its pixels after the first
-  // and whether it ends its word.
+  // next two halves are read ahead into a queue of two entries, and the
+  // current half shifts one pixel a take. A half keeps the count of its
+  // pixels after the first and whether it ends its word.
   logic [12:0][9:0] output_word;
   logic [12:0][9:0] output_next;
   logic [3:0]       output_next_remaining;
   logic             output_next_final;
+  logic [1:0][12:0][9:0] output_queue;
+  logic [1:0][3:0]  output_queue_remaining;
+  logic [1:0]       output_queue_final;
+  logic [1:0]       output_queue_write;
+  logic [1:0]       output_queue_read;
+  logic             output_queue_full;
+  logic             output_captured_final;
   logic [3:0]       output_remaining;
   logic             output_last;
   logic             output_final;
@@ -354,12 +361,13 @@ module cnr_delay (
 
   // The read word and half move in the cycle after the capture. The written
   // flag is registered, so a request waits a cycle after the read word has
-  // moved.
+  // moved. One read is in flight at a time, so a queue with a free entry at
+  // the request still has one at the capture.
   logic output_advance;
   logic output_moved;
 
   assign output_ahead = luma_write_word - read_word[0];
-  assign read_request[0] = !output_next_valid && !output_issued && !output_pending
+  assign read_request[0] = !output_queue_full && !output_issued && !output_pending
                            && !output_advance && !output_moved && output_written;
 
   always_ff @(posedge clk) begin
@@ -386,6 +394,9 @@ module cnr_delay (
       output_pending <= 1'b0;
       output_word_valid <= 1'b0;
       output_next_valid <= 1'b0;
+      output_queue_full <= 1'b0;
+      output_queue_write <= 2'b01;
+      output_queue_read <= 2'b01;
       output_remaining <= '0;
       output_last <= 1'b0;
       output_final <= 1'b0;
@@ -395,15 +406,25 @@ module cnr_delay (
       output_advance <= output_pending;
       output_moved <= output_advance;
       if (output_advance) begin
-        output_half <= !output_next_final;
-        if (output_next_final) begin
+        output_half <= !output_captured_final;
+        if (output_captured_final) begin
           read_word[0] <= read_word[0] + 10'd1;
         end
       end
+
+      // Queue of halves read ahead
       if (output_pending) begin
+        output_queue_write <= {output_queue_write[0], output_queue_write[1]};
+      end
+      if (output_load) begin
+        output_queue_read <= {output_queue_read[0], output_queue_read[1]};
+      end
+      if (output_pending && !output_load) begin
         output_next_valid <= 1'b1;
-      end else if (output_load) begin
-        output_next_valid <= 1'b0;
+        output_queue_full <= output_next_valid;
+      end else if (output_load && !output_pending) begin
+        output_next_valid <= output_queue_full;
+        output_queue_full <= 1'b0;
       end
       if (output_load) begin
         output_word_valid <= 1'b1;
@@ -454,7 +475,6 @@ module cnr_delay (
   // word and half read.
   logic [3:0][1:0][1:0] output_capture_select;
   logic                 output_word_clock;
-  logic                 output_next_clock;
 
   for (genvar c = 0; c < 4; c++) begin : g_output_capture_select
     (* keep *)
@@ -474,12 +494,6 @@ module cnr_delay (
     .gated_clk (output_word_clock)
   );
 
-  cnr_clock_gate u_output_next_gate (
-    .clk       (clk),
-    .enable    (output_pending),
-    .scan_en   (scan_en),
-    .gated_clk (output_next_clock)
-  );
 
   logic [12:0][9:0] output_capture_data;
 
@@ -498,11 +512,31 @@ module cnr_delay (
     assign output_capture_data[k] = half_data[0] | half_data[1];
   end
 
-  always_ff @(posedge output_next_clock) begin
-    output_next <= output_capture_data;
-    output_next_remaining <= output_read_remaining;
-    output_next_final <= output_read_final;
+  // The capture writes the entry at the write pointer, and the queue's head
+  // is the next half to load
+  for (genvar e = 0; e < 2; e++) begin : g_output_queue
+    logic entry_clock;
+
+    cnr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (output_pending && output_queue_write[e]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      output_queue[e] <= output_capture_data;
+      output_queue_remaining[e] <= output_read_remaining;
+      output_queue_final[e] <= output_read_final;
+    end
   end
+
+  assign output_next = output_queue_read[0] ? output_queue[0] : output_queue[1];
+  assign output_next_remaining = output_queue_read[0] ? output_queue_remaining[0] : output_queue_remaining[1];
+  assign output_next_final = output_queue_read[0] ? output_queue_final[0] : output_queue_final[1];
+
+  // The half captured last sits in the entry behind the write pointer
+  assign output_captured_final = output_queue_write[0] ? output_queue_final[1] : output_queue_final[0];
 
   always_ff @(posedge output_word_clock) begin
     for (int k = 0; k < 12; k++) begin
