@@ -371,7 +371,11 @@ module cnr_delay (
                            && !output_advance && !output_moved && output_written;
 
   always_ff @(posedge clk) begin
-    output_written <= output_ahead != 10'd0 && !output_ahead[9];
+    if (!rst_n) begin
+      output_written <= 1'b0;
+    end else begin
+      output_written <= output_ahead != 10'd0 && !output_ahead[9];
+    end
   end
 
   assign output_half_end = output_luma_take && output_last;
