@@ -2,7 +2,11 @@
 
 The .hex files there are written by this script alone, so they carry no header
 line. Regenerate them from the repository root with python3 model/gen_cases.py.
+Names on the command line write those cases alone (see NAMED_CASES), and
+--out DIR writes into another folder.
 """
+
+import argparse
 
 import copy
 import os
@@ -148,7 +152,9 @@ def build_case(name, frames, writes_by_frame, corrupt=None, statistics_frames=()
     clears the commit of the frame starting at the beat, whose first beat moves
     phase - 8 clk edges after the ring_clk edge at which the node takes the
     reset. output_kept.hex then gives the output with
-    each such frame on the set of the frame before.
+    each such frame on the set of the frame before. 5 is a pixel reset pulse
+    across a single clk edge, with the source stopped before the beat and
+    the pulse 100 * phase + 10 cycles after the last beat moved.
     """
     shadow = model.default_tables()
     commits = {}
@@ -163,7 +169,7 @@ def build_case(name, frames, writes_by_frame, corrupt=None, statistics_frames=()
     planned_mismatches = 0
     if corrupt is not None:
         beats, planned_mismatches = corrupt(beats)
-    resets = [beat for kind, _, beat, _ in events if kind == 2]
+    resets = [beat for kind, _, beat, _ in events if kind in (2, 5)]
     block_frames, mismatches = model.frame_stream(beats, commits, resets)
     if mismatches != planned_mismatches:
         raise ValueError(f"{name}: {mismatches} framing mismatches, {planned_mismatches} planned")
@@ -174,7 +180,7 @@ def build_case(name, frames, writes_by_frame, corrupt=None, statistics_frames=()
                 raise ValueError(f"{name}: frame {frame} does not match its geometry")
 
     # A reset must cut a frame with the three beats that still move after it falls
-    for reset in resets:
+    for reset in (beat for kind, _, beat, _ in events if kind == 2):
         inside = [first < reset and reset + 3 < end for first, end, _, _ in block_frames]
         if not any(inside):
             raise ValueError(f"{name}: the pixel reset at beat {reset} does not fall inside a frame")
@@ -351,5 +357,101 @@ def build_resync_case():
         raise ValueError(f"resync: frames start at {firsts}, planned {expected}")
 
 
-if __name__ == "__main__":
+# Port fault cases. The width sweep of the output rate run is 21 MB of hex,
+# so it is written into a build folder when the run needs it, not kept.
+
+def build_rate_64():
+    """Twenty frames of 64 x 32 back to back on a committed geometry."""
+    rng = np.random.default_rng(20240113)
+    build_case("rate_64", [synthetic_frame(64, 32, rng) for _ in range(20)],
+               {0: changed_writes(model.default_tables(), geometry_tables(64, 32))})
+
+
+def build_rate_widths():
+    """Two frames of W x 32 for every width from 64 to 512, each width committed."""
+    rng = np.random.default_rng(20240114)
+    frames = []
+    writes = {}
+    shadow = model.default_tables()
+    for width in range(64, 513, 8):
+        tables = geometry_tables(width, 32)
+        writes[len(frames)] = changed_writes(shadow, tables)
+        shadow = tables
+        frames += [synthetic_frame(width, 32, rng) for _ in range(2)]
+    build_case("rate_widths", frames, writes)
+
+
+def build_idle_flush_cases():
+    """Pairs of frames of one geometry, which the bench chains with idle gaps.
+
+    idle_64_discard has 1,216 beats without TUSER between its frames, and in
+    idle_136 the second frame brings a new set.
+    """
+    rng = np.random.default_rng(20240115)
+    build_case("idle_512", [synthetic_frame(512, 32, rng) for _ in range(2)], {})
+    build_case("idle_280", [synthetic_frame(280, 32, rng) for _ in range(2)],
+               {0: changed_writes(model.default_tables(), geometry_tables(280, 32))})
+    writes = {0: changed_writes(model.default_tables(), geometry_tables(64, 32))}
+    build_case("idle_64", [synthetic_frame(64, 32, rng) for _ in range(2)], writes)
+
+    discarded = rng.integers(0, 1 << 30, 1216) | (rng.integers(0, 2, 1216) << 32)
+
+    def discard_between(beats):
+        return np.concatenate([beats[:2048], discarded, beats[2048:]]), 0
+
+    build_case("idle_64_discard", [synthetic_frame(64, 32, rng) for _ in range(2)], writes,
+               corrupt=discard_between)
+
+    first = random_tables(136, 32, rng)
+    second = random_tables(136, 32, rng)
+    build_case("idle_136", [synthetic_frame(136, 32, rng) for _ in range(2)],
+               {0: changed_writes(model.default_tables(), first), 1: changed_writes(first, second)})
+
+
+def build_short_reset():
+    """Frame 0 stops after 1,000 beats for a pixel reset of one clk edge, and
+    a second such reset falls after frame 1, while its output is still leaving."""
+    rng = np.random.default_rng(20240116)
+
+    def cut_frame(beats):
+        return np.delete(beats, np.arange(1000, 16384)), 0
+
+    build_case("short_reset", [synthetic_frame(512, 32, rng) for _ in range(3)], {}, corrupt=cut_frame,
+               events=[(5, 0, 1000, None), (5, 30, 1000 + 16384, None)])
+
+
+NAMED_CASES = {
+    "rate_64": build_rate_64,
+    "rate_widths": build_rate_widths,
+    "idle_flush": build_idle_flush_cases,
+    "short_reset": build_short_reset,
+}
+
+# Named cases that the default run leaves out
+ON_REQUEST = ("rate_64", "rate_widths")
+
+
+def run(arguments):
+    global CASES_DIRECTORY
+    parser = argparse.ArgumentParser(description="Writes the testbench cases from the reference model.")
+    parser.add_argument("--out", help="folder to write into in place of tests/cases")
+    parser.add_argument("names", nargs="*", metavar="name",
+                        help="cases to write alone: " + ", ".join(sorted(NAMED_CASES)))
+    options = parser.parse_args(arguments)
+    unknown = [name for name in options.names if name not in NAMED_CASES]
+    if unknown:
+        parser.error("no such case: " + ", ".join(unknown))
+    if options.out:
+        CASES_DIRECTORY = options.out
+    if options.names:
+        for name in options.names:
+            NAMED_CASES[name]()
+        return
     main()
+    for name, builder in NAMED_CASES.items():
+        if name not in ON_REQUEST:
+            builder()
+
+
+if __name__ == "__main__":
+    run(sys.argv[1:])

@@ -294,8 +294,9 @@ def test_case_files_match_model():
     # Bench cases are the folders with a count file; the flow keeps its own
     # bad inputs beside them
     names = sorted(name for name in os.listdir(cases) if os.path.isfile(os.path.join(cases, name, "count.hex")))
-    assert names == ["commits", "framing", "max_height", "min_geometry", "random", "reset_pixel", "resync",
-                     "ring_commit", "table_copies", "workload", "zero_weight"], names
+    assert names == ["commits", "framing", "idle_136", "idle_280", "idle_512", "idle_64", "idle_64_discard",
+                     "max_height", "min_geometry", "random", "reset_pixel", "resync", "ring_commit", "short_reset",
+                     "table_copies", "workload", "zero_weight"], names
     for name in names:
         directory = os.path.join(cases, name)
         counts = read_hex(os.path.join(directory, "count.hex"))
@@ -305,7 +306,7 @@ def test_case_files_match_model():
         events = []
         if os.path.isfile(os.path.join(directory, "events.hex")):
             events = read_hex(os.path.join(directory, "events.hex"))
-        resets = [event & 0xFFFFFFFF for event in events if event >> 48 == 2]
+        resets = [event & 0xFFFFFFFF for event in events if event >> 48 in (2, 5)]
         assert counts[0] == len(beats) and counts[1] == len(expected), name
         assert all(beat >> 34 == 0 and (beat >> 30) & 3 == 0 for beat in beats + expected), name
 

@@ -4,7 +4,7 @@
 module cnr_tb;
 
   // Case sizes
-  localparam int MAX_BEATS = 311296;
+  localparam int MAX_BEATS = 1179648;
   localparam int MAX_RING_BEATS = 4096;
   localparam int MAX_COUNT_WORDS = 1029;
   localparam int MAX_FRAMES = MAX_COUNT_WORDS - 5;
@@ -27,10 +27,14 @@ module cnr_tb;
   localparam int EVENT_PIXEL_RESET = 2;
   localparam int EVENT_FULL_RATE = 3;
   localparam int EVENT_RING_RESET = 4;
+  localparam int EVENT_SHORT_RESET = 5;
   localparam int PIXEL_RESET_CYCLES = 12;
   localparam int COMMIT_LEAD_BEATS = 1500;
   localparam int FRAME_OUTPUT_CYCLES = 20000;
   localparam int SOURCE_PAUSE_CYCLES = 20000;
+  localparam int DRAIN_MARGIN_CYCLES = 100;
+  localparam int GAP_RUNS_SHOWN = 4;
+  localparam int SHORT_RESET_START_CYCLES = 12;
 
   // Rising clk edge after an rst_n change at which the pixel reset changes
   localparam int PIXEL_RESET_EDGE = 3;
@@ -109,6 +113,8 @@ module cnr_tb;
   real clock_high_ns;
   real clock_low_ns;
   int errors;
+  int max_errors;
+  longint max_cycles;
 
   // Case data
   logic [35:0] input_beats [MAX_BEATS];
@@ -128,13 +134,17 @@ module cnr_tb;
   bit has_kept;
   logic [55:0] event_lines [MAX_EVENTS];
   int event_total;
+  int frame_width [MAX_FRAMES];
+  int frame_height [MAX_FRAMES];
 
   // Pixel side state, updated at rising clk edges
   longint clock_cycle;
   longint progress_cycle;
-  int pixel_release_edges;
   int pixel_fall_edges;
+  logic [PIXEL_RESET_EDGE-1:0] rst_n_samples;
   bit pixel_reset_now;
+  int reset_edges;
+  int reset_edges_ports_high;
   realtime last_rise_time;
   int fall_edge_inputs;
   int fall_edge_outputs;
@@ -142,10 +152,13 @@ module cnr_tb;
   int output_restart_frame;
   bit pixel_checking;
   bit release_check_armed;
+  bit release_check_reset_seen;
   bit source_active;
   bit source_restart;
   int source_limit;
   int input_gate;
+  int pause_gate;
+  bit drain_at_geometry_change;
   int valid_percent;
   int ready_percent;
   int input_index;
@@ -171,6 +184,25 @@ module cnr_tb;
   int largest_lag_beats;
   int largest_lag_cycles;
   int largest_lag_output;
+
+  // Geometry groups of the output rate run: held input cycles, cycles
+  // without an output beat inside the group, and each frame's largest lag
+  bit rate_tracking;
+  int rate_input_frame;
+  int rate_group_of [MAX_FRAMES];
+  int rate_group_total;
+  int group_first_frame [MAX_FRAMES];
+  int group_end_frame [MAX_FRAMES];
+  int group_held_cycles [MAX_FRAMES];
+  int group_gap_cycles [MAX_FRAMES];
+  int group_gap_runs [MAX_FRAMES];
+  int group_startup_gap_cycles [MAX_FRAMES];
+  int group_first_gap_beat [MAX_FRAMES];
+  longint group_first_gap_cycle [MAX_FRAMES];
+  int group_run_beat [MAX_FRAMES][GAP_RUNS_SHOWN];
+  int group_run_length [MAX_FRAMES][GAP_RUNS_SHOWN];
+  longint last_gap_cycle;
+  int frame_lag [MAX_FRAMES];
 
   // Output frames checked against the committed set and the kept one
   bit frame_primary_ok [MAX_FRAMES];
@@ -250,7 +282,7 @@ module cnr_tb;
   task automatic fail(input string message);
     errors = errors + 1;
     $display("BENCH FAIL at %0t ps: %s", $time, message);
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= max_errors) begin
       finish_run();
     end
   endtask
@@ -310,7 +342,7 @@ module cnr_tb;
     return 1'b1;
   endfunction
 
-  task automatic load_case(input string name);
+  task automatic clear_case();
     input_total = 0;
     output_total = 0;
     ring_total = 0;
@@ -319,13 +351,19 @@ module cnr_tb;
     event_total = 0;
     has_kept = 1'b0;
     case_name = "";
+  endtask
+
+  task automatic load_case(input string name);
+    clear_case();
     append_case(name);
   endtask
 
   // A case appended to the loaded one runs on from its last frame without a
   // reset. Its first frame writes back the reset value of every table that the
   // cases before it wrote, so that it starts on the tables it was made with.
-  task automatic append_case(input string name);
+  // Without writes, the case repeats the frames of the last one appended,
+  // which the shadow already holds.
+  task automatic append_case(input string name, input bit with_writes = 1'b1);
     string directory;
     int input_base;
     int output_base;
@@ -356,7 +394,7 @@ module cnr_tb;
     end
     ring_base = ring_total;
     for (int a = 0; a < 128; a++) begin
-      if (written[a]) begin
+      if (written[a] && with_writes) begin
         ring_lines[ring_base] = {8'(frame_base), write_request(10'(a), reset_value(10'(a)))};
         ring_base = ring_base + 1;
       end
@@ -366,7 +404,7 @@ module cnr_tb;
       count_words[i] = 32'hffffffff;
     end
     $readmemh({directory, "/count.hex"}, count_words);
-    ring_count = int'(count_words[2]);
+    ring_count = with_writes ? int'(count_words[2]) : 0;
     if (int'(count_words[0]) <= 0 || input_base + int'(count_words[0]) > MAX_BEATS
         || int'(count_words[1]) <= 0 || output_base + int'(count_words[1]) > MAX_BEATS
         || ring_count < 0 || ring_base + ring_count > MAX_RING_BEATS
@@ -392,7 +430,9 @@ module cnr_tb;
     end
     $readmemh({directory, "/input.hex"}, input_beats, input_base);
     $readmemh({directory, "/output.hex"}, output_beats, output_base);
-    $readmemh({directory, "/ring.hex"}, ring_lines, ring_base);
+    if (with_writes) begin
+      $readmemh({directory, "/ring.hex"}, ring_lines, ring_base);
+    end
     if (input_beats[input_total - 1] == 36'hfffffffff || output_beats[output_total - 1] == 36'hfffffffff
         || (ring_count > 0 && ring_lines[ring_total - 1] == 40'hffffffffff)) begin
       fail($sformatf("case %s has a file shorter than its count", name));
@@ -430,6 +470,21 @@ module cnr_tb;
       fail($sformatf("case %s has %0d output frames for %0d frames", name, frame - frame_base,
                      frame_total - frame_base));
       finish_run();
+    end
+
+    // Geometry of each frame from its first TLAST
+    for (int f = frame_base; f < frame_total; f++) begin
+      frame_width[f] = 0;
+      for (int i = output_first[f]; i < output_first[f + 1] && frame_width[f] == 0; i++) begin
+        if (output_beats[i][32]) begin
+          frame_width[f] = i - output_first[f] + 1;
+        end
+      end
+      if (frame_width[f] == 0 || (output_first[f + 1] - output_first[f]) % frame_width[f] != 0) begin
+        fail($sformatf("case %s frame %0d has no whole rows", name, f - frame_base));
+        finish_run();
+      end
+      frame_height[f] = (output_first[f + 1] - output_first[f]) / frame_width[f];
     end
 
     // Events, each at an input beat
@@ -797,19 +852,28 @@ module cnr_tb;
 
   // The pixel reset reaches the logic at the third rising edge after rst_n
   // falls, so beats still move at the first three, and leaves it at the third
-  // rising edge after rst_n rises.
+  // rising edge after rst_n rises. Each edge thus blocks the ports when rst_n
+  // was low at the edge three before, which also holds for a pulse across a
+  // single edge.
   always @(posedge clk) begin
     logic [33:0] beat;
     logic [33:0] expected;
     logic [33:0] kept;
     bit primary_match;
     bit kept_match;
+    bit output_moved;
     int lag;
     last_rise_time = $realtime;
     clock_cycle = clock_cycle + 1;
-    pixel_reset_now = rst_n ? (pixel_release_edges < PIXEL_RESET_EDGE) : (pixel_fall_edges >= PIXEL_RESET_EDGE);
+    pixel_reset_now = !rst_n_samples[PIXEL_RESET_EDGE-1];
+    rst_n_samples = {rst_n_samples[PIXEL_RESET_EDGE-2:0], rst_n};
+    if (pixel_checking && pixel_reset_now) begin
+      reset_edges = reset_edges + 1;
+      if (s_axis_tready || m_axis_tvalid) begin
+        reset_edges_ports_high = reset_edges_ports_high + 1;
+      end
+    end
     if (!rst_n) begin
-      pixel_release_edges = 0;
       if (pixel_fall_edges < PIXEL_RESET_EDGE) begin
         pixel_fall_edges = pixel_fall_edges + 1;
         if (pixel_checking && s_axis_tvalid && s_axis_tready) begin
@@ -822,9 +886,6 @@ module cnr_tb;
     end
     else begin
       pixel_fall_edges = 0;
-      if (pixel_release_edges < PIXEL_RESET_EDGE) begin
-        pixel_release_edges = pixel_release_edges + 1;
-      end
     end
 
     // The output restarts with the first frame that starts after the reset
@@ -855,14 +916,24 @@ module cnr_tb;
     end
     if (pixel_checking && !pixel_reset_now && s_axis_tvalid && !s_axis_tready) begin
       input_hold_cycles = input_hold_cycles + 1;
+      if (rate_tracking) begin
+        while (rate_input_frame + 1 < frame_total && input_index >= frame_first[rate_input_frame + 1]) begin
+          rate_input_frame = rate_input_frame + 1;
+        end
+        group_held_cycles[rate_group_of[rate_input_frame]] += 1;
+      end
       if (full_rate_expected) begin
         fail($sformatf("input beat %0d held at cycle %0d on frames of one geometry with the sink always ready",
                        input_index, clock_cycle));
         full_rate_expected = 1'b0;
       end
     end
-    if (release_check_armed && !pixel_reset_now) begin
+    if (release_check_armed && pixel_reset_now) begin
+      release_check_reset_seen = 1'b1;
+    end
+    else if (release_check_armed && release_check_reset_seen) begin
       release_check_armed = 1'b0;
+      release_check_reset_seen = 1'b0;
       if (!(s_axis_tvalid && s_axis_tready)) begin
         fail("the beat offered in the first cycle after the pixel reset was not accepted");
       end
@@ -877,6 +948,7 @@ module cnr_tb;
       end
     end
     output_held = 1'b0;
+    output_moved = 1'b0;
     if (pixel_checking && m_axis_tvalid && m_axis_tready) begin
       if (pixel_reset_now) begin
         fail("output beat sent while the pixel side is in reset");
@@ -912,6 +984,9 @@ module cnr_tb;
                          output_frame, case_name, output_index));
           frame_mix_reported[output_frame] = 1'b1;
         end
+        if (rate_tracking && int'(clock_cycle) - input_cycle_of[output_index] > frame_lag[output_frame]) begin
+          frame_lag[output_frame] = int'(clock_cycle) - input_cycle_of[output_index];
+        end
         if (lag_tracking) begin
           lag = input_accepted - output_index - 1;
           if (lag > largest_lag_beats) begin
@@ -923,6 +998,7 @@ module cnr_tb;
           end
         end
         output_index = output_index + 1;
+        output_moved = 1'b1;
         last_output_cycle = clock_cycle;
         if (output_index == output_first[output_frame + 1]) begin
           output_frame_done_cycle[output_frame] = clock_cycle;
@@ -939,11 +1015,14 @@ module cnr_tb;
       output_held = 1'b1;
       output_held_beat = beat;
     end
+    if (rate_tracking && pixel_checking && !output_moved) begin
+      track_output_gap();
+    end
 
     // Next input beat
     if (source_restart || !(s_axis_tvalid && !s_axis_tready)) begin
       source_restart = 1'b0;
-      if (source_active && input_index < source_limit && input_index < input_gate
+      if (source_active && input_index < source_limit && input_index < input_gate && input_index < pause_gate
           && random_chance(source_random, valid_percent)) begin
         s_axis_tvalid <= 1'b1;
         s_axis_tdata <= input_beats[input_index][31:0];
@@ -1027,8 +1106,8 @@ module cnr_tb;
                      ring_pushed));
       finish_run();
     end
-    if (clock_cycle > MAX_CYCLES) begin
-      fail($sformatf("watchdog: run longer than %0d cycles", MAX_CYCLES));
+    if (clock_cycle > max_cycles) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
       finish_run();
     end
   end
@@ -1098,6 +1177,15 @@ module cnr_tb;
       send_frame_tables(f);
       $display("frame %0d: %0d table writes and a commit done at cycle %0d, input beat %0d", f,
                ring_first[f + 1] - ring_first[f], clock_cycle, input_index);
+      if (drain_at_geometry_change && f > 0
+          && (frame_width[f] != frame_width[f - 1] || frame_height[f] != frame_height[f - 1])) begin
+        while (output_index < output_first[f]) begin
+          pixel_pause();
+        end
+        pixel_cycles(DRAIN_MARGIN_CYCLES);
+        $display("frame %0d: %0d x %0d after the output of %0d x %0d drained, cycle %0d", f, frame_width[f],
+                 frame_height[f], frame_width[f - 1], frame_height[f - 1], clock_cycle);
+      end
 
       // The commit needs a few pixel cycles to cross before the frame starts
       ring_cycles(1);
@@ -1208,6 +1296,7 @@ module cnr_tb;
         end
         EVENT_RING_RESET: begin
         end
+        EVENT_SHORT_RESET: short_reset_at(beat, 100 * phase + 10);
         default: begin
           fail($sformatf("case %s has an unknown event %014h", case_name, event_lines[e]));
         end
@@ -1462,6 +1551,322 @@ module cnr_tb;
       end
       input_gate = NO_GATE;
     end
+  endtask
+
+  // Output rate on frames of one geometry
+
+  // A cycle in which no output beat moved, counted against its geometry
+  // group when it falls between the group's first and last output beat
+  task automatic track_output_gap();
+    int frame;
+    int group;
+    int run;
+    if (output_index == 0 || output_index >= output_total) begin
+      return;
+    end
+    frame = (output_index == output_first[output_frame + 1]) ? output_frame + 1 : output_frame;
+    group = rate_group_of[frame];
+    if (output_index > output_first[group_first_frame[group]]
+        && output_index < output_first[group_end_frame[group]]) begin
+      if (group_gap_cycles[group] == 0) begin
+        group_first_gap_beat[group] = output_index;
+        group_first_gap_cycle[group] = clock_cycle;
+      end
+      group_gap_cycles[group] += 1;
+      if (frame == group_first_frame[group]) begin
+        group_startup_gap_cycles[group] += 1;
+      end
+
+      // Runs of gap cycles before one beat, the first few kept and the last
+      // one in the slot after them
+      if (last_gap_cycle != clock_cycle - 1 || group_gap_runs[group] == 0) begin
+        group_gap_runs[group] += 1;
+        run = (group_gap_runs[group] <= GAP_RUNS_SHOWN) ? group_gap_runs[group] - 1 : GAP_RUNS_SHOWN - 1;
+        group_run_beat[group][run] = output_index;
+        group_run_length[group][run] = 0;
+      end
+      run = (group_gap_runs[group] <= GAP_RUNS_SHOWN) ? group_gap_runs[group] - 1 : GAP_RUNS_SHOWN - 1;
+      group_run_length[group][run] += 1;
+      last_gap_cycle = clock_cycle;
+    end
+  endtask
+
+  function automatic int frame_of_output(input int beat);
+    int frame;
+    frame = 0;
+    while (frame + 1 < frame_total && output_first[frame + 1] <= beat) begin
+      frame = frame + 1;
+    end
+    return frame;
+  endfunction
+
+  // Cases rate_64 and rate_widths with the source always valid and the sink
+  // always ready. Each new geometry starts once the output of the one before
+  // has drained, so every group of frames of one geometry must come in and
+  // leave at one beat a cycle.
+  task automatic output_rate();
+    int first;
+    int last;
+    int frame;
+    int beat;
+    int failed;
+    bit grew;
+    string lags;
+    load_case("rate_64");
+    append_case("rate_widths");
+    for (int f = 0; f < frame_total; f++) begin
+      if (f == 0 || frame_width[f] != frame_width[f - 1] || frame_height[f] != frame_height[f - 1]) begin
+        group_first_frame[rate_group_total] = f;
+        group_held_cycles[rate_group_total] = 0;
+        group_gap_cycles[rate_group_total] = 0;
+        group_gap_runs[rate_group_total] = 0;
+        group_startup_gap_cycles[rate_group_total] = 0;
+        rate_group_total = rate_group_total + 1;
+      end
+      rate_group_of[f] = rate_group_total - 1;
+      group_end_frame[rate_group_total - 1] = f + 1;
+      frame_lag[f] = 0;
+    end
+    max_errors = MAX_ERRORS + 3 * rate_group_total;
+    max_cycles = 2 * MAX_CYCLES;
+    drain_at_geometry_change = 1'b1;
+    full_rate_expected = 1'b1;
+    rate_tracking = 1'b1;
+    run_loaded(100, 100);
+
+    failed = 0;
+    for (int g = 0; g < rate_group_total; g++) begin
+      first = group_first_frame[g];
+      last = group_end_frame[g] - 1;
+      lags = "";
+      grew = 1'b0;
+      for (int f = first; f <= last; f++) begin
+        lags = {lags, $sformatf(" %0d", frame_lag[f])};
+        if (f > first && frame_lag[f] > frame_lag[f - 1]) begin
+          grew = 1'b1;
+        end
+      end
+      $display("%0d x %0d, frames %0d to %0d: input held for %0d cycles, %0d cycles without an output beat (%0d in frame %0d), largest lag by frame:%s",
+               frame_width[first], frame_height[first], first, last, group_held_cycles[g], group_gap_cycles[g],
+               group_startup_gap_cycles[g], first, lags);
+      if (group_held_cycles[g] != 0) begin
+        fail($sformatf("%0d x %0d: the input was held for %0d cycles", frame_width[first], frame_height[first],
+                       group_held_cycles[g]));
+      end
+      if (group_gap_cycles[g] != 0) begin
+        lags = "";
+        for (int r = 0; r < GAP_RUNS_SHOWN && r < group_gap_runs[g]; r++) begin
+          beat = group_run_beat[g][r];
+          frame = frame_of_output(beat);
+          lags = {lags, (r == GAP_RUNS_SHOWN - 1 && group_gap_runs[g] > GAP_RUNS_SHOWN) ? ", ..., last" : ",",
+                  $sformatf(" %0d before frame %0d row %0d column %0d", group_run_length[g][r], frame,
+                            (beat - output_first[frame]) / frame_width[frame],
+                            (beat - output_first[frame]) % frame_width[frame])};
+        end
+        fail($sformatf("%0d x %0d: %0d cycles without an output beat in %0d runs, the first at cycle %0d%s",
+                       frame_width[first], frame_height[first], group_gap_cycles[g], group_gap_runs[g],
+                       group_first_gap_cycle[g], lags));
+      end
+      if (grew) begin
+        fail($sformatf("%0d x %0d: the lag grew from frame to frame", frame_width[first], frame_height[first]));
+      end
+      if (group_held_cycles[g] != 0 || group_gap_cycles[g] != 0 || grew) begin
+        failed = failed + 1;
+      end
+    end
+    $display("%0d of %0d geometries failed", failed, rate_group_total);
+
+    // Lag of the second frame of the first 64-wide and the 512-wide group
+    for (int width = 64; width <= 512; width += 448) begin
+      frame = -1;
+      for (int g = rate_group_total - 1; g >= 0; g--) begin
+        if (frame_width[group_first_frame[g]] == width && group_end_frame[g] - group_first_frame[g] >= 2) begin
+          frame = group_first_frame[g] + 1;
+        end
+      end
+      if (frame < 0) begin
+        fail($sformatf("bench error: no group of two or more %0d-wide frames", width));
+      end
+      else begin
+        $display("FIGURE output_lag_cycles_%0dx%0d %0d", width, frame_height[frame], frame_lag[frame]);
+      end
+    end
+  endtask
+
+  // Frames that start while the frame before is flushed after an idle input
+
+  int pause_beats [$];
+  int pause_cycles [$];
+  string chain_case;
+
+  // The source stops before each listed beat for the listed number of
+  // cycles, counted as rising edges at which s_axis_tvalid is low.
+  task automatic run_pauses();
+    int beat;
+    int cycles;
+    int idle;
+    int frame;
+    int previous;
+    while (pause_beats.size() > 0) begin
+      beat = pause_beats.pop_front();
+      cycles = pause_cycles.pop_front();
+      pause_gate = beat;
+      wait_input(beat);
+      repeat (cycles - 1) @(negedge clk);
+      pause_gate = NO_GATE;
+      while (input_index <= beat) begin
+        @(negedge clk);
+      end
+      idle = input_cycle_of[beat] - input_cycle_of[beat - 1] - 1;
+      frame = 0;
+      while (frame + 1 < frame_total && frame_first[frame + 1] <= beat) begin
+        frame = frame + 1;
+      end
+      previous = (frame_first[frame] == beat) ? frame - 1 : frame;
+      $display("source idle for %0d cycles before input beat %0d (frame %0d beat %0d), frame %0d had sent %0d of %0d output beats",
+               idle, beat, frame, beat - frame_first[frame], previous, output_index - output_first[previous],
+               output_first[previous + 1] - output_first[previous]);
+      if (idle < cycles) begin
+        fail($sformatf("bench error: the source was idle for %0d cycles before input beat %0d, planned %0d", idle,
+                       beat, cycles));
+      end
+    end
+  endtask
+
+  // Frames of one case chained with an idle gap before each. A chain that
+  // goes on from the same case takes a gap before its first frame too, and
+  // only the first copy of a new case writes its tables.
+  task automatic add_chain(input string name, input int gaps [$]);
+    bit continuing;
+    int frames;
+    int chain_first;
+    int position;
+    continuing = (chain_case == name);
+    frames = gaps.size() + (continuing ? 0 : 1);
+    chain_first = frame_total;
+    for (int copy = 0; frame_total - chain_first < frames; copy++) begin
+      append_case(name, !continuing && copy == 0);
+    end
+    for (int f = chain_first; f < frame_total; f++) begin
+      position = f - chain_first - (continuing ? 0 : 1);
+      if (position >= 0 && position < gaps.size()) begin
+        pause_beats.push_back(frame_first[f]);
+        pause_cycles.push_back(gaps[position]);
+      end
+    end
+    chain_case = name;
+  endtask
+
+  // Parts: 512 x 32 gaps on which the block hangs and on which its chroma is
+  // wrong, 280 x 32 and 64 x 32 gaps, 1,216 discarded beats between two
+  // 64 x 32 frames, and a pause inside a 136 x 32 frame followed at once by
+  // a frame on a new set. +part=NAME runs one part alone.
+  task automatic idle_flush();
+    string part;
+    string parts [6];
+    int gaps [$];
+    int pause_beat;
+    bit any;
+    parts = '{"hang_512", "chroma_512", "chroma_280", "chroma_64", "discard_64", "pause_136"};
+    part = "all";
+    void'($value$plusargs("part=%s", part));
+    clear_case();
+    chain_case = "";
+    any = 1'b0;
+    for (int p = 0; p < 6; p++) begin
+      if (part != "all" && part != parts[p]) begin
+        continue;
+      end
+      any = 1'b1;
+      gaps.delete();
+      case (p)
+        0: begin
+          gaps.push_back(8000);
+          for (int gap = 7800; gap <= 8520; gap += 60) gaps.push_back(gap);
+          add_chain("idle_512", gaps);
+        end
+        1: begin
+          for (int gap = 8580; gap <= 9300; gap += 60) gaps.push_back(gap);
+          add_chain("idle_512", gaps);
+        end
+        2: begin
+          for (int gap = 4300; gap <= 5100; gap += 100) gaps.push_back(gap);
+          add_chain("idle_280", gaps);
+        end
+        3: begin
+          gaps.push_back(1216);
+          for (int gap = 1100; gap <= 1300; gap += 50) gaps.push_back(gap);
+          add_chain("idle_64", gaps);
+        end
+        4: add_chain("idle_64_discard", gaps);
+        default: begin
+          add_chain("idle_136", gaps);
+          pause_beat = frame_first[frame_total - 1] - 71;
+          pause_beats.push_back(pause_beat);
+          pause_cycles.push_back(2339);
+        end
+      endcase
+    end
+    if (!any) begin
+      fail($sformatf("unknown part %s of idle_flush", part));
+      finish_run();
+    end
+    drain_at_geometry_change = 1'b1;
+    full_rate_expected = 1'b1;
+    fork
+      run_pauses();
+    join_none
+    run_loaded(100, 100);
+    if (pause_beats.size() != 0) begin
+      fail("bench error: a source pause did not take place");
+    end
+  endtask
+
+  // Pixel reset pulse across exactly one rising clk edge, with the source
+  // stopped before a frame start: rst_n falls in the middle of a low phase of
+  // clk and rises in the middle of the next one. Only the edge three after
+  // the one inside the pulse blocks the ports, and the ports must be low
+  // there. The frame follows SHORT_RESET_START_CYCLES cycles after the rise.
+  task automatic short_reset_at(input int beat, input int wait_cycles);
+    logic [31:0] response;
+    int next_frame;
+    next_frame = 0;
+    while (next_frame < frame_total && frame_first[next_frame] < beat) begin
+      next_frame = next_frame + 1;
+    end
+    if (next_frame == frame_total || frame_first[next_frame] != beat) begin
+      fail($sformatf("bench error: the short pixel reset at input beat %0d is not before a frame start", beat));
+      finish_run();
+    end
+    pause_gate = beat;
+    wait_input(beat);
+    pixel_cycles(wait_cycles);
+    #(clock_low_ns / 2.0);
+    rst_n = 1'b0;
+    model_pixel_reset();
+    output_restart_frame = next_frame;
+    output_jump_pending = 1'b1;
+    reset_edges = 0;
+    reset_edges_ports_high = 0;
+    $display("short pixel reset at cycle %0d, %0d cycles after input beat %0d, output beat %0d of frame %0d",
+             clock_cycle, wait_cycles, beat - 1, output_index, frame_of_output(output_index));
+    @(negedge clk);
+    #(clock_low_ns / 2.0);
+    rst_n = 1'b1;
+    pixel_cycles(SHORT_RESET_START_CYCLES);
+    if (reset_edges != 1) begin
+      fail($sformatf("bench error: the short pixel reset blocked %0d clk edges, planned one", reset_edges));
+    end
+    if (reset_edges_ports_high != 0) begin
+      fail("s_axis_tready or m_axis_tvalid high at the clk edge at which the short pixel reset reaches the logic");
+    end
+    pause_gate = NO_GATE;
+
+    // The flag crosses as a level, so wait before reading it
+    ring_cycles(6);
+    model_defaults = 1'b1;
+    model_defaults_known = 1'b1;
+    ring_access(read_request(ADDRESS_STATUS), response);
   endtask
 
   // Read every mapped register and some unmapped ones
@@ -1783,6 +2188,8 @@ module cnr_tb;
 
   initial begin
     errors = 0;
+    max_errors = MAX_ERRORS;
+    max_cycles = MAX_CYCLES;
     seed = 1;
     case_root = "tests/cases";
     test_name = "workload";
@@ -1798,9 +2205,11 @@ module cnr_tb;
 
     clock_cycle = 0;
     progress_cycle = 0;
-    pixel_release_edges = 0;
     pixel_fall_edges = 0;
+    rst_n_samples = '1;
     pixel_reset_now = 1'b1;
+    reset_edges = 0;
+    reset_edges_ports_high = 0;
     last_rise_time = 0.0;
     fall_edge_inputs = 0;
     fall_edge_outputs = 0;
@@ -1814,10 +2223,17 @@ module cnr_tb;
     has_kept = 1'b0;
     pixel_checking = 1'b0;
     release_check_armed = 1'b0;
+    release_check_reset_seen = 1'b0;
     source_active = 1'b0;
     source_restart = 1'b0;
     source_limit = 0;
     input_gate = NO_GATE;
+    pause_gate = NO_GATE;
+    drain_at_geometry_change = 1'b0;
+    rate_tracking = 1'b0;
+    rate_input_frame = 0;
+    rate_group_total = 0;
+    last_gap_cycle = -2;
     valid_percent = 100;
     ready_percent = 100;
     input_index = 0;
@@ -1953,6 +2369,12 @@ module cnr_tb;
         run_loaded(100, 100);
       end
       "ring_commit": ring_reset_commits();
+      "output_rate": output_rate();
+      "idle_flush": idle_flush();
+      "short_reset": begin
+        full_rate_expected = 1'b1;
+        run_case("short_reset", 100, 100);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
