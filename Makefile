@@ -319,6 +319,7 @@ unit:
 	sh tests/unit/run_datapath.sh
 	sh tests/unit/run_pipeline_occupancy.sh
 	sh tests/unit/run_alternating_holds.sh
+	sh tests/unit/run_port_faults.sh
 
 # Everything CI runs, each step counted and timed, its log under $(CI_LOGS). The
 # RTL's steps need no layout, so they start beside synthesis. They run at a lower
