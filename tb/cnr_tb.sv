@@ -1568,14 +1568,17 @@ module cnr_tb;
     group = rate_group_of[frame];
     if (output_index > output_first[group_first_frame[group]]
         && output_index < output_first[group_end_frame[group]]) begin
+      // The first frame after a drain may wait for the filter, which sets
+      // the lag, so its gaps are counted apart and do not fail
+      if (frame == group_first_frame[group]) begin
+        group_startup_gap_cycles[group] += 1;
+        return;
+      end
       if (group_gap_cycles[group] == 0) begin
         group_first_gap_beat[group] = output_index;
         group_first_gap_cycle[group] = clock_cycle;
       end
       group_gap_cycles[group] += 1;
-      if (frame == group_first_frame[group]) begin
-        group_startup_gap_cycles[group] += 1;
-      end
 
       // Runs of gap cycles before one beat, the first few kept and the last
       // one in the slot after them
@@ -1646,9 +1649,9 @@ module cnr_tb;
           grew = 1'b1;
         end
       end
-      $display("%0d x %0d, frames %0d to %0d: input held for %0d cycles, %0d cycles without an output beat (%0d in frame %0d), largest lag by frame:%s",
+      $display("%0d x %0d, frames %0d to %0d: input held for %0d cycles, %0d cycles without an output beat after frame %0d (%0d in it), largest lag by frame:%s",
                frame_width[first], frame_height[first], first, last, group_held_cycles[g], group_gap_cycles[g],
-               group_startup_gap_cycles[g], first, lags);
+               first, group_startup_gap_cycles[g], lags);
       if (group_held_cycles[g] != 0) begin
         fail($sformatf("%0d x %0d: the input was held for %0d cycles", frame_width[first], frame_height[first],
                        group_held_cycles[g]));
