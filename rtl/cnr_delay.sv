@@ -77,7 +77,6 @@ module cnr_delay (
   // cycle: a copy is loaded with the first pixel of its frame, which is
   // neither a last chroma site nor in the last row, and the readers move to
   // a frame only after its first pixel.
-  logic [6:0]       even_width_div8;
   logic [1:0][5:0]  pair_words;
   logic [1:0][4:0]  row_words;
   logic [1:0][4:0]  first_row_words;
@@ -100,7 +99,6 @@ module cnr_delay (
       last_luma_row[p] <= (12'(geometry[p].height_div8) << 3) - 12'd1;
       end_column[p] <= 9'((10'(geometry[p].width_div8) << 3) - 10'd8);
     end
-    even_width_div8 <= geometry[0].width_div8;
   end
 
   // Input frame tracking
@@ -692,24 +690,57 @@ module cnr_delay (
   assign chroma_site = pixel_valid && !pixel_row[0] && !pixel_col[0];
   assign raw_last_site = pixel_col == last_site[pixel_parity];
 
-  // A reserved row belongs to the frame of one of the two copies, so its slot
-  // size is the even copy's if the widths match and the odd copy's otherwise
+  // Both slots of the bottom rows that go alone are reserved at once, after
+  // the frame's last raw row has been written. The request can come while the
+  // input pauses before or inside that row, and an odd row always follows it,
+  // so the next frame's raw rows start behind the reserved slots. The
+  // sequencer reads the base at its first standalone take, which comes after
+  // the last raw row has been read.
+  logic       raw_frame_row;
+  logic       raw_frame_written;
+  logic       reserve_pending;
+  logic       reserve_take;
   logic [4:0] reserve_words;
 
-  assign reserve_words = (reserve_width_div8 == even_width_div8) ? row_words[0] : row_words[1];
+  assign reserve_take = reserve_pending && raw_frame_written && !raw_write;
 
-  // Write pointer steps: a word, the rest of a row slot, or a reserved slot.
-  // Reservations come only while the input is idle, so never with a raw
-  // write.
-  logic [4:0] chroma_step;
+  always_ff @(posedge clk) begin
+    raw_frame_row <= pixel_row[11:1] == last_luma_row[pixel_parity][11:1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raw_frame_written <= 1'b0;
+      reserve_pending <= 1'b0;
+    end else begin
+      if (raw_write) begin
+        raw_frame_written <= raw_row_end && raw_frame_row;
+      end
+      if (reserve_valid) begin
+        reserve_pending <= 1'b1;
+      end else if (reserve_take) begin
+        reserve_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reserve_words <= cnr_pipeline_pkg::third_words(reserve_width_div8);
+    if (reserve_take) begin
+      reserve_base <= chroma_write_word;
+    end
+  end
+
+  // Write pointer steps: a word, the rest of a row slot, or both reserved slots
+  logic [5:0] chroma_step;
 
   always_comb begin
     if (!raw_write) begin
-      chroma_step = reserve_words;
+      chroma_step = 6'(reserve_words) << 1;
     end else if (raw_row_end) begin
-      chroma_step = raw_slot_words - raw_words_written;
+      chroma_step = 6'(raw_slot_words - raw_words_written);
     end else begin
-      chroma_step = 5'd1;
+      chroma_step = 6'd1;
     end
   end
 
@@ -737,13 +768,11 @@ module cnr_delay (
           raw_words_written <= '0;
         end
       end
-      if (raw_write || reserve_valid) begin
+      if (raw_write || reserve_take) begin
         chroma_write_word <= chroma_write_word + 9'(chroma_step);
       end
     end
   end
-
-  assign reserve_base = chroma_write_word;
 
   // Copies of raw_write for the write data select. The keep attribute here
   // and on the other copies stops synthesis from merging them.

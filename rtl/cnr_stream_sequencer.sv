@@ -268,10 +268,15 @@ module cnr_stream_sequencer #(
                                                                  : created_job_columns;
   end
 
-  assign reserve_valid = !COARSE && take_pass && dispatch != 4'd0;
+  // Both level-0 records are reserved with the decision, because their takes
+  // can come after the next frame has started
+  logic [4:0] reserve_words;
+
+  assign reserve_valid = !COARSE && dispatch_start;
 
   always_ff @(posedge clk) begin
     reserve_width_div8 <= geometry[record_parity].width_div8;
+    reserve_words <= cnr_pipeline_pkg::third_words(reserve_width_div8);
   end
 
   always_ff @(posedge clk) begin
@@ -363,11 +368,12 @@ module cnr_stream_sequencer #(
     end
   end
 
-  // The chroma slot of a standalone row is taken with the reservation
+  // Chroma slot of a standalone row: row N-2 at the reserved base, row N-1
+  // in the slot after it
   always_ff @(posedge clk) begin
     if (take_pass) begin
       head <= created_pass;
-      head.slot <= reserve_base;
+      head.slot <= dispatch[0] ? reserve_base : reserve_base + 9'(reserve_words);
       head_sizes <= created_sizes;
     end
   end
