@@ -215,7 +215,10 @@ pass makes R0 of the row two above, which is written into the same slot after
 the raw words it replaces have been read. The bottom two R0 rows of a
 frame go into the slots of the next frame's rows 0 and 1, which is why those
 slots may be enlarged. Records that run alone get two new slots at the write
-pointer.
+pointer, which are reserved together when the level-0 stream decides to run
+them alone, and not before the frame's last raw row has been written. Their
+passes can be taken after the next frame has started, and that frame's raw
+rows then begin behind the reserved slots.
 
 The free pointer is the next R0 word that the output will read, or, with no
 R0 row pending, the slot of the row that the level-0 stream is inserting.

@@ -690,12 +690,13 @@ module cnr_delay (
   assign chroma_site = pixel_valid && !pixel_row[0] && !pixel_col[0];
   assign raw_last_site = pixel_col == last_site[pixel_parity];
 
-  // Both slots of the bottom rows that go alone are reserved at once, after
-  // the frame's last raw row has been written. The request can come while the
-  // input pauses before or inside that row, and an odd row always follows it,
-  // so the next frame's raw rows start behind the reserved slots. The
-  // sequencer reads the base at its first standalone take, which comes after
-  // the last raw row has been read.
+  // Both slots of the bottom rows that go alone are reserved together, after
+  // the frame's last raw row has been written. The decision already follows
+  // that row, since the level-0 jobs of row N-4 wait for a level-1 record,
+  // and the wait keeps a reservation out of a raw row slot whatever the
+  // schedule. An odd row always comes next, so the next frame's raw rows
+  // start behind the reserved slots, and the sequencer reads their base at
+  // its first standalone take, long after the reservation.
   logic       raw_frame_row;
   logic       raw_frame_written;
   logic       reserve_pending;
