@@ -212,10 +212,6 @@ registers = ["u_delay.u_guide_reader.frame_words[*]", "u_delay.u_anchor1_reader.
 reason = "each luma reader loads frame_words and step_words (pair words times PAIR_STEP) from the same pair words in the same cycles, so Yosys keeps the step_words bits for both"
 
 [[retimed]]
-registers = ["u_delay.even_width_div8[*]"]
-reason = "even_width_div8 registers the even copy's width_div8 every cycle, as the scheduler's kept frame_geometry does, so Yosys merges it with frame_geometry[6:0]"
-
-[[retimed]]
 registers = ["u_upsampler.level_delay[*]"]
 reason = "the coarse store drives the upsampler's tag bit 0 and its job level from the same inverted up_from_r0, so Yosys keeps tag_delay bit 0 for level_delay at every stage"
 

@@ -7,11 +7,11 @@ module level_filter_tb;
 
   localparam int unsigned TAG_BITS = 8;
   localparam int unsigned SLOT = (25 + LANES - 1) / LANES;
-  // The window spends at least 3 cycles from its SRAM read to the job, and
-  // tests/unit/run_pipeline_occupancy.sh checks the sum against the 28 cycles
-  // that the specification allows. The filter alone is held to 24, which
-  // leaves the window a cycle more than it takes now.
-  localparam int unsigned LATENCY_BOUND = 24;
+  // In steady state the window spends 5 cycles from its SRAM read to the
+  // job, and tests/unit/run_pipeline_occupancy.sh checks the sum against the
+  // 28 cycles that the specification allows, so the filter alone is held to
+  // the other 23.
+  localparam int unsigned LATENCY_BOUND = 23;
   localparam int unsigned MAX_BLOCKS = 64;
   localparam int unsigned MAX_JOBS = 32768;
   localparam int unsigned TABLE_BITS = $bits(cnr_pkg::cnr_tables_t);
