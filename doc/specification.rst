@@ -579,10 +579,18 @@ Alignment delay
 ~~~~~~~~~~~~~~~
 
 Output luma row ``2r`` carries R0(r), which is ready at about luma row
-``2r+23``. The RTL does not set the delay. The output sends each beat once
-its luma word and, at a chroma site, its R0 sample are there, so the lag of
-the output behind the input settles at what the schedule needs, about
-24 rows plus the pipeline at every width. The cycle model measures a lag of
+``2r+23``. The output sends each beat once its luma word and, at a chroma
+site, its R0 sample are there, so the lag of the output behind the input
+settles at what the schedule needs, about 24 rows plus the pipeline at every
+width. The RTL sets only a floor at a frame start. The first R0 pair of a
+frame is read once the luma delay holds 12 row pairs and 20 words, at most
+498 words (the level-0 deadline), or once the input has left that frame.
+Back to back the lag stays above the floor. The floor matters for the first
+frame after an idle input, whose filter has no bottom rows of a frame
+before to do and so delivers R0 early. That early lag would be too short
+for the frames after it, which carry those bottom rows. The top-level testbench
+measures a lag of 1,957 cycles at ``W = 64`` and 12,425 at ``W = 512`` on
+frames 32 rows high. The cycle model measures a lag of
 12,358 pixels at ``W = 512`` (24 rows and 70 pixels) and 1,661 pixels at
 ``W = 64`` (25 rows and 61 pixels). The luma delay holds 512 words of
 25 pixels, and every row pair starts a new word, so at ``W = 512`` (41 words

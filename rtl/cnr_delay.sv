@@ -108,11 +108,14 @@ module cnr_delay (
   logic        frame_end_near;
   logic        frame_hold;
 
+  logic        input_in_frame;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_frame_seen <= 1'b0;
       input_frame_parity <= 1'b0;
       input_frames <= '0;
+      input_in_frame <= 1'b0;
       position_odd_row <= 1'b0;
       position_parity <= 1'b0;
       frame_end_near <= 1'b0;
@@ -121,6 +124,7 @@ module cnr_delay (
       position_parity <= pixel_parity;
       frame_end_near <= pixel_row == last_luma_row[pixel_parity]
                         && pixel_col >= end_column[pixel_parity];
+      input_in_frame <= !(pixel_row_last && pixel_row == last_luma_row[pixel_parity]);
       if (pixel_frame_start) begin
         input_frame_seen <= 1'b1;
         input_frame_parity <= pixel_parity;
@@ -1081,12 +1085,40 @@ module cnr_delay (
   logic              out_last_row;
   logic              out_row_advance;
 
+  // Lag floor of a frame start. The first pair of a frame is read only once
+  // the luma delay holds 12 row pairs and 20 words (at most the level-0
+  // deadline of 498 words) or the input has left the frame. A frame after an
+  // idle input would otherwise start with the short lag of a filter that has
+  // no bottom rows of a frame before to do, and the lag would then grow over
+  // the next frames. Back to back the lag is above the floor.
+  logic [1:0][9:0] floor_words;
+  logic [9:0]      floor_full;
+  logic            out_frame_start;
+  logic            out_floor_reached;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      floor_words[p] <= (10'(pair_words[p]) << 3) + (10'(pair_words[p]) << 2) + 10'd20;
+    end
+    floor_full <= floor_words[out_parity] > 10'd498 ? 10'd498 : floor_words[out_parity];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_floor_reached <= 1'b0;
+    end else begin
+      out_floor_reached <= luma_used >= floor_full
+                           || !(input_in_frame && position_parity == out_parity);
+    end
+  end
+
   // The list and the row move in the cycle after the row end, and the next
   // request waits for them
   assign out_rows_ahead = r0_rows_written - out_row_number;
   assign out_word_written = out_rows_ahead != 4'd0 || r0_words_written > out_word;
   assign out_request = !r0_read_empty && !out_capture_valid && !out_pending && !out_row_advance
-                       && !(chroma_read_issued && chroma_read_output) && out_word_written;
+                       && !(chroma_read_issued && chroma_read_output) && out_word_written
+                       && (!out_frame_start || out_floor_reached);
   assign out_fifo_push = out_capture_valid && !out_fifo_full;
   assign r0_read_row_done = out_row_advance;
 
@@ -1107,6 +1139,7 @@ module cnr_delay (
       out_capture_valid <= 1'b0;
       out_pending <= 1'b0;
       out_slot <= '0;
+      out_frame_start <= 1'b1;
     end else begin
       out_pending <= chroma_read_done && chroma_read_output;
       out_row_advance <= out_fifo_push && out_row_end;
@@ -1114,6 +1147,7 @@ module cnr_delay (
         out_capture_valid <= 1'b1;
       end
       if (out_fifo_push) begin
+        out_frame_start <= 1'b0;
         out_slot <= out_slot + 4'd1;
         out_column <= out_column + 9'd1;
         out_row_end <= out_column + 9'd1 == last_column[out_parity];
@@ -1136,6 +1170,7 @@ module cnr_delay (
         if (out_last_row) begin
           out_row <= '0;
           out_parity <= !out_parity;
+          out_frame_start <= 1'b1;
         end
       end
     end
