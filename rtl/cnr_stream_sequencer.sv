@@ -271,11 +271,17 @@ module cnr_stream_sequencer #(
   // Both level-0 records are reserved with the decision, because their takes
   // can come after the next frame has started
   logic [4:0] reserve_words;
+  logic       records_made;
 
   assign reserve_valid = !COARSE && dispatch_start;
 
+  // The width takes the new record parity at the last row's take, not a cycle
+  // later. With the input already idle the decision follows that take at
+  // once, and cnr_delay steps by the width a cycle after the decision.
+  assign records_made = take_pass && dispatch == 4'd0 && next_row_last;
+
   always_ff @(posedge clk) begin
-    reserve_width_div8 <= geometry[record_parity].width_div8;
+    reserve_width_div8 <= geometry[records_made ? next_parity : record_parity].width_div8;
     reserve_words <= cnr_pipeline_pkg::third_words(reserve_width_div8);
   end
 
