@@ -1762,21 +1762,23 @@ module cnr_tb;
 
   // Parts: 512 x 32 gaps on which the block hangs and on which its chroma is
   // wrong, 280 x 32 and 64 x 32 gaps, 1,216 discarded beats between two
-  // 64 x 32 frames, and a pause inside a 136 x 32 frame followed at once by
-  // a frame on a new set. +part=NAME runs one part alone.
+  // 64 x 32 frames, a pause inside a 136 x 32 frame followed at once by a
+  // frame on a new set, the same with a short pause, and short gaps between
+  // 512 x 32 and 64 x 32 frames. +part=NAME runs one part alone.
   task automatic idle_flush();
     string part;
-    string parts [6];
+    string parts [8];
     int gaps [$];
     int pause_beat;
     bit any;
-    parts = '{"hang_512", "chroma_512", "chroma_280", "chroma_64", "discard_64", "pause_136"};
+    parts = '{"hang_512", "chroma_512", "chroma_280", "chroma_64", "discard_64", "pause_136", "pause_300",
+              "short_gaps"};
     part = "all";
     void'($value$plusargs("part=%s", part));
     clear_case();
     chain_case = "";
     any = 1'b0;
-    for (int p = 0; p < 6; p++) begin
+    for (int p = 0; p < 8; p++) begin
       if (part != "all" && part != parts[p]) begin
         continue;
       end
@@ -1802,11 +1804,19 @@ module cnr_tb;
           add_chain("idle_64", gaps);
         end
         4: add_chain("idle_64_discard", gaps);
-        default: begin
+        5, 6: begin
+          chain_case = "";
           add_chain("idle_136", gaps);
           pause_beat = frame_first[frame_total - 1] - 71;
           pause_beats.push_back(pause_beat);
-          pause_cycles.push_back(2339);
+          pause_cycles.push_back(p == 5 ? 2339 : 300);
+        end
+        default: begin
+          for (int gap = 64; gap <= 1024; gap *= 2) gaps.push_back(gap);
+          add_chain("idle_512", gaps);
+          gaps.delete();
+          for (int gap = 64; gap <= 512; gap *= 2) gaps.push_back(gap);
+          add_chain("idle_64", gaps);
         end
       endcase
     end
