@@ -222,6 +222,8 @@ module cnr_stream_sequencer #(
   // become more true until the head takes the pass.
   logic  frame_wait;
   logic  dispatch_start;
+  logic  dispatch_return;
+  logic [3:0] dispatch_returned;
   logic  take_pass;
   logic  generator_change;
   logic  generator_changed;
@@ -230,7 +232,17 @@ module cnr_stream_sequencer #(
 
   assign frame_wait = at_frame_start && !frame_started;
   assign dispatch_start = frame_wait && input_idle && dispatch == 4'd0 && record_valid != 4'd0;
-  assign generator_change = take_pass || dispatch_start;
+  assign generator_change = take_pass || dispatch_start || dispatch_return;
+
+  // Coarse records still waiting to go alone when the next frame starts ride
+  // on its passes again, because their standalone jobs can wait long for
+  // level-1 space while level 0 trails the output, and the decimator needs
+  // the new frame's level-1 row 0 read before the end of its luma row 3.
+  // Every pass of a level shifts that level's column words, so a level goes
+  // back only with both of its records. The request walker does not go on to
+  // a pass that may go back, and the take waits a cycle for the return.
+  assign dispatch_returned = {{2{dispatch[3:2] == 2'b11}}, {2{dispatch[1:0] == 2'b11}}};
+  assign dispatch_return = COARSE && frame_started && dispatch_returned != 4'd0 && !take_pass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,6 +312,10 @@ module cnr_stream_sequencer #(
         dispatch <= record_valid;
         record_valid <= '0;
       end
+      if (dispatch_return) begin
+        dispatch <= dispatch & ~dispatch_returned;
+        record_valid <= dispatch_returned;
+      end
       if (take_pass) begin
         if (dispatch != 4'd0) begin
           dispatch <= dispatch & (dispatch - 4'd1);
@@ -355,7 +371,7 @@ module cnr_stream_sequencer #(
   assign requests_done = request_on_second || request_index == head_sizes.steps;
   assign steps_done = step_index == head_sizes.total;
   assign pop_decision = !head_pop && head_valid && requests_done && steps_done;
-  assign take_decision = !take_pass && created_ready && (!head_valid || pop_decision);
+  assign take_decision = !take_pass && !dispatch_return && created_ready && (!head_valid || pop_decision);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -411,14 +427,18 @@ module cnr_stream_sequencer #(
   logic [5:0] coming_quads;
   logic [1:0] request_sequence;
   logic       request_needs_row;
+  logic       created_returnable;
 
   pass_sizes_t requester_sizes;
 
   assign requester = request_on_second ? created_pass : head;
   assign requester_sizes = request_on_second ? created_sizes : head_sizes;
   assign requester_valid = request_on_second ? created_ready : head_valid;
+
+  // A standalone pass is made from the lowest pending record
+  assign created_returnable = dispatch[1:0] == 2'b11 || (dispatch[1:0] == 2'b00 && dispatch[3:2] == 2'b11);
   assign request_move = !request_on_second && head_valid && request_index == head_sizes.steps
-                        && created_ready && !head_pop;
+                        && created_ready && !head_pop && !(COARSE && created_returnable);
   assign request_loaded = request_ready && request_fresh && (!request_hold_valid || request_taken);
 
   always_ff @(posedge clk) begin
