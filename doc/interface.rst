@@ -63,7 +63,7 @@ is still in the block, in two cases:
 Neither hold needs further input to end, and the input is not held later
 than eight clk cycles after every earlier frame has left the output. The
 rate can fall well below one beat a cycle. On four pairs of frames of
-512 x 32 and 64 x 32 in turn, the RTL holds the input for 44,416 cycles
+512 x 32 and 64 x 32 in turn, the RTL holds the input for 44,444 cycles
 while it takes 73,728 beats, so it takes at most 624 beats per 1,000 cycles,
 and the cycle model holds it for 45,696 cycles at 617 beats per 1,000 cycles
 (``sh tests/unit/run_alternating_holds.sh``). The specification, section
@@ -81,8 +81,8 @@ same way.
 The output runs about 24 rows behind the input. The lag depends on the
 width and is not specified further, but on a stream of one geometry it does
 not grow from frame to frame. For example, in RTL simulation with the sink
-always ready an output beat leaves LAG64 cycles after its input beat at
-``W = 64`` and LAG512 cycles after it at ``W = 512``. Most of a frame
+always ready an output beat leaves 1,957 cycles after its input beat at
+``W = 64`` and 12,425 cycles after it at ``W = 512``. Most of a frame
 leaves without further input, but its bottom rows are filtered together
 with the first rows of the next frame (the specification, section Frame end
 and deadline order), so the last 16 rows of a frame of ``H`` rows depend on
@@ -102,16 +102,20 @@ what the source does after it:
   and at the start of row ``H-4`` until its luma row 3 has arrived. The
   first two stops are skipped when levels 1 and 2 have already been
   filtered without the next frame, which needs the input idle for 64
-  cycles before it starts (the specification, section Frame end and
-  deadline order). With a source that streams on, these rows come in time,
+  cycles and their passes taken before it starts (the specification,
+  section Frame end and deadline order). With a source that streams on, these rows come in time,
   as for any other row. A source that pauses early in a frame holds back up
   to the last 16 rows of the frame before until it resumes. For example,
   with frames of 512 x 32, a pause from luma row 3 of a frame stops the
   output of the frame before after 8,192 of its 16,384 beats, and a pause
   from luma row 8 after 12,288 (``+test=source_pause`` of the testbench).
-  After an idle gap of more than 64 cycles that ends while the frame before
-  is still in its upper output rows, a pause within the first four luma
-  rows stops it after 14,336 beats (1,792 of 2,048 at 64 x 32).
+  After an idle gap long enough for levels 1 and 2 of the bottom rows to
+  be filtered without the next frame, but which ends while the frame before
+  is still in its upper output rows, a pause from the first beat of the next
+  frame stops the output at row ``H-4``. At 512 x 32 a gap of 4,000 cycles
+  is long enough and one of 3,500 is not, and such a pause stops the frame
+  before after 14,336 of its 16,384 beats. Each of the next frame's luma
+  rows 0 to 3 then lets more of it out.
 
 Both streams take ``rst_n`` as their reset. A pixel reset is the one case in
 which the block breaks the rule that a source holds its beat until it moves.

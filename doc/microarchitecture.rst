@@ -352,23 +352,23 @@ Measured in RTL
 ``tests/unit/run_pipeline_occupancy.sh`` runs cases of the top-level
 testbench with ``tests/unit/pipeline_occupancy.sv`` bound into ``cnr``. It
 reports the input rate, the peak words in use of each memory region, and the
-shortest path from the window read of a level-0 job's newest column to its
-result, and fails when that path is not measured or exceeds 28 cycles. We
-ran the same build and runs at LANES = 9 on commit c7f8a6b. All three pass,
-every output beat bit-exact. The same build and runs on the RTL of commit
-d510d82 (the reset copies) pass with the same figures.
+time from the window read of each level-0 job's newest column to its
+result, and fails when the steady-state time (the specification, section
+Latency of the level filter) is not measured or exceeds 28 cycles. The
+figures below come from the CI run of commit 41768c6 at LANES = 9, in which
+every run passed with every output beat bit-exact.
 
 ============= ======= ======== ======= ======= ======= ======= ===============
 Case          Commit  Pixels a Luma    Chroma  Level-1 Level-2 Window read to
                       kcycle   words   words   words   words   F0, cycles
 ============= ======= ======== ======= ======= ======= ======= ===============
-workload      c7f8a6b 1000     497/512 224/256 113/192 36/64   26
-commits       c7f8a6b (holds)  497/512 248/256 150/192 50/64   26
-min_geometry  c7f8a6b 1000     88/512  38/256  19/192  6/64    26
+workload      41768c6 1000     499/512 226/256 113/192 36/64   28
+commits       41768c6 (holds)  499/512 248/256 150/192 50/64   28
+min_geometry  41768c6 1000     94/512  41/256  18/192  6/64    28
 ============= ======= ======== ======= ======= ======= ======= ===============
 
 In the commits case the testbench holds the input while it waits for each
-commit, so its rate says nothing about the pipeline. Columns read ahead wait
-for their slot, so the shortest path is the pipeline's latency. In the
-workload run 12 of the 12,192 level-0 jobs took the 26 cycles, 52 took at
-most 28, and the longest waited 9,926 cycles.
+commit, so its rate says nothing about the pipeline. In the workload run
+12,062 of the 12,288 level-0 jobs take 28 cycles, 12 take 26 and 28 take
+27, and the rest wait for their slot behind coarse jobs or at row and frame
+ends, the longest 9,930 cycles.

@@ -651,7 +651,12 @@ frame starts, the stream has reached the end of its frame and the input has
 been idle for ``cnr_pipeline_pkg::IDLE_FLUSH_CYCLES`` (64) cycles, so the
 last frame of a stream drains without further input. The level-0 stream, in
 the back end, reaches the end of a frame about 24 rows after its last beat,
-well after the coarse streams. Records that have not gone when the next
+well after the coarse streams. A coarse level whose two records have not
+yet been taken when the next frame starts puts them back, because their
+jobs can wait long for level-1 space while level 0 trails the output, and
+the next frame's level-1 row 0 must be read by the end of its luma row 3.
+Level-0 records go alone once decided, each with its chroma row slot
+reserved at the decision. Records that have not gone when the next
 frame starts wait for its passes, so a source that pauses in the first
 14 luma rows of a frame holds back the bottom rows of the frame before (the
 interface specification, section Pixel stream, gives the rows). A cycle is
@@ -849,7 +854,9 @@ for another 17 cycles at the end of the second 64 x 32 frame, where the
 model is not. That makes the 303 cycles (318 + 2 - 17). The holds inside
 the first 64 x 32 frame (1,610 cycles in the model, 2,265 in the RTL) only
 move the start of the table copy hold, not its end. The model's figure is
-therefore an estimate of the RTL's and not a bound on it.
+therefore an estimate of the RTL's and not a bound on it. With the RTL of
+41768c6 (the output's lag floor at a frame start and the flush changes)
+the same script gives 11,111 cycles.
 
 The model takes the latencies of ``cnr_pkg``, 20 + SLOT for the filter and
 20 for the upsampler, and one cycle from a job's slot to the filter, as the
@@ -1214,7 +1221,7 @@ included, and prints the longest steady-state time as the figure, with the
 number of jobs in steady state, the most common, shortest and longest times
 and a histogram. The runner fails a run when the figure is over 28, when no
 job ran in steady state, or when the monitor's line is missing or cannot be
-parsed. At commit 0cf6139 every run passes.
+parsed. At commit 41768c6 (CI run of that commit) every run passes.
 
 ============= ======== =========== ======== ======== =========
 Run           Steady   Jobs in     Most     Shortest Longest
@@ -1223,7 +1230,7 @@ Run           Steady   Jobs in     Most     Shortest Longest
 ============= ======== =========== ======== ======== =========
 workload      28       12,046 of   28       26       9,930
                        12,288
-commits       28       7,124 of    28       26       9,930
+commits       28       7,121 of    28       26       9,930
                        7,808
 min_geometry  28       829 of      28       26       1,321
                        1,024
