@@ -81,8 +81,9 @@ same way.
 The output runs about 24 rows behind the input. The lag depends on the
 width and is not specified further, but on a stream of one geometry it does
 not grow from frame to frame. For example, in RTL simulation with the sink
-always ready an output beat leaves 1,957 cycles after its input beat at
-``W = 64`` and 12,425 cycles after it at ``W = 512``. Most of a frame
+always ready, the output beats of a second frame of 32 rows leave at most
+1,957 cycles after their input beats at ``W = 64`` and at most 12,425
+cycles after them at ``W = 512`` (``+test=output_rate``). Most of a frame
 leaves without further input, but its bottom rows are filtered together
 with the first rows of the next frame (the specification, section Frame end
 and deadline order), so the last 16 rows of a frame of ``H`` rows depend on
