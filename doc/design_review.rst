@@ -392,8 +392,9 @@ only.
        ``commit_request || ack_seen`` and the acknowledge's synchronizer has
        no reset, so after release every write returns busy until the old
        acknowledge has fallen. The second case holds, so the interface and
-       the specification now require clk at 300 MHz or faster while the
-       ring reset is asserted and give what happens otherwise.
+       the specification now require clk at 350 MHz or faster while the
+       ring reset is asserted (the specification, section Clocks, resets
+       and modes, derives the floor) and give what happens otherwise.
      - None. No run stops clk.
    * - 5
      - The shadow's delayed reset might release one edge late. A write in

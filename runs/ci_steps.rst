@@ -215,3 +215,27 @@ signoff-design     RTL      952
 unit               RTL      809
 CI, start to end            2,458
 ================== ======== ============
+
+With the mended RTL
+-------------------
+
+``.ci/run`` on a clean clone of 41768c6 passed with ``9 passed, 0 failed``
+in 2,138 s, with an empty home, not niced. unit now also runs the top-level
+runs output_rate, idle_flush and short_reset (about 50 s of simulation after
+a build of about two minutes). For its first seven minutes the global
+routing of b9b549d's placement ran beside it (runs/port_faults_41768c6.rst).
+
+================== ======== ============
+Step               Lane     41768c6
+================== ======== ============
+synth              flow     645
+floorplan          flow     206
+place              flow     1,130
+check-place-func   flow     123
+check-place-shift  flow     41
+check-floorplan    flow     12
+early              flow     157
+signoff-design     RTL      564
+unit               RTL      712
+CI, start to end            2,138
+================== ======== ============

@@ -34,3 +34,7 @@ release_b040754,84ea1db,make signoff from a clean checkout of b040754 (release r
 release_ba22121,84ea1db,make signoff from a clean checkout of ba22121 (release 1.0): final database equal to the seventh pass's (sha256 2a9c5b6c2dc18731); SIGNOFF PASS with 30 checks passed; own clock tree check failed on skew 119.6 ps,14.5,0.0,5.1,0,0,150726,21005,release_ba22121.rst
 route_memory_probe_m6,84ea1db,router memory probe: global route and detailed-route iterations 0 and 1 from the release run's tree database with M6 on top (M3 0.45 and M5 0.1); router peak 46513 MB in iteration 0 against 46499 MB with M7,,,,0,4295,,,route_memory_probe_ba22121.rst
 route_memory_probe_v1,84ea1db,router memory probe: the release build's global route with the grid's M1 to M2 cuts at a 0.54 um pitch and detailed routing to its end; router peak 34674 MB against 47046 MB with the same violations at every iteration,,,,0,0,,,route_memory_probe_v1_5c13b11.rst
+grt_c619f36,84ea1db,global route (make grt at c619f36: the release RTL with the SRAM hold derate and the grid of 55e73fe),23.2,,-29.0,0,,,,port_faults_41768c6.rst
+grt_b9b549d,b9b549d,global route (make grt on the CI placement of a clean clone),17.4,,-16.5,0,,,,port_faults_41768c6.rst
+ci_41768c6,41768c6,placed (CI run of a clean clone: 9 passed in 2138 s),97.4,0.0,-16.2,,,,,port_faults_41768c6.rst
+grt_41768c6,41768c6,global route (make grt on the CI placement of a clean clone),28.9,,-19.3,0,,,,port_faults_41768c6.rst

@@ -8,11 +8,15 @@ and a blend, and sends the result out with the original luma. It is one flat
 ASAP7 macro, `cnr`, clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with
 six SRAM macros, and it is placed twice on the ISP.
 
-Release 1.0 is commit ba22121 (section Release). Since then, 55e73fe has
-changed the power grid (one V1 cut every 0.54 um between the M1 and M2
-rails, for the router's memory; section Open). No full run of that flow
-has been made yet, so every figure below is the release run's and belongs
-to ba22121.
+Release 1.0 is commit ba22121 (section Release). Main has changed since:
+the power grid has one V1 cut every 0.54 um between the M1 and M2 rails
+(55e73fe), the SRAMs' hold checks take their 10% derate (c619f36), and the
+RTL of 41768c6 mends three faults seen at the ports (the output rate at
+most widths, a frame that starts while the frame before is flushed, and a
+pixel reset taken at a single edge) and brings the filter latency within
+its bound (runs/port_faults_41768c6.rst). No `make signoff` has run on
+main since the release, so the layout figures below are the release run's
+and belong to ba22121. Rows that name 41768c6 come from runs of that RTL.
 
 ![Routed layout of cnr, routing layers M2 to M7](runs/layout_release_ba22121.png)
 
@@ -26,28 +30,36 @@ pink, M6 violet, M7 black).
 
 ## Status
 
-Sign-off reads SIGNOFF PASS for cnr (30 checks passed, none failed) on the
-release run. The block is still not signed off against the whole
-specification: its clk skew is 119.6 ps against the specification's 80 ps,
-which the project's own check measures and sign-off does not judge, and
-which three attempts have missed (signoff/pending, row clock_tree).
+Sign-off read SIGNOFF PASS for cnr (30 checks passed, none failed) on the
+release run. Main is not signed off. Its RTL, constraints and grid have
+changed since the release, and it has been placed and globally routed but
+not yet routed in detail (section Open). The release itself is not signed
+off against the whole specification either: its clk skew is 119.6 ps
+against the specification's 80 ps, which the project's own check measures
+and sign-off does not judge, and which three attempts have missed
+(signoff/pending, row clock_tree). The release's RTL also has the three
+faults above, and its steady-state filter latency is 29 cycles against 28.
 
 The figures below come from the release run (runs/release_ba22121.rst):
 `make signoff` from a clean checkout of ba22121 (RTL 84ea1db, the flow of
 a76ef7b) with the ECO stage on, whose views, own checks and sign-off run
 had the machine to themselves. Its final database is the seventh pass's
 and the first release run's byte for byte (sha256 2a9c5b6c2dc18731), and
-the committed views (ae57672) were written from it.
+the committed views (ae57672) were written from it. Where a row also names
+41768c6, that figure comes from the CI run of that commit
+(runs/port_faults_41768c6.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | 1000 pixels per kcycle | 1000 | release run, signoff bench |
-| Testbench, twelve runs bit-exact against the model | all pass | all pass on RTL and on both netlists | release run, signoff bench and gatesim |
-| Line and branch coverage | 90% each | 99.8% lines, 99.6% branches | release run, signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; one survivor (tb/README.rst) | release run, signoff mutants |
-| Filter latency, window SRAM read to sample | 28 cycles | 26 | release run, make filter-latency |
+| Throughput, workload run | 1000 pixels per kcycle | 1000 | release run, signoff bench; 1000 at 41768c6 (CI run, signoff bench) |
+| Testbench, twelve runs bit-exact against the model | all pass | all pass on RTL and on both netlists; all pass on the RTL of 41768c6, netlists not run | release run, signoff bench and gatesim; CI run of 41768c6, signoff bench |
+| Line and branch coverage | 90% each | 99.8% lines, 99.6% branches, the same at 41768c6 | release run and CI run of 41768c6, signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, the same at 41768c6; one survivor (tb/README.rst) | release run and CI run of 41768c6, signoff mutants |
+| Filter latency, window SRAM read to sample, steady state | 28 cycles | 28 (26 shortest; waits at row and frame ends up to 9,930 are not counted); 29 on the release RTL | make filter-latency in the CI run of 41768c6; the release run's check judged the shortest time (26) |
+| Output rate, frames of one geometry, widths 64 to 512 | one beat a cycle, no held input | met (lag 1,957 cycles at 64 x 32, 12,425 at 512 x 32); failed on 40 of 57 widths on the release RTL | output_rate in make unit, CI run of 41768c6 |
+| Frame start during a flush, one-edge pixel reset | whole frames, bit-exact, no held input | met; the release RTL hung or gave wrong chroma, and stale luma | idle_flush and short_reset in make unit, CI run of 41768c6 |
 | Worst setup slack, SS, func | 0 or better | +14.5 ps (u_upsampler.exp_value[26]) | release run, signoff slack (setup_slack_ns 0.014546); endpoint from views/cnr_timing.txt |
-| Worst hold slack, every corner | 0 or better | +5.1 ps at FF (u_delay.u_anchor1_reader.slots[9]), +14.5 ps at TT, +26.1 ps at SS | release run, signoff slack (hold_slack_ns 0.005126); endpoint from views/cnr_timing.txt |
+| Worst hold slack, every corner | 0 or better | +5.1 ps at FF (u_delay.u_anchor1_reader.slots[9]), +14.5 ps at TT, +26.1 ps at SS, with the SRAMs' hold checks without their derate (50 ps where the specification counts 55); with the derate not measured on a routed database | release run, signoff slack (hold_slack_ns 0.005126); endpoint from views/cnr_timing.txt |
 | Slew, capacitance | Liberty's and the SDC's | none over | release run, signoff electrical |
 | Clock pin slew at TT | 60 ps | none over | release run, signoff clocks |
 | clk insertion delay at SS | 350 ps at most | 340.7 ps | release run, make check-clock-tree |
@@ -68,21 +80,31 @@ the committed views (ae57672) were written from it.
 | Hand-off views read back as a top | SS and FF | VIEWS READ BACK PASS at both | release run, make check-views |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | release run, signoff run signoff/cnr.toml in make signoff |
 | Release bars | nothing open | not run: stopped after six checks, then not run again | release run's build, signoff run --release (section Release) |
-| CI, clean checkout | 20 minutes | 2,198 s (ab32b23); 1,048 s (b040754); 2,458 s (55e73fe, by hand beside a router run) | CI's own runs of the first two; runs/ci_steps.rst |
+| CI, clean checkout | 20 minutes | 2,198 s (ab32b23); 1,048 s (b040754); 2,458 s (55e73fe, by hand beside a router run); 2,138 s (41768c6, by hand) | CI's own runs of the first two; runs/ci_steps.rst, runs/port_faults_41768c6.rst |
 
 runs/runs.csv lists every run with its commit, and runs/ holds each run's
 record. The earlier passes are runs/full_pass_26f8f5a.rst (first full pass),
 the second to sixth passes (runs/second_pass_84ea1db.rst to
 runs/sixth_pass_84ea1db.rst), the seventh pass (runs/seventh_pass_a76ef7b.rst)
 and the first release run (runs/release_b040754.rst), which was stopped
-before its sign-off run ended. The RTL was frozen at 26f8f5a, and two
+before its sign-off run ended. The RTL was frozen at 26f8f5a, and three
 changes have come since, each with its reason: the pixel reset reaches the
 logic through registered copies (d510d82, for the first pass's setup miss),
-and the ring reset asserts on a ring_clk edge (84ea1db, from the design
-review of the changes).
+the ring reset asserts on a ring_clk edge (84ea1db, from the design review
+of the changes), and the mends of three faults seen at the ports and of the
+filter latency (41768c6, runs/port_faults_41768c6.rst).
 
 ## Open
 
+- Layout of main: no `make signoff` has run on the RTL of 41768c6 with the
+  SRAMs' hold derate and the new grid, so detailed routing, the ECO stage,
+  sign-off's timing at every corner, drc, lvs, ir and the project's own
+  checks of the routed design are not measured on it. Its CI run placed it,
+  and the same build was routed globally with no overflow
+  (runs/port_faults_41768c6.rst: +28.9 ps of setup and -19.3 ps of hold
+  after the global routing hook, 1,164,887 um of wire). `make signoff` from a clean
+  checkout is the run that closes it, about 4 to 6.5 hours on the machines
+  this project has had.
 - Clock skew: 119.6 ps at SS against 80 (insertion 340.7 ps, within its
   350 ps cap), release run, make check-clock-tree. The latest sinks are the
   anchor and guide readers' slots behind their gate copies, the earliest
@@ -106,7 +128,10 @@ review of the changes).
   the same violation counts (34,689 and 3,728), and the flow's vectorless
   drop estimate rose from 1.41% to 1.51% (VDD) and 1.50% to 1.67% (VSS).
   It routed to the end with no violation, after the same count at every
-  iteration (whole step 35,506 MB by /usr/bin/time against 48,175 MB). The flow now has this grid (55e73fe), but no `make
+  iteration (whole step 35,506 MB by /usr/bin/time against 48,175 MB).
+  The probes' Makefile targets stay in the tree, outside `make signoff`
+  and CI: `make route-memory-probe-grt` and `route-memory-probe` ran at
+  0730aff, and the three `route-memory-probe-v1` targets at 5c13b11. The flow now has this grid (55e73fe), but no `make
   signoff` of it has run: the ECO stage's routers, drc, lvs and ir with the
   new grid are not measured, and the class stays open until they are.
 - Hand-off views are nominal: write_timing_model leaves the OCV derates out,
@@ -174,22 +199,22 @@ folder's ci/ (build/flow-ci/ci under .ci/run).
 
 | Step | Lane | What it runs | Time (s) |
 |---|---|---|---|
-| synth | flow | Yosys synthesis of the full design | 648 |
-| floorplan | flow | outline, pins, macros, taps, power grid | 177 |
-| place | flow | global placement with scan stitching, resizing, detailed placement | 889 |
-| check-place-func | flow | constraints in func mode, macros, legal placement, supply pins, grid, slack | 410 |
-| check-place-shift | flow | constraints in shift mode | 52 |
-| check-floorplan | flow | floorplan and scan targets on the placed database | 11 |
-| early | flow | `signoff run --early` on the placed database | 205 |
-| signoff-design | RTL | `signoff run signoff/cnr.toml --only lock,design,bench,coverage,mutants` | 601 |
-| unit | RTL | model self-checks and the unit testbenches | 523 |
+| synth | flow | Yosys synthesis of the full design | 645 |
+| floorplan | flow | outline, pins, macros, taps, power grid | 206 |
+| place | flow | global placement with scan stitching, resizing, detailed placement | 1,130 |
+| check-place-func | flow | constraints in func mode, macros, legal placement, supply pins, grid, slack | 123 |
+| check-place-shift | flow | constraints in shift mode | 41 |
+| check-floorplan | flow | floorplan and scan targets on the placed database | 12 |
+| early | flow | `signoff run --early` on the placed database | 157 |
+| signoff-design | RTL | `signoff run signoff/cnr.toml --only lock,design,bench,coverage,mutants` | 564 |
+| unit | RTL | model self-checks, the unit testbenches and the top-level runs output_rate, idle_flush and short_reset | 712 |
 
-The times come from `.ci/run` on a clean clone of b040754, with NUM_CORES
-at its default of 8 and an empty home, while the release run's synthesis,
-placement and tree stages ran beside it, so they are upper bounds. It took
-2,125 s and ended with `9 passed, 0 failed`. The CI service's own run of the
-same commit, alone, took 1,048 s. The lock check reads N/A in a
-clone, which has no locked copy beside it. runs/ci_steps.rst has the earlier
+The times come from `.ci/run` on a clean clone of 41768c6, with NUM_CORES
+at its default of 8 and an empty home, on a machine on which synthesis
+takes about 1.6 times as long as on the release run's. It took 2,138 s and ended
+with `9 passed, 0 failed`. The CI service's own run of b040754, alone, on
+a faster machine, took 1,048 s. The lock check reads N/A in a clone, which
+has no locked copy beside it. runs/ci_steps.rst has the earlier
 runs and why CI still places to the end of detailed placement.
 
     make signoff
