@@ -102,9 +102,9 @@ filter latency (41768c6, runs/port_faults_41768c6.rst).
   checks of the routed design are not measured on it. Its CI run placed it,
   and the same build was routed globally with no overflow
   (runs/port_faults_41768c6.rst: +28.9 ps of setup and -19.3 ps of hold
-  after the global routing hook, 1,164,887 um of wire). `make signoff` from a clean
-  checkout is the run that closes it, about 4 to 6.5 hours on the machines
-  this project has had.
+  after the global routing hook, 1,164,887 um of wire). `make signoff`
+  from a clean checkout is the run that closes it, about 4 to 6.5 hours on
+  the machines this project has had.
 - Clock skew: 119.6 ps at SS against 80 (insertion 340.7 ps, within its
   350 ps cap), release run, make check-clock-tree. The latest sinks are the
   anchor and guide readers' slots behind their gate copies, the earliest
@@ -131,9 +131,10 @@ filter latency (41768c6, runs/port_faults_41768c6.rst).
   iteration (whole step 35,506 MB by /usr/bin/time against 48,175 MB).
   The probes' Makefile targets stay in the tree, outside `make signoff`
   and CI: `make route-memory-probe-grt` and `route-memory-probe` ran at
-  0730aff, and the three `route-memory-probe-v1` targets at 5c13b11. The flow now has this grid (55e73fe), but no `make
-  signoff` of it has run: the ECO stage's routers, drc, lvs and ir with the
-  new grid are not measured, and the class stays open until they are.
+  0730aff, and the three `route-memory-probe-v1` targets at 5c13b11. The
+  flow now has this grid (55e73fe), but no `make signoff` of it has run:
+  the ECO stage's routers, drc, lvs and ir with the new grid are not
+  measured, and the class stays open until they are.
 - Hand-off views are nominal: write_timing_model leaves the OCV derates out,
   so port timing at the top is to be signed off flat on the netlist and the
   SPEF (doc/integration.rst, section Hand-off views). Flat timing of a top
