@@ -76,7 +76,9 @@ The block lowers ``s_axis_tready`` one cycle after the pipeline asks to
 hold. The pipeline asks a few beats before a memory would overflow, so the
 beats that arrive in the meantime always fit. Back-pressure on the output
 fills the internal delay, and the block then lowers ``s_axis_tready`` in the
-same way.
+same way. A sink that is slower than the source can also hold the last beats
+of a frame of one geometry, by the first case above, while the memories are
+far from full, since the frame before it then leaves the output late.
 
 The output runs about 24 rows behind the input. The lag depends on the
 width and is not specified further, but on a stream of one geometry it does

@@ -681,8 +681,12 @@ a frame start is held until the frame two before it has left the output. A
 copy is not always free at a frame start. A frame 512 wide leaves the output
 about 12,300 cycles after its last input beat. A 64 x 40 frame after it
 takes only 2,560 cycles, and the frame after that would load the copy of the
-wide frame while the wide frame is still in the back end. Frames of one
-geometry never meet this hold.
+wide frame while the wide frame is still in the back end. With the sink
+always ready, frames of one geometry never meet this hold. A sink slower than
+the source can bring it on them too, because the output of the frame before
+then ends late. In the testbench's random run (source valid 70% of the
+cycles, sink ready 60%, two 64 x 32 frames) it holds the last two beats of
+the second frame for 389 cycles, until the first frame has left.
 
 With LANES = 9 the cycle model shows no input hold and no late sample on
 back-to-back frames of 512 x 32, 512 x 512 and 64 x 32 (see `Cycle model`_),

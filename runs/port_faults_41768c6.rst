@@ -97,8 +97,20 @@ mixed holds                 11,121    11,111
 =========================== ========= =========
 
 The random run has a source valid 70% and a sink ready 60% of the cycles, so
-holds are allowed there. Its 389 held cycles are new, and where they come
-from was not traced. workload stays at 1000 pixels per kcycle with no held
+holds are allowed there. Its 389 held cycles are one run of the table copy
+hold, on input beat 4,094 of its two 64 x 32 frames, from cycle 7,325 to
+7,713. The first frame's output left its last beat at cycle 7,712, and the
+input moved again two cycles later. The luma delay then held 106 of 512
+words and the chroma buffer 47 of 256, while the output pair and beat FIFOs
+were full. The lag floor of b9b549d starts the first frame's output about
+500 cycles later (first output beat at cycle 4,294 against 3,792 on
+bfb92b1), so with the sink slower than the source that frame is still
+leaving when the second frame reaches its end. A scratch copy of the RTL
+without the floor term held the input for 0 cycles, as bfb92b1 does. Over
+seeds 1 to 30 every seed now holds for 210 to 459 cycles, each a single
+table copy run at beats 4,090 to 4,094, and on bfb92b1 seeds 21, 23 and 27
+already held for 30, 11 and 8 cycles in the same way. The monitor and the
+scratch copies are not kept. workload stays at 1000 pixels per kcycle with no held
 cycle, and the filter latency, pipeline occupancy, datapath and ring and
 input unit benches pass (``make unit``).
 
