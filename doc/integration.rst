@@ -211,12 +211,13 @@ and straps on M7, M8 and M9.
 
 The static IR drop is limited to 3% per rail, and the limit is shared
 between the levels, because the block's drop from its M9 pins adds to the
-top level's drop to those pins. On the release run (``make signoff`` from
-a clean checkout of ba22121, whose final database is the seventh pass's),
-with sign-off's workload at TT (102.1 mW), the block's own drop was 0.65%
-on VDD (4.53 mV) and 0.47% on VSS (3.3 mV) by sign-off's ir check, which
-leaves the top about 2.35% to the pins of each copy (specification,
-section Power grid). The fourth pass read 0.55% and 0.48%. For the IR
+top level's drop to those pins. On the layout of 41768c6 (``make
+signoff`` on a clean checkout of a68d379), with sign-off's workload at TT
+(102.3 mW), the block's own drop was 0.71% on VDD (4.94 mV) and 0.65% on
+VSS (4.56 mV) by sign-off's ir check, which leaves the top about 2.29% to
+the pins of each copy (specification, section Power grid). The release run
+read 0.65% and 0.47% with the grid's M1 to M2 cuts at their least
+spacing. For the IR
 analysis the SRAMs are taken at the following figures, which are
 estimates from abstract, typical-only models, not characterized values. Their timing comes from the same typical-only models,
 derated by 10% at every corner.
@@ -250,8 +251,8 @@ first copy's north-edge ring pins to the second's. Hold inside a block reads
 a few ps worse in flat timing of a top than in the block alone. The flow
 repairs hold with a margin of 20 ps on its estimates before routing, and the
 ECO stage with 6 ps on the routed and extracted wires, which leaves the
-worst register at +5.1 ps at FF and the s_axis inputs at +6.3 ps at FF
-(seventh pass, timing summary). A top that reads more than that in flat
+worst register at +5.9 ps at FF and the s_axis inputs at +6.1 ps at FF
+(run record Layout of 41768c6, sign-off and timing summary). A top that reads more than that in flat
 timing has to repair it at the block's ports. Flat timing of a top over both
 copies has not been run.
 
@@ -455,17 +456,18 @@ within 0.1 ps at SS and FF, so the read-back passes at both corners. Before
 the tables were moved and the min models added, the outputs failed ten items
 at each corner, setup by up to 10.8 ps and hold by up to 257.3 ps. The views of the fourth pass were read back the same way in its ``make
 signoff`` (check-views at 3b0186d) and passed at SS and FF, and so did those
-of the seventh pass, which views/ now holds (check-views in ``make signoff``
-at a76ef7b).
+of the seventh pass (check-views in ``make signoff`` at a76ef7b), and so
+did those of the layout of 41768c6, which views/ now holds (check-views in
+``make signoff`` at a68d379).
 
 Figures
 -------
 
 The table gives each figure that the integrator needs, the run that measures
 it and what has been measured. The figures are those of the run record
-Seventh pass (``make signoff`` from a clean checkout of a76ef7b, RTL of
-84ea1db, ECO stage on; final database 6_final.odb, sha256 2a9c5b6c2dc18731),
-routed and extracted, where no other run is named. The clk skew misses its
+Layout of 41768c6 (``make signoff`` on a clean checkout of a68d379, RTL of
+41768c6, ECO stage on; final database 6_final.odb, sha256
+ddc58b0c29bfb57d), routed and extracted, where no other run is named. The clk skew misses its
 cap, so the top should balance its tree to the insertion delays below and
 take the block's skew as measured, not as specified.
 
@@ -474,20 +476,19 @@ Figure                    Target           Measured by      Measured
 ========================= ================ ================ ==========================
 die                       2:1              floorplan at RTL 352.62 x 176.31 um
                                            freeze           (62,170 um2), fixed
-cells                     about 50,000     synthesis,       132,930 synthesized,
-                          placed           routed database  150,726 placed
-utilization               52% at start     floorplan        52.1% (second pass)
-clk insertion delay at SS 350 ps at most   check-clock-tree 340.7 ps
-clk skew at SS            80 ps at most    check-clock-tree 119.6 ps, missed
-setup slack at SS         0 or more        sign-off slack   +14.5 ps
+cells                     about 50,000     synthesis,       133,607 synthesized,
+                          placed           routed database  150,998 placed
+utilization               52% at start     floorplan        52.3%
+clk insertion delay at SS 350 ps at most   check-clock-tree 323.0 ps
+clk skew at SS            80 ps at most    check-clock-tree 98.2 ps, missed
+setup slack at SS         0 or more        sign-off slack   +36.5 ps
 hold slack at every       0 or more        sign-off slack   no failing endpoint;
-corner                                                      +5.1 ps at FF by the
-                                                            timing summary
-power at TT, workload     no limit         sign-off power   102.1 mW
-static IR drop            3% per rail at   sign-off ir      0.65% VDD, 0.47% VSS
-                          most, shared                      (release run, same
-                          with the top                      final database)
-SLVT share of cells       32% at most      check-floorplan  8.2% (12,310 of 150,726)
+corner                                                      +5.9 ps at FF
+power at TT, workload     no limit         sign-off power   102.3 mW
+static IR drop            3% per rail at   sign-off ir      0.71% VDD, 0.65% VSS
+                          most, shared
+                          with the top
+SLVT share of cells       32% at most      check-floorplan  9.6% (14,489 of 150,998)
 sustained input rate      1000 pixels per  workload run     1000
                           1000 cycles
 ========================= ================ ================ ==========================
@@ -500,31 +501,31 @@ equal those of check-clock-tree above.
 Mode   Corner Setup (failing)        Hold (failing)         clk insertion, ring_clk
                                                             skew           insertion, skew
 ====== ====== ====================== ====================== ============== ==============
-func   SS     14.5 ps                26.1 ps                340.7, 119.6   212.8, 32.5
-func   FF     287.7 ps               5.1 ps                 227.2, 93.1    140.1, 26.6
-shift  SS     567.0 ps               26.1 ps                340.7, 119.6   212.8, 32.5
+func   SS     36.5 ps                28.0 ps                323.0, 98.2    225.4, 41.4
+func   FF     275.5 ps               6.1 ps                 220.7, 80.3    148.7, 33.7
+shift  SS     566.4 ps               28.0 ps                323.0, 98.2    225.4, 41.4
 ====== ====== ====================== ====================== ============== ==============
 
-The worst setup endpoint at SS is ``u_upsampler.exp_value[26]``, and the
-worst hold endpoint at FF is the scan input of
-``u_delay.u_anchor1_reader.slots[9]``, an anchor reader slot behind its gate
-copy. The latest clk sink at both corners is an anchor reader slot
-(``u_delay.u_anchor1_reader.slots[5]``). Clock figures are in ps. The shift
+The worst setup endpoint at SS is ``u_filter.g_lane[3].u_lane.exp_value[7]``,
+and the worst hold endpoint at FF is the scan input of
+``u_filter.g_total[1].reduced[37]``. The latest clk sink at both corners is
+a guide reader slot (``u_delay.u_guide_reader.slots[126]``) behind a clock
+buffer of its own that the ECO stage added for clock pin slew. Clock figures are in ps. The shift
 mode at FF is in ``views/cnr_timing.txt``.
 
 ============== ======== ============ ========== ============ ==========
 Port group     Budget   Setup, SS    Hold, SS   Setup, FF    Hold, FF
 ============== ======== ============ ========== ============ ==========
-s_axis inputs  380 ps   332.5        39.9       428.6        6.3
-s_axis_tready  380 ps   236.8        174.1      384.7        82.8
-m_axis outputs 420 ps   145.7        130.3      322.9        69.0
-m_axis_tready  420 ps   95.6         63.4       287.7        20.9
-ring_in        5 ns     4812.0       39.5       4889.3       10.6
-ring_out       5 ns     4746.3       86.6       4871.3       38.8
-scan_in[7:0]   376.4 ps 312.1        48.7       424.8        10.1
-scan_in[8]     4 ns     5799.5       73.0       5879.0       26.8
-scan_out[7:0]  376.4 ps 341.4        105.1      433.9        51.3
-scan_out[8]    4 ns     5858.7       90.7       5916.5       41.9
+s_axis inputs  380 ps   327.3        38.0       434.7        6.1
+s_axis_tready  380 ps   269.3        160.1      395.4        79.0
+m_axis outputs 420 ps   147.6        129.4      294.4        68.7
+m_axis_tready  420 ps   75.4         62.8       275.5        24.5
+ring_in        5 ns     4789.0       31.9       4878.1       6.3
+ring_out       5 ns     4704.4       94.6       4849.8       43.7
+scan_in[7:0]   376.4 ps 309.1        48.9       428.8        8.1
+scan_in[8]     4 ns     5787.4       81.9       5871.4       33.5
+scan_out[7:0]  376.4 ps 327.1        112.4      425.5        54.7
+scan_out[8]    4 ns     5803.2       140.2      5880.5       72.5
 ============== ======== ============ ========== ============ ==========
 
 The port slacks are those of the func mode in ps, as sign-off takes them

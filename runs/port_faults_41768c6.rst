@@ -7,9 +7,8 @@ simulation against the interface specification, the steady-state filter
 latency was one cycle over its bound, and the SRAMs' hold checks took no
 derate. Each is mended in the RTL or the constraints of 41768c6, and the
 testbench has a run for each fault that fails on the RTL before the mend.
-No layout of this RTL has been signed off. It was placed and globally
-routed twice (below), and ``make signoff`` from a clean checkout is the run
-that closes it.
+This record covers simulation, placement and global routing (below). The
+layout and sign-off of this RTL are in runs/signoff_41768c6.rst.
 
 Changes
 -------
@@ -167,10 +166,6 @@ looks as the earlier passes' placements do.
 Not run
 -------
 
-- ``make signoff``: detailed routing, the ECO stage, extraction, sign-off's
-  timing at every corner, drc, lvs, ir and the project's own checks of the
-  routed design have not run on this RTL, and none of the release run's
-  layout figures carry over to it.
 - The cycle model does not model the lag floor of the R0 output reader.
 - The lag floor's margin (12 row pairs and 20 words, at most 498) was found
   on the output_rate run's two-frame groups and on twenty 64 x 32 frames.

@@ -38,3 +38,4 @@ grt_c619f36,84ea1db,global route (make grt at c619f36: the release RTL with the 
 grt_b9b549d,b9b549d,global route (make grt on the CI placement of a clean clone),17.4,,-16.5,0,,,,port_faults_41768c6.rst
 ci_41768c6,41768c6,placed (CI run of a clean clone: 9 passed in 2138 s),97.4,0.0,-16.2,,,,,port_faults_41768c6.rst
 grt_41768c6,41768c6,global route (make grt on the CI placement of a clean clone),28.9,,-19.3,0,,,,port_faults_41768c6.rst
+signoff_a68d379,41768c6,make signoff from a clean checkout of a68d379 (stages to global route kept by content stamps from the CI rehearsal of 41768c6; SRAM hold derate; grid of 55e73fe): SIGNOFF PASS with 29 checks passed; own clock tree check failed on skew 98.2 ps,36.5,0.0,5.9,0,0,150998,21105,signoff_41768c6.rst

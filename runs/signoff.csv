@@ -1,15 +1,15 @@
 name,figure,value
 cnr,bench_pixels_per_kcycle,1000
-cnr,cell_area_um2,21004.8
+cnr,cell_area_um2,21104.8
 cnr,core_area_um2,61032.6
 cnr,die_area_um2,62170.4
-cnr,excepted_endpoints,17306
+cnr,excepted_endpoints,17328
 cnr,exceptions,12
-cnr,hold_slack_ns,0.005126
+cnr,hold_slack_ns,0.005914
 cnr,max_delays_ns,10.941
 cnr,period_ns,0.941
-cnr,power_mw,102.129
-cnr,setup_slack_ns,0.014546
-cnr,synth_cells,132930
-cnr,timed_endpoints,83449
-cnr,wire_length_um,937423
+cnr,power_mw,102.293
+cnr,setup_slack_ns,0.036505
+cnr,synth_cells,133607
+cnr,timed_endpoints,84211
+cnr,wire_length_um,910772
