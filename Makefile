@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place cts grt route eco eco2 finish signoff signoff-run filter-latency unit check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
+.PHONY: synth floorplan place cts grt route eco eco2 finish signoff signoff-run filter-latency stream-sweeps stream-sweeps-bad unit check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
 
 # Each stage runs again only when the content of its inputs, or the result of
 # the stage before it, changes. A new checkout keeps its stages this way, while
@@ -306,6 +306,16 @@ signoff-run:
 
 filter-latency:
 	sh tests/unit/run_pipeline_occupancy.sh
+
+# Holds after a fall of the width, lag growth and drain times on streams of
+# every width, outside CI (about 40 min on 14 threads)
+stream-sweeps:
+	python3 tests/unit/run_stream_sweeps.py --jobs $(NUM_CORES)
+
+# A held-cycle limit below the measured one that the sweeps must reject
+stream-sweeps-bad:
+	! python3 tests/unit/run_stream_sweeps.py --jobs $(NUM_CORES) --build build/stream_sweeps_bad \
+		--only fall --widths 200,512 --random-streams 0 --late-hold-limit 50
 
 # The bench passes, so its mutants run too, and since the RTL freeze its coverage
 signoff-design:

@@ -46,10 +46,9 @@ Pixel stream
 Both streams follow AXI4-Stream: a beat moves on a rising edge of ``clk`` at
 which valid and ready are both high, and a source holds its beat until it
 moves. With the sink always ready, the block takes one input beat a cycle
-indefinitely on frames of one geometry, and the input is held only when the
-width changes. A change of height or gaps in the source never hold it. On a
-stream whose width changes, the input is held only while an earlier frame
-is still in the block, in two cases:
+indefinitely on a stream of one geometry. The input is held only on a
+stream whose width changes, and a change of height or gaps in the source
+never hold it. Such a stream is held in three cases:
 
 * In the last beats of a frame, until the frame before it has left the
   output, because the next frame loads that frame's table copy. A
@@ -59,10 +58,23 @@ is still in the block, in two cases:
 * Inside a frame, while an earlier frame of another width is still in the
   delay memories, because the two frames fill the luma delay, the chroma
   buffer and the waiting words at different rates.
+* When the width falls, the first frame of the smaller width can also be
+  held for single cycles after the wider frame has left the output, at most
+  105 cycles in all, while its own rows fill the chroma buffer. It starts
+  with the lag of the wider frame, which can be more than the chroma buffer
+  holds in rows of the smaller width, and each held cycle shortens that lag
+  by one. The last of these cycles can come long after the wider frame has
+  left (9,266 cycles after it for a 200 x 128 frame after a 512 x 32 one).
+  After one fall this case holds only the first frame. After two falls
+  without a pause of the source between them, it can hold later frames as
+  well. For example, after 512 x 32 frames and then 504 x 128 frames, every
+  488 x 128 frame after the first is held for 64 cycles by the waiting
+  words, and its output waits for 64 cycles, as long as the source streams
+  without a pause.
 
-Neither hold needs further input to end, and the input is not held later
-than eight clk cycles after every earlier frame has left the output. The
-rate can fall well below one beat a cycle. On four pairs of frames of
+No hold needs further input to end. Apart from the third case, the input is
+not held later than eight clk cycles after every earlier frame has left the
+output. The rate can fall well below one beat a cycle. On four pairs of frames of
 512 x 32 and 64 x 32 in turn, the RTL holds the input for 44,444 cycles
 while it takes 73,728 beats, so it takes at most 624 beats per 1,000 cycles,
 and the cycle model holds it for 45,696 cycles at 617 beats per 1,000 cycles
@@ -81,20 +93,31 @@ of a frame of one geometry, by the first case above, while the memories are
 far from full, since the frame before it then leaves the output late.
 
 The output runs about 24 rows behind the input. The lag depends on the
-width and is not specified further, but on a stream of one geometry it does
-not grow from frame to frame. For example, in RTL simulation with the sink
-always ready, the output beats of a second frame of 32 rows leave at most
-1,957 cycles after their input beats at ``W = 64`` and at most 12,425
-cycles after them at ``W = 512`` (``+test=output_rate``). Most of a frame
-leaves without further input, but its bottom rows are filtered together
+width and is not specified further. For example, in RTL simulation with the
+sink always ready, the output beats of a second frame of 32 rows leave at
+most 1,957 cycles after their input beats at ``W = 64`` and at most 12,425
+cycles after them at ``W = 512`` (``+test=output_rate``). On a stream of one
+geometry after an idle input, the lag stays within a cycle of its first
+value except at widths from 272 to 480. There it grows by 98 to 381 cycles
+over the first 1,024 rows of the stream (26 frames of 32 rows at
+``W = 416``) and then stays constant. At ``W = 384``, for example, the
+output beats of frames 0 to 2 of 32 rows leave 9,703 cycles after their
+input beats, and those of frame 7 and later 10,054 cycles after them. After
+the width falls, the frames of the smaller width keep about the lag of the
+wider frame in cycles, less the held cycles, until the source pauses long
+enough for the output to catch up. Frames of 200 x 128 after a 512 x 32
+frame keep 10,940 cycles, about 55 of their rows, against 5,287 on a stream
+of that geometry alone, and a pause of 2,000 cycles shortens it by 2,000.
+Most of a frame leaves without further input, but its bottom rows are filtered together
 with the first rows of the next frame (the specification, section Frame end
 and deadline order), so the last 16 rows of a frame of ``H`` rows depend on
 what the source does after it:
 
 * When the input has been idle for 64 cycles and is still idle when the
-  back end reaches the end of the frame, about 24 rows after its last beat,
-  the bottom rows are filtered without the next frame, so the last frame of
-  a stream drains completely. The input is idle in every cycle in which no
+  back end reaches the end of the frame, about 16 rows after its last beat
+  (from 15.2 rows at ``W = 512`` to 18.8 at ``W = 64``, 7,792 cycles at
+  512 x 32), the bottom rows are filtered without the next frame, so the
+  last frame of a stream drains completely. The input is idle in every cycle in which no
   beat is taken into a frame, so beats that are discarded between frames
   count as idle. A frame that ends on the first beat of the next frame (see
   `Framing flags against the geometry`_) therefore drains as soon as it
@@ -113,12 +136,16 @@ what the source does after it:
   output of the frame before after 8,192 of its 16,384 beats, and a pause
   from luma row 8 after 12,288 (``+test=source_pause`` of the testbench).
   After an idle gap long enough for levels 1 and 2 of the bottom rows to
-  be filtered without the next frame, but which ends while the frame before
-  is still in its upper output rows, a pause from the first beat of the next
-  frame stops the output at row ``H-4``. At 512 x 32 a gap of 4,000 cycles
-  is long enough and one of 3,500 is not, and such a pause stops the frame
-  before after 14,336 of its 16,384 beats. Each of the next frame's luma
-  rows 0 to 3 then lets more of it out.
+  be filtered without the next frame, but which ends before the back end
+  reaches the end of the frame before, a pause from the first beat of the
+  next frame stops the output at row ``H-4``. At 512 x 32 this takes a gap
+  of 3,543 to 7,791 cycles, and such a pause stops the frame before after
+  14,336 of its 16,384 beats. Each of the next frame's luma rows 0 to 3
+  then lets more of it out.
+
+``make stream-sweeps`` measures the third case of the holds, the lag after
+an idle input or a fall of the width, and the drain times above at every
+width, with the sink always ready.
 
 Both streams take ``rst_n`` as their reset. A pixel reset is the one case in
 which the block breaks the rule that a source holds its beat until it moves.
@@ -165,8 +192,8 @@ Bit 1 is set by a pixel reset and cleared when the pixel domain takes a
 commit. While it is set, frames that start run on reset values. It describes
 the frames that start from then on, not the output. After a commit clears
 it, the output keeps carrying frames that started earlier on reset values
-until the last of them has left, about 24 rows and the pipeline later (the
-specification's section Alignment delay gives the lag). The first output frame
+until the last of them has left, one output lag later (see `Pixel
+stream`_). The first output frame
 on the committed set is the one made from the input frame that took the
 commit.
 

@@ -582,13 +582,19 @@ Output luma row ``2r`` carries R0(r), which is ready at about luma row
 ``2r+23``. The output sends each beat once its luma word and, at a chroma
 site, its R0 sample are there, so the lag of the output behind the input
 settles at what the schedule needs, about 24 rows plus the pipeline at every
-width. The RTL sets only a floor at a frame start. The first R0 pair of a
-frame is read once the luma delay holds 12 row pairs and 20 words, at most
-498 words (the level-0 deadline), or once the input has left that frame.
-Back to back the lag stays above the floor. The floor matters for the first
-frame after an idle input, whose filter has no bottom rows of a frame
-before to do and so delivers R0 early. That early lag would be too short
-for the frames after it, which carry those bottom rows. The top-level testbench
+width. It falls only while the input is held or idle, so after the width
+falls the frames of the smaller width keep the longer lag of the wider
+frame. The RTL sets only a floor at a frame start. The first R0 pair
+of a frame is read once the luma delay holds 12 row pairs and 20 words, at
+most 498 words (the level-0 deadline), or once the input has left that
+frame. Back to back the lag stays above the floor. The floor matters for
+the first frame after an idle input, whose filter has no bottom rows of a
+frame before to do and so delivers R0 early. That early lag would be too
+short for the frames after it, which carry those bottom rows. At widths
+from 272 to 480 the floor is below the lag that the schedule settles at, so
+there the output waits for R0 now and then over the first frames, until the
+lag has risen to it (the interface specification, section Pixel stream,
+gives the growth). The top-level testbench
 measures a lag of 1,957 cycles at ``W = 64`` and 12,425 at ``W = 512`` on
 frames 32 rows high. The cycle model measures a lag of
 12,358 pixels at ``W = 512`` (24 rows and 70 pixels) and 1,661 pixels at
@@ -650,8 +656,9 @@ row. A stream's records run as passes of their own when, before the next
 frame starts, the stream has reached the end of its frame and the input has
 been idle for ``cnr_pipeline_pkg::IDLE_FLUSH_CYCLES`` (64) cycles, so the
 last frame of a stream drains without further input. The level-0 stream, in
-the back end, reaches the end of a frame about 24 rows after its last beat,
-well after the coarse streams. A coarse level whose two records have not
+the back end, reaches the end of a frame about 16 rows after its last beat
+(15.2 rows at ``W = 512`` and 18.8 at ``W = 64``), well after the coarse
+streams. A coarse level whose two records have not
 yet been taken when the next frame starts puts them back, because their
 jobs can wait long for level-1 space while level 0 trails the output, and
 the next frame's level-1 row 0 must be read by the end of its luma row 3.
