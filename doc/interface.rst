@@ -64,7 +64,8 @@ never hold it. Such a stream is held in three cases:
   with the lag of the wider frame, which can be more than the chroma buffer
   holds in rows of the smaller width, and each held cycle shortens that lag
   by one. The last of these cycles can come long after the wider frame has
-  left (9,266 cycles after it for a 200 x 128 frame after a 512 x 32 one).
+  left, for example 103,642 cycles after it in a 296 x 512 frame after a
+  496 x 32 one.
   After one fall this case holds only the first frame. After two falls
   without a pause of the source between them, it can hold later frames as
   well. For example, after 512 x 32 frames and then 504 x 128 frames, every
@@ -99,7 +100,7 @@ most 1,957 cycles after their input beats at ``W = 64`` and at most 12,425
 cycles after them at ``W = 512`` (``+test=output_rate``). On a stream of one
 geometry after an idle input, the lag stays within a cycle of its first
 value except at widths from 272 to 480. There it grows by 98 to 381 cycles
-over the first 1,024 rows of the stream (26 frames of 32 rows at
+over the first 1,024 rows of the stream (27 frames of 32 rows at
 ``W = 416``) and then stays constant. At ``W = 384``, for example, the
 output beats of frames 0 to 2 of 32 rows leave 9,703 cycles after their
 input beats, and those of frame 7 and later 10,054 cycles after them. After

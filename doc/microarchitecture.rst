@@ -298,8 +298,8 @@ table copy           within 8 pixels of a frame's end while the frame two
 A frame takes the table copy of the frame two before it, and a narrow frame
 after a wide one can start its successor before the wide one has left the
 output. The specification's section Frame end and deadline order works an
-example. With the sink always ready, frames of one size never meet this
-hold. A slow sink can bring it on them too.
+example. With the sink always ready, a stream of one size never meets this
+hold. A slow sink can bring it on such a stream too.
 
 Tags and latencies
 ------------------

@@ -689,8 +689,8 @@ copy is not always free at a frame start. A frame 512 wide leaves the output
 about 12,300 cycles after its last input beat. A 64 x 40 frame after it
 takes only 2,560 cycles, and the frame after that would load the copy of the
 wide frame while the wide frame is still in the back end. With the sink
-always ready, frames of one geometry never meet this hold. A sink slower than
-the source can bring it on them too, because the output of the frame before
+always ready, a stream of one geometry never meets this hold. A sink slower than
+the source can bring it on such a stream too, because the output of the frame before
 then ends late. In the testbench's random run (source valid 70% of the
 cycles, sink ready 60%, two 64 x 32 frames) it holds the last two beats of
 the second frame for 389 cycles, until the first frame has left.

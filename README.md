@@ -16,8 +16,10 @@ most widths, a frame that starts while the frame before is flushed, and a
 pixel reset taken at a single edge) and brings the filter latency within
 its bound (runs/port_faults_41768c6.rst). Main was laid out again, and
 sign-off read SIGNOFF PASS in `make signoff` on a clean checkout of
-a68d379 (runs/signoff_41768c6.rst). The figures below are that run's. The
-commits after a68d379 change only documents and records.
+a68d379 (runs/signoff_41768c6.rst). The figures below are that run's,
+apart from the stream sweeps. The commits after a68d379 change only
+documents, records and the stream sweeps, a bench and script that measure
+the RTL outside CI (`make stream-sweeps`, runs/stream_sweeps_c146834.rst).
 
 ![Routed layout of cnr, routing layers M2 to M7](runs/layout_41768c6.png)
 
@@ -67,6 +69,7 @@ ran at a68d379.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; one survivor (tb/README.rst) | signoff mutants |
 | Filter latency, window SRAM read to sample, steady state | 28 cycles | 28 (26 shortest; waits at row and frame ends up to 9,930 are not counted) | make filter-latency |
 | Output rate, frames of one geometry, widths 64 to 512 | one beat a cycle, no held input | met (lag 1,957 cycles at 64 x 32, 12,425 at 512 x 32) | output_rate in make unit, CI run of 41768c6 |
+| Lag, holds after a fall of the width, drain time, every width | as the interface specification (Pixel stream) states them | lag growth 98 to 381 cycles at widths 272 to 480 only; at most 105 cycles held in the first frame after a fall once the wider frame has left; drain 15.2 to 18.8 rows after the last beat | make stream-sweeps on a clean clone of c146834 (runs/stream_sweeps_c146834.rst) |
 | Frame start during a flush, one-edge pixel reset | whole frames, bit-exact, no held input | met | idle_flush and short_reset in make unit, CI run of 41768c6 |
 | Worst setup slack, SS, func | 0 or better | +36.5 ps (u_filter.g_lane[3].u_lane.exp_value[7]) | signoff slack; endpoint from views/cnr_timing.txt |
 | Worst hold slack, every corner | 0 or better | +5.9 ps at FF (u_filter.g_total[1].reduced[37]), +15.2 ps at TT, +28.0 ps at SS, with the SRAMs' hold checks derated to 55 ps | signoff slack; endpoint from views/cnr_timing.txt |
@@ -124,6 +127,16 @@ filter latency (41768c6, runs/port_faults_41768c6.rst).
 - Design review: a sticky mismatch flag and a stretched ring reset, from the
   second review of the architecture changes (doc/design_review.rst), would
   need RTL changes and are not made.
+- Input rate after two falls of the width: the requirements ask the block
+  to sustain one luma pixel a cycle. After 512 x 32 and then 504 x 128
+  frames, every 488 x 128 frame after the first is held for 64 cycles (0.1%
+  of its cycles) as long as the source does not pause, by the waiting
+  words, because those frames keep the lag of the 512-wide ones. It is the
+  one steady hold found in 1,940 streams of several falls
+  (runs/stream_sweeps_c146834.rst). The interface specification states
+  it, and the RTL is not changed. The limit of 105 held cycles after a
+  single fall is the largest that the sweeps measured, at the heights they
+  ran, not a derived bound.
 - One mutant survives (tb/README.rst). It changes only how many beats are
   taken under back-pressure, which the specification leaves open, and no
   test from the specification can kill it.
@@ -132,7 +145,8 @@ filter latency (41768c6, runs/port_faults_41768c6.rst).
   pairs and 20 words) was found on short streams, the cycle model does not
   model that floor, the audit of registers without a reset read five units
   in full and sampled the rest, and the idle-gap sweeps behind the last two
-  mends were scratch runs that are not kept.
+  mends were scratch runs that are not kept. The drain times after an idle
+  gap are now measured by `make stream-sweeps`.
 - CI: the CI service's run of b040754 passed in 1,048 s, inside the aim,
   and its run of ab32b23 in 2,198 s, over it; a run of .ci/run by hand
   beside the first release run's first stages took 2,125 s, and one of
@@ -206,6 +220,16 @@ with `9 passed, 0 failed`. The CI service's own run of b040754, alone, on
 a faster machine, took 1,048 s. The lock check reads N/A in a clone, which
 has no locked copy beside it. runs/ci_steps.rst has the earlier
 runs and why CI still places to the end of detailed placement.
+
+    make stream-sweeps
+
+runs the stream sweeps outside CI: `tests/unit/stream_tb.sv` under
+Verilator on streams of every width, for the lag after an idle input, the
+holds after a fall of the width and the drain time after an idle gap
+(tb/README.rst). It fails when a figure leaves what the interface
+specification states. On a clean clone of c146834 it took 2,558 s on 14
+threads (`NUM_CORES=14`) and passed; `make stream-sweeps-bad` shows it
+failing on a limit of 50 held cycles (runs/stream_sweeps_c146834.rst).
 
     make signoff
 
