@@ -65,10 +65,9 @@ never hold it. Such a stream is held in three cases:
   holds in rows of the smaller width, and each held cycle shortens that lag
   by one. The last of these cycles can come long after the wider frame has
   left, for example 103,642 cycles after it in a 296 x 512 frame after a
-  496 x 32 one.
-  After one fall this case holds only the first frame. After two falls
-  without a pause of the source between them, it can hold later frames as
-  well. For example, after 512 x 32 frames and then 504 x 128 frames, every
+  496 x 32 one. After one fall this case holds only the first frame. After
+  two falls without a pause of the source between them, it can hold later
+  frames as well. For example, after 512 x 32 frames and then 504 x 128 frames, every
   488 x 128 frame after the first is held for 64 cycles by the waiting
   words, and its output waits for 64 cycles, as long as the source streams
   without a pause.
@@ -109,10 +108,10 @@ wider frame in cycles, less the held cycles, until the source pauses long
 enough for the output to catch up. Frames of 200 x 128 after a 512 x 32
 frame keep 10,940 cycles, about 55 of their rows, against 5,287 on a stream
 of that geometry alone, and a pause of 2,000 cycles shortens it by 2,000.
-Most of a frame leaves without further input, but its bottom rows are filtered together
-with the first rows of the next frame (the specification, section Frame end
-and deadline order), so the last 16 rows of a frame of ``H`` rows depend on
-what the source does after it:
+Most of a frame leaves without further input, but its bottom rows are
+filtered together with the first rows of the next frame (the
+specification, section Frame end and deadline order), so the last 16 rows
+of a frame of ``H`` rows depend on what the source does after it:
 
 * When the input has been idle for 64 cycles and is still idle when the
   back end reaches the end of the frame, about 16 rows after its last beat
