@@ -93,7 +93,7 @@ ran at a68d379.
 | Hand-off views read back as a top | SS and FF | VIEWS READ BACK PASS at both | make check-views |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | signoff run signoff/cnr.toml in make signoff |
 | Release bars | nothing open | not run on this layout or on the release (section Release) | - |
-| CI, clean checkout | 20 minutes | 2,198 s (ab32b23); 1,048 s (b040754); 2,458 s (55e73fe, by hand beside a router run); 2,138 s (41768c6, by hand) | CI's own runs of the first two; runs/ci_steps.rst, runs/port_faults_41768c6.rst |
+| CI, clean checkout | 20 minutes | 2,198 s (ab32b23); 1,048 s (b040754); 2,458 s (55e73fe, by hand beside a router run); 2,138 s (41768c6, by hand); 1,260 s (4080f84, by hand, alone on a faster machine) | CI's own runs of the first two; runs/ci_steps.rst, runs/port_faults_41768c6.rst |
 
 runs/runs.csv lists every run with its commit, and runs/ holds each run's
 record. The earlier passes are runs/full_pass_26f8f5a.rst (first full pass),
@@ -151,7 +151,10 @@ filter latency (41768c6, runs/port_faults_41768c6.rst).
   and its run of ab32b23 in 2,198 s, over it; a run of .ci/run by hand
   beside the first release run's first stages took 2,125 s, and one of
   55e73fe at nice 10 beside the second router probe 2,458 s
-  (runs/ci_steps.rst). The aim holds only on a fast, quiet machine.
+  (runs/ci_steps.rst). A run of .ci/run by hand on a clean clone of
+  4080f84, alone on a machine on which synthesis took 402 s, passed all 9
+  steps in 1,260 s (placement 638 s). The aim holds only on a fast, quiet
+  machine.
 
 ## Release
 
