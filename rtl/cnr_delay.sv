@@ -1087,10 +1087,11 @@ module cnr_delay (
 
   // Lag floor of a frame start. The first pair of a frame is read only once
   // the luma delay holds 12 row pairs and 20 words (at most the level-0
-  // deadline of 498 words) or the input has left the frame. A frame after an
-  // idle input would otherwise start with the short lag of a filter that has
-  // no bottom rows of a frame before to do, and the lag would then grow over
-  // the next frames. Back to back the lag is above the floor.
+  // deadline of 498 words) or the input has left the frame. After an idle
+  // input the filter has no bottom rows of a frame before to do and delivers
+  // R0 early, and that short lag would be too short for the frames after it.
+  // At widths 272 to 480 the floor is below the lag that the schedule
+  // settles at, so there the lag still grows over the first frames.
   logic [1:0][9:0] floor_words;
   logic [9:0]      floor_full;
   logic            out_frame_start;

@@ -280,7 +280,11 @@ module cnr_level_scheduler #(
       end else begin
         coarse_slack <= 16'sh7fff;
       end
-      prefer_level0 <= 16'(level0_words_left) * 16'sd25 < coarse_slack;
+      // A coarse job close to its deadline goes first whatever the level-0
+      // deadline. Level 0 waits for the R1 rows that coarse jobs feed, so by
+      // deadline alone both streams can settle late together and stay there.
+      prefer_level0 <= 16'(level0_words_left) * 16'sd25 < coarse_slack
+                       && coarse_slack >= signed'(16'(cnr_pipeline_pkg::COARSE_URGENT_PIXELS));
     end
   end
 

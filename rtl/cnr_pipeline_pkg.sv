@@ -20,6 +20,10 @@ package cnr_pipeline_pkg;
   // Idle input cycles after which the bottom rows of a frame are filtered alone
   localparam int unsigned IDLE_FLUSH_CYCLES = 64;
 
+  // Coarse slack, in input pixels, below which a coarse job goes before a
+  // level-0 job whatever the level-0 deadline
+  localparam int unsigned COARSE_URGENT_PIXELS = 384;
+
   // Both functions below are tables of their 128 inputs, which map to far
   // shallower logic than the multiplies they are defined by.
 

@@ -192,17 +192,16 @@ def fall_sweep(pool, failures, random_count):
             if late["first_after_fall"]:
                 if worst is None or late["late"] > worst[0]["late"]:
                     worst = (late, case["frames"])
-            elif case["kind"] == "one fall":
+            else:
                 failures.append(f"fall: held {late['late']} cycles after the earlier frames left in {where}, "
                                 f"not the first frame after the fall")
-            else:
                 later.append((late, case))
     print(f"FIGURE fall_cases {len(cases)} streams, {held_streams} held later than 8 cycles after the earlier frames left")
     if worst:
         late, frames = worst
         print(f"FIGURE fall_late_holds at most {late['late']} cycles in the first frame after a fall, the last "
               f"{late['last']} cycles after the wider frame left (frame {late['index']} of {describe(frames, late['index'] + 1)})")
-    print(f"FIGURE fall_later_frames {len(later)} later frames held after the earlier frames left, all in streams of several falls")
+    print(f"FIGURE fall_later_frames {len(later)} later frames held after the earlier frames left")
     for late, case in later:
         still = f", last frame held {case['tail_held']} cycles with {case['tail_gaps']} output waits" if case["tail_held"] else ""
         print(f"fall: frame {late['index']} held {late['late']} cycles after the earlier frames left "
