@@ -358,7 +358,8 @@ def build_resync_case():
 
 
 # Port fault cases. The width sweep of the output rate run is 21 MB of hex,
-# so it is written into a build folder when the run needs it, not kept.
+# and the falls of the width 7 MB, so they are written into a build folder
+# when a run needs them, not kept.
 
 def build_rate_64():
     """Twenty frames of 64 x 32 back to back on a committed geometry."""
@@ -379,6 +380,18 @@ def build_rate_widths():
         shadow = tables
         frames += [synthetic_frame(width, 32, rng) for _ in range(2)]
     build_case("rate_widths", frames, writes)
+
+
+def build_falls():
+    """Two falls of the width back to back: 512 x 32 on the reset tables,
+    504 x 128, then four frames of 488 x 128."""
+    rng = np.random.default_rng(20240117)
+    middle = geometry_tables(504, 128)
+    narrow = geometry_tables(488, 128)
+    frames = [synthetic_frame(512, 32, rng), synthetic_frame(504, 128, rng)]
+    frames += [synthetic_frame(488, 128, rng) for _ in range(4)]
+    build_case("falls", frames,
+               {1: changed_writes(model.default_tables(), middle), 2: changed_writes(middle, narrow)})
 
 
 def build_idle_flush_cases():
@@ -423,12 +436,13 @@ def build_short_reset():
 NAMED_CASES = {
     "rate_64": build_rate_64,
     "rate_widths": build_rate_widths,
+    "falls": build_falls,
     "idle_flush": build_idle_flush_cases,
     "short_reset": build_short_reset,
 }
 
 # Named cases that the default run leaves out
-ON_REQUEST = ("rate_64", "rate_widths")
+ON_REQUEST = ("rate_64", "rate_widths", "falls")
 
 
 def run(arguments):

@@ -203,6 +203,8 @@ module cnr_tb;
   int group_run_length [MAX_FRAMES][GAP_RUNS_SHOWN];
   longint last_gap_cycle;
   int frame_lag [MAX_FRAMES];
+  int frame_held_cycles [MAX_FRAMES];
+  int frame_gap_cycles [MAX_FRAMES];
 
   // Output frames checked against the committed set and the kept one
   bit frame_primary_ok [MAX_FRAMES];
@@ -921,6 +923,7 @@ module cnr_tb;
           rate_input_frame = rate_input_frame + 1;
         end
         group_held_cycles[rate_group_of[rate_input_frame]] += 1;
+        frame_held_cycles[rate_input_frame] += 1;
       end
       if (full_rate_expected) begin
         fail($sformatf("input beat %0d held at cycle %0d on frames of one geometry with the sink always ready",
@@ -1568,6 +1571,8 @@ module cnr_tb;
     group = rate_group_of[frame];
     if (output_index > output_first[group_first_frame[group]]
         && output_index < output_first[group_end_frame[group]]) begin
+      frame_gap_cycles[frame] += 1;
+
       // The first frame after a drain may wait for the filter, which sets
       // the lag, so its gaps are counted apart and do not fail
       if (frame == group_first_frame[group]) begin
@@ -1603,6 +1608,25 @@ module cnr_tb;
     return frame;
   endfunction
 
+  // Frames of one geometry in a row form a group
+  task automatic group_by_geometry();
+    for (int f = 0; f < frame_total; f++) begin
+      if (f == 0 || frame_width[f] != frame_width[f - 1] || frame_height[f] != frame_height[f - 1]) begin
+        group_first_frame[rate_group_total] = f;
+        group_held_cycles[rate_group_total] = 0;
+        group_gap_cycles[rate_group_total] = 0;
+        group_gap_runs[rate_group_total] = 0;
+        group_startup_gap_cycles[rate_group_total] = 0;
+        rate_group_total = rate_group_total + 1;
+      end
+      rate_group_of[f] = rate_group_total - 1;
+      group_end_frame[rate_group_total - 1] = f + 1;
+      frame_lag[f] = 0;
+      frame_held_cycles[f] = 0;
+      frame_gap_cycles[f] = 0;
+    end
+  endtask
+
   // Cases rate_64 and rate_widths with the source always valid and the sink
   // always ready. Each new geometry starts once the output of the one before
   // has drained, so every group of frames of one geometry must come in and
@@ -1617,19 +1641,7 @@ module cnr_tb;
     string lags;
     load_case("rate_64");
     append_case("rate_widths");
-    for (int f = 0; f < frame_total; f++) begin
-      if (f == 0 || frame_width[f] != frame_width[f - 1] || frame_height[f] != frame_height[f - 1]) begin
-        group_first_frame[rate_group_total] = f;
-        group_held_cycles[rate_group_total] = 0;
-        group_gap_cycles[rate_group_total] = 0;
-        group_gap_runs[rate_group_total] = 0;
-        group_startup_gap_cycles[rate_group_total] = 0;
-        rate_group_total = rate_group_total + 1;
-      end
-      rate_group_of[f] = rate_group_total - 1;
-      group_end_frame[rate_group_total - 1] = f + 1;
-      frame_lag[f] = 0;
-    end
+    group_by_geometry();
     max_errors = MAX_ERRORS + 3 * rate_group_total;
     max_cycles = 2 * MAX_CYCLES;
     drain_at_geometry_change = 1'b1;
@@ -1693,6 +1705,49 @@ module cnr_tb;
       else begin
         $display("FIGURE output_lag_cycles_%0dx%0d %0d", width, frame_height[frame], frame_lag[frame]);
       end
+    end
+  endtask
+
+  // Case falls with the source always valid and the sink always ready, and
+  // no drain between geometries. The first frame after each fall of the width
+  // may be held, but every later frame of its geometry must come in and leave
+  // at one beat a cycle.
+  task automatic width_falls();
+    int narrow;
+    load_case("falls");
+    group_by_geometry();
+    rate_tracking = 1'b1;
+    run_loaded(100, 100);
+
+    // The commits must not have stopped the source
+    if (last_input_cycle - first_input_cycle + 1 != input_accepted + input_hold_cycles) begin
+      fail($sformatf("bench error: the source was idle for %0d cycles between its first and last beat",
+                     last_input_cycle - first_input_cycle + 1 - input_accepted - input_hold_cycles));
+    end
+
+    for (int f = 0; f < frame_total; f++) begin
+      $display("frame %0d, %0d x %0d: input held for %0d cycles, %0d cycles without an output beat, largest lag %0d cycles",
+               f, frame_width[f], frame_height[f], frame_held_cycles[f], frame_gap_cycles[f], frame_lag[f]);
+      if (f == group_first_frame[rate_group_of[f]]) begin
+        continue;
+      end
+      if (frame_held_cycles[f] != 0) begin
+        fail($sformatf("frame %0d, %0d x %0d after a frame of its geometry: the input was held for %0d cycles",
+                       f, frame_width[f], frame_height[f], frame_held_cycles[f]));
+      end
+      if (frame_gap_cycles[f] != 0) begin
+        fail($sformatf("frame %0d, %0d x %0d after a frame of its geometry: %0d cycles without an output beat",
+                       f, frame_width[f], frame_height[f], frame_gap_cycles[f]));
+      end
+    end
+
+    narrow = group_first_frame[rate_group_total - 1];
+    if (rate_group_total != 3 || frame_total - narrow < 2) begin
+      fail("bench error: case falls needs two falls of the width and then two or more frames");
+    end
+    else begin
+      $display("FIGURE held_cycles_first_%0dx%0d %0d", frame_width[narrow], frame_height[narrow],
+               frame_held_cycles[narrow]);
     end
   endtask
 
@@ -2383,6 +2438,7 @@ module cnr_tb;
       end
       "ring_commit": ring_reset_commits();
       "output_rate": output_rate();
+      "falls": width_falls();
       "idle_flush": idle_flush();
       "short_reset": begin
         full_rate_expected = 1'b1;

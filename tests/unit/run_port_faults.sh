@@ -1,15 +1,15 @@
 #!/bin/sh
-# Top-level testbench runs output_rate, idle_flush and short_reset, built once
+# Top-level testbench runs output_rate, falls, idle_flush and short_reset, built once
 set -u
 
 build=${1:-build/port_faults}
 mkdir -p "$build"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# The width sweep is too large to keep in the tree, so the cases of the
-# output rate run are written here
+# The width sweep and the falls of the width are too large to keep in the
+# tree, so their cases are written here
 rm -rf "$build/cases"
-if ! python3 model/gen_cases.py --out "$build/cases" rate_64 rate_widths > "$build/cases.log" 2>&1; then
+if ! python3 model/gen_cases.py --out "$build/cases" rate_64 rate_widths falls > "$build/cases.log" 2>&1; then
   echo "FAIL cases: see $build/cases.log"
   exit 1
 fi
@@ -22,9 +22,9 @@ if ! verilator --binary --timing -O3 -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-s
 fi
 
 status=0
-for run in output_rate idle_flush short_reset; do
+for run in output_rate falls idle_flush short_reset; do
   cases=tests/cases
-  if [ $run = output_rate ]; then
+  if [ $run = output_rate ] || [ $run = falls ]; then
     cases=$build/cases
   fi
   log=$build/$run.log
