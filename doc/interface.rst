@@ -65,12 +65,8 @@ never hold it. Such a stream is held in three cases:
   holds in rows of the smaller width, and each held cycle shortens that lag
   by one. The last of these cycles can come long after the wider frame has
   left, for example 103,642 cycles after it in a 296 x 512 frame after a
-  496 x 32 one. After one fall this case holds only the first frame. After
-  two falls without a pause of the source between them, it can hold later
-  frames as well. For example, after 512 x 32 frames and then 504 x 128 frames, every
-  488 x 128 frame after the first is held for 64 cycles by the waiting
-  words, and its output waits for 64 cycles, as long as the source streams
-  without a pause.
+  496 x 32 one. This case holds only the first frame of the smaller width,
+  after several falls as well.
 
 No hold needs further input to end. Apart from the third case, the input is
 not held later than eight clk cycles after every earlier frame has left the
@@ -108,6 +104,9 @@ wider frame in cycles, less the held cycles, until the source pauses long
 enough for the output to catch up. Frames of 200 x 128 after a 512 x 32
 frame keep 10,940 cycles, about 55 of their rows, against 5,287 on a stream
 of that geometry alone, and a pause of 2,000 cycles shortens it by 2,000.
+In the first frames after a fall the output can also wait for R0 now and
+then, which lengthens the lag by as many cycles (45 cycles in the 504 x 128
+frame after a 512 x 32 frame in ``+test=falls``).
 Most of a frame leaves without further input, but its bottom rows are
 filtered together with the first rows of the next frame (the
 specification, section Frame end and deadline order), so the last 16 rows

@@ -107,6 +107,15 @@ compared in input pixels:
   row starts, plus 8 times that word's index, plus 6, less 96. With no waiting
   word unread, the coarse stream has no deadline.
 
+A coarse job whose slack is below ``cnr_pipeline_pkg::COARSE_URGENT_PIXELS``
+(384) goes first whatever the level-0 deadline. Level 0 waits for the R1 rows
+that the coarse jobs feed, so by deadline alone a late level-0 stream delays
+the coarse jobs, their late F2 rows keep level 0 late, and both streams can
+settle late together, which the waiting words then hold in every frame. The
+limit lies a little above the least coarse slack that streams of one
+geometry settle at when the filter is busiest, at widths near 512, so it
+pulls a late coarse stream back to where such streams keep it.
+
 The deadlines are two or three cycles old when the scheduler compares them.
 Its decision is registered and acts on the window and the sequencers in the
 next cycle. The sequencers keep the head pass and the next one with their
@@ -357,7 +366,8 @@ time from the window read of each level-0 job's newest column to its
 result, and fails when the steady-state time (the specification, section
 Latency of the level filter) is not measured or exceeds 28 cycles. The
 figures below come from the CI run of commit 41768c6 at LANES = 9, in which
-every run passed with every output beat bit-exact.
+every run passed with every output beat bit-exact. ``make unit`` at 1807051
+gave the same figures.
 
 ============= ======= ======== ======= ======= ======= ======= ===============
 Case          Commit  Pixels a Luma    Chroma  Level-1 Level-2 Window read to

@@ -677,8 +677,12 @@ scheduler orders every job by its deadline:
 * A level-0 job is due before the luma writer reaches the word of its output
   pixel, less a margin.
 
-Both deadlines, in input pixels, are given in the pixel pipeline
-micro-architecture, section Scheduler.
+A coarse job close to its deadline goes first whatever the level-0 deadline,
+because level 0 waits for the R1 rows that the coarse jobs feed. By deadline
+alone both streams could settle late together after a fall of the width and
+hold the input in every later frame. Both deadlines, in input pixels, and the
+limit of this rule are given in the pixel pipeline micro-architecture,
+section Scheduler.
 
 Frames follow back to back at one pixel a cycle, so the back end finishes
 frame N while the front end starts frame N+1, and the records of frame N are
@@ -814,8 +818,10 @@ and upsampler as fixed latencies. It streams back-to-back frames at one pixel
 a cycle with the sink always ready, each frame on its own table copy. It
 fails when a stream of one geometry is held, a sample is late, a memory
 region overflows, an anchor or guide read misses its pixel, R0 or pair sums
-overwrite unread data, or the output does not drain. The figures below were
-made at commit 27efad3 with::
+overwrite unread data, or the output does not drain. It orders jobs by
+deadline alone, without the RTL's lag floor or its rule for coarse jobs close
+to their deadline, so its figures are estimates of the RTL's. The figures
+below were made at commit 27efad3 with::
 
     python3 model/cycle_model.py
 
@@ -867,7 +873,8 @@ the first 64 x 32 frame (1,610 cycles in the model, 2,265 in the RTL) only
 move the start of the table copy hold, not its end. The model's figure is
 therefore an estimate of the RTL's and not a bound on it. With the RTL of
 41768c6 (the output's lag floor at a frame start and the flush changes)
-the same script gives 11,111 cycles.
+and with that of 1807051 (coarse jobs close to their deadline first) the
+same script gives 11,111 cycles.
 
 The model takes the latencies of ``cnr_pkg``, 20 + SLOT for the filter and
 20 for the upsampler, and one cycle from a job's slot to the filter, as the
@@ -1234,7 +1241,8 @@ included, and prints the longest steady-state time as the figure, with the
 number of jobs in steady state, the most common, shortest and longest times
 and a histogram. The runner fails a run when the figure is over 28, when no
 job ran in steady state, or when the monitor's line is missing or cannot be
-parsed. At commit 41768c6 (CI run of that commit) every run passes.
+parsed. At commit 41768c6 (CI run of that commit) every run passes, and
+``make unit`` at 1807051 gives the same figures.
 
 ============= ======== =========== ======== ======== =========
 Run           Steady   Jobs in     Most     Shortest Longest
