@@ -66,7 +66,13 @@ never hold it. Such a stream is held in three cases:
   by one. The last of these cycles can come long after the wider frame has
   left, for example 103,642 cycles after it in a 296 x 512 frame after a
   496 x 32 one. This case holds only the first frame of the smaller width,
-  after several falls as well.
+  after several falls as well, with one exception found in the RTL. After
+  512 x 32, 512 x 32, 312 x 128 and 312 x 128 frames, the second 296 x 128
+  frame is held for one cycle, at its row 77. The hold shortens the lag
+  only until the chroma buffer is just under its limit, and the buffer's
+  peak varies by a word from row to row, so a later row can reach the
+  limit once more. The requirements do not allow this cycle, and it is
+  listed as open.
 
 No hold needs further input to end. Apart from the third case, the input is
 not held later than eight clk cycles after every earlier frame has left the

@@ -40,3 +40,5 @@ ci_41768c6,41768c6,placed (CI run of a clean clone: 9 passed in 2138 s),97.4,0.0
 grt_41768c6,41768c6,global route (make grt on the CI placement of a clean clone),28.9,,-19.3,0,,,,port_faults_41768c6.rst
 signoff_a68d379,41768c6,make signoff from a clean checkout of a68d379 (stages to global route kept by content stamps from the CI rehearsal of 41768c6; SRAM hold derate; grid of 55e73fe): SIGNOFF PASS with 29 checks passed; own clock tree check failed on skew 98.2 ps,36.5,0.0,5.9,0,0,150998,21105,signoff_41768c6.rst
 stream_sweeps_c146834,41768c6,RTL simulation (make stream-sweeps on a clean clone of c146834: STREAM SWEEPS PASS in 2558 s on 14 threads; make stream-sweeps-bad failed the script as it must),,,,,,,,stream_sweeps_c146834.rst
+scheduler_falls_1807051,1807051,RTL simulation (make unit at 1807051 passed in 325 s with the new run falls; signoff run --only lock design bench coverage mutants: 5 passed; falls fails on the RTL of 41768c6),,,,,,,,scheduler_falls_1807051.rst
+stream_sweeps_1807051,1807051,RTL simulation (make stream-sweeps on a clean clone of 1807051: STREAM SWEEPS FAIL in 6814 s on 5 threads with 1 failure (one later frame held one cycle); make stream-sweeps-bad failed the script as it must),,,,,,,,stream_sweeps_1807051.rst

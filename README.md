@@ -14,12 +14,14 @@ the power grid has one V1 cut every 0.54 um between the M1 and M2 rails
 RTL of 41768c6 mends three faults seen at the ports (the output rate at
 most widths, a frame that starts while the frame before is flushed, and a
 pixel reset taken at a single edge) and brings the filter latency within
-its bound (runs/port_faults_41768c6.rst). Main was laid out again, and
-sign-off read SIGNOFF PASS in `make signoff` on a clean checkout of
-a68d379 (runs/signoff_41768c6.rst). The figures below are that run's,
-apart from the stream sweeps. The commits after a68d379 change only
-documents, records and the stream sweeps, a bench and script that measure
-the RTL outside CI (`make stream-sweeps`, runs/stream_sweeps_c146834.rst).
+its bound (runs/port_faults_41768c6.rst). That RTL was laid out again,
+and sign-off read SIGNOFF PASS in `make signoff` on a clean checkout of
+a68d379 (runs/signoff_41768c6.rst). The RTL of 1807051 then changes the
+level scheduler, so that the input is no longer held in every frame after
+two falls of the width (runs/scheduler_falls_1807051.rst). Its layout has
+not been signed off yet, so the layout figures below are still those of
+41768c6, and the simulation figures are those of 1807051 where a run of it
+is named.
 
 ![Routed layout of cnr, routing layers M2 to M7](runs/layout_41768c6.png)
 
@@ -69,7 +71,8 @@ ran at a68d379.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; one survivor (tb/README.rst) | signoff mutants |
 | Filter latency, window SRAM read to sample, steady state | 28 cycles | 28 (26 shortest; waits at row and frame ends up to 9,930 are not counted) | make filter-latency |
 | Output rate, frames of one geometry, widths 64 to 512 | one beat a cycle, no held input | met (lag 1,957 cycles at 64 x 32, 12,425 at 512 x 32) | output_rate in make unit, CI run of 41768c6 |
-| Lag, holds after a fall of the width, drain time, every width | as the interface specification (Pixel stream) states them | lag growth 98 to 381 cycles at widths 272 to 480 only; at most 105 cycles held in the first frame after a fall once the wider frame has left; drain 15.2 to 18.8 rows after the last beat | make stream-sweeps on a clean clone of c146834 (runs/stream_sweeps_c146834.rst) |
+| Input after falls of the width | later frames of one geometry never held | met on the stream of two falls (512 x 32, 504 x 128, 488 x 128) | falls in make unit at 1807051 |
+| Lag, holds after a fall of the width, drain time, every width | as the interface specification (Pixel stream) states them; no frame after the first of a smaller width held | lag growth 98 to 381 cycles at widths 272 to 480 only; at most 105 cycles held in the first frame after a fall once the wider frame has left; drain 15.2 to 18.8 rows after the last beat; one later frame held for one cycle in 13,512 streams, missed (section Open) | make stream-sweeps on a clean clone of 1807051, STREAM SWEEPS FAIL with that one failure (runs/stream_sweeps_1807051.rst) |
 | Frame start during a flush, one-edge pixel reset | whole frames, bit-exact, no held input | met | idle_flush and short_reset in make unit, CI run of 41768c6 |
 | Worst setup slack, SS, func | 0 or better | +36.5 ps (u_filter.g_lane[3].u_lane.exp_value[7]) | signoff slack; endpoint from views/cnr_timing.txt |
 | Worst hold slack, every corner | 0 or better | +5.9 ps at FF (u_filter.g_total[1].reduced[37]), +15.2 ps at TT, +28.0 ps at SS, with the SRAMs' hold checks derated to 55 ps | signoff slack; endpoint from views/cnr_timing.txt |
@@ -127,23 +130,30 @@ filter latency (41768c6, runs/port_faults_41768c6.rst).
 - Design review: a sticky mismatch flag and a stretched ring reset, from the
   second review of the architecture changes (doc/design_review.rst), would
   need RTL changes and are not made.
-- Input rate after two falls of the width: the requirements ask the block
-  to sustain one luma pixel a cycle. After 512 x 32 and then 504 x 128
-  frames, every 488 x 128 frame after the first is held for 64 cycles (0.1%
-  of its cycles) as long as the source does not pause, by the waiting
-  words, because those frames keep the lag of the 512-wide ones. It is the
-  one steady hold found in 1,940 streams of several falls
-  (runs/stream_sweeps_c146834.rst). The interface specification states
-  it, and the RTL is not changed. The limit of 105 held cycles after a
-  single fall is the largest that the sweeps measured, at the heights they
-  ran, not a derived bound.
+- Input holds in a later frame after falls of the width: the requirements
+  ask for one luma pixel a cycle, so once the first frame of a smaller
+  width has passed, no frame of that geometry may be held. The RTL of
+  1807051 mends the steady hold of 64 cycles a frame after two falls
+  (runs/scheduler_falls_1807051.rst). The stream sweeps of 1807051 still
+  find one later frame held, for one cycle: after 512 x 32, 512 x 32,
+  312 x 128 and 312 x 128 frames, the second 296 x 128 frame is held once,
+  by the chroma buffer at its row 77, as on the RTL of 41768c6. After a
+  fall the chroma buffer's hold shortens the lag only until the buffer is
+  just under its limit, and the buffer's peak varies by a word from row to
+  row, so a later row can reach the limit once more. `make stream-sweeps`
+  fails on it (runs/stream_sweeps_1807051.rst), and the RTL is not changed
+  for it. The limit of 105 held cycles in the first frame after a fall is
+  the largest that the sweeps measured, at the heights they ran, not a
+  derived bound, and the scheduler's limit of 384 pixels was chosen from
+  scratch runs (runs/scheduler_falls_1807051.rst).
 - One mutant survives (tb/README.rst). It changes only how many beats are
   taken under back-pressure, which the specification leaves open, and no
   test from the specification can kill it.
 - Weaknesses of the mends of 41768c6 (runs/port_faults_41768c6.rst,
   section Not run): the margin of the R0 output reader's lag floor (12 row
-  pairs and 20 words) was found on short streams, the cycle model does not
-  model that floor, the audit of registers without a reset read five units
+  pairs and 20 words) was found on short streams, the cycle model models
+  neither that floor nor the scheduler's rule for coarse jobs near their
+  deadline (1807051), the audit of registers without a reset read five units
   in full and sampled the rest, and the idle-gap sweeps behind the last two
   mends were scratch runs that are not kept. The drain times after an idle
   gap are now measured by `make stream-sweeps`.
@@ -214,7 +224,7 @@ folder's ci/ (build/flow-ci/ci under .ci/run).
 | check-floorplan | flow | floorplan and scan targets on the placed database | 12 |
 | early | flow | `signoff run --early` on the placed database | 157 |
 | signoff-design | RTL | `signoff run signoff/cnr.toml --only lock,design,bench,coverage,mutants` | 564 |
-| unit | RTL | model self-checks, the unit testbenches and the top-level runs output_rate, idle_flush and short_reset | 712 |
+| unit | RTL | model self-checks, the unit testbenches and the top-level runs output_rate, falls, idle_flush and short_reset | 712 |
 
 The times come from `.ci/run` on a clean clone of 41768c6, with NUM_CORES
 at its default of 8 and an empty home, on a machine on which synthesis
@@ -230,9 +240,13 @@ runs the stream sweeps outside CI: `tests/unit/stream_tb.sv` under
 Verilator on streams of every width, for the lag after an idle input, the
 holds after a fall of the width and the drain time after an idle gap
 (tb/README.rst). It fails when a figure leaves what the interface
-specification states. On a clean clone of c146834 it took 2,558 s on 14
-threads (`NUM_CORES=14`) and passed; `make stream-sweeps-bad` shows it
-failing on a limit of 50 held cycles (runs/stream_sweeps_c146834.rst).
+specification states, or when a frame after the first of a smaller width is
+held. On a clean clone of c146834 it took 2,558 s on 14 threads
+(`NUM_CORES=14`) and passed (runs/stream_sweeps_c146834.rst). On a clean
+clone of 1807051 it took 6,814 s on 5 threads beside a layout run and
+failed on one stream, a one-cycle hold of a later frame that is listed
+under Open; `make stream-sweeps-bad` shows it failing on a limit of 50 held
+cycles (runs/stream_sweeps_1807051.rst).
 
     make signoff
 
