@@ -668,14 +668,17 @@ module cnr_delay (
   logic [8:0] chroma_used;
 
   // Outside an even row, the whole next row slot must fit, because the end
-  // of an enlarged first-row slot is skipped without a write
+  // of an enlarged first-row slot is skipped without a write. That check
+  // keeps a word in hand: after a fall of the width it is the hold that
+  // shortens the lag, and the buffer's peak varies by a word from row to
+  // row, so without the spare word a later frame could be held once more.
   logic [8:0] next_slot_end;
 
   assign next_slot_end = chroma_write_word + 9'(first_row_words[position_parity]) - chroma_free;
   assign chroma_used = chroma_write_word - chroma_free;
   assign chroma_hold = chroma_used >= 9'(cnr_pipeline_pkg::CHROMA_HOLD_WORDS)
                        || ((position_odd_row || !input_frame_seen)
-                           && next_slot_end >= 9'(cnr_pipeline_pkg::CHROMA_HOLD_WORDS));
+                           && next_slot_end >= 9'(cnr_pipeline_pkg::CHROMA_HOLD_WORDS - 1));
 
   // Raw staging: rows 0 and 1 of a frame also hold the previous frame's
   // bottom R0 rows, so their slots take the larger of the two row sizes.
