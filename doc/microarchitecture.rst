@@ -297,7 +297,7 @@ Hold                 Condition
 ==================== =========================================================
 luma delay           510 of the 512 words in use
 chroma buffer        254 words in use, or, outside an even row, the next row
-                     slot would not fit in 254
+                     slot would not fit in 253
 waiting words        the pair-sum word written within the next 8 pixels holds
                      an unread level-1 or reserved level-2 quad
 table copy           within 8 pixels of a frame's end while the frame two
@@ -365,17 +365,16 @@ reports the input rate, the peak words in use of each memory region, and the
 time from the window read of each level-0 job's newest column to its
 result, and fails when the steady-state time (the specification, section
 Latency of the level filter) is not measured or exceeds 28 cycles. The
-figures below come from the CI run of commit 41768c6 at LANES = 9, in which
-every run passed with every output beat bit-exact. ``make unit`` at 1807051
-gave the same figures.
+figures below come from ``make unit`` at commit 0f9a33b at LANES = 9, in
+which every run passed with every output beat bit-exact.
 
 ============= ======= ======== ======= ======= ======= ======= ===============
 Case          Commit  Pixels a Luma    Chroma  Level-1 Level-2 Window read to
                       kcycle   words   words   words   words   F0, cycles
 ============= ======= ======== ======= ======= ======= ======= ===============
-workload      41768c6 1000     499/512 226/256 113/192 36/64   28
-commits       41768c6 (holds)  499/512 248/256 150/192 50/64   28
-min_geometry  41768c6 1000     94/512  41/256  18/192  6/64    28
+workload      0f9a33b 1000     499/512 226/256 113/192 36/64   28
+commits       0f9a33b (holds)  499/512 247/256 146/192 49/64   28
+min_geometry  0f9a33b 1000     94/512  41/256  18/192  6/64    28
 ============= ======= ======== ======= ======= ======= ======= ===============
 
 In the commits case the testbench holds the input while it waits for each

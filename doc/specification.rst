@@ -731,7 +731,7 @@ u_coarse_window        fakeram_256x128  level-1 and level-2 column    128 + 64  
                                                                       64 words
 u_coarse_rows          fakeram_256x128  level-1 rows (F1, then R1),   192 + 64    160 words (model,
                                         level-2 rows (F2 and anchor)  words       mixed stream) +
-                                                                                  50 words (RTL,
+                                                                                  49 words (RTL,
                                                                                   commits run)
 ====================== ================ ============================= =========== ==================
 
@@ -753,7 +753,10 @@ thus lives from the arrival of level-0 row ``r+2`` in luma row ``2r+4`` until
 the output of luma row ``2r`` about 20 rows later, 10 slots or 220 words at
 ``W = 512``. The input is held from ``cnr_pipeline_pkg::CHROMA_HOLD_WORDS``
 (254) words in use, and outside an even row when the whole next slot would
-not fit below that.
+not fit below 253. The word kept in hand there matters after a fall of the
+width, when this hold shortens the lag of the wider frame. The buffer's
+peak then varies by a word from row to row, and without it a later frame
+could be held once more.
 
 Level-0 window. The window keeps four level-0 rows, one word a column, so
 ``W/2 = 256`` words, all of the macro. The fifth row of the 5x5 window is the
@@ -1241,8 +1244,8 @@ included, and prints the longest steady-state time as the figure, with the
 number of jobs in steady state, the most common, shortest and longest times
 and a histogram. The runner fails a run when the figure is over 28, when no
 job ran in steady state, or when the monitor's line is missing or cannot be
-parsed. At commit 41768c6 (CI run of that commit) every run passes, and
-``make unit`` at 1807051 gives the same figures.
+parsed. At commit 0f9a33b (``make unit``) every run passes with the figures
+below.
 
 ============= ======== =========== ======== ======== =========
 Run           Steady   Jobs in     Most     Shortest Longest
@@ -1251,7 +1254,7 @@ Run           Steady   Jobs in     Most     Shortest Longest
 ============= ======== =========== ======== ======== =========
 workload      28       12,046 of   28       26       9,930
                        12,288
-commits       28       7,121 of    28       26       9,930
+commits       28       7,122 of    28       26       9,930
                        7,808
 min_geometry  28       829 of      28       26       1,321
                        1,024

@@ -8,8 +8,8 @@ source valid in every cycle, each 488 x 128 frame after the first was held
 for 64 cycles by the waiting words, and its output waited for 64 cycles, for
 as long as the source streamed. The requirements ask for one luma pixel a
 cycle, so the RTL had to change. 1807051 changes one comparison in the
-level scheduler. The layout and sign-off of this RTL are in
-runs/signoff_1807051.rst.
+level scheduler. A first layout run of it was stopped
+when the chroma buffer's check below changed the RTL again (0f9a33b).
 
 Cause
 -----
@@ -124,6 +124,60 @@ under the stricter check: the second 296 x 128 frame after 512 x 32 and
 312 x 128 frames is held for one cycle by the chroma buffer, which this
 mend does not touch. A first sweep of 22 widths (2,027 streams) on scratch
 copies with limits of 384 and 512 had given the same figures for both.
+
+Layout of 1807051, stopped
+--------------------------
+
+``make finish NUM_CORES=8 ROUTE_CORES=10`` ran on a clean clone of 1807051
+from an empty build folder, beside the stream sweeps, and was stopped in
+the first round of the ECO stage, when the chroma buffer's check (below)
+changed the RTL again. Its figures are kept here because they show where
+the mended RTL stands. From the flow's logs:
+
+============================= ================================================
+Stage                         Figure
+============================= ================================================
+synthesis                     278 s (1_2_yosys)
+global route (5_1_grt)        no overflow, 1,200,364 um, setup +24.5 ps,
+                              hold -39.1 ps by the flow's estimate
+detailed route                0 violations after 8 iterations (35,412 after
+                              the first), 1 h 48 min on 10 threads, peak
+                              34.8 GB
+ECO stage, routed database    setup +20.9 ps, hold -43.9 ps, 42 slew misses,
+                              246 new, resized or moved cells
+ECO router, first step        961 violations in 646 s, then stopped
+============================= ================================================
+
+Against the layout of 41768c6 (runs/signoff_41768c6.rst), the routed
+database had 15.6 ps less setup slack and 22.0 ps more hold to repair.
+
+Chroma buffer, 0f9a33b
+----------------------
+
+The stream sweeps of 1807051 (runs/stream_sweeps_1807051.rst) still held one
+later frame for one cycle, by the chroma buffer, which the scheduler's rule
+does not touch. Outside an even row the chroma buffer holds the input while
+the next row slot would not fit below 254 words. After a fall this hold is
+what shortens the lag of the wider frame, and it stops as soon as the
+buffer is just under that limit. The buffer's peak then varies by a word
+from row to row, so a later row could reach the limit once more. 0f9a33b
+makes that check hold from 253, so the first frame after the fall leaves
+the lag a word shorter. A scratch sweep of 24 widths with 100 random
+streams of each kind (2,385 fall streams, 296 and 312 among the widths)
+passed with no later frame held, and at most 73 held cycles in a first
+frame after a fall. The full sweeps of 0f9a33b are in
+runs/stream_sweeps_0f9a33b.rst.
+
+``make unit`` at 0f9a33b passed in 396 s, with ``+test=falls`` again at 75
+held cycles, 44,444 held cycles in the alternating holds and the filter
+latency of every run as before. Only the commits case of the occupancy
+runs moved: chroma 247 words (248 before), level-1 146 (150), level-2 49
+(50), and 7,122 level-0 jobs in steady state (7,121).
+``sh tests/unit/run_mixed_holds.sh`` still gives 11,111 held cycles. The RTL
+checks of CI, ``signoff run signoff/cnr.toml --only
+lock,design,bench,coverage,mutants``, passed in 611 s with 99.8% of lines
+and 99.6% of branches covered and the same mutant survivor as before (30
+of 30 caught, 19 of 20 in control).
 
 Not run
 -------
