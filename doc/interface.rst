@@ -60,19 +60,13 @@ never hold it. Such a stream is held in three cases:
   buffer and the waiting words at different rates.
 * When the width falls, the first frame of the smaller width can also be
   held for single cycles after the wider frame has left the output, at most
-  105 cycles in all, while its own rows fill the chroma buffer. It starts
+  97 cycles in all, while its own rows fill the chroma buffer. It starts
   with the lag of the wider frame, which can be more than the chroma buffer
   holds in rows of the smaller width, and each held cycle shortens that lag
   by one. The last of these cycles can come long after the wider frame has
-  left, for example 103,642 cycles after it in a 296 x 512 frame after a
-  496 x 32 one. This case holds only the first frame of the smaller width,
-  after several falls as well, with one exception found in the RTL. After
-  512 x 32, 512 x 32, 312 x 128 and 312 x 128 frames, the second 296 x 128
-  frame is held for one cycle, at its row 77. The hold shortens the lag
-  only until the chroma buffer is just under its limit, and the buffer's
-  peak varies by a word from row to row, so a later row can reach the
-  limit once more. The requirements do not allow this cycle, and it is
-  listed as open.
+  left, for example 154,722 cycles after it in a 336 x 512 frame after a
+  504 x 32 one. This case holds only the first frame of the smaller width,
+  after several falls as well.
 
 No hold needs further input to end. Apart from the third case, the input is
 not held later than eight clk cycles after every earlier frame has left the
@@ -108,7 +102,7 @@ input beats, and those of frame 7 and later 10,054 cycles after them. After
 the width falls, the frames of the smaller width keep about the lag of the
 wider frame in cycles, less the held cycles, until the source pauses long
 enough for the output to catch up. Frames of 200 x 128 after a 512 x 32
-frame keep 10,940 cycles, about 55 of their rows, against 5,287 on a stream
+frame keep 10,917 cycles, about 55 of their rows, against 5,287 on a stream
 of that geometry alone, and a pause of 2,000 cycles shortens it by 2,000.
 In the first frames after a fall the output can also wait for R0 now and
 then, which lengthens the lag by as many cycles (45 cycles in the 504 x 128

@@ -63,8 +63,8 @@ under that limit (240 words, against 241 that would hold). Later in the
 frame and in the frames after it the peak in use is 240 or 241 words,
 varying from row to row, so at row 77 of the second frame it reaches 241
 once and the input is held for one cycle. The lag then settles at 11,980
-cycles and no later frame is held. The RTL is not changed for it in
-1807051.
+cycles and no later frame is held. 0f9a33b mends it, and its sweeps hold
+no later frame (runs/stream_sweeps_0f9a33b.rst).
 
 Not run
 -------

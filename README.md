@@ -81,7 +81,7 @@ unit` passed with the same filter latency.
 | Filter latency, window SRAM read to sample, steady state | 28 cycles | 28 (26 shortest; waits at row and frame ends up to 9,930 are not counted) | make filter-latency; make unit at 0f9a33b |
 | Output rate, frames of one geometry, widths 64 to 512 | one beat a cycle, no held input | met (lag 1,957 cycles at 64 x 32, 12,425 at 512 x 32) | output_rate in make unit, CI run of 41768c6 and make unit at 0f9a33b |
 | Input after falls of the width | later frames of one geometry never held | met on the stream of two falls (512 x 32, 504 x 128, 488 x 128) | falls in make unit at 0f9a33b |
-| Lag, holds after a fall of the width, drain time, every width | as the interface specification (Pixel stream) states them; no frame after the first of a smaller width held | lag growth 98 to 381 cycles at widths 272 to 480 only; at most 105 cycles held in the first frame after a fall once the wider frame has left; drain 15.2 to 18.8 rows after the last beat; one later frame held for one cycle in 13,512 streams, missed (section Open) | make stream-sweeps on a clean clone of 1807051, STREAM SWEEPS FAIL with that one failure (runs/stream_sweeps_1807051.rst) |
+| Lag, holds after a fall of the width, drain time, every width | as the interface specification (Pixel stream) states them; no frame after the first of a smaller width held | lag growth 98 to 381 cycles at widths 272 to 480 only; at most 97 cycles held in the first frame after a fall once the wider frame has left; no later frame held in 13,512 streams; drain 15.2 to 18.8 rows after the last beat | make stream-sweeps on a clean clone of 0f9a33b (runs/stream_sweeps_0f9a33b.rst) |
 | Frame start during a flush, one-edge pixel reset | whole frames, bit-exact, no held input | met | idle_flush and short_reset in make unit, CI run of 41768c6 and make unit at 0f9a33b |
 | Worst setup slack, SS, func | 0 or better | +36.5 ps (u_filter.g_lane[3].u_lane.exp_value[7]) | signoff slack; endpoint from views/cnr_timing.txt |
 | Worst hold slack, every corner | 0 or better | +5.9 ps at FF (u_filter.g_total[1].reduced[37]), +15.2 ps at TT, +28.0 ps at SS, with the SRAMs' hold checks derated to 55 ps | signoff slack; endpoint from views/cnr_timing.txt |
@@ -145,7 +145,7 @@ filter latency (41768c6, runs/port_faults_41768c6.rst).
   violations but was stopped in its ECO stage (runs/scheduler_falls_1807051.rst),
   and its routed database needed 15.6 ps more setup and 22.0 ps more hold
   repair than that of 41768c6.
-- The limit of 105 held cycles in the first frame after a fall is the
+- The limit of 97 held cycles in the first frame after a fall is the
   largest that the stream sweeps measured, at the heights they ran, not a
   derived bound. The scheduler's limit of 384 pixels and the chroma
   buffer's word in hand were chosen from scratch runs
@@ -167,8 +167,12 @@ filter latency (41768c6, runs/port_faults_41768c6.rst).
   55e73fe at nice 10 beside the second router probe 2,458 s
   (runs/ci_steps.rst). A run of .ci/run by hand on a clean clone of
   4080f84, alone on a machine on which synthesis took 402 s, passed all 9
-  steps in 1,260 s (placement 638 s). The aim holds only on a fast, quiet
-  machine.
+  steps in 1,260 s (placement 638 s). At 0f9a33b its steps ran by hand,
+  not as one .ci/run: the flow lane on a clean clone on 4 threads beside
+  the stream sweeps (synthesis 312 s, floorplan 109, placement 610, the
+  four placed checks 104, 32, 6 and 162 s) and the RTL lane in the work
+  tree (`make unit` 396 s, the RTL sign-off checks on 3 threads 611 s),
+  each passing. The aim holds only on a fast, quiet machine.
 
 ## Release
 
@@ -245,12 +249,11 @@ Verilator on streams of every width, for the lag after an idle input, the
 holds after a fall of the width and the drain time after an idle gap
 (tb/README.rst). It fails when a figure leaves what the interface
 specification states, or when a frame after the first of a smaller width is
-held. On a clean clone of c146834 it took 2,558 s on 14 threads
-(`NUM_CORES=14`) and passed (runs/stream_sweeps_c146834.rst). On a clean
-clone of 1807051 it took 6,814 s on 5 threads beside a layout run and
-failed on one stream, a one-cycle hold of a later frame that is listed
-under Open; `make stream-sweeps-bad` shows it failing on a limit of 50 held
-cycles (runs/stream_sweeps_1807051.rst).
+held. On a clean clone of 0f9a33b it took 3,564 s on 10 threads
+(`NUM_CORES=10`) beside a flow run and passed, and `make stream-sweeps-bad`
+shows it failing on a limit of 50 held cycles
+(runs/stream_sweeps_0f9a33b.rst). On 1807051 it failed on one later frame
+held for one cycle (runs/stream_sweeps_1807051.rst), which 0f9a33b mends.
 
     make signoff
 
