@@ -43,3 +43,4 @@ stream_sweeps_c146834,41768c6,RTL simulation (make stream-sweeps on a clean clon
 scheduler_falls_1807051,1807051,RTL simulation (make unit at 1807051 passed in 325 s with the new run falls; signoff run --only lock design bench coverage mutants: 5 passed; falls fails on the RTL of 41768c6),,,,,,,,scheduler_falls_1807051.rst
 stream_sweeps_1807051,1807051,RTL simulation (make stream-sweeps on a clean clone of 1807051: STREAM SWEEPS FAIL in 6814 s on 5 threads with 1 failure (one later frame held one cycle); make stream-sweeps-bad failed the script as it must),,,,,,,,stream_sweeps_1807051.rst
 stream_sweeps_0f9a33b,0f9a33b,RTL simulation (make stream-sweeps on a clean clone of 0f9a33b: STREAM SWEEPS PASS in 3564 s on 10 threads; make stream-sweeps-bad failed the script as it must),,,,,,,,stream_sweeps_0f9a33b.rst
+layout_1807051,1807051,detailed route (make finish NUM_CORES=8 ROUTE_CORES=10 on a clean clone; routed with 0 violations in 1 h 48 min; stopped in the first ECO round when 0f9a33b changed the RTL),20.9,0.0,-43.9,0,0,,,scheduler_falls_1807051.rst
