@@ -184,5 +184,8 @@ Not run
 
 The trace and the trial of limits ran on a scratch copy of the stream bench
 that is not kept, and the 114 streams of one geometry compared ports only
-over four frames. The limit was chosen from those runs, not derived. The
-cycle model still orders jobs by deadline alone.
+over four frames. The limit was chosen from those runs, not derived, and
+so was the chroma buffer's word in hand, from a scratch sweep of 24
+widths. The cycle model still orders jobs by deadline alone and keeps no
+word in hand. The layout of neither change has been run to the end, so
+main is not signed off.
