@@ -9,6 +9,12 @@
 # before and after go to reports/.../CNR_ECO_OUT.rpt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# Sign-off judges hold at TT as well, where a path can be short while SS
+# and FF pass, so the ECO times all three corners
+set ::env(CORNERS) {slow typical fast}
+set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+
 set eco_in $::env(CNR_ECO_IN)
 set eco_out $::env(CNR_ECO_OUT)
 load_design $eco_in.odb $eco_in.sdc
@@ -29,15 +35,15 @@ proc eco_note {text} {
 }
 
 # Parasitics of the detailed wires, extracted in a session of their own
-# (flow/extract.tcl) with the platform's rules and read for both corners;
+# (flow/extract.tcl) with the platform's rules and read for every corner;
 # the kit has one set of rules
 proc eco_read_spef {spef} {
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
 
-# Worst slack over both corners, in ps, and the count of slew and
+# Worst slack over the corners, in ps, and the count of slew and
 # capacitance misses (the fanout count crashes this OpenSTA)
 proc eco_figures {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
