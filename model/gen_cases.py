@@ -383,15 +383,21 @@ def build_rate_widths():
 
 
 def build_falls():
-    """Two falls of the width back to back: 512 x 32 on the reset tables,
-    504 x 128, then four frames of 488 x 128."""
+    """Falls of the width back to back: 512 x 32 on the reset tables,
+    504 x 128 and four frames of 488 x 128, then 512 x 32 and two frames of
+    88 x 128. The 88-wide frames start with the lag of the 512-wide one,
+    more than the chroma buffer holds in their rows."""
     rng = np.random.default_rng(20240117)
     middle = geometry_tables(504, 128)
     narrow = geometry_tables(488, 128)
+    wide = geometry_tables(512, 32)
+    narrowest = geometry_tables(88, 128)
     frames = [synthetic_frame(512, 32, rng), synthetic_frame(504, 128, rng)]
     frames += [synthetic_frame(488, 128, rng) for _ in range(4)]
+    frames += [synthetic_frame(512, 32, rng)] + [synthetic_frame(88, 128, rng) for _ in range(2)]
     build_case("falls", frames,
-               {1: changed_writes(model.default_tables(), middle), 2: changed_writes(middle, narrow)})
+               {1: changed_writes(model.default_tables(), middle), 2: changed_writes(middle, narrow),
+                6: changed_writes(narrow, wide), 7: changed_writes(wide, narrowest)})
 
 
 def build_idle_flush_cases():

@@ -36,6 +36,10 @@ module cnr_tb;
   localparam int GAP_RUNS_SHOWN = 4;
   localparam int SHORT_RESET_START_CYCLES = 12;
 
+  // Clk cycles after the last output beat of an earlier frame in which a
+  // hold that waits for that frame may still end
+  localparam int HOLD_END_CYCLES = 8;
+
   // Rising clk edge after an rst_n change at which the pixel reset changes
   localparam int PIXEL_RESET_EDGE = 3;
 
@@ -205,6 +209,9 @@ module cnr_tb;
   int frame_lag [MAX_FRAMES];
   int frame_held_cycles [MAX_FRAMES];
   int frame_gap_cycles [MAX_FRAMES];
+  int frame_unlisted_held_cycles [MAX_FRAMES];
+  int frame_unlisted_held_beat [MAX_FRAMES];
+  longint frame_unlisted_held_cycle [MAX_FRAMES];
 
   // Output frames checked against the committed set and the kept one
   bit frame_primary_ok [MAX_FRAMES];
@@ -924,6 +931,13 @@ module cnr_tb;
         end
         group_held_cycles[rate_group_of[rate_input_frame]] += 1;
         frame_held_cycles[rate_input_frame] += 1;
+        if (!hold_listed(rate_input_frame)) begin
+          if (frame_unlisted_held_cycles[rate_input_frame] == 0) begin
+            frame_unlisted_held_beat[rate_input_frame] = input_index;
+            frame_unlisted_held_cycle[rate_input_frame] = clock_cycle;
+          end
+          frame_unlisted_held_cycles[rate_input_frame] += 1;
+        end
       end
       if (full_rate_expected) begin
         fail($sformatf("input beat %0d held at cycle %0d on frames of one geometry with the sink always ready",
@@ -1608,6 +1622,29 @@ module cnr_tb;
     return frame;
   endfunction
 
+  function automatic bit frame_still_leaving(input int frame);
+    return output_index < output_first[frame + 1]
+           || clock_cycle - output_frame_done_cycle[frame] <= HOLD_END_CYCLES;
+  endfunction
+
+  // Holds of a frame after the first of its geometry that the interface
+  // specification lists (section Pixel stream): while a frame of another
+  // geometry is still leaving the output, and in the frame's last beats
+  // until the frame before has left. We take the last row as its last beats.
+  function automatic bit hold_listed(input int frame);
+    int first;
+    int frame_end;
+    first = group_first_frame[rate_group_of[frame]];
+    if (frame == first) begin
+      return 1'b1;
+    end
+    if (first > 0 && frame_still_leaving(first - 1)) begin
+      return 1'b1;
+    end
+    frame_end = (frame + 1 < frame_total) ? frame_first[frame + 1] : input_total;
+    return input_index >= frame_end - frame_width[frame] && frame_still_leaving(frame - 1);
+  endfunction
+
   // Frames of one geometry in a row form a group
   task automatic group_by_geometry();
     for (int f = 0; f < frame_total; f++) begin
@@ -1624,6 +1661,7 @@ module cnr_tb;
       frame_lag[f] = 0;
       frame_held_cycles[f] = 0;
       frame_gap_cycles[f] = 0;
+      frame_unlisted_held_cycles[f] = 0;
     end
   endtask
 
@@ -1709,11 +1747,13 @@ module cnr_tb;
   endtask
 
   // Case falls with the source always valid and the sink always ready, and
-  // no drain between geometries. The first frame after each fall of the width
-  // may be held, but every later frame of its geometry must come in and leave
-  // at one beat a cycle.
+  // no drain between geometries. The first frame after each change of the
+  // width may be held. A later frame of its geometry may be held only as
+  // hold_listed allows, and it must leave at one beat a cycle.
   task automatic width_falls();
     int narrow;
+    int beat;
+    int other;
     load_case("falls");
     group_by_geometry();
     rate_tracking = 1'b1;
@@ -1731,9 +1771,13 @@ module cnr_tb;
       if (f == group_first_frame[rate_group_of[f]]) begin
         continue;
       end
-      if (frame_held_cycles[f] != 0) begin
-        fail($sformatf("frame %0d, %0d x %0d after a frame of its geometry: the input was held for %0d cycles",
-                       f, frame_width[f], frame_height[f], frame_held_cycles[f]));
+      if (frame_unlisted_held_cycles[f] != 0) begin
+        beat = frame_unlisted_held_beat[f] - frame_first[f];
+        other = group_first_frame[rate_group_of[f]] - 1;
+        fail($sformatf("frame %0d, %0d x %0d after a frame of its geometry: the input was held for %0d cycles that the interface specification does not list, the first at cycle %0d (row %0d column %0d), %0d cycles after frame %0d of another geometry left the output",
+                       f, frame_width[f], frame_height[f], frame_unlisted_held_cycles[f],
+                       frame_unlisted_held_cycle[f], beat / frame_width[f], beat % frame_width[f],
+                       (other < 0) ? 0 : frame_unlisted_held_cycle[f] - output_frame_done_cycle[other], other));
       end
       if (frame_gap_cycles[f] != 0) begin
         fail($sformatf("frame %0d, %0d x %0d after a frame of its geometry: %0d cycles without an output beat",
@@ -1741,9 +1785,9 @@ module cnr_tb;
       end
     end
 
-    narrow = group_first_frame[rate_group_total - 1];
-    if (rate_group_total != 3 || frame_total - narrow < 2) begin
-      fail("bench error: case falls needs two falls of the width and then two or more frames");
+    narrow = group_first_frame[2];
+    if (rate_group_total != 5 || group_end_frame[2] - narrow < 2 || frame_total - group_first_frame[4] < 2) begin
+      fail("bench error: case falls needs five geometries, the third and the last with two or more frames");
     end
     else begin
       $display("FIGURE held_cycles_first_%0dx%0d %0d", frame_width[narrow], frame_height[narrow],
