@@ -90,14 +90,31 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 est::set_parasitics_src placement
 
-# Clock pins whose edge comes in slower than 55 ps get a clock buffer beside
-# them, which drives those pins alone. Sign-off bounds clock slew at 60 ps at
-# TT, and on the fourth pass the extracted slews here came within 5 ps of its
-# figures; the pins were the far ends of leaf nets 40 um long behind the delay
-# unit's gate copies.
+# Clock pins whose edge comes in slower than 55 ps at TT, the corner at which
+# sign-off bounds clock pin slew (60 ps), get a clock buffer that drives
+# those pins alone. They are the far ends of leaf nets up to 40 um long, so
+# the buffer goes halfway along the wire, as the repeaters below do. Beside
+# the pins it would leave the whole wire, and its slew, on its own input, and
+# delay the pins by far more than the estimate of its new nets shows.
+set typical_corner(-corner) typical
+set typical_scenes [sta::parse_scenes_or_all typical_corner]
+proc eco_typical_slew {pin} {
+  global typical_scenes
+  set slew 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set value [$vertex slew_scenes_string $edge $typical_scenes max 0 3]
+      if {![string is double -strict $value]} {
+        error "ECO: no slew at TT for [get_full_name $pin] ($value)"
+      }
+      set slew [expr {max($slew, $value)}]
+    }
+  }
+  return $slew
+}
 set clock_pins [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > 55.0} {
+  if {[eco_typical_slew $pin] > 55.0} {
     dict lappend clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
@@ -113,9 +130,23 @@ proc eco_centre {pins} {
   set count [llength $pins]
   return [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
 }
+# Halfway between the driver of the loads' net and their centre, in microns,
+# or nothing if the net has no single driver pin
+proc eco_halfway {pins} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    return {}
+  }
+  lassign [eco_centre $driver] driver_x driver_y
+  lassign [eco_centre $pins] loads_x loads_y
+  return [list [expr {($driver_x + $loads_x) / 2.0}] [expr {($driver_y + $loads_y) / 2.0}]]
+}
 set clock_buffers 0
 dict for {net_name pins} $clock_pins {
-  set location [eco_centre $pins]
+  set location [eco_halfway $pins]
+  if {$location eq {}} {
+    error "ECO: clock net $net_name has no single driver"
+  }
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins -location $location \
     -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
   eco_note "clock buffer eco_clock_buffer_$clock_buffers at $location on $net_name for [llength $pins] pins: [join [lmap pin $pins {get_full_name $pin}] {, }]"
@@ -138,14 +169,11 @@ foreach pin [get_pins -hierarchical *] {
 }
 set repeaters 0
 dict for {net_name pins} $slow_loads {
-  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==output"]
-  if {[llength $driver] != 1} {
+  set location [eco_halfway $pins]
+  if {$location eq {}} {
     eco_note "slow loads on $net_name left: no single driver cell"
     continue
   }
-  lassign [eco_centre $driver] driver_x driver_y
-  lassign [eco_centre $pins] loads_x loads_y
-  set location [list [expr {($driver_x + $loads_x) / 2.0}] [expr {($driver_y + $loads_y) / 2.0}]]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
     -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
   eco_note "repeater eco_repeater_$repeaters at $location on $net_name for [llength $pins] loads: [join [lmap pin $pins {get_full_name $pin}] {, }]"
