@@ -318,6 +318,14 @@ set route_steps {{7 0 3 8 32 8 0.95 3 1}}
 foreach offset {0 -2 -5 0 -1 -3 -4 -6} {
   lappend route_steps [list 7 $offset 8 8 32 8 0.95 0 1]
 }
+# A violation that these leave gets steps with higher costs, the last two
+# free to leave the guides
+foreach offset {0 -3 -6} {
+  lappend route_steps [list 7 $offset 8 16 64 16 0.95 0 1]
+}
+foreach offset {-1 -4} {
+  lappend route_steps [list 7 $offset 8 32 128 32 0.95 0 0]
+}
 proc eco_route {route_args route_steps} {
   detailed_route {*}$route_args
   set step 0
@@ -339,17 +347,53 @@ proc eco_route {route_args route_steps} {
 # in; fifth pass: a guide reader slot's SE pin in the third iteration). The
 # wires of each such pin's net are taken out and routing runs again. The
 # router prints the instance name escaped, as the database holds it.
+# Nets that the router's last violation report names, without the supplies
+proc eco_violation_nets {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "ECO: the router's report names net $name, which is not in the database"
+    }
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+# A few violations can outlast every step, such as a short to VDD on M3 in a
+# row packed with hold buffers. The wires of their nets are then taken out
+# and routing runs again, at most twice.
 set attempts 0
+set reroutes 0
 while 1 {
   utl::teeStringBegin
   set failed [catch {eco_route $route_args $route_steps} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
-    if {$message != 0} {
+    if {$message == 0} {
+      break
+    }
+    set violation_nets [eco_violation_nets $::env(REPORTS_DIR)/${eco_out}_drc.rpt]
+    if {[incr reroutes] > 2 || [llength $violation_nets] == 0 || [llength $violation_nets] > 50} {
       write_db $::env(RESULTS_DIR)/${eco_out}_unclean.odb
       error "ECO: detailed routing left $message violations (${eco_out}_unclean.odb)"
     }
-    break
+    foreach net $violation_nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    eco_note "$message violations left: wires of [join [lmap net $violation_nets {$net getName}] {, }] taken out, routing again"
+    continue
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} "$route_log\n$message"]
   if {[incr attempts] > 2 || [llength $pins] == 0} {
