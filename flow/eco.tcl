@@ -19,6 +19,13 @@ set eco_in $::env(CNR_ECO_IN)
 set eco_out $::env(CNR_ECO_OUT)
 load_design $eco_in.odb $eco_in.sdc
 
+# Timing and repair run on one thread and only the router on all of them.
+# With three corners loaded, two sessions in a row crashed (signal 11) in
+# repair_design or just after repair_timing on all threads, where the same
+# steps had passed before.
+set router_threads [ord::thread_count]
+set_thread_count 1
+
 # The port budgets follow the built tree, as after the clock tree stage
 set ::clock_tree_built 1
 source $::env(CNR_FLOW_SDC)
@@ -298,6 +305,7 @@ eco_note "clock nets routed without the tree's spacing rule: $ndr_nets"
 write_db $::env(RESULTS_DIR)/${eco_out}_placed.odb
 
 # Detailed routing with the flow's settings
+set_thread_count $router_threads
 set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_out}_drc.rpt -drc_report_iter_step 1 -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -429,6 +437,8 @@ check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/${eco_out}.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/${eco_out}.sdc
+
+set_thread_count 1
 
 # Figures after the ECO, from an extraction of the written database, which
 # this session no longer changes
