@@ -19,18 +19,15 @@ set eco_in $::env(CNR_ECO_IN)
 set eco_out $::env(CNR_ECO_OUT)
 load_design $eco_in.odb $eco_in.sdc
 
-# Timing and repair run on one thread and only the router on all of them.
-# With three corners loaded, two sessions in a row crashed (signal 11) in
-# repair_design or just after repair_timing on all threads, where the same
-# steps had passed before.
-set router_threads [ord::thread_count]
-set_thread_count 1
-
 # The port budgets follow the built tree, as after the clock tree stage
 set ::clock_tree_built 1
 source $::env(CNR_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The database and the timing graph are read through the plain functions of
+# their Tcl interfaces, not through the commands of each object. A method
+# call on an instance crashed the session (signal 11 in the object command's
+# dispatch) just after the hold repair, with three corners loaded.
 set block [ord::get_db_block]
 set eco_report [open $::env(REPORTS_DIR)/${eco_out}.rpt w]
 
@@ -80,15 +77,15 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/$
 
 # Every placed cell before the edits: name, master and origin
 set before [dict create]
-foreach inst [$block getInsts] {
-  lassign [$inst getOrigin] x y
-  dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
+foreach inst [odb::dbBlock_getInsts $block] {
+  lassign [odb::dbInst_getOrigin $inst] x y
+  dict set before [odb::dbInst_getName $inst] [list [odb::dbMaster_getName [odb::dbInst_getMaster $inst]] $x $y]
 }
 
 remove_fillers
 set before_fill [dict create]
-foreach inst [$block getInsts] {
-  dict set before_fill [$inst getName] 1
+foreach inst [odb::dbBlock_getInsts $block] {
+  dict set before_fill [odb::dbInst_getName $inst] 1
 }
 
 # Nets that the edits touch are routed again globally. Unchanged nets keep
@@ -108,9 +105,9 @@ set typical_scenes [sta::parse_scenes_or_all typical_corner]
 proc eco_typical_slew {pin} {
   global typical_scenes
   set slew 0.0
-  foreach vertex [$pin vertices] {
+  foreach vertex [sta::Pin_vertices $pin] {
     foreach edge {rise fall} {
-      set value [$vertex slew_scenes_string $edge $typical_scenes max 0 3]
+      set value [sta::Vertex_slew_scenes_string $vertex $edge $typical_scenes max 0 3]
       if {![string is double -strict $value]} {
         error "ECO: no slew at TT for [get_full_name $pin] ($value)"
       }
@@ -130,7 +127,7 @@ proc eco_centre {pins} {
   set x 0
   set y 0
   foreach pin $pins {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getOrigin] pin_x pin_y
+    lassign [odb::dbInst_getOrigin [odb::dbITerm_getInst [sta::sta_to_db_pin $pin]]] pin_x pin_y
     incr x $pin_x
     incr y $pin_y
   }
@@ -220,20 +217,20 @@ repair_timing_helper -hold
 
 # Only new and resized cells move: the rest are held where they are
 set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
+foreach inst [odb::dbBlock_getInsts $block] {
+  set name [odb::dbInst_getName $inst]
   if {![dict exists $before $name]} {
     continue
   }
   lassign [dict get $before $name] master x y
-  if {$master eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  if {$master eq [odb::dbMaster_getName [odb::dbInst_getMaster $inst]] && [odb::dbInst_getPlacementStatus $inst] eq "PLACED"} {
+    odb::dbInst_setPlacementStatus $inst LOCKED
     lappend held $inst
   }
 }
 detailed_placement
 foreach inst $held {
-  $inst setPlacementStatus PLACED
+  odb::dbInst_setPlacementStatus $inst PLACED
 }
 check_placement -verbose
 
@@ -241,30 +238,30 @@ check_placement -verbose
 # detailed routing draws them again from the new guides
 set changed_cells 0
 set nets [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} {
+foreach inst [odb::dbBlock_getInsts $block] {
+  if {[odb::dbMaster_isFiller [odb::dbInst_getMaster $inst]]} {
     continue
   }
-  set name [$inst getName]
-  lassign [$inst getOrigin] x y
+  set name [odb::dbInst_getName $inst]
+  lassign [odb::dbInst_getOrigin $inst] x y
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] master x0 y0
-    if {$master eq [[$inst getMaster] getName] && $x == $x0 && $y == $y0} {
+    if {$master eq [odb::dbMaster_getName [odb::dbInst_getMaster $inst]] && $x == $x0 && $y == $y0} {
       continue
     }
   }
   incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+  foreach iterm [odb::dbInst_getITerms $inst] {
+    set net [odb::dbITerm_getNet $iterm]
+    if {$net ne "NULL" && [odb::dbNet_getSigType $net] ni {POWER GROUND}} {
+      dict set nets [odb::dbNet_getName $net] $net
     }
   }
 }
-set removed [expr {[dict size $before_fill] - ([llength [$block getInsts]] - $changed_cells)}]
+set removed [expr {[dict size $before_fill] - ([llength [odb::dbBlock_getInsts $block]] - $changed_cells)}]
 set rewired 0
 dict for {name net} $nets {
-  set wire [$net getWire]
+  set wire [odb::dbNet_getWire $net]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rewired
@@ -275,7 +272,7 @@ dict for {name net} $nets {
 # buffers had none left), so the count here is only of the rest
 set unrouted 0
 dict for {name net} $nets {
-  if {[$net getWire] eq "NULL"} {
+  if {[odb::dbNet_getWire $net] eq "NULL"} {
     incr unrouted
   }
 }
@@ -292,9 +289,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # tree builder's default, not a limit of the specification or of sign-off;
 # the clock nets keep the wires they have wherever the router leaves them.
 set ndr_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
+foreach net [odb::dbBlock_getNets $block] {
+  if {[odb::dbNet_getNonDefaultRule $net] ne "NULL"} {
+    odb::dbNet_setNonDefaultRule $net NULL
     incr ndr_nets
   }
 }
@@ -305,7 +302,6 @@ eco_note "clock nets routed without the tree's spacing rule: $ndr_nets"
 write_db $::env(RESULTS_DIR)/${eco_out}_placed.odb
 
 # Detailed routing with the flow's settings
-set_thread_count $router_threads
 set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_out}_drc.rpt -drc_report_iter_step 1 -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -363,15 +359,15 @@ proc eco_violation_nets {report} {
   close $file
   set nets [dict create]
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
+    set net [odb::dbBlock_findNet $block $name]
     if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
+      set net [odb::dbBlock_findNet $block [string map {\\ {}} $name]]
     }
     if {$net eq "NULL"} {
       error "ECO: the router's report names net $name, which is not in the database"
     }
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+    if {[odb::dbNet_getSigType $net] ni {POWER GROUND}} {
+      dict set nets [odb::dbNet_getName $net] $net
     }
   }
   return [dict values $nets]
@@ -395,12 +391,12 @@ while 1 {
       error "ECO: detailed routing left $message violations (${eco_out}_unclean.odb)"
     }
     foreach net $violation_nets {
-      set wire [$net getWire]
+      set wire [odb::dbNet_getWire $net]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
-    eco_note "$message violations left: wires of [join [lmap net $violation_nets {$net getName}] {, }] taken out, routing again"
+    eco_note "$message violations left: wires of [join [lmap net $violation_nets {odb::dbNet_getName $net}] {, }] taken out, routing again"
     continue
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} "$route_log\n$message"]
@@ -411,19 +407,19 @@ while 1 {
     set name $pin
     set slash [string last / $name]
     set inst_name [string range $name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
+    set inst [odb::dbBlock_findInst $block $inst_name]
     if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+      set inst [odb::dbBlock_findInst $block [string map {\\ {}} $inst_name]]
     }
     if {$inst eq "NULL"} {
       error "ECO: DRT-1231 names $name, which is not in the database"
     }
-    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
+    set net [odb::dbITerm_getNet [odb::dbInst_findITerm $inst [string range $name [expr {$slash + 1}] end]]]
+    set wire [odb::dbNet_getWire $net]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    eco_note "DRT-1231 at $name: wires of [$net getName] taken out, routing again"
+    eco_note "DRT-1231 at $name: wires of [odb::dbNet_getName $net] taken out, routing again"
   }
 }
 if {![design_is_routed]} {
@@ -437,8 +433,6 @@ check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/${eco_out}.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/${eco_out}.sdc
-
-set_thread_count 1
 
 # Figures after the ECO, from an extraction of the written database, which
 # this session no longer changes
