@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place cts grt route eco eco2 finish signoff signoff-run filter-latency stream-sweeps stream-sweeps-bad unit check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
+.PHONY: synth floorplan place cts grt route eco eco2 eco3 finish signoff signoff-run filter-latency stream-sweeps stream-sweeps-bad unit check-place check-place-bad check-floorplan check-floorplan-bad early signoff-design ci clean-place
 
 # Each stage runs again only when the content of its inputs, or the result of
 # the stage before it, changes. A new checkout keeps its stages this way, while
@@ -122,7 +122,9 @@ CNR_ECO ?= 1
 # A second round repairs what the first leaves, on its routed wires: the
 # first round's hold repair sees its own new nets only by estimate, and on
 # the fourth pass's database it left three endpoints short by up to 36.9 ps
-# behind the new clock buffers (sixth pass).
+# behind the new clock buffers (sixth pass). A third round does the same for
+# the second, whose own clock buffers left three scan inputs of the slot
+# registers short by up to 1.6 ps on the layout of 0f9a33b.
 ifeq ($(CNR_ECO),1)
 eco_round = CNR_EXTRACT_ODB=$(RESULTS)/$(1).odb CNR_EXTRACT_SPEF=$(RESULTS)/$(2)_before.spef \
 		$(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=$(2)_extract > /dev/null \
@@ -139,12 +141,15 @@ eco: route
 eco2: eco
 	$(call stage,eco2,$(STAMPS)/eco,$(ECO_INPUTS) $(ECO_STAMP_TEXT),rm -f $(RESULTS)/5_5_eco2.odb $(RESULTS)/5_5_eco2.sdc $(RESULTS)/5_5_eco2_before.spef \
 		&& $(call eco_round,5_4_eco,5_5_eco2) && test -f $(RESULTS)/5_5_eco2.odb)
+eco3: eco2
+	$(call stage,eco3,$(STAMPS)/eco2,$(ECO_INPUTS) $(ECO_STAMP_TEXT),rm -f $(RESULTS)/5_6_eco3.odb $(RESULTS)/5_6_eco3.sdc $(RESULTS)/5_6_eco3_before.spef \
+		&& $(call eco_round,5_5_eco2,5_6_eco3) && test -f $(RESULTS)/5_6_eco3.odb)
 
 # Final report with extraction and drop analysis, then the merged GDS. The
 # ECO's database stands in for the flow's density fill, which this kit has not.
-finish: eco2
-	$(call stage,finish,$(STAMPS)/eco2,$(FINISH_INPUTS),$(ORFS) clean_finish \
-		&& cp $(RESULTS)/5_5_eco2.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_5_eco2.sdc $(RESULTS)/6_1_fill.sdc \
+finish: eco3
+	$(call stage,finish,$(STAMPS)/eco3,$(FINISH_INPUTS),$(ORFS) clean_finish \
+		&& cp $(RESULTS)/5_6_eco3.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_6_eco3.sdc $(RESULTS)/6_1_fill.sdc \
 		&& $(ORFS) do-6_final.sdc do-6_report do-gds)
 
 # Router memory probe: global routing and the first two iterations of
