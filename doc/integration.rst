@@ -250,7 +250,7 @@ with place_macro at a legal origin. The ring daisy chain runs from the
 first copy's north-edge ring pins to the second's. Hold inside a block reads
 a few ps worse in flat timing of a top than in the block alone. The flow
 repairs hold with a margin of 20 ps on its estimates before routing, and the
-ECO stage with 6 ps on the routed and extracted wires, which leaves the
+ECO stage with 6 ps on the routed and extracted wires at SS, TT and FF, which leaves the
 worst register at +5.9 ps at FF and the s_axis inputs at +6.1 ps at FF
 (run record Layout of 41768c6, sign-off and timing summary). A top that reads more than that in flat
 timing has to repair it at the block's ports. Flat timing of a top over both

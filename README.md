@@ -21,10 +21,11 @@ that no frame of one geometry is held after the first frame of a smaller
 width: the level scheduler lets a coarse job close to its deadline go
 first (1807051), and the chroma buffer's check outside even rows keeps a
 word in hand (0f9a33b), both in runs/scheduler_falls_1807051.rst. The RTL
-of main has not been laid out or signed off since. A layout run of 1807051
-was stopped in its ECO stage when 0f9a33b came. The layout figures below
-are therefore those of 41768c6, and the simulation figures those of
-0f9a33b where a run of it is named.
+of main has not been signed off since. Its layout has been routed, and
+its ECO stage was mended on the way (runs/layout_0f9a33b.rst), but it has
+not reached `make signoff`. The layout figures below are therefore those
+of 41768c6, and the simulation figures those of 0f9a33b where a run of it
+is named.
 
 ![Routed layout of cnr, routing layers M2 to M7](runs/layout_41768c6.png)
 
@@ -37,8 +38,8 @@ violet, M7 black).
 
 ## Status
 
-Main (RTL of 0f9a33b) is not signed off: its layout has not been run to
-the end (section Open). Sign-off read SIGNOFF PASS for cnr (29 checks
+Main (RTL of 0f9a33b) is not signed off: its layout has not been run
+through `make signoff` (section Open). Sign-off read SIGNOFF PASS for cnr (29 checks
 passed, none failed) on the layout of the RTL before it, 41768c6, in `make
 signoff` on a clean checkout of a68d379. With the
 SRAMs' hold checks derated to 55 ps, the worst hold slack is +5.9 ps at FF
@@ -70,7 +71,8 @@ ran at a68d379. Rows that name 0f9a33b were measured on main's RTL. At
 0f9a33b, `signoff run signoff/cnr.toml --only
 lock,design,bench,coverage,mutants` (the RTL checks of CI) passed with the
 same throughput, coverage and mutants as the run of a68d379, and `make
-unit` passed with the same filter latency.
+unit` passed with the same filter latency. Both passed again at b3423ea,
+whose testbench checks the holds of later frames in the run falls.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -80,7 +82,7 @@ unit` passed with the same filter latency.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; one survivor (tb/README.rst) | signoff mutants |
 | Filter latency, window SRAM read to sample, steady state | 28 cycles | 28 (26 shortest; waits at row and frame ends up to 9,930 are not counted) | make filter-latency; make unit at 0f9a33b |
 | Output rate, frames of one geometry, widths 64 to 512 | one beat a cycle, no held input | met (lag 1,957 cycles at 64 x 32, 12,425 at 512 x 32) | output_rate in make unit, CI run of 41768c6 and make unit at 0f9a33b |
-| Input after falls of the width | later frames of one geometry never held | met on the stream of two falls (512 x 32, 504 x 128, 488 x 128) | falls in make unit at 0f9a33b |
+| Input after changes of the width | later frames of one geometry held only in the first two cases of the interface specification (Pixel stream) | met on the stream 512 x 32, 504 x 128, four 488 x 128, 512 x 32, two 88 x 128 | falls in make unit at b3423ea (RTL of 0f9a33b) |
 | Lag, holds after a fall of the width, drain time, every width | as the interface specification (Pixel stream) states them; no frame after the first of a smaller width held | lag growth 98 to 381 cycles at widths 272 to 480 only; at most 97 cycles held in the first frame after a fall once the wider frame has left; no later frame held in 13,512 streams; drain 15.2 to 18.8 rows after the last beat | make stream-sweeps on a clean clone of 0f9a33b (runs/stream_sweeps_0f9a33b.rst) |
 | Frame start during a flush, one-edge pixel reset | whole frames, bit-exact, no held input | met | idle_flush and short_reset in make unit, CI run of 41768c6 and make unit at 0f9a33b |
 | Worst setup slack, SS, func | 0 or better | +36.5 ps (u_filter.g_lane[3].u_lane.exp_value[7]) | signoff slack; endpoint from views/cnr_timing.txt |
@@ -139,12 +141,18 @@ filter latency (41768c6, runs/port_faults_41768c6.rst).
 - Design review: a sticky mismatch flag and a stretched ring reset, from the
   second review of the architecture changes (doc/design_review.rst), would
   need RTL changes and are not made.
-- Layout of the RTL of 0f9a33b: main's RTL has changed since the layout
-  of 41768c6 was signed off, so `make signoff` is to run again on it, with
-  views/ written from its final database. A run of 1807051 routed with 0
-  violations but was stopped in its ECO stage (runs/scheduler_falls_1807051.rst),
-  and its routed database needed 15.6 ps more setup and 22.0 ps more hold
-  repair than that of 41768c6.
+- Layout of the RTL of 0f9a33b: `make signoff` from a clean checkout of
+  15e09b8 failed on setup at SS (-70.1 ps at
+  u_delay.u_guide_reader.slots[100]) and on hold at SS and TT at the guide
+  reader's slot registers, after an ECO stage that timed only SS and FF.
+  The ECO stage now times SS, TT and FF, puts its clock buffers halfway
+  along the leaf wire, routes stubborn violations again and has a third
+  round. On the routed layout of 0f9a33b (0 router violations, setup
+  +15.7 ps and hold -59.2 ps before the ECO stage) its second round left
+  hold at -1.6 ps at three scan inputs of slot registers, which the third
+  round is to repair (runs/layout_0f9a33b.rst). The third round, the views
+  and `make signoff` have not been run to the end on this layout, so views/
+  still holds the views of 41768c6.
 - The limit of 97 held cycles in the first frame after a fall is the
   largest that the stream sweeps measured, at the heights they ran, not a
   derived bound. The scheduler's limit of 384 pixels and the chroma
@@ -258,8 +266,8 @@ held for one cycle (runs/stream_sweeps_1807051.rst), which 0f9a33b mends.
     make signoff
 
 rebuilds the design from a clean checkout to GDS (synthesis, floorplan,
-placement, clock tree, global and detailed routing, two rounds of the ECO
-stage unless CNR_ECO=0, final report) and then runs, side by side, `signoff run
+placement, clock tree, global and detailed routing, three rounds of the ECO
+stage timed at SS, TT and FF unless CNR_ECO=0, final report) and then runs, side by side, `signoff run
 signoff/cnr.toml` in both modes at every corner, the project's own checks
 of the routed design (scan shift through every chain, the four-state reset
 simulation, clock insertion delay and skew at SS, the final floorplan with
@@ -269,7 +277,9 @@ takes twice as long as on the release run's, detailed routing took 2 h 29
 min on 14 threads and the two ECO rounds 52 and 33 min, with the routers
 at 34.6 and 38.1 GB at their peaks, and the views and the steps after them
 took 1 h 3 min (sign-off run 50 min on 14 threads). On the release run's faster machine the flow took 2 h 52 min to
-the final database. `make views` writes the hand-off views
+the final database. On the layout of 0f9a33b (runs/layout_0f9a33b.rst),
+on a faster machine again, detailed routing took 1 h 16 min on 14 threads
+at 34.8 GB, and the first two ECO rounds about 35 and 28 min at 39.4 GB. `make views` writes the hand-off views
 (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the timing summary)
 into build/flow/views, and `make signoff` writes them before its steps.
 Each corner has a max Liberty model for setup and a min model for hold.
