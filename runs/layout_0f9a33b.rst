@@ -4,8 +4,9 @@ Layout of 0f9a33b
 This run lays out the RTL of 0f9a33b (the level scheduler of 1807051 and
 the chroma buffer check of 0f9a33b, runs/scheduler_falls_1807051.rst). It
 did not reach ``make signoff``: the ECO stage was mended five times on the
-way, and the run was stopped in its third ECO round, before the views and
-the sign-off run.
+way, and its second round then ended with signal 11 after writing its
+database and figures, so the stage failed before the third round, the
+views and the sign-off run.
 
 A clean clone of 15e09b8 was made with build/ linked to an empty folder, and
 ``make finish`` ran synthesis to detailed routing there with NUM_CORES at
@@ -65,8 +66,11 @@ a46af9f           First round stopped: one short to VDD on M3  9bbb2aa: five rou
                   repair_timing -hold, on 14 threads and on    objects read through plain
                   one, the same under gdb: the fault lies in   functions
                   SWIG's method dispatch of an object command
-05f5e67           Both rounds ran; the second left hold at     c4ba96f: a third round
-                  -1.6 ps
+05f5e67           Both rounds ran; the second left hold at     c4ba96f: a third round,
+                  -1.6 ps, then crashed (signal 11) in         not run; the crash not
+                  report_check_types, after its database,      mended
+                  its figures and its setup and hold reports
+                  were written
 ================= ============================================ ==========================
 
 The lines of the rounds of 05f5e67 (5_4_eco.rpt and 5_5_eco2.rpt)::
@@ -100,10 +104,11 @@ inputs short: ``u_delay.u_anchor1_reader.slots[64]`` at -1.6 ps,
 ``slots[38]`` at -1.2 ps and ``u_delay.u_guide_reader.slots[105]`` at
 -0.5 ps.
 
-``make finish`` at c4ba96f then ran the second round again, since its
-stamp had not been written when the make before it was stopped, and went on
-to the third round. The run was stopped there, so the third round's
-figures are not known.
+The second round's session ended with signal 11 in its last command, the
+slew and capacitance report (5_5_eco2_after_electrical.rpt is empty), so
+the make failed at eco2 and wrote no stamp for it. ``make finish`` at
+c4ba96f ran the second round again, with the same figures, and it crashed
+at the same command, so the third round has not run.
 
 What this run does not close
 ----------------------------
@@ -118,8 +123,12 @@ What this run does not close
   path read +301.3 ps at SS on this routed database before the ECO stage
   and was not seen short in either round here. Why it fell there was not
   traced.
-- Why the ECO crashed in SWIG's dispatch was not traced further than the
-  faulting call. The same steps had passed in the session of a46af9f.
+- Why the ECO crashed was not traced. In the first round of 9bbb2aa and
+  43f3c21 the fault lay in SWIG's dispatch of a method call, and the same
+  steps had passed in the session of a46af9f. The crash of the second round
+  of 05f5e67 is inside report_check_types, whose own Tcl also calls methods,
+  so reading the objects through plain functions did not remove its cause.
+  Until it is mended, ``make finish`` on main stops at eco2.
 - The leaf nets behind the delay unit's gate copies run 40 um and more from
   their drivers, which the tree stage could mend at its cause. That needs a
   new tree, route and ECO, and was not tried.

@@ -150,9 +150,11 @@ filter latency (41768c6, runs/port_faults_41768c6.rst).
   round. On the routed layout of 0f9a33b (0 router violations, setup
   +15.7 ps and hold -59.2 ps before the ECO stage) its second round left
   hold at -1.6 ps at three scan inputs of slot registers, which the third
-  round is to repair (runs/layout_0f9a33b.rst). The third round, the views
-  and `make signoff` have not been run to the end on this layout, so views/
-  still holds the views of 41768c6.
+  round is to repair (runs/layout_0f9a33b.rst). The second round's session
+  then crashed (signal 11) in its last report, after writing its database,
+  twice in a row, so `make finish` on main stops at eco2 until that is
+  mended. The third round, the views and `make signoff` have not run on
+  this layout, and views/ still holds the views of 41768c6.
 - The limit of 97 held cycles in the first frame after a fall is the
   largest that the stream sweeps measured, at the heights they ran, not a
   derived bound. The scheduler's limit of 384 pixels and the chroma
