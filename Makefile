@@ -30,7 +30,7 @@ PLACE_INPUTS = flow/scan_stitch.tcl flow/port_buffers.tcl flow/connect_supplies.
 CTS_INPUTS = flow/backend.mk flow/cts_prepare.tcl flow/clock_gate_split.tcl flow/cts_finish.tcl flow/clock_tree_sinks.tcl \
 	flow/scan_hold_chains.tcl
 ROUTE_INPUTS = flow/backend.mk flow/grt_prepare.tcl flow/grt_finish.tcl
-ECO_INPUTS = flow/backend.mk flow/extract.tcl flow/eco.tcl flow/port_buffers.tcl
+ECO_INPUTS = flow/backend.mk flow/extract.tcl flow/eco_timing.tcl flow/eco.tcl flow/eco_after.tcl flow/port_buffers.tcl
 FINISH_INPUTS = flow/backend.mk flow/final_report_prepare.tcl
 
 # $(1) stage, $(2) stamp of the stage before, $(3) inputs, $(4) commands of the stage
@@ -126,23 +126,30 @@ CNR_ECO ?= 1
 # the second, whose own clock buffers left three scan inputs of the slot
 # registers short by up to 1.6 ps on the layout of 0f9a33b.
 ifeq ($(CNR_ECO),1)
-eco_round = CNR_EXTRACT_ODB=$(RESULTS)/$(1).odb CNR_EXTRACT_SPEF=$(RESULTS)/$(2)_before.spef \
+# Each extraction, and the figures after a round's routing, run in sessions
+# of their own (flow/extract.tcl, flow/eco_after.tcl). A later round starts
+# from the extraction that the round before it was timed on.
+eco_extract = CNR_EXTRACT_ODB=$(RESULTS)/$(1).odb CNR_EXTRACT_SPEF=$(RESULTS)/$(2).spef \
 		$(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=$(2)_extract > /dev/null \
-	&& test -f $(RESULTS)/$(2)_before.spef \
+	&& test -f $(RESULTS)/$(2).spef
+eco_round = $(if $(filter 5_route,$(1)),$(call eco_extract,$(1),$(2)_before),cp $(RESULTS)/$(1)_after.spef $(RESULTS)/$(2)_before.spef) \
 	&& CNR_ECO_IN=$(1) CNR_ECO_OUT=$(2) LD_PRELOAD=$(JEMALLOC) \
-		$(ORFS) run NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(2) > /dev/null
+		$(ORFS) run NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(2) > /dev/null \
+	&& test -f $(RESULTS)/$(2).odb \
+	&& $(call eco_extract,$(2),$(2)_after) \
+	&& CNR_ECO_OUT=$(2) $(ORFS) run NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco_after.tcl RUN_LOG_NAME_STEM=$(2)_after > /dev/null
 else
 eco_round = cp $(RESULTS)/$(1).odb $(RESULTS)/$(2).odb && cp $(RESULTS)/$(1).sdc $(RESULTS)/$(2).sdc
 endif
 ECO_STAMP_TEXT = <(echo CNR_ECO=$(CNR_ECO) ROUTE_CORES=$(ROUTE_CORES) LD_PRELOAD=$(JEMALLOC))
 eco: route
-	$(call stage,eco,$(STAMPS)/route,$(ECO_INPUTS) $(ECO_STAMP_TEXT),rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_4_eco_before.spef \
+	$(call stage,eco,$(STAMPS)/route,$(ECO_INPUTS) $(ECO_STAMP_TEXT),rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_4_eco_before.spef $(RESULTS)/5_4_eco_after.spef \
 		&& $(call eco_round,5_route,5_4_eco) && test -f $(RESULTS)/5_4_eco.odb)
 eco2: eco
-	$(call stage,eco2,$(STAMPS)/eco,$(ECO_INPUTS) $(ECO_STAMP_TEXT),rm -f $(RESULTS)/5_5_eco2.odb $(RESULTS)/5_5_eco2.sdc $(RESULTS)/5_5_eco2_before.spef \
+	$(call stage,eco2,$(STAMPS)/eco,$(ECO_INPUTS) $(ECO_STAMP_TEXT),rm -f $(RESULTS)/5_5_eco2.odb $(RESULTS)/5_5_eco2.sdc $(RESULTS)/5_5_eco2_before.spef $(RESULTS)/5_5_eco2_after.spef \
 		&& $(call eco_round,5_4_eco,5_5_eco2) && test -f $(RESULTS)/5_5_eco2.odb)
 eco3: eco2
-	$(call stage,eco3,$(STAMPS)/eco2,$(ECO_INPUTS) $(ECO_STAMP_TEXT),rm -f $(RESULTS)/5_6_eco3.odb $(RESULTS)/5_6_eco3.sdc $(RESULTS)/5_6_eco3_before.spef \
+	$(call stage,eco3,$(STAMPS)/eco2,$(ECO_INPUTS) $(ECO_STAMP_TEXT),rm -f $(RESULTS)/5_6_eco3.odb $(RESULTS)/5_6_eco3.sdc $(RESULTS)/5_6_eco3_before.spef $(RESULTS)/5_6_eco3_after.spef \
 		&& $(call eco_round,5_5_eco2,5_6_eco3) && test -f $(RESULTS)/5_6_eco3.odb)
 
 # Final report with extraction and drop analysis, then the merged GDS. The

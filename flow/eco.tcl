@@ -4,76 +4,16 @@
 #
 # A round reads CNR_ECO_IN.odb (5_route.odb, detailed routing with fill, in
 # the first round) and its extraction CNR_ECO_OUT_before.spef, and writes
-# CNR_ECO_OUT.odb and .sdc (5_4_eco in the first round, 5_5_eco2 in the
-# second, which the finish stage takes as its filled database). The figures
-# before and after go to reports/.../CNR_ECO_OUT.rpt.
+# CNR_ECO_OUT.odb and .sdc (5_4_eco, 5_5_eco2 and 5_6_eco3 in the three
+# rounds; the finish stage takes the third as its filled database). The
+# figures before the edits and the round's notes go to
+# reports/.../CNR_ECO_OUT.rpt, and flow/eco_after.tcl adds the figures after
+# routing in a session of its own.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-
-# Sign-off judges hold at TT as well, where a path can be short while SS
-# and FF pass, so the ECO times all three corners
-set ::env(CORNERS) {slow typical fast}
-set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
-
-set eco_in $::env(CNR_ECO_IN)
-set eco_out $::env(CNR_ECO_OUT)
-load_design $eco_in.odb $eco_in.sdc
-
-# The port budgets follow the built tree, as after the clock tree stage
-set ::clock_tree_built 1
-source $::env(CNR_FLOW_SDC)
-set_propagated_clock [all_clocks]
-
-# The database and the timing graph are read through the plain functions of
-# their Tcl interfaces, not through the commands of each object. A method
-# call on an instance crashed the session (signal 11 in the object command's
-# dispatch) just after the hold repair, with three corners loaded.
-set block [ord::get_db_block]
-set eco_report [open $::env(REPORTS_DIR)/${eco_out}.rpt w]
-
-proc eco_note {text} {
-  global eco_report
-  puts $eco_report $text
-  flush $eco_report
-  puts "ECO: $text"
-}
-
-# Parasitics of the detailed wires, extracted in a session of their own
-# (flow/extract.tcl) with the platform's rules and read for every corner;
-# the kit has one set of rules
-proc eco_read_spef {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-# Worst slack over the corners, in ps, and the count of slew and
-# capacitance misses (the fanout count crashes this OpenSTA)
-proc eco_figures {label} {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  eco_note [format "%-10s setup %7.1f ps  TNS %9.1f ps  hold %7.1f ps  slew %d  cap %d" \
-    $label $setup $tns $hold $slew $cap]
-}
-
-eco_read_spef $::env(RESULTS_DIR)/${eco_out}_before.spef
-# Port budgets count from the register whose clock arrival is nearest the
-# mean at the port registers, and sign-off picks that register on the
-# extracted wires. Picked above, before the parasitics were read, it was
-# another register, and the ring inputs' hold read 11 ps better than
-# sign-off's (sixth pass: +7.9 against -3.1 ps on ring_in_data[5]; picked
-# again after the parasitics, -3.2 ps). So the port delays are set again now.
-unset_input_delay [all_inputs]
-unset_output_delay [all_outputs]
-source $::env(CNR_FLOW_SDC)
-set_propagated_clock [all_clocks]
-eco_figures "routed"
-report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/${eco_out}_before_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/${eco_out}_before_hold.rpt
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/${eco_out}_before_electrical.rpt
+set eco_database $::env(CNR_ECO_IN)
+set eco_report_mode w
+source [file join [file dirname [info script]] eco_timing.tcl]
+eco_timing $::env(RESULTS_DIR)/${eco_out}_before.spef "routed" before
 
 # Every placed cell before the edits: name, master and origin
 set before [dict create]
@@ -434,14 +374,4 @@ check_placement -verbose
 write_db $::env(RESULTS_DIR)/${eco_out}.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/${eco_out}.sdc
 
-# Figures after the ECO, from an extraction of the written database, which
-# this session no longer changes
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/${eco_out}_after.spef
-eco_read_spef $::env(RESULTS_DIR)/${eco_out}_after.spef
-eco_figures "after ECO"
-report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/${eco_out}_after_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/${eco_out}_after_hold.rpt
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/${eco_out}_after_electrical.rpt
 close $eco_report
