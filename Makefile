@@ -128,13 +128,21 @@ CNR_ECO ?= 1
 ifeq ($(CNR_ECO),1)
 # Each extraction, and the figures after a round's routing, run in sessions
 # of their own (flow/extract.tcl, flow/eco_after.tcl). A later round starts
-# from the extraction that the round before it was timed on.
+# from the extraction that the round before it was timed on. A round's
+# session can end with signal 11 once it has written its database: on the
+# layout of 0f9a33b the first round's did so in the global router's
+# destructor, at exit, after its last line. A round whose report ends with
+# the line that follows its writes therefore stands, and the stage says so;
+# one that stops before that line fails the stage. The database is then
+# extracted and timed in new sessions, and sign-off judges the result.
 eco_extract = CNR_EXTRACT_ODB=$(RESULTS)/$(1).odb CNR_EXTRACT_SPEF=$(RESULTS)/$(2).spef \
 		$(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=$(2)_extract > /dev/null \
 	&& test -f $(RESULTS)/$(2).spef
 eco_round = $(if $(filter 5_route,$(1)),$(call eco_extract,$(1),$(2)_before),cp $(RESULTS)/$(1)_after.spef $(RESULTS)/$(2)_before.spef) \
-	&& CNR_ECO_IN=$(1) CNR_ECO_OUT=$(2) LD_PRELOAD=$(JEMALLOC) \
+	&& { CNR_ECO_IN=$(1) CNR_ECO_OUT=$(2) LD_PRELOAD=$(JEMALLOC) \
 		$(ORFS) run NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(2) > /dev/null \
+	|| { test "$$(tail -n 1 $(REPORTS)/$(2).rpt)" = "written: $(2).odb and $(2).sdc" \
+		&& echo "$(2): the session failed after writing its database and SDC ($(2).log); the round stands"; }; } \
 	&& test -f $(RESULTS)/$(2).odb \
 	&& $(call eco_extract,$(2),$(2)_after) \
 	&& CNR_ECO_OUT=$(2) $(ORFS) run NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco_after.tcl RUN_LOG_NAME_STEM=$(2)_after > /dev/null

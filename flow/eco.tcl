@@ -374,4 +374,7 @@ check_placement -verbose
 write_db $::env(RESULTS_DIR)/${eco_out}.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/${eco_out}.sdc
 
+# The Makefile reads this last line to tell a session that wrote both files
+# from one that stopped before or while writing them
+eco_note "written: ${eco_out}.odb and ${eco_out}.sdc"
 close $eco_report
