@@ -193,11 +193,12 @@ Clock insertion delay and skew
 ------------------------------
 
 One clock tree on clk reaches every flop and the clock pins of the six
-SRAMs. Its insertion delay from the clk pin is at most 350 ps at SS and its
-skew at most 80 ps. The top level balances this delay against both
-neighbours on the same stream, so that the port budgets above hold at both
-ends. The measured figures come from the clock-tree run and go into the
-table under `Figures`_. The Liberty models carry the insertion delay as clock
+SRAMs. The specification caps its insertion delay from the clk pin at
+350 ps at SS and its skew at 80 ps; the current layout misses both
+(401.4 ps and 185.2 ps, table under `Figures`_). The top level balances
+this delay against both neighbours on the same stream, so that the port
+budgets above hold at both ends. The measured figures come from the
+clock-tree run and go into the table under `Figures`_. The Liberty models carry the insertion delay as clock
 tree path arcs, and in their clock-to-output, setup and hold arcs.
 
 Power
@@ -211,10 +212,10 @@ and straps on M7, M8 and M9.
 
 The static IR drop is limited to 3% per rail, and the limit is shared
 between the levels, because the block's drop from its M9 pins adds to the
-top level's drop to those pins. On the layout of 41768c6 (``make
-signoff`` on a clean checkout of a68d379), with sign-off's workload at TT
-(102.3 mW), the block's own drop was 0.71% on VDD (4.94 mV) and 0.65% on
-VSS (4.56 mV) by sign-off's ir check, which leaves the top about 2.29% to
+top level's drop to those pins. On the layout of 0f9a33b (``make
+signoff`` on a clean clone at ffe9b99), with sign-off's workload at TT
+(102.6 mW), the block's own drop was 0.53% on VDD (3.7 mV) and 0.57% on
+VSS (4.0 mV) by sign-off's ir check, which leaves the top about 2.43% to
 the pins of each copy (specification, section Power grid). The release run
 read 0.65% and 0.47% with the grid's M1 to M2 cuts at their least
 spacing. For the IR
@@ -251,8 +252,9 @@ first copy's north-edge ring pins to the second's. Hold inside a block reads
 a few ps worse in flat timing of a top than in the block alone. The flow
 repairs hold with a margin of 20 ps on its estimates before routing, and the
 ECO stage with 6 ps on the routed and extracted wires at SS, TT and FF, which leaves the
-worst register at +5.9 ps at FF and the s_axis inputs at +6.1 ps at FF
-(run record Layout of 41768c6, sign-off and timing summary). A top that reads more than that in flat
+worst endpoint at +6.1 ps at FF by sign-off, and the ring inputs at +4.8 ps
+at FF in shift mode and the s_axis inputs at +7.7 ps at FF by the timing
+summary (run record Layout of 0f9a33b, sign-off and timing summary). A top that reads more than that in flat
 timing has to repair it at the block's ports. Flat timing of a top over both
 copies has not been run.
 
@@ -456,44 +458,46 @@ within 0.1 ps at SS and FF, so the read-back passes at both corners. Before
 the tables were moved and the min models added, the outputs failed ten items
 at each corner, setup by up to 10.8 ps and hold by up to 257.3 ps. The views of the fourth pass were read back the same way in its ``make
 signoff`` (check-views at 3b0186d) and passed at SS and FF, and so did those
-of the seventh pass (check-views in ``make signoff`` at a76ef7b), and so
-did those of the layout of 41768c6, which views/ now holds (check-views in
-``make signoff`` at a68d379).
+of the seventh pass (check-views in ``make signoff`` at a76ef7b), those
+of the layout of 41768c6 (at a68d379), and those of the layout of
+0f9a33b, which views/ now holds (check-views in ``make signoff`` at
+ffe9b99).
 
 Figures
 -------
 
 The table gives each figure that the integrator needs, the run that measures
 it and what has been measured. The figures are those of the run record
-Layout of 41768c6 (``make signoff`` on a clean checkout of a68d379, RTL of
-41768c6, ECO stage on; final database 6_final.odb, sha256
-ddc58b0c29bfb57d), routed and extracted, where no other run is named. The clk skew misses its
-cap, so the top should balance its tree to the insertion delays below and
-take the block's skew as measured, not as specified.
+Layout of 0f9a33b (``make signoff`` on a clean clone at ffe9b99, RTL of
+0f9a33b, ECO stage on; final database 6_final.odb, sha256
+1f94d133d96aaf1e), routed and extracted, where no other run is named. The
+clk insertion delay and skew miss their caps, so the top should balance
+its tree to the insertion delays below and take the block's skew as
+measured, not as specified.
 
 ========================= ================ ================ ==========================
 Figure                    Target           Measured by      Measured
 ========================= ================ ================ ==========================
 die                       2:1              floorplan at RTL 352.62 x 176.31 um
                                            freeze           (62,170 um2), fixed
-cells                     about 50,000     synthesis,       133,607 synthesized,
-                          placed           routed database  150,998 placed
+cells                     about 50,000     synthesis,       133,768 synthesized,
+                          placed           routed database  151,875 placed
 utilization               52% at start     floorplan        52.3%
-clk insertion delay at SS 350 ps at most   check-clock-tree 323.0 ps
-clk skew at SS            80 ps at most    check-clock-tree 98.2 ps, missed
-setup slack at SS         0 or more        sign-off slack   +36.5 ps
+clk insertion delay at SS 350 ps at most   check-clock-tree 401.4 ps, missed
+clk skew at SS            80 ps at most    check-clock-tree 185.2 ps, missed
+setup slack at SS         0 or more        sign-off slack   +17.0 ps
 hold slack at every       0 or more        sign-off slack   no failing endpoint;
-corner                                                      +5.9 ps at FF
-power at TT, workload     no limit         sign-off power   102.3 mW
-static IR drop            3% per rail at   sign-off ir      0.71% VDD, 0.65% VSS
+corner                                                      +6.1 ps at FF
+power at TT, workload     no limit         sign-off power   102.6 mW
+static IR drop            3% per rail at   sign-off ir      0.53% VDD, 0.57% VSS
                           most, shared
                           with the top
-SLVT share of cells       32% at most      check-floorplan  9.6% (14,489 of 150,998)
+SLVT share of cells       32% at most      check-floorplan  8.0% (12,158 of 151,875)
 sustained input rate      1000 pixels per  workload run     1000
                           1000 cycles
 ========================= ================ ================ ==========================
 
-The timing summary of the same database follows, written by ``make -j 2
+The timing summary of the same database follows, written by ``make -j 6
 do-views`` in the same run (``views/cnr_timing.txt``). Its clk figures at SS
 equal those of check-clock-tree above.
 
@@ -501,31 +505,36 @@ equal those of check-clock-tree above.
 Mode   Corner Setup (failing)        Hold (failing)         clk insertion, ring_clk
                                                             skew           insertion, skew
 ====== ====== ====================== ====================== ============== ==============
-func   SS     36.5 ps                28.0 ps                323.0, 98.2    225.4, 41.4
-func   FF     275.5 ps               6.1 ps                 220.7, 80.3    148.7, 33.7
-shift  SS     566.4 ps               28.0 ps                323.0, 98.2    225.4, 41.4
+func   SS     17.0 ps                26.3 ps                401.4, 185.2   206.7, 25.4
+func   FF     274.1 ps               6.1 ps                 277.4, 145.3   134.6, 21.5
+shift  SS     536.7 ps               26.3 ps                401.4, 185.2   206.7, 25.4
+shift  FF     740.4 ps               4.8 ps                 277.4, 145.3   134.6, 21.5
 ====== ====== ====================== ====================== ============== ==============
 
-The worst setup endpoint at SS is ``u_filter.g_lane[3].u_lane.exp_value[7]``,
-and the worst hold endpoint at FF is the scan input of
-``u_filter.g_total[1].reduced[37]``. The latest clk sink at both corners is
-a guide reader slot (``u_delay.u_guide_reader.slots[126]``) behind a clock
-buffer of its own that the ECO stage added for clock pin slew. Clock figures are in ps. The shift
-mode at FF is in ``views/cnr_timing.txt``.
+The worst setup endpoint at SS is ``u_delay.output_queue_remaining[2]``,
+from the luma delay SRAM's read data, and the worst hold endpoint at FF in
+func mode is the chip enable of the coarse row SRAM
+(``u_coarse_store.u_coarse_rows.u_macro/ce_in``); in shift mode at FF it
+is ``u_ring_node.beat[4]`` at 4.8 ps, where sign-off's worst hold in
+shift mode at FF is 6.1 ps; the difference was not traced (run record
+Layout of 0f9a33b). The latest clk sinks at both corners are the
+anchor reader slots ``u_delay.u_anchor1_reader.slots[60]``, ``[64]`` and
+``[66]``, behind three clock buffers that the ECO stage added for clock
+pin slew. Clock figures are in ps.
 
 ============== ======== ============ ========== ============ ==========
 Port group     Budget   Setup, SS    Hold, SS   Setup, FF    Hold, FF
 ============== ======== ============ ========== ============ ==========
-s_axis inputs  380 ps   327.3        38.0       434.7        6.1
-s_axis_tready  380 ps   269.3        160.1      395.4        79.0
-m_axis outputs 420 ps   147.6        129.4      294.4        68.7
-m_axis_tready  420 ps   75.4         62.8       275.5        24.5
-ring_in        5 ns     4789.0       31.9       4878.1       6.3
-ring_out       5 ns     4704.4       94.6       4849.8       43.7
-scan_in[7:0]   376.4 ps 309.1        48.9       428.8        8.1
-scan_in[8]     4 ns     5787.4       81.9       5871.4       33.5
-scan_out[7:0]  376.4 ps 327.1        112.4      425.5        54.7
-scan_out[8]    4 ns     5803.2       140.2      5880.5       72.5
+s_axis inputs  380 ps   339.6        37.7       424.3        7.7
+s_axis_tready  380 ps   292.2        149.9      415.6        70.7
+m_axis outputs 420 ps   130.1        119.0      291.7        63.9
+m_axis_tready  420 ps   79.8         70.9       274.1        25.3
+ring_in        5 ns     4793.0       40.8       4876.6       11.4
+ring_out       5 ns     4664.8       88.0       4826.6       38.8
+scan_in[7:0]   376.4 ps 312.9        53.9       429.6        13.8
+scan_in[8]     4 ns     5786.6       84.8       5870.2       37.6
+scan_out[7:0]  376.4 ps 306.4        119.3      413.2        65.4
+scan_out[8]    4 ns     5865.5       84.3       5920.8       37.6
 ============== ======== ============ ========== ============ ==========
 
 The port slacks are those of the func mode in ps, as sign-off takes them

@@ -1054,9 +1054,9 @@ violation count, and the flow's own analysis (vectorless, SS, 265 mW) read
 1.51% on VDD and 1.67% on VSS against 1.41% and 1.50% with the full arrays
 (runs/route_memory_probe_v1_5c13b11.rst). A cell's current runs at most
 0.27 um on M1 alone before it reaches a cut, while the stacks up to M5 are
-2.7 um apart. On the layout of 41768c6 with this grid (``make signoff`` on a
-clean checkout of a68d379, 102.3 mW at TT), sign-off's ir check read 0.71%
-on VDD and 0.65% on VSS, and the detailed router peaked at 34.6 GB.
+2.7 um apart. On the layout of 0f9a33b with this grid (``make signoff`` on a
+clean clone at ffe9b99, 102.6 mW at TT), sign-off's ir check read 0.53%
+on VDD and 0.57% on VSS, and the detailed router peaked at 34.8 GB.
 
 Clock tree
 ~~~~~~~~~~

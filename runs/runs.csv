@@ -44,4 +44,4 @@ scheduler_falls_1807051,1807051,RTL simulation (make unit at 1807051 passed in 3
 stream_sweeps_1807051,1807051,RTL simulation (make stream-sweeps on a clean clone of 1807051: STREAM SWEEPS FAIL in 6814 s on 5 threads with 1 failure (one later frame held one cycle); make stream-sweeps-bad failed the script as it must),,,,,,,,stream_sweeps_1807051.rst
 stream_sweeps_0f9a33b,0f9a33b,RTL simulation (make stream-sweeps on a clean clone of 0f9a33b: STREAM SWEEPS PASS in 3564 s on 10 threads; make stream-sweeps-bad failed the script as it must),,,,,,,,stream_sweeps_0f9a33b.rst
 layout_1807051,1807051,detailed route (make finish NUM_CORES=8 ROUTE_CORES=10 on a clean clone; routed with 0 violations in 1 h 48 min; stopped in the first ECO round when 0f9a33b changed the RTL),20.9,0.0,-43.9,0,0,,,scheduler_falls_1807051.rst
-layout_0f9a33b,0f9a33b,second ECO round (make finish on a clean clone of 15e09b8 with NUM_CORES=8 and ROUTE_CORES=14; ECO stage of 05f5e67; the round crashed in its last report after writing its database; third round and make signoff not run),17.0,0.0,-1.6,0,0,,,layout_0f9a33b.rst
+layout_0f9a33b,0f9a33b,make signoff from a clean checkout of ffe9b99 (make finish on a clean clone of 15e09b8 moved forward; ECO stage of a89c508 in three rounds): SIGNOFF PASS with 28 checks passed; own clock tree check failed on clk insertion 401.4 ps and skew 185.2 ps,17.0,0.0,6.1,0,0,151875,21188,layout_0f9a33b.rst

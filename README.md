@@ -10,24 +10,23 @@ six SRAM macros, and it is placed twice on the ISP.
 
 Release 1.0 is commit ba22121 (section Release). Main has changed since:
 the power grid has one V1 cut every 0.54 um between the M1 and M2 rails
-(55e73fe), the SRAMs' hold checks take their 10% derate (c619f36), and the
+(55e73fe), the SRAMs' hold checks take their 10% derate (c619f36), the
 RTL of 41768c6 mends three faults seen at the ports (the output rate at
 most widths, a frame that starts while the frame before is flushed, and a
 pixel reset taken at a single edge) and brings the filter latency within
-its bound (runs/port_faults_41768c6.rst). That RTL was laid out again,
-and sign-off read SIGNOFF PASS in `make signoff` on a clean checkout of
-a68d379 (runs/signoff_41768c6.rst). Two changes of the RTL followed, so
-that no frame of one geometry is held after the first frame of a smaller
-width: the level scheduler lets a coarse job close to its deadline go
-first (1807051), and the chroma buffer's check outside even rows keeps a
-word in hand (0f9a33b), both in runs/scheduler_falls_1807051.rst. The RTL
-of main has not been signed off since. Its layout has been routed, and
-its ECO stage was mended on the way (runs/layout_0f9a33b.rst), but it has
-not reached `make signoff`. The layout figures below are therefore those
-of 41768c6, and the simulation figures those of 0f9a33b where a run of it
-is named.
+its bound (runs/port_faults_41768c6.rst), and two changes of the RTL
+followed, so that no frame of one geometry is held after the first frame
+of a smaller width: the level scheduler lets a coarse job close to its
+deadline go first (1807051), and the chroma buffer's check outside even
+rows keeps a word in hand (0f9a33b), both in
+runs/scheduler_falls_1807051.rst. The RTL of main, 0f9a33b, was laid out
+with the ECO stage of a89c508, and sign-off read SIGNOFF PASS in `make
+signoff` on a clean clone at ffe9b99 (runs/layout_0f9a33b.rst). The
+project's own clock tree check failed on that layout: clk insertion delay
+and skew miss their caps (section Status). The layout figures below are
+those of that run.
 
-![Routed layout of cnr, routing layers M2 to M7](runs/layout_41768c6.png)
+![Routed layout of cnr, routing layers M2 to M7](runs/layout_0f9a33b.png)
 
 The picture is the routed layout of that run, drawn from its 6_final.gds
 by flow/layout_picture.py. The six SRAMs stand on the south edge (their
@@ -38,40 +37,35 @@ violet, M7 black).
 
 ## Status
 
-Main (RTL of 0f9a33b) is not signed off: its layout has not been run
-through `make signoff` (section Open). Sign-off read SIGNOFF PASS for cnr (29 checks
-passed, none failed) on the layout of the RTL before it, 41768c6, in `make
-signoff` on a clean checkout of a68d379. With the
-SRAMs' hold checks derated to 55 ps, the worst hold slack is +5.9 ps at FF
-after the ECO stage, and the filter latency is 28 cycles against 28 in
-steady state. The block is still not signed off against the whole
-specification: its clk skew is 98.2 ps against the specification's 80 ps,
-which the project's own check measures and sign-off does not judge
+Main (RTL of 0f9a33b) passes sign-off: SIGNOFF PASS for cnr (28 checks
+passed, none failed) in `make signoff` on a clean clone at ffe9b99. With
+the SRAMs' hold checks derated to 55 ps, the worst setup slack is +17.0 ps
+at SS and the worst hold slack +6.1 ps at FF, and the filter latency is 28
+cycles against 28 in steady state. The block is not signed off against
+the whole specification: its clk insertion delay is 401.4 ps against the
+specification's 350 ps and its skew 185.2 ps against 80 ps at SS, which
+the project's own check measures and sign-off does not judge
 (signoff/pending, row clock_tree), so `make signoff` exited with status 2.
 Every other own check passed.
 
-Detailed routing now fits the machine. With one V1 cut every 0.54 um
-between the M1 and M2 rails (55e73fe), the router peaked at 34.6 GB and
-the ECO stage's routers at 38.1 GB on a machine of 47 GiB, with 9.5 GB
-still free at the lowest and no swap in use. On the release run they
-peaked at 47.0, 46.6 and 44.6 GB and needed a swap file added by hand. The
-router memory probes behind that grid (runs/route_memory_probe_ba22121.rst,
+Detailed routing fits the machine. With one V1 cut every 0.54 um between
+the M1 and M2 rails (55e73fe), the router peaked at 34.8 GB and the ECO
+stage's routers at 39.5 GB on a machine of 47 GB without swap
+(runs/layout_0f9a33b.rst). On the release run they peaked at 47.0, 46.6
+and 44.6 GB and needed a swap file added by hand. The router memory
+probes behind that grid (runs/route_memory_probe_ba22121.rst,
 runs/route_memory_probe_v1_5c13b11.rst) keep their Makefile targets in the
 tree, outside `make signoff` and CI: `make route-memory-probe-grt` and
 `route-memory-probe` ran at 0730aff, and the three `route-memory-probe-v1`
 targets at 5c13b11.
 
-The figures come from `make signoff` on a clean clone of a68d379
-(runs/signoff_41768c6.rst). Its stages up to global routing were kept, by
-their content stamps, from the CI rehearsal of 41768c6 on the same machine.
-Detailed routing, both ECO rounds and the final report ran in the same
-clone at 40264de, before it moved to a68d379, which adds only the views of
-this layout and documents. The views, the own checks and the sign-off run
-ran at a68d379. Rows that name 0f9a33b were measured on main's RTL. At
-0f9a33b, `signoff run signoff/cnr.toml --only
-lock,design,bench,coverage,mutants` (the RTL checks of CI) passed with the
-same throughput, coverage and mutants as the run of a68d379, and `make
-unit` passed with the same filter latency. Both passed again at b3423ea,
+The figures come from `make signoff` on a clean clone
+(runs/layout_0f9a33b.rst). Its stages up to detailed routing ran at
+15e09b8, the three ECO rounds and the final report at a89c508, and the
+views, the own checks and the sign-off run at ffe9b99, which adds only the
+views. The clone kept each stage by its content stamp, so every stage's
+inputs are those of ffe9b99. Rows that name a make unit or a sweep were
+measured in simulation of main's RTL; `make unit` passed at b3423ea,
 whose testbench checks the holds of later frames in the run falls.
 
 | Target | Specification | Measured | Run |
@@ -80,32 +74,32 @@ whose testbench checks the holds of later frames in the run falls.
 | Testbench, twelve runs bit-exact against the model | all pass | all pass on RTL and on both netlists | signoff bench and gatesim |
 | Line and branch coverage | 90% each | 99.8% lines, 99.6% branches | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; one survivor (tb/README.rst) | signoff mutants |
-| Filter latency, window SRAM read to sample, steady state | 28 cycles | 28 (26 shortest; waits at row and frame ends up to 9,930 are not counted) | make filter-latency; make unit at 0f9a33b |
+| Filter latency, window SRAM read to sample, steady state | 28 cycles | 28 (26 shortest; waits at row and frame ends up to 9,930 are not counted) | make filter-latency in make signoff |
 | Output rate, frames of one geometry, widths 64 to 512 | one beat a cycle, no held input | met (lag 1,957 cycles at 64 x 32, 12,425 at 512 x 32) | output_rate in make unit, CI run of 41768c6 and make unit at 0f9a33b |
 | Input after changes of the width | later frames of one geometry held only in the first two cases of the interface specification (Pixel stream) | met on the stream 512 x 32, 504 x 128, four 488 x 128, 512 x 32, two 88 x 128 | falls in make unit at b3423ea (RTL of 0f9a33b) |
 | Lag, holds after a fall of the width, drain time, every width | as the interface specification (Pixel stream) states them; no frame after the first of a smaller width held | lag growth 98 to 381 cycles at widths 272 to 480 only; at most 97 cycles held in the first frame after a fall once the wider frame has left; no later frame held in 13,512 streams; drain 15.2 to 18.8 rows after the last beat | make stream-sweeps on a clean clone of 0f9a33b (runs/stream_sweeps_0f9a33b.rst) |
 | Frame start during a flush, one-edge pixel reset | whole frames, bit-exact, no held input | met | idle_flush and short_reset in make unit, CI run of 41768c6 and make unit at 0f9a33b |
-| Worst setup slack, SS, func | 0 or better | +36.5 ps (u_filter.g_lane[3].u_lane.exp_value[7]) | signoff slack; endpoint from views/cnr_timing.txt |
-| Worst hold slack, every corner | 0 or better | +5.9 ps at FF (u_filter.g_total[1].reduced[37]), +15.2 ps at TT, +28.0 ps at SS, with the SRAMs' hold checks derated to 55 ps | signoff slack; endpoint from views/cnr_timing.txt |
+| Worst setup slack, SS, func | 0 or better | +17.0 ps (u_delay.output_queue_remaining[2]) | signoff slack |
+| Worst hold slack, every corner | 0 or better | +6.1 ps at FF (u_coarse_store.u_coarse_rows.u_macro/ce_in), +14.1 ps at TT, +26.3 ps at SS, with the SRAMs' hold checks derated to 55 ps | signoff slack |
 | Slew, capacitance | Liberty's and the SDC's | none over | signoff electrical |
-| Clock pin slew at TT | 60 ps | none over (43.1 ps at most) | signoff clocks |
-| clk insertion delay at SS | 350 ps at most | 323.0 ps | make check-clock-tree |
-| clk skew at SS | 80 ps at most | 98.2 ps, missed (pending) | make check-clock-tree |
-| ring_clk insertion, skew at SS | none given | 225.4 ps, 41.4 ps | make check-clock-tree |
-| Port budgets, SS and FF | each group's budget | all met; least: s_axis inputs hold +6.1 ps at FF | views/cnr_timing.txt, written from the same final database; signoff rebuilt |
-| Power at TT, workload | no limit | 102.3 mW (clock 28.0, SRAMs 32.5, leakage 1.2) | signoff power |
-| Static IR drop | 3% per rail | 0.71% VDD (4.94 mV), 0.65% VSS (4.56 mV) | signoff ir |
+| Clock pin slew at TT | 60 ps | none over (46.9 ps at most) | signoff clocks |
+| clk insertion delay at SS | 350 ps at most | 401.4 ps, missed (pending) | make check-clock-tree |
+| clk skew at SS | 80 ps at most | 185.2 ps, missed (pending) | make check-clock-tree |
+| ring_clk insertion, skew at SS | none given | 206.7 ps, 25.4 ps | make check-clock-tree |
+| Port budgets, SS and FF | each group's budget | all met; least: ring_in hold +4.8 ps at FF in shift mode (+11.4 ps in func mode), s_axis inputs hold +7.7 ps at FF | views/cnr_timing.txt, written from the same final database; signoff rebuilt |
+| Power at TT, workload | no limit | 102.6 mW (clock 28.3, SRAMs 32.6, leakage 1.1) | signoff power |
+| Static IR drop | 3% per rail | 0.53% VDD (3.7 mV), 0.57% VSS (4.0 mV) | signoff ir |
 | DRC, LVS, routing | clean | pass, 0 router violations | signoff drc, lvs, routing |
 | Netlist against RTL (signoff rtl) | every item passes | passes | signoff rtl |
 | Scan shift, 9 chains | every chain | 20,230 of 20,230 flops shifted | make check-scan-shift |
 | Four-state reset simulation | no unknown control output | none unknown (5 of 5 ports) | make check-reset-sim |
-| SLVT share of cells | 32% at most | 9.6% (14,489 of 150,998) | make check-floorplan-final |
+| SLVT share of cells | 32% at most | 8.0% (12,158 of 151,875) | make check-floorplan-final |
 | Starting utilization | 52% | 52.3% | make check-floorplan-final (flow/floorplan.py record) |
 | Pin sides | stream west and east, ring and scan north | 0 misplaced | make check-floorplan-final |
-| Cells | 135,000 (locked plan; requirements: about 50,000) | 133,607 synthesized, 150,998 placed; doc/unit_cells.rst by unit | signoff (synth_cells, placed_cells) |
+| Cells | 135,000 (locked plan; requirements: about 50,000) | 133,768 synthesized, 151,875 placed; doc/unit_cells.rst by unit | signoff (synth_cells, placed_cells) |
 | Die area | 62,171 um2 at most | 62,170 um2 (352.62 x 176.31 um) | signoff (die_area_um2) |
 | Hand-off views read back as a top | SS and FF | VIEWS READ BACK PASS at both | make check-views |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | signoff run signoff/cnr.toml in make signoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | signoff run signoff/cnr.toml in make signoff |
 | Release bars | nothing open | not run on this layout or on the release (section Release) | - |
 | CI, clean checkout | 20 minutes | 2,198 s (ab32b23); 1,048 s (b040754); 2,458 s (55e73fe, by hand beside a router run); 2,138 s (41768c6, by hand); 1,260 s (4080f84, by hand, alone on a faster machine) | CI's own runs of the first two; runs/ci_steps.rst, runs/port_faults_41768c6.rst |
 
@@ -119,21 +113,29 @@ before its sign-off run ended, and the release run
 changes have come since, each with its reason: the pixel reset reaches the
 logic through registered copies (d510d82, for the first pass's setup miss),
 the ring reset asserts on a ring_clk edge (84ea1db, from the design review
-of the changes), and the mends of three faults seen at the ports and of the
-filter latency (41768c6, runs/port_faults_41768c6.rst).
+of the changes), the mends of three faults seen at the ports and of the
+filter latency (41768c6, runs/port_faults_41768c6.rst), and the two
+changes against holds after falls of the width (1807051 and 0f9a33b,
+runs/scheduler_falls_1807051.rst). The layout of 41768c6 is
+runs/signoff_41768c6.rst.
 
 ## Open
 
-- Clock skew: 98.2 ps at SS against 80 (insertion 323.0 ps, within its
-  350 ps cap), make check-clock-tree in the run of a68d379. The latest sink
-  is u_delay.u_guide_reader.slots[126] at 323.0 ps, behind a clock buffer
-  of its own that the ECO stage added for clock pin slew; the next latest
-  are the delay unit's output queue registers at 316.7 ps, and the earliest
-  the level-0 sequencer's registers at 224.9 ps. The release run measured
-  119.6 ps. Three attempts are recorded (runs/clock_tree_trials.rst, the
-  second and third passes), and the ECO's clock buffers put slow clock pins
-  later still (sixth pass). It stays in signoff/pending with its figure and
-  cause (specification, section Clock tree).
+- Clock tree: clk insertion 401.4 ps against 350 and skew 185.2 ps against
+  80 at SS, make check-clock-tree in the run of ffe9b99
+  (runs/layout_0f9a33b.rst). The latest sinks are
+  u_delay.u_anchor1_reader.slots[60], [64] and [66] at 401.4 ps, and the
+  earliest the filter lanes' registers at 216.2 ps. On the routed database
+  before the ECO stage the figures were 347.4 ps and 131.3 ps: the tree
+  stage leaves the delay unit's slot registers at the end of leaf wires of
+  40 um and more behind their gate copies, and the ECO stage's clock
+  buffers, which bring their clock pins within sign-off's slew limit, add
+  up to three stages to their clock. A mend at the tree stage (a new tree,
+  route and ECO) was not tried. On the layout of 41768c6 the figures were
+  323.0 ps and 98.2 ps, and on the release run 340.7 ps and 119.6 ps.
+  Three earlier attempts are recorded (runs/clock_tree_trials.rst, the
+  second and third passes). Both misses stay in signoff/pending with their
+  figures and cause (specification, section Clock tree).
 - Hand-off views are nominal: write_timing_model leaves the OCV derates out,
   so port timing at the top is to be signed off flat on the netlist and the
   SPEF (doc/integration.rst, section Hand-off views). Flat timing of a top
@@ -141,20 +143,21 @@ filter latency (41768c6, runs/port_faults_41768c6.rst).
 - Design review: a sticky mismatch flag and a stretched ring reset, from the
   second review of the architecture changes (doc/design_review.rst), would
   need RTL changes and are not made.
-- Layout of the RTL of 0f9a33b: `make signoff` from a clean checkout of
-  15e09b8 failed on setup at SS (-70.1 ps at
-  u_delay.u_guide_reader.slots[100]) and on hold at SS and TT at the guide
-  reader's slot registers, after an ECO stage that timed only SS and FF.
-  The ECO stage now times SS, TT and FF, puts its clock buffers halfway
-  along the leaf wire, routes stubborn violations again and has a third
-  round. On the routed layout of 0f9a33b (0 router violations, setup
-  +15.7 ps and hold -59.2 ps before the ECO stage) its second round left
-  hold at -1.6 ps at three scan inputs of slot registers, which the third
-  round is to repair (runs/layout_0f9a33b.rst). The second round's session
-  then crashed (signal 11) in its last report, after writing its database,
-  twice in a row, so `make finish` on main stops at eco2 until that is
-  mended. The third round, the views and `make signoff` have not run on
-  this layout, and views/ still holds the views of 41768c6.
+- ECO sessions: the ECO stage's OpenROAD sessions crash with signal 11
+  at points that moved with each change of its script (after the hold
+  repair, in a report, in the global router's destructor at exit), which
+  points to a corrupted heap; the cause was not traced. The stage now
+  times each round's routed result in a session of its own, and a round
+  whose session fails after it has written its database and SDC stands, as
+  its report's last line shows (runs/layout_0f9a33b.rst).
+- `make signoff` from a clean checkout of 15e09b8, whose ECO stage timed
+  only SS and FF, missed setup at SS by 70.1 ps at
+  u_delay.u_guide_reader.slots[100] and hold at SS and TT. That path read
+  +301.3 ps at SS on the routed database of the run of ffe9b99 before its
+  ECO stage, and why it fell in that run was not traced.
+- The timing summary of the views reads hold +4.8 ps at FF in shift mode
+  (u_ring_node.beat[4] and the ring inputs), where sign-off's slack check
+  read +6.1 ps in both modes; the difference was not traced.
 - The limit of 97 held cycles in the first frame after a fall is the
   largest that the stream sweeps measured, at the heights they ran, not a
   derived bound. The scheduler's limit of 384 pixels and the chroma
@@ -196,7 +199,7 @@ commits after ba22121 up to 5c13b11 add records and the router memory
 probes, and change none of the RTL, the constraints, the flow's stages or
 the views. 55e73fe changes the grid of the floorplan stage, so a run of it
 is not the release. The release's views were committed at ae57672, and
-views/ on main now holds those of the layout of 41768c6 (a68d379).
+views/ on main now holds those of the layout of 0f9a33b (ffe9b99).
 
 The release is not signed off against the whole specification while the
 clock skew row stands in signoff/pending. That row has a key of the
@@ -274,20 +277,20 @@ signoff/cnr.toml` in both modes at every corner, the project's own checks
 of the routed design (scan shift through every chain, the four-state reset
 simulation, clock insertion delay and skew at SS, the final floorplan with
 SLVT share, utilization and pin sides) and the filter latency. On the
-run of a68d379 (runs/signoff_41768c6.rst), on a machine on which synthesis
-takes twice as long as on the release run's, detailed routing took 2 h 29
-min on 14 threads and the two ECO rounds 52 and 33 min, with the routers
-at 34.6 and 38.1 GB at their peaks, and the views and the steps after them
-took 1 h 3 min (sign-off run 50 min on 14 threads). On the release run's faster machine the flow took 2 h 52 min to
-the final database. On the layout of 0f9a33b (runs/layout_0f9a33b.rst),
-on a faster machine again, detailed routing took 1 h 16 min on 14 threads
-at 34.8 GB, and the first two ECO rounds about 35 and 28 min at 39.4 GB. `make views` writes the hand-off views
+run of ffe9b99 (runs/layout_0f9a33b.rst), on a machine on which synthesis
+took 212 s, detailed routing took 1 h 16 min on 14 threads at 34.8 GB,
+the three ECO rounds 36, 29 and 22 min at 39.5 GB, the final report
+5 min, the views about 6 min and the steps of `make signoff` 28 min
+(sign-off run on 14 threads). On the run of a68d379
+(runs/signoff_41768c6.rst), on a machine on which synthesis took 553 s,
+detailed routing took 2 h 29 min and the two ECO rounds of then 52 and
+33 min. `make views` writes the hand-off views
 (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the timing summary)
 into build/flow/views, and `make signoff` writes them before its steps.
 Each corner has a max Liberty model for setup and a min model for hold.
 The LEF, the models and the timing summary are also kept in views/,
-written from the final database of the run of a68d379 (sha256
-ddc58b0c29bfb57d). `make check-views` reads the LEF and each pair
+written from the final database of the run of ffe9b99 (sha256
+1f94d133d96aaf1e). `make check-views` reads the LEF and each pair
 of models back in a top and holds them to the summary. The block is flat, so the flat
 timing script of a hierarchy does not apply to it.
 
